@@ -1,0 +1,662 @@
+Microarchitecture
+=================
+
+The scaler is split into the units below. Each unit is one Verilog module in
+``rtl/`` with the ports listed here. Every unit runs in ``core_clk`` unless a
+port group names another clock. The pixel arithmetic in this document is the
+definition that the bit-exact model in ``model/`` and the RTL both follow.
+
+Conventions
+-----------
+
+A pixel is 24 bits with red in bits 23:16, green in 15:8 and blue in 7:0.
+Within a pixel pair, bits 23:0 hold the even pixel (left) and bits 47:24 the
+odd pixel. Within a 96-bit frame-store word, pixel ``4j+i`` occupies bits
+``24i+23:24i``. All resets are active high inside the design (``*_rst``),
+asserted asynchronously and released synchronously by ``reset_sync``.
+
+A stream handshake uses ``valid`` and ``ready``. A transfer happens in a cycle
+where both are high. A port whose ``ready`` has no entry below never stalls.
+
+Geometry
+--------
+
+The panel geometry is fixed per build. The source geometry follows the
+matched mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Production
+     - CI
+   * - panel active (pixels x lines)
+     - 2560 x 1440
+     - 128 x 72
+   * - panel total (link clocks x lines)
+     - 680 x 1470
+     - 80 x 80
+   * - mode 1 (1080p) source active
+     - 1920 x 1080, 2 pixels per clock
+     - 96 x 54, 2 pixels per clock
+   * - mode 1 total (clocks x lines)
+     - 1100 x 1125
+     - 72 x 110
+   * - mode 2 (720p) source active
+     - 1280 x 720, 1 pixel per clock
+     - 64 x 36, 1 pixel per clock
+   * - mode 2 total (clocks x lines)
+     - 1650 x 750
+     - 108 x 73
+
+The CI frames keep the production ratios (3/4 and 1/2). Mode 1 in CI has 54
+lines and mode 2 has 36, so both end in a partial tile row (6 and 4 lines).
+The geometry reaches the RTL through parameters of ``scaler_top``.
+
+Phase arithmetic
+----------------
+
+Mode 1 has ``step = 12`` and mode 2 has ``step = 8`` (the later 1600x900 mode
+will use 10). The source position of output column ``x``, in 1/16 source
+pixel, is ::
+
+   pos = step * x + (step / 2) - 8
+
+which is ``12x - 2`` in mode 1 and ``8x - 4`` in mode 2. Rows use the same
+formula with the output line ``y``. The nearest source pixel and the signed
+phase are ::
+
+   n     = (pos + 8) >> 4          (arithmetic shift, floor)
+   delta = pos - 16 * n            (range -8 to 7)
+
+``n`` always lies within the source frame. A source coordinate outside the
+frame is clamped to the nearest edge pixel.
+
+Window and canonical orientation
+--------------------------------
+
+Both pixel paths of one output pixel read the 5x5 window
+``W[i][j] = src[clamp(ny - 2 + i)][clamp(nx - 2 + j)]`` for ``i, j`` in 0..4.
+The window is mirrored so that the sample always lies right of and below the
+centre pixel::
+
+   mx = (delta_x < 0)         my = (delta_y < 0)
+   u  = |delta_x|             v  = |delta_y|          (both 0..8)
+   M[r][c] = W[my ? 4 - r : r][mx ? 4 - c : c]
+
+In this canonical window ``E = M[2][2]`` is the nearest pixel, ``F = M[2][3]``,
+``H = M[3][2]`` and ``I = M[3][3]``. The rules below read rows and columns 1 to
+4 of ``M``, so all five rows and columns of ``W`` are used over the four
+mirror cases. Names such as ``M13`` mean ``M[1][3]``.
+
+The diagonal pairs are:
+
+* back pairs (``\``): M11-M22, M22-M33, M33-M44, M12-M23, M23-M34, M21-M32, M32-M43
+* forward pairs (``/``): M14-M23, M23-M32, M32-M41, M13-M22, M22-M31, M24-M33, M33-M42
+
+Color distance and luma
+-----------------------
+
+``d(p, q) = |pr - qr| + 2 |pg - qg| + |pb - qb|`` (0 to 1020, 10 bits).
+``s(p, q)`` is true when ``d(p, q) <= T``. ``Y(p) = pr + 2 pg + pb``.
+
+Directional interpolator
+------------------------
+
+::
+
+   gb = sum over back pairs of |Y(p) - Y(q)|
+   gf = sum over forward pairs of |Y(p) - Y(q)|
+
+   2 gb < gf  (edge along E-I):
+       u >= v:  wE = 16 (16 - u), wF = 16 (u - v), wH = 0,            wI = 16 v
+       u <  v:  wE = 16 (16 - v), wF = 0,           wH = 16 (v - u),  wI = 16 u
+   else 2 gf < gb  (edge along F-H):
+       wE = 16 (16 - u - v), wF = 16 u, wH = 16 v, wI = 0
+   else (bilinear):
+       wE = (16 - u)(16 - v), wF = u (16 - v), wH = (16 - u) v, wI = u v
+
+   P = (wE E + wF F + wH H + wI I + 128) >> 8      per channel
+
+The weights always add up to 256.
+
+Line-art rule network
+---------------------
+
+``T`` is ``RULE_THRESHOLD``. ::
+
+   wd_ei = (sum over back pairs of d) + d(E, I)
+   wd_fh = (sum over forward pairs of d) + d(F, H)
+
+The first rule that applies gives the output ``R``:
+
+1. no corner: ``s(E,F) or s(E,H) or not s(F,H)`` gives ``R = E``.
+2. square corner: ``s(E,M21) and s(E,M12) and s(F,M13) and s(H,M31)`` gives
+   ``R = E``.
+3. no diagonal: ``wd_fh >= wd_ei`` gives ``R = E``.
+4. corner cut. The edge runs along F-H, and its slope is taken from::
+
+      hz = s(H,M31) and s(F,M24)
+      vt = s(F,M13) and s(H,M42)
+      shallow (hz and not vt):  f = u + 2v - 12
+      steep   (vt and not hz):  f = 2u + v - 12
+      otherwise (45 degrees):   f = u + v - 8
+
+      t = clamp(f + 2, 0, 4)
+      S = (u >= v) ? F : H
+      R = (E (4 - t) + S t + 2) >> 2          per channel
+
+Tile classifier
+---------------
+
+Tiles are 8x8 source pixels. A frame has ``TW = Ws / 8`` tile columns and
+``TH = ceil(Hs / 8)`` tile rows. The last tile row holds ``h = Hs - 8 (TH - 1)``
+lines, which can be fewer than 8.
+
+Each pair of neighbouring pixels is counted in the tile of its second pixel:
+horizontal pairs ``(x, y)-(x+1, y)`` in the tile of ``(x, y)`` (the pair never
+leaves the line), vertical pairs ``(x, y-1)-(x, y)`` in the tile of ``(x, y)``
+for ``y >= 1``. A pair is a mid pair when
+``CLS_FLAT < d < CLS_EDGE``. ``n_mid`` counts the mid pairs of a tile
+(at most 127, 7 bits). When a tile row is closed::
+
+   thr    = (CLS_MID_MAX * h) >> 3
+   class  = (n_mid <= thr)                  1 = line art
+   weight = class ? 255 - min(255, 8 n_mid) : 0
+
+A tile row is closed after its last line, which is line ``8 ty + 7`` or the last
+active line of the frame. The map entry is ``{class, weight[7:0]}`` (9 bits) at
+address ``ty * TW + tx``.
+
+Blend weights
+-------------
+
+The weight of an output pixel is interpolated between tile centres, which lie
+at 3.5 source pixels from each tile corner (56 in 1/16 units). ::
+
+   tpos = pos - 56
+   t0   = tpos >> 7                (floor)
+   frac = (tpos >> 3) & 15
+   a = clamp(t0, 0, TW - 1),  b = clamp(t0 + 1, 0, TW - 1)
+
+Rows use the same formula with ``TH``. With the four tile weights
+``w_ta, w_tb`` (upper row) and ``w_ba, w_bb`` (lower row)::
+
+   top = w_ta (16 - fx) + w_tb fx
+   bot = w_ba (16 - fx) + w_bb fx
+   w   = (top (16 - fy) + bot fy + 128) >> 8
+
+The nominal tile centre is also used for a partial last tile row.
+
+Blender, color tables and OSD
+-----------------------------
+
+::
+
+   wl  = w + (w >> 7)                          (0 to 256)
+   BLEND_MODE 1 forces wl = 0 and BLEND_MODE 2 forces wl = 256
+   out = (wl R + (256 - wl) P + 128) >> 8      per channel
+   out = LUT_c[out_c]                          unless CONTROL.color_bypass
+
+The color tables hold 256 entries of 8 bits per channel and reset to the
+identity. The OSD is drawn last, over the color-corrected pixel, when
+``CONTROL.osd_enable`` is set. Characters are 8x16 font pixels, each drawn as
+2x2 panel pixels, so a character cell is 16x32 panel pixels. For a panel pixel
+``(x, y)`` inside the OSD window::
+
+   col  = (x - OSD_X) >> 4,   row = (y - OSD_Y) >> 5      (col < OSD_COLS, row < OSD_ROWS)
+   code = CHAR[row * 64 + col]
+   bits = FONT[code * 16 + (((y - OSD_Y) >> 1) & 15)]
+   on   = bits[7 - (((x - OSD_X) >> 1) & 7)]
+   out  = on ? OSD_FG : (OSD_BG_ENABLE ? OSD_BG : out)
+
+``OSD_X`` is a multiple of 4 (its two low bits are ignored).
+
+Output frames with no frame on display are black (all channels 0) before the
+OSD is drawn.
+
+Panel link mapping
+------------------
+
+Link ``l`` carries panel pixels ``x = 4k + l``. Each link clock period holds 7
+bit slots. The clock pair sends ``1100011`` in slot order. Data pair ``k`` of a
+link sends the 7-bit word ``D[k]`` in slot order ``D1 D0 D6 D5 D4 D3 D2``,
+which is the serial order of the customary 24-bit mapping::
+
+   D[0] = {G0, R5, R4, R3, R2, R1, R0}
+   D[1] = {B1, B0, G5, G4, G3, G2, G1}
+   D[2] = {DE, VS, HS, B5, B4, B3, B2}
+   D[3] = {0,  B7, B6, G7, G6, R7, R6}
+
+HS and VS are active high on the link. ``lvds_data[4l + k]`` is data pair
+``k`` of link ``l`` and ``lvds_clk[l]`` is its clock pair.
+
+Units and ports
+---------------
+
+Widths follow the production build. ``AW`` below is the 11-bit source line
+number and ``TAW`` the 15-bit tile-map address.
+
+clock_reset
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``osc_sys``, ``osc_panel``
+     - in
+     - 1
+     - 25 MHz and 30 MHz oscillators
+   * - ``reset_n``
+     - in
+     - 1
+     - board reset
+   * - ``src_clk``
+     - in
+     - 1
+     - source clock (after the global buffer)
+   * - ``core_clk``, ``mem_clk``, ``link_eclk``, ``pnl_clk``
+     - out
+     - 1
+     - generated clocks
+   * - ``soft_reset[3:0]``
+     - in
+     - 4
+     - core_clk pulses from CONTROL: src, core, mem, pnl
+   * - ``src_loss_reset``
+     - in
+     - 1
+     - core_clk level from the watchdog, resets the src_clk domain asynchronously
+   * - ``src_rst``, ``core_rst``, ``mem_rst``, ``pnl_rst``
+     - out
+     - 1
+     - synchronized domain resets
+   * - ``pll_locked``
+     - out
+     - 1
+     - both PLLs locked (core_clk)
+
+src_input
+~~~~~~~~~
+
+Captures the receiver bus in IOB registers, decodes DE, HS and VS, pairs 720p
+pixels, measures line and frame timing, and writes the input FIFO. The core
+side reads the FIFO and presents one stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``src_clk``, ``src_rst``
+     - in
+     - 1
+     - source domain
+   * - ``src_de``, ``src_hs``, ``src_vs``, ``src_data``
+     - in
+     - 1, 1, 1, 48
+     - pins (IOB registered inside)
+   * - ``pix_valid``
+     - out
+     - 1
+     - one pixel pair
+   * - ``pix_frame_start``, ``pix_line_start``
+     - out
+     - 1
+     - first pair of the frame, first pair of a line
+   * - ``pix_data``
+     - out
+     - 48
+     - pixel pair
+   * - ``frame_end``
+     - out
+     - 1
+     - one-cycle pulse at the leading edge of VS
+   * - ``frame_lines``
+     - out
+     - 11
+     - lines counted in the frame that ended, valid with ``frame_end``
+   * - ``mode``
+     - out
+     - 2
+     - matched mode: 0 none, 1 mode 1, 2 mode 2
+   * - ``src_lost``
+     - out
+     - 1
+     - level, source lost or mode changing
+   * - ``src_loss_reset``
+     - out
+     - 1
+     - to ``clock_reset``
+   * - ``fifo_overflow``
+     - out
+     - 1
+     - pulse, input FIFO full when a pair arrived
+
+Input FIFO entry (51 bits): ``{kind[1:0], frame_lines or unused, pixels}``.
+Kind 0 is a pair, 1 a pair that starts a line, 2 a pair that starts a frame,
+3 a frame end whose bits 10:0 hold the line count.
+
+tile_classifier
+~~~~~~~~~~~~~~~
+
+Consumes the pixel stream and writes map entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``pix_*``, ``mode``
+     - in
+     -
+     - stream from ``src_input``
+   * - ``map_we``
+     - out
+     - 1
+     - write one entry
+   * - ``map_addr``
+     - out
+     - 15
+     - ``ty * TW + tx``
+   * - ``map_data``
+     - out
+     - 9
+     - ``{class, weight}``
+   * - ``map_done``
+     - out
+     - 1
+     - pulse after the last entry of the frame is written
+   * - ``cls_flat``, ``cls_edge``, ``cls_mid_max``
+     - in
+     - 8, 10, 7
+     - registers
+
+tilemap_store
+~~~~~~~~~~~~~
+
+Three maps of 16 DP16KD (2048x9 each). The write port addresses the map of
+``write_buffer`` and the read side the map of ``read_buffer``. It returns one
+weight per lane, aligned with the lane pipeline (see ``scaler_core``).
+
+frame_store
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``mem_clk``, ``mem_rst``
+     - in
+     - 1
+     - SDRAM domain
+   * - ``sdram_*``
+     - out/inout
+     -
+     - SDRAM pins (IOB registered inside)
+   * - ``wr_*``
+     - in
+     -
+     - pixel stream in ``core_clk``, packed two pairs to a word
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - in, out
+     - 1
+     - line request
+   * - ``rd_req_buffer``, ``rd_req_line``, ``rd_req_words``, ``rd_req_tag``
+     - in
+     - 2, 11, 10, 4
+     - request fields
+   * - ``rd_data_valid``, ``rd_data_ready``
+     - out, in
+     - 1
+     - read words in request order
+   * - ``rd_data``, ``rd_data_tag``, ``rd_data_last``
+     - out
+     - 96, 4, 1
+     - word, its request tag, last word of the line
+   * - ``write_buffer``
+     - in
+     - 2
+     - from ``buffer_manager``
+   * - ``wr_frame_acked``
+     - out
+     - 1
+     - pulse when every word of the current frame has been written to the SDRAM
+   * - ``mem_ready``
+     - out
+     - 1
+     - initialization done, core_clk level
+
+The write FIFO holds 512 words. Writes take the next grant whenever the FIFO
+holds more than ``WRITE_URGENT`` words (256). Otherwise reads take priority.
+A grant lasts at least 64 words within one row or to the end of the line.
+
+buffer_manager
+~~~~~~~~~~~~~~
+
+Owns ``write``, ``latest`` and ``read`` and the mode of each buffer. Inputs
+are ``pix_frame_start`` (writer begins a frame), ``frame_end`` with
+``frame_lines``, ``mode``, ``wr_frame_acked``, ``map_done``,
+``output_frame_start`` and ``src_lost``. A frame completes when its frame end
+has arrived with ``frame_lines`` equal to the mode's active lines, every word
+is acknowledged and the map is written, in any order. A frame start, loss or
+mode change before that discards it. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
+``read_mode`` (latched with ``read``) and the counters ``frames_in``,
+``frames_dropped``, ``frames_repeated``. Where ``frame_complete`` and
+``output_frame_start`` fall in one cycle, the frame start is applied first.
+Loss sets ``latest`` to none, so black is shown from the next output frame
+start until a frame completed after the loss is available.
+
+scaler_core
+~~~~~~~~~~~
+
+Window buffers, the four interpolator lanes, the four rule lanes, the tile-map
+read and the blender. Per output frame it latches ``read_buffer``,
+``read_valid`` and ``read_mode`` at ``output_frame_start``, requests the source
+lines of the frame from ``frame_store``, and writes four pixels per cycle into
+the output FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1
+     - four pixels, written to all four output FIFOs together
+   * - ``out_pixels``
+     - out
+     - 96
+     - lane ``l`` in bits ``24l+23:24l``
+   * - ``out_sof``
+     - out
+     - 1
+     - first four pixels of an output frame
+   * - ``output_frame_start``
+     - out
+     - 1
+     - pulse when the core begins an output frame
+   * - host memory port
+     - in/out
+     -
+     - OSD character and font RAM, color tables (see register map)
+
+interp_lane and rule_lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane takes the mirrored 4x4 block ``M[1..4][1..4]`` (16 pixels, 384 bits,
+``M[r][c]`` at bits ``24 (4 (r-1) + (c-1)) + 23 : ...``), ``u`` and ``v``
+(4 bits each) and, for the rule lane, ``T`` (10 bits). ``interp_lane`` returns
+``P`` and ``rule_lane`` returns ``R``, each a pixel, with a fixed latency given
+by a parameter ``LATENCY`` of the module. Both have ``in_valid`` and
+``out_valid`` and never stall.
+
+panel_out
+~~~~~~~~~
+
+Four output FIFOs (``core_clk`` to ``pnl_clk``, 512 entries of
+``{sof, pixel[23:0]}``), the panel timing generator, the 20 ODDR71B
+serializers and the panel power sequencer.
+
+host_port
+~~~~~~~~~
+
+SPI slave sampled in ``core_clk``, register file, status, interrupt, and the
+memory port to ``scaler_core``.
+
+Register map
+------------
+
+SPI frames are MSB first in mode 0 with ``spi_cs_n`` low for the whole
+transaction. The first 16 bits are ``{read, address[14:0]}``. A write follows
+with 16-bit data words, and the address increments after each word. A read
+has 8 turnaround bits after the address, during which MISO is 0, then 16-bit
+words with the address incrementing. Registers are 16 bits wide. Memories
+return and take their data in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - R
+     - 0x5CA1
+     - device identifier
+   * - 0x0001
+     - VERSION
+     - R
+     - 0x0100
+     - design version
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0x0011
+     - bit 0 output_enable, 1 osd_enable, 2 color_bypass, 3 force_black, 4 panel_power, 8..11 soft resets of src, core, mem and pnl (self-clearing)
+   * - 0x0003
+     - STATUS
+     - R
+     -
+     - bit 0 locked, 2:1 mode, 3 read_valid, 4 pll_locked, 5 mem_ready, 6 panel_on, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
+   * - 0x0004
+     - ERROR
+     - RW1C
+     - 0
+     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 mode change, 5 frame discarded
+   * - 0x0005
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
+   * - 0x0006
+     - FRAMES_IN
+     - R
+     - 0
+     - completed source frames (wraps)
+   * - 0x0007
+     - FRAMES_DROPPED
+     - R
+     - 0
+     - frames replaced in ``latest`` before display
+   * - 0x0008
+     - FRAMES_REPEATED
+     - R
+     - 0
+     - output frames that repeated their frame
+   * - 0x0009
+     - LINE_CLOCKS
+     - R
+     -
+     - measured clocks per source line
+   * - 0x000A
+     - FRAME_LINES
+     - R
+     -
+     - measured active lines of the last source frame
+   * - 0x0010 to 0x0017
+     - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
+     - RW
+     - panel default
+     - panel timing in link clocks and lines
+   * - 0x0020
+     - RULE_THRESHOLD
+     - RW
+     - 48
+     - ``T`` of the rule network (10 bits)
+   * - 0x0021
+     - CLS_FLAT
+     - RW
+     - 2
+     - classifier flat limit (8 bits)
+   * - 0x0022
+     - CLS_EDGE
+     - RW
+     - 64
+     - classifier edge limit (10 bits)
+   * - 0x0023
+     - CLS_MID_MAX
+     - RW
+     - 12
+     - mid pairs allowed in a line-art 8x8 tile (7 bits)
+   * - 0x0024
+     - BLEND_MODE
+     - RW
+     - 0
+     - 0 tile map, 1 interpolator only, 2 rule network only
+   * - 0x0030 to 0x0036
+     - OSD_X, OSD_Y, OSD_COLS, OSD_ROWS, OSD_FG_RG, OSD_FG_B_BG_R, OSD_BG_GB
+     - RW
+     - 0
+     - OSD window and colors
+   * - 0x0037
+     - OSD_BG_ENABLE
+     - RW
+     - 0
+     - bit 0
+   * - 0x0040 to 0x0043
+     - PWR_T1, PWR_T2, PWR_T3, PWR_T4
+     - RW
+     - see panel_out
+     - panel power sequence delays in units of 65536 link clocks
+   * - 0x1000 to 0x17FF
+     - CHAR
+     - RW
+     - 0
+     - OSD character codes (8 bits)
+   * - 0x2000 to 0x2FFF
+     - FONT
+     - RW
+     - 0
+     - OSD font rows (8 bits)
+   * - 0x3000 to 0x32FF
+     - LUT
+     - RW
+     - identity
+     - color tables, red at 0x3000, green 0x3100, blue 0x3200
+
+Model file formats
+------------------
+
+Frames are binary PPM (P6, maxval 255). The model writes, for each scene,
+the source frame, the tile map (text, one line per tile row, each entry as
+three hex digits ``{class, weight}``), the interpolator and rule outputs and
+the expected panel frame. Scene descriptions are JSON files in
+``tests/cases/``.

@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+# usage: flow/pnr.sh NETLIST LPF SEED OUTDIR
+set -uo pipefail
+netlist=$1 lpf=$2 seed=$3 out=$4
+mkdir -p "$out"
+
+start=$SECONDS
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$netlist" --lpf "$lpf" --seed "$seed" --placer static \
+    --report "$out/report.json" --write "$out/routed.json" \
+    --textcfg "$out/scaler.config" -l "$out/pnr.log" > /dev/null 2>&1
+status=$?
+echo "$status" > "$out/exit_status"
+echo "$((SECONDS - start))" > "$out/seconds"
+exit 0

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# usage: flow/synth.sh OUTDIR CI(0|1) file.v...
+set -euo pipefail
+out=$1 ci=$2
+shift 2
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+yosys -q -l "$out/synth.log" -p "
+read_verilog -DSYNTHESIS $*
+hierarchy -check -top scaler_top -chparam CI $ci
+synth_ecp5 -nowidelut -noflatten -top scaler_top
+tee -q -o $out/stat.txt stat
+flatten
+opt_clean
+tee -q -o $out/stat_flat.txt stat
+write_json $out/scaler_top.json
+write_verilog -noattr $out/scaler_top_netlist.v
+"
+
+grep -A40 "=== design hierarchy ===" "$out/stat.txt" | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4" | head -n 12

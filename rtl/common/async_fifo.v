@@ -1,0 +1,80 @@
+module async_fifo #(
+    parameter WIDTH = 8,
+    parameter ADDR_BITS = 9
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_en,
+    input  wire [WIDTH-1:0] wr_data,
+    output wire             wr_full,
+    output wire [ADDR_BITS:0] wr_level,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    input  wire             rd_en,
+    output wire [WIDTH-1:0] rd_data,
+    output wire             rd_empty,
+    output wire [ADDR_BITS:0] rd_level
+);
+
+    // Pointers start from their configuration value and are never reset, so
+    // a Gray pointer never jumps under the other side's synchronizer. A reset
+    // of the write side blocks writes, and a reset of the read side discards
+    // the contents by moving the read pointer up to the write pointer.
+
+    localparam DEPTH = 1 << ADDR_BITS;
+
+    reg [WIDTH-1:0] storage [0:DEPTH-1];
+
+    reg [ADDR_BITS:0] wr_bin = 0;
+    reg [ADDR_BITS:0] wr_gray = 0;
+    reg [ADDR_BITS:0] rd_bin = 0;
+    reg [ADDR_BITS:0] rd_gray = 0;
+    wire [ADDR_BITS:0] rd_gray_at_wr;
+    wire [ADDR_BITS:0] wr_gray_at_rd;
+
+    function [ADDR_BITS:0] gray_to_bin(input [ADDR_BITS:0] gray);
+        integer i;
+        begin
+            gray_to_bin[ADDR_BITS] = gray[ADDR_BITS];
+            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
+                gray_to_bin[i] = gray_to_bin[i+1] ^ gray[i];
+        end
+    endfunction
+
+    sync_bits #(.WIDTH(ADDR_BITS + 1)) rd_to_wr (.clk(wr_clk), .in(rd_gray), .out(rd_gray_at_wr));
+    sync_bits #(.WIDTH(ADDR_BITS + 1)) wr_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_at_rd));
+
+    // write side
+    wire [ADDR_BITS:0] rd_bin_at_wr = gray_to_bin(rd_gray_at_wr);
+    wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
+    assign wr_level = wr_bin - rd_bin_at_wr;
+    assign wr_full = wr_rst || wr_level[ADDR_BITS];
+    wire wr_push = wr_en && !wr_full;
+
+    always @(posedge wr_clk) begin
+        if (wr_push) begin
+            storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+            wr_bin  <= wr_bin_next;
+            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+        end
+    end
+
+    // read side
+    wire [ADDR_BITS:0] wr_bin_at_rd = gray_to_bin(wr_gray_at_rd);
+    assign rd_level = wr_bin_at_rd - rd_bin;
+    assign rd_empty = rd_rst || (rd_level == 0);
+    wire rd_pop = rd_en && !rd_empty;
+    wire [ADDR_BITS:0] rd_bin_next = rd_rst ? wr_bin_at_rd : rd_bin + rd_pop;
+
+    // first-word fall-through: the output shows the head entry
+    reg [WIDTH-1:0] head;
+    always @(posedge rd_clk) begin
+        rd_bin  <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+        head    <= storage[rd_bin_next[ADDR_BITS-1:0]];
+    end
+
+    assign rd_data = head;
+
+endmodule
