@@ -153,12 +153,13 @@ Tiles are 8x8 source pixels. A frame has ``TW = Ws / 8`` tile columns and
 ``TH = ceil(Hs / 8)`` tile rows. The last tile row holds ``h = Hs - 8 (TH - 1)``
 lines, which can be fewer than 8.
 
-Each pair of neighbouring pixels is counted in the tile of its second pixel:
+Each pair of neighbouring pixels is counted in the tile of pixel ``(x, y)``:
 horizontal pairs ``(x, y)-(x+1, y)`` in the tile of ``(x, y)`` (the pair never
 leaves the line), vertical pairs ``(x, y-1)-(x, y)`` in the tile of ``(x, y)``
 for ``y >= 1``. A pair is a mid pair when
 ``CLS_FLAT < d < CLS_EDGE``. ``n_mid`` counts the mid pairs of a tile
-(at most 127, 7 bits). When a tile row is closed::
+(at most 128, 8 bits). The classifier registers are taken at the first pair
+of each frame. When a tile row is closed::
 
    thr    = (CLS_MID_MAX * h) >> 3
    class  = (n_mid <= thr)                  1 = line art
@@ -338,10 +339,27 @@ side reads the FIFO and presents one stream.
      - out
      - 1
      - pulse, input FIFO full when a pair arrived
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1
+     - core domain
+   * - ``loss_event``
+     - out
+     - 1
+     - pulse when a lock is lost
+   * - ``mode_change``
+     - out
+     - 1
+     - pulse at a relock into another mode than before the loss
+   * - ``line_clocks``
+     - out
+     - 12
+     - measured clocks per source line
 
-Input FIFO entry (51 bits): ``{kind[1:0], frame_lines or unused, pixels}``.
-Kind 0 is a pair, 1 a pair that starts a line, 2 a pair that starts a frame,
-3 a frame end whose bits 10:0 hold the line count.
+Input FIFO entry (51 bits): bits 50:49 hold the kind, bit 48 is zero and bits
+47:0 the pixel pair. Kind 0 is a pair, 1 a pair that starts a line, 2 a pair
+that starts a frame (and its first line), 3 a frame end whose bits 10:0 hold
+the line count. ``pix_line_start`` is also high with ``pix_frame_start``.
 
 tile_classifier
 ~~~~~~~~~~~~~~~
@@ -502,8 +520,12 @@ Each lane takes the mirrored 4x4 block ``M[1..4][1..4]`` (16 pixels, 384 bits,
 ``M[r][c]`` at bits ``24 (4 (r-1) + (c-1)) + 23 : ...``), ``u`` and ``v``
 (4 bits each) and, for the rule lane, ``T`` (10 bits). ``interp_lane`` returns
 ``P`` and ``rule_lane`` returns ``R``, each a pixel, with a fixed latency given
-by a parameter ``LATENCY`` of the module. Both have ``in_valid`` and
-``out_valid`` and never stall.
+by a parameter ``LATENCY`` of the module (at least 8 for the rule lane and 9
+for the interpolator, a larger value adds output registers). Both have ``rst``
+(clears the valid pipeline only), ``in_valid``, ``out_valid`` and a sideband
+``in_tag`` to ``out_tag`` of ``TAG_WIDTH`` bits with the same latency, and
+never stall. ``u`` and ``v`` never exceed 8, and the output for larger values
+is undefined. ``out_pixel`` is meaningful only with ``out_valid``.
 
 panel_out
 ~~~~~~~~~
@@ -560,7 +582,7 @@ return and take their data in the low bits.
      - ERROR
      - RW1C
      - 0
-     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 mode change, 5 frame discarded
+     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded
    * - 0x0005
      - IRQ_ENABLE
      - RW

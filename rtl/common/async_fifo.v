@@ -46,10 +46,12 @@ module async_fifo #(
     sync_bits #(.WIDTH(ADDR_BITS + 1)) wr_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_at_rd));
 
     // write side
-    wire [ADDR_BITS:0] rd_bin_at_wr = gray_to_bin(rd_gray_at_wr);
+    reg  [ADDR_BITS:0] rd_bin_at_wr = 0;
     wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
+    always @(posedge wr_clk)
+        rd_bin_at_wr <= gray_to_bin(rd_gray_at_wr);
     assign wr_level = wr_bin - rd_bin_at_wr;
-    assign wr_full = wr_rst || wr_level[ADDR_BITS];
+    assign wr_full = wr_rst || (wr_bin == {~rd_bin_at_wr[ADDR_BITS], rd_bin_at_wr[ADDR_BITS-1:0]});
     wire wr_push = wr_en && !wr_full;
 
     always @(posedge wr_clk) begin
@@ -61,9 +63,11 @@ module async_fifo #(
     end
 
     // read side
-    wire [ADDR_BITS:0] wr_bin_at_rd = gray_to_bin(wr_gray_at_rd);
+    reg [ADDR_BITS:0] wr_bin_at_rd = 0;
+    always @(posedge rd_clk)
+        wr_bin_at_rd <= gray_to_bin(wr_gray_at_rd);
     assign rd_level = wr_bin_at_rd - rd_bin;
-    assign rd_empty = rd_rst || (rd_level == 0);
+    assign rd_empty = rd_rst || (wr_bin_at_rd == rd_bin);
     wire rd_pop = rd_en && !rd_empty;
     wire [ADDR_BITS:0] rd_bin_next = rd_rst ? wr_bin_at_rd : rd_bin + rd_pop;
 
