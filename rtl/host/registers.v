@@ -1,0 +1,270 @@
+module registers #(
+    parameter [15:0] H_TOTAL = 680,
+    parameter [15:0] H_ACTIVE = 640,
+    parameter [15:0] H_SYNC_START = 648,
+    parameter [15:0] H_SYNC_END = 656,
+    parameter [15:0] V_TOTAL = 1470,
+    parameter [15:0] V_ACTIVE = 1440,
+    parameter [15:0] V_SYNC_START = 1443,
+    parameter [15:0] V_SYNC_END = 1448,
+    parameter [15:0] PWR_T1 = 5,
+    parameter [15:0] PWR_T2 = 184,
+    parameter [15:0] PWR_T3 = 184,
+    parameter [15:0] PWR_T4 = 10
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        bus_write,
+    input  wire        bus_read,
+    input  wire [14:0] bus_addr,
+    input  wire [15:0] bus_wdata,
+    output reg  [15:0] bus_rdata = 16'd0,
+    output reg         bus_rvalid = 1'b0,
+
+    output reg         output_enable = 1'b1,
+    output reg         osd_enable = 1'b0,
+    output reg         color_bypass = 1'b0,
+    output reg         force_black = 1'b0,
+    output reg         panel_power = 1'b1,
+    output reg  [3:0]  soft_reset = 4'd0,
+    output reg  [15:0] h_total = H_TOTAL,
+    output reg  [15:0] h_active = H_ACTIVE,
+    output reg  [15:0] h_sync_start = H_SYNC_START,
+    output reg  [15:0] h_sync_end = H_SYNC_END,
+    output reg  [15:0] v_total = V_TOTAL,
+    output reg  [15:0] v_active = V_ACTIVE,
+    output reg  [15:0] v_sync_start = V_SYNC_START,
+    output reg  [15:0] v_sync_end = V_SYNC_END,
+    output reg  [9:0]  rule_threshold = 10'd48,
+    output reg  [7:0]  cls_flat = 8'd2,
+    output reg  [9:0]  cls_edge = 10'd64,
+    output reg  [6:0]  cls_mid_max = 7'd12,
+    output reg  [1:0]  blend_mode = 2'd0,
+    output reg  [15:0] osd_x = 16'd0,
+    output reg  [15:0] osd_y = 16'd0,
+    output reg  [15:0] osd_cols = 16'd0,
+    output reg  [15:0] osd_rows = 16'd0,
+    output reg  [15:0] osd_fg_rg = 16'd0,
+    output reg  [15:0] osd_fg_b_bg_r = 16'd0,
+    output reg  [15:0] osd_bg_gb = 16'd0,
+    output reg         osd_bg_enable = 1'b0,
+    output reg  [15:0] pwr_t1 = PWR_T1,
+    output reg  [15:0] pwr_t2 = PWR_T2,
+    output reg  [15:0] pwr_t3 = PWR_T3,
+    output reg  [15:0] pwr_t4 = PWR_T4,
+
+    input  wire        locked,
+    input  wire [1:0]  mode,
+    input  wire        read_valid,
+    input  wire        pll_locked,
+    input  wire        mem_ready,
+    input  wire        panel_on,
+    input  wire [1:0]  read_buffer,
+    input  wire [1:0]  latest_buffer,
+    input  wire [1:0]  write_buffer,
+    input  wire [15:0] frames_in,
+    input  wire [15:0] frames_dropped,
+    input  wire [15:0] frames_repeated,
+    input  wire [11:0] line_clocks,
+    input  wire [10:0] frame_lines,
+
+    input  wire        output_underflow,
+    input  wire        input_overflow,
+    input  wire        write_overflow,
+    input  wire        source_lost,
+    input  wire        mode_change,
+    input  wire        frame_discarded,
+    output reg         irq_n = 1'b1,
+
+    output reg         mem_wr = 1'b0,
+    output reg         mem_rd = 1'b0,
+    output reg  [14:0] mem_addr = 15'd0,
+    output reg  [15:0] mem_wdata = 16'd0,
+    input  wire [15:0] mem_rdata,
+    input  wire        mem_rvalid
+);
+
+    reg [5:0] error = 6'd0;
+    reg [5:0] irq_enable = 6'd0;
+    reg       memory_pending = 1'b0;
+
+    wire [5:0] events = {frame_discarded, mode_change, source_lost, write_overflow,
+                         input_overflow, output_underflow};
+
+    // CHAR, FONT and LUT windows go to the core
+    wire in_memory = (bus_addr[14:11] == 4'b0010) ||
+                     (bus_addr[14:12] == 3'b010) ||
+                     (bus_addr[14:10] == 5'b01100 && bus_addr[9:8] != 2'b11);
+
+    // register file
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            output_enable  <= 1'b1;
+            osd_enable     <= 1'b0;
+            color_bypass   <= 1'b0;
+            force_black    <= 1'b0;
+            panel_power    <= 1'b1;
+            soft_reset     <= 4'd0;
+            error          <= 6'd0;
+            irq_enable     <= 6'd0;
+            h_total        <= H_TOTAL;
+            h_active       <= H_ACTIVE;
+            h_sync_start   <= H_SYNC_START;
+            h_sync_end     <= H_SYNC_END;
+            v_total        <= V_TOTAL;
+            v_active       <= V_ACTIVE;
+            v_sync_start   <= V_SYNC_START;
+            v_sync_end     <= V_SYNC_END;
+            rule_threshold <= 10'd48;
+            cls_flat       <= 8'd2;
+            cls_edge       <= 10'd64;
+            cls_mid_max    <= 7'd12;
+            blend_mode     <= 2'd0;
+            osd_x          <= 16'd0;
+            osd_y          <= 16'd0;
+            osd_cols       <= 16'd0;
+            osd_rows       <= 16'd0;
+            osd_fg_rg      <= 16'd0;
+            osd_fg_b_bg_r  <= 16'd0;
+            osd_bg_gb      <= 16'd0;
+            osd_bg_enable  <= 1'b0;
+            pwr_t1         <= PWR_T1;
+            pwr_t2         <= PWR_T2;
+            pwr_t3         <= PWR_T3;
+            pwr_t4         <= PWR_T4;
+            irq_n          <= 1'b1;
+        end else begin
+            soft_reset <= 4'd0;
+
+            // an event in the cycle of a clearing write still sets its bit
+            if (bus_write && bus_addr == 15'h0004)
+                error <= (error & ~bus_wdata[5:0]) | events;
+            else
+                error <= error | events;
+
+            irq_n <= ~|(error & irq_enable);
+
+            if (bus_write) begin
+                case (bus_addr)
+                    15'h0002: begin
+                        output_enable <= bus_wdata[0];
+                        osd_enable    <= bus_wdata[1];
+                        color_bypass  <= bus_wdata[2];
+                        force_black   <= bus_wdata[3];
+                        panel_power   <= bus_wdata[4];
+                        soft_reset    <= bus_wdata[11:8];
+                    end
+                    15'h0005: irq_enable     <= bus_wdata[5:0];
+                    15'h0010: h_total        <= bus_wdata;
+                    15'h0011: h_active       <= bus_wdata;
+                    15'h0012: h_sync_start   <= bus_wdata;
+                    15'h0013: h_sync_end     <= bus_wdata;
+                    15'h0014: v_total        <= bus_wdata;
+                    15'h0015: v_active       <= bus_wdata;
+                    15'h0016: v_sync_start   <= bus_wdata;
+                    15'h0017: v_sync_end     <= bus_wdata;
+                    15'h0020: rule_threshold <= bus_wdata[9:0];
+                    15'h0021: cls_flat       <= bus_wdata[7:0];
+                    15'h0022: cls_edge       <= bus_wdata[9:0];
+                    15'h0023: cls_mid_max    <= bus_wdata[6:0];
+                    15'h0024: blend_mode     <= bus_wdata[1:0];
+                    15'h0030: osd_x          <= bus_wdata;
+                    15'h0031: osd_y          <= bus_wdata;
+                    15'h0032: osd_cols       <= bus_wdata;
+                    15'h0033: osd_rows       <= bus_wdata;
+                    15'h0034: osd_fg_rg      <= bus_wdata;
+                    15'h0035: osd_fg_b_bg_r  <= bus_wdata;
+                    15'h0036: osd_bg_gb      <= bus_wdata;
+                    15'h0037: osd_bg_enable  <= bus_wdata[0];
+                    15'h0040: pwr_t1         <= bus_wdata;
+                    15'h0041: pwr_t2         <= bus_wdata;
+                    15'h0042: pwr_t3         <= bus_wdata;
+                    15'h0043: pwr_t4         <= bus_wdata;
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // read data
+    reg [15:0] register_value;
+
+    always @(*) begin
+        case (bus_addr)
+            15'h0000: register_value = 16'h5CA1;
+            15'h0001: register_value = 16'h0100;
+            15'h0002: register_value = {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable};
+            15'h0003: register_value = {2'd0, write_buffer, latest_buffer, read_buffer, 1'b0, panel_on,
+                                        mem_ready, pll_locked, read_valid, mode, locked};
+            15'h0004: register_value = {10'd0, error};
+            15'h0005: register_value = {10'd0, irq_enable};
+            15'h0006: register_value = frames_in;
+            15'h0007: register_value = frames_dropped;
+            15'h0008: register_value = frames_repeated;
+            15'h0009: register_value = {4'd0, line_clocks};
+            15'h000A: register_value = {5'd0, frame_lines};
+            15'h0010: register_value = h_total;
+            15'h0011: register_value = h_active;
+            15'h0012: register_value = h_sync_start;
+            15'h0013: register_value = h_sync_end;
+            15'h0014: register_value = v_total;
+            15'h0015: register_value = v_active;
+            15'h0016: register_value = v_sync_start;
+            15'h0017: register_value = v_sync_end;
+            15'h0020: register_value = {6'd0, rule_threshold};
+            15'h0021: register_value = {8'd0, cls_flat};
+            15'h0022: register_value = {6'd0, cls_edge};
+            15'h0023: register_value = {9'd0, cls_mid_max};
+            15'h0024: register_value = {14'd0, blend_mode};
+            15'h0030: register_value = osd_x;
+            15'h0031: register_value = osd_y;
+            15'h0032: register_value = osd_cols;
+            15'h0033: register_value = osd_rows;
+            15'h0034: register_value = osd_fg_rg;
+            15'h0035: register_value = osd_fg_b_bg_r;
+            15'h0036: register_value = osd_bg_gb;
+            15'h0037: register_value = {15'd0, osd_bg_enable};
+            15'h0040: register_value = pwr_t1;
+            15'h0041: register_value = pwr_t2;
+            15'h0042: register_value = pwr_t3;
+            15'h0043: register_value = pwr_t4;
+            default:  register_value = 16'd0;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bus_rdata      <= 16'd0;
+            bus_rvalid     <= 1'b0;
+            memory_pending <= 1'b0;
+            mem_wr         <= 1'b0;
+            mem_rd         <= 1'b0;
+        end else begin
+            bus_rvalid <= 1'b0;
+            mem_wr     <= bus_write && in_memory;
+            mem_rd     <= bus_read && in_memory;
+
+            if (bus_read && !in_memory) begin
+                bus_rvalid <= 1'b1;
+                bus_rdata  <= register_value;
+            end else if (memory_pending && mem_rvalid) begin
+                bus_rvalid <= 1'b1;
+                bus_rdata  <= mem_rdata;
+            end
+
+            if (bus_read && in_memory)
+                memory_pending <= 1'b1;
+            else if (mem_rvalid)
+                memory_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (bus_write || bus_read) begin
+            mem_addr  <= bus_addr;
+            mem_wdata <= bus_wdata;
+        end
+    end
+
+endmodule

@@ -1,0 +1,300 @@
+module src_input #(
+    parameter MODE1_TOTAL_CLOCKS = 1100,
+    parameter MODE1_ACTIVE_CLOCKS = 960,
+    parameter MODE1_TOTAL_LINES = 1125,
+    parameter MODE2_TOTAL_CLOCKS = 1650,
+    parameter MODE2_ACTIVE_CLOCKS = 1280,
+    parameter MODE2_TOTAL_LINES = 750,
+    parameter LINE_MARGIN = 32,
+    parameter FRAME_MARGIN = 4,
+    parameter CLOCK_TIMEOUT = 32,
+    parameter RELEASE_CYCLES = 256,
+    parameter IOB_REGISTERS = 1
+) (
+    input  wire        src_clk,
+    input  wire        src_rst,
+    input  wire        src_de,
+    input  wire        src_hs,
+    input  wire        src_vs,
+    input  wire [47:0] src_data,
+
+    input  wire        core_clk,
+    input  wire        core_rst,
+    output reg         pix_valid = 1'b0,
+    output reg         pix_frame_start = 1'b0,
+    output reg         pix_line_start = 1'b0,
+    output reg  [47:0] pix_data = 48'd0,
+    output reg         frame_end = 1'b0,
+    output reg  [10:0] frame_lines = 11'd0,
+    output wire [1:0]  mode,
+    output wire        src_lost,
+    output wire        src_loss_reset,
+    output wire        loss_event,
+    output wire        mode_change,
+    output reg  [11:0] line_clocks = 12'd0,
+    output wire        fifo_overflow
+);
+
+    localparam [1:0] KIND_PAIR = 2'd0;
+    localparam [1:0] KIND_LINE = 2'd1;
+    localparam [1:0] KIND_FRAME = 2'd2;
+    localparam [1:0] KIND_END = 2'd3;
+
+    // pin registers, packed into IOLOGIC
+    wire        de_pin;
+    wire        hs_pin;
+    wire        vs_pin;
+    wire [47:0] data_pin;
+
+    pin_register #(.WIDTH(51), .IOB(IOB_REGISTERS)) pins (
+        .clk(src_clk),
+        .d({src_de, src_hs, src_vs, src_data}),
+        .q({de_pin, hs_pin, vs_pin, data_pin})
+    );
+
+    // sync decode
+    reg        hs_held = 1'b0;
+    reg        vs_held = 1'b0;
+    reg        de_measure = 1'b0;
+    reg        line_start = 1'b0;
+    reg        frame_start = 1'b0;
+    reg        active_start = 1'b0;
+    reg [47:0] data_measure = 48'd0;
+
+    always @(posedge src_clk) begin
+        hs_held      <= hs_pin;
+        vs_held      <= vs_pin;
+        de_measure   <= de_pin;
+        line_start   <= hs_pin && !hs_held;
+        frame_start  <= vs_pin && !vs_held;
+        active_start <= de_pin && !de_measure;
+        data_measure <= data_pin;
+    end
+
+    wire [1:0]  src_mode;
+    wire        src_mismatch;
+    wire        src_overrun;
+    wire [11:0] measured_clocks;
+    wire        measured_toggle;
+
+    mode_detect #(
+        .MODE1_TOTAL_CLOCKS(MODE1_TOTAL_CLOCKS),
+        .MODE1_ACTIVE_CLOCKS(MODE1_ACTIVE_CLOCKS),
+        .MODE1_TOTAL_LINES(MODE1_TOTAL_LINES),
+        .MODE2_TOTAL_CLOCKS(MODE2_TOTAL_CLOCKS),
+        .MODE2_ACTIVE_CLOCKS(MODE2_ACTIVE_CLOCKS),
+        .MODE2_TOTAL_LINES(MODE2_TOTAL_LINES),
+        .LINE_MARGIN(LINE_MARGIN),
+        .FRAME_MARGIN(FRAME_MARGIN)
+    ) detect (
+        .clk(src_clk),
+        .rst(src_rst),
+        .de(de_measure),
+        .line_start(line_start),
+        .frame_start(frame_start),
+        .active_start(active_start),
+        .mode(src_mode),
+        .mismatch(src_mismatch),
+        .overrun(src_overrun),
+        .line_clocks(measured_clocks),
+        .line_toggle(measured_toggle)
+    );
+
+    // The writer sees each sync edge one cycle after the detector, so a mode
+    // matched on the line that begins with the VS edge already opens that frame.
+    reg        de_write = 1'b0;
+    reg        frame_write = 1'b0;
+    reg        active_write = 1'b0;
+    reg [47:0] data_write = 48'd0;
+
+    always @(posedge src_clk) begin
+        de_write     <= de_measure;
+        frame_write  <= frame_start;
+        active_write <= active_start;
+        data_write   <= data_measure;
+    end
+
+    // pairing and markers
+    reg        frame_open = 1'b0;
+    reg        frame_pending = 1'b0;
+    reg        frame_written = 1'b0;
+    reg        line_pending = 1'b0;
+    reg        odd_phase = 1'b0;
+    reg [23:0] even_pixel = 24'd0;
+    reg [10:0] lines_written = 11'd0;
+
+    reg        fifo_write = 1'b0;
+    reg [50:0] fifo_entry = 51'd0;
+    reg        overflow_pulse = 1'b0;
+    wire       fifo_full;
+
+    wire pair_ready = frame_open && de_write && (src_mode == 2'd1 || odd_phase);
+    wire first_of_line = line_pending || active_write;
+    wire [47:0] pair = (src_mode == 2'd1) ? data_write : {data_write[23:0], even_pixel};
+
+    always @(posedge src_clk or posedge src_rst) begin
+        if (src_rst) begin
+            frame_open     <= 1'b0;
+            frame_pending  <= 1'b0;
+            frame_written  <= 1'b0;
+            line_pending   <= 1'b0;
+            odd_phase      <= 1'b0;
+            lines_written  <= 11'd0;
+            fifo_write     <= 1'b0;
+            fifo_entry     <= 51'd0;
+            overflow_pulse <= 1'b0;
+        end else begin
+            fifo_write     <= 1'b0;
+            overflow_pulse <= fifo_write && fifo_full;
+
+            if (src_mode == 2'd2 && de_write)
+                odd_phase <= !odd_phase;
+            else
+                odd_phase <= 1'b0;
+
+            if (frame_write) begin
+                if (frame_open && frame_written) begin
+                    fifo_write <= 1'b1;
+                    fifo_entry <= {KIND_END, 38'd0, lines_written};
+                end
+                frame_open    <= (src_mode != 2'd0);
+                frame_pending <= 1'b1;
+                frame_written <= 1'b0;
+                line_pending  <= 1'b0;
+                lines_written <= 11'd0;
+            end else if (pair_ready) begin
+                fifo_write    <= 1'b1;
+                fifo_entry    <= {frame_pending ? KIND_FRAME : first_of_line ? KIND_LINE : KIND_PAIR, 1'b0, pair};
+                frame_pending <= 1'b0;
+                frame_written <= 1'b1;
+                line_pending  <= 1'b0;
+                if (first_of_line)
+                    lines_written <= lines_written + 1'b1;
+            end else if (active_write) begin
+                line_pending <= 1'b1;
+            end
+
+            if (src_mode == 2'd0 || src_mismatch || src_overrun)
+                frame_open <= 1'b0;
+        end
+    end
+
+    always @(posedge src_clk)
+        if (de_write && !odd_phase)
+            even_pixel <= data_write[23:0];
+
+    // activity for the watchdog, never reset
+    reg [2:0] alive_count = 3'd0;
+    always @(posedge src_clk)
+        alive_count <= alive_count + 1'b1;
+
+    // input FIFO
+    wire [50:0] head;
+    wire        empty;
+    wire [9:0]  unused_wr_level;
+    wire [9:0]  unused_rd_level;
+
+    async_fifo #(.WIDTH(51), .ADDR_BITS(9)) fifo (
+        .wr_clk(src_clk),
+        .wr_rst(src_rst),
+        .wr_en(fifo_write),
+        .wr_data(fifo_entry),
+        .wr_full(fifo_full),
+        .wr_level(unused_wr_level),
+        .rd_clk(core_clk),
+        .rd_rst(core_rst),
+        .rd_en(1'b1),
+        .rd_data(head),
+        .rd_empty(empty),
+        .rd_level(unused_rd_level)
+    );
+
+    pulse_sync overflow_sync (
+        .src_clk(src_clk),
+        .src_pulse(overflow_pulse),
+        .dst_clk(core_clk),
+        .dst_pulse(fifo_overflow)
+    );
+
+    src_watchdog #(
+        .CLOCK_TIMEOUT(CLOCK_TIMEOUT),
+        .RELEASE_CYCLES(RELEASE_CYCLES)
+    ) watchdog (
+        .clk(core_clk),
+        .rst(core_rst),
+        .src_alive(alive_count[2]),
+        .src_mode(src_mode),
+        .src_mismatch(src_mismatch),
+        .src_overrun(src_overrun),
+        .mode(mode),
+        .src_lost(src_lost),
+        .src_loss_reset(src_loss_reset),
+        .loss_event(loss_event),
+        .mode_change(mode_change)
+    );
+
+    // one register stage after the FIFO head keeps its empty flag local
+    reg        entry_valid = 1'b0;
+    reg [50:0] entry = 51'd0;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            entry_valid <= 1'b0;
+        else
+            entry_valid <= !empty;
+    end
+
+    always @(posedge core_clk)
+        entry <= head;
+
+    // Input is dropped from a loss or reset up to the first frame marker
+    // seen while the source is locked.
+    wire [1:0] kind = entry[50:49];
+    wire       unused_spare = entry[48];
+    reg        discard = 1'b1;
+    wire       accept = entry_valid && !src_lost && (!discard || kind == KIND_FRAME);
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            discard         <= 1'b1;
+            pix_valid       <= 1'b0;
+            pix_frame_start <= 1'b0;
+            pix_line_start  <= 1'b0;
+            frame_end       <= 1'b0;
+            frame_lines     <= 11'd0;
+        end else begin
+            if (src_lost)
+                discard <= 1'b1;
+            else if (accept)
+                discard <= 1'b0;
+
+            pix_valid       <= accept && kind != KIND_END;
+            pix_frame_start <= accept && kind == KIND_FRAME;
+            pix_line_start  <= accept && (kind == KIND_FRAME || kind == KIND_LINE);
+            frame_end       <= accept && kind == KIND_END;
+            if (accept && kind == KIND_END)
+                frame_lines <= entry[10:0];
+        end
+    end
+
+    always @(posedge core_clk)
+        pix_data <= entry[47:0];
+
+    // measured line period, held stable in src_clk for a whole line
+    wire measured_toggle_sync;
+    reg  measured_toggle_seen = 1'b0;
+
+    sync_bits toggle_sync (.clk(core_clk), .in(measured_toggle), .out(measured_toggle_sync));
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            measured_toggle_seen <= 1'b0;
+            line_clocks          <= 12'd0;
+        end else begin
+            measured_toggle_seen <= measured_toggle_sync;
+            if (measured_toggle_sync != measured_toggle_seen)
+                line_clocks <= measured_clocks;
+        end
+    end
+
+endmodule
