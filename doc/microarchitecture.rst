@@ -153,10 +153,9 @@ Tiles are 8x8 source pixels. A frame has ``TW = Ws / 8`` tile columns and
 ``TH = ceil(Hs / 8)`` tile rows. The last tile row holds ``h = Hs - 8 (TH - 1)``
 lines, which can be fewer than 8.
 
-Each pair of neighbouring pixels is counted in the tile of pixel ``(x, y)``:
-horizontal pairs ``(x, y)-(x+1, y)`` in the tile of ``(x, y)`` (the pair never
-leaves the line), vertical pairs ``(x, y-1)-(x, y)`` in the tile of ``(x, y)``
-for ``y >= 1``. A pair is a mid pair when
+A horizontal pair ``(x, y)-(x+1, y)`` is counted in the tile of its left
+pixel and a vertical pair ``(x, y-1)-(x, y)`` (``y >= 1``) in the tile of its
+lower pixel. A pair is a mid pair when
 ``CLS_FLAT < d < CLS_EDGE``. ``n_mid`` counts the mid pairs of a tile
 (at most 128, 8 bits). The classifier registers are taken at the first pair
 of each frame. When a tile row is closed::
@@ -211,10 +210,15 @@ identity. The OSD is drawn last, over the color-corrected pixel, when
    on   = bits[7 - (((x - OSD_X) >> 1) & 7)]
    out  = on ? OSD_FG : (OSD_BG_ENABLE ? OSD_BG : out)
 
-``OSD_X`` is a multiple of 4 (its two low bits are ignored).
+``OSD_X`` is a multiple of 4 (its two low bits are ignored). ``OSD_COLS`` is
+at most 64 and ``OSD_ROWS`` at most 32, and the CHAR address wraps at 11
+bits. The OSD colors are packed with the first-named color in the high byte:
+``OSD_FG_RG = {R, G}``, ``OSD_FG_B_BG_R = {foreground B, background R}`` and
+``OSD_BG_GB = {G, B}``.
 
-Output frames with no frame on display are black (all channels 0) before the
-OSD is drawn.
+Output frames with no frame on display, and every frame while
+``CONTROL.force_black`` is set, are black (all channels 0, no color table)
+before the OSD is drawn.
 
 Panel link mapping
 ------------------

@@ -1,0 +1,13 @@
+GEOMETRIES = {
+    "full": {"panel": (2560, 1440), 1: (1920, 1080), 2: (1280, 720), 3: (1600, 900)},
+    "ci": {"panel": (128, 72), 1: (96, 54), 2: (64, 36)},
+}
+STEPS = {1: 12, 2: 8, 3: 10}
+
+
+def source_size(geometry, mode):
+    return GEOMETRIES[geometry][mode]
+
+
+def panel_size(geometry):
+    return GEOMETRIES[geometry]["panel"]

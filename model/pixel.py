@@ -1,0 +1,376 @@
+import numpy as np
+
+BACK_PAIRS = (
+    ((1, 1), (2, 2)), ((2, 2), (3, 3)), ((3, 3), (4, 4)),
+    ((1, 2), (2, 3)), ((2, 3), (3, 4)),
+    ((2, 1), (3, 2)), ((3, 2), (4, 3)),
+)
+FORWARD_PAIRS = (
+    ((1, 4), (2, 3)), ((2, 3), (3, 2)), ((3, 2), (4, 1)),
+    ((1, 3), (2, 2)), ((2, 2), (3, 1)),
+    ((2, 4), (3, 3)), ((3, 3), (4, 2)),
+)
+
+CHANNEL_WEIGHTS = np.array([1, 2, 1], dtype=np.int32)
+
+CONTROL_OUTPUT_ENABLE = 1 << 0
+CONTROL_OSD_ENABLE = 1 << 1
+CONTROL_COLOR_BYPASS = 1 << 2
+CONTROL_FORCE_BLACK = 1 << 3
+CONTROL_PANEL_POWER = 1 << 4
+
+REGISTER_DEFAULTS = {
+    "CONTROL": 0x0011,
+    "RULE_THRESHOLD": 48,
+    "CLS_FLAT": 2,
+    "CLS_EDGE": 64,
+    "CLS_MID_MAX": 12,
+    "BLEND_MODE": 0,
+    "OSD_X": 0,
+    "OSD_Y": 0,
+    "OSD_COLS": 0,
+    "OSD_ROWS": 0,
+    "OSD_FG_RG": 0,
+    "OSD_FG_B_BG_R": 0,
+    "OSD_BG_GB": 0,
+    "OSD_BG_ENABLE": 0,
+}
+
+CHAR_SIZE = 2048
+FONT_SIZE = 4096
+LUT_SIZE = 256
+
+
+def default_registers():
+    regs = dict(REGISTER_DEFAULTS)
+    regs["CHAR"] = np.zeros(CHAR_SIZE, dtype=np.int32)
+    regs["FONT"] = np.zeros(FONT_SIZE, dtype=np.int32)
+    regs["LUT"] = np.tile(np.arange(LUT_SIZE, dtype=np.int32), (3, 1))
+    return regs
+
+
+def complete_registers(regs):
+    full = default_registers()
+    if regs:
+        full.update(regs)
+    full["CHAR"] = np.asarray(full["CHAR"], dtype=np.int32).reshape(CHAR_SIZE) & 0xFF
+    full["FONT"] = np.asarray(full["FONT"], dtype=np.int32).reshape(FONT_SIZE) & 0xFF
+    full["LUT"] = np.asarray(full["LUT"], dtype=np.int32).reshape(3, LUT_SIZE) & 0xFF
+    return full
+
+
+# phase arithmetic
+
+def source_position(coordinate, step):
+    coordinate = np.asarray(coordinate, dtype=np.int64)
+    return step * coordinate + step // 2 - 8
+
+
+def phase(coordinate, step):
+    pos = source_position(coordinate, step)
+    nearest = (pos + 8) >> 4
+    delta = pos - 16 * nearest
+    return nearest, delta
+
+
+# window and canonical orientation
+
+def _mirrored_indices(nearest, delta, size):
+    sign = np.where(delta < 0, -1, 1)
+    offsets = np.arange(5) - 2
+    index = nearest[..., None] + sign[..., None] * offsets
+    return np.clip(index, 0, size - 1)
+
+
+def canonical_windows(src, xs, ys, step):
+    src = np.asarray(src)
+    height, width = src.shape[:2]
+    xs, ys = np.broadcast_arrays(np.asarray(xs), np.asarray(ys))
+    xs = xs.reshape(-1)
+    ys = ys.reshape(-1)
+    nx, dx = phase(xs, step)
+    ny, dy = phase(ys, step)
+    columns = _mirrored_indices(nx, dx, width)
+    rows = _mirrored_indices(ny, dy, height)
+    M = src[rows[:, :, None], columns[:, None, :]].astype(np.int32)
+    return M, np.abs(dx).astype(np.int32), np.abs(dy).astype(np.int32)
+
+
+# color distance and luma
+
+def luma(pixels):
+    pixels = np.asarray(pixels, dtype=np.int32)
+    return pixels[..., 0] + 2 * pixels[..., 1] + pixels[..., 2]
+
+
+def distance(p, q):
+    diff = np.abs(np.asarray(p, dtype=np.int32) - np.asarray(q, dtype=np.int32))
+    return diff[..., 0] + 2 * diff[..., 1] + diff[..., 2]
+
+
+# directional interpolator
+
+def _gradient_sums(Y):
+    gb = np.zeros(Y.shape[0], dtype=np.int32)
+    gf = np.zeros(Y.shape[0], dtype=np.int32)
+    for (a, b), (c, d) in BACK_PAIRS:
+        gb += np.abs(Y[:, a, b] - Y[:, c, d])
+    for (a, b), (c, d) in FORWARD_PAIRS:
+        gf += np.abs(Y[:, a, b] - Y[:, c, d])
+    return gb, gf
+
+
+def interp_weights(M, u, v):
+    M = np.asarray(M, dtype=np.int32)
+    u = np.asarray(u, dtype=np.int32)
+    v = np.asarray(v, dtype=np.int32)
+    gb, gf = _gradient_sums(luma(M))
+    along_ei = 2 * gb < gf
+    along_fh = ~along_ei & (2 * gf < gb)
+    u_major = u >= v
+
+    wE = (16 - u) * (16 - v)
+    wF = u * (16 - v)
+    wH = (16 - u) * v
+    wI = u * v
+
+    wE = np.where(along_fh, 16 * (16 - u - v), wE)
+    wF = np.where(along_fh, 16 * u, wF)
+    wH = np.where(along_fh, 16 * v, wH)
+    wI = np.where(along_fh, 0, wI)
+
+    wE = np.where(along_ei, np.where(u_major, 16 * (16 - u), 16 * (16 - v)), wE)
+    wF = np.where(along_ei, np.where(u_major, 16 * (u - v), 0), wF)
+    wH = np.where(along_ei, np.where(u_major, 0, 16 * (v - u)), wH)
+    wI = np.where(along_ei, np.where(u_major, 16 * v, 16 * u), wI)
+    return wE, wF, wH, wI
+
+
+def interp_pixels(M, u, v):
+    M = np.asarray(M, dtype=np.int32)
+    wE, wF, wH, wI = interp_weights(M, u, v)
+    total = (wE[:, None] * M[:, 2, 2] + wF[:, None] * M[:, 2, 3]
+             + wH[:, None] * M[:, 3, 2] + wI[:, None] * M[:, 3, 3] + 128)
+    return total >> 8
+
+
+# line-art rule network
+
+def rule_decisions(M, u, v, T):
+    M = np.asarray(M, dtype=np.int32)
+    u = np.asarray(u, dtype=np.int32)
+    v = np.asarray(v, dtype=np.int32)
+
+    def d(a, b):
+        return distance(M[:, a[0], a[1]], M[:, b[0], b[1]])
+
+    def s(a, b):
+        return d(a, b) <= T
+
+    E, F, H, I = (2, 2), (2, 3), (3, 2), (3, 3)
+    wd_ei = d(E, I)
+    for a, b in BACK_PAIRS:
+        wd_ei = wd_ei + d(a, b)
+    wd_fh = d(F, H)
+    for a, b in FORWARD_PAIRS:
+        wd_fh = wd_fh + d(a, b)
+
+    no_corner = s(E, F) | s(E, H) | ~s(F, H)
+    square = s(E, (2, 1)) & s(E, (1, 2)) & s(F, (1, 3)) & s(H, (3, 1))
+    no_diagonal = wd_fh >= wd_ei
+
+    rule = np.full(M.shape[0], 4, dtype=np.int32)
+    rule = np.where(no_diagonal, 3, rule)
+    rule = np.where(square, 2, rule)
+    rule = np.where(no_corner, 1, rule)
+
+    hz = s(H, (3, 1)) & s(F, (2, 4))
+    vt = s(F, (1, 3)) & s(H, (4, 2))
+    shallow = hz & ~vt
+    steep = vt & ~hz
+    slope = np.where(shallow, 1, np.where(steep, 2, 0)).astype(np.int32)
+    f = np.where(shallow, u + 2 * v - 12, np.where(steep, 2 * u + v - 12, u + v - 8))
+    t = np.clip(f + 2, 0, 4).astype(np.int32)
+    return rule, slope, t
+
+
+def rule_pixels(M, u, v, T):
+    M = np.asarray(M, dtype=np.int32)
+    u = np.asarray(u, dtype=np.int32)
+    v = np.asarray(v, dtype=np.int32)
+    rule, _, t = rule_decisions(M, u, v, T)
+    E = M[:, 2, 2]
+    S = np.where((u >= v)[:, None], M[:, 2, 3], M[:, 3, 2])
+    cut = (E * (4 - t[:, None]) + S * t[:, None] + 2) >> 2
+    return np.where((rule == 4)[:, None], cut, E)
+
+
+# tile classifier
+
+def tile_grid(width, height):
+    if width % 8:
+        raise ValueError("source width %d is not a multiple of 8" % width)
+    return width // 8, (height + 7) // 8
+
+
+def tile_mid_counts(src, cls_flat, cls_edge):
+    src = np.asarray(src, dtype=np.int32)
+    height, width = src.shape[:2]
+    tile_columns, tile_rows = tile_grid(width, height)
+    mid = np.zeros((tile_rows * 8, width), dtype=np.int32)
+
+    horizontal = distance(src[:, :-1], src[:, 1:])
+    mid[:height, :-1] += (horizontal > cls_flat) & (horizontal < cls_edge)
+
+    vertical = distance(src[:-1], src[1:])
+    mid[1:height] += (vertical > cls_flat) & (vertical < cls_edge)
+
+    return mid.reshape(tile_rows, 8, tile_columns, 8).sum(axis=(1, 3))
+
+
+def tile_heights(height):
+    tile_rows = (height + 7) // 8
+    heights = np.full(tile_rows, 8, dtype=np.int32)
+    heights[-1] = height - 8 * (tile_rows - 1)
+    return heights
+
+
+def classify_counts(n_mid, height, cls_mid_max):
+    threshold = (int(cls_mid_max) * tile_heights(height)) >> 3
+    line_art = n_mid <= threshold[:, None]
+    weight = np.where(line_art, 255 - np.minimum(255, 8 * n_mid), 0)
+    return line_art.astype(np.int32), weight.astype(np.int32)
+
+
+def classify(src, cls_flat, cls_edge, cls_mid_max):
+    n_mid = tile_mid_counts(src, int(cls_flat) & 0xFF, int(cls_edge) & 0x3FF)
+    return classify_counts(n_mid, np.asarray(src).shape[0], int(cls_mid_max) & 0x7F)
+
+
+# blend weights
+
+def _tile_axis(coordinate, step, count):
+    tpos = source_position(coordinate, step) - 56
+    t0 = tpos >> 7
+    frac = (tpos >> 3) & 15
+    a = np.clip(t0, 0, count - 1)
+    b = np.clip(t0 + 1, 0, count - 1)
+    return a, b, frac
+
+
+def blend_weights(weight_map, xs, ys, step, Ws, Hs):
+    weight_map = np.asarray(weight_map, dtype=np.int32)
+    tile_columns, tile_rows = tile_grid(Ws, Hs)
+    if weight_map.shape != (tile_rows, tile_columns):
+        raise ValueError("weight map shape %s does not match %dx%d" % (weight_map.shape, Ws, Hs))
+    xs, ys = np.broadcast_arrays(np.asarray(xs), np.asarray(ys))
+    xa, xb, fx = _tile_axis(xs, step, tile_columns)
+    ya, yb, fy = _tile_axis(ys, step, tile_rows)
+    top = weight_map[ya, xa] * (16 - fx) + weight_map[ya, xb] * fx
+    bottom = weight_map[yb, xa] * (16 - fx) + weight_map[yb, xb] * fx
+    return ((top * (16 - fy) + bottom * fy + 128) >> 8).astype(np.int32)
+
+
+# blender, color tables and OSD
+
+def blend_pixels(R, P, w, blend_mode=0):
+    w = np.asarray(w, dtype=np.int32)
+    wl = w + (w >> 7)
+    if blend_mode == 1:
+        wl = np.zeros_like(wl)
+    elif blend_mode == 2:
+        wl = np.full_like(wl, 256)
+    wl = wl[..., None]
+    return (wl * np.asarray(R, dtype=np.int32) + (256 - wl) * np.asarray(P, dtype=np.int32) + 128) >> 8
+
+
+def osd_colors(regs):
+    fg_rg = int(regs["OSD_FG_RG"]) & 0xFFFF
+    fg_b_bg_r = int(regs["OSD_FG_B_BG_R"]) & 0xFFFF
+    bg_gb = int(regs["OSD_BG_GB"]) & 0xFFFF
+    foreground = np.array([fg_rg >> 8, fg_rg & 0xFF, fg_b_bg_r >> 8], dtype=np.int32)
+    background = np.array([fg_b_bg_r & 0xFF, bg_gb >> 8, bg_gb & 0xFF], dtype=np.int32)
+    return foreground, background
+
+
+def osd_overlay(frame, xs, ys, regs):
+    origin_x = int(regs["OSD_X"]) & 0xFFFC
+    origin_y = int(regs["OSD_Y"]) & 0xFFFF
+    columns = int(regs["OSD_COLS"]) & 0xFFFF
+    rows = int(regs["OSD_ROWS"]) & 0xFFFF
+    rel_x = np.asarray(xs, dtype=np.int64) - origin_x
+    rel_y = np.asarray(ys, dtype=np.int64) - origin_y
+    col = rel_x >> 4
+    row = rel_y >> 5
+    inside = (rel_x >= 0) & (rel_y >= 0) & (col < columns) & (row < rows)
+    if not inside.any():
+        return frame
+    col = np.where(inside, col, 0)
+    row = np.where(inside, row, 0)
+    code = regs["CHAR"][(row * 64 + col) & (CHAR_SIZE - 1)]
+    bits = regs["FONT"][(code * 16 + ((rel_y >> 1) & 15)) & (FONT_SIZE - 1)]
+    on = ((bits >> (7 - ((rel_x >> 1) & 7))) & 1).astype(bool) & inside
+    foreground, background = osd_colors(regs)
+    frame = np.where(on[..., None], foreground, frame)
+    if int(regs["OSD_BG_ENABLE"]) & 1:
+        frame = np.where((inside & ~on)[..., None], background, frame)
+    return frame
+
+
+def output_color(out, regs):
+    if int(regs["CONTROL"]) & CONTROL_COLOR_BYPASS:
+        return out
+    lut = regs["LUT"]
+    return np.stack([lut[c][out[..., c]] for c in range(3)], axis=-1)
+
+
+# whole frame
+
+def scale_frame(src, mode_step, panel_w, panel_h, regs, tile_map=None, paths=False):
+    regs = complete_registers(regs)
+    control = int(regs["CONTROL"])
+    black = src is None or bool(control & CONTROL_FORCE_BLACK)
+    frame = np.zeros((panel_h, panel_w, 3), dtype=np.uint8)
+    interp_frame = rule_frame = weight_frame = None
+
+    if src is not None:
+        src = np.asarray(src, dtype=np.uint8)
+        source_h, source_w = src.shape[:2]
+        if tile_map is None:
+            tile_map = classify(src, regs["CLS_FLAT"], regs["CLS_EDGE"], regs["CLS_MID_MAX"])
+        weight_map = np.asarray(tile_map[1], dtype=np.int32)
+        threshold = int(regs["RULE_THRESHOLD"]) & 0x3FF
+        blend_mode = int(regs["BLEND_MODE"])
+        if paths:
+            interp_frame = np.zeros_like(frame)
+            rule_frame = np.zeros_like(frame)
+            weight_frame = np.zeros((panel_h, panel_w), dtype=np.int32)
+
+        block = max(1, 65536 // panel_w)
+        xs_line = np.arange(panel_w)
+        for y0 in range(0, panel_h, block):
+            y1 = min(panel_h, y0 + block)
+            ys = np.arange(y0, y1)[:, None]
+            xs = xs_line[None, :]
+            M, u, v = canonical_windows(src, xs, ys, mode_step)
+            P = interp_pixels(M, u, v)
+            R = rule_pixels(M, u, v, threshold)
+            w = blend_weights(weight_map, xs, ys, mode_step, source_w, source_h).reshape(-1)
+            out = blend_pixels(R, P, w, blend_mode)
+            out = output_color(out, regs)
+            shape = (y1 - y0, panel_w, 3)
+            if not black:
+                frame[y0:y1] = out.reshape(shape)
+            if paths:
+                interp_frame[y0:y1] = P.reshape(shape)
+                rule_frame[y0:y1] = R.reshape(shape)
+                weight_frame[y0:y1] = w.reshape(shape[:2])
+
+    if control & CONTROL_OSD_ENABLE:
+        ys, xs = np.mgrid[0:panel_h, 0:panel_w]
+        frame = osd_overlay(frame, xs, ys, regs).astype(np.uint8)
+
+    if paths:
+        return frame, {"interp": interp_frame, "rule": rule_frame, "weight": weight_frame,
+                       "tile_map": tile_map}
+    return frame
