@@ -280,6 +280,14 @@ clock_reset
      - out
      - 1
      - synchronized domain resets
+   * - ``link_rst``
+     - out
+     - 1
+     - serializer and divider reset, released only by the start sequence
+   * - ``host_rst``
+     - out
+     - 1
+     - board reset and PLL unlock in core_clk, for the host port and registers, which a soft reset does not touch
    * - ``pll_locked``
      - out
      - 1
