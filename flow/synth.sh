@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 
 yosys -q -l "$out/synth.log" -p "
 read_verilog -DSYNTHESIS $*
-hierarchy -check -top scaler_top -chparam CI $ci
+chparam -set CI $ci scaler_top
 synth_ecp5 -nowidelut -noflatten -top scaler_top
 tee -q -o $out/stat.txt stat
 flatten

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+rtl=$(find rtl -name '*.v' | sort)
+lpf=constraints/scaler.lpf
+out=build/full
+mkdir -p "$out"
+status=0
+
+# synthesis
+python3 flow/cached.py --stamp build/synth/ci0.stamp --inputs $rtl flow/synth.sh -- \
+    bash flow/synth.sh build/synth 0 $rtl || exit 1
+python3 flow/unit_utilisation.py build/synth/stat.txt > "$out/utilisation.md" || status=1
+
+# place and route, four seeds side by side
+for seed in 1 2 3 4; do
+    python3 flow/cached.py --stamp "$out/seed$seed.stamp" \
+        --inputs build/synth/scaler_top.json "$lpf" flow/pnr.sh -- \
+        bash flow/pnr.sh build/synth/scaler_top.json "$lpf" "$seed" "$out/seed$seed" &
+done
+wait
+python3 flow/pnr_summary.py "$out"/seed{1,2,3,4} --json "$out/pnr_summary.json" > "$out/pnr_summary.md"
+timing=$?
+cat "$out/pnr_summary.md"
+
+# placement picture and bitstream of the committed seed
+python3 flow/placement_png.py "$out/seed1/routed.json" "$out/placement.png" --scale 3 \
+    --legend "$out/placement_legend.txt" || status=1
+if [ -f "$out/seed1/scaler.config" ]; then
+    ecppack --compress --input "$out/seed1/scaler.config" --bit "$out/scaler.bit" || status=1
+else
+    echo "no routed configuration for seed 1, bitstream not packed"
+    status=1
+fi
+
+# full-length simulations
+bash tb/run_sim.sh --full > "$out/sim_full.log" 2>&1 || status=1
+tail -n 30 "$out/sim_full.log"
+
+[ "$timing" -eq 0 ] || echo "timing not met on every seed"
+exit $(( status || timing ))

@@ -1,0 +1,275 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, 'tests', 'mutants.tsv')
+WORK = os.path.join(ROOT, 'build', 'mutants')
+FIELDS = ['id', 'file', 'anchor', 'occurrence', 'operator', 'before', 'after', 'status']
+
+RTL_OPERATORS = ['negate-condition', 'relational', 'logical', 'arithmetic', 'constant']
+LPF_OPERATORS = ['site-to-wrong-pad', 'io-type', 'frequency']
+
+CHECKS = [
+    ('lint', ['make', '--no-print-directory', 'lint']),
+    ('pins', ['make', '--no-print-directory', 'pins']),
+    ('flow', ['python3', 'scripts/check_flow.py']),
+    ('unit', ['make', '--no-print-directory', 'unit']),
+    ('sim', ['bash', 'tb/run_sim.sh', '--quick']),
+]
+
+
+def read_table():
+    if not os.path.isfile(TABLE):
+        return []
+    with open(TABLE, newline='') as handle:
+        return list(csv.DictReader(handle, delimiter='\t'))
+
+
+def write_table(rows):
+    with open(TABLE, 'w', newline='') as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, delimiter='\t', lineterminator='\n')
+        writer.writeheader()
+        for row in rows:
+            writer.writerow(row)
+
+
+def tracked_files():
+    output = subprocess.run(['git', 'ls-files'], cwd=ROOT, capture_output=True, text=True, check=True)
+    return [line for line in output.stdout.splitlines() if line]
+
+
+def rtl_condition_line(text):
+    stripped = text.strip()
+    if stripped.startswith('//') or not stripped:
+        return False
+    return stripped.startswith('if (') or stripped.startswith('else if (') or \
+        stripped.startswith('assign ') or ' ? ' in stripped
+
+
+def rtl_mutation(text, operator):
+    body, _, comment = text.partition('//')
+    if operator == 'negate-condition':
+        match = re.search(r'\bif \((.*)\)', body)
+        if not match:
+            return None
+        before = match.group(0)
+        return before, f'if (!({match.group(1)}))'
+    if operator == 'relational':
+        region = body.split('=', 1)[1] if body.strip().startswith('assign') else body
+        offset = len(body) - len(region)
+        swap = {'==': '!=', '!=': '==', '>=': '>', '<=': '<', '<': '<=', '>': '>='}
+        for match in re.finditer(r'(==|!=|>=|<=|<|>)', region):
+            token = match.group(1)
+            start = offset + match.start()
+            if token == '<=' and not re.search(r'\(', body[:start]):
+                continue
+            neighbours = body[max(0, start - 1):start] + body[start + len(token):start + len(token) + 1]
+            if any(char in '<>=!' for char in neighbours):
+                continue
+            context = body[max(0, start - 12):start + len(token) + 12]
+            return context, context.replace(token, swap[token], 1)
+        return None
+    if operator == 'logical':
+        match = re.search(r'(&&|\|\|)', body)
+        if not match:
+            return None
+        context = body[max(0, match.start() - 12):match.end() + 12]
+        token = match.group(1)
+        return context, context.replace(token, '||' if token == '&&' else '&&', 1)
+    if operator == 'arithmetic':
+        match = re.search(r'(?<=\s)([+-])(?=\s)', body)
+        if not match:
+            return None
+        context = body[max(0, match.start() - 12):match.end() + 12]
+        token = match.group(1)
+        return context, context.replace(f' {token} ', ' - ' if token == '+' else ' + ', 1)
+    if operator == 'constant':
+        region_start = body.find('=') + 1 if '=' in body else 0
+        for match in re.finditer(r"(\d+)'d(\d+)|(?<![\w'.])(\d+)(?![\w'.])", body[region_start:]):
+            start = region_start + match.start()
+            if match.group(2) is not None:
+                width, value = match.group(1), int(match.group(2))
+                new = f"{width}'d{value + 1}" if value + 1 < (1 << int(width)) else f"{width}'d{value - 1}"
+            else:
+                new = str(int(match.group(3)) + 1)
+            context = body[max(0, start - 8):start + len(match.group(0)) + 8]
+            local = start - max(0, start - 8)
+            return context, context[:local] + new + context[local + len(match.group(0)):]
+        return None
+    raise SystemExit(f'unknown operator {operator}')
+
+
+def lpf_mutation(text, operator):
+    if operator == 'site-to-wrong-pad':
+        match = re.search(r'SITE "([A-Z]+\d+)"', text)
+        if not match:
+            return None
+        # a C pad of bank 2 is the wrong place for everything but an emulated clock pair
+        replacement = 'N21' if match.group(1) != 'N21' else 'H22'
+        return match.group(0), f'SITE "{replacement}"'
+    if operator == 'io-type':
+        match = re.search(r'IO_TYPE=(\w+)', text)
+        if not match:
+            return None
+        replacement = 'LVCMOS33' if match.group(1) != 'LVCMOS33' else 'LVCMOS25'
+        return match.group(0), f'IO_TYPE={replacement}'
+    if operator == 'frequency':
+        match = re.search(r'FREQUENCY (PORT|NET) "[^"]+" ([\d.]+) MHZ', text, re.IGNORECASE)
+        if not match:
+            return None
+        before = text[match.start(2):match.end()]
+        return before, f'{float(match.group(2)) * 0.9:.2f} MHZ'
+    raise SystemExit(f'unknown operator {operator}')
+
+
+def occurrence_of(lines, index):
+    anchor = lines[index].strip()
+    return sum(1 for line in lines[:index] if line.strip() == anchor)
+
+
+def draw(args):
+    rng = random.Random(args.seed)
+    rows = read_table()
+    next_id = 1 + max([int(row['id'][1:]) for row in rows] or [0])
+    files = tracked_files()
+    if args.kind == 'rtl':
+        candidates = [path for path in files if path.startswith('rtl/') and path.endswith('.v')
+                      and not path.startswith('rtl/common/')]
+    else:
+        candidates = [path for path in files if path.startswith('constraints/') and path.endswith('.lpf')]
+    if not candidates:
+        raise SystemExit('draw: no candidate files')
+    added = 0
+    attempts = 0
+    while added < args.add and attempts < 10000:
+        attempts += 1
+        path = rng.choice(candidates)
+        lines = open(os.path.join(ROOT, path)).read().split('\n')
+        if args.kind == 'rtl':
+            eligible = [index for index, line in enumerate(lines) if rtl_condition_line(line)]
+            operator = rng.choice(RTL_OPERATORS)
+        else:
+            eligible = [index for index, line in enumerate(lines) if line.strip() and not line.strip().startswith('#')]
+            operator = rng.choice(LPF_OPERATORS)
+        if not eligible:
+            continue
+        index = rng.choice(eligible)
+        if args.kind == 'rtl':
+            change = rtl_mutation(lines[index], operator)
+        else:
+            change = lpf_mutation(lines[index], operator)
+        if not change or change[0] == change[1] or change[0] not in lines[index]:
+            continue
+        row = {'id': f'M{next_id}', 'file': path, 'anchor': lines[index].strip(),
+               'occurrence': str(occurrence_of(lines, index)), 'operator': operator,
+               'before': change[0], 'after': change[1], 'status': 'drawn'}
+        if any(r['file'] == row['file'] and r['anchor'] == row['anchor'] and r['operator'] == operator for r in rows):
+            continue
+        if args.kind == 'rtl' and not builds(row):
+            print(f"not drawn, does not build: {row['file']}: {row['before']!r} -> {row['after']!r}")
+            continue
+        rows.append(row)
+        next_id += 1
+        added += 1
+        print('\t'.join(row[field] for field in FIELDS))
+    write_table(rows)
+
+
+def apply(row, tree):
+    path = os.path.join(tree, row['file'])
+    lines = open(path).read().split('\n')
+    matches = [index for index, line in enumerate(lines) if line.strip() == row['anchor']]
+    occurrence = int(row['occurrence'])
+    if len(matches) <= occurrence:
+        raise RuntimeError(f"{row['id']}: line not found in {row['file']}: {row['anchor']!r}")
+    index = matches[occurrence]
+    if row['before'] not in lines[index]:
+        raise RuntimeError(f"{row['id']}: text {row['before']!r} not on its line")
+    lines[index] = lines[index].replace(row['before'], row['after'], 1)
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines))
+
+
+def copy_tree(destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    for path in tracked_files():
+        source = os.path.join(ROOT, path)
+        if not os.path.isfile(source):
+            continue
+        target = os.path.join(destination, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(source, target)
+    os.makedirs(os.path.join(destination, 'build'), exist_ok=True)
+
+
+def builds(row):
+    tree = os.path.join(WORK, 'draw')
+    copy_tree(tree)
+    apply(row, tree)
+    result = subprocess.run(['make', '--no-print-directory', 'lint'], cwd=tree,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    return result.returncode == 0
+
+
+def run_one(row):
+    tree = os.path.join(WORK, row['id'])
+    copy_tree(tree)
+    apply(row, tree)
+    log_path = os.path.join(WORK, row['id'] + '.log')
+    with open(log_path, 'w') as log:
+        for name, command in CHECKS:
+            start = time.time()
+            result = subprocess.run(command, cwd=tree, stdout=log, stderr=subprocess.STDOUT)
+            log.write(f'\n== {name}: exit {result.returncode} after {time.time() - start:.0f} s\n')
+            if result.returncode != 0:
+                return name
+    return None
+
+
+def run(args):
+    rows = read_table()
+    if len(rows) < 3:
+        raise SystemExit('mutants: the table holds fewer than three rows')
+    os.makedirs(WORK, exist_ok=True)
+    selected = [row for row in rows if not args.only or row['id'] in args.only]
+    from concurrent.futures import ThreadPoolExecutor
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: (row, run_one(row)), selected))
+    survived = 0
+    for row, caught_by in outcomes:
+        verdict = f'caught by {caught_by}' if caught_by else 'SURVIVED'
+        if not caught_by:
+            survived += 1
+        print(f"{row['id']}\t{row['file']}\t{row['operator']}\t{row['before']!r} -> {row['after']!r}\t{verdict}")
+    print(f'{len(outcomes) - survived} passed, {survived} failed')
+    sys.exit(1 if survived else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest='command', required=True)
+    draw_parser = sub.add_parser('draw')
+    draw_parser.add_argument('--add', type=int, required=True)
+    draw_parser.add_argument('--seed', type=int, required=True)
+    draw_parser.add_argument('--kind', choices=['rtl', 'constraints'], required=True)
+    run_parser = sub.add_parser('run')
+    run_parser.add_argument('--jobs', type=int, default=4)
+    run_parser.add_argument('--only', nargs='*')
+    args = parser.parse_args()
+    if args.command == 'draw':
+        draw(args)
+    else:
+        run(args)
+
+
+if __name__ == '__main__':
+    main()
