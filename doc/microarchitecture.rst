@@ -470,7 +470,7 @@ frame_store
 
 The write FIFO holds 512 words. Writes take the next grant whenever the FIFO
 holds more than ``WRITE_URGENT`` words (256). Otherwise reads take priority.
-A grant lasts at least 64 words within one row or to the end of the line.
+A grant runs up to eight bursts (64 words) within one row, fewer where its line or the write FIFO's stock ends first, and the controller then chooses again.
 
 buffer_manager
 ~~~~~~~~~~~~~~
@@ -481,7 +481,8 @@ are ``pix_frame_start`` (writer begins a frame), ``frame_end`` with
 ``output_frame_start`` and ``src_lost``. A frame completes when its frame end
 has arrived with ``frame_lines`` equal to the mode's active lines, every word
 is acknowledged and the map is written, in any order. A frame start, loss or
-mode change before that discards it. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
+mode change before that discards it, as does a source frame start in the same
+cycle as the last completion condition, or ``mem_ready`` low. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
 ``read_mode`` (latched with ``read``) and the counters ``frames_in``,
 ``frames_dropped``, ``frames_repeated``. Where ``frame_complete`` and
 ``output_frame_start`` fall in one cycle, the frame start is applied first.
@@ -492,8 +493,8 @@ scaler_core
 ~~~~~~~~~~~
 
 Window buffers, the four interpolator lanes, the four rule lanes, the tile-map
-read and the blender. Per output frame it latches ``read_buffer``,
-``read_valid`` and ``read_mode`` at ``output_frame_start``, requests the source
+read and the blender. Per output frame it samples ``read_buffer``,
+``read_valid`` and ``read_mode`` in the cycle after ``output_frame_start``, requests the source
 lines of the frame from ``frame_store``, and writes four pixels per cycle into
 the output FIFOs.
 
@@ -555,136 +556,8 @@ memory port to ``scaler_core``.
 Register map
 ------------
 
-SPI frames are MSB first in mode 0 with ``spi_cs_n`` low for the whole
-transaction. The first 16 bits are ``{read, address[14:0]}``. A write follows
-with 16-bit data words, and the address increments after each word. A read
-has 8 turnaround bits after the address, during which MISO is 0, then 16-bit
-words with the address incrementing. Registers are 16 bits wide. Memories
-return and take their data in the low bits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Function
-   * - 0x0000
-     - ID
-     - R
-     - 0x5CA1
-     - device identifier
-   * - 0x0001
-     - VERSION
-     - R
-     - 0x0100
-     - design version
-   * - 0x0002
-     - CONTROL
-     - RW
-     - 0x0011
-     - bit 0 output_enable, 1 osd_enable, 2 color_bypass, 3 force_black, 4 panel_power, 8..11 soft resets of src, core, mem and pnl (self-clearing)
-   * - 0x0003
-     - STATUS
-     - R
-     -
-     - bit 0 locked, 2:1 mode, 3 read_valid, 4 pll_locked, 5 mem_ready, 6 panel_on, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
-   * - 0x0004
-     - ERROR
-     - RW1C
-     - 0
-     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded
-   * - 0x0005
-     - IRQ_ENABLE
-     - RW
-     - 0
-     - one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
-   * - 0x0006
-     - FRAMES_IN
-     - R
-     - 0
-     - completed source frames (wraps)
-   * - 0x0007
-     - FRAMES_DROPPED
-     - R
-     - 0
-     - frames replaced in ``latest`` before display
-   * - 0x0008
-     - FRAMES_REPEATED
-     - R
-     - 0
-     - output frames that repeated their frame
-   * - 0x0009
-     - LINE_CLOCKS
-     - R
-     -
-     - measured clocks per source line
-   * - 0x000A
-     - FRAME_LINES
-     - R
-     -
-     - measured active lines of the last source frame
-   * - 0x0010 to 0x0017
-     - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
-     - RW
-     - panel default
-     - panel timing in link clocks and lines
-   * - 0x0020
-     - RULE_THRESHOLD
-     - RW
-     - 48
-     - ``T`` of the rule network (10 bits)
-   * - 0x0021
-     - CLS_FLAT
-     - RW
-     - 2
-     - classifier flat limit (8 bits)
-   * - 0x0022
-     - CLS_EDGE
-     - RW
-     - 64
-     - classifier edge limit (10 bits)
-   * - 0x0023
-     - CLS_MID_MAX
-     - RW
-     - 12
-     - mid pairs allowed in a line-art 8x8 tile (7 bits)
-   * - 0x0024
-     - BLEND_MODE
-     - RW
-     - 0
-     - 0 tile map, 1 interpolator only, 2 rule network only
-   * - 0x0030 to 0x0036
-     - OSD_X, OSD_Y, OSD_COLS, OSD_ROWS, OSD_FG_RG, OSD_FG_B_BG_R, OSD_BG_GB
-     - RW
-     - 0
-     - OSD window and colors
-   * - 0x0037
-     - OSD_BG_ENABLE
-     - RW
-     - 0
-     - bit 0
-   * - 0x0040 to 0x0043
-     - PWR_T1, PWR_T2, PWR_T3, PWR_T4
-     - RW
-     - see panel_out
-     - panel power sequence delays in units of 65536 link clocks
-   * - 0x1000 to 0x17FF
-     - CHAR
-     - RW
-     - 0
-     - OSD character codes (8 bits)
-   * - 0x2000 to 0x2FFF
-     - FONT
-     - RW
-     - 0
-     - OSD font rows (8 bits)
-   * - 0x3000 to 0x32FF
-     - LUT
-     - RW
-     - identity
-     - color tables, red at 0x3000, green 0x3100, blue 0x3200
+The register map and the SPI frame format are given in Interface, section
+Register map.
 
 Model file formats
 ------------------

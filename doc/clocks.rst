@@ -1,0 +1,316 @@
+Clocks and resets
+=================
+
+The scaler has three clock sources: the receiver's pixel clock, a 25 MHz
+system oscillator and a 30 MHz panel oscillator. The system oscillator feeds
+the core and the SDRAM controller through one PLL, and the panel oscillator
+feeds the LVDS links through the other, so the panel never depends on the
+source or on the system PLL. All five design clocks are treated as unrelated,
+and every signal between them passes one of the crossings listed below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Origin
+     - Contents
+   * - ``src_clk``
+     - 74.25 MHz
+     - 13.47 ns
+     - receiver pixel clock on PCLKT6_0, primary network
+     - input registers, sync decode, pairing, mode detector, input FIFO
+       write side
+   * - ``core_clk``
+     - 75 MHz
+     - 13.33 ns
+     - PLL_UR CLKOP
+     - watchdog, classifier, tile maps, buffer manager, write and read
+       ports, scaler core, host port, registers
+   * - ``mem_clk``
+     - 125 MHz
+     - 8.00 ns
+     - PLL_UR CLKOS
+     - SDRAM controller and its I/O registers, forwarded SDRAM clocks
+   * - ``link_eclk``
+     - 210 MHz
+     - 4.76 ns
+     - PLL_UL CLKOP through the left ECLKBRIDGECS and the bridge ECLKSYNCB
+     - ECLK1 of banks 7 and 2, every ODDR71B, the CLKDIVF
+   * - ``pnl_clk``
+     - 60 MHz
+     - 16.67 ns
+     - CLKDIVF of ``link_eclk``, divide by 3.5
+     - panel timing, output FIFO read side, serializer parallel side, power
+       sequencer
+   * - ``osc_panel``
+     - 30 MHz
+     - 33.3 ns
+     - PCLKT7_0, primary network
+     - PLL_UL reference, link start sequencer
+
+The data sheet frequency of every clock is constrained in the LPF, and
+``core_clk`` and ``mem_clk`` are constrained as unrelated although they share
+a VCO, so no path between them is timed.
+
+PLL settings
+~~~~~~~~~~~~
+
+Both PLLs use internal feedback from CLKOP, so ``CLKOP = f_in x CLKFB_DIV /
+CLKI_DIV`` and ``VCO = CLKOP x CLKOP_DIV``. A CPHASE of ``DIV - 1`` gives zero
+phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Reference
+     - CLKI_DIV
+     - PFD
+     - CLKFB_DIV
+     - CLKOP
+     - VCO
+     - CLKOS
+   * - PLL_UR
+     - 25 MHz
+     - 1
+     - 25 MHz
+     - 3
+     - 25 x 3 = 75 MHz, DIV 10, CPHASE 9
+     - 75 x 10 = 750 MHz
+     - 750 / 6 = 125 MHz, DIV 6, CPHASE 5
+   * - PLL_UL
+     - 30 MHz
+     - 1
+     - 30 MHz
+     - 7
+     - 30 x 7 = 210 MHz, DIV 3, CPHASE 2
+     - 210 x 3 = 630 MHz
+     -
+
+Both VCOs lie inside the data sheet's range of 400 to 800 MHz. ``pnl_clk`` is
+210 / 3.5 = 60 MHz, and the serial rate is 7 x 60 = 420 Mb/s, two bits per
+``link_eclk`` period. The panel frame of 680 x 1470 link clocks lasts
+999,600 / 60 MHz = 16.660 ms (60.02 Hz). Against a 60.000 Hz source the panel is 0.04% faster
+and repeats a frame about every 2,500 frames (42 s), and against a 59.94 Hz
+source about every 700 frames (12 s).
+
+Link start
+~~~~~~~~~~
+
+Every ODDR71B takes its word position from the edge clock edge on which it
+leaves reset, so all twenty and the CLKDIVF must leave reset on the same edge.
+A sequencer in ``osc_panel``, which runs while PLL_UL does not, waits for
+1024 cycles of lock (34 us), stops the edge clock with the ECLKSYNCB STOP
+input, releases ``link_rst`` 8 cycles later, and restarts the edge clock 8
+cycles after that. ``link_rst`` and STOP are therefore asynchronous to
+``link_eclk`` but change only while it is stopped, so they need no timing.
+A loss of PLL_UL lock returns the sequencer to its first step.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released by a two-stage
+``reset_sync`` in its own clock. ``board_reset`` is RESET_N low or PLL_UR not
+locked. A soft reset bit of CONTROL is a one-cycle ``core_clk`` pulse that is
+held for four ``core_clk`` cycles (53 ns) before it reaches the asynchronous
+input of its domain's synchronizer, so that a domain whose clock is slower or
+stopped still sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted by
+     - Resets
+   * - ``src_rst``
+     - ``src_clk``
+     - ``board_reset``, soft reset bit 8, ``src_loss_reset`` from the
+       watchdog
+     - source input logic, mode detector, input FIFO write side
+   * - ``core_rst``
+     - ``core_clk``
+     - ``board_reset``, soft reset bit 9
+     - every core unit except the host port and register file
+   * - ``host_rst``
+     - ``core_clk``
+     - ``board_reset``
+     - SPI slave, register file
+   * - ``mem_rst``
+     - ``mem_clk``
+     - ``board_reset``, soft reset bit 10
+     - SDRAM controller and its pins
+   * - ``pnl_rst``
+     - ``pnl_clk``
+     - ``board_reset``, link not running, soft reset bit 11
+     - panel timing, output FIFO read side
+   * - ``link_rst``
+     - ``osc_panel``
+     - power-up and PLL_UL unlock only
+     - ODDR71B, CLKDIVF, panel power sequencer
+
+``src_loss_reset`` reaches ``src_rst`` without ``src_clk``, so a stopped
+source is held in reset. No soft reset and no RESET_N stops the link clock or
+turns the panel off. What a reset of each domain alone does, and how each
+crossing it touches is flushed, is given in the Specification, section Resets.
+
+Crossings
+---------
+
+Each crossing below is the only path between its two clocks for the signals
+it names. The bound is the largest routed delay, from the launching register
+to the first synchronizer register, that the crossing tolerates, and the
+routed-delay report of the release run checks every path against it. For a
+Gray pointer or a bus that must be sampled whole, the bound is taken as one
+period of the receiving clock, which also bounds the skew between its bits.
+A single-bit level or toggle tolerates more, and its bound is set at two
+receiving periods so that a badly placed path is still caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 30 16 12
+
+   * - Path
+     - Signals (instance)
+     - Structure
+     - Synchronizer
+     - Bound
+   * - ``src_clk`` to ``core_clk``
+     - input FIFO write pointer (``src_input.fifo``)
+     - ``async_fifo``, 51 x 512, 2 EBR, Gray pointers never reset
+     - ``sync_bits`` x 10
+     - 13.3 ns
+   * - ``core_clk`` to ``src_clk``
+     - input FIFO read pointer (``src_input.fifo``)
+     - as above
+     - ``sync_bits`` x 10
+     - 13.4 ns
+   * - ``src_clk`` to ``core_clk``
+     - input FIFO overflow (``src_input.overflow_sync``)
+     - toggle
+     - ``pulse_sync``
+     - 26.6 ns
+   * - ``src_clk`` to ``core_clk``
+     - ``src_alive``, ``src_mode[1:0]``, ``src_mismatch``, ``src_overrun``
+       (``src_watchdog.sync``)
+     - levels. ``src_mode`` changes only to or from 0, one bit at a time
+     - ``sync_bits`` x 5
+     - 26.6 ns
+   * - ``src_clk`` to ``core_clk``
+     - measured line clocks, 12 bits (``src_input.toggle_sync``)
+     - data held for a whole line, qualified by a toggle
+     - ``sync_bits`` on the toggle
+     - 26.6 ns
+   * - ``core_clk`` to ``src_clk``
+     - ``src_loss_reset``, soft reset bit 8
+     - asynchronous reset
+     - ``reset_sync``
+     - none
+   * - ``core_clk`` to ``mem_clk``
+     - write data FIFO and descriptor FIFO write pointers
+       (``frame_store.write_data_fifo``, ``write_desc_fifo``)
+     - ``async_fifo``, 97 x 512 and 24 x 128
+     - ``sync_bits`` x 10, x 8
+     - 8.0 ns
+   * - ``mem_clk`` to ``core_clk``
+     - their read pointers
+     - as above
+     - ``sync_bits`` x 10, x 8
+     - 13.3 ns
+   * - ``core_clk`` to ``mem_clk``
+     - request FIFO write pointer (``frame_store.request_fifo``)
+     - ``async_fifo``, 27 x 16
+     - ``sync_bits`` x 5
+     - 8.0 ns
+   * - ``mem_clk`` to ``core_clk``
+     - request FIFO read pointer
+     - as above
+     - ``sync_bits`` x 5
+     - 13.3 ns
+   * - ``mem_clk`` to ``core_clk``
+     - read data FIFO write pointer (``frame_store.read_data_fifo``)
+     - ``async_fifo``, 102 x 512, words tagged with epoch and request tag
+     - ``sync_bits`` x 10
+     - 13.3 ns
+   * - ``core_clk`` to ``mem_clk``
+     - read data FIFO read pointer
+     - as above
+     - ``sync_bits`` x 10
+     - 8.0 ns
+   * - ``mem_clk`` to ``core_clk``
+     - frame acknowledge (``frame_store.frame_ack_sync``)
+     - toggle, pulses at least 8 ``mem_clk`` cycles apart
+     - ``pulse_sync``
+     - 26.6 ns
+   * - ``core_clk`` and ``mem_clk``, both ways
+     - flush request and acknowledge (``flush_handshake.to_core``,
+       ``to_mem``)
+     - four-phase handshake of levels
+     - ``sync_bits`` x 2 each way
+     - 16.0 ns to ``mem_clk``, 26.6 ns to ``core_clk``
+   * - ``core_clk`` to ``pnl_clk``
+     - output FIFO write pointers, four (``panel_out``)
+     - ``async_fifo``, 25 x 512 each, written together
+     - ``sync_bits`` x 10 each
+     - 16.6 ns
+   * - ``pnl_clk`` to ``core_clk``
+     - output FIFO read pointers, four
+     - as above
+     - ``sync_bits`` x 10 each
+     - 13.3 ns
+   * - ``core_clk`` to ``pnl_clk``
+     - panel timing, PWR_T*, output_enable, panel_power, 162 bits
+       (``panel_out.settings_sync``)
+     - static bus, a value is taken when two successive samples agree
+     - ``sync_bits`` x 162
+     - 16.0 ns
+   * - ``pnl_clk`` to ``core_clk``
+     - output underflow (``panel_out.underflow_sync``)
+     - toggle
+     - ``pulse_sync``
+     - 26.6 ns
+   * - ``pnl_clk`` to ``core_clk``
+     - ``panel_on`` (``panel_out.panel_on_sync``)
+     - level
+     - ``sync_bits``
+     - 26.6 ns
+   * - PLL lock to ``core_clk``
+     - PLL_UR lock and ``link_running`` (``clock_reset.lock_sync``)
+     - levels
+     - ``sync_bits`` x 2
+     - 26.6 ns
+   * - PLL_UL lock to ``osc_panel``
+     - ``panel_locked`` (``clock_reset.panel_lock_sync``)
+     - level
+     - ``sync_bits``
+     - 66.6 ns
+   * - ``osc_panel`` to ``link_eclk``
+     - STOP, ``link_rst``
+     - changed only while the edge clock is stopped
+     - none
+     - none
+   * - ``osc_panel`` to ``pnl_clk``
+     - ``link_running`` into ``pnl_rst``, ``link_rst`` into the power
+       sequencer reset
+     - asynchronous reset
+     - ``reset_sync``
+     - none
+   * - pins to ``core_clk``
+     - ``spi_sck``, ``spi_mosi``, ``spi_cs_n``
+     - I/O register and one fabric register per pin
+     - two flops
+     - none (input pins)
+   * - ``core_clk`` to all domains
+     - soft reset bits 8 to 11, held four cycles
+     - asynchronous reset
+     - ``reset_sync``
+     - none
+
+The read capture of ``sdram_io`` is not a crossing. Its input registers take
+DQ on the falling edge of ``mem_clk`` and pass it to the rising edge, a
+half-cycle path of 4.0 ns that is timed within ``mem_clk``.

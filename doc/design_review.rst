@@ -1,0 +1,162 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began. Each finding below was shown with a concrete failing case, the
+architecture was changed, and the change is covered by a test or run. Rows R1
+to R8 are the findings of that review. Rows C1 to C4 are faults found later
+in the same way, while the units were designed.
+
+A covering test marked *exists* is written and runs in ``make test`` (the
+top-level testbench cases of ``tb/top/tb_top.cpp``, the model tests of
+``tests/test_model.py``, the pin check) or in ``make model`` (the Murphi
+runs of ``formal/run_models.sh``). One marked *planned* is still to be
+written, and a run marked *make full* belongs to the full-length release runs.
+The results of each are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - True LVDS output buffers exist only on A/B pads. Banks 2 and 7 have 8
+       A pads each, 16 pairs, two of which were planned as oscillator
+       inputs, while the four links need 20 pairs.
+     - serious
+     - The 16 data pairs take every A/B pair of banks 2 and 7. The four clock
+       pairs use LVDS25E on C/D pads with a board resistor network, their skew
+       trimmed by output delay. The oscillators move to the PCLK pads
+       PCLKT7_0 and PCLKT2_0. 232 pins are kept.
+     - ``scripts/check_pins.py``, which fails on a data pair off an A pad
+       (exists). Pack with the production constraints (exists). LVDS output
+       budget in doc/budgets.rst (exists, does not yet close).
+   * - R2
+     - Relock took four source frames: the mode was matched from a VS-to-VS
+       line count, so the frame completed at 49.9 ms and was shown at
+       66.6 ms against 50.0 ms. A match after the frame marker lost one more
+       frame.
+     - serious
+     - Match the mode on two equal line totals, write the frame that starts
+       after the next VS at once, and accept it in rule 1 only if its line
+       count matches. Count from the first stable VS (2.02 source frames,
+       Specification, section Relock).
+     - Cases ``loss_clock_stop``, ``loss_sync_stop`` and ``mode_change``
+       (exist). Source-loss runs at both modes at the worst panel phase
+       (make full).
+   * - R3
+     - ``read = A``, ``latest = B``, ``write = C``, and C completes in the
+       cycle of an output frame start. Both rules on the old state gave
+       ``latest = C``, ``read = B`` and ``write = B``, so the next frame was
+       written into the buffer on display. Models with the two events as
+       separate rules passed.
+     - serious
+     - Apply the output frame start first, then choose ``write`` from the new
+       ``read``. The coincidence is one rule in the message model.
+     - ``buffer_messages`` and ``line_fetch`` with their
+       ``both_rules_old_state`` variants, which must fail (exist). Case
+       ``collision``, which steers the source clock until completion and
+       output frame start share a cycle (exists).
+   * - R4
+     - Per-domain resets left work in flight: a ``core_clk`` reset in mid-line
+       took 200 stale words as the start of the next line and shifted every
+       later line by 800 pixels, a ``mem_clk`` reset lost a request and hung
+       the line fetch, and clearing the input FIFO write pointer while
+       ``src_clk`` was stopped changed six Gray bits at once under the
+       reader's synchronizer.
+     - serious
+     - A four-phase flush handshake between ``core_clk`` and ``mem_clk`` that
+       the core waits for, an epoch bit and a tag on every read word with old
+       words dropped, input FIFO pointers that are never cleared, and input
+       discarded until the next frame marker.
+     - Cases ``reset_src``, ``reset_core``, ``reset_mem``, ``reset_pnl`` and
+       ``reset_watchdog``, each in mid-traffic with an access in the first
+       cycle after release (exist). ``line_fetch`` with both resets and its
+       ``no_flush_wait`` variant (exists). Case ``core_reset_mid_write``
+       (planned).
+   * - R5
+     - A receiver that keeps its clock but stops HS, VS and DE (for example at
+       line 600) was never declared lost, so the panel repeated the last
+       frame and never went black.
+     - serious
+     - Loss is also declared when the clocks since the last HS or the lines
+       since the last VS pass the mode total plus a margin (32 clocks, 4
+       lines).
+     - Case ``loss_sync_stop`` (exists). Source-loss run with the syncs
+       stopped (make full).
+   * - R6
+     - At 900 source lines the last tile row has four lines. A row closed
+       only after its eighth line is never written, so no frame completes and
+       the panel stays black, or the map slips four lines against its frame.
+     - serious (later mode)
+     - Close a tile row at the last active line, scale the limit to the
+       lines present, and give CI frame heights that are not multiples of 8
+       (54 and 36).
+     - ``test_partial_tile_row``, ``test_partial_row_threshold_exact`` and
+       ``test_900_line_frame_scales`` (exist). Every top-level case runs at
+       the CI geometry with partial rows of 6 and 4 lines (exists).
+   * - R7
+     - A read line and a write line share a bank a quarter of the time, and
+       each switch costs 8 to 13 idle cycles. Single-burst grants give about
+       55% efficiency there, 69 M words/s against a peak need of 79.5 M.
+     - minor
+     - Runs of 64 words within a row, the write FIFO sized for a full-line
+       read plus a refresh above its urgent level, same-bank switches counted
+       in the bandwidth budget (71% busy at the peak).
+     - Full-length 1080p run reporting SDRAM efficiency and the write FIFO
+       high-water mark (make full).
+   * - R8
+     - A 1600x900 source at one pixel per clock at 108 MHz writes 1600 FIFO
+       entries per line, while ``core_clk`` reads at most 1250 in the same
+       time, so the input FIFO overflows within three lines.
+     - minor (later mode)
+     - One pixel pair per input FIFO entry in every mode, with 720p pixels
+       paired in ``src_clk``.
+     - Case ``mode2_drift`` at 720p, whose pixels are paired (exists).
+   * - C1
+     - Twenty ODDR71B released from reset on different edge clock edges, or
+       a second CLKDIVF on the other side bank, start their words at
+       different slots, so a link's data pairs slip by two bits against its
+       clock pair.
+     - serious
+     - One edge clock through the bridge feeds all twenty serializers and the
+       single CLKDIVF. A sequencer on ``osc_panel`` stops that edge clock,
+       releases every serializer and the divider while it is stopped, and
+       starts it again. No soft reset or RESET_N touches the serializers.
+     - Every top-level case deserializes all 20 pairs against their clock
+       pairs (exists), and ``flipped_bit`` shows that one wrong bit fails the
+       compare (exists). Case restarting PLL_UL lock in mid-traffic and
+       checking the word alignment of every pair (planned).
+   * - C2
+     - After a mode change, the frame still held for display was scaled with
+       the new mode's geometry, because ``scaler_core`` took the live mode
+       instead of the frame's.
+     - serious
+     - Store the mode with each buffer at completion, latch ``read_mode`` with
+       ``read``, and let ``scaler_core`` sample them together.
+     - Case ``mode_change`` (exists). Data check of ``buffer_messages``
+       (exists). Its ``live_mode`` variant finds no error, because the loss
+       rule of C3 already keeps older frames off the display.
+   * - C3
+     - After a loss, black was shown and then, before the first new frame,
+       the older frame waiting in ``latest`` appeared once more.
+     - serious
+     - A loss sets ``latest`` to none, so black lasts until a frame completed
+       after the loss is available.
+     - ``buffer_messages`` with its ``loss_keeps_latest`` variant, which must
+       fail (exists). Cases ``loss_clock_stop`` and ``loss_sync_stop``
+       (exist). Case ``loss_with_latest_pending`` (planned).
+   * - C4
+     - A write FIFO sized for one line read overflowed at an output frame
+       start, when the core requests up to six lines back to back to fill
+       its window: 23 us of reads while 870 words arrive.
+     - serious
+     - Writes take the next run once the write FIFO passes 256 words, so the
+       FIFO peaks at 408 of 512 words even behind a full-line read and a
+       refresh.
+     - ERROR bit 2 checked clear in the top-level cases (exists). Full-length
+       1080p run reporting the write FIFO high-water mark (make full).

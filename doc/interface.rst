@@ -1,0 +1,460 @@
+Interface
+=========
+
+The scaler is seen from outside at 232 pins: the receiver bus, the SDRAM
+bus, four LVDS links to the panel, two oscillators, two panel enables and the
+host port. The host microcontroller configures and observes it through 16-bit
+registers and three memories over SPI. This document gives what a testbench
+or a board designer sees at those pins and registers. Ball numbers and banks
+are in the Pin and clock plan, and the derivation of every timing figure below
+is in doc/budgets.rst.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 14 54
+
+   * - Port
+     - Dir
+     - Pins
+     - I/O standard
+     - Timing
+   * - ``src_clk``
+     - in
+     - 1
+     - LVCMOS33
+     - 74.25 MHz receiver pixel clock, 45 to 55% duty
+   * - ``src_de``, ``src_hs``, ``src_vs``
+     - in
+     - 3
+     - LVCMOS33
+     - captured on the rising edge of ``src_clk``, setup 2.0 ns and hold
+       0.0 ns at the pins. HS and VS active high
+   * - ``src_data[47:0]``
+     - in
+     - 48
+     - LVCMOS33
+     - as DE. Two pixels per clock at 1080p (bits 23:0 the left pixel), one
+       pixel in bits 23:0 at 720p
+   * - ``sdram_clk[1:0]``
+     - out
+     - 2
+     - LVCMOS33, 12 mA, fast
+     - 125 MHz, the inverse of ``mem_clk``, three devices each
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``
+     - out
+     - 20
+     - LVCMOS33, 16 mA, fast
+     - launched on the rising edge of ``mem_clk`` from I/O registers, six
+       loads
+   * - ``sdram_dqm[11:0]``
+     - out
+     - 12
+     - LVCMOS33, 8 mA, fast
+     - as address, one load
+   * - ``sdram_dq[95:0]``
+     - inout
+     - 96
+     - LVCMOS33, 8 mA, fast
+     - written from I/O registers on the rising edge of ``mem_clk``, read
+       into I/O registers on its falling edge, CAS latency 3
+   * - ``lvds_data[15:0]``
+     - out
+     - 32
+     - LVDS (true, A/B pads)
+     - 420 Mb/s, 7 bits per link clock, ``lvds_data[4l + k]`` is data pair
+       ``k`` of link ``l``
+   * - ``lvds_clk[3:0]``
+     - out
+     - 8
+     - LVDS25E (C/D pads, board resistor network)
+     - 60 MHz, pattern 1100011, one per link
+   * - ``osc_sys``
+     - in
+     - 1
+     - LVCMOS25
+     - 25 MHz, 2.5 V levels
+   * - ``osc_panel``
+     - in
+     - 1
+     - LVCMOS25
+     - 30 MHz, 2.5 V levels
+   * - ``panel_vdd_en``, ``panel_bl_en``
+     - out
+     - 2
+     - LVCMOS25, pull-down
+     - static, panel power sequence of PWR_T1 to PWR_T4
+   * - ``spi_sck``, ``spi_mosi``, ``spi_cs_n``
+     - in
+     - 3
+     - LVCMOS33
+     - sampled in ``core_clk``, limits in the SPI section
+   * - ``spi_miso``
+     - out
+     - 1
+     - LVCMOS33, 8 mA, slow
+     - changes after the falling edge of SCK, 0 while CS_N is high
+   * - ``irq_n``
+     - out
+     - 1
+     - LVCMOS33, 8 mA, slow
+     - low while any enabled ERROR bit is set, high during the host reset
+   * - ``reset_n``
+     - in
+     - 1
+     - LVCMOS33, pull-up
+     - asynchronous, low for at least 100 ns
+
+Every output holds its reset value while the logic behind it is in reset:
+SDRAM CS_N high and CKE low, DQ released, the LVDS pairs sending blank words
+with the link clock running, MISO 0, IRQ_N high. The panel enables follow
+only the power sequencer, which neither RESET_N nor a soft reset stops.
+
+Video timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Active
+     - Total
+     - Rate
+   * - source mode 1
+     - 1920 x 1080, 960 clocks
+     - 1100 clocks x 1125 lines
+     - 60.00 Hz at 74.25 MHz
+   * - source mode 2
+     - 1280 x 720, 1280 clocks
+     - 1650 clocks x 750 lines
+     - 60.00 Hz at 74.25 MHz
+   * - panel, each link
+     - 640 link clocks x 1440 lines
+     - 680 x 1470
+     - 60.02 Hz at 60 MHz
+
+A source is accepted as mode 1 or mode 2 after two consecutive lines of its
+total clock count (within 32 clocks), and its frames are accepted when they
+have exactly 1080 or 720 active lines. Link ``l`` carries panel pixels
+``x = 4k + l`` in the bit mapping of the Microarchitecture document, section
+Panel link mapping. An output frame with nothing to show is black, with the
+OSD drawn over it when enabled.
+
+SPI host port
+-------------
+
+Transactions
+~~~~~~~~~~~~
+
+A transaction starts when CS_N falls and ends when it rises, and its frame
+format is given at the head of the Register map section below. A write word
+is written in the cycle in which its 16th bit is sampled, so a word cut short
+by CS_N rising is not written. A read may stop after any bit.
+
+Timing
+~~~~~~
+
+SCK, MOSI and CS_N are not clocks of the design. They are sampled by
+``core_clk`` (13.33 ns), and MISO leaves from an I/O register, which sets the
+limits below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Limit
+   * - SCK frequency
+     - 8.0 MHz at most
+   * - SCK high time, SCK low time
+     - 60 ns each, at least
+   * - CS_N falling to the first SCK rising edge
+     - 40 ns, at least
+   * - last SCK rising edge to CS_N rising
+     - 40 ns, at least
+   * - CS_N high between transactions
+     - 40 ns, at least
+   * - MISO valid at the host after SCK falling
+     - 48.4 ns at most
+   * - first transaction after RESET_N rises
+     - once the core PLL has locked and the host reset has been released. A
+       transaction whose CS_N falls before that is ignored until CS_N rises
+
+Register map
+------------
+
+SPI frames are MSB first in mode 0 with ``spi_cs_n`` low for the whole
+transaction. The first 16 bits are ``{read, address[14:0]}``. A write follows
+with 16-bit data words, and the address increments after each word. A read
+has 8 turnaround bits after the address, during which MISO is 0, then 16-bit
+words with the address incrementing. Registers are 16 bits wide. Memories
+return and take their data in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - R
+     - 0x5CA1
+     - device identifier
+   * - 0x0001
+     - VERSION
+     - R
+     - 0x0100
+     - design version
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0x0011
+     - bit 0 output_enable, 1 osd_enable, 2 color_bypass, 3 force_black, 4 panel_power, 8..11 soft resets of src, core, mem and pnl (self-clearing)
+   * - 0x0003
+     - STATUS
+     - R
+     -
+     - bit 0 locked, 2:1 mode, 3 read_valid, 4 pll_locked, 5 mem_ready, 6 panel_on, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
+   * - 0x0004
+     - ERROR
+     - RW1C
+     - 0
+     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded
+   * - 0x0005
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
+   * - 0x0006
+     - FRAMES_IN
+     - R
+     - 0
+     - completed source frames (wraps)
+   * - 0x0007
+     - FRAMES_DROPPED
+     - R
+     - 0
+     - frames replaced in ``latest`` before display
+   * - 0x0008
+     - FRAMES_REPEATED
+     - R
+     - 0
+     - output frames that repeated their frame
+   * - 0x0009
+     - LINE_CLOCKS
+     - R
+     -
+     - measured clocks per source line
+   * - 0x000A
+     - FRAME_LINES
+     - R
+     -
+     - measured active lines of the last source frame
+   * - 0x0010 to 0x0017
+     - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
+     - RW
+     - panel default
+     - panel timing in link clocks and lines
+   * - 0x0020
+     - RULE_THRESHOLD
+     - RW
+     - 48
+     - ``T`` of the rule network (10 bits)
+   * - 0x0021
+     - CLS_FLAT
+     - RW
+     - 2
+     - classifier flat limit (8 bits)
+   * - 0x0022
+     - CLS_EDGE
+     - RW
+     - 64
+     - classifier edge limit (10 bits)
+   * - 0x0023
+     - CLS_MID_MAX
+     - RW
+     - 12
+     - mid pairs allowed in a line-art 8x8 tile (7 bits)
+   * - 0x0024
+     - BLEND_MODE
+     - RW
+     - 0
+     - 0 tile map, 1 interpolator only, 2 rule network only
+   * - 0x0030 to 0x0036
+     - OSD_X, OSD_Y, OSD_COLS, OSD_ROWS, OSD_FG_RG, OSD_FG_B_BG_R, OSD_BG_GB
+     - RW
+     - 0
+     - OSD window and colors
+   * - 0x0037
+     - OSD_BG_ENABLE
+     - RW
+     - 0
+     - bit 0
+   * - 0x0040 to 0x0043
+     - PWR_T1, PWR_T2, PWR_T3, PWR_T4
+     - RW
+     - see panel_out
+     - panel power sequence delays in units of 65536 link clocks
+   * - 0x1000 to 0x17FF
+     - CHAR
+     - RW
+     - 0
+     - OSD character codes (8 bits)
+   * - 0x2000 to 0x2FFF
+     - FONT
+     - RW
+     - 0
+     - OSD font rows (8 bits)
+   * - 0x3000 to 0x32FF
+     - LUT
+     - RW
+     - identity
+     - color tables, red at 0x3000, green 0x3100, blue 0x3200
+
+When registers take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write is stored in the cycle in which the 16th bit of its word is
+sampled. The units take the stored values at their own boundaries, so a
+setting never changes inside the item it governs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Taken by
+     - Takes effect
+   * - CONTROL.output_enable, CONTROL.panel_power, H_* and V_*, PWR_T*
+     - ``panel_out`` (``pnl_clk``), through a register crossing that accepts
+       a value once two successive samples agree
+     - output_enable and panel_power within four ``pnl_clk`` cycles; the panel
+       timing at the next panel frame wrap; PWR_T* at the next step of the
+       power sequence
+   * - CONTROL.force_black
+     - ``scaler_core`` when it samples the buffer manager
+     - from the next output frame
+   * - CONTROL.osd_enable, CONTROL.color_bypass, RULE_THRESHOLD, BLEND_MODE,
+       OSD_*
+     - ``scaler_core`` at each output line boundary
+     - from the output line after the one being produced
+   * - CLS_FLAT, CLS_EDGE, CLS_MID_MAX
+     - ``tile_classifier`` at each source frame start
+     - from the next source frame
+   * - CONTROL soft reset bits
+     - ``clock_reset``, held four cycles
+     - immediately, the bits read back 0
+   * - ERROR
+     - host port
+     - a written 1 clears its bit in the same cycle
+
+Writes to CHAR, FONT and LUT enter a queue of 512 writes and are committed to
+the memories at output line boundaries, at most 16 at each boundary, while no
+pixel of a line is drawn. A line boundary occurs every 11.33 us in production.
+A read of these memories returns the committed contents.
+
+Events and counters
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ERROR bit
+     - Set by
+   * - 0 output underflow
+     - an active panel cycle that found an output FIFO empty
+   * - 1 input FIFO overflow
+     - a source pair that found the input FIFO full
+   * - 2 write FIFO overflow
+     - a group of words that found the write data FIFO without room (the
+       frame is then never completed)
+   * - 3 source lost
+     - each declared loss
+   * - 4 mode change
+     - a relock in a mode other than the last one
+   * - 5 frame discarded
+     - each frame cut short by rule 2 of the buffer exchange
+
+FRAMES_IN counts completed frames, FRAMES_DROPPED completed frames replaced in
+``latest`` before they were displayed, and FRAMES_REPEATED output frames that
+repeated the frame before them. All three are 16-bit, wrap, and are cleared
+only by the host reset. A read returns a value from one ``core_clk`` cycle.
+STATUS and LINE_CLOCKS report values from other domains through synchronizers
+and lag them by up to four cycles.
+
+Where requests meet
+-------------------
+
+The outcome is fixed wherever two requests can meet on one address or
+resource, except where the table states that the order is free. In those
+cases every order gives a correct result and a testbench must accept all of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - host write to a register in the cycle in which its unit takes it
+     - the unit takes the old value, and the new one at its next boundary
+   * - host writes to several panel timing registers in one transaction
+     - each takes effect at the first panel frame wrap after it has crossed,
+       so consecutive panel frames may use a mixed set. Turn output_enable off
+       around such a change to hide it
+   * - ERROR event in the cycle of a write that clears its bit
+     - the bit stays set
+   * - host write to CHAR, FONT or LUT while a line is drawn
+     - the write waits in the queue for the next line boundary, so a line
+       never mixes old and new entries. A frame may show old entries above
+       and new ones below the line where the write was committed
+   * - host read of CHAR, FONT or LUT after a write to the same address
+     - the read returns the old value until the write has been committed at
+       a line boundary (up to 11.33 us, longer if more than 16 writes are
+       queued)
+   * - host read of CHAR, FONT or LUT in the cycle of a committed write
+     - the read waits one cycle and returns the new value
+   * - more than 512 memory writes queued
+     - the writes beyond the queue are lost
+   * - any SPI access during a soft reset of ``src_clk``, ``mem_clk`` or
+       ``pnl_clk``
+     - carried out normally, because the host port and the register file are
+       reset only by RESET_N and a PLL unlock. A setting written meanwhile is
+       taken after the domain leaves reset
+   * - SPI access to CHAR, FONT or LUT during a soft reset of ``core_clk``
+     - writes are lost, and a read is not carried out and returns the last
+       word that the port read before, because the queue and the memory read
+       path are in reset. Register accesses are carried out normally
+   * - SPI transaction across RESET_N or a PLL unlock
+     - ignored from the reset to the next rise of CS_N
+   * - source frame completion and output frame start in one cycle
+     - the output frame start is applied first, so the completed frame is
+       shown from the next output frame start, and the writer continues in
+       the buffer that was on display
+   * - source frame start and the last completion condition in one cycle
+     - the frame start wins and the frame is discarded
+   * - loss, mode change or frame-store flush in the same cycle as a
+       completion or an output frame start
+     - the loss or flush wins: the frame is discarded and the output frame is
+       black
+   * - completion and loss in consecutive cycles, either order
+     - the order is free: either the frame is discarded, or it completes and
+       the loss then clears ``latest``. In both cases the next output frame
+       is black
+   * - read and write runs for lines in the same SDRAM bank
+     - runs never overlap. The bank is precharged and reactivated between
+       them, after write recovery, and the choice is the one of the
+       Specification, section Read path and arbitration. The order of a read
+       run and a write run that do not touch the same row is free
+   * - read of a buffer line that is being written
+     - cannot occur: the buffer exchange never gives the displayed buffer to
+       the writer
+   * - refresh due during a run
+     - the refresh waits for the end of the run, at most 64 words
+   * - frame-store flush while read words are in flight
+     - words of the old epoch are dropped at the read port and never reach
+       the line fetch

@@ -1,0 +1,829 @@
+Specification
+=============
+
+The scaler takes a 1920x1080 or 1280x720 source at 60 Hz from a video
+receiver and shows it on a 2560x1440 panel at 60.02 Hz. Every source frame is
+written with its tile map into one of three SDRAM frame buffers, and the
+newest complete frame is scaled to the panel. The panel runs from its own
+oscillator and never stops, so the source and the panel are unrelated and a
+frame is dropped or repeated whenever their rates differ. A lost or changing
+source turns the panel black within two panel frames, and a returning source
+is on display within three stable source frames.
+
+The pixel arithmetic, the unit ports and the register map are given in the
+Microarchitecture document and in doc/interface.rst. Pins and banks are given
+in the Pin and clock plan. The clocks, resets and crossings are given in
+doc/clocks.rst and the board timing budgets in doc/budgets.rst. This document
+gives the function of each unit, the data formats between them and the rules
+that connect them.
+
+Units and data formats
+----------------------
+
+A pixel is 24 bits, red in bits 23:16. A pixel pair is 48 bits with the left
+(even) pixel in bits 23:0. A frame-store word is 96 bits and holds four
+horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
+``24i + 23 : 24i`` of word ``j``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Unit
+     - Clock
+     - Function
+     - Data out
+   * - ``src_input``
+     - ``src_clk``, ``core_clk``
+     - captures the receiver bus in I/O registers, decodes DE, HS and VS,
+       pairs 720p pixels, measures clocks per line and lines per frame,
+       matches the mode, writes the input FIFO
+     - input FIFO entry of 51 bits ``{kind[1:0], frame_lines or 0, pair}``.
+       Kind 0 is a pair, 1 the first pair of a line, 2 the first pair of a
+       frame, 3 a frame end whose bits 10:0 hold the lines counted
+   * - ``src_watchdog``, ``mode_detect``
+     - ``core_clk``, ``src_clk``
+     - declares the source lost, drives ``src_loss_reset``, reports the
+       matched mode
+     - ``mode`` (0 none, 1 for 1080p, 2 for 720p), ``src_lost`` level
+   * - ``tile_classifier``
+     - ``core_clk``
+     - counts mid-contrast pairs per 8x8 tile along the scan and writes one
+       map entry per tile at the end of each tile row
+     - map entry ``{class, weight[7:0]}`` at ``ty * TW + tx``, ``map_done``
+       after the last entry of the frame
+   * - ``tilemap_store``
+     - ``core_clk``
+     - three maps of 16 DP16KD (2048x9), one per frame buffer
+     - one blend weight per lane and pixel
+   * - ``frame_store``
+     - ``core_clk``, ``mem_clk``
+     - write port, line read port, SDRAM controller, flush handshake
+     - 96-bit words with a 4-bit request tag, ``wr_frame_acked``
+   * - ``buffer_manager``
+     - ``core_clk``
+     - owns ``write``, ``latest`` and ``read`` and the mode of each buffer
+     - ``write_buffer``, ``read_buffer``, ``read_valid``, ``read_mode``,
+       frame counters
+   * - ``scaler_core``
+     - ``core_clk``
+     - line fetch, window buffers, four interpolator and four rule lanes,
+       blend weights, blender, OSD, color tables
+     - four panel pixels per cycle with an output frame start marker
+   * - ``panel_out``
+     - ``core_clk``, ``pnl_clk``, ``link_eclk``
+     - four output FIFOs, panel timing, twenty ODDR71B, panel power sequence
+     - four 7:1 LVDS links
+   * - ``host_port``
+     - ``core_clk``
+     - SPI slave, register file, interrupt, queue of writes to the OSD and
+       color memories
+     - registers of doc/interface.rst
+
+The window, the canonical orientation, the color distance, the interpolator,
+the rule network, the tile classifier, the blend weights, the blender, the
+color tables, the OSD and the link bit mapping are defined once, in the
+sections of the same names of the Microarchitecture document. The model in
+``model/`` and the RTL follow those sections bit for bit.
+
+Phase arithmetic
+~~~~~~~~~~~~~~~~
+
+The ratios of source to panel size are 3/4 (1920/2560 and 1080/1440), 1/2
+(1280/2560 and 720/1440) and, for the later mode, 5/8 (1600/2560 and
+900/1440). Each is a whole number of sixteenths, so an output pixel advances
+the source position by exactly ``step = 12``, 8 or 10 sixteenths and every
+position and phase is exact. The formulas are those of the Microarchitecture
+document, section Phase arithmetic.
+
+The nearest source pixel ``n`` of every output pixel lies inside the frame.
+At 1080p the first column has ``pos = -2``, so ``n = 0`` and ``delta = -2``,
+and the last column 2559 has ``pos = 30706``, so ``n = 1919`` and
+``delta = 2``. At 720p the ends are ``pos = -4`` (``n = 0``) and
+``pos = 20468`` (``n = 1279``, ``delta = 4``). Only the outer samples of the
+5x5 window fall outside the frame, and they are clamped to the edge.
+
+The four lanes of one cycle advance the window by ``4 * step / 16`` source
+pixels, which is 3 at 1080p and 2 at 720p. At 5/8 the advance is 2.5, so the
+later mode alternates between 2 and 3. Each output line advances the source
+row by ``step / 16`` of a line, so by 0 or 1 whole lines at every ratio, and
+the window buffer holds the five lines of the current window and fills a
+sixth.
+
+Partial tile row
+~~~~~~~~~~~~~~~~
+
+A frame has ``TH = ceil(Hs / 8)`` tile rows, and the last holds
+``h = Hs - 8 (TH - 1)`` lines. The classifier closes a tile row after line
+``8 ty + 7`` or after the last active line of the frame, whichever comes
+first, and scales its limit to the lines present
+(``thr = (CLS_MID_MAX * h) >> 3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - ``TW x TH``
+     - Last row ``h``
+     - Map entries
+   * - 1920x1080
+     - 240 x 135
+     - 8
+     - 32,400 of 32,768
+   * - 1280x720
+     - 160 x 90
+     - 8
+     - 14,400
+   * - 1600x900 (later)
+     - 200 x 113
+     - 4
+     - 22,600
+   * - CI mode 1, 96x54
+     - 12 x 7
+     - 6
+     - 84
+   * - CI mode 2, 64x36
+     - 8 x 5
+     - 4
+     - 40
+
+An interior tile counts 64 horizontal and 64 vertical pairs, so ``n_mid``
+reaches 128 and needs 8 bits. A row that is never closed would leave its
+frame without ``map_done``, and no frame would complete.
+
+Frame store
+-----------
+
+Six 256 Mbit x16 SDR SDRAMs form one 96-bit bus at 125 MHz, so one word is
+four pixels and one device row of 512 columns holds one source line of up to
+2048 pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDRAM field
+     - Bits
+     - Value
+   * - bank
+     - 2
+     - line number bits 1:0
+   * - row
+     - 13
+     - ``{2'b00, buffer[1:0], line[10:2]}``
+   * - column
+     - 9
+     - word within the line, 0 to 479 at 1080p and 0 to 319 at 720p
+
+Consecutive lines therefore sit in different banks, and the activate of the
+next line is issued while the current one bursts. A buffer spans 270 rows of
+each bank at 1080p. The three buffers take 3 x 1080 x 480 words of 12 bytes,
+18.7 MB of the 192 MB, in the row ranges 0 to 269, 512 to 781 and 1024 to
+1293.
+
+Write path
+~~~~~~~~~~
+
+The write port packs two pixel pairs into a word and sends words in groups
+of up to eight, one burst each. A group's data enters the 512-word data FIFO
+whole, and its descriptor ``{frame_end, count[3:0], buffer[1:0], line[10:0],
+group[5:0]}`` follows in the 128-entry descriptor FIFO. The buffer is the
+``write_buffer`` taken at the frame's first pair. A line whose pixel count is
+not a multiple of four ends with a half-filled word whose upper pixels are
+masked by DQM.
+
+At the frame end the write port sends a frame marker, a descriptor with
+``frame_end`` set and no data. The SDRAM controller takes the marker after
+every earlier word has been written and returns one acknowledge pulse. The
+write port passes an acknowledge to the buffer manager as ``wr_frame_acked``
+only when it belongs to the marker of the frame being written. Acknowledges
+of frames that were voided by a frame start are counted in
+``acks_to_skip`` and dropped. A frame whose group found the FIFO full sets
+``wr_overflow`` and gets no marker, so it never completes.
+
+Two markers are taken at least eight ``mem_clk`` cycles apart
+(``ack_holdoff``), which is longer than the three ``core_clk`` cycles within
+which two pulses of ``pulse_sync`` merge.
+
+Read path and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scaler_core`` requests whole source lines ``{buffer, line, words, tag}``.
+The read port takes a request only while the 512-word read data FIFO has room
+for all of its words besides those of every earlier request, so the SDRAM
+side never waits for the core. Each word returns with its request tag and the
+epoch bit of the flush in which it was requested.
+
+The controller works in bursts of eight words and grants the bus in runs of
+up to eight bursts (64 words) within one row. It chooses again after each
+run, in this order: a pending frame marker, a due refresh, a write run when
+the write data FIFO holds more than ``WRITE_URGENT`` (256) words or no read
+is waiting, and otherwise a read run. A run that has bursts left continues
+without a new choice. Reads come first because a late line fill underflows
+the panel FIFOs, while writes can wait in their FIFO. A refresh that falls
+due while a run is under way waits for the end of that run, and up to seven
+refreshes are held back.
+
+Bandwidth at 1080p60
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - M words/s
+   * - raw
+     - 125 MHz x 1 word
+     - 125.0
+   * - usable at 70% efficiency
+     - 0.7 x 125
+     - 87.5
+   * - write, average
+     - 1920 x 1080 x 60 / 4
+     - 31.1
+   * - read, average
+     - 1920 x 1080 / 4 words per panel frame x 60.02
+     - 31.1
+   * - sum
+     -
+     - 62.2 (71% of usable)
+   * - read, peak
+     - 480 words per output line of 680 / 60 MHz = 11.33 us
+     - 42.4
+   * - write, peak
+     - one word per two ``src_clk`` cycles during active video, 74.25 / 2
+     - 37.1
+   * - peak sum
+     -
+     - 79.5 (91% of usable)
+
+The efficiency at the peak is worked out over one output line (11.33 us,
+1417 ``mem_clk`` cycles), in which 480 words are read and at most 421 words
+arrive for writing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost per output line
+     - Cycles
+   * - read data, 480 words
+     - 480
+   * - write data, 421 words
+     - 421
+   * - read-to-write turnaround (CAS latency 3, burst, one idle cycle), 8
+       read-write pairs of 64-word runs
+     - 8 x 4 = 32
+   * - same-bank switch, one line in four: write recovery 2, precharge 2,
+       activate 2 (15 ns at 8 ns), worst case 13 per switch
+     - 0.25 x 16 x 13 = 52
+   * - refresh, every 7.81 us: precharge all 2, refresh 9 (66 ns), reopen 2
+     - 1.45 x 13 = 19
+   * - total
+     - 1004 of 1417 (71%)
+
+The bus therefore has 29% of its cycles free at the peak, and the average
+load of 62.2 M words/s leaves 50%. A read run of a single burst would pay the
+turnaround and same-bank costs eight times as often, which is why runs are 64
+words.
+
+Write FIFO depth
+~~~~~~~~~~~~~~~~
+
+Writes take the next run once the data FIFO holds more than 256 words. From
+that level the FIFO must absorb the words that arrive before the write run
+starts. The worst wait is one full-line read of 480 words (a grant of the
+whole line, which the design does not use but the depth covers), a same-bank
+switch of 13 cycles and a refresh of 13 cycles, 506 cycles or 4.05 us. At
+37.1 M words/s that is 151 words, so the FIFO peaks at 257 + 151 = 408 words,
+and the 512-word FIFO keeps 104 words of margin. With the 64-word runs of the
+controller the wait is 64 + 13 + 13 = 90 cycles and the excursion 27 words.
+
+A FIFO sized for one line read alone, without the urgent level, overflows at
+an output frame start, when the core requests up to six lines back to back to
+fill its window (six 480-word reads, 23 us, 870 words arriving). The full-length
+1080p run reports the high-water mark of the write data FIFO.
+
+Buffer exchange
+---------------
+
+The buffer manager holds three indices, ``write`` (the buffer the source is
+written to), ``latest`` (the newest complete frame, or none) and ``read``
+(the buffer on display), and the mode of each buffer.
+
+1. A source frame is complete when three conditions have been met in any
+   order: its frame end has arrived with ``frame_lines`` equal to the active
+   lines of the mode it started in, the write port has passed the
+   acknowledge of its marker, and ``map_done`` has arrived. Then ``latest``
+   takes ``write``, the mode of the buffer is set to the frame's mode, and
+   ``write`` takes the buffer that is neither ``read`` nor the new
+   ``latest``.
+2. A frame start, a loss or mode change (``src_lost``), or a flush of the
+   frame store (``mem_ready`` low) before completion discards the frame, and
+   ``write`` keeps its buffer. A source frame start in the same cycle as the
+   last completion condition comes first and discards the frame.
+3. At each output frame start, ``read`` takes ``latest`` if ``latest`` is
+   valid and differs from the ``read`` on display, and ``read_mode`` takes the
+   mode of that buffer. Otherwise the frame is repeated, or ``read_valid``
+   falls (black) when a loss has occurred since the last output frame start
+   or ``src_lost`` is high.
+
+Where a completion and an output frame start fall in the same cycle, rule 3
+is applied first and rule 1 then chooses ``write`` from the new ``read``. With
+``read = A``, ``latest = B`` and ``write = C``, the frame in C completing at
+an output frame start gives ``read = B``, ``latest = C`` and ``write = A``.
+Applying both rules to the old state would give ``write = B``, and the next
+source frame would be written into the buffer on display.
+
+A loss sets ``latest`` to none, so black is shown from the next output frame
+start until a frame that completed after the loss is available. Without it,
+the older frame in ``latest`` would appear between the black and the first new
+frame.
+
+``scaler_core`` samples ``read_buffer``, ``read_valid`` and ``read_mode`` two
+cycles after ``output_frame_start``, when the buffer manager's registers hold
+the result of rule 3, and keeps them for the whole output frame. The line
+fetch and the tile-map reads use these sampled values. Sampling in the cycle
+of ``output_frame_start`` would fetch the buffer that rule 1 may give to the
+writer in that same cycle.
+
+A frame is scaled with the mode it was written in, so a frame that completed
+before a mode change is never scaled with the new geometry. The loss rule
+already keeps every such frame off the display, and the stored mode remains
+as a second guard for any path that changes the mode without a loss.
+
+A source faster than the panel drops frames (``FRAMES_DROPPED``) and a slower
+one repeats them (``FRAMES_REPEATED``). These, black after a loss, and
+frames discarded by rule 2 are the only departures from showing every frame
+once.
+
+Source loss and relock
+----------------------
+
+The watchdog in ``core_clk`` declares the source lost on any of the
+following, with the detection times below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Rule
+     - Detection after the cause
+   * - ``src_clk`` stops
+     - a toggle of ``src_clk`` is not seen for 32 ``core_clk`` cycles
+     - 0.43 us plus 3 cycles of synchronizer, under 0.5 us
+   * - syncs stop, clock runs
+     - clocks since the last HS exceed the mode total plus 32
+     - 1132 clocks at 1080p (15.2 us), 1682 at 720p (22.7 us)
+   * - VS stops, HS runs
+     - lines since the last VS or active start exceed the mode total plus 4
+     - 5 lines after the missing VS (74 us at 1080p, 111 us at 720p)
+   * - timing leaves the mode
+     - a measured line that matches another mode or none
+     - one line
+   * - reset of the ``src_clk`` domain
+     - the mode detector restarts with ``mode = 0``
+     - immediate
+
+On loss the watchdog raises ``src_lost`` and ``src_loss_reset``, which resets
+the ``src_clk`` domain asynchronously and so works without ``src_clk``. The
+writer discards its partial frame, ``latest`` becomes none, and the frame on
+display is repeated until the next output frame start, which shows black.
+
+Loss to black
+~~~~~~~~~~~~~
+
+An output frame starts about 512 link clocks (8.5 us) before the panel
+finishes the previous frame's active area, because the core runs ahead by the
+depth of the output FIFOs. The black frame reaches the panel after that
+frame's vertical blanking, 30 lines of 11.33 us (0.34 ms).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - detection (VS stops at 720p, the slowest cause)
+     - 0.11 ms
+   * - wait for the next output frame start
+     - 16.66 ms (one panel frame, 999,600 / 60 MHz)
+   * - panel blanking before the black active area
+     - 0.34 ms
+   * - loss to the first black pixel
+     - 17.11 ms, 1.03 panel frames, against 2
+
+Relock
+~~~~~~
+
+After the fault clears, ``src_loss_reset`` is held for 256 cycles of a
+running clock (3.4 us), then the mode detector matches on two equal lines in
+a row, about three lines after the release. Vertical blanking before the
+first active line is 41 lines at 1080p (VS and back porch) and 25 at 720p, so
+the mode is matched before the first frame start that follows the first
+stable VS, and that frame is written at once. Rule 1 accepts it only if its
+line count matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time after the first stable VS, 1080p
+     - 720p
+   * - frame start (VS width and back porch, 41 or 25 lines)
+     - 0.61 ms
+     - 0.56 ms
+   * - frame end at the next VS
+     - 16.67 ms
+     - 16.67 ms
+   * - completion (last words, marker, acknowledge)
+     - 16.69 ms
+     - 16.69 ms
+   * - next output frame start, at most one panel frame later
+     - 33.35 ms
+     - 33.35 ms
+   * - first new pixel, after the panel blanking
+     - 33.69 ms (2.02 source frames)
+     - 33.69 ms (2.02 source frames)
+
+The limit is three stable source frames (50.0 ms). A relock in another mode is
+a loss followed by this sequence.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously in its own
+clock. RESET_N and a PLL unlock reset every domain. A soft reset bit of
+CONTROL resets one domain alone, and the table gives what it does and how
+every crossing that it touches is flushed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Domain
+     - Effect
+     - Crossings flushed
+   * - ``src_clk``
+     - input registers, sync decoder, pairing and mode detector restart. The
+       mode restarts at none, so the core sees a loss (rule 2, ``latest``
+       none, black from the next output frame) and a relock
+     - input FIFO: the write side is blocked while in reset, its pointers are
+       never cleared, and the core reads out and discards everything up to
+       the first frame-start entry written after the reset
+   * - ``core_clk``
+     - every core unit except the host port and the register file. All three
+       buffers become invalid, the writer's frame is discarded, the output
+       frame under way is abandoned
+     - frame store: the flush handshake (below) empties the write data,
+       descriptor and request FIFOs and the read data FIFO and drops
+       acknowledges in flight. Output FIFOs: blocked while the core is in
+       reset, so the panel underflows to black and sets the underflow flag,
+       then resynchronizes at the first output frame start after the reset.
+       Input FIFO: read side discards up to the next frame start
+   * - ``mem_clk``
+     - SDRAM controller and pins, SDRAM reinitialized (200 us wait, precharge
+       all, two refreshes, mode register), all buffers invalid
+     - frame store: the same flush handshake, held until initialization ends,
+       so the core sees ``mem_ready`` low for the whole time. Read words
+       returned before the reset carry the old epoch and are dropped
+   * - ``pnl_clk``
+     - panel timing restarts at the first blanking line, output FIFO read
+       side, underflow flag logic. Serializers, ``link_eclk``, the CLKDIVF
+       and the link clock pairs keep running, and the data pairs send blank
+       words
+     - output FIFOs: the read side jumps to the write pointer and then
+       discards up to the next start-of-frame entry, so the first panel frame
+       after the reset starts with a whole output frame
+
+The flush handshake joins ``core_clk`` and ``mem_clk``. Each side raises a
+request from its own reset and holds it until the other side acknowledges, so
+a reset of any length is seen. The memory side acknowledges once its
+controller is idle, and holds its own request through initialization. Both
+write sides are blocked and both read sides discard while any request or
+acknowledge is up. The core side reopens (``mem_ready`` high) only when both
+requests and both acknowledges are down, which takes at least two more
+synchronizer crossings than the last write pointer update, so no word
+written before the flush can still be in transit. The epoch bit that every
+read request carries changes at each flush and drops any read word that
+survives anyway.
+
+No port accepts a transfer while the logic behind it is in reset or flushed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behaviour while the logic behind it is in reset
+   * - source pins
+     - ignored, input FIFO writes blocked
+   * - frame store write (``wr_*``)
+     - pairs dropped while ``mem_ready`` is low, no frame begins
+   * - ``rd_req_*``, ``rd_data_*``
+     - ``rd_req_ready`` and ``rd_data_valid`` low while ``mem_ready`` is low
+   * - ``output_frame_start``, ``out_valid``
+     - low while ``core_rst`` is high
+   * - SPI
+     - a transaction whose CS_N falling edge precedes the release of the host
+       reset is ignored to its end, and MISO is 0
+   * - SDRAM pins
+     - CS_N high (deselect), CKE low until initialization, DQ released
+   * - LVDS pairs
+     - keep toggling with blank words, never stopped by a soft reset
+
+Each reset is tested alone, in mid-traffic, with an access at each port in the
+first cycle after the reset ends.
+
+Latency
+-------
+
+The pin-to-pin latency of a pixel is the time from its arrival at the source
+pins to its departure on the LVDS pairs. A source frame completes shortly
+after its VS and is shown from the first output frame start after that, so
+the worst case is a completion just after an output frame start. The bound
+below is taken at 1080p and holds at 720p, where the active area also ends
+16.0 ms after it starts and VS follows 5 lines later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Worst case
+   * - first active pixel in to the frame's VS (1080 active lines and 4
+       lines of front porch of 14.81 us)
+     - 16.06 ms
+   * - VS to completion (last words, marker, acknowledge)
+     - 0.02 ms
+   * - completion to the next output frame start
+     - 16.66 ms
+   * - output frame start to its first pixel on the pairs (blanking less
+       the 8.5 us lead)
+     - 0.33 ms
+   * - first pixel: in to out
+     - 33.07 ms (1.984 frames)
+   * - last pixel: the source scan takes 16.00 ms and the panel scan 16.32
+       ms (1440 lines of 11.33 us), so the last pixel waits 0.32 ms longer
+     - 33.39 ms (2.003 frames)
+
+With a source frame of 16.667 ms the worst latency is 2.003 source frames
+against the limit of 2.1, a margin of 1.6 ms. A source at 59.94 Hz has
+16.683 ms frames and the same 2.00. A completion that coincides with an
+output frame start belongs to the next output frame (rule 3 first), which is
+the case counted here. The window prefetch at the start of the output frame
+(at most six lines, 25 us) lies inside the panel blanking. The full-length
+runs measure the latency.
+
+Resource budget
+---------------
+
+The estimates are those of the requirements. The measured column is filled
+from the synthesis report of each unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 estimate
+     - EBR estimate
+     - MULT18 estimate
+     - LUT4 measured
+     - EBR measured
+     - MULT18 measured
+   * - source input and mode detector
+     - 1,500
+     - 2
+     - 0
+     -
+     -
+     -
+   * - tile classifier
+     - 5,000
+     - 12
+     - 8
+     -
+     -
+     -
+   * - tile-map store, blend weights
+     - 2,500
+     - 48
+     - 8
+     -
+     -
+     -
+   * - 96-bit SDRAM frame store
+     - 4,000
+     - 12
+     - 0
+     -
+     -
+     -
+   * - window buffers, directional interpolator (4 lanes)
+     - 12,000
+     - 24
+     - 48
+     -
+     -
+     -
+   * - line-art rule network (4 lanes)
+     - 22,000
+     - 8
+     - 24
+     -
+     -
+     -
+   * - blender, OSD plane, output color
+     - 3,000
+     - 14
+     - 12
+     -
+     -
+     -
+   * - panel timing, 7:1 LVDS transmitter
+     - 1,500
+     - 4
+     - 0
+     -
+     -
+     -
+   * - SPI host port, registers, status
+     - 1,500
+     - 0
+     - 0
+     -
+     -
+     -
+   * - total
+     - 53,000 of 83,640
+     - 124 of 208
+     - 100 of 156
+     -
+     -
+     -
+
+The frame store's EBR are the write data FIFO (97 bits x 512, 3 EBR), the
+read data FIFO (102 bits x 512, 3 EBR) and the descriptor and request FIFOs.
+The tile maps take 48 EBR, and the four output FIFOs (25 bits x 512) one each.
+
+Protocol models
+---------------
+
+The buffer exchange was model-checked with Murphi (rumur) before its RTL was
+written. ``formal/run_models.sh`` (``make model``) runs both models and their
+fault variants and fails on any error, any undecided run, a run past five
+minutes or a missing tool. Each model checks ownership (no buffer is written
+while displayed), data (every displayed frame is complete and shown with its
+own map and mode), order (frames and words are shown in the order written)
+and deadlock (a new frame can always reach the display, and rumur's own
+deadlock check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Time
+   * - ``buffer_messages``
+     - no error
+     - 223,304
+     - 9 to 11 s
+   * - ``line_fetch``
+     - no error
+     - 5,219,088
+     - 130 to 145 s
+
+Times are wall-clock with four verifier threads on a shared machine, and
+include the liveness proof, which is most of the ``line_fetch`` time. The
+variants that must fail run on one thread, so that their counterexample is the
+same on every run. The whole script takes about six minutes.
+
+Message model
+~~~~~~~~~~~~~
+
+``formal/buffer_messages.m`` holds three buffers with the smallest traffic at
+which the messages collide: a write FIFO of two entries (a frame's words and
+its marker), up to two outstanding markers, two modes and four frame
+identifiers. Its messages are the source frame start, the words and map
+entries, the frame end with a good or short line count, ``map_done``, the
+write acknowledge, the output frame start, loss and relock (a mode change is
+both), the ``core_clk`` reset with its four-phase flush, and the ``mem_clk``
+reset with ``mem_ready``. The last completion condition together with an
+output frame start is one rule. A message that its receiver does not expect
+is an error (an acknowledge with no marker outstanding, a second frame end, a
+frame start inside a frame, ``map_done`` without a frame).
+
+It leaves out the following, each covered elsewhere:
+
+* data rates, so FIFO depths and overflow. The FIFO is assumed to have room,
+  as the bandwidth budget and the full-length run show.
+* the words of a frame, which move as one entry, and the pixel values.
+* the ``pnl_clk`` reset, which changes only when output frame starts occur,
+  and the model already lets them occur at any time.
+* a reset of the ``src_clk`` domain, which the core sees exactly as a loss.
+* the timing facts it assumes: an acknowledge arrives before the next marker
+  is taken (``ack_holdoff``), at most two markers are outstanding when a frame
+  ends, the flush handshake ends after any acknowledge launched before it, and
+  SDRAM initialization outlasts the three cycles in which the core sees
+  ``mem_ready`` low.
+* ``map_done`` may arrive at any time after the first map entry, which allows
+  more orders than the classifier produces.
+
+Line-fetch model
+~~~~~~~~~~~~~~~~
+
+``formal/line_fetch.m`` steps ``core_clk`` and ``mem_clk`` one rising edge at
+a time, each edge computing every register of its domain from the values
+before it, with the two clocks interleaved freely. It contains the buffer
+manager's rules, the writer, the line fetcher that samples ``read`` after the
+output frame start and issues tagged requests, the request queue, the write
+FIFO with its urgent level, the SDRAM bank state (open row, activate and
+precharge delay, write recovery), the choice between read and write runs, a
+CAS latency stage, the read data FIFO with its pointer synchronizer, the tag
+check, the flush handshake and both resets. Its size is two lines per frame
+(one per bank), two words per line, three buffers, a write FIFO of three with
+an urgent level of one, a request queue of one, a read data FIFO of four, two
+outstanding lines and four tags.
+
+It leaves out refresh, the 64-word run length (a write run starts with any
+number of words and ends at the end of its line), the CAS latency beyond one
+stage, synchronizer delays beyond one receiving edge, loss and discards
+(covered by the message model), data rates, and back-pressure on read data,
+which the read port's space reservation removes.
+
+Decisions
+~~~~~~~~~
+
+The models fixed these rules, which the RTL follows:
+
+* a source frame start in the same cycle as the last completion condition
+  discards the frame, so the writer may use the registered ``write_buffer``;
+* ``scaler_core`` samples ``read``, ``read_valid`` and ``read_mode`` after
+  the cycle of ``output_frame_start``;
+* acknowledges are matched to markers by counting those of voided frames
+  (``acks_to_skip``), not by a single pending flag;
+* every frame-store crossing is flushed by one four-phase handshake that the
+  core waits for, and acknowledges in flight are dropped until it ends;
+* the write FIFO and request queue are emptied before ``mem_ready`` rises after
+  SDRAM initialization;
+* a ``src_clk`` reset restarts the mode match, so the core treats it as a
+  loss.
+
+Fault variants and testbench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each variant restores an earlier design fault and must produce a
+counterexample. The traces are written to ``build/formal/``. Two variants
+that find no error show which rule already covers the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Variant
+     - Result
+     - Counterexample, and the testbench case that repeats it
+   * - both rules on the old state (message and line-fetch models)
+     - ownership violated
+     - ``read = A`` (black), ``latest = B``, ``write = C``. The acknowledge
+       that completes C arrives in the cycle of an output frame start.
+       ``read`` becomes B and ``write`` B, and the next source frame is
+       written into B on display. Case ``collision`` (exists): force the
+       last completion condition into the cycle of ``output_frame_start``,
+       expect ``read = B``, ``latest = C``, ``write = A``, and check that the
+       next frame is written into A.
+   * - loss keeps ``latest``
+     - frame from before the loss shown
+     - a frame completes and waits in ``latest``, the source is lost, and the
+       next output frame start shows that frame instead of black. Case
+       ``loss_with_latest_pending``: lose the source between a completion and
+       the next output frame start, expect black at that start and no older
+       frame before the first frame completed after relock.
+   * - one pending acknowledge flag
+     - incomplete frame shown
+     - a frame ends with a short line count and its marker waits. The next
+       frame starts and ends, and the acknowledge of the first marker
+       completes it before its own words are written. With another search
+       order the verifier reports the unexpected second acknowledge instead.
+       Case ``late_acknowledge``: hold the
+       SDRAM side busy so that a voided frame's acknowledge arrives after the
+       next frame's end, expect completion only on the second acknowledge.
+   * - fetch samples ``read`` in the output frame start cycle (line-fetch
+       model)
+     - fetched buffer written
+     - ``read = A`` shown, ``latest = B``, ``write = C``, C completes at the
+       output frame start. The fetcher samples A, rule 1 gives A to the writer,
+       and the next source frame overwrites A while it is fetched. Case
+       ``fetch_after_swap``: the same sequence, checking the buffer field of
+       every read request of the new output frame.
+   * - no flush wait after a core reset (line-fetch model)
+     - stale writes land
+     - a core reset with write words queued, the core restarts at once, and
+       the old words land in the buffer of the next frame after its own. Case
+       ``core_reset_mid_write``: reset the core with the write FIFO above 200
+       words, start a frame in the first cycle after the reset, and compare
+       the frame against the model.
+   * - ``read_mode`` from the live mode
+     - no error
+     - the loss rule keeps every frame of the old mode off the display
+   * - no tag check on read words
+     - no error
+     - the flush handshake already discards every word from before a flush;
+       the tag and epoch check remain for delays longer than the model's
