@@ -15,7 +15,8 @@ test:
 	bash scripts/run_tests.sh
 
 lint:
-	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --top-module scaler_top $(SIM_MODELS) $(RTL)
+	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --top-module scaler_top -GCI=0 $(SIM_MODELS) $(RTL)
+	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --top-module scaler_top -GCI=1 $(SIM_MODELS) $(RTL)
 
 pins:
 	python3 scripts/check_pins.py $(LPF)

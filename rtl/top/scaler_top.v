@@ -47,6 +47,7 @@ module scaler_top #(
     localparam MODE1_WIDTH  = CI ? 96 : 1920;
     localparam MODE1_HEIGHT = CI ? 54 : 1080;
     localparam MODE1_TOTAL_CLOCKS = CI ? 72 : 1100;
+    localparam MODE1_ACTIVE_CLOCKS = CI ? 48 : 960;
     localparam MODE1_TOTAL_LINES  = CI ? 110 : 1125;
     localparam MODE2_WIDTH  = CI ? 64 : 1280;
     localparam MODE2_HEIGHT = CI ? 36 : 720;
@@ -117,7 +118,7 @@ module scaler_top #(
 
     src_input #(
         .MODE1_TOTAL_CLOCKS(MODE1_TOTAL_CLOCKS),
-        .MODE1_ACTIVE_CLOCKS(MODE1_WIDTH / 2),
+        .MODE1_ACTIVE_CLOCKS(MODE1_ACTIVE_CLOCKS),
         .MODE1_TOTAL_LINES(MODE1_TOTAL_LINES),
         .MODE2_TOTAL_CLOCKS(MODE2_TOTAL_CLOCKS),
         .MODE2_ACTIVE_CLOCKS(MODE2_WIDTH),
@@ -360,11 +361,13 @@ module scaler_top #(
     );
 
     buffer_manager #(
-        .MODE1_HEIGHT(MODE1_HEIGHT),
-        .MODE2_HEIGHT(MODE2_HEIGHT)
+        .MODE1_LINES(MODE1_HEIGHT),
+        .MODE2_LINES(MODE2_HEIGHT)
     ) buffers (
         .clk(core_clk),
         .rst(core_rst),
+        .mem_ready(mem_ready),
+        .pix_valid(pix_valid),
         .pix_frame_start(pix_frame_start),
         .frame_end(frame_end),
         .frame_lines(frame_lines),
@@ -374,7 +377,7 @@ module scaler_top #(
         .output_frame_start(output_frame_start),
         .src_lost(src_lost),
         .write_buffer(write_buffer),
-        .latest_buffer(latest_buffer),
+        .latest(latest_buffer),
         .read_buffer(read_buffer),
         .read_valid(read_valid),
         .read_mode(read_mode),
