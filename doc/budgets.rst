@@ -336,5 +336,5 @@ limit is set at 8.0 MHz (62.5 ns halves, 2.1 ns of margin).
 
 CS_N must be seen low before the first rising SCK edge is sampled, and high
 for at least one sample between transactions. Both need one ``core_clk``
-period plus the input setup, 15.3 ns, and the limits of doc/interface.rst
+period plus the input setup, 15.3 ns, and the limits of the Scaler interface
 set 40 ns for each.

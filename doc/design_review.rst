@@ -34,7 +34,7 @@ The results of each are recorded in ``runs/``.
        PCLKT7_0 and PCLKT2_0. 232 pins are kept.
      - ``scripts/check_pins.py``, which fails on a data pair off an A pad
        (exists). Pack with the production constraints (exists). LVDS output
-       budget in doc/budgets.rst (exists, does not yet close).
+       budget in Timing budgets (exists, does not yet close).
    * - R2
      - Relock took four source frames: the mode was matched from a VS-to-VS
        line count, so the frame completed at 49.9 ms and was shown at

@@ -1,5 +1,5 @@
-Interface
-=========
+Scaler interface
+================
 
 The scaler is seen from outside at 232 pins: the receiver bus, the SDRAM
 bus, four LVDS links to the panel, two oscillators, two panel enables and the
@@ -7,7 +7,7 @@ host port. The host microcontroller configures and observes it through 16-bit
 registers and three memories over SPI. This document gives what a testbench
 or a board designer sees at those pins and registers. Ball numbers and banks
 are in the Pin and clock plan, and the derivation of every timing figure below
-is in doc/budgets.rst.
+is in Timing budgets.
 
 Ports
 -----
@@ -139,7 +139,7 @@ Video timing at the pins
 A source is accepted as mode 1 or mode 2 after two consecutive lines of its
 total clock count (within 32 clocks), and its frames are accepted when they
 have exactly 1080 or 720 active lines. Link ``l`` carries panel pixels
-``x = 4k + l`` in the bit mapping of the Microarchitecture document, section
+``x = 4k + l`` in the bit mapping of the Scaler microarchitecture, section
 Panel link mapping. An output frame with nothing to show is black, with the
 OSD drawn over it when enabled.
 

@@ -1,5 +1,5 @@
-Microarchitecture
-=================
+Scaler microarchitecture
+========================
 
 The scaler is split into the units below. Each unit is one Verilog module in
 ``rtl/`` with the ports listed here. Every unit runs in ``core_clk`` unless a
@@ -556,8 +556,8 @@ memory port to ``scaler_core``.
 Register map
 ------------
 
-The register map and the SPI frame format are given in Interface, section
-Register map.
+The register map and the SPI frame format are given in the Scaler interface,
+section Register map.
 
 Model file formats
 ------------------

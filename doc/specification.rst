@@ -1,5 +1,5 @@
-Specification
-=============
+Scaler specification
+====================
 
 The scaler takes a 1920x1080 or 1280x720 source at 60 Hz from a video
 receiver and shows it on a 2560x1440 panel at 60.02 Hz. Every source frame is
@@ -11,9 +11,9 @@ source turns the panel black within two panel frames, and a returning source
 is on display within three stable source frames.
 
 The pixel arithmetic, the unit ports and the register map are given in the
-Microarchitecture document and in doc/interface.rst. Pins and banks are given
+Scaler microarchitecture and in the Scaler interface. Pins and banks are given
 in the Pin and clock plan. The clocks, resets and crossings are given in
-doc/clocks.rst and the board timing budgets in doc/budgets.rst. This document
+Clocks and resets and the board timing budgets in Timing budgets. This document
 gives the function of each unit, the data formats between them and the rules
 that connect them.
 
@@ -78,12 +78,12 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
      - ``core_clk``
      - SPI slave, register file, interrupt, queue of writes to the OSD and
        color memories
-     - registers of doc/interface.rst
+     - registers of the Scaler interface
 
 The window, the canonical orientation, the color distance, the interpolator,
 the rule network, the tile classifier, the blend weights, the blender, the
 color tables, the OSD and the link bit mapping are defined once, in the
-sections of the same names of the Microarchitecture document. The model in
+sections of the same names of the Scaler microarchitecture. The model in
 ``model/`` and the RTL follow those sections bit for bit.
 
 Phase arithmetic
