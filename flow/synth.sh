@@ -18,4 +18,4 @@ write_json $out/scaler_top.json
 write_verilog -noattr $out/scaler_top_netlist.v
 "
 
-grep -A40 "=== design hierarchy ===" "$out/stat.txt" | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4" | head -n 12
+grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|TRELLIS_DPR16X4)$" "$out/stat_flat.txt"

@@ -1,0 +1,8 @@
+module OB (
+    input  wire I,
+    output wire O
+);
+
+    assign O = I;
+
+endmodule

@@ -1,0 +1,9 @@
+module OBZ (
+    input  wire I,
+    input  wire T,
+    output wire O
+);
+
+    assign O = T ? 1'bz : I;
+
+endmodule

@@ -1,0 +1,139 @@
+#!/usr/bin/env bash
+# usage: tb/run_sim.sh [--quick] [--coverage] [--grade 7E] [--jobs N] [CASE...]
+# TB_RTL names another RTL folder, for example a copy with a planted fault.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/tb
+mkdir -p "$out"
+
+quick=0
+coverage=0
+grade=
+jobs=${TB_JOBS:-4}
+selected=()
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --quick) quick=1 ;;
+        --coverage) coverage=1 ;;
+        --jobs) jobs=$2; shift ;;
+        --grade) grade=$2; shift ;;
+        *) selected+=("$1") ;;
+    esac
+    shift
+done
+
+passed=0
+failed=0
+
+# model checks, unless only named cases run
+if [ ${#selected[@]} -eq 0 ] && [ $quick -eq 0 ]; then
+    if bash "$root/tb/selftest/run.sh" > "$out/selftest.log" 2>&1; then
+        echo "PASS selftest ($(tail -n 1 "$out/selftest.log"))"
+        passed=$((passed + 1))
+    else
+        echo "FAIL selftest"
+        grep -E "^FAIL" "$out/selftest.log"
+        failed=$((failed + 1))
+    fi
+fi
+
+# model frames: the plain scene in both modes, and for mode 1 the same scene
+# with a gamma table and with the table and an OSD window
+model=$out/model
+mkdir -p "$model"
+python3 - "$root/tests/cases/ci_mixed.json" "$model" <<'PY' || { echo "FAIL model scenes"; echo "0 passed, 1 failed"; exit 1; }
+import json, sys
+scene = json.load(open(sys.argv[1]))
+lut = dict(scene, name="ci_mixed_lut", registers={"LUT_GAMMA": 0.8})
+osd = dict(scene, name="ci_mixed_osd", registers={
+    "LUT_GAMMA": 0.8, "OSD_X": 12, "OSD_Y": 40, "OSD_COLS": 4, "OSD_ROWS": 1, "CONTROL": 0x13,
+    "OSD_FG_RG": 0xFF00, "OSD_FG_B_BG_R": 0x0020, "OSD_BG_GB": 0x2020, "OSD_BG_ENABLE": 1, "OSD_TEXT": ["TEST"]})
+json.dump(lut, open(sys.argv[2] + "/ci_mixed_lut.json", "w"))
+json.dump(osd, open(sys.argv[2] + "/ci_mixed_osd.json", "w"))
+PY
+model_ok=1
+for run in "1 tests/cases/ci_mixed.json m1" "2 tests/cases/ci_mixed.json m2" \
+           "1 $model/ci_mixed_lut.json m1lut" "1 $model/ci_mixed_osd.json m1osd"; do
+    set -- $run
+    (cd "$root" && python3 -m model.run --scene "$2" --geometry ci --mode "$1" --frames 6 --out "$model/$3") \
+        > "$model/$3.log" 2>&1 || { model_ok=0; echo "FAIL model $3"; tail -n 5 "$model/$3.log"; }
+done
+if [ $model_ok -eq 0 ]; then
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+fi
+
+# testbench build
+build=$out/obj
+flags=()
+if [ $coverage -eq 1 ]; then
+    build=$out/obj_coverage
+    flags+=(--coverage-line --coverage-user)
+fi
+# the -7E figures alone, for diagnosis only: a pass needs both grades
+if [ "$grade" = 7E ]; then
+    build=${build}_7e
+    flags+=(-GSDRAM_T_RCD=15.0 -GSDRAM_T_RP=15.0 -GSDRAM_T_RAS=37.0)
+fi
+rtl=$(find "${TB_RTL:-$root/rtl}" -name '*.v' | sort)
+models=$(ls "$root"/tb/models/*.v)
+if ! verilator --cc --exe --build --timing -j 8 -O2 "${flags[@]}" \
+        --timescale 1ns/1fs --no-sched-zero-delay \
+        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+        --top-module tb_top -I"$root/tb/top" --Mdir "$build" -o tb_top \
+        -CFLAGS "-O2 -I$root/tb/top" \
+        "$root/tb/models/sdram_x16.sv" $models $rtl "$root/tb/top/tb_top.sv" "$root/tb/top/tb_top.cpp" \
+        > "$out/build.log" 2>&1; then
+    echo "FAIL testbench build (see $out/build.log)"
+    grep -E "%Error" "$out/build.log" | head -n 20
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+fi
+
+# cases
+cases=("${selected[@]}")
+if [ ${#cases[@]} -eq 0 ]; then
+    if [ $quick -eq 1 ]; then
+        cases=(mode2_drift reset_core loss_sync_stop)
+    else
+        mapfile -t cases < <("$build/tb_top" --list)
+    fi
+fi
+
+run_case() {
+    local name=$1
+    local dir=$out/cases/$name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    "$build/tb_top" "$name" --out "$dir" \
+        --model 1="$model/m1" --model 2="$model/m2" --model 1lut="$model/m1lut" --model 1osd="$model/m1osd" \
+        > "$dir/log" 2>&1
+    echo $? > "$dir/status"
+}
+export -f run_case
+export out build model
+
+start=$SECONDS
+printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
+
+for name in "${cases[@]}"; do
+    dir=$out/cases/$name
+    status=$(cat "$dir/status" 2>/dev/null || echo missing)
+    if [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log"; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+        grep -E "^  " "$dir/log" | head -n 12
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name (exit $status)"
+        grep -E "^(case|  )|error" "$dir/log" | head -n 40
+    fi
+done
+
+if [ $coverage -eq 1 ]; then
+    python3 "$root/tb/coverage_report.py" "$out/cases" "${TB_RTL:-$root/rtl}" || failed=$((failed + 1))
+fi
+
+echo "cases took $((SECONDS - start)) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,230 @@
+#pragma once
+
+#include <map>
+
+#include "common.h"
+
+struct ModeTiming {
+    int mode;
+    int total_clocks;
+    int active_clocks;
+    int total_lines;
+    int active_lines;
+    int hs_start;
+    int hs_end;
+    int vs_start;
+    int vs_end;
+    int pixels_per_clock;
+    int width;
+};
+
+// CI geometry (microarchitecture, Geometry). Sync positions are not given
+// there, so they follow the production proportions: front porch, sync,
+// back porch, with VS starting at the HS edge of its first line.
+inline const ModeTiming& ci_timing(int mode) {
+    static const ModeTiming mode1 = {1, 72, 48, 110, 54, 52, 60, 56, 59, 2, 96};
+    static const ModeTiming mode2 = {2, 108, 64, 73, 36, 70, 80, 38, 41, 1, 64};
+    return mode == 1 ? mode1 : mode2;
+}
+
+struct SourceFrame {
+    int id = 0;
+    int mode = 0;
+    int image = 0;
+    Time first_pixel = 0;
+    Time last_pixel = 0;
+    Time frame_end = 0;
+    bool after_clean_vs = false;
+    bool intact = true;
+    bool whole = false;
+    bool cut_by_reset = false;
+    bool completed = false;
+    Time completed_at = 0;
+    int buffer = -1;
+    bool shown = false;
+    Time first_shown = 0;
+};
+
+class SourceModel {
+public:
+    Oscillator clock;
+    const ModeTiming* timing = &ci_timing(1);
+    std::map<int, std::vector<Image>> images;
+    std::vector<SourceFrame> frames;
+
+    int de = 0, hs = 0, vs = 0;
+    uint64_t data = 0;
+
+    bool syncs_on = true;
+    Time interrupted_at = 0;
+    int interruptions = 0;
+    Time first_clean_vs_after_interruption = NEVER;
+    Time resumed_at = 0;
+    std::vector<Time> vs_times;
+    bool pixel_in_cycle = false;
+    Time last_sample = 0;
+
+    void setup(int mode, double frequency_hz, double offset_ppm, double drift_ppm, double drift_period_s) {
+        timing = &ci_timing(mode);
+        clock.nominal_hz = frequency_hz;
+        clock.offset_ppm = offset_ppm;
+        clock.drift_ppm = drift_ppm;
+        clock.drift_period_s = drift_period_s;
+        line = timing->vs_start;
+        column = 0;
+        drive();
+    }
+
+    double frame_period_s() const { return double(timing->total_clocks) * timing->total_lines * clock.period_s(); }
+    double line_period_s() const { return double(timing->total_clocks) * clock.period_s(); }
+
+    void stop_clock(Time now) {
+        clock.stop();
+        interrupt(now);
+    }
+
+    void start_clock(Time at, int resume_line) {
+        line = resume_line;
+        column = 0;
+        drive();
+        clock.start(at);
+        resumed_at = at;
+        first_clean_vs_after_interruption = NEVER;
+    }
+
+    void stop_syncs(Time now) {
+        syncs_on = false;
+        interrupt(now);
+        drive();
+    }
+
+    void start_syncs(Time now, int resume_line) {
+        pending_resume_line = resume_line;
+        resume_requested = true;
+        resumed_at = now;
+        first_clean_vs_after_interruption = NEVER;
+    }
+
+    void switch_mode(int mode) {
+        pending_mode = mode;
+    }
+
+    // position of the clock edge that the design samples next
+    int line = 0;
+    int column = 0;
+
+    void on_edge(Time now, int level) {
+        if (level)
+            sample(now);
+        else
+            drive();
+    }
+
+    int current_frame() const { return current; }
+
+    void interrupt(Time now) {
+        if (current >= 0)
+            frames[current].intact = false;
+        current = -1;
+        clean_vs_seen = false;
+        interrupted_at = now;
+        interruptions++;
+    }
+
+    void cut_by_reset() {
+        if (current >= 0)
+            frames[current].cut_by_reset = true;
+    }
+
+private:
+    int current = -1;
+    bool clean_vs_seen = false;
+    int next_id = 0;
+    int pending_mode = 0;
+    bool resume_requested = false;
+    int pending_resume_line = 0;
+
+    void sample(Time now) {
+        last_sample = now;
+        pixel_in_cycle = syncs_on && de;
+        if (syncs_on) {
+            if (line == 0 && column == 0) {
+                SourceFrame frame;
+                frame.id = next_id++;
+                frame.mode = timing->mode;
+                auto found = images.find(timing->mode);
+                frame.image = (found != images.end() && !found->second.empty()) ? frame.id % int(found->second.size()) : 0;
+                frame.first_pixel = now;
+                frame.after_clean_vs = clean_vs_seen;
+                frames.push_back(frame);
+                current = int(frames.size()) - 1;
+            }
+            if (current >= 0 && line == timing->active_lines - 1 && column == timing->active_clocks - 1)
+                frames[current].last_pixel = now;
+            if (line == timing->vs_start && column == timing->hs_start) {
+                vs_times.push_back(now);
+                if (current >= 0 && frames[current].intact) {
+                    frames[current].whole = true;
+                    frames[current].frame_end = now;
+                }
+                current = -1;
+                if (!clean_vs_seen && first_clean_vs_after_interruption == NEVER)
+                    first_clean_vs_after_interruption = now;
+                clean_vs_seen = true;
+            }
+        }
+
+        column++;
+        if (column >= timing->total_clocks) {
+            column = 0;
+            line++;
+            if (line >= timing->total_lines)
+                line = 0;
+            if (pending_mode) {
+                interrupt(now);
+                timing = &ci_timing(pending_mode);
+                pending_mode = 0;
+                line = 0;
+                resumed_at = now;
+                first_clean_vs_after_interruption = NEVER;
+            }
+            if (resume_requested) {
+                resume_requested = false;
+                syncs_on = true;
+                line = pending_resume_line;
+            }
+        }
+    }
+
+    void drive() {
+        de = hs = vs = 0;
+        data = 0;
+        if (!syncs_on)
+            return;
+        const ModeTiming& t = *timing;
+        hs = column >= t.hs_start && column < t.hs_end;
+        bool vs_line = (line > t.vs_start || (line == t.vs_start && column >= t.hs_start)) &&
+                       (line < t.vs_end || (line == t.vs_end && column < t.hs_start));
+        vs = vs_line;
+        de = line < t.active_lines && column < t.active_clocks;
+        if (!de)
+            return;
+        int frame_image = 0;
+        auto found = images.find(t.mode);
+        const Image* image = nullptr;
+        if (found != images.end() && !found->second.empty()) {
+            int id = current >= 0 ? frames[current].id : next_id;
+            frame_image = id % int(found->second.size());
+            image = &found->second[frame_image];
+        }
+        if (!image)
+            return;
+        if (t.pixels_per_clock == 2) {
+            uint64_t even = image->at(2 * column, line);
+            uint64_t odd = image->at(2 * column + 1, line);
+            data = even | (odd << 24);
+        } else {
+            data = image->at(column, line);
+        }
+    }
+};
