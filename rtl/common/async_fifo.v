@@ -20,7 +20,8 @@ module async_fifo #(
     // Pointers start from their configuration value and are never reset, so
     // a Gray pointer never jumps under the other side's synchronizer. A reset
     // of the write side blocks writes, and a reset of the read side discards
-    // the contents by moving the read pointer up to the write pointer.
+    // the contents by moving the read pointer up to the write pointer. Both
+    // take effect one cycle after the reset input and end one cycle after it.
 
     localparam DEPTH = 1 << ADDR_BITS;
 
@@ -46,12 +47,15 @@ module async_fifo #(
     sync_bits #(.WIDTH(ADDR_BITS + 1)) wr_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_at_rd));
 
     // write side
+    reg wr_block = 1'b0;
     reg  [ADDR_BITS:0] rd_bin_at_wr = 0;
     wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
-    always @(posedge wr_clk)
+    always @(posedge wr_clk) begin
+        wr_block     <= wr_rst;
         rd_bin_at_wr <= gray_to_bin(rd_gray_at_wr);
+    end
     assign wr_level = wr_bin - rd_bin_at_wr;
-    assign wr_full = wr_rst || (wr_bin == {~rd_bin_at_wr[ADDR_BITS], rd_bin_at_wr[ADDR_BITS-1:0]});
+    assign wr_full = wr_block || (wr_bin == {~rd_bin_at_wr[ADDR_BITS], rd_bin_at_wr[ADDR_BITS-1:0]});
     wire wr_push = wr_en && !wr_full;
 
     always @(posedge wr_clk) begin
@@ -63,13 +67,18 @@ module async_fifo #(
     end
 
     // read side
+    // the flush follows rd_rst by one cycle, so the reset net does not reach
+    // the pointer adder and the RAM address in the same cycle
+    reg rd_flush = 1'b0;
     reg [ADDR_BITS:0] wr_bin_at_rd = 0;
-    always @(posedge rd_clk)
+    always @(posedge rd_clk) begin
+        rd_flush     <= rd_rst;
         wr_bin_at_rd <= gray_to_bin(wr_gray_at_rd);
+    end
     assign rd_level = wr_bin_at_rd - rd_bin;
-    assign rd_empty = rd_rst || (wr_bin_at_rd == rd_bin);
+    assign rd_empty = rd_flush || (wr_bin_at_rd == rd_bin);
     wire rd_pop = rd_en && !rd_empty;
-    wire [ADDR_BITS:0] rd_bin_next = rd_rst ? wr_bin_at_rd : rd_bin + rd_pop;
+    wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : rd_bin + rd_pop;
 
     // first-word fall-through: the output shows the head entry
     reg [WIDTH-1:0] head;

@@ -1,0 +1,97 @@
+module tilemap_store (
+    input  wire        clk,
+
+    input  wire [1:0]  write_buffer,
+    input  wire        map_we,
+    input  wire [14:0] map_addr,
+    input  wire [8:0]  map_data,
+
+    input  wire [1:0]  read_buffer,
+    input  wire [14:0] upper_addr,
+    input  wire [14:0] lower_addr,
+    output reg  [8:0]  upper_entry,
+    output reg  [8:0]  lower_entry
+);
+
+    // classifier writes, registered once
+    reg        write_enable = 1'b0;
+    reg [1:0]  write_map = 2'd0;
+    reg [14:0] write_addr = 15'd0;
+    reg [8:0]  write_data = 9'd0;
+
+    always @(posedge clk) begin
+        write_enable <= map_we && (write_buffer != 2'd3);
+        write_map    <= write_buffer;
+        write_addr   <= map_addr;
+        write_data   <= map_data;
+    end
+
+    // block select follows the read data by one and two cycles
+    reg [3:0] upper_block = 4'd0;
+    reg [3:0] lower_block = 4'd0;
+    reg [1:0] upper_group = 2'd0;
+    reg [1:0] lower_group = 2'd0;
+    reg [1:0] read_map = 2'd0;
+    reg [1:0] entry_map = 2'd0;
+
+    always @(posedge clk) begin
+        upper_block <= upper_addr[14:11];
+        lower_block <= lower_addr[14:11];
+        upper_group <= upper_block[3:2];
+        lower_group <= lower_block[3:2];
+        read_map    <= read_buffer;
+        entry_map   <= (read_map == 2'd3) ? 2'd0 : read_map;
+    end
+
+    // first level of the output select, four blocks each, next to the blocks
+    reg [8:0] group_upper [0:11];
+    reg [8:0] group_lower [0:11];
+
+    genvar map, block;
+    generate
+        for (map = 0; map < 3; map = map + 1) begin : maps
+            // port A writes while this map is the write map and reads the upper row otherwise
+            wire        writing = write_enable && (write_map == map);
+            wire [10:0] port_a_addr = writing ? write_addr[10:0] : upper_addr[10:0];
+
+            wire [8:0] block_upper [0:15];
+            wire [8:0] block_lower [0:15];
+
+            for (block = 0; block < 16; block = block + 1) begin : blocks
+                // port A reads are unused while it writes
+                (* no_rw_check *)
+                reg [8:0] storage [0:2047];
+                reg [8:0] port_a_data;
+                reg [8:0] port_b_data;
+
+                always @(posedge clk) begin
+                    if (writing && write_addr[14:11] == block)
+                        storage[port_a_addr] <= write_data;
+                    port_a_data <= storage[port_a_addr];
+                end
+
+                always @(posedge clk)
+                    port_b_data <= storage[lower_addr[10:0]];
+
+                assign block_upper[block] = port_a_data;
+                assign block_lower[block] = port_b_data;
+            end
+
+            for (block = 0; block < 4; block = block + 1) begin : groups
+                localparam [1:0] GROUP = block;
+
+                always @(posedge clk) begin
+                    group_upper[4*map + block] <= block_upper[{GROUP, upper_block[1:0]}];
+                    group_lower[4*map + block] <= block_lower[{GROUP, lower_block[1:0]}];
+                end
+            end
+        end
+    endgenerate
+
+    // second level, group of the displayed map
+    always @(posedge clk) begin
+        upper_entry <= group_upper[{entry_map, upper_group}];
+        lower_entry <= group_lower[{entry_map, lower_group}];
+    end
+
+endmodule

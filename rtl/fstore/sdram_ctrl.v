@@ -1,0 +1,609 @@
+module sdram_ctrl #(
+    parameter CLOCK_PS = 8000,
+    parameter T_RCD_PS = 18000,
+    parameter T_RP_PS = 18000,
+    parameter T_RAS_PS = 42000,
+    parameter T_RC_PS = 60000,
+    parameter T_RFC_PS = 66000,
+    parameter T_RRD_PS = 14000,
+    parameter T_WR_CYCLES = 2,
+    parameter T_MRD_CYCLES = 2,
+    parameter REFRESH_PS = 7812500,
+    parameter POWERUP_PS = 200000000,
+    parameter CAS_LATENCY = 3,
+    parameter TURNAROUND_CYCLES = 1,
+    parameter READ_RETURN_CYCLES = 4,
+    parameter GRANT_BURSTS = 8,
+    parameter WRITE_URGENT = 256
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         open,
+    output reg          ready = 1'b0,
+    output wire         idle,
+
+    input  wire [96:0]  write_entry,
+    input  wire [9:0]   write_level,
+    output wire         write_pop,
+    input  wire [23:0]  desc_entry,
+    input  wire         desc_empty,
+    output wire         desc_pop,
+    input  wire [26:0]  request_entry,
+    input  wire         request_empty,
+    output wire         request_pop,
+    output reg          read_push = 1'b0,
+    output reg  [101:0] read_entry = 102'd0,
+    output reg          frame_ack = 1'b0,
+
+    output reg          cke = 1'b0,
+    output reg          cs_n = 1'b1,
+    output reg          ras_n = 1'b1,
+    output reg          cas_n = 1'b1,
+    output reg          we_n = 1'b1,
+    output reg  [1:0]   ba = 2'd0,
+    output reg  [12:0]  addr = 13'd0,
+    output reg  [11:0]  dqm = 12'hfff,
+    output reg  [95:0]  dq_out = 96'd0,
+    output reg          dq_drive = 1'b0,
+    input  wire [95:0]  dq_in
+);
+
+    // cycle counts, rounded up
+    localparam RCD = (T_RCD_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam RP  = (T_RP_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam RAS = (T_RAS_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam RC  = (T_RC_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam RFC = (T_RFC_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam RRD = (T_RRD_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam POWERUP = (POWERUP_PS + CLOCK_PS - 1) / CLOCK_PS;
+    localparam REFRESH_INTERVAL = REFRESH_PS / CLOCK_PS;
+    localparam BL = 8;
+
+    // cycles that a command blocks the next one, counted after its own cycle
+    localparam [5:0] WAIT_RCD      = RCD[5:0] - 6'd1;
+    localparam [5:0] WAIT_RP       = RP[5:0] - 6'd1;
+    localparam [5:0] WAIT_RAS      = RAS[5:0] - 6'd1;
+    localparam [5:0] WAIT_RC       = RC[5:0] - 6'd1;
+    localparam [5:0] WAIT_RFC      = RFC[5:0] - 6'd1;
+    localparam [5:0] WAIT_RRD      = RRD[5:0] - 6'd1;
+    localparam [5:0] WAIT_BURST    = BL[5:0] - 6'd1;
+    localparam [5:0] WRITE_TO_PRE  = BL[5:0] + T_WR_CYCLES[5:0] - 6'd2;
+    localparam [5:0] READ_TO_WRITE = CAS_LATENCY[5:0] + BL[5:0] + TURNAROUND_CYCLES[5:0] - 6'd1;
+
+    // the command register, two fabric stages and the I/O register come
+    // before READ_RETURN_CYCLES, and the word is pushed in the cycle after
+    // capture
+    localparam RETURN_DELAY = 4 + READ_RETURN_CYCLES;
+
+    localparam [2:0] CMD_NOP       = 3'b111;
+    localparam [2:0] CMD_ACTIVE    = 3'b011;
+    localparam [2:0] CMD_READ      = 3'b101;
+    localparam [2:0] CMD_WRITE     = 3'b100;
+    localparam [2:0] CMD_PRECHARGE = 3'b010;
+    localparam [2:0] CMD_REFRESH   = 3'b001;
+    localparam [2:0] CMD_MODE      = 3'b000;
+
+    // burst length 8, sequential, programmed write bursts
+    localparam [12:0] MODE_WORD = {3'b000, 1'b0, 2'b00, CAS_LATENCY[2:0], 1'b0, 3'b011};
+
+    localparam INIT_BITS = $clog2(POWERUP + 1);
+    localparam REFRESH_BITS = $clog2(REFRESH_INTERVAL + 1);
+
+    // initialization
+    reg [2:0] init_step = 3'd0;
+    reg [INIT_BITS-1:0] init_timer = POWERUP[INIT_BITS-1:0];
+    wire [INIT_BITS-1:0] init_next;
+    reg init_zero = 1'b0;
+
+    // refresh
+    reg [REFRESH_BITS-1:0] refresh_timer = REFRESH_INTERVAL[REFRESH_BITS-1:0];
+    reg [2:0] refresh_due = 3'd0;
+
+    // bank state
+    reg [3:0]  bank_open = 4'd0;
+    reg [12:0] bank_row [0:3];
+    wire [3:0] unused_rcd_done;
+    wire [3:0] unused_rp_done;
+    wire [3:0] unused_ras_done;
+    wire [3:0] unused_rc_done;
+    wire [3:0] unused_burst_done;
+    wire [3:0] rcd_ending;
+    wire [3:0] rp_ending;
+    wire [3:0] ras_ending;
+    wire [3:0] rc_ending;
+    wire [3:0] burst_ending;
+    wire unused_rrd_done;
+    wire unused_rfc_done;
+    wire read_done;
+    wire write_done;
+    wire rrd_ending;
+    wire rfc_ending;
+    wire unused_read_ending;
+    wire unused_write_ending;
+
+    // next operation
+    reg        head_valid = 1'b0;
+    reg        head_refresh = 1'b0;
+    reg        head_write = 1'b0;
+    reg [1:0]  head_bank = 2'd0;
+    reg [12:0] head_row = 13'd0;
+    reg [8:0]  head_column = 9'd0;
+    reg [3:0]  head_count = 4'd0;
+    reg [3:0]  head_tag = 4'd0;
+    reg        head_epoch = 1'b0;
+    reg        head_last = 1'b0;
+    reg        head_known = 1'b0;
+    reg        head_ready = 1'b0;
+    reg        head_open = 1'b0;
+    reg        head_hit = 1'b0;
+    reg        head_activate_ok = 1'b0;
+    reg        head_precharge_ok = 1'b0;
+    reg        head_access_ok = 1'b0;
+    reg        stock_ok = 1'b0;
+
+    // choice of the next operation
+    reg        chosen = 1'b0;
+    reg        chosen_marker = 1'b0;
+    reg        chosen_refresh = 1'b0;
+    reg        chosen_write = 1'b0;
+    reg        chosen_read = 1'b0;
+    reg        chosen_continues = 1'b0;
+    reg        chosen_pop = 1'b0;
+
+    // current grant
+    reg        grant_active = 1'b0;
+    reg        grant_write = 1'b0;
+    reg [3:0]  grant_bursts = 4'd0;
+    reg [1:0]  grant_bank = 2'd0;
+
+    // current read request
+    reg        request_active = 1'b0;
+    reg        request_new = 1'b0;
+    reg [1:0]  request_bank = 2'd0;
+    reg [12:0] request_row = 13'd0;
+    reg [8:0]  request_column = 9'd0;
+    reg [9:0]  request_left = 10'd0;
+    reg        request_short = 1'b0;
+    reg [3:0]  request_tag = 4'd0;
+    reg        request_epoch = 1'b0;
+
+    // write beats and write FIFO stock
+    reg        write_active = 1'b0;
+    reg [2:0]  write_beat = 3'd0;
+    reg [3:0]  write_count = 4'd0;
+    reg [3:0]  pops_pending = 4'd0;
+    reg [9:0]  level_seen = 10'd0;
+    reg [3:0]  pending_seen = 4'd0;
+    reg        write_urgent = 1'b0;
+    reg [3:0]  ack_holdoff = 4'd0;
+
+    // read return: count, tag, epoch, last per stage
+    reg [RETURN_DELAY-1:0] return_valid = {RETURN_DELAY{1'b0}};
+    reg [10*RETURN_DELAY-1:0] return_tokens = {(10*RETURN_DELAY){1'b0}};
+    reg        return_active = 1'b0;
+    reg [2:0]  return_beat = 3'd0;
+    reg [3:0]  return_count = 4'd0;
+    reg [3:0]  return_tag = 4'd0;
+    reg        return_epoch = 1'b0;
+    reg        return_last = 1'b0;
+
+    // first fabric stage of the command
+    reg        command_cs_n = 1'b1;
+    reg [2:0]  command = CMD_NOP;
+    reg [1:0]  command_bank = 2'd0;
+    reg [12:0] command_addr = 13'd0;
+
+    integer b;
+
+    initial
+        for (b = 0; b < 4; b = b + 1)
+            bank_row[b] = 13'd0;
+
+    // The FIFO heads come straight from block RAM outputs, so the fields
+    // that the choice reads are registered first. A pop hides the head for a
+    // cycle, until the registers hold the next entry.
+    reg        desc_seen = 1'b0;
+    reg        desc_seen_marker = 1'b0;
+    reg [1:0]  desc_seen_bank = 2'd0;
+    reg        request_seen = 1'b0;
+
+    // descriptor and request fields
+    wire        desc_marker = desc_entry[23];
+    wire [3:0]  desc_count  = desc_entry[22:19];
+    wire [1:0]  desc_bank   = desc_entry[7:6];
+    wire [12:0] desc_row    = {2'b00, desc_entry[18:17], desc_entry[16:8]};
+    wire [8:0]  desc_column = {desc_entry[5:0], 3'b000};
+
+    // issue conditions for the head
+    // The bank state of a new head is looked up in its second cycle, and the
+    // timers of its bank are kept as flags one cycle ahead. A command for the
+    // head clears them, which costs a cycle only where a wait is zero.
+    wire burst_head = head_ready;
+    wire bus_free = head_write ? (write_done && stock_ok) : read_done;
+    wire issue_burst = burst_head && open && head_hit && head_access_ok && bus_free;
+    wire issue_precharge = burst_head && open && head_open && !head_hit && head_precharge_ok;
+    wire issue_activate = burst_head && open && !head_open && head_activate_ok;
+    wire head_issue = issue_burst || issue_precharge || issue_activate;
+
+    wire refresh_head = ready && head_valid && head_refresh;
+    reg refresh_close_ok = 1'b0;
+    reg refresh_ok = 1'b0;
+    wire issue_precharge_all = refresh_head && bank_open != 4'd0 && refresh_close_ok;
+    wire issue_refresh = refresh_head && bank_open == 4'd0 && refresh_ok;
+
+    wire init_command = !ready && init_zero;
+
+    // reload for the step after each wait
+    wire [INIT_BITS-1:0] init_reload =
+        (init_step == 3'd0) ? RP[INIT_BITS-1:0] - 1'b1 :
+        (init_step == 3'd1 || init_step == 3'd2) ? RFC[INIT_BITS-1:0] - 1'b1 :
+        (init_step == 3'd3) ? T_MRD_CYCLES[INIT_BITS-1:0] - 1'b1 : {INIT_BITS{1'b0}};
+    assign init_next = (init_timer != {INIT_BITS{1'b0}}) ? init_timer - 1'b1 : init_reload;
+
+    // choice of the next operation
+    wire write_ready = open && desc_seen && !desc_seen_marker;
+    wire marker_ready = open && desc_seen && desc_seen_marker && ack_holdoff == 4'd0;
+    wire read_ready = open && request_active;
+    wire grant_room = grant_active && grant_bursts != GRANT_BURSTS[3:0];
+    // descriptors of one line are adjacent, and the next line is in another bank
+    wire write_continues = grant_room && grant_write && write_ready && desc_seen_bank == grant_bank;
+    wire read_continues = grant_room && !grant_write && read_ready && !request_new;
+
+    // The next operation is chosen in one cycle and taken in the next, when
+    // nothing that the choice read can have changed.
+    wire choosing = ready && !head_valid && !chosen;
+    wire pick_marker = choosing && marker_ready;
+    wire pick_refresh = choosing && !pick_marker && !write_continues && !read_continues && refresh_due != 3'd0;
+    wire pick_write = choosing && !pick_marker && !pick_refresh
+                      && (write_continues || (!read_continues && write_ready && (write_urgent || !read_ready)));
+    wire pick_read = choosing && !pick_marker && !pick_refresh && !pick_write && read_ready;
+
+    wire take_marker = chosen && chosen_marker && open;
+    wire choose_refresh = chosen && chosen_refresh;
+    wire choose_write = chosen && chosen_write && open;
+    wire choose_read = chosen && chosen_read && open;
+
+    wire [1:0]  next_bank = chosen_write ? desc_bank : request_bank;
+    wire [12:0] next_row  = chosen_write ? desc_row : request_row;
+
+    assign desc_pop = chosen_pop && open;
+    assign request_pop = open && !request_active && request_seen;
+
+    wire [3:0] request_burst = request_short ? request_left[3:0] : 4'd8;
+
+    // write data leaves one cycle after its command
+    reg beat_valid = 1'b0;
+    assign write_pop = beat_valid;
+    wire [9:0] stock = level_seen - {6'd0, pending_seen};
+    wire [3:0] stock_low = {1'b0, stock[2:0]};
+
+    wire       return_out_valid = return_valid[RETURN_DELAY-1];
+    wire [9:0] return_out = return_tokens[10*RETURN_DELAY-1 -: 10];
+
+    assign idle = !(head_valid && !head_refresh) && !request_active && !write_active
+                  && return_valid == {RETURN_DELAY{1'b0}} && !return_active;
+
+    // timers
+    wire [3:0] bank_activated = {4{issue_activate}} & (4'd1 << head_bank);
+    wire [3:0] bank_precharged = {4{issue_precharge_all}} | ({4{issue_precharge}} & (4'd1 << head_bank));
+    wire [3:0] bank_burst = {4{issue_burst}} & (4'd1 << head_bank);
+    wire       burst_is_read = issue_burst && !head_write;
+    wire       burst_is_write = issue_burst && head_write;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : bank_timers
+            sdram_wait rcd (.clk(clk), .rst(rst), .start(bank_activated[g]), .cycles(WAIT_RCD),
+                            .done(unused_rcd_done[g]), .ending(rcd_ending[g]));
+            sdram_wait rp  (.clk(clk), .rst(rst), .start(bank_precharged[g]), .cycles(WAIT_RP),
+                            .done(unused_rp_done[g]), .ending(rp_ending[g]));
+            sdram_wait ras (.clk(clk), .rst(rst), .start(bank_activated[g]), .cycles(WAIT_RAS),
+                            .done(unused_ras_done[g]), .ending(ras_ending[g]));
+            sdram_wait rc  (.clk(clk), .rst(rst), .start(bank_activated[g]), .cycles(WAIT_RC),
+                            .done(unused_rc_done[g]), .ending(rc_ending[g]));
+            sdram_wait burst (.clk(clk), .rst(rst), .start(bank_burst[g]),
+                              .cycles(head_write ? WRITE_TO_PRE : WAIT_BURST),
+                              .done(unused_burst_done[g]), .ending(burst_ending[g]));
+        end
+    endgenerate
+
+    sdram_wait rrd (.clk(clk), .rst(rst), .start(issue_activate), .cycles(WAIT_RRD),
+                    .done(unused_rrd_done), .ending(rrd_ending));
+    sdram_wait rfc (.clk(clk), .rst(rst), .start(issue_refresh), .cycles(WAIT_RFC),
+                    .done(unused_rfc_done), .ending(rfc_ending));
+    sdram_wait read_bus (.clk(clk), .rst(rst), .start(issue_burst), .cycles(WAIT_BURST),
+                         .done(read_done), .ending(unused_read_ending));
+    sdram_wait write_bus (.clk(clk), .rst(rst), .start(issue_burst),
+                          .cycles(head_write ? WAIT_BURST : READ_TO_WRITE),
+                          .done(write_done), .ending(unused_write_ending));
+
+    // initialization and refresh timing
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            init_step     <= 3'd0;
+            init_timer    <= POWERUP[INIT_BITS-1:0];
+            init_zero     <= 1'b0;
+            ready         <= 1'b0;
+            refresh_timer <= REFRESH_INTERVAL[REFRESH_BITS-1:0];
+            refresh_due   <= 3'd0;
+        end else begin
+            if (!ready) begin
+                init_timer <= init_next;
+                init_zero  <= init_next == {INIT_BITS{1'b0}};
+                if (init_zero) begin
+                    init_step <= init_step + 3'd1;
+                    if (init_step == 3'd4)
+                        ready <= 1'b1;
+                end
+            end else begin
+                if (refresh_timer == {REFRESH_BITS{1'b0}})
+                    refresh_timer <= REFRESH_INTERVAL[REFRESH_BITS-1:0] - 1'b1;
+                else
+                    refresh_timer <= refresh_timer - 1'b1;
+                case ({refresh_timer == {REFRESH_BITS{1'b0}}, issue_refresh})
+                    2'b10: refresh_due <= (refresh_due == 3'd7) ? 3'd7 : refresh_due + 3'd1;
+                    2'b01: refresh_due <= refresh_due - 3'd1;
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // commands
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            command_cs_n <= 1'b1;
+            command      <= CMD_NOP;
+            bank_open    <= 4'd0;
+        end else begin
+            command_cs_n <= 1'b0;
+            command      <= CMD_NOP;
+            bank_open    <= (bank_open | bank_activated) & ~bank_precharged;
+
+            if (init_command) begin
+                case (init_step)
+                    3'd0: begin
+                        command      <= CMD_PRECHARGE;
+                        command_addr <= 13'h0400;
+                    end
+                    3'd1, 3'd2: command <= CMD_REFRESH;
+                    3'd3: begin
+                        command      <= CMD_MODE;
+                        command_bank <= 2'd0;
+                        command_addr <= MODE_WORD;
+                    end
+                    default: ;
+                endcase
+            end
+
+            if (issue_precharge_all) begin
+                command      <= CMD_PRECHARGE;
+                command_addr <= 13'h0400;
+            end
+            if (issue_refresh)
+                command <= CMD_REFRESH;
+            if (issue_activate) begin
+                command      <= CMD_ACTIVE;
+                command_bank <= head_bank;
+                command_addr <= head_row;
+                bank_row[head_bank] <= head_row;
+            end
+            if (issue_precharge) begin
+                command      <= CMD_PRECHARGE;
+                command_bank <= head_bank;
+                command_addr <= 13'h0000;
+            end
+            if (issue_burst) begin
+                command      <= head_write ? CMD_WRITE : CMD_READ;
+                command_bank <= head_bank;
+                command_addr <= {4'b0000, head_column};
+            end
+        end
+    end
+
+    // next operation and read requests
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_valid     <= 1'b0;
+            head_ready     <= 1'b0;
+            chosen         <= 1'b0;
+            chosen_pop     <= 1'b0;
+            desc_seen      <= 1'b0;
+            request_seen   <= 1'b0;
+            grant_active   <= 1'b0;
+            request_active <= 1'b0;
+            frame_ack      <= 1'b0;
+            ack_holdoff    <= 4'd0;
+        end else begin
+            frame_ack   <= 1'b0;
+            ack_holdoff <= (ack_holdoff == 4'd0) ? 4'd0 : ack_holdoff - 4'd1;
+
+            desc_seen        <= !desc_empty && !desc_pop;
+            desc_seen_marker <= desc_marker;
+            desc_seen_bank   <= desc_bank;
+            request_seen     <= !request_empty && !request_pop;
+
+            if (issue_refresh || issue_burst || (head_valid && !head_refresh && !open)) begin
+                head_valid <= 1'b0;
+                head_ready <= 1'b0;
+            end
+            if (head_valid && !head_known) begin
+                head_known <= 1'b1;
+                head_ready <= !head_refresh && open;
+                head_open  <= bank_open[head_bank];
+                head_hit   <= bank_open[head_bank] && bank_row[head_bank] == head_row;
+            end
+            refresh_close_ok  <= !head_issue && &(~bank_open | (ras_ending & burst_ending));
+            refresh_ok        <= !head_issue && !issue_precharge_all && &rp_ending && &rc_ending && rfc_ending;
+            head_activate_ok  <= !head_issue && rp_ending[head_bank] && rc_ending[head_bank] && rrd_ending && rfc_ending;
+            head_precharge_ok <= !head_issue && ras_ending[head_bank] && burst_ending[head_bank];
+            head_access_ok    <= !head_issue && rcd_ending[head_bank];
+            if (issue_activate) begin
+                head_open <= 1'b1;
+                head_hit  <= 1'b1;
+            end
+            if (issue_precharge) begin
+                head_open <= 1'b0;
+                head_hit  <= 1'b0;
+            end
+
+            if (take_marker) begin
+                frame_ack   <= 1'b1;
+                ack_holdoff <= 4'd8;
+            end
+
+            if (choose_refresh) begin
+                head_valid   <= 1'b1;
+                head_refresh <= 1'b1;
+                grant_active <= 1'b0;
+            end
+            if (choose_write || choose_read) begin
+                head_valid   <= 1'b1;
+                head_refresh <= 1'b0;
+                head_write   <= choose_write;
+                head_bank    <= next_bank;
+                head_row     <= next_row;
+                head_known   <= 1'b0;
+                grant_active <= 1'b1;
+                grant_write  <= choose_write;
+                grant_bank   <= next_bank;
+                grant_bursts <= chosen_continues ? grant_bursts + 4'd1 : 4'd1;
+            end
+            if (choose_write) begin
+                head_column <= desc_column;
+                head_count  <= desc_count;
+            end
+            if (choose_read) begin
+                head_column <= request_column;
+                head_count  <= request_burst;
+                head_tag    <= request_tag;
+                head_epoch  <= request_epoch;
+                head_last   <= request_short;
+            end
+            chosen           <= pick_marker || pick_refresh || pick_write || pick_read;
+            chosen_marker    <= pick_marker;
+            chosen_refresh   <= pick_refresh;
+            chosen_write     <= pick_write;
+            chosen_read      <= pick_read;
+            chosen_continues <= write_continues || read_continues;
+            chosen_pop       <= pick_marker || pick_write;
+            if (choosing && !pick_marker && !pick_refresh && !pick_write && !pick_read)
+                grant_active <= 1'b0;
+
+            if (choose_read) begin
+                request_new    <= 1'b0;
+                request_column <= request_column + 9'd8;
+                request_left   <= request_left - 10'd8;
+                request_short  <= request_left <= 10'd16;
+                if (request_short)
+                    request_active <= 1'b0;
+            end
+            if (request_pop) begin
+                request_active <= 1'b1;
+                request_new    <= 1'b1;
+                request_epoch  <= request_entry[26];
+                request_tag    <= request_entry[25:22];
+                request_left   <= {1'b0, request_entry[21:13]} + 10'd1;
+                request_short  <= request_entry[21:16] == 6'd0;
+                request_bank   <= request_entry[1:0];
+                request_row    <= {2'b00, request_entry[12:11], request_entry[10:2]};
+                request_column <= 9'd0;
+            end
+            if (!open)
+                request_active <= 1'b0;
+        end
+    end
+
+    // write beats, write FIFO stock and urgency
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            write_active <= 1'b0;
+            write_beat   <= 3'd0;
+            beat_valid   <= 1'b0;
+            pops_pending <= 4'd0;
+            stock_ok     <= 1'b0;
+            write_urgent <= 1'b0;
+        end else begin
+            // whether the beat of the next cycle carries a word
+            beat_valid <= burst_is_write || (write_active && write_beat != 3'd7 && {1'b0, write_beat} + 4'd1 < write_count);
+            if (burst_is_write) begin
+                write_active <= 1'b1;
+                write_beat   <= 3'd0;
+                write_count  <= head_count;
+            end else if (write_active) begin
+                write_beat <= write_beat + 3'd1;
+                if (write_beat == 3'd7)
+                    write_active <= 1'b0;
+            end
+
+            // Words present beyond those of the burst under way, two cycles
+            // old. A burst claims its words at least eight cycles after the
+            // previous one, so the count never includes words already claimed.
+            if (burst_is_write)
+                pops_pending <= head_count;
+            else if (beat_valid)
+                pops_pending <= pops_pending - 4'd1;
+            level_seen   <= write_level;
+            pending_seen <= pops_pending;
+            stock_ok     <= stock[9:3] != 7'd0 || stock_low >= head_count;
+            write_urgent <= write_level > WRITE_URGENT;
+        end
+    end
+
+    // second fabric stage: command with its write data
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cke      <= 1'b0;
+            cs_n     <= 1'b1;
+            ras_n    <= 1'b1;
+            cas_n    <= 1'b1;
+            we_n     <= 1'b1;
+            dqm      <= 12'hfff;
+            dq_drive <= 1'b0;
+        end else begin
+            cke      <= 1'b1;
+            cs_n     <= command_cs_n;
+            {ras_n, cas_n, we_n} <= command;
+            ba       <= command_bank;
+            addr     <= command_addr;
+            dq_out   <= write_entry[95:0];
+            dq_drive <= write_active;
+            if (write_active)
+                dqm <= (beat_valid && open) ? {{6{write_entry[96]}}, 6'b000000} : 12'hfff;
+            else
+                dqm <= ready ? 12'h000 : 12'hfff;
+        end
+    end
+
+    // read return
+    always @(posedge clk) begin
+        return_tokens <= {return_tokens[10*RETURN_DELAY-11:0], head_count, head_tag, head_epoch, head_last};
+        if (return_out_valid) begin
+            return_beat  <= 3'd1;
+            return_count <= return_out[9:6];
+            return_tag   <= return_out[5:2];
+            return_epoch <= return_out[1];
+            return_last  <= return_out[0];
+            read_entry   <= {return_out[1], return_out[0] && return_out[9:6] == 4'd1, return_out[5:2], dq_in};
+        end else begin
+            return_beat  <= return_beat + 3'd1;
+            read_entry   <= {return_epoch, return_last && {1'b0, return_beat} == return_count - 4'd1, return_tag, dq_in};
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            return_valid  <= {RETURN_DELAY{1'b0}};
+            return_active <= 1'b0;
+            read_push     <= 1'b0;
+        end else begin
+            return_valid <= {return_valid[RETURN_DELAY-2:0], burst_is_read};
+            if (return_out_valid)
+                return_active <= 1'b1;
+            else if (return_beat == 3'd7)
+                return_active <= 1'b0;
+            read_push <= open && (return_out_valid || (return_active && {1'b0, return_beat} < return_count));
+        end
+    end
+
+endmodule
