@@ -26,6 +26,7 @@ model-test:
 
 unit:
 	bash tb/unit/lanes/run.sh
+	bash tb/unit/fstore/run.sh --quick
 
 sim:
 	bash tb/run_sim.sh
