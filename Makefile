@@ -19,7 +19,7 @@ lint:
 	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --top-module scaler_top -GCI=1 $(SIM_MODELS) $(RTL)
 
 pins:
-	python3 scripts/check_pins.py $(LPF)
+	python3 scripts/check_pins.py --lpf $(LPF)
 
 model-test:
 	python3 -m pytest -q tests

@@ -67,10 +67,10 @@ module scaler_top #(
     wire link_eclk;
     wire pnl_clk;
     wire link_rst;
-    wire src_rst;
     // Units use the domain resets both as asynchronous and as synchronous
     // resets. Both are safe because every reset is released synchronously.
     /* verilator lint_off SYNCASYNCNET */
+    wire src_rst;
     wire core_rst;
     wire mem_rst;
     /* verilator lint_on SYNCASYNCNET */
