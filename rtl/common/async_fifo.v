@@ -75,19 +75,39 @@ module async_fifo #(
         rd_flush     <= rd_rst;
         wr_bin_at_rd <= gray_to_bin(wr_gray_at_rd);
     end
-    assign rd_level = wr_bin_at_rd - rd_bin;
-    assign rd_empty = rd_flush || (wr_bin_at_rd == rd_bin);
-    wire rd_pop = rd_en && !rd_empty;
-    wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : rd_bin + rd_pop;
+    wire ram_empty = rd_flush || (wr_bin_at_rd == rd_bin);
 
-    // first-word fall-through: the output shows the head entry
+    // first-word fall-through through a two-entry output buffer in fabric.
+    // The RAM is read whenever the buffer has room, so neither the RAM
+    // clock-to-output time nor the caller's read enable reaches the RAM address.
     reg [WIDTH-1:0] head;
+    reg [WIDTH-1:0] slot0;
+    reg [WIDTH-1:0] slot1;
+    reg [1:0]       count = 2'd0;
+    wire            take = rd_en && count != 2'd0;
+    wire            ram_pop = !ram_empty && !count[1];
+    wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : rd_bin + ram_pop;
+
     always @(posedge rd_clk) begin
         rd_bin  <= rd_bin_next;
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
         head    <= storage[rd_bin_next[ADDR_BITS-1:0]];
+
+        if (rd_flush)
+            count <= 2'd0;
+        else
+            count <= count + {1'b0, ram_pop} - {1'b0, take};
+
+        if (ram_pop && (count == 2'd0 || take))
+            slot0 <= head;
+        else if (take && count == 2'd2)
+            slot0 <= slot1;
+        if (ram_pop && count == 2'd1 && !take)
+            slot1 <= head;
     end
 
-    assign rd_data = head;
+    assign rd_level = wr_bin_at_rd - rd_bin + {{(ADDR_BITS - 1){1'b0}}, count};
+    assign rd_empty = count == 2'd0;
+    assign rd_data = slot0;
 
 endmodule
