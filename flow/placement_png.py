@@ -11,6 +11,8 @@ PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48),
     (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
     (0, 128, 128), (220, 190, 255), (170, 110, 40), (128, 0, 0), (170, 255, 195),
+    (128, 128, 0), (255, 215, 180), (0, 0, 128), (128, 128, 128), (255, 255, 255),
+    (100, 160, 255),
 ]
 
 
@@ -26,6 +28,15 @@ def write_png(path, image):
     with open(path, 'wb') as handle:
         handle.write(b'\x89PNG\r\n\x1a\n' + chunk(b'IHDR', header)
                      + chunk(b'IDAT', zlib.compress(raw, 9)) + chunk(b'IEND', b''))
+
+
+def unit_of(name):
+    parts = name.split('.')
+    if len(parts) < 2:
+        return 'top'
+    if parts[0] == 'core' and len(parts) > 2:
+        return 'core.' + parts[1].split('[')[0]
+    return parts[0]
 
 
 def main():
@@ -47,7 +58,7 @@ def main():
         match = bel_pattern.match(bel)
         if not match:
             continue
-        unit = name.split('.')[0] if '.' in name else 'top'
+        unit = unit_of(name)
         placed.append((int(match.group(1)), int(match.group(2)), unit))
     if not placed:
         raise SystemExit('placement_png: no placed cells in ' + args.netlist)
