@@ -435,10 +435,22 @@ frame_store
      - out/inout
      -
      - SDRAM pins (IOB registered inside)
-   * - ``wr_*``
+   * - ``core_clk``, ``core_rst``
      - in
-     -
-     - pixel stream in ``core_clk``, packed two pairs to a word
+     - 1
+     - core domain
+   * - ``wr_valid``, ``wr_frame_start``, ``wr_line_start``, ``wr_data``
+     - in
+     - 1, 1, 1, 48
+     - pixel-pair stream in ``core_clk`` (the ``pix_*`` stream), packed two pairs to a word, never stalls
+   * - ``wr_frame_end``
+     - in
+     - 1
+     - ``frame_end`` of ``src_input``, never in the cycle of a pair
+   * - ``wr_overflow``
+     - out
+     - 1
+     - pulse, a group of eight words was dropped and its frame will not complete (ERROR bit 2)
    * - ``rd_req_valid``, ``rd_req_ready``
      - in, out
      - 1
@@ -466,7 +478,7 @@ frame_store
    * - ``mem_ready``
      - out
      - 1
-     - initialization done, core_clk level
+     - core_clk level, low during initialization and during any core or mem flush
 
 The write FIFO holds 512 words. Writes take the next grant whenever the FIFO
 holds more than ``WRITE_URGENT`` words (256). Otherwise reads take priority.
@@ -476,15 +488,16 @@ buffer_manager
 ~~~~~~~~~~~~~~
 
 Owns ``write``, ``latest`` and ``read`` and the mode of each buffer. Inputs
-are ``pix_frame_start`` (writer begins a frame), ``frame_end`` with
+are ``mem_ready``, ``pix_valid``, ``pix_frame_start`` (writer begins a frame), ``frame_end`` with
 ``frame_lines``, ``mode``, ``wr_frame_acked``, ``map_done``,
 ``output_frame_start`` and ``src_lost``. A frame completes when its frame end
 has arrived with ``frame_lines`` equal to the mode's active lines, every word
 is acknowledged and the map is written, in any order. A frame start, loss or
 mode change before that discards it, as does a source frame start in the same
 cycle as the last completion condition, or ``mem_ready`` low. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
-``read_mode`` (latched with ``read``) and the counters ``frames_in``,
-``frames_dropped``, ``frames_repeated``. Where ``frame_complete`` and
+``read_mode`` (latched with ``read``), ``latest`` (3 for none), the counters
+``frames_in``, ``frames_dropped``, ``frames_repeated`` and the pulse
+``frame_discarded`` (ERROR bit 5). Where ``frame_complete`` and
 ``output_frame_start`` fall in one cycle, the frame start is applied first.
 Loss sets ``latest`` to none, so black is shown from the next output frame
 start until a frame completed after the loss is available.

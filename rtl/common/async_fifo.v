@@ -86,10 +86,12 @@ module async_fifo #(
     reg [1:0]       count = 2'd0;
     wire            take = rd_en && count != 2'd0;
     wire            ram_pop = !ram_empty && !count[1];
-    wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : rd_bin + ram_pop;
+    reg  [ADDR_BITS:0] rd_bin_plus_one = 1;
+    wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : ram_pop ? rd_bin_plus_one : rd_bin;
 
     always @(posedge rd_clk) begin
         rd_bin  <= rd_bin_next;
+        rd_bin_plus_one <= rd_bin_next + 1'b1;
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
         head    <= storage[rd_bin_next[ADDR_BITS-1:0]];
 

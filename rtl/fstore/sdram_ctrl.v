@@ -76,12 +76,6 @@ module sdram_ctrl #(
     localparam RETURN_DELAY = 4 + READ_RETURN_CYCLES;
 
     localparam [2:0] CMD_NOP       = 3'b111;
-    localparam [2:0] CMD_ACTIVE    = 3'b011;
-    localparam [2:0] CMD_READ      = 3'b101;
-    localparam [2:0] CMD_WRITE     = 3'b100;
-    localparam [2:0] CMD_PRECHARGE = 3'b010;
-    localparam [2:0] CMD_REFRESH   = 3'b001;
-    localparam [2:0] CMD_MODE      = 3'b000;
 
     // burst length 8, sequential, programmed write bursts
     localparam [12:0] MODE_WORD = {3'b000, 1'b0, 2'b00, CAS_LATENCY[2:0], 1'b0, 3'b011};
@@ -350,6 +344,25 @@ module sdram_ctrl #(
     end
 
     // commands
+    // At most one command issues in a cycle, so the fields are an OR of
+    // one-hot terms rather than a chain of priorities.
+    wire init_precharge = init_command && init_step == 3'd0;
+    wire init_refresh = init_command && (init_step == 3'd1 || init_step == 3'd2);
+    wire init_mode = init_command && init_step == 3'd3;
+    wire precharges_all = init_precharge || issue_precharge_all;
+    wire refreshes = init_refresh || issue_refresh;
+    wire head_command = issue_activate || issue_precharge || issue_burst;
+
+    // active-low command bits, each set by the commands that pull it low
+    wire ras_low = precharges_all || refreshes || init_mode || issue_activate || issue_precharge;
+    wire cas_low = refreshes || init_mode || issue_burst;
+    wire we_low = precharges_all || init_mode || issue_precharge || (issue_burst && head_write);
+
+    wire [12:0] next_addr = ({13{precharges_all}} & 13'h0400)
+                          | ({13{init_mode}} & MODE_WORD)
+                          | ({13{issue_activate}} & head_row)
+                          | ({13{issue_burst}} & {4'b0000, head_column});
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             command_cs_n <= 1'b1;
@@ -357,47 +370,12 @@ module sdram_ctrl #(
             bank_open    <= 4'd0;
         end else begin
             command_cs_n <= 1'b0;
-            command      <= CMD_NOP;
+            command      <= {!ras_low, !cas_low, !we_low};
+            command_bank <= {2{head_command}} & head_bank;
+            command_addr <= next_addr;
             bank_open    <= (bank_open | bank_activated) & ~bank_precharged;
-
-            if (init_command) begin
-                case (init_step)
-                    3'd0: begin
-                        command      <= CMD_PRECHARGE;
-                        command_addr <= 13'h0400;
-                    end
-                    3'd1, 3'd2: command <= CMD_REFRESH;
-                    3'd3: begin
-                        command      <= CMD_MODE;
-                        command_bank <= 2'd0;
-                        command_addr <= MODE_WORD;
-                    end
-                    default: ;
-                endcase
-            end
-
-            if (issue_precharge_all) begin
-                command      <= CMD_PRECHARGE;
-                command_addr <= 13'h0400;
-            end
-            if (issue_refresh)
-                command <= CMD_REFRESH;
-            if (issue_activate) begin
-                command      <= CMD_ACTIVE;
-                command_bank <= head_bank;
-                command_addr <= head_row;
+            if (issue_activate)
                 bank_row[head_bank] <= head_row;
-            end
-            if (issue_precharge) begin
-                command      <= CMD_PRECHARGE;
-                command_bank <= head_bank;
-                command_addr <= 13'h0000;
-            end
-            if (issue_burst) begin
-                command      <= head_write ? CMD_WRITE : CMD_READ;
-                command_bank <= head_bank;
-                command_addr <= {4'b0000, head_column};
-            end
         end
     end
 
