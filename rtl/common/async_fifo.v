@@ -71,27 +71,30 @@ module async_fifo #(
     // the pointer adder and the RAM address in the same cycle
     reg rd_flush = 1'b0;
     reg [ADDR_BITS:0] wr_bin_at_rd = 0;
+    wire [ADDR_BITS:0] wr_bin_at_rd_next = gray_to_bin(wr_gray_at_rd);
     always @(posedge rd_clk) begin
         rd_flush     <= rd_rst;
-        wr_bin_at_rd <= gray_to_bin(wr_gray_at_rd);
+        wr_bin_at_rd <= wr_bin_at_rd_next;
     end
-    wire ram_empty = rd_flush || (wr_bin_at_rd == rd_bin);
 
     // first-word fall-through through a two-entry output buffer in fabric.
     // The RAM is read whenever the buffer has room, so neither the RAM
-    // clock-to-output time nor the caller's read enable reaches the RAM address.
+    // clock-to-output time nor the caller's read enable reaches the RAM
+    // address. ram_ready is the registered compare of the next pointers.
     reg [WIDTH-1:0] head;
     reg [WIDTH-1:0] slot0;
     reg [WIDTH-1:0] slot1;
     reg [1:0]       count = 2'd0;
     wire            take = rd_en && count != 2'd0;
-    wire            ram_pop = !ram_empty && !count[1];
+    reg             ram_ready = 1'b0;
+    wire            ram_pop = ram_ready && !rd_flush && !count[1];
     reg  [ADDR_BITS:0] rd_bin_plus_one = 1;
     wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : ram_pop ? rd_bin_plus_one : rd_bin;
 
     always @(posedge rd_clk) begin
         rd_bin  <= rd_bin_next;
         rd_bin_plus_one <= rd_bin_next + 1'b1;
+        ram_ready <= !rd_rst && wr_bin_at_rd_next != rd_bin_next;
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
         head    <= storage[rd_bin_next[ADDR_BITS-1:0]];
 
