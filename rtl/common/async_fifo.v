@@ -17,11 +17,13 @@ module async_fifo #(
     output wire [ADDR_BITS:0] rd_level
 );
 
-    // Pointers start from their configuration value and are never reset, so
-    // a Gray pointer never jumps under the other side's synchronizer. A reset
-    // of the write side blocks writes, and a reset of the read side discards
-    // the contents by moving the read pointer up to the write pointer. Both
-    // take effect one cycle after the reset input and end one cycle after it.
+    // Pointers start from their configuration value and are never reset, and
+    // move by one entry per cycle, so a Gray pointer never changes more than
+    // one bit under the other side's synchronizer. A reset of the write side
+    // blocks writes from one cycle after the reset input to one cycle after
+    // it ends. A reset of the read side discards the contents: the read
+    // pointer steps up to the write pointer seen during the reset, and the
+    // read side shows empty until it has caught up.
 
     localparam DEPTH = 1 << ADDR_BITS;
 
@@ -77,6 +79,11 @@ module async_fifo #(
         wr_bin_at_rd <= wr_bin_at_rd_next;
     end
 
+    reg catching = 1'b0;
+    reg [ADDR_BITS:0] flush_target = 0;
+    wire discarding = rd_flush || catching;
+    wire [ADDR_BITS:0] target = rd_flush ? wr_bin_at_rd : flush_target;
+
     // first-word fall-through through a two-entry output buffer in fabric.
     // The RAM is read whenever the buffer has room, so neither the RAM
     // clock-to-output time nor the caller's read enable reaches the RAM
@@ -85,11 +92,11 @@ module async_fifo #(
     reg [WIDTH-1:0] slot0;
     reg [WIDTH-1:0] slot1;
     reg [1:0]       count = 2'd0;
-    wire            take = rd_en && count != 2'd0;
+    wire            take = rd_en && !discarding && count != 2'd0;
     reg             ram_ready = 1'b0;
-    wire            ram_pop = ram_ready && !rd_flush && !count[1];
+    wire            ram_pop = ram_ready && !discarding && !count[1];
     reg  [ADDR_BITS:0] rd_bin_plus_one = 1;
-    wire [ADDR_BITS:0] rd_bin_next = rd_flush ? wr_bin_at_rd : ram_pop ? rd_bin_plus_one : rd_bin;
+    wire [ADDR_BITS:0] rd_bin_next = discarding ? (rd_bin != target ? rd_bin_plus_one : rd_bin) : ram_pop ? rd_bin_plus_one : rd_bin;
 
     always @(posedge rd_clk) begin
         rd_bin  <= rd_bin_next;
@@ -99,6 +106,9 @@ module async_fifo #(
         head    <= storage[rd_bin_next[ADDR_BITS-1:0]];
 
         if (rd_flush)
+            flush_target <= wr_bin_at_rd;
+        catching <= discarding && rd_bin_next != target;
+        if (discarding)
             count <= 2'd0;
         else
             count <= count + {1'b0, ram_pop} - {1'b0, take};
@@ -111,8 +121,8 @@ module async_fifo #(
             slot1 <= head;
     end
 
-    assign rd_level = wr_bin_at_rd - rd_bin + {{(ADDR_BITS - 1){1'b0}}, count};
-    assign rd_empty = count == 2'd0;
+    assign rd_level = discarding ? {(ADDR_BITS + 1){1'b0}} : wr_bin_at_rd - rd_bin + {{(ADDR_BITS - 1){1'b0}}, count};
+    assign rd_empty = discarding || count == 2'd0;
     assign rd_data = slot0;
 
 endmodule
