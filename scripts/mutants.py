@@ -22,7 +22,7 @@ CHECKS = [
     ('pins', ['make', '--no-print-directory', 'pins']),
     ('flow', ['python3', 'scripts/check_flow.py']),
     ('unit', ['make', '--no-print-directory', 'unit']),
-    ('sim', ['bash', 'tb/run_sim.sh', '--quick']),
+    ('sim', ['bash', 'tb/run_sim.sh', '--jobs', '3']),
 ]
 
 

@@ -56,6 +56,8 @@ public:
     uint64_t data = 0;
 
     bool syncs_on = true;
+    bool vs_on = true;
+    Time missed_vs_at = NEVER;
     Time interrupted_at = 0;
     int interruptions = 0;
     Time first_clean_vs_after_interruption = NEVER;
@@ -96,6 +98,18 @@ public:
         syncs_on = false;
         interrupt(now);
         drive();
+    }
+
+    // HS and DE keep running, only VS stops
+    void stop_vs() {
+        vs_on = false;
+        missed_vs_at = NEVER;
+    }
+
+    void start_vs(Time now) {
+        vs_on = true;
+        resumed_at = now;
+        first_clean_vs_after_interruption = NEVER;
     }
 
     void start_syncs(Time now, int resume_line) {
@@ -148,7 +162,7 @@ private:
         last_sample = now;
         pixel_in_cycle = syncs_on && de;
         if (syncs_on) {
-            if (line == 0 && column == 0) {
+            if (line == 0 && column == 0 && vs_on) {
                 SourceFrame frame;
                 frame.id = next_id++;
                 frame.mode = timing->mode;
@@ -161,7 +175,12 @@ private:
             }
             if (current >= 0 && line == timing->active_lines - 1 && column == timing->active_clocks - 1)
                 frames[current].last_pixel = now;
-            if (line == timing->vs_start && column == timing->hs_start) {
+            if (line == timing->vs_start && column == timing->hs_start && !vs_on) {
+                if (missed_vs_at == NEVER) {
+                    missed_vs_at = now;
+                    interrupt(now);
+                }
+            } else if (line == timing->vs_start && column == timing->hs_start) {
                 vs_times.push_back(now);
                 if (current >= 0 && frames[current].intact) {
                     frames[current].whole = true;
@@ -205,7 +224,7 @@ private:
         hs = column >= t.hs_start && column < t.hs_end;
         bool vs_line = (line > t.vs_start || (line == t.vs_start && column >= t.hs_start)) &&
                        (line < t.vs_end || (line == t.vs_end && column < t.hs_start));
-        vs = vs_line;
+        vs = vs_line && vs_on;
         de = line < t.active_lines && column < t.active_clocks;
         if (!de)
             return;

@@ -846,8 +846,14 @@ void check_loss_sequence(Sim& sim, Time lost_at, const std::string& what) {
     sim.note(what + ": black " + Sim::format_us(first_black - lost_at) + " after the loss (limit " + Sim::format_us(limit) + ")");
     if (first_black - lost_at > limit)
         sim.fail(what + ": black came " + Sim::format_us(first_black - lost_at) + " after the loss, limit two panel frames");
+    // the newest frame completed before the loss may still reach the display
+    int newest_whole = -1;
+    for (int index = 0; index < int(sim.source.frames.size()); index++)
+        if (sim.source.frames[index].whole && sim.source.frames[index].frame_end < lost_at)
+            newest_whole = index;
     for (const auto& entry : sim.shown)
-        if (entry.first >= lost_at && entry.first < first_black && entry.second != last_before)
+        if (entry.first >= lost_at && entry.first < first_black && entry.second != last_before &&
+            entry.second != newest_whole)
             sim.fail(what + ": a frame other than the last whole one was shown before black");
 
     Time stable_vs = sim.source.first_clean_vs_after_interruption;
@@ -898,6 +904,29 @@ void case_loss(Sim& sim, bool stop_clock) {
     sim.run_for(5 * sim.source_frame());
     sim.finish_checks();
     check_loss_sequence(sim, lost_at, stop_clock ? "clock stopped" : "syncs stopped");
+    sim.check_error_register(0);
+}
+
+// VS stops while HS and DE keep running, so only the frame line count can
+// reveal the loss
+void case_loss_vs_stop(Sim& sim) {
+    drift_clocks(sim);
+    if (!sim.start(1, 120, 30))
+        return;
+    if (!sim.wait_new_frames(3, "steady display"))
+        return;
+    sim.run_for(random_within(sim, sim.source_frame()));
+    sim.source.stop_vs();
+    sim.run_for(sim.source_frame() + 4 * sim.panel_frame());
+    Time lost_at = sim.source.missed_vs_at;
+    if (lost_at == NEVER) {
+        sim.fail("VS stopped: no VS was missed");
+        return;
+    }
+    sim.source.start_vs(sim.now);
+    sim.run_for(5 * sim.source_frame());
+    sim.finish_checks();
+    check_loss_sequence(sim, lost_at, "VS stopped");
     sim.check_error_register(0);
 }
 
@@ -1207,6 +1236,7 @@ std::map<std::string, CaseFunction> all_cases() {
     cases["mode2_drift"] = [](Sim& sim) { case_mode_drift(sim, 2, 50000, 30); };
     cases["loss_clock_stop"] = [](Sim& sim) { case_loss(sim, true); };
     cases["loss_sync_stop"] = [](Sim& sim) { case_loss(sim, false); };
+    cases["loss_vs_stop"] = case_loss_vs_stop;
     cases["mode_change"] = case_mode_change;
     cases["reset_src"] = [](Sim& sim) { case_soft_reset(sim, 0); };
     cases["reset_core"] = [](Sim& sim) { case_soft_reset(sim, 1); };
