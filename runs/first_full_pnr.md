@@ -85,7 +85,8 @@ needs a registered copy per lane pair.
 
 ## Placement
 
-`runs/first_full_pnr_placement.png` shows seed 1, three pixels per tile,
-colored by unit. The lanes (magenta) fill most of the upper and left part of
-the die, the window buffers (dark red) sit in the middle and the frame store
-(olive) at the upper right next to the SDRAM banks.
+The placement picture of this run (seed 1, three pixels per tile,
+colored by unit) showed the lanes filling most of the upper and left part of
+the die, the window buffers in the middle and the frame store at the upper
+right next to the SDRAM banks. `runs/placement.png` now shows the run of
+c1e26f0 (see `runs/timing_closure.md`).

@@ -1,0 +1,56 @@
+# Timing closure of the FIFO paths
+
+The first full place and route (178dacc, `runs/first_full_pnr.md`) missed
+core_clk and mem_clk on every seed. All four worst paths ran through the
+crossing FIFO of rtl/common: its RAM output (about 5 ns clock to output)
+fed the caller's logic directly, the caller's read enable reached the RAM
+address through the pointer adder, and the read-side reset and empty compare
+sat on the same path. Three changes followed, each routed with
+`flow/pnr_at.sh` (synthesis of the commit in isolation, then
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static`, production
+LPF, no `--timing-allow-fail`).
+
+| Commit | Change |
+|---|---|
+| b8e9042 | reset effect registered inside the FIFO |
+| 027fa9f | RAM read into a two-entry fabric output buffer |
+| c1e26f0 | pointer increment and RAM-not-empty compare registered |
+
+## Results
+
+| Clock (MHz) | Target | 178dacc seeds 1-4 | 027fa9f seeds 1-2 | c1e26f0 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|
+| core_clk | 75.00 | 67.5 / 75.9 / 74.2 / 75.5 | 82.0 / 82.4 | 88.4 | 84.9 | 78.7 | 90.0 |
+| mem_clk | 125.00 | 109.8 / 115.1 / 108.8 / 116.2 | 115.9 / 112.2 | 130.6 | 138.9 | 139.1 | 124.2 FAIL |
+| pnl_clk | 60.00 | 73.3 / 73.8 / 81.5 / 72.0 | 109.9 / 94.5 | 107.5 | 110.1 | 105.9 | 95.5 |
+| src_clk | 74.25 | 171.3 / 143.0 / 162.0 / 153.2 | 175.1 / 130.0 | 163.5 | 155.0 | 172.0 | 160.2 |
+| osc_panel | 30.00 | 275.2 / 312.5 / 276.5 / 297.7 | 262.9 / 295.5 | 256.1 | 265.4 | 274.0 | 264.4 |
+| nextpnr exit status | | 1 on all | 1 on both | 0 | 0 | 0 | 1 |
+
+At c1e26f0 the committed seed (1) and seeds 2 and 3 meet every clock that
+nextpnr analyses. Seed 4 misses mem_clk by 0.8 MHz. Routing took 11.6 to
+14.5 minutes per seed with four seeds side by side. Utilization: 34,161
+TRELLIS_COMB, 27,706 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO.
+
+Remaining worst paths at c1e26f0 are dominated by routing:
+
+    seed 1 core_clk  host.spi.cs_n_stable -> ...        1.39 ns logic, 9.93 ns routing
+    seed 1 mem_clk   memory.controller.read_entry -> ... 0.66 ns logic, 7.00 ns routing
+    seed 4 mem_clk   memory.write_data_fifo.count -> ... 1.08 ns logic, 6.96 ns routing
+    seed 4 core_clk  core.maps...storage DOB7 -> ...     5.67 ns logic, 5.44 ns routing
+
+The seed 4 mem_clk path is the FIFO's output-buffer count fanning out to
+the select of 97 data bits. The core_clk paths on seed 4 still start at a
+tile-map RAM output without a fabric register.
+
+## Not checked
+
+nextpnr-ecp5 does not analyse hold time, so no hold figure exists for any
+run. link_eclk has no register-to-register path in the fabric and is not
+reported. The routed delays of the clock-domain crossings were not
+extracted. The scaler_core changes in progress at the time of these runs
+were not part of them.
+
+`runs/placement.png` shows seed 1 of c1e26f0, three pixels per tile,
+colored by unit (legend in the order of the units' names: lanes magenta,
+window buffers dark red, frame store olive, classifier green).
