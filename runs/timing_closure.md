@@ -48,8 +48,7 @@ tile-map RAM output without a fabric register.
 nextpnr-ecp5 does not analyse hold time, so no hold figure exists for any
 run. link_eclk has no register-to-register path in the fabric and is not
 reported. The routed delays of the clock-domain crossings were not
-extracted. The scaler_core changes in progress at the time of these runs
-were not part of them.
+extracted.
 
 `runs/placement.png` shows seed 1 of c1e26f0, three pixels per tile,
 colored by unit (legend in the order of the units' names: lanes magenta,
