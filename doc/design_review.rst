@@ -11,8 +11,8 @@ A covering test marked *exists* is written and runs in ``make test`` (the
 top-level testbench cases of ``tb/top/tb_top.cpp``, the model tests of
 ``tests/test_model.py``, the pin check) or in ``make model`` (the Murphi
 runs of ``formal/run_models.sh``). One marked *planned* is still to be
-written, and a run marked *make full* belongs to the full-length release runs.
-The results of each are recorded in ``runs/``.
+written, and a run marked *not built* is a full-length run at production
+geometry that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ The results of each are recorded in ``runs/``.
        Specification, section Relock).
      - Cases ``loss_clock_stop``, ``loss_sync_stop`` and ``mode_change``
        (exist). Source-loss runs at both modes at the worst panel phase
-       (make full).
+       (not built).
    * - R3
      - ``read = A``, ``latest = B``, ``write = C``, and C completes in the
        cycle of an output frame start. Both rules on the old state gave
@@ -86,8 +86,10 @@ The results of each are recorded in ``runs/``.
      - Loss is also declared when the clocks since the last HS or the lines
        since the last VS pass the mode total plus a margin (32 clocks, 4
        lines).
-     - Case ``loss_sync_stop`` (exists). Source-loss run with the syncs
-       stopped (make full).
+     - Case ``loss_sync_stop`` (exists). Case ``loss_vs_stop``, in which
+       only VS stops while HS and DE run on, so that the line count alone
+       reveals the loss (exists). Source-loss run with the syncs stopped at
+       production geometry (not built).
    * - R6
      - At 900 source lines the last tile row has four lines. A row closed
        only after its eighth line is never written, so no frame completes and
@@ -108,7 +110,7 @@ The results of each are recorded in ``runs/``.
        read plus a refresh above its urgent level, same-bank switches counted
        in the bandwidth budget (71% busy at the peak).
      - Full-length 1080p run reporting SDRAM efficiency and the write FIFO
-       high-water mark (make full).
+       high-water mark (not built).
    * - R8
      - A 1600x900 source at one pixel per clock at 108 MHz writes 1600 FIFO
        entries per line, while ``core_clk`` reads at most 1250 in the same
@@ -152,11 +154,17 @@ The results of each are recorded in ``runs/``.
        (exist). Case ``loss_with_latest_pending`` (planned).
    * - C4
      - A write FIFO sized for one line read overflowed at an output frame
-       start, when the core requests up to six lines back to back to fill
-       its window: 23 us of reads while 870 words arrive.
+       start, when the core requests several lines back to back to fill its
+       window while the source is in active video.
      - serious
-     - Writes take the next run once the write FIFO passes 256 words, so the
-       FIFO peaks at 408 of 512 words even behind a full-line read and a
-       refresh.
-     - ERROR bit 2 checked clear in the top-level cases (exists). Full-length
-       1080p run reporting the write FIFO high-water mark (make full).
+     - The read port takes a line request only when the read data FIFO has
+       room for all of its words, so line reads are paced by the core's
+       drain of one word per cycle and never hold the bus for a whole burst
+       of lines. Writes also take the next run once the write FIFO passes
+       256 of its 512 words.
+     - ``tb/unit/fstore/run.sh --full`` at 1080p line length with output
+       frame starts in active video, one on a source line start (exists,
+       passes): write FIFO high-water mark 162 of 512 words. With the
+       256-word level disabled the peak is unchanged, so that level is a
+       second guard that this workload never reaches. ERROR bit 2 checked
+       clear in the top-level cases (exists).

@@ -35,9 +35,12 @@ else
     status=1
 fi
 
-# full-length simulations
-bash tb/run_sim.sh --full > "$out/sim_full.log" 2>&1 || status=1
-tail -n 30 "$out/sim_full.log"
+# simulations: the top-level testbench runs the CI geometry only; the frame
+# store runs at 1080p line length
+bash tb/run_sim.sh > "$out/sim.log" 2>&1 || status=1
+tail -n 3 "$out/sim.log"
+bash tb/unit/fstore/run.sh --full > "$out/fstore_full.log" 2>&1 || status=1
+tail -n 3 "$out/fstore_full.log"
 
 [ "$timing" -eq 0 ] || echo "timing not met on every seed"
 exit $(( status || timing ))
