@@ -9,6 +9,11 @@ of ``scaler_top`` and sets its I/O standard. ``scripts/check_pins.py`` checks
 that file against the device database of Project Trellis (``iodb.json``,
 package ``CABGA554``) and against the tables below.
 
+The pinout is frozen as of commit 178dacc, the first full place and route
+with the production constraints, which placed and routed every port on four
+seeds. A change to a pin after it goes through the same review as a change
+to the architecture.
+
 Banks
 -----
 
