@@ -751,6 +751,8 @@ public:
         if (top->sdram_errors)
             fail("sdram model: " + std::to_string(top->sdram_errors) + " timing errors (checks fired 0x" +
                  hex(top->sdram_fired) + ")");
+        if (top->start_errors)
+            fail("serializer start sequence broken " + std::to_string(top->start_errors) + " times");
         if (rx.clock_glitches)
             fail("panel link clock glitched " + std::to_string(rx.clock_glitches) + " times");
         for (const auto& text : rx.errors)

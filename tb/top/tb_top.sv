@@ -35,6 +35,7 @@ module tb_top #(
     input  wire        sdram_reinit_arm,
     output int         sdram_errors,
     output bit [31:0]  sdram_fired,
+    output int         start_errors,
 
     output wire        probe_core_clk,
     output wire        probe_src_rst,
@@ -145,6 +146,21 @@ module tb_top #(
             sdram_fired |= device_fired[index];
         end
     end
+
+    // serializer start: the twenty ODDR71B and the divider share link_rst,
+    // and it must fall while the edge clock gate is closed, so that every
+    // serializer takes its first word from the same edge clock edge
+`ifdef TB_NETLIST
+    assign start_errors = 0;
+`else
+    int start_faults = 0;
+    always @(negedge dut.clocks.link_rst)
+        if (!dut.clocks.edge_gate.stop_sync[3]) begin
+            start_faults++;
+            $display("serializer start: link_rst fell while the edge clock ran");
+        end
+    assign start_errors = start_faults;
+`endif
 
     // observed inside the design; a synthesized netlist keeps none of them
 `ifdef TB_NETLIST
