@@ -129,9 +129,11 @@ geometry that does not exist yet.
        single CLKDIVF. A sequencer on ``osc_panel`` stops that edge clock,
        releases every serializer and the divider while it is stopped, and
        starts it again. No soft reset or RESET_N touches the serializers.
-     - Every top-level case deserializes all 20 pairs against their clock
-       pairs (exists), and ``flipped_bit`` shows that one wrong bit fails the
-       compare (exists). Case restarting PLL_UL lock in mid-traffic and
+     - Every top-level case checks that the shared serializer reset falls
+       while the edge clock gate is closed (exists; a release in the cycle
+       that raises STOP fails it) and deserializes all 20 pairs against
+       their clock pairs (exists), and ``flipped_bit`` shows that one wrong
+       bit fails the compare (exists). Case restarting PLL_UL lock in mid-traffic and
        checking the word alignment of every pair (planned).
    * - C2
      - After a mode change, the frame still held for display was scaled with
