@@ -858,6 +858,13 @@ void check_loss_sequence(Sim& sim, Time lost_at, const std::string& what) {
             entry.second != newest_whole)
             sim.fail(what + ": a frame other than the last whole one was shown before black");
 
+    // after black only frames that started after the loss may appear
+    for (const auto& entry : sim.shown)
+        if (entry.first >= first_black && entry.second >= 0 &&
+            sim.source.frames[entry.second].first_pixel < lost_at)
+            sim.fail(what + ": source frame " + std::to_string(sim.source.frames[entry.second].id) +
+                     " from before the loss was shown after black");
+
     Time stable_vs = sim.source.first_clean_vs_after_interruption;
     if (stable_vs == NEVER) {
         sim.fail(what + ": the source never sent a stable VS after returning");
