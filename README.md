@@ -73,6 +73,7 @@ hardware.
 | Planted faults (`tests/mutants.tsv`) | 4 of 4 caught (one in the constraints) | feea14b |
 | Synthesis and pack | 34,161 TRELLIS_COMB, 27,706 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO | c1e26f0 |
 | Place and route, four seeds | seeds 1 (committed), 2 and 3 meet core_clk, mem_clk, pnl_clk, src_clk and osc_panel; seed 4 misses mem_clk at 124.2 MHz (`runs/timing_closure.md`) | c1e26f0 |
+| Bitstream | `ecppack --compress` of seed 1 packs (1,075,787 bytes); no bitstream is committed | c1e26f0 |
 | Line coverage of the top-level testbench | 94.2% over 14 cases (target 90%, `bash tb/run_sim.sh --coverage`) | 6ba6164 |
 | Four-state Icarus run after reset | no unknown value on 57 control outputs and MISO from PLL lock to 64 us (`bash tb/run_xcheck.sh`) | 6ba6164 |
 
