@@ -507,7 +507,7 @@ scaler_core
 
 Window buffers, the four interpolator lanes, the four rule lanes, the tile-map
 read and the blender. Per output frame it samples ``read_buffer``,
-``read_valid`` and ``read_mode`` in the cycle after ``output_frame_start``, requests the source
+``read_valid`` and ``read_mode`` two cycles after ``output_frame_start``, requests the source
 lines of the frame from ``frame_store``, and writes four pixels per cycle into
 the output FIFOs.
 
