@@ -165,11 +165,12 @@ Crossings
 Each crossing below is the only path between its two clocks for the signals
 it names. The bound is the largest routed delay, from the launching register
 to the first synchronizer register, that the crossing tolerates, and the
-routed-delay report of the release run checks every path against it. For a
-Gray pointer or a bus that must be sampled whole, the bound is taken as one
-period of the receiving clock, which also bounds the skew between its bits.
-A single-bit level or toggle tolerates more, and its bound is set at two
-receiving periods so that a badly placed path is still caught.
+routed-delay check (``flow/crossings.py``) tests every path against it. The
+bound is one period of the receiving clock, less the setup time of the first
+synchronizer register for a Gray pointer, a bus that must be sampled whole or
+the distributed RAM of a FIFO, so it also bounds the skew between the bits.
+A path from a PLL lock output has no launching clock in the timing report and
+is listed without a bound.
 
 .. list-table::
    :header-rows: 1
@@ -194,18 +195,18 @@ receiving periods so that a badly placed path is still caught.
      - input FIFO overflow (``src_input.overflow_sync``)
      - toggle
      - ``pulse_sync``
-     - 26.6 ns
+     - 13.3 ns
    * - ``src_clk`` to ``core_clk``
      - ``src_alive``, ``src_mode[1:0]``, ``src_mismatch``, ``src_overrun``
        (``src_watchdog.sync``)
      - levels. ``src_mode`` changes only to or from 0, one bit at a time
      - ``sync_bits`` x 5
-     - 26.6 ns
+     - 13.3 ns
    * - ``src_clk`` to ``core_clk``
      - measured line clocks, 12 bits (``src_input.toggle_sync``)
      - data held for a whole line, qualified by a toggle
      - ``sync_bits`` on the toggle
-     - 26.6 ns
+     - 13.3 ns
    * - ``core_clk`` to ``src_clk``
      - ``src_loss_reset``, soft reset bit 8
      - asynchronous reset
@@ -242,17 +243,24 @@ receiving periods so that a badly placed path is still caught.
      - as above
      - ``sync_bits`` x 10
      - 8.0 ns
+   * - ``core_clk`` to ``mem_clk``
+     - line request FIFO storage (``frame_store.request_fifo``), 27 x 16
+       distributed RAM read without a register into ``head``
+     - written two or more ``core_clk`` cycles before its Gray pointer is
+       seen in ``mem_clk``
+     - the FIFO's pointer ``sync_bits``
+     - 8.0 ns
    * - ``mem_clk`` to ``core_clk``
      - frame acknowledge (``frame_store.frame_ack_sync``)
      - toggle, pulses at least 8 ``mem_clk`` cycles apart
      - ``pulse_sync``
-     - 26.6 ns
+     - 13.3 ns
    * - ``core_clk`` and ``mem_clk``, both ways
      - flush request and acknowledge (``flush_handshake.to_core``,
        ``to_mem``)
      - four-phase handshake of levels
      - ``sync_bits`` x 2 each way
-     - 16.0 ns to ``mem_clk``, 26.6 ns to ``core_clk``
+     - 8.0 ns to ``mem_clk``, 13.3 ns to ``core_clk``
    * - ``core_clk`` to ``pnl_clk``
      - output FIFO write pointers, four (``panel_out``)
      - ``async_fifo``, 25 x 512 each, written together
@@ -273,22 +281,22 @@ receiving periods so that a badly placed path is still caught.
      - output underflow (``panel_out.underflow_sync``)
      - toggle
      - ``pulse_sync``
-     - 26.6 ns
+     - 13.3 ns
    * - ``pnl_clk`` to ``core_clk``
      - ``panel_on`` (``panel_out.panel_on_sync``)
      - level
      - ``sync_bits``
-     - 26.6 ns
+     - 13.3 ns
    * - PLL lock to ``core_clk``
      - PLL_UR lock and ``link_running`` (``clock_reset.lock_sync``)
      - levels
      - ``sync_bits`` x 2
-     - 26.6 ns
+     - none (no launching clock)
    * - PLL_UL lock to ``osc_panel``
      - ``panel_locked`` (``clock_reset.panel_lock_sync``)
      - level
      - ``sync_bits``
-     - 66.6 ns
+     - none (no launching clock)
    * - ``osc_panel`` to ``link_eclk``
      - STOP, ``link_rst``
      - changed only while the edge clock is stopped

@@ -25,6 +25,10 @@ python3 flow/pnr_summary.py "$out"/seed{1,2,3,4} --json "$out/pnr_summary.json" 
 timing=$?
 cat "$out/pnr_summary.md"
 
+# routed delays of the clock crossings on the committed seed
+python3 flow/crossings.py "$out/seed1/routed.json" "$out/seed1/report.json" > "$out/crossings.txt" || status=1
+tail -n 3 "$out/crossings.txt"
+
 # placement picture and bitstream of the committed seed
 python3 flow/placement_png.py "$out/seed1/routed.json" "$out/placement.png" --scale 3 \
     --legend "$out/placement_legend.txt" || status=1
