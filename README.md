@@ -73,6 +73,7 @@ hardware.
 | Planted faults (`tests/mutants.tsv`) | 4 of 4 caught (one in the constraints) | feea14b |
 | Synthesis and pack | 34,161 TRELLIS_COMB, 27,706 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO | c1e26f0 |
 | Place and route, four seeds | seeds 1 (committed), 2 and 3 meet core_clk, mem_clk, pnl_clk, src_clk and osc_panel; seed 4 misses mem_clk at 124.2 MHz (`runs/timing_closure.md`) | c1e26f0 |
+| Clock crossings in the routed design (`flow/crossings.py`) | 370 synchronizer first stages in 29 structures, no unsynchronized path, worst 4.10 ns against 8.0 ns, Gray pointers at most 1.56 ns (`runs/crossing_delays.md`), seed 1 | c1e26f0 |
 | Bitstream | `ecppack --compress` of seed 1 packs (1,075,787 bytes); no bitstream is committed | c1e26f0 |
 | Line coverage of the top-level testbench | 94.2% over 14 cases (target 90%, `bash tb/run_sim.sh --coverage`) | 6ba6164 |
 | Four-state Icarus run after reset | no unknown value on 57 control outputs and MISO from PLL lock to 64 us (`bash tb/run_xcheck.sh`) | 6ba6164 |
@@ -88,8 +89,9 @@ Each item is open, with its reason.
 
 1. Hold time is not analysed. nextpnr-ecp5 reports setup only, and no other
    timer was run on the routed design.
-2. The routed delays of the clock-domain crossings are not extracted, so the
-   bounds listed in Clocks and resets are not checked.
+2. The routed delays of the clock-domain crossings were checked on seed 1 of
+   c1e26f0 only; the FIFO flush change after it and the other seeds were not
+   checked.
 3. The SDRAM read capture budget does not close with the assumed data-sheet
    figures (0.2 ns window against 2.0 ns needed, Timing budgets, section Read
    capture). No fixed capture phase closes it; capture training or a
