@@ -64,9 +64,9 @@ hardware.
 | Pin plan | 232 of 259 pins, 16 LVDS data pairs on A pads of banks 2 and 7, 4 emulated clock pairs on C pads; `scripts/check_pins.py` passes and fails on a planted data pair on a C pad | eb17839 |
 | Classifier against generated ground truth | 97.13% of scored tiles at 1080p (179,594 of 184,909), 97.06% at 720p (77,940 of 80,300), 99.4% and 100% on the CI scenes; bar 95% (`python3 -m model.classifier_bar`) | 886e421 |
 | Lanes against the model | 770,513 vector checks, 0 mismatches (`tb/unit/lanes/run.sh`) | c9f2918 |
-| Top-level testbench, CI geometry, both modes | 14 cases pass bit-exact against the model frame chosen by the buffer rule, with drifting unrelated clocks, source loss by clock, by syncs and by VS alone, mode change, each domain reset alone, the coincident completion and frame start, OSD and color writes, and a flipped bit that must fail | 6ba6164 |
-| Latency | at most 1.81 source frames in the CI cases, limit 2.1 | 6ba6164 |
-| Source loss | black 95 to 120 us after the loss (limit 213 us, two CI panel frames), relock 2.07 to 2.13 stable source frames (limit 3) | 6ba6164 |
+| Top-level testbench, CI geometry, both modes | 14 cases pass bit-exact against the model frame chosen by the buffer rule, with drifting unrelated clocks, source loss by clock, by syncs and by VS alone, mode change, each domain reset alone, the coincident completion and frame start, OSD and color writes, and a flipped bit that must fail; every case also checks the serializer start sequence | c929e6e |
+| Latency | at most 1.811 source frames in the CI cases, limit 2.1 | c929e6e |
+| Source loss | black 95 to 120 us after the loss (limit 213 us, two CI panel frames), relock 1.36 to 2.13 stable source frames (limit 3) | c929e6e |
 | Frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) | passes; write FIFO high-water 162 of 512 words, smallest read deadline slack 4.28 us, 1,036,800 words per frame | 3b8f393 |
 | Crossing primitives (`tb/unit/cdc/run.sh`) | 140 checks pass, including a synchronizer model that samples a changing bit at random | feea14b |
 | Murphi models (`make model`) | buffer exchange 223,304 states and line fetch 5,219,088 states, no error; each fault variant gives its counterexample | 63a8e05 |
