@@ -79,10 +79,12 @@ module async_fifo #(
         wr_bin_at_rd <= wr_bin_at_rd_next;
     end
 
-    reg catching = 1'b0;
-    reg [ADDR_BITS:0] flush_target = 0;
-    wire discarding = rd_flush || catching;
-    wire [ADDR_BITS:0] target = rd_flush ? wr_bin_at_rd : flush_target;
+    // a flush steps the read pointer one entry per cycle over what was
+    // written up to the end of the reset; discard_step is registered so
+    // that the stepping adds no compare to the RAM address path
+    reg discard_step = 1'b0;
+    reg [ADDR_BITS:0] discard_left = 0;
+    wire discarding = rd_flush || discard_step;
 
     // first-word fall-through through a two-entry output buffer in fabric.
     // The RAM is read whenever the buffer has room, so neither the RAM
@@ -95,19 +97,23 @@ module async_fifo #(
     wire            take = rd_en && !discarding && count != 2'd0;
     reg             ram_ready = 1'b0;
     wire            ram_pop = ram_ready && !discarding && !count[1];
+    wire            advance = discard_step || ram_pop;
     reg  [ADDR_BITS:0] rd_bin_plus_one = 1;
-    wire [ADDR_BITS:0] rd_bin_next = discarding ? (rd_bin != target ? rd_bin_plus_one : rd_bin) : ram_pop ? rd_bin_plus_one : rd_bin;
+    wire [ADDR_BITS:0] rd_bin_next = advance ? rd_bin_plus_one : rd_bin;
+    wire [ADDR_BITS:0] discard_left_next = rd_flush ? wr_bin_at_rd - rd_bin_next
+                                                    : discard_left - {{ADDR_BITS{1'b0}}, discard_step};
+    wire            ready_after_advance = wr_bin_at_rd_next != rd_bin_plus_one;
+    wire            ready_after_hold = wr_bin_at_rd_next != rd_bin;
 
     always @(posedge rd_clk) begin
         rd_bin  <= rd_bin_next;
         rd_bin_plus_one <= rd_bin_next + 1'b1;
-        ram_ready <= !rd_rst && wr_bin_at_rd_next != rd_bin_next;
+        ram_ready <= !rd_rst && (advance ? ready_after_advance : ready_after_hold);
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
         head    <= storage[rd_bin_next[ADDR_BITS-1:0]];
 
-        if (rd_flush)
-            flush_target <= wr_bin_at_rd;
-        catching <= discarding && rd_bin_next != target;
+        discard_left <= discard_left_next;
+        discard_step <= discard_left_next != {(ADDR_BITS + 1){1'b0}};
         if (discarding)
             count <= 2'd0;
         else
