@@ -64,19 +64,19 @@ hardware.
 | Pin plan | 232 of 259 pins, 16 LVDS data pairs on A pads of banks 2 and 7, 4 emulated clock pairs on C pads; `scripts/check_pins.py` passes and fails on a planted data pair on a C pad | eb17839 |
 | Classifier against generated ground truth | 97.13% of scored tiles at 1080p (179,594 of 184,909), 97.06% at 720p (77,940 of 80,300), 99.4% and 100% on the CI scenes; bar 95% (`python3 -m model.classifier_bar`) | 886e421 |
 | Lanes against the model | 770,513 vector checks, 0 mismatches (`tb/unit/lanes/run.sh`) | c9f2918 |
-| Top-level testbench, CI geometry, both modes | 14 cases pass bit-exact against the model frame chosen by the buffer rule, with drifting unrelated clocks, source loss by clock, by syncs and by VS alone, mode change, each domain reset alone, the coincident completion and frame start, OSD and color writes, and a flipped bit that must fail; every case also checks the serializer start sequence | c929e6e |
-| Latency | at most 1.811 source frames in the CI cases, limit 2.1 | c929e6e |
-| Source loss | black 95 to 120 us after the loss (limit 213 us, two CI panel frames), relock 1.36 to 2.13 stable source frames (limit 3) | c929e6e |
-| Frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) | passes; write FIFO high-water 162 of 512 words, smallest read deadline slack 4.28 us, 1,036,800 words per frame | 3b8f393 |
-| Crossing primitives (`tb/unit/cdc/run.sh`) | 140 checks pass, including a synchronizer model that samples a changing bit at random | feea14b |
-| Murphi models (`make model`) | buffer exchange 223,304 states and line fetch 5,219,088 states, no error; each fault variant gives its counterexample | 63a8e05 |
+| Top-level testbench, CI geometry, both modes | 14 cases pass bit-exact against the model frame chosen by the buffer rule, with drifting unrelated clocks, source loss by clock, by syncs and by VS alone, mode change, each domain reset alone, the coincident completion and frame start, OSD and color writes, and a flipped bit that must fail; every case also checks the serializer start sequence | 859c45b |
+| Latency | at most 1.811 source frames in the CI cases, limit 2.1 | 859c45b |
+| Source loss | black 95 to 120 us after the loss (limit 213 us, two CI panel frames), relock 1.36 to 2.13 stable source frames (limit 3) | 859c45b |
+| Frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) | passes; write FIFO high-water 160 of 512 words, smallest read deadline slack 4.22 us, 1,036,800 words per frame, bus 49.8% busy over a frame and 92.7% over the busiest output line | 859c45b |
+| Crossing primitives (`tb/unit/cdc/run.sh`) | 140 checks pass on seeds 1 and 7, including a synchronizer model that samples a changing bit at random | 859c45b |
+| Murphi models (`make model`) | buffer exchange 223,304 states and line fetch 5,219,088 states, no error; each fault variant gives its counterexample | 373b91d |
 | Planted faults (`tests/mutants.tsv`) | 4 of 4 caught (one in the constraints) | feea14b |
 | Synthesis and pack | 34,161 TRELLIS_COMB, 27,706 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO | c1e26f0 |
 | Place and route, four seeds | seeds 1 (committed), 2 and 3 meet core_clk, mem_clk, pnl_clk, src_clk and osc_panel; seed 4 misses mem_clk at 124.2 MHz (`runs/timing_closure.md`) | c1e26f0 |
 | Clock crossings in the routed design (`flow/crossings.py`) | 370 synchronizer first stages in 29 structures, no unsynchronized path, worst 4.10 ns against 8.0 ns, Gray pointers at most 1.56 ns (`runs/crossing_delays.md`), seed 1 | c1e26f0 |
 | Bitstream | `ecppack --compress` of seed 1 packs (1,075,787 bytes); no bitstream is committed | c1e26f0 |
-| Line coverage of the top-level testbench | 94.2% over 14 cases (target 90%, `bash tb/run_sim.sh --coverage`) | 6ba6164 |
-| Four-state Icarus run after reset | no unknown value on 57 control outputs and MISO from PLL lock to 64 us (`bash tb/run_xcheck.sh`) | 6ba6164 |
+| Line coverage of the top-level testbench | 94.2% over 14 cases (target 90%, `bash tb/run_sim.sh --coverage`) | 859c45b |
+| Four-state Icarus run after reset | no unknown value on 57 control outputs and MISO from PLL lock to 64 us (`bash tb/run_xcheck.sh`) | 859c45b |
 
 The unit estimates of the requirements sum to 53,000 LUT4, 124 EBR and 100
 multipliers. The measured design uses about 29,900 LUT4 equivalents, 97 EBR

@@ -53,3 +53,38 @@ extracted.
 `runs/placement.png` shows seed 1 of c1e26f0, three pixels per tile,
 colored by unit (legend in the order of the units' names: lanes magenta,
 window buffers dark red, frame store olive, classifier green).
+
+## After the flush change (859c45b)
+
+The CDC testbench then found that a flush moved the Gray read pointer by
+several bits in one cycle, and the FIFO was changed to step its read pointer
+one entry per cycle (f009530). That change put a pointer compare on the RAM
+address path, and 373b91d missed mem_clk on every seed (117.4, 122.7, 110.4,
+112.5 MHz). 859c45b steps on a registered flag and count instead:
+
+| Clock (MHz) | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 75.8 | 73.2 FAIL | 76.4 | 73.7 FAIL |
+| mem_clk | 125.00 | 102.7 FAIL | 126.0 | 128.0 | 127.5 |
+| pnl_clk | 60.00 | 96.6 | 97.9 | 105.7 | 100.9 |
+| src_clk | 74.25 | 179.6 | 154.5 | 175.7 | 156.5 |
+| osc_panel | 30.00 | 279.5 | 245.2 | 263.4 | 266.3 |
+| nextpnr exit status | | 1 | 1 | 0 | 1 |
+
+Only seed 3 meets every analysed clock, so the release rule (the committed
+seed and at least one other) is not met at 859c45b. The worst paths are
+placement, not logic depth:
+
+    seed 1 mem_clk   write_data_fifo.count -> rd_en -> slot0 CE     1.29 ns logic, 8.44 ns routing
+    seed 2 core_clk  handshake.core_open (mem_ready) -> writer LSR  1.86 ns logic, 11.81 ns routing
+    seed 4 core_clk  host.spi.cs_n_stable -> miso_pin_d -> IOLOGIC  1.39 ns logic, 12.17 ns routing
+
+The write FIFO's 97-bit output buffer is pulled towards the SDRAM data
+registers on the top and right edges, so its load enable crosses the die.
+mem_ready fans out from the flush handshake at the upper right to the write
+port. The SPI logic was placed at the top while MISO leaves at the lower
+left. Each needs a local register stage (a copy of the enable per die edge,
+a registered copy of mem_ready in the write port, a fabric stage before the
+MISO output register, which lowers the SCK limit by one core_clk period).
+None of these was made or routed. Seed 3 packs into a bitstream and its
+crossings pass `flow/crossings.py`, as do those of seed 1.
