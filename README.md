@@ -71,10 +71,11 @@ hardware.
 | Crossing primitives (`tb/unit/cdc/run.sh`) | 140 checks pass on seeds 1 and 7, including a synchronizer model that samples a changing bit at random | 859c45b |
 | Murphi models (`make model`) | buffer exchange 223,304 states and line fetch 5,219,088 states, no error; each fault variant gives its counterexample | 373b91d |
 | Planted faults (`tests/mutants.tsv`) | 4 of 4 caught (one in the constraints) | feea14b |
-| Synthesis and pack | 34,161 TRELLIS_COMB, 27,706 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO | c1e26f0 |
-| Place and route, four seeds | seeds 1 (committed), 2 and 3 meet core_clk, mem_clk, pnl_clk, src_clk and osc_panel; seed 4 misses mem_clk at 124.2 MHz (`runs/timing_closure.md`) | c1e26f0 |
-| Clock crossings in the routed design (`flow/crossings.py`) | 370 synchronizer first stages in 29 structures, no unsynchronized path, worst 4.10 ns against 8.0 ns, Gray pointers at most 1.56 ns (`runs/crossing_delays.md`), seed 1 | c1e26f0 |
-| Bitstream | `ecppack --compress` of seed 1 packs (1,075,787 bytes); no bitstream is committed | c1e26f0 |
+| Synthesis and pack | 34,615 TRELLIS_COMB, 27,798 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO | 859c45b |
+| Place and route, four seeds | only seed 3 meets every analysed clock; seed 1 (committed) misses mem_clk at 102.7 MHz, seeds 2 and 4 miss core_clk at 73.2 and 73.7 MHz (`runs/timing_closure.md`). Not met | 859c45b |
+| Place and route before the FIFO flush fix | seeds 1, 2 and 3 met every analysed clock, seed 4 missed mem_clk at 124.2 MHz | c1e26f0 |
+| Clock crossings in the routed design (`flow/crossings.py`) | 370 synchronizer first stages in 29 structures, no unsynchronized path, every routed delay within its bound; at c1e26f0 worst 4.10 ns against 8.0 ns and Gray pointers at most 1.56 ns (`runs/crossing_delays.md`); passes on seeds 1 and 3 of 859c45b | 859c45b |
+| Bitstream | `ecppack --compress` of seed 3 packs (1,087,199 bytes); no bitstream is committed | 859c45b |
 | Line coverage of the top-level testbench | 94.2% over 14 cases (target 90%, `bash tb/run_sim.sh --coverage`) | 859c45b |
 | Four-state Icarus run after reset | no unknown value on 57 control outputs and MISO from PLL lock to 64 us (`bash tb/run_xcheck.sh`) | 859c45b |
 
@@ -89,9 +90,8 @@ Each item is open, with its reason.
 
 1. Hold time is not analysed. nextpnr-ecp5 reports setup only, and no other
    timer was run on the routed design.
-2. The routed delays of the clock-domain crossings were checked on seed 1 of
-   c1e26f0 only; the FIFO flush change after it and the other seeds were not
-   checked.
+2. The routed delays of the clock-domain crossings were checked on seeds 1
+   and 3 of 859c45b and seed 1 of c1e26f0; seeds 2 and 4 were not checked.
 3. The SDRAM read capture budget does not close with the assumed data-sheet
    figures (0.2 ns window against 2.0 ns needed, Timing budgets, section Read
    capture). No fixed capture phase closes it; capture training or a
@@ -100,7 +100,11 @@ Each item is open, with its reason.
    LVDS25E figures, and the trim cells on the clock pairs are set to zero.
 5. The SDRAM address and command setup margin is 0.2 ns where a device's
    address pins and clock leave on different die edges.
-6. Place and route seed 4 misses mem_clk by 0.8 MHz at c1e26f0.
+6. Timing is not closed at 859c45b: only seed 3 of four meets every
+   analysed clock. The worst paths are routing across the die (the write
+   FIFO output enable towards SDRAM data registers on two edges, mem_ready
+   into the write port, the SPI MISO logic placed far from its pin); the
+   register stages that would fix them are not made.
 7. The netlist smoke test (`tb/run_netlist.sh`) does not pass: the
    synthesized netlist writes 63 SDRAM bursts and then stalls. The cause is
    not found, so a synthesis and simulation mismatch is possible.
