@@ -139,3 +139,7 @@ Each item is open, with its reason.
     return the old value for up to one output line.
 19. The four-state Icarus run covers 64 us after PLL lock with the SDRAM data
     bus pulled down, before any SDRAM traffic.
+20. The shared register window of scaler_core holds four source rows, not
+    the five of the architecture: the vertical mirror is folded into the
+    per-line row select, so each lane still reads its 5x5 window through the
+    mirrored 4x4 block that the rules use. The output is the same.
