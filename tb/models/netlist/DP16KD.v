@@ -209,7 +209,7 @@ module DP16KD #(
     // simple dual port that writes {DIB, DIA} on port A, with the byte
     // enables on ADA[3:0], and reads {DOB, DOA} on port B. The array is 1024 words
     // of two 9-bit bytes. Each INITVAL row holds 16 words as 20-bit slots
-    // {0, byte1, 0, byte0}. At x18 the two low address bits are the byte
+    // {2'b00, byte1, byte0}. At x18 the two low address bits are the byte
     // write enables; narrower ports address the bytes (x9) or the eight data
     // bits of each byte (x4, x2, x1). Output registers follow REGMODE, and
     // WRITEMODE decides what a write shows on its own port.
@@ -221,7 +221,7 @@ module DP16KD #(
     initial begin
         for (word = 0; word < 1024; word = word + 1) begin
             bytes[2 * word]     = INIT[20 * word +: 9];
-            bytes[2 * word + 1] = INIT[20 * word + 10 +: 9];
+            bytes[2 * word + 1] = INIT[20 * word + 9 +: 9];
         end
     end
 
@@ -236,7 +236,10 @@ module DP16KD #(
     wire selected_a = {CSA2, CSA1, CSA0} == decode(CSDECODE_A);
     wire selected_b = {CSB2, CSB1, CSB0} == decode(CSDECODE_B);
 
+    // A read shows after the edge, as the block's clock-to-output delay
+    // does, so registers on the same clock take the word from before it.
     reg [17:0] latch_a = 18'd0, latch_b = 18'd0;
+    reg [17:0] next_a, next_b;
     reg [17:0] out_a = 18'd0, out_b = 18'd0;
 
     task automatic access(input integer width, input [13:0] address, input [17:0] data, input write,
@@ -287,10 +290,10 @@ module DP16KD #(
             else if (OCEB)
                 wide_out <= wide_latch;
             if (RSTB && RESETMODE == "SYNC")
-                wide_latch = 36'd0;
+                wide_latch <= 36'd0;
             else if (CEB && selected_b)
-                wide_latch = {bytes[4 * address_b[13:5] + 3], bytes[4 * address_b[13:5] + 2],
-                              bytes[4 * address_b[13:5] + 1], bytes[4 * address_b[13:5]]};
+                wide_latch <= {bytes[4 * address_b[13:5] + 3], bytes[4 * address_b[13:5] + 2],
+                               bytes[4 * address_b[13:5] + 1], bytes[4 * address_b[13:5]]};
         end
 
     always @(posedge CLKA) begin
@@ -299,10 +302,13 @@ module DP16KD #(
                 out_a <= 18'd0;
             else if (OCEA)
                 out_a <= latch_a;
-            if (RSTA && RESETMODE == "SYNC")
-                latch_a = 18'd0;
-            else if (CEA && selected_a)
-                access(DATA_WIDTH_A, address_a, data_a, WEA, WRITEMODE_A, latch_a);
+            if (RSTA && RESETMODE == "SYNC") begin
+                latch_a <= 18'd0;
+            end else if (CEA && selected_a) begin
+                next_a = latch_a;
+                access(DATA_WIDTH_A, address_a, data_a, WEA, WRITEMODE_A, next_a);
+                latch_a <= next_a;
+            end
         end
     end
 
@@ -313,10 +319,13 @@ module DP16KD #(
                 out_b <= 18'd0;
             else if (OCEB)
                 out_b <= latch_b;
-            if (RSTB && RESETMODE == "SYNC")
-                latch_b = 18'd0;
-            else if (CEB && selected_b)
-                access(DATA_WIDTH_B, address_b, data_b, WEB, WRITEMODE_B, latch_b);
+            if (RSTB && RESETMODE == "SYNC") begin
+                latch_b <= 18'd0;
+            end else if (CEB && selected_b) begin
+                next_b = latch_b;
+                access(DATA_WIDTH_B, address_b, data_b, WEB, WRITEMODE_B, next_b);
+                latch_b <= next_b;
+            end
         end
     end
 
