@@ -77,6 +77,7 @@ hardware.
 | Clock crossings in the routed design (`flow/crossings.py`) | 370 synchronizer first stages in 29 structures, no unsynchronized path, every routed delay within its bound; at c1e26f0 worst 4.10 ns against 8.0 ns and Gray pointers at most 1.56 ns (`runs/crossing_delays.md`); passes on seeds 1 and 3 of 859c45b | 859c45b |
 | Bitstream | `ecppack --compress` of seed 3 packs (1,087,199 bytes); no bitstream is committed | 859c45b |
 | Line coverage of the top-level testbench | 94.2% over 14 cases (target 90%, `bash tb/run_sim.sh --coverage`) | 859c45b |
+| Smoke test of the synthesized netlist (`bash tb/run_netlist.sh`) | passes: four new source frames shown, error register clear | 297a96c |
 | Four-state Icarus run after reset | no unknown value on 57 control outputs and MISO from PLL lock to 64 us (`bash tb/run_xcheck.sh`) | 859c45b |
 
 The unit estimates of the requirements sum to 53,000 LUT4, 124 EBR and 100
@@ -105,9 +106,10 @@ Each item is open, with its reason.
    FIFO output enable towards SDRAM data registers on two edges, mem_ready
    into the write port, the SPI MISO logic placed far from its pin); the
    register stages that would fix them are not made.
-7. The netlist smoke test (`tb/run_netlist.sh`) does not pass: the
-   synthesized netlist writes 63 SDRAM bursts and then stalls. The cause is
-   not found, so a synthesis and simulation mismatch is possible.
+7. The netlist smoke test runs the synthesized netlist for one case only and
+   checks that new frames appear, not their pixels bit for bit, and it is
+   not part of `make test` (7 minutes). The block RAM model's self-test did
+   not catch the two model faults that the smoke test exposed.
 8. No full-length run at production geometry exists. The top-level testbench
    runs the CI geometry only, and `make full` calls it in that form.
    The 1080p60 and 720p60 rates into 1440p60, the SDRAM efficiency and the
