@@ -490,7 +490,8 @@ every crossing that it touches is flushed.
        side, underflow flag logic. Serializers, ``link_eclk``, the CLKDIVF
        and the link clock pairs keep running, and the data pairs send blank
        words
-     - output FIFOs: the read side jumps to the write pointer and then
+     - output FIFOs: the read side steps one entry per cycle up to the
+       write pointer seen during the reset, showing empty meanwhile, and then
        discards up to the next start-of-frame entry, so the first panel frame
        after the reset starts with a whole output frame
 
