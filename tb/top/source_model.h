@@ -175,12 +175,13 @@ private:
             }
             if (current >= 0 && line == timing->active_lines - 1 && column == timing->active_clocks - 1)
                 frames[current].last_pixel = now;
-            if (line == timing->vs_start && column == timing->hs_start && !vs_on) {
+            bool at_vs = line == timing->vs_start && column == timing->hs_start;
+            if (at_vs && !vs_on) {
                 if (missed_vs_at == NEVER) {
                     missed_vs_at = now;
                     interrupt(now);
                 }
-            } else if (line == timing->vs_start && column == timing->hs_start) {
+            } else if (at_vs) {
                 vs_times.push_back(now);
                 if (current >= 0 && frames[current].intact) {
                     frames[current].whole = true;

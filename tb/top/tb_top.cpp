@@ -892,7 +892,11 @@ Time random_within(Sim& sim, Time span) {
     return pick(sim.random);
 }
 
-void case_loss(Sim& sim, bool stop_clock) {
+enum class Loss { clock, syncs, vs };
+
+// with VS alone stopped, HS and DE keep running, so only the frame line count
+// can reveal the loss, which counts from the first missed VS
+void case_loss(Sim& sim, Loss loss) {
     drift_clocks(sim);
     if (!sim.start(1, 120, 30))
         return;
@@ -900,42 +904,33 @@ void case_loss(Sim& sim, bool stop_clock) {
         return;
     sim.run_for(random_within(sim, sim.source_frame()));
     Time lost_at = sim.now;
-    if (stop_clock)
+    if (loss == Loss::clock)
         sim.source.stop_clock(sim.now);
-    else
+    else if (loss == Loss::syncs)
         sim.source.stop_syncs(sim.now);
-    sim.run_for(4 * sim.panel_frame());
-    std::uniform_int_distribution<int> line(0, sim.source.timing->total_lines - 1);
-    if (stop_clock)
-        sim.source.start_clock(sim.now + 1000, line(sim.random));
     else
-        sim.source.start_syncs(sim.now, line(sim.random));
-    sim.run_for(5 * sim.source_frame());
-    sim.finish_checks();
-    check_loss_sequence(sim, lost_at, stop_clock ? "clock stopped" : "syncs stopped");
-    sim.check_error_register(0);
-}
+        sim.source.stop_vs();
 
-// VS stops while HS and DE keep running, so only the frame line count can
-// reveal the loss
-void case_loss_vs_stop(Sim& sim) {
-    drift_clocks(sim);
-    if (!sim.start(1, 120, 30))
-        return;
-    if (!sim.wait_new_frames(3, "steady display"))
-        return;
-    sim.run_for(random_within(sim, sim.source_frame()));
-    sim.source.stop_vs();
-    sim.run_for(sim.source_frame() + 4 * sim.panel_frame());
-    Time lost_at = sim.source.missed_vs_at;
-    if (lost_at == NEVER) {
-        sim.fail("VS stopped: no VS was missed");
-        return;
+    if (loss == Loss::vs) {
+        sim.run_for(sim.source_frame() + 4 * sim.panel_frame());
+        lost_at = sim.source.missed_vs_at;
+        if (lost_at == NEVER) {
+            sim.fail("VS stopped: no VS was missed");
+            return;
+        }
+        sim.source.start_vs(sim.now);
+    } else {
+        sim.run_for(4 * sim.panel_frame());
+        std::uniform_int_distribution<int> line(0, sim.source.timing->total_lines - 1);
+        if (loss == Loss::clock)
+            sim.source.start_clock(sim.now + 1000, line(sim.random));
+        else
+            sim.source.start_syncs(sim.now, line(sim.random));
     }
-    sim.source.start_vs(sim.now);
     sim.run_for(5 * sim.source_frame());
     sim.finish_checks();
-    check_loss_sequence(sim, lost_at, "VS stopped");
+    const char* what = loss == Loss::clock ? "clock stopped" : loss == Loss::syncs ? "syncs stopped" : "VS stopped";
+    check_loss_sequence(sim, lost_at, what);
     sim.check_error_register(0);
 }
 
@@ -1243,9 +1238,9 @@ std::map<std::string, CaseFunction> all_cases() {
     std::map<std::string, CaseFunction> cases;
     cases["mode1_drift"] = [](Sim& sim) { case_mode_drift(sim, 1, -50000, 30); };
     cases["mode2_drift"] = [](Sim& sim) { case_mode_drift(sim, 2, 50000, 30); };
-    cases["loss_clock_stop"] = [](Sim& sim) { case_loss(sim, true); };
-    cases["loss_sync_stop"] = [](Sim& sim) { case_loss(sim, false); };
-    cases["loss_vs_stop"] = case_loss_vs_stop;
+    cases["loss_clock_stop"] = [](Sim& sim) { case_loss(sim, Loss::clock); };
+    cases["loss_sync_stop"] = [](Sim& sim) { case_loss(sim, Loss::syncs); };
+    cases["loss_vs_stop"] = [](Sim& sim) { case_loss(sim, Loss::vs); };
     cases["mode_change"] = case_mode_change;
     cases["reset_src"] = [](Sim& sim) { case_soft_reset(sim, 0); };
     cases["reset_core"] = [](Sim& sim) { case_soft_reset(sim, 1); };
