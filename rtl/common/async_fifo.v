@@ -70,7 +70,7 @@ module async_fifo #(
 
     // read side
     // the flush follows rd_rst by one cycle, so the reset net does not reach
-    // the pointer adder and the RAM address in the same cycle
+    // the RAM address in the same cycle
     reg rd_flush = 1'b0;
     reg [ADDR_BITS:0] wr_bin_at_rd = 0;
     wire [ADDR_BITS:0] wr_bin_at_rd_next = gray_to_bin(wr_gray_at_rd);
