@@ -1,3 +1,5 @@
+import collections
+
 import numpy as np
 
 BACK_PAIRS = (
@@ -72,6 +74,20 @@ def phase(coordinate, step):
     nearest = (pos + 8) >> 4
     delta = pos - 16 * nearest
     return nearest, delta
+
+
+LANES = 4
+LaneGroups = collections.namedtuple("LaneGroups", "column shift offset delta")
+
+
+def lane_groups(step, width):
+    # column and shift per group of four output pixels, offset and delta per lane
+    if width % LANES:
+        raise ValueError("output width %d is not a multiple of %d" % (width, LANES))
+    nearest, delta = phase(np.arange(width).reshape(-1, LANES), step)
+    column = nearest[:, 0]
+    shift = np.diff(column, prepend=0)
+    return LaneGroups(column, shift, nearest - column[:, None], delta)
 
 
 # window and canonical orientation

@@ -658,7 +658,8 @@ def tile_truth(kind):
     low = blocks.min(axis=(1, 3))
     high = blocks.max(axis=(1, 3))
     pure = low == high
-    truth = np.where(pure, low, -1).astype(np.int32)
+    # widened first, because -1 does not fit the uint8 region kinds and would wrap to 255
+    truth = np.where(pure, low.astype(np.int32), -1)
     # line art = class 1 in the tile map, natural = class 0
     line_art = np.where(truth == LINE_ART, 1, np.where(truth == NATURAL, 0, -1))
 
