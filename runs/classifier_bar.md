@@ -122,8 +122,78 @@ same tile map under both rules in all 24 model frames.
 `yosys synth_ecp5 -nowidelut`, a CCU2C counted as two LUT4. nextpnr-ecp5 of
 the classifier alone (seed 1, pins unplaced) gave 100.3 MHz against 75 MHz.
 
+## The 1600x900 mode
+
+The model of bebf6ac, `python3 -m model.classifier_bar`, which now measures
+all three modes (`--mode` limits it), with the register defaults above. The
+thresholds are unchanged. The run takes 40 s. The release command,
+`--mode 1 --mode 2`, gives the figures of the tables above in every row.
+
+At 900 lines the last tile row holds 4 lines, and at the CI size of 45 lines
+it holds 5. For every scene and mode the command takes the scored tiles of
+the last row again straight from the region map (a tile is scored when every
+pixel of it and of its neighbouring tiles inside the frame has one kind) and
+stops with an error if they differ from the ground truth. With the region
+map padded with line art instead of its last line in a copy of the model, it
+stops on camera_wall at 1600x900.
+
+In the six full-size scenes the last row at 1600x900 is line art across the
+whole width (text, a taskbar or the background), so no natural tile of 4
+lines was scored. The scene camera_wall was added for this. Its photographs
+reach the left, right and bottom edges, and one of them ends on line 897,
+inside the last row, whose tiles there are mixed and not scored. It was
+drawn after the thresholds were fixed and is reported as its own set,
+"added", so the tuning totals keep their scenes.
+
+| Set | Source | Scored tiles agreeing | Share | Last tile row |
+|---|---|---|---|---|
+| tuning, full size | 1600x900 | 128,444 of 128,550 | 99.92% | 1,200 of 1,200 |
+| tuning, CI | 80x45 | 112 of 112 | | 16 of 16 |
+| added | 1600x900 | 21,217 of 21,217 | 100.00% | 140 of 140 |
+| added | 1920x1080 | 30,742 of 30,742 | 100.00% | 168 of 168 |
+| added | 1280x720 | 13,345 of 13,345 | 100.00% | 111 of 111 |
+| held-out | 1600x900 | 256,791 of 257,100 | 99.88% | 2,400 of 2,400 |
+
+| Set | Scene | 1600x900 (CI 80x45) | Share | Last tile row |
+|---|---|---|---|---|
+| tuning | ci_desktop | 24 of 24 | 100.00% | 0 of 0 |
+| tuning | ci_lines | 40 of 40 | 100.00% | 8 of 8 |
+| tuning | ci_mixed | 48 of 48 | 100.00% | 8 of 8 |
+| tuning | control_room | 22,092 of 22,092 | 100.00% | 200 of 200 |
+| tuning | desktop_office | 19,592 of 19,592 | 100.00% | 200 of 200 |
+| tuning | hmi_panel | 21,991 of 22,084 | 99.58% | 200 of 200 |
+| tuning | photo_gallery | 19,582 of 19,582 | 100.00% | 200 of 200 |
+| tuning | schematic | 22,587 of 22,600 | 99.94% | 200 of 200 |
+| tuning | text_sizes | 22,600 of 22,600 | 100.00% | 200 of 200 |
+| added | camera_wall | 21,217 of 21,217 | 100.00% | 140 of 140 |
+| held-out | desktop_office/3101 | 19,592 of 19,592 | 100.00% | 200 of 200 |
+| held-out | desktop_office/3111 | 19,592 of 19,592 | 100.00% | 200 of 200 |
+| held-out | text_sizes/3202 | 22,600 of 22,600 | 100.00% | 200 of 200 |
+| held-out | text_sizes/3212 | 22,600 of 22,600 | 100.00% | 200 of 200 |
+| held-out | schematic/3303 | 22,599 of 22,600 | 100.00% | 200 of 200 |
+| held-out | schematic/3313 | 22,594 of 22,600 | 99.97% | 200 of 200 |
+| held-out | photo_gallery/3404 | 19,582 of 19,582 | 100.00% | 200 of 200 |
+| held-out | photo_gallery/3414 | 19,582 of 19,582 | 100.00% | 200 of 200 |
+| held-out | control_room/3505 | 22,089 of 22,092 | 99.99% | 200 of 200 |
+| held-out | control_room/3515 | 22,085 of 22,092 | 99.97% | 200 of 200 |
+| held-out | hmi_panel/3606 | 21,896 of 22,084 | 99.15% | 200 of 200 |
+| held-out | hmi_panel/3616 | 21,980 of 22,084 | 99.53% | 200 of 200 |
+
+Every scene meets the bar alone. The lowest is hmi_panel/3606 with 188
+misses. 109 are natural tiles of the noise-free camera window with few mid
+pairs (median 10), as at 1080p. The other 79 are line-art tiles with 21 to
+42 texture pixels, 72 of them in tile rows 86 to 111, where the push buttons
+and the anti-aliased plot curves lie.
+
+The mode-3 tests found a fault in the ground truth. `scenes.tile_truth`
+stored the mark of a mixed tile, -1, in the uint8 type of the region map,
+where NumPy 2 makes it 255, so a tile whose whole neighbourhood was mixed
+was scored and could agree with no class. No scene has such a neighbourhood
+at any size, because the miss list would have stopped on the unknown kind,
+so no figure changed. It is fixed in bebf6ac.
+
 ## Not run
 
-The 1600x900 mode. Radial and diagonal gradients, which the generator does
-not draw and whose rounding gives nonzero cross differences. Content other
-than the generator's.
+Radial and diagonal gradients, which the generator does not draw and whose
+rounding gives nonzero cross differences. Content other than the
+generator's. The classifier RTL at 80x45 and 1600x900 against the model.
