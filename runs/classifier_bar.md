@@ -182,8 +182,8 @@ drawn after the thresholds were fixed and is reported as its own set,
 Every scene meets the bar alone. The lowest is hmi_panel/3606 with 188
 misses. 109 are natural tiles of the noise-free camera window with few mid
 pairs (median 10), as at 1080p. The other 79 are line-art tiles with 21 to
-42 texture pixels, 72 of them in tile rows 86 to 111, where the push buttons
-and the anti-aliased plot curves lie.
+42 texture pixels, 71 of them on the anti-aliased plot curves (tile rows 92
+to 107).
 
 The mode-3 tests found a fault in the ground truth. `scenes.tile_truth`
 stored the mark of a mixed tile, -1, in the uint8 type of the region map,
