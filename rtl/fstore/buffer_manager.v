@@ -1,6 +1,7 @@
 module buffer_manager #(
     parameter MODE1_LINES = 1080,
-    parameter MODE2_LINES = 720
+    parameter MODE2_LINES = 720,
+    parameter MODE3_LINES = 900
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -52,7 +53,8 @@ module buffer_manager #(
     // Completion takes its three conditions in any order. A source frame
     // start in the same cycle comes first and discards the frame.
     wire frame_starts = pix_valid && pix_frame_start;
-    wire [10:0] mode_lines = (writer_mode == 2'd1) ? MODE1_LINES[10:0] : MODE2_LINES[10:0];
+    wire [10:0] mode_lines = (writer_mode == 2'd1) ? MODE1_LINES[10:0] :
+                             (writer_mode == 2'd2) ? MODE2_LINES[10:0] : MODE3_LINES[10:0];
     wire lines_match = writer_mode != 2'd0 && mode == writer_mode && frame_lines == mode_lines;
     wire usable = mem_ready && !src_lost;
     wire end_good = writer_active && !writer_ended && frame_end && lines_match;

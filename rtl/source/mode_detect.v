@@ -5,6 +5,10 @@ module mode_detect #(
     parameter MODE2_TOTAL_CLOCKS = 1650,
     parameter MODE2_ACTIVE_CLOCKS = 1280,
     parameter MODE2_TOTAL_LINES = 750,
+    parameter MODE3_TOTAL_CLOCKS = 900,
+    parameter MODE3_ACTIVE_CLOCKS = 800,
+    parameter MODE3_TOTAL_LINES = 1000,
+    parameter LINE_WINDOW = 32,
     parameter LINE_MARGIN = 32,
     parameter FRAME_MARGIN = 4
 ) (
@@ -25,14 +29,21 @@ module mode_detect #(
 );
 
     localparam [11:0] COUNT_MAX = 12'hFFF;
-    localparam [11:0] TOTAL1 = MODE1_TOTAL_CLOCKS;
+    localparam [11:0] LOW1 = MODE1_TOTAL_CLOCKS - LINE_WINDOW;
+    localparam [11:0] HIGH1 = MODE1_TOTAL_CLOCKS + LINE_WINDOW;
     localparam [11:0] ACTIVE1 = MODE1_ACTIVE_CLOCKS;
-    localparam [11:0] TOTAL2 = MODE2_TOTAL_CLOCKS;
+    localparam [11:0] LOW2 = MODE2_TOTAL_CLOCKS - LINE_WINDOW;
+    localparam [11:0] HIGH2 = MODE2_TOTAL_CLOCKS + LINE_WINDOW;
     localparam [11:0] ACTIVE2 = MODE2_ACTIVE_CLOCKS;
+    localparam [11:0] LOW3 = MODE3_TOTAL_CLOCKS - LINE_WINDOW;
+    localparam [11:0] HIGH3 = MODE3_TOTAL_CLOCKS + LINE_WINDOW;
+    localparam [11:0] ACTIVE3 = MODE3_ACTIVE_CLOCKS;
     localparam [11:0] CLOCK_LIMIT1 = MODE1_TOTAL_CLOCKS + LINE_MARGIN;
     localparam [11:0] CLOCK_LIMIT2 = MODE2_TOTAL_CLOCKS + LINE_MARGIN;
+    localparam [11:0] CLOCK_LIMIT3 = MODE3_TOTAL_CLOCKS + LINE_MARGIN;
     localparam [11:0] LINE_LIMIT1 = MODE1_TOTAL_LINES + FRAME_MARGIN;
     localparam [11:0] LINE_LIMIT2 = MODE2_TOTAL_LINES + FRAME_MARGIN;
+    localparam [11:0] LINE_LIMIT3 = MODE3_TOTAL_LINES + FRAME_MARGIN;
 
     reg [11:0] clocks = 12'd0;
     reg [11:0] active = 12'd0;
@@ -41,20 +52,24 @@ module mode_detect #(
     reg [11:0] lines_since_frame = 12'd0;
     reg [11:0] lines_since_active = 12'd0;
 
+    // The windows of the three totals must not overlap, so a line matches
+    // at most one mode.
     function [1:0] line_mode(input [11:0] total, input [11:0] enabled);
         begin
-            if (total == TOTAL1 && (enabled == 12'd0 || enabled == ACTIVE1))
+            if (total >= LOW1 && total <= HIGH1 && (enabled == 12'd0 || enabled == ACTIVE1))
                 line_mode = 2'd1;
-            else if (total == TOTAL2 && (enabled == 12'd0 || enabled == ACTIVE2))
+            else if (total >= LOW2 && total <= HIGH2 && (enabled == 12'd0 || enabled == ACTIVE2))
                 line_mode = 2'd2;
+            else if (total >= LOW3 && total <= HIGH3 && (enabled == 12'd0 || enabled == ACTIVE3))
+                line_mode = 2'd3;
             else
                 line_mode = 2'd0;
         end
     endfunction
 
     wire [1:0]  measured_mode = line_mode(clocks, active);
-    wire [11:0] clock_limit = (mode == 2'd1) ? CLOCK_LIMIT1 : CLOCK_LIMIT2;
-    wire [11:0] line_limit = (mode == 2'd1) ? LINE_LIMIT1 : LINE_LIMIT2;
+    wire [11:0] clock_limit = (mode == 2'd1) ? CLOCK_LIMIT1 : (mode == 2'd2) ? CLOCK_LIMIT2 : CLOCK_LIMIT3;
+    wire [11:0] line_limit = (mode == 2'd1) ? LINE_LIMIT1 : (mode == 2'd2) ? LINE_LIMIT2 : LINE_LIMIT3;
 
     // line measurement, HS to HS
     always @(posedge clk or posedge rst) begin

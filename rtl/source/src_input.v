@@ -5,6 +5,10 @@ module src_input #(
     parameter MODE2_TOTAL_CLOCKS = 1650,
     parameter MODE2_ACTIVE_CLOCKS = 1280,
     parameter MODE2_TOTAL_LINES = 750,
+    parameter MODE3_TOTAL_CLOCKS = 900,
+    parameter MODE3_ACTIVE_CLOCKS = 800,
+    parameter MODE3_TOTAL_LINES = 1000,
+    parameter LINE_WINDOW = 32,
     parameter LINE_MARGIN = 32,
     parameter FRAME_MARGIN = 4,
     parameter CLOCK_TIMEOUT = 32,
@@ -84,6 +88,10 @@ module src_input #(
         .MODE2_TOTAL_CLOCKS(MODE2_TOTAL_CLOCKS),
         .MODE2_ACTIVE_CLOCKS(MODE2_ACTIVE_CLOCKS),
         .MODE2_TOTAL_LINES(MODE2_TOTAL_LINES),
+        .MODE3_TOTAL_CLOCKS(MODE3_TOTAL_CLOCKS),
+        .MODE3_ACTIVE_CLOCKS(MODE3_ACTIVE_CLOCKS),
+        .MODE3_TOTAL_LINES(MODE3_TOTAL_LINES),
+        .LINE_WINDOW(LINE_WINDOW),
         .LINE_MARGIN(LINE_MARGIN),
         .FRAME_MARGIN(FRAME_MARGIN)
     ) detect (
@@ -128,9 +136,11 @@ module src_input #(
     reg        overflow_pulse = 1'b0;
     wire       fifo_full;
 
-    wire pair_ready = frame_open && de_write && (src_mode == 2'd1 || odd_phase);
+    // modes 1 and 3 arrive as pairs, mode 2 is paired here
+    wire pairs_at_pins = (src_mode == 2'd1 || src_mode == 2'd3);
+    wire pair_ready = frame_open && de_write && (pairs_at_pins || odd_phase);
     wire first_of_line = line_pending || active_write;
-    wire [47:0] pair = (src_mode == 2'd1) ? data_write : {data_write[23:0], even_pixel};
+    wire [47:0] pair = pairs_at_pins ? data_write : {data_write[23:0], even_pixel};
 
     always @(posedge src_clk or posedge src_rst) begin
         if (src_rst) begin

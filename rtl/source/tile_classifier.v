@@ -2,7 +2,9 @@ module tile_classifier #(
     parameter MODE1_WIDTH = 1920,
     parameter MODE1_HEIGHT = 1080,
     parameter MODE2_WIDTH = 1280,
-    parameter MODE2_HEIGHT = 720
+    parameter MODE2_HEIGHT = 720,
+    parameter MODE3_WIDTH = 1600,
+    parameter MODE3_HEIGHT = 900
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -24,16 +26,20 @@ module tile_classifier #(
     output reg         map_done = 1'b0
 );
 
-    localparam MAX_WIDTH = (MODE1_WIDTH > MODE2_WIDTH) ? MODE1_WIDTH : MODE2_WIDTH;
+    localparam MAX_WIDTH12 = (MODE1_WIDTH > MODE2_WIDTH) ? MODE1_WIDTH : MODE2_WIDTH;
+    localparam MAX_WIDTH = (MAX_WIDTH12 > MODE3_WIDTH) ? MAX_WIDTH12 : MODE3_WIDTH;
     localparam LINE_ADDR_BITS = $clog2(MAX_WIDTH / 2);
     localparam TILE_ADDR_BITS = $clog2(MAX_WIDTH / 8);
 
     localparam [10:0] PAIRS1 = MODE1_WIDTH / 2;
     localparam [10:0] PAIRS2 = MODE2_WIDTH / 2;
+    localparam [10:0] PAIRS3 = MODE3_WIDTH / 2;
     localparam [10:0] LAST_LINE1 = MODE1_HEIGHT - 1;
     localparam [10:0] LAST_LINE2 = MODE2_HEIGHT - 1;
+    localparam [10:0] LAST_LINE3 = MODE3_HEIGHT - 1;
     localparam [14:0] COLUMNS1 = MODE1_WIDTH / 8;
     localparam [14:0] COLUMNS2 = MODE2_WIDTH / 8;
+    localparam [14:0] COLUMNS3 = MODE3_WIDTH / 8;
 
     localparam TILE_FIRST = 9;
     localparam HAS_LEFT = 8;
@@ -56,11 +62,14 @@ module tile_classifier #(
     reg [6:0]  mid_max = 7'd0;
     reg [6:0]  texture_max = 7'd0;
 
-    wire        mode_known = (mode == 2'd1 || mode == 2'd2);
+    wire        mode_known = (mode != 2'd0);
     wire        in_frame_next = pix_frame_start ? mode_known : in_frame;
-    wire [10:0] pairs_next = !pix_frame_start ? pairs : (mode == 2'd1) ? PAIRS1 : PAIRS2;
-    wire [10:0] last_line_next = !pix_frame_start ? last_line : (mode == 2'd1) ? LAST_LINE1 : LAST_LINE2;
-    wire [14:0] columns_next = !pix_frame_start ? columns : (mode == 2'd1) ? COLUMNS1 : COLUMNS2;
+    wire [10:0] pairs_next = !pix_frame_start ? pairs : (mode == 2'd1) ? PAIRS1 :
+                             (mode == 2'd2) ? PAIRS2 : PAIRS3;
+    wire [10:0] last_line_next = !pix_frame_start ? last_line : (mode == 2'd1) ? LAST_LINE1 :
+                                 (mode == 2'd2) ? LAST_LINE2 : LAST_LINE3;
+    wire [14:0] columns_next = !pix_frame_start ? columns : (mode == 2'd1) ? COLUMNS1 :
+                               (mode == 2'd2) ? COLUMNS2 : COLUMNS3;
     wire [10:0] pair_next = (pix_frame_start || pix_line_start) ? 11'd0 : pair_index + 1'b1;
     wire [10:0] line_next = pix_frame_start ? 11'd0 : pix_line_start ? line + 1'b1 : line;
     wire        row_end = (line[2:0] == 3'd7);

@@ -53,6 +53,13 @@ module scaler_top #(
     localparam MODE2_HEIGHT = CI ? 36 : 720;
     localparam MODE2_TOTAL_CLOCKS = CI ? 108 : 1650;
     localparam MODE2_TOTAL_LINES  = CI ? 73 : 750;
+    localparam MODE3_WIDTH  = CI ? 80 : 1600;
+    localparam MODE3_HEIGHT = CI ? 45 : 900;
+    localparam MODE3_TOTAL_CLOCKS = CI ? 64 : 900;
+    localparam MODE3_ACTIVE_CLOCKS = CI ? 40 : 800;
+    localparam MODE3_TOTAL_LINES  = CI ? 90 : 1000;
+    // CI line totals are only 8 clocks apart
+    localparam LINE_WINDOW = CI ? 3 : 32;
 
     // power delays in ticks of POWER_TICK osc_sys cycles, 1 ms in production
     localparam [15:0] PWR_T1 = 16'd6;
@@ -135,7 +142,11 @@ module scaler_top #(
         .MODE1_TOTAL_LINES(MODE1_TOTAL_LINES),
         .MODE2_TOTAL_CLOCKS(MODE2_TOTAL_CLOCKS),
         .MODE2_ACTIVE_CLOCKS(MODE2_WIDTH),
-        .MODE2_TOTAL_LINES(MODE2_TOTAL_LINES)
+        .MODE2_TOTAL_LINES(MODE2_TOTAL_LINES),
+        .MODE3_TOTAL_CLOCKS(MODE3_TOTAL_CLOCKS),
+        .MODE3_ACTIVE_CLOCKS(MODE3_ACTIVE_CLOCKS),
+        .MODE3_TOTAL_LINES(MODE3_TOTAL_LINES),
+        .LINE_WINDOW(LINE_WINDOW)
     ) source (
         .src_clk(src_clk),
         .src_rst(src_rst),
@@ -316,7 +327,9 @@ module scaler_top #(
         .MODE1_WIDTH(MODE1_WIDTH),
         .MODE1_HEIGHT(MODE1_HEIGHT),
         .MODE2_WIDTH(MODE2_WIDTH),
-        .MODE2_HEIGHT(MODE2_HEIGHT)
+        .MODE2_HEIGHT(MODE2_HEIGHT),
+        .MODE3_WIDTH(MODE3_WIDTH),
+        .MODE3_HEIGHT(MODE3_HEIGHT)
     ) classifier (
         .clk(core_clk),
         .rst(core_rst),
@@ -400,7 +413,8 @@ module scaler_top #(
 
     buffer_manager #(
         .MODE1_LINES(MODE1_HEIGHT),
-        .MODE2_LINES(MODE2_HEIGHT)
+        .MODE2_LINES(MODE2_HEIGHT),
+        .MODE3_LINES(MODE3_HEIGHT)
     ) buffers (
         .clk(core_clk),
         .rst(core_rst),
