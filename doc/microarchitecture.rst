@@ -629,6 +629,56 @@ for the interpolator, a larger value adds output registers). Both have ``rst``
 never stall. ``u`` and ``v`` never exceed 8, and the output for larger values
 is undefined. ``out_pixel`` is meaningful only with ``out_valid``.
 
+lane_window
+~~~~~~~~~~~
+
+Selects the canonical block ``M[1..4][1..4]`` of one lane from the window that
+the four lanes share, and mirrors it horizontally. The shared window holds the
+four canonical rows (already mirrored vertically by the row select of
+``window_buffer``) and eight columns, of which column 0 is source column
+``n0 - 2`` where ``n0`` is the nearest column of lane 0 in the group. A lane
+with column offset ``k = n - n0`` and mirror ``m`` (``delta < 0``) takes for
+block column ``c`` (0 to 3, that is ``M[.][c+1]``) the window column ::
+
+   m = 0:  k + 1 + c
+   m = 1:  k + 3 - c
+
+Only the window columns that the lane meets in the three modes, in even and
+odd groups, are wired to each block column (three at most), so an offset and
+mirror that the lane never meets gives an undefined block. The parameter
+``LANE`` and the three mode steps fix that set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``select_offset``
+     - in
+     - 2
+     - column offset ``k`` of the lane from lane 0, one cycle ahead of ``window``
+   * - ``select_mirror``
+     - in
+     - 1
+     - horizontal mirror ``m``, one cycle ahead of ``window``
+   * - ``window``
+     - in
+     - 768
+     - canonical row ``r`` (0 to 3, that is ``M[r+1]``), window column ``j`` at bits ``192 r + 24 j + 23 : 192 r + 24 j``
+   * - ``block``
+     - out
+     - 384
+     - the lane's block in the layout of ``interp_lane`` and ``rule_lane``, registered, one cycle after ``window``
+
+The offsets and mirrors of every lane, with the window shift between groups,
+are those of the section Phase arithmetic.
+
 panel_out
 ~~~~~~~~~
 
