@@ -7,6 +7,9 @@ module scaler_core #(
     parameter MODE2_WIDTH  = 1280,
     parameter MODE2_HEIGHT = 720,
     parameter MODE2_STEP   = 8,
+    parameter MODE3_WIDTH  = 1600,
+    parameter MODE3_HEIGHT = 900,
+    parameter MODE3_STEP   = 10,
     parameter LANE_LATENCY = 11,
     parameter FILL_TIMEOUT = 16383
 ) (
@@ -82,55 +85,43 @@ module scaler_core #(
     localparam integer MODE2_TILE_COLUMNS = MODE2_WIDTH / 8;
     localparam integer MODE2_TILE_ROWS    = (MODE2_HEIGHT + 7) / 8;
     localparam integer MODE2_LAST_SLOT    = (MODE2_HEIGHT - 1) % 6;
+    localparam integer MODE3_WORDS        = MODE3_WIDTH / 4;
+    localparam integer MODE3_TILE_COLUMNS = MODE3_WIDTH / 8;
+    localparam integer MODE3_TILE_ROWS    = (MODE3_HEIGHT + 7) / 8;
+    localparam integer MODE3_LAST_SLOT    = (MODE3_HEIGHT - 1) % 6;
 
-    // a step that is not a multiple of 4, or a line that does not fit a line buffer with its two
-    // edge words, must not elaborate
+    // an odd step, or a line that does not fit a line buffer with its two edge words, must not
+    // elaborate
     generate
-        if (MODE1_STEP % 4 != 0 || MODE2_STEP % 4 != 0 || MODE1_STEP > 16 || MODE2_STEP > 16 ||
-            MODE1_WIDTH % 8 != 0 || MODE2_WIDTH % 8 != 0 || MODE1_WIDTH > 2040 || MODE2_WIDTH > 2040 ||
+        if (MODE1_STEP % 2 != 0 || MODE2_STEP % 2 != 0 || MODE3_STEP % 2 != 0 ||
+            MODE1_STEP > 16 || MODE2_STEP > 16 || MODE3_STEP > 16 ||
+            MODE1_WIDTH % 8 != 0 || MODE2_WIDTH % 8 != 0 || MODE3_WIDTH % 8 != 0 ||
+            MODE1_WIDTH > 2040 || MODE2_WIDTH > 2040 || MODE3_WIDTH > 2040 ||
             PANEL_WIDTH % 4 != 0) begin : geometry_check
             scaler_core_geometry_unsupported geometry_unsupported ();
         end
     endgenerate
 
-    // horizontal phase of each lane, the same for every group when the step is a multiple of 4
-    function integer lane_phase;
-        input integer step;
-        input integer lane;
-        integer position;
-        begin
-            position = step * lane + step / 2 - 8;
-            lane_phase = position - 16 * ((position + 8) / 16);
-            if (lane_phase < 0)
-                lane_phase = -lane_phase;
-        end
-    endfunction
-
     // sized copies of the geometry
     /* verilator lint_off WIDTHTRUNC */
-    localparam [3:0] U_1_0 = lane_phase(MODE1_STEP, 0);
-    localparam [3:0] U_1_1 = lane_phase(MODE1_STEP, 1);
-    localparam [3:0] U_1_2 = lane_phase(MODE1_STEP, 2);
-    localparam [3:0] U_1_3 = lane_phase(MODE1_STEP, 3);
-    localparam [3:0] U_2_0 = lane_phase(MODE2_STEP, 0);
-    localparam [3:0] U_2_1 = lane_phase(MODE2_STEP, 1);
-    localparam [3:0] U_2_2 = lane_phase(MODE2_STEP, 2);
-    localparam [3:0] U_2_3 = lane_phase(MODE2_STEP, 3);
-    localparam [15:0] MODE1_U = {U_1_3, U_1_2, U_1_1, U_1_0};
-    localparam [15:0] MODE2_U = {U_2_3, U_2_2, U_2_1, U_2_0};
-
     localparam [4:0]  STEP_1        = MODE1_STEP;
     localparam [4:0]  STEP_2        = MODE2_STEP;
+    localparam [4:0]  STEP_3        = MODE3_STEP;
     localparam [10:0] LINES_1       = MODE1_HEIGHT;
     localparam [10:0] LINES_2       = MODE2_HEIGHT;
+    localparam [10:0] LINES_3       = MODE3_HEIGHT;
     localparam [9:0]  WORDS_1       = MODE1_WORDS;
     localparam [9:0]  WORDS_2       = MODE2_WORDS;
+    localparam [9:0]  WORDS_3       = MODE3_WORDS;
     localparam [7:0]  TILE_COLUMNS_1 = MODE1_TILE_COLUMNS;
     localparam [7:0]  TILE_COLUMNS_2 = MODE2_TILE_COLUMNS;
+    localparam [7:0]  TILE_COLUMNS_3 = MODE3_TILE_COLUMNS;
     localparam [7:0]  TILE_ROWS_1   = MODE1_TILE_ROWS;
     localparam [7:0]  TILE_ROWS_2   = MODE2_TILE_ROWS;
+    localparam [7:0]  TILE_ROWS_3   = MODE3_TILE_ROWS;
     localparam [2:0]  LAST_SLOT_1   = MODE1_LAST_SLOT;
     localparam [2:0]  LAST_SLOT_2   = MODE2_LAST_SLOT;
+    localparam [2:0]  LAST_SLOT_3   = MODE3_LAST_SLOT;
     localparam [9:0]  LAST_GROUP    = GROUPS - 1;
     localparam [10:0] LAST_LINE     = PANEL_HEIGHT - 1;
     localparam [13:0] FILL_LIMIT    = FILL_TIMEOUT;
@@ -217,33 +208,63 @@ module scaler_core #(
 
     // frame, latched two cycles after output_frame_start
     reg       frame_show = 1'b0;
-    reg       frame_mode2 = 1'b0;
+    reg [1:0] frame_mode = 2'd0;
     reg [1:0] frame_buffer = 2'd0;
     reg       abandoned = 1'b0;
 
     wire line_show = frame_show && !abandoned;
+    wire frame_latch = (state == STATE_LATCH) && (phase_count == 2'd1);
 
-    // The group issue and the lanes take their own copies of the mode, one per group of loads,
-    // because a single register driving all of them missed core_clk. Synthesis must keep them
-    // apart. They follow frame_mode2 by a cycle, long before the first group of the frame issues.
-    reg       issue_mode2 = 1'b0;
-    reg [1:0] pair_mode2 = 2'b00;
+    // geometry of the frame's mode, latched with it, mode 1 where none is shown
+    reg [4:0]  step = STEP_1;
+    reg [10:0] source_lines = LINES_1;
+    reg [9:0]  source_words = WORDS_1;
+    reg [7:0]  tile_columns = TILE_COLUMNS_1;
+    reg [7:0]  tile_rows = TILE_ROWS_1;
+    reg [2:0]  last_slot = LAST_SLOT_1;
+
+    always @(posedge clk)
+        if (frame_latch)
+            case (read_mode)
+                2'd2: begin
+                    step         <= STEP_2;
+                    source_lines <= LINES_2;
+                    source_words <= WORDS_2;
+                    tile_columns <= TILE_COLUMNS_2;
+                    tile_rows    <= TILE_ROWS_2;
+                    last_slot    <= LAST_SLOT_2;
+                end
+                2'd3: begin
+                    step         <= STEP_3;
+                    source_lines <= LINES_3;
+                    source_words <= WORDS_3;
+                    tile_columns <= TILE_COLUMNS_3;
+                    tile_rows    <= TILE_ROWS_3;
+                    last_slot    <= LAST_SLOT_3;
+                end
+                default: begin
+                    step         <= STEP_1;
+                    source_lines <= LINES_1;
+                    source_words <= WORDS_1;
+                    tile_columns <= TILE_COLUMNS_1;
+                    tile_rows    <= TILE_ROWS_1;
+                    last_slot    <= LAST_SLOT_1;
+                end
+            endcase
+
+    // The group issue takes its own copies of the mode and geometry, because a single register
+    // driving every load missed core_clk. Synthesis must keep them apart. They follow the frame
+    // registers by a cycle, long before the first group of the frame issues.
+    reg [1:0] issue_mode = 2'd0;
+    reg [4:0] issue_step = STEP_1;
+    reg [7:0] issue_tile_columns = TILE_COLUMNS_1;
 
     (* keep *)
     always @(posedge clk) begin
-        issue_mode2 <= frame_mode2;
-        pair_mode2  <= {2{frame_mode2}};
+        issue_mode         <= frame_mode;
+        issue_step         <= step;
+        issue_tile_columns <= tile_columns;
     end
-
-    wire [4:0] issue_step = issue_mode2 ? STEP_2 : STEP_1;
-    wire [7:0] issue_tile_columns = issue_mode2 ? TILE_COLUMNS_2 : TILE_COLUMNS_1;
-
-    wire [4:0]  step = frame_mode2 ? STEP_2 : STEP_1;
-    wire [10:0] source_lines = frame_mode2 ? LINES_2 : LINES_1;
-    wire [9:0]  source_words = frame_mode2 ? WORDS_2 : WORDS_1;
-    wire [7:0]  tile_columns = frame_mode2 ? TILE_COLUMNS_2 : TILE_COLUMNS_1;
-    wire [7:0]  tile_rows = frame_mode2 ? TILE_ROWS_2 : TILE_ROWS_1;
-    wire [2:0]  last_slot = frame_mode2 ? LAST_SLOT_2 : LAST_SLOT_1;
 
     // line position
     reg [10:0] line_y = 11'd0;
@@ -376,16 +397,13 @@ module scaler_core #(
 
     // window fill
     wire [10:0] rows_filled;
-    wire [1535:0] lane_blocks;
+    wire [767:0] window_rows;
 
     reg       window_read = 1'b0;
     reg [8:0] window_address = 9'd0;
     reg [1:0] window_offset = 2'd0;
 
-    window_buffer #(
-        .MODE1_STEP (MODE1_STEP),
-        .MODE2_STEP (MODE2_STEP)
-    ) windows (
+    window_buffer windows (
         .clk           (clk),
         .rst           (rst),
         .frame_start   (frame_init),
@@ -410,8 +428,7 @@ module scaler_core #(
         .word_address  (window_address),
         .word_offset   (window_offset),
         .row_slots     (row_slots),
-        .mode2         (frame_mode2),
-        .lane_blocks   (lane_blocks)
+        .window_rows   (window_rows)
     );
 
     // group issue, stage 0
@@ -444,7 +461,36 @@ module scaler_core #(
                              (tile_next[7:0] > issue_tile_columns - 8'd1) ? issue_tile_columns - 8'd1 :
                              tile_next[7:0];
 
-    wire [2:0] offset_sum = {1'b0, offset_next} + {1'b0, issue_step[3:2]};
+    // window shift, lane offsets, mirrors and phases of the group being issued
+    wire [2:0]  group_shift;
+    wire [7:0]  group_offsets;
+    wire [3:0]  group_mirrors;
+    wire [15:0] group_phases;
+
+    lane_groups #(
+        .MODE1_STEP (MODE1_STEP),
+        .MODE2_STEP (MODE2_STEP),
+        .MODE3_STEP (MODE3_STEP)
+    ) groups (
+        .clk          (clk),
+        .mode         (issue_mode),
+        .start        (state == STATE_WAIT),
+        .advance      (issue_group),
+        .window_shift (group_shift),
+        .lane_offsets (group_offsets),
+        .lane_mirrors (group_mirrors),
+        .lane_phases  (group_phases)
+    );
+
+    reg [11:0] issue_select = 12'd0;
+    reg [15:0] issue_phases = 16'd0;
+
+    always @(posedge clk) begin
+        issue_select <= {group_mirrors, group_offsets};
+        issue_phases <= group_phases;
+    end
+
+    wire [2:0] offset_sum = {1'b0, offset_next} + group_shift;
     wire [7:0] tile_sum = {1'b0, tile_frac_next} + {1'b0, issue_step, 2'b00};
 
     always @(posedge clk) begin
@@ -465,9 +511,12 @@ module scaler_core #(
         for (lane = 0; lane < 4; lane = lane + 1) begin : lane_tiles
             localparam [7:0] OFFSET_1 = MODE1_STEP * lane;
             localparam [7:0] OFFSET_2 = MODE2_STEP * lane;
+            localparam [7:0] OFFSET_3 = MODE3_STEP * lane;
+
+            wire [7:0] lane_offset = (issue_mode == 2'd2) ? OFFSET_2 : (issue_mode == 2'd3) ? OFFSET_3 : OFFSET_1;
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [7:0] lane_frac = {1'b0, tile_frac_next} + (issue_mode2 ? OFFSET_2 : OFFSET_1);
+            wire [7:0] lane_frac = {1'b0, tile_frac_next} + lane_offset;
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
@@ -528,8 +577,8 @@ module scaler_core #(
 
             STATE_LATCH: begin
                 if (phase_count == 2'd1) begin
-                    frame_show   <= read_valid && !force_black && (read_mode == 2'd1 || read_mode == 2'd2);
-                    frame_mode2  <= (read_mode == 2'd2);
+                    frame_show   <= read_valid && !force_black && (read_mode != 2'd0);
+                    frame_mode   <= read_mode;
                     frame_buffer <= read_buffer;
                     abandoned    <= 1'b0;
                 end
@@ -720,9 +769,18 @@ module scaler_core #(
     wire [95:0] interp_pixels;
     wire        lanes_valid;
 
-    // lanes 0 and 1 form pair 0
-    wire [15:0] phase_u = {pair_mode2[1] ? MODE2_U[15:8] : MODE1_U[15:8],
-                           pair_mode2[0] ? MODE2_U[7:0] : MODE1_U[7:0]};
+    // lane selects reach lane_window a cycle ahead of the window rows, and the phases reach the
+    // lanes with their blocks
+    reg [95:0]  select_pipe = 96'd0;
+    reg [159:0] phase_pipe = 160'd0;
+
+    always @(posedge clk) begin
+        select_pipe <= {select_pipe[83:0], issue_select};
+        phase_pipe  <= {phase_pipe[143:0], issue_phases};
+    end
+
+    wire [11:0] lane_select = select_pipe[95:84];
+    wire [15:0] phase_u = phase_pipe[159:144];
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
@@ -731,11 +789,26 @@ module scaler_core #(
             wire rule_tag;
             /* verilator lint_on UNUSEDSIGNAL */
 
+            wire [383:0] lane_block;
+
+            lane_window #(
+                .LANE       (lane),
+                .MODE1_STEP (MODE1_STEP),
+                .MODE2_STEP (MODE2_STEP),
+                .MODE3_STEP (MODE3_STEP)
+            ) block_select (
+                .clk           (clk),
+                .select_offset (lane_select[2*lane +: 2]),
+                .select_mirror (lane_select[8 + lane]),
+                .window        (window_rows),
+                .block         (lane_block)
+            );
+
             rule_lane #(.LATENCY(LANE_LATENCY), .TAG_WIDTH(1)) rule (
                 .clk          (clk),
                 .rst          (rst),
                 .in_valid     (valid_pipe[9]),
-                .in_block     (lane_blocks[384*lane +: 384]),
+                .in_block     (lane_block),
                 .in_u         (phase_u[4*lane +: 4]),
                 .in_v         (phase_v),
                 .in_threshold (line_threshold),
@@ -750,7 +823,7 @@ module scaler_core #(
                     .clk       (clk),
                     .rst       (rst),
                     .in_valid  (valid_pipe[9]),
-                    .in_block  (lane_blocks[384*lane +: 384]),
+                    .in_block  (lane_block),
                     .in_u      (phase_u[4*lane +: 4]),
                     .in_v      (phase_v),
                     .in_tag    (side_in),
@@ -768,7 +841,7 @@ module scaler_core #(
                     .clk       (clk),
                     .rst       (rst),
                     .in_valid  (valid_pipe[9]),
-                    .in_block  (lane_blocks[384*lane +: 384]),
+                    .in_block  (lane_block),
                     .in_u      (phase_u[4*lane +: 4]),
                     .in_v      (phase_v),
                     .in_tag    (1'b0),

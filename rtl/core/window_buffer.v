@@ -1,7 +1,4 @@
-module window_buffer #(
-    parameter MODE1_STEP = 12,
-    parameter MODE2_STEP = 8
-) (
+module window_buffer (
     input  wire          clk,
     input  wire          rst,
 
@@ -31,48 +28,13 @@ module window_buffer #(
     input  wire          rd_data_last,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // window read, six cycles ahead of the blocks
+    // window read, five cycles ahead of the window rows
     input  wire          word_read,
     input  wire [8:0]    word_address,
     input  wire [1:0]    word_offset,
     input  wire [11:0]   row_slots,
-    input  wire          mode2,
-    output reg  [1535:0] lane_blocks
+    output wire [767:0]  window_rows
 );
-
-    // lane geometry per mode
-    function integer lane_position;
-        input integer step;
-        input integer lane;
-        begin
-            lane_position = step * lane + step / 2 - 8;
-        end
-    endfunction
-
-    function integer lane_column;
-        input integer step;
-        input integer lane;
-        begin
-            lane_column = (lane_position(step, lane) + 8) / 16;
-        end
-    endfunction
-
-    function integer lane_mirror;
-        input integer step;
-        input integer lane;
-        begin
-            lane_mirror = (lane_position(step, lane) - 16 * lane_column(step, lane) < 0) ? 1 : 0;
-        end
-    endfunction
-
-    // first window column of the lane's 4x4 block, relative to the shared window
-    function integer lane_select;
-        input integer step;
-        input integer lane;
-        begin
-            lane_select = lane_column(step, lane) - lane_column(step, 0) + 1 - lane_mirror(step, lane);
-        end
-    endfunction
 
     // requests
     reg        request_valid = 1'b0;
@@ -239,34 +201,6 @@ module window_buffer #(
         end
     endgenerate
 
-    // each lane takes its 4x4 block, mirrored to the canonical orientation
-    genvar lane, block_row, block_column;
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
-            localparam SELECT_1 = lane_select(MODE1_STEP, lane);
-            localparam MIRROR_1 = lane_mirror(MODE1_STEP, lane);
-            localparam SELECT_2 = lane_select(MODE2_STEP, lane);
-            localparam MIRROR_2 = lane_mirror(MODE2_STEP, lane);
-
-            for (block_row = 0; block_row < 4; block_row = block_row + 1) begin : block_rows
-                // own copy of the mode per lane and row, kept apart by synthesis, so that no
-                // single register drives every block select
-                reg row_mode2 = 1'b0;
-
-                (* keep *)
-                always @(posedge clk)
-                    row_mode2 <= mode2;
-
-                for (block_column = 0; block_column < 4; block_column = block_column + 1) begin : block_columns
-                    localparam INDEX_1 = (MIRROR_1 != 0) ? SELECT_1 + 3 - block_column : SELECT_1 + block_column;
-                    localparam INDEX_2 = (MIRROR_2 != 0) ? SELECT_2 + 3 - block_column : SELECT_2 + block_column;
-
-                    always @(posedge clk)
-                        lane_blocks[384*lane + 24*(4*block_row + block_column) +: 24] <=
-                            row_mode2 ? window[block_row][24*INDEX_2 +: 24] : window[block_row][24*INDEX_1 +: 24];
-                end
-            end
-        end
-    endgenerate
+    assign window_rows = {window[3], window[2], window[1], window[0]};
 
 endmodule

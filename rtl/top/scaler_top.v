@@ -451,7 +451,9 @@ module scaler_top #(
         .MODE1_WIDTH(MODE1_WIDTH),
         .MODE1_HEIGHT(MODE1_HEIGHT),
         .MODE2_WIDTH(MODE2_WIDTH),
-        .MODE2_HEIGHT(MODE2_HEIGHT)
+        .MODE2_HEIGHT(MODE2_HEIGHT),
+        .MODE3_WIDTH(MODE3_WIDTH),
+        .MODE3_HEIGHT(MODE3_HEIGHT)
     ) core (
         .clk(core_clk),
         .rst(core_rst),
