@@ -56,13 +56,14 @@ The geometry reaches the RTL through parameters of ``scaler_top``.
 Phase arithmetic
 ----------------
 
-Mode 1 has ``step = 12`` and mode 2 has ``step = 8`` (the later 1600x900 mode
-will use 10). The source position of output column ``x``, in 1/16 source
+Mode 1 has ``step = 12``, mode 2 has ``step = 8`` and mode 3 has
+``step = 10``. The source position of output column ``x``, in 1/16 source
 pixel, is ::
 
    pos = step * x + (step / 2) - 8
 
-which is ``12x - 2`` in mode 1 and ``8x - 4`` in mode 2. Rows use the same
+which is ``12x - 2`` in mode 1, ``8x - 4`` in mode 2 and ``10x - 3`` in
+mode 3. Rows use the same
 formula with the output line ``y``. The nearest source pixel and the signed
 phase are ::
 
@@ -71,6 +72,46 @@ phase are ::
 
 ``n`` always lies within the source frame. A source coordinate outside the
 frame is clamped to the nearest edge pixel.
+
+The four lanes take the output columns ``4g`` to ``4g + 3`` of group ``g``.
+Each lane has its column offset ``k = n - n0`` from the nearest column ``n0``
+of lane 0, and its phase. The shared window of the group starts at source
+column ``n0 - 2``, and the window moves by ``n0(g + 1) - n0(g)`` from one group
+to the next. Every step is even, so these repeat with the parity of ``g``.
+``lane_groups`` gives them to the issue stage, one group per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Groups
+     - Shift to the next group
+     - Offsets ``k``, lanes 0 to 3
+     - ``delta``, lanes 0 to 3
+   * - 1
+     - every
+     - 3
+     - 0, 1, 1, 2
+     - -2, -6, 6, 2
+   * - 2
+     - every
+     - 2
+     - 0, 0, 1, 1
+     - -4, 4, -4, 4
+   * - 3
+     - even
+     - 2
+     - 0, 0, 1, 2
+     - -3, 7, 1, -5
+   * - 3
+     - odd
+     - 3
+     - 0, 1, 2, 2
+     - 5, -1, -7, 3
+
+Output lines follow the same rule, so each line advances the source row by 0
+or 1 (in mode 3 the pattern 0, 1, 1, 0, 1, 1, 0, 1 from line 0 on repeats
+every eight lines).
 
 Window and canonical orientation
 --------------------------------
@@ -581,11 +622,13 @@ start until a frame completed after the loss is available.
 scaler_core
 ~~~~~~~~~~~
 
-Window buffers, the four interpolator lanes, the four rule lanes, the tile-map
-read and the blender. Per output frame it samples ``read_buffer``,
+Window buffers, the group generator ``lane_groups``, the four block selects
+``lane_window``, the four interpolator lanes, the four rule lanes, the
+tile-map read and the blender. Per output frame it samples ``read_buffer``,
 ``read_valid`` and ``read_mode`` two cycles after ``output_frame_start``, requests the source
 lines of the frame from ``frame_store``, and writes four pixels per cycle into
-the output FIFOs.
+the output FIFOs. A frame of mode 1, 2 or 3 is shown, and mode 0 gives a black
+frame.
 
 .. list-table::
    :header-rows: 1
