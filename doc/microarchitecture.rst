@@ -689,7 +689,37 @@ block column ``c`` (0 to 3, that is ``M[.][c+1]``) the window column ::
 Only the window columns that the lane meets in the three modes, in even and
 odd groups, are wired to each block column (three at most), so an offset and
 mirror that the lane never meets gives an undefined block. The parameter
-``LANE`` and the three mode steps fix that set.
+``LANE`` and the three mode steps fix that set. With the steps 12, 8 and 10
+the lanes meet these pairs ``(k, m)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Mode 1
+     - Mode 2
+     - Mode 3, even groups
+     - Mode 3, odd groups
+   * - 0
+     - (0, 1)
+     - (0, 1)
+     - (0, 1)
+     - (0, 0)
+   * - 1
+     - (1, 1)
+     - (0, 0)
+     - (0, 0)
+     - (1, 1)
+   * - 2
+     - (1, 0)
+     - (1, 1)
+     - (1, 0)
+     - (2, 1)
+   * - 3
+     - (2, 0)
+     - (1, 0)
+     - (2, 1)
+     - (2, 0)
 
 .. list-table::
    :header-rows: 1
