@@ -76,3 +76,80 @@ in-context Fmax is unknown. Out-of-context runs do not time the paths from
 the lane input ports, which start in the caller. Both lanes register every
 input, so the caller's path ends at the lane's first register. Seeds 3 and 4
 were not run.
+
+## Lanes with the mode-3 block select
+
+Mode 3 (step 10) gives each lane a column offset and a mirror that alternate
+with the parity of the group, so the per-lane block select left the window
+buffer for `lane_window`, which wires to each block column only the window
+columns that the lane meets in modes 1 to 3. Lane 0 now has a two-way select
+on three block columns, lane 1 a two-way select on all four as before, and
+lanes 2 and 3 a three-way select on three block columns and a two-way select
+on the fourth. Each lane kind was timed behind the select of lane 3, the
+widest, with `flow/ooc_lanes.v` at 100 MHz, seeds 1 and 2 side by side, on
+commit 067bed3. The lanes alone were run again from the same tree for
+comparison and gave the figures of release 1.0.
+
+```
+flow/ooc.sh rule_lane_selected 100 1 OUT flow/ooc_lanes.v rtl/lanes/lane_window.v rtl/lanes/rule_lane.v rtl/lanes/interp_lane.v rtl/lanes/color_distance.v rtl/lanes/lane_delay.v
+flow/ooc.sh interp_lane_selected 100 1 OUT (same files)
+flow/ooc.sh scaler_core 100 1 OUT rtl/core/*.v rtl/lanes/*.v rtl/common/ram_sdp.v
+```
+
+`lane_window` alone (LANE 3) was run with the same yosys and nextpnr
+commands after `chparam -set LANE 3 lane_window`, because `flow/ooc.sh` sets
+no parameter.
+
+| Unit | LUT4 (TRELLIS_COMB) | FF | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|
+| `rule_lane`, release 1.0 | 3,172 | 1,828 | 0 | 176.03 MHz | 175.81 MHz |
+| `rule_lane` behind `lane_window` | 3,826 | 2,232 | 0 | 184.03 MHz | 180.57 MHz |
+| `interp_lane`, release 1.0 | 1,732 | 1,774 | 12 | 136.48 MHz | 150.72 MHz |
+| `interp_lane` behind `lane_window` | 2,395 | 2,177 | 12 | 152.60 MHz | 156.76 MHz |
+| `lane_window` alone, lane 3 | 678 | 412 | 0 | 379.08 MHz | 389.11 MHz |
+| `scaler_core`, release 1.0 | 27,507 | 21,097 | 65 | 104.69 MHz | 113.47 MHz |
+| `scaler_core` with mode 3 | 29,517 | 21,889 | 65 | 102.48 MHz | 109.54 MHz |
+
+The select is on none of the worst paths. The lanes behind it are limited
+where they were before, the rule lane by a color distance and the
+interpolator by its multipliers, and the differences in Fmax come from
+placement. The worst path of `lane_window` alone runs from a pick register
+through two LUTs to the block register (0.88 ns logic, 1.69 ns routing).
+The whole core misses nothing at 100 MHz. Its worst paths are a blender
+multiplier on seed 1 (3.96 ns logic, 5.80 ns routing) and the sequencer
+state into the window buffer's receive reset on seed 2:
+
+    seed 2  clk-to-q  0.46  0.46 Source state_TRELLIS_FF_Q_3.Q
+            routing   3.94  6.39 Net abandoned_LUT4_C_Z[3] (112,21) -> (89,65)
+            setup     0.36  9.13 Source windows.pad_pending_TRELLIS_FF_Q.LSR
+            1.65 ns logic, 7.48 ns routing
+
+## Growth of the core for mode 3
+
+Yosys `synth_ecp5 -nowidelut -noflatten` of `scaler_core` at the production
+geometry, counted by `flow/unit_utilisation.py scaler_core` (LUT4
+equivalents, a CCU2C counted as two), release 1.0 RTL against 067bed3:
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after | EBR | MULT |
+|---|---|---|---|---|---|---|
+| `window_buffer` (block select inside before) | 5,659 | 4,912 | 4,683 | 3,327 | 18 | 0 |
+| `lane_window`, lanes 0 to 3 | | 290, 387, 677, 677 | | 396, 400, 412, 412 | 0 | 0 |
+| `lane_groups` | | 14 | | 13 | 0 | 0 |
+| `scaler_core` own logic | 945 | 971 | 1,024 | 1,335 | 0 | 0 |
+| `scaler_core` in all | 24,959 | 26,283 | 23,917 | 24,505 | 80 | 65 |
+
+The core grows by 1,324 LUT4 (5.3%) and by no EBR or multiplier. The group
+generator, the frame geometry of the third mode and the phase pipeline take
+40 of them. The block select takes 1,284, because every lane's mirror
+alternates at step 10 as well as the offsets of lanes 1 and 2, so lanes 0, 2
+and 3 need wider selects than the two-way select of lanes 1 and 2 alone.
+A search over every window start per mode and group parity found no
+arrangement with fewer select inputs. The select growth is above a tenth of
+the window buffer and interpolator (11,459 LUT4), although it is well under a
+tenth of the core. No phase-indexed table changed, because the lanes, the
+blend weights and the row setup compute from `u`, `v` and the step.
+
+## Not covered
+
+Only lane 3's select was timed in front of the lanes. Seeds 3 and 4 were not
+run. The in-context timing of the whole design with mode 3 was not run.
