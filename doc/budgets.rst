@@ -73,6 +73,13 @@ Assumed figures
      - receiver output data valid before / after its clock's rising edge
      - 2.5 / 1.5 ns
      - HDMI receiver rated for 165 MHz, 3.3 V outputs, at 74.25 MHz
+   * - R2
+     - receiver output data valid before / after its clock's rising edge, at
+       54.0 MHz and at 48.875 MHz
+     - 5.0 / 1.5 ns and 6.0 / 1.5 ns
+     - the receiver of R1 launching its data a fixed time after the falling
+       clock edge, so that the setup figure is ``T/2 - 4.23 ns`` and the hold
+       figure does not change
    * - B4
      - receiver bus clock-to-data flight mismatch
      - +-0.3 ns
@@ -353,8 +360,52 @@ pins (F3).
      - 1.2 ns
 
 The budget closes. Reducing the input delay by 0.5 ns from its zero-hold value
-would balance the margins at 0.7 ns each. The later 1600x900 mode at 108 MHz
-needs this budget again with the receiver's figures at that rate.
+would balance the margins at 0.7 ns each.
+
+Receiver input in mode 3
+------------------------
+
+Mode 3 arrives as pixel pairs on the same pins and I/O registers, at 54.0 MHz
+(18.52 ns), and its reduced-blanking variant at 48.875 MHz (20.46 ns). The
+input register needs the same 2.0 ns and 0.0 ns at the pins (F3), so only the
+receiver's figures change with the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Setup, 54.0 MHz
+     - Hold, 54.0 MHz
+     - Setup, 48.875 MHz
+     - Hold, 48.875 MHz
+   * - receiver data valid (R2)
+     - 5.0 ns
+     - 1.5 ns
+     - 6.0 ns
+     - 1.5 ns
+   * - board mismatch (B4)
+     - -0.3 ns
+     - -0.3 ns
+     - -0.3 ns
+     - -0.3 ns
+   * - FPGA requirement (F3)
+     - -2.0 ns
+     - -0.0 ns
+     - -2.0 ns
+     - -0.0 ns
+   * - margin
+     - 2.7 ns
+     - 1.2 ns
+     - 3.7 ns
+     - 1.2 ns
+
+The budget closes at both rates. If the receiver's valid window does not
+grow at the lower rates, that is with R1 at every rate, the margins are those
+at 74.25 MHz, 0.2 ns and 1.2 ns, and the budget still closes. The hold margin
+does not depend on the rate. The 1600x900 timing with CVT normal blanking
+(59.125 MHz) is captured with margins between these and those at 74.25 MHz,
+which the mode detector needs to measure it and reject it. Inside the device
+``src_clk`` is constrained at 74.25 MHz, which covers every lower rate.
 
 LVDS output skew
 ----------------

@@ -8,7 +8,8 @@ to R8 are the findings of that review. Rows C1 to C4 are faults found later
 in the same way, while the units were designed. Rows S1 to S5 are the
 findings of a second review of the changes made after the first build: the
 trained read capture, refused host writes, the panel timing commit and the
-panel power domain.
+panel power domain. Rows T1 to T5 are the findings of a third review, of the
+1600x900 input mode (mode 3).
 
 A covering test marked *exists* is written and runs in ``make test`` (the
 top-level testbench cases in ``tb/top``, the model tests of
@@ -245,3 +246,66 @@ geometry that does not exist yet.
        high-water mark of 160 to 162 words with tracking running
        (``runs/full_length.md``, exist). Tracking runs per frame are not
        reported there (open).
+   * - T1
+     - At step 10 the lane offsets alternate with the group as well as the
+       phases: output pixels 0 to 3 have offsets 0, 0, 1, 2 from lane 0 and
+       pixels 4 to 7 have 0, 1, 2, 2. With the offsets kept constant per
+       mode, lane 1 at ``x = 5`` and lane 2 at ``x = 6`` read the column
+       next to their own, two wrong pixels in every eight.
+     - serious
+     - A group generator gives each lane its offset and mirror and the
+       window its shift (3, then 2) for every group, from the same
+       arithmetic as the model's ``phase``. The per-lane block select is the
+       unit ``lane_window``, timed out of context with the lanes.
+     - The lane unit testbench ``tb/unit/lanes`` drives ``lane_window``, the
+       rule lane and the interpolator of every lane from a shared window,
+       group by group at steps 12, 8 and 10, and checks blocks and pixels
+       against the model at each delta and group parity (exists). Model tests
+       of ``pixel.lane_groups`` in ``tests/test_mode3.py`` (planned). Cases
+       ``mode3_drift``, ``mode3_lock_relock`` and every other ``mode3_*``
+       case of ``tb/top/cases_mode3.cpp``, bit-exact at the CI geometry
+       (planned). Out-of-context timing of the lanes with the select in
+       ``runs/ooc_lanes.md`` (planned).
+   * - T2
+     - A line limit counted in ``core_clk`` against the source totals ends
+       every 54 MHz line of mode 3 (1,250 ``core_clk`` cycles against a
+       limit of 900 + 32) as an overrun, so mode 3 never locks.
+     - serious
+     - Line and frame limits are counted in ``src_clk`` against the totals of
+       the mode matched. The ``core_clk`` watchdog only detects a stopped
+       ``src_clk``.
+     - Cases ``mode3_lock_relock``, ``mode3_loss_clock_stop``,
+       ``mode3_loss_sync_stop`` and ``mode3_loss_vs_stop`` at the CI
+       geometry (planned). Full-length mode-3 loss runs by clock and by
+       syncs in ``flow/full_runs.sh`` (not built).
+   * - T3
+     - The CVT reduced-blanking timing of 1600x900 (880 clocks per line) has
+       a total 20 clocks from mode 3 and its active size, so it is matched
+       and shown, while the plan said that nothing is written.
+     - minor
+     - It is a supported variant of mode 3, with the mode-3 limits taken from
+       the DMT totals. Only CVT with normal blanking (1056 clocks) matches no
+       mode (Scaler specification, section Mode detection).
+     - Cases ``mode3_cvt_reduced`` (shown bit-exact as mode 3) and
+       ``mode3_cvt_normal`` (black, link running, STATUS mode 0) at the CI
+       geometry (planned).
+   * - T4
+     - The mode-3 peak write was worked over the whole line (24.0 M words/s)
+       while the 1080p figure is over the active line. On the same basis it
+       is 27.0 M words/s, and the peak sum 62.3 of 87.5 M.
+     - minor
+     - Figures corrected (Scaler specification, section Mode 3 bandwidth and
+       depths). The write FIFO needs about 109 words against 168 at 1080p.
+     - Full-length mode-3 run reporting the bus load and the write FIFO
+       high-water mark (not built).
+   * - T5
+     - The CI frame of mode 3 (80x45) ends in a 5-line tile row and cannot
+       have the 4-line last row of production.
+     - none
+     - The partial-row limits scale to any row height, and CI mode 2 already
+       ends in a 4-line row.
+     - The classifier unit testbench ``tb/unit/classifier`` at 1600x900
+       (113 tile rows, the last of 4 lines) and at 80x45 against the model
+       (exists). Model test of the 4-line row at 1600x900 in
+       ``tests/test_mode3.py`` (planned). Full-length mode-3 runs (not
+       built).

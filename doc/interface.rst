@@ -25,7 +25,8 @@ Ports
      - in
      - 1
      - LVCMOS33
-     - 74.25 MHz receiver pixel clock, 45 to 55% duty
+     - receiver pixel clock, 74.25 MHz in modes 1 and 2 and 54.0 MHz in mode
+       3 (48.875 MHz in its reduced-blanking variant), 45 to 55% duty
    * - ``src_de``, ``src_hs``, ``src_vs``
      - in
      - 3
@@ -36,8 +37,8 @@ Ports
      - in
      - 48
      - LVCMOS33
-     - as DE. Two pixels per clock at 1080p (bits 23:0 the left pixel), one
-       pixel in bits 23:0 at 720p
+     - as DE. Two pixels per clock at 1080p and in mode 3 (bits 23:0 the left
+       pixel), one pixel in bits 23:0 at 720p
    * - ``sdram_clk[1:0]``
      - out
      - 2
@@ -137,14 +138,27 @@ Video timing at the pins
      - 1280 x 720, 1280 clocks
      - 1650 clocks x 750 lines
      - 60.00 Hz at 74.25 MHz
+   * - source mode 3 (1600x900, DMT reduced blanking)
+     - 1600 x 900, 800 clocks
+     - 900 clocks x 1000 lines
+     - 60.00 Hz at 54.0 MHz
+   * - source mode 3, CVT reduced blanking
+     - 1600 x 900, 800 clocks
+     - 880 clocks x 926 lines
+     - 59.98 Hz at 48.875 MHz
    * - panel, each link
      - 640 link clocks x 1440 lines
      - 680 x 1470
      - 60.02 Hz at 60 MHz
 
-A source is accepted as mode 1 or mode 2 after two consecutive lines of its
-total clock count (within 32 clocks), and its frames are accepted when they
-have exactly 1080 or 720 active lines. Link ``l`` carries panel pixels
+A source is accepted as mode 1, 2 or 3 after two consecutive lines whose
+total is within 32 clocks of the mode's total and whose active clocks equal
+the mode's, and its frames are accepted when they have exactly 1080, 720 or
+900 active lines (Scaler specification, section Mode detection). In mode 3
+the receiver sends pixel pairs, so the host sets it to pair output for this
+timing. A source that matches no mode, such as 1600x900 with CVT normal
+blanking (1056 clocks per line at 59.125 MHz), is not written, and the panel
+shows black with the link running. Link ``l`` carries panel pixels
 ``x = 4k + l`` in the bit mapping of the Scaler microarchitecture, section
 Panel link mapping. An output frame with nothing to show is black, with the
 OSD drawn over it when enabled.
@@ -317,7 +331,7 @@ return and take their data in the low bits.
      - STATUS
      - R
      -
-     - bit 0 locked (a source is matched), 2:1 mode (0 none, 1 1080p, 2 720p), 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
+     - bit 0 locked (a source is matched), 2:1 mode (0 none, 1 1080p, 2 720p, 3 1600x900), 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
    * - 0x0004
      - ERROR
      - RW1C
@@ -675,6 +689,14 @@ them.
        the buffer that was on display
    * - source frame start and the last completion condition in one cycle
      - the frame start wins and the frame is discarded
+   * - a source line whose total lies in the window of one mode while its
+       active clocks differ from that mode's
+     - the line matches no mode. Before lock the match restarts, and after
+       lock it is a loss
+   * - mode change between any two of modes 1, 2 and 3, at any point of a
+       frame
+     - a loss followed by a relock in the new mode. The frame under way is
+       discarded, and each buffer is scaled with the mode it was written in
    * - loss, mode change or frame-store flush in the same cycle as a
        completion or an output frame start
      - the loss or flush wins: the frame is discarded and the output frame is

@@ -48,29 +48,74 @@ matched mode.
    * - mode 2 total (clocks x lines)
      - 1650 x 750
      - 108 x 73
+   * - mode 3 (1600x900) source active
+     - 1600 x 900, 2 pixels per clock
+     - 80 x 45, 2 pixels per clock
+   * - mode 3 total (clocks x lines)
+     - 900 x 1000
+     - 64 x 90
+   * - mode 3 HS and VS (clocks, lines, start to end)
+     - 812 to 852, 901 to 904
+     - 43 to 53, 46 to 49
+   * - mode 3 words per line
+     - 400
+     - 20
 
-The CI frames keep the production ratios (3/4 and 1/2). Mode 1 in CI has 54
-lines and mode 2 has 36, so both end in a partial tile row (6 and 4 lines).
-The geometry reaches the RTL through parameters of ``scaler_top``.
+The CI frames keep the production ratios (3/4, 1/2 and 5/8). Mode 1 in CI
+has 54 lines, mode 2 has 36 and mode 3 has 45, so all three end in a partial
+tile row (6, 4 and 5 lines). A CI frame lasts 106.67 us in every mode
+(64 x 90 clocks at 54 MHz in mode 3), as does the CI panel frame. The
+geometry reaches the RTL through parameters of ``scaler_top`` (``MODE3_*``
+and ``LINE_WINDOW`` for mode 3). Counts are from 0 at the first active clock
+and line, and an end is the first clock or line after the pulse.
+
+The test source also drives two timings that are not modes. Both have the
+active size of mode 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Production (clocks x lines, clock, HS, VS)
+     - CI
+   * - CVT reduced blanking, shown as mode 3
+     - 880 x 926, 48.875 MHz, 824 to 840, 903 to 908
+     - 62 x 84, 48.875 MHz, 44 to 48, 48 to 53
+   * - CVT normal blanking, matches no mode
+     - 1056 x 934, 59.125 MHz, 844 to 928, 903 to 908
+     - 80 x 79, 59.125 MHz, 46 to 66, 48 to 53
 
 Phase arithmetic
 ----------------
 
-Mode 1 has ``step = 12`` and mode 2 has ``step = 8`` (the later 1600x900 mode
-will use 10). The source position of output column ``x``, in 1/16 source
+Mode 1 has ``step = 12``, mode 2 has ``step = 8`` and mode 3 has
+``step = 10``. The source position of output column ``x``, in 1/16 source
 pixel, is ::
 
    pos = step * x + (step / 2) - 8
 
-which is ``12x - 2`` in mode 1 and ``8x - 4`` in mode 2. Rows use the same
-formula with the output line ``y``. The nearest source pixel and the signed
-phase are ::
+which is ``12x - 2`` in mode 1, ``8x - 4`` in mode 2 and ``10x - 3`` in mode
+3. Rows use the same formula with the output line ``y``. The nearest source
+pixel and the signed phase are ::
 
    n     = (pos + 8) >> 4          (arithmetic shift, floor)
    delta = pos - 16 * n            (range -8 to 7)
 
 ``n`` always lies within the source frame. A source coordinate outside the
 frame is clamped to the nearest edge pixel.
+
+The four lanes of group ``g`` take output columns ``x = 4g + l``. The lane
+offset is ``n(4g + l) - n(4g)``, and the window shift of group ``g`` is
+``n(4g) - n(4g - 4)``. At steps 12 and 8 the offsets (0, 1, 1, 2 and
+0, 0, 1, 1), the deltas (-2, -6, 6, 2 and -4, 4, -4, 4) and the shift (3 and
+2) are the same in every group. At step 10 they repeat every two groups, and
+the offsets of lanes 1 and 2 and the mirror of every lane follow the group's
+parity (Scaler specification, section Phase arithmetic).
+
+``pixel.lane_groups(step, width)`` returns, for every group of a line, ``n``
+of lane 0, the shift, and each lane's offset and delta, derived from
+``phase``. Every ``u`` and ``v`` of step 10 is odd (1, 3,
+5 or 7).
 
 Window and canonical orientation
 --------------------------------

@@ -1,8 +1,8 @@
 Scaler specification
 ====================
 
-The scaler takes a 1920x1080 or 1280x720 source at 60 Hz from a video
-receiver and shows it on a 2560x1440 panel at 60.02 Hz. Every source frame is
+The scaler takes a 1920x1080, 1280x720 or 1600x900 source at 60 Hz from a
+video receiver and shows it on a 2560x1440 panel at 60.02 Hz. Every source frame is
 written with its tile map into one of three SDRAM frame buffers, and the
 newest complete frame is scaled to the panel. The panel runs from its own
 oscillator and never stops, so the source and the panel are unrelated and a
@@ -45,7 +45,8 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
      - ``core_clk``, ``src_clk``
      - declares the source lost, drives ``src_loss_reset``, reports the
        matched mode
-     - ``mode`` (0 none, 1 for 1080p, 2 for 720p), ``src_lost`` level
+     - ``mode`` (0 none, 1 for 1080p, 2 for 720p, 3 for 1600x900),
+       ``src_lost`` level
    * - ``tile_classifier``
      - ``core_clk``
      - counts mid-contrast pairs and texture pixels per 8x8 tile along the
@@ -90,8 +91,7 @@ Phase arithmetic
 ~~~~~~~~~~~~~~~~
 
 The ratios of source to panel size are 3/4 (1920/2560 and 1080/1440), 1/2
-(1280/2560 and 720/1440) and, for the later mode, 5/8 (1600/2560 and
-900/1440). Each is a whole number of sixteenths, so an output pixel advances
+(1280/2560 and 720/1440) and 5/8 (1600/2560 and 900/1440). Each is a whole number of sixteenths, so an output pixel advances
 the source position by exactly ``step = 12``, 8 or 10 sixteenths and every
 position and phase is exact. The formulas are those of the Microarchitecture
 document, section Phase arithmetic.
@@ -100,15 +100,53 @@ The nearest source pixel ``n`` of every output pixel lies inside the frame.
 At 1080p the first column has ``pos = -2``, so ``n = 0`` and ``delta = -2``,
 and the last column 2559 has ``pos = 30706``, so ``n = 1919`` and
 ``delta = 2``. At 720p the ends are ``pos = -4`` (``n = 0``) and
-``pos = 20468`` (``n = 1279``, ``delta = 4``). Only the outer samples of the
-5x5 window fall outside the frame, and they are clamped to the edge.
+``pos = 20468`` (``n = 1279``, ``delta = 4``). In mode 3 they are
+``pos = -3`` (``n = 0``, ``delta = -3``) and ``pos = 25587`` (``n = 1599``,
+``delta = 3``), and the last line 1439 has ``pos = 14387`` (``n = 899``). Only
+the outer samples of the 5x5 window fall outside the frame, and they are
+clamped to the edge.
 
-The four lanes of one cycle advance the window by ``4 * step / 16`` source
-pixels, which is 3 at 1080p and 2 at 720p. At 5/8 the advance is 2.5, so the
-later mode alternates between 2 and 3. Each output line advances the source
-row by ``step / 16`` of a line, so by 0 or 1 whole lines at every ratio, and
-the window buffer holds the five lines of the current window and fills a
-sixth.
+The four lanes of one cycle (a group) advance the window by ``4 * step / 16``
+source pixels, which is 3 at 1080p and 2 at 720p, and every group has the
+same lane offsets and phases. In mode 3 the advance is 2.5, so two groups
+repeat. Group ``g`` covers output columns ``4g`` to ``4g + 3``. With ``n0``
+the nearest source pixel of lane 0, each lane's offset is ``n - n0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode 3 group
+     - ``n0``
+     - Shift of ``n0`` from group ``g - 1``
+     - Offsets, lanes 0 to 3
+     - ``delta``, lanes 0 to 3
+     - ``pos mod 16``
+   * - even, ``g = 2k``
+     - ``5k``
+     - 3 (none for ``g = 0``)
+     - 0, 0, 1, 2
+     - -3, 7, 1, -5
+     - 13, 7, 1, 11
+   * - odd, ``g = 2k + 1``
+     - ``5k + 2``
+     - 2
+     - 0, 1, 2, 2
+     - 5, -1, -7, 3
+     - 5, 15, 9, 3
+
+Every phase of mode 3 is therefore an odd sixteenth, and each of the eight
+odd values of ``delta`` occurs once in a pair of groups. Lanes 1 and 2 change
+their offset with the group's parity, and every lane changes its mirror
+(``delta < 0``). The four positions of a group span 30 sixteenths (1.875
+source pixels), against 36 at 1080p. The model gives the same table for any
+step (``pixel.lane_groups``), and the RTL is checked against it. Rows follow
+the same rule with the output line in place of the column.
+
+Each output line advances the source row by ``step / 16`` of a line, so by 0
+or 1 whole lines at every ratio, and the window buffer holds the five lines
+of the current window and fills a sixth. In mode 3 the advances from line
+``y`` to ``y + 1`` repeat with period 8 as 0, 1, 1, 0, 1, 1, 0, 1 from
+``y = 0``.
 
 Partial tile row
 ~~~~~~~~~~~~~~~~
@@ -134,7 +172,7 @@ first, and scales both of its limits to the lines present
      - 160 x 90
      - 8
      - 14,400
-   * - 1600x900 (later)
+   * - 1600x900
      - 200 x 113
      - 4
      - 22,600
@@ -146,9 +184,17 @@ first, and scales both of its limits to the lines present
      - 8 x 5
      - 4
      - 40
+   * - CI mode 3, 80x45
+     - 10 x 6
+     - 5
+     - 60
 
-An interior tile counts 64 horizontal and 64 vertical pairs, so ``n_mid``
-reaches 128 and needs 8 bits. A row that is never closed would leave its
+The map entry of tile ``(tx, ty)`` is at ``ty * TW + tx``, so in mode 3 the
+rows are 200 entries apart and the last entry is 22,599. The 4-line last row
+of mode 3 closes after line 899 with the default limits scaled to 6 mid pairs
+and 10 texture pixels, and the 5-line last row of CI mode 3 after line 44 with
+7 and 12. An interior tile counts 64 horizontal and 64 vertical pairs, so
+``n_mid`` reaches 128 and needs 8 bits. A row that is never closed would leave its
 frame without ``map_done``, and no frame would complete.
 
 Frame store
@@ -172,7 +218,8 @@ four pixels and one device row of 512 columns holds one source line of up to
      - ``{2'b00, buffer[1:0], line[10:2]}``
    * - column
      - 9
-     - word within the line, 0 to 479 at 1080p and 0 to 319 at 720p
+     - word within the line, 0 to 479 at 1080p, 0 to 319 at 720p and 0 to
+       399 in mode 3
 
 Consecutive lines therefore sit in different banks, and the activate of the
 next line is issued while the current one bursts. A buffer spans 270 rows of
@@ -301,7 +348,8 @@ cycles or 4.05 us. At the peak write rate of 37.1 M words/s about 151 words
 arrive meanwhile, plus up to 7 of a group being filled and the write port's
 margin of 10, so the FIFO peaks at about 168 of its 512 words. At 720p two
 320-word lines can follow each other, but the source writes at half the rate,
-about 105 words in the wait, and the later 1600x900 mode gives about 93.
+about 105 words in the wait. Mode 3 is worked out in the section Mode 3
+bandwidth and depths.
 
 A tracking run of the read capture holds read runs back but lets write runs
 go on, so it adds no wait to a write. The first build also had an urgent level
@@ -310,6 +358,58 @@ it was removed. The frame-store unit testbench at 1080p line length and the
 full-length runs report the high-water mark of the write data FIFO: 160
 words at 859c45b (``tb/unit/fstore/run.sh --full``), 160 to 162 words in the
 1080p full-length runs at fb24da9.
+
+Mode 3 bandwidth and depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mode-3 line is 400 words, and the source writes at most one word per two
+``src_clk`` cycles of 54 MHz. The reduced-blanking variant of mode 3 (48.875
+MHz) gives lower figures than those below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - M words/s
+   * - write, average
+     - 1600 x 900 x 60 / 4
+     - 21.6
+   * - read, average
+     - 1600 x 900 / 4 words per panel frame x 60.02
+     - 21.6
+   * - sum
+     -
+     - 43.2 (49% of usable)
+   * - read, peak
+     - 400 words per output line of 11.33 us
+     - 35.3
+   * - write, peak
+     - 400 words over the 14.81 us of an active line, 54 / 2
+     - 27.0
+   * - peak sum
+     -
+     - 62.3 (71% of usable)
+
+Over one output line at the peak, 400 words are read and at most 306 arrive
+for writing. Seven read-write pairs of runs cost 28 turnaround cycles, the
+same-bank switches 0.25 x 14 x 13 = 46 and refresh 19, so the bus is busy
+for 799 of 1417 ``mem_clk`` cycles (56%, against 71% at 1080p).
+
+The read port accepts the next 400-word line once the core has taken all but
+112 words of the one before. The core takes 288 words in at least 480
+``mem_clk`` cycles, while the SDRAM reads a line in about 426, so two line
+reads never run back to back in mode 3 either. The longest wait of a write is
+one line read with a same-bank switch and a refresh, 426 cycles or 3.41 us, in
+which about 92 words arrive at 27.0 M words/s. With the 7 words of a group
+being filled and the margin of 10, the write FIFO peaks at about 109 of its
+512 words, against 168 at 1080p, so the 1080p sizing stands.
+
+The input FIFO is written at 54 M pairs/s during the 800 active clocks of a
+line and read at up to 75 M pairs/s. Its reader never stalls, so the FIFO
+holds no more than the entries in flight through its pointer synchronizers
+and is empty again within each line. A line of 900 source clocks lasts 1250
+``core_clk`` cycles.
 
 Read capture training
 ~~~~~~~~~~~~~~~~~~~~~
@@ -486,6 +586,74 @@ one repeats them (``FRAMES_REPEATED``). These, black after a loss, and
 frames discarded by rule 2 are the only departures from showing every frame
 once.
 
+Mode detection
+--------------
+
+The mode detector measures every source line in ``src_clk`` from HS to HS:
+its total clocks and its active clocks (clocks with DE high). A line matches
+mode ``k`` when its total lies within ``LINE_WINDOW`` clocks of the mode's
+total, both ends included, and its active clocks equal the mode's or are zero
+(a blanking line). A mode is matched after two lines in a row match it, and STATUS bits 2:1 then
+give its code. The totals of the three modes are further apart than twice the
+window, so a line matches at most one mode. A locked mode is lost when a
+line matches another mode or none, or when a running count passes its limit
+(section Source loss and relock). Both limits are counted in ``src_clk``
+against the totals of the mode matched. The ``core_clk`` watchdog only
+detects a stopped ``src_clk``, because a limit counted in ``core_clk`` would
+end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (production, then CI)
+     - Mode 1
+     - Mode 2
+     - Mode 3
+   * - STATUS bits 2:1
+     - 1
+     - 2
+     - 3
+   * - total clocks per line
+     - 1100, 72
+     - 1650, 108
+     - 900, 64
+   * - matching totals, ``LINE_WINDOW`` 32 (CI 3)
+     - 1068 to 1132, 69 to 75
+     - 1618 to 1682, 105 to 111
+     - 868 to 932, 61 to 67
+   * - active clocks of a matching line
+     - 960, 48
+     - 1280, 64
+     - 800, 40
+   * - line limit, clocks since the last HS (total + 32)
+     - 1132, 104
+     - 1682, 140
+     - 932, 96
+   * - frame limit, lines since the last VS or active start (total + 4)
+     - 1129, 114
+     - 754, 77
+     - 1004, 94
+   * - active lines of a complete frame (buffer rule 1)
+     - 1080, 54
+     - 720, 36
+     - 900, 45
+
+The CVT reduced-blanking timing of 1600x900 (880 clocks x 926 lines at
+48.875 MHz) has the active size of mode 3 and a total 20 clocks from it, so
+it is matched, written and shown as mode 3. Its lines and frames are shorter
+than the limits of mode 3, which are taken from the DMT totals. The CVT
+timing with normal blanking (1056 clocks x 934 lines at 59.125 MHz) lies 44
+clocks from mode 1 and 156 from mode 3 and matches no mode. Nothing of it is
+written, the panel stays black with the link running, and STATUS reads 0 in
+bits 2:0.
+
+At the CI geometry the reduced-blanking variant has a total of 62 (2 from
+mode 3) and the normal-blanking timing a total of 80 (8 from mode 1). The
+production proportion would give the latter 75 clocks. Its blanking lines,
+which have no DE, would then match mode 1 (72 plus or minus 3) and lock it,
+so the CI test source uses 80. This is a choice of the test geometry, not a
+property of the design.
+
 Source loss and relock
 ----------------------
 
@@ -503,10 +671,13 @@ following, with the detection times below.
      - 0.43 us plus 3 cycles of synchronizer, under 0.5 us
    * - syncs stop, clock runs
      - clocks since the last HS exceed the mode total plus 32
-     - 1132 clocks at 1080p (15.2 us), 1682 at 720p (22.7 us)
+     - 1132 clocks at 1080p (15.2 us), 1682 at 720p (22.7 us), 932 in mode
+       3 (17.3 us, 19.1 us in its reduced-blanking variant)
    * - VS stops, HS runs
      - lines since the last VS or active start exceed the mode total plus 4
-     - 5 lines after the missing VS (74 us at 1080p, 111 us at 720p)
+     - 5 lines after the missing VS (74 us at 1080p, 111 us at 720p, 83 us
+       in mode 3). The reduced-blanking variant of mode 3 has 926 lines, so
+       79 lines (1.42 ms)
    * - timing leaves the mode
      - a measured line that matches another mode or none
      - one line
@@ -532,22 +703,24 @@ frame's vertical blanking, 30 lines of 11.33 us (0.34 ms).
 
    * - Step
      - Worst case
-   * - detection (VS stops at 720p, the slowest cause)
-     - 0.11 ms
+   * - detection (VS stops in the reduced-blanking variant of mode 3, the
+       slowest cause)
+     - 1.42 ms
    * - wait for the next output frame start
      - 16.66 ms (one panel frame, 999,600 / 60 MHz)
    * - panel blanking before the black active area
      - 0.34 ms
    * - loss to the first black pixel
-     - 17.11 ms, 1.03 panel frames, against 2
+     - 18.42 ms, 1.11 panel frames, against 2
 
 Relock
 ~~~~~~
 
 After the fault clears, ``src_loss_reset`` is held for 256 cycles of a
-running clock (3.4 us), then the mode detector matches on two equal lines in
-a row, about three lines after the release. Vertical blanking before the
-first active line is 41 lines at 1080p (VS and back porch) and 25 at 720p, so
+running clock (3.4 us, 4.7 us in mode 3), then the mode detector matches on
+two equal lines in a row, about three lines after the release. Vertical
+blanking before the first active line is 41 lines at 1080p (VS and back
+porch), 25 at 720p, 99 in mode 3 and 23 in its reduced-blanking variant, so
 the mode is matched before the first frame start that follows the first
 stable VS, and that frame is written at once. Rule 1 accepts it only if its
 line count matches.
@@ -558,19 +731,25 @@ line count matches.
    * - Event
      - Time after the first stable VS, 1080p
      - 720p
-   * - frame start (VS width and back porch, 41 or 25 lines)
+     - mode 3
+   * - frame start (VS width and back porch)
      - 0.61 ms
      - 0.56 ms
+     - 1.65 ms
    * - frame end at the next VS
+     - 16.67 ms
      - 16.67 ms
      - 16.67 ms
    * - completion (last words, marker, acknowledge)
      - 16.69 ms
      - 16.69 ms
+     - 16.69 ms
    * - next output frame start, at most one panel frame later
      - 33.35 ms
      - 33.35 ms
+     - 33.35 ms
    * - first new pixel, after the panel blanking
+     - 33.69 ms (2.02 source frames)
      - 33.69 ms (2.02 source frames)
      - 33.69 ms (2.02 source frames)
 
@@ -771,6 +950,35 @@ the case counted here. The window prefetch at the start of the output frame
 (at most six lines, 25 us) lies inside the panel blanking. The full-length
 runs at fb24da9 measured at most 2.008 source frames at the last pixel with
 60 Hz sources (``runs/full_length.md``).
+
+In mode 3 the frame also lasts 16.667 ms, but its active area takes 15.00 ms
+and VS follows one line after it, so the first pixel waits less and the last
+pixel about as long as at 1080p. The panel side of the bound is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Mode 3
+     - Reduced-blanking variant
+   * - first active pixel in to the frame's VS
+     - 15.02 ms (901 lines of 16.67 us)
+     - 16.26 ms (903 lines of 18.01 us)
+   * - first pixel: in to out, with the last three intervals of the table
+       above (17.01 ms)
+     - 32.03 ms (1.922 frames)
+     - 33.27 ms (1.995 frames)
+   * - source scan of the active area
+     - 15.00 ms
+     - 16.20 ms
+   * - last pixel: in to out, the first-pixel figure less the source scan
+       and plus the panel scan of 16.32 ms
+     - 33.35 ms (2.001 frames)
+     - 33.38 ms (2.002 frames of 16.673 ms)
+
+The worst latency in mode 3 is therefore 2.002 source frames against the
+limit of 2.1. The window prefetch of an output frame is shorter in mode 3,
+whose lines are 400 words.
 
 Resource budget
 ---------------
