@@ -2,9 +2,9 @@ Scaler specification
 ====================
 
 The scaler takes a 1920x1080, 1280x720 or 1600x900 source at 60 Hz from a
-video receiver and shows it on a 2560x1440 panel at 60.02 Hz. Every source frame is
-written with its tile map into one of three SDRAM frame buffers, and the
-newest complete frame is scaled to the panel. The panel runs from its own
+video receiver and shows it on a 2560x1440 panel at 60.02 Hz. Every source
+frame is written with its tile map into one of three SDRAM frame buffers, and
+the newest complete frame is scaled to the panel. The panel runs from its own
 oscillator and never stops, so the source and the panel are unrelated and a
 frame is dropped or repeated whenever their rates differ. A lost or changing
 source turns the panel black within two panel frames, and a returning source
@@ -91,9 +91,10 @@ Phase arithmetic
 ~~~~~~~~~~~~~~~~
 
 The ratios of source to panel size are 3/4 (1920/2560 and 1080/1440), 1/2
-(1280/2560 and 720/1440) and 5/8 (1600/2560 and 900/1440). Each is a whole number of sixteenths, so an output pixel advances
-the source position by exactly ``step = 12``, 8 or 10 sixteenths and every
-position and phase is exact. The formulas are those of the Microarchitecture
+(1280/2560 and 720/1440) and 5/8 (1600/2560 and 900/1440). Each is a whole
+number of sixteenths, so an output pixel advances the source position by
+exactly ``step = 12``, 8 or 10 sixteenths and every position and phase is
+exact. The formulas are those of the Microarchitecture
 document, section Phase arithmetic.
 
 The nearest source pixel ``n`` of every output pixel lies inside the frame.
@@ -138,9 +139,10 @@ Every phase of mode 3 is therefore an odd sixteenth, and each of the eight
 odd values of ``delta`` occurs once in a pair of groups. Lanes 1 and 2 change
 their offset with the group's parity, and every lane changes its mirror
 (``delta < 0``). The four positions of a group span 30 sixteenths (1.875
-source pixels), against 36 at 1080p. The model gives the same table for any
-step (``pixel.lane_groups``), and the RTL is checked against it. Rows follow
-the same rule with the output line in place of the column.
+source pixels), against 36 at 1080p. The model gives this table for any step
+(``pixel.lane_groups``), and the lane unit testbench drives the window select
+of the RTL from it. Rows follow the same rule with the output line in place of
+the column.
 
 Each output line advances the source row by ``step / 16`` of a line, so by 0
 or 1 whole lines at every ratio, and the window buffer holds the five lines
@@ -194,8 +196,8 @@ rows are 200 entries apart and the last entry is 22,599. The 4-line last row
 of mode 3 closes after line 899 with the default limits scaled to 6 mid pairs
 and 10 texture pixels, and the 5-line last row of CI mode 3 after line 44 with
 7 and 12. An interior tile counts 64 horizontal and 64 vertical pairs, so
-``n_mid`` reaches 128 and needs 8 bits. A row that is never closed would leave its
-frame without ``map_done``, and no frame would complete.
+``n_mid`` reaches 128 and needs 8 bits. A row that is never closed would leave
+its frame without ``map_done``, and no frame would complete.
 
 Frame store
 -----------
@@ -593,11 +595,11 @@ The mode detector measures every source line in ``src_clk`` from HS to HS:
 its total clocks and its active clocks (clocks with DE high). A line matches
 mode ``k`` when its total lies within ``LINE_WINDOW`` clocks of the mode's
 total, both ends included, and its active clocks equal the mode's or are zero
-(a blanking line). A mode is matched after two lines in a row match it, and STATUS bits 2:1 then
-give its code. The totals of the three modes are further apart than twice the
-window, so a line matches at most one mode. A locked mode is lost when a
-line matches another mode or none, or when a running count passes its limit
-(section Source loss and relock). Both limits are counted in ``src_clk``
+(a blanking line). A mode is matched after two lines in a row match it, and
+STATUS bits 2:1 then give its code. The totals of the three modes are further
+apart than twice the window, so a line matches at most one mode. A locked
+mode is lost when a line matches another mode or none, or when a running
+count passes its limit (section Source loss and relock). Both limits are counted in ``src_clk``
 against the totals of the mode matched. The ``core_clk`` watchdog only
 detects a stopped ``src_clk``, because a limit counted in ``core_clk`` would
 end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
