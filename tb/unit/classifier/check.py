@@ -8,8 +8,8 @@ BLANK = 16
 
 def build(kind, rtl, out):
     sizes = geometry.GEOMETRIES[kind]
-    params = ["-GMODE1_WIDTH=%d" % sizes[1][0], "-GMODE1_HEIGHT=%d" % sizes[1][1],
-              "-GMODE2_WIDTH=%d" % sizes[2][0], "-GMODE2_HEIGHT=%d" % sizes[2][1]]
+    params = ["-GMODE%d_%s=%d" % (mode, name, sizes[mode][index])
+              for mode in (1, 2, 3) if mode in sizes for index, name in enumerate(("WIDTH", "HEIGHT"))]
     cmd = ["verilator", "--binary", "--timing", "-j", "3", "-O2", "-Wno-fatal", "--top-module", "classifier_tb",
            "--Mdir", out, "-o", "classifier_tb"] + params + [
            os.path.join(os.path.dirname(os.path.abspath(__file__)), "classifier_tb.sv"),
@@ -62,7 +62,10 @@ def compare(frames, result):
     for index, ((mode, regs, src), got) in enumerate(zip(frames, groups)):
         want = expected(mode, regs, src)
         if sorted(got) != list(range(len(want))):
-            return "frame %d: %d entries, expected %d" % (index, len(got), len(want))
+            outside = sorted(set(got) - set(range(len(want))))
+            missing = sorted(set(range(len(want))) - set(got))
+            return "frame %d: %d entries, expected %d, %d outside 0..%d (first %s), %d missing (first %s)" % (
+                index, len(got), len(want), len(outside), len(want) - 1, outside[:1], len(missing), missing[:1])
         diff = [a for a in range(len(want)) if got[a] != want[a]]
         if diff:
             a = diff[0]
@@ -75,12 +78,12 @@ def gradient(h, w, vertical, rng):
     ramp = np.rint(a * (1 - t[:, None]) + b * t[:, None])
     return np.broadcast_to(ramp[:, None, :] if vertical else ramp[None, :, :], (h, w, 3)).astype(np.uint8)
 
-def frames_for(kind, which, seed):
+def frames_for(kind, which, seed, modes):
     rng = np.random.default_rng(seed)
     defaults = registers.scene_registers({})
     out = []
     names = sorted(f for f in os.listdir(os.path.join(ROOT, "tests/cases")) if f.endswith(".json"))
-    for mode in (1, 2):
+    for mode in modes:
         w, h = geometry.source_size(kind, mode)
         if which == "scenes":
             for name in names:
@@ -111,10 +114,12 @@ if __name__ == "__main__":
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "unit_classifier"))
     parser.add_argument("--gaps", type=int, default=30)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--modes", default="1,2")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     binary = build(args.geometry, args.rtl, os.path.join(args.out, "obj_" + args.geometry))
-    frames = frames_for(args.geometry, args.frames, args.seed)
+    modes = [int(mode) for mode in args.modes.split(",")]
+    frames = frames_for(args.geometry, args.frames, args.seed, modes)
     stim = os.path.join(args.out, "stimulus.txt"); result = os.path.join(args.out, "result.txt")
     stimulus(frames, stim)
     subprocess.run([binary, "+in=" + stim, "+out=" + result, "+gaps=%d" % args.gaps, "+verilator+seed+%d" % args.seed],
@@ -122,6 +127,7 @@ if __name__ == "__main__":
     error = compare(frames, result)
     tiles = sum(len(expected(*f)) for f in frames)
     if error:
-        print("FAIL classifier %s %s: %s" % (args.geometry, args.frames, error))
+        print("FAIL classifier %s %s modes %s: %s" % (args.geometry, args.frames, args.modes, error))
         sys.exit(1)
-    print("PASS classifier %s %s: %d frames, %d map entries equal to the model" % (args.geometry, args.frames, len(frames), tiles))
+    print("PASS classifier %s %s modes %s: %d frames, %d map entries equal to the model"
+          % (args.geometry, args.frames, args.modes, len(frames), tiles))

@@ -2,7 +2,9 @@ module classifier_tb #(
     parameter MODE1_WIDTH = 96,
     parameter MODE1_HEIGHT = 54,
     parameter MODE2_WIDTH = 64,
-    parameter MODE2_HEIGHT = 36
+    parameter MODE2_HEIGHT = 36,
+    parameter MODE3_WIDTH = 80,
+    parameter MODE3_HEIGHT = 45
 );
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -24,7 +26,8 @@ module classifier_tb #(
 
     tile_classifier #(
         .MODE1_WIDTH(MODE1_WIDTH), .MODE1_HEIGHT(MODE1_HEIGHT),
-        .MODE2_WIDTH(MODE2_WIDTH), .MODE2_HEIGHT(MODE2_HEIGHT)
+        .MODE2_WIDTH(MODE2_WIDTH), .MODE2_HEIGHT(MODE2_HEIGHT),
+        .MODE3_WIDTH(MODE3_WIDTH), .MODE3_HEIGHT(MODE3_HEIGHT)
     ) dut (
         .clk(clk), .rst(rst),
         .pix_valid(pix_valid), .pix_frame_start(pix_frame_start), .pix_line_start(pix_line_start),

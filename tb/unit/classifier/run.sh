@@ -9,13 +9,15 @@ out=$root/build/unit_classifier
 mkdir -p "$out"
 passed=0
 failed=0
-for run in "ci scenes 30" "ci synthetic 30" "ci synthetic 0" "full hmi_panel,photo_gallery 10"; do
+for run in "ci scenes 30 1,2" "ci synthetic 30 1,2" "ci synthetic 0 1,2" "full hmi_panel,photo_gallery 10 1,2" \
+           "ci scenes 30 3" "ci synthetic 30 3" "ci scenes 0 2,3,1" "full hmi_panel,photo_gallery 10 3"; do
     set -- $run
-    if python3 "$here/check.py" --geometry "$1" --frames "$2" --gaps "$3" --seed "$seed" --rtl "$rtl" \
-            --out "$out/$1_$2_$3" 2> "$out.$1_$2_$3.log"; then
+    name=$1_$2_$3_${4//,/}
+    if python3 "$here/check.py" --geometry "$1" --frames "$2" --gaps "$3" --modes "$4" --seed "$seed" --rtl "$rtl" \
+            --out "$out/$name" 2> "$out.$name.log"; then
         passed=$((passed + 1))
     else
-        echo "FAIL classifier $1 $2 (gaps $3), see $out.$1_$2_$3.log"
+        echo "FAIL classifier $1 $2 (gaps $3, modes $4), see $out.$name.log"
         failed=$((failed + 1))
     fi
 done

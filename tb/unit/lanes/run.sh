@@ -38,6 +38,28 @@ for latencies in "8 9" "9 9"; do
     fi
 done
 
+# four lanes behind their window selects, group by group at steps 12, 8 and 10
+python3 "$root/tb/unit/lanes/gen_groups.py" --seed "$seed" "$out/groups.txt"
+build=$out/obj_groups
+verilator --cc --exe --build -j 2 -O2 -Wno-PROCASSINIT \
+    --top-module window_lanes_tb -GLATENCY=11 \
+    --Mdir "$build" -o window_lanes_sim \
+    "$rtl"/*.v "$root/tb/unit/lanes/window_lanes_tb.v" "$root/tb/unit/lanes/window_lanes_main.cpp" \
+    > "$build.log" 2>&1 || { tail -n 20 "$build.log"; exit 1; }
+
+log=$build/run.log
+"$build/window_lanes_sim" "$out/groups.txt" 11 "$seed" > "$log" || status=1
+cat "$log"
+
+summary=$(tail -n 1 "$log")
+if [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+    total_passed=$((total_passed + BASH_REMATCH[1]))
+    total_failed=$((total_failed + BASH_REMATCH[2]))
+else
+    echo "no summary from the group run"
+    status=1
+fi
+
 echo "$total_passed passed, $total_failed failed"
 if [[ $total_failed -ne 0 || $total_passed -eq 0 ]]; then
     status=1

@@ -1,0 +1,373 @@
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <sstream>
+#include <string>
+#include <tuple>
+#include <vector>
+
+#include "Vwindow_lanes_tb.h"
+#include "verilated.h"
+
+struct LaneVector {
+    unsigned offset;
+    unsigned mirror;
+    unsigned u;
+    uint32_t rule;
+    uint32_t interp;
+    uint32_t hash;
+};
+
+struct Group {
+    unsigned step;
+    unsigned parity;
+    unsigned v;
+    unsigned threshold;
+    uint32_t window[24];
+    LaneVector lanes[4];
+};
+
+struct Pending {
+    uint32_t index;
+    uint64_t due;
+};
+
+struct Tally {
+    uint64_t groups = 0;
+    uint64_t block_failed = 0;
+    uint64_t rule_failed = 0;
+    uint64_t interp_failed = 0;
+    uint64_t passed = 0;
+};
+
+using Key = std::tuple<unsigned, unsigned, unsigned>;
+
+static bool parse_hex(const std::string &text, uint64_t limit, uint64_t &value) {
+    if (text.empty() || text.size() > 16)
+        return false;
+    char *end = nullptr;
+    value = strtoull(text.c_str(), &end, 16);
+    return *end == '\0' && value <= limit;
+}
+
+static bool parse_line(const std::string &line, Group &group) {
+    std::istringstream fields(line);
+    std::string step, parity, v, threshold, window, extra;
+    if (!(fields >> step >> parity >> v >> threshold >> window) || window.size() != 192)
+        return false;
+    uint64_t value;
+    if (!parse_hex(step, 16, value))
+        return false;
+    group.step = unsigned(value);
+    if (!parse_hex(parity, 1, value))
+        return false;
+    group.parity = unsigned(value);
+    if (!parse_hex(v, 8, value))
+        return false;
+    group.v = unsigned(value);
+    if (!parse_hex(threshold, 1023, value))
+        return false;
+    group.threshold = unsigned(value);
+    for (int word = 0; word < 24; word++) {
+        if (!parse_hex(window.substr(192 - 8 * (word + 1), 8), 0xffffffffu, value))
+            return false;
+        group.window[word] = uint32_t(value);
+    }
+    for (LaneVector &lane : group.lanes) {
+        std::string offset, mirror, u, rule, interp, hash;
+        if (!(fields >> offset >> mirror >> u >> rule >> interp >> hash))
+            return false;
+        if (!parse_hex(offset, 3, value))
+            return false;
+        lane.offset = unsigned(value);
+        if (!parse_hex(mirror, 1, value))
+            return false;
+        lane.mirror = unsigned(value);
+        if (!parse_hex(u, 8, value))
+            return false;
+        lane.u = unsigned(value);
+        if (!parse_hex(rule, 0xffffff, value))
+            return false;
+        lane.rule = uint32_t(value);
+        if (!parse_hex(interp, 0xffffff, value))
+            return false;
+        lane.interp = uint32_t(value);
+        if (!parse_hex(hash, 0xffffffffu, value))
+            return false;
+        lane.hash = uint32_t(value);
+    }
+    return !(fields >> extra);
+}
+
+static uint32_t bits(const uint32_t *words, unsigned count, unsigned position, unsigned width) {
+    uint64_t pair = words[position / 32];
+    if (position / 32 + 1 < count)
+        pair |= uint64_t(words[position / 32 + 1]) << 32;
+    return uint32_t((pair >> (position % 32)) & ((uint64_t(1) << width) - 1));
+}
+
+static uint32_t block_hash(const uint32_t *blocks, unsigned lane) {
+    uint32_t value = 2166136261u;
+    for (unsigned index = 0; index < 16; index++) {
+        uint32_t pixel = bits(blocks, 48, 384 * lane + 24 * index, 24);
+        for (int shift = 16; shift >= 0; shift -= 8) {
+            value ^= (pixel >> shift) & 0xff;
+            value *= 16777619u;
+        }
+    }
+    return value;
+}
+
+static int signed_delta(const LaneVector &lane) {
+    return lane.mirror ? -int(lane.u) : int(lane.u);
+}
+
+int main(int argc, char **argv) {
+    if (argc != 4) {
+        fprintf(stderr, "usage: %s GROUPS LATENCY SEED\n", argv[0]);
+        return 2;
+    }
+
+    std::ifstream file(argv[1]);
+    if (!file) {
+        fprintf(stderr, "cannot open %s\n", argv[1]);
+        return 2;
+    }
+    std::vector<Group> groups;
+    std::string line;
+    unsigned line_number = 0;
+    while (std::getline(file, line)) {
+        line_number++;
+        if (line.empty() || line[0] == '#')
+            continue;
+        Group group;
+        if (!parse_line(line, group)) {
+            fprintf(stderr, "%s:%u: cannot parse group\n", argv[1], line_number);
+            return 2;
+        }
+        groups.push_back(group);
+    }
+    if (groups.empty()) {
+        fprintf(stderr, "%s holds no groups\n", argv[1]);
+        return 2;
+    }
+
+    const unsigned latency = unsigned(atoi(argv[2]));
+    std::mt19937 random(unsigned(atoi(argv[3])));
+    auto context = std::make_unique<VerilatedContext>();
+    auto top = std::make_unique<Vwindow_lanes_tb>(context.get());
+
+    std::map<Key, Tally> tallies;
+    std::map<Key, int> deltas;
+    std::deque<Pending> block_pending, lane_pending;
+    std::vector<char> blocks_checked(groups.size(), 0), lanes_checked(groups.size(), 0);
+    uint64_t cycle = 0;
+    uint64_t protocol_failed = 0;
+    unsigned reported = 0;
+
+    auto key_of = [&](const Group &group, unsigned lane) {
+        return Key{group.step, group.parity, lane};
+    };
+
+    auto report = [&](const char *what, uint32_t index, unsigned lane, uint32_t expected, uint32_t got) {
+        if (reported++ >= 20)
+            return;
+        const Group &group = groups[index];
+        printf("%s: group %u step %u parity %u lane %u offset %u mirror %u u %u v %u T %u expected %08x got %08x\n",
+               what, index, group.step, group.parity, lane, group.lanes[lane].offset, group.lanes[lane].mirror,
+               group.lanes[lane].u, group.v, group.threshold, expected, got);
+    };
+
+    auto check_blocks = [&]() {
+        while (!block_pending.empty() && block_pending.front().due < cycle) {
+            report("missing block", block_pending.front().index, 0, 0, 0);
+            protocol_failed++;
+            block_pending.pop_front();
+        }
+        if (!top->block_valid)
+            return;
+        if (block_pending.empty() || block_pending.front().due != cycle || top->block_tag != block_pending.front().index) {
+            report("unexpected block", top->block_tag < groups.size() ? top->block_tag : 0, 0, 0, 0);
+            protocol_failed++;
+            return;
+        }
+        uint32_t index = block_pending.front().index;
+        block_pending.pop_front();
+        blocks_checked[index] = 1;
+        const Group &group = groups[index];
+        for (unsigned lane = 0; lane < 4; lane++) {
+            Tally &tally = tallies[key_of(group, lane)];
+            uint32_t got = block_hash(top->blocks.data(), lane);
+            if (got != group.lanes[lane].hash) {
+                tally.block_failed++;
+                report("wrong block", index, lane, group.lanes[lane].hash, got);
+            } else {
+                tally.passed++;
+            }
+        }
+    };
+
+    auto check_lanes = [&]() {
+        while (!lane_pending.empty() && lane_pending.front().due < cycle) {
+            report("missing lane output", lane_pending.front().index, 0, 0, 0);
+            protocol_failed++;
+            lane_pending.pop_front();
+        }
+        bool any = top->rule_valid != 0 || top->interp_valid != 0;
+        if (!any)
+            return;
+        if (lane_pending.empty() || lane_pending.front().due != cycle || top->rule_valid != 0xf ||
+            top->interp_valid != 0xf) {
+            report("unexpected lane output", 0, 0, top->rule_valid, top->interp_valid);
+            protocol_failed++;
+            return;
+        }
+        uint32_t index = lane_pending.front().index;
+        lane_pending.pop_front();
+        lanes_checked[index] = 1;
+        const Group &group = groups[index];
+        for (unsigned lane = 0; lane < 4; lane++) {
+            Tally &tally = tallies[key_of(group, lane)];
+            uint32_t rule_tag = bits(top->rule_tags.data(), 4, 32 * lane, 32);
+            uint32_t interp_tag = bits(top->interp_tags.data(), 4, 32 * lane, 32);
+            uint32_t rule = bits(top->rule_pixels.data(), 3, 24 * lane, 24);
+            uint32_t interp = bits(top->interp_pixels.data(), 3, 24 * lane, 24);
+            if (rule_tag != index || rule != group.lanes[lane].rule) {
+                tally.rule_failed++;
+                report("wrong rule pixel", index, lane, group.lanes[lane].rule, rule);
+            } else {
+                tally.passed++;
+            }
+            if (interp_tag != index || interp != group.lanes[lane].interp) {
+                tally.interp_failed++;
+                report("wrong interpolator pixel", index, lane, group.lanes[lane].interp, interp);
+            } else {
+                tally.passed++;
+            }
+        }
+    };
+
+    auto edge = [&]() {
+        top->clk = 0;
+        top->eval();
+        top->clk = 1;
+        top->eval();
+        cycle++;
+        check_blocks();
+        check_lanes();
+    };
+
+    auto scramble = [&]() {
+        for (int word = 0; word < 24; word++)
+            top->in_window[word] = random();
+        top->in_offsets = random() & 0xff;
+        top->in_mirrors = random() & 0xf;
+        top->in_u = random() & 0xffff;
+        top->in_v = random() & 15;
+        top->in_threshold = random() & 1023;
+        top->in_tag = random();
+    };
+
+    top->rst = 1;
+    top->in_valid = 0;
+    for (int count = 0; count < 4; count++) {
+        scramble();
+        edge();
+    }
+    top->rst = 0;
+
+    // one group per cycle with random bubbles, whose inputs are random
+    size_t next = 0;
+    while (next < groups.size() || !block_pending.empty() || !lane_pending.empty()) {
+        scramble();
+        bool send = next < groups.size() && (random() % 8) != 0;
+        top->in_valid = send;
+        if (send) {
+            const Group &group = groups[next];
+            for (int word = 0; word < 24; word++)
+                top->in_window[word] = group.window[word];
+            unsigned offsets = 0, mirrors = 0, u = 0;
+            for (unsigned lane = 0; lane < 4; lane++) {
+                offsets |= group.lanes[lane].offset << (2 * lane);
+                mirrors |= group.lanes[lane].mirror << lane;
+                u |= group.lanes[lane].u << (4 * lane);
+                Key key = key_of(group, lane);
+                tallies[key].groups++;
+                int delta = signed_delta(group.lanes[lane]);
+                if (deltas.count(key) && deltas[key] != delta) {
+                    printf("step %u parity %u lane %u has deltas %d and %d, not one per group parity\n",
+                           group.step, group.parity, lane, deltas[key], delta);
+                    protocol_failed++;
+                }
+                deltas[key] = delta;
+            }
+            top->in_offsets = offsets;
+            top->in_mirrors = mirrors;
+            top->in_u = u;
+            top->in_v = group.v;
+            top->in_threshold = group.threshold;
+            top->in_tag = uint32_t(next);
+            block_pending.push_back({uint32_t(next), cycle + 2});
+            lane_pending.push_back({uint32_t(next), cycle + 2 + latency});
+            next++;
+        }
+        edge();
+    }
+
+    top->in_valid = 0;
+    for (int count = 0; count < 32; count++) {
+        scramble();
+        edge();
+    }
+    top->final();
+
+    for (size_t index = 0; index < groups.size(); index++) {
+        if (!blocks_checked[index] || !lanes_checked[index]) {
+            report("group never checked", uint32_t(index), 0, 0, 0);
+            protocol_failed++;
+        }
+    }
+
+    // every step needs both parities, and step 10 the eight odd phases
+    std::map<unsigned, std::set<unsigned>> parities;
+    std::set<int> odd_deltas;
+    for (const auto &entry : tallies) {
+        parities[std::get<0>(entry.first)].insert(std::get<1>(entry.first));
+        if (std::get<0>(entry.first) == 10)
+            odd_deltas.insert(deltas[entry.first]);
+    }
+    for (unsigned step : {12u, 8u, 10u}) {
+        if (parities[step].size() != 2) {
+            printf("step %u: groups of %zu parities, expected 2\n", step, parities[step].size());
+            protocol_failed++;
+        }
+    }
+    if (odd_deltas != std::set<int>{-7, -5, -3, -1, 1, 3, 5, 7}) {
+        printf("step 10: %zu distinct deltas, expected the eight odd ones\n", odd_deltas.size());
+        protocol_failed++;
+    }
+
+    uint64_t passed = 0;
+    uint64_t failed = protocol_failed;
+    for (const auto &entry : tallies) {
+        const Tally &tally = entry.second;
+        unsigned step, parity, lane;
+        std::tie(step, parity, lane) = entry.first;
+        printf("step %2u %s lane %u delta %+d: %llu groups, %llu block, %llu rule, %llu interpolator mismatches\n",
+               step, parity ? "odd " : "even", lane, deltas[entry.first], (unsigned long long)tally.groups,
+               (unsigned long long)tally.block_failed, (unsigned long long)tally.rule_failed,
+               (unsigned long long)tally.interp_failed);
+        passed += tally.passed;
+        failed += tally.block_failed + tally.rule_failed + tally.interp_failed;
+    }
+    printf("lane_window and lanes, latency %u: %llu passed, %llu failed\n", latency,
+           (unsigned long long)passed, (unsigned long long)failed);
+    printf("%llu passed, %llu failed\n", (unsigned long long)passed, (unsigned long long)failed);
+    return failed == 0 ? 0 : 1;
+}
