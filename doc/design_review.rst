@@ -257,10 +257,13 @@ geometry that does not exist yet.
        window its shift (3, then 2) for every group, from the same
        arithmetic as the model's ``phase``. The per-lane block select is the
        unit ``lane_window``, timed out of context with the lanes.
-     - The lane unit testbench ``tb/unit/lanes`` drives ``lane_window``, the
-       rule lane and the interpolator of every lane from a shared window,
-       group by group at steps 12, 8 and 10, and checks blocks and pixels
-       against the model at each delta and group parity (exists). Model tests
+     - The lane unit testbench ``tb/unit/lanes`` steps the group generator
+       ``lane_groups`` and drives ``lane_window``, the rule lane and the
+       interpolator of every lane from a shared window, group by group at
+       steps 12, 8 and 10. It checks each group entry, block and pixel
+       against the model at each delta and group parity, and fails on
+       lanes 1 and 2 of the odd groups when the offsets are kept constant
+       per mode (exists). Model tests
        of ``pixel.lane_groups`` in ``tests/test_mode3.py`` (planned). Cases
        ``mode3_drift``, ``mode3_lock_relock`` and every other ``mode3_*``
        case of ``tb/top/cases_mode3.cpp``, bit-exact at the CI geometry

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Writes lane group vectors: a shared window and four lanes per line, from model/pixel.py.
 
-Each line holds the step, the group's parity, the vertical phase v, the threshold
-and the shared window (four canonical rows of eight columns, 192 hex digits, row 3
-column 7 first). Four lane fields follow, each with the column offset, the mirror,
-u, the expected rule and interpolator pixels and a hash of the expected block.
+Each line holds the step, the group number in its output line, the window shift to
+the next group, the vertical phase v, the threshold and the shared window (four
+canonical rows of eight columns, 192 hex digits, row 3 column 7 first). Four lane
+fields follow, each with the column offset, the mirror, u, the expected rule and
+interpolator pixels and a hash of the expected block.
 """
 
 import argparse
@@ -96,8 +97,14 @@ def group_vectors(src, step, panel_width, panel_height, rng):
     if not np.array_equal(np.abs(delta).reshape(-1), u[:panel_width]):
         raise SystemExit("canonical_windows u disagrees with the lane deltas at step %d" % step)
 
+    # shift to the next group, also after the last group of the line
+    following, _ = pixel.phase(4 * np.arange(1, group_count + 1), step)
+    if not np.array_equal(following[:-1] - column[:-1], np.asarray(groups.shift)[1:]):
+        raise SystemExit("pixel.lane_groups shift disagrees with pixel.phase at step %d" % step)
+
     shape = (panel_height, group_count, LANES)
     return {
+        "shift": following - column,
         "windows": windows,
         "v": v.reshape(panel_height, panel_width)[:, 0],
         "T": T,
@@ -125,7 +132,8 @@ def write_vectors(out, step, vectors):
                 vectors["offset"][y, g, l], vectors["mirror"][y, g, l], vectors["u"][y, g, l],
                 vectors["rule"][y, g, l], vectors["interp"][y, g, l], vectors["hash"][y, g, l])
                 for l in range(LANES))
-            out.write("%x %x %x %03x %s %s\n" % (step, g % 2, vectors["v"][y], vectors["T"][y, g], window, lanes))
+            out.write("%x %x %x %x %03x %s %s\n" % (step, g, vectors["shift"][g], vectors["v"][y], vectors["T"][y, g],
+                                                 window, lanes))
     return panel_height * group_count
 
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # usage: tb/unit/lanes/run.sh [SEED]
-# LANES_RTL may name a copy of rtl/lanes, for example one with a planted fault.
+# LANES_RTL may name a copy of rtl/lanes, for example one with a planted fault, and
+# GROUPS_RTL a copy of rtl/core/lane_groups.v.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
 rtl=${LANES_RTL:-$root/rtl/lanes}
+groups_rtl=${GROUPS_RTL:-$root/rtl/core/lane_groups.v}
 out=$root/build/lanes/unit
 mkdir -p "$out"
 
@@ -38,13 +40,13 @@ for latencies in "8 9" "9 9"; do
     fi
 done
 
-# four lanes behind their window selects, group by group at steps 12, 8 and 10
+# four lanes behind their window selects and the group generator, group by group at steps 12, 8 and 10
 python3 "$root/tb/unit/lanes/gen_groups.py" --seed "$seed" "$out/groups.txt"
 build=$out/obj_groups
 verilator --cc --exe --build -j 2 -O2 -Wno-PROCASSINIT \
     --top-module window_lanes_tb -GLATENCY=11 \
     --Mdir "$build" -o window_lanes_sim \
-    "$rtl"/*.v "$root/tb/unit/lanes/window_lanes_tb.v" "$root/tb/unit/lanes/window_lanes_main.cpp" \
+    "$rtl"/*.v "$groups_rtl" "$root/tb/unit/lanes/window_lanes_tb.v" "$root/tb/unit/lanes/window_lanes_main.cpp" \
     > "$build.log" 2>&1 || { tail -n 20 "$build.log"; exit 1; }
 
 log=$build/run.log

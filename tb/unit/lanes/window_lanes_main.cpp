@@ -26,7 +26,9 @@ struct LaneVector {
 
 struct Group {
     unsigned step;
+    unsigned number;
     unsigned parity;
+    unsigned shift;
     unsigned v;
     unsigned threshold;
     uint32_t window[24];
@@ -40,6 +42,7 @@ struct Pending {
 
 struct Tally {
     uint64_t groups = 0;
+    uint64_t generator_failed = 0;
     uint64_t block_failed = 0;
     uint64_t rule_failed = 0;
     uint64_t interp_failed = 0;
@@ -58,16 +61,20 @@ static bool parse_hex(const std::string &text, uint64_t limit, uint64_t &value) 
 
 static bool parse_line(const std::string &line, Group &group) {
     std::istringstream fields(line);
-    std::string step, parity, v, threshold, window, extra;
-    if (!(fields >> step >> parity >> v >> threshold >> window) || window.size() != 192)
+    std::string step, number, shift, v, threshold, window, extra;
+    if (!(fields >> step >> number >> shift >> v >> threshold >> window) || window.size() != 192)
         return false;
     uint64_t value;
     if (!parse_hex(step, 16, value))
         return false;
     group.step = unsigned(value);
-    if (!parse_hex(parity, 1, value))
+    if (!parse_hex(number, 1023, value))
         return false;
-    group.parity = unsigned(value);
+    group.number = unsigned(value);
+    group.parity = group.number % 2;
+    if (!parse_hex(shift, 7, value))
+        return false;
+    group.shift = unsigned(value);
     if (!parse_hex(v, 8, value))
         return false;
     group.v = unsigned(value);
@@ -266,9 +273,6 @@ int main(int argc, char **argv) {
     auto scramble = [&]() {
         for (int word = 0; word < 24; word++)
             top->in_window[word] = random();
-        top->in_offsets = random() & 0xff;
-        top->in_mirrors = random() & 0xf;
-        top->in_u = random() & 0xffff;
         top->in_v = random() & 15;
         top->in_threshold = random() & 1023;
         top->in_tag = random();
@@ -276,27 +280,62 @@ int main(int argc, char **argv) {
 
     top->rst = 1;
     top->in_valid = 0;
+    top->in_start = 0;
+    top->in_advance = 0;
+    top->in_mode = 0;
     for (int count = 0; count < 4; count++) {
         scramble();
         edge();
     }
     top->rst = 0;
 
-    // one group per cycle with random bubbles, whose inputs are random
+    auto mode_of = [](unsigned step) { return step == 12 ? 1u : step == 8 ? 2u : step == 10 ? 3u : 0u; };
+
+    // the generator's group against the model's, before the group is sent
+    auto check_generator = [&](uint32_t index) {
+        const Group &group = groups[index];
+        for (unsigned lane = 0; lane < 4; lane++) {
+            const LaneVector &expected = group.lanes[lane];
+            unsigned offset = (top->group_offsets >> (2 * lane)) & 3;
+            unsigned mirror = (top->group_mirrors >> lane) & 1;
+            unsigned phase = (top->group_phases >> (4 * lane)) & 15;
+            Tally &tally = tallies[key_of(group, lane)];
+            if (offset != expected.offset || mirror != expected.mirror || phase != expected.u ||
+                top->group_shift != group.shift) {
+                tally.generator_failed++;
+                report("wrong group entry", index, lane,
+                       (group.shift << 12) | (expected.offset << 8) | (expected.mirror << 4) | expected.u,
+                       (unsigned(top->group_shift) << 12) | (offset << 8) | (mirror << 4) | phase);
+            } else {
+                tally.passed++;
+            }
+        }
+    };
+
+    // A line starts the generator in a cycle of its own, then one group per cycle with random
+    // bubbles, whose inputs are random. The generator steps only on a group sent.
     size_t next = 0;
+    bool started = false;
     while (next < groups.size() || !block_pending.empty() || !lane_pending.empty()) {
         scramble();
+        top->in_start = 0;
+        top->in_advance = 0;
         bool send = next < groups.size() && (random() % 8) != 0;
+        if (send && groups[next].number == 0 && !started) {
+            top->in_mode = mode_of(groups[next].step);
+            top->in_start = 1;
+            started = true;
+            send = false;
+        }
         top->in_valid = send;
         if (send) {
             const Group &group = groups[next];
+            started = false;
+            check_generator(uint32_t(next));
+            top->in_advance = 1;
             for (int word = 0; word < 24; word++)
                 top->in_window[word] = group.window[word];
-            unsigned offsets = 0, mirrors = 0, u = 0;
             for (unsigned lane = 0; lane < 4; lane++) {
-                offsets |= group.lanes[lane].offset << (2 * lane);
-                mirrors |= group.lanes[lane].mirror << lane;
-                u |= group.lanes[lane].u << (4 * lane);
                 Key key = key_of(group, lane);
                 tallies[key].groups++;
                 int delta = signed_delta(group.lanes[lane]);
@@ -307,9 +346,6 @@ int main(int argc, char **argv) {
                 }
                 deltas[key] = delta;
             }
-            top->in_offsets = offsets;
-            top->in_mirrors = mirrors;
-            top->in_u = u;
             top->in_v = group.v;
             top->in_threshold = group.threshold;
             top->in_tag = uint32_t(next);
@@ -359,14 +395,15 @@ int main(int argc, char **argv) {
         const Tally &tally = entry.second;
         unsigned step, parity, lane;
         std::tie(step, parity, lane) = entry.first;
-        printf("step %2u %s lane %u delta %+d: %llu groups, %llu block, %llu rule, %llu interpolator mismatches\n",
+        printf("step %2u %s lane %u delta %+d: %llu groups, %llu generator, %llu block, %llu rule, "
+               "%llu interpolator mismatches\n",
                step, parity ? "odd " : "even", lane, deltas[entry.first], (unsigned long long)tally.groups,
-               (unsigned long long)tally.block_failed, (unsigned long long)tally.rule_failed,
-               (unsigned long long)tally.interp_failed);
+               (unsigned long long)tally.generator_failed, (unsigned long long)tally.block_failed,
+               (unsigned long long)tally.rule_failed, (unsigned long long)tally.interp_failed);
         passed += tally.passed;
-        failed += tally.block_failed + tally.rule_failed + tally.interp_failed;
+        failed += tally.generator_failed + tally.block_failed + tally.rule_failed + tally.interp_failed;
     }
-    printf("lane_window and lanes, latency %u: %llu passed, %llu failed\n", latency,
+    printf("lane_groups, lane_window and lanes, latency %u: %llu passed, %llu failed\n", latency,
            (unsigned long long)passed, (unsigned long long)failed);
     printf("%llu passed, %llu failed\n", (unsigned long long)passed, (unsigned long long)failed);
     return failed == 0 ? 0 : 1;

@@ -5,12 +5,16 @@ module window_lanes_tb #(
     input  wire          rst,
     input  wire          in_valid,
     input  wire [767:0]  in_window,
-    input  wire [7:0]    in_offsets,
-    input  wire [3:0]    in_mirrors,
-    input  wire [15:0]   in_u,
+    input  wire [1:0]    in_mode,
+    input  wire          in_start,
+    input  wire          in_advance,
     input  wire [3:0]    in_v,
     input  wire [9:0]    in_threshold,
     input  wire [31:0]   in_tag,
+    output wire [2:0]    group_shift,
+    output wire [7:0]    group_offsets,
+    output wire [3:0]    group_mirrors,
+    output wire [15:0]   group_phases,
     output wire          block_valid,
     output wire [1535:0] blocks,
     output wire [31:0]   block_tag,
@@ -21,6 +25,18 @@ module window_lanes_tb #(
     output wire [95:0]   interp_pixels,
     output wire [127:0]  interp_tags
 );
+
+    // the group generator holds the group being sent and steps on each one sent
+    lane_groups groups (
+        .clk          (clk),
+        .mode         (in_mode),
+        .start        (in_start),
+        .advance      (in_advance),
+        .window_shift (group_shift),
+        .lane_offsets (group_offsets),
+        .lane_mirrors (group_mirrors),
+        .lane_phases  (group_phases)
+    );
 
     // the select goes in one cycle ahead of the window, the block follows one cycle later
     reg [767:0] window = 768'd0;
@@ -34,7 +50,7 @@ module window_lanes_tb #(
         window      <= in_window;
         valid_1     <= in_valid;
         valid_2     <= valid_1;
-        u_1         <= in_u;
+        u_1         <= group_phases;
         u_2         <= u_1;
         v_1         <= in_v;
         v_2         <= v_1;
@@ -56,8 +72,8 @@ module window_lanes_tb #(
         for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
             lane_window #(.LANE(lane)) select (
                 .clk           (clk),
-                .select_offset (in_offsets[2*lane +: 2]),
-                .select_mirror (in_mirrors[lane]),
+                .select_offset (group_offsets[2*lane +: 2]),
+                .select_mirror (group_mirrors[lane]),
                 .window        (window),
                 .block         (blocks[384*lane +: 384])
             );
