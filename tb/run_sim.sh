@@ -43,7 +43,7 @@ if [ ${#selected[@]} -eq 0 ] && [ $quick -eq 0 ]; then
     fi
 fi
 
-# model frames: the plain scene in both modes, and for mode 1 the same scene
+# model frames: the plain scene in every mode, and for mode 1 the same scene
 # with a gamma table and with the table and an OSD window
 model=$out/model
 mkdir -p "$model"
@@ -58,7 +58,7 @@ json.dump(lut, open(sys.argv[2] + "/ci_mixed_lut.json", "w"))
 json.dump(osd, open(sys.argv[2] + "/ci_mixed_osd.json", "w"))
 PY
 model_ok=1
-runs=("1 tests/cases/ci_mixed.json m1" "2 tests/cases/ci_mixed.json m2"
+runs=("1 tests/cases/ci_mixed.json m1" "2 tests/cases/ci_mixed.json m2" "3 tests/cases/ci_mixed.json m3"
       "1 $model/ci_mixed_lut.json m1lut" "1 $model/ci_mixed_osd.json m1osd")
 for run in "${runs[@]}"; do
     set -- $run
@@ -67,9 +67,20 @@ for run in "${runs[@]}"; do
         > "$model/$3.log" 2>&1; echo $? > "$model/$3.status" ) &
 done
 wait
+# without mode-3 frames the other cases still run, and every case that
+# needs them fails for want of its model
+mode3_model=1
 for run in "${runs[@]}"; do
     set -- $run
-    [ "$(cat "$model/$3.status" 2>/dev/null)" = 0 ] || { model_ok=0; echo "FAIL model $3"; tail -n 5 "$model/$3.log"; }
+    [ "$(cat "$model/$3.status" 2>/dev/null)" = 0 ] && continue
+    echo "FAIL model $3"
+    tail -n 5 "$model/$3.log"
+    if [ "$3" = m3 ]; then
+        failed=$((failed + 1))
+        mode3_model=0
+    else
+        model_ok=0
+    fi
 done
 if [ $model_ok -eq 0 ]; then
     echo "$passed passed, $((failed + 1)) failed"
@@ -124,15 +135,17 @@ run_case() {
         echo skipped > "$dir/status"
         return
     fi
+    local extra=()
+    [ "$mode3_model" = 1 ] && extra=(--model 3="$model/m3")
     "$build/tb_top" "$name" --out "$dir" \
         --model 1="$model/m1" --model 2="$model/m2" --model 1lut="$model/m1lut" --model 1osd="$model/m1osd" \
-        > "$dir/log" 2>&1
+        "${extra[@]}" > "$dir/log" 2>&1
     local status=$?
     echo $status > "$dir/status"
     [ $status -eq 0 ] || touch "$out/cases/stop"
 }
 export -f run_case
-export out build model fail_fast
+export out build model fail_fast mode3_model
 mkdir -p "$out/cases"
 rm -f "$out/cases/stop"
 

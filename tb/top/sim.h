@@ -924,7 +924,9 @@ public:
         return Time(double(timing.total_clocks) * timing.total_lines * source.clock.period_s() * FS_PER_S);
     }
 
-    // startup and common checks
+    // startup and common checks; mode is a timing code of source_model.h
+    Time source_start = 11 * FS_PER_NS;
+
     bool start(int mode, double source_offset_ppm, double drift_ppm) {
         source.images.clear();
         source.stamps.clear();
@@ -939,10 +941,12 @@ public:
                      std::to_string(entry.second->sources[0].width) + " pixels wide, the testbench geometry " +
                      std::to_string(mode_timing(entry.first).width));
         }
+        if (!model_of_mode.count(mode_timing(mode).mode))
+            fail("no model output for mode " + std::to_string(mode_timing(mode).mode));
         if (!failures.empty())
             return false;
-        source.setup(mode, SOURCE_HZ, source_offset_ppm, drift_ppm, 0.9e-3);
-        source.clock.start(Time(11 * FS_PER_NS));
+        source.setup(mode, mode_timing(mode).clock_hz, source_offset_ppm, drift_ppm, 0.9e-3);
+        source.clock.start(source_start);
         pending_reset_level = 1;
         top->src_de = source.de;
         top->src_hs = source.hs;
@@ -958,7 +962,7 @@ public:
         if (!run_until([&] { return rx.words_decoded > 100; }, link_wait, "the panel link to start"))
             return false;
         rx.clock_required = true;
-        if (!run_until([&] { return frames_new >= 1; }, 12 * source_frame(), "the first source frame on the panel"))
+        if (!run_until([&] { return frames_new >= 1; }, 12 * source_frame() + source_start, "the first source frame on the panel"))
             return false;
         return true;
     }

@@ -16,22 +16,43 @@ struct ModeTiming {
     int vs_end;
     int pixels_per_clock;
     int width;
+    double clock_hz;
 };
+
+// Timings that the test source can send. Codes 1 to 3 are the modes. The two
+// CVT timings of 1600x900 carry the mode-3 pixels, and only the reduced
+// blanking one is a variant of mode 3 that the design must show.
+constexpr int TIMING_CVT_REDUCED = 4;
+constexpr int TIMING_CVT_NORMAL = 5;
 
 // CI geometry (microarchitecture, Geometry). Sync positions are not given
 // there, so they follow the production proportions: front porch, sync,
-// back porch, with VS starting at the HS edge of its first line.
-inline const ModeTiming& ci_timing(int mode) {
-    static const ModeTiming mode1 = {1, 72, 48, 110, 54, 52, 60, 56, 59, 2, 96};
-    static const ModeTiming mode2 = {2, 108, 64, 73, 36, 70, 80, 38, 41, 1, 64};
-    return mode == 1 ? mode1 : mode2;
+// back porch, with VS starting at the HS edge of its first line. The CI
+// normal-blanking total is 80 clocks, not the production proportion of 75,
+// because 75 lies within the line window of CI mode 1 (72).
+inline const ModeTiming& ci_timing(int timing) {
+    static const ModeTiming rows[] = {
+        {1, 72, 48, 110, 54, 52, 60, 56, 59, 2, 96, 74.25e6},
+        {2, 108, 64, 73, 36, 70, 80, 38, 41, 1, 64, 74.25e6},
+        {3, 64, 40, 90, 45, 43, 53, 46, 49, 2, 80, 54.0e6},
+        {3, 62, 40, 84, 45, 44, 48, 48, 53, 2, 80, 48.875e6},
+        {3, 80, 40, 79, 45, 46, 66, 48, 53, 2, 80, 59.125e6},
+    };
+    return rows[timing - 1];
 }
 
-// CEA-861 1080p60 and 720p60, horizontal figures in source clocks
-inline const ModeTiming& full_timing(int mode) {
-    static const ModeTiming mode1 = {1, 1100, 960, 1125, 1080, 1004, 1026, 1084, 1089, 2, 1920};
-    static const ModeTiming mode2 = {2, 1650, 1280, 750, 720, 1390, 1430, 725, 730, 1, 1280};
-    return mode == 1 ? mode1 : mode2;
+// CEA-861 1080p60 and 720p60, VESA DMT 1600x900 reduced blanking, and CVT
+// 1600x900 with reduced and normal blanking; horizontal figures in source
+// clocks, pairs at 1080p and 1600x900
+inline const ModeTiming& full_timing(int timing) {
+    static const ModeTiming rows[] = {
+        {1, 1100, 960, 1125, 1080, 1004, 1026, 1084, 1089, 2, 1920, 74.25e6},
+        {2, 1650, 1280, 750, 720, 1390, 1430, 725, 730, 1, 1280, 74.25e6},
+        {3, 900, 800, 1000, 900, 812, 852, 901, 904, 2, 1600, 54.0e6},
+        {3, 880, 800, 926, 900, 824, 840, 903, 908, 2, 1600, 48.875e6},
+        {3, 1056, 800, 934, 900, 844, 928, 903, 908, 2, 1600, 59.125e6},
+    };
+    return rows[timing - 1];
 }
 
 // panel figures in link clocks, taken from the build at run time
@@ -109,13 +130,16 @@ public:
     bool pixel_in_cycle = false;
     Time last_sample = 0;
 
+    // first line sent, VS when negative
+    int start_line = -1;
+
     void setup(int mode, double frequency_hz, double offset_ppm, double drift_ppm, double drift_period_s) {
         timing = &mode_timing(mode);
         clock.nominal_hz = frequency_hz;
         clock.offset_ppm = offset_ppm;
         clock.drift_ppm = drift_ppm;
         clock.drift_period_s = drift_period_s;
-        line = timing->vs_start;
+        line = start_line >= 0 ? start_line : timing->vs_start;
         column = 0;
         drive();
     }
@@ -273,6 +297,7 @@ private:
             if (pending_mode) {
                 interrupt(now);
                 timing = &mode_timing(pending_mode);
+                clock.nominal_hz = timing->clock_hz;
                 pending_mode = 0;
                 line = 0;
                 resumed_at = now;

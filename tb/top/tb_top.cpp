@@ -22,9 +22,9 @@ enum class Loss { clock, syncs, vs };
 
 // with VS alone stopped, HS and DE keep running, so only the frame line count
 // can reveal the loss, which counts from the first missed VS
-void case_loss(Sim& sim, Loss loss) {
+void case_loss(Sim& sim, Loss loss, int mode = 1) {
     drift_clocks(sim);
-    if (!sim.start(1, 120, 30))
+    if (!sim.start(mode, 120, 30))
         return;
     if (!sim.wait_new_frames(3, "steady display"))
         return;
@@ -83,10 +83,10 @@ void case_mode_change(Sim& sim) {
 
 // soft reset of one domain in mid-traffic, with a pixel or an spi access in
 // the first cycle after it is released
-void case_soft_reset(Sim& sim, int domain) {
+void case_soft_reset(Sim& sim, int domain, int mode = 1) {
     static const char* names[4] = {"src", "core", "mem", "pnl"};
     drift_clocks(sim);
-    if (!sim.start(1, 60, 30))
+    if (!sim.start(mode, 60, 30))
         return;
     if (!sim.wait_new_frames(3, "steady display"))
         return;
@@ -428,6 +428,14 @@ std::map<std::string, CaseFunction> all_cases() {
     cases["line_short"] = [](Sim& sim) { case_line_fault(sim, SourceModel::LineFault::short_de); };
     cases["line_long"] = [](Sim& sim) { case_line_fault(sim, SourceModel::LineFault::long_de); };
     cases["line_missing"] = [](Sim& sim) { case_line_fault(sim, SourceModel::LineFault::missing_de); };
+    cases["mode3_drift"] = [](Sim& sim) { case_mode_drift(sim, 3, 50000, 30); };
+    cases["mode3_loss_clock_stop"] = [](Sim& sim) { case_loss(sim, Loss::clock, 3); };
+    cases["mode3_loss_sync_stop"] = [](Sim& sim) { case_loss(sim, Loss::syncs, 3); };
+    cases["mode3_loss_vs_stop"] = [](Sim& sim) { case_loss(sim, Loss::vs, 3); };
+    cases["mode3_reset_src"] = [](Sim& sim) { case_soft_reset(sim, 0, 3); };
+    cases["mode3_reset_core"] = [](Sim& sim) { case_soft_reset(sim, 1, 3); };
+    cases["mode3_reset_mem"] = [](Sim& sim) { case_soft_reset(sim, 2, 3); };
+    cases["mode3_reset_pnl"] = [](Sim& sim) { case_soft_reset(sim, 3, 3); };
     for (const auto& entry : registered_cases())
         cases[entry.first] = entry.second;
     if (FULL_BUILD)
@@ -512,6 +520,8 @@ int main(int argc, char** argv) {
         Sim sim(options);
         sim.model_of_mode[1] = &models["1"];
         sim.model_of_mode[2] = &models["2"];
+        if (models.count("3"))
+            sim.model_of_mode[3] = &models["3"];
         if (models.count("1lut") && models.count("1osd")) {
             sim.alternatives.push_back(&models["1lut"]);
             sim.alternatives.push_back(&models["1osd"]);
