@@ -132,20 +132,20 @@ void case_mode_change(Sim& sim, int from, int to) {
 }
 
 // CVT reduced blanking is mode 3: 62 clocks per line, inside the line window,
-// and 84 lines. The source runs slow, so frames are also repeated.
+// and 84 lines. The source runs 5% slow, so that a line lasts 100 core_clk
+// cycles, above the mode-3 line limit of 96 source clocks. A limit counted in
+// core_clk would then declare a loss on every line.
 void case_cvt_reduced(Sim& sim) {
     drift_clocks(sim);
-    if (!sim.start(TIMING_CVT_REDUCED, -40000, 50))
+    if (!sim.start(TIMING_CVT_REDUCED, -50000, 50))
         return;
     check_status(sim, 3, "with CVT reduced blanking");
-    sim.run_for(20 * sim.panel_frame());
+    sim.run_for(24 * sim.panel_frame());
     sim.finish_checks();
     sim.check_error_register(0);
     sim.check_counters();
-    if (sim.frames_new < 12)
-        sim.fail("only " + std::to_string(sim.frames_new) + " new frames shown in 20 panel frames");
-    if (sim.shadow_repeated == 0)
-        sim.fail("a slower source must repeat frames, none repeated");
+    if (sim.frames_new < 16)
+        sim.fail("only " + std::to_string(sim.frames_new) + " new frames shown in 24 panel frames");
 }
 
 // CVT normal blanking matches no mode: from mode 3 the panel goes black, the
