@@ -919,9 +919,11 @@ public:
         dump(frame, model->black);
     }
 
+    // at the mode's own clock, which the source may have left since
     Time source_frame_of(int mode) const {
         const ModeTiming& timing = mode_timing(mode);
-        return Time(double(timing.total_clocks) * timing.total_lines * source.clock.period_s() * FS_PER_S);
+        double period_s = source.clock.period_s() * source.clock.nominal_hz / timing.clock_hz;
+        return Time(double(timing.total_clocks) * timing.total_lines * period_s * FS_PER_S);
     }
 
     // startup and common checks; mode is a timing code of source_model.h
@@ -1025,17 +1027,24 @@ public:
             fail("ERROR register 0x" + hex(error[0]) + ": underflow or overflow bits set");
     }
 
+    // an event during the spi read may or may not be counted in the value read
     void check_counters() {
+        long long before[3] = {shadow_frames_in, shadow_dropped, shadow_repeated};
         auto counters = spi_read(REG_FRAMES_IN, 3);
+        long long after[3] = {shadow_frames_in, shadow_dropped, shadow_repeated};
         note("FRAMES_IN " + std::to_string(counters[0]) + ", FRAMES_DROPPED " + std::to_string(counters[1]) +
              ", FRAMES_REPEATED " + std::to_string(counters[2]) + "; buffer rule gives " + std::to_string(shadow_frames_in) +
              ", " + std::to_string(shadow_dropped) + ", " + std::to_string(shadow_repeated));
-        if (counters[0] != uint16_t(shadow_frames_in))
-            fail("FRAMES_IN " + std::to_string(counters[0]) + ", the buffer rule counted " + std::to_string(shadow_frames_in));
-        if (counters[1] != uint16_t(shadow_dropped))
-            fail("FRAMES_DROPPED " + std::to_string(counters[1]) + ", the buffer rule counted " + std::to_string(shadow_dropped));
-        if (counters[2] != uint16_t(shadow_repeated))
-            fail("FRAMES_REPEATED " + std::to_string(counters[2]) + ", the buffer rule counted " + std::to_string(shadow_repeated));
+        static const char* names[3] = {"FRAMES_IN", "FRAMES_DROPPED", "FRAMES_REPEATED"};
+        for (int index = 0; index < 3; index++) {
+            bool counted = false;
+            for (long long value = before[index]; value <= after[index]; value++)
+                counted |= counters[index] == uint16_t(value);
+            if (!counted)
+                fail(std::string(names[index]) + " " + std::to_string(counters[index]) + ", the buffer rule counted " +
+                     std::to_string(before[index]) +
+                     (after[index] != before[index] ? " to " + std::to_string(after[index]) + " during the read" : std::string()));
+        }
     }
 
     static std::string hex(unsigned value) {
@@ -1204,9 +1213,10 @@ inline void check_loss_sequence(Sim& sim, Time lost_at, const std::string& what)
         sim.fail(what + ": the source never sent a stable VS after returning");
         return;
     }
+    // the last whole frame may still be shown after the stable VS, but before black
     Time relock = NEVER;
     for (const auto& entry : sim.shown)
-        if (entry.first > stable_vs && entry.second >= 0 && entry.second != last_before) {
+        if (entry.first > stable_vs && entry.first > first_black && entry.second >= 0 && entry.second != last_before) {
             relock = entry.first;
             break;
         }

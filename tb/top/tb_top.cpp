@@ -100,8 +100,12 @@ void case_soft_reset(Sim& sim, int domain, int mode = 1) {
         return;
     Time line_start = sim.now;
     Time target = line_start + sim.source_frame() + Time(4 * clock_s * FS_PER_S);
+    // The src reset is released 3.05 us after the end of the write (256
+    // core_clk cycles from its last bits), so the write ends that much earlier
+    // to put the release, not the assertion, in the middle of the active line.
+    if (domain == 0)
+        target += Time(timing.active_clocks / 2 * clock_s * FS_PER_S) - Time(3.05 * FS_PER_US);
     sim.run_for(target - write_length - sim.now);
-    (void)timing;
 
     bool spi_at_release = false;
     uint16_t id_after_release = 0;
