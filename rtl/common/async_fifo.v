@@ -39,9 +39,8 @@ module async_fifo #(
     function [ADDR_BITS:0] gray_to_bin(input [ADDR_BITS:0] gray);
         integer i;
         begin
-            gray_to_bin[ADDR_BITS] = gray[ADDR_BITS];
-            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
-                gray_to_bin[i] = gray_to_bin[i+1] ^ gray[i];
+            for (i = 0; i <= ADDR_BITS; i = i + 1)
+                gray_to_bin[i] = ^(gray >> i);
         end
     endfunction
 
@@ -49,22 +48,32 @@ module async_fifo #(
     sync_bits #(.WIDTH(ADDR_BITS + 1)) wr_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_at_rd));
 
     // write side
-    reg wr_block = 1'b0;
+    // Full is registered from the Gray pointers that wr_gray and the
+    // synchronized read pointer hold after the same edge (a distance of DEPTH
+    // inverts the two top Gray bits), so it equals the binary compare of
+    // wr_bin and rd_bin_at_wr in every cycle, and only wr_en and one gate lie
+    // between it and the RAM.
     reg  [ADDR_BITS:0] rd_bin_at_wr = 0;
+    reg  [ADDR_BITS:0] wr_gray_plus_one = 1;
+    reg                full = 1'b0;
     wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
+    wire [ADDR_BITS:0] wr_bin_plus_two = wr_bin_next + 1'b1;
+    wire               wr_push = wr_en && !full;
+    wire [ADDR_BITS:0] wr_gray_after = wr_push ? wr_gray_plus_one : wr_gray;
     always @(posedge wr_clk) begin
-        wr_block     <= wr_rst;
         rd_bin_at_wr <= gray_to_bin(rd_gray_at_wr);
+        full         <= wr_rst || (wr_gray_after == {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1],
+                                                      rd_gray_at_wr[ADDR_BITS-2:0]});
     end
     assign wr_level = wr_bin - rd_bin_at_wr;
-    assign wr_full = wr_block || (wr_bin == {~rd_bin_at_wr[ADDR_BITS], rd_bin_at_wr[ADDR_BITS-1:0]});
-    wire wr_push = wr_en && !wr_full;
+    assign wr_full = full;
 
     always @(posedge wr_clk) begin
         if (wr_push) begin
             storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
             wr_bin  <= wr_bin_next;
-            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+            wr_gray <= wr_gray_plus_one;
+            wr_gray_plus_one <= wr_bin_plus_two ^ (wr_bin_plus_two >> 1);
         end
     end
 
