@@ -59,11 +59,12 @@ module async_fifo #(
     wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
     wire [ADDR_BITS:0] wr_bin_plus_two = wr_bin_next + 1'b1;
     wire               wr_push = wr_en && !full;
-    wire [ADDR_BITS:0] wr_gray_after = wr_push ? wr_gray_plus_one : wr_gray;
+    wire [ADDR_BITS:0] full_gray = {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1], rd_gray_at_wr[ADDR_BITS-2:0]};
+    wire               full_if_push = wr_gray_plus_one == full_gray;
+    wire               full_if_hold = wr_gray == full_gray;
     always @(posedge wr_clk) begin
         rd_bin_at_wr <= gray_to_bin(rd_gray_at_wr);
-        full         <= wr_rst || (wr_gray_after == {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1],
-                                                      rd_gray_at_wr[ADDR_BITS-2:0]});
+        full         <= wr_rst || (wr_push ? full_if_push : full_if_hold);
     end
     assign wr_level = wr_bin - rd_bin_at_wr;
     assign wr_full = full;
