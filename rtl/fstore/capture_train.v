@@ -112,7 +112,9 @@ module capture_train #(
     localparam [STATES-1:0] ONE = {{(STATES-1){1'b0}}, 1'b1};
 
     reg [STATES-1:0] state = ONE << S_WAIT_INIT;
-    reg [STATES-1:0] return_state = ONE << S_WAIT_INIT;
+    // one bit, set by a call and cleared by its return
+    reg [STATES-1:0] return_state = {STATES{1'b0}};
+    reg              state_none = 1'b0;
     reg        tracking = 1'b0;
 
     // The phase is not reset with the domain, because the PLL keeps its
@@ -130,14 +132,16 @@ module capture_train #(
 
     // phase steps: count, direction, pulse and settle timer
     reg [5:0]  steps_left = 6'd0;
+    reg        steps_zero = 1'b1;
     reg        step_later = 1'b0;
     reg [7:0]  step_timer = 8'd0;
 
     // read test: per candidate latency, lanes that matched on every read
     reg [1:0]  reads_done = 2'd0;
     reg [1:0]  bank_next = 2'd0;
-    reg [5:0]  since_issue = 6'd0;
-    reg        counting = 1'b0;
+    // cycles since a training read issued, one-hot: bit k is set k cycles
+    // after the issue, from 2 to LAST_CHECK
+    reg [LAST_CHECK:2] elapsed = {(LAST_CHECK-1){1'b0}};
     reg [LANES*CANDIDATES-1:0] candidate_pass = {(LANES*CANDIDATES){1'b1}};
 
     // phase sweep map, candidate-major, shifted out for the longest run
@@ -176,6 +180,7 @@ module capture_train #(
     reg        track_pending = 1'b0;
     reg        follow_step = 1'b0;
     reg [2:0]  hold_wait = 3'd0;
+    reg        hold_over = 1'b0;
 
     integer lane;
     integer candidate;
@@ -235,26 +240,47 @@ module capture_train #(
     // Results at the chosen latency, gathered beside candidate_pass so that
     // no latency select lies in front of the decisions that use them.
     reg [11:0] chosen_pass = 12'hfff;
-    reg [5:0]  chosen_check = FIRST_CHECK;
+    reg        chosen_due = 1'b0;
+
+    // the check of the chosen latency in the next cycle
+    wire [CANDIDATES-1:0] checks_next = elapsed[FIRST_CHECK - 1 +: CANDIDATES];
 
     always @(posedge clk)
-        chosen_check <= FIRST_CHECK + {3'd0, chosen_candidate};
+        chosen_due <= !train_read_issued && checks_next[chosen_candidate];
 
     wire [5:0] phase_later = (phase == 6'd47) ? 6'd0 : phase + 6'd1;
     wire [5:0] phase_earlier = (phase == 6'd0) ? 6'd47 : phase - 6'd1;
 
-    // shortest way to the fixed phase
+    // shortest way to the fixed phase, registered, because the phase only
+    // changes in phase steps long before
     wire [5:0] fixed_ahead = (FIXED_PHASE[5:0] >= phase) ? FIXED_PHASE[5:0] - phase : FIXED_PHASE[5:0] + 6'd48 - phase;
+    reg        fixed_later = 1'b0;
+    reg [5:0]  fixed_steps = 6'd0;
+    reg        fixed_zero = 1'b0;
 
-    // lanes near either end of their range, for the phase follow
-    reg [11:0] near_low;
-    reg [11:0] near_high;
+    always @(posedge clk) begin
+        fixed_later <= fixed_ahead <= 6'd24;
+        fixed_steps <= (fixed_ahead <= 6'd24) ? fixed_ahead : 6'd48 - fixed_ahead;
+        fixed_zero  <= fixed_ahead == 6'd0;
+    end
+
+    // Lanes near either end of their range, for the phase follow, kept with
+    // the taps. The flags for a tap one lower and one higher are registered
+    // ahead, because a tap never moves in the cycle before a tap move.
+    reg [11:0] near_low = 12'hfff;
+    reg [11:0] near_high = 12'd0;
+    reg [11:0] low_after_down = 12'd0;
+    reg [11:0] low_after_up = 12'd0;
+    reg [11:0] high_after_down = 12'd0;
+    reg [11:0] high_after_up = 12'd0;
     integer near_lane;
 
-    always @(*)
+    always @(posedge clk)
         for (near_lane = 0; near_lane < LANES; near_lane = near_lane + 1) begin
-            near_low[near_lane] = tap[near_lane] < PROBE[6:0];
-            near_high[near_lane] = tap[near_lane] > 7'd127 - PROBE[6:0];
+            low_after_down[near_lane]  <= tap[near_lane] - 7'd1 < PROBE[6:0];
+            low_after_up[near_lane]    <= tap[near_lane] + 7'd1 < PROBE[6:0];
+            high_after_down[near_lane] <= tap[near_lane] - 7'd1 > 7'd127 - PROBE[6:0];
+            high_after_up[near_lane]   <= tap[near_lane] + 7'd1 > 7'd127 - PROBE[6:0];
         end
 
     // Decisions precomputed a cycle ahead. Their inputs are settled at
@@ -266,8 +292,14 @@ module capture_train #(
     reg [11:0] tap_lower = 12'd0;
     reg [11:0] tap_higher = 12'd0;
     reg [3:0]  move_count = 4'd0;
-    reg [11:0] moved_lanes = 12'd0;
+    reg [2:0]  moved_groups [0:2];
     reg        lane_lost = 1'b0;
+    reg        sweep_last = 1'b0;
+    reg        sweep_end = 1'b0;
+    reg        last_read = 1'b0;
+    reg [3:0]  moving_groups = 4'd0;
+    reg [11:0] center_low = 12'd0;
+    reg [11:0] center_high = 12'd0;
     reg [6:0]  probe_below [0:LANES-1];
     reg [6:0]  probe_above [0:LANES-1];
     reg [7:0]  center_sum [0:LANES-1];
@@ -276,7 +308,9 @@ module capture_train #(
     reg [6:0]  sweep_next = 7'd1;
     integer ahead;
 
-    initial
+    initial begin
+        for (ahead = 0; ahead < 3; ahead = ahead + 1)
+            moved_groups[ahead] = 3'd0;
         for (ahead = 0; ahead < LANES; ahead = ahead + 1) begin
             probe_below[ahead] = 7'd0;
             probe_above[ahead] = 7'd0;
@@ -284,14 +318,29 @@ module capture_train #(
             decide_target[ahead] = 7'd0;
             follow_target[ahead] = 7'd0;
         end
+    end
 
     always @(posedge clk) begin
         any_near_low  <= near_low != 12'd0;
         any_near_high <= near_high != 12'd0;
-        moved_lanes   <= (pass_low & ~pass_high) | (pass_high & ~pass_low);
-        move_count    <= count_ones(moved_lanes);
+        for (ahead = 0; ahead < 3; ahead = ahead + 1)
+            moved_groups[ahead] <= ones_of_four(pass_low[4*ahead +: 4] ^ pass_high[4*ahead +: 4]);
+        move_count    <= {1'b0, moved_groups[0]} + {1'b0, moved_groups[1]} + {1'b0, moved_groups[2]};
         lane_lost     <= (pass_center | pass_low | pass_high) != 12'hfff;
         sweep_next    <= sweep_tap + 7'd1;
+        sweep_last    <= sweep_step == 6'd47;
+        sweep_end     <= sweep_tap == 7'd127;
+        last_read     <= reads_done == READS[1:0] - 2'd1;
+        moving_groups <= 4'd0;
+        window_short  <= 1'b0;
+        for (ahead = 0; ahead < LANES; ahead = ahead + 1) begin
+            if (tap[ahead] != target[ahead])
+                moving_groups[ahead / 3] <= 1'b1;
+            if (lane_best[ahead] < MIN_WINDOW[7:0])
+                window_short <= 1'b1;
+            center_low[ahead]  <= {1'b0, lane_best_start[ahead]} + {1'b0, lane_best[ahead][7:1]} < {1'b0, TAP_MARGIN[6:0]};
+            center_high[ahead] <= {1'b0, lane_best_start[ahead]} + {1'b0, lane_best[ahead][7:1]} > 8'd127 - TAP_MARGIN[7:0];
+        end
         for (ahead = 0; ahead < LANES; ahead = ahead + 1) begin
             lane_longer[ahead]   <= lane_run[ahead] >= lane_best[ahead];
             lane_run_zero[ahead] <= lane_run[ahead] == 8'd0;
@@ -318,23 +367,30 @@ module capture_train #(
         end
     end
 
-    // lanes with most matches at each candidate, for the fixed setting
-    function [3:0] count_ones(input [11:0] bits);
-        integer i;
-        begin
-            count_ones = 4'd0;
-            for (i = 0; i < LANES; i = i + 1)
-                count_ones = count_ones + {3'd0, bits[i]};
-        end
+    function [2:0] ones_of_four(input [3:0] bits);
+        ones_of_four = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
     endfunction
 
+    // lanes with most matches at each candidate, for the fixed setting. The
+    // group counts run every cycle. The candidate at the bottom is settled
+    // a cycle before the state that counts it.
     reg [3:0] fixed_best_count = 4'd0;
     reg [3:0] fixed_count = 4'd0;
+    reg [2:0] fixed_groups [0:2];
     reg       fixed_better = 1'b0;
     reg [1:0] fixed_step = 2'd0;
+    integer group;
 
-    always @(posedge clk)
+    initial
+        for (group = 0; group < 3; group = group + 1)
+            fixed_groups[group] = 3'd0;
+
+    always @(posedge clk) begin
         fixed_better <= fixed_count > fixed_best_count;
+        for (group = 0; group < 3; group = group + 1)
+            fixed_groups[group] <= ones_of_four(candidate_pass[4*group +: 4]);
+        state_none <= state == {STATES{1'b0}};
+    end
     reg [2:0] fixed_scan = 3'd0;
 
     always @(posedge clk) begin
@@ -343,9 +399,12 @@ module capture_train #(
         report_update <= 1'b0;
         failed <= 1'b0;
 
+        // Every state names its successor, itself too, so that a state bit
+        // only depends on the transitions into it.
         (* parallel_case *)
         case (1'b1)
             state[S_WAIT_INIT]: begin
+                state <= ONE << S_WAIT_INIT;
                 if (initialized)
                     state <= ONE << S_START;
             end
@@ -364,8 +423,11 @@ module capture_train #(
             end
 
             state[S_LOAD]: begin
+                state <= ONE << S_LOAD;
                 for (lane = 0; lane < LANES; lane = lane + 1) begin
                     tap[lane] <= 7'd0;
+                    near_low[lane]  <= 7'd0 < PROBE[6:0];
+                    near_high[lane] <= 7'd0 > 7'd127 - PROBE[6:0];
                     target[lane] <= 7'd0;
                 end
                 step_timer <= step_timer + 8'd1;
@@ -378,6 +440,7 @@ module capture_train #(
             end
 
             state[S_ALIGN]: begin
+                state <= ONE << S_ALIGN;
                 step_timer <= step_timer + 8'd1;
                 if (step_timer == 8'd31) begin
                     step_timer <= 8'd0;
@@ -394,6 +457,7 @@ module capture_train #(
             end
 
             state[S_WRITE_WAIT]: begin
+                state <= ONE << S_WRITE_WAIT;
                 if (train_taken) begin
                     train_valid <= 1'b0;
                     bank_next   <= bank_next + 2'd1;
@@ -407,14 +471,15 @@ module capture_train #(
             // fixed setting: phase FIXED_PHASE, taps 0, the latency that
             // matches most lanes
             state[S_FIXED_PHASE]: begin
-                step_later   <= fixed_ahead <= 6'd24;
-                steps_left   <= (fixed_ahead <= 6'd24) ? fixed_ahead : 6'd48 - fixed_ahead;
-                return_state <= ONE << S_FIXED_TEST;
+                step_later   <= fixed_later;
+                steps_left   <= fixed_steps;
+                steps_zero   <= fixed_zero;
+                return_state[S_FIXED_TEST] <= 1'b1;
                 state        <= ONE << S_STEP;
             end
 
             state[S_FIXED_TEST]: begin
-                return_state <= ONE << S_FIXED_PICK;
+                return_state[S_FIXED_PICK] <= 1'b1;
                 fixed_scan   <= 3'd0;
                 fixed_step   <= 2'd0;
                 fixed_best_count <= 4'd0;
@@ -424,10 +489,11 @@ module capture_train #(
 
             // three cycles per candidate: count, compare, keep the best
             state[S_FIXED_PICK]: begin
+                state <= ONE << S_FIXED_PICK;
                 fixed_step <= (fixed_step == 2'd2) ? 2'd0 : fixed_step + 2'd1;
                 if (fixed_step == 2'd0) begin
                     candidate_pass <= candidate_pass >> LANES;
-                    fixed_count    <= count_ones(candidate_pass[LANES-1:0]);
+                    fixed_count    <= {1'b0, fixed_groups[0]} + {1'b0, fixed_groups[1]} + {1'b0, fixed_groups[2]};
                 end
                 if (fixed_step == 2'd2) begin
                     if (fixed_better) begin
@@ -445,12 +511,12 @@ module capture_train #(
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     target[lane] <= TAP_START[6:0];
                 sweep_step   <= 6'd0;
-                return_state <= ONE << S_SWEEP_TEST;
+                return_state[S_SWEEP_TEST] <= 1'b1;
                 state        <= ONE << S_MOVE;
             end
 
             state[S_SWEEP_TEST]: begin
-                return_state <= ONE << S_SWEEP_NEXT;
+                return_state[S_SWEEP_NEXT] <= 1'b1;
                 state        <= ONE << S_TEST;
             end
 
@@ -458,8 +524,11 @@ module capture_train #(
                 for (candidate = 0; candidate < CANDIDATES; candidate = candidate + 1)
                     sweep_map[48*candidate +: 48] <= {&candidate_pass[LANES*candidate +: LANES],
                                                       sweep_map[48*candidate + 1 +: 47]};
-                sweep_step <= sweep_step + 6'd1;
-                if (sweep_step == 6'd47) begin
+                sweep_step   <= sweep_step + 6'd1;
+                step_later   <= 1'b1;
+                steps_left   <= 6'd1;
+                steps_zero   <= 1'b0;
+                if (sweep_last) begin
                     scan_candidate <= 3'd0;
                     scan_step      <= 6'd0;
                     run_length     <= 9'd0;
@@ -468,10 +537,8 @@ module capture_train #(
                     scan_compare   <= 1'b1;
                     state          <= ONE << S_SCAN;
                 end else begin
-                    step_later   <= 1'b1;
-                    steps_left   <= 6'd1;
-                    return_state <= ONE << S_SWEEP_TEST;
-                    state        <= ONE << S_STEP;
+                    return_state[S_SWEEP_TEST] <= 1'b1;
+                    state <= ONE << S_STEP;
                 end
             end
 
@@ -479,6 +546,7 @@ module capture_train #(
             // position every two cycles: the compares of the run with the
             // best so far are registered in the first.
             state[S_SCAN]: begin
+                state <= ONE << S_SCAN;
                 scan_compare <= !scan_compare;
                 run_zero     <= run_length == 9'd0;
                 run_longer   <= run_length >= best_length;
@@ -517,6 +585,7 @@ module capture_train #(
 
             // walk half the run from its start, then step back to that phase
             state[S_CENTER]: begin
+                state <= ONE << S_CENTER;
                 if (best_none) begin
                     state <= ONE << S_FAIL;
                 end else if (!center_zero) begin
@@ -537,8 +606,9 @@ module capture_train #(
                 chosen_candidate <= best_candidate;
                 step_later       <= 1'b0;
                 steps_left       <= 6'd47 - best_step;
-                return_state     <= ONE << S_TAPS_ZERO;
+                steps_zero       <= best_step == 6'd47;
                 state            <= ONE << S_STEP;
+                return_state[S_TAPS_ZERO] <= 1'b1;
             end
 
             // tap sweep at the chosen phase and latency
@@ -550,12 +620,12 @@ module capture_train #(
                     lane_best_start[lane] <= 7'd0;
                 end
                 sweep_tap    <= 7'd0;
-                return_state <= ONE << S_TAP_TEST;
+                return_state[S_TAP_TEST] <= 1'b1;
                 state        <= ONE << S_MOVE;
             end
 
             state[S_TAP_TEST]: begin
-                return_state <= ONE << S_TAP_NEXT;
+                return_state[S_TAP_NEXT] <= 1'b1;
                 state        <= ONE << S_TEST;
             end
 
@@ -575,38 +645,35 @@ module capture_train #(
                     target[lane] <= sweep_next;
                 end
                 sweep_tap <= sweep_next;
-                if (sweep_tap == 7'd127) begin
+                if (sweep_end) begin
                     state <= ONE << S_TAP_PICK;
                 end else begin
-                    return_state <= ONE << S_TAP_TEST;
-                    state        <= ONE << S_MOVE;
+                    return_state[S_TAP_TEST] <= 1'b1;
+                    state <= ONE << S_MOVE;
                 end
             end
 
             // middle of each window, kept TAP_MARGIN from the ends
             state[S_TAP_PICK]: begin
-                window_short <= 1'b0;
-                for (lane = 0; lane < LANES; lane = lane + 1) begin
+                for (lane = 0; lane < LANES; lane = lane + 1)
                     report_windows[8*lane +: 8] <= lane_best[lane];
-                    if (lane_best[lane] < MIN_WINDOW[7:0])
-                        window_short <= 1'b1;
-                end
                 state <= ONE << S_TAP_SET;
             end
 
             state[S_TAP_SET]: begin
+                for (lane = 0; lane < LANES; lane = lane + 1)
+                    target[lane] <= center_low[lane] ? TAP_MARGIN[6:0]
+                                  : center_high[lane] ? 7'd127 - TAP_MARGIN[6:0] : center_sum[lane][6:0];
                 if (window_short) begin
                     state <= ONE << S_FAIL;
                 end else begin
-                    for (lane = 0; lane < LANES; lane = lane + 1)
-                        target[lane] <= clamp(center_sum[lane]);
-                    return_state <= ONE << S_VERIFY;
-                    state        <= ONE << S_MOVE;
+                    return_state[S_VERIFY] <= 1'b1;
+                    state <= ONE << S_MOVE;
                 end
             end
 
             state[S_VERIFY]: begin
-                return_state <= ONE << S_VERIFY_CHECK;
+                return_state[S_VERIFY_CHECK] <= 1'b1;
                 state        <= ONE << S_TEST;
             end
 
@@ -636,7 +703,9 @@ module capture_train #(
 
             // tracking, once per request, while no read is waiting
             state[S_IDLE]: begin
+                state <= ONE << S_IDLE;
                 hold_wait <= 3'd0;
+                hold_over <= 1'b0;
                 if (track_pending && !fixed_mode && !reads_waiting) begin
                     tracking <= 1'b1;
                     state    <= ONE << S_HOLD;
@@ -644,11 +713,13 @@ module capture_train #(
             end
 
             state[S_HOLD]: begin
+                state <= ONE << S_HOLD;
                 if (hold_wait != 3'd6)
                     hold_wait <= hold_wait + 3'd1;
-                if (hold_wait == 3'd6 && reads_drained) begin
+                hold_over    <= hold_wait >= 3'd5;
+                if (hold_over && reads_drained) begin
                     track_pending <= 1'b0;
-                    return_state  <= ONE << S_PROBE_CENTER;
+                    return_state[S_PROBE_CENTER] <= 1'b1;
                     state         <= ONE << S_TEST;
                 end
             end
@@ -657,12 +728,12 @@ module capture_train #(
                 pass_center <= chosen_pass;
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     target[lane] <= probe_below[lane];
-                return_state <= ONE << S_LOW_TEST;
+                return_state[S_LOW_TEST] <= 1'b1;
                 state        <= ONE << S_MOVE;
             end
 
             state[S_LOW_TEST]: begin
-                return_state <= ONE << S_PROBE_LOW;
+                return_state[S_PROBE_LOW] <= 1'b1;
                 state        <= ONE << S_TEST;
             end
 
@@ -670,12 +741,12 @@ module capture_train #(
                 pass_low <= chosen_pass;
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     target[lane] <= probe_above[lane];
-                return_state <= ONE << S_HIGH_TEST;
+                return_state[S_HIGH_TEST] <= 1'b1;
                 state        <= ONE << S_MOVE;
             end
 
             state[S_HIGH_TEST]: begin
-                return_state <= ONE << S_PROBE_HIGH;
+                return_state[S_PROBE_HIGH] <= 1'b1;
                 state        <= ONE << S_TEST;
             end
 
@@ -683,7 +754,7 @@ module capture_train #(
                 pass_high <= chosen_pass;
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     target[lane] <= base[lane];
-                return_state <= ONE << S_DECIDE;
+                return_state[S_DECIDE] <= 1'b1;
                 state        <= ONE << S_MOVE;
             end
 
@@ -692,11 +763,11 @@ module capture_train #(
                 if (lane_lost) begin
                     state <= ONE << S_START;
                 end else begin
+                    return_state[S_FOLLOW] <= 1'b1;
                     for (lane = 0; lane < LANES; lane = lane + 1)
                         target[lane] <= decide_target[lane];
                     moves <= moves + {12'd0, move_count};
-                    return_state <= ONE << S_FOLLOW;
-                    state        <= ONE << S_MOVE;
+                    state <= ONE << S_MOVE;
                 end
             end
 
@@ -707,17 +778,19 @@ module capture_train #(
                 follow_step <= any_near_low != any_near_high;
                 step_later  <= any_near_low;
                 steps_left  <= 6'd1;
+                steps_zero  <= 1'b0;
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     target[lane] <= follow_target[lane];
-                return_state <= ONE << S_FOLLOW_STEP;
+                return_state[S_FOLLOW_STEP] <= 1'b1;
                 state        <= ONE << S_MOVE;
             end
 
             state[S_FOLLOW_STEP]: begin
                 if (follow_step)
                     phase_moves <= phase_moves + 16'd1;
-                return_state <= ONE << S_TRACK_DONE;
-                state        <= follow_step ? ONE << S_STEP : ONE << S_TRACK_DONE;
+                if (follow_step)
+                    return_state[S_TRACK_DONE] <= 1'b1;
+                state <= follow_step ? ONE << S_STEP : ONE << S_TRACK_DONE;
             end
 
             state[S_TRACK_DONE]: begin
@@ -743,25 +816,35 @@ module capture_train #(
             // tap_move is zero here, so loading no move changes nothing
             state[S_MOVE_PULSE]: begin
                 tap_move <= moving;
-                state    <= (moving == 12'd0) ? return_state : ONE << S_MOVE_END;
+                if (moving_groups == 4'd0) begin
+                    return_state <= {STATES{1'b0}};
+                    state        <= return_state;
+                end else begin
+                    state <= ONE << S_MOVE_END;
+                end
             end
 
             state[S_MOVE_END]: begin
                 tap_move <= 12'd0;
                 for (lane = 0; lane < LANES; lane = lane + 1)
-                    if (moving[lane])
-                        tap[lane] <= tap_direction[lane] ? tap[lane] - 7'd1 : tap[lane] + 7'd1;
+                    if (moving[lane]) begin
+                        tap[lane]       <= tap_direction[lane] ? tap[lane] - 7'd1 : tap[lane] + 7'd1;
+                        near_low[lane]  <= tap_direction[lane] ? low_after_down[lane] : low_after_up[lane];
+                        near_high[lane] <= tap_direction[lane] ? high_after_down[lane] : high_after_up[lane];
+                    end
                 moving <= 12'd0;
                 state  <= ONE << S_MOVE;
             end
 
             // phase steps: direction ahead of the pulse, then the settle time
             state[S_STEP]: begin
+                state <= ONE << S_STEP;
                 phase_direction <= !step_later;
                 step_timer      <= step_timer + 8'd1;
-                if (steps_left == 6'd0) begin
-                    step_timer <= 8'd0;
-                    state      <= return_state;
+                if (steps_zero) begin
+                    step_timer   <= 8'd0;
+                    return_state <= {STATES{1'b0}};
+                    state        <= return_state;
                 end else if (step_timer == STEP_LEAD[7:0]) begin
                     phase_step <= 1'b1;
                 end else if (step_timer == STEP_LEAD[7:0] + STEP_PULSE[7:0]) begin
@@ -770,6 +853,7 @@ module capture_train #(
                 end else if (step_timer == STEP_LEAD[7:0] + STEP_PULSE[7:0] + STEP_SETTLE[7:0]) begin
                     step_timer <= 8'd0;
                     steps_left <= steps_left - 6'd1;
+                    steps_zero <= steps_left == 6'd1;
                 end
             end
 
@@ -782,6 +866,7 @@ module capture_train #(
             end
 
             state[S_TEST_ISSUE]: begin
+                state <= ONE << S_TEST_ISSUE;
                 train_valid <= 1'b1;
                 train_write <= 1'b0;
                 train_bank  <= bank_next;
@@ -793,35 +878,41 @@ module capture_train #(
             end
 
             state[S_TEST_RETURN]: begin
-                if (counting)
-                    for (candidate = 0; candidate < CANDIDATES; candidate = candidate + 1)
-                        if (since_issue == FIRST_CHECK + candidate[5:0])
-                            candidate_pass[LANES*candidate +: LANES] <= candidate_pass[LANES*candidate +: LANES] & lane_match;
-                if (counting && since_issue == chosen_check)
+                state <= ONE << S_TEST_RETURN;
+                for (candidate = 0; candidate < CANDIDATES; candidate = candidate + 1)
+                    if (elapsed[FIRST_CHECK + candidate[5:0]])
+                        candidate_pass[LANES*candidate +: LANES] <= candidate_pass[LANES*candidate +: LANES] & lane_match;
+                if (chosen_due)
                     chosen_pass <= chosen_pass & lane_match;
-                if (counting && since_issue == LAST_CHECK) begin
+                if (elapsed[LAST_CHECK]) begin
                     reads_done <= reads_done + 2'd1;
-                    state      <= (reads_done == READS[1:0] - 2'd1) ? return_state : ONE << S_TEST_ISSUE;
+                    if (last_read) begin
+                        return_state <= {STATES{1'b0}};
+                        state        <= return_state;
+                    end else begin
+                        state <= ONE << S_TEST_ISSUE;
+                    end
                 end
             end
 
-            default: state <= ONE << S_START;
+            default: ;
         endcase
 
-        // cycles since a training read issued, from 2 in the second cycle after
-        if (train_read_issued) begin
-            counting    <= 1'b1;
-            since_issue <= 6'd2;
-        end else if (counting) begin
-            since_issue <= since_issue + 6'd1;
-            if (since_issue == LAST_CHECK) begin
-                counting    <= 1'b0;
-                since_issue <= 6'd0;
-            end
+        // a state register with no bit set restarts, a cycle late
+        if (state_none) begin
+            state[S_START] <= 1'b1;
+            return_state   <= {STATES{1'b0}};
         end
+
+        // from 2 in the second cycle after the issue
+        if (train_read_issued)
+            elapsed <= {{(LAST_CHECK-2){1'b0}}, 1'b1};
+        else
+            elapsed <= {elapsed[LAST_CHECK-1:2], 1'b0};
 
         if (rst) begin
             state         <= ONE << S_WAIT_INIT;
+            return_state  <= {STATES{1'b0}};
             train_valid   <= 1'b0;
             tap_load_n    <= 12'hfff;
             tap_move      <= 12'd0;
@@ -831,8 +922,7 @@ module capture_train #(
             tracking      <= 1'b0;
             fixed_mode    <= 1'b0;
             track_pending <= 1'b0;
-            counting      <= 1'b0;
-            since_issue   <= 6'd0;
+            elapsed       <= {(LAST_CHECK-1){1'b0}};
             trainings     <= 16'd0;
             moves         <= 16'd0;
             phase_moves   <= 16'd0;
@@ -842,16 +932,5 @@ module capture_train #(
             step_timer    <= 8'd0;
         end
     end
-
-    function [6:0] clamp(input [7:0] value);
-        begin
-            if (value < TAP_MARGIN)
-                clamp = TAP_MARGIN[6:0];
-            else if (value > 8'd127 - TAP_MARGIN[7:0])
-                clamp = 7'd127 - TAP_MARGIN[6:0];
-            else
-                clamp = value[6:0];
-        end
-    endfunction
 
 endmodule

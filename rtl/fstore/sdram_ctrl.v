@@ -143,9 +143,13 @@ module sdram_ctrl #(
     reg        head_open = 1'b0;
     reg        head_hit = 1'b0;
     reg [3:0]  row_match = 4'd0;
-    reg        head_activate_ok = 1'b0;
-    reg        head_precharge_ok = 1'b0;
-    reg        head_access_ok = 1'b0;
+    reg [3:0]  train_row_match = 4'd0;
+    reg [3:0]  desc_row_match = 4'd0;
+    reg [3:0]  request_row_match = 4'd0;
+    reg        head_activate_ready = 1'b0;
+    reg        head_precharge_ready = 1'b0;
+    reg        head_access_ready = 1'b0;
+    reg        head_issued = 1'b0;
     reg        stock_ok = 1'b0;
 
     // choice of the next operation
@@ -184,8 +188,7 @@ module sdram_ctrl #(
     reg [2:0]  write_beat = 3'd0;
     reg [3:0]  write_count = 4'd0;
     reg [3:0]  pops_pending = 4'd0;
-    reg [9:0]  level_seen = 10'd0;
-    reg [3:0]  pending_seen = 4'd0;
+    reg [9:0]  stock = 10'd0;
     reg [3:0]  ack_holdoff = 4'd0;
 
     // read return: count, tag, epoch, last per stage
@@ -194,6 +197,7 @@ module sdram_ctrl #(
     reg        return_active = 1'b0;
     reg [2:0]  return_beat = 3'd0;
     reg [3:0]  return_count = 4'd0;
+    reg [3:0]  return_end = 4'd0;
     reg [3:0]  return_tag = 4'd0;
     reg        return_epoch = 1'b0;
     reg        return_last = 1'b0;
@@ -238,7 +242,13 @@ module sdram_ctrl #(
     // issue conditions for the head
     // The bank state of a new head is looked up in its second cycle, and the
     // timers of its bank are kept as flags one cycle ahead. A command for the
-    // head clears them, which costs a cycle only where a wait is zero.
+    // head blocks them for the next cycle, which costs a cycle only where a
+    // wait is zero. The block is a register of its own, so that the issue
+    // logic does not reach the timer flags.
+    wire head_activate_ok = head_activate_ready && !head_issued;
+    wire head_precharge_ok = head_precharge_ready && !head_issued;
+    wire head_access_ok = head_access_ready && !head_issued;
+
     // training bursts also run while the ports are closed
     wire burst_head = head_ready;
     wire head_go = open || head_train;
@@ -249,8 +259,10 @@ module sdram_ctrl #(
     wire head_issue = issue_burst || issue_precharge || issue_activate;
 
     wire refresh_head = ready && head_valid && head_refresh;
-    reg refresh_close_ok = 1'b0;
-    reg refresh_ok = 1'b0;
+    reg refresh_close_ready = 1'b0;
+    reg refresh_ready = 1'b0;
+    wire refresh_close_ok = refresh_close_ready && !head_issued;
+    wire refresh_ok = refresh_ready && !head_issued;
     wire issue_precharge_all = refresh_head && bank_open != 4'd0 && refresh_close_ok;
     wire issue_refresh = refresh_head && bank_open == 4'd0 && refresh_ok;
 
@@ -270,17 +282,21 @@ module sdram_ctrl #(
     // Priority: marker, refresh, training burst, write, read, with a grant
     // that continues ahead of the refresh and the training burst. The terms
     // are written out flat, so that no pick waits for the one above it.
+    // Each pick is written out from the registered inputs, and so is their
+    // sum, so that none reaches the choice registers through another.
     wire choosing = ready && !head_valid && !chosen;
     wire continues = write_continues || read_continues;
-    wire refresh_wanted = refresh_due != 3'd0;
+    reg  refresh_wanted = 1'b0;
     wire train_wanted = train_valid && !train_taken;
-    wire access_turn = choosing && !marker_ready && (continues || (!refresh_wanted && !train_wanted));
-    wire write_wins = write_continues || (!read_continues && write_ready && !read_ready);
+    wire requests_only = !refresh_wanted && !train_wanted;
     wire pick_marker = choosing && marker_ready;
     wire pick_refresh = choosing && !marker_ready && !continues && refresh_wanted;
     wire pick_train = choosing && !marker_ready && !continues && !refresh_wanted && train_wanted;
-    wire pick_write = access_turn && write_wins;
-    wire pick_read = access_turn && !write_wins && read_ready;
+    wire pick_write = choosing && !marker_ready
+                      && (write_continues || (!read_continues && requests_only && write_ready && !read_ready));
+    wire pick_read = choosing && !marker_ready && !write_continues && read_ready && (read_continues || requests_only);
+    wire pick_any = choosing && (marker_ready || write_continues || read_ready
+                                 || (!read_continues && (refresh_wanted || train_wanted || write_ready)));
 
     wire take_marker = chosen && chosen_marker && open;
     wire choose_refresh = chosen && chosen_refresh;
@@ -307,8 +323,10 @@ module sdram_ctrl #(
     wire read_room_next = choose_read ? grant_room_after
                         : (choosing || choose_write || choose_refresh || choose_train) ? 1'b0 : read_room;
     wire desc_write_next = !desc_empty && !desc_pop && !desc_marker;
-    // descriptors of one line are adjacent, and the next line is in another bank
-    wire same_bank_next = desc_bank == ((choose_write || choose_read) ? next_bank : grant_bank);
+    // Descriptors of one line are adjacent, and the next line is in another
+    // bank. A write choice pops the head and a read choice clears the write
+    // room, so only the bank of the grant under way needs comparing.
+    wire same_bank_next = desc_bank == grant_bank;
     // hold_reads is a cycle late here, which the trainer's hold wait covers
     wire read_waiting_next = request_active_next && !hold_reads;
 
@@ -327,7 +345,6 @@ module sdram_ctrl #(
     // write data leaves the FIFO two cycles after its command issues
     reg beat_valid = 1'b0;
     assign write_pop = beat_valid;
-    wire [9:0] stock = level_seen - {6'd0, pending_seen};
     wire [3:0] stock_low = {1'b0, stock[2:0]};
 
     wire       return_out_valid = return_valid[0];
@@ -384,6 +401,7 @@ module sdram_ctrl #(
             ready         <= 1'b0;
             refresh_timer <= REFRESH_INTERVAL[REFRESH_BITS-1:0];
             refresh_due   <= 3'd0;
+            refresh_wanted <= 1'b0;
         end else begin
             if (!ready) begin
                 init_timer <= init_next;
@@ -400,8 +418,14 @@ module sdram_ctrl #(
                 else
                     refresh_timer <= refresh_timer - 1'b1;
                 case ({refresh_timer == {REFRESH_BITS{1'b0}}, issue_refresh})
-                    2'b10: refresh_due <= (refresh_due == 3'd7) ? 3'd7 : refresh_due + 3'd1;
-                    2'b01: refresh_due <= refresh_due - 3'd1;
+                    2'b10: begin
+                        refresh_due    <= (refresh_due == 3'd7) ? 3'd7 : refresh_due + 3'd1;
+                        refresh_wanted <= 1'b1;
+                    end
+                    2'b01: begin
+                        refresh_due    <= refresh_due - 3'd1;
+                        refresh_wanted <= refresh_due != 3'd1;
+                    end
                     default: ;
                 endcase
             end
@@ -499,11 +523,12 @@ module sdram_ctrl #(
                 head_open  <= bank_open[head_bank];
                 head_hit   <= bank_open[head_bank] && row_match[head_bank];
             end
-            refresh_close_ok  <= !head_issue && &(~bank_open | (ras_ending & burst_ending));
-            refresh_ok        <= !head_issue && !issue_precharge_all && &rp_ending && &rc_ending && rfc_ending;
-            head_activate_ok  <= !head_issue && rp_ending[head_bank] && rc_ending[head_bank] && rrd_ending && rfc_ending;
-            head_precharge_ok <= !head_issue && ras_ending[head_bank] && burst_ending[head_bank];
-            head_access_ok    <= !head_issue && rcd_ending[head_bank];
+            head_issued          <= head_issue;
+            refresh_close_ready  <= &(~bank_open | (ras_ending & burst_ending));
+            refresh_ready        <= !issue_precharge_all && &rp_ending && &rc_ending && rfc_ending;
+            head_activate_ready  <= rp_ending[head_bank] && rc_ending[head_bank] && rrd_ending && rfc_ending;
+            head_precharge_ready <= ras_ending[head_bank] && burst_ending[head_bank];
+            head_access_ready    <= rcd_ending[head_bank];
             if (issue_activate) begin
                 head_open <= 1'b1;
                 head_hit  <= 1'b1;
@@ -525,9 +550,15 @@ module sdram_ctrl #(
                 read_room    <= 1'b0;
             end
             // No command issues between the choice and the lookup, so the
-            // rows are compared at the choice.
-            for (b = 0; b < 4; b = b + 1)
-                row_match[b] <= bank_row[b] == next_row;
+            // rows are compared at the choice. The compares are registered
+            // a cycle before it: no activate, descriptor pop or request pop
+            // can take place in the cycle that picks an operation.
+            for (b = 0; b < 4; b = b + 1) begin
+                train_row_match[b]   <= bank_row[b] == train_row;
+                desc_row_match[b]    <= bank_row[b] == desc_row;
+                request_row_match[b] <= bank_row[b] == request_row;
+            end
+            row_match <= chosen_train ? train_row_match : chosen_write ? desc_row_match : request_row_match;
 
             if (choose_write || choose_read) begin
                 head_valid   <= 1'b1;
@@ -566,7 +597,7 @@ module sdram_ctrl #(
                 head_epoch  <= request_epoch;
                 head_last   <= request_short;
             end
-            chosen           <= pick_marker || pick_refresh || pick_train || pick_write || pick_read;
+            chosen           <= pick_any;
             chosen_marker    <= pick_marker;
             chosen_refresh   <= pick_refresh;
             chosen_write     <= pick_write;
@@ -576,7 +607,7 @@ module sdram_ctrl #(
             train_read_issued <= issue_burst && !head_write && head_train;
             chosen_continues <= write_continues || read_continues;
             chosen_pop       <= pick_marker || pick_write;
-            if (choosing && !pick_marker && !pick_refresh && !pick_train && !pick_write && !pick_read) begin
+            if (choosing && !pick_any) begin
                 write_room <= 1'b0;
                 read_room  <= 1'b0;
             end
@@ -646,8 +677,7 @@ module sdram_ctrl #(
                 pops_pending <= write_start_count;
             else if (beat_valid)
                 pops_pending <= pops_pending - 4'd1;
-            level_seen   <= write_level;
-            pending_seen <= pops_pending;
+            stock        <= write_level - {6'd0, pops_pending};
             stock_ok     <= stock[9:3] != 7'd0 || stock_low >= head_count;
         end
     end
@@ -739,13 +769,14 @@ module sdram_ctrl #(
         if (return_out_valid) begin
             return_beat  <= 3'd1;
             return_count <= return_out[9:6];
+            return_end   <= return_out[9:6] - 4'd1;
             return_tag   <= return_out[5:2];
             return_epoch <= return_out[1];
             return_last  <= return_out[0];
             read_entry   <= {return_out[1], return_out[0] && return_out[9:6] == 4'd1, return_out[5:2], dq_in};
         end else begin
             return_beat  <= return_beat + 3'd1;
-            read_entry   <= {return_epoch, return_last && {1'b0, return_beat} == return_count - 4'd1, return_tag, dq_in};
+            read_entry   <= {return_epoch, return_last && {1'b0, return_beat} == return_end, return_tag, dq_in};
         end
     end
 

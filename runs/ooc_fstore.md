@@ -330,3 +330,96 @@ from 160 to 159 words, the read latency to the last word of a later row from
 `mem_clk` still misses 167 MHz out of context, now limited by the trainer.
 Seeds 3 and 4, the capture unit testbench, the other top-level cases and
 place and route of the whole design were not run with this change.
+
+## Controller and trainer logic
+
+With the registered full flag of the crossing FIFO, the worst `mem_clk`
+paths of the frame store were its own logic again. Both seeds were run side
+by side with `flow/ooc_fstore.sh` after every change, and the critical path
+of each run decided the next change.
+
+    seed 1  clk-to-q  0.46  0.46 Source controller.head_access_ok ... (stock_ok)
+            setup     0.00  7.54 Source controller.refresh_close_ok_TRELLIS_FF_Q.DI
+            1.92 ns logic, 5.63 ns routing, 8 LUT levels
+    seed 2  clk-to-q  0.46  0.46 Source trainer.since_issue_TRELLIS_FF_Q_4.Q
+            setup     0.36  6.98 Source trainer.chosen_pass_TRELLIS_FF_Q_8.LSR
+            2.06 ns logic, 4.92 ns routing
+
+Every change keeps the cycle and the value of every decision. A register
+that replaces logic is loaded with the value that the logic has in the cycle
+of use, either from the next-cycle values of its inputs or from inputs that
+cannot change in the cycle before. The frame-store unit testbench prints the
+same figures before and after, line for line (write FIFO high-water 159 of
+512 words, longest write wait 514 cycles, smallest deadline slack 4.25 us,
+every SDRAM minimum). The only difference outside normal operation is that a
+trainer state register with no bit set now restarts training one cycle later.
+
+| Step | Change | Worst path after it (from, to) | `mem_clk` s1 / s2 (MHz) |
+|---|---|---|---|
+| before | | see above | 132.57 / 143.25 |
+| 1 | `sdram_wait` registers `ending` as it does `done`. The block of the timer flags after a head command is a register of its own (`head_issued`), so the issue logic no longer reaches them. The trainer counts the cycles after a training read in a one-hot shift register, and the check at the chosen latency is registered a cycle ahead. | controller `ready` to the choice, trainer `sweep_tap` to `return_state` LSR | 147.75 / 147.69 |
+| 2 | Trainer: registered end flags of the sweeps, the hold wait, the last read and the phase steps, a free-running window check, the tap centre clamp split into two flags beside the centre sum, lane counts in groups of four. Controller: row compares at the choice split per source, `stock` registered as a difference, the last-beat compare of a read return from a register. | trainer `tap` to `none_moving`, `phase` to `steps_left` | 148.63 / 139.37 |
+| 3 | The steps to the fixed phase are registered, the move check is four group flags. | controller `ready` to the choice registers, 7 LUT levels | 140.00 / 147.56 |
+| 4 | Each pick and their sum are written from the registered inputs, and `refresh_wanted` is a register beside `refresh_due`. | trainer `state` to `state` LSR, `read_data_fifo.full` | 143.72 / 146.93 |
+| 5 | Every trainer state names its successor, itself too, so that a state bit depends only on the transitions into it. | controller `row_match`, 8 LUT levels; `write_data_fifo` read address | 151.06 / 154.61 |
+| 6 | The row compares of the three sources are registered a cycle before the choice. | trainer `tap` to `any_near_high`; `return_state` CE | 157.48 / 145.43 |
+| 7 | `return_state` holds one bit, set by a call and cleared by its return, so no call clears the bits of the others. The near-end flags of the lanes are kept with the taps. | `write_data_fifo` DP16KD output to `fetched` (5.05 ns clock to output); trainer near flags through two carry chains | 153.94 / 153.59 |
+| 8 | The near flags of a tap one lower and one higher are registered ahead of the tap move. | controller `open` to the bank timers through a carry chain | 133.58 / 154.92 |
+| 9 | `sdram_wait` flags from bit tests instead of compares. | `write_data_fifo` and `write_desc_fifo` `discard_step`, 7 LUT levels (rtl/common) | 144.72 / 158.40 |
+
+The runs use the script as committed. The two seeds differ by up to 21 MHz
+at one netlist, and a seed can lose up to 20 MHz at a step that removes the
+path it reported (seed 1 at step 8, whose new worst path is a bank timer that
+the step did not touch), so a step is judged by the paths it removes, not by
+its figure. After step 9 neither worst path lies in the controller or the
+trainer:
+
+    seed 1  clk-to-q  0.46  0.46 Source write_data_fifo.rd_bin_TRELLIS_FF_Q_5.Q
+            setup     0.00  6.91 Source write_data_fifo.discard_step_TRELLIS_FF_Q.DI
+            1.92 ns logic, 7 LUT levels
+    seed 2  clk-to-q  0.46  0.46 Source write_desc_fifo.wr_bin_at_rd_TRELLIS_FF_Q_2.Q
+            setup     0.00  6.31 Source write_desc_fifo.discard_step_TRELLIS_FF_Q.DI
+            1.92 ns logic, 7 LUT levels
+
+| Resource | before | after |
+|---|---|---|
+| TRELLIS_COMB | 6,767 | 6,982 |
+| TRELLIS_FF | 6,231 | 6,389 |
+| DP16KD | 7 | 7 |
+
+`core_clk` stays at 114.00 / 113.91 MHz (112.47 / 114.18 before) and
+`capture_clk` above 400 MHz.
+
+The synthesized netlist explains the levels. ABC maps every clock of the
+frame store in one run against the delay of its deepest path (4.8 ns in its
+own report, the read port's request check in `core_clk` with two carry
+chains), and relaxes every shorter cone towards that delay to save area, so a
+wide AND or OR of registers becomes a chain of up to seven LUTs. The changes
+above therefore cut the number of inputs of each `mem_clk` cone rather than
+its written depth.
+
+### Result
+
+`mem_clk` misses 167 MHz out of context after these three groups of changes
+(timer and issue flags, the choice and its inputs, the trainer's state
+register and its calls). The best pair at one netlist is 153.94 / 153.59 MHz
+(step 7), and the committed logic gives 144.72 / 158.40 MHz. The remaining
+worst paths are in the crossing FIFO of rtl/common, which was not changed:
+the read-side `discard_step` compare, the full flag of `read_data_fifo` (the
+pushed Gray pointer is selected before its compare, 6 LUT levels) and the
+DP16KD output of `write_data_fifo`, which leaves 0.94 ns of routing to
+`fetched` at 167 MHz.
+
+### Checks
+
+| Check | Result |
+|---|---|
+| `make lint` | pass |
+| `tb/unit/fstore/run.sh --quick` | 9 passed, 0 failed, every figure identical to the run before the changes |
+| top-level cases capture_nominal, capture_fast, capture_slow, capture_between, capture_drift, capture_dead_lane, capture_fixed_fast, capture_snapshot, reset_mem, mode1_drift, collision, power_pll_urc_loss | 12 passed, 0 failed, every printed figure identical to the run before the changes (phases, latencies, taps, windows, the 308 tap moves and one phase move of capture_drift, latencies, high-water marks) |
+| planted faults M7 and M12 | anchor lines found once each, unchanged |
+
+The planted faults were not run. `tb/unit/fstore/run.sh --full` was started
+and stopped unfinished after 5 minutes. The capture unit testbench, the other
+top-level cases, seeds 3 and 4, and place and route of the whole design were
+not run with these changes.
