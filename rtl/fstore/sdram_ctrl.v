@@ -687,6 +687,7 @@ module sdram_ctrl #(
     // primitives, which synthesis does not merge.
     wire [4:0] beat_state_next = {write_active_next, train_writing_next, write_beat_next};
     wire [4:0] edge_state [0:1];
+    wire [1:0] edge_release;
 
     genvar side;
     genvar state_bit;
@@ -696,16 +697,22 @@ module sdram_ctrl #(
                 FD1S3DX #(.GSR("DISABLED")) copy (
                     .D(beat_state_next[state_bit]), .CK(clk), .CD(rst), .Q(edge_state[side][state_bit]));
             end
+            FD1S3BX #(.GSR("DISABLED")) release_state (
+                .D(!write_active_next), .CK(clk), .PD(rst), .Q(edge_release[side]));
         end
     endgenerate
 
-    // output release per byte lane, each copy placed on the way to its own
+    // Output release per byte lane, each copy placed on the way to its own
     // pins, which are spread over three die edges. It is active high, so
-    // the stage at the pins takes it without a LUT.
+    // the stage at the pins takes it without a LUT. The copies take the
+    // release from their edge's copy of write_active rather than from the
+    // controller, because one hop from the controller to the far end of the
+    // top edge is a whole die width of routing.
     genvar lane;
     generate
         for (lane = 0; lane < 12; lane = lane + 1) begin : release_copy
-            FD1S3BX #(.GSR("DISABLED")) copy (.D(!write_active), .CK(clk), .PD(rst), .Q(dq_release[lane]));
+            FD1S3BX #(.GSR("DISABLED")) copy (
+                .D(edge_release[lane / 6]), .CK(clk), .PD(rst), .Q(dq_release[lane]));
         end
     endgenerate
 
