@@ -772,10 +772,137 @@ void case_pll_urc_loss(Sim& sim) {
     sim.check_error_register(1);
 }
 
+// A timing commit written while PLL_UL is unlocked stays pending until the
+// panel timing runs again, long enough for the host to read COMMIT at 1 and
+// to write both copies meanwhile. The power commit has no such wait.
+void case_commit_pending(Sim& sim) {
+    if (panel_geometry().full) {
+        sim.fail("commit_pending runs at the CI geometry only");
+        return;
+    }
+    GeometryMeter meter;
+    meter.attach(sim);
+    PinWatch pins;
+    pins.attach(sim);
+    sim.spi.half_period_fs = 0.5 * FS_PER_S / 6.5e6;
+    if (!sim.start(1, 0, 0))
+        return;
+    if (!sim.wait_new_frames(2, "steady display"))
+        return;
+    sim.spi_write(REG_ERROR, {0x01FF});
+
+    // power commit, read back as soon as the port allows
+    const std::array<int, 4> quick = {2, 3, 3, 2};
+    sim.spi_write(REG_PWR_T1, {uint16_t(quick[0]), uint16_t(quick[1]), uint16_t(quick[2]), uint16_t(quick[3])});
+    sim.spi_write(REG_COMMIT, {COMMIT_POWER});
+    Time power_committed = sim.now;
+    CommitRead power_read = read_commit(sim);
+    sim.note("COMMIT read 0x" + Sim::hex(power_read.value) + " by a read that ended " +
+             Sim::format_us(power_read.finished - power_committed) + " after the power commit");
+    if (read_power(sim) != quick)
+        sim.fail("PWR_T1 to PWR_T4 do not read back the committed set");
+
+    sim.spi_write(REG_TIMING, timing_words(NEW_TIMING));
+    if (!wait_frame_start(sim, meter))
+        return;
+    sim.run_for(sim.panel_frame() / 2);
+
+    // PLL_UL unlocked in mid-frame, then the timing commit
+    size_t window = open_outage(sim, "PLL_UL unlocked with a commit pending");
+    sim.rx.clock_required = false;
+    Time lost_at = sim.now;
+    sim.top->pll_ul_unlock = 1;
+    sim.run_for(10 * FS_PER_US);
+    sim.spi_write(REG_COMMIT, {COMMIT_TIMING});
+    std::vector<CommitRead> reads;
+    reads.push_back(read_commit(sim));
+    if (!(reads.back().value & COMMIT_TIMING))
+        sim.fail("COMMIT reads 0x" + Sim::hex(reads.back().value) + " after a timing commit with PLL_UL unlocked");
+
+    // copy writes and a second commit refused
+    const Timing refused = {90, 24, 28, 30, 90, 60, 62, 64};
+    sim.spi_write(REG_ERROR, {ERROR_REFUSED});
+    sim.spi_write(REG_TIMING, timing_words(refused));
+    int error = sim.spi_read(REG_ERROR, 1)[0];
+    if (!(error & ERROR_REFUSED))
+        sim.fail("timing copy writes with the commit pending did not set ERROR bit 6 (ERROR 0x" + Sim::hex(error) + ")");
+    if (sim.spi_read(REG_TIMING, 8) != timing_words(NEW_TIMING))
+        sim.fail("the timing copy changed while its commit was pending");
+    sim.spi_write(REG_ERROR, {ERROR_REFUSED});
+    sim.spi_write(REG_COMMIT, {COMMIT_TIMING});
+    error = sim.spi_read(REG_ERROR, 1)[0];
+    if (!(error & ERROR_REFUSED))
+        sim.fail("a second timing commit while pending did not set ERROR bit 6 (ERROR 0x" + Sim::hex(error) + ")");
+    reads.push_back(read_commit(sim));
+
+    // the power copy is free meanwhile
+    const std::array<int, 4> later = {1, 2, 2, 1};
+    sim.spi_write(REG_ERROR, {ERROR_REFUSED});
+    sim.spi_write(REG_PWR_T1, {uint16_t(later[0]), uint16_t(later[1]), uint16_t(later[2]), uint16_t(later[3])});
+    error = sim.spi_read(REG_ERROR, 1)[0];
+    if (error & ERROR_REFUSED)
+        sim.fail("PWR_T* writes with only the timing commit pending set ERROR bit 6");
+    if (read_power(sim) != later)
+        sim.fail("PWR_T* writes with only the timing commit pending were not stored");
+
+    // both bits: the power set is committed, the timing commit refused
+    sim.spi_write(REG_ERROR, {ERROR_REFUSED});
+    sim.spi_write(REG_COMMIT, {COMMIT_TIMING | COMMIT_POWER});
+    Time both_committed = sim.now;
+    CommitRead both = read_commit(sim);
+    reads.push_back(both);
+    error = sim.spi_read(REG_ERROR, 1)[0];
+    sim.note("COMMIT written 3 with the timing commit pending: COMMIT read 0x" + Sim::hex(both.value) + " " +
+             Sim::format_us(both.finished - both_committed) + " later, ERROR 0x" + Sim::hex(error));
+    if (!(error & ERROR_REFUSED))
+        sim.fail("COMMIT written 3 with the timing commit pending did not set ERROR bit 6");
+    if (both.value & COMMIT_POWER)
+        sim.note("COMMIT bit 1 read at 1");
+    sim.run_for(20 * FS_PER_US);
+    reads.push_back(read_commit(sim));
+    if (reads.back().value != COMMIT_TIMING)
+        sim.fail("COMMIT reads 0x" + Sim::hex(reads.back().value) + " with PLL_UL unlocked, expected 0x0001");
+
+    // relock: the pending set applied unchanged, the power-up with the later delays
+    Time relock_at = sim.now;
+    sim.top->pll_ul_unlock = 0;
+    if (!sim.run_until([&] { return sim.top->panel_bl_en; }, 200 * FS_PER_US, "the backlight after relock"))
+        return;
+    Time backlight_off = PinWatch::edge(pins.backlight, lost_at, 0);
+    Time vdd_off = PinWatch::edge(pins.vdd, lost_at, 0);
+    check_delay(sim, "PLL_UL loss, backlight off to VDD off (T3 + T4)", backlight_off, vdd_off, quick[2] + quick[3], 2);
+    Time vdd_on = PinWatch::edge(pins.vdd, relock_at, 1);
+    Time data_on = pins.data_on(relock_at);
+    Time backlight_on = PinWatch::edge(pins.backlight, relock_at, 1);
+    check_delay(sim, "after relock, VDD on to data on (T1)", vdd_on, data_on, later[0]);
+    check_delay(sim, "after relock, data on to backlight on (T2)", data_on, backlight_on, later[1]);
+    meter.excluded.emplace_back(lost_at - 2 * FS_PER_US, (data_on == NEVER ? sim.now : data_on) + 2 * FS_PER_US);
+
+    Time poll_end = sim.now + 2 * sim.panel_frame();
+    while (sim.now < poll_end && sim.failures.size() < 100)
+        reads.push_back(read_commit(sim));
+    sim.rx.clock_required = true;
+    sim.disturbed[window].to = sim.now;
+    sim.run_for(3 * sim.panel_frame());
+
+    Time first_new = check_timing_sequence(sim, meter, relock_at, "timing commit pending through PLL_UL unlock");
+    if (first_new != NEVER)
+        check_commit_reads(sim, reads, first_new, COMMIT_TIMING, "timing commit pending through PLL_UL unlock");
+    if (sim.spi_read(REG_TIMING, 8) != timing_words(NEW_TIMING))
+        sim.fail("the timing copy does not read the committed set after relock");
+    if (read_power(sim) != later)
+        sim.fail("PWR_T* do not read the set committed during the unlock");
+    if (!sim.wait_new_frames(2, "frames after relock"))
+        return;
+    sim.finish_checks();
+    sim.check_error_register(1);
+}
+
 RegisterCase timing_commit("panel_timing_commit", case_timing_commit);
 RegisterCase reset_commit("panel_reset_commit", case_reset_commit);
 RegisterCase power_commit("power_commit", case_power_commit);
 RegisterCase pll_ul_loss("power_pll_ul_loss", case_pll_ul_loss);
 RegisterCase pll_urc_loss("power_pll_urc_loss", case_pll_urc_loss);
+RegisterCase commit_pending("commit_pending", case_commit_pending);
 
 }  // namespace

@@ -124,6 +124,9 @@ struct Window {
     std::string reason;
     // the link stops and starts again inside, so frames may be cut anywhere
     bool link_stops = false;
+    // reset windows: the domain (1 core, 2 mem, 3 pnl) and its release
+    int domain = -1;
+    Time released = NEVER;
 };
 
 class Sim {
@@ -435,10 +438,11 @@ public:
             settling.back().to = now;
     }
 
-    void open_disturbed(const std::string& reason) {
+    void open_disturbed(const std::string& reason, int domain = -1) {
         Window window;
         window.from = now;
         window.reason = reason;
+        window.domain = domain;
         disturbed.push_back(window);
     }
 
@@ -458,15 +462,19 @@ public:
             if (domain == 1 || domain == 2) {
                 latest = -1;
                 read = -1;
-                open_disturbed(std::string(names[domain]) + " reset");
+                open_disturbed(std::string(names[domain]) + " reset", domain);
             }
             if (domain == 3)
-                open_disturbed("pnl reset");
+                open_disturbed("pnl reset", 3);
         } else {
             if (domain == 0)
                 watch_src_release = true;
-            if (domain == 1 || domain == 2 || domain == 3)
+            if (domain == 1 || domain == 2 || domain == 3) {
+                for (auto& window : disturbed)
+                    if (window.domain == domain && window.released == NEVER)
+                        window.released = now;
                 close_disturbed(2 * panel_frame());
+            }
         }
         if (on_reset_edge)
             on_reset_edge(domain, level);
@@ -824,11 +832,19 @@ public:
                  " source frames at its first pixel and " + std::to_string(last) + " at its last, limit 2.1");
     }
 
-    // Around a core, mem or pnl reset the panel may show, besides the frame
-    // that the buffer rule chose: black (underflow, invalid buffers, discarded
-    // output FIFO words), the chosen frame cut to black by the underflow at
-    // the reset, and one frame cut short by a pnl reset.
+    // Frames that meet a core, mem or pnl reset are compared exactly with
+    // what the panel must show (Scaler specification, section Resets), and
+    // described in reset_frames.
     std::vector<std::string> reset_frames;
+
+    // An output frame started before a core or mem reset shows the words
+    // already in the output FIFOs (512 link words) and is black after them.
+    // Eight more words cover the link word and serializer registers and the
+    // estimate of the reset's word position. After a mem reset the core may
+    // still draw the output lines whose source rows its window holds, at most
+    // eight at the CI steps.
+    static constexpr long OUTPUT_FIFO_WORDS = 512 + 8;
+    static constexpr long MEM_RESET_LINES = 8;
 
     // pixels of want before the rest of the frame turns black, or -1
     long black_from(const Image& got, const Image& want) const {
@@ -841,14 +857,49 @@ public:
         return long(index);
     }
 
+    // active link words of a received frame sent before t
+    long words_before(const LvdsReceiver::Frame& frame, Time at) const {
+        const PanelGeometry& panel = panel_geometry();
+        long row_words = panel.width / 4;
+        if (at <= frame.first_pixel)
+            return 0;
+        double span = double((panel.height - 1) * panel.line_clocks + row_words - 1);
+        double word = double(frame.last_pixel - frame.first_pixel) / span;
+        long position = long(double(at - frame.first_pixel) / word) + 1;
+        long line = position / panel.line_clocks;
+        if (line >= panel.height)
+            return panel.height * row_words;
+        return line * row_words + std::min(position % panel.line_clocks, row_words);
+    }
+
+    const OutputChoice* first_choice_after(Time at) const {
+        for (const auto& choice : choices)
+            if (choice.at > at)
+                return &choice;
+        return nullptr;
+    }
+
     void check_disturbed(const LvdsReceiver::Frame& frame, const Window& window) {
         frames_disturbed++;
         std::string what = "panel frame " + std::to_string(frame.index) + " at " + format_us(frame.vsync) + " (" +
                            window.reason + ")";
+        Time begin = frame.vsync > panel_frame() ? frame.vsync - panel_frame() : 0;
+        const Window* core_or_mem = nullptr;
+        const Window* pnl = nullptr;
+        bool link_stops = false;
+        for (const auto& other : disturbed) {
+            if (begin > other.to || frame.end < other.from)
+                continue;
+            link_stops |= other.link_stops;
+            if ((other.domain == 1 || other.domain == 2) && (!core_or_mem || other.from < core_or_mem->from))
+                core_or_mem = &other;
+            if (other.domain == 3 && (!pnl || other.from > pnl->from))
+                pnl = &other;
+        }
         if (!frame.well_formed) {
-            if (window.reason == "pnl reset" && frame.vsync <= window.from && frame.end >= window.from)
+            if (pnl && frame.vsync <= pnl->from && frame.end >= pnl->from)
                 reset_frames.push_back(what + ": cut short by the reset, " + frame.problem);
-            else if (window.link_stops)
+            else if (link_stops)
                 reset_frames.push_back(what + ": cut by the link stop, " + frame.problem);
             else
                 fail(what + " malformed: " + frame.problem);
@@ -856,37 +907,88 @@ public:
         }
         if (options.netlist)
             return;
+
         const OutputChoice* choice = choice_for(frame.first_pixel);
         int chosen = choice ? choice->frame : -1;
+        std::string rule = "chosen by the buffer rule";
+        Time cut_at = NEVER;
+        long cut_limit = 0;
+        if (core_or_mem && (!choice || choice->at < core_or_mem->from) && frame.end >= core_or_mem->from) {
+            cut_at = core_or_mem->from;
+            cut_limit = OUTPUT_FIFO_WORDS + (core_or_mem->domain == 2 ? MEM_RESET_LINES * (frame.image.width / 4) : 0);
+            rule = "output frame started before the reset";
+        } else if (pnl && pnl->released != NEVER && frame.vsync >= pnl->released &&
+                   frame.vsync < pnl->released + panel_frame() / 2) {
+            const OutputChoice* first = first_choice_after(pnl->released);
+            chosen = first ? first->frame : -1;
+            rule = "first output frame started after the pnl reset";
+            if (first)
+                rule += ", " + format_us(first->at - pnl->released) + " after the release and " +
+                        (first->at < frame.first_pixel ? format_us(frame.first_pixel - first->at) + " before"
+                                                       : format_us(first->at - frame.first_pixel) + " after") +
+                        " the frame's first pixel";
+        } else if (pnl && choice && choice->at < pnl->from && frame.vsync > pnl->from) {
+            chosen = -1;
+            rule = "output frame started before the pnl reset, discarded";
+            reset_frames.push_back(what + ": " + describe(choice->frame) + " was chosen before the reset");
+        }
+
         const Image& want = expected_for(chosen);
-        int x, y;
         frames_compared++;
-        if (differences(frame.image, want, x, y) == 0) {
-            reset_frames.push_back(what + ": " + describe(chosen) + ", as chosen");
+        int x, y;
+        if (cut_at != NEVER) {
+            long kept = black_from(frame.image, want);
+            long before = words_before(frame, cut_at);
+            long shown = 0;
+            for (long index = kept - 1; index >= 0; index--)
+                if (frame.image.pixels[size_t(index)] != 0) {
+                    shown = index / 4 + 1;
+                    break;
+                }
+            char text[256];
+            std::snprintf(text, sizeof text, "%ld active words before the reset, %ld of the chosen frame shown after it (limit %ld)",
+                          before, std::max(0L, shown - before), cut_limit);
+            if (kept >= 0 && kept / 4 + 1 >= before && shown - before <= cut_limit) {
+                std::string shape = kept == long(want.pixels.size())
+                                        ? describe(chosen) + " whole"
+                                        : kept == 0 ? std::string("black")
+                                                    : describe(chosen) + " to line " + std::to_string(kept / frame.image.width) +
+                                                          " pixel " + std::to_string(kept % frame.image.width) + ", then black";
+                reset_frames.push_back(what + ": " + shape + " (" + rule + "), " + text);
+                if (shown == 0)
+                    frames_black++;
+                else
+                    accept(frame, chosen, false);
+                return;
+            }
+            frames_mismatched++;
+            differences(frame.image, want, x, y);
+            fail(what + " is not " + describe(chosen) + " cut to black within the output FIFO words after the reset (" +
+                 (kept < 0 ? std::string("not the chosen frame then black") : std::string(text)) + "), first difference at (" +
+                 std::to_string(x) + ", " + std::to_string(y) + ")");
+            dump(frame, want);
+            return;
+        }
+
+        int count = differences(frame.image, want, x, y);
+        if (count && choice && choice->alternative >= -1 && chosen == choice->frame) {
+            int other_x, other_y;
+            if (differences(frame.image, expected_for(choice->alternative), other_x, other_y) == 0) {
+                count = 0;
+                chosen = choice->alternative;
+            }
+        }
+        if (count == 0) {
+            reset_frames.push_back(what + ": " + describe(chosen) + " (" + rule + ")");
             if (chosen < 0)
                 frames_black++;
             accept(frame, chosen, false);
             return;
         }
-        long kept = black_from(frame.image, want);
-        if (kept == 0) {
-            bool started = choice && choice->at > window.from;
-            reset_frames.push_back(what + ": black, " + describe(chosen) +
-                                   (started ? " chosen" : " chosen before the reset, no output frame start since"));
-            frames_black++;
-            return;
-        }
-        // the cut frame may begin after the reset from words already in the output FIFOs
-        int blanking = panel_geometry().total_lines - panel_geometry().height;
-        if (kept > 0 && frame.first_pixel <= window.from + (blanking + 2) * panel_line()) {
-            reset_frames.push_back(what + ": " + describe(chosen) + " to line " + std::to_string(kept / frame.image.width) +
-                                   " pixel " + std::to_string(kept % frame.image.width) + ", then black");
-            return;
-        }
         frames_mismatched++;
-        fail(what + " is neither " + (chosen < 0 ? std::string("black") : describe(chosen) + ", black,") +
-             " nor the chosen frame cut to black at the reset; first difference at (" +
-             std::to_string(x) + ", " + std::to_string(y) + ")");
+        bool black = black_from(frame.image, expected_for(-1)) == long(frame.image.pixels.size());
+        fail(what + " shows " + (black ? std::string("black") : "another image") + ", expected " + describe(chosen) + " (" + rule +
+             "); " + std::to_string(count) + " pixels differ, first at (" + std::to_string(x) + ", " + std::to_string(y) + ")");
         dump(frame, want);
     }
 
@@ -1215,6 +1317,24 @@ inline void check_loss_sequence(Sim& sim, Time lost_at, const std::string& what)
              std::to_string(frames) + " source frames, limit 3)");
     if (frames > 3.0)
         sim.fail(what + ": relock took " + std::to_string(frames) + " source frames, limit 3");
+}
+
+// the first whole source frame that starts after t must be completed and
+// shown, since nothing but the buffer rule may keep it off the panel
+inline void expect_first_frame_after(Sim& sim, Time after, const std::string& what) {
+    for (const auto& frame : sim.source.frames) {
+        if (frame.first_pixel <= after || !frame.whole)
+            continue;
+        if (!frame.completed || !frame.shown)
+            sim.fail(what + ": source frame " + std::to_string(frame.id) + ", the first to start after it, was " +
+                     (frame.completed ? "completed but never shown" : "never completed"));
+        else
+            sim.note(what + ": source frame " + std::to_string(frame.id) + " started " +
+                     Sim::format_us(frame.first_pixel - after) + " after it and was shown bit-exact from " +
+                     Sim::format_us(frame.first_shown));
+        return;
+    }
+    sim.fail(what + ": no whole source frame started after it");
 }
 
 inline Time random_within(Sim& sim, Time span) {

@@ -149,10 +149,18 @@ void case_soft_reset(Sim& sim, int domain) {
 
     Time assert_at = sim.reset_assert_times[domain].empty() ? 0 : sim.reset_assert_times[domain].back();
     sim.note(std::string(names[domain]) + " reset held " + Sim::format_us(released_at - assert_at));
+    Time ready_at = NEVER;
+    if (domain == 1 || domain == 2) {
+        if (!sim.run_until([&] { return bool(sim.top->probe_mem_ready); }, 2000 * FS_PER_US, "mem_ready after the reset"))
+            return;
+        ready_at = sim.now;
+    }
     if (!sim.wait_new_frames(3, "display after the reset"))
         return;
     sim.run_for(2 * sim.panel_frame());
     sim.finish_checks();
+    if (ready_at != NEVER)
+        expect_first_frame_after(sim, ready_at, std::string(names[domain]) + " reset");
     if (domain == 0)
         check_loss_sequence(sim, assert_at, "src reset");
     else if (sim.reset_frames.empty())
