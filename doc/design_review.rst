@@ -80,8 +80,10 @@ geometry that does not exist yet.
      - Cases ``reset_src``, ``reset_core``, ``reset_mem``, ``reset_pnl`` and
        ``reset_watchdog``, each in mid-traffic with an access in the first
        cycle after release (exist). ``line_fetch`` with both resets and its
-       ``no_flush_wait`` variant (exists). Case ``core_reset_mid_write``
-       (planned).
+       ``no_flush_wait`` variant (exists). Case ``core_reset_mid_write``, a
+       short core reset with write words queued and a held one released as
+       a source frame starts, the frames after both shown bit-exact
+       (exists).
    * - R5
      - A receiver that keeps its clock but stops HS, VS and DE (for example at
        line 600) was never declared lost, so the panel repeated the last
@@ -139,8 +141,10 @@ geometry that does not exist yet.
        while the edge clock gate is closed (exists; a release in the cycle
        that raises STOP fails it) and deserializes all 20 pairs against
        their clock pairs (exists), and ``flipped_bit`` shows that one wrong
-       bit fails the compare (exists). Case restarting PLL_UL lock in mid-traffic and
-       checking the word alignment of every pair (planned).
+       bit fails the compare (exists). Case ``link_relock_alignment``, a PLL_UL
+       loss and relock in mid-frame, after which every data pair is
+       deserialized at its clock pair's slots and at slips of up to three
+       bit times (exists).
    * - C2
      - After a mode change, the frame still held for display was scaled with
        the new mode's geometry, because ``scaler_core`` took the live mode
@@ -159,7 +163,7 @@ geometry that does not exist yet.
        after the loss is available.
      - ``buffer_messages`` with its ``loss_keeps_latest`` variant, which must
        fail (exists). Cases ``loss_clock_stop`` and ``loss_sync_stop``
-       (exist). Case ``loss_with_latest_pending`` (planned).
+       (exist). Case ``loss_with_latest_pending`` (exists).
    * - C4
      - A write FIFO sized for one line read overflowed at an output frame
        start, when the core requests several lines back to back to fill its

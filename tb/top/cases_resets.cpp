@@ -198,6 +198,17 @@ void case_loss_with_latest_pending(Sim& sim) {
         return;
     }
 
+    // every panel frame from the loss on is searched for the waiting frame's number
+    int waiting_id = sim.source.frames[pending].id;
+    int waiting_seen = 0;
+    sim.on_frame_hook = [&](const LvdsReceiver::Frame& received) {
+        if (received.last_pixel > lost_at && received.well_formed &&
+            sim.stamped_number(received.image, sim.source.frames[pending].mode) == waiting_id) {
+            waiting_seen++;
+            sim.fail("panel frame " + std::to_string(received.index) + " at " + Sim::format_us(received.first_pixel) +
+                     " carries the number of source frame " + std::to_string(waiting_id) + ", which waited in latest at the loss");
+        }
+    };
     if (!sim.run_until([&] { return bool(sim.top->probe_src_lost); }, 5 * FS_PER_US, "the loss"))
         return;
     Time declared = sim.now;
@@ -218,6 +229,8 @@ void case_loss_with_latest_pending(Sim& sim) {
     sim.finish_checks();
     check_loss_sequence(sim, lost_at, "loss with latest pending");
 
+    sim.note("panel frames after the loss searched for the number of source frame " + std::to_string(waiting_id) + ": found " +
+             std::to_string(waiting_seen) + " times");
     const SourceFrame& waiting = sim.source.frames[pending];
     if (waiting.shown)
         sim.fail("source frame " + std::to_string(waiting.id) + ", waiting in latest at the loss, was shown from " +
@@ -456,6 +469,39 @@ void quick_power_timing(Sim& sim, const std::array<int, 4>& delays) {
     sim.run_for(5 * FS_PER_US);
 }
 
+int report_alignment(Sim& sim, const std::array<PairAlignment::Totals, 16>& pairs, const std::string& when) {
+    int aligned = 0;
+    for (int pair = 0; pair < 16; pair++) {
+        const PairAlignment::Totals& totals = pairs[pair];
+        std::string name = "link " + std::to_string(pair / 4) + " pair " + std::to_string(pair % 4) + " " + when;
+        long best_other = 0;
+        int best_offset = 0;
+        for (int offset = 0; offset < PairAlignment::OFFSETS; offset++)
+            if (offset != 3 && totals.matches[offset] > best_other) {
+                best_other = totals.matches[offset];
+                best_offset = offset - 3;
+            }
+        if (totals.words == 0 || totals.matches[3] != totals.words) {
+            int found = -4;
+            for (int offset = 0; offset < PairAlignment::OFFSETS; offset++)
+                if (totals.words && totals.matches[offset] == totals.words)
+                    found = offset - 3;
+            sim.fail(name + ": " + std::to_string(totals.matches[3]) + " of " + std::to_string(totals.words) +
+                     " active words match at the clock pair's slots" +
+                     (found != -4 ? ", every word matches " + std::to_string(found) + " bit times later" : std::string()));
+        } else if (best_other == totals.words) {
+            sim.fail(name + ": a slip of " + std::to_string(best_offset) + " bit times gives the same words, so the frames cannot "
+                     "show its alignment");
+        } else {
+            aligned++;
+        }
+        if (pair == 0 || pair == 15)
+            sim.note(name + ": " + std::to_string(totals.matches[3]) + " of " + std::to_string(totals.words) +
+                     " words at the clock pair's slots, at most " + std::to_string(best_other) + " at a slip");
+    }
+    return aligned;
+}
+
 void case_link_relock_alignment(Sim& sim) {
     PairAlignment alignment;
     alignment.attach(sim);
@@ -469,6 +515,8 @@ void case_link_relock_alignment(Sim& sim) {
     alignment.from = sim.now;
     sim.run_for(2 * sim.panel_frame());
     int before = alignment.frames_checked;
+    auto before_pairs = alignment.pairs;
+    alignment.pairs = {};
     int starts_before = sim.top->link_starts;
 
     // loss of lock in the middle of the active area
@@ -495,41 +543,14 @@ void case_link_relock_alignment(Sim& sim) {
     sim.rx.clock_required = true;
     sim.disturbed[window].to = sim.now;
     sim.note("serializers started again, backlight on " + Sim::format_us(sim.now - relocked) + " after the relock");
-    if (!sim.wait_new_frames(2, "frames after the relock"))
-        return;
+    // the pair report below is wanted also when no frame after the relock matches
+    sim.wait_new_frames(2, "frames after the relock");
     sim.run_for(3 * sim.panel_frame());
     int after = alignment.frames_checked - before;
     sim.finish_checks();
 
-    int aligned = 0;
-    for (int pair = 0; pair < 16; pair++) {
-        const PairAlignment::Totals& totals = alignment.pairs[pair];
-        std::string name = "link " + std::to_string(pair / 4) + " pair " + std::to_string(pair % 4);
-        long best_other = 0;
-        int best_offset = 0;
-        for (int offset = 0; offset < PairAlignment::OFFSETS; offset++)
-            if (offset != 3 && totals.matches[offset] > best_other) {
-                best_other = totals.matches[offset];
-                best_offset = offset - 3;
-            }
-        if (totals.words == 0 || totals.matches[3] != totals.words) {
-            int found = -1;
-            for (int offset = 0; offset < PairAlignment::OFFSETS; offset++)
-                if (totals.words && totals.matches[offset] == totals.words)
-                    found = offset - 3;
-            sim.fail(name + ": " + std::to_string(totals.matches[3]) + " of " + std::to_string(totals.words) +
-                     " active words match at the clock pair's slots" +
-                     (found != -1 ? ", every word matches " + std::to_string(found) + " bit times off" : std::string()));
-        } else if (best_other == totals.words) {
-            sim.fail(name + ": a slip of " + std::to_string(best_offset) + " bit times gives the same words, so the frames cannot "
-                     "show its alignment");
-        } else {
-            aligned++;
-        }
-        if (pair == 0 || pair == 15)
-            sim.note(name + ": " + std::to_string(totals.matches[3]) + " of " + std::to_string(totals.words) +
-                     " words at the clock pair's slots, at most " + std::to_string(best_other) + " at a slip");
-    }
+    int aligned = report_alignment(sim, before_pairs, "before the loss");
+    aligned = std::min(aligned, report_alignment(sim, alignment.pairs, "after the relock"));
     char text[200];
     std::snprintf(text, sizeof text,
                   "%d of 16 data pairs word-aligned to their clock pairs over %d frames before and %d after the relock; "

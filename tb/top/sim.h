@@ -917,8 +917,8 @@ public:
             cut_at = core_or_mem->from;
             cut_limit = OUTPUT_FIFO_WORDS + (core_or_mem->domain == 2 ? MEM_RESET_LINES * (frame.image.width / 4) : 0);
             rule = "output frame started before the reset";
-        } else if (pnl && pnl->released != NEVER && frame.vsync >= pnl->released &&
-                   frame.vsync < pnl->released + panel_frame() / 2) {
+        } else if (pnl && pnl->released != NEVER && frame.first_pixel >= pnl->released &&
+                   frame.first_pixel < pnl->released + panel_frame()) {
             const OutputChoice* first = first_choice_after(pnl->released);
             chosen = first ? first->frame : -1;
             rule = "first output frame started after the pnl reset";
@@ -927,7 +927,7 @@ public:
                         (first->at < frame.first_pixel ? format_us(frame.first_pixel - first->at) + " before"
                                                        : format_us(first->at - frame.first_pixel) + " after") +
                         " the frame's first pixel";
-        } else if (pnl && choice && choice->at < pnl->from && frame.vsync > pnl->from) {
+        } else if (pnl && choice && choice->at < pnl->from && frame.first_pixel > pnl->from) {
             chosen = -1;
             rule = "output frame started before the pnl reset, discarded";
             reset_frames.push_back(what + ": " + describe(choice->frame) + " was chosen before the reset");
