@@ -28,7 +28,8 @@ depth and the window of five source rows.
 ## Results
 
 Run with `TB_BUILD_JOBS=3 bash tb/run_sim.sh --jobs 3` at the commit that adds
-this record, every case of the CI geometry: 34 passed, 6 failed (907 s for
+this record, every case of the CI geometry: the model self-test and 33 of 39
+cases passed, 6 failed (907 s for
 the cases). The wall time of every case lies between 34 s and 124 s, except
 `capture_drift` at 288 s. The six failures follow.
 
