@@ -195,6 +195,52 @@ back but have no effect. After ``pnl_rst`` the counters start at line
 V_ACTIVE, the first blanking line, so the first frame start follows a whole
 vertical blanking interval.
 
+LVDS skew trim
+~~~~~~~~~~~~~~
+
+Every data pair and every link clock pair leaves its ODDR71B through a
+dynamic output delay cell (DELAYF). The data pairs are delayed by
+LVDS_DATA_TAPS and the clock pairs by LVDS_CLOCK_TAPS, so the trim is the
+difference of the two. A tap is taken as 25 ps (assumed, 20 to 30 ps over
+process, voltage and temperature). The reset values 32 and 0 remove the
+middle of the assumed extra delay of the emulated clock path, and a board
+trim removes that of its own device. One pair of values serves all four
+links.
+
+The cells are loaded only by the link start sequence (Clocks and resets,
+section Link start), while the edge clock is stopped and every serializer is
+held in reset. The sequence runs at power-up, after every PLL_UL relock and
+on COMMIT bit 2, and it stops the link and ``pnl_clk`` for about 10 us. COMMIT
+bit 2 is therefore refused while the panel is powered, that is while
+CONTROL.panel_power is 1 or ``panel_vdd_en`` is still high in the power-down
+sequence (PWR_T3 + PWR_T4 after CONTROL.panel_power falls, 212 ms with the
+defaults).
+
+The trim of a board is set from a measurement of its clock-to-data skew:
+
+1. With the panel on and showing an image, measure on each link, at the
+   input pins of the panel receiver, the offset ``s`` of the data
+   transitions from their ideal position against the link clock. ``s`` is
+   positive when the clock edge comes late against the data.
+2. Take ``s`` as the middle of the smallest and the largest of the four
+   links' values.
+3. Compute ``D = LVDS_DATA_TAPS - LVDS_CLOCK_TAPS + round(s / 25 ps)``. If
+   ``D`` is 0 or more, the new values are ``D`` and 0, otherwise 0 and
+   ``-D``. Both must lie within 0 to 127.
+4. Write CONTROL with bit 4 at 0, wait PWR_T3 + PWR_T4 and 1 ms more, write
+   LVDS_DATA_TAPS and LVDS_CLOCK_TAPS, and write COMMIT with bit 2 set.
+   COMMIT bit 2 then reads 1 until the link runs again, within 20 us while
+   PLL_UL stays locked. If the write set ERROR bit 6, it was refused because
+   the panel was still powered, and it is repeated later.
+5. Write CONTROL with bit 4 at 1 and measure again. A second pass removes the
+   error of the assumed tap size.
+
+A host reset (RESET_N or a loss of lock of PLL_UR) returns both registers to
+32 and 0, and the next link start sequence loads those values. The host
+therefore writes the board's values again after a host reset and runs the
+link start with the panel off. The residual skew after the trim is derived in
+Timing budgets, section LVDS output skew.
+
 SDRAM commands
 ~~~~~~~~~~~~~~
 
@@ -361,13 +407,23 @@ return and take their data in the low bits.
    * - 0x000C
      - COMMIT
      - RW
-     - 3, then 0
-     - bit 0 timing_commit, bit 1 power_commit. Writing 1 commits the host copy of the panel timing (bit 0) or of PWR_T1 to PWR_T4 (bit 1). The bit reads 1 until the set has been applied. Writing 0 has no effect
+     - 7, then 0
+     - bit 0 timing_commit, bit 1 power_commit, bit 2 link_restart. Writing 1 commits the host copy of the panel timing (bit 0) or of PWR_T1 to PWR_T4 (bit 1). The bit reads 1 until the set has been applied. Writing 1 to bit 2 commits LVDS_DATA_TAPS and LVDS_CLOCK_TAPS and runs the link start sequence, which loads them into the output delay cells. Bit 2 reads 1 until that sequence has run, and is refused while the panel is powered (see LVDS skew trim). Writing 0 has no effect
    * - 0x0010 to 0x0017
      - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
      - RW
      - see Panel timing
      - host copy of the panel timing in link clocks and lines, bits 11:0 used, applied by COMMIT bit 0
+   * - 0x0018
+     - LVDS_DATA_TAPS
+     - RW
+     - 32
+     - host copy of the output delay of the 16 data pairs in taps, bits 6:0 (0 to 127), bits 15:7 read 0. Loaded by the link start sequence after COMMIT bit 2
+   * - 0x0019
+     - LVDS_CLOCK_TAPS
+     - RW
+     - 0
+     - host copy of the output delay of the 4 link clock pairs in taps, bits 6:0, as LVDS_DATA_TAPS
    * - 0x0020
      - RULE_THRESHOLD
      - RW
@@ -500,6 +556,12 @@ setting never changes inside the item it governs.
      - the power sequencer (``osc_sys``), by its own handshake
      - each delay that starts after the set has crossed. COMMIT bit 1 clears
        once the sequencer has taken it
+   * - LVDS_DATA_TAPS and LVDS_CLOCK_TAPS, by COMMIT bit 2
+     - the link start sequencer (``osc_panel``), the pair by its own
+       handshake. The sequencer loads the output delay cells only while the
+       edge clock is stopped and every serializer is held in reset
+     - at the link start sequence that the commit runs, and at every later
+       one (PLL_UL relock). COMMIT bit 2 clears once the link runs again
    * - CAPTURE_CONTROL.fixed
      - the read capture trainer (``mem_clk``), through a two-flop synchronizer
      - at the next training, which follows every ``mem_clk`` reset
@@ -547,10 +609,12 @@ refused and set ERROR bit 6. A host reset loads the defaults into the copies
 and commits them, so the panel returns to the default timing at its next
 frame wrap.
 
-After a host reset COMMIT reads 3 until the default sets have been applied.
+After a host reset COMMIT reads 7 until the default sets have been applied.
 Each set crosses by itself. The power delays are taken within 1 us, and the
 panel timing at the next panel frame wrap, or when the panel timing starts
-again if RESET_N has reset it too.
+again if RESET_N has reset it too. The default taps (32 and 0) are taken
+within 1 us without a link start, so the delay cells keep their setting until
+the next link start sequence, which loads the defaults.
 
 An access to an address that the map does not list is refused: a write is
 ignored, a read returns 0, and ERROR bit 6 is set. Writes to read-only
@@ -582,8 +646,9 @@ Events and counters
      - each frame cut short by rule 2 of the buffer exchange
    * - 6 access refused
      - a memory write or read refused (queue full or ``core_clk`` in reset),
-       a write to a host copy or a COMMIT bit while its commit is pending, an
-       access to an unlisted address
+       a write to a host copy or a COMMIT bit while its commit is pending,
+       COMMIT bit 2 while the panel is powered, an access to an unlisted
+       address
    * - 7 reset seen
      - RESET_N, a system PLL loss of lock, a ``core_clk`` soft reset
    * - 8 capture training failed
@@ -624,6 +689,22 @@ them.
      - ``panel_out`` asks for the committed set again after leaving reset and
        starts from it. A pending commit is applied at the first frame wrap
        after the reset, and COMMIT bit 0 clears only then
+   * - COMMIT bit 2 while CONTROL.panel_power is 1 or ``panel_vdd_en`` is
+       high
+     - refused, ERROR bit 6. Nothing is committed and the link keeps running
+   * - write to LVDS_DATA_TAPS or LVDS_CLOCK_TAPS while COMMIT bit 2 is
+       pending
+     - refused, ERROR bit 6. The sequence under way loads the committed pair
+   * - COMMIT bit 2 while PLL_UL is unlocked
+     - the committed pair is loaded by the start sequence that follows the
+       relock, and bit 2 clears once the link runs
+   * - CONTROL.panel_power set to 1 while COMMIT bit 2 is pending
+     - the power sequence starts at once. The link start sequence ends within
+       10 us, before the data enable that follows PWR_T1, and the panel sees
+       the same start as after a PLL_UL relock
+   * - COMMIT bit 0 while a link start sequence runs
+     - the timing commit stays pending while ``pnl_clk`` is in reset and is
+       applied at the first frame wrap after it
    * - COMMIT bit 1 while the power sequence is running
      - the delays under way finish with the old values, later ones use the
        new set
@@ -669,6 +750,9 @@ them.
    * - host reset while a commit is crossing
      - the transfer under way completes, and the defaults follow by a second
        transfer. The COMMIT bit reads 1 until the defaults are applied
+   * - host reset while COMMIT bit 2 is pending
+     - the link start sequence under way runs with the committed pair, and
+       the default pair follows by a second transfer without a link start
    * - source frame completion and output frame start in one cycle
      - the output frame start is applied first, so the completed frame is
        shown from the next output frame start, and the writer continues in
