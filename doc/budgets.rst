@@ -45,8 +45,22 @@ Assumed figures
      - +-0.10 ns
      - LFE5U-85F grade 7
    * - F7
-     - output delay cell (DELAYG) tap, over process, voltage and temperature
+     - output delay cell (DELAYG, DELAYF) tap, over process, voltage and
+       temperature
      - 20 to 30 ps, 25 ps nominal
+     - LFE5U-85F grade 7
+   * - F8
+     - the part of F4 that changes with voltage and temperature on one device
+     - +-0.20 ns
+     - LFE5U-85F grade 7, F4 taken as +-0.30 ns of process and +-0.20 ns of
+       voltage and temperature
+   * - F9
+     - the part of F7 that changes with voltage and temperature on one device
+     - +-10%
+     - LFE5U-85F grade 7
+   * - F10
+     - LVDS25E output path, spread between the four clock pads of one device
+     - +-0.05 ns
      - LFE5U-85F grade 7
    * - S1
      - SDRAM input setup / hold (address, command, DQ, DQM)
@@ -366,50 +380,77 @@ against the clock pair, so the budget is the skew between a link's clock pair
 and its data pairs, against P1.
 
 By F4 the emulated clock path is the later one, by 0.3 to 1.3 ns, so the data
-pairs are delayed by the middle of that range. Every pair, clock and data,
-passes an output delay cell (DELAYG) between its ODDR71B and the pad, so the
+pairs are delayed against the clock pairs. Every pair, clock and data, passes
+a dynamic output delay cell (DELAYF) between its ODDR71B and the pad, so the
 fixed insertion delay of the cell cancels and only the difference in taps
-trims the skew. ``lvds_tx`` sets 32 taps on the data pairs (``DATA_DELAY``,
-0.8 ns at the nominal 25 ps of F7) and none on the clock pairs
-(``CLOCK_DELAY``). The cell is packed into the pad's IOLOGIC together with the
-serializer, with its output delay enabled and its tap count from the cell
-(nextpnr-ecp5 pack of the production design). The trim spreads with the tap
-delay of F7, 32 taps giving 0.64 to 0.96 ns, and this spread is taken as
-independent of F4.
+trims the skew. The data cells take LVDS_DATA_TAPS and the clock cells
+LVDS_CLOCK_TAPS, both loaded by the link start sequence (Scaler interface,
+section LVDS skew trim). nextpnr-ecp5 packs each cell into the pad's IOLOGIC
+together with the serializer and enables its output delay there, as the
+pack of the production design shows (run record of the LVDS skew trim).
+
+With the reset values the trim is 32 taps, 0.8 ns at the nominal tap of F7,
+the middle of F4. This fixed trim leaves the whole spread of F4 and of the
+trim itself, 32 taps giving 0.64 to 0.96 ns by F7, taken as independent.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - Skew
-   * - clock minus data after trim, (0.3 to 1.3) less (0.64 to 0.96) (F4, F7)
+     - Fixed trim of 32 taps
+     - Board trim
+   * - clock minus data after trim: F4 less F7 for the fixed trim; one tap
+       step (F7), the voltage and temperature part of F4 (F8) and of a trim
+       of up to 1.3 ns (F9) for the board trim
      - +-0.66 ns
+     - +-0.355 ns
+   * - spread of the four clock pairs, one trim for all links (F10)
+     - in F4
+     - +-0.05 ns
    * - ODDR71B pad-to-pad (F5)
+     - +-0.10 ns
      - +-0.10 ns
    * - edge clock in one bank (F5)
      - +-0.05 ns
+     - +-0.05 ns
    * - PLL jitter (F6)
+     - +-0.10 ns
      - +-0.10 ns
    * - board pairs (B5)
      - +-0.10 ns
+     - +-0.10 ns
    * - connector and cable (B5)
+     - +-0.10 ns
      - +-0.10 ns
    * - total
      - +-1.11 ns
+     - +-0.855 ns
    * - allowed (P1)
+     - +-0.79 ns
      - +-0.79 ns
    * - margin
      - -0.32 ns
+     - -0.065 ns
 
-**The LVDS budget does not close** with the assumed figures, by 0.32 ns. The
-cause is the spread of the emulated output path (F4), which takes +-0.50 ns of
-the +-0.79 ns alone, and the spread of the trim (F7) adds +-0.16 ns. With a
-tap delay that did not vary the margin would be -0.16 ns, the best figure of
-this budget. A fixed trim removes only the middle of F4, so the budget closes
-only if the clock minus data skew after trim spreads by no more than +-0.34 ns,
-that is F4 and F7 together over a range of 0.68 ns. The trim is recomputed
-from the device's LVDS25E and LVDS output delays and tap delay once they are
-known.
+A board trim is set from the clock-to-data skew measured at the panel
+receiver at one condition, which removes the process part of F4 and of the
+tap delay, with the mean of the board and cable delays. What remains is the
+rounding to whole taps and the reading of the measurement, one tap step
+(0.025 ns), the drift of the emulated path and of the trim over voltage and
+temperature, and the spread between pairs, which one setting per device
+cannot remove. The trim drifts by F9 of its own delay, and the budget takes
+the largest delay that F4 can need, 1.3 ns (52 nominal taps), which drifts by
+0.13 ns. The sum is linear, as for the fixed trim.
+
+**The LVDS budget still does not close** with the assumed figures, by
+0.065 ns with a board trim of 1.3 ns and by 0.015 ns with one of 0.8 ns
+(0.08 ns of trim drift), the best figure. The board trim takes it from
+-0.32 ns to -0.065 ns. The cause is now the drift of the emulated path over
+voltage and temperature (F8), which takes +-0.20 ns of the +-0.79 ns alone.
+The budget closes if F8 and the trim drift together stay within +-0.265 ns,
+that is 0.79 less the 0.45 ns of F5, F6 and B5, the tap step and F10. F8, F9
+and F10 are to be replaced by the device's figures, or by a measurement of
+the skew on a board over its temperature range.
 
 SPI
 ---

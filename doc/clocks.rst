@@ -119,10 +119,31 @@ Every ODDR71B takes its word position from the edge clock edge on which it
 leaves reset, so all twenty and the CLKDIVF must leave reset on the same edge.
 A sequencer in ``osc_panel``, which runs while PLL_UL does not, waits for
 1024 cycles of lock (34 us), stops the edge clock with the ECLKSYNCB STOP
-input, releases ``link_rst`` 8 cycles later, and restarts the edge clock 8
-cycles after that. ``link_rst`` and STOP are therefore asynchronous to
-``link_eclk`` but change only while it is stopped, so they need no timing.
-A loss of PLL_UL lock returns the sequencer to its first step.
+input, asserts ``link_rst`` 8 cycles later (it is already asserted after
+configuration and after a loss of lock), loads the output delay cells,
+releases ``link_rst``, and restarts the edge clock 8 cycles after that.
+``link_rst`` and STOP are therefore asynchronous to ``link_eclk`` but change
+only while it is stopped, so they need no timing. A loss of PLL_UL lock
+returns the sequencer to its first step.
+
+Every pair passes a DELAYF between its ODDR71B and the pad, configured to 0
+taps. The load (``link_trim``) holds LOADN low for one ``osc_panel`` cycle,
+which returns every cell to 0 taps, and then gives one MOVE pulse, one cycle
+high and one low, per tap, the data cells and the clock cells side by side.
+A load of ``n`` taps takes ``2n + 3`` cycles, at most 257 (8.6 us). The cells
+take the pair that last crossed from the host port (LVDS_DATA_TAPS and
+LVDS_CLOCK_TAPS, 32 and 0 after configuration), and a pair that arrives
+during a load waits for its end. LOADN and MOVE change only while the edge
+clock is stopped and the serializers are in reset, so no bit leaves through a
+cell whose delay is changing.
+
+COMMIT bit 2 sends the pair with a restart bit. From the running state the
+sequencer then goes straight to the stop step: ``link_running`` falls, which
+resets ``pnl_clk``, and the stop, ``link_rst``, load, release and restart
+follow as above, in at most 282 cycles (9.4 us). The acknowledge that clears
+COMMIT bit 2 is sent once ``link_running`` has risen after a load of that
+pair. The pair that a host reset sends has no restart bit, so it is stored
+and acknowledged at once and reaches the cells at the next start.
 
 nextpnr reports no figure for ``link_eclk``, because no input in its model is
 clocked by an edge clock. The ECLKSYNCB, the CLKDIVF and the ECLK inputs of
@@ -364,6 +385,28 @@ is listed without a bound.
      - as above
      - ``sync_bits`` x 2
      - 13.3 ns
+   * - ``core_clk`` to ``osc_panel``
+     - committed LVDS tap pair and restart bit, 15 bits
+       (``link_trim.capture``)
+     - bus, as the timing set
+     - ``link_trim``, one sampling register per bit
+     - 16.0 ns
+   * - ``core_clk`` to ``osc_panel``
+     - tap pair request (``link_trim.request_sync``)
+     - four-phase handshake of levels
+     - ``sync_bits``
+     - 33.3 ns
+   * - ``osc_panel`` to ``core_clk``
+     - tap pair acknowledge (``registers.trim_commit_sender.handshake_sync``)
+     - as above, wanted tied low
+     - ``sync_bits`` x 2
+     - 13.3 ns
+   * - ``osc_sys`` to ``core_clk``
+     - ``panel_vdd_en`` (``panel_out.panel_vdd_sync``), which refuses COMMIT
+       bit 2 while the panel is powered
+     - level
+     - ``sync_bits``
+     - 13.3 ns
    * - ``core_clk`` to ``pnl_clk``
      - CONTROL.output_enable (``panel_out.output_enable_sync``)
      - level
@@ -407,7 +450,8 @@ is listed without a bound.
      - none (no launching clock)
    * - ``osc_panel`` to ``link_eclk`` and ``pnl_clk``
      - STOP, ``link_rst`` (serializers, CLKDIVF, and as an asynchronous
-       clear the link word registers of ``panel_out``)
+       clear the link word registers of ``panel_out``), LOADN and MOVE of the
+       output delay cells of the LVDS pairs
      - changed only while the edge clock, and so ``pnl_clk``, is stopped
      - none
      - none

@@ -210,8 +210,8 @@ links.
 The cells are loaded only by the link start sequence (Clocks and resets,
 section Link start), while the edge clock is stopped and every serializer is
 held in reset. The sequence runs at power-up, after every PLL_UL relock and
-on COMMIT bit 2, and it stops the link and ``pnl_clk`` for about 10 us. COMMIT
-bit 2 is therefore refused while the panel is powered, that is while
+on COMMIT bit 2, and it stops the link and ``pnl_clk`` for about 10 us, while
+STATUS bit 4 reads 0. COMMIT bit 2 is therefore refused while the panel is powered, that is while
 CONTROL.panel_power is 1 or ``panel_vdd_en`` is still high in the power-down
 sequence (PWR_T3 + PWR_T4 after CONTROL.panel_power falls, 212 ms with the
 defaults).

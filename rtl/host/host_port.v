@@ -11,6 +11,8 @@ module host_port #(
     parameter [15:0] PWR_T2 = 201,
     parameter [15:0] PWR_T3 = 201,
     parameter [15:0] PWR_T4 = 11,
+    parameter [6:0]  LVDS_DATA_TAPS = 7'd32,
+    parameter [6:0]  LVDS_CLOCK_TAPS = 7'd0,
     parameter IOB_REGISTERS = 1
 ) (
     input  wire         clk,
@@ -53,6 +55,10 @@ module host_port #(
     output wire         power_request,
     input  wire         power_acknowledge,
     input  wire         power_wanted,
+    output wire [14:0]  trim_set,
+    output wire         trim_request,
+    input  wire         trim_acknowledge,
+    input  wire         panel_powered,
 
     input  wire         locked,
     input  wire [1:0]   mode,
@@ -132,7 +138,9 @@ module host_port #(
         .PWR_T1(PWR_T1),
         .PWR_T2(PWR_T2),
         .PWR_T3(PWR_T3),
-        .PWR_T4(PWR_T4)
+        .PWR_T4(PWR_T4),
+        .LVDS_DATA_TAPS(LVDS_DATA_TAPS),
+        .LVDS_CLOCK_TAPS(LVDS_CLOCK_TAPS)
     ) file (
         .clk(clk),
         .rst(rst),
@@ -174,6 +182,10 @@ module host_port #(
         .power_request(power_request),
         .power_acknowledge(power_acknowledge),
         .power_wanted(power_wanted),
+        .trim_set(trim_set),
+        .trim_request(trim_request),
+        .trim_acknowledge(trim_acknowledge),
+        .panel_powered(panel_powered),
         .locked(locked),
         .mode(mode),
         .read_valid(read_valid),

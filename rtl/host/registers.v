@@ -10,7 +10,9 @@ module registers #(
     parameter [15:0] PWR_T1 = 6,
     parameter [15:0] PWR_T2 = 201,
     parameter [15:0] PWR_T3 = 201,
-    parameter [15:0] PWR_T4 = 11
+    parameter [15:0] PWR_T4 = 11,
+    parameter [6:0]  LVDS_DATA_TAPS = 7'd32,
+    parameter [6:0]  LVDS_CLOCK_TAPS = 7'd0
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -55,6 +57,10 @@ module registers #(
     output wire         power_request,
     input  wire         power_acknowledge,
     input  wire         power_wanted,
+    output wire [14:0]  trim_set,
+    output wire         trim_request,
+    input  wire         trim_acknowledge,
+    input  wire         panel_powered,
 
     input  wire         locked,
     input  wire [1:0]   mode,
@@ -112,6 +118,9 @@ module registers #(
     reg [15:0] pwr_t2 = PWR_T2;
     reg [15:0] pwr_t3 = PWR_T3;
     reg [15:0] pwr_t4 = PWR_T4;
+    reg [6:0]  lvds_data_taps = LVDS_DATA_TAPS;
+    reg [6:0]  lvds_clock_taps = LVDS_CLOCK_TAPS;
+    reg        link_restart = 1'b0;
 
     localparam [127:0] TIMING_DEFAULT = {H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END,
                                          V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END};
@@ -123,12 +132,13 @@ module registers #(
                      (bus_addr[14:10] == 5'b01100 && bus_addr[9:8] != 2'b11);
     wire in_timing = bus_addr[14:3] == 12'h002;
     wire in_power = bus_addr[14:2] == 13'h0010;
+    wire in_trim = bus_addr == 15'h0018 || bus_addr == 15'h0019;
     wire in_taps = bus_addr[14:4] == 11'h006 && bus_addr[3:0] < 4'd12;
     wire in_windows = bus_addr[14:4] == 11'h007 && bus_addr[3:0] < 4'd12;
     wire read_only = bus_addr == 15'h0000 || bus_addr == 15'h0001 || bus_addr == 15'h0003 ||
                      (bus_addr >= 15'h0006 && bus_addr <= 15'h000B) ||
                      (bus_addr >= 15'h0051 && bus_addr <= 15'h0055) || in_taps || in_windows;
-    wire mapped = in_memory || read_only || in_timing || in_power ||
+    wire mapped = in_memory || read_only || in_timing || in_power || in_trim ||
                   bus_addr == 15'h0002 || bus_addr == 15'h0004 || bus_addr == 15'h0005 ||
                   bus_addr == 15'h000C || (bus_addr >= 15'h0020 && bus_addr <= 15'h0025) ||
                   (bus_addr >= 15'h0030 && bus_addr <= 15'h0037) || bus_addr == 15'h0050;
@@ -136,18 +146,26 @@ module registers #(
     // commits, each refused while its own is pending
     wire timing_pending;
     wire power_pending;
+    wire trim_pending;
     wire commit_write = bus_write && bus_addr == 15'h000C;
     wire timing_commit = commit_write && bus_wdata[0] && !timing_pending;
     wire power_commit = commit_write && bus_wdata[1] && !power_pending;
+
+    // a link restart stops the link for about 10 us, so not under a powered panel
+    wire restart_refused = trim_pending || panel_power || panel_powered;
+    wire trim_commit = commit_write && bus_wdata[2] && !restart_refused;
 
     wire memory_free = !core_rst && queue_free != 10'd0;
     wire write_refused = bus_write && (!mapped ||
                                        (in_memory && !memory_free) ||
                                        (in_timing && timing_pending) ||
                                        (in_power && power_pending) ||
+                                       (in_trim && trim_pending) ||
                                        (commit_write && ((bus_wdata[0] && timing_pending) ||
-                                                         (bus_wdata[1] && power_pending))));
-    wire copy_write = bus_write && !(in_timing && timing_pending) && !(in_power && power_pending);
+                                                         (bus_wdata[1] && power_pending) ||
+                                                         (bus_wdata[2] && restart_refused))));
+    wire copy_write = bus_write && !(in_timing && timing_pending) && !(in_power && power_pending) &&
+                      !(in_trim && trim_pending);
 
     wire [8:0] events = {capture_failed, core_rst, write_refused || read_refused || queue_refused,
                          frame_discarded, mode_change, source_lost, write_overflow,
@@ -181,6 +199,23 @@ module registers #(
         .request(power_request),
         .acknowledge(power_acknowledge),
         .wanted(power_wanted)
+    );
+
+    // The host reset commits the default taps without the restart bit, so
+    // the link keeps running and the taps wait for the next link start.
+    commit_sender #(
+        .WIDTH(15),
+        .INIT({1'b0, LVDS_DATA_TAPS, LVDS_CLOCK_TAPS})
+    ) trim_commit_sender (
+        .clk(clk),
+        .rst(rst),
+        .copy({link_restart, lvds_data_taps, lvds_clock_taps}),
+        .commit(trim_commit),
+        .pending(trim_pending),
+        .committed(trim_set),
+        .request(trim_request),
+        .acknowledge(trim_acknowledge),
+        .wanted(1'b0)
     );
 
     // register file
@@ -220,6 +255,9 @@ module registers #(
             pwr_t2         <= PWR_T2;
             pwr_t3         <= PWR_T3;
             pwr_t4         <= PWR_T4;
+            lvds_data_taps <= LVDS_DATA_TAPS;
+            lvds_clock_taps <= LVDS_CLOCK_TAPS;
+            link_restart   <= 1'b0;
             capture_fixed  <= 1'b0;
             irq_n          <= 1'b1;
         end else begin
@@ -232,6 +270,9 @@ module registers #(
                 error <= error | events;
 
             irq_n <= ~|(error & irq_enable);
+
+            if (trim_commit)
+                link_restart <= 1'b1;
 
             if (copy_write) begin
                 case (bus_addr)
@@ -252,6 +293,8 @@ module registers #(
                     15'h0015: v_active       <= bus_wdata;
                     15'h0016: v_sync_start   <= bus_wdata;
                     15'h0017: v_sync_end     <= bus_wdata;
+                    15'h0018: lvds_data_taps <= bus_wdata[6:0];
+                    15'h0019: lvds_clock_taps <= bus_wdata[6:0];
                     15'h0020: rule_threshold <= bus_wdata[9:0];
                     15'h0021: cls_flat       <= bus_wdata[7:0];
                     15'h0022: cls_edge       <= bus_wdata[9:0];
@@ -295,7 +338,7 @@ module registers #(
             15'h0009: register_value = {4'd0, line_clocks};
             15'h000A: register_value = {5'd0, frame_lines};
             15'h000B: register_value = core_rst ? 16'd0 : {6'd0, queue_free};
-            15'h000C: register_value = {14'd0, power_pending, timing_pending};
+            15'h000C: register_value = {13'd0, trim_pending, power_pending, timing_pending};
             15'h0010: register_value = h_total;
             15'h0011: register_value = h_active;
             15'h0012: register_value = h_sync_start;
@@ -304,6 +347,8 @@ module registers #(
             15'h0015: register_value = v_active;
             15'h0016: register_value = v_sync_start;
             15'h0017: register_value = v_sync_end;
+            15'h0018: register_value = {9'd0, lvds_data_taps};
+            15'h0019: register_value = {9'd0, lvds_clock_taps};
             15'h0020: register_value = {6'd0, rule_threshold};
             15'h0021: register_value = {8'd0, cls_flat};
             15'h0022: register_value = {6'd0, cls_edge};

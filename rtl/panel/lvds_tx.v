@@ -1,12 +1,12 @@
-module lvds_tx #(
-    parameter DATA_DELAY = 32,
-    parameter CLOCK_DELAY = 0
-) (
+module lvds_tx (
     input  wire         link_eclk,
     input  wire         pnl_clk,
     input  wire         link_rst,
     input  wire [111:0] data_words,
     input  wire         clock_enable,
+    input  wire         delay_load_n,
+    input  wire         data_delay_move,
+    input  wire         clock_delay_move,
     output wire [15:0]  lvds_data,
     output wire [3:0]   lvds_clk
 );
@@ -23,14 +23,16 @@ module lvds_tx #(
     genvar pair;
 
     // Every pair passes an output delay cell, so the cells' fixed insertion
-    // delay cancels and only DATA_DELAY - CLOCK_DELAY taps trim the skew. The
-    // emulated clock path is the slower, so the data pairs take the taps.
+    // delay cancels and only the difference of the data and clock taps trims
+    // the skew. The link start sequence loads the taps from 0 while the
+    // serializers are held in reset.
 
     // data pairs, true lvds on a pads
     generate
         for (pair = 0; pair < 16; pair = pair + 1) begin : data_pair
             wire [6:0] slots = slot_order(data_words[7*pair +: 7]);
             wire serial;
+            wire unused_flag;
 
             ODDR71B serializer (
                 .D0(slots[0]), .D1(slots[1]), .D2(slots[2]), .D3(slots[3]),
@@ -41,12 +43,16 @@ module lvds_tx #(
                 .Q(serial)
             );
 
-            DELAYG #(
+            DELAYF #(
                 .DEL_MODE("USER_DEFINED"),
-                .DEL_VALUE(DATA_DELAY)
+                .DEL_VALUE(0)
             ) skew_trim (
                 .A(serial),
-                .Z(lvds_data[pair])
+                .LOADN(delay_load_n),
+                .MOVE(data_delay_move),
+                .DIRECTION(1'b0),
+                .Z(lvds_data[pair]),
+                .CFLAG(unused_flag)
             );
         end
     endgenerate
@@ -56,6 +62,7 @@ module lvds_tx #(
         for (pair = 0; pair < 4; pair = pair + 1) begin : clock_pair
             wire [6:0] slots = clock_enable ? CLOCK_SLOTS : 7'b0000000;
             wire serial;
+            wire unused_flag;
 
             ODDR71B serializer (
                 .D0(slots[0]), .D1(slots[1]), .D2(slots[2]), .D3(slots[3]),
@@ -66,12 +73,16 @@ module lvds_tx #(
                 .Q(serial)
             );
 
-            DELAYG #(
+            DELAYF #(
                 .DEL_MODE("USER_DEFINED"),
-                .DEL_VALUE(CLOCK_DELAY)
+                .DEL_VALUE(0)
             ) skew_trim (
                 .A(serial),
-                .Z(lvds_clk[pair])
+                .LOADN(delay_load_n),
+                .MOVE(clock_delay_move),
+                .DIRECTION(1'b0),
+                .Z(lvds_clk[pair]),
+                .CFLAG(unused_flag)
             );
         end
     endgenerate

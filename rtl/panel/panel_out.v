@@ -11,8 +11,7 @@ module panel_out #(
     parameter [15:0] PWR_T2       = 201,
     parameter [15:0] PWR_T3       = 201,
     parameter [15:0] PWR_T4       = 11,
-    parameter        POWER_TICK   = 25000,
-    parameter        CLOCK_DELAY  = 0
+    parameter        POWER_TICK   = 25000
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
@@ -35,11 +34,15 @@ module panel_out #(
 
     output wire        underflow,
     output wire        panel_on,
+    output wire        panel_powered,
 
     input  wire        pnl_clk,
     input  wire        pnl_rst,
     input  wire        link_eclk,
     input  wire        link_rst,
+    input  wire        delay_load_n,
+    input  wire        data_delay_move,
+    input  wire        clock_delay_move,
 
     input  wire        osc_sys,
     input  wire        osc_rst,
@@ -231,6 +234,12 @@ module panel_out #(
         .out(panel_on)
     );
 
+    sync_bits panel_vdd_sync (
+        .clk(core_clk),
+        .in(panel_vdd_en),
+        .out(panel_powered)
+    );
+
     // link words, 7:1 mapping per link
     reg [111:0] data_words = 112'd0;
     reg clock_enable = 1'b0;
@@ -277,14 +286,15 @@ module panel_out #(
         end
     end
 
-    lvds_tx #(
-        .CLOCK_DELAY(CLOCK_DELAY)
-    ) transmitter (
+    lvds_tx transmitter (
         .link_eclk(link_eclk),
         .pnl_clk(pnl_clk),
         .link_rst(link_rst),
         .data_words(data_words),
         .clock_enable(clock_enable),
+        .delay_load_n(delay_load_n),
+        .data_delay_move(data_delay_move),
+        .clock_delay_move(clock_delay_move),
         .lvds_data(lvds_data),
         .lvds_clk(lvds_clk)
     );

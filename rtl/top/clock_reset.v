@@ -1,6 +1,8 @@
 module clock_reset #(
     parameter LOCK_WAIT_BITS = 10,
-    parameter STEP_BITS = 3
+    parameter STEP_BITS = 3,
+    parameter [6:0] LVDS_DATA_TAPS = 7'd32,
+    parameter [6:0] LVDS_CLOCK_TAPS = 7'd0
 ) (
     input  wire       osc_sys,
     input  wire       osc_panel,
@@ -15,6 +17,13 @@ module clock_reset #(
     output wire       link_eclk,
     output wire       pnl_clk,
     output wire       link_rst,
+
+    input  wire [14:0] trim_set,
+    input  wire       trim_request,
+    output wire       trim_acknowledge,
+    output wire       delay_load_n,
+    output wire       data_delay_move,
+    output wire       clock_delay_move,
 
     input  wire [3:0] soft_reset,
     input  wire       src_loss_reset,
@@ -163,15 +172,19 @@ module clock_reset #(
     );
 
     // serializer start, in the panel oscillator domain: wait for a steady
-    // lock, stop the edge clock, release the divider and every ODDR71B, then
-    // restart, so all twenty take their word position from one edge
-    localparam WAIT_LOCK = 2'd0;
-    localparam STOPPING  = 2'd1;
-    localparam RELEASING = 2'd2;
-    localparam RUNNING   = 2'd3;
+    // lock, stop the edge clock, load the output delays, release the divider
+    // and every ODDR71B, then restart, so all twenty take their word position
+    // from one edge. A host restart enters at the stop.
+    localparam WAIT_LOCK = 3'd0;
+    localparam STOPPING  = 3'd1;
+    localparam LOADING   = 3'd2;
+    localparam RELEASING = 3'd3;
+    localparam RUNNING   = 3'd4;
 
     wire panel_locked_osc;
-    reg [1:0] link_state = WAIT_LOCK;
+    wire trim_restart;
+    wire trim_loaded;
+    reg [2:0] link_state = WAIT_LOCK;
     reg [LOCK_WAIT_BITS-1:0] lock_count = {LOCK_WAIT_BITS{1'b0}};
     reg [STEP_BITS-1:0] step_count = {STEP_BITS{1'b0}};
     reg stop = 1'b0;
@@ -204,6 +217,12 @@ module clock_reset #(
                 STOPPING: begin
                     step_count <= step_count + 1'b1;
                     if (&step_count) begin
+                        link_state       <= LOADING;
+                        serializer_reset <= 1'b1;
+                    end
+                end
+                LOADING: begin
+                    if (trim_loaded) begin
                         link_state       <= RELEASING;
                         serializer_reset <= 1'b0;
                     end
@@ -216,13 +235,37 @@ module clock_reset #(
                         link_running <= 1'b1;
                     end
                 end
-                default: ;
+                RUNNING: begin
+                    if (trim_restart) begin
+                        link_state   <= STOPPING;
+                        stop         <= 1'b1;
+                        link_running <= 1'b0;
+                    end
+                end
+                default: link_state <= WAIT_LOCK;
             endcase
         end
     end
 
     assign link_stop = stop;
     assign link_rst = serializer_reset;
+
+    link_trim #(
+        .DATA_TAPS(LVDS_DATA_TAPS),
+        .CLOCK_TAPS(LVDS_CLOCK_TAPS)
+    ) trim (
+        .clk(osc_panel),
+        .committed(trim_set),
+        .request(trim_request),
+        .acknowledge(trim_acknowledge),
+        .restart(trim_restart),
+        .load(link_state == LOADING),
+        .loaded(trim_loaded),
+        .link_running(link_running),
+        .delay_load_n(delay_load_n),
+        .data_move(data_delay_move),
+        .clock_move(clock_delay_move)
+    );
 
     // soft resets, held four core_clk cycles
     wire [3:0] soft_hold;

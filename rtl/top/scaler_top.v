@@ -61,6 +61,8 @@ module scaler_top #(
     localparam [15:0] PWR_T4 = 16'd11;
     localparam POWER_TICK      = CI ? 32 : 25000;
     localparam LOCK_WAIT_BITS  = CI ? 4 : 10;
+    localparam [6:0] LVDS_DATA_TAPS  = 7'd32;
+    localparam [6:0] LVDS_CLOCK_TAPS = 7'd0;
 
     // clocks and resets
     wire core_clk;
@@ -71,6 +73,12 @@ module scaler_top #(
     wire link_eclk;
     wire pnl_clk;
     wire link_rst;
+    wire [14:0] trim_set;
+    wire trim_request;
+    wire trim_acknowledge;
+    wire delay_load_n;
+    wire data_delay_move;
+    wire clock_delay_move;
     // Units use the domain resets both as asynchronous and as synchronous
     // resets. Both are safe because every reset is released synchronously.
     /* verilator lint_off SYNCASYNCNET */
@@ -88,7 +96,9 @@ module scaler_top #(
     wire src_loss_reset;
 
     clock_reset #(
-        .LOCK_WAIT_BITS(LOCK_WAIT_BITS)
+        .LOCK_WAIT_BITS(LOCK_WAIT_BITS),
+        .LVDS_DATA_TAPS(LVDS_DATA_TAPS),
+        .LVDS_CLOCK_TAPS(LVDS_CLOCK_TAPS)
     ) clocks (
         .osc_sys(osc_sys),
         .osc_panel(osc_panel),
@@ -102,6 +112,12 @@ module scaler_top #(
         .link_eclk(link_eclk),
         .pnl_clk(pnl_clk),
         .link_rst(link_rst),
+        .trim_set(trim_set),
+        .trim_request(trim_request),
+        .trim_acknowledge(trim_acknowledge),
+        .delay_load_n(delay_load_n),
+        .data_delay_move(data_delay_move),
+        .clock_delay_move(clock_delay_move),
         .soft_reset(soft_reset),
         .src_loss_reset(src_loss_reset),
         .src_rst(src_rst),
@@ -200,6 +216,7 @@ module scaler_top #(
 
     wire        mem_ready;
     wire        panel_on;
+    wire        panel_powered;
     wire [1:0]  write_buffer;
     wire [1:0]  latest_buffer;
     wire [1:0]  read_buffer;
@@ -231,7 +248,9 @@ module scaler_top #(
         .PWR_T1(PWR_T1),
         .PWR_T2(PWR_T2),
         .PWR_T3(PWR_T3),
-        .PWR_T4(PWR_T4)
+        .PWR_T4(PWR_T4),
+        .LVDS_DATA_TAPS(LVDS_DATA_TAPS),
+        .LVDS_CLOCK_TAPS(LVDS_CLOCK_TAPS)
     ) host (
         .clk(core_clk),
         .rst(host_rst),
@@ -270,6 +289,10 @@ module scaler_top #(
         .power_request(power_request),
         .power_acknowledge(power_acknowledge),
         .power_wanted(power_wanted),
+        .trim_set(trim_set),
+        .trim_request(trim_request),
+        .trim_acknowledge(trim_acknowledge),
+        .panel_powered(panel_powered),
         .locked(mode != 2'd0 && !src_lost),
         .mode(mode),
         .read_valid(read_valid),
@@ -532,10 +555,14 @@ module scaler_top #(
         .panel_power(panel_power),
         .underflow(output_underflow),
         .panel_on(panel_on),
+        .panel_powered(panel_powered),
         .pnl_clk(pnl_clk),
         .pnl_rst(pnl_rst),
         .link_eclk(link_eclk),
         .link_rst(link_rst),
+        .delay_load_n(delay_load_n),
+        .data_delay_move(data_delay_move),
+        .clock_delay_move(clock_delay_move),
         .osc_sys(osc_sys),
         .osc_rst(osc_rst),
         .system_locked(system_locked),
