@@ -409,6 +409,10 @@ std::string register_name(int address) {
 
 enum class SnapshotKind { reset_values, training_start, training_end, tracking_end };
 
+// A read that starts this long after the mem reset must show it: the reset
+// reaches the host copy through a synchronizer of a few core_clk cycles.
+constexpr Time RESET_SEEN_DELAY = FS_PER_US / 2;
+
 struct Snapshot {
     Time at = 0;
     SnapshotKind kind = SnapshotKind::reset_values;
@@ -441,6 +445,12 @@ public:
     int seen = 0;
     int lane_turn = 0;
     int ambiguous = 0;
+    // the mem reset and the last snapshot before it
+    Time reset_at = NEVER;
+    int held = -1;
+    int after_reset_reads = 0;
+    // a lane moved by the last tracking run, read first
+    int moved_lane = -1;
 
     void step() {
         if (int(sim.top->capture_snapshots) != seen) {
@@ -497,20 +507,42 @@ public:
             sim.fail("snapshot " + std::to_string(snapshots.size()) + " (" + snapshot.name +
                      ") is not at a training start, a training end or a tracking run end: " + describe(registers) +
                      "; the one before: " + describe(previous));
+        if (snapshot.kind == SnapshotKind::tracking_end)
+            for (int lane = LANES - 1; lane >= 0; lane--)
+                if (registers.taps[lane] != previous.taps[lane])
+                    moved_lane = lane;
         snapshots.push_back(snapshot);
+    }
+
+    // lanes whose taps differ from the snapshot before
+    std::vector<int> moved_lanes(size_t index) const {
+        std::vector<int> lanes;
+        if (index == 0 || snapshots[index].kind != SnapshotKind::tracking_end)
+            return lanes;
+        for (int lane = 0; lane < LANES; lane++)
+            if (snapshots[index].registers.taps[lane] != snapshots[index - 1].registers.taps[lane])
+                lanes.push_back(lane);
+        return lanes;
     }
 
     void queue_reads(bool full) {
         sim.spi.read(REG_CAPTURE_STATUS, 5);
         if (full) {
             // four lanes' taps and one window, so that the reads end well
-            // before the next tracking run
-            sim.spi.read(REG_CAPTURE_TAP0 + 4 * (lane_turn % 3), 4);
+            // before the next tracking run; a moved lane's four first
+            int group = moved_lane >= 0 ? moved_lane / 4 : lane_turn % 3;
+            moved_lane = -1;
+            sim.spi.read(REG_CAPTURE_TAP0 + 4 * group, 4);
             sim.spi.read(REG_CAPTURE_WINDOW0 + lane_turn % LANES, 1);
             lane_turn++;
         } else {
-            sim.spi.read(REG_CAPTURE_TAP0, 1);
-            sim.spi.read(REG_CAPTURE_WINDOW0, 1);
+            // STATUS in every round, a tap and a window in every other,
+            // which keeps a round as short as before STATUS was added
+            sim.spi.read(REG_STATUS, 1);
+            if (lane_turn++ % 2) {
+                sim.spi.read(REG_CAPTURE_TAP0, 1);
+                sim.spi.read(REG_CAPTURE_WINDOW0, 1);
+            }
         }
         sim.spi.kick(sim.now);
     }
@@ -543,6 +575,7 @@ public:
     void judge() {
         judged.clear();
         ambiguous = 0;
+        after_reset_reads = 0;
         int mismatched = 0;
         for (size_t index = first_transaction; index < sim.spi.finished.size(); index++) {
             const auto& transaction = sim.spi.finished[index];
@@ -558,15 +591,25 @@ public:
                 else if (snapshots[k].at <= transaction.finished)
                     overlapped = true;
             }
-            if (overlapped || previous < 0) {
+            bool across_reset = reset_at != NEVER && transaction.started < reset_at + RESET_SEEN_DELAY &&
+                                transaction.finished > reset_at;
+            if (overlapped || previous < 0 || across_reset) {
                 ambiguous++;
                 continue;
             }
+
+            // from the mem reset to the next snapshot the registers keep the
+            // snapshot before the reset, except that CAPTURE_STATUS bit 0
+            // reads 0
+            bool after_reset = previous == held && reset_at != NEVER && transaction.started >= reset_at;
+            after_reset_reads += after_reset;
             Snapshot& snapshot = snapshots[previous];
             std::string differences;
             for (int word = 0; word < transaction.read_words; word++) {
                 int address = transaction.address + word;
                 uint16_t expected = register_word(snapshot.registers, address);
+                if (after_reset && address == REG_CAPTURE_STATUS)
+                    expected &= uint16_t(~1u);
                 uint16_t read = transaction.result[word];
                 snapshot.judged.insert(address);
                 if (read != expected && differences.size() < 300)
@@ -576,8 +619,8 @@ public:
             judged.push_back({transaction.started, transaction.finished, previous, transaction.address});
             if (!differences.empty() && ++mismatched <= 20)
                 sim.fail("read from " + Sim::format_us(transaction.started) + " to " + Sim::format_us(transaction.finished) +
-                         " differs from the " + snapshot.name + " snapshot at " + Sim::format_us(snapshot.at) + ":" +
-                         differences);
+                         " differs from the " + snapshot.name + " snapshot at " + Sim::format_us(snapshot.at) +
+                         (after_reset ? " with bit 0 of CAPTURE_STATUS cleared by the mem reset:" : ":") + differences);
         }
         if (mismatched > 20)
             sim.fail(std::to_string(mismatched) + " reads of the capture registers differ from their snapshot");
@@ -615,9 +658,35 @@ public:
     }
 };
 
+// STATUS reads in a time window and how many of them showed bit 7
+struct StatusReads {
+    int count = 0;
+    int trained = 0;
+    std::string first_trained;
+};
+
+StatusReads status_reads(Sim& sim, size_t first, Time from, Time to) {
+    StatusReads reads;
+    for (size_t index = first; index < sim.spi.finished.size(); index++) {
+        const auto& transaction = sim.spi.finished[index];
+        if (!transaction.read || transaction.address != REG_STATUS || transaction.started < from ||
+            transaction.finished > to)
+            continue;
+        reads.count++;
+        if (transaction.result[0] & STATUS_CAPTURE_TRAINED) {
+            if (reads.trained++ == 0)
+                reads.first_trained = "0x" + Sim::hex(transaction.result[0]) + " read from " +
+                                      Sim::format_us(transaction.started) + " to " + Sim::format_us(transaction.finished);
+        }
+    }
+    return reads;
+}
+
 // Power-up training and three tracking runs, each read back shortly after
 // its snapshot; then a mem soft reset, with the registers read back to back
-// until the next training has ended, and three more tracking runs.
+// until the next training has ended, STATUS bit 7 and CAPTURE_STATUS bit 0
+// reading 0 from the reset until that training has passed. Last, a drift
+// that makes tracking move a tap, read back against its snapshot.
 void case_snapshot(Sim& sim) {
     sim.top->sdram_round_trip_ps = ROUND_TRIP_NOMINAL_PS;
     drift_clocks(sim);
@@ -631,6 +700,9 @@ void case_snapshot(Sim& sim) {
     if (!sim.run_until(first_runs, 8 * sim.panel_frame(), "three tracking runs after the first training"))
         return;
     int first_end = watch.find(SnapshotKind::training_end, 0);
+    uint16_t status_before = sim.spi_read(REG_STATUS, 1)[0];
+    if (!(status_before & STATUS_CAPTURE_TRAINED))
+        sim.fail("STATUS 0x" + Sim::hex(status_before) + " before the mem reset, bit 7 (capture_trained) is 0");
 
     // mem soft reset between snapshots
     watch.follow = false;
@@ -645,6 +717,8 @@ void case_snapshot(Sim& sim) {
     if (watch.snapshots.size() != before_reset)
         sim.note("a snapshot fell between the CONTROL write and the mem reset");
     size_t last_before_reset = watch.snapshots.size() - 1;
+    watch.reset_at = reset_at;
+    watch.held = int(last_before_reset);
 
     watch.continuous = true;
     Time deadline = sim.now + 2000 * FS_PER_US;
@@ -663,8 +737,48 @@ void case_snapshot(Sim& sim) {
         sim.fail("the training after the mem reset ended without a start snapshot");
         return;
     }
+
+    // STATUS bit 7 reads 0 from the reset until the training has passed
+    Time trained_at = watch.snapshots[end_index].at;
+    StatusReads untrained = status_reads(sim, watch.first_transaction, reset_at + RESET_SEEN_DELAY, trained_at);
+    char status_text[240];
+    std::snprintf(status_text, sizeof status_text,
+                  "STATUS read %d times between the mem reset and the training end, %d with bit 7 (capture_trained) set",
+                  untrained.count, untrained.trained);
+    sim.note(status_text);
+    if (untrained.trained)
+        sim.fail(std::string(status_text) + "; the first " + untrained.first_trained);
+    if (untrained.count < 3)
+        sim.fail("only " + std::to_string(untrained.count) + " STATUS reads between the mem reset and the training end, 3 needed");
     if (!sim.run_until([&] { return watch.tracking_runs_after(end_index) >= 3 && watch.idle(); }, 8 * sim.panel_frame(),
                        "three tracking runs after the training that followed the reset"))
+        return;
+    uint16_t status_after = sim.spi_read(REG_STATUS, 1)[0];
+    if (!(status_after & STATUS_CAPTURE_TRAINED))
+        sim.fail("STATUS 0x" + Sim::hex(status_after) + " after the training that followed the reset, bit 7 is 0");
+
+    // Drift the round trip until the lane nearest an end of its eye comes
+    // within the probe distance, so that tracking moves its taps, then slower
+    // than tracking follows until a moved tap has been read back.
+    size_t before_drift = watch.snapshots.size();
+    int worst = -1;
+    double margin = smallest_margin(sim, worst);
+    double fast_ns = std::max(0.0, margin - 0.35);
+    double fast_rate_ps_per_ms = 2000.0;
+    sim.top->sdram_drift_limit_ps = 3000;
+    sim.top->sdram_drift_ps_per_ms = int(fast_rate_ps_per_ms);
+    sim.run_for(Time(fast_ns / (fast_rate_ps_per_ms * 1e-3) * FS_PER_MILLISECOND));
+    double tap_per_frame_ps_per_ms = TAP_NS * 1e3 / (double(sim.panel_frame()) / double(FS_PER_MILLISECOND));
+    sim.top->sdram_drift_ps_per_ms = int(0.85 * tap_per_frame_ps_per_ms);
+    auto moved_read_back = [&] {
+        for (size_t index = before_drift; index < watch.snapshots.size(); index++)
+            if (!watch.moved_lanes(index).empty())
+                return watch.idle();
+        return false;
+    };
+    bool moved = sim.run_until(moved_read_back, 12 * sim.panel_frame(), "a tap moved by tracking and read back");
+    sim.top->sdram_drift_ps_per_ms = 0;
+    if (!moved)
         return;
 
     // The first tracking run may follow a training within a few
@@ -687,6 +801,24 @@ void case_snapshot(Sim& sim) {
             run++;
         }
 
+    // the moved taps read back against the snapshot of their tracking run
+    int moved_checked = 0;
+    std::string moved_text;
+    for (size_t index = before_drift; index < watch.snapshots.size(); index++)
+        for (int lane : watch.moved_lanes(index))
+            if (watch.snapshots[index].judged.count(REG_CAPTURE_TAP0 + lane)) {
+                moved_checked++;
+                if (moved_text.size() < 200)
+                    moved_text += " lane " + std::to_string(lane) + " to " +
+                                  std::to_string(watch.snapshots[index].registers.taps[lane]) + " at " +
+                                  watch.snapshots[index].name + ";";
+            }
+    sim.note("taps moved by tracking and read back:" + (moved_text.empty() ? std::string(" none") : moved_text));
+    if (moved_checked == 0)
+        sim.fail("no tap moved by tracking was read back against its snapshot");
+    sim.note(std::to_string(watch.after_reset_reads) +
+             " reads between the mem reset and the next snapshot, judged with CAPTURE_STATUS bit 0 at 0");
+
     const Snapshot& held = watch.snapshots[last_before_reset];
     const Snapshot& start = watch.snapshots[start_index];
     const Snapshot& end = watch.snapshots[end_index];
@@ -694,7 +826,7 @@ void case_snapshot(Sim& sim) {
     int in_training = watch.reads_between(start.at, end.at);
     char text[320];
     std::snprintf(text, sizeof text,
-                  "mem reset at %s; the %s snapshot (%s) held over %d reads until the %s snapshot at %s, which held over "
+                  "mem reset at %s after the %s snapshot (%s); %d reads until the %s snapshot at %s, which held over "
                   "%d reads until the %s snapshot at %s",
                   Sim::format_us(reset_at).c_str(), held.name.c_str(), Sim::format_us(held.at).c_str(), in_reset,
                   start.name.c_str(), Sim::format_us(start.at).c_str(), in_training, end.name.c_str(),
