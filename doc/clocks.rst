@@ -397,8 +397,9 @@ is listed without a bound.
      - ``sync_bits``
      - 33.3 ns
    * - ``osc_panel`` to ``core_clk``
-     - tap pair acknowledge (``registers.trim_commit_sender.handshake_sync``)
-     - as above, wanted tied low
+     - tap pair acknowledge and wanted
+       (``registers.trim_commit_sender.handshake_sync``)
+     - as above. Wanted asks for the pair after configuration
      - ``sync_bits`` x 2
      - 13.3 ns
    * - ``osc_sys`` to ``core_clk``

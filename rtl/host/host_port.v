@@ -58,6 +58,7 @@ module host_port #(
     output wire [14:0]  trim_set,
     output wire         trim_request,
     input  wire         trim_acknowledge,
+    input  wire         trim_wanted,
     input  wire         panel_powered,
 
     input  wire         locked,
@@ -185,6 +186,7 @@ module host_port #(
         .trim_set(trim_set),
         .trim_request(trim_request),
         .trim_acknowledge(trim_acknowledge),
+        .trim_wanted(trim_wanted),
         .panel_powered(panel_powered),
         .locked(locked),
         .mode(mode),

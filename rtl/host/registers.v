@@ -60,6 +60,7 @@ module registers #(
     output wire [14:0]  trim_set,
     output wire         trim_request,
     input  wire         trim_acknowledge,
+    input  wire         trim_wanted,
     input  wire         panel_powered,
 
     input  wire         locked,
@@ -215,7 +216,7 @@ module registers #(
         .committed(trim_set),
         .request(trim_request),
         .acknowledge(trim_acknowledge),
-        .wanted(1'b0)
+        .wanted(trim_wanted)
     );
 
     // register file

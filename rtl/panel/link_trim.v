@@ -7,6 +7,7 @@ module link_trim #(
     input  wire [14:0] committed,
     input  wire        request,
     output reg         acknowledge = 1'b0,
+    output reg         wanted = 1'b1,
 
     output wire        restart,
     input  wire        load,
@@ -65,6 +66,10 @@ module link_trim #(
         else if (apply)
             captured <= 1'b0;
         applied <= apply;
+
+        // asks for the committed pair until the first one has been taken
+        if (apply)
+            wanted <= 1'b0;
 
         // one sample per request, which stays up until the acknowledge
         if (take)

@@ -76,6 +76,7 @@ module scaler_top #(
     wire [14:0] trim_set;
     wire trim_request;
     wire trim_acknowledge;
+    wire trim_wanted;
     wire delay_load_n;
     wire data_delay_move;
     wire clock_delay_move;
@@ -115,6 +116,7 @@ module scaler_top #(
         .trim_set(trim_set),
         .trim_request(trim_request),
         .trim_acknowledge(trim_acknowledge),
+        .trim_wanted(trim_wanted),
         .delay_load_n(delay_load_n),
         .data_delay_move(data_delay_move),
         .clock_delay_move(clock_delay_move),
@@ -292,6 +294,7 @@ module scaler_top #(
         .trim_set(trim_set),
         .trim_request(trim_request),
         .trim_acknowledge(trim_acknowledge),
+        .trim_wanted(trim_wanted),
         .panel_powered(panel_powered),
         .locked(mode != 2'd0 && !src_lost),
         .mode(mode),
