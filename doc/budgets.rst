@@ -399,9 +399,8 @@ trim itself, 32 taps giving 0.64 to 0.96 ns by F7, taken as independent.
    * - Term
      - Fixed trim of 32 taps
      - Board trim
-   * - clock minus data after trim: F4 less F7 for the fixed trim; one tap
-       step (F7), the voltage and temperature part of F4 (F8) and of a trim
-       of up to 1.3 ns (F9) for the board trim
+   * - clock minus data after trim, F4 less F7 (fixed trim) or one tap
+       step with F8 and F9 for a trim of up to 1.3 ns (board trim)
      - +-0.66 ns
      - +-0.355 ns
    * - spread of the four clock pairs, one trim for all links (F10)

@@ -117,10 +117,13 @@ Each item is open, with its reason.
    between clock sources (852 pins), the 96 DQ capture registers, whose
    launch nextpnr takes as `mem_clk` and whose DELAYF it gives no delay,
    and the serial side of the ODDR71B are not checked.
-4. The LVDS clock-to-data skew budget misses by 0.32 ns with the assumed
-   LVDS25E spread and tap spread (best figure 0.16 ns). The testbench's
-   receiver model has no lag on the emulated clock pairs, and a trim of 127
-   taps makes the testbench crash instead of failing.
+4. The LVDS clock-to-data skew budget misses by 0.065 ns with a board trim
+   set through LVDS_DATA_TAPS and LVDS_CLOCK_TAPS (best figure 0.015 ns),
+   against 0.32 ns with the fixed trim of release 1.0. Its largest term is
+   the assumed drift of the emulated clock path over voltage and
+   temperature (`runs/lvds_trim.md`). The testbench's receiver model has no
+   lag on the emulated clock pairs, and no top-level case writes the trim
+   registers yet.
 5. The read capture budget assumes a 1.0 ns window for the fabric capture
    register with the `capture_clk` skew inside a lane, because nextpnr
    models no skew on the primary network. The ODDR71B parallel input setup
