@@ -43,6 +43,8 @@ by how much per tap, is assumed, as for the SDRAM clocks.
 | load sequence, an ad hoc testbench of `clock_reset`, the commit sender and `lvds_tx` with the cell models (not kept) | power-up 32 and 0; restart to 40 and 5 acknowledged after 3.6 us; restart to 127 and 127 after 9.5 us; a pair without the restart bit leaves the link running and is loaded at the next PLL_UL relock; a restart requested while PLL_UL is unlocked waits for the relock; no LOADN or MOVE edge outside the stopped edge clock with `link_rst` high |
 | `make pack` | 20 DELAYF in the LVDS IOLOGIC, as above |
 | place and route | seed 1 misses `mem_clk` by 0.31 ns, seeds 2 and 4 meet every clock (below) |
+| four-state run (`tb/run_xcheck.sh`) | pass, 0 unknown on 153 control outputs and MISO |
+| netlist smoke test (`tb/run_netlist.sh`) | pass, 9 panel frames compared, 4 new source frames |
 | top-level testbench, all 35 cases and the self-test, CI geometry | 35 passed, 1 failed: `capture_snapshot`, whose new checks of STATUS bit 7 and CAPTURE_STATUS bit 0 after a `mem_clk` reset fail until the capture status fix is merged; 1536 s with two jobs |
 
 ## Place and route
@@ -108,5 +110,5 @@ budgets, section LVDS output skew).
   case is written from the Scaler interface by another change. The receiver
   model still has no lag on the emulated clock pairs.
 - Seed 3 was not routed, the crossing and serializer input checks ran on
-  seed 1 only, and hold, the full-length runs, coverage and the netlist
-  smoke test were not repeated.
+  seed 1 only, and hold, the full-length runs and coverage were not
+  repeated.
