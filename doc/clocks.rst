@@ -490,6 +490,13 @@ request FIFO's. The DELAYF controls (LOADN, MOVE, DIRECTION) come from
      - ``sync_bits`` on the request (``request_sync``), one sampling
        register per bit
      - 26.6 ns
+   * - ``mem_clk`` to ``core_clk``
+     - trainer's trained flag, which gates CAPTURE_STATUS bit 0 and STATUS
+       bit 7 (``frame_store.trained_sync``)
+     - level, cleared by the ``mem_clk`` reset and set at the end of a
+       training
+     - ``sync_bits``
+     - 26.6 ns
    * - ``core_clk`` to ``mem_clk``
      - capture report acknowledge (``capture_report.ack_sync``)
      - toggle

@@ -409,12 +409,17 @@ The host reads a snapshot of the capture registers that is copied at the
 start and end of every training and at the end of every tracking run, and
 crosses to ``core_clk`` whole (Clocks and resets, section Crossings). The
 host copy has no reset, so after a ``mem_clk`` reset it keeps the last
-snapshot, trained bit and STATUS bit 7 included, until the snapshot at the
-start of the next training, about 200 us later at the end of the SDRAM
-power-up wait. That start snapshot shows trained 0 and training 1 with the
-phase, latency, taps and windows of the previous training, because the
-trainer's reset does not clear its reported values. A snapshot that waits
-for the handshake carries the values at the time it is sent. The
+snapshot until the snapshot at the start of the next training, about 200 us
+later at the end of the SDRAM power-up wait. Its trained bit is the
+exception. CAPTURE_STATUS bit 0 and STATUS bit 7 read the snapshot's bit
+gated by the trainer's own trained flag, which the ``mem_clk`` reset clears
+and which reaches ``core_clk`` through a two-flop synchronizer. They read 0
+from at most four ``core_clk`` cycles after the first ``mem_clk`` edge of the
+reset (soft reset, PLL_UR loss or RESET_N) until a training passes and its
+end snapshot has arrived. The start snapshot shows trained 0 and training 1
+with the phase, latency, taps and windows of the previous training, because
+the trainer's reset does not clear its reported values. A snapshot that
+waits for the handshake carries the values at the time it is sent. The
 ``capture_snapshot`` case checks every read against the last snapshot.
 
 .. list-table::

@@ -305,13 +305,21 @@ module frame_store #(
 
     // host view, one consistent snapshot per run
     wire [15:0] status_mem = {2'b00, report_phase, read_latency, 1'b0, fixed_mode, training, trained};
+    wire [15:0] report_status;
+    wire        trained_core;
 
     capture_report #(.WIDTH(260)) report (
         .mem_clk(mem_clk), .update(report_update),
         .value({report_windows, report_taps, tracks, phase_moves, moves, trainings, status_mem}),
         .core_clk(core_clk),
-        .core_value({capture_windows, capture_taps, capture_counts, capture_status}));
+        .core_value({capture_windows, capture_taps, capture_counts, report_status}));
 
+    // The snapshot keeps its trained bit through a mem_clk reset, so the
+    // host sees trained only while the trainer's own flag, cleared by that
+    // reset, says so as well.
+    sync_bits trained_sync (.clk(core_clk), .in(trained), .out(trained_core));
+
+    assign capture_status = {report_status[15:1], report_status[0] && trained_core};
     assign capture_trained = capture_status[0];
 
 endmodule

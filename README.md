@@ -140,9 +140,10 @@ Each item is open, with its reason.
    that frame. The phase index is not reset by a `mem_clk` reset, which
    assumes the PLL keeps its stepped phase, also through a loss of lock.
 9. The host copy of the capture registers has no reset, so after a
-   `mem_clk` reset STATUS bit 7 reads trained for about 200 us until the
-   next training starts (Scaler specification, section Read capture
-   training). `capture_snapshot` catches the planted faults M10 and M11
+   `mem_clk` reset it keeps the last snapshot for about 200 us until the
+   next training starts. Only its trained bit (CAPTURE_STATUS bit 0 and
+   STATUS bit 7) is gated by the trainer's flag, which the reset clears
+   (Scaler specification, section Read capture training). `capture_snapshot` catches the planted faults M10 and M11
    through the status and count registers only, because no tap moved in
    that case.
 10. The fast and slow SDRAM round trips run at full size for two output
