@@ -24,7 +24,178 @@ bool full_start(Sim& sim, int mode) {
     return true;
 }
 
-void full_end(Sim& sim) {
+// The capture status block is read over SPI half a panel frame after every
+// output frame start, and the taps and windows after every training and at
+// the end, while the case makes no SPI access of its own. Once trained,
+// every output frame outside a reset window must hold a tracking run.
+constexpr int REG_CAPTURE_STATUS = 0x0051;
+constexpr int REG_CAPTURE_TAP0 = 0x0060;
+constexpr int REG_CAPTURE_WINDOW0 = 0x0070;
+constexpr int LANES = 12;
+
+class CaptureLog {
+public:
+    explicit CaptureLog(Sim& sim) : sim(sim) { sim.on_step_hook = [this] { step(); }; }
+
+    ~CaptureLog() { sim.on_step_hook = nullptr; }
+
+    struct Reading {
+        int frame = 0;
+        Time start = 0;
+        Time at = 0;
+        std::vector<uint16_t> status;
+
+        bool trained() const { return status[0] & 1; }
+        int phase() const { return status[0] >> 8; }
+        int latency() const { return (status[0] >> 4) & 0xF; }
+    };
+
+    Sim& sim;
+    std::vector<Reading> readings;
+    bool stopped = false;
+    int frames = 0;
+    int last_start = 0;
+    Time last_start_at = 0;
+    Time read_at = NEVER;
+    size_t first = 0;
+    bool pending = false;
+    bool settings_pending = false;
+    bool settings_wanted = false;
+    uint16_t settings_trainings = 0xFFFF;
+    std::vector<uint16_t> taps;
+    std::vector<uint16_t> windows;
+    Reading reading;
+
+    void step() {
+        int start = sim.top->probe_output_frame_start;
+        if (start && !last_start) {
+            frames++;
+            last_start_at = sim.now;
+            if (!stopped)
+                read_at = sim.now + sim.panel_frame() / 2;
+        }
+        last_start = start;
+        if ((pending || settings_pending) && sim.spi.finished.size() > first && !sim.spi.busy())
+            collect();
+        if (pending || settings_pending || sim.spi.busy() || sim.top->probe_core_rst)
+            return;
+        first = sim.spi.finished.size();
+        if (settings_wanted) {
+            settings_wanted = false;
+            settings_pending = true;
+            sim.spi.read(REG_CAPTURE_TAP0, LANES);
+            sim.spi.read(REG_CAPTURE_WINDOW0, LANES);
+            sim.spi.kick(sim.now);
+        } else if (!stopped && read_at <= sim.now) {
+            read_at = NEVER;
+            reading = Reading();
+            reading.frame = frames;
+            reading.start = last_start_at;
+            pending = true;
+            sim.spi.read(REG_CAPTURE_STATUS, 5);
+            sim.spi.kick(sim.now);
+        }
+    }
+
+    void collect() {
+        const auto& done = sim.spi.finished;
+        if (settings_pending) {
+            taps = done[first].result;
+            windows = done[first + 1].result;
+            settings_pending = false;
+            sim.note("capture taps " + list(taps) + "; windows " + list(windows));
+            if (sim.options.progress)
+                std::fprintf(stderr, "%s: capture taps %s; windows %s\n", sim.options.case_name.c_str(), list(taps).c_str(),
+                             list(windows).c_str());
+            return;
+        }
+        pending = false;
+        reading.at = sim.now;
+        reading.status = done[first].result;
+        print(reading);
+        readings.push_back(reading);
+        if (reading.trained() && reading.status[1] != settings_trainings) {
+            settings_trainings = reading.status[1];
+            settings_wanted = true;
+        }
+    }
+
+    static std::string list(const std::vector<uint16_t>& values) {
+        std::string text;
+        for (uint16_t value : values)
+            text += (text.empty() ? "" : " ") + std::to_string(value);
+        return text;
+    }
+
+    void print(const Reading& now) {
+        const Reading* before = readings.empty() ? nullptr : &readings.back();
+        auto delta = [&](int word) {
+            return before ? "+" + std::to_string(uint16_t(now.status[word] - before->status[word])) : std::string("first");
+        };
+        char text[256];
+        std::snprintf(text, sizeof text,
+                      "capture in output frame %d (%s): CAPTURE_STATUS 0x%04x, phase %d, latency %d, trainings %u (%s), "
+                      "tracks %u (%s), moves %u (%s), phase moves %u (%s)",
+                      now.frame, Sim::format_us(now.at).c_str(), now.status[0], now.phase(), now.latency(), now.status[1],
+                      delta(1).c_str(), now.status[4], delta(4).c_str(), now.status[2], delta(2).c_str(), now.status[3],
+                      delta(3).c_str());
+        sim.note(text);
+        // the long runs show their progress on stderr, also when cut short
+        if (sim.options.progress)
+            std::fprintf(stderr, "%s: %s\n", sim.options.case_name.c_str(), text);
+    }
+
+    // stops the reads before the case's own SPI accesses, then judges
+    void finish() {
+        stopped = true;
+        read_at = NEVER;
+        if (!sim.run_until([&] { return !pending && !settings_pending && !settings_wanted; }, 2000 * FS_PER_US,
+                           "the last capture register reads"))
+            return;
+        std::vector<uint16_t> trained_taps = taps, trained_windows = windows;
+        settings_wanted = true;
+        sim.run_until([&] { return !settings_wanted && !settings_pending; }, 2000 * FS_PER_US, "the capture taps at the end");
+
+        int judged = 0, least = 1 << 20;
+        const Reading* trained = nullptr;
+        for (size_t index = 1; index < readings.size(); index++) {
+            const Reading& before = readings[index - 1];
+            const Reading& now = readings[index];
+            if (!trained && before.trained())
+                trained = &before;
+            if (!before.trained() || !now.trained() || now.status[1] != before.status[1] ||
+                sim.in_window(sim.disturbed, before.at, now.at))
+                continue;
+            int runs = uint16_t(now.status[4] - before.status[4]);
+            int spanned = now.frame - before.frame;
+            judged += spanned;
+            least = std::min(least, runs / std::max(spanned, 1));
+            if (runs < spanned)
+                sim.fail(std::to_string(runs) + " capture tracking runs in the " + std::to_string(spanned) +
+                         " output frames from " + Sim::format_us(before.start) + " to " + Sim::format_us(now.start) +
+                         ", CAPTURE_TRACKS " + std::to_string(before.status[4]) + " then " + std::to_string(now.status[4]));
+        }
+        if (!trained) {
+            sim.fail("CAPTURE_STATUS never read trained in " + std::to_string(readings.size()) + " readings");
+            return;
+        }
+        const Reading& last = readings.back();
+        char text[320];
+        std::snprintf(text, sizeof text,
+                      "capture: trained at phase %d, read latency %d, trainings %u; at the end phase %d, tracks %u, moves %u, "
+                      "phase moves %u; %d output frames judged, at least %d tracking runs in each",
+                      trained->phase(), trained->latency(), trained->status[1], last.phase(), last.status[4], last.status[2],
+                      last.status[3], judged, judged ? least : 0);
+        sim.note(text);
+        sim.note("capture taps at training " + list(trained_taps) + "; windows " + list(trained_windows) + "; taps at the end " +
+                 list(taps));
+        if (judged == 0)
+            sim.fail("no output frame with a trained capture at both ends to judge tracking on");
+    }
+};
+
+void full_end(Sim& sim, CaptureLog& log) {
+    log.finish();
     sim.finish_checks();
     sim.check_error_register(0);
     sim.check_counters();
@@ -36,13 +207,14 @@ using Setup = std::function<void(Sim&)>;
 void full_steady(Sim& sim, int mode, const Setup& setup = nullptr, int frames = 10) {
     if (setup)
         setup(sim);
+    CaptureLog log(sim);
     if (!full_start(sim, mode))
         return;
     int target = sim.frames_compared + frames;
     if (!sim.run_until([&] { return sim.frames_compared >= target; }, Time(frames + 4) * sim.panel_frame(),
                        std::to_string(frames) + " output frames"))
         return;
-    full_end(sim);
+    full_end(sim, log);
 }
 
 // A source a few percent fast drops a frame and one a few percent slow
@@ -52,6 +224,7 @@ void full_steady(Sim& sim, int mode, const Setup& setup = nullptr, int frames = 
 // output frame start, where a slower source repeats.
 void full_drop_repeat(Sim& sim, int mode) {
     const double offset = 40000;
+    CaptureLog log(sim);
     if (!full_start(sim, mode))
         return;
     // the 2.1 frame limit is for 60 Hz sources, so latency is reported here
@@ -85,7 +258,7 @@ void full_drop_repeat(Sim& sim, int mode) {
     }
     sim.source.clock.offset_ppm = source_ppm(mode);
     sim.run_for(3 * sim.panel_frame());
-    full_end(sim);
+    full_end(sim, log);
     if (sim.shadow_dropped == 0 || sim.shadow_repeated == 0)
         sim.fail("the run needs a drop and a repeat");
 }
@@ -95,6 +268,7 @@ void full_drop_repeat(Sim& sim, int mode) {
 enum class Loss { clock, syncs };
 
 void full_loss(Sim& sim, int mode, Loss loss) {
+    CaptureLog log(sim);
     if (!full_start(sim, mode))
         return;
     if (!sim.wait_new_frames(2, "steady display"))
@@ -115,6 +289,7 @@ void full_loss(Sim& sim, int mode, Loss loss) {
     else
         sim.source.start_syncs(sim.now, line(sim.random));
     sim.run_for(4 * sim.source_frame());
+    log.finish();
     sim.finish_checks();
     check_loss_sequence(sim, lost_at, loss == Loss::clock ? "clock stopped" : "syncs stopped");
     sim.check_error_register(0);
@@ -123,6 +298,7 @@ void full_loss(Sim& sim, int mode, Loss loss) {
 // 1080p to 720p while the panel is at output line 400; the frame on the
 // panel finishes at its own geometry and is compared like any other
 void full_mode_change(Sim& sim) {
+    CaptureLog log(sim);
     if (!full_start(sim, 1))
         return;
     if (!sim.wait_new_frames(2, "steady display"))
@@ -134,6 +310,7 @@ void full_mode_change(Sim& sim) {
     int received = sim.frames_received;
     sim.source.switch_mode(2);
     sim.run_for(7 * sim.source_frame());
+    log.finish();
     sim.finish_checks();
     check_loss_sequence(sim, changed_at, "mode change");
 

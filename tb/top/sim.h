@@ -1022,7 +1022,14 @@ public:
     }
 
     void check_counters() {
+        // The counters are taken in one cycle inside the read, so an event
+        // during the read may be in them or not. The read is then repeated.
+        long long events_before = shadow_frames_in + shadow_dropped + shadow_repeated;
         auto counters = spi_read(REG_FRAMES_IN, 3);
+        if (shadow_frames_in + shadow_dropped + shadow_repeated != events_before) {
+            note("a buffer rule event fell inside the read of FRAMES_IN, which was read again");
+            counters = spi_read(REG_FRAMES_IN, 3);
+        }
         note("FRAMES_IN " + std::to_string(counters[0]) + ", FRAMES_DROPPED " + std::to_string(counters[1]) +
              ", FRAMES_REPEATED " + std::to_string(counters[2]) + "; buffer rule gives " + std::to_string(shadow_frames_in) +
              ", " + std::to_string(shadow_dropped) + ", " + std::to_string(shadow_repeated));
