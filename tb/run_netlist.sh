@@ -1,14 +1,40 @@
 #!/usr/bin/env bash
-# usage: tb/run_netlist.sh
+# usage: tb/run_netlist.sh [--fault data|stuck]
 # TB_RTL names another RTL folder, TB_OUT another build folder (the netlist
-# goes to its netlist/), TB_BUILD_JOBS the compile jobs.
+# goes to its netlist/), TB_BUILD_JOBS the compile jobs. TB_NETLIST_FILE
+# takes an existing netlist instead of synthesizing one.
+# --fault plants one fault in a copy of the netlist and passes only if the
+# smoke case fails on it: data inverts D0 of the first LVDS data serializer,
+# stuck ties the D input of the read_valid flip-flop of the buffer manager to 0.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${TB_OUT:-$root/build/tb}/netlist
-mkdir -p "$out"
+fault=
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --fault) fault=${2:-}; shift ;;
+        *) echo "usage: tb/run_netlist.sh [--fault data|stuck]"; exit 2 ;;
+    esac
+    shift
+done
+case "$fault" in
+    ""|data|stuck) ;;
+    *) echo "FAIL unknown fault '$fault' (data or stuck)"; exit 2 ;;
+esac
+work=$out
+[ -z "$fault" ] || work=$out/fault_$fault
+mkdir -p "$work"
 export TMPDIR=/tmp
 
 result() {
+    if [ -n "$fault" ]; then
+        if [ "$1" = "caught" ]; then
+            echo "PASS planted netlist fault $fault caught by the smoke case"
+            exit 0
+        fi
+        echo "FAIL planted netlist fault $fault not caught ($1)"
+        exit 1
+    fi
     if [ "$1" = "1 passed, 0 failed" ]; then
         echo "PASS netlist smoke"
     else
@@ -19,18 +45,47 @@ result() {
     exit $?
 }
 
-rtl=$(find "${TB_RTL:-$root/rtl}" -name '*.v' | sort)
-netlist=$out/synth/scaler_top_netlist.v
-rm -f "$netlist"
-bash "$root/flow/synth.sh" "$out/synth" 1 $rtl > "$out/synth_run.log" 2>&1
-status=$?
-if [ ! -s "$netlist" ]; then
-    echo "FAIL synthesis wrote no netlist (exit $status, see $out/synth_run.log)"
-    grep -E "ERROR" "$out/synth_run.log" "$out/synth/synth.log" 2>/dev/null | head -n 5
-    result "0 passed, 1 failed"
+if [ -n "${TB_NETLIST_FILE:-}" ]; then
+    netlist=$TB_NETLIST_FILE
+    [ -s "$netlist" ] || { echo "FAIL no netlist $netlist"; result "0 passed, 1 failed"; }
+else
+    rtl=$(find "${TB_RTL:-$root/rtl}" -name '*.v' | sort)
+    netlist=$out/synth/scaler_top_netlist.v
+    rm -f "$netlist"
+    bash "$root/flow/synth.sh" "$out/synth" 1 $rtl > "$out/synth_run.log" 2>&1
+    status=$?
+    if [ ! -s "$netlist" ]; then
+        echo "FAIL synthesis wrote no netlist (exit $status, see $out/synth_run.log)"
+        grep -E "ERROR" "$out/synth_run.log" "$out/synth/synth.log" 2>/dev/null | head -n 5
+        result "0 passed, 1 failed"
+    fi
+    # the summary at the end of the flow script can fail after the netlist is written
+    [ $status -eq 0 ] || echo "note: flow/synth.sh exited $status after writing the netlist"
 fi
-# the summary at the end of the flow script can fail after the netlist is written
-[ $status -eq 0 ] || echo "note: flow/synth.sh exited $status after writing the netlist"
+
+# planted fault, in a copy; a site that is not found is a failure
+if [ -n "$fault" ]; then
+    planted=$work/scaler_top_netlist.v
+    python3 - "$netlist" "$planted" "$fault" <<'PY' || result "the fault could not be planted"
+import sys
+source, target, kind = sys.argv[1:]
+text = open(source).read()
+if kind == 'data':
+    cell, port = '\\panel.transmitter.data_pair[0].serializer  (', '.D0('
+else:
+    cell, port = '\\buffers.read_valid_TRELLIS_FF_Q  (', '.DI('
+start = text.find(cell)
+at = text.find(port, start, text.find(');', start))
+if start < 0 or at < 0:
+    sys.exit('no %s%s) in %s' % (cell, port, source))
+close = text.index('\n', at)
+old = text[at:close].rstrip(',')
+new = port + '~' + old[len(port):] if kind == 'data' else port + "1'h0)"
+print('planted in %s: %s became %s' % (cell.rstrip(' ('), old, new))
+open(target, 'w').write(text[:at] + new + text[at + len(old):])
+PY
+    netlist=$planted
+fi
 
 
 # Logic, carry and flip-flop cells come from the installed yosys, read in
@@ -58,20 +113,23 @@ done
 
 if ! verilator --cc --exe --build --timing -j "${TB_BUILD_JOBS:-8}" -O1 --timescale 1ns/1fs --no-sched-zero-delay \
         -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-SPECIFYIGN -Wno-MODDUP \
-        -DTB_NETLIST --top-module tb_top -I"$root/tb/top" -I"$cells" --Mdir "$out/obj" -o tb_top \
+        -DTB_NETLIST --top-module tb_top -I"$root/tb/top" -I"$cells" --Mdir "$work/obj" -o tb_top \
         -CFLAGS "-O1 -I$root/tb/top" \
         "$root/tb/models/sdram_x16.sv" "${models[@]}" "$root"/tb/models/netlist/*.v "${library[@]}" \
-        "$netlist" "$root/tb/top/tb_top.sv" "$root"/tb/top/*.cpp > "$out/build.log" 2>&1; then
-    echo "FAIL netlist testbench build (see $out/build.log)"
-    grep -E "%Error" "$out/build.log" | head -n 10
+        "$netlist" "$root/tb/top/tb_top.sv" "$root"/tb/top/*.cpp > "$work/build.log" 2>&1; then
+    echo "FAIL netlist testbench build (see $work/build.log)"
+    grep -E "%Error" "$work/build.log" | head -n 10
     result "0 passed, 1 failed"
 fi
 
-mkdir -p "$out/case"
-"$out/obj/tb_top" --netlist netlist_smoke --out "$out/case" --model 1="$model/m1" --model 2="$model/m2" > "$out/case/log" 2>&1
+mkdir -p "$work/case"
+"$work/obj/tb_top" --netlist netlist_smoke --out "$work/case" --model 1="$model/m1" --model 2="$model/m2" > "$work/case/log" 2>&1
 status=$?
-grep -E "^(case|  )" "$out/case/log" | head -n 20
-if [ $status -eq 0 ] && grep -q "^case netlist_smoke: PASS" "$out/case/log"; then
+grep -E "^(case|  )" "$work/case/log" | head -n 20
+if [ -n "$fault" ] && [ $status -eq 1 ] && grep -q "^case netlist_smoke: FAIL" "$work/case/log"; then
+    result "caught"
+fi
+if [ $status -eq 0 ] && grep -q "^case netlist_smoke: PASS" "$work/case/log"; then
     result "1 passed, 0 failed"
 fi
 result "0 passed, 1 failed"

@@ -50,7 +50,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes) |
-| `bash tb/run_netlist.sh` | smoke test of the synthesized netlist |
+| `bash tb/run_netlist.sh` | smoke test of the synthesized netlist; `--fault data` or `--fault stuck` plants a fault in a copy of the netlist and passes only if the smoke case fails on it (`runs/netlist_fault.md`) |
 | `bash flow/hold_probe/run.sh` | the hold analysis of nextpnr-ecp5 on three small designs |
 
 `build/` holds every generated file and is not committed.
@@ -151,8 +151,9 @@ Each item is open, with its reason.
     only 7 to 20 us per wall second at production geometry. The other
     full-length runs use a DELAYF model without delay. Only one scene
     (desktop_office) runs at full size. The drop and repeat runs use source
-    offsets of 4%, and their latency is reported, not held to 2.1. Tracking
-    runs per frame are not reported by the full-length runs.
+    offsets of 4%, and their latency is reported, not held to 2.1. The
+    round trips do not drift in these runs, so tracking runs in every output
+    frame but moves no tap and no phase at full size.
 11. At the CI geometry the last-pixel latency reaches 2.26 source frames,
     because the CI source is blank for 56 of its 110 lines against 45 of
     1125 in production; the limit of 2.1 is applied there to the first
@@ -195,8 +196,10 @@ Each item is open, with its reason.
 20. The four-state run uses a plain SDRAM stand-in without timing checks,
     its pulled-down DQ bus never floats, checking starts 1 us after PLL
     lock, and it reads internal names of the capture path. The netlist
-    smoke test was seen to fail only on a missing RTL folder, not on a
-    planted netlist fault.
+    smoke test fails on an inverted LVDS data bit and on a stuck `read_valid`
+    flip-flop planted in the netlist (`runs/netlist_fault.md`). It compares
+    frames only against black and every expected frame, so a fault that
+    changes which frame is shown passes it.
 21. The shared register window of scaler_core holds four source rows, not
     the five of the architecture: the vertical mirror is folded into the
     per-line row select, so each lane still reads its 5x5 window through the

@@ -99,3 +99,67 @@ The same nine runs and the two round trips, cut to two output frames each,
 ran again in the release run of 23ab3af, with the crossing FIFO and SDRAM
 controller changes of this round. Their figures are in
 `runs/release_1.0.md`.
+
+## Capture settings and tracking
+
+In the release run the fast and slow round trips printed the same summary
+to the microsecond, and their SDRAM models differed only in 16,509 against
+16,511 activates and 10,103 against 10,104 precharges. Neither log showed
+what training had chosen. Every full-length run now reads CAPTURE_STATUS and
+the four capture counters over SPI half a panel frame after each output
+frame start, and the taps and windows after each training and at the end.
+The log has one line per output frame and a summary line, and the run fails
+when an output frame outside a reset window holds no tracking run while the
+capture reads trained before and after it. `flow/full_runs.sh` fails a run
+whose log lacks the summary line, and `--summary` judges a folder of runs
+again without building.
+
+The two round trips were run again at the CI geometry (`tb/run_sim.sh
+full_m1_sdram_fast full_m1_sdram_slow`, about 50 s each):
+
+| Figure | 4.0 ns | 8.0 ns |
+|---|---|---|
+| capture phase after training | 22 | 46 |
+| read latency | 13 | 13 |
+| taps, lanes 0 to 11 | 69 69 56 56 74 74 51 51 79 79 63 63 | the same |
+| windows | 116 116 113 113 107 107 103 103 97 97 116 116 | the same |
+| tracking runs, tap moves, phase moves | 1 in each of 4 output frames, 0, 0 | the same |
+| SDRAM model, device 0 | 705 activates, 462 precharges | 707 activates, 463 precharges |
+
+Every other figure of the two logs is equal. The 4 ns between the round
+trips is 24 phase steps of 166.7 ps, and training took up all of it in the
+capture clock phase. The taps only remove the skew between lanes, which is
+the same at both round trips, and the sample point stayed in the same
+`mem_clk` cycle, so the read latency is 13 in both. Downstream of the
+capture nothing depends on the round trip. The controller spaces its
+commands by the CAS latency and the burst length (`READ_TO_WRITE` in
+`sdram_ctrl`), and the read port reserves room in the read data FIFO when it
+takes a request, so the command sequence at the pins is the same cycle by
+cycle. Only the cycle in which a read word enters the read data FIFO follows
+`read_latency`, and that is equal here. The panel latency, the bus load and
+the FIFO levels are therefore equal by design and need no fix. The one part
+that differs is the training itself: after the sweep ends at phase 47 it
+steps back 25 steps at the fast round trip and 1 at the slow one, 560 ns
+each. The refresh and pattern bursts of those 13 us then fall differently,
+which most likely accounts for the two activates and one precharge. This
+was inferred from the RTL and not traced cycle by cycle.
+
+The new assertion was seen to fail on a copy of the RTL in which the frame
+store never asks for tracking (`track_pulse` held at 0):
+
+    FAIL at 946.714 us: 0 capture tracking runs in the 1 output frames from 301.371 us to 408.061 us, CAPTURE_TRACKS 0 then 0
+
+`full_m1_steady` and the fast round trip at the CI geometry fail this way,
+and both pass on the design. The summary check was seen to fail on the
+release log of `full_m1_sdram_fast`, which has no capture line
+(`FAIL full_m1_sdram_fast passed without the capture settings line`).
+
+Moving `full_end` by the extra reads exposed a race in the counter check at
+the CI geometry: a completion inside the SPI read of FRAMES_IN made the
+register read one less than the buffer rule (`FRAMES_IN 5, the buffer rule
+counted 6`). The testbench now reads the counters again when a buffer rule
+event falls inside the read, and notes it.
+
+Neither round trip drifts in these runs, so tracking runs every frame but
+never moves a tap or the phase. A drift is covered only by `capture_drift`
+at the CI geometry and by `tb/unit/capture`.
