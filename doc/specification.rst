@@ -420,7 +420,8 @@ end snapshot has arrived. The start snapshot shows trained 0 and training 1
 with the phase, latency, taps and windows of the previous training, because
 the trainer's reset does not clear its reported values. A snapshot that
 waits for the handshake carries the values at the time it is sent. The
-``capture_snapshot`` case checks every read against the last snapshot.
+``capture_snapshot`` case checks every read against the last snapshot, with
+bit 0 and STATUS bit 7 taken as 0 from the reset until training passes.
 
 .. list-table::
    :header-rows: 1

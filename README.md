@@ -143,9 +143,9 @@ Each item is open, with its reason.
    `mem_clk` reset it keeps the last snapshot for about 200 us until the
    next training starts. Only its trained bit (CAPTURE_STATUS bit 0 and
    STATUS bit 7) is gated by the trainer's flag, which the reset clears
-   (Scaler specification, section Read capture training). `capture_snapshot` catches the planted faults M10 and M11
-   through the status and count registers only, because no tap moved in
-   that case.
+   (Scaler specification, section Read capture training).
+   `capture_snapshot` catches the planted faults M10 and M11 through the
+   status and count registers only, because no tap moved in that case.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
     only 7 to 20 us per wall second at production geometry. The other
