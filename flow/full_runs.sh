@@ -30,22 +30,22 @@ done
 mkdir -p "$out"
 summary=$out/summary.txt
 start=$SECONDS
-
 source_tree=${FULL_SOURCE:-$root}
 cases=("${selected[@]}")
-if [ $summary_only -eq 1 ] && [ ${#cases[@]} -eq 0 ]; then
-    mapfile -t cases < <(ls "$out/cases")
-fi
+[ $summary_only -eq 0 ] || [ ${#cases[@]} -gt 0 ] || mapfile -t cases < <(ls "$out/cases")
+
+# the build and the runs, left out with --summary
 if [ $summary_only -eq 0 ]; then
-    # numbered model frames of both modes, and the numbered rectangle checked
-    # against whole frames once per mode
-    model=$out/model
-    scene=$root/tests/cases/desktop_office.json
-    for mode in 1 2; do
-        (cd "$source_tree" && python3 -m model.run --scene "$scene" --geometry full --mode $mode --frames 2 --stamps 64 \
-            --no-paths --out "$model/m$mode") > "$out/model_m$mode.log" 2>&1 &
-    done
-    (cd "$source_tree" && python3 - "$scene" > "$out/stamp_check.log" 2>&1) <<'PY' &
+
+# numbered model frames of both modes, and the numbered rectangle checked
+# against whole frames once per mode
+model=$out/model
+scene=$root/tests/cases/desktop_office.json
+for mode in 1 2; do
+    (cd "$source_tree" && python3 -m model.run --scene "$scene" --geometry full --mode $mode --frames 2 --stamps 64 \
+        --no-paths --out "$model/m$mode") > "$out/model_m$mode.log" 2>&1 &
+done
+(cd "$source_tree" && python3 - "$scene" > "$out/stamp_check.log" 2>&1) <<'PY' &
 import sys
 from model import geometry, registers, scenes, stamp
 scene = scenes.load_scene(sys.argv[1])
@@ -61,59 +61,59 @@ for mode, number in ((1, 63), (2, 42)):
 sys.exit(failed)
 PY
 
-    # testbench at CI=0
-    build=$out/obj
-    rtl=$(find "$source_tree/rtl" -name '*.v' | sort)
-    models=$(ls "$source_tree"/tb/models/*.v)
-    thread_flags=()
-    [ "$threads" -gt 1 ] && thread_flags=(--threads "$threads" -CFLAGS "-DTB_THREADS=$threads")
-    [ "$ideal" -eq 1 ] && thread_flags+=(+define+TB_DELAYF_IDEAL)
-    verilator --cc --exe --build --timing -j "$build_jobs" -O2 -GCI=0 "${thread_flags[@]}" \
-        --timescale 1ns/1fs --no-sched-zero-delay \
-        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-        --top-module tb_top -I"$source_tree/tb/top" --Mdir "$build" -o tb_top \
-        -CFLAGS "-O2 -DTB_FULL -I$source_tree/tb/top" \
-        "$source_tree/tb/models/sdram_x16.sv" $models $rtl "$source_tree/tb/top/tb_top.sv" "$source_tree"/tb/top/*.cpp \
-        > "$out/build.log" 2>&1
-    built=$?
-    model_ok=0
-    wait || true
-    for mode in 1 2; do
-        [ -f "$model/m$mode/stamp.txt" ] || { echo "FAIL model of mode $mode (see $out/model_m$mode.log)"; model_ok=1; }
-    done
-    if [ $built -ne 0 ]; then
-        echo "FAIL testbench build (see $out/build.log)"
-        grep -E "%Error" "$out/build.log" | head -n 20
-        exit 1
-    fi
-    [ $model_ok -eq 0 ] || exit 1
+# testbench at CI=0
+build=$out/obj
+rtl=$(find "$source_tree/rtl" -name '*.v' | sort)
+models=$(ls "$source_tree"/tb/models/*.v)
+thread_flags=()
+[ "$threads" -gt 1 ] && thread_flags=(--threads "$threads" -CFLAGS "-DTB_THREADS=$threads")
+[ "$ideal" -eq 1 ] && thread_flags+=(+define+TB_DELAYF_IDEAL)
+verilator --cc --exe --build --timing -j "$build_jobs" -O2 -GCI=0 "${thread_flags[@]}" \
+    --timescale 1ns/1fs --no-sched-zero-delay \
+    -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+    --top-module tb_top -I"$source_tree/tb/top" --Mdir "$build" -o tb_top \
+    -CFLAGS "-O2 -DTB_FULL -I$source_tree/tb/top" \
+    "$source_tree/tb/models/sdram_x16.sv" $models $rtl "$source_tree/tb/top/tb_top.sv" "$source_tree"/tb/top/*.cpp \
+    > "$out/build.log" 2>&1
+built=$?
+model_ok=0
+wait || true
+for mode in 1 2; do
+    [ -f "$model/m$mode/stamp.txt" ] || { echo "FAIL model of mode $mode (see $out/model_m$mode.log)"; model_ok=1; }
+done
+if [ $built -ne 0 ]; then
+    echo "FAIL testbench build (see $out/build.log)"
+    grep -E "%Error" "$out/build.log" | head -n 20
+    exit 1
+fi
+[ $model_ok -eq 0 ] || exit 1
 
-    cases=("${selected[@]}")
-    if [ ${#cases[@]} -eq 0 ]; then
-        mapfile -t cases < <("$build/tb_top" --list)
-    fi
-    if [ $list -eq 1 ]; then
-        printf "%s\n" "${cases[@]}"
-        exit 0
-    fi
-    echo "built in $((SECONDS - start)) s, running ${#cases[@]} cases, $jobs at a time"
+cases=("${selected[@]}")
+if [ ${#cases[@]} -eq 0 ]; then
+    mapfile -t cases < <("$build/tb_top" --list)
+fi
+if [ $list -eq 1 ]; then
+    printf "%s\n" "${cases[@]}"
+    exit 0
+fi
+echo "built in $((SECONDS - start)) s, running ${#cases[@]} cases, $jobs at a time"
 
-    run_case() {
-        local name=$1
-        local dir=$out/cases/$name
-        rm -rf "$dir"
-        mkdir -p "$dir"
-        local begin=$SECONDS
-        "$build/tb_top" "$name" --out "$dir" --per-frame --progress --model 1="$model/m1" --model 2="$model/m2" \
-            > "$dir/log" 2> "$dir/progress"
-        echo $? > "$dir/status"
-        echo $((SECONDS - begin)) > "$dir/wall"
-        echo "done $name ($(cat "$dir/wall") s)"
-    }
-    export -f run_case
-    export out build model
+run_case() {
+    local name=$1
+    local dir=$out/cases/$name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    local begin=$SECONDS
+    "$build/tb_top" "$name" --out "$dir" --per-frame --progress --model 1="$model/m1" --model 2="$model/m2" \
+        > "$dir/log" 2> "$dir/progress"
+    echo $? > "$dir/status"
+    echo $((SECONDS - begin)) > "$dir/wall"
+    echo "done $name ($(cat "$dir/wall") s)"
+}
+export -f run_case
+export out build model
 
-    printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
+printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
 fi
 
 passed=0
