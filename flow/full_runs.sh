@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# usage: flow/full_runs.sh [--jobs N] [--build-jobs N] [--threads N] [--ideal-delay] [--list] [CASE...]
+# usage: flow/full_runs.sh [--jobs N] [--build-jobs N] [--threads N] [--ideal-delay] [--list] [--summary] [CASE...]
 # Production-geometry runs of the top-level testbench. FULL_SOURCE names
 # another tree to take rtl/, tb/ and model/ from (a snapshot while others edit), and
 # FULL_OUT another output folder. --ideal-delay builds the DELAYF model without
-# delay, for the runs that do not set an SDRAM round trip.
+# delay, for the runs that do not set an SDRAM round trip. --summary judges the
+# named cases already run in the output folder again, without building.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${FULL_OUT:-$root/build/full/sim}
@@ -12,6 +13,7 @@ build_jobs=3
 threads=1
 ideal=0
 list=0
+summary_only=0
 selected=()
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -20,6 +22,7 @@ while [ $# -gt 0 ]; do
         --threads) threads=$2; shift ;;
         --ideal-delay) ideal=1 ;;
         --list) list=1 ;;
+        --summary) summary_only=1 ;;
         *) selected+=("$1") ;;
     esac
     shift
@@ -27,10 +30,15 @@ done
 mkdir -p "$out"
 summary=$out/summary.txt
 start=$SECONDS
+source_tree=${FULL_SOURCE:-$root}
+cases=("${selected[@]}")
+[ $summary_only -eq 0 ] || [ ${#cases[@]} -gt 0 ] || mapfile -t cases < <(ls "$out/cases")
+
+# the build and the runs, left out with --summary
+if [ $summary_only -eq 0 ]; then
 
 # numbered model frames of both modes, and the numbered rectangle checked
 # against whole frames once per mode
-source_tree=${FULL_SOURCE:-$root}
 model=$out/model
 scene=$root/tests/cases/desktop_office.json
 for mode in 1 2; do
@@ -106,6 +114,7 @@ export -f run_case
 export out build model
 
 printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
+fi
 
 passed=0
 failed=0
@@ -120,13 +129,15 @@ failed=0
         dir=$out/cases/$name
         status=$(cat "$dir/status" 2>/dev/null || echo missing)
         wall=$(cat "$dir/wall" 2>/dev/null || echo "?")
-        if [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log"; then
+        if [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log" && ! grep -q "^  capture: trained" "$dir/log"; then
+            echo "FAIL $name passed without the capture settings line"
+        elif [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log"; then
             echo "PASS $name, wall $wall s"
         else
             echo "FAIL $name (exit $status), wall $wall s"
             tail -n 3 "$dir/progress" 2>/dev/null
         fi
-        grep -E "^  (wall|figures|[0-9]+ panel frames|FAIL|.*after the loss|.*stable VS|drop |repeat |panel frame at)" "$dir/log" | head -n 30
+        grep -E "^  (wall|figures|[0-9]+ panel frames|FAIL|.*after the loss|.*stable VS|drop |repeat |panel frame at|capture: |capture taps at training)" "$dir/log" | head -n 30
     done
     if ! grep -q "outside the numbered rectangle" "$out/stamp_check.log" || grep -qv ": 0 pixels" "$out/stamp_check.log"; then
         echo "FAIL numbered rectangle against whole frames"
