@@ -37,11 +37,11 @@ cases=("${selected[@]}")
 # the build and the runs, left out with --summary
 if [ $summary_only -eq 0 ]; then
 
-# numbered model frames of both modes, and the numbered rectangle checked
+# numbered model frames of the three modes, and the numbered rectangle checked
 # against whole frames once per mode
 model=$out/model
 scene=$root/tests/cases/desktop_office.json
-for mode in 1 2; do
+for mode in 1 2 3; do
     (cd "$source_tree" && python3 -m model.run --scene "$scene" --geometry full --mode $mode --frames 2 --stamps 64 \
         --no-paths --out "$model/m$mode") > "$out/model_m$mode.log" 2>&1 &
 done
@@ -52,7 +52,7 @@ scene = scenes.load_scene(sys.argv[1])
 regs = registers.scene_registers(scene)
 panel_w, panel_h = geometry.panel_size("full")
 failed = 0
-for mode, number in ((1, 63), (2, 42)):
+for mode, number in ((1, 63), (2, 42), (3, 51)):
     width, height = geometry.source_size("full", mode)
     src = scenes.render(scene, width, height).frame(number % 2)
     wrong = stamp.check(src, number, geometry.STEPS[mode], panel_w, panel_h, regs)
@@ -78,7 +78,7 @@ verilator --cc --exe --build --timing -j "$build_jobs" -O2 -GCI=0 "${thread_flag
 built=$?
 model_ok=0
 wait || true
-for mode in 1 2; do
+for mode in 1 2 3; do
     [ -f "$model/m$mode/stamp.txt" ] || { echo "FAIL model of mode $mode (see $out/model_m$mode.log)"; model_ok=1; }
 done
 if [ $built -ne 0 ]; then
@@ -104,7 +104,7 @@ run_case() {
     rm -rf "$dir"
     mkdir -p "$dir"
     local begin=$SECONDS
-    "$build/tb_top" "$name" --out "$dir" --per-frame --progress --model 1="$model/m1" --model 2="$model/m2" \
+    "$build/tb_top" "$name" --out "$dir" --per-frame --progress --model 1="$model/m1" --model 2="$model/m2" --model 3="$model/m3" \
         > "$dir/log" 2> "$dir/progress"
     echo $? > "$dir/status"
     echo $((SECONDS - begin)) > "$dir/wall"

@@ -14,7 +14,16 @@ void full_clocks(Sim& sim) {
     sim.osc_panel.drift_period_s = 41e-3;
 }
 
-double source_ppm(int mode) { return mode == 1 ? 300 : -200; }
+double source_ppm(int timing) {
+    switch (timing) {
+    case 1: return 300;
+    case 3: return 250;
+    case TIMING_CVT_REDUCED: return -150;
+    default: return -200;
+    }
+}
+
+const char* mode_name(int mode) { return mode == 1 ? "1080p" : mode == 2 ? "720p" : "1600x900"; }
 
 bool full_start(Sim& sim, int mode) {
     full_clocks(sim);
@@ -295,11 +304,11 @@ void full_loss(Sim& sim, int mode, Loss loss) {
     sim.check_error_register(0);
 }
 
-// 1080p to 720p while the panel is at output line 400; the frame on the
+// a mode change while the panel is at output line 400; the frame on the
 // panel finishes at its own geometry and is compared like any other
-void full_mode_change(Sim& sim) {
+void full_mode_change(Sim& sim, int from, int to) {
     CaptureLog log(sim);
-    if (!full_start(sim, 1))
+    if (!full_start(sim, from))
         return;
     if (!sim.wait_new_frames(2, "steady display"))
         return;
@@ -308,7 +317,7 @@ void full_mode_change(Sim& sim) {
         return;
     Time changed_at = sim.now;
     int received = sim.frames_received;
-    sim.source.switch_mode(2);
+    sim.source.switch_mode(to);
     sim.run_for(7 * sim.source_frame());
     log.finish();
     sim.finish_checks();
@@ -318,17 +327,17 @@ void full_mode_change(Sim& sim) {
     for (const auto& entry : sim.shown)
         if (entry.first < changed_at)
             during = entry.second;
-    if (during < 0 || sim.frames_received <= received)
-        sim.fail("the panel frame at the change was not a compared 1080p frame");
+    if (during < 0 || sim.frames_received <= received || sim.source.frames[during].mode != from)
+        sim.fail(std::string("the panel frame at the change was not a compared ") + mode_name(from) + " frame");
     else
-        sim.note("panel frame at the change: source frame " + std::to_string(sim.source.frames[during].id) +
-                 " at 1080p geometry, bit-exact");
-    bool mode2_shown = false;
+        sim.note("panel frame at the change: source frame " + std::to_string(sim.source.frames[during].id) + " at " +
+                 mode_name(from) + " geometry, bit-exact");
+    bool new_shown = false;
     for (const auto& entry : sim.shown)
-        if (entry.second >= 0 && sim.source.frames[entry.second].mode == 2)
-            mode2_shown = true;
-    if (!mode2_shown)
-        sim.fail("no 720p frame shown after the change");
+        if (entry.second >= 0 && sim.source.frames[entry.second].mode == to)
+            new_shown = true;
+    if (!new_shown)
+        sim.fail(std::string("no ") + mode_name(to) + " frame shown after the change");
     sim.check_error_register(0);
 }
 
@@ -340,7 +349,17 @@ RegisterFullCase clock_1080("full_m1_loss_clock", [](Sim& sim) { full_loss(sim, 
 RegisterFullCase syncs_1080("full_m1_loss_syncs", [](Sim& sim) { full_loss(sim, 1, Loss::syncs); });
 RegisterFullCase clock_720("full_m2_loss_clock", [](Sim& sim) { full_loss(sim, 2, Loss::clock); });
 RegisterFullCase syncs_720("full_m2_loss_syncs", [](Sim& sim) { full_loss(sim, 2, Loss::syncs); });
-RegisterFullCase mode_change("full_mode_change", full_mode_change);
+RegisterFullCase mode_change("full_mode_change", [](Sim& sim) { full_mode_change(sim, 1, 2); });
+
+// the 1600x900 mode, its reduced-blanking variant for four output frames,
+// and the changes into and out of it at output line 400
+RegisterFullCase steady_900("full_m3_steady", [](Sim& sim) { full_steady(sim, 3); });
+RegisterFullCase drop_repeat_900("full_m3_drop_repeat", [](Sim& sim) { full_drop_repeat(sim, 3); });
+RegisterFullCase clock_900("full_m3_loss_clock", [](Sim& sim) { full_loss(sim, 3, Loss::clock); });
+RegisterFullCase syncs_900("full_m3_loss_syncs", [](Sim& sim) { full_loss(sim, 3, Loss::syncs); });
+RegisterFullCase change_1_3("full_mode_change_1_to_3", [](Sim& sim) { full_mode_change(sim, 1, 3); });
+RegisterFullCase change_3_2("full_mode_change_3_to_2", [](Sim& sim) { full_mode_change(sim, 3, 2); });
+RegisterFullCase cvt_reduced("full_m3_cvt_reduced", [](Sim& sim) { full_steady(sim, TIMING_CVT_REDUCED, nullptr, 4); });
 
 // read round trips at the ends of the range of the capture cases, two
 // output frames each, because the delayed DQ inputs simulate at 7 to 22 us
