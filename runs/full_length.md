@@ -163,3 +163,15 @@ event falls inside the read, and notes it.
 Neither round trip drifts in these runs, so tracking runs every frame but
 never moves a tap or the phase. A drift is covered only by `capture_drift`
 at the CI geometry and by `tb/unit/capture`.
+
+One production-geometry round trip (`full_m1_sdram_fast`, cut to two output
+frames as before) ran with the new prints on one core from a snapshot of
+0cd6b83's RTL and testbench, less the counter re-read. It passed in 5,806 s
+(83.5 ms simulated, 4 panel frames compared, 3 of them new source frames)
+with the same capture setting as at the CI geometry: phase 22, read latency
+13, the same taps and windows, one training, and at least one tracking run
+in each of the 4 judged output frames, with no tap or phase move. Its
+figures equal those of the release run. The summary of that run broke,
+because the script was edited while it ran, and `flow/full_runs.sh
+--summary` judged the folder again: `PASS full_m1_sdram_fast, wall 5806 s`.
+The slow round trip was not run at full size.
