@@ -165,8 +165,8 @@ never moves a tap or the phase. A drift is covered only by `capture_drift`
 at the CI geometry and by `tb/unit/capture`.
 
 One production-geometry round trip (`full_m1_sdram_fast`, cut to two output
-frames as before) ran with the new prints on one core from a snapshot of
-0cd6b83's RTL and testbench, less the counter re-read. It passed in 5,806 s
+frames as before) ran on one core from a copy of the RTL of 3f42a4b and the testbench with
+the capture prints, before the counter re-read was added. It passed in 5,806 s
 (83.5 ms simulated, 4 panel frames compared, 3 of them new source frames)
 with the same capture setting as at the CI geometry: phase 22, read latency
 13, the same taps and windows, one training, and at least one tracking run
