@@ -35,7 +35,11 @@ FIRST_CASES = [
     ('rtl/fstore/capture_report.v', ['capture_snapshot', 'capture_nominal', 'reset_mem']),
     ('rtl/fstore/capture_', ['capture_nominal', 'reset_mem']),
     ('rtl/fstore/read_capture.v', ['capture_nominal']),
+    ('rtl/source/mode_detect.v', ['mode3_cvt_normal', 'mode3_cvt_reduced', 'loss_sync_stop']),
     ('rtl/source/', ['loss_vs_stop', 'loss_sync_stop']),
+    ('rtl/core/lane_groups.v', ['mode3_drift', 'mode1_drift']),
+    ('rtl/lanes/lane_window.v', ['mode3_drift', 'mode1_drift']),
+    ('rtl/panel/link_trim.v', ['lvds_trim']),
 ]
 
 
@@ -283,10 +287,11 @@ def run(args):
     os.makedirs(WORK, exist_ok=True)
     check_first_cases()
     selected = [row for row in rows if not args.only or row['id'] in args.only]
-    # a row whose logic was deleted stays listed and is not run
-    for row in [row for row in selected if row['status'].startswith('deleted')]:
+    # a row whose logic was deleted, or whose fault is equivalent, stays listed and is not run
+    listed_only = ('deleted', 'equivalent')
+    for row in [row for row in selected if row['status'].startswith(listed_only)]:
         print(f"{row['id']}\t{row['file']}\t{row['operator']}\tnot run, {row['status']}")
-    selected = [row for row in selected if not row['status'].startswith('deleted')]
+    selected = [row for row in selected if not row['status'].startswith(listed_only)]
     if len(selected) < 3 and not args.only:
         raise SystemExit('mutants: fewer than three rows can run')
     from concurrent.futures import ThreadPoolExecutor
