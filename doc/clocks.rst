@@ -167,7 +167,7 @@ stopped still sees it.
    * - ``host_rst``
      - ``core_clk``
      - ``board_reset``
-     - SPI slave, register file
+     - SPI slave, register file, the frame counters of ``buffer_manager``
    * - ``mem_rst``
      - ``mem_clk``
      - ``board_reset``, soft reset bit 10

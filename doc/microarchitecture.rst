@@ -649,7 +649,8 @@ mode change before that discards it, as does a source frame start in the same
 cycle as the last completion condition, or ``mem_ready`` low. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
 ``read_mode`` (latched with ``read``), ``latest`` (3 for none), the counters
 ``frames_in``, ``frames_dropped``, ``frames_repeated`` and the pulse
-``frame_discarded`` (ERROR bit 5). Where ``frame_complete`` and
+``frame_discarded`` (ERROR bit 5). The counters take the host reset
+(``host_rst``) and keep their values through a ``core_clk`` reset. Where ``frame_complete`` and
 ``output_frame_start`` fall in one cycle, the frame start is applied first.
 Loss sets ``latest`` to none, so black is shown from the next output frame
 start until a frame completed after the loss is available.

@@ -5,6 +5,7 @@ module buffer_manager #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        counter_rst,
 
     input  wire        mem_ready,
     input  wire        src_lost,
@@ -77,9 +78,6 @@ module buffer_manager #(
             read_valid      <= 1'b0;
             black_pending   <= 1'b0;
             writer_active   <= 1'b0;
-            frames_in       <= 16'd0;
-            frames_dropped  <= 16'd0;
-            frames_repeated <= 16'd0;
             frame_discarded <= 1'b0;
         end else begin
             frame_discarded <= cut_short;
@@ -92,8 +90,6 @@ module buffer_manager #(
                     read_mode  <= buffer_mode[latest_index];
                 end else if (black_pending || src_lost) begin
                     read_valid <= 1'b0;
-                end else if (read_valid) begin
-                    frames_repeated <= frames_repeated + 16'd1;
                 end
                 black_pending <= 1'b0;
             end
@@ -104,9 +100,6 @@ module buffer_manager #(
                 latest_valid <= 1'b1;
                 buffer_mode[write_index] <= writer_mode;
                 write_index  <= new_write;
-                frames_in    <= frames_in + 16'd1;
-                if (latest_valid && latest_index != new_read)
-                    frames_dropped <= frames_dropped + 16'd1;
             end
 
             // writer progress
@@ -139,6 +132,25 @@ module buffer_manager #(
                 read_valid    <= 1'b0;
                 black_pending <= 1'b0;
             end
+        end
+    end
+
+    // counters, cleared by the host reset alone
+    wire repeats = output_frame_start && !take_latest && !black_pending && !src_lost && read_valid;
+    wire drops = complete && latest_valid && latest_index != new_read;
+
+    always @(posedge clk or posedge counter_rst) begin
+        if (counter_rst) begin
+            frames_in       <= 16'd0;
+            frames_dropped  <= 16'd0;
+            frames_repeated <= 16'd0;
+        end else if (!rst) begin
+            if (complete)
+                frames_in <= frames_in + 16'd1;
+            if (drops)
+                frames_dropped <= frames_dropped + 16'd1;
+            if (repeats)
+                frames_repeated <= frames_repeated + 16'd1;
         end
     end
 

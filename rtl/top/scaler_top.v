@@ -418,6 +418,7 @@ module scaler_top #(
     ) buffers (
         .clk(core_clk),
         .rst(core_rst),
+        .counter_rst(host_rst),
         .mem_ready(mem_ready),
         .pix_valid(pix_valid),
         .pix_frame_start(pix_frame_start),
