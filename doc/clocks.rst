@@ -345,7 +345,8 @@ is listed without a bound.
    * - ``pnl_clk`` to ``core_clk``
      - timing commit acknowledge and wanted
        (``registers.timing_commit_sender.handshake_sync``)
-     - as above. Wanted asks for the committed set after a reset
+     - as above. Wanted asks for the committed set after a reset and stays
+       high until a set has been taken at a frame wrap
      - ``sync_bits`` x 2
      - 13.3 ns
    * - ``core_clk`` to ``osc_sys``

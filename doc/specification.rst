@@ -812,8 +812,9 @@ touches is flushed.
        discards up to the next start-of-frame entry, so the first panel frame
        after the reset starts with a whole output frame. Timing commit: the
        panel timing waits, asks for the committed set again and starts from
-       it in the blanking lines. A pending commit is acknowledged at the
-       first frame wrap after the restart, and COMMIT bit 0 clears only then
+       it in the blanking lines. A commit taken there is sent once more and
+       is complete only when it has been applied at the first frame wrap
+       after the restart, so COMMIT bit 0 clears only then
    * - host port (RESET_N, PLL_UR unlock)
      - SPI slave and register file to their reset values, ERROR reads 0x0080
        (reset seen). The panel timing and power copies take their defaults
@@ -1102,7 +1103,7 @@ deadlock check).
      - 130 to 145 s
    * - ``timing_commit``
      - no error
-     - 7,178
+     - 8,647
      - under 1 s
 
 Times are wall-clock with four verifier threads on a shared machine, and
@@ -1171,11 +1172,14 @@ Panel timing commit model
 edge at a time, with both two-flop synchronizers, the host copy with its
 refusal of writes while a commit is pending, host and ``pnl_clk`` resets
 asserted asynchronously at any time, and a frame wrap at any ``pnl_clk``
-edge, at which the receiver takes a waiting set and acknowledges it, or,
-as at the start after a ``pnl_clk`` reset, takes it without acknowledging
-and takes it again at a later wrap. A set is one of three values. It checks that the receiver samples the
-committed set only while the sender holds it stable, that a commit is
-acknowledged only after the set in the host copy has been applied, that a
+edge after the receiver has started, at which it takes a waiting set and
+acknowledges it. The start after a ``pnl_clk`` reset takes and acknowledges
+a set too but leaves ``wanted`` high, and the sender completes a commit only
+when its handshake has ended with ``wanted`` low, so a commit taken at the
+start is sent again for the first wrap. A set is one of three values. It
+checks that the receiver samples the committed set only while the sender
+holds it stable, that a commit is completed only after the set in the host
+copy has been applied and only by a frame wrap, that a
 settled handshake leaves the committed set applied, and, as liveness, that
 every commit is delivered and that the panel returns to the committed set
 after its reset. It leaves out the timing generator, whose use of the set at
@@ -1279,7 +1283,17 @@ that find no error show which rule already covers the fault.
      - a host reset comes while a commit crosses. The old transfer completes
        and clears the pending commit of the defaults, which are never sent
    * - sender loads a new set before the acknowledge falls (commit model)
-     - commit acknowledged before it was applied
-     - the sender loads the next set while the acknowledge of the last
-       transfer is still up, and takes that acknowledge as the delivery of
-       the new set
+     - set sampled while it may change
+     - the sender loads the next set and raises its request while the
+       acknowledge of the last transfer is still up, takes that acknowledge
+       as the answer and drops the request again, and the receiver samples
+       the set during that short request while the sender may change it
+   * - sender completes a commit whatever ``wanted`` shows (commit model)
+     - commit completed without a frame wrap
+     - a refresh or a commit is taken at the start after a ``pnl_clk``
+       reset and acknowledged there, and the sender clears the pending
+       commit although no frame wrap has applied it. Case
+       ``commit_pending`` writes a timing commit while PLL_UL is unlocked and
+       checks that the first frame after the relock has the new timing and
+       that COMMIT bit 0 reads 1 until then, and ``panel_reset_commit`` does
+       the same across a soft ``pnl_clk`` reset

@@ -123,7 +123,9 @@ run timing_commit_ack_reset $commit VARIANT_ACK_RESET fail \
 run timing_commit_no_fresh $commit VARIANT_NO_FRESH fail \
     'commit acknowledged before its set was applied'
 run timing_commit_load_before_ack_falls $commit VARIANT_LOAD_BEFORE_ACK_FALLS fail \
-    'commit acknowledged before its set was applied'
+    'committed set sampled while it may change'
+run timing_commit_deliver_at_start $commit VARIANT_DELIVER_AT_START fail \
+    'commit delivered without being applied at a frame wrap'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,6 +5,7 @@ const
   VARIANT_ACK_RESET: 0;
   VARIANT_NO_FRESH: 0;
   VARIANT_LOAD_BEFORE_ACK_FALLS: 0;
+  VARIANT_DELIVER_AT_START: 0;
 
   VALUES: 3;
 
@@ -21,6 +22,7 @@ var
   carry: boolean;
   committed: set_value;
   request: boolean;
+  answered: boolean;
   ack_s1: boolean;
   ack_s2: boolean;
   wanted_s1: boolean;
@@ -35,12 +37,14 @@ var
   wanted: boolean;
   ack: boolean;
   applied: set_value;
+  started: boolean;
 
   -- ghost: the value that the sender holds while its request is up, and a
   -- clock cycle seen in reset, since a reset is released synchronously
   sent: set_value;
   host_rst_clocked: boolean;
   pnl_rst_clocked: boolean;
+  ack_at_start: boolean;
 
 function TakeEnabled(): boolean;
 begin
@@ -57,6 +61,7 @@ begin
   carry := false;
   committed := 0;
   request := false;
+  answered := false;
   ack_s1 := false;
   ack_s2 := false;
   wanted_s1 := false;
@@ -69,6 +74,8 @@ begin
   wanted := true;
   ack := false;
   applied := 0;
+  started := false;
+  ack_at_start := false;
   sent := 0;
   host_rst_clocked := false;
   pnl_rst_clocked := false;
@@ -83,7 +90,7 @@ var
   old_fresh: boolean;
 begin
   idle := !request & (!ack_s2 | VARIANT_LOAD_BEFORE_ACK_FALLS = 1);
-  delivered := request & ack_s2 & carry;
+  delivered := answered & idle & carry & (!wanted_s2 | VARIANT_DELIVER_AT_START = 1);
   old_pending := pending;
   old_fresh := fresh;
 
@@ -99,14 +106,22 @@ begin
       if applied != copy then
         error "commit acknowledged before its set was applied";
       end;
+      if ack_at_start then
+        error "commit delivered without being applied at a frame wrap";
+      end;
       pending := false;
     end;
   end;
 
   if request & ack_s2 then
     request := false;
+    answered := true;
     if carry then
       loaded := false;
+    end;
+  elsif answered then
+    if idle then
+      answered := false;
     end;
   elsif idle & old_pending & !loaded then
     committed := copy;
@@ -174,9 +189,10 @@ begin
   host_rst_clocked := false;
 end;
 
--- one pnl_clk cycle of the receiver, at a frame wrap or not. A set taken
--- without confirm (the start after a pnl_clk reset) is not acknowledged,
--- and is taken again and acknowledged at the next confirmed frame wrap.
+-- one pnl_clk cycle of the receiver, at a frame wrap or not. Every set
+-- taken is acknowledged. One taken without confirm (the start after a
+-- pnl_clk reset) leaves wanted high, so the sender sends it again for the
+-- first frame wrap.
 procedure ReceiverCycle(ready: boolean; confirm: boolean);
 var
   take: boolean;
@@ -207,13 +223,17 @@ begin
     elsif apply then
       captured := false;
     end;
-    if apply then
+    if apply & confirm then
       wanted := false;
+    end;
+    if apply then
+      started := true;
     end;
   end;
 
-  if apply & confirm then
+  if apply then
     ack := true;
+    ack_at_start := !confirm;
   elsif !req_s2 then
     ack := false;
   end;
@@ -233,14 +253,14 @@ begin
 end;
 
 rule "pnl_clk cycle at a frame wrap"
-  !pnl_rst
+  !pnl_rst & started
 ==>
 begin
   ReceiverCycle(true, true);
 end;
 
 rule "pnl_clk cycle taking the set at the start after a reset"
-  !pnl_rst
+  !pnl_rst & !started
 ==>
 begin
   ReceiverCycle(true, false);
@@ -254,6 +274,7 @@ begin
   pnl_rst_clocked := false;
   captured := false;
   wanted := true;
+  started := false;
 end;
 
 rule "pnl_clk reset released"

@@ -10,9 +10,10 @@ module commit_receiver #(
     output reg              acknowledge = 1'b0,
     output reg              wanted = 1'b1,
 
-    // The unit takes a waiting set in a cycle with ready high. The set is
-    // acknowledged only if confirm is high too, otherwise it is sampled again
-    // and taken once more at the next ready, and acknowledged then.
+    // The unit takes a waiting set in a cycle with ready high, and every set
+    // taken is acknowledged. wanted stays high after a reset until a set is
+    // taken with confirm high too, so the sender sends a commit once more
+    // when it was taken only at the start after the reset.
     input  wire             ready,
     input  wire             confirm,
     output reg  [WIDTH-1:0] set = INIT,
@@ -59,7 +60,7 @@ module commit_receiver #(
             else if (apply)
                 captured <= 1'b0;
 
-            if (apply)
+            if (apply && confirm)
                 wanted <= 1'b0;
         end
     end
@@ -68,7 +69,7 @@ module commit_receiver #(
     // the sender never sees the transfer end while the request may still be
     // seen here, and never changes the set under a sample.
     always @(posedge clk) begin
-        if (apply && confirm)
+        if (apply)
             acknowledge <= 1'b1;
         else if (!request_stable)
             acknowledge <= 1'b0;

@@ -30,9 +30,14 @@ module commit_sender #(
     reg fresh = 1'b1;
     reg loaded = 1'b0;
     reg carry = 1'b0;
+    reg answered = 1'b0;
 
+    // A commit is delivered when its handshake has ended and the receiver no
+    // longer asks for a set. wanted changes with the acknowledge, so it has
+    // settled by then. A commit taken only at the start after a receiver
+    // reset leaves wanted high and is sent again.
     wire idle = !request && !acknowledge_sync;
-    wire delivered = request && acknowledge_sync && carry;
+    wire delivered = answered && idle && carry && !wanted_sync;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -53,9 +58,13 @@ module commit_sender #(
     // completes, and the reset only makes the next one carry the defaults.
     always @(posedge clk) begin
         if (request && acknowledge_sync) begin
-            request <= 1'b0;
+            request  <= 1'b0;
+            answered <= 1'b1;
             if (carry)
                 loaded <= 1'b0;
+        end else if (answered) begin
+            if (idle)
+                answered <= 1'b0;
         end else if (idle && pending && !loaded) begin
             committed <= copy;
             loaded    <= 1'b1;

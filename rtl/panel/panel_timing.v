@@ -25,7 +25,7 @@ module panel_timing #(
     // The committed set crosses from the host port by a request and
     // acknowledge handshake and is taken at a frame wrap. After a reset the
     // counters wait for the whole set, asked for again, and start from it
-    // in the blanking lines. It is acknowledged at the first frame wrap.
+    // in the blanking lines, and is sent again for the first frame wrap.
     reg        running = 1'b0;
     reg        primed = 1'b0;
     reg [11:0] column = 12'd0;
