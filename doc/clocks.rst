@@ -386,6 +386,14 @@ is listed without a bound.
      - toggle
      - ``pulse_sync``
      - 13.3 ns
+   * - ``pnl_clk`` to ``core_clk``
+     - ``pnl_rst`` (``panel_out.panel_reset_sync``)
+     - level from the ``reset_sync`` register, high for at least two
+       ``pnl_clk`` cycles (33 ns), so at least two ``core_clk`` edges see it.
+       Output FIFO writes stop while it is high, and its fall restarts the
+       output frame (``output_restart``)
+     - ``sync_bits``
+     - 13.3 ns
    * - ``osc_sys`` to ``core_clk``
      - ``panel_on``, the backlight enable (``panel_out.panel_on_sync``)
      - level

@@ -207,7 +207,9 @@ and ``v < V_ACTIVE``, HS for ``H_SYNC_START <= h < H_SYNC_END`` and VS for
 timing uses bits 11:0 of each register, and bits 15:12 are stored and read
 back but have no effect. After ``pnl_rst`` the counters start at line
 V_ACTIVE, the first blanking line, so the first frame start follows a whole
-vertical blanking interval.
+vertical blanking interval. That first frame repeats its last blanking line, up to 32
+times, until the output FIFOs hold the start of an output frame (Scaler
+specification, section Resets).
 
 SDRAM commands
 ~~~~~~~~~~~~~~

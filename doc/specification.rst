@@ -806,15 +806,26 @@ touches is flushed.
      - panel timing restarts at the first blanking line, output FIFO read
        side, underflow flag logic. Serializers, ``link_eclk``, the CLKDIVF
        and the link clock pairs keep running, and the data pairs send blank
-       words
-     - output FIFOs: the read side steps one entry per cycle up to the
-       write pointer seen during the reset, showing empty meanwhile, and then
-       discards up to the next start-of-frame entry, so the first panel frame
-       after the reset starts with a whole output frame. Timing commit: the
-       panel timing waits, asks for the committed set again and starts from
-       it in the blanking lines. A commit taken there is sent once more and
-       is complete only when it has been applied at the first frame wrap
-       after the restart, so COMMIT bit 0 clears only then
+       words. The core abandons the output frame under way when it sees the
+       end of the reset and starts a new one at once, with rule 3 applied at
+       that start. The first panel frame after the restart waits in its last
+       blanking line, which repeats with its HS pulse, until a start-of-frame
+       entry heads the output FIFOs and each FIFO holds at least 256
+       entries, and for 32 lines at most. If the bound is reached the frame
+       goes on. It is black when no start-of-frame entry heads the FIFOs at
+       its first active line, and black from an underflow on if one comes
+     - output FIFOs: the core writes nothing while it sees the reset (a
+       level synchronized into ``core_clk``). The read side steps one entry
+       per cycle up to the write pointer seen during the reset, showing empty
+       meanwhile, and then discards up to the next start-of-frame entry.
+       Entries of the abandoned frame still in the core are written without
+       their start-of-frame marker, so that entry is the new output frame's,
+       and the first panel frame after the reset shows that frame whole.
+       Timing commit: the panel timing waits, asks for the committed set
+       again and starts from it in the blanking lines. A commit taken there
+       is sent once more and is complete only when it has been applied at
+       the first frame wrap after the restart, so COMMIT bit 0 clears only
+       then
    * - host port (RESET_N, PLL_UR unlock)
      - SPI slave and register file to their reset values, ERROR reads 0x0080
        (reset seen). The panel timing and power copies take their defaults

@@ -46,6 +46,7 @@ module scaler_core #(
     input  wire        out_ready,
     output wire [95:0] out_pixels,
     output wire        out_sof,
+    input  wire        output_restart,
 
     // host memory port
     input  wire        mem_wr,
@@ -149,8 +150,13 @@ module scaler_core #(
     wire        transfer = out_valid && out_ready;
     wire        line_done = transfer && buffer_data[97];
 
+    // A panel restart abandons the output frame under way. Its groups still
+    // in the pipeline and the output buffer leave without their start marker,
+    // so the panel skips them up to the start of the new frame.
+    reg  [10:0] stale = 11'd0;
+
     assign out_pixels = buffer_data[95:0];
-    assign out_sof = buffer_data[96];
+    assign out_sof = buffer_data[96] && stale == 11'd0;
 
     // registers apply from the line after the one whose last transfer they were sampled with
     reg [9:0]  line_threshold = 10'd48;
@@ -550,11 +556,23 @@ module scaler_core #(
         end
     end
 
+    wire [10:0] outstanding_next = outstanding + {10'd0, issue_group} - {10'd0, transfer};
+    wire        abandon = output_restart && !rst && state != STATE_START && state != STATE_FRAME;
+
     always @(posedge clk) begin
         if (rst)
             outstanding <= 11'd0;
         else
-            outstanding <= outstanding + {10'd0, issue_group} - {10'd0, transfer};
+            outstanding <= outstanding_next;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            stale <= 11'd0;
+        else if (abandon)
+            stale <= outstanding_next;
+        else if (transfer && stale != 11'd0)
+            stale <= stale - 11'd1;
     end
 
     // sequencer
@@ -638,6 +656,11 @@ module scaler_core #(
 
             default: state <= STATE_START;
         endcase
+
+        if (abandon) begin
+            state      <= STATE_FRAME;
+            wait_count <= 14'd0;
+        end
 
         if (rst) begin
             state              <= STATE_START;

@@ -21,6 +21,7 @@ module panel_out #(
     output wire        out_ready,
     input  wire [95:0] out_pixels,
     input  wire        out_sof,
+    output wire        output_restart,
 
     input  wire [95:0] timing_set,
     input  wire        timing_request,
@@ -98,8 +99,28 @@ module panel_out #(
         at_least_two = level >= 10'd2;
     endfunction
 
+    // The core sees the pnl_clk reset as a level. Writes stop while it is
+    // high, and its end restarts the output frame, so nothing written between
+    // the release and the restart can carry a start-of-frame marker. room is
+    // low in the cycle of output_restart.
+    wire panel_reset_core;
+    reg  panel_reset_seen = 1'b1;
+
+    sync_bits #(
+        .INIT(1'b1)
+    ) panel_reset_sync (
+        .clk(core_clk),
+        .in(pnl_rst),
+        .out(panel_reset_core)
+    );
+
     always @(posedge core_clk)
-        room <= !core_rst
+        panel_reset_seen <= panel_reset_core;
+
+    assign output_restart = panel_reset_seen && !panel_reset_core;
+
+    always @(posedge core_clk)
+        room <= !core_rst && !panel_reset_core
              && below_limit(write_level[9:0]) && below_limit(write_level[19:10])
              && below_limit(write_level[29:20]) && below_limit(write_level[39:30]);
 
@@ -107,6 +128,18 @@ module panel_out #(
         available <= !pnl_rst
                   && at_least_two(read_level[9:0]) && at_least_two(read_level[19:10])
                   && at_least_two(read_level[29:20]) && at_least_two(read_level[39:30]);
+
+    // half full, the level that the first frame after a restart waits for
+    function half_full(input [9:0] level);
+        half_full = level >= 10'd256;
+    endfunction
+
+    reg filled = 1'b0;
+
+    always @(posedge pnl_clk)
+        filled <= !pnl_rst
+               && half_full(read_level[9:0]) && half_full(read_level[19:10])
+               && half_full(read_level[29:20]) && half_full(read_level[39:30]);
 
     assign out_ready = room;
 
@@ -130,6 +163,7 @@ module panel_out #(
     );
 
     // panel timing
+    wire frame_ready;
     wire active;
     wire hsync;
     wire vsync;
@@ -151,6 +185,7 @@ module panel_out #(
         .timing_request(timing_request),
         .timing_acknowledge(timing_acknowledge),
         .timing_wanted(timing_wanted),
+        .frame_ready(frame_ready),
         .active(active),
         .hsync(hsync),
         .vsync(vsync),
@@ -182,6 +217,8 @@ module panel_out #(
     end
 
     assign pop = show || take;
+
+    assign frame_ready = filled && head_sof;
 
     always @(posedge pnl_clk) begin
         if (pnl_rst)

@@ -6,7 +6,8 @@ module panel_timing #(
     parameter [11:0] V_TOTAL      = 1470,
     parameter [11:0] V_ACTIVE     = 1440,
     parameter [11:0] V_SYNC_START = 1443,
-    parameter [11:0] V_SYNC_END   = 1448
+    parameter [11:0] V_SYNC_END   = 1448,
+    parameter [5:0]  WAIT_LINES   = 32
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -15,6 +16,7 @@ module panel_timing #(
     input  wire        timing_request,
     output wire        timing_acknowledge,
     output wire        timing_wanted,
+    input  wire        frame_ready,
 
     output reg         active = 1'b0,
     output reg         hsync = 1'b0,
@@ -45,6 +47,13 @@ module panel_timing #(
     wire line_wrap  = column >= line_total - 12'd1;
     wire frame_wrap = line >= frame_total - 12'd1;
 
+    // The first frame after a restart waits in its last blanking line, which
+    // repeats, until the output FIFOs hold the start of an output frame, or
+    // for WAIT_LINES lines at most.
+    reg       restarting = 1'b0;
+    reg [5:0] wait_count = 6'd0;
+    wire hold = restarting && !frame_ready && wait_count != WAIT_LINES;
+
     commit_receiver #(
         .WIDTH(96),
         .INIT({H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END})
@@ -55,7 +64,7 @@ module panel_timing #(
         .request(timing_request),
         .acknowledge(timing_acknowledge),
         .wanted(timing_wanted),
-        .ready(!running && !primed || running && line_wrap && frame_wrap),
+        .ready(!running && !primed || running && line_wrap && frame_wrap && !hold),
         .confirm(running),
         .set(set),
         .apply(apply)
@@ -69,17 +78,24 @@ module panel_timing #(
             primed  <= 1'b0;
             column  <= 12'd0;
         end else if (!running) begin
-            column <= 12'd0;
-            line   <= frame_active;
+            column     <= 12'd0;
+            line       <= frame_active;
+            restarting <= 1'b1;
+            wait_count <= 6'd0;
             if (apply)
                 primed <= 1'b1;
             if (primed)
                 running <= 1'b1;
         end else if (!line_wrap) begin
             column <= column + 12'd1;
+        end else if (frame_wrap && hold) begin
+            column     <= 12'd0;
+            wait_count <= wait_count + 6'd1;
         end else begin
             column <= 12'd0;
             line   <= frame_wrap ? 12'd0 : line + 12'd1;
+            if (frame_wrap)
+                restarting <= 1'b0;
         end
     end
 

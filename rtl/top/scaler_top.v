@@ -445,6 +445,7 @@ module scaler_top #(
     wire        out_ready;
     wire [95:0] out_pixels;
     wire        out_sof;
+    wire        output_restart;
 
     scaler_core #(
         .PANEL_WIDTH(4 * H_ACTIVE),
@@ -481,6 +482,7 @@ module scaler_top #(
         .out_ready(out_ready),
         .out_pixels(out_pixels),
         .out_sof(out_sof),
+        .output_restart(output_restart),
         .mem_wr(host_mem_wr),
         .mem_rd(host_mem_rd),
         .mem_addr(host_mem_addr),
@@ -537,6 +539,7 @@ module scaler_top #(
         .out_ready(out_ready),
         .out_pixels(out_pixels),
         .out_sof(out_sof),
+        .output_restart(output_restart),
         .timing_set(panel_timing_set),
         .timing_request(timing_request),
         .timing_acknowledge(timing_acknowledge),

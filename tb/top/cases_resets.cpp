@@ -545,7 +545,7 @@ void case_link_relock_alignment(Sim& sim) {
     sim.note("serializers started again, backlight on " + Sim::format_us(sim.now - relocked) + " after the relock");
     // the pair report below is wanted also when no frame after the relock matches
     sim.wait_new_frames(2, "frames after the relock");
-    sim.run_for(3 * sim.panel_frame());
+    sim.run_for(4 * sim.panel_frame());
     int after = alignment.frames_checked - before;
     sim.finish_checks();
 
