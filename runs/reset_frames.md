@@ -133,3 +133,42 @@ The check of `check_loss_sequence` takes a frame shown between the loss and
 black by its first pixel, so a loss between an output frame start and that
 frame's first pixel is reported as a failure. `loss_with_latest_pending`
 places the loss after the first pixel for that reason.
+
+## Fixes
+
+The three faults were fixed in the RTL and the whole CI set was run again
+with `TB_BUILD_JOBS=3 bash tb/run_sim.sh --jobs 3`: the model self-test and
+all 53 cases passed (1115 s for the cases, on a shared machine).
+
+| Case | Before | After |
+|---|---|---|
+| `reset_pnl` | first frame after the reset black | source frame 9, output frame started 0.044 us after the release |
+| `panel_reset_commit` | the same | passes, first frame after the reset has the new timing |
+| `power_pll_ul_loss` | the same after the relock | passes |
+| `link_relock_alignment` | the same | passes, 16 of 16 pairs aligned |
+| `commit_pending` | black frame, new timing one frame late | passes, COMMIT read 1 6 times before the first new frame |
+| `core_reset_mid_write` | FRAMES_IN 6, rule 16 | FRAMES_IN 16 |
+| `mode3_reset_pnl` | first frame black | passes |
+
+The core now sees the `pnl_clk` reset as a level, writes nothing to the
+output FIFOs while it is high, and abandons its output frame at the release.
+Groups of that frame still in the core leave without their start marker. The
+first panel frame after the restart repeats its last blanking line until a
+start-of-frame entry heads the FIFOs and each holds 256 entries. After a
+soft reset it did not wait (first pixel 10.74 us after the output frame
+start, the eight blanking lines). After a PLL_UL relock it waited two lines
+(13.40 us), because the 512 stale entries are stepped out at one per cycle
+first. `link_relock_alignment` runs one panel frame longer, because the
+two waiting lines moved the end of its last checked frame past the run.
+
+A timing commit taken at the start after a receiver reset is now sent once
+more and completes only when a frame wrap has taken it. The receiver keeps
+`wanted` high until then, and the sender decides at the end of each
+handshake. `make model` passed 15 of 15 runs, with the new variant
+`timing_commit_deliver_at_start` caught and `load_before_ack_falls` now
+caught by the sampling check. The frame counters take the host reset.
+
+Not run: the routed crossing check (`flow/crossings.py` needs a routed
+design) for the new crossing `panel.panel_reset_sync`, a planted copy
+without the start-marker mask (the race it closes was not provoked), and a
+copy with the wait removed.
