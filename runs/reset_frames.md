@@ -164,9 +164,11 @@ two waiting lines moved the end of its last checked frame past the run.
 A timing commit taken at the start after a receiver reset is now sent once
 more and completes only when a frame wrap has taken it. The receiver keeps
 `wanted` high until then, and the sender decides at the end of each
-handshake. `make model` passed 15 of 15 runs, with the new variant
-`timing_commit_deliver_at_start` caught and `load_before_ack_falls` now
-caught by the sampling check. The frame counters take the host reset.
+handshake. `formal/run_models.sh` passed 14 of 15 runs, the new variant
+`timing_commit_deliver_at_start` caught among them. The variant
+`load_before_ack_falls` was still caught, but by the sampling check, so its
+expected message was changed and the variant run again alone, where it
+gave that message. The whole script was not run again after that change. The frame counters take the host reset.
 
 Not run: the routed crossing check (`flow/crossings.py` needs a routed
 design) for the new crossing `panel.panel_reset_sync`, a planted copy
