@@ -188,7 +188,7 @@ stopped still sees it.
    * - ``host_rst``
      - ``core_clk``
      - ``board_reset``
-     - SPI slave, register file
+     - SPI slave, register file, the frame counters of ``buffer_manager``
    * - ``mem_rst``
      - ``mem_clk``
      - ``board_reset``, soft reset bit 10
@@ -366,7 +366,8 @@ is listed without a bound.
    * - ``pnl_clk`` to ``core_clk``
      - timing commit acknowledge and wanted
        (``registers.timing_commit_sender.handshake_sync``)
-     - as above. Wanted asks for the committed set after a reset
+     - as above. Wanted asks for the committed set after a reset and stays
+       high until a set has been taken at a frame wrap
      - ``sync_bits`` x 2
      - 13.3 ns
    * - ``core_clk`` to ``osc_sys``
@@ -428,6 +429,14 @@ is listed without a bound.
      - output underflow (``panel_out.underflow_sync``)
      - toggle
      - ``pulse_sync``
+     - 13.3 ns
+   * - ``pnl_clk`` to ``core_clk``
+     - ``pnl_rst`` (``panel_out.panel_reset_sync``)
+     - level from the ``reset_sync`` register, high for at least two
+       ``pnl_clk`` cycles (33 ns), so at least two ``core_clk`` edges see it.
+       Output FIFO writes stop while it is high, and its fall restarts the
+       output frame (``output_restart``)
+     - ``sync_bits``
      - 13.3 ns
    * - ``osc_sys`` to ``core_clk``
      - ``panel_on``, the backlight enable (``panel_out.panel_on_sync``)
