@@ -14,9 +14,9 @@ panel power domain. Rows T1 to T5 are the findings of a third review, of the
 A covering test marked *exists* is written and runs in ``make test`` (the
 top-level testbench cases in ``tb/top``, the model tests of
 ``tests/test_model.py``, the pin check) or in ``make model`` (the Murphi
-runs of ``formal/run_models.sh``). One marked *planned* is still to be
-written, and a run marked *not built* is a full-length run at production
-geometry that does not exist yet.
+runs of ``formal/run_models.sh``). One marked *run* is a full-length run
+at production geometry in ``make full``, an out-of-context timing run or
+another run outside CI, recorded in ``runs/``. No row is planned.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ geometry that does not exist yet.
        next to their own, two wrong pixels in every eight.
      - serious
      - A group generator gives each lane its offset and mirror and the
-       window its shift (3, then 2) for every group, from the same
+       window its shift (2, then 3, counted from group 0) for every group, from the same
        arithmetic as the model's ``phase``. The per-lane block select is the
        unit ``lane_window``, timed out of context with the lanes.
      - The lane unit testbench ``tb/unit/lanes`` steps the group generator
@@ -268,11 +268,15 @@ geometry that does not exist yet.
        against the model at each delta and group parity, and fails on
        lanes 1 and 2 of the odd groups when the offsets are kept constant
        per mode (exists). Model tests
-       of ``pixel.lane_groups`` in ``tests/test_mode3.py`` (planned). Cases
+       of ``pixel.lane_groups`` in ``tests/test_mode3.py`` (exists). Cases
        ``mode3_drift``, ``mode3_lock_relock`` and every other ``mode3_*``
-       case of ``tb/top/cases_mode3.cpp``, bit-exact at the CI geometry
-       (planned). Out-of-context timing of the lanes with the select in
-       ``runs/ooc_lanes.md`` (planned).
+       case of ``tb/top/cases_mode3.cpp``, bit-exact at the CI geometry,
+       fail on a copy with the offsets kept constant (exists).
+       Out-of-context timing of the lanes with the select in
+       ``runs/ooc_lanes.md`` (run). The mirror of every lane alternates with
+       the group as well, so lanes 0, 2 and 3 need a select too; the select
+       grows the window and interpolator unit by 11%, more than the tenth
+       that the requirements expected.
    * - T2
      - A line limit counted in ``core_clk`` against the source totals ends
        every 54 MHz line of mode 3 (1,250 ``core_clk`` cycles against a
@@ -283,8 +287,12 @@ geometry that does not exist yet.
        ``src_clk``.
      - Cases ``mode3_lock_relock``, ``mode3_loss_clock_stop``,
        ``mode3_loss_sync_stop`` and ``mode3_loss_vs_stop`` at the CI
-       geometry (planned). Full-length mode-3 loss runs by clock and by
-       syncs in ``flow/full_runs.sh`` (not built).
+       geometry (exist). A CI line of mode 3 lasts 88.9 ``core_clk``
+       cycles against a limit of 96, so the fault shows at the CI geometry
+       only in ``mode3_cvt_reduced``, whose source runs 5% slow (100
+       cycles); it fails on both planted copies. Full-length mode-3 lock and
+       loss runs by clock and by syncs in ``flow/full_runs.sh`` (run,
+       Full-length runs record).
    * - T3
      - The CVT reduced-blanking timing of 1600x900 (880 clocks per line) has
        a total 20 clocks from mode 3 and its active size, so it is matched
@@ -295,7 +303,7 @@ geometry that does not exist yet.
        mode (Scaler specification, section Mode detection).
      - Cases ``mode3_cvt_reduced`` (shown bit-exact as mode 3) and
        ``mode3_cvt_normal`` (black, link running, STATUS mode 0) at the CI
-       geometry (planned).
+       geometry (exist). Full-length run ``full_m3_cvt_reduced`` (run).
    * - T4
      - The mode-3 peak write was worked over the whole line (24.0 M words/s)
        while the 1080p figure is over the active line. On the same basis it
@@ -304,7 +312,7 @@ geometry that does not exist yet.
      - Figures corrected (Scaler specification, section Mode 3 bandwidth and
        depths). The write FIFO needs about 109 words against 168 at 1080p.
      - Full-length mode-3 run reporting the bus load and the write FIFO
-       high-water mark (not built).
+       high-water mark (run, Full-length runs record).
    * - T5
      - The CI frame of mode 3 (80x45) ends in a 5-line tile row and cannot
        have the 4-line last row of production.
@@ -314,5 +322,4 @@ geometry that does not exist yet.
      - The classifier unit testbench ``tb/unit/classifier`` at 1600x900
        (113 tile rows, the last of 4 lines) and at 80x45 against the model
        (exists). Model test of the 4-line row at 1600x900 in
-       ``tests/test_mode3.py`` (planned). Full-length mode-3 runs (not
-       built).
+       ``tests/test_mode3.py`` (exists). Full-length mode-3 runs (run).
