@@ -453,11 +453,13 @@ is listed without a bound.
      - level
      - ``sync_bits``
      - none (no launching clock)
-   * - PLL locks to ``osc_sys``
-     - PLL_UR and PLL_UL lock (``panel_power.lock_sync``)
+   * - PLL_UR lock and ``osc_panel`` to ``osc_sys``
+     - PLL_UR lock, and ``link_running`` of the link start sequence, which
+       falls two ``osc_panel`` cycles after a PLL_UL loss of lock
+       (``panel_power.lock_sync``)
      - levels
      - ``sync_bits`` x 2
-     - none (no launching clock)
+     - 80.0 ns (``link_running``), none for the lock
    * - ``osc_panel`` to ``link_eclk`` and ``pnl_clk``
      - STOP, ``link_rst`` (serializers, CLKDIVF, and as an asynchronous
        clear the link word registers of ``panel_out``), LOADN and MOVE of the

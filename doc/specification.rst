@@ -841,7 +841,8 @@ touches is flushed.
    * - ``osc_sys`` (RESET_N only)
      - power sequencer: VDD, data and backlight enables off at once, the
        sequence restarts from off and powers the panel up again when
-       panel_power is set and both PLLs are locked
+       panel_power is set, PLL_UR is locked and the link start sequence
+       has ended
      - power commit: the sequencer asks for the committed delays again and
        keeps its last set until they arrive
 
@@ -882,8 +883,11 @@ CI geometry (``scaler_top`` parameter ``CI = 1``) counts them in ticks of 32
 cycles (1.28 us), so the defaults of 6, 201, 201 and 11 become 7.68, 257.28,
 257.28 and 14.08 us. Between two enable edges of a sequence a delay lasts
 its value in ticks and one more ``osc_sys`` cycle. The first edge follows the
-request, or the loss or return of PLL_UL lock, within six ``osc_sys``
-cycles.
+request, the loss of PLL_UL lock or the end of the link start sequence,
+within six ``osc_sys`` cycles (and two ``osc_panel`` cycles after a loss of
+lock). The power-up waits for the end of the link start sequence rather than
+for the PLL_UL lock, because loading the output delay taps (up to 8.6 us)
+would otherwise eat into T1, which at the CI geometry is 1.28 us per unit.
 
 The flush handshake joins ``core_clk`` and ``mem_clk``. Each side raises a
 request from its own reset and holds it until the other side acknowledges, so

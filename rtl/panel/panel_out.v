@@ -48,7 +48,7 @@ module panel_out #(
     input  wire        osc_sys,
     input  wire        osc_rst,
     input  wire        system_locked,
-    input  wire        panel_locked,
+    input  wire        link_ready,
 
     output wire [15:0] lvds_data,
     output wire [3:0]  lvds_clk,
@@ -255,7 +255,7 @@ module panel_out #(
         .rst(osc_rst),
         .panel_power(panel_power),
         .system_locked(system_locked),
-        .panel_locked(panel_locked),
+        .link_ready(link_ready),
         .power_set(power_set),
         .power_request(power_request),
         .power_acknowledge(power_acknowledge),

@@ -10,7 +10,7 @@ module panel_power #(
 
     input  wire        panel_power,
     input  wire        system_locked,
-    input  wire        panel_locked,
+    input  wire        link_ready,
 
     input  wire [63:0] power_set,
     input  wire        power_request,
@@ -25,7 +25,7 @@ module panel_power #(
     // requests and lock levels
     wire panel_power_stable;
     wire system_locked_stable;
-    wire panel_locked_stable;
+    wire link_ready_stable;
     reg  panel_power_late = 1'b0;
     reg  requested = 1'b0;
 
@@ -39,8 +39,8 @@ module panel_power #(
         .WIDTH(2)
     ) lock_sync (
         .clk(clk),
-        .in({system_locked, panel_locked}),
-        .out({system_locked_stable, panel_locked_stable})
+        .in({system_locked, link_ready}),
+        .out({system_locked_stable, link_ready_stable})
     );
 
     // A system PLL unlock resets the register file, whose panel_power then
@@ -57,7 +57,7 @@ module panel_power #(
         end
     end
 
-    wire enable = requested && panel_locked_stable;
+    wire enable = requested && link_ready_stable;
 
     // delays in milliseconds
     wire [63:0] delays;

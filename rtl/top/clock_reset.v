@@ -36,7 +36,7 @@ module clock_reset #(
     output wire       pnl_rst,
     output wire       osc_rst,
     output wire       system_locked,
-    output wire       panel_locked,
+    output wire       link_ready,
     output wire       pll_locked
 );
 
@@ -98,6 +98,7 @@ module clock_reset #(
 
     // panel pll: 30 MHz x 7 = 210 MHz, vco 630 MHz
     wire panel_feedback;
+    wire panel_locked;
     wire [4:0] unused_panel_outputs;
     wire link_pll_clk;
 
@@ -249,6 +250,7 @@ module clock_reset #(
     end
 
     assign link_stop = stop;
+    assign link_ready = link_running;
     assign link_rst = serializer_reset;
 
     link_trim #(

@@ -98,7 +98,7 @@ module scaler_top #(
     /* verilator lint_on SYNCASYNCNET */
     wire osc_rst;
     wire system_locked;
-    wire panel_locked;
+    wire link_ready;
     wire pll_locked;
     wire [3:0] soft_reset;
     wire src_loss_reset;
@@ -136,7 +136,7 @@ module scaler_top #(
         .pnl_rst(pnl_rst),
         .osc_rst(osc_rst),
         .system_locked(system_locked),
-        .panel_locked(panel_locked),
+        .link_ready(link_ready),
         .pll_locked(pll_locked)
     );
 
@@ -589,7 +589,7 @@ module scaler_top #(
         .osc_sys(osc_sys),
         .osc_rst(osc_rst),
         .system_locked(system_locked),
-        .panel_locked(panel_locked),
+        .link_ready(link_ready),
         .lvds_data(lvds_data),
         .lvds_clk(lvds_clk),
         .panel_vdd_en(panel_vdd_en),

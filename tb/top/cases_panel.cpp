@@ -684,6 +684,7 @@ void case_pll_ul_loss(Sim& sim) {
     // relock: the serializers start again, then the power-up sequence
     if (!sim.run_until([&] { return sim.top->link_starts != starts_before; }, 200 * FS_PER_US, "the serializer start after relock"))
         return;
+    Time released_at = sim.now;
     if (!sim.run_until([&] { return sim.top->panel_bl_en; }, power_delay(2 * (DEFAULT_POWER[0] + DEFAULT_POWER[1])) + 200 * FS_PER_US,
                        "backlight on after relock"))
         return;
@@ -693,13 +694,18 @@ void case_pll_ul_loss(Sim& sim) {
     sim.note("link activity from the relock to backlight on:" + pins.describe(relock_at, sim.now));
     if (vdd_on != NEVER && data_on != NEVER && data_on < vdd_on)
         sim.fail("link pairs active at " + Sim::format_us(data_on) + " before VDD on at " + Sim::format_us(vdd_on));
-    // the PLL model locks on its 65th reference edge after the force ends
-    Time lock_time = Time(65 / PANEL_OSC_HZ * FS_PER_S);
+    // The power-up waits for the end of the link start sequence, eight
+    // osc_panel cycles after the serializers are released, and one more for
+    // the edge counted here.
+    Time start_end = Time(9 / PANEL_OSC_HZ * FS_PER_S);
     if (vdd_on != NEVER) {
-        sim.note("VDD on " + Sim::format_us(vdd_on - relock_at) + " after the force ended");
-        if (vdd_on - relock_at > lock_time + power_response())
-            sim.fail("VDD on " + Sim::format_us(vdd_on - relock_at) + " after the force ended, limit " +
-                     Sim::format_us(lock_time + power_response()) + " (lock and six osc_sys cycles)");
+        sim.note("VDD on " + Sim::format_us(vdd_on - relock_at) + " after the force ended, " +
+                 Sim::format_us(vdd_on - released_at) + " after the serializers were released");
+        if (vdd_on < released_at)
+            sim.fail("VDD on before the serializers were released after the relock");
+        else if (vdd_on - released_at > start_end + power_response())
+            sim.fail("VDD on " + Sim::format_us(vdd_on - released_at) + " after the serializers were released, limit " +
+                     Sim::format_us(start_end + power_response()) + " (end of the link start and six osc_sys cycles)");
     }
     check_delay(sim, "after relock, VDD on to data on (T1)", vdd_on, data_on, DEFAULT_POWER[0]);
     check_delay(sim, "after relock, data on to backlight on (T2)", data_on, backlight_on, DEFAULT_POWER[1]);
