@@ -699,8 +699,9 @@ void case_pll_ul_loss(Sim& sim) {
     // the edge counted here.
     Time start_end = Time(9 / PANEL_OSC_HZ * FS_PER_S);
     if (vdd_on != NEVER) {
-        sim.note("VDD on " + Sim::format_us(vdd_on - relock_at) + " after the force ended, " +
-                 Sim::format_us(vdd_on - released_at) + " after the serializers were released");
+        sim.note("VDD on " + Sim::format_us(vdd_on - relock_at) + " after the force ended" +
+                 (vdd_on >= released_at ? ", " + Sim::format_us(vdd_on - released_at) + " after the serializers were released"
+                                        : std::string(", before the serializers were released")));
         if (vdd_on < released_at)
             sim.fail("VDD on before the serializers were released after the relock");
         else if (vdd_on - released_at > start_end + power_response())
