@@ -14,7 +14,7 @@ directional interpolator, and the two are blended per pixel from the tile map.
 |---|---|
 | `rtl/` | the design in Verilog, top level `rtl/top/scaler_top.v` |
 | `tb/top/` | Verilator top-level testbench with SDRAM and panel receiver models (`tb/models/`) |
-| `tb/unit/` | unit testbenches of the lanes, the frame store and the clock-domain crossings |
+| `tb/unit/` | unit testbenches of the lanes, the frame store, the clock-domain crossings and the mode detector |
 | `model/` | bit-exact Python and NumPy model and the frame generator |
 | `formal/` | Murphi models of the buffer exchange, the line-fetch pipeline and the panel timing commit |
 | `constraints/` | production LPF |
@@ -35,7 +35,7 @@ by side (the top-level testbench alone, the planted faults alone at a lower
 priority, and the rest in order): Verilator lint with
 `-Wall` of both geometries (`lint`), the pin check against the Trellis
 database (`pins`), the model tests (`model-test`), the lane, frame-store,
-crossing and classifier unit testbenches (`unit`), the top-level testbench at
+crossing, classifier and mode detector unit testbenches (`unit`), the top-level testbench at
 the CI geometry (`sim`), Yosys `synth_ecp5` of the production design
 (`synth`), `nextpnr-ecp5 --pack-only` with the production constraints
 (`pack`) and the planted-fault check (`mutants`). It ends with a line
