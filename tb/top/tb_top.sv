@@ -63,6 +63,7 @@ module tb_top #(
     input  wire        pll_ul_unlock,
     input  wire        pll_urc_unlock,
     input  wire        core_reset_hold,
+    input  wire        power_commit_hold,
     output wire        probe_host_write,
     output wire        probe_host_read,
 
@@ -322,6 +323,13 @@ module tb_top #(
             force dut.soft_reset = 4'b0010;
         else
             release dut.soft_reset;
+    // testbench hold of a power commit: the sequencer does not see the
+    // request while power_commit_hold is high, so COMMIT bit 1 stays pending
+    always @(power_commit_hold)
+        if (power_commit_hold)
+            force dut.panel.power.commit.request_sync.stable = 1'b0;
+        else
+            release dut.panel.power.commit.request_sync.stable;
     // a word or command taken by the spi port, refused or not
     assign probe_host_write = dut.host.bus_write;
     assign probe_host_read = dut.host.bus_read;
