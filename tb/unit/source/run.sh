@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/source
 rtl=${DETECT_RTL:-$root/rtl/source}
 out=$root/build/unit_source
-[ -n "${DETECT_RTL:-}" ] && out=$out/$(basename "$(dirname "$rtl")")
+[ -n "${DETECT_RTL:-}" ] && out=$out/copy_$(printf "%s" "$rtl" | md5sum | cut -c1-8)
 mkdir -p "$out"
 
 if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps \
