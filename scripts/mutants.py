@@ -251,12 +251,25 @@ def check_first_cases():
                 raise SystemExit(f'mutants: first case {case} is not a top-level case')
 
 
+# Unit testbenches that exercise a file directly, run before any top-level
+# case; like the first cases, they only come earlier, and the full list follows.
+FIRST_UNITS = [
+    ('rtl/source/mode_detect.v', ['bash', 'tb/unit/source/run.sh']),
+    ('rtl/core/lane_groups.v', ['bash', 'tb/unit/lanes/run.sh']),
+    ('rtl/lanes/', ['bash', 'tb/unit/lanes/run.sh']),
+]
+
+
 def checks_for(row):
     checks = list(CHECKS)
     for prefix, cases in FIRST_CASES:
         if row['file'].startswith(prefix):
             command = ['bash', 'tb/run_sim.sh', '--jobs', str(len(cases)), '--fail-fast'] + cases
             checks.insert(3, ('first cases', command))
+            break
+    for prefix, command in FIRST_UNITS:
+        if row['file'].startswith(prefix):
+            checks.insert(3, ('first unit', command))
             break
     return checks
 
