@@ -435,7 +435,7 @@ side reads the FIFO and presents one stream.
    * - ``mode``
      - out
      - 2
-     - matched mode: 0 none, 1 mode 1, 2 mode 2
+     - matched mode: 0 none, 1 mode 1, 2 mode 2, 3 mode 3
    * - ``src_lost``
      - out
      - 1
