@@ -110,36 +110,16 @@ clamped to the edge.
 The four lanes of one cycle (a group) advance the window by ``4 * step / 16``
 source pixels, which is 3 at 1080p and 2 at 720p, and every group has the
 same lane offsets and phases. In mode 3 the advance is 2.5, so two groups
-repeat. Group ``g`` covers output columns ``4g`` to ``4g + 3``. With ``n0``
-the nearest source pixel of lane 0, each lane's offset is ``n - n0``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode 3 group
-     - ``n0``
-     - Shift of ``n0`` from group ``g - 1``
-     - Offsets, lanes 0 to 3
-     - ``delta``, lanes 0 to 3
-     - ``pos mod 16``
-   * - even, ``g = 2k``
-     - ``5k``
-     - 3 (none for ``g = 0``)
-     - 0, 0, 1, 2
-     - -3, 7, 1, -5
-     - 13, 7, 1, 11
-   * - odd, ``g = 2k + 1``
-     - ``5k + 2``
-     - 2
-     - 0, 1, 2, 2
-     - 5, -1, -7, 3
-     - 5, 15, 9, 3
+repeat. The offsets, phases and shifts of both group parities are tabled in
+the Scaler microarchitecture, section Phase arithmetic. Lane 0 of an even
+group ``g = 2k`` sits at ``n0 = 5k`` and of an odd one at ``5k + 2``, with
+``pos mod 16`` of 13, 7, 1, 11 and 5, 15, 9, 3 for lanes 0 to 3.
 
 Every phase of mode 3 is therefore an odd sixteenth, and each of the eight
 odd values of ``delta`` occurs once in a pair of groups. Lanes 1 and 2 change
 their offset with the group's parity, and every lane changes its mirror
 (``delta < 0``). The four positions of a group span 30 sixteenths (1.875
-source pixels), against 36 at 1080p. The model gives this table for any step
+source pixels), against 36 at 1080p. The model gives the table for any step
 (``pixel.lane_groups``), and the lane unit testbench drives the window select
 of the RTL from it. Rows follow the same rule with the output line in place of
 the column.
