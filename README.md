@@ -1,7 +1,8 @@
 # tattler-scaler
 
 Production FPGA image of a text-aware monitor scaler on an LFE5U-85F (speed
-grade 7, CABGA554). It takes 1080p60 and 720p60 sources from a video receiver,
+grade 7, CABGA554). It takes 1080p60, 720p60 and 1600x900 at 60 Hz (VESA DMT
+reduced blanking, and the CVT reduced-blanking variant) from a video receiver,
 stores every frame with its tile map in a triple-buffered 96-bit SDR SDRAM frame
 store, and scales the newest complete frame to a 2560x1440 panel on four 7:1
 LVDS links. A tile classifier marks each 8x8 source tile as line art or natural
@@ -46,7 +47,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units, line coverage, the netlist smoke test, the four-state run, the full-length production-geometry runs (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times in `build/full/stages.tsv` |
+| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units, line coverage, the netlist smoke test, the four-state run, the full-length production-geometry runs of all three modes (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes) |
@@ -56,6 +57,32 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 `build/` holds every generated file and is not committed.
 
 ## Status
+
+Main now carries the 1600x900 mode (mode 3) and the follow-ups of release
+1.0. Release 1.1, the closure of this image with a `make full` from a clean
+clone, has not been run, so the figures below come from separate runs on
+this machine, each named with its commit in the table. Everything was run
+with the installed tools; nothing was run on hardware. The RTL has not
+changed since e805d5f; later commits change documents, tests and the
+planted-fault runner.
+
+| Item | Result | Commit |
+|---|---|---|
+| Mode 3 in the RTL | mode detector with line totals matched within 32 clocks (CI 3), so the CVT reduced-blanking timing locks as mode 3 and CVT normal blanking matches no mode; pairs as at 1080p; classifier at 200 tiles per row with the 4-line last row; frame store at 400 words a line; lane group generator (`lane_groups`) and a per-lane block select (`lane_window`) in front of the rule network and the interpolator; no new pins or LPF sites | e805d5f |
+| Growth of the changed units against release 1.0 (LUT4 equivalents, `flow/unit_utilisation.py`) | `scaler_core` 24,963 to 26,317 (+1,354, of which 1,284 the block select and 40 the group generator and mode-3 geometry), `src_input` 652 to 748, `tile_classifier` 1,216 to 1,227, `buffer_manager` 100 to 104; no EBR or multiplier added. The block select is 11% of the window and interpolator unit, more than the tenth that the requirements expected (known issue 2) | e805d5f |
+| Whole design | 45,014 TRELLIS_COMB, 34,441 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO; 39,823 LUT4 equivalents against the estimated 53,000 | e805d5f |
+| Place and route, four seeds | every clock met on all four seeds: `mem_clk` 129.8, 136.4, 136.5 and 135.2 MHz, `core_clk` 81.3, 80.4, 80.8 and 87.7 MHz, `capture_clk` at least 160.2, `pnl_clk` at least 103.8 MHz. The crossing FIFO's full flag is registered from Gray compares, the controller and trainer logic were restructured and the DQ release copies take their edge's copy, which removed release 1.0's seed-3 path (`runs/timing_closure.md`) | e805d5f |
+| Hold, crossings, serializer inputs and DQ routes, every seed | hold 0 violations over 48,916 register pairs, worst +0.228 ns; crossings pass with 51 structures and 501 first stages, none unsynchronized, worst routed delay 6.74 ns, Gray bits at most 1.63 ns; ODDR71B parallel inputs at most 6.66 ns against 15.67 ns; DQ lane spread 0.441 ns (limit 0.5); bitstream packs from seed 1 | e805d5f |
+| Out-of-context units | lanes behind the block select at 100 MHz: rule lane 184.0 / 180.6 MHz, interpolator 152.6 / 156.8 MHz, `scaler_core` 102.5 / 109.5 MHz (8630c19, `runs/ooc_lanes.md`); frame store 151.1 / 153.0 MHz on `mem_clk` against 167 MHz, not met (f137be1, `runs/ooc_fstore.md`) | as named |
+| Top-level testbench, CI geometry | 55 cases and the model self-test pass bit-exact, among them 14 mode-3 cases (drift, lock and relock, loss by clock, syncs and VS, the three mode changes, both CVT timings, each domain reset), the exact reset-frame compare of every panel frame around a reset, `core_reset_mid_write`, `loss_with_latest_pending`, `link_relock_alignment`, `commit_pending`, `power_commit_pending` and `lvds_trim`; slowest case 309 s | adb1eb6 |
+| Unit testbenches (`make unit`) | lanes 1,323,473 checks (552,960 through `lane_groups` and `lane_window` at steps 12, 8 and 10, both group parities, every odd phase), classifier 8 runs against the model including 1600x900 and 80x45, mode detector 476 checks at both geometries, frame store 9, crossings 152; 0 failures | adb1eb6 |
+| Model tests (`make model-test`) | 122 passed, 51 of them for mode 3 (group generator, edges, row pattern, 4-line last tile row) | adb1eb6 |
+| Classifier at 1600x900 | 99.92% of scored tiles over the scenes and 99.88% over the held-out seeds, every scene at 99.15% or more, every scored tile of the 4-line last row agreeing (`runs/classifier_bar.md`) | bebf6ac |
+| Murphi models (`make model`) | 15 passed, 0 failed; the panel timing commit model follows the new acknowledge rule (8,647 states) and its new fault variant `deliver_at_start` gives a counterexample | e805d5f |
+FULLRUNS_ROW
+CI_ROW
+
+The rest of this section is the record of release 1.0.
 
 Release 1.0 is commit 23ab3af. Its figures come from `make full` on a clean
 clone of that commit with an empty build folder (`runs/release_1.0.md`),
@@ -101,17 +128,24 @@ latency, and the lanes are below theirs. Nothing was padded.
 
 Each item is open, with its reason.
 
-1. Seed 3 misses `mem_clk` at 117.7 MHz (release run). The path is the
-   write side of the read data FIFO: its full compare reaches the block
-   RAM address with one route of 4.4 ns. Six routed steps this round
-   (`runs/timing_closure.md`) took the design from no seed meeting every
-   clock to three of four. The last attempt, a register for the training
-   pattern, made seeds 2 and 3 worse and was taken back.
-2. Out of context the frame store reaches 140 to 144 MHz on `mem_clk`
-   against its 167 MHz target, limited by the capture trainer's state
-   logic. The crossing FIFO's block RAM output reaches its new fabric
-   register with little margin at 167 MHz, because yosys does not use the
-   DP16KD output register.
+1. Every clock is met on all four seeds at e805d5f, but with little
+   margin on `core_clk` (80.4 MHz on seed 2 against 75). At 75916bd, a
+   commit earlier with the same core, seed 2 missed `core_clk` at 70.4 MHz
+   on the host register read (SPI address through the register read
+   select to `bus_rdata`, 12.3 ns of routing across the die). That path is
+   not pipelined, so a later netlist can miss on some seed again.
+2. Out of context the frame store reaches 151.1 and 153.0 MHz on `mem_clk`
+   (158.4 on one seed at an earlier step) against its 167 MHz target after
+   three attempts: the register stages of release 1.0 (144.0 / 140.3), the
+   crossing FIFO's full flag registered from Gray compares, and the
+   controller and trainer logic restructured with registered end flags and
+   picks (`runs/ooc_fstore.md`). The limits are now the crossing FIFO's
+   flush compare on its read side, its full compare, and the block RAM
+   output, because yosys does not use the DP16KD output register. The mode
+   3 block select also grows the window and interpolator unit by 11%,
+   more than the tenth that the requirements expected for mode 3, because
+   every lane's mirror alternates with the group, not only the offsets of
+   lanes 1 and 2.
 3. Hold is checked from the routed SDF between registers of one clock
    source, with nextpnr's hold figures (0 ns at I/O logic inputs). Paths
    between clock sources (852 pins), the 96 DQ capture registers, whose
@@ -122,8 +156,9 @@ Each item is open, with its reason.
    against 0.32 ns with the fixed trim of release 1.0. Its largest term is
    the assumed drift of the emulated clock path over voltage and
    temperature (`runs/lvds_trim.md`). The testbench's receiver model has no
-   lag on the emulated clock pairs, and no top-level case writes the trim
-   registers yet.
+   lag on the emulated clock pairs, so `lvds_trim` measures the trim only
+   against the serializer and delay models lined up at zero taps. Loads
+   count up from 0 taps, so a restart takes up to 8.6 us.
 5. The read capture budget assumes a 1.0 ns window for the fabric capture
    register with the `capture_clk` skew inside a lane, because nextpnr
    models no skew on the primary network. The ODDR71B parallel input setup
@@ -147,12 +182,17 @@ Each item is open, with its reason.
    next training starts. Only its trained bit (CAPTURE_STATUS bit 0 and
    STATUS bit 7) is gated by the trainer's flag, which the reset clears
    (Scaler specification, section Read capture training).
-   `capture_snapshot` catches the planted faults M10 and M11 through the
-   status and count registers only, because no tap moved in that case.
+   `capture_snapshot` now drifts the round trip until tracking moves a
+   tap: M10 is caught through the tap registers as well, M11 only through
+   the count registers, because the reported taps change only at a
+   snapshot.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
-    only 7 to 20 us per wall second at production geometry. The other
-    full-length runs use a DELAYF model without delay. Only one scene
+    only 7 to 20 us per wall second at production geometry. This round ran
+    the fast one again with the capture prints (3f42a4b) and not the slow
+    one. The other full-length runs, those of mode 3 included, use a DELAYF
+    model without delay, and they ran at 75916bd, before e805d5f changed
+    when the panel power-up starts after a PLL_UL relock. Only one scene
     (desktop_office) runs at full size. The drop and repeat runs use source
     offsets of 4%, and their latency is reported, not held to 2.1. The
     round trips do not drift in these runs, so tracking runs in every output
@@ -161,14 +201,18 @@ Each item is open, with its reason.
     because the CI source is blank for 56 of its 110 lines against 45 of
     1125 in production; the limit of 2.1 is applied there to the first
     pixel, and to both only at production geometry.
-12. After a `pnl_clk` reset the first panel frame is black and the chosen
-    frame follows in the next one. Black is accepted anywhere in a reset
-    window, so a design that blanked longer than needed would still pass.
+12. After a `pnl_clk` reset or a PLL_UL relock the core abandons its output
+    frame and the panel timing waits in its last blanking line, up to 32
+    lines, until a start-of-frame entry heads the output FIFOs and each
+    holds 256 entries. The threshold is half a FIFO, chosen against the
+    lowest level seen in normal running (385 of 512), not derived. No case
+    provokes the race that the start-marker mask of the abandoned frame
+    guards against. Every panel frame around a reset is now compared with
+    exactly what the specification says (`runs/reset_frames.md`), but the
+    cut of the frame under way at a core or mem reset is bounded only
+    above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. The clean-clone CI run at 5c96bb7 took 35 minutes with
-    `make full` running beside it, against an aim of 20. It was not timed
-    on an idle machine after rows M9 to M12 and `capture_snapshot` were
-    added; with eight rows and a loaded machine it took 11.9 minutes.
+    `make test`. CI_TIME_SENTENCE
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -177,8 +221,12 @@ Each item is open, with its reason.
 15. The CONTROL soft reset holds `core_clk` in reset for 93 ns, shorter than
     one SPI word, so `host_core_reset_access` holds it by a testbench force
     on internal names. QUEUE_FREE is checked exactly only with the panel
-    stopped. COMMIT bit 1 clears faster than an SPI read, so it was never
-    seen at 1, and writes to PWR_T* while it is pending are not tested.
+    stopped. COMMIT bit 1 clears within about 0.2 us, faster than an SPI
+    read, so `power_commit_pending` reads it at 1 only through a testbench
+    hold on the request synchronizer of the power commit receiver. The
+    specification says nothing of a VS on the line after the frame limit,
+    of an overrun with no mode locked, or of how long the mismatch flag
+    stays set.
 16. After a PLL_UL relock the LVDS pairs show six transitions at the
     serializer start, after VDD on and 6.8 us before data on. A timing
     commit stays pending while PLL_UL is unlocked, so timing writes are
@@ -186,7 +234,12 @@ Each item is open, with its reason.
     `core_clk` stop lasts until `core_clk` returns. After RESET_N the panel
     is powered only once the system PLL has locked. A PLL_URC loss resets
     the host port, so CONTROL and the panel timing return to their
-    defaults after relock; ERROR bit 7 tells the host.
+    defaults after relock; ERROR bit 7 tells the host. While PLL_UL is
+    unlocked the core stops writing the output FIFOs at once, so queued
+    CHAR, FONT and LUT writes wait until the relock. Scaler interface says
+    that after RESET_N the timing commit clears when the panel timing
+    starts again, while the Resets table and the design clear it at the
+    first frame wrap after the restart.
 17. Radial and diagonal gradients count as texture in the classifier; the
     generator draws none. The remaining misses of the worst scene are the
     smooth top of a noise-free camera window and anti-aliased 2-pixel plot
@@ -212,4 +265,30 @@ Each item is open, with its reason.
     serializer input check fails if logic is ever put between a register
     and an ODDR71B input, and the per-seed place and route lines of
     `stages.tsv` show exit 0, because `flow/pnr.sh` keeps nextpnr's status
-    for the summary table.
+    for the summary table. Rows M14, M17 and M18 (lane group generator)
+    are equivalent, because no lane phase of steps 12, 8 and 10 is zero;
+    they stay listed and are not run. A row whose first cases and unit
+    testbench miss it runs the whole top-level suite before `make unit`,
+    so any case that fails on the design would count as a catch.
+23. Mode detection matches a line with no DE by its total alone, so a
+    source of another active size whose line total falls in a mode window
+    locks during its vertical blanking and is lost at its first active
+    line, in every frame (panel black, ERROR bit 3 and its interrupt each
+    frame). Production CVT normal blanking (1056) lies 12 clocks outside
+    the window of 1080p. The windows are not checked against each other
+    at elaboration. A line whose total alone is off by up to 32 clocks (CI
+    3) is accepted. With the CVT reduced-blanking timing (926 lines) a
+    stopped VS is seen only after 79 lines, because the frame limit uses
+    the DMT total of 1000, so black follows 18.4 ms after the loss (limit
+    33.3 ms).
+24. At the CI geometry a line of the 1600x900 timing lasts 88.9 `core_clk`
+    cycles against the line limit of 96, so a limit counted in `core_clk`
+    (review T2) shows only in `mode3_cvt_reduced`, whose source runs 5%
+    slow. The mode-3 lock case starts its source at about 1.2 ms, after
+    training. At the CI geometry burst-8 reads run past the 20-word line
+    of mode 3 (5,664 reads of unwritten words in `mode3_drift`); at
+    production 400 words is a whole number of bursts, and nothing checks
+    the count. Only the ci_mixed scene runs in mode 3 at the CI geometry.
+25. The level and toggle crossings from `pnl_clk` to `core_clk` are listed
+    with 13.3 ns in Clocks and resets and 26.6 ns in `flow/crossings.txt`,
+    which is what the routed check applies.

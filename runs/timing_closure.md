@@ -204,3 +204,55 @@ tile, and `flow/pnr_summary.py` fails a seed whose log reports a validity
 error (seen on the logs of 722b75a, exit 2). The release was run again
 from 23ab3af, whose RTL is that of 722b75a.
 
+
+## The 1600x900 mode and the follow-ups of release 1.0
+
+Seed 3 of the release missed `mem_clk` on the write side of the read data
+FIFO: the full compare, four LUT levels after the synchronized read
+pointer, reached the write enable of a block RAM placed across the die.
+The full flag is now a register, loaded from the Gray pointers that the
+write pointer and the synchronized read pointer hold after the same edge
+(a distance of the FIFO depth inverts the two top Gray bits), so it equals
+the old compare in every cycle and only `wr_en` and one gate lie between it
+and the RAM. Gray to binary is computed per bit as a reduction instead of a
+ten-deep chain. The crossing unit testbench passes unchanged (152 checks).
+On the release RTL with this change alone (1682310) seed 3 still missed
+`mem_clk`, at 123.0 MHz, on the next hop:
+
+    seed 3  controller.write_active_next -> release_copy[1].copy.M   0.67 ns logic, 7.47 ns routing (6.50 ns one net)
+
+The twelve DQ release copies sit at their pins on two die edges, and the
+hop from the controller to the far end of the top edge was one die width.
+They now take the release from their edge's registered copy of
+`write_active`, which has the same value in every cycle (08b3768). With
+that and the controller and trainer restructuring of `runs/ooc_fstore.md`,
+the release RTL met every clock on seed 3 (`mem_clk` 130.0 MHz, `core_clk`
+90.8 MHz).
+
+The whole design was routed on four seeds three times during the merges of
+this round, with the production LPF, `--placer static` and the SDRAM pin
+registers placed first. Each row is synthesized from the named commit.
+
+| Commit | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 6dfdff7 (mode 3, LVDS trim, FIFO and controller changes) | met | `mem_clk` 122.2 | `core_clk` 73.3 | met |
+| 75916bd (with the reset fixes) | met | `core_clk` 70.4 | met | met |
+| e805d5f (power-up after link start) | met | met | met | met |
+
+At e805d5f `mem_clk` reaches 129.8, 136.4, 136.5 and 135.2 MHz and
+`core_clk` 81.3, 80.4, 80.8 and 87.7 MHz on seeds 1 to 4. Hold (0
+violations, worst +0.228 ns over 48,916 pairs), the crossing check (51
+structures, 0 unsynchronized), the ODDR71B parallel inputs (worst 6.66 ns
+against 15.67 ns) and the DQ routes (lane spread 0.441 ns) pass on every
+seed, no seed logs a placement validity error, and seed 1 packs into a
+bitstream. The `core_clk` misses of the two earlier rows were in the host
+register read and the SDRAM controller's issue logic:
+
+    6dfdff7 seed 2  memory.handshake.mem_open -> controller.issue_activate -> bank_row CE   1.29 ns logic, 6.89 ns routing
+    6dfdff7 seed 3  host.spi.bus_addr -> register read select -> host.file.bus_rdata       2.12 ns logic, 11.52 ns routing
+    75916bd seed 2  host.spi.bus_addr -> register read select -> host.file.bus_rdata       1.92 ns logic, 12.30 ns routing
+
+Neither path was changed; e805d5f meets them by placement alone, so the
+register read of the host port stays the closest path on `core_clk`
+(README known issue 1). These runs are not the release run: release 1.1
+needs `make full` from a clean clone of one commit.
