@@ -423,3 +423,15 @@ The planted faults were not run. `tb/unit/fstore/run.sh --full` was started
 and stopped unfinished after 5 minutes. The capture unit testbench, the other
 top-level cases, seeds 3 and 4, and place and route of the whole design were
 not run with these changes.
+
+### Full flag compared in parallel (f137be1)
+
+The full flag of the crossing FIFO then compared both possible next write
+pointers with the full pattern and chose by the push, so the push no longer
+precedes a compare (9b2af6e, crossing unit testbench 152 checks passed).
+With the changes above, `flow/ooc_fstore.sh` on seeds 1 and 2 side by side
+gave `mem_clk` 151.08 and 153.02 MHz, `core_clk` 103.58 and 119.39 MHz and
+`capture_clk` above 350 MHz. The worst paths were the trainer state register
+on seed 1 (6 LUT levels, 4.55 ns of routing) and the read-side flush compare
+of `write_data_fifo` on seed 2 (7 levels, 4.62 ns of routing). The frame
+store misses 167 MHz after three attempts, and the README lists it.
