@@ -292,7 +292,9 @@ another run outside CI, recorded in ``runs/``. No row is planned.
        only in ``mode3_cvt_reduced``, whose source runs 5% slow (100
        cycles); it fails on both planted copies. Full-length mode-3 lock and
        loss runs by clock and by syncs in ``flow/full_runs.sh`` (run,
-       Full-length runs record).
+       Full-length runs record). The mode detector unit testbench
+       ``tb/unit/source`` checks the overrun limits in ``src_clk`` at both
+       geometries (exists).
    * - T3
      - The CVT reduced-blanking timing of 1600x900 (880 clocks per line) has
        a total 20 clocks from mode 3 and its active size, so it is matched
@@ -303,7 +305,9 @@ another run outside CI, recorded in ``runs/``. No row is planned.
        mode (Scaler specification, section Mode detection).
      - Cases ``mode3_cvt_reduced`` (shown bit-exact as mode 3) and
        ``mode3_cvt_normal`` (black, link running, STATUS mode 0) at the CI
-       geometry (exist). Full-length run ``full_m3_cvt_reduced`` (run).
+       geometry (exist). The mode detector unit testbench
+       ``tb/unit/source`` checks both totals and every window edge at both
+       geometries (exists). Full-length run ``full_m3_cvt_reduced`` (run).
    * - T4
      - The mode-3 peak write was worked over the whole line (24.0 M words/s)
        while the 1080p figure is over the active line. On the same basis it

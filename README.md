@@ -74,13 +74,13 @@ planted-fault runner.
 | Place and route, four seeds | every clock met on all four seeds: `mem_clk` 129.8, 136.4, 136.5 and 135.2 MHz, `core_clk` 81.3, 80.4, 80.8 and 87.7 MHz, `capture_clk` at least 160.2, `pnl_clk` at least 103.8 MHz. The crossing FIFO's full flag is registered from Gray compares, the controller and trainer logic were restructured and the DQ release copies take their edge's copy, which removed release 1.0's seed-3 path (`runs/timing_closure.md`) | e805d5f |
 | Hold, crossings, serializer inputs and DQ routes, every seed | hold 0 violations over 48,916 register pairs, worst +0.228 ns; crossings pass with 51 structures and 501 first stages, none unsynchronized, worst routed delay 6.74 ns, Gray bits at most 1.63 ns; ODDR71B parallel inputs at most 6.66 ns against 15.67 ns; DQ lane spread 0.441 ns (limit 0.5); bitstream packs from seed 1 | e805d5f |
 | Out-of-context units | lanes behind the block select at 100 MHz: rule lane 184.0 / 180.6 MHz, interpolator 152.6 / 156.8 MHz, `scaler_core` 102.5 / 109.5 MHz (8630c19, `runs/ooc_lanes.md`); frame store 151.1 / 153.0 MHz on `mem_clk` against 167 MHz, not met (f137be1, `runs/ooc_fstore.md`) | as named |
-| Top-level testbench, CI geometry | 55 cases and the model self-test pass bit-exact, among them 14 mode-3 cases (drift, lock and relock, loss by clock, syncs and VS, the three mode changes, both CVT timings, each domain reset), the exact reset-frame compare of every panel frame around a reset, `core_reset_mid_write`, `loss_with_latest_pending`, `link_relock_alignment`, `commit_pending`, `power_commit_pending` and `lvds_trim`; slowest case 309 s | adb1eb6 |
+| Top-level testbench, CI geometry | 55 cases and the model self-test pass bit-exact, among them 14 mode-3 cases (drift, lock and relock, loss by clock, syncs and VS, the three mode changes, both CVT timings, each domain reset), the exact reset-frame compare of every panel frame around a reset, `core_reset_mid_write`, `loss_with_latest_pending`, `link_relock_alignment`, `commit_pending`, `power_commit_pending` and `lvds_trim`; slowest case `capture_drift` 402 s on a loaded machine | adb1eb6 |
 | Unit testbenches (`make unit`) | lanes 1,323,473 checks (552,960 through `lane_groups` and `lane_window` at steps 12, 8 and 10, both group parities, every odd phase), classifier 8 runs against the model including 1600x900 and 80x45, mode detector 476 checks at both geometries, frame store 9, crossings 152; 0 failures | adb1eb6 |
 | Model tests (`make model-test`) | 122 passed, 51 of them for mode 3 (group generator, edges, row pattern, 4-line last tile row) | adb1eb6 |
 | Classifier at 1600x900 | 99.92% of scored tiles over the scenes and 99.88% over the held-out seeds, every scene at 99.15% or more, every scored tile of the 4-line last row agreeing (`runs/classifier_bar.md`) | bebf6ac |
 | Murphi models (`make model`) | 15 passed, 0 failed; the panel timing commit model follows the new acknowledge rule (8,647 states) and its new fault variant `deliver_at_start` gives a counterexample | e805d5f |
 FULLRUNS_ROW
-CI_ROW
+| CI (`.ci/run` on a clean clone with an empty HOME) | 8 targets passed, 0 failed, in 977 s with sixteen full-length runs beside it; planted faults 15 of 15 runnable rows caught (M13 to M19 drawn this round in the mode detector, the lane group generator, the lane select and the trim loader; M1 deleted and M14, M17 and M18 equivalent, listed and not run). On an idle machine a clean clone of 2a05ffd ran in 403 s | adb1eb6 |
 
 The rest of this section is the record of release 1.0.
 
@@ -212,7 +212,10 @@ Each item is open, with its reason.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. CI_TIME_SENTENCE
+    `make test`. A clean clone of 2a05ffd with an empty HOME ran `.ci/run`
+    in 403 s on an otherwise idle machine, and one of adb1eb6 in 977 s
+    with sixteen full-length runs beside it, against an aim of 20 minutes.
+    The planted faults take the longest lane (973 s loaded).
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
