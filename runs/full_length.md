@@ -175,3 +175,61 @@ figures equal those of the release run. The summary of that run broke,
 because the script was edited while it ran, and `flow/full_runs.sh
 --summary` judged the folder again: `PASS full_m1_sdram_fast, wall 5806 s`.
 The slow round trip was not run at full size.
+
+## The 1600x900 mode and the release runs again (75916bd)
+
+`flow/full_runs.sh --ideal-delay --jobs 16` ran the nine plain runs of the
+release and the seven mode-3 runs side by side from a snapshot of 75916bd,
+which holds the 1600x900 mode, the settable LVDS trim, the capture prints
+and the reset fixes (16 runs on 15 cores with a CI run beside them for the
+first half, 2,855 to 3,575 s each, 3,972 s in all). All 17 checks passed:
+
+    full-length runs, 2026-12-22T05:35Z, commit 75916bd
+    17 passed, 0 failed
+
+| Run | Wall s | Panel frames (new) | Max latency, first / last pixel | Bus busy: mean, frame, line | Write FIFO peak | Loss to black, relock |
+|---|---|---|---|---|---|---|
+| full_m1_steady | 3,565 | 12 (11) | 0.988 / 1.008 | 47.7, 49.8, 68.9% | 160 | |
+| full_m2_steady | 3,575 | 13 (11) | 1.988 / 2.008 | 20.4, 22.1, 75.7% | 58 | |
+| full_m1_drop_repeat | 3,030 | 8 (6), 1 drop, 1 repeat | 1.026 / 1.047 | 46.7, 50.7, 93.2% | 161 | |
+| full_m2_drop_repeat | 3,198 | 10 (7), 1 drop, 1 repeat | 2.024 / 2.088 | 19.9, 22.2, 81.3% | 77 | |
+| full_m1_loss_clock | 3,438 | 11 (6) | 1.720 / 1.740 | 31.1, 49.8, 93.2% | 160 | 17.01 ms, 1.756 |
+| full_m1_loss_syncs | 3,411 | 11 (6) | 1.719 / 1.739 | 31.1, 49.8, 94.9% | 160 | 17.01 ms, 1.755 |
+| full_m2_loss_clock | 3,481 | 12 (6) | 1.988 / 2.008 | 13.6, 22.1, 87.5% | 86 | 17.01 ms, 1.752 |
+| full_m2_loss_syncs | 3,478 | 12 (6) | 1.988 / 2.008 | 13.6, 22.1, 87.0% | 103 | 17.01 ms, 1.751 |
+| full_mode_change (1080p to 720p) | 3,392 | 11 (8) | 1.728 / 1.748 | 28.5, 49.8, 86.4% | 160 | 12.13 ms, 1.760 |
+| full_m3_steady | 3,502 | 12 (11) | 0.925 / 1.005 | 33.1, 34.6, 74.0% | 100 | |
+| full_m3_drop_repeat | 3,001 | 8 (6), 1 drop, 1 repeat | 0.961 / 1.044 | 32.4, 35.3, 92.0% | 104 | |
+| full_m3_loss_clock | 3,405 | 11 (6) | 1.720 / 1.800 | 21.6, 34.6, 90.9% | 100 | 17.01 ms, 1.818 |
+| full_m3_loss_syncs | 3,407 | 11 (6) | 1.720 / 1.800 | 21.6, 34.6, 90.9% | 100 | 17.01 ms, 1.818 |
+| full_mode_change_1_to_3 | 3,417 | 11 (8) | 1.728 / 1.808 | 34.1, 49.8, 90.9% | 160 | 12.13 ms, 1.826 |
+| full_mode_change_3_to_2 | 3,358 | 11 (8) | 1.728 / 1.748 | 22.7, 34.6, 89.8% | 131 | 12.13 ms, 1.760 |
+| full_m3_cvt_reduced | 2,855 | 7 (5) | 1.997 / 2.004 | 29.6, 34.6, 74.0% | 91 | |
+
+Latency is in source frames of the run's own mode. Every frame's number was
+checked against the buffer rule's choice, every compared frame was
+bit-exact, and no run had an underflow, an input or write FIFO overflow, or
+an output frame start in the same cycle as a completion. The lowest output
+FIFO level in an active cycle before the last line was 474 entries (7.90 us)
+in every run. The limits are those of the requirements: latency 2.1 source
+frames with 60 Hz sources (the drop and repeat runs move the source by 4%
+and report it), black within two panel frames (33.3 ms) and relock within
+three stable source frames. The frames shown at each mode change were the
+old mode's frame at its own geometry, bit-exact, then black, then the new
+mode. The mode-3 write FIFO peak of 104 words lies under the 109 derived in
+Scaler specification, section Mode 3 bandwidth and depths, and its busiest
+line (92.0% in the drop run) under the 1080p figure.
+
+Each run read the capture settings once per output frame: trained at phase
+37 with read latency 12, one training, and at least one tracking run in
+every judged output frame, with no tap or phase move. These runs use the
+DELAYF model without delay, so every lane's window is the whole 128 taps and
+the taps sit at 64; they say nothing of the capture margin, which the round
+trips and the capture cases cover.
+
+Not run this round: the slow SDRAM round trip at full size, and the fast one
+except at 3f42a4b (above). e805d5f, which changes when the panel power-up
+starts after a PLL_UL relock, came after this run; none of these runs loses
+PLL_UL, and at power-up the sequence now waits for the end of the link
+start sequence as well, which is some microseconds before the first
+compared frame.
