@@ -81,7 +81,8 @@ planted-fault runner.
 | Timing budgets (Timing budgets) | receiver input derived again at 54 and 48.875 MHz: setup and hold margins 2.7 / 1.2 ns and 3.7 / 1.2 ns with the receiver's figures assumed; LVDS skew with the settable trim misses by 0.065 ns (0.015 ns with a non-varying tap), against 0.32 ns at release 1.0 (`runs/lvds_trim.md`) | e805d5f |
 | Murphi models (`make model`) | 15 passed, 0 failed; the panel timing commit model follows the new acknowledge rule (8,647 states) and its new fault variant `deliver_at_start` gives a counterexample | e805d5f |
 | Full-length runs at production geometry | 16 of 16 pass bit-exact with every frame number checked: the nine plain runs of release 1.0 again and seven of mode 3 (ten or more output frames steady, a drop and a repeat, loss by clock and by syncs at the worst panel phase, the changes 1080p to 1600x900 and 1600x900 to 720p at output line 400, the CVT reduced-blanking timing). Mode 3: latency at most 1.044 source frames (2.004 in the reduced-blanking variant, whose source runs slower than the panel), bus 33.1% busy over a frame and 92.0% over the busiest line, write FIFO peak 104 of 512, black 17.0 ms after a loss, relock 1.82 stable source frames, a tracking run in every output frame; no underflow or overflow in any run (`runs/full_length.md`) | 75916bd |
-| Not repeated this round | line coverage, the four-state run and the frame store at 1080p line length keep their release 1.0 figures below, and the netlist smoke test ran only on the branch that added its planted faults (`runs/netlist_fault.md`); none of them covers mode 3 yet | 23ab3af |
+| Line coverage, netlist smoke test, four-state run | line coverage 97.3% over 55 cases of all three modes, all passing (target 90%); the smoke test passes on the synthesized netlist (8 panel frames compared, 4 of them new source frames, in mode 1 only) and fails on both planted netlist faults (`runs/netlist_fault.md`, at 875d1be); the four-state run shows 0 unknown on 153 control outputs and MISO to 418.8 us, through SDRAM initialization, training and the first tracking run | 0e3a1b5 |
+| Not repeated this round | the frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) keeps its release 1.0 figures below | 23ab3af |
 | CI (`.ci/run` on a clean clone with an empty HOME) | 8 targets passed, 0 failed, in 977 s with sixteen full-length runs beside it; planted faults 15 of 15 runnable rows caught (M13 to M19 drawn this round in the mode detector, the lane group generator, the lane select and the trim loader; M1 deleted and M14, M17 and M18 equivalent, listed and not run). On an idle machine a clean clone of 2a05ffd ran in 403 s | adb1eb6 |
 
 The rest of this section is the record of release 1.0.
