@@ -139,10 +139,10 @@ module registers #(
     wire read_only = bus_addr == 15'h0000 || bus_addr == 15'h0001 || bus_addr == 15'h0003 ||
                      (bus_addr >= 15'h0006 && bus_addr <= 15'h000B) ||
                      (bus_addr >= 15'h0051 && bus_addr <= 15'h0055) || in_taps || in_windows;
-    wire mapped = in_memory || read_only || in_timing || in_power || in_trim ||
-                  bus_addr == 15'h0002 || bus_addr == 15'h0004 || bus_addr == 15'h0005 ||
-                  bus_addr == 15'h000C || (bus_addr >= 15'h0020 && bus_addr <= 15'h0025) ||
-                  (bus_addr >= 15'h0030 && bus_addr <= 15'h0037) || bus_addr == 15'h0050;
+    wire address_mapped = in_memory || read_only || in_timing || in_power || in_trim ||
+                          bus_addr == 15'h0002 || bus_addr == 15'h0004 || bus_addr == 15'h0005 ||
+                          bus_addr == 15'h000C || (bus_addr >= 15'h0020 && bus_addr <= 15'h0025) ||
+                          (bus_addr >= 15'h0030 && bus_addr <= 15'h0037) || bus_addr == 15'h0050;
 
     // commits, each refused while its own is pending
     wire timing_pending;
@@ -157,7 +157,7 @@ module registers #(
     wire trim_commit = commit_write && bus_wdata[2] && !restart_refused;
 
     wire memory_free = !core_rst && queue_free != 10'd0;
-    wire write_refused = bus_write && (!mapped ||
+    wire write_refused = bus_write && (!address_mapped ||
                                        (in_memory && !memory_free) ||
                                        (in_timing && timing_pending) ||
                                        (in_power && power_pending) ||
@@ -321,66 +321,140 @@ module registers #(
         end
     end
 
-    // read data
-    reg [15:0] register_value;
+    // A register read answers three cycles after its request, because the
+    // sources sit all over the die. The SPI slave asks for each word at least
+    // 8.5 SCK periods (97 cycles at 6.5 MHz) before it shifts the word out, so
+    // the two added cycles are not seen at the pins.
+    integer i;
 
-    always @(*) begin
-        case (bus_addr)
-            15'h0000: register_value = 16'h5CA1;
-            15'h0001: register_value = 16'h0100;
-            15'h0002: register_value = {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable};
-            15'h0003: register_value = {2'd0, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
-                                        mem_ready, pll_locked, read_valid, mode, locked};
-            15'h0004: register_value = {7'd0, error};
-            15'h0005: register_value = {7'd0, irq_enable};
-            15'h0006: register_value = frames_in;
-            15'h0007: register_value = frames_dropped;
-            15'h0008: register_value = frames_repeated;
-            15'h0009: register_value = {4'd0, line_clocks};
-            15'h000A: register_value = {5'd0, frame_lines};
-            15'h000B: register_value = core_rst ? 16'd0 : {6'd0, queue_free};
-            15'h000C: register_value = {13'd0, trim_pending, power_pending, timing_pending};
-            15'h0010: register_value = h_total;
-            15'h0011: register_value = h_active;
-            15'h0012: register_value = h_sync_start;
-            15'h0013: register_value = h_sync_end;
-            15'h0014: register_value = v_total;
-            15'h0015: register_value = v_active;
-            15'h0016: register_value = v_sync_start;
-            15'h0017: register_value = v_sync_end;
-            15'h0018: register_value = {9'd0, lvds_data_taps};
-            15'h0019: register_value = {9'd0, lvds_clock_taps};
-            15'h0020: register_value = {6'd0, rule_threshold};
-            15'h0021: register_value = {8'd0, cls_flat};
-            15'h0022: register_value = {6'd0, cls_edge};
-            15'h0023: register_value = {9'd0, cls_mid_max};
-            15'h0024: register_value = {14'd0, blend_mode};
-            15'h0025: register_value = {9'd0, cls_texture_max};
-            15'h0030: register_value = osd_x;
-            15'h0031: register_value = osd_y;
-            15'h0032: register_value = osd_cols;
-            15'h0033: register_value = osd_rows;
-            15'h0034: register_value = osd_fg_rg;
-            15'h0035: register_value = osd_fg_b_bg_r;
-            15'h0036: register_value = osd_bg_gb;
-            15'h0037: register_value = {15'd0, osd_bg_enable};
-            15'h0040: register_value = pwr_t1;
-            15'h0041: register_value = pwr_t2;
-            15'h0042: register_value = pwr_t3;
-            15'h0043: register_value = pwr_t4;
-            15'h0050: register_value = {15'd0, capture_fixed};
-            15'h0051: register_value = capture_status;
-            15'h0052: register_value = capture_counts[15:0];
-            15'h0053: register_value = capture_counts[31:16];
-            15'h0054: register_value = capture_counts[47:32];
-            15'h0055: register_value = capture_counts[63:48];
-            default:  register_value = 16'd0;
-        endcase
-        if (in_taps)
-            register_value = {9'd0, capture_taps[7 * bus_addr[3:0] +: 7]};
-        if (in_windows)
-            register_value = {8'd0, capture_windows[8 * bus_addr[3:0] +: 8]};
+    // read stage 1, one-hot entry selects
+    localparam [31:0] ROW_LENGTHS = {4'd12, 4'd12, 4'd6, 4'd4, 4'd8, 4'd6, 4'd10, 4'd13};
+
+    reg        decode_valid = 1'b0;
+    reg        decode_refused = 1'b0;
+    reg        decode_mapped = 1'b0;
+    reg [12:0] select_system = 13'd0;
+    reg [9:0]  select_panel = 10'd0;
+    reg [5:0]  select_core = 6'd0;
+    reg [7:0]  select_osd = 8'd0;
+    reg [3:0]  select_power = 4'd0;
+    reg [5:0]  select_capture = 6'd0;
+    reg [11:0] select_taps = 12'd0;
+    reg [11:0] select_windows = 12'd0;
+
+    always @(posedge clk) begin
+        decode_mapped <= bus_addr[14:7] == 8'd0 && bus_addr[3:0] < ROW_LENGTHS[4 * bus_addr[6:4] +: 4];
+        for (i = 0; i < 13; i = i + 1)
+            select_system[i] <= bus_addr == 15'h0000 + i[14:0];
+        for (i = 0; i < 10; i = i + 1)
+            select_panel[i] <= bus_addr == 15'h0010 + i[14:0];
+        for (i = 0; i < 6; i = i + 1)
+            select_core[i] <= bus_addr == 15'h0020 + i[14:0];
+        for (i = 0; i < 8; i = i + 1)
+            select_osd[i] <= bus_addr == 15'h0030 + i[14:0];
+        for (i = 0; i < 4; i = i + 1)
+            select_power[i] <= bus_addr == 15'h0040 + i[14:0];
+        for (i = 0; i < 6; i = i + 1)
+            select_capture[i] <= bus_addr == 15'h0050 + i[14:0];
+        for (i = 0; i < 12; i = i + 1) begin
+            select_taps[i]    <= bus_addr == 15'h0060 + i[14:0];
+            select_windows[i] <= bus_addr == 15'h0070 + i[14:0];
+        end
     end
+
+    // read stage 2, one word per group of sources
+    function [15:0] pick;
+        input [15:0]  select;
+        input [255:0] values;
+        integer k;
+        begin
+            pick = 16'd0;
+            for (k = 0; k < 16; k = k + 1)
+                pick = pick | ({16{select[k]}} & values[16 * k +: 16]);
+        end
+    endfunction
+
+    wire [191:0] taps_values;
+    wire [191:0] windows_values;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 12; lane = lane + 1) begin : capture_lanes
+            assign taps_values[16 * lane +: 16]    = {9'd0, capture_taps[7 * lane +: 7]};
+            assign windows_values[16 * lane +: 16] = {8'd0, capture_windows[8 * lane +: 8]};
+        end
+    endgenerate
+
+    reg        group_valid = 1'b0;
+    reg        mapped = 1'b0;
+    reg [15:0] system_word = 16'd0;
+    reg [15:0] status_word = 16'd0;
+    reg [15:0] timing_word = 16'd0;
+    reg [15:0] power_word = 16'd0;
+    reg [15:0] core_word = 16'd0;
+    reg [15:0] osd_word = 16'd0;
+    reg [15:0] capture_word = 16'd0;
+    reg [15:0] taps_word = 16'd0;
+    reg [15:0] windows_word = 16'd0;
+
+    always @(posedge clk) begin
+        mapped <= decode_mapped;
+        system_word <= pick({3'd0, select_system[12], 6'd0, select_system[5:4], 1'b0, select_system[2:0]},
+                            {48'd0,
+                             {13'd0, trim_pending, power_pending, timing_pending},
+                             96'd0,
+                             {7'd0, irq_enable},
+                             {7'd0, error},
+                             16'd0,
+                             {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable},
+                             16'h0100,
+                             16'h5CA1});
+        status_word <= pick({4'd0, select_system[11:6], 2'd0, select_system[3], 3'd0},
+                            {64'd0,
+                             core_rst ? 16'd0 : {6'd0, queue_free},
+                             {5'd0, frame_lines},
+                             {4'd0, line_clocks},
+                             frames_repeated,
+                             frames_dropped,
+                             frames_in,
+                             32'd0,
+                             {2'd0, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
+                              mem_ready, pll_locked, read_valid, mode, locked},
+                             48'd0});
+        timing_word <= pick({8'd0, select_panel[7:0]},
+                            {128'd0,
+                             v_sync_end, v_sync_start, v_active, v_total,
+                             h_sync_end, h_sync_start, h_active, h_total});
+        power_word <= pick({10'd0, select_power, select_panel[9:8]},
+                           {160'd0,
+                            pwr_t4, pwr_t3, pwr_t2, pwr_t1,
+                            {9'd0, lvds_clock_taps},
+                            {9'd0, lvds_data_taps}});
+        core_word <= pick({10'd0, select_core},
+                          {160'd0,
+                           {9'd0, cls_texture_max},
+                           {14'd0, blend_mode},
+                           {9'd0, cls_mid_max},
+                           {6'd0, cls_edge},
+                           {8'd0, cls_flat},
+                           {6'd0, rule_threshold}});
+        osd_word <= pick({8'd0, select_osd},
+                         {128'd0,
+                          {15'd0, osd_bg_enable},
+                          osd_bg_gb, osd_fg_b_bg_r, osd_fg_rg, osd_rows, osd_cols, osd_y, osd_x});
+        capture_word <= pick({10'd0, select_capture},
+                             {160'd0,
+                              capture_counts[63:48], capture_counts[47:32],
+                              capture_counts[31:16], capture_counts[15:0],
+                              capture_status,
+                              {15'd0, capture_fixed}});
+        taps_word <= pick({4'd0, select_taps}, {64'd0, taps_values});
+        windows_word <= pick({4'd0, select_windows}, {64'd0, windows_values});
+    end
+
+    // read stage 3, the group choice is an OR because one select at most is set
+    wire [15:0] register_value = system_word | status_word | timing_word | power_word | core_word |
+                                 osd_word | capture_word | taps_word | windows_word;
 
     // A memory read finds the core in reset either when it arrives or while
     // the core works on it. The read then returns 0 and is marked refused.
@@ -389,6 +463,9 @@ module registers #(
             bus_rdata      <= 16'd0;
             bus_rvalid     <= 1'b0;
             bus_rrefused   <= 1'b0;
+            decode_valid   <= 1'b0;
+            decode_refused <= 1'b0;
+            group_valid    <= 1'b0;
             memory_pending <= 1'b0;
             mem_wr         <= 1'b0;
             mem_rd         <= 1'b0;
@@ -397,12 +474,15 @@ module registers #(
             bus_rrefused <= 1'b0;
             mem_wr       <= bus_write && in_memory && memory_free;
             mem_rd       <= bus_read && in_memory && !core_rst;
+            decode_valid <= bus_read && !in_memory;
+            decode_refused <= bus_read && in_memory && core_rst;
+            group_valid  <= decode_valid;
 
-            if (bus_read && !in_memory) begin
+            if (group_valid) begin
                 bus_rvalid   <= 1'b1;
                 bus_rdata    <= mapped ? register_value : 16'd0;
                 bus_rrefused <= !mapped;
-            end else if (bus_read && core_rst) begin
+            end else if (decode_refused) begin
                 bus_rvalid   <= 1'b1;
                 bus_rdata    <= 16'd0;
                 bus_rrefused <= 1'b1;
