@@ -312,7 +312,10 @@ Transactions
 A transaction starts when CS_N falls and ends when it rises, and its frame
 format is given at the head of the Register map section below. A write word
 is written in the cycle in which its 16th bit is sampled, so a word cut short
-by CS_N rising is not written. A read may stop after any bit.
+by CS_N rising is not written. A register read takes all 16 bits of its
+register in one ``core_clk`` cycle, two cycles after the 16th bit of the
+address (or of the word before) is sampled, long before the first bit of the
+word leaves on MISO. A read may stop after any bit.
 
 Timing
 ~~~~~~
