@@ -238,6 +238,7 @@ registers placed first. Each row is synthesized from the named commit.
 | 6dfdff7 (mode 3, LVDS trim, FIFO and controller changes) | met | `mem_clk` 122.2 | `core_clk` 73.3 | met |
 | 75916bd (with the reset fixes) | met | `core_clk` 70.4 | met | met |
 | e805d5f (power-up after link start) | met | met | met | met |
+| ebfbbeb, merged as 730e35d (register read in three stages) | met | met | met | met |
 
 At e805d5f `mem_clk` reaches 129.8, 136.4, 136.5 and 135.2 MHz and
 `core_clk` 81.3, 80.4, 80.8 and 87.7 MHz on seeds 1 to 4. Hold (0
@@ -252,7 +253,17 @@ register read and the SDRAM controller's issue logic:
     6dfdff7 seed 3  host.spi.bus_addr -> register read select -> host.file.bus_rdata       2.12 ns logic, 11.52 ns routing
     75916bd seed 2  host.spi.bus_addr -> register read select -> host.file.bus_rdata       1.92 ns logic, 12.30 ns routing
 
-Neither path was changed; e805d5f meets them by placement alone, so the
-register read of the host port stays the closest path on `core_clk`
-(README known issue 1). These runs are not the release run: release 1.1
+e805d5f met these paths by placement alone. The host register read was
+then pipelined in three stages (registered one-hot decode, a registered
+word per group of registers, and the choice of the group), so no path into
+`bus_rdata` has more than three LUT levels, and a register read takes three
+`core_clk` cycles instead of one, about 97 cycles before the SPI slave
+takes the word. Out of context the host port went from 110.2 / 107.4 to
+130.4 / 133.1 MHz at 100 MHz. With it, the four seeds reach `core_clk`
+90.1, 83.2, 86.7 and 85.3 MHz and `mem_clk` 127.3, 127.2, 128.3 and 133.3
+MHz; hold (0 violations over 49,110 pairs, worst +0.228 ns), crossings
+(worst routed delay 5.13 ns), the ODDR71B inputs (worst 7.93 ns) and the DQ
+routes (0.441 ns) pass on every seed, and seed 1 packs. The SDRAM issue
+logic path of 6dfdff7 was not changed, and `mem_clk` keeps 2% of margin at
+worst. These runs are not the release run: release 1.1
 needs `make full` from a clean clone of one commit.
