@@ -236,8 +236,10 @@ Each item is open, with its reason.
     specification says nothing of a VS on the line after the frame limit,
     of an overrun with no mode locked, or of how long the mismatch flag
     stays set.
-16. After a PLL_UL relock the LVDS pairs show six transitions at the
-    serializer start, after VDD on and 6.8 us before data on. A timing
+16. After a PLL_UL relock the LVDS pairs showed six transitions at the
+    serializer start, after VDD on and 6.8 us before data on (release 1.0).
+    Since e805d5f the power-up waits for the end of the link start
+    sequence, so they come before VDD on; this was not measured again. A timing
     commit stays pending while PLL_UL is unlocked, so timing writes are
     refused until it relocks. A `pnl_clk` soft reset whose hold is cut by a
     `core_clk` stop lasts until `core_clk` returns. After RESET_N the panel
