@@ -81,8 +81,8 @@ after e805d5f; later commits change documents only.
 | Timing budgets (Timing budgets) | receiver input derived again at 54 and 48.875 MHz: setup and hold margins 2.7 / 1.2 ns and 3.7 / 1.2 ns with the receiver's figures assumed; LVDS skew with the settable trim misses by 0.065 ns (0.015 ns with a non-varying tap), against 0.32 ns at release 1.0 (`runs/lvds_trim.md`) | e805d5f |
 | Murphi models (`make model`) | 15 passed, 0 failed; the panel timing commit model follows the new acknowledge rule (8,647 states) and its new fault variant `deliver_at_start` gives a counterexample | e805d5f |
 | Full-length runs at production geometry | 16 of 16 pass bit-exact with every frame number checked: the nine plain runs of release 1.0 again and seven of mode 3 (ten or more output frames steady, a drop and a repeat, loss by clock and by syncs at the worst panel phase, the changes 1080p to 1600x900 and 1600x900 to 720p at output line 400, the CVT reduced-blanking timing). Mode 3: latency at most 1.044 source frames (2.004 in the reduced-blanking variant, whose source runs slower than the panel), bus 33.1% busy over a frame and 92.0% over the busiest line, write FIFO peak 104 of 512, black 17.0 ms after a loss, relock 1.82 stable source frames, a tracking run in every output frame; no underflow or overflow in any run (`runs/full_length.md`) | 75916bd |
-| Line coverage, netlist smoke test, four-state run (before the register read change) | line coverage 97.3% over 55 cases of all three modes, all passing (target 90%); the smoke test passes on the synthesized netlist (8 panel frames compared, 4 of them new source frames, in mode 1 only) and fails on both planted netlist faults (`runs/netlist_fault.md`, at 875d1be); the four-state run shows 0 unknown on 153 control outputs and MISO to 418.8 us, through SDRAM initialization, training and the first tracking run | 0e3a1b5 |
-| Not repeated this round | the frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) keeps its release 1.0 figures below | 23ab3af |
+| Line coverage, netlist smoke test, four-state run | line coverage 97.5% over 55 cases of all three modes, all passing (target 90%; 97.3% at 0e3a1b5 before the register read change); the smoke test passes on the synthesized netlist (8 panel frames compared, 4 of them new source frames, in mode 1 only) and fails on the planted inverted LVDS data bit (`tb/run_netlist.sh --fault data`; both planted faults at 875d1be, `runs/netlist_fault.md`); the four-state run shows 0 unknown on 153 control outputs and MISO to 418.8 us, through SDRAM initialization, training and the first tracking run | 783e174 (RTL of 730e35d) |
+| Frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) | 9 checks pass; bus 49.8% busy over a source frame and 92.6% over the busiest output line, write FIFO high-water 160 of 512 words, longest write wait 516 `mem_clk` cycles, smallest read deadline slack 4.22 us, the same as release 1.0 | 783e174 (RTL of 730e35d) |
 | CI (`.ci/run` on a clean clone with an empty HOME) | 8 targets passed, 0 failed, in 970 s with four place and route seeds beside it (977 s at adb1eb6 with sixteen full-length runs); planted faults 15 of 15 runnable rows caught (M13 to M19 drawn this round in the mode detector, the lane group generator, the lane select and the trim loader; M1 deleted and M14, M17 and M18 equivalent, listed and not run). On an idle machine a clean clone of 2a05ffd ran in 403 s | 730e35d |
 
 The rest of this section is the record of release 1.0.
@@ -137,9 +137,7 @@ Each item is open, with its reason.
    pipelines; out of context the host port's worst path is now the
    register write decode (7 LUT levels into the clock enables of the
    written registers), which the rule that a word is written in the cycle
-   of its 16th bit keeps in one cycle. Line coverage, the netlist smoke
-   test and the four-state run were not repeated after the register read
-   change.
+   of its 16th bit keeps in one cycle.
 2. Out of context the frame store reaches 151.1 and 153.0 MHz on `mem_clk`
    (158.4 on one seed at an earlier step) against its 167 MHz target after
    three attempts: the register stages of release 1.0 (144.0 / 140.3), the
