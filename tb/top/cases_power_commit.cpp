@@ -1,7 +1,6 @@
 #include <array>
-#include <cmath>
 
-#include "sim.h"
+#include "panel_pins.h"
 
 namespace {
 
@@ -13,97 +12,6 @@ constexpr int REG_PWR_T1 = 0x0040;
 constexpr int COMMIT_POWER = 1 << 1;
 constexpr int ERROR_REFUSED = 1 << 6;
 constexpr int CONTROL_POWER = 1 << 4;
-
-// one delay tick of the CI geometry in osc_sys cycles
-constexpr int TICK_CYCLES = 32;
-
-Time sys_cycles(double cycles) { return Time(cycles / SYS_HZ * FS_PER_S); }
-
-// a delay between two enable edges lasts its ticks and one more cycle
-Time power_delay(int ticks) { return sys_cycles(double(ticks) * TICK_CYCLES + 1); }
-
-// two osc_sys cycles, and 0.2 us where an edge is the link starting or stopping
-Time power_tolerance() { return sys_cycles(2) + 200 * FS_PER_NS; }
-
-// Enables and link activity at the pins, measured as the power_commit case
-// does: a burst is a run of link transitions with no gap over 1 us, and data
-// is on from the first burst of at least 16 transitions.
-struct PinEdges {
-    struct Burst {
-        Time first = 0;
-        Time last = 0;
-        int transitions = 0;
-    };
-    std::vector<std::pair<Time, int>> vdd;
-    std::vector<std::pair<Time, int>> backlight;
-    std::vector<Burst> bursts;
-    int last_vdd = -1, last_backlight = -1;
-    uint16_t last_data = 0;
-    uint8_t last_clock = 0;
-    bool primed = false;
-
-    void step(Sim& sim) {
-        int level = sim.top->panel_vdd_en;
-        if (level != last_vdd) {
-            if (last_vdd >= 0)
-                vdd.emplace_back(sim.now, level);
-            last_vdd = level;
-        }
-        level = sim.top->panel_bl_en;
-        if (level != last_backlight) {
-            if (last_backlight >= 0)
-                backlight.emplace_back(sim.now, level);
-            last_backlight = level;
-        }
-        uint16_t data = sim.top->lvds_data;
-        uint8_t clock = sim.top->lvds_clk;
-        if (primed && (data != last_data || clock != last_clock)) {
-            if (bursts.empty() || sim.now - bursts.back().last > FS_PER_US)
-                bursts.push_back({sim.now, sim.now, 0});
-            bursts.back().last = sim.now;
-            bursts.back().transitions++;
-        }
-        last_data = data;
-        last_clock = clock;
-        primed = true;
-    }
-
-    static Time edge(const std::vector<std::pair<Time, int>>& edges, Time after, int level) {
-        for (const auto& entry : edges)
-            if (entry.first >= after && entry.second == level)
-                return entry.first;
-        return NEVER;
-    }
-
-    Time data_off(Time at) const {
-        for (const auto& burst : bursts)
-            if (burst.first <= at && burst.last + FS_PER_US >= at)
-                return burst.last;
-        return at;
-    }
-
-    Time data_on(Time after) const {
-        for (const auto& burst : bursts)
-            if (burst.first >= after && burst.transitions >= 16)
-                return burst.first;
-        return NEVER;
-    }
-};
-
-void check_delay(Sim& sim, const std::string& what, Time from, Time to, int ticks) {
-    if (from == NEVER || to == NEVER) {
-        sim.fail(what + ": an edge is missing");
-        return;
-    }
-    double measured = double(int64_t(to) - int64_t(from)) / FS_PER_US;
-    double expected = double(power_delay(ticks)) / FS_PER_US;
-    char text[200];
-    std::snprintf(text, sizeof text, "%s: %.3f us, expected %.3f us (%d ticks)", what.c_str(), measured, expected, ticks);
-    if (std::fabs(measured - expected) > double(power_tolerance()) / FS_PER_US)
-        sim.fail(text);
-    else
-        sim.note(text);
-}
 
 int read_one(Sim& sim, int address) { return sim.spi_read(address, 1)[0]; }
 
@@ -121,8 +29,8 @@ void case_power_commit_pending(Sim& sim) {
         sim.fail("power_commit_pending runs at the CI geometry only");
         return;
     }
-    PinEdges pins;
-    sim.on_step_hook = [&pins, &sim] { pins.step(sim); };
+    PinWatch pins;
+    pins.attach(sim);
     if (!sim.start(1, 0, 0))
         return;
     if (!sim.wait_new_frames(2, "steady display"))
@@ -203,8 +111,8 @@ void case_power_commit_pending(Sim& sim) {
     if (!sim.run_until([&] { return !sim.top->panel_vdd_en; }, limit, "VDD off"))
         return;
     sim.run_for(2 * FS_PER_US);
-    Time backlight_off = PinEdges::edge(pins.backlight, down_from, 0);
-    Time vdd_off = PinEdges::edge(pins.vdd, down_from, 0);
+    Time backlight_off = PinWatch::edge(pins.backlight, down_from, 0);
+    Time vdd_off = PinWatch::edge(pins.vdd, down_from, 0);
     Time data_off = backlight_off == NEVER ? NEVER : pins.data_off(backlight_off);
 
     Time up_from = sim.now;
@@ -212,8 +120,8 @@ void case_power_commit_pending(Sim& sim) {
     limit = power_delay(2 * (committed[0] + committed[1])) + 100 * FS_PER_US;
     if (!sim.run_until([&] { return sim.top->panel_bl_en; }, limit, "backlight on"))
         return;
-    Time vdd_on = PinEdges::edge(pins.vdd, up_from, 1);
-    Time backlight_on = PinEdges::edge(pins.backlight, up_from, 1);
+    Time vdd_on = PinWatch::edge(pins.vdd, up_from, 1);
+    Time backlight_on = PinWatch::edge(pins.backlight, up_from, 1);
     Time data_on = vdd_off == NEVER ? NEVER : pins.data_on(vdd_off + 2 * FS_PER_US);
     check_delay(sim, "backlight off to data off (T3)", backlight_off, data_off, committed[2]);
     check_delay(sim, "data off to VDD off (T4)", data_off, vdd_off, committed[3]);
