@@ -20,11 +20,15 @@ timed() {
     return $result
 }
 
-# full-length simulations, side by side with synthesis and place and route
+# full-length simulations of all three modes, side by side with synthesis and
+# place and route. The plain runs have the lower priority, so that the two
+# round trips, the longest stage, and place and route keep their cores.
 plain="full_m1_steady full_m2_steady full_m1_drop_repeat full_m2_drop_repeat full_m1_loss_clock
-    full_m1_loss_syncs full_m2_loss_clock full_m2_loss_syncs full_mode_change"
-FULL_OUT=build/full/sim_plain timed "simulation plain" bash flow/full_runs.sh --ideal-delay $plain \
-    > "$out/sim_plain.log" 2>&1 &
+    full_m1_loss_syncs full_m2_loss_clock full_m2_loss_syncs full_mode_change
+    full_m3_steady full_m3_drop_repeat full_m3_loss_clock full_m3_loss_syncs full_mode_change_1_to_3
+    full_mode_change_3_to_2 full_m3_cvt_reduced"
+FULL_OUT=build/full/sim_plain timed "simulation plain, all three modes" nice -n 5 bash flow/full_runs.sh \
+    --jobs 16 --ideal-delay $plain > "$out/sim_plain.log" 2>&1 &
 plain_pid=$!
 FULL_OUT=build/full/sim_round_trip timed "simulation round trip" bash flow/full_runs.sh full_m1_sdram_fast \
     full_m1_sdram_slow > "$out/sim_round_trip.log" 2>&1 &
@@ -92,10 +96,15 @@ else
     status=1
 fi
 
-# out-of-context timing of the core units and the frame store, a third above
-# their clocks
+# out-of-context timing of the core units, the lanes behind the block select of
+# lane 3, the host port and the frame store, a third above their clocks
 core_files="rtl/core/*.v rtl/lanes/*.v rtl/common/ram_sdp.v"
-mkdir -p "$out/ooc"
+lane_files="flow/ooc_lanes.v rtl/lanes/lane_window.v rtl/lanes/rule_lane.v rtl/lanes/interp_lane.v
+    rtl/lanes/color_distance.v rtl/lanes/lane_delay.v"
+mkdir -p "$out/ooc/host_src"
+# the SPI pin registers leave the I/O cells out of context
+sed 's/(\* syn_useioff = 1 \*) //' rtl/source/pin_register.v > "$out/ooc/host_src/pin_register.v"
+! grep -q syn_useioff "$out/ooc/host_src/pin_register.v" || status=1
 ooc_pids=()
 for seed in 1 2; do
     timed "ooc scaler_core seed$seed" bash flow/ooc.sh scaler_core 100 "$seed" "$out/ooc/scaler_core_s$seed" \
@@ -108,8 +117,18 @@ for seed in 1 2; do
     timed "ooc frame_store seed$seed" bash flow/ooc_fstore.sh "$seed" "$out/ooc/frame_store_s$seed" \
         > "$out/ooc/frame_store_s$seed.log" 2>&1 &
     ooc_pids+=($!)
+    for lane in rule_lane_selected interp_lane_selected; do
+        timed "ooc $lane seed$seed" bash flow/ooc.sh $lane 100 "$seed" "$out/ooc/${lane}_s$seed" $lane_files \
+            > "$out/ooc/${lane}_s$seed.log" 2>&1 &
+        ooc_pids+=($!)
+    done
+    timed "ooc host_port seed$seed" bash flow/ooc.sh host_port 100 "$seed" "$out/ooc/host_port_s$seed" \
+        rtl/host/*.v rtl/common/sync_bits.v "$out/ooc/host_src/pin_register.v" > "$out/ooc/host_port_s$seed.log" 2>&1 &
+    ooc_pids+=($!)
 done
-wait "${ooc_pids[@]}"
+for pid in "${ooc_pids[@]}"; do
+    wait "$pid" || status=1
+done
 grep -H "Max frequency" "$out"/ooc/*/pnr.log | sed "s|$out/ooc/||"
 
 # release checks at the CI geometry
@@ -131,5 +150,7 @@ wait $round_trip_pid || status=1
 tail -n 3 "$out/sim_plain.log" "$out/sim_round_trip.log"
 
 cat "$out/stages.tsv"
+echo "stages with a nonzero exit: $(awk -F '\t' 'NR > 1 && $3 != 0 { printf "%s%s", sep, $1; sep = ", " }' \
+    "$out/stages.tsv")"
 [ "$timing" -eq 0 ] || echo "timing not met on every seed"
 exit $(( status || timing ))

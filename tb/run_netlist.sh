@@ -3,8 +3,9 @@
 # TB_RTL names another RTL folder, TB_OUT another build folder (the netlist
 # goes to its netlist/), TB_BUILD_JOBS the compile jobs. TB_NETLIST_FILE
 # takes an existing netlist instead of synthesizing one.
-# --fault plants one fault in a copy of the netlist and passes only if the
-# smoke case fails on it: data inverts D0 of the first LVDS data serializer,
+# The smoke case runs in mode 1 (netlist_smoke) and mode 3 (netlist_smoke_m3).
+# --fault plants one fault in a copy of the netlist and passes only if both
+# smoke cases fail on it: data inverts D0 of the first LVDS data serializer,
 # stuck ties the D input of the read_valid flip-flop of the buffer manager to 0.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,25 +30,25 @@ export TMPDIR=/tmp
 result() {
     if [ -n "$fault" ]; then
         if [ "$1" = "caught" ]; then
-            echo "PASS planted netlist fault $fault caught by the smoke case"
+            echo "PASS planted netlist fault $fault caught by both smoke cases"
             exit 0
         fi
         echo "FAIL planted netlist fault $fault not caught ($1)"
         exit 1
     fi
-    if [ "$1" = "1 passed, 0 failed" ]; then
-        echo "PASS netlist smoke"
+    if [ "$1" = "2 passed, 0 failed" ]; then
+        echo "PASS netlist smoke, modes 1 and 3"
     else
         echo "FAIL netlist smoke"
     fi
     echo "$1"
-    [ "$1" = "1 passed, 0 failed" ]
+    [ "$1" = "2 passed, 0 failed" ]
     exit $?
 }
 
 if [ -n "${TB_NETLIST_FILE:-}" ]; then
     netlist=$TB_NETLIST_FILE
-    [ -s "$netlist" ] || { echo "FAIL no netlist $netlist"; result "0 passed, 1 failed"; }
+    [ -s "$netlist" ] || { echo "FAIL no netlist $netlist"; result "0 passed, 2 failed"; }
 else
     rtl=$(find "${TB_RTL:-$root/rtl}" -name '*.v' | sort)
     netlist=$out/synth/scaler_top_netlist.v
@@ -57,7 +58,7 @@ else
     if [ ! -s "$netlist" ]; then
         echo "FAIL synthesis wrote no netlist (exit $status, see $out/synth_run.log)"
         grep -E "ERROR" "$out/synth_run.log" "$out/synth/synth.log" 2>/dev/null | head -n 5
-        result "0 passed, 1 failed"
+        result "0 passed, 2 failed"
     fi
     # the summary at the end of the flow script can fail after the netlist is written
     [ $status -eq 0 ] || echo "note: flow/synth.sh exited $status after writing the netlist"
@@ -96,7 +97,7 @@ cells=$(yosys-config --datdir)/ecp5
 library=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh")
 defined=("${library[@]}" "$cells/cells_ff.vh" "$cells/cells_io.vh")
 for file in "${defined[@]}"; do
-    [ -f "$file" ] || { echo "FAIL no $file"; result "0 passed, 1 failed"; }
+    [ -f "$file" ] || { echo "FAIL no $file"; result "0 passed, 2 failed"; }
 done
 models=()
 for model in "$root"/tb/models/*.v; do
@@ -105,10 +106,10 @@ for model in "$root"/tb/models/*.v; do
 done
 
 model=$out/model
-for run in "1 m1" "2 m2"; do
+for run in "1 m1" "2 m2" "3 m3"; do
     set -- $run
     (cd "$root" && python3 -m model.run --scene tests/cases/ci_mixed.json --geometry ci --mode "$1" --frames 6 \
-        --out "$model/$2") > "$out/model_$2.log" 2>&1 || { echo "FAIL model $2"; result "0 passed, 1 failed"; }
+        --out "$model/$2") > "$out/model_$2.log" 2>&1 || { echo "FAIL model $2"; result "0 passed, 2 failed"; }
 done
 
 if ! verilator --cc --exe --build --timing -j "${TB_BUILD_JOBS:-8}" -O1 --timescale 1ns/1fs --no-sched-zero-delay \
@@ -119,17 +120,28 @@ if ! verilator --cc --exe --build --timing -j "${TB_BUILD_JOBS:-8}" -O1 --timesc
         "$netlist" "$root/tb/top/tb_top.sv" "$root"/tb/top/*.cpp > "$work/build.log" 2>&1; then
     echo "FAIL netlist testbench build (see $work/build.log)"
     grep -E "%Error" "$work/build.log" | head -n 10
-    result "0 passed, 1 failed"
+    result "0 passed, 2 failed"
 fi
 
-mkdir -p "$work/case"
-"$work/obj/tb_top" --netlist netlist_smoke --out "$work/case" --model 1="$model/m1" --model 2="$model/m2" > "$work/case/log" 2>&1
-status=$?
-grep -E "^(case|  )" "$work/case/log" | head -n 20
-if [ -n "$fault" ] && [ $status -eq 1 ] && grep -q "^case netlist_smoke: FAIL" "$work/case/log"; then
+# the smoke case in modes 1 and 3; a planted fault must fail both
+smoke_cases=(netlist_smoke netlist_smoke_m3)
+passed=0
+failed=0
+caught=0
+for name in "${smoke_cases[@]}"; do
+    mkdir -p "$work/$name"
+    "$work/obj/tb_top" --netlist "$name" --out "$work/$name" --model 1="$model/m1" --model 2="$model/m2" \
+        --model 3="$model/m3" > "$work/$name/log" 2>&1
+    status=$?
+    grep -E "^(case|  )" "$work/$name/log" | head -n 20
+    if [ $status -eq 0 ] && grep -q "^case $name: PASS" "$work/$name/log"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        [ $status -eq 1 ] && grep -q "^case $name: FAIL" "$work/$name/log" && caught=$((caught + 1))
+    fi
+done
+if [ -n "$fault" ] && [ $caught -eq 2 ]; then
     result "caught"
 fi
-if [ $status -eq 0 ] && grep -q "^case netlist_smoke: PASS" "$work/case/log"; then
-    result "1 passed, 0 failed"
-fi
-result "0 passed, 1 failed"
+result "$passed passed, $failed failed"

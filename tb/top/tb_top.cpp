@@ -407,13 +407,13 @@ void case_flip(Sim& sim) {
     sim.finish_checks();
 }
 
-// the synthesized netlist displays frames from its source
-void case_netlist_smoke(Sim& sim) {
+// the synthesized netlist displays frames from its source, in the mode named
+void case_netlist_smoke(Sim& sim, int mode) {
     if (!sim.options.netlist) {
         sim.fail("netlist_smoke needs --netlist and a netlist build");
         return;
     }
-    if (!sim.start(1, 0, 0))
+    if (!sim.start(mode, 0, 0))
         return;
     if (!sim.wait_new_frames(3, "three new frames from the netlist"))
         return;
@@ -457,7 +457,8 @@ std::map<std::string, CaseFunction> all_cases() {
 
 std::map<std::string, CaseFunction> netlist_cases() {
     std::map<std::string, CaseFunction> cases;
-    cases["netlist_smoke"] = case_netlist_smoke;
+    cases["netlist_smoke"] = [](Sim& sim) { case_netlist_smoke(sim, 1); };
+    cases["netlist_smoke_m3"] = [](Sim& sim) { case_netlist_smoke(sim, 3); };
     return cases;
 }
 
