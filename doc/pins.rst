@@ -12,7 +12,8 @@ package ``CABGA554``) and against the tables below.
 The pinout is frozen as of commit 178dacc, the first full place and route
 with the production constraints, which placed and routed every port on four
 seeds. A change to a pin after it goes through the same review as a change
-to the architecture.
+to the architecture. The 1600x900 mode and the settable LVDS skew trim added
+no port and moved no site.
 
 Banks
 -----
@@ -299,7 +300,10 @@ Source
 ~~~~~~
 
 ``src_clk`` is on PCLKT6_0 (H2), so it reaches the primary clock network
-without fabric routing. DE, HS and VS share its pad group (H3, J3, H1).
+without fabric routing. It runs at 74.25 MHz in modes 1 and 2 and at 54.0 MHz
+in mode 3 (48.875 MHz in its reduced-blanking variant), which sends pixel
+pairs on the same pins as 1080p. DE, HS and VS share its pad group (H3, J3,
+H1).
 ``src_data[43:0]`` follows bank 6 from row 50 down to row 92 in PIO order, and
 ``src_data[47:44]`` continues on the bank 8 pins next to that corner (AA1, AB1,
 AC1, AD1, the configuration pins D7 to D4).
@@ -381,10 +385,12 @@ network. ``lvds_data[4l + k]`` is data pair ``k`` of link ``l``.
      - F22, J21, K22, K23 (rows 35 to 44)
      - H23 (row 38)
 
-Slot ``k`` of a link word is driven on ODDR71B input ``Dk``, on the
-assumption that the primitive sends ``D0`` first. With that, the words leave
-in the slot order of the Scaler microarchitecture, section Panel link
-mapping.
+Every pair leaves its ODDR71B through a DELAYF output delay cell, which the
+link start sequence loads with LVDS_DATA_TAPS (data pairs) or
+LVDS_CLOCK_TAPS (clock pairs). Slot ``k`` of a link word is driven on ODDR71B
+input ``Dk``, on the assumption that the primitive sends ``D0`` first. With
+that, the words leave in the slot order of the Scaler microarchitecture,
+section Panel link mapping.
 
 Each clock pair sits in the middle of its four data pairs. ``panel_vdd_en``
 and ``panel_bl_en`` use E4 and F3 (row 20, C and D), which carry no pair.
@@ -523,7 +529,7 @@ Clocks
      - Source
      - Path
    * - ``src_clk``
-     - 74.25 MHz
+     - 74.25 MHz, 54.0 or 48.875 MHz in mode 3, constrained at 74.25 MHz
      - PCLKT6_0 (H2)
      - primary clock network
    * - ``core_clk``
@@ -604,7 +610,9 @@ sides cannot differ in word phase.
 Each ODDR71B takes its word position from the edge clock edge at which it
 leaves reset. The sequencer in ``clock_reset`` therefore runs from
 ``osc_panel``, which keeps running when the PLL does not, and releases every
-serializer while the edge clock is stopped.
+serializer while the edge clock is stopped. It loads the output delay cells
+in the same stop, and a link restart by COMMIT bit 2 enters at the stop
+step.
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +629,10 @@ serializer while the edge clock is stopped.
      - 1
      - 1
      - 8 cycles (267 ns, 56 edge clock periods)
+   * - load delay cells
+     - 1
+     - 1
+     - ``2n + 3`` cycles for the larger tap count ``n``, at most 257 (8.6 us)
    * - release
      - 1
      - 0
@@ -628,7 +640,8 @@ serializer while the edge clock is stopped.
    * - run
      - 0
      - 0
-     - loss of PLL_UL lock, which returns to the first step
+     - loss of PLL_UL lock, which returns to the first step, or a link
+       restart, which returns to the stop step
 
 Resets
 ~~~~~~
