@@ -22,8 +22,9 @@ Clocks
      - Origin
      - Contents
    * - ``src_clk``
-     - 74.25 MHz
-     - 13.47 ns
+     - 74.25 MHz, 54.0 MHz in mode 3 (48.875 MHz in its reduced-blanking
+       variant)
+     - 13.47 ns (18.52 ns, 20.46 ns)
      - receiver pixel clock on PCLKT6_0, primary network
      - input registers, sync decode, pairing, mode detector, input FIFO
        write side
@@ -66,8 +67,8 @@ Clocks
      - PLL_UL reference, link start sequencer
 
 The frequency of every clock except ``capture_clk`` is constrained in the
-LPF, and nextpnr derives the 125 MHz of ``capture_clk`` from the PLL
-settings. ``core_clk`` and ``mem_clk`` are constrained as unrelated although they share
+LPF, ``src_clk`` at 74.25 MHz, which covers the slower clocks of mode 3,
+and nextpnr derives the 125 MHz of ``capture_clk`` from the PLL settings. ``core_clk`` and ``mem_clk`` are constrained as unrelated although they share
 a VCO, so no path between them is timed.
 
 PLL settings
@@ -145,6 +146,12 @@ COMMIT bit 2 is sent once ``link_running`` has risen after a load of that
 pair. The pair that a host reset sends has no restart bit, so it is stored
 and acknowledged at once and reaches the cells at the next start.
 
+The panel power sequencer takes ``link_running`` in place of the PLL_UL lock
+(``panel_power.lock_sync``). A power-up after configuration, RESET_N or a
+PLL_UL relock therefore raises VDD only once the delay cells are loaded and
+the serializers run, so the load never shortens PWR_T1. The sequence that
+follows is given in the Specification, section Resets.
+
 nextpnr reports no figure for ``link_eclk``, because no input in its model is
 clocked by an edge clock. The ECLKSYNCB, the CLKDIVF and the ECLK inputs of
 the ODDR71B are joined by dedicated edge clock wiring, and the serial side of
@@ -184,7 +191,8 @@ stopped still sees it.
    * - ``core_rst``
      - ``core_clk``
      - ``board_reset``, soft reset bit 9
-     - every core unit except the host port and register file
+     - every core unit except the host port, the register file and the frame
+       counters of ``buffer_manager``
    * - ``host_rst``
      - ``core_clk``
      - ``board_reset``
@@ -195,20 +203,29 @@ stopped still sees it.
      - SDRAM controller and its pins
    * - ``pnl_rst``
      - ``pnl_clk``
-     - RESET_N, link not running (so a PLL_UL unlock), soft reset bit 11
+     - RESET_N, link not running (a PLL_UL unlock or a link restart by
+       COMMIT bit 2), soft reset bit 11
      - panel timing, output FIFO read side, the receiving side of the timing
-       commit
+       commit, and through ``panel_out.panel_reset_sync`` the output FIFO
+       writes of the core
    * - ``osc_rst``
      - ``osc_sys``
      - RESET_N only
      - panel power sequencer and the receiving side of the power commit
    * - ``link_rst``
      - ``osc_panel``
-     - power-up and PLL_UL unlock only
+     - power-up, PLL_UL unlock and a link restart by COMMIT bit 2
      - ODDR71B, CLKDIVF
 
 ``src_loss_reset`` reaches ``src_rst`` without ``src_clk``, so a stopped
-source is held in reset. No soft reset and no RESET_N stops the link clock.
+source is held in reset. FRAMES_IN, FRAMES_DROPPED and FRAMES_REPEATED are
+cleared by ``host_rst`` alone and do not count while ``core_rst`` is high.
+While ``pnl_rst`` is high the core writes nothing into the output FIFOs, and
+the fall of its synchronized copy abandons the output frame under way and
+starts a new one (``output_restart``). The panel timing then waits in its last
+blanking line, for 32 lines at most, until a start-of-frame entry heads the
+output FIFOs and each holds 256 entries. No soft reset and no RESET_N stops
+the link clock.
 RESET_N turns the panel enables off at once through ``osc_rst``, and a PLL
 unlock never resets the power sequencer. What a reset of each domain alone does, and how each
 crossing it touches is flushed, is given in the Specification, section Resets.
@@ -230,6 +247,9 @@ Seen from each source, the resets are these.
        sequencer, and ``pnl_rst`` while ``link_running`` is low
    * - CONTROL bits 8, 9, 10, 11
      - ``src_rst``, ``core_rst``, ``mem_rst``, ``pnl_rst`` in that order
+   * - COMMIT bit 2 (link restart)
+     - ``link_rst`` through the link start sequencer, and ``pnl_rst`` while
+       ``link_running`` is low
    * - source loss watchdog
      - ``src_rst`` (``src_loss_reset``)
 
@@ -237,8 +257,9 @@ Seen from each source, the resets are these.
 the retiming ring keep no state across a training, because the alignment
 toggle restarts the ring's write pointer at the start of every training, and
 a training follows every ``mem_rst``. The link start sequencer in
-``osc_panel`` has no reset either. It starts from its power-up values and
-returns to its first step on a loss of PLL_UL lock.
+``osc_panel`` has no reset either. It starts from its power-up values,
+returns to its first step on a loss of PLL_UL lock and goes to its stop step
+on a link restart.
 
 Crossings
 ---------
@@ -250,8 +271,12 @@ routed-delay check (``flow/crossings.py``) tests every path against it. The
 bound is one period of the receiving clock, less the setup time of the first
 synchronizer register for a Gray pointer, a bus that must be sampled whole or
 the distributed RAM of a FIFO, so it also bounds the skew between the bits.
-A path from a PLL lock output has no launching clock in the timing report and
-is listed without a bound.
+A single-bit level or toggle is bounded by one receiving period as well.
+``flow/crossings.py`` applies the smaller of this rule and the figure listed
+in ``flow/crossings.txt``, so the two receiving periods listed there for most
+single-bit crossings (26.6 ns into ``core_clk``) have no effect. A path from
+a PLL lock output has no launching clock in the timing report and is listed
+without a bound.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +305,11 @@ is listed without a bound.
    * - ``src_clk`` to ``core_clk``
      - ``src_alive``, ``src_mode[1:0]``, ``src_mismatch``, ``src_overrun``
        (``src_watchdog.sync``)
-     - levels. ``src_mode`` changes only to or from 0, one bit at a time
+     - levels. ``src_mode`` changes only from 0 to the matched mode and back
+       to 0 at a ``src_clk`` reset. For mode 3 both bits change at once, so
+       the watchdog can take mode 1 or 2 for one cycle and then declare a
+       loss, followed by a relock (Scaler interface, section Where requests
+       meet)
      - ``sync_bits`` x 5
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``
@@ -447,7 +476,7 @@ is listed without a bound.
      - PLL_UR lock and ``link_running`` (``clock_reset.lock_sync``)
      - levels
      - ``sync_bits`` x 2
-     - none (no launching clock)
+     - 13.3 ns (``link_running``), none for the lock (no launching clock)
    * - PLL_UL lock to ``osc_panel``
      - ``panel_locked`` (``clock_reset.panel_lock_sync``)
      - level
@@ -459,7 +488,7 @@ is listed without a bound.
        (``panel_power.lock_sync``)
      - levels
      - ``sync_bits`` x 2
-     - 80.0 ns (``link_running``), none for the lock
+     - 40.0 ns (``link_running``), none for the lock
    * - ``osc_panel`` to ``link_eclk`` and ``pnl_clk``
      - STOP, ``link_rst`` (serializers, CLKDIVF, and as an asynchronous
        clear the link word registers of ``panel_out``), LOADN and MOVE of the
@@ -522,22 +551,22 @@ request FIFO's. The DELAYF controls (LOADN, MOVE, DIRECTION) come from
      - ring alignment (``read_capture.align_sync``)
      - toggle, changed only at the start of a training
      - ``sync_bits``
-     - 16.0 ns
+     - 8.0 ns
    * - ``core_clk`` to ``mem_clk``
      - CAPTURE_CONTROL.fixed (``frame_store.fixed_sync``)
      - level, taken at the start of a training
      - ``sync_bits``
-     - 16.0 ns
+     - 8.0 ns
    * - ``core_clk`` to ``mem_clk``
      - tracking request (``frame_store.track_sync``)
      - toggle, at most one per output frame
      - ``pulse_sync``
-     - 16.0 ns
+     - 8.0 ns
    * - ``mem_clk`` to ``core_clk``
      - training failed, ERROR bit 8 (``frame_store.failed_sync``)
      - toggle, pulses a training apart
      - ``pulse_sync``
-     - 26.6 ns
+     - 13.3 ns
    * - ``mem_clk`` to ``core_clk``
      - capture report, 260 bits (``capture_report``): CAPTURE_STATUS, the
        four counters, taps and windows
@@ -545,19 +574,22 @@ request FIFO's. The DELAYF controls (LOADN, MOVE, DIRECTION) come from
        returns, sampled once per request
      - ``sync_bits`` on the request (``request_sync``), one sampling
        register per bit
-     - 26.6 ns
+     - 13.3 ns
    * - ``mem_clk`` to ``core_clk``
      - trainer's trained flag, which gates CAPTURE_STATUS bit 0 and STATUS
        bit 7 (``frame_store.trained_sync``)
-     - level, cleared by the ``mem_clk`` reset and set at the end of a
-       training
+     - level, cleared at the first ``mem_clk`` edge of a ``mem_clk`` reset
+       and set at the end of a training, so STATUS bit 7 falls within three
+       ``core_clk`` cycles of that edge. The synchronizer has no reset.
+       After a PLL_UR loss of lock it holds its last value until the clocks
+       return, while the host port is itself in reset
      - ``sync_bits``
-     - 26.6 ns
+     - 13.3 ns
    * - ``core_clk`` to ``mem_clk``
      - capture report acknowledge (``capture_report.ack_sync``)
      - toggle
      - ``sync_bits``
-     - 16.0 ns
+     - 8.0 ns
    * - ``mem_clk`` to ``capture_clk``
      - DQ pad loopback (``read_capture.in_pin``)
      - the DQ output registers drive the pads that feed the capture
