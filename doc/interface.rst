@@ -153,8 +153,9 @@ Video timing at the pins
 
 A source is accepted as mode 1, 2 or 3 after two consecutive lines whose
 total is within 32 clocks of the mode's total and whose active clocks equal
-the mode's, and its frames are accepted when they have exactly 1080, 720 or
-900 active lines (Scaler specification, section Mode detection). In mode 3
+the mode's or are zero (blanking lines match by their total alone), and its
+frames are accepted when they have exactly 1080, 720 or 900 active lines
+(Scaler specification, section Mode detection). In mode 3
 the receiver sends pixel pairs, so the host sets it to pair output for this
 timing. A source that matches no mode, such as 1600x900 with CVT normal
 blanking (1056 clocks per line at 59.125 MHz), is not written, and the panel
@@ -208,8 +209,8 @@ timing uses bits 11:0 of each register, and bits 15:12 are stored and read
 back but have no effect. After ``pnl_rst`` the counters start at line
 V_ACTIVE, the first blanking line, so the first frame start follows a whole
 vertical blanking interval. That first frame repeats its last blanking line, up to 32
-times, until the output FIFOs hold the start of an output frame (Scaler
-specification, section Resets).
+times, until the output FIFOs hold the start of an output frame and at least
+256 entries each (Scaler specification, section Resets).
 
 LVDS skew trim
 ~~~~~~~~~~~~~~
@@ -412,7 +413,8 @@ return and take their data in the low bits.
      - LINE_CLOCKS
      - R
      -
-     - measured clocks per source line
+     - measured ``src_clk`` cycles per source line, HS to HS (1100, 1650 and
+       900 in modes 1, 2 and 3, 880 in the reduced-blanking variant of mode 3)
    * - 0x000A
      - FRAME_LINES
      - R
@@ -630,10 +632,11 @@ frame wrap.
 
 After a host reset COMMIT reads 7 until the default sets have been applied.
 Each set crosses by itself. The power delays are taken within 1 us, and the
-panel timing at the next panel frame wrap, or when the panel timing starts
-again if RESET_N has reset it too. The default taps (32 and 0) are taken
-within 1 us without a link start, so the delay cells keep their setting until
-the next link start sequence, which loads the defaults.
+panel timing at the next panel frame wrap. If RESET_N has reset the panel
+timing too, it starts from the default set and applies it again at its first
+frame wrap, and COMMIT bit 0 clears only then. The default taps (32 and 0)
+are taken within 1 us without a link start, so the delay cells keep their
+setting until the next link start sequence, which loads the defaults.
 
 An access to an address that the map does not list is refused: a write is
 ignored, a read returns 0, and ERROR bit 6 is set. Writes to read-only
@@ -756,7 +759,8 @@ them.
      - carried out normally, because the host port and the register file are
        reset only by RESET_N and a loss of lock of the system PLL. A setting
        written meanwhile is taken after the domain leaves reset. A timing
-       commit stays pending until the panel timing runs again
+       commit stays pending until the first frame wrap after the panel
+       timing runs again
    * - SPI access to CHAR, FONT or LUT during a soft reset of ``core_clk``
      - writes are refused and reads return 0, both setting ERROR bit 6,
        because the queue and the memory read path are in reset. Writes still
@@ -786,6 +790,57 @@ them.
        frame
      - a loss followed by a relock in the new mode. The frame under way is
        discarded, and each buffer is scaled with the mode it was written in
+   * - mode 3 matched, or a change to or from mode 3, while an output frame
+       is under way
+     - the output frame keeps its step, source geometry and lane group
+       sequence. These are taken from the mode stored with the buffer that
+       rule 3 puts on display, two cycles after each output frame start, and
+       every output line starts with an even group (window shift 2, lane
+       offsets 0, 0, 1, 2 in mode 3). A mode-3 frame is first shown at the
+       first output frame start after it has completed
+   * - mode 3 matched by the detector (the mode code changes from 0 to 3,
+       both bits at once)
+     - the watchdog takes mode 3. If its synchronizer resolves the two bits
+       in different ``core_clk`` cycles, it takes mode 1 or 2 for one cycle,
+       declares a loss in the next (ERROR bits 3 and 4), and the source
+       relocks in mode 3 about three lines after the 256-cycle release. A
+       match that came within those lines before a VS then loses the frame
+       that starts at that VS
+   * - a source with the CVT reduced-blanking timing of 1600x900, or a change
+       between it and the DMT timing
+     - matched, written and shown as mode 3, because its total of 880 clocks
+       lies in the window of 868 to 932. The limits stay those of the DMT
+       totals. A change between the two timings is no mode change while every
+       line stays in the window and ``src_clk`` never stops for 32 ``core_clk``
+       cycles. The frame under way then completes if it has 900 active lines
+       and is discarded otherwise (ERROR bit 5)
+   * - a source whose blanking lines have a total in the window of a mode
+       while its active lines do not match that mode
+     - the blanking lines match by their total alone, so the mode is matched
+       in every vertical blanking interval. The first active line is a
+       mismatch, which is a loss (ERROR bit 3 and its interrupt), and a frame
+       begun at the VS is discarded (ERROR bit 5). This repeats in every
+       source frame, and the panel stays black
+   * - a source mode change or loss during a timing commit or a link restart
+       (COMMIT bit 0 or 2)
+     - they do not interact, and their order is free. The commit is applied
+       at its frame wrap, and the link start sequence loads the committed
+       taps and ends. The output frame that the restart begins is black when
+       a loss has come since the output frame start before it or the source
+       is still lost
+   * - frame-store flush (``mem_clk`` reset or PLL_UR unlock) during a source
+       or output frame of mode 3
+     - as in modes 1 and 2. The frame being written is discarded (ERROR bit
+       5), every buffer becomes invalid at once, and the panel is black from
+       the next output frame start until a frame written after ``mem_ready``
+       rises has completed. The output frame under way shows at most the
+       lines whose source rows were already fetched, and black after them
+   * - host write to CLS_*, RULE_THRESHOLD, BLEND_MODE, OSD_*, CHAR, FONT,
+       LUT or the panel timing while mode 3 runs
+     - no register has a value per mode, so each write takes effect at the
+       same boundary as in modes 1 and 2 (When registers take effect). The
+       limits of the 4-line last tile row are scaled from the CLS_MID_MAX and
+       CLS_TEXTURE_MAX taken at the start of that source frame
    * - loss, mode change or frame-store flush in the same cycle as a
        completion or an output frame start
      - the loss or flush wins: the frame is discarded and the output frame is
