@@ -814,8 +814,12 @@ touches is flushed.
        then
    * - host port (RESET_N, PLL_UR unlock)
      - SPI slave and register file to their reset values, ERROR reads 0x0080
-       (reset seen). The panel timing and power copies take their defaults
-       and are committed, so COMMIT reads 3 until both sets have been applied
+       (reset seen). The panel timing, power and LVDS tap copies take their
+       defaults and are committed, so COMMIT reads 7 until each set has been
+       taken. The tap pair carries no restart and is taken within 1 us, and
+       the panel timing clears COMMIT bit 0 only when it has been applied at
+       a frame wrap. After RESET_N, which resets the panel timing as well,
+       that is the first frame wrap after the panel timing starts again
      - commit handshakes: not reset. A transfer under way completes, and the
        defaults follow by a second transfer
    * - ``osc_sys`` (RESET_N only)
@@ -908,7 +912,8 @@ No port accepts a transfer while the logic behind it is in reset or flushed.
        0, and ERROR bit 6 is set
    * - panel timing commit
      - held pending while ``pnl_clk`` is in reset, taken when the panel
-       timing starts again
+       timing starts again and applied again at its first frame wrap, when
+       COMMIT bit 0 clears
    * - panel enables
      - off at once while ``osc_sys`` is in reset
 
