@@ -828,8 +828,8 @@ them.
        taps and ends. The output frame that the restart begins is black when
        a loss has come since the output frame start before it or the source
        is still lost
-   * - frame-store flush (``mem_clk`` reset or PLL_UR unlock) during a source
-       or output frame of mode 3
+   * - frame-store flush (``mem_clk`` reset) during a source or output frame
+       of mode 3
      - as in modes 1 and 2. The frame being written is discarded (ERROR bit
        5), every buffer becomes invalid at once, and the panel is black from
        the next output frame start until a frame written after ``mem_ready``
