@@ -306,10 +306,9 @@ without a bound.
      - ``src_alive``, ``src_mode[1:0]``, ``src_mismatch``, ``src_overrun``
        (``src_watchdog.sync``)
      - levels. ``src_mode`` changes only from 0 to the matched mode and back
-       to 0 at a ``src_clk`` reset. For mode 3 both bits change at once, so
-       the watchdog can take mode 1 or 2 for one cycle and then declare a
-       loss, followed by a relock (Scaler interface, section Where requests
-       meet)
+       to 0 at a ``src_clk`` reset. For mode 3 both bits change at once and
+       can be resolved up to two cycles apart, so the watchdog takes a mode
+       only after three equal samples
      - ``sync_bits`` x 5
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``

@@ -800,12 +800,11 @@ them.
        first output frame start after it has completed
    * - mode 3 matched by the detector (the mode code changes from 0 to 3,
        both bits at once)
-     - the watchdog takes mode 3. If its synchronizer resolves the two bits
-       in different ``core_clk`` cycles, it takes mode 1 or 2 for one cycle,
-       declares a loss in the next (ERROR bits 3 and 4), and the source
-       relocks in mode 3 about three lines after the 256-cycle release. A
-       match that came within those lines before a VS then loses the frame
-       that starts at that VS
+     - the watchdog takes mode 3 once three consecutive synchronized samples
+       of the code are equal, so it never takes mode 1 or 2 on the way, and
+       no loss or ERROR bit results. The mode is taken within five ``core_clk``
+       cycles of the first nonzero sample, two cycles later than a single
+       sample would take it
    * - a source with the CVT reduced-blanking timing of 1600x900, or a change
        between it and the DMT timing
      - matched, written and shown as mode 3, because its total of 880 clocks

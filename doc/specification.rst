@@ -673,6 +673,12 @@ following, with the detection times below.
      - the mode detector restarts with ``mode = 0``
      - immediate
 
+The watchdog takes a mode from the synchronized code of the detector only
+after three equal samples in consecutive ``core_clk`` cycles. The code of
+mode 3 changes both bits at once, and routing skew below one period and
+metastability can resolve them up to two cycles apart, so the code can read
+1 or 2 for at most two cycles on its way from 0 to 3.
+
 On loss the watchdog raises ``src_lost`` and ``src_loss_reset``, which resets
 the ``src_clk`` domain asynchronously and so works without ``src_clk``. The
 writer discards its partial frame, ``latest`` becomes none, and the frame on
