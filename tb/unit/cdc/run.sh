@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tb/unit/cdc/run.sh [SEED]
 # CDC_RTL may name a folder with copies of async_fifo.v, pulse_sync.v, reset_sync.v and
-# sync_bits.v from rtl/common, for example with a planted fault. CDC_OUT sets the build folder.
+# sync_bits.v from rtl/common, for example with a planted fault. WATCHDOG_RTL may name a copy
+# of rtl/source/src_watchdog.v in the same way. CDC_OUT sets the build folder.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
@@ -71,6 +72,42 @@ for name in rtl skewed; do
     fi
     [ "$ran" -ne 0 ] && status=1
 done
+
+# the source watchdog's mode lock through the skewed stand-in
+watchdog=${WATCHDOG_RTL:-$root/rtl/source/src_watchdog.v}
+watchdog_out=$out/watchdog
+[ -n "${WATCHDOG_RTL:-}" ] && watchdog_out=$out/watchdog_copy
+mkdir -p "$watchdog_out"
+log=$watchdog_out/run.log
+if [ ! -f "$watchdog" ]; then
+    echo "FAIL watchdog mode lock: no $watchdog"
+    total_failed=$((total_failed + 1))
+    status=1
+elif ! verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -j 3 -O2 \
+        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
+        --top-module watchdog_bench --Mdir "$watchdog_out/obj" -o watchdog_bench \
+        "$tb/cdc_checks.sv" "$tb/skewed_sync_bits.sv" "$watchdog" "$tb/watchdog_bench.sv" \
+        > "$watchdog_out/build.log" 2>&1; then
+    echo "FAIL watchdog mode lock: build failed (see $watchdog_out/build.log)"
+    grep -E "%Error" "$watchdog_out/build.log" | head -n 20
+    total_failed=$((total_failed + 1))
+    status=1
+else
+    timeout 300 "$watchdog_out/obj/watchdog_bench" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1
+    ran=$?
+    grep -E "^MISS" "$log" | head -n 20
+    result=$(grep -E "^(PASS|FAIL) watchdog mode lock" "$log" | tail -n 1)
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
+    if [ -n "$result" ] && [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        echo "$result"
+        total_passed=$((total_passed + BASH_REMATCH[1]))
+        total_failed=$((total_failed + BASH_REMATCH[2]))
+    else
+        echo "FAIL watchdog mode lock: no result (exit $ran, see $log)"
+        total_failed=$((total_failed + 1))
+    fi
+    [ "$ran" -ne 0 ] && status=1
+fi
 
 echo "$total_passed passed, $total_failed failed"
 if [ "$total_failed" -ne 0 ] || [ "$total_passed" -eq 0 ]; then

@@ -1,0 +1,316 @@
+`timescale 1ps/1ps
+module watchdog_bench;
+    import cdc_checks::*;
+
+    localparam int RELEASE_CYCLES = 256;
+    localparam int LOCKS = 4800;
+    localparam longint CORE_PERIOD = 13333;
+    localparam longint SOURCE_PERIOD_FAST = 13468;
+    localparam longint SOURCE_PERIOD_SLOW = 18519;
+
+    // two synchronizer stages, one cycle of skew, one of metastability, three samples, output
+    localparam int LOCK_BOUND = 10;
+    localparam int LOSS_BOUND = 6;
+    localparam int WAIT_LIMIT = 4 * RELEASE_CYCLES;
+
+    // clocks
+    reg     core_clk = 1'b0;
+    reg     src_clk = 1'b0;
+    longint source_period = SOURCE_PERIOD_FAST;
+
+    initial begin
+        #($urandom_range(CORE_PERIOD - 1, 0));
+        forever begin
+            #(CORE_PERIOD / 2) core_clk = 1'b1;
+            #(CORE_PERIOD - CORE_PERIOD / 2) core_clk = 1'b0;
+        end
+    end
+
+    initial begin
+        #($urandom_range(SOURCE_PERIOD_SLOW - 1, 0));
+        forever begin
+            #(source_period / 2) src_clk = 1'b1;
+            #(source_period - source_period / 2) src_clk = 1'b0;
+        end
+    end
+
+    // source side
+    reg [2:0] alive_count = 3'd0;
+    reg [1:0] src_mode = 2'd0;
+    reg       src_mismatch = 1'b0;
+    reg       src_overrun = 1'b0;
+    reg       rst = 1'b1;
+
+    always @(posedge src_clk)
+        alive_count <= alive_count + 1'b1;
+
+    wire [1:0] mode;
+    wire       src_lost;
+    wire       src_loss_reset;
+    wire       loss_event;
+    wire       mode_change;
+
+    src_watchdog #(
+        .CLOCK_TIMEOUT(32),
+        .RELEASE_CYCLES(RELEASE_CYCLES)
+    ) dut (
+        .clk(core_clk),
+        .rst(rst),
+        .src_alive(alive_count[2]),
+        .src_mode(src_mode),
+        .src_mismatch(src_mismatch),
+        .src_overrun(src_overrun),
+        .mode(mode),
+        .src_lost(src_lost),
+        .src_loss_reset(src_loss_reset),
+        .loss_event(loss_event),
+        .mode_change(mode_change)
+    );
+
+    // shared between stimulus and checker
+    longint   cycle = 0;
+    reg [1:0] target = 2'd0;
+    longint   settle_cycle = 0;
+    longint   clear_cycle = 0;
+    longint   release_cycle = 0;
+    bit       fault_active = 1'b0;
+    bit       loss_pending = 1'b0;
+    longint   loss_cycle = 0;
+    bit       checking = 1'b0;
+    int       locks [4] = '{0, 0, 0, 0};
+    int       worst_lock = 0;
+    int       worst_loss = 0;
+
+    // the two mode bits are routed with their own delays, so one of them can arrive up to
+    // just under one core_clk period after the other
+    task automatic drive_code(input [1:0] code);
+        longint skew = $urandom_range(CORE_PERIOD - 1, 0);
+        int     first = $urandom_range(1, 0);
+        longint launch = $urandom_range(2000, 200);
+        bit     second_changes = (src_mode[1 - first] != code[1 - first]);
+
+        @(posedge src_clk);
+        #(launch);
+        if (loss_pending)
+            loss_cycle = cycle;
+        if (src_mode[first] != code[first]) begin
+            src_mode[first] = code[first];
+            settle_cycle = cycle;
+        end
+        if (second_changes) begin
+            #(skew);
+            src_mode[1 - first] = code[1 - first];
+            settle_cycle = cycle;
+        end
+    endtask
+
+    task automatic wait_core(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic wait_until_lost();
+        for (int i = 0; i < WAIT_LIMIT && !src_lost; i++)
+            @(posedge core_clk);
+    endtask
+
+    task automatic make_loss(input int kind);
+        wait_core(1);
+        if (kind == 0) begin
+            loss_pending = 1'b1;
+            loss_cycle = cycle;
+            drive_code(2'd0);
+        end else begin
+            @(posedge src_clk);
+            #($urandom_range(2000, 200));
+            loss_pending = 1'b1;
+            loss_cycle = cycle;
+            fault_active = 1'b1;
+            if (kind == 1)
+                src_mismatch = 1'b1;
+            else
+                src_overrun = 1'b1;
+            repeat ($urandom_range(6, 2)) @(posedge src_clk);
+            src_mismatch = 1'b0;
+            src_overrun = 1'b0;
+            clear_cycle = cycle;
+            fault_active = 1'b0;
+        end
+        wait_until_lost();
+    endtask
+
+    // stimulus
+    initial begin
+        int kind = 0;
+        int seed = 1;
+
+        void'($value$plusargs("seed=%d", seed));
+        prefix = "watchdog: ";
+        declare("mode is 0 or the mode being locked");
+        declare("loss_event only after a loss");
+        declare("loss declared in bound");
+        declare("src_lost rises only with loss_event");
+        declare("src_lost matches mode");
+        declare("mode_change only on a new mode");
+        declare("lock in bound");
+        wait_core(8);
+        rst = 1'b0;
+        release_cycle = cycle;
+        checking = 1'b1;
+
+        for (int lock = 0; lock < LOCKS; lock++) begin
+            reg [1:0] code;
+
+            if (lock == LOCKS / 2)
+                source_period = SOURCE_PERIOD_SLOW;
+
+            // after a fault the code can stay, then the relock needs no code change
+            if (kind != 0 && src_mode != 2'd0 && $urandom_range(1, 0) == 1)
+                code = src_mode;
+            else
+                code = 2'd0;
+
+            if (code == 2'd0) begin
+                if (src_mode != 2'd0)
+                    drive_code(2'd0);
+                code = 2'($urandom_range(3, 1));
+                target = code;
+
+                // most codes arrive after the hold ends, when the watchdog samples them
+                if ($urandom_range(3, 0) != 0) begin
+                    for (int i = 0; i < WAIT_LIMIT && src_loss_reset; i++)
+                        @(posedge core_clk);
+                    wait_core($urandom_range(40, 0));
+                end else begin
+                    wait_core($urandom_range(RELEASE_CYCLES, 0));
+                end
+                drive_code(code);
+            end
+
+            for (int i = 0; i < WAIT_LIMIT && mode != target; i++)
+                @(posedge core_clk);
+            wait_core($urandom_range(120, 4));
+
+            kind = $urandom_range(3, 0);
+            if (kind == 3)
+                kind = 0;
+            make_loss(kind);
+        end
+
+        wait_core(8);
+        checking = 1'b0;
+        finish_bench(seed);
+    end
+
+    // checks on every core_clk cycle
+    reg [1:0] last_locked = 2'd0;
+    reg [1:0] mode_before = 2'd0;
+    reg       lost_before = 1'b1;
+    reg       loss_reset_before = 1'b0;
+    bit       lock_missed = 1'b0;
+
+    always @(posedge core_clk) begin
+        longint ready;
+
+        cycle <= cycle + 1;
+        if (checking) begin
+            expect_true("mode is 0 or the mode being locked", mode == 2'd0 || mode == target,
+                        $sformatf("mode %0d while locking mode %0d", mode, target));
+
+            if (loss_reset_before && !src_loss_reset)
+                release_cycle = cycle;
+
+            // loss
+            if (loss_event) begin
+                expect_true("loss_event only after a loss", loss_pending,
+                            $sformatf("loss_event in mode %0d while locking mode %0d", mode_before, target));
+                if (loss_pending && cycle - loss_cycle > worst_loss)
+                    worst_loss = int'(cycle - loss_cycle);
+                loss_pending = 1'b0;
+            end else if (loss_pending && cycle - loss_cycle > LOSS_BOUND) begin
+                fail("loss declared in bound", $sformatf("no loss_event %0d cycles after a loss in mode %0d",
+                                                        cycle - loss_cycle, target));
+                loss_pending = 1'b0;
+            end else if (loss_pending) begin
+                pass("loss declared in bound");
+            end
+            expect_true("src_lost rises only with loss_event", !src_lost || lost_before || loss_event,
+                        "src_lost set without loss_event");
+            expect_true("src_lost matches mode", src_lost == (mode == 2'd0),
+                        $sformatf("src_lost %0d with mode %0d", src_lost, mode));
+
+            // lock
+            if (mode != 2'd0 && mode_before == 2'd0) begin
+                ready = settle_cycle;
+                if (clear_cycle > ready)
+                    ready = clear_cycle;
+                if (release_cycle > ready)
+                    ready = release_cycle;
+                locks[mode]++;
+                expect_true("mode_change only on a new mode",
+                            mode_change == (last_locked != 2'd0 && last_locked != mode),
+                            $sformatf("mode_change %0d on a lock in mode %0d after mode %0d",
+                                      mode_change, mode, last_locked));
+                expect_true("lock in bound", cycle - ready <= LOCK_BOUND,
+                            $sformatf("lock %0d cycles after the code settled", cycle - ready));
+                if (cycle - ready > worst_lock)
+                    worst_lock = int'(cycle - ready);
+                last_locked = mode;
+                lock_missed = 1'b0;
+            end else begin
+                expect_true("mode_change only on a new mode", !mode_change,
+                            $sformatf("mode_change without a lock, mode %0d", mode));
+            end
+
+            // a settled code with the hold over and no fault must lock
+            ready = settle_cycle > clear_cycle ? settle_cycle : clear_cycle;
+            if (release_cycle > ready)
+                ready = release_cycle;
+            if (mode == 2'd0 && target != 2'd0 && src_mode == target && !fault_active && !loss_pending
+                    && !src_loss_reset && cycle - ready > LOCK_BOUND && !lock_missed) begin
+                fail("lock in bound", $sformatf("no lock in mode %0d %0d cycles after the code settled",
+                                               target, cycle - ready));
+                lock_missed = 1'b1;
+            end
+        end
+        mode_before <= mode;
+        lost_before <= src_lost;
+        loss_reset_before <= src_loss_reset;
+    end
+
+    function automatic void finish_bench(input int seed);
+        longint checks = 0;
+        int     missed = 0;
+        longint failures = 0;
+        int     total = locks[1] + locks[2] + locks[3];
+        string  figures;
+
+        foreach (hits[name]) begin
+            checks += hits[name] + misses[name];
+            failures += misses[name];
+            if (misses[name] != 0 || hits[name] == 0)
+                missed++;
+            if (hits[name] + misses[name] == 0)
+                $display("MISS %s%s never evaluated", prefix, name);
+        end
+        if (total < LOCKS)
+            missed++;
+        figures = $sformatf("%0d checks, %0d locks (mode 1 %0d, mode 2 %0d, mode 3 %0d), worst lock %0d cycles, worst loss %0d cycles, seed %0d",
+                            checks, total, locks[1], locks[2], locks[3], worst_lock, worst_loss, seed);
+        if (missed == 0) begin
+            $display("PASS watchdog mode lock: %s", figures);
+            $display("1 passed, 0 failed");
+        end else begin
+            $display("FAIL watchdog mode lock: %0d misses in %0d named checks, %s", failures, missed, figures);
+            $display("0 passed, 1 failed");
+        end
+        $finish;
+    endfunction
+
+    initial begin
+        #(64'd400_000_000_000);
+        $display("FAIL watchdog mode lock: simulation did not end in time");
+        $display("0 passed, 1 failed");
+        $finish;
+    end
+
+endmodule
