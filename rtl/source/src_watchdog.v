@@ -53,6 +53,23 @@ module src_watchdog #(
         end
     end
 
+    // The two mode bits cross as levels and can be resolved one or two cycles
+    // apart (routing skew below one period, then metastability), so 0 to 3 can
+    // pass through 1 or 2. A mode locks only after three equal samples.
+    reg [1:0] mode_previous = 2'd0;
+    reg [1:0] mode_before = 2'd0;
+    wire      mode_steady = (mode_sync == mode_previous) && (mode_previous == mode_before);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            mode_previous <= 2'd0;
+            mode_before   <= 2'd0;
+        end else begin
+            mode_previous <= mode_sync;
+            mode_before   <= mode_previous;
+        end
+    end
+
     // loss and relock
     reg [1:0]  state = WAIT;
     reg [1:0]  last_mode = 2'd0;
@@ -79,7 +96,7 @@ module src_watchdog #(
                     if (fault) begin
                         state          <= HOLD;
                         src_loss_reset <= 1'b1;
-                    end else if (mode_sync != 2'd0) begin
+                    end else if (mode_sync != 2'd0 && mode_steady) begin
                         state       <= LOCKED;
                         mode        <= mode_sync;
                         last_mode   <= mode_sync;
