@@ -53,9 +53,9 @@ module src_watchdog #(
         end
     end
 
-    // The two mode bits cross as levels and can be resolved one or two cycles
-    // apart (routing skew below one period, then metastability), so 0 to 3 can
-    // pass through 1 or 2. A mode locks only after three equal samples.
+    // the two mode bits cross as levels and can resolve up to two cycles
+    // apart, so the code can read 1 or 2 on its way from 0 to 3, and a mode
+    // is taken only after three equal samples
     reg [1:0] mode_previous = 2'd0;
     reg [1:0] mode_before = 2'd0;
     wire      mode_steady = (mode_sync == mode_previous) && (mode_previous == mode_before);
