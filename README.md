@@ -58,13 +58,24 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-Main now carries the 1600x900 mode (mode 3) and the follow-ups of release
-1.0. Release 1.1, the closure of this image with a `make full` from a clean
-clone, has not been run, so the figures below come from separate runs on
-this machine, each named with its commit in the table. Everything was run
-with the installed tools; nothing was run on hardware. The RTL has not
-changed since 730e35d, which pipelines the host register read (ebfbbeb)
-after e805d5f; later commits change documents only.
+Release 1.1 is commit b824d77. `make full` ran on a clean clone of it with an
+empty build folder and an empty HOME in 7,363 s (`runs/release_1.1.md`); the
+commits after it change documents and run records only. Everything was run
+with the installed tools; nothing was run on hardware.
+
+| Item | Result (release run of b824d77) |
+|---|---|
+| Place and route, four seeds | seeds 1, 2 and 3 meet every clock (`core_clk` 91.4, 89.5, 83.5 MHz, `mem_clk` 128.1, 132.2, 130.3 MHz); seed 4 misses `core_clk` at 68.1 and `mem_clk` at 112.2 MHz (known issue 1). The committed seed and two others meet the rule |
+| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations over 49,118 register pairs, worst +0.228 ns; crossings pass (51 structures, 0 unsynchronized, worst 5.66 ns); ODDR71B inputs at most 7.33 ns against 15.67; DQ lane spread 0.441 ns; bitstream packs from seed 1 |
+| Utilization | 44,947 TRELLIS_COMB, 34,636 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D; 39,772 LUT4 equivalents against the estimated 53,000 |
+| Out of context | `scaler_core` 114.5 / 102.4, `tile_classifier` 103.7 / 103.7, rule lane behind the block select 184.0 / 180.6, interpolator 152.6 / 156.8, `host_port` 132.3 / 145.4 MHz against 100; frame store 152.7 / 151.7 MHz on `mem_clk` against 167, not met (known issue 2) |
+| Full-length runs | 16 of 16 plain runs of all three modes and both SDRAM round trips pass bit-exact; latency at most 2.008 source frames with 60 Hz sources (2.004 for the reduced-blanking 1600x900 source), black 17.0 ms after a loss, relock at most 1.826 stable source frames, no underflow or overflow |
+| CI-geometry checks | line coverage 97.5% over 55 cases (all pass); netlist smoke test passes in modes 1 and 3; four-state run 0 unknown to 418.8 us; frame store at 1080p line length 9 checks pass (slack 4.22 us) |
+| Constraints | `git diff 23ab3af b824d77 -- constraints/` is empty; every pin site and bank of release 1.0 stands |
+| Design change in this release | the source watchdog takes a mode only after three equal synchronized samples, since the mode-3 code changes two bits at once (c73e8ef); `tb/unit/cdc` drives it through skewed synchronizers, 4,800 locks, and fails on the first-sample lock |
+
+The table below holds the figures of the separate runs made before the
+release run, each with its commit.
 
 | Item | Result | Commit |
 |---|---|---|
@@ -131,7 +142,13 @@ latency, and the lanes are below theirs. Nothing was padded.
 
 Each item is open, with its reason.
 
-1. Every clock is met on all four seeds at 730e35d, with 2% of margin
+1. In the release run of b824d77 seed 4 misses `core_clk` (68.1 MHz, the
+   pixel bus from the source input across the die into the frame store's
+   write port) and `mem_clk` (112.2 MHz, the write data FIFO's read enable
+   placed by its block RAM); seeds 1 to 3 meet every clock, as all four did
+   at 730e35d before the watchdog change. The register stages these paths
+   justify were not put in (`runs/release_1.1.md`).
+   Every clock is met on all four seeds at 730e35d, with 2% of margin
    on `mem_clk` at worst (127.2 MHz on seed 2). At 75916bd seed 2 missed
    `core_clk` at 70.4 MHz on the host register read, which 730e35d
    pipelines; out of context the host port's worst path is now the
@@ -245,10 +262,7 @@ Each item is open, with its reason.
     the host port, so CONTROL and the panel timing return to their
     defaults after relock; ERROR bit 7 tells the host. While PLL_UL is
     unlocked the core stops writing the output FIFOs at once, so queued
-    CHAR, FONT and LUT writes wait until the relock. Scaler interface says
-    that after RESET_N the timing commit clears when the panel timing
-    starts again, while the Resets table and the design clear it at the
-    first frame wrap after the restart.
+    CHAR, FONT and LUT writes wait until the relock.
 17. Radial and diagonal gradients count as texture in the classifier; the
     generator draws none. The remaining misses of the worst scene are the
     smooth top of a noise-free camera window and anti-aliased 2-pixel plot
@@ -298,6 +312,9 @@ Each item is open, with its reason.
     of mode 3 (5,664 reads of unwritten words in `mode3_drift`); at
     production 400 words is a whole number of bursts, and nothing checks
     the count. Only the ci_mixed scene runs in mode 3 at the CI geometry.
-25. The level and toggle crossings from `pnl_clk` to `core_clk` are listed
-    with 13.3 ns in Clocks and resets and 26.6 ns in `flow/crossings.txt`,
-    which is what the routed check applies.
+25. The watchdog's three-sample lock is exactly enough for skew below one
+    period plus one cycle of metastability, with no margin. No planted fault
+    covers it in `tests/mutants.tsv`, because `scripts/mutants.py` draws no
+    row from its lines. The floorplan document still shows release 1.0
+    (23ab3af, seed 1); the placement picture of the release run was not
+    committed.
