@@ -12,7 +12,7 @@ registers next to the SDRAM pins, nothing is constrained, so every unit of
 the fabric is where the placer put it.
 
 The figures and tables below are from the release run of ``make full`` on
-commit 23ab3af, seed 1, the committed seed. That run draws the picture and
+commit b824d77, seed 1, the committed seed. That run draws the picture and
 writes the tables from the routed design and the log of seed 1::
 
    python3 flow/placement_png.py build/full/seed1/routed.json build/full/placement.png --scale 3 --legend build/full/placement_legend.txt
@@ -23,19 +23,23 @@ Units on the die
 
 .. figure:: ../runs/placement.png
 
-   Placement of 23ab3af, seed 1, three pixels per tile, top edge at the top.
-   Lanes magenta, window buffers dark red, tile-map store lime, frame store
-   olive, classifier green, source input navy. Grey is the top level, which
-   in the picture also holds the carry cells that the packer renames.
+   Placement of b824d77, seed 1, three pixels per tile, top edge at the top.
+   Lanes lime, window buffers mint, tile-map store pink, frame store apricot,
+   classifier green, panel output navy, host port olive, source input grey.
+   White is the top level, which in the picture also holds the carry cells
+   that the packer renames.
 
 The table groups cells by the first name of their hierarchy, and ``core`` by
-its second (``core.lanes`` holds the four interpolator and rule lanes). Cells
+its second. ``core.lanes`` holds the four interpolator and rule lanes with
+their block selects (``lane_window``), and ``core.groups`` is the group
+generator (``lane_groups``) that gives every lane its column offset and
+phase in each group. Cells
 that the packer renames, chiefly the carry cells of arithmetic, are counted
 with the unit of the nets that they connect. The box is the smallest
 rectangle that holds every cell of the unit, and the middle 80% leaves out
 the outer tenth of the cells on each side in each direction. "Tiles used"
 counts the tiles that hold at least one cell of the unit, against the 12,192
-tiles of the grid. In all, 77,150 cells are placed.
+tiles of the grid. In all, 80,207 cells are placed.
 
 .. list-table::
    :header-rows: 1
@@ -49,101 +53,109 @@ tiles of the grid. In all, 77,150 cells are placed.
      - Box of die
      - Tiles used
    * - ``core.lanes``
-     - 34,832
-     - 45.1%
-     - 2..96 x 3..93
-     - 14..71 x 16..78
-     - 42, 47
-     - 71%
-     - 33.9%
+     - 38,483
+     - 48.0%
+     - 4..102 x 2..93
+     - 22..81 x 14..83
+     - 51, 49
+     - 75%
+     - 38.8%
    * - ``memory``
-     - 15,564
-     - 20.2%
+     - 16,434
+     - 20.5%
      - 3..126 x 0..95
-     - 94..122 x 9..72
-     - 108, 39
+     - 88..121 x 7..50
+     - 104, 29
      - 98%
-     - 17.2%
+     - 17.5%
    * - ``core.windows``
-     - 10,391
-     - 13.5%
-     - 24..111 x 8..79
-     - 45..97 x 52..74
-     - 68, 64
-     - 52%
-     - 12.3%
+     - 7,900
+     - 9.8%
+     - 51..109 x 18..77
+     - 60..99 x 57..74
+     - 80, 66
+     - 29%
+     - 7.9%
    * - ``panel``
-     - 3,128
-     - 4.1%
-     - 13..98 x 2..36
-     - 35..87 x 3..21
-     - 66, 9
+     - 3,349
+     - 4.2%
+     - 3..93 x 4..36
+     - 9..42 x 6..23
+     - 27, 14
      - 25%
-     - 3.7%
-   * - ``classifier``
-     - 2,266
-     - 2.9%
-     - 74..105 x 16..42
-     - 79..99 x 23..37
-     - 88, 30
-     - 7%
-     - 2.7%
+     - 3.9%
    * - ``core``
-     - 2,104
-     - 2.7%
-     - 23..101 x 3..69
-     - 57..96 x 9..40
-     - 79, 22
-     - 43%
-     - 3.4%
+     - 2,493
+     - 3.1%
+     - 4..106 x 2..69
+     - 18..86 x 12..43
+     - 50, 26
+     - 57%
+     - 4.8%
+   * - ``classifier``
+     - 2,280
+     - 2.8%
+     - 5..82 x 22..49
+     - 11..78 x 30..43
+     - 51, 37
+     - 18%
+     - 3.0%
    * - ``core.maps``
      - 1,948
-     - 2.5%
-     - 4..120 x 17..49
-     - 32..98 x 43..47
-     - 66, 45
-     - 32%
-     - 3.1%
+     - 2.4%
+     - 4..120 x 21..70
+     - 20..93 x 44..48
+     - 58, 46
+     - 48%
+     - 3.2%
    * - ``host``
-     - 1,724
-     - 2.2%
-     - 53..115 x 3..83
-     - 72..86 x 11..27
-     - 80, 18
-     - 42%
-     - 2.1%
+     - 1,843
+     - 2.3%
+     - 5..110 x 5..83
+     - 12..93 x 13..26
+     - 30, 19
+     - 69%
+     - 2.5%
+   * - ``source``
+     - 1,491
+     - 1.9%
+     - 2..77 x 25..89
+     - 3..12 x 30..71
+     - 9, 54
+     - 41%
+     - 2.6%
    * - ``core.blend``
      - 1,400
+     - 1.7%
+     - 26..82 x 7..36
+     - 31..75 x 9..32
+     - 50, 20
+     - 14%
      - 1.8%
-     - 13..73 x 4..35
-     - 20..65 x 9..31
-     - 47, 17
-     - 16%
-     - 1.9%
-   * - ``source``
-     - 1,378
-     - 1.8%
-     - 2..85 x 15..85
-     - 9..37 x 21..49
-     - 20, 39
-     - 49%
-     - 2.6%
    * - ``core.weights``
      - 792
      - 1.0%
-     - 20..79 x 6..38
-     - 23..35 x 7..12
-     - 31, 11
-     - 16%
-     - 0.8%
+     - 7..73 x 29..38
+     - 15..60 x 32..35
+     - 40, 33
+     - 5%
+     - 1.0%
    * - ``core.buffer``
      - 466
      - 0.6%
-     - 57..74 x 18..27
-     - 60..73 x 20..26
-     - 68, 23
-     - 1%
+     - 19..61 x 20..26
+     - 21..57 x 21..25
+     - 34, 23
+     - 2%
      - 0.6%
+   * - ``clocks``
+     - 239
+     - 0.3%
+     - 0..126 x 4..46
+     - 3..10 x 12..25
+     - 7, 16
+     - 45%
+     - 0.4%
    * - ``top``
      - 237
      - 0.3%
@@ -155,67 +167,78 @@ tiles of the grid. In all, 77,150 cells are placed.
    * - ``core.queue``
      - 217
      - 0.3%
-     - 82..95 x 14..24
-     - 83..95 x 16..20
-     - 91, 18
+     - 20..34 x 16..26
+     - 22..27 x 19..26
+     - 24, 21
      - 1%
      - 0.3%
    * - ``core.tables``
      - 200
-     - 0.3%
-     - 51..83 x 17..24
-     - 51..80 x 20..23
-     - 63, 21
-     - 2%
+     - 0.2%
+     - 26..52 x 20..25
+     - 28..49 x 21..24
+     - 41, 22
+     - 1%
      - 0.5%
    * - ``buffers``
-     - 184
+     - 188
      - 0.2%
-     - 75..90 x 9..25
-     - 76..88 x 11..20
-     - 81, 14
-     - 2%
-     - 0.3%
+     - 14..24 x 27..31
+     - 16..23 x 27..30
+     - 20, 28
+     - 0%
+     - 0.2%
    * - ``core.overlay``
      - 183
      - 0.2%
-     - 83..93 x 12..23
-     - 85..89 x 16..21
-     - 87, 18
-     - 1%
-     - 0.2%
-   * - ``clocks``
-     - 104
-     - 0.1%
-     - 0..126 x 4..46
-     - 22..65 x 5..18
-     - 38, 10
-     - 45%
-     - 0.2%
-   * - ``core.lane_tiles``
-     - 32
-     - 0.0%
-     - 25..43 x 18..31
-     - 26..29 x 18..24
-     - 28, 22
+     - 24..37 x 11..26
+     - 29..36 x 16..21
+     - 33, 19
      - 2%
+     - 0.4%
+   * - ``core.lane_tiles``
+     - 37
+     - 0.0%
+     - 6..7 x 28..32
+     - 6..7 x 29..32
+     - 6, 30
+     - 0%
+     - 0.1%
+   * - ``core.groups``
+     - 27
+     - 0.0%
+     - 55..60 x 42..44
+     - 55..57 x 42..43
+     - 56, 43
+     - 0%
      - 0.1%
 
-The lanes fill the left and centre of the die (columns 14 to 71 and rows 16
-to 78 for the middle 80%). The window buffers lie below the centre of the
-die (columns 45 to 97, rows 52 to 74), and the tile-map store forms a narrow
-band across the middle just above them (rows 43 to 47).
-The frame store gathers on the right between its two I/O edges (columns 94
-to 122, rows 9 to 72), with the classifier to its left (columns 79 to 99,
-rows 23 to 37). The panel output logic lies in a band along the top edge
-(rows 3 to 21), and the host port, the host queue, the overlay and the
-buffer manager sit at its right end (columns 72 to 95, rows 11 to 27). The
-blend and its weights are placed in the upper left (columns 20 to 65, rows 7
-to 31), and the source input at the left edge below them (columns 9 to 37,
-rows 21 to 49), next to the upper end of its pins in bank 6. The boxes of
-the frame store and the clocks span most of the die because their I/O logic
-and clocking cells sit on the edges. Those of the host port and the source
-are stretched by a few outlying cells, and their middle 80% is compact.
+The lanes fill the left and centre of the die (columns 22 to 81 and rows 14
+to 83 for the middle 80%). The frame store gathers in the upper right,
+between its I/O on the top edge and the upper end of bank 3 (columns 88 to
+121, rows 7 to 50), and the window buffers lie below it, right of the centre
+(columns 60 to 99, rows 57 to 74). The tile-map store forms a narrow band
+across the middle of the die (rows 44 to 48), and the classifier a wider
+band above it (columns 11 to 78, rows 30 to 43). The panel output logic lies
+in the upper left (columns 9 to 42, rows 6 to 23), next to the links of bank
+7 and to the clock and reset logic (columns 3 to 10, rows 12 to 25). The
+host queue, the overlay, the buffer manager, the color tables and the output
+buffer sit in a cluster below it (columns 16 to 57, rows 16 to 30). The
+blend lies in the upper centre (columns 31 to 75, rows 9 to 32) with its
+weights below it (rows 32 to 35). The source input runs down the left edge
+(columns 3 to 12, rows 30 to 71), from above its pins in bank 6 (rows 47 to
+95) to their middle. The boxes of the frame store and the clocks span most
+of the die because their I/O logic and clocking cells sit on the edges. The
+host port is spread along the upper part of the die (columns 12 to 93, rows
+13 to 26), with its centroid at column 30.
+
+Mode 3 adds two parts to the placement. The block selects of the four lanes
+(instance ``block_select`` of each lane) hold 3,651 of the cells of
+``core.lanes``, counted by instance name in the routed design. They lie in
+the lower middle of the lane area (columns 36 to 70, rows 45 to 69 for the
+middle 80%), towards the window buffers that feed them. The group generator
+(``core.groups``, 27 cells) is placed in the middle of the die (columns 55
+to 57, rows 42 to 43), just above the tile-map band.
 
 I/O registers
 -------------
@@ -364,13 +387,13 @@ register. An I/O cell has one clock for its input and output registers, and
 the DQ capture runs on ``capture_clk`` while the DQ outputs run on
 ``mem_clk``, so each DQ input passes its DELAYF and reaches a fabric
 register (``memory.pins.capture``). These registers are put next to their
-I/O cells before placement (see Placement constraints). In 23ab3af, seed 1,
+I/O cells before placement (see Placement constraints). In b824d77, seed 1,
 every one is two tiles from its I/O cell, two rows inside the top and bottom
 edges and two columns inside the right edge.
 
 ``flow/dq_routes.py`` takes the pad-to-register routes of every seed from the
 SDF, and the spread of a byte lane is its slowest route less its fastest.
-In the release run of 23ab3af the routes take 0.507 to 0.948 ns on every
+In the release run of b824d77 the routes take 0.507 to 0.948 ns on every
 seed, and the lanes spread as follows (D1 of Timing budgets, section SDRAM
 at 125 MHz).
 
@@ -380,8 +403,8 @@ at 125 MHz).
    * - Edge
      - Bank
      - Lanes
-     - Spread, seeds 1 to 3
-     - Spread, seed 4
+     - Spread, seeds 1 and 4
+     - Spread, seeds 2 and 3
    * - top
      - 0, 1
      - 0 to 5
@@ -395,8 +418,8 @@ at 125 MHz).
    * - bottom
      - 4
      - 11
-     - 0.159 ns
      - 0.096 ns
+     - 0.159 ns
 
 Left to the placer (fb24da9), the registers were pulled towards the
 retiming ring, up to 163 tiles from their pads, and the routes of one lane
@@ -450,7 +473,7 @@ resets.
      - 0
      - pad ``osc_panel``
      - ``3/46/LDCC2``
-     - 21
+     - 82
    * - ``osc_sys``
      - 1
      - pad ``osc_sys``
@@ -465,22 +488,22 @@ resets.
      - 3
      - pad ``src_clk``
      - ``3/46/LDCC0``
-     - 374
+     - 375
    * - ``pnl_clk``
      - 4
      - CLKDIVF CDIVX (``CLKDIV1``)
      - ``123/46/RDCC1``
-     - 1126
+     - 1134
    * - ``mem_clk``
      - 5
      - EHXPLLL CLKOS (``EHXPLL_UR``)
      - ``67/0/TDCC5``
-     - 5117
+     - 5278
    * - ``core_clk``
      - 6
      - EHXPLLL CLKOP (``EHXPLL_UR``)
      - ``67/0/TDCC0``
-     - 27082
+     - 27897
 
 Loads are the cell pins on each global. ``link_eclk`` is on ECLK1 of banks 7
 and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
@@ -496,7 +519,7 @@ and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
    * - CLKDIVF
      - ``clocks.link_divider``
      - ``X126/Y46/CLKDIV1``
-     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_FF Q (``SLICEC.FF1``)
+     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_FF Q (``SLICEA.FF0``)
      - CDIVX to 1 DCCA
    * - ECLKBRIDGECS
      - ``clocks.bridge``
@@ -512,7 +535,7 @@ and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
      - ``clocks.panel_pll``
      - ``X1/Y4/EHXPLL_UL``
      - CLKI from DCCA CLKO (``LDCC2``); RST from TRELLIS_COMB F (``SLICEA.K0``)
-     - CLKOP to 2 ECLKBRIDGECS; LOCK to 2 TRELLIS_FF
+     - CLKOP to 2 ECLKBRIDGECS; LOCK to 1 TRELLIS_FF
    * - EHXPLLL
      - ``clocks.system_pll``
      - ``X125/Y4/EHXPLL_UR``
@@ -556,7 +579,7 @@ in 44 tiles a capture register on ``capture_clk`` sat beside an output
 register on ``mem_clk``. nextpnr reported this as a failed post-placement
 validity check and carried on to routing, so ``flow/pnr_summary.py`` now
 fails a seed whose log reports such an error. The logs of the four seeds
-of 23ab3af have none (no line of ``build/full/seed*/pnr.log`` contains
+of b824d77 have none (no line of ``build/full/seed*/pnr.log`` contains
 ``validity``). On each of these seeds every register is at most three tiles
 (rows plus columns) from its I/O cell or mean site, as the script reports::
 
