@@ -315,6 +315,6 @@ Each item is open, with its reason.
 25. The watchdog's three-sample lock is exactly enough for skew below one
     period plus one cycle of metastability, with no margin. No planted fault
     covers it in `tests/mutants.tsv`, because `scripts/mutants.py` draws no
-    row from its lines. The floorplan document and `runs/placement.png` are from the release
-    run of b824d77, seed 1; the block-select cell count in it is a count of
-    cell names, not the output of a committed script.
+    row from its lines. The floorplan document and `runs/placement.png` are
+    from the release run of b824d77, seed 1; the block-select cell count in
+    it is a count of cell names, not the output of a committed script.
