@@ -3,7 +3,7 @@ SYSCONFIG CONFIG_IOVOLTAGE=3.3 MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE SL
 # clocks
 FREQUENCY PORT "osc_sys" 25 MHZ;
 FREQUENCY PORT "osc_panel" 30 MHZ;
-FREQUENCY PORT "src_clk" 74.25 MHZ;
+FREQUENCY PORT "src_clk" 82.5 MHZ;
 FREQUENCY NET "core_clk" 75 MHZ;
 FREQUENCY NET "mem_clk" 125 MHZ;
 FREQUENCY NET "link_eclk" 210 MHZ;

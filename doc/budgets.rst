@@ -94,6 +94,12 @@ Assumed figures
      - the receiver of R1 launching its data a fixed time after the falling
        clock edge, so that the setup figure is ``T/2 - 4.23 ns`` and the hold
        figure does not change
+   * - R3
+     - receiver output data valid before / after its clock's rising edge, at
+       82.5 MHz
+     - 1.83 / 1.5 ns
+     - the receiver of R2 at its highest pair clock (165 MHz pixel rate),
+       ``T/2 - 4.23 ns`` with T = 12.12 ns
    * - B4
      - receiver bus clock-to-data flight mismatch
      - +-0.3 ns
@@ -346,8 +352,8 @@ registers by different wires. The top edge lanes spread by 0.02 to 0.04
 ns. Left to the placer (fb24da9), the registers followed the retiming ring
 and four lanes on each seed spread by more than 2.0 ns, up to 6.31 ns.
 
-Receiver input at 74.25 MHz
----------------------------
+Receiver input at 74.25 and 82.5 MHz
+------------------------------------
 
 The 52 source pins are captured by I/O registers on ``src_clk``, which enters
 on PCLKT6_0 and the primary clock network. With the zero-hold input delay the
@@ -358,23 +364,45 @@ pins (F3).
    :header-rows: 1
 
    * - Term
-     - Setup
-     - Hold
-   * - receiver data valid (R1)
+     - Setup, 74.25 MHz
+     - Hold, 74.25 MHz
+     - Setup, 82.5 MHz
+     - Hold, 82.5 MHz
+   * - receiver data valid (R1, R3)
      - 2.5 ns
      - 1.5 ns
+     - 1.83 ns
+     - 1.5 ns
    * - board mismatch (B4)
+     - -0.3 ns
+     - -0.3 ns
      - -0.3 ns
      - -0.3 ns
    * - FPGA requirement (F3)
      - -2.0 ns
      - -0.0 ns
+     - -2.0 ns
+     - -0.0 ns
    * - margin
      - 0.2 ns
      - 1.2 ns
+     - -0.47 ns
+     - 1.2 ns
 
-The budget closes. Reducing the input delay by 0.5 ns from its zero-hold value
-would balance the margins at 0.7 ns each.
+The budget closes at 74.25 MHz, the highest clock of a supported mode.
+Reducing the input delay by 0.5 ns from its zero-hold value would balance the
+margins at 0.7 ns each.
+
+At 82.5 MHz, the highest pair clock of a 165 MHz receiver and the rate at
+which ``src_clk`` is constrained, the budget does not close with the
+zero-hold input delay. Every figure of R3 is assumed. Only unsupported
+sources arrive above 74.25 MHz (1600x1200 at 60 Hz at 81.0 MHz, 1920x1200
+with reduced blanking at 77.0 MHz), and they are measured, not shown. A DE,
+HS or VS sampled one clock late changes a measured line total, which the mode
+detector takes as a change of the source, so such a source can set ERROR bit
+9 more than once. The input delay would have to be reduced by 0.8 ns from its
+zero-hold value to leave 0.33 ns of setup and 0.4 ns of hold margin at
+82.5 MHz. The LPF and the I/O registers keep the zero-hold delay.
 
 Receiver input in mode 3
 ------------------------
@@ -418,8 +446,9 @@ grow at the lower rates, that is with R1 at every rate, the margins are those
 at 74.25 MHz, 0.2 ns and 1.2 ns, and the budget still closes. The hold margin
 does not depend on the rate. The 1600x900 timing with CVT normal blanking
 (59.125 MHz) is captured with margins between these and those at 74.25 MHz,
-which the mode detector needs to measure it and reject it. Inside the device
-``src_clk`` is constrained at 74.25 MHz, which covers every lower rate.
+which the mode detector needs to measure it and find it unsupported. Inside
+the device ``src_clk`` is constrained at 82.5 MHz, which covers every lower
+rate.
 
 LVDS output skew
 ----------------

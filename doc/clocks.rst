@@ -23,8 +23,9 @@ Clocks
      - Contents
    * - ``src_clk``
      - 74.25 MHz, 54.0 MHz in mode 3 (48.875 MHz in its reduced-blanking
-       variant)
-     - 13.47 ns (18.52 ns, 20.46 ns)
+       variant), up to 82.5 MHz for unsupported sources, constrained at
+       82.5 MHz
+     - 13.47 ns (18.52 ns, 20.46 ns), 12.12 ns at 82.5 MHz
      - receiver pixel clock on PCLKT6_0, primary network
      - input registers, sync decode, pairing, mode detector, input FIFO
        write side
@@ -67,8 +68,10 @@ Clocks
      - PLL_UL reference, link start sequencer
 
 The frequency of every clock except ``capture_clk`` is constrained in the
-LPF, ``src_clk`` at 74.25 MHz, which covers the slower clocks of mode 3,
-and nextpnr derives the 125 MHz of ``capture_clk`` from the PLL settings. ``core_clk`` and ``mem_clk`` are constrained as unrelated although they share
+LPF. ``src_clk`` is constrained at 82.5 MHz, the highest pair clock of a
+165 MHz receiver (assumed), because an unsupported source such as 1600x1200
+at 60 Hz (81.0 MHz as pairs) must still be measured. That covers the 74.25
+MHz of modes 1 and 2 and the slower clocks of mode 3, and nextpnr derives the 125 MHz of ``capture_clk`` from the PLL settings. ``core_clk`` and ``mem_clk`` are constrained as unrelated although they share
 a VCO, so no path between them is timed.
 
 PLL settings
@@ -289,7 +292,7 @@ without a bound.
      - Bound
    * - ``src_clk`` to ``core_clk``
      - input FIFO write pointer (``src_input.fifo``)
-     - ``async_fifo``, 51 x 512, 2 EBR, Gray pointers never reset
+     - ``async_fifo``, 53 x 512, 2 EBR, Gray pointers never reset
      - ``sync_bits`` x 10
      - 13.3 ns
    * - ``core_clk`` to ``src_clk``
@@ -303,17 +306,21 @@ without a bound.
      - ``pulse_sync``
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``
-     - ``src_alive``, ``src_mode[1:0]``, ``src_mismatch``, ``src_overrun``
-       (``src_watchdog.sync``)
-     - levels. ``src_mode`` changes only from 0 to the matched mode and back
-       to 0 at a ``src_clk`` reset. For mode 3 both bits change at once and
-       can be resolved up to two cycles apart, so the watchdog takes a mode
-       only after three equal samples
-     - ``sync_bits`` x 5
+     - ``src_alive``, ``src_mode[1:0]``, ``src_proven``, ``src_fault``,
+       ``src_unsupported`` (``src_watchdog.sync``)
+     - levels. ``src_mode`` changes only between 0 and the locked mode. For
+       mode 3 both bits change at once and can be resolved up to two cycles
+       apart, so the watchdog takes a mode only after four equal samples.
+       ``src_proven`` rises at a VS at least one line after the lock, and
+       ``src_fault`` stays high until the ``src_clk`` reset. ``src_unsupported``
+       is used as a level and its rising edge sets ERROR bit 9
+     - ``sync_bits`` x 6
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``
-     - measured line clocks, 12 bits (``src_input.toggle_sync``)
-     - data held for a whole line, qualified by a toggle
+     - measurements, 48 bits: line clocks, line active clocks, frame lines,
+       frame active lines (``src_input.toggle_sync``)
+     - data held for at least 16 ``src_clk`` cycles after each toggle,
+       qualified by the toggle
      - ``sync_bits`` on the toggle
      - 13.3 ns
    * - ``core_clk`` to ``src_clk``

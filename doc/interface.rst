@@ -26,7 +26,8 @@ Ports
      - 1
      - LVCMOS33
      - receiver pixel clock, 74.25 MHz in modes 1 and 2 and 54.0 MHz in mode
-       3 (48.875 MHz in its reduced-blanking variant), 45 to 55% duty
+       3 (48.875 MHz in its reduced-blanking variant), at most 82.5 MHz for
+       an unsupported source that is measured, 45 to 55% duty
    * - ``src_de``, ``src_hs``, ``src_vs``
      - in
      - 3
@@ -151,14 +152,17 @@ Video timing at the pins
      - 680 x 1470
      - 60.02 Hz at 60 MHz
 
-A source is accepted as mode 1, 2 or 3 after two consecutive lines whose
-total is within 32 clocks of the mode's total and whose active clocks equal
-the mode's or are zero (blanking lines match by their total alone), and its
-frames are accepted when they have exactly 1080, 720 or 900 active lines
-(Scaler specification, section Mode detection). In mode 3
-the receiver sends pixel pairs, so the host sets it to pair output for this
-timing. A source that matches no mode, such as 1600x900 with CVT normal
-blanking (1056 clocks per line at 59.125 MHz), is not written, and the panel
+A source is locked as mode 1, 2 or 3 once a blanking line has a total within
+32 clocks of the mode's total and the next two active lines have that total
+and exactly the mode's active clocks. Its frames are accepted when they have
+exactly 1080, 720 or 900 active lines, and a loss is declared only after a
+frame has been accepted (Scaler specification, section Mode detection). In
+mode 3 the receiver sends pixel pairs, so the host sets it to pair output for
+this timing. A source that completes no frame in two frame intervals running,
+such as 1600x900 with CVT normal blanking (1056 clocks per line at 59.125
+MHz) or 1366x768, is unsupported: ERROR bit 9 and STATUS bit 14 are set, and
+the host reads its timing from LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and
+FRAME_LINES. Nothing of it is written, and the panel
 shows black with the link running. Link ``l`` carries panel pixels
 ``x = 4k + l`` in the bit mapping of the Scaler microarchitecture, section
 Panel link mapping. An output frame with nothing to show is black, with the
@@ -383,17 +387,17 @@ return and take their data in the low bits.
      - STATUS
      - R
      -
-     - bit 0 locked (a source is matched), 2:1 mode (0 none, 1 1080p, 2 720p, 3 1600x900), 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
+     - bit 0 locked (the watchdog holds a lock), 2:1 mode of the lock (0 none, 1 1080p, 2 720p, 3 1600x900), bits 2:0 read 0 while the source is unsupported, 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer, 14 unsupported (section Unsupported sources of the Scaler specification)
    * - 0x0004
      - ERROR
      - RW1C
      - 0x0080
-     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded, 6 access refused, 7 reset seen (reset value 1), 8 capture training failed
+     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded, 6 access refused, 7 reset seen (reset value 1), 8 capture training failed, 9 unsupported source
    * - 0x0005
      - IRQ_ENABLE
      - RW
      - 0
-     - one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
+     - bits 10:0, one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
    * - 0x0006
      - FRAMES_IN
      - R
@@ -412,14 +416,16 @@ return and take their data in the low bits.
    * - 0x0009
      - LINE_CLOCKS
      - R
-     -
-     - measured ``src_clk`` cycles per source line, HS to HS (1100, 1650 and
-       900 in modes 1, 2 and 3, 880 in the reduced-blanking variant of mode 3)
+     - 0
+     - total ``src_clk`` clocks of the last source line, HS to HS (1100, 1650
+       and 900 in modes 1, 2 and 3, 880 in the reduced-blanking variant of
+       mode 3). Cleared by a stop of ``src_clk``
    * - 0x000A
      - FRAME_LINES
      - R
-     -
-     - measured active lines of the last source frame
+     - 0
+     - lines with DE between the last two VS, measured at the source for
+       every frame, supported or not. Cleared by a stop of ``src_clk``
    * - 0x000B
      - QUEUE_FREE
      - R
@@ -430,6 +436,18 @@ return and take their data in the low bits.
      - RW
      - 7, then 0
      - bit 0 timing_commit, bit 1 power_commit, bit 2 link_restart. Writing 1 commits the host copy of the panel timing (bit 0) or of PWR_T1 to PWR_T4 (bit 1). The bit reads 1 until the set has been applied. Writing 1 to bit 2 commits LVDS_DATA_TAPS and LVDS_CLOCK_TAPS and runs the link start sequence, which loads them into the output delay cells. Bit 2 reads 1 until that sequence has run, and is refused while the panel is powered (see LVDS skew trim). Writing 0 has no effect
+   * - 0x000D
+     - LINE_ACTIVE
+     - R
+     - 0
+     - active clocks (DE high) of the last source line that had DE. Cleared
+       by a stop of ``src_clk``
+   * - 0x000E
+     - FRAME_TOTAL
+     - R
+     - 0
+     - lines (HS edges) between the last two VS. Cleared by a stop of
+       ``src_clk``
    * - 0x0010 to 0x0017
      - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
      - RW
@@ -661,11 +679,16 @@ Events and counters
      - a group of words that found the write data FIFO without room (the
        frame is then never completed)
    * - 3 source lost
-     - each declared loss
+     - each declared loss of a proven lock (one that has completed a frame):
+       a stop of ``src_clk``, stopped syncs, or timing that leaves the mode.
+       A lock that ends before a completed frame sets no bit
    * - 4 mode change
-     - a relock in a mode other than the last one
+     - a lock that becomes proven in a mode other than that of the last
+       proven lock
    * - 5 frame discarded
-     - each frame cut short by rule 2 of the buffer exchange
+     - each frame discarded by rule 2 of the buffer exchange while the
+       watchdog had held the lock of its mode, unless its frame end was
+       marked dropped or the source is unsupported
    * - 6 access refused
      - a memory write or read refused (queue full or ``core_clk`` in reset),
        a write to a host copy or a COMMIT bit while its commit is pending,
@@ -677,13 +700,19 @@ Events and counters
      - a read capture training that found a byte lane without a passing
        window of the minimum width (the frame store stays in reset and the
        training starts again)
+   * - 9 unsupported source
+     - each entry to the unsupported state (Scaler specification, section
+       Unsupported sources), once per change of the source
 
 FRAMES_IN counts completed frames, FRAMES_DROPPED completed frames replaced in
 ``latest`` before they were displayed, and FRAMES_REPEATED output frames that
 repeated the frame before them. All three are 16-bit, wrap, and are cleared
 only by the host reset. A read returns a value from one ``core_clk`` cycle.
-STATUS and LINE_CLOCKS report values from other domains through synchronizers
-and lag them by up to four cycles.
+STATUS reports values from other domains through synchronizers and lags them
+by up to four cycles. LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and FRAME_LINES
+are copied together from one ``src_clk`` register at the end of a source
+line, so a read returns four values of the same moment, and all four read 0
+from the detection of a ``src_clk`` stop until a line has been measured.
 
 Where requests meet
 -------------------
@@ -784,10 +813,30 @@ them.
      - the frame start wins and the frame is discarded
    * - a source line whose total lies in the window of one mode while its
        active clocks differ from that mode's
-     - the line matches no mode. Before lock the match restarts, and after
-       lock it is a loss
-   * - mode change between any two of modes 1, 2 and 3, at any point of a
-       frame
+     - the line does not match the mode exactly. A candidate is dropped, a
+       lock that is not proven ends without an event, and a proven lock is
+       lost (ERROR bit 3)
+   * - a candidate or a lock that is not proven while the source changes its
+       mode (any of modes 1, 2 and 3, at any point of a frame)
+     - the candidate is dropped or replaced, or the lock ends, without an
+       ERROR bit. The frame being written is discarded silently, and the new
+       mode becomes a candidate at its first blanking line. ERROR bit 4 is
+       set when the new lock is proven if its mode differs from that of the
+       last proven lock
+   * - ``src_clk`` stops while a candidate or a lock that is not proven is
+       held
+     - the watchdog resets the ``src_clk`` domain as for a loss, without
+       ERROR bit 3. The frame being written is discarded without ERROR bit
+       5 unless the lock had reached the watchdog. The measurements read 0
+       and the unsupported state clears
+   * - ``src_clk`` of an unsupported source stops
+     - the ``src_clk`` domain is reset, STATUS bit 14 falls within six
+       ``core_clk`` cycles of the reset, and LINE_CLOCKS, LINE_ACTIVE,
+       FRAME_TOTAL and FRAME_LINES read 0. No ERROR bit is set. A source
+       that then arrives, unsupported as well and of the same line total,
+       sets ERROR bit 9 again after two frame intervals
+   * - mode change of a proven lock between any two of modes 1, 2 and 3, at
+       any point of a frame
      - a loss followed by a relock in the new mode. The frame under way is
        discarded, and each buffer is scaled with the mode it was written in
    * - mode 3 matched, or a change to or from mode 3, while an output frame
@@ -800,10 +849,10 @@ them.
        first output frame start after it has completed
    * - mode 3 matched by the detector (the mode code changes from 0 to 3,
        both bits at once)
-     - the watchdog takes mode 3 once three consecutive synchronized samples
+     - the watchdog takes mode 3 once four consecutive synchronized samples
        of the code are equal, so it never takes mode 1 or 2 on the way, and
-       no loss or ERROR bit results. The mode is taken within five ``core_clk``
-       cycles of the first nonzero sample, two cycles later than a single
+       no loss or ERROR bit results. The mode is taken within six ``core_clk``
+       cycles of the first nonzero sample, three cycles later than a single
        sample would take it
    * - a source with the CVT reduced-blanking timing of 1600x900, or a change
        between it and the DMT timing
@@ -815,11 +864,17 @@ them.
        and is discarded otherwise (ERROR bit 5)
    * - a source whose blanking lines have a total in the window of a mode
        while its active lines do not match that mode
-     - the blanking lines match by their total alone, so the mode is matched
-       in every vertical blanking interval. The first active line is a
-       mismatch, which is a loss (ERROR bit 3 and its interrupt), and a frame
-       begun at the VS is discarded (ERROR bit 5). This repeats in every
-       source frame, and the panel stays black
+     - the mode becomes a candidate in every vertical blanking interval and
+       is dropped at the first active line, so the frame begun at the VS is
+       discarded silently. The source is unsupported from the end of its
+       second frame interval: ERROR bit 9 is set once, STATUS bit 14 is set,
+       no other ERROR bit is set, and the panel stays black
+   * - a source whose lines match a mode exactly but whose frames exceed the
+       frame limit or end with other active lines
+     - the lock is taken at the second active line and ends without an event
+       at the limit or at the VS, so STATUS bits 2:0 show the lock until the
+       source is found unsupported (ERROR bit 9 once, STATUS bit 14), and
+       read 0 from then on
    * - a source mode change or loss during a timing commit or a link restart
        (COMMIT bit 0 or 2)
      - they do not interact, and their order is free. The commit is applied

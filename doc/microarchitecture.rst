@@ -432,18 +432,40 @@ side reads the FIFO and presents one stream.
      - out
      - 11
      - lines counted in the frame that ended, valid with ``frame_end``
+   * - ``frame_dropped``
+     - out
+     - 1
+     - the frame end is marked dropped, valid with ``frame_end``
+   * - ``pix_mode``
+     - out
+     - 2
+     - code of the frame being delivered, from its first entry, valid from
+       ``pix_frame_start`` to the next one
    * - ``mode``
      - out
      - 2
-     - matched mode: 0 none, 1 mode 1, 2 mode 2, 3 mode 3
+     - locked mode from the watchdog: 0 none, 1 mode 1, 2 mode 2, 3 mode 3
    * - ``src_lost``
      - out
      - 1
-     - level, source lost or mode changing
+     - level, no lock held
+   * - ``src_hold``
+     - out
+     - 1
+     - level, from a loss or a ``src_clk`` stop until ``src_loss_reset`` is
+       released. Input is discarded meanwhile
    * - ``src_loss_reset``
      - out
      - 1
      - to ``clock_reset``
+   * - ``unsupported``
+     - out
+     - 1
+     - level, the source is unsupported (synchronized)
+   * - ``unsupported_event``
+     - out
+     - 1
+     - pulse at each rising edge of ``unsupported``
    * - ``fifo_overflow``
      - out
      - 1
@@ -455,20 +477,37 @@ side reads the FIFO and presents one stream.
    * - ``loss_event``
      - out
      - 1
-     - pulse when a lock is lost
+     - pulse when a proven lock is lost
    * - ``mode_change``
      - out
      - 1
-     - pulse at a relock into another mode than before the loss
-   * - ``line_clocks``
+     - pulse when a lock becomes proven in another mode than the last proven
+       lock
+   * - ``line_clocks``, ``line_active``, ``frame_total``, ``frame_active``
      - out
-     - 12
-     - measured clocks per source line
+     - 12 each
+     - measured total and active clocks of a line, total and active lines of
+       a frame (LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL, FRAME_LINES), 0 after
+       a ``src_clk`` stop
 
-Input FIFO entry (51 bits): bits 50:49 hold the kind, bit 48 is zero and bits
-47:0 the pixel pair. Kind 0 is a pair, 1 a pair that starts a line, 2 a pair
-that starts a frame (and its first line), 3 a frame end whose bits 10:0 hold
-the line count. ``pix_line_start`` is also high with ``pix_frame_start``.
+Input FIFO entry (53 bits): bits 52:51 hold the kind, bits 50:49 the frame's
+code, bit 48 the dropped flag and bits 47:0 the pixel pair. Kind 0 is a pair,
+1 a pair that starts a line, 2 a pair that starts a frame (and its first
+line) with the frame's code, 3 a frame end whose bits 10:0 hold the line
+count and whose bit 48 marks a frame to be discarded silently.
+
+``mode_detect`` (``src_clk``) measures the lines, keeps the search, candidate
+and lock states of the Scaler specification, section Mode detection, and the
+unsupported state. Its outputs are ``code`` (candidate or lock, for the
+writer), ``mode`` (lock only), the levels ``proven``, ``fault`` (proven lock
+left, sticky) and ``unsupported``, the pulse ``frame_drop`` (close the open
+frame as dropped, or at a VS: the frame that ended is dropped), and the 48-bit
+measurement register with its toggle.
+
+``src_watchdog`` (``core_clk``) synchronizes ``src_alive``, ``mode``,
+``proven``, ``fault`` and ``unsupported`` and drives ``mode``, ``src_lost``,
+``src_hold``, ``src_loss_reset``, ``loss_event``, ``mode_change``,
+``clock_stopped``, ``unsupported`` and ``unsupported_event``. ``pix_line_start`` is also high with ``pix_frame_start``.
 
 tile_classifier
 ~~~~~~~~~~~~~~~
@@ -485,7 +524,8 @@ Consumes the pixel stream and writes map entries.
    * - ``pix_*``, ``mode``
      - in
      -
-     - stream from ``src_input``
+     - stream from ``src_input``, ``mode`` connected to ``pix_mode`` (the
+       frame's code, sampled at ``pix_frame_start``)
    * - ``map_we``
      - out
      - 1
@@ -640,13 +680,18 @@ buffer_manager
 ~~~~~~~~~~~~~~
 
 Owns ``write``, ``latest`` and ``read`` and the mode of each buffer. Inputs
-are ``mem_ready``, ``pix_valid``, ``pix_frame_start`` (writer begins a frame), ``frame_end`` with
-``frame_lines``, ``mode``, ``wr_frame_acked``, ``map_done``,
-``output_frame_start`` and ``src_lost``. A frame completes when its frame end
-has arrived with ``frame_lines`` equal to the mode's active lines, every word
-is acknowledged and the map is written, in any order. A frame start, loss or
-mode change before that discards it, as does a source frame start in the same
-cycle as the last completion condition, or ``mem_ready`` low. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
+are ``mem_ready``, ``pix_valid``, ``pix_frame_start`` (writer begins a frame)
+with ``frame_mode`` (the frame's code), ``frame_end`` with ``frame_lines``
+and ``frame_dropped``, ``mode`` (locked mode), ``wr_frame_acked``,
+``map_done``, ``output_frame_start``, ``src_lost``, ``src_hold`` and
+``unsupported``. A frame completes when its frame end has arrived, not
+dropped, with ``frame_lines`` equal to the active lines of the frame's mode
+while ``mode`` equals it, every word is acknowledged and the map is written,
+in any order. A frame start, ``src_hold``, a dropped or short frame end or
+``mem_ready`` low before that discards it, as does a source frame start in
+the same cycle as the last completion condition. A discard raises
+``frame_discarded`` only when ``mode`` has equalled the frame's mode while it
+was written, the end was not dropped and ``unsupported`` is low. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
 ``read_mode`` (latched with ``read``), ``latest`` (3 for none), the counters
 ``frames_in``, ``frames_dropped``, ``frames_repeated`` and the pulse
 ``frame_discarded`` (ERROR bit 5). The counters take the host reset

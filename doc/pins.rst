@@ -529,7 +529,7 @@ Clocks
      - Source
      - Path
    * - ``src_clk``
-     - 74.25 MHz, 54.0 or 48.875 MHz in mode 3, constrained at 74.25 MHz
+     - 74.25 MHz, 54.0 or 48.875 MHz in mode 3, constrained at 82.5 MHz
      - PCLKT6_0 (H2)
      - primary clock network
    * - ``core_clk``

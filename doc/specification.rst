@@ -38,15 +38,17 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
      - captures the receiver bus in I/O registers, decodes DE, HS and VS,
        pairs 720p pixels, measures clocks per line and lines per frame,
        matches the mode, writes the input FIFO
-     - input FIFO entry of 51 bits ``{kind[1:0], frame_lines or 0, pair}``.
-       Kind 0 is a pair, 1 the first pair of a line, 2 the first pair of a
-       frame, 3 a frame end whose bits 10:0 hold the lines counted
+     - input FIFO entry of 53 bits ``{kind[1:0], code[1:0], dropped,
+       frame_lines or pair}``. Kind 0 is a pair, 1 the first pair of a line,
+       2 the first pair of a frame with the frame's mode code, 3 a frame end
+       whose bits 10:0 hold the lines written and whose ``dropped`` bit marks
+       a frame to be discarded silently
    * - ``src_watchdog``, ``mode_detect``
      - ``core_clk``, ``src_clk``
-     - declares the source lost, drives ``src_loss_reset``, reports the
-       matched mode
+     - detects candidates, locks and unsupported sources, declares the
+       source lost, drives ``src_loss_reset``, reports the locked mode
      - ``mode`` (0 none, 1 for 1080p, 2 for 720p, 3 for 1600x900),
-       ``src_lost`` level
+       ``src_lost`` and ``src_hold`` levels, ``unsupported`` level
    * - ``tile_classifier``
      - ``core_clk``
      - counts mid-contrast pairs and texture pixels per 8x8 tile along the
@@ -529,16 +531,22 @@ written to), ``latest`` (the newest complete frame, or none) and ``read``
 (the buffer on display), and the mode of each buffer.
 
 1. A source frame is complete when three conditions have been met in any
-   order: its frame end has arrived with ``frame_lines`` equal to the active
-   lines of the mode it started in, the write port has passed the
-   acknowledge of its marker, and ``map_done`` has arrived. Then ``latest``
-   takes ``write``, the mode of the buffer is set to the frame's mode, and
-   ``write`` takes the buffer that is neither ``read`` nor the new
-   ``latest``.
-2. A frame start, a loss or mode change (``src_lost``), or a flush of the
-   frame store (``mem_ready`` low) before completion discards the frame, and
+   order: its frame end has arrived, not marked dropped, with
+   ``frame_lines`` equal to the active lines of the frame's mode while the
+   watchdog holds the lock of that mode, the write port has passed the
+   acknowledge of its marker, and ``map_done`` has arrived. The frame's mode
+   is the code of its first FIFO entry. Then ``latest`` takes ``write``, the
+   mode of the buffer is set to the frame's mode, and ``write`` takes the
+   buffer that is neither ``read`` nor the new ``latest``.
+2. A frame start, a loss or a stop of ``src_clk`` (``src_hold``), a flush of
+   the frame store (``mem_ready`` low), a frame end with other lines, or a
+   frame end marked dropped, before completion, discards the frame, and
    ``write`` keeps its buffer. A source frame start in the same cycle as the
-   last completion condition comes first and discards the frame.
+   last completion condition comes first and discards the frame. A discard
+   sets ERROR bit 5 only when the watchdog held the lock of the frame's mode
+   at some cycle while the frame was written, the frame end was not marked
+   dropped, and the source is not unsupported. A dropped candidate or a lock
+   that ended before a completed frame is therefore discarded silently.
 3. At each output frame start, ``read`` takes ``latest`` if ``latest`` is
    valid and differs from the ``read`` on display, and ``read_mode`` takes the
    mode of that buffer. Otherwise the frame is repeated, or ``read_valid``
@@ -578,15 +586,72 @@ Mode detection
 --------------
 
 The mode detector measures every source line in ``src_clk`` from HS to HS:
-its total clocks and its active clocks (clocks with DE high). A line matches
-mode ``k`` when its total lies within ``LINE_WINDOW`` clocks of the mode's
-total, both ends included, and its active clocks equal the mode's or are zero
-(a blanking line). A mode is matched after two lines in a row match it, and
-STATUS bits 2:1 then give its code. The totals of the three modes are further
-apart than twice the window, so a line matches at most one mode. A locked
-mode is lost when a line matches another mode or none, or when a running
-count passes its limit (section Source loss and relock). Both limits are counted in ``src_clk``
-against the totals of the mode matched. The ``core_clk`` watchdog only
+its total clocks and its active clocks (clocks with DE high). The total of a
+line lies in the window of mode ``k`` when it is within ``LINE_WINDOW``
+clocks of the mode's total, both ends included. The windows of the three
+modes are disjoint, so a total lies in at most one window, and
+``scaler_top`` stops elaboration (yosys, Verilator and Icarus alike) for
+parameters whose windows overlap. A line with no active clocks is a blanking
+line. A line matches mode ``k`` exactly when its total lies in the window of
+``k`` and its active clocks equal the mode's.
+
+The detector is in one of three states, and it moves between them at the end
+of each line (the HS that ends it) and at each VS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - Line or VS
+     - Next state and event
+   * - search
+     - blanking line whose total lies in the window of mode ``m``
+     - candidate ``m``
+   * - candidate ``c``
+     - blanking line in the window of ``c``
+     - candidate ``c``
+   * - candidate ``c``
+     - blanking line in the window of another mode ``m``, or in none
+     - candidate ``m``, or search. The candidate is dropped
+   * - candidate ``c``
+     - active line that matches ``c`` exactly, the second such line in a row
+     - locked ``c``, not proven
+   * - candidate ``c``
+     - active line that does not match ``c`` exactly
+     - search. The candidate is dropped
+   * - locked ``c``
+     - VS that ends a frame opened under ``c`` with the active lines of
+       ``c`` (the frame completes)
+     - locked ``c``, proven from the first completed frame
+   * - locked ``c``, not proven
+     - line outside the window of ``c``, active line with other active
+       clocks than ``c``, overrun of the line or frame limit, or a VS that
+       ends a frame opened under ``c`` with other active lines
+     - search, with no event (the lock ended before a completed frame). The
+       frame being written is dropped
+   * - locked ``c``, proven
+     - line outside the window of ``c``, active line with other active
+       clocks than ``c``, or overrun of the line or frame limit
+     - a fault, held until the ``src_clk`` domain is reset by the loss that
+       follows (section Source loss and relock)
+   * - locked ``c``, proven
+     - VS that ends a frame opened under ``c`` with other active lines
+     - locked ``c``. The frame is discarded by buffer rule 1 (ERROR bit 5)
+
+The code of the candidate or of the lock is the frame's mode: a frame is
+opened at a VS when the code is not zero, and its first entry in the input
+FIFO carries the code to the core, so a frame begun under a candidate
+completes once the candidate locks. A frame whose candidate is dropped, or
+whose lock ends before it is proven, is closed with a frame end marked
+dropped, which the buffer manager discards without an ERROR bit. A frame
+completes at the source when it ends at a VS while the detector holds the
+lock of the code that the frame was opened under, and the frame had the
+active lines of that mode. STATUS bits 0 and 2:1 report the locked mode only,
+through the watchdog, and read 0 while the source is unsupported.
+
+The line limit and the frame limit apply to a locked mode and are counted in
+``src_clk`` against the totals of that mode. The ``core_clk`` watchdog only
 detects a stopped ``src_clk``, because a limit counted in ``core_clk`` would
 end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
 
@@ -605,11 +670,11 @@ end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
      - 1100, 72
      - 1650, 108
      - 900, 64
-   * - matching totals, ``LINE_WINDOW`` 32 (CI 3)
+   * - window of the total, ``LINE_WINDOW`` 32 (CI 3)
      - 1068 to 1132, 69 to 75
      - 1618 to 1682, 105 to 111
      - 868 to 932, 61 to 67
-   * - active clocks of a matching line
+   * - active clocks of an exactly matching line
      - 960, 48
      - 1280, 64
      - 800, 40
@@ -628,25 +693,225 @@ end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
 
 The CVT reduced-blanking timing of 1600x900 (880 clocks x 926 lines at
 48.875 MHz) has the active size of mode 3 and a total 20 clocks from it, so
-it is matched, written and shown as mode 3. Its lines and frames are shorter
+it is locked, written and shown as mode 3. Its lines and frames are shorter
 than the limits of mode 3, which are taken from the DMT totals. The CVT
-timing with normal blanking (1056 clocks x 934 lines at 59.125 MHz) lies 44
-clocks from mode 1 and 156 from mode 3 and matches no mode. Nothing of it is
-written, the panel stays black with the link running, and STATUS reads 0 in
-bits 2:0.
+timing with normal blanking (1056 clocks x 934 lines at 59.125 MHz) lies 12
+clocks below the window of mode 1 and 124 above that of mode 3, so it never
+becomes a candidate and is unsupported (section Unsupported sources).
 
 At the CI geometry the reduced-blanking variant has a total of 62 (2 from
-mode 3) and the normal-blanking timing a total of 80 (8 from mode 1). The
-production proportion would give the latter 75 clocks. Its blanking lines,
-which have no DE, would then match mode 1 (72 plus or minus 3) and lock it,
-so the CI test source uses 80. This is a choice of the test geometry, not a
-property of the design.
+mode 3, inside its window) and the normal-blanking timing a total of 80 (5 above
+the window of mode 1). The production proportion would give the latter 75
+clocks. Its blanking lines would then lie in the window of mode 1 (72 plus or
+minus 3), so the CI test source uses 80. This is a choice of the test
+geometry, not a property of the design.
+
+Measurements
+~~~~~~~~~~~~
+
+The detector keeps four measurements of the source in ``src_clk``, for every
+source whether supported or not. Each is 12 bits and saturates at 4095.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Measurement
+   * - LINE_CLOCKS
+     - total clocks of the last line, HS to HS
+   * - LINE_ACTIVE
+     - active clocks of the last line that had DE
+   * - FRAME_TOTAL
+     - lines (HS edges) between the last two VS
+   * - FRAME_LINES
+     - lines with DE between the last two VS
+
+The four values are copied into one 48-bit register at the end of a line of
+at least 16 clocks, and a toggle then tells the core to copy them. The
+register is therefore stable for at least 16 ``src_clk`` cycles after each
+toggle, longer than the three ``core_clk`` cycles that the toggle takes to
+cross. The frame values are those of the last VS before that line end. A
+``src_clk`` reset clears the source copy, and a stopped ``src_clk`` (section
+Source loss and relock) clears the core copy, so every register reads 0 from
+the detection of a stop until the source has run for a line.
+
+Unsupported sources
+~~~~~~~~~~~~~~~~~~~
+
+A source is unsupported when its timing is stable and it fails to complete a
+frame in two frame intervals running. A frame interval runs from one VS to
+the next, both seen since the last ``src_clk`` reset, and it fails when no
+frame completes at the VS that ends it. The rules below run in ``src_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Effect
+   * - VS that ends a frame interval without a completed frame
+     - the failure count rises. At two the source becomes unsupported
+   * - VS at which a frame completes
+     - the count and the unsupported state clear
+   * - line whose total differs from the total of the line before it
+     - the count and the unsupported state clear (the source changed)
+   * - ``src_clk`` reset, a stop of ``src_clk`` included
+     - the count and the unsupported state clear
+
+The state crosses to ``core_clk`` as a level. Its rising edge sets ERROR bit
+9, so the bit is set once for each change of the source (a stop, a new line
+total, or a frame completed in between), never once per frame. STATUS bit 14
+follows the level. While the source is unsupported, candidates and locks are
+still formed, so a frame that completes ends the state. Nothing of an
+unsupported source is shown, because none of its frames completes, STATUS
+bits 0 and 2:1 read 0, and no discard raises ERROR bit 5.
+
+An unsupported source is found at the third VS after its clock starts, or at
+the second VS after a change of its line total, that is after two frame
+intervals (33.3 ms at 60 Hz). A lock that ends before it is proven
+raises no ERROR bit, so a source that never completes a frame raises ERROR
+bit 9 alone.
+
+The table gives the outcome for timings as the receiver sends them. Every
+timing except 720p arrives as pixel pairs, so its clocks are half of the
+pixel counts. 800x600 would arrive as 1056 clocks with 800 active if the
+receiver sent single pixels, which also lies in no window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 8 10 38
+
+   * - Timing
+     - Clocks x lines
+     - Active clocks
+     - Active lines
+     - Pair clock
+     - Outcome
+   * - 1920x1080 at 60 Hz (CEA)
+     - 1100 x 1125
+     - 960
+     - 1080
+     - 74.25 MHz
+     - mode 1, shown
+   * - 1280x720 at 60 Hz (CEA, single pixels)
+     - 1650 x 750
+     - 1280
+     - 720
+     - 74.25 MHz
+     - mode 2, shown
+   * - 1600x900 at 60 Hz (DMT reduced blanking)
+     - 900 x 1000
+     - 800
+     - 900
+     - 54.0 MHz
+     - mode 3, shown
+   * - 1600x900 at 60 Hz (CVT reduced blanking)
+     - 880 x 926
+     - 800
+     - 900
+     - 48.875 MHz
+     - mode 3, shown
+   * - 1920x1080 at 30 Hz (CEA)
+     - 1100 x 1125
+     - 960
+     - 1080
+     - 37.125 MHz
+     - mode 1, shown, each frame shown about twice (FRAMES_REPEATED)
+   * - 1600x900 at 60 Hz (CVT)
+     - 1056 x 934
+     - 800
+     - 900
+     - 59.125 MHz
+     - no window, unsupported
+   * - 1366x768 at 60 Hz (DMT)
+     - 896 x 798
+     - 683
+     - 768
+     - 42.75 MHz
+     - candidate 3, dropped at the first active line of every frame,
+       unsupported
+   * - 1360x768 at 60 Hz (DMT)
+     - 896 x 795
+     - 680
+     - 768
+     - 42.75 MHz
+     - candidate 3, dropped, unsupported
+   * - 1280x960 at 60 Hz (DMT)
+     - 900 x 1000
+     - 640
+     - 960
+     - 54.0 MHz
+     - candidate 3, dropped, unsupported
+   * - 1280x1024 at 60 Hz (DMT)
+     - 844 x 1066
+     - 640
+     - 1024
+     - 54.0 MHz
+     - no window, unsupported
+   * - 1440x900 at 60 Hz (CVT reduced blanking)
+     - 800 x 926
+     - 720
+     - 900
+     - 44.375 MHz
+     - no window, unsupported
+   * - 1440x900 at 60 Hz (CVT)
+     - 952 x 934
+     - 720
+     - 900
+     - 53.25 MHz
+     - no window, unsupported
+   * - 1680x1050 at 60 Hz (CVT reduced blanking)
+     - 920 x 1080
+     - 840
+     - 1050
+     - 59.5 MHz
+     - candidate 3, dropped, unsupported
+   * - 1680x1050 at 60 Hz (CVT)
+     - 1120 x 1089
+     - 840
+     - 1050
+     - 73.125 MHz
+     - candidate 1, dropped, unsupported
+   * - 1600x1200 at 60 Hz (DMT)
+     - 1080 x 1250
+     - 800
+     - 1200
+     - 81.0 MHz
+     - candidate 1, dropped, unsupported
+   * - 1600x1200 at 60 Hz (CVT reduced blanking)
+     - 880 x 1235
+     - 800
+     - 1200
+     - 65.125 MHz
+     - locked 3 at its second active line, ended without an event by the
+       frame limit at the 1005th line after its VS, unsupported. STATUS
+       bits 2:0 read 7 while the lock lasts, until the source is found
+       unsupported
+   * - 1920x1080 at 60 Hz (CVT reduced blanking)
+     - 1040 x 1111
+     - 960
+     - 1080
+     - 69.25 MHz
+     - no window (28 clocks below mode 1), unsupported
+   * - 800x600 at 60 Hz (DMT)
+     - 528 x 628
+     - 400
+     - 600
+     - 20.0 MHz
+     - no window, unsupported
+
+Every unsupported timing of the table sets ERROR bit 9 once and STATUS bit
+14, raises no other ERROR bit, and reads its own four measurements (for
+1366x768: LINE_CLOCKS 896, LINE_ACTIVE 683, FRAME_TOTAL 798, FRAME_LINES
+768). A change to a supported mode then relocks in the time of the section
+Relock, because the new line total clears the unsupported state at once.
 
 Source loss and relock
 ----------------------
 
-The watchdog in ``core_clk`` declares the source lost on any of the
-following, with the detection times below.
+The watchdog in ``core_clk`` takes the locked mode from the detector and
+declares a loss of a proven lock (one that has completed a frame) on any of
+the following, with the detection times below. A loss sets ERROR bit 3.
 
 .. list-table::
    :header-rows: 1
@@ -667,22 +932,51 @@ following, with the detection times below.
        in mode 3). The reduced-blanking variant of mode 3 has 926 lines, so
        79 lines (1.42 ms)
    * - timing leaves the mode
-     - a measured line that matches another mode or none
+     - a line outside the mode's window, or an active line with other active
+       clocks than the mode's
      - one line
    * - reset of the ``src_clk`` domain
-     - the mode detector restarts with ``mode = 0``
+     - the mode detector restarts in search
      - immediate
 
+A lock that ends before it is proven is no loss. The detector returns to
+search, the watchdog waits again, and no ERROR bit, ``src_loss_reset`` or
+black frame results beyond the black that a source without a completed frame
+already gives. A stop of ``src_clk`` always resets the ``src_clk`` domain,
+whatever the state, and sets ERROR bit 3 only when a proven lock was held.
+
 The watchdog takes a mode from the synchronized code of the detector only
-after three equal samples in consecutive ``core_clk`` cycles. The code of
+after four equal samples in consecutive ``core_clk`` cycles. The code of
 mode 3 changes both bits at once, and routing skew below one period and
 metastability can resolve them up to two cycles apart, so the code can read
-1 or 2 for at most two cycles on its way from 0 to 3.
+1 or 2 for at most two cycles on its way from 0 to 3. The fourth sample is a
+margin of one cycle beyond those two. The proven level of the detector
+crosses to the watchdog as well, and the watchdog holds it for the lock.
+ERROR bit 4 is set when a lock becomes proven in a mode other than that of
+the last proven lock.
 
-On loss the watchdog raises ``src_lost`` and ``src_loss_reset``, which resets
-the ``src_clk`` domain asynchronously and so works without ``src_clk``. The
-writer discards its partial frame, ``latest`` becomes none, and the frame on
-display is repeated until the next output frame start, which shows black.
+.. list-table::
+   :header-rows: 1
+
+   * - Watchdog output
+     - Meaning
+   * - ``mode``, locked
+     - the mode of the lock taken from four samples, 0 while none is held
+   * - ``src_lost``
+     - high while no lock is held (black rule of buffer rule 3)
+   * - ``src_hold``
+     - high from a loss or a stop of ``src_clk`` until ``src_loss_reset`` is
+       released, and in the first cycle after a ``core_clk`` reset. While it
+       is high, input is discarded and the frame being written is cut short
+   * - ``src_loss_reset``
+     - resets the ``src_clk`` domain, held 256 cycles of a running clock
+       after the cause has gone
+
+On loss the watchdog raises ``src_lost``, ``src_hold`` and
+``src_loss_reset``, which resets the ``src_clk`` domain asynchronously and so
+works without ``src_clk``. The writer discards its partial frame, ``latest``
+becomes none, and the frame on display is repeated until the next output
+frame start, which shows black.
 
 Loss to black
 ~~~~~~~~~~~~~
@@ -711,13 +1005,14 @@ Relock
 ~~~~~~
 
 After the fault clears, ``src_loss_reset`` is held for 256 cycles of a
-running clock (3.4 us, 4.7 us in mode 3), then the mode detector matches on
-two equal lines in a row, about three lines after the release. Vertical
-blanking before the first active line is 41 lines at 1080p (VS and back
-porch), 25 at 720p, 99 in mode 3 and 23 in its reduced-blanking variant, so
-the mode is matched before the first frame start that follows the first
-stable VS, and that frame is written at once. Rule 1 accepts it only if its
-line count matches.
+running clock (3.4 us, 4.7 us in mode 3). The first blanking line after the
+release makes the mode a candidate, about two lines later. Vertical blanking
+before the first active line is 41 lines at 1080p (VS and back porch), 25 at
+720p, 99 in mode 3 and 23 in its reduced-blanking variant, so the candidate
+is there at the first stable VS at the latest and the frame that starts there
+is opened under it. Its first two active lines lock the mode, and the frame
+completes at its VS if it has the mode's active lines. The times are those
+of release 1.1, where the lock came before the VS.
 
 .. list-table::
    :header-rows: 1

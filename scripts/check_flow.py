@@ -9,7 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCKS = {
     'osc_sys': 25.0,
     'osc_panel': 30.0,
-    'src_clk': 74.25,
+    'src_clk': 82.5,
     'core_clk': 75.0,
     'mem_clk': 125.0,
     'link_eclk': 210.0,

@@ -40,7 +40,7 @@ DRIVES = {'4', '8', '12', '16'}
 CLOCKS = {
     'osc_sys': ('PORT', 25.0),
     'osc_panel': ('PORT', 30.0),
-    'src_clk': ('PORT', 74.25),
+    'src_clk': ('PORT', 82.5),
     'core_clk': ('NET', 75.0),
     'mem_clk': ('NET', 125.0),
     'link_eclk': ('NET', 210.0),
