@@ -9,11 +9,15 @@ module buffer_manager #(
 
     input  wire        mem_ready,
     input  wire        src_lost,
+    input  wire        src_hold,
+    input  wire        unsupported,
     input  wire [1:0]  mode,
     input  wire        pix_valid,
     input  wire        pix_frame_start,
+    input  wire [1:0]  frame_mode,
     input  wire        frame_end,
     input  wire [10:0] frame_lines,
+    input  wire        frame_dropped,
     input  wire        map_done,
     input  wire        wr_frame_acked,
     input  wire        output_frame_start,
@@ -40,6 +44,7 @@ module buffer_manager #(
     reg       writer_ended = 1'b0;
     reg       writer_mapped = 1'b0;
     reg       writer_acked = 1'b0;
+    reg       writer_locked = 1'b0;
     reg [1:0] writer_mode = 2'd0;
 
     integer b;
@@ -52,21 +57,28 @@ module buffer_manager #(
     assign latest = latest_valid ? latest_index : 2'd3;
 
     // Completion takes its three conditions in any order. A source frame
-    // start in the same cycle comes first and discards the frame.
+    // start in the same cycle comes first and discards the frame. The
+    // writer's mode is the code of its frame marker, and the lock of that
+    // mode must be held when its end arrives.
     wire frame_starts = pix_valid && pix_frame_start;
     wire [10:0] mode_lines = (writer_mode == 2'd1) ? MODE1_LINES[10:0] :
                              (writer_mode == 2'd2) ? MODE2_LINES[10:0] : MODE3_LINES[10:0];
-    wire lines_match = writer_mode != 2'd0 && mode == writer_mode && frame_lines == mode_lines;
-    wire usable = mem_ready && !src_lost;
+    wire lines_match = writer_mode != 2'd0 && mode == writer_mode && frame_lines == mode_lines && !frame_dropped;
+    wire usable = mem_ready && !src_hold;
     wire end_good = writer_active && !writer_ended && frame_end && lines_match;
     wire end_bad = writer_active && !writer_ended && frame_end && !lines_match;
-    wire complete = usable && writer_active && !frame_starts
+    wire complete = usable && !src_lost && writer_active && !frame_starts
                     && (writer_ended || end_good) && (writer_mapped || map_done) && (writer_acked || wr_frame_acked);
     wire cut_short = writer_active && !complete && (!usable || frame_starts || end_bad);
 
+    // a dropped candidate or a lock that ended unproven is discarded silently
+    wire locked_now = writer_locked || (writer_mode != 2'd0 && mode == writer_mode);
+    wire reported = locked_now && !(frame_end && frame_dropped) && !unsupported;
+
     // the output frame start is applied first, but after a loss or SDRAM
     // flush in the same cycle
-    wire take_latest = output_frame_start && usable && latest_valid && (!read_valid || latest_index != read_index);
+    wire take_latest = output_frame_start && usable && !src_lost && latest_valid &&
+                       (!read_valid || latest_index != read_index);
     wire [1:0] new_read = take_latest ? latest_index : read_index;
     wire [1:0] new_write = 2'd3 ^ new_read ^ write_index;
 
@@ -80,7 +92,7 @@ module buffer_manager #(
             writer_active   <= 1'b0;
             frame_discarded <= 1'b0;
         end else begin
-            frame_discarded <= cut_short;
+            frame_discarded <= cut_short && reported;
 
             // rule 3
             if (output_frame_start) begin
@@ -110,8 +122,11 @@ module buffer_manager #(
                 writer_ended  <= 1'b0;
                 writer_mapped <= 1'b0;
                 writer_acked  <= 1'b0;
-                writer_mode   <= mode;
+                writer_locked <= 1'b0;
+                writer_mode   <= frame_mode;
             end else begin
+                if (locked_now)
+                    writer_locked <= 1'b1;
                 if (end_good)
                     writer_ended <= 1'b1;
                 if (map_done)

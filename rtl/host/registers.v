@@ -65,6 +65,7 @@ module registers #(
 
     input  wire         locked,
     input  wire [1:0]   mode,
+    input  wire         unsupported,
     input  wire         read_valid,
     input  wire         pll_locked,
     input  wire         mem_ready,
@@ -77,7 +78,9 @@ module registers #(
     input  wire [15:0]  frames_dropped,
     input  wire [15:0]  frames_repeated,
     input  wire [11:0]  line_clocks,
-    input  wire [10:0]  frame_lines,
+    input  wire [11:0]  line_active,
+    input  wire [11:0]  frame_total,
+    input  wire [11:0]  frame_lines,
     input  wire [9:0]   queue_free,
     input  wire [15:0]  capture_status,
     input  wire [63:0]  capture_counts,
@@ -90,6 +93,7 @@ module registers #(
     input  wire         source_lost,
     input  wire         mode_change,
     input  wire         frame_discarded,
+    input  wire         unsupported_source,
     input  wire         queue_refused,
     input  wire         capture_failed,
     output reg          irq_n = 1'b1,
@@ -102,8 +106,8 @@ module registers #(
     input  wire         mem_rvalid
 );
 
-    reg [8:0]  error = 9'h080;
-    reg [8:0]  irq_enable = 9'd0;
+    reg [10:0] error = 11'h080;
+    reg [10:0] irq_enable = 11'd0;
     reg        memory_pending = 1'b0;
 
     // host copies of the panel timing and power delays
@@ -138,6 +142,7 @@ module registers #(
     wire in_windows = bus_addr[14:4] == 11'h007 && bus_addr[3:0] < 4'd12;
     wire read_only = bus_addr == 15'h0000 || bus_addr == 15'h0001 || bus_addr == 15'h0003 ||
                      (bus_addr >= 15'h0006 && bus_addr <= 15'h000B) ||
+                     bus_addr == 15'h000D || bus_addr == 15'h000E ||
                      (bus_addr >= 15'h0051 && bus_addr <= 15'h0055) || in_taps || in_windows;
     wire address_mapped = in_memory || read_only || in_timing || in_power || in_trim ||
                           bus_addr == 15'h0002 || bus_addr == 15'h0004 || bus_addr == 15'h0005 ||
@@ -168,7 +173,8 @@ module registers #(
     wire copy_write = bus_write && !(in_timing && timing_pending) && !(in_power && power_pending) &&
                       !(in_trim && trim_pending);
 
-    wire [8:0] events = {capture_failed, core_rst, write_refused || read_refused || queue_refused,
+    wire [10:0] events = {1'b0, unsupported_source,
+                          capture_failed, core_rst, write_refused || read_refused || queue_refused,
                          frame_discarded, mode_change, source_lost, write_overflow,
                          input_overflow, output_underflow};
 
@@ -228,8 +234,8 @@ module registers #(
             force_black    <= 1'b0;
             panel_power    <= 1'b1;
             soft_reset     <= 4'd0;
-            error          <= 9'h080;
-            irq_enable     <= 9'd0;
+            error          <= 11'h080;
+            irq_enable     <= 11'd0;
             h_total        <= H_TOTAL;
             h_active       <= H_ACTIVE;
             h_sync_start   <= H_SYNC_START;
@@ -266,7 +272,7 @@ module registers #(
 
             // an event in the cycle of a clearing write still sets its bit
             if (bus_write && bus_addr == 15'h0004)
-                error <= (error & ~bus_wdata[8:0]) | events;
+                error <= (error & ~bus_wdata[10:0]) | events;
             else
                 error <= error | events;
 
@@ -285,7 +291,7 @@ module registers #(
                         panel_power   <= bus_wdata[4];
                         soft_reset    <= bus_wdata[11:8];
                     end
-                    15'h0005: irq_enable     <= bus_wdata[8:0];
+                    15'h0005: irq_enable     <= bus_wdata[10:0];
                     15'h0010: h_total        <= bus_wdata;
                     15'h0011: h_active       <= bus_wdata;
                     15'h0012: h_sync_start   <= bus_wdata;
@@ -328,12 +334,12 @@ module registers #(
     integer i;
 
     // read stage 1, one-hot entry selects
-    localparam [31:0] ROW_LENGTHS = {4'd12, 4'd12, 4'd6, 4'd4, 4'd8, 4'd6, 4'd10, 4'd13};
+    localparam [31:0] ROW_LENGTHS = {4'd12, 4'd12, 4'd6, 4'd4, 4'd8, 4'd6, 4'd10, 4'd15};
 
     reg        decode_valid = 1'b0;
     reg        decode_refused = 1'b0;
     reg        decode_mapped = 1'b0;
-    reg [12:0] select_system = 13'd0;
+    reg [14:0] select_system = 15'd0;
     reg [9:0]  select_panel = 10'd0;
     reg [5:0]  select_core = 6'd0;
     reg [7:0]  select_osd = 8'd0;
@@ -344,7 +350,7 @@ module registers #(
 
     always @(posedge clk) begin
         decode_mapped <= bus_addr[14:7] == 8'd0 && bus_addr[3:0] < ROW_LENGTHS[4 * bus_addr[6:4] +: 4];
-        for (i = 0; i < 13; i = i + 1)
+        for (i = 0; i < 15; i = i + 1)
             select_system[i] <= bus_addr == 15'h0000 + i[14:0];
         for (i = 0; i < 10; i = i + 1)
             select_panel[i] <= bus_addr == 15'h0010 + i[14:0];
@@ -403,23 +409,26 @@ module registers #(
                             {48'd0,
                              {13'd0, trim_pending, power_pending, timing_pending},
                              96'd0,
-                             {7'd0, irq_enable},
-                             {7'd0, error},
+                             {5'd0, irq_enable},
+                             {5'd0, error},
                              16'd0,
                              {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable},
                              16'h0100,
                              16'h5CA1});
-        status_word <= pick({4'd0, select_system[11:6], 2'd0, select_system[3], 3'd0},
-                            {64'd0,
+        status_word <= pick({1'b0, select_system[14:13], 1'b0, select_system[11:6], 2'd0, select_system[3], 3'd0},
+                            {16'd0,
+                             {4'd0, frame_total},
+                             {4'd0, line_active},
+                             16'd0,
                              core_rst ? 16'd0 : {6'd0, queue_free},
-                             {5'd0, frame_lines},
+                             {4'd0, frame_lines},
                              {4'd0, line_clocks},
                              frames_repeated,
                              frames_dropped,
                              frames_in,
                              32'd0,
-                             {2'd0, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
-                              mem_ready, pll_locked, read_valid, mode, locked},
+                             {1'b0, unsupported, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
+                              mem_ready, pll_locked, read_valid, unsupported ? 2'd0 : mode, locked && !unsupported},
                              48'd0});
         timing_word <= pick({8'd0, select_panel[7:0]},
                             {128'd0,

@@ -2,12 +2,15 @@ module src_input #(
     parameter MODE1_TOTAL_CLOCKS = 1100,
     parameter MODE1_ACTIVE_CLOCKS = 960,
     parameter MODE1_TOTAL_LINES = 1125,
+    parameter MODE1_ACTIVE_LINES = 1080,
     parameter MODE2_TOTAL_CLOCKS = 1650,
     parameter MODE2_ACTIVE_CLOCKS = 1280,
     parameter MODE2_TOTAL_LINES = 750,
+    parameter MODE2_ACTIVE_LINES = 720,
     parameter MODE3_TOTAL_CLOCKS = 900,
     parameter MODE3_ACTIVE_CLOCKS = 800,
     parameter MODE3_TOTAL_LINES = 1000,
+    parameter MODE3_ACTIVE_LINES = 900,
     parameter LINE_WINDOW = 32,
     parameter LINE_MARGIN = 32,
     parameter FRAME_MARGIN = 4,
@@ -30,12 +33,20 @@ module src_input #(
     output reg  [47:0] pix_data = 48'd0,
     output reg         frame_end = 1'b0,
     output reg  [10:0] frame_lines = 11'd0,
+    output reg         frame_dropped = 1'b0,
+    output reg  [1:0]  pix_mode = 2'd0,
     output wire [1:0]  mode,
     output wire        src_lost,
+    output wire        src_hold,
     output wire        src_loss_reset,
     output wire        loss_event,
     output wire        mode_change,
+    output wire        unsupported,
+    output wire        unsupported_event,
     output reg  [11:0] line_clocks = 12'd0,
+    output reg  [11:0] line_active = 12'd0,
+    output reg  [11:0] frame_total = 12'd0,
+    output reg  [11:0] frame_active = 12'd0,
     output wire        fifo_overflow
 );
 
@@ -75,22 +86,28 @@ module src_input #(
         data_measure <= data_pin;
     end
 
+    wire [1:0]  src_code;
     wire [1:0]  src_mode;
-    wire        src_mismatch;
-    wire        src_overrun;
-    wire [11:0] measured_clocks;
+    wire        src_proven;
+    wire        src_fault;
+    wire        src_drop;
+    wire        src_unsupported;
+    wire [47:0] measured;
     wire        measured_toggle;
 
     mode_detect #(
         .MODE1_TOTAL_CLOCKS(MODE1_TOTAL_CLOCKS),
         .MODE1_ACTIVE_CLOCKS(MODE1_ACTIVE_CLOCKS),
         .MODE1_TOTAL_LINES(MODE1_TOTAL_LINES),
+        .MODE1_ACTIVE_LINES(MODE1_ACTIVE_LINES),
         .MODE2_TOTAL_CLOCKS(MODE2_TOTAL_CLOCKS),
         .MODE2_ACTIVE_CLOCKS(MODE2_ACTIVE_CLOCKS),
         .MODE2_TOTAL_LINES(MODE2_TOTAL_LINES),
+        .MODE2_ACTIVE_LINES(MODE2_ACTIVE_LINES),
         .MODE3_TOTAL_CLOCKS(MODE3_TOTAL_CLOCKS),
         .MODE3_ACTIVE_CLOCKS(MODE3_ACTIVE_CLOCKS),
         .MODE3_TOTAL_LINES(MODE3_TOTAL_LINES),
+        .MODE3_ACTIVE_LINES(MODE3_ACTIVE_LINES),
         .LINE_WINDOW(LINE_WINDOW),
         .LINE_MARGIN(LINE_MARGIN),
         .FRAME_MARGIN(FRAME_MARGIN)
@@ -101,15 +118,19 @@ module src_input #(
         .line_start(line_start),
         .frame_start(frame_start),
         .active_start(active_start),
+        .code(src_code),
         .mode(src_mode),
-        .mismatch(src_mismatch),
-        .overrun(src_overrun),
-        .line_clocks(measured_clocks),
-        .line_toggle(measured_toggle)
+        .proven(src_proven),
+        .fault(src_fault),
+        .frame_drop(src_drop),
+        .unsupported(src_unsupported),
+        .measured(measured),
+        .measured_toggle(measured_toggle)
     );
 
-    // The writer sees each sync edge one cycle after the detector, so a mode
-    // matched on the line that begins with the VS edge already opens that frame.
+    // The writer sees each sync edge one cycle after the detector, so a
+    // candidate found on the line that ends at the VS edge already opens that
+    // frame, and a drop in the cycle of the VS marks the frame that ended.
     reg        de_write = 1'b0;
     reg        frame_write = 1'b0;
     reg        active_write = 1'b0;
@@ -124,6 +145,7 @@ module src_input #(
 
     // pairing and markers
     reg        frame_open = 1'b0;
+    reg [1:0]  frame_code = 2'd0;
     reg        frame_pending = 1'b0;
     reg        frame_written = 1'b0;
     reg        line_pending = 1'b0;
@@ -132,12 +154,12 @@ module src_input #(
     reg [10:0] lines_written = 11'd0;
 
     reg        fifo_write = 1'b0;
-    reg [50:0] fifo_entry = 51'd0;
+    reg [52:0] fifo_entry = 53'd0;
     reg        overflow_pulse = 1'b0;
     wire       fifo_full;
 
     // modes 1 and 3 arrive as pairs, mode 2 is paired here
-    wire pairs_at_pins = (src_mode == 2'd1 || src_mode == 2'd3);
+    wire pairs_at_pins = (frame_code == 2'd1 || frame_code == 2'd3);
     wire pair_ready = frame_open && de_write && (pairs_at_pins || odd_phase);
     wire first_of_line = line_pending || active_write;
     wire [47:0] pair = pairs_at_pins ? data_write : {data_write[23:0], even_pixel};
@@ -145,19 +167,20 @@ module src_input #(
     always @(posedge src_clk or posedge src_rst) begin
         if (src_rst) begin
             frame_open     <= 1'b0;
+            frame_code     <= 2'd0;
             frame_pending  <= 1'b0;
             frame_written  <= 1'b0;
             line_pending   <= 1'b0;
             odd_phase      <= 1'b0;
             lines_written  <= 11'd0;
             fifo_write     <= 1'b0;
-            fifo_entry     <= 51'd0;
+            fifo_entry     <= 53'd0;
             overflow_pulse <= 1'b0;
         end else begin
             fifo_write     <= 1'b0;
             overflow_pulse <= fifo_write && fifo_full;
 
-            if (src_mode == 2'd2 && de_write)
+            if (frame_code == 2'd2 && de_write)
                 odd_phase <= !odd_phase;
             else
                 odd_phase <= 1'b0;
@@ -165,16 +188,24 @@ module src_input #(
             if (frame_write) begin
                 if (frame_open && frame_written) begin
                     fifo_write <= 1'b1;
-                    fifo_entry <= {KIND_END, 38'd0, lines_written};
+                    fifo_entry <= {KIND_END, frame_code, src_drop, 37'd0, lines_written};
                 end
-                frame_open    <= (src_mode != 2'd0);
+                frame_open    <= (src_code != 2'd0);
+                frame_code    <= src_code;
                 frame_pending <= 1'b1;
                 frame_written <= 1'b0;
                 line_pending  <= 1'b0;
                 lines_written <= 11'd0;
+            end else if (src_drop && frame_open) begin
+                if (frame_written) begin
+                    fifo_write <= 1'b1;
+                    fifo_entry <= {KIND_END, frame_code, 1'b1, 37'd0, lines_written};
+                end
+                frame_open <= 1'b0;
             end else if (pair_ready) begin
                 fifo_write    <= 1'b1;
-                fifo_entry    <= {frame_pending ? KIND_FRAME : first_of_line ? KIND_LINE : KIND_PAIR, 1'b0, pair};
+                fifo_entry    <= {frame_pending ? KIND_FRAME : first_of_line ? KIND_LINE : KIND_PAIR,
+                                  frame_code, 1'b0, pair};
                 frame_pending <= 1'b0;
                 frame_written <= 1'b1;
                 line_pending  <= 1'b0;
@@ -184,7 +215,8 @@ module src_input #(
                 line_pending <= 1'b1;
             end
 
-            if (src_mode == 2'd0 || src_mismatch || src_overrun)
+            // a proven lock that leaves its mode is cut short by the loss
+            if (src_fault)
                 frame_open <= 1'b0;
         end
     end
@@ -199,12 +231,12 @@ module src_input #(
         alive_count <= alive_count + 1'b1;
 
     // input FIFO
-    wire [50:0] head;
+    wire [52:0] head;
     wire        empty;
     wire [9:0]  unused_wr_level;
     wire [9:0]  unused_rd_level;
 
-    async_fifo #(.WIDTH(51), .ADDR_BITS(9)) fifo (
+    async_fifo #(.WIDTH(53), .ADDR_BITS(9)) fifo (
         .wr_clk(src_clk),
         .wr_rst(src_rst),
         .wr_en(fifo_write),
@@ -234,18 +266,23 @@ module src_input #(
         .rst(core_rst),
         .src_alive(alive_count[2]),
         .src_mode(src_mode),
-        .src_mismatch(src_mismatch),
-        .src_overrun(src_overrun),
+        .src_proven(src_proven),
+        .src_fault(src_fault),
+        .src_unsupported(src_unsupported),
         .mode(mode),
         .src_lost(src_lost),
+        .src_hold(src_hold),
         .src_loss_reset(src_loss_reset),
         .loss_event(loss_event),
-        .mode_change(mode_change)
+        .mode_change(mode_change),
+        .clock_stopped(clock_stopped),
+        .unsupported(unsupported),
+        .unsupported_event(unsupported_event)
     );
 
     // one register stage after the FIFO head keeps its empty flag local
     reg        entry_valid = 1'b0;
-    reg [50:0] entry = 51'd0;
+    reg [52:0] entry = 53'd0;
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst)
@@ -257,12 +294,13 @@ module src_input #(
     always @(posedge core_clk)
         entry <= head;
 
-    // Input is dropped from a loss or reset up to the first frame marker
-    // seen while the source is locked.
-    wire [1:0] kind = entry[50:49];
-    wire       unused_spare = entry[48];
+    // Input is dropped from a loss, a clock stop or a reset up to the first
+    // frame marker after the hold.
+    wire [1:0] kind = entry[52:51];
+    wire [1:0] entry_code = entry[50:49];
+    wire       entry_dropped = entry[48];
     reg        discard = 1'b1;
-    wire       accept = entry_valid && !src_lost && (!discard || kind == KIND_FRAME);
+    wire       accept = entry_valid && !src_hold && (!discard || kind == KIND_FRAME);
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -272,8 +310,10 @@ module src_input #(
             pix_line_start  <= 1'b0;
             frame_end       <= 1'b0;
             frame_lines     <= 11'd0;
+            frame_dropped   <= 1'b0;
+            pix_mode        <= 2'd0;
         end else begin
-            if (src_lost)
+            if (src_hold)
                 discard <= 1'b1;
             else if (accept)
                 discard <= 1'b0;
@@ -282,15 +322,20 @@ module src_input #(
             pix_frame_start <= accept && kind == KIND_FRAME;
             pix_line_start  <= accept && (kind == KIND_FRAME || kind == KIND_LINE);
             frame_end       <= accept && kind == KIND_END;
-            if (accept && kind == KIND_END)
-                frame_lines <= entry[10:0];
+            if (accept && kind == KIND_END) begin
+                frame_lines   <= entry[10:0];
+                frame_dropped <= entry_dropped;
+            end
+            if (accept && kind == KIND_FRAME)
+                pix_mode <= entry_code;
         end
     end
 
     always @(posedge core_clk)
         pix_data <= entry[47:0];
 
-    // measured line period, held stable in src_clk for a whole line
+    // measurements, held stable in src_clk for at least 16 cycles
+    wire clock_stopped;
     wire measured_toggle_sync;
     reg  measured_toggle_seen = 1'b0;
 
@@ -300,10 +345,15 @@ module src_input #(
         if (core_rst) begin
             measured_toggle_seen <= 1'b0;
             line_clocks          <= 12'd0;
+            line_active          <= 12'd0;
+            frame_total          <= 12'd0;
+            frame_active         <= 12'd0;
         end else begin
             measured_toggle_seen <= measured_toggle_sync;
-            if (measured_toggle_sync != measured_toggle_seen)
-                line_clocks <= measured_clocks;
+            if (clock_stopped)
+                {line_clocks, line_active, frame_total, frame_active} <= 48'd0;
+            else if (measured_toggle_sync != measured_toggle_seen)
+                {line_clocks, line_active, frame_total, frame_active} <= measured;
         end
     end
 

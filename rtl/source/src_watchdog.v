@@ -7,38 +7,44 @@ module src_watchdog #(
 
     input  wire       src_alive,
     input  wire [1:0] src_mode,
-    input  wire       src_mismatch,
-    input  wire       src_overrun,
+    input  wire       src_proven,
+    input  wire       src_fault,
+    input  wire       src_unsupported,
 
     output reg  [1:0] mode = 2'd0,
     output reg        src_lost = 1'b1,
+    output reg        src_hold = 1'b1,
     output reg        src_loss_reset = 1'b0,
     output reg        loss_event = 1'b0,
-    output reg        mode_change = 1'b0
+    output reg        mode_change = 1'b0,
+    output wire       clock_stopped,
+    output reg        unsupported = 1'b0,
+    output reg        unsupported_event = 1'b0
 );
 
-    localparam WAIT = 2'd0;
-    localparam LOCKED = 2'd1;
-    localparam HOLD = 2'd2;
+    localparam [1:0] WAIT = 2'd0;
+    localparam [1:0] LOCKED = 2'd1;
+    localparam [1:0] HOLD = 2'd2;
 
     localparam [8:0] TIMEOUT = CLOCK_TIMEOUT;
     localparam [11:0] RELEASE = RELEASE_CYCLES;
 
     wire       alive_sync;
     wire [1:0] mode_sync;
-    wire       mismatch_sync;
-    wire       overrun_sync;
+    wire       proven_sync;
+    wire       fault_sync;
+    wire       unsupported_sync;
 
-    sync_bits #(.WIDTH(5)) sync (
+    sync_bits #(.WIDTH(6)) sync (
         .clk(clk),
-        .in({src_alive, src_mode, src_mismatch, src_overrun}),
-        .out({alive_sync, mode_sync, mismatch_sync, overrun_sync})
+        .in({src_alive, src_mode, src_proven, src_fault, src_unsupported}),
+        .out({alive_sync, mode_sync, proven_sync, fault_sync, unsupported_sync})
     );
 
     // src_clk activity
     reg       alive_seen = 1'b0;
     reg [8:0] idle = 9'd0;
-    wire      clock_stopped = (idle >= TIMEOUT);
+    assign clock_stopped = (idle >= TIMEOUT);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -53,36 +59,54 @@ module src_watchdog #(
         end
     end
 
-    // the two mode bits cross as levels and can resolve up to two cycles
-    // apart, so the code can read 1 or 2 on its way from 0 to 3, and a mode
-    // is taken only after three equal samples
+    // The two mode bits cross as levels and can resolve up to two cycles
+    // apart, so the code can read 1 or 2 on its way from 0 to 3. A mode is
+    // taken after four equal samples, one cycle of margin beyond those two.
     reg [1:0] mode_previous = 2'd0;
     reg [1:0] mode_before = 2'd0;
-    wire      mode_steady = (mode_sync == mode_previous) && (mode_previous == mode_before);
+    reg [1:0] mode_oldest = 2'd0;
+    wire      mode_steady = (mode_sync == mode_previous) && (mode_previous == mode_before) &&
+                            (mode_before == mode_oldest);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             mode_previous <= 2'd0;
             mode_before   <= 2'd0;
+            mode_oldest   <= 2'd0;
         end else begin
             mode_previous <= mode_sync;
             mode_before   <= mode_previous;
+            mode_oldest   <= mode_before;
         end
     end
 
-    // loss and relock
+    // unsupported level and its event
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            unsupported       <= 1'b0;
+            unsupported_event <= 1'b0;
+        end else begin
+            unsupported       <= unsupported_sync;
+            unsupported_event <= unsupported_sync && !unsupported;
+        end
+    end
+
+    // lock, loss and relock
     reg [1:0]  state = WAIT;
     reg [1:0]  last_mode = 2'd0;
+    reg        proven_seen = 1'b0;
     reg [11:0] hold_count = 12'd0;
-    wire       fault = clock_stopped || mismatch_sync || overrun_sync;
+    wire       was_proven = proven_seen || proven_sync || fault_sync;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state          <= WAIT;
             last_mode      <= 2'd0;
+            proven_seen    <= 1'b0;
             hold_count     <= 12'd0;
             mode           <= 2'd0;
             src_lost       <= 1'b1;
+            src_hold       <= 1'b1;
             src_loss_reset <= 1'b0;
             loss_event     <= 1'b0;
             mode_change    <= 1'b0;
@@ -93,26 +117,39 @@ module src_watchdog #(
             case (state)
                 WAIT: begin
                     hold_count <= 12'd0;
-                    if (fault) begin
+                    src_hold   <= 1'b0;
+                    if (clock_stopped || fault_sync) begin
                         state          <= HOLD;
+                        src_hold       <= 1'b1;
                         src_loss_reset <= 1'b1;
                     end else if (mode_sync != 2'd0 && mode_steady) begin
-                        state       <= LOCKED;
-                        mode        <= mode_sync;
-                        last_mode   <= mode_sync;
-                        src_lost    <= 1'b0;
-                        mode_change <= (last_mode != 2'd0 && last_mode != mode_sync);
+                        state    <= LOCKED;
+                        mode     <= mode_sync;
+                        src_lost <= 1'b0;
                     end
                 end
 
                 LOCKED: begin
                     hold_count <= 12'd0;
-                    if (fault || mode_sync != mode) begin
-                        state          <= HOLD;
-                        mode           <= 2'd0;
-                        src_lost       <= 1'b1;
-                        src_loss_reset <= 1'b1;
-                        loss_event     <= 1'b1;
+                    if (proven_sync && !proven_seen) begin
+                        proven_seen <= 1'b1;
+                        last_mode   <= mode;
+                        mode_change <= (last_mode != 2'd0 && last_mode != mode);
+                    end
+
+                    // a lock that never completed a frame ends quietly
+                    if (clock_stopped || fault_sync || mode_sync != mode) begin
+                        mode        <= 2'd0;
+                        src_lost    <= 1'b1;
+                        proven_seen <= 1'b0;
+                        if (clock_stopped || was_proven) begin
+                            state          <= HOLD;
+                            src_hold       <= 1'b1;
+                            src_loss_reset <= 1'b1;
+                            loss_event     <= was_proven;
+                        end else begin
+                            state <= WAIT;
+                        end
                     end
                 end
 
@@ -123,6 +160,7 @@ module src_watchdog #(
                         hold_count <= hold_count + 1'b1;
                     else begin
                         state          <= WAIT;
+                        src_hold       <= 1'b0;
                         src_loss_reset <= 1'b0;
                     end
                 end

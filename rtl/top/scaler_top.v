@@ -147,23 +147,34 @@ module scaler_top #(
     wire [47:0] pix_data;
     wire        frame_end;
     wire [10:0] frame_lines;
+    wire        frame_dropped;
+    wire [1:0]  pix_mode;
     wire [1:0]  mode;
     wire        src_lost;
+    wire        src_hold;
     wire        loss_event;
     wire        mode_change;
+    wire        unsupported;
+    wire        unsupported_event;
     wire [11:0] line_clocks;
+    wire [11:0] line_active;
+    wire [11:0] frame_total;
+    wire [11:0] frame_active;
     wire        input_overflow;
 
     src_input #(
         .MODE1_TOTAL_CLOCKS(MODE1_TOTAL_CLOCKS),
         .MODE1_ACTIVE_CLOCKS(MODE1_ACTIVE_CLOCKS),
         .MODE1_TOTAL_LINES(MODE1_TOTAL_LINES),
+        .MODE1_ACTIVE_LINES(MODE1_HEIGHT),
         .MODE2_TOTAL_CLOCKS(MODE2_TOTAL_CLOCKS),
         .MODE2_ACTIVE_CLOCKS(MODE2_WIDTH),
         .MODE2_TOTAL_LINES(MODE2_TOTAL_LINES),
+        .MODE2_ACTIVE_LINES(MODE2_HEIGHT),
         .MODE3_TOTAL_CLOCKS(MODE3_TOTAL_CLOCKS),
         .MODE3_ACTIVE_CLOCKS(MODE3_ACTIVE_CLOCKS),
         .MODE3_TOTAL_LINES(MODE3_TOTAL_LINES),
+        .MODE3_ACTIVE_LINES(MODE3_HEIGHT),
         .LINE_WINDOW(LINE_WINDOW)
     ) source (
         .src_clk(src_clk),
@@ -180,12 +191,20 @@ module scaler_top #(
         .pix_data(pix_data),
         .frame_end(frame_end),
         .frame_lines(frame_lines),
+        .frame_dropped(frame_dropped),
+        .pix_mode(pix_mode),
         .mode(mode),
         .src_lost(src_lost),
+        .src_hold(src_hold),
         .src_loss_reset(src_loss_reset),
         .loss_event(loss_event),
         .mode_change(mode_change),
+        .unsupported(unsupported),
+        .unsupported_event(unsupported_event),
         .line_clocks(line_clocks),
+        .line_active(line_active),
+        .frame_total(frame_total),
+        .frame_active(frame_active),
         .fifo_overflow(input_overflow)
     );
 
@@ -309,6 +328,7 @@ module scaler_top #(
         .panel_powered(panel_powered),
         .locked(mode != 2'd0 && !src_lost),
         .mode(mode),
+        .unsupported(unsupported),
         .read_valid(read_valid),
         .pll_locked(pll_locked),
         .mem_ready(mem_ready),
@@ -321,7 +341,9 @@ module scaler_top #(
         .frames_dropped(frames_dropped),
         .frames_repeated(frames_repeated),
         .line_clocks(line_clocks),
-        .frame_lines(frame_lines),
+        .line_active(line_active),
+        .frame_total(frame_total),
+        .frame_lines(frame_active),
         .queue_free(queue_free),
         .capture_status(capture_status),
         .capture_counts(capture_counts),
@@ -333,6 +355,7 @@ module scaler_top #(
         .source_lost(loss_event),
         .mode_change(mode_change),
         .frame_discarded(frame_discarded),
+        .unsupported_source(unsupported_event),
         .queue_refused(queue_refused),
         .capture_failed(capture_failed),
         .mem_wr(host_mem_wr),
@@ -363,7 +386,7 @@ module scaler_top #(
         .pix_frame_start(pix_frame_start),
         .pix_line_start(pix_line_start),
         .pix_data(pix_data),
-        .mode(mode),
+        .mode(pix_mode),
         .cls_flat(cls_flat),
         .cls_edge(cls_edge),
         .cls_mid_max(cls_mid_max),
@@ -448,13 +471,17 @@ module scaler_top #(
         .mem_ready(mem_ready),
         .pix_valid(pix_valid),
         .pix_frame_start(pix_frame_start),
+        .frame_mode(pix_mode),
         .frame_end(frame_end),
         .frame_lines(frame_lines),
+        .frame_dropped(frame_dropped),
         .mode(mode),
         .wr_frame_acked(wr_frame_acked),
         .map_done(map_done),
         .output_frame_start(output_frame_start),
         .src_lost(src_lost),
+        .src_hold(src_hold),
+        .unsupported(unsupported),
         .write_buffer(write_buffer),
         .latest(latest_buffer),
         .read_buffer(read_buffer),
