@@ -8,9 +8,10 @@ module watchdog_bench;
     localparam longint SOURCE_PERIOD_FAST = 13468;
     localparam longint SOURCE_PERIOD_SLOW = 18519;
 
-    // two synchronizer stages, one cycle of skew, one of metastability, three samples, output
-    localparam int LOCK_BOUND = 10;
+    // two synchronizer stages, one cycle of skew, one of metastability, four samples, output
+    localparam int LOCK_BOUND = 11;
     localparam int LOSS_BOUND = 6;
+    localparam int CHANGE_BOUND = 6;
     localparam int WAIT_LIMIT = 4 * RELEASE_CYCLES;
 
     // clocks
@@ -37,8 +38,9 @@ module watchdog_bench;
     // source side
     reg [2:0] alive_count = 3'd0;
     reg [1:0] src_mode = 2'd0;
-    reg       src_mismatch = 1'b0;
-    reg       src_overrun = 1'b0;
+    reg       src_proven = 1'b0;
+    reg       src_fault = 1'b0;
+    reg       src_unsupported = 1'b0;
     reg       rst = 1'b1;
 
     always @(posedge src_clk)
@@ -46,9 +48,13 @@ module watchdog_bench;
 
     wire [1:0] mode;
     wire       src_lost;
+    wire       src_hold;
     wire       src_loss_reset;
     wire       loss_event;
     wire       mode_change;
+    wire       clock_stopped;
+    wire       unsupported;
+    wire       unsupported_event;
 
     src_watchdog #(
         .CLOCK_TIMEOUT(32),
@@ -58,13 +64,18 @@ module watchdog_bench;
         .rst(rst),
         .src_alive(alive_count[2]),
         .src_mode(src_mode),
-        .src_mismatch(src_mismatch),
-        .src_overrun(src_overrun),
+        .src_proven(src_proven),
+        .src_fault(src_fault),
+        .src_unsupported(src_unsupported),
         .mode(mode),
         .src_lost(src_lost),
+        .src_hold(src_hold),
         .src_loss_reset(src_loss_reset),
         .loss_event(loss_event),
-        .mode_change(mode_change)
+        .mode_change(mode_change),
+        .clock_stopped(clock_stopped),
+        .unsupported(unsupported),
+        .unsupported_event(unsupported_event)
     );
 
     // shared between stimulus and checker
@@ -76,21 +87,42 @@ module watchdog_bench;
     bit       fault_active = 1'b0;
     bit       loss_pending = 1'b0;
     longint   loss_cycle = 0;
+    bit       quiet_pending = 1'b0;
+    bit       change_pending = 1'b0;
+    longint   change_cycle = 0;
+    reg [1:0] last_proven = 2'd0;
+    int       unsupported_rises = 0;
+    int       unsupported_events = 0;
+    int       proven_locks = 0;
+    int       quiet_ends = 0;
+    bit       stop_toggles = 1'b0;
+    longint   reset_cycle = 0;
     bit       checking = 1'b0;
     int       locks [4] = '{0, 0, 0, 0};
     int       worst_lock = 0;
     int       worst_loss = 0;
 
-    // the two mode bits are routed with their own delays, so one of them can arrive up to
-    // just under one core_clk period after the other
+    // The two mode bits are routed with their own delays. The design takes one of them
+    // arriving up to just under one core_clk period after the other, and the bench gives
+    // them up to two periods, the margin cycle of the four-sample lock, so that a lock
+    // from three samples fails here.
     task automatic drive_code(input [1:0] code);
-        longint skew = $urandom_range(CORE_PERIOD - 1, 0);
+        bit     corner = ($urandom_range(3, 0) == 0);
+        longint skew = corner ? $urandom_range(2 * CORE_PERIOD - 1, 2 * CORE_PERIOD - 1500)
+                              : $urandom_range(2 * CORE_PERIOD - 1, 1);
         int     first = $urandom_range(1, 0);
         longint launch = $urandom_range(2000, 200);
         bit     second_changes = (src_mode[1 - first] != code[1 - first]);
 
+        // the corner: the first bit just before a core_clk edge, the second
+        // close to two periods later
         @(posedge src_clk);
-        #(launch);
+        if (corner) begin
+            @(posedge core_clk);
+            #(CORE_PERIOD - $urandom_range(1400, 100));
+        end else begin
+            #(launch);
+        end
         if (loss_pending)
             loss_cycle = cycle;
         if (src_mode[first] != code[first]) begin
@@ -113,29 +145,48 @@ module watchdog_bench;
             @(posedge core_clk);
     endtask
 
+    // the detector proves a lock at a VS; ERROR bit 4 follows for a new mode
+    task automatic make_proven();
+        @(posedge src_clk);
+        #($urandom_range(2000, 200));
+        src_proven = 1'b1;
+        proven_locks++;
+        if (last_proven != 2'd0 && last_proven != target) begin
+            change_pending = 1'b1;
+            change_cycle = cycle;
+        end
+        last_proven = target;
+    endtask
+
+    // a proven lock ends in a loss, by a fault or by a source reset that
+    // clears the code, and an unproven one ends quietly
     task automatic make_loss(input int kind);
         wait_core(1);
-        if (kind == 0) begin
+        if (!src_proven) begin
+            quiet_pending = 1'b1;
+            quiet_ends++;
+            drive_code(2'd0);
+        end else if (kind == 0) begin
             loss_pending = 1'b1;
             loss_cycle = cycle;
             drive_code(2'd0);
+            src_proven = 1'b0;
         end else begin
             @(posedge src_clk);
             #($urandom_range(2000, 200));
             loss_pending = 1'b1;
             loss_cycle = cycle;
             fault_active = 1'b1;
-            if (kind == 1)
-                src_mismatch = 1'b1;
-            else
-                src_overrun = 1'b1;
+            src_fault = 1'b1;
             repeat ($urandom_range(6, 2)) @(posedge src_clk);
-            src_mismatch = 1'b0;
-            src_overrun = 1'b0;
+            src_fault = 1'b0;
+            src_proven = 1'b0;
             clear_cycle = cycle;
             fault_active = 1'b0;
         end
         wait_until_lost();
+        wait_core(2);
+        quiet_pending = 1'b0;
     endtask
 
     // stimulus
@@ -150,11 +201,16 @@ module watchdog_bench;
         declare("loss declared in bound");
         declare("src_lost rises only with loss_event");
         declare("src_lost matches mode");
-        declare("mode_change only on a new mode");
+        declare("mode_change only on a new proven mode");
+        declare("mode_change in bound");
         declare("lock in bound");
+        declare("no loss reset at a quiet end");
+        declare("src_hold follows src_loss_reset");
+        declare("one unsupported_event per rise");
         wait_core(8);
         rst = 1'b0;
         release_cycle = cycle;
+        reset_cycle = cycle;
         checking = 1'b1;
 
         for (int lock = 0; lock < LOCKS; lock++) begin
@@ -189,6 +245,10 @@ module watchdog_bench;
             for (int i = 0; i < WAIT_LIMIT && mode != target; i++)
                 @(posedge core_clk);
             wait_core($urandom_range(120, 4));
+            if (!src_proven && $urandom_range(2, 0) != 0) begin
+                make_proven();
+                wait_core($urandom_range(60, 8));
+            end
 
             kind = $urandom_range(3, 0);
             if (kind == 3)
@@ -196,13 +256,27 @@ module watchdog_bench;
             make_loss(kind);
         end
 
-        wait_core(8);
+        stop_toggles = 1'b1;
+        wait_core(16);
         checking = 1'b0;
         finish_bench(seed);
     end
 
+    // the unsupported level, independent of the lock
+    initial begin
+        wait (!rst);
+        while (!stop_toggles) begin
+            repeat ($urandom_range(400, 20)) @(posedge src_clk);
+            #($urandom_range(2000, 200));
+            if (stop_toggles)
+                break;
+            src_unsupported = !src_unsupported;
+            if (src_unsupported)
+                unsupported_rises++;
+        end
+    end
+
     // checks on every core_clk cycle
-    reg [1:0] last_locked = 2'd0;
     reg [1:0] mode_before = 2'd0;
     reg       lost_before = 1'b1;
     reg       loss_reset_before = 1'b0;
@@ -233,8 +307,32 @@ module watchdog_bench;
             end else if (loss_pending) begin
                 pass("loss declared in bound");
             end
-            expect_true("src_lost rises only with loss_event", !src_lost || lost_before || loss_event,
+            expect_true("src_lost rises only with loss_event", !src_lost || lost_before || loss_event || quiet_pending,
                         "src_lost set without loss_event");
+            if (quiet_pending && loss_event)
+                fail("loss_event only after a loss", "loss_event at the end of an unproven lock");
+            if (quiet_pending && src_loss_reset && !loss_reset_before)
+                fail("no loss reset at a quiet end", "src_loss_reset at the end of an unproven lock");
+            else if (quiet_pending && src_lost && !lost_before)
+                pass("no loss reset at a quiet end");
+            // src_hold is also high in the first cycle after the watchdog's reset
+            expect_true("src_hold follows src_loss_reset", src_hold == src_loss_reset || cycle - reset_cycle <= 2,
+                        $sformatf("src_hold %0d with src_loss_reset %0d", src_hold, src_loss_reset));
+            if (unsupported_event)
+                unsupported_events++;
+
+            // mode change at the proof of a lock in a new mode
+            if (mode_change) begin
+                expect_true("mode_change only on a new proven mode", change_pending,
+                            $sformatf("mode_change in mode %0d, last proven %0d", mode, last_proven));
+                change_pending = 1'b0;
+            end else if (change_pending && cycle - change_cycle > CHANGE_BOUND) begin
+                fail("mode_change in bound", $sformatf("no mode_change %0d cycles after the proof of mode %0d",
+                                                      cycle - change_cycle, target));
+                change_pending = 1'b0;
+            end else if (change_pending) begin
+                pass("mode_change in bound");
+            end
             expect_true("src_lost matches mode", src_lost == (mode == 2'd0),
                         $sformatf("src_lost %0d with mode %0d", src_lost, mode));
 
@@ -246,19 +344,11 @@ module watchdog_bench;
                 if (release_cycle > ready)
                     ready = release_cycle;
                 locks[mode]++;
-                expect_true("mode_change only on a new mode",
-                            mode_change == (last_locked != 2'd0 && last_locked != mode),
-                            $sformatf("mode_change %0d on a lock in mode %0d after mode %0d",
-                                      mode_change, mode, last_locked));
                 expect_true("lock in bound", cycle - ready <= LOCK_BOUND,
                             $sformatf("lock %0d cycles after the code settled", cycle - ready));
                 if (cycle - ready > worst_lock)
                     worst_lock = int'(cycle - ready);
-                last_locked = mode;
                 lock_missed = 1'b0;
-            end else begin
-                expect_true("mode_change only on a new mode", !mode_change,
-                            $sformatf("mode_change without a lock, mode %0d", mode));
             end
 
             // a settled code with the hold over and no fault must lock
@@ -284,6 +374,11 @@ module watchdog_bench;
         int     total = locks[1] + locks[2] + locks[3];
         string  figures;
 
+        if (unsupported_events == unsupported_rises && unsupported_rises > 0)
+            pass("one unsupported_event per rise");
+        else
+            fail("one unsupported_event per rise", $sformatf("%0d events for %0d rises", unsupported_events,
+                                                            unsupported_rises));
         foreach (hits[name]) begin
             checks += hits[name] + misses[name];
             failures += misses[name];
@@ -294,8 +389,9 @@ module watchdog_bench;
         end
         if (total < LOCKS)
             missed++;
-        figures = $sformatf("%0d checks, %0d locks (mode 1 %0d, mode 2 %0d, mode 3 %0d), worst lock %0d cycles, worst loss %0d cycles, seed %0d",
-                            checks, total, locks[1], locks[2], locks[3], worst_lock, worst_loss, seed);
+        figures = $sformatf("%0d checks, %0d locks (mode 1 %0d, mode 2 %0d, mode 3 %0d, %0d proven, %0d quiet ends), worst lock %0d cycles, worst loss %0d cycles, seed %0d",
+                            checks, total, locks[1], locks[2], locks[3], proven_locks, quiet_ends, worst_lock,
+                            worst_loss, seed);
         if (missed == 0) begin
             $display("PASS watchdog mode lock: %s", figures);
             $display("1 passed, 0 failed");

@@ -30,11 +30,14 @@ module detect_bench #(
     reg frame_start = 1'b0;
     reg active_start = 1'b0;
 
+    wire [1:0]  code;
     wire [1:0]  mode;
-    wire        mismatch;
-    wire        overrun;
-    wire [11:0] line_clocks;
-    wire        line_toggle;
+    wire        proven;
+    wire        fault;
+    wire        frame_drop;
+    wire        unsupported;
+    wire [47:0] measured;
+    wire        measured_toggle;
 
     initial forever #5 clk = ~clk;
 
@@ -42,12 +45,15 @@ module detect_bench #(
         .MODE1_TOTAL_CLOCKS(TOTAL1),
         .MODE1_ACTIVE_CLOCKS(ACTIVE1),
         .MODE1_TOTAL_LINES(LINES1),
+        .MODE1_ACTIVE_LINES(ACTIVE_LINES1),
         .MODE2_TOTAL_CLOCKS(TOTAL2),
         .MODE2_ACTIVE_CLOCKS(ACTIVE2),
         .MODE2_TOTAL_LINES(LINES2),
+        .MODE2_ACTIVE_LINES(ACTIVE_LINES2),
         .MODE3_TOTAL_CLOCKS(TOTAL3),
         .MODE3_ACTIVE_CLOCKS(ACTIVE3),
         .MODE3_TOTAL_LINES(LINES3),
+        .MODE3_ACTIVE_LINES(ACTIVE_LINES3),
         .LINE_WINDOW(WINDOW),
         .LINE_MARGIN(32),
         .FRAME_MARGIN(4)
@@ -58,11 +64,14 @@ module detect_bench #(
         .line_start(line_start),
         .frame_start(frame_start),
         .active_start(active_start),
+        .code(code),
         .mode(mode),
-        .mismatch(mismatch),
-        .overrun(overrun),
-        .line_clocks(line_clocks),
-        .line_toggle(line_toggle)
+        .proven(proven),
+        .fault(fault),
+        .frame_drop(frame_drop),
+        .unsupported(unsupported),
+        .measured(measured),
+        .measured_toggle(measured_toggle)
     );
 
     function automatic int total_of(input int k);
@@ -96,17 +105,32 @@ module detect_bench #(
     // history since the last reset, sampled at clock 4 of every line
     int   line_number;
     int   mode_at [0:4095];
-    int   mismatch_at [0:4095];
-    int   clocks_at [0:4095];
+    int   code_at [0:4095];
+    int   fault_at [0:4095];
+    int   proven_at [0:4095];
+    int   unsupported_at [0:4095];
     int   lines_since_vs;
     int   lines_since_de;
-    bit   overrun_seen;
-    int   overrun_since_hs;
-    int   overrun_line;
-    int   overrun_lines_vs;
-    int   overrun_lines_de;
+    int   drops;
     int   highest_mode;
-    bit   mismatch_ever;
+    int   highest_code;
+    bit   locked_before;
+    bit   fault_seen;
+    int   fault_since_hs;
+    int   fault_line;
+    int   fault_lines_vs;
+    int   fault_lines_de;
+    bit   end_seen;
+    int   end_since_hs;
+    int   end_line;
+    int   end_lines_vs;
+    int   end_lines_de;
+    int   toggles;
+    bit   toggle_before;
+    reg [47:0] measured_before;
+    bit   measured_moved;
+    int   unsupported_rises;
+    bit   unsupported_before;
 
     task automatic check(input bit condition, input string name, input string detail);
         if (condition) begin
@@ -128,13 +152,26 @@ module detect_bench #(
         line_number = -1;
         lines_since_vs = 0;
         lines_since_de = 0;
-        overrun_seen = 1'b0;
-        overrun_since_hs = -1;
-        overrun_line = -1;
-        overrun_lines_vs = -1;
-        overrun_lines_de = -1;
+        drops = 0;
         highest_mode = 0;
-        mismatch_ever = 1'b0;
+        highest_code = 0;
+        locked_before = 1'b0;
+        fault_seen = 1'b0;
+        fault_since_hs = -1;
+        fault_line = -1;
+        fault_lines_vs = -1;
+        fault_lines_de = -1;
+        end_seen = 1'b0;
+        end_since_hs = -1;
+        end_line = -1;
+        end_lines_vs = -1;
+        end_lines_de = -1;
+        toggles = 0;
+        toggle_before = measured_toggle;
+        measured_before = measured;
+        measured_moved = 1'b0;
+        unsupported_rises = 0;
+        unsupported_before = 1'b0;
         repeat (2) @(posedge clk);
         #1;
     endtask
@@ -155,20 +192,41 @@ module detect_bench #(
             #1;
             if (c == 4 && line_number < 4096) begin
                 mode_at[line_number] = mode;
-                mismatch_at[line_number] = mismatch;
-                clocks_at[line_number] = line_clocks;
+                code_at[line_number] = code;
+                fault_at[line_number] = fault;
+                proven_at[line_number] = proven;
+                unsupported_at[line_number] = unsupported;
             end
             if (mode > highest_mode)
                 highest_mode = mode;
-            if (mismatch)
-                mismatch_ever = 1'b1;
-            if (overrun && !overrun_seen) begin
-                overrun_seen = 1'b1;
-                overrun_since_hs = c;
-                overrun_line = line_number;
-                overrun_lines_vs = lines_since_vs;
-                overrun_lines_de = lines_since_de;
+            if (code > highest_code)
+                highest_code = code;
+            if (frame_drop)
+                drops++;
+            if (measured_toggle != toggle_before)
+                toggles++;
+            else if (measured != measured_before)
+                measured_moved = 1'b1;
+            toggle_before = measured_toggle;
+            measured_before = measured;
+            if (unsupported && !unsupported_before)
+                unsupported_rises++;
+            unsupported_before = unsupported;
+            if (fault && !fault_seen) begin
+                fault_seen = 1'b1;
+                fault_since_hs = c;
+                fault_line = line_number;
+                fault_lines_vs = lines_since_vs;
+                fault_lines_de = lines_since_de;
             end
+            if (mode == 0 && locked_before && !end_seen) begin
+                end_seen = 1'b1;
+                end_since_hs = c;
+                end_line = line_number;
+                end_lines_vs = lines_since_vs;
+                end_lines_de = lines_since_de;
+            end
+            locked_before = (mode != 0);
         end
         line_start = 1'b0;
         frame_start = 1'b0;
@@ -181,21 +239,40 @@ module detect_bench #(
         send_line(16, 0, 1'b0);
     endtask
 
-    // window edges and the lines one clock outside
-    task automatic window_case(input int k, input int total, input int active, input int expected);
+    // Whole frames of mode k from just before a VS, so the first frame is
+    // opened under the candidate and completes at the second VS. Ends with
+    // the VS line under way, whose end is not yet measured.
+    task automatic prove(input int k);
+        reset_detector();
+        for (int row = active_lines_of(k); row < lines_of(k); row++)
+            send_line(total_of(k), 0, row == vs_line_of(k));
+        for (int row = 0; row <= vs_line_of(k); row++)
+            send_line(total_of(k), row < active_lines_of(k) ? active_of(k) : 0, row == vs_line_of(k));
+    endtask
+
+    // a blanking line makes the candidate, two exact active lines the lock
+    task automatic window_case(input int k, input int total, input int active, input int expected_code,
+                               input int expected_mode);
         string name;
         name = $sformatf("window mode %0d total %0d active %0d", k, total, active);
         reset_detector();
+        send_line(total, 0, 1'b0);
+        send_line(total, 0, 1'b0);
         repeat (3) send_line(total, active, 1'b0);
         probe_line();
-        check(mode_at[1] == 0, name, $sformatf("mode %0d after one line, expected 0", mode_at[1]));
-        check(mode_at[2] == expected, name, $sformatf("mode %0d after two lines, expected %0d", mode_at[2], expected));
-        check(mode_at[3] == expected, name, $sformatf("mode %0d after three lines, expected %0d", mode_at[3], expected));
-        check(clocks_at[2] == total && clocks_at[3] == total, name,
-              $sformatf("line clocks %0d and %0d, expected %0d", clocks_at[2], clocks_at[3], total));
+        check(code_at[1] == expected_code && mode_at[1] == 0 && code_at[2] == expected_code && mode_at[2] == 0,
+              name, $sformatf("code %0d, %0d, mode %0d, %0d after blanking lines, expected %0d and 0",
+                              code_at[1], code_at[2], mode_at[1], mode_at[2], expected_code));
+        check(mode_at[3] == 0, name, $sformatf("mode %0d after one active line, expected 0", mode_at[3]));
+        check(mode_at[4] == expected_mode && mode_at[5] == expected_mode, name,
+              $sformatf("mode %0d and %0d after two and three active lines, expected %0d",
+                        mode_at[4], mode_at[5], expected_mode));
+        check(!fault_seen && !proven_at[5], name, $sformatf("fault %0d proven %0d", fault_seen, proven_at[5]));
+        check(toggles == 5 && !measured_moved && measured[47:36] == total && measured[35:24] == active, name,
+              $sformatf("%0d toggles, moved %0d, line clocks %0d, active clocks %0d, expected 5, 0, %0d, %0d",
+                        toggles, measured_moved, measured[47:36], measured[35:24], total, active));
     endtask
 
-    // lock needs two matching lines in a row
     task automatic lock_cases(input int k);
         int j;
         int outside;
@@ -203,68 +280,102 @@ module detect_bench #(
         j = k % 3 + 1;
         outside = high_of(k) + 1;
 
-        name = $sformatf("lock mode %0d then %0d", k, j);
+        name = $sformatf("candidate mode %0d replaced by %0d", k, j);
         reset_detector();
-        send_line(total_of(k), active_of(k), 1'b0);
+        probe_line();
+        send_line(total_of(k), 0, 1'b0);
+        send_line(total_of(j), 0, 1'b0);
         send_line(total_of(j), active_of(j), 1'b0);
         send_line(total_of(j), active_of(j), 1'b0);
-        send_line(total_of(j), active_of(j), 1'b0);
-        check(mode_at[2] == 0 && mode_at[3] == j, name,
-              $sformatf("modes %0d then %0d, expected 0 then %0d", mode_at[2], mode_at[3], j));
+        probe_line();
+        check(code_at[2] == k && code_at[3] == j && mode_at[4] == 0 && mode_at[5] == j, name,
+              $sformatf("codes %0d, %0d, modes %0d, %0d, expected %0d, %0d, 0, %0d",
+                        code_at[2], code_at[3], mode_at[4], mode_at[5], k, j, j));
+        check(drops == 1, name, $sformatf("%0d drops, expected 1", drops));
 
-        name = $sformatf("lock mode %0d broken by a line of no mode", k);
+        name = $sformatf("candidate mode %0d dropped by an active line of no mode", k);
         reset_detector();
+        probe_line();
+        send_line(total_of(k), 0, 1'b0);
         send_line(total_of(k), active_of(k), 1'b0);
         send_line(outside, active_of(k), 1'b0);
         send_line(total_of(k), active_of(k), 1'b0);
         send_line(total_of(k), active_of(k), 1'b0);
         probe_line();
-        check(mode_at[2] == 0 && mode_at[3] == 0 && mode_at[4] == k, name,
-              $sformatf("modes %0d, %0d, %0d, expected 0, 0, %0d", mode_at[2], mode_at[3], mode_at[4], k));
+        check(code_at[4] == 0 && highest_mode == 0 && drops == 1, name,
+              $sformatf("code %0d after the line, highest mode %0d, %0d drops, expected 0, 0, 1",
+                        code_at[4], highest_mode, drops));
 
         name = $sformatf("lock mode %0d on both window edges", k);
         reset_detector();
+        probe_line();
+        send_line(low_of(k), 0, 1'b0);
         send_line(low_of(k), active_of(k), 1'b0);
         send_line(high_of(k), active_of(k), 1'b0);
         probe_line();
-        check(mode_at[2] == k, name, $sformatf("mode %0d, expected %0d", mode_at[2], k));
+        check(mode_at[4] == k, name, $sformatf("mode %0d, expected %0d", mode_at[4], k));
 
-        name = $sformatf("lock mode %0d on a blanking line and an active line", k);
+        name = $sformatf("mode %0d, a blanking line between two exact active lines", k);
         reset_detector();
+        probe_line();
         send_line(total_of(k), 0, 1'b0);
         send_line(total_of(k), active_of(k), 1'b0);
+        send_line(total_of(k), 0, 1'b0);
+        send_line(total_of(k), active_of(k), 1'b0);
+        send_line(total_of(k), active_of(k), 1'b0);
         probe_line();
-        check(mode_at[2] == k, name, $sformatf("mode %0d, expected %0d", mode_at[2], k));
+        check(mode_at[5] == 0 && mode_at[6] == k && drops == 0, name,
+              $sformatf("modes %0d, %0d, %0d drops, expected 0, %0d, 0", mode_at[5], mode_at[6], drops, k));
+
+        name = $sformatf("mode %0d, active lines without a blanking line", k);
+        reset_detector();
+        repeat (4) send_line(total_of(k), active_of(k), 1'b0);
+        check(highest_code == 0 && highest_mode == 0, name,
+              $sformatf("code %0d mode %0d, expected 0", highest_code, highest_mode));
     endtask
 
-    // a locked mode meets one line of another mode or of none
-    task automatic mismatch_case(input int k, input string what, input int total, input int active, input bit expected);
+    // a lock meets one line of another mode or of none
+    task automatic leave_case(input int k, input string what, input int total, input int active, input bit leaves);
         string name;
-        name = $sformatf("locked mode %0d meets %s (total %0d, active %0d)", k, what, total, active);
+        name = $sformatf("proven mode %0d meets %s (total %0d, active %0d)", k, what, total, active);
+        prove(k);
+        check(mode_at[line_number] == k && proven_at[line_number] && !fault_seen, name,
+              $sformatf("mode %0d proven %0d fault %0d before the line", mode_at[line_number],
+                        proven_at[line_number], fault_seen));
+        send_line(total, active, 1'b0);
+        probe_line();
+        check(fault_at[line_number] == leaves && mode_at[line_number] == k, name,
+              $sformatf("fault %0d mode %0d after the line, expected %0d and %0d", fault_at[line_number],
+                        mode_at[line_number], leaves, k));
+        check(code_at[line_number] == (leaves ? 0 : k), name,
+              $sformatf("code %0d after the line", code_at[line_number]));
+
+        name = $sformatf("unproven mode %0d meets %s (total %0d, active %0d)", k, what, total, active);
         reset_detector();
-        send_line(total_of(k), active_of(k), 1'b0);
+        probe_line();
+        send_line(total_of(k), 0, 1'b0);
         send_line(total_of(k), active_of(k), 1'b0);
         send_line(total_of(k), active_of(k), 1'b0);
         send_line(total, active, 1'b0);
         probe_line();
-        check(mode_at[3] == k && mismatch_at[3] == 0, name,
-              $sformatf("mode %0d mismatch %0d before the line", mode_at[3], mismatch_at[3]));
-        check(mismatch_at[4] == expected, name,
-              $sformatf("mismatch %0d after the line, expected %0d", mismatch_at[4], expected));
+        check(mode_at[4] == k, name, $sformatf("mode %0d before the line, expected %0d", mode_at[4], k));
+        check(mode_at[5] == (leaves ? 0 : k) && !fault_seen && drops == (leaves ? 1 : 0), name,
+              $sformatf("mode %0d, fault %0d, %0d drops after the line", mode_at[5], fault_seen, drops));
     endtask
 
-    task automatic mismatch_cases(input int k);
+    task automatic leave_cases(input int k);
         int j;
         for (j = 1; j <= 3; j++)
             if (j != k)
-                mismatch_case(k, $sformatf("mode %0d", j), total_of(j), active_of(j), 1'b1);
-        mismatch_case(k, "no mode, one clock long", high_of(k) + 1, active_of(k), 1'b1);
-        mismatch_case(k, "no mode, one clock short", low_of(k) - 1, active_of(k), 1'b1);
-        mismatch_case(k, "no mode, one active clock more", total_of(k), active_of(k) + 1, 1'b1);
-        mismatch_case(k, "no mode, one active clock less", total_of(k), active_of(k) - 1, 1'b1);
-        mismatch_case(k, "its own low edge", low_of(k), active_of(k), 1'b0);
-        mismatch_case(k, "its own high edge", high_of(k), active_of(k), 1'b0);
-        mismatch_case(k, "a blanking line", total_of(k), 0, 1'b0);
+                leave_case(k, $sformatf("mode %0d", j), total_of(j), active_of(j), 1'b1);
+        leave_case(k, "no mode, one clock long", high_of(k) + 1, active_of(k), 1'b1);
+        leave_case(k, "no mode, one clock short", low_of(k) - 1, active_of(k), 1'b1);
+        leave_case(k, "one active clock more", total_of(k), active_of(k) + 1, 1'b1);
+        leave_case(k, "one active clock less", total_of(k), active_of(k) - 1, 1'b1);
+        leave_case(k, "a blanking line of no mode", high_of(k) + 1, 0, 1'b1);
+        leave_case(k, "its own low edge", low_of(k), active_of(k), 1'b0);
+        leave_case(k, "its own high edge", high_of(k), active_of(k), 1'b0);
+        leave_case(k, "a blanking line", total_of(k), 0, 1'b0);
     endtask
 
     // clocks since the last HS against total + 32
@@ -273,31 +384,39 @@ module detect_bench #(
         string name;
         limit = line_limit_of(k);
 
-        name = $sformatf("mode %0d line of %0d clocks", k, limit);
-        reset_detector();
-        repeat (3) send_line(total_of(k), active_of(k), 1'b0);
+        // in CI the limit lies outside the window, so the line's end may leave
+        name = $sformatf("proven mode %0d line of %0d clocks", k, limit);
+        prove(k);
         send_line(limit, 0, 1'b0);
         probe_line();
-        check(mode_at[3] == k, name, $sformatf("mode %0d before the line, expected %0d", mode_at[3], k));
-        check(!overrun_seen, name, $sformatf("overrun in line %0d at clock %0d", overrun_line, overrun_since_hs));
+        check(!(fault_seen && fault_line < line_number), name,
+              $sformatf("fault in line %0d at clock %0d, before the next HS", fault_line, fault_since_hs));
 
-        name = $sformatf("mode %0d line of %0d clocks", k, limit + 1);
-        reset_detector();
-        repeat (3) send_line(total_of(k), active_of(k), 1'b0);
+        name = $sformatf("proven mode %0d line of %0d clocks", k, limit + 1);
+        prove(k);
         send_line(limit + 1, 0, 1'b0);
         probe_line();
-        check(overrun_seen && ((overrun_line == 3 && overrun_since_hs == limit) ||
-                               (overrun_line == 4 && overrun_since_hs <= 3)), name,
-              overrun_seen ? $sformatf("overrun in line %0d at clock %0d, expected within three clocks of the next HS",
-                                       overrun_line, overrun_since_hs) : "no overrun");
+        check(fault_seen && ((fault_line == line_number - 1 && fault_since_hs == limit) ||
+                             (fault_line == line_number && fault_since_hs <= 3)), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the next HS",
+                                     fault_line, fault_since_hs) : "no fault");
 
-        name = $sformatf("mode %0d HS stops", k);
-        reset_detector();
-        repeat (3) send_line(total_of(k), active_of(k), 1'b0);
+        name = $sformatf("proven mode %0d HS stops", k);
+        prove(k);
         send_line(limit + 40, 0, 1'b0);
-        check(overrun_seen && overrun_since_hs >= limit + 1 && overrun_since_hs <= limit + 3, name,
-              $sformatf("overrun %0d clocks after HS, expected %0d to %0d",
-                        overrun_seen ? overrun_since_hs : -1, limit + 1, limit + 3));
+        check(fault_seen && fault_since_hs >= limit + 1 && fault_since_hs <= limit + 3, name,
+              $sformatf("fault %0d clocks after HS, expected %0d to %0d",
+                        fault_seen ? fault_since_hs : -1, limit + 1, limit + 3));
+
+        name = $sformatf("unproven mode %0d HS stops", k);
+        reset_detector();
+        probe_line();
+        send_line(total_of(k), 0, 1'b0);
+        repeat (2) send_line(total_of(k), active_of(k), 1'b0);
+        send_line(limit + 40, 0, 1'b0);
+        check(!fault_seen && end_seen && end_since_hs >= limit + 1 && end_since_hs <= limit + 3 && drops == 1, name,
+              $sformatf("fault %0d, lock ended %0d clocks after HS, %0d drops, expected no fault, %0d to %0d, 1",
+                        fault_seen, end_seen ? end_since_hs : -1, drops, limit + 1, limit + 3));
     endtask
 
     // lines since the last VS, and since the last active start, against total + 4
@@ -313,29 +432,136 @@ module detect_bench #(
             for (int row = 0; row < lines_of(k); row++)
                 send_line(total_of(k), row < active_lines_of(k) ? active_of(k) : 0,
                           row == vs_line_of(k));
-        check(highest_mode == k && !mismatch_ever && !overrun_seen, name,
-              $sformatf("two whole frames gave mode %0d, mismatch %0d, overrun %0d",
-                        highest_mode, mismatch_ever, overrun_seen));
+        check(highest_mode == k && proven && !fault_seen && !end_seen, name,
+              $sformatf("two whole frames gave mode %0d, proven %0d, fault %0d, lock end %0d",
+                        highest_mode, proven, fault_seen, end_seen));
         count = 0;
-        while (!overrun_seen && count < 2 * lines_of(k)) begin
+        while (!fault_seen && count < 2 * lines_of(k)) begin
             send_line(total_of(k), active_of(k), 1'b0);
             count++;
         end
-        check(overrun_seen && overrun_lines_vs == limit + 1 && overrun_since_hs <= 3, name,
-              $sformatf("overrun %0d lines after VS at clock %0d, expected %0d lines",
-                        overrun_seen ? overrun_lines_vs : -1, overrun_since_hs, limit + 1));
+        check(fault_seen && fault_lines_vs == limit + 1 && fault_since_hs <= 3, name,
+              $sformatf("fault %0d lines after VS at clock %0d, expected %0d lines",
+                        fault_seen ? fault_lines_vs : -1, fault_since_hs, limit + 1));
 
-        name = $sformatf("mode %0d DE stops, VS every %0d lines", k, VS_EVERY);
+        name = $sformatf("unproven mode %0d frame longer than the limit", k);
         reset_detector();
+        for (int row = active_lines_of(k); row < lines_of(k); row++)
+            send_line(total_of(k), 0, row == vs_line_of(k));
+        count = 0;
+        while (!end_seen && count < 2 * lines_of(k)) begin
+            send_line(total_of(k), active_of(k), 1'b0);
+            count++;
+        end
+        check(!fault_seen && end_seen && end_lines_vs == limit + 1 && end_since_hs <= 3 && drops == 1, name,
+              $sformatf("fault %0d, lock ended %0d lines after VS at clock %0d, %0d drops, expected %0d lines",
+                        fault_seen, end_seen ? end_lines_vs : -1, end_since_hs, drops, limit + 1));
+
+        name = $sformatf("proven mode %0d DE stops, VS every %0d lines", k, VS_EVERY);
+        prove(k);
         repeat (4) send_line(total_of(k), active_of(k), 1'b0);
         count = 0;
-        while (!overrun_seen && count < 2 * lines_of(k)) begin
+        while (!fault_seen && count < 2 * lines_of(k)) begin
             count++;
             send_line(total_of(k), 0, count % VS_EVERY == 0);
         end
-        check(overrun_seen && overrun_lines_de == limit + 1 && overrun_since_hs <= 3, name,
-              $sformatf("overrun %0d lines after the last active start at clock %0d, expected %0d lines",
-                        overrun_seen ? overrun_lines_de : -1, overrun_since_hs, limit + 1));
+        check(fault_seen && fault_lines_de == limit + 1 && fault_since_hs <= 3, name,
+              $sformatf("fault %0d lines after the last active start at clock %0d, expected %0d lines",
+                        fault_seen ? fault_lines_de : -1, fault_since_hs, limit + 1));
+    endtask
+
+    // frame ends, proof and the unsupported state
+    task automatic frame_cases(input int k);
+        string name;
+
+        name = $sformatf("mode %0d proven at the first completed frame", k);
+        reset_detector();
+        for (int row = active_lines_of(k); row < lines_of(k); row++)
+            send_line(total_of(k), 0, row == vs_line_of(k));
+        check(code_at[line_number] == k && mode_at[line_number] == 0, name,
+              $sformatf("code %0d mode %0d before the first frame", code_at[line_number], mode_at[line_number]));
+        for (int row = 0; row < vs_line_of(k); row++)
+            send_line(total_of(k), row < active_lines_of(k) ? active_of(k) : 0, 1'b0);
+        check(mode_at[line_number] == k && !proven_at[line_number], name,
+              $sformatf("mode %0d proven %0d before the VS", mode_at[line_number], proven_at[line_number]));
+        send_line(total_of(k), 0, 1'b1);
+        check(proven_at[line_number] && drops == 0 && !unsupported_at[line_number], name,
+              $sformatf("proven %0d, %0d drops, unsupported %0d after the VS", proven_at[line_number], drops,
+                        unsupported_at[line_number]));
+        check(measured[23:12] == lines_of(k) && measured[11:0] == active_lines_of(k), name,
+              $sformatf("frame lines %0d, active lines %0d, expected %0d and %0d", measured[23:12],
+                        measured[11:0], lines_of(k), active_lines_of(k)));
+
+        name = $sformatf("unproven mode %0d ended by a frame one line short", k);
+        reset_detector();
+        for (int row = active_lines_of(k); row < lines_of(k); row++)
+            send_line(total_of(k), 0, row == vs_line_of(k));
+        for (int row = 0; row <= vs_line_of(k); row++)
+            send_line(total_of(k), row < active_lines_of(k) - 1 ? active_of(k) : 0, row == vs_line_of(k));
+        probe_line();
+        check(!proven && !fault_seen && end_seen && end_lines_vs == 0 && drops == 1, name,
+              $sformatf("proven %0d, fault %0d, lock end %0d at %0d lines after VS, %0d drops",
+                        proven, fault_seen, end_seen, end_lines_vs, drops));
+
+        name = $sformatf("proven mode %0d keeps its lock through a frame one line short", k);
+        prove(k);
+        for (int row = vs_line_of(k) + 1; row < lines_of(k); row++)
+            send_line(total_of(k), 0, 1'b0);
+        for (int row = 0; row <= vs_line_of(k); row++)
+            send_line(total_of(k), row < active_lines_of(k) - 1 ? active_of(k) : 0, row == vs_line_of(k));
+        probe_line();
+        check(mode_at[line_number] == k && !fault_seen && drops == 0, name,
+              $sformatf("mode %0d, fault %0d, %0d drops", mode_at[line_number], fault_seen, drops));
+
+        name = $sformatf("mode %0d candidate dropped in every frame", k);
+        reset_detector();
+        for (int frame = 0; frame < 4; frame++)
+            for (int row = 0; row < lines_of(k); row++)
+                send_line(total_of(k), row < active_lines_of(k) ? active_of(k) - 2 : 0, row == vs_line_of(k));
+        check(unsupported && unsupported_rises == 1 && highest_mode == 0 && !fault_seen, name,
+              $sformatf("unsupported %0d, %0d rises, mode %0d, fault %0d", unsupported, unsupported_rises,
+                        highest_mode, fault_seen));
+        check(measured[47:36] == total_of(k) && measured[35:24] == active_of(k) - 2 &&
+              measured[23:12] == lines_of(k) && measured[11:0] == active_lines_of(k), name,
+              $sformatf("measured %0d, %0d, %0d, %0d", measured[47:36], measured[35:24], measured[23:12],
+                        measured[11:0]));
+        send_line(total_of(k) + 1, 0, 1'b0);
+        probe_line();
+        check(!unsupported_at[line_number], name, "a new line total left the unsupported state set");
+    endtask
+
+    // unsupported is set at the third VS, cleared by a completed frame
+    task automatic unsupported_cases();
+        string name;
+        int vs_count;
+        name = "unsupported at the third VS, no window";
+        reset_detector();
+        vs_count = 0;
+        for (int frame = 0; frame < 3; frame++)
+            for (int row = 0; row < NORMAL_LINES; row++) begin
+                send_line(NORMAL_TOTAL, row < ACTIVE_LINES3 ? ACTIVE3 : 0, row == NORMAL_VS_LINE);
+                if (row == NORMAL_VS_LINE) begin
+                    vs_count++;
+                    check(unsupported_at[line_number] == (vs_count >= 3), name,
+                          $sformatf("unsupported %0d after VS %0d", unsupported_at[line_number], vs_count));
+                end
+            end
+        check(highest_code == 0 && drops == 0, name, $sformatf("code %0d, %0d drops", highest_code, drops));
+
+        name = "unsupported cleared by a completed frame";
+        for (int row = NORMAL_VS_LINE + 1; row < NORMAL_LINES; row++)
+            send_line(NORMAL_TOTAL, 0, 1'b0);
+        for (int row = ACTIVE_LINES3; row < LINES3; row++)
+            send_line(TOTAL3, 0, row == VS_LINE3);
+        check(!unsupported_at[line_number] && unsupported_rises == 1, name,
+              $sformatf("unsupported %0d, %0d rises after the line total changed", unsupported_at[line_number],
+                        unsupported_rises));
+        for (int row = 0; row <= VS_LINE3; row++)
+            send_line(TOTAL3, row < ACTIVE_LINES3 ? ACTIVE3 : 0, row == VS_LINE3);
+        probe_line();
+        check(proven && unsupported_rises == 1 && !unsupported_at[line_number], name,
+              $sformatf("proven %0d, %0d rises, unsupported %0d", proven, unsupported_rises,
+                        unsupported_at[line_number]));
     endtask
 
     // CVT timings of 1600x900, whole frames
@@ -346,45 +572,48 @@ module detect_bench #(
         for (int frame = 0; frame < 3; frame++)
             for (int row = 0; row < REDUCED_LINES; row++)
                 send_line(REDUCED_TOTAL, row < ACTIVE_LINES3 ? ACTIVE3 : 0, row == REDUCED_VS_LINE);
-        check(mode_at[2] == 3 && mode_at[line_number] == 3, name,
-              $sformatf("mode %0d after two lines and %0d after three frames, expected 3",
-                        mode_at[2], mode_at[line_number]));
-        check(!mismatch_ever && !overrun_seen, name,
-              $sformatf("mismatch %0d, overrun %0d", mismatch_ever, overrun_seen));
+        check(mode_at[line_number] == 3 && proven && !unsupported, name,
+              $sformatf("mode %0d proven %0d unsupported %0d after three frames, expected 3, 1, 0",
+                        mode_at[line_number], proven, unsupported));
+        check(!fault_seen && !end_seen, name, $sformatf("fault %0d, lock end %0d", fault_seen, end_seen));
 
         name = "CVT normal blanking";
         reset_detector();
-        for (int frame = 0; frame < 2; frame++)
+        for (int frame = 0; frame < 3; frame++)
             for (int row = 0; row < NORMAL_LINES; row++)
                 send_line(NORMAL_TOTAL, row < ACTIVE_LINES3 ? ACTIVE3 : 0, row == NORMAL_VS_LINE);
-        check(highest_mode == 0, name, $sformatf("mode %0d seen, expected none", highest_mode));
+        check(highest_mode == 0 && highest_code == 0 && unsupported, name,
+              $sformatf("mode %0d code %0d unsupported %0d, expected 0, 0, 1", highest_mode, highest_code,
+                        unsupported));
     endtask
 
     initial begin
         int k;
         for (k = 1; k <= 3; k++) begin
-            window_case(k, low_of(k), active_of(k), k);
-            window_case(k, high_of(k), active_of(k), k);
-            window_case(k, low_of(k) - 1, active_of(k), 0);
-            window_case(k, high_of(k) + 1, active_of(k), 0);
-            window_case(k, low_of(k), 0, k);
-            window_case(k, high_of(k), 0, k);
-            window_case(k, low_of(k) - 1, 0, 0);
-            window_case(k, high_of(k) + 1, 0, 0);
-            window_case(k, total_of(k), active_of(k), k);
-            window_case(k, total_of(k), active_of(k) + 1, 0);
-            window_case(k, total_of(k), active_of(k) - 1, 0);
+            window_case(k, low_of(k), active_of(k), k, k);
+            window_case(k, high_of(k), active_of(k), k, k);
+            window_case(k, low_of(k) - 1, active_of(k), 0, 0);
+            window_case(k, high_of(k) + 1, active_of(k), 0, 0);
+            window_case(k, low_of(k), 0, k, 0);
+            window_case(k, high_of(k), 0, k, 0);
+            window_case(k, low_of(k) - 1, 0, 0, 0);
+            window_case(k, high_of(k) + 1, 0, 0, 0);
+            window_case(k, total_of(k), active_of(k), k, k);
+            window_case(k, total_of(k), active_of(k) + 1, k, 0);
+            window_case(k, total_of(k), active_of(k) - 1, k, 0);
         end
-        window_case(3, REDUCED_TOTAL, ACTIVE3, 3);
-        window_case(3, REDUCED_TOTAL, 0, 3);
-        window_case(3, NORMAL_TOTAL, ACTIVE3, 0);
-        window_case(3, NORMAL_TOTAL, 0, 0);
+        window_case(3, REDUCED_TOTAL, ACTIVE3, 3, 3);
+        window_case(3, REDUCED_TOTAL, 0, 3, 0);
+        window_case(3, NORMAL_TOTAL, ACTIVE3, 0, 0);
+        window_case(3, NORMAL_TOTAL, 0, 0, 0);
         for (k = 1; k <= 3; k++) begin
             lock_cases(k);
-            mismatch_cases(k);
+            leave_cases(k);
             line_limit_cases(k);
             frame_limit_cases(k);
+            frame_cases(k);
         end
+        unsupported_cases();
         variant_cases();
         $display("%s: %0d checks passed, %0d failed", GEOMETRY, passed, failed);
         done = 1'b1;
