@@ -71,6 +71,43 @@ def rtl_condition_line(text):
         stripped.startswith('assign ') or ' ? ' in stripped
 
 
+# A wire declared with its expression, and each continuation line of such an
+# expression or of a condition, is drawn like an assign. rtl_condition_line
+# alone sees neither, so no row could fall in a net like the watchdog's
+# mode_steady.
+def continues(lines, index):
+    if index == 0:
+        return False
+    previous = lines[index - 1].partition('//')[0].rstrip()
+    return previous.endswith(('&&', '||', '?', ':', '|', '&', '+', '-', '(', ','))
+
+
+def rtl_expression_line(lines, index):
+    stripped = lines[index].strip()
+    if stripped.startswith('//') or not stripped:
+        return False
+    if re.match(r'wire\b[^=;]*\w\s*=[^=]', stripped):
+        return True
+    start = index
+    while continues(lines, start):
+        start -= 1
+    if start == index:
+        return False
+    first = lines[start].strip()
+    return rtl_condition_line(first) or bool(re.match(r'wire\b[^=;]*\w\s*=[^=]', first))
+
+
+def rtl_eligible(lines, index, match=None):
+    if not (rtl_condition_line(lines[index]) or rtl_expression_line(lines, index)):
+        return False
+    if match is None:
+        return True
+    start = index
+    while continues(lines, start):
+        start -= 1
+    return any(re.search(match, line) for line in lines[start:index + 1])
+
+
 def rtl_mutation(text, operator):
     body, _, comment = text.partition('//')
     if operator == 'negate-condition':
@@ -172,7 +209,10 @@ def draw(args):
         attempts += 1
         path = rng.choice(candidates)
         lines = open(os.path.join(ROOT, path)).read().split('\n')
-        if args.kind == 'rtl':
+        if args.kind == 'rtl' and (args.match or args.expressions):
+            eligible = [index for index in range(len(lines)) if rtl_eligible(lines, index, args.match)]
+            operator = rng.choice(RTL_OPERATORS)
+        elif args.kind == 'rtl':
             eligible = [index for index, line in enumerate(lines) if rtl_condition_line(line)]
             operator = rng.choice(RTL_OPERATORS)
         else:
@@ -255,6 +295,7 @@ def check_first_cases():
 # case; like the first cases, they only come earlier, and the full list follows.
 FIRST_UNITS = [
     ('rtl/source/mode_detect.v', ['bash', 'tb/unit/source/run.sh']),
+    ('rtl/source/src_watchdog.v', ['bash', 'tb/unit/cdc/run.sh']),
     ('rtl/core/lane_groups.v', ['bash', 'tb/unit/lanes/run.sh']),
     ('rtl/lanes/', ['bash', 'tb/unit/lanes/run.sh']),
 ]
@@ -329,6 +370,10 @@ def main():
     draw_parser.add_argument('--seed', type=int, required=True)
     draw_parser.add_argument('--kind', choices=['rtl', 'constraints'], required=True)
     draw_parser.add_argument('--files', nargs='*', help='draw only in these RTL files')
+    draw_parser.add_argument('--expressions', action='store_true',
+                             help='also draw in wire declarations and continuation lines')
+    draw_parser.add_argument('--match', help='draw only in statements with a line matching this regex '
+                                             '(implies --expressions)')
     run_parser = sub.add_parser('run')
     run_parser.add_argument('--jobs', type=int, default=6)
     run_parser.add_argument('--only', nargs='*')
