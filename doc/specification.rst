@@ -590,7 +590,7 @@ its total clocks and its active clocks (clocks with DE high). The total of a
 line lies in the window of mode ``k`` when it is within ``LINE_WINDOW``
 clocks of the mode's total, both ends included. The windows of the three
 modes are disjoint, so a total lies in at most one window, and
-``scaler_top`` stops elaboration (yosys, Verilator and Icarus alike) for
+``mode_detect`` stops elaboration (yosys, Verilator and Icarus alike) for
 parameters whose windows overlap. A line with no active clocks is a blanking
 line. A line matches mode ``k`` exactly when its total lies in the window of
 ``k`` and its active clocks equal the mode's.
