@@ -381,7 +381,8 @@ without a bound.
      - ``sync_bits`` x 10 each
      - 13.3 ns
    * - ``core_clk`` to ``pnl_clk``
-     - committed panel timing, 96 bits (``panel_timing.commit.capture``)
+     - committed panel timing with PATTERN and the fill color, 123 bits
+       (``panel_timing.commit.capture``)
      - bus held stable by the sender from before its request rises until
        the acknowledge falls, sampled once per request
      - ``commit_receiver``, one sampling register per bit

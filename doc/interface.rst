@@ -258,6 +258,97 @@ therefore writes the board's values again after a host reset and runs the
 link start with the panel off. The residual skew after the trim is derived in
 Timing budgets, section LVDS output skew.
 
+Panel test patterns
+~~~~~~~~~~~~~~~~~~~
+
+PATTERN selects a test pattern that replaces every panel pixel after the
+output FIFOs. Selects 0 and 7 show the image. The selection and the fill
+color (PATTERN_FILL_RG and PATTERN_FILL_B) are host copies in the panel
+timing set, so they are committed by COMMIT bit 0 with H_* and V_* and taken
+at the same panel frame wrap. A panel frame therefore shows one selection
+and one fill color from its first pixel to its last, and a write to these
+registers alone changes nothing until the commit.
+
+A pattern is defined from the link mapping (Scaler microarchitecture,
+section Panel link mapping). Link ``l`` carries panel pixel ``x = 4k + l``,
+where ``k`` is the link clock of the active line (``0 <= k < H_ACTIVE``), and
+``y`` is the line (``0 <= y < V_ACTIVE``). ``W = 4 H_ACTIVE`` and
+``H = V_ACTIVE`` are those of the committed set that the frame uses. Colors
+are (R, G, B) with 8 bits each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Select
+     - Pattern
+     - Pixel (x, y)
+   * - 1
+     - fill
+     - (R, G, B) of PATTERN_FILL_RG and PATTERN_FILL_B
+   * - 2
+     - color bars
+     - bar ``b = floor(8k / H_ACTIVE)``, colors for ``b`` = 0 to 7: white
+       (255, 255, 255), yellow (255, 255, 0), cyan (0, 255, 255), green
+       (0, 255, 0), magenta (255, 0, 255), red (255, 0, 0), blue (0, 0, 255),
+       black (0, 0, 0)
+   * - 3
+     - ramp
+     - band ``floor(4y / V_ACTIVE)`` and ``v = x mod 256``: band 0 (v, 0, 0),
+       band 1 (0, v, 0), band 2 (0, 0, v), band 3 (v, v, v)
+   * - 4
+     - trim
+     - no pixel. In every active link clock each data pair of every link
+       sends 1010101 in its slot order on even ``k`` and 0101010 on odd
+       ``k``, the DE, HS, VS and spare slots included
+   * - 5
+     - link identification
+     - lit where ``(x - y) mod 32 = 0``, with ``x - y`` taken modulo 32 as a
+       number from 0 to 31, in the color of link ``x mod 4``: link 0 red
+       (255, 0, 0), 1 green (0, 255, 0), 2 blue (0, 0, 255), 3 white
+       (255, 255, 255). Black elsewhere
+   * - 6
+     - border and grid
+     - white where ``x = 0``, ``x = W - 1``, ``y = 0`` or ``y = H - 1``, else
+       (128, 128, 128) where ``x mod 64 = 0`` or ``y mod 64 = 0``, else black
+
+The ramp takes every code of each channel once in every 256 pixels of a
+line. In the identification pattern each link draws its own diagonals, four
+pixels apart in a line and shifted by one pixel per line, so a missing link
+removes one color from every diagonal and two swapped links move their
+pixels of it one place off the line.
+
+The trim pattern sets the whole 7-bit word of each data pair. In the slot
+order ``D1 D0 D6 D5 D4 D3 D2`` the words are ``D[6:0] = 1010110`` on even
+``k`` and ``0101001`` on odd ``k``, the same for the four data pairs and the
+four links. The clock pairs keep 1100011, and the blanking link clocks send
+their usual words (DE low, HS and VS as timed, pixel bits 0). Every data
+pair thus changes in every slot of the active line, which makes the data
+eye at the panel receiver pins measurable for the LVDS skew trim. The DE
+slot alternates as well, so what a panel displays under this pattern
+depends on how it treats DE.
+
+The output FIFOs are read exactly as they are without a pattern, so the
+core keeps writing its output frames and switching a pattern on or off
+neither underflows nor resynchronizes it. The OSD, the color tables and
+CONTROL bits output_enable, force_black, osd_enable and color_bypass do not
+act on a pattern. While the power sequencer holds the data off, the data
+pairs stay low under a pattern too. An empty output FIFO in an active cycle
+whose pixel a pattern replaces does not set ERROR bit 0. The frame
+alignment of the FIFOs is lost as it is without a pattern, and the image
+returns at the next output frame start that heads the FIFOs.
+
+A pattern needs no source and no SDRAM training. It is shown in every panel
+frame with the ``core_clk`` and ``mem_clk`` domains held in reset, when the
+output FIFOs stay empty. After a ``pnl_clk`` reset or a PLL_UL relock the
+first panel frame still waits up to 32 lines in its last blanking line, as
+given in Panel timing, and every later frame follows the committed timing.
+The host port runs on ``core_clk`` of PLL_UR, so PLL_UR must be locked for
+the host to write the registers, and a ``core_clk`` soft reset does not
+reset them. A ``pnl_clk`` reset keeps the pattern, because the panel timing
+asks for the committed set again. A host reset commits PATTERN 0, and the
+image returns at the frame wrap that applies the default set.
+
 SDRAM commands
 ~~~~~~~~~~~~~~
 
@@ -429,7 +520,7 @@ return and take their data in the low bits.
      - COMMIT
      - RW
      - 7, then 0
-     - bit 0 timing_commit, bit 1 power_commit, bit 2 link_restart. Writing 1 commits the host copy of the panel timing (bit 0) or of PWR_T1 to PWR_T4 (bit 1). The bit reads 1 until the set has been applied. Writing 1 to bit 2 commits LVDS_DATA_TAPS and LVDS_CLOCK_TAPS and runs the link start sequence, which loads them into the output delay cells. Bit 2 reads 1 until that sequence has run, and is refused while the panel is powered (see LVDS skew trim). Writing 0 has no effect
+     - bit 0 timing_commit, bit 1 power_commit, bit 2 link_restart. Writing 1 commits the host copy of the panel timing with PATTERN, PATTERN_FILL_RG and PATTERN_FILL_B (bit 0) or of PWR_T1 to PWR_T4 (bit 1). The bit reads 1 until the set has been applied. Writing 1 to bit 2 commits LVDS_DATA_TAPS and LVDS_CLOCK_TAPS and runs the link start sequence, which loads them into the output delay cells. Bit 2 reads 1 until that sequence has run, and is refused while the panel is powered (see LVDS skew trim). Writing 0 has no effect
    * - 0x0010 to 0x0017
      - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
      - RW
@@ -445,6 +536,21 @@ return and take their data in the low bits.
      - RW
      - 0
      - host copy of the output delay of the 4 link clock pairs in taps, bits 6:0, as LVDS_DATA_TAPS
+   * - 0x001A
+     - PATTERN
+     - RW
+     - 0
+     - bits 2:0 test pattern: 0 none, 1 fill, 2 color bars, 3 ramp, 4 trim, 5 link identification, 6 border and grid, 7 none. Bits 15:3 read 0. Host copy in the panel timing set, applied by COMMIT bit 0 at a panel frame wrap (see Panel test patterns)
+   * - 0x001B
+     - PATTERN_FILL_RG
+     - RW
+     - 0
+     - fill color, R in bits 15:8 and G in bits 7:0. Host copy in the panel timing set
+   * - 0x001C
+     - PATTERN_FILL_B
+     - RW
+     - 0
+     - fill color B in bits 7:0, bits 15:8 read 0. Host copy in the panel timing set
    * - 0x0020
      - RULE_THRESHOLD
      - RW
@@ -573,6 +679,10 @@ setting never changes inside the item it governs.
        acknowledge handshake while the committed set is held stable
      - at the first panel frame wrap after the set has crossed. COMMIT bit 0
        clears once it has been applied
+   * - PATTERN, PATTERN_FILL_RG and PATTERN_FILL_B, by COMMIT bit 0
+     - ``panel_out`` (``pnl_clk``) in the panel timing set, with H_* and V_*
+     - at the panel frame wrap that applies the set, so from the first pixel
+       of the next panel frame
    * - PWR_T*, by COMMIT bit 1
      - the power sequencer (``osc_sys``), by its own handshake
      - each delay that starts after the set has crossed. COMMIT bit 1 clears
@@ -622,8 +732,9 @@ system PLL and a ``core_clk`` soft reset. Writes that were accepted and still
 queued when such a reset came are then lost, and the bit is the only record
 of it. It reads 1 after power-up and is cleared only by the host.
 
-The panel timing registers and PWR_T1 to PWR_T4 are host copies. A write to
-them changes nothing on the panel until the matching COMMIT bit is written.
+The panel timing registers, the three pattern registers and PWR_T1 to PWR_T4
+are host copies. A write to them changes nothing on the panel until the
+matching COMMIT bit is written.
 The committed set then crosses as a whole, so no panel frame uses a mixed
 set. While a commit is pending, writes to its copy and a second commit are
 refused and set ERROR bit 6. A host reset loads the defaults into the copies
@@ -654,7 +765,8 @@ Events and counters
    * - ERROR bit
      - Set by
    * - 0 output underflow
-     - an active panel cycle that found an output FIFO empty
+     - an active panel cycle that found an output FIFO empty, except under a
+       test pattern (PATTERN 1 to 6), which replaces the pixel of that cycle
    * - 1 input FIFO overflow
      - a source pair that found the input FIFO full
    * - 2 write FIFO overflow
@@ -704,9 +816,30 @@ them.
    * - host writes to several panel timing registers, then COMMIT bit 0
      - the whole set takes effect at one panel frame wrap. No frame uses a
        mixed set
-   * - host write to H_*, V_* or PWR_T*, or a COMMIT bit, while that commit
-       is pending
+   * - host write to H_*, V_*, PATTERN* or PWR_T*, or a COMMIT bit, while
+       that commit is pending
      - refused, ERROR bit 6. The pending set is applied unchanged
+   * - host writes to PATTERN, PATTERN_FILL_RG or PATTERN_FILL_B and to
+       panel timing registers, then COMMIT bit 0
+     - one set: the pattern, its fill color and the timing take effect at one
+       panel frame wrap. A pattern cannot be committed apart from the
+       timing, so a commit made for either carries the host copies of both
+   * - COMMIT bit 0 with a new pattern while a link start sequence runs
+       (COMMIT bit 2 pending) or PLL_UL is unlocked
+     - the commit stays pending while ``pnl_clk`` is in reset. The data pairs
+       send blank words meanwhile. The new pattern is applied at the first
+       frame wrap after the restart, which follows the wait of up to 32 lines
+       of Panel timing, and COMMIT bit 0 clears then. Without a new commit
+       the pattern committed before the restart is shown again from the
+       first panel frame after it
+   * - PATTERN changed (on, off or to another pattern) while a source runs
+       and frames are shown
+     - the change takes effect at a panel frame wrap, so no frame mixes two
+       selections. The output FIFOs are read as before, so the buffer rule,
+       the frame counters and the core go on unchanged, and nothing
+       underflows or resynchronizes. A pattern switched off shows, from the
+       next frame, the output frame that the core chose by rule 3 at that
+       frame start
    * - ``pnl_clk`` reset while a timing commit is pending, or at any time
      - ``panel_out`` asks for the committed set again after leaving reset and
        starts from it. A pending commit is applied at the first frame wrap

@@ -792,8 +792,114 @@ panel_out
 ~~~~~~~~~
 
 Four output FIFOs (``core_clk`` to ``pnl_clk``, 512 entries of
-``{sof, pixel[23:0]}``), the panel timing generator, the 20 ODDR71B
-serializers and the panel power sequencer.
+``{sof, pixel[23:0]}``), the panel timing generator (``panel_timing``), the
+test pattern generator (``panel_pattern``), the 20 ODDR71B serializers and
+the panel power sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1
+     - write side of the output FIFOs
+   * - ``out_valid``, ``out_ready``, ``out_pixels``, ``out_sof``
+     - in, out, in, in
+     - 1, 1, 96, 1
+     - four pixels per transfer, pixel ``4j + l`` of a line in bits
+       ``24l + 23 : 24l``, ``out_sof`` with the first four of an output frame
+   * - ``output_restart``
+     - out
+     - 1
+     - ``core_clk`` pulse at the end of a ``pnl_clk`` reset, the core starts
+       a new output frame
+   * - ``timing_set``
+     - in
+     - 123
+     - committed panel timing set: bits 122:120 PATTERN, 119:96 the fill
+       color ``{R, G, B}``, 95:0 H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END,
+       V_TOTAL, V_ACTIVE, V_SYNC_START and V_SYNC_END, 12 bits each, H_TOTAL
+       highest
+   * - ``timing_request``, ``timing_acknowledge``, ``timing_wanted``
+     - in, out, out
+     - 1
+     - handshake of the timing set (``commit_receiver``)
+   * - ``power_set``, ``power_request``, ``power_acknowledge``,
+       ``power_wanted``
+     - in, in, out, out
+     - 64, 1, 1, 1
+     - PWR_T1 to PWR_T4 and their handshake
+   * - ``output_enable``, ``panel_power``
+     - in
+     - 1
+     - CONTROL bits 0 and 4 (``core_clk`` levels)
+   * - ``underflow``
+     - out
+     - 1
+     - ``core_clk`` pulse, ERROR bit 0
+   * - ``panel_on``, ``panel_powered``
+     - out
+     - 1
+     - backlight and VDD enables synchronized to ``core_clk``
+   * - ``pnl_clk``, ``pnl_rst``
+     - in
+     - 1
+     - panel clock and its reset
+   * - ``link_eclk``, ``link_rst``
+     - in
+     - 1
+     - serializer edge clock and reset
+   * - ``delay_load_n``, ``data_delay_move``, ``clock_delay_move``
+     - in
+     - 1
+     - output delay cell controls from the link start sequencer
+   * - ``osc_sys``, ``osc_rst``, ``system_locked``, ``link_ready``
+     - in
+     - 1
+     - power sequencer clock, reset and start conditions
+   * - ``lvds_data``, ``lvds_clk``
+     - out
+     - 16, 4
+     - LVDS pairs (Panel link mapping)
+   * - ``panel_vdd_en``, ``panel_bl_en``
+     - out
+     - 1
+     - panel enables
+
+``panel_timing`` applies the whole set at a frame wrap and gives the
+generator the set in use with its column and line counters. ``panel_pattern``
+works from the counters one cycle ahead of the timing outputs and registers
+its result in the same cycle as DE, HS and VS, so a frame wrap changes the
+selection exactly between the last pixel of one frame and the first of the
+next. It registers, per cycle:
+
+* ``pattern_replace``, the selection is 1 to 6;
+* ``pattern_trim``, the selection is 4, and ``pattern_odd``, bit 0 of the
+  link clock ``k``;
+* ``pattern_pixels``, the four pixels of the link clock (link ``l`` in bits
+  ``24l + 23 : 24l``) by the rules of the Scaler interface, section Panel
+  test patterns.
+
+The bar is the number of the products ``j H_ACTIVE`` (``j`` = 1 to 7) that
+``8k`` reaches, and the band that of the products ``j V_ACTIVE`` (``j`` = 1
+to 3) that ``4y`` reaches, so both are exact for every committed size with
+no divider. The products are formed from the set in use (shifts and three
+adders). The identification test ``(x - y) mod 32 = 0`` is
+``{k[2:0], l} = y[4:0]``, and the ramp value of link ``l`` is
+``{k[5:0], l}``.
+
+The link word stage chooses, for each link, the pattern pixel in an active
+cycle under a pattern, otherwise the FIFO head as before (black when nothing
+is shown or CONTROL.output_enable is 0). Under the trim pattern an active
+cycle sets all 16 data words to ``1010110`` (even ``k``) or ``0101001``
+(odd ``k``), so that the serializers send 1010101 and 0101010. The FIFO
+read, the frame alignment and the resynchronization do not look at the
+pattern. The underflow pulse is masked by ``pattern_replace`` of the same
+cycle. The link words stay registered directly before the ODDR71B inputs.
 
 host_port
 ~~~~~~~~~

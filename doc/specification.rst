@@ -73,7 +73,8 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
      - four panel pixels per cycle with an output frame start marker
    * - ``panel_out``
      - ``core_clk``, ``pnl_clk``, ``link_eclk``, ``osc_sys``
-     - four output FIFOs, panel timing, twenty ODDR71B, panel power sequence
+     - four output FIFOs, panel timing, test pattern generator, twenty
+       ODDR71B, panel power sequence
      - four 7:1 LVDS links
    * - ``host_port``
      - ``core_clk``
@@ -926,6 +927,23 @@ No port accepts a transfer while the logic behind it is in reset or flushed.
 Each reset is tested alone, in mid-traffic, with an access at each port in the
 first cycle after the reset ends.
 
+Panel test patterns
+-------------------
+
+A pattern generator in ``panel_out`` replaces the panel pixels after the
+output FIFOs, on ``pnl_clk``, when PATTERN selects a pattern (Scaler
+interface, section Panel test patterns). The FIFOs are read exactly as they
+are without a pattern, so the core, the buffer rule and the frame alignment
+go on unchanged under it, and only the underflow flag is masked for the
+pixels that a pattern replaces. The selection and the fill color travel in
+the committed panel timing set, which grows from 96 to 123 bits, and take
+effect at the frame wrap that applies the set. A pattern needs no source and
+no SDRAM training, and it runs with the ``core_clk`` and ``mem_clk`` domains
+held in reset, because it uses only the panel timing, ``pnl_clk`` and the
+link. The host port, through which the pattern is set, runs on ``core_clk``
+and needs PLL_UR locked. The OSD and the color tables are not applied to a
+pattern.
+
 Latency
 -------
 
@@ -1194,7 +1212,8 @@ holds it stable, that a commit is completed only after the set in the host
 copy has been applied and only by a frame wrap, that a
 settled handshake leaves the committed set applied, and, as liveness, that
 every commit is delivered and that the panel returns to the committed set
-after its reset. It leaves out the timing generator, whose use of the set at
+after its reset. The pattern fields travel in the same set and are part of
+its value. It leaves out the timing generator, whose use of the set at
 the frame wrap is covered by the cases ``panel_timing_commit`` and
 ``panel_reset_commit``, and the power timing commit, which uses the same two
 modules.
