@@ -324,9 +324,11 @@ order ``D1 D0 D6 D5 D4 D3 D2`` the words are ``D[6:0] = 1010110`` on even
 four links. The clock pairs keep 1100011, and the blanking link clocks send
 their usual words (DE low, HS and VS as timed, pixel bits 0). Every data
 pair thus changes in every slot of the active line, which makes the data
-eye at the panel receiver pins measurable for the LVDS skew trim. The DE
-slot alternates as well, so what a panel displays under this pattern
-depends on how it treats DE.
+eye at the panel receiver pins measurable for the LVDS skew trim. The DE,
+HS and VS slots alternate as well, so a panel receiver sees DE and the
+syncs change at every link clock of the active area, and what a panel
+displays under this pattern is not defined. The pattern is meant for
+measurement at the receiver pins.
 
 The output FIFOs are read exactly as they are without a pattern, so the
 core keeps writing its output frames and switching a pattern on or off

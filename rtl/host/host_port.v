@@ -47,7 +47,7 @@ module host_port #(
     output wire         osd_bg_enable,
     output wire         capture_fixed,
 
-    output wire [127:0] timing_set,
+    output wire [154:0] timing_set,
     output wire         timing_request,
     input  wire         timing_acknowledge,
     input  wire         timing_wanted,

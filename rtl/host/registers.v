@@ -49,7 +49,7 @@ module registers #(
     output reg          osd_bg_enable = 1'b0,
     output reg          capture_fixed = 1'b0,
 
-    output wire [127:0] timing_set,
+    output wire [154:0] timing_set,
     output wire         timing_request,
     input  wire         timing_acknowledge,
     input  wire         timing_wanted,
@@ -123,7 +123,12 @@ module registers #(
     reg [6:0]  lvds_clock_taps = LVDS_CLOCK_TAPS;
     reg        link_restart = 1'b0;
 
-    localparam [127:0] TIMING_DEFAULT = {H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END,
+    // test pattern, part of the panel timing set
+    reg [2:0]  pattern_select = 3'd0;
+    reg [15:0] pattern_fill_rg = 16'd0;
+    reg [7:0]  pattern_fill_b = 8'd0;
+
+    localparam [154:0] TIMING_DEFAULT = {27'd0, H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END,
                                          V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END};
     localparam [63:0]  POWER_DEFAULT = {PWR_T1, PWR_T2, PWR_T3, PWR_T4};
 
@@ -131,7 +136,7 @@ module registers #(
     wire in_memory = (bus_addr[14:11] == 4'b0010) ||
                      (bus_addr[14:12] == 3'b010) ||
                      (bus_addr[14:10] == 5'b01100 && bus_addr[9:8] != 2'b11);
-    wire in_timing = bus_addr[14:3] == 12'h002;
+    wire in_timing = bus_addr[14:3] == 12'h002 || (bus_addr >= 15'h001A && bus_addr <= 15'h001C);
     wire in_power = bus_addr[14:2] == 13'h0010;
     wire in_trim = bus_addr == 15'h0018 || bus_addr == 15'h0019;
     wire in_taps = bus_addr[14:4] == 11'h006 && bus_addr[3:0] < 4'd12;
@@ -173,12 +178,12 @@ module registers #(
                          input_overflow, output_underflow};
 
     commit_sender #(
-        .WIDTH(128),
+        .WIDTH(155),
         .INIT(TIMING_DEFAULT)
     ) timing_commit_sender (
         .clk(clk),
         .rst(rst),
-        .copy({h_total, h_active, h_sync_start, h_sync_end, v_total, v_active, v_sync_start, v_sync_end}),
+        .copy({pattern_select, pattern_fill_rg, pattern_fill_b, h_total, h_active, h_sync_start, h_sync_end, v_total, v_active, v_sync_start, v_sync_end}),
         .commit(timing_commit),
         .pending(timing_pending),
         .committed(timing_set),
@@ -259,6 +264,9 @@ module registers #(
             lvds_data_taps <= LVDS_DATA_TAPS;
             lvds_clock_taps <= LVDS_CLOCK_TAPS;
             link_restart   <= 1'b0;
+            pattern_select <= 3'd0;
+            pattern_fill_rg <= 16'd0;
+            pattern_fill_b <= 8'd0;
             capture_fixed  <= 1'b0;
             irq_n          <= 1'b1;
         end else begin
@@ -296,6 +304,9 @@ module registers #(
                     15'h0017: v_sync_end     <= bus_wdata;
                     15'h0018: lvds_data_taps <= bus_wdata[6:0];
                     15'h0019: lvds_clock_taps <= bus_wdata[6:0];
+                    15'h001A: pattern_select <= bus_wdata[2:0];
+                    15'h001B: pattern_fill_rg <= bus_wdata;
+                    15'h001C: pattern_fill_b <= bus_wdata[7:0];
                     15'h0020: rule_threshold <= bus_wdata[9:0];
                     15'h0021: cls_flat       <= bus_wdata[7:0];
                     15'h0022: cls_edge       <= bus_wdata[9:0];
@@ -328,13 +339,13 @@ module registers #(
     integer i;
 
     // read stage 1, one-hot entry selects
-    localparam [31:0] ROW_LENGTHS = {4'd12, 4'd12, 4'd6, 4'd4, 4'd8, 4'd6, 4'd10, 4'd13};
+    localparam [31:0] ROW_LENGTHS = {4'd12, 4'd12, 4'd6, 4'd4, 4'd8, 4'd6, 4'd13, 4'd13};
 
     reg        decode_valid = 1'b0;
     reg        decode_refused = 1'b0;
     reg        decode_mapped = 1'b0;
     reg [12:0] select_system = 13'd0;
-    reg [9:0]  select_panel = 10'd0;
+    reg [12:0] select_panel = 13'd0;
     reg [5:0]  select_core = 6'd0;
     reg [7:0]  select_osd = 8'd0;
     reg [3:0]  select_power = 4'd0;
@@ -346,7 +357,7 @@ module registers #(
         decode_mapped <= bus_addr[14:7] == 8'd0 && bus_addr[3:0] < ROW_LENGTHS[4 * bus_addr[6:4] +: 4];
         for (i = 0; i < 13; i = i + 1)
             select_system[i] <= bus_addr == 15'h0000 + i[14:0];
-        for (i = 0; i < 10; i = i + 1)
+        for (i = 0; i < 13; i = i + 1)
             select_panel[i] <= bus_addr == 15'h0010 + i[14:0];
         for (i = 0; i < 6; i = i + 1)
             select_core[i] <= bus_addr == 15'h0020 + i[14:0];
@@ -391,6 +402,7 @@ module registers #(
     reg [15:0] status_word = 16'd0;
     reg [15:0] timing_word = 16'd0;
     reg [15:0] power_word = 16'd0;
+    reg [15:0] pattern_word = 16'd0;
     reg [15:0] core_word = 16'd0;
     reg [15:0] osd_word = 16'd0;
     reg [15:0] capture_word = 16'd0;
@@ -430,6 +442,8 @@ module registers #(
                             pwr_t4, pwr_t3, pwr_t2, pwr_t1,
                             {9'd0, lvds_clock_taps},
                             {9'd0, lvds_data_taps}});
+        pattern_word <= pick({13'd0, select_panel[12:10]},
+                             {208'd0, {8'd0, pattern_fill_b}, pattern_fill_rg, {13'd0, pattern_select}});
         core_word <= pick({10'd0, select_core},
                           {160'd0,
                            {9'd0, cls_texture_max},
@@ -453,8 +467,8 @@ module registers #(
     end
 
     // read stage 3, the group choice is an OR because one select at most is set
-    wire [15:0] register_value = system_word | status_word | timing_word | power_word | core_word |
-                                 osd_word | capture_word | taps_word | windows_word;
+    wire [15:0] register_value = system_word | status_word | timing_word | power_word | pattern_word |
+                                 core_word | osd_word | capture_word | taps_word | windows_word;
 
     // A memory read finds the core in reset either when it arrives or while
     // the core works on it. The read then returns 0 and is marked refused.

@@ -22,7 +22,7 @@ module panel_out #(
     input  wire        out_sof,
     output wire        output_restart,
 
-    input  wire [95:0] timing_set,
+    input  wire [122:0] timing_set,
     input  wire        timing_request,
     output wire        timing_acknowledge,
     output wire        timing_wanted,
@@ -171,6 +171,12 @@ module panel_out #(
     wire hsync;
     wire vsync;
     wire frame_start;
+    wire [2:0]  pattern_select;
+    wire [23:0] pattern_fill;
+    wire [11:0] line_active;
+    wire [11:0] frame_active;
+    wire [11:0] column;
+    wire [11:0] line;
 
     panel_timing #(
         .H_TOTAL(H_TOTAL),
@@ -192,7 +198,33 @@ module panel_out #(
         .active(active),
         .hsync(hsync),
         .vsync(vsync),
-        .frame_start(frame_start)
+        .frame_start(frame_start),
+        .pattern_select(pattern_select),
+        .pattern_fill(pattern_fill),
+        .line_active(line_active),
+        .frame_active(frame_active),
+        .column(column),
+        .line(line)
+    );
+
+    // test patterns, registered in step with DE, HS and VS
+    wire pattern_replace;
+    wire pattern_trim;
+    wire pattern_odd;
+    wire [95:0] pattern_pixels;
+
+    panel_pattern pattern (
+        .clk(pnl_clk),
+        .select(pattern_select),
+        .fill(pattern_fill),
+        .line_active(line_active),
+        .frame_active(frame_active),
+        .column(column),
+        .line(line),
+        .pattern_replace(pattern_replace),
+        .pattern_trim(pattern_trim),
+        .pattern_odd(pattern_odd),
+        .pattern_pixels(pattern_pixels)
     );
 
     // fifo read and frame alignment
@@ -232,9 +264,10 @@ module panel_out #(
             aligned <= 1'b0;
     end
 
+    // a pixel that a pattern replaces is not reported missing
     reg underflow_pnl = 1'b0;
     always @(posedge pnl_clk)
-        underflow_pnl <= !pnl_rst && missing;
+        underflow_pnl <= !pnl_rst && missing && !pattern_replace;
 
     pulse_sync underflow_sync (
         .src_clk(pnl_clk),
@@ -281,9 +314,15 @@ module panel_out #(
     reg [111:0] data_words = 112'd0;
     reg clock_enable = 1'b0;
 
+    // trim words, 1010101 and 0101010 once in slot order
+    wire trim = active && pattern_trim;
+    wire [6:0] trim_word = pattern_odd ? 7'b0101001 : 7'b1010110;
+
     generate
         for (link = 0; link < 4; link = link + 1) begin : link_words
-            wire [23:0] pixel = (show && output_enable_pnl) ? fifo_head[link][23:0] : 24'd0;
+            wire [23:0] image = (show && output_enable_pnl) ? fifo_head[link][23:0] : 24'd0;
+            wire [23:0] pixel = !pattern_replace ? image :
+                                active ? pattern_pixels[24*link +: 24] : 24'd0;
             wire [7:0] red   = pixel[23:16];
             wire [7:0] green = pixel[15:8];
             wire [7:0] blue  = pixel[7:0];
@@ -299,6 +338,8 @@ module panel_out #(
                     data_words[28*link +: 28] <= 28'd0;
                 else if (pnl_rst || !data_en_pnl)
                     data_words[28*link +: 28] <= 28'd0;
+                else if (trim)
+                    data_words[28*link +: 28] <= {4{trim_word}};
                 else
                     data_words[28*link +: 28] <= words;
             end

@@ -12,7 +12,7 @@ module panel_timing #(
     input  wire        clk,
     input  wire        rst,
 
-    input  wire [95:0] timing_set,
+    input  wire [122:0] timing_set,
     input  wire        timing_request,
     output wire        timing_acknowledge,
     output wire        timing_wanted,
@@ -21,7 +21,14 @@ module panel_timing #(
     output reg         active = 1'b0,
     output reg         hsync = 1'b0,
     output reg         vsync = 1'b0,
-    output reg         frame_start = 1'b0
+    output reg         frame_start = 1'b0,
+
+    output wire [2:0]  pattern_select,
+    output wire [23:0] pattern_fill,
+    output wire [11:0] line_active,
+    output wire [11:0] frame_active,
+    output reg  [11:0] column = 12'd0,
+    output reg  [11:0] line = V_ACTIVE
 );
 
     // The committed set crosses from the host port by a request and
@@ -30,19 +37,20 @@ module panel_timing #(
     // in the blanking lines, and is sent again for the first frame wrap.
     reg        running = 1'b0;
     reg        primed = 1'b0;
-    reg [11:0] column = 12'd0;
-    reg [11:0] line = V_ACTIVE;
-    wire [95:0] set;
-    wire        apply;
+    wire [122:0] set;
+    wire       apply;
 
     wire [11:0] line_total   = set[95:84];
-    wire [11:0] line_active  = set[83:72];
     wire [11:0] hsync_start  = set[71:60];
     wire [11:0] hsync_end    = set[59:48];
     wire [11:0] frame_total  = set[47:36];
-    wire [11:0] frame_active = set[35:24];
     wire [11:0] vsync_start  = set[23:12];
     wire [11:0] vsync_end    = set[11:0];
+
+    assign pattern_select = set[122:120];
+    assign pattern_fill   = set[119:96];
+    assign line_active    = set[83:72];
+    assign frame_active   = set[35:24];
 
     wire line_wrap  = column >= line_total - 12'd1;
     wire frame_wrap = line >= frame_total - 12'd1;
@@ -55,8 +63,8 @@ module panel_timing #(
     wire hold = restarting && !frame_ready && wait_count != WAIT_LINES;
 
     commit_receiver #(
-        .WIDTH(96),
-        .INIT({H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END})
+        .WIDTH(123),
+        .INIT({3'd0, 24'd0, H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END})
     ) commit (
         .clk(clk),
         .rst(rst),

@@ -195,7 +195,7 @@ module scaler_top #(
     wire        color_bypass;
     wire        force_black;
     wire        panel_power;
-    wire [127:0] timing_set;
+    wire [154:0] timing_set;
     wire        timing_request;
     wire        timing_acknowledge;
     wire        timing_wanted;
@@ -533,7 +533,7 @@ module scaler_top #(
     );
 
     // panel output, timing registers are 12 bits wide here
-    wire [95:0] panel_timing_set;
+    wire [122:0] panel_timing_set;
     wire [31:0] unused_timing_bits;
 
     genvar field;
@@ -543,6 +543,8 @@ module scaler_top #(
             assign unused_timing_bits[4*field +: 4] = timing_set[16*field + 12 +: 4];
         end
     endgenerate
+
+    assign panel_timing_set[122:96] = timing_set[154:128];
 
     panel_out #(
         .H_TOTAL(H_TOTAL),
