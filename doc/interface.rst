@@ -336,9 +336,10 @@ neither underflows nor resynchronizes it. The OSD, the color tables and
 CONTROL bits output_enable, force_black, osd_enable and color_bypass do not
 act on a pattern. While the power sequencer holds the data off, the data
 pairs stay low under a pattern too. An empty output FIFO in an active cycle
-whose pixel a pattern replaces does not set ERROR bit 0. The frame
-alignment of the FIFOs is lost as it is without a pattern, and the image
-returns at the next output frame start that heads the FIFOs.
+whose pixel a pattern replaces does not set ERROR bit 0. It still ends the
+frame alignment of the FIFOs as an underflow does, so once the pattern is
+switched off the image returns at the first panel frame start at which a
+start-of-frame entry heads the FIFOs.
 
 A pattern needs no source and no SDRAM training. It is shown in every panel
 frame with the ``core_clk`` and ``mem_clk`` domains held in reset, when the
@@ -828,12 +829,11 @@ them.
        timing, so a commit made for either carries the host copies of both
    * - COMMIT bit 0 with a new pattern while a link start sequence runs
        (COMMIT bit 2 pending) or PLL_UL is unlocked
-     - the commit stays pending while ``pnl_clk`` is in reset. The data pairs
-       send blank words meanwhile. The new pattern is applied at the first
-       frame wrap after the restart, which follows the wait of up to 32 lines
-       of Panel timing, and COMMIT bit 0 clears then. Without a new commit
-       the pattern committed before the restart is shown again from the
-       first panel frame after it
+     - the commit stays pending while ``pnl_clk`` is stopped or in reset.
+       The new pattern is applied at the first frame wrap after the restart,
+       which follows the wait of up to 32 lines of Panel timing, and COMMIT
+       bit 0 clears then. Without a new commit the pattern committed before
+       the restart is shown again from the first panel frame after it
    * - PATTERN changed (on, off or to another pattern) while a source runs
        and frames are shown
      - the change takes effect at a panel frame wrap, so no frame mixes two
