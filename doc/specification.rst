@@ -644,7 +644,8 @@ opened at a VS when the code is not zero, and its first entry in the input
 FIFO carries the code to the core, so a frame begun under a candidate
 completes once the candidate locks. A frame whose candidate is dropped, or
 whose lock ends before it is proven, is closed with a frame end marked
-dropped, which the buffer manager discards without an ERROR bit. A frame
+dropped, which the buffer manager discards without an ERROR bit. So is a
+frame that reaches its VS while its mode is still a candidate. A frame
 completes at the source when it ends at a VS while the detector holds the
 lock of the code that the frame was opened under, and the frame had the
 active lines of that mode. STATUS bits 0 and 2:1 report the locked mode only,
