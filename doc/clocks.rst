@@ -299,7 +299,7 @@ without a bound.
      - input FIFO read pointer (``src_input.fifo``)
      - as above
      - ``sync_bits`` x 10
-     - 13.4 ns
+     - 12.1 ns
    * - ``src_clk`` to ``core_clk``
      - input FIFO overflow (``src_input.overflow_sync``)
      - toggle
