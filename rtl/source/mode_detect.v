@@ -92,18 +92,6 @@ module mode_detect #(
         end
     endfunction
 
-    function [11:0] active_of(input [1:0] code_in);
-        begin
-            active_of = (code_in == 2'd1) ? ACTIVE1 : (code_in == 2'd2) ? ACTIVE2 : ACTIVE3;
-        end
-    endfunction
-
-    function [11:0] lines_of(input [1:0] code_in);
-        begin
-            lines_of = (code_in == 2'd1) ? LINES1 : (code_in == 2'd2) ? LINES2 : LINES3;
-        end
-    endfunction
-
     // line measurement, HS to HS
     reg [11:0] clocks = 12'd0;
     reg [11:0] active = 12'd0;
@@ -150,16 +138,29 @@ module mode_detect #(
 
     reg  [1:0]  state = SEARCH;
     reg  [1:0]  current = 2'd0;
-    wire [11:0] clock_limit = (current == 2'd1) ? CLOCK_LIMIT1 : (current == 2'd2) ? CLOCK_LIMIT2 : CLOCK_LIMIT3;
-    wire [11:0] line_limit = (current == 2'd1) ? LINE_LIMIT1 : (current == 2'd2) ? LINE_LIMIT2 : LINE_LIMIT3;
-    wire        overrun = state == LOCKED &&
-                          (clocks > clock_limit || lines_since_frame > line_limit || lines_since_active > line_limit);
-    wire [1:0]  line_window = window_of(clocks);
-    wire        line_exact = line_window == current && active == active_of(current);
+    reg  [11:0] active_lines = 12'd0;
+
+    // Each count is compared with the constants of all three modes and the
+    // mode picks a result, which keeps the next-state logic shallow at 82.5 MHz.
+    wire [3:1] past_clock_limit = {clocks > CLOCK_LIMIT3, clocks > CLOCK_LIMIT2, clocks > CLOCK_LIMIT1};
+    wire [3:1] past_line_limit = {lines_since_frame > LINE_LIMIT3 || lines_since_active > LINE_LIMIT3,
+                                  lines_since_frame > LINE_LIMIT2 || lines_since_active > LINE_LIMIT2,
+                                  lines_since_frame > LINE_LIMIT1 || lines_since_active > LINE_LIMIT1};
+    wire [3:1] active_equal = {active == ACTIVE3, active == ACTIVE2, active == ACTIVE1};
+    wire [3:1] lines_equal = {active_lines == LINES3, active_lines == LINES2, active_lines == LINES1};
+    wire [3:1] lines_one_short = {active_lines == LINES3 - 12'd1, active_lines == LINES2 - 12'd1,
+                                  active_lines == LINES1 - 12'd1};
+    wire       current_valid = current != 2'd0;
+    wire       overrun = state == LOCKED && current_valid &&
+                         (past_clock_limit[current] || past_line_limit[current]);
+    wire [1:0] line_window = window_of(clocks);
+    wire       active_match = current_valid && active_equal[current];
+    wire       line_exact = line_window == current && active_match;
+    wire       line_adds = line_end && active != 12'd0 && active_lines != COUNT_MAX;
+    wire       count_match = current_valid && (line_adds ? lines_one_short[current] : lines_equal[current]);
 
     reg        counted = 1'b0;
     reg [1:0]  frame_code = 2'd0;
-    reg [11:0] active_lines = 12'd0;
     reg        interval_open = 1'b0;
     reg [1:0]  failures = 2'd0;
     reg [11:0] previous_total = 12'd0;
@@ -247,7 +248,7 @@ module mode_detect #(
                 end
 
                 default: begin
-                    if (line_window != current || (active != 12'd0 && active != active_of(current)))
+                    if (line_window != current || (active != 12'd0 && !active_match))
                         leave = 1'b1;
                 end
             endcase
@@ -269,10 +270,9 @@ module mode_detect #(
         if (drop_next)
             frame_code_next = 2'd0;
 
-        // frame end at VS
+        // frame end at VS, where a lock that holds keeps current
         if (frame_start) begin
-            complete = state_next == LOCKED && !fault_next && frame_code_next == current_next &&
-                       active_lines_next == lines_of(current_next);
+            complete = state_next == LOCKED && !fault_next && frame_code_next == current && count_match;
 
             if (frame_code_next != 2'd0 && !complete && !(state_next == LOCKED && proven_next))
                 drop_next = 1'b1;
