@@ -383,12 +383,12 @@ return and take their data in the low bits.
      - STATUS
      - R
      -
-     - bit 0 locked (a source is matched), 2:1 mode (0 none, 1 1080p, 2 720p, 3 1600x900), 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer
+     - bit 0 locked (a source is matched), 2:1 mode (0 none, 1 1080p, 2 720p, 3 1600x900), 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer, 15 memory test running (MEMTEST_STATUS bit 2)
    * - 0x0004
      - ERROR
      - RW1C
      - 0x0080
-     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded, 6 access refused, 7 reset seen (reset value 1), 8 capture training failed
+     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded, 6 access refused, 7 reset seen (reset value 1), 8 capture training failed, 10 memory test finished
    * - 0x0005
      - IRQ_ENABLE
      - RW
@@ -520,6 +520,16 @@ return and take their data in the low bits.
      - R
      - 0
      - tracking runs (wraps)
+   * - 0x0056
+     - CAPTURE_LANE_FAIL
+     - R
+     - 0
+     - bit n: byte lane n (``sdram_dq[8n+7:8n]``) passed at no position (latency, phase) of the last training that ended, bits 15:12 read 0
+   * - 0x0058 to 0x005D
+     - CAPTURE_BIT_FAIL0 to CAPTURE_BIT_FAIL5
+     - R
+     - 0
+     - bit b of register n: ``sdram_dq[16n+b]`` matched at no tap of the last training that ended
    * - 0x0060 to 0x006B
      - CAPTURE_TAP0 to CAPTURE_TAP11
      - R
@@ -530,6 +540,36 @@ return and take their data in the low bits.
      - R
      - 0
      - width in taps of each lane's passing window at the last training
+   * - 0x0080
+     - MEMTEST_CONTROL
+     - RW
+     - 0
+     - bit 0 request: writing 1 requests a memory test, and the bit reads 1 from then until the test has ended and its report has arrived. Writing 1 while it reads 1 is refused (ERROR bit 6). Writing 0 has no effect. Bits 15:1 read 0
+   * - 0x0081
+     - MEMTEST_STATUS
+     - R
+     - 0
+     - bit 0 done, 1 pass (valid with done), 2 running, 3 the training before the test had failed and the test ran at the setting it chose
+   * - 0x0082 to 0x0087
+     - MEMTEST_DQ0 to MEMTEST_DQ5
+     - R
+     - 0
+     - bit b of register n: ``sdram_dq[16n+b]`` (device n) failed the data bus test
+   * - 0x0088
+     - MEMTEST_ADDRESS
+     - R
+     - 0
+     - failing pins: bits 12:0 A12 to A0 (bit p is A p), 13 BA0, 14 BA1
+   * - 0x0089
+     - MEMTEST_FAIL_ROW
+     - R
+     - 0
+     - first failing read: bits 14:13 bank, 12:0 row
+   * - 0x008A
+     - MEMTEST_FAIL_COLUMN
+     - R
+     - 0
+     - first failing read: bits 8:0 column, bit 15 set when a failure was recorded
    * - 0x1000 to 0x17FF
      - CHAR
      - RW
@@ -586,6 +626,11 @@ setting never changes inside the item it governs.
    * - CAPTURE_CONTROL.fixed
      - the read capture trainer (``mem_clk``), through a two-flop synchronizer
      - at the next training, which follows every ``mem_clk`` reset
+   * - MEMTEST_CONTROL bit 0
+     - the read capture trainer (``mem_clk``), through a two-flop
+       synchronizer
+     - when the trainer is idle, at the end of a tracking run or at the end
+       of a training (Scaler specification, section SDRAM memory test)
    * - CONTROL.force_black
      - ``scaler_core`` when it samples the buffer manager
      - from the next output frame
@@ -674,9 +719,13 @@ Events and counters
    * - 7 reset seen
      - RESET_N, a system PLL loss of lock, a ``core_clk`` soft reset
    * - 8 capture training failed
-     - a read capture training that found a byte lane without a passing
-       window of the minimum width (the frame store stays in reset and the
-       training starts again)
+     - a read capture training that found no passing position, a byte lane
+       without a passing window of the minimum width, a failing last test, or
+       a lane or bit that passed nowhere (the frame store stays in reset and
+       the training starts again unless a memory test is requested)
+   * - 10 memory test finished
+     - the end snapshot of each memory test, passed or failed, in the cycle
+       in which MEMTEST_CONTROL bit 0 clears
 
 FRAMES_IN counts completed frames, FRAMES_DROPPED completed frames replaced in
 ``latest`` before they were displayed, and FRAMES_REPEATED output frames that
@@ -865,3 +914,43 @@ them.
      - tracking waits until no line is pending. A capture phase or tap
        setting changes only between read runs, never with read data in
        flight
+   * - memory test requested during a read capture training (after
+       initialization, after a ``mem_clk`` reset, or started by tracking)
+     - the training runs to its end and then hands over to the test without
+       raising ``capture_trained``. A failing training stops retrying, keeps
+       the setting it chose and sets ERROR bit 8 once, and the test reports
+       MEMTEST_STATUS bit 3
+   * - memory test requested while a tracking run is under way
+     - the test starts at the end of the run, with no tap or phase change in
+       between
+   * - memory test requested during a frame-store flush (core or ``mem_clk``
+       reset)
+     - the request is held. After a ``mem_clk`` reset the test starts at the
+       end of the training that follows initialization. A core flush
+       completes during the test, and ``mem_ready`` rises only after the
+       training that follows the test
+   * - memory test requested while a source is shown
+     - the ports close at the test start as in a frame-store flush. The frame
+       being written is discarded (ERROR bit 5), every buffer becomes invalid,
+       and the panel is black from the next output frame start until a frame
+       written after ``mem_ready`` rises again has completed. Output frames
+       go on, and no tracking run starts
+   * - MEMTEST_CONTROL bit 0 written while it reads 1 (test pending or
+       running)
+     - refused, ERROR bit 6. The test under way runs unchanged and reports
+       once
+   * - MEMTEST_CONTROL bit 0 written in the cycle in which the end snapshot
+       clears it
+     - refused, ERROR bit 6, because the bit still reads 1 in that cycle. A
+       write in any later cycle is a new request
+   * - ``mem_clk`` reset during a memory test
+     - the test stops. After initialization and training it runs again from
+       its first step, MEMTEST_CONTROL bit 0 reads 1 throughout, and ERROR bit
+       10 is set once, at the end of the new run
+   * - ``core_clk`` reset during a memory test
+     - the test runs on and reports normally. MEMTEST_CONTROL and the report
+       are not reset by it
+   * - MEMTEST_* read while the end snapshot crosses
+     - each read returns the old or the new snapshot whole, never a mix of
+       the two, and MEMTEST_CONTROL bit 0 clears in the cycle in which the new
+       snapshot is taken

@@ -616,6 +616,30 @@ frame_store
      - out
      - 1
      - core_clk pulse per failed training (ERROR bit 8)
+   * - ``capture_lane_fail``, ``capture_bit_fail``
+     - out
+     - 12, 96
+     - CAPTURE_LANE_FAIL (lane n in bit n) and CAPTURE_BIT_FAIL0 to 5 (DQ bit b in bit b), part of the capture snapshot
+   * - ``memtest_request``
+     - in
+     - 1
+     - core_clk level, MEMTEST_CONTROL bit 0, held until ``memtest_finished``
+   * - ``memtest_finished``
+     - out
+     - 1
+     - core_clk pulse in the cycle in which the end snapshot of a memory test is taken (ERROR bit 10)
+   * - ``memtest_status``
+     - out
+     - 4
+     - snapshot of MEMTEST_STATUS: bit 0 done, 1 pass, 2 running (not gated by the request), 3 training had failed
+   * - ``memtest_dq``, ``memtest_address``
+     - out
+     - 96, 15
+     - MEMTEST_DQ0 to 5 (DQ bit b in bit b) and MEMTEST_ADDRESS
+   * - ``memtest_fail_row``, ``memtest_fail_column``
+     - out
+     - 15, 10
+     - first failing read, ``{bank, row}`` and ``{recorded, column}``
 
 The write FIFO holds 512 words. Writes take the next grant whenever the FIFO
 holds more than ``WRITE_URGENT`` words (256). Otherwise reads take priority.
@@ -635,6 +659,33 @@ return delay line so that it leaves with the burst's first word. The
 controller reports ``ready`` to the flush handshake only once initialization
 has ended and training has passed. ``capture_report`` carries the host
 snapshot to ``core_clk``.
+
+The training port takes a bank, row and column (``train_bank``,
+``train_row``, ``train_column``), so the memory test reaches every address
+through it. Its write data is a register per die edge, loaded in the cycle
+before each beat with the pattern word of that beat, or with
+``test_word`` while ``test_mode`` is high. During a test every training
+write masks beats 1 to 7 with DQM (a sixth bit of the per-edge beat state),
+so it changes one column. The write data output thus selects between the
+write FIFO and one register, and the FIFO read enable, the read capture ring
+and the crossing FIFO compares gain no logic.
+
+``memory_test`` in ``mem_clk`` holds the sequence of the Scaler
+specification (section SDRAM memory test), one access at a time, and the
+report. The trainer owns the port during a test: in its test state it copies
+each access of ``memory_test`` into its port registers, waits for
+``train_taken``, and for a read samples the first word one cycle after it
+reaches ``dq_in`` (from its compare window), at ``read_latency`` plus one
+cycle after the burst issues. ``memory_test`` compares that word in a
+three-stage pipeline (difference, masked difference, any bit) and moves to
+the next access. The start of a test raises ``mem_close`` of the flush
+handshake, which sets its memory-side request as a ``mem_clk`` reset does,
+so the ports close and stay closed until the training after the test has
+passed. The request crosses to ``mem_clk`` through a two-flop synchronizer
+and is taken only while the memory side has not finished a test for it. The
+report crosses back through a second ``capture_report``, whose end toggle
+gives ``memtest_finished``. The lane and bit marks of the trainer travel in
+the capture snapshot.
 
 buffer_manager
 ~~~~~~~~~~~~~~

@@ -447,21 +447,57 @@ Training runs after the SDRAM initialization and after every ``mem_clk``
 reset, with the ports closed (``mem_ready`` low, panel black). It loads every
 lane's taps to 0, aligns the ring, writes the pattern to the four banks and
 sets every lane to tap 64. It then tests the 48 phase steps of one period,
-each at every candidate latency at once. A position (latency, phase) passes
-when every lane passes there, and in the order latency x 48 + phase the
-positions are consecutive sample points, 166.7 ps apart. The middle of the
-longest passing run gives the latency and the phase, and the capture clock
-steps back to that phase. At that point every lane's taps are swept from 0 to
-127, and each lane is set to the middle of its longest passing run of taps,
-kept 24 taps from either end. The width of that run is the lane's window
-(CAPTURE_WINDOW). A last test at the final setting must pass in every lane.
-The phase, taps, windows and latency are then reported, ``capture_trained``
-rises and the flush handshake lets ``mem_ready`` rise.
+each at every candidate latency at once. A lane passes at a position
+(latency, phase) when all eight of its bits match in both bursts, and in the
+order latency x 48 + phase the positions are consecutive sample points,
+166.7 ps apart. A position passes when every lane that is taken into account
+passes there. The middle of the longest passing run gives the latency and the
+phase, and the capture clock steps back to that phase. At that point every
+lane's taps are swept from 0 to 127, and each lane is set to the middle of its
+longest passing run of taps, kept 24 taps from either end. The width of that
+run is the lane's window (CAPTURE_WINDOW). A last test at the final setting
+must pass in every lane. The phase, taps, windows and latency are then
+reported, ``capture_trained`` rises and the flush handshake lets
+``mem_ready`` rise.
 
-Training fails when no position passes in every lane, when a lane's window is
-narrower than 32 taps, or when the last test fails. ERROR bit 8 is then set
+A board fault must not hide behind the training, so the choice leaves out
+what passes nowhere:
+
+* Lanes. The first phase sweep takes every lane into account and notes the
+  lanes that pass at some position. A lane that passes at no position is
+  marked (CAPTURE_LANE_FAIL), and if any lane is marked and at least one is
+  not, the phase sweep runs a second time with the marked lanes left out. The
+  latency and phase come from that second sweep.
+* Bits. In the tap sweep a lane passes at a tap when each of its bits that is
+  taken into account matches in every word. The first tap sweep takes every
+  bit into account and notes, per bit, whether it matched at some tap. A bit
+  that matched at no tap is marked (CAPTURE_BIT_FAIL), and if any bit is
+  marked the tap sweep runs a second time with the marked bits left out. The
+  taps and windows come from that second sweep. A lane whose eight bits are
+  all marked reports a window of 0, and the last test counts it as passing.
+
+A stuck DQ bit therefore marks its bit and its lane, two shorted bits mark
+both bits and their lanes (the pattern drives them apart in the words 0x55
+and 0xAA), and an absent device marks its two lanes and its sixteen bits,
+while every other lane is trained as on a good board. Each second sweep takes
+about as long as the first. The marks are those of the last training that
+ended, and they are copied to the report at its end together with the
+phase, taps and windows. With CAPTURE_CONTROL.fixed set nothing is swept, and
+nothing is marked.
+
+Training fails when no position passes in the lanes taken into account, when
+a lane with a bit taken into account has a window narrower than 32 taps, when
+the last test fails, or when anything is marked. ERROR bit 8 is then set
 (``capture_failed``), the frame store stays in reset, and training starts
-again.
+again. The retries stop once a memory test is requested (MEMTEST_CONTROL bit
+0, section SDRAM memory test). A training that fails while a test is
+requested moves the taps to their chosen targets, keeps the phase it chose,
+takes its chosen latency, reports its result like a passing training (with
+trained 0) and hands over to the test, which then runs at that setting and
+reports MEMTEST_STATUS bit 3. Where no position passed at all, the test runs
+at the phase where the phase sweep ended, every lane at tap 64 and latency
+10. A training that passes while a test is requested does not raise
+``capture_trained``, so the ports stay closed, and the test follows at once.
 
 Tracking runs once per output frame, in the panel's vertical blank. Each
 ``output_frame_start`` arms it, and the frame store asks for it once the read
@@ -520,6 +556,187 @@ A tracking run holds read runs back for at most about 4 us in the vertical
 blank, where no line is wanted, so it takes nothing from the active lines of
 the peak read budget. Its bursts take the bus between write runs, which go on
 meanwhile.
+
+SDRAM memory test
+~~~~~~~~~~~~~~~~~
+
+The memory test finds board faults of the 96-bit bus and reports them per
+pin. The host requests it with MEMTEST_CONTROL bit 0, the request crosses to
+``mem_clk`` as a level, and ``memory_test`` in ``mem_clk`` runs it through
+the training port of the controller, which takes any bank, row and column for
+it. The trainer starts the test when it is idle, at the end of a tracking
+run, or at the end of a training (section Read capture training). From the
+start of the test until the training that follows it:
+
+* ``capture_trained`` is low and the flush handshake holds the ports closed,
+  as after a ``mem_clk`` reset. ``mem_ready`` falls, every buffer becomes
+  invalid, the frame being written is discarded (ERROR bit 5) and the panel
+  is black from the next output frame start, or shows its pattern;
+* tracking is disarmed, and no tracking run or full training starts, because
+  both use the training rows and the training port;
+* refresh goes on as in normal operation.
+
+The test waits until the controller is idle with the ports closed, then
+writes and reads in the order of the table. Every access is one burst of
+eight at the given address. A write carries the word in its first beat and
+masks the other seven with DQM, so it changes one column, and a read compares
+only its first beat. A read follows the write before it only after that
+write's burst. Each 16-bit word is the same on all six devices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Accesses
+     - Checked
+   * - 1
+     - data bus test at bank 0, row 0, column 0: for each word in the order
+       0x0001, 0x0002 to 0x8000 (walking one), 0xFFFE, 0xFFFD to 0x7FFF
+       (walking zero), 0x0000, 0xFFFF, 0x5555, 0xAAAA, write it and read it
+       back (72 accesses)
+     - every bit that differs is set in MEMTEST_DQ
+   * - 2
+     - address test, write ``W(0)`` at address 0 (1 access)
+     -
+   * - 3
+     - for i = 1 to 24: write ``W(i)`` at address i, read address 0, write
+       ``W(0)`` at address 0 (72 accesses)
+     - the read of address 0 must return ``W(0)``, else the pin of address i
+       is set in MEMTEST_ADDRESS
+   * - 4
+     - for i = 1 to 24: read address i (24 accesses)
+     - the read must return ``W(i)``, else the pin of address i is set
+   * - 5
+     - report, then a full training
+     -
+
+Address 0 is bank 0, row 0, column 0. Addresses 1 to 9 set one column bit
+(A0 to A8) in bank 0, row 0, addresses 10 to 22 one row bit (A0 to A12) in
+bank 0, column 0, and addresses 23 and 24 set BA0 and BA1 at row 0, column 0.
+The word of address i is ``W(i) = {i[7:0], ~i[7:0]}`` (0x00FF, 0x01FE, and
+so on), so any two addresses differ in at least two bits of every device. In
+the address test a read counts as failing only in the bits that the data bus
+test has not set in MEMTEST_DQ, so a DQ fault is reported once, as its bit.
+
+An open address or bank pin (read as 0) aliases the single-bit address of
+that pin onto address 0 at the devices that it reaches: the write of ``W(i)``
+in step 3 lands on address 0 and the next read of address 0 returns ``W(i)``,
+and in step 4 address i returns ``W(0)``. A pin stuck at 1 aliases address 0
+onto address i, with the same two failures, and two pins shorted to each
+other alias both of their addresses. The bit of the pin is set, and the DQ mask stays clear. The test
+covers the row bits 12:11, which frames never use, because an open pin there
+still moves every access of its device.
+
+The SDRAM model of the top-level testbench has four board faults, each
+switched on by an input of ``tb_top`` that is 0 by default:
+``fault_stuck_enable`` with ``fault_stuck_bit[6:0]`` (DQ 0 to 95) and
+``fault_stuck_value``, ``fault_short_enable`` with ``fault_short_bit[6:0]``
+(bits b and b+1), ``fault_open_enable`` with ``fault_open_device[2:0]`` and
+``fault_open_pin[3:0]`` (0 to 12 for A0 to A12, 13 for BA0, 14 for BA1), and
+``fault_absent_enable`` with ``fault_absent_device[2:0]``. A stuck or
+shorted bit holds on the board net, so the device stores it and the FPGA
+reads it in either direction. With one fault at a time the training and the
+test give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Training
+     - Memory test report
+   * - DQ bit b stuck at 0 or 1
+     - fails, CAPTURE_LANE_FAIL bit b/8 and CAPTURE_BIT_FAIL bit b
+     - MEMTEST_DQ bit b, MEMTEST_ADDRESS 0, MEMTEST_STATUS bit 3 set
+   * - DQ bits b and b+1 of one device shorted (both read the AND)
+     - fails, both bits and their lanes marked
+     - MEMTEST_DQ bits b and b+1, MEMTEST_ADDRESS 0
+   * - address pin A2, A3, A6 to A9, A11 or A12, or BA0 or BA1, open at one
+       device (reads 0 there)
+     - passes
+     - MEMTEST_ADDRESS bit of that pin, MEMTEST_DQ 0, MEMTEST_STATUS bit 3
+       clear
+   * - device d absent (ignores every command, its DQ bits read 0)
+     - fails, lanes 2d and 2d+1 and bits 16d to 16d+15 marked
+     - MEMTEST_DQ bits 16d to 16d+15 (register d reads 0xFFFF),
+       MEMTEST_ADDRESS 0
+
+Every failing report has done 1, pass 0 and the first failing read at bank 0,
+row 0, column 0, because every read of steps 1 and 3 is at address 0. A
+fault-free board gives pass 1, both masks 0 and MEMTEST_FAIL_COLUMN 0. Pins
+A0, A1, A4 and A5 also carry the burst length and CAS latency of the mode
+register, and A10 the precharge of all banks, so an open one of them also
+changes how its device answers bursts or refreshes. The training, the data
+bus test and the model's own checks can then fail for that device as well,
+and the report is not limited to the pin.
+
+The first read that sets a bit in MEMTEST_DQ or MEMTEST_ADDRESS is recorded
+with its bank, row and column, and MEMTEST_FAIL_COLUMN bit 15 says that one
+was recorded. The test passes when neither mask has a bit set. The report
+(done, pass, the masks, the first failing read, and whether the training
+before the test had failed) crosses to ``core_clk`` as one snapshot through
+the same toggle handshake as the capture registers. A snapshot is sent at
+the start of the test, with done 0, running 1 and every field cleared, and
+one at its end, with done 1 and running 0. The end snapshot sets ERROR bit
+10 and clears MEMTEST_CONTROL bit 0 in the same ``core_clk`` cycle, so a host
+that sees bit 0 clear reads the whole report. The report keeps its values
+through every reset until the next test starts. MEMTEST_STATUS bit 2 and
+STATUS bit 15 read the snapshot's running bit gated by MEMTEST_CONTROL bit 0.
+
+After the report the trainer runs a full training, which writes the pattern
+to the training rows again, because the test may have overwritten them
+through an aliased address. The training then behaves as in section Read
+capture training: ``mem_ready`` rises once it has passed, and on a faulty
+board it fails and retries until the next test request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (production, ``mem_clk`` 125 MHz)
+     - Value
+   * - accesses
+     - 169 (72 data bus, 97 address)
+   * - run time, from the start of the test to the end snapshot, derived
+       from the command timing
+     - about 4,000 ``mem_clk`` cycles (32 us): a write burst takes about
+       12 cycles after the choice, a read about 30 with the read latency,
+       and a change of row adds a precharge and an activate
+   * - with the training before and after
+     - two trainings of about 145 us each on a good board
+
+Where requests meet the test:
+
+* A request while the SDRAM is initialized or trained (after a ``mem_clk``
+  reset, or a training started by tracking) is held, and the test starts at
+  the end of that training, without ``capture_trained`` rising in between.
+* A request while the ports are open and a tracking run is under way starts
+  the test at the end of the run.
+* A request during a frame-store flush is held like any other. The test runs
+  with the ports closed, and the flush of a core reset completes during the
+  test.
+* A second write of MEMTEST_CONTROL bit 0 while bit 0 reads 1 is refused and
+  sets ERROR bit 6. The test under way is not changed.
+
+A ``mem_clk`` reset during a test stops it at once. The SDRAM is initialized
+and trained again, and since MEMTEST_CONTROL bit 0 still reads 1, the test
+runs again from step 1 at the end of that training. MEMTEST_STATUS keeps the
+snapshot of the abandoned start (running 1, done 0) until the new start
+snapshot. ERROR bit 10 is set once, by the end of the new run. A write of
+MEMTEST_CONTROL in the first ``core_clk`` cycle after a ``mem_clk`` reset ends
+is carried out normally, and the test runs after the training that follows
+the reset.
+
+A ``core_clk`` reset during a test does not touch it. The request, the report
+crossing and the report registers are not reset by the core reset. The core
+side of the flush handshake is reset and completes its handshake while the
+ports are closed, and ``mem_ready`` rises after the training that follows the
+test. A write of MEMTEST_CONTROL in the first ``core_clk`` cycle after the
+core reset ends is carried out normally.
+
+RESET_N and a PLL_UR loss of lock reset the host port and the ``mem_clk``
+domain. The request is cleared, so no test runs after them, and MEMTEST_STATUS
+reads running 0 with the last snapshot's other fields.
 
 Buffer exchange
 ---------------
