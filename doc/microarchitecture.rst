@@ -673,10 +673,12 @@ and the crossing FIFO compares gain no logic.
 ``memory_test`` in ``mem_clk`` holds the sequence of the Scaler
 specification (section SDRAM memory test), one access at a time, and the
 report. The trainer owns the port during a test: in its test state it copies
-each access of ``memory_test`` into its port registers, waits for
-``train_taken``, and for a read samples the first word one cycle after it
-reaches ``dq_in`` (from its compare window), at ``read_latency`` plus one
-cycle after the burst issues. ``memory_test`` compares that word in a
+each access of ``memory_test`` into its port registers and waits for
+``train_taken``. A write is done at ``train_write_issued``, the cycle after
+its burst issues, when the controller has taken ``test_word`` for the first
+beat, so the next word can be loaded. A read samples its first word one
+cycle after it reaches ``dq_in`` (from the trainer's compare window), at
+``read_latency`` plus one cycle after the burst issues. ``memory_test`` compares that word in a
 three-stage pipeline (difference, masked difference, any bit) and moves to
 the next access. The start of a test raises ``mem_close`` of the flush
 handshake, which sets its memory-side request as a ``mem_clk`` reset does,

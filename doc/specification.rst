@@ -475,6 +475,7 @@ what passes nowhere:
   marked the tap sweep runs a second time with the marked bits left out. The
   taps and windows come from that second sweep. A lane whose eight bits are
   all marked reports a window of 0, and the last test counts it as passing.
+  When no position passes, the taps are not swept and no bit is marked.
 
 A stuck DQ bit therefore marks its bit and its lane, two shorted bits mark
 both bits and their lanes (the pattern drives them apart in the words 0x55

@@ -19,14 +19,18 @@ module capture_train #(
     input  wire         initialized,
     input  wire         fixed_request,
     input  wire         track_request,
+    input  wire         test_wanted,
+    input  wire         controller_idle,
 
     // controller training port
     output reg          train_valid = 1'b0,
     output reg          train_write = 1'b0,
     output reg  [1:0]   train_bank = 2'd0,
-    output wire [12:0]  train_row,
+    output reg  [12:0]  train_row = PATTERN_ROW,
+    output reg  [8:0]   train_column = 9'd0,
     input  wire         train_taken,
     input  wire         train_read_issued,
+    input  wire         train_write_issued,
     output reg          hold_reads = 1'b0,
     input  wire         reads_drained,
     input  wire         reads_waiting,
@@ -52,15 +56,30 @@ module capture_train #(
     output reg  [15:0]  moves = 16'd0,
     output reg  [15:0]  phase_moves = 16'd0,
     output reg  [15:0]  tracks = 16'd0,
+    output reg  [11:0]  report_lane_fail = 12'd0,
+    output reg  [95:0]  report_bit_fail = 96'd0,
     output reg          report_update = 1'b0,
-    output reg          failed = 1'b0
+    output reg          failed = 1'b0,
+
+    // memory test: the trainer closes the ports, waits for the controller
+    // to idle, and then carries each access of the test to the port
+    output reg          testing = 1'b0,
+    output reg          test_close = 1'b0,
+    output reg          test_start = 1'b0,
+    output reg          test_after_failure = 1'b0,
+    input  wire         access_valid,
+    input  wire         access_write,
+    input  wire [1:0]   access_bank,
+    input  wire [12:0]  access_row,
+    input  wire [8:0]   access_column,
+    output wire         access_done,
+    output wire [95:0]  read_window,
+    input  wire         test_end
 );
 
     localparam LANES = 12;
     localparam [5:0] FIRST_CHECK = LATENCY_FIRST + 10;
     localparam [5:0] LAST_CHECK = LATENCY_FIRST + 10 + CANDIDATES - 1;
-
-    assign train_row = PATTERN_ROW;
 
     // states
     localparam S_WAIT_INIT    = 0;
@@ -106,9 +125,19 @@ module capture_train #(
     localparam S_TEST         = 44;
     localparam S_TEST_ISSUE   = 45;
     localparam S_TEST_RETURN  = 46;
+    localparam S_LANE_WAIT    = 47;
+    localparam S_LANES        = 48;
+    localparam S_BIT_WAIT     = 49;
+    localparam S_BITS         = 50;
+    localparam S_TEST_CLOSE   = 51;
+    localparam S_TEST_IDLE    = 52;
+    localparam S_ACCESS_NEXT  = 53;
+    localparam S_ACCESS_ISSUE = 54;
+    localparam S_ACCESS_READ  = 55;
+    localparam S_ACCESS_WRITE = 56;
 
     // one-hot, STATES wide, indexed by the S_ values
-    localparam STATES = 47;
+    localparam STATES = 57;
     localparam [STATES-1:0] ONE = {{(STATES-1){1'b0}}, 1'b1};
 
     reg [STATES-1:0] state = ONE << S_WAIT_INIT;
@@ -215,27 +244,48 @@ module capture_train #(
         end
     endgenerate
 
-    // compare pipeline: the last eight words, then one flag per word and
-    // lane, then one flag per lane. lane_match in a cycle holds the result
-    // for a latency ten cycles shorter than since_issue.
+    // compare pipeline: the last eight words, then one flag per bit, then
+    // one flag per lane over the bits taken into account. lane_match in a
+    // cycle holds the result for a latency ten cycles shorter than
+    // since_issue, bit_match a cycle earlier.
     reg [95:0] window [0:7];
-    reg [7:0]  word_match [0:LANES-1];
+    reg [95:0] bit_match = 96'd0;
     reg [11:0] lane_match = 12'd0;
 
-    integer match_lane;
+    // lanes and bits left out of the choice, and those that passed somewhere
+    reg [11:0] lane_ignore = 12'd0;
+    reg [95:0] bit_ignore = 96'd0;
+    reg [11:0] lane_seen = 12'd0;
+    reg [95:0] bit_seen = 96'd0;
+    reg [11:0] lane_marked = 12'd0;
+    reg [95:0] bit_marked = 96'd0;
+    reg        second_phase = 1'b0;
+    reg        second_taps = 1'b0;
+
+    wire [95:0] word_equal [0:7];
+
+    genvar word;
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : equal
+            assign word_equal[word] = ~(window[word] ^ expected[7-word]);
+        end
+    endgenerate
+
     integer match_word;
+    integer match_lane;
 
     always @(posedge clk) begin
         window[0] <= dq_in;
         for (match_word = 1; match_word < 8; match_word = match_word + 1)
             window[match_word] <= window[match_word-1];
-        for (match_lane = 0; match_lane < LANES; match_lane = match_lane + 1) begin
-            for (match_word = 0; match_word < 8; match_word = match_word + 1)
-                word_match[match_lane][match_word] <= window[match_word][8*match_lane +: 8]
-                                                      == expected[7-match_word][8*match_lane +: 8];
-            lane_match[match_lane] <= &word_match[match_lane];
-        end
+        bit_match <= word_equal[0] & word_equal[1] & word_equal[2] & word_equal[3]
+                     & word_equal[4] & word_equal[5] & word_equal[6] & word_equal[7];
+        for (match_lane = 0; match_lane < LANES; match_lane = match_lane + 1)
+            lane_match[match_lane] <= lane_ignore[match_lane]
+                                      || &(bit_match[8*match_lane +: 8] | bit_ignore[8*match_lane +: 8]);
     end
+
+    assign read_window = window[0];
 
     // Results at the chosen latency, gathered beside candidate_pass so that
     // no latency select lies in front of the decisions that use them.
@@ -247,6 +297,48 @@ module capture_train #(
 
     always @(posedge clk)
         chosen_due <= !train_read_issued && checks_next[chosen_candidate];
+
+    // bits at the chosen latency, a cycle ahead of the lanes
+    reg [95:0] chosen_bits = {96{1'b1}};
+    reg        bit_due = 1'b0;
+    wire [CANDIDATES-1:0] bit_checks_next = elapsed[FIRST_CHECK - 2 +: CANDIDATES];
+
+    always @(posedge clk)
+        bit_due <= !train_read_issued && bit_checks_next[chosen_candidate];
+
+    // first word of a test read in window[0], a cycle after it is in dq_in
+    reg word_due = 1'b0;
+    reg [LAST_CHECK:2] latency_hot = {(LAST_CHECK-1){1'b0}};
+    integer hot;
+
+    always @(posedge clk) begin
+        for (hot = 2; hot <= LAST_CHECK; hot = hot + 1)
+            latency_hot[hot] <= {28'd0, read_latency} == hot;
+        word_due <= !train_read_issued && (elapsed & latency_hot) != {(LAST_CHECK-1){1'b0}};
+    end
+
+    // A test write is done once its burst has issued, a cycle after the
+    // controller has taken its word for the first beat.
+    assign access_done = (state[S_ACCESS_WRITE] && train_write_issued)
+                         || (state[S_ACCESS_READ] && word_due);
+
+    // decision flags of the marks, registered two cycles ahead of their use
+    reg some_lane_lost = 1'b0;
+    reg every_lane_lost = 1'b0;
+    reg some_bit_lost = 1'b0;
+    reg anything_marked = 1'b0;
+    reg [11:0] lane_dead = 12'd0;
+    reg [7:0] idle_count = 8'd0;
+    integer dead;
+
+    always @(posedge clk) begin
+        some_lane_lost  <= lane_seen != 12'hfff;
+        every_lane_lost <= lane_seen == 12'd0;
+        some_bit_lost   <= bit_seen != {96{1'b1}};
+        anything_marked <= lane_marked != 12'd0 || bit_marked != 96'd0;
+        for (dead = 0; dead < LANES; dead = dead + 1)
+            lane_dead[dead] <= &bit_ignore[8*dead +: 8];
+    end
 
     wire [5:0] phase_later = (phase == 6'd47) ? 6'd0 : phase + 6'd1;
     wire [5:0] phase_earlier = (phase == 6'd0) ? 6'd47 : phase - 6'd1;
@@ -398,6 +490,8 @@ module capture_train #(
             track_pending <= 1'b1;
         report_update <= 1'b0;
         failed <= 1'b0;
+        test_close <= 1'b0;
+        test_start <= 1'b0;
 
         // Every state names its successor, itself too, so that a state bit
         // only depends on the transitions into it.
@@ -414,6 +508,18 @@ module capture_train #(
                 trained    <= 1'b0;
                 training   <= 1'b1;
                 tracking   <= 1'b0;
+                testing    <= 1'b0;
+                test_after_failure <= 1'b0;
+                train_row    <= PATTERN_ROW;
+                train_column <= 9'd0;
+                lane_ignore  <= 12'd0;
+                bit_ignore   <= 96'd0;
+                lane_seen    <= 12'd0;
+                bit_seen     <= 96'd0;
+                lane_marked  <= 12'd0;
+                bit_marked   <= 96'd0;
+                second_phase <= 1'b0;
+                second_taps  <= 1'b0;
                 fixed_mode <= fixed_request;
                 trainings  <= trainings + 16'd1;
                 report_update <= 1'b1;
@@ -524,11 +630,37 @@ module capture_train #(
                 for (candidate = 0; candidate < CANDIDATES; candidate = candidate + 1)
                     sweep_map[48*candidate +: 48] <= {&candidate_pass[LANES*candidate +: LANES],
                                                       sweep_map[48*candidate + 1 +: 47]};
+                for (lane = 0; lane < LANES; lane = lane + 1)
+                    for (candidate = 0; candidate < CANDIDATES; candidate = candidate + 1)
+                        if (candidate_pass[LANES*candidate + lane])
+                            lane_seen[lane] <= 1'b1;
                 sweep_step   <= sweep_step + 6'd1;
                 step_later   <= 1'b1;
                 steps_left   <= 6'd1;
                 steps_zero   <= 1'b0;
                 if (sweep_last) begin
+                    state <= ONE << S_LANE_WAIT;
+                end else begin
+                    return_state[S_SWEEP_TEST] <= 1'b1;
+                    state <= ONE << S_STEP;
+                end
+            end
+
+            state[S_LANE_WAIT]: begin
+                state <= ONE << S_LANES;
+            end
+
+            // Lanes that passed at no position are marked after the first
+            // sweep, which runs again without them if any lane is left.
+            state[S_LANES]: begin
+                if (!second_phase)
+                    lane_marked <= ~lane_seen;
+                if (!second_phase && some_lane_lost && !every_lane_lost) begin
+                    second_phase <= 1'b1;
+                    lane_ignore  <= ~lane_seen;
+                    sweep_step   <= 6'd0;
+                    state        <= ONE << S_SWEEP_TEST;
+                end else begin
                     scan_candidate <= 3'd0;
                     scan_step      <= 6'd0;
                     run_length     <= 9'd0;
@@ -536,9 +668,6 @@ module capture_train #(
                     center_left    <= 9'd0;
                     scan_compare   <= 1'b1;
                     state          <= ONE << S_SCAN;
-                end else begin
-                    return_state[S_SWEEP_TEST] <= 1'b1;
-                    state <= ONE << S_STEP;
                 end
             end
 
@@ -587,6 +716,7 @@ module capture_train #(
             state[S_CENTER]: begin
                 state <= ONE << S_CENTER;
                 if (best_none) begin
+                    chosen_candidate <= 3'd0;
                     state <= ONE << S_FAIL;
                 end else if (!center_zero) begin
                     center_left <= center_left - 9'd1;
@@ -613,6 +743,7 @@ module capture_train #(
 
             // tap sweep at the chosen phase and latency
             state[S_TAPS_ZERO]: begin
+                lane_ignore <= 12'd0;
                 for (lane = 0; lane < LANES; lane = lane + 1) begin
                     target[lane]          <= 7'd0;
                     lane_run[lane]        <= 8'd0;
@@ -644,19 +775,37 @@ module capture_train #(
                     end
                     target[lane] <= sweep_next;
                 end
+                bit_seen  <= bit_seen | chosen_bits;
                 sweep_tap <= sweep_next;
                 if (sweep_end) begin
-                    state <= ONE << S_TAP_PICK;
+                    state <= ONE << S_BIT_WAIT;
                 end else begin
                     return_state[S_TAP_TEST] <= 1'b1;
                     state <= ONE << S_MOVE;
                 end
             end
 
+            state[S_BIT_WAIT]: begin
+                state <= ONE << S_BITS;
+            end
+
+            // Bits that matched at no tap are marked after the first sweep,
+            // which runs again without them.
+            state[S_BITS]: begin
+                if (!second_taps && some_bit_lost) begin
+                    second_taps <= 1'b1;
+                    bit_ignore  <= ~bit_seen;
+                    bit_marked  <= ~bit_seen;
+                    state       <= ONE << S_TAPS_ZERO;
+                end else begin
+                    state <= ONE << S_TAP_PICK;
+                end
+            end
+
             // middle of each window, kept TAP_MARGIN from the ends
             state[S_TAP_PICK]: begin
                 for (lane = 0; lane < LANES; lane = lane + 1)
-                    report_windows[8*lane +: 8] <= lane_best[lane];
+                    report_windows[8*lane +: 8] <= lane_dead[lane] ? 8'd0 : lane_best[lane];
                 state <= ONE << S_TAP_SET;
             end
 
@@ -664,7 +813,7 @@ module capture_train #(
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     target[lane] <= center_low[lane] ? TAP_MARGIN[6:0]
                                   : center_high[lane] ? 7'd127 - TAP_MARGIN[6:0] : center_sum[lane][6:0];
-                if (window_short) begin
+                if (window_short && !test_wanted) begin
                     state <= ONE << S_FAIL;
                 end else begin
                     return_state[S_VERIFY] <= 1'b1;
@@ -678,11 +827,13 @@ module capture_train #(
             end
 
             state[S_VERIFY_CHECK]: begin
-                state <= (chosen_pass == 12'hfff) ? ONE << S_DONE : ONE << S_FAIL;
+                state <= (chosen_pass == 12'hfff && !window_short && !anything_marked) ? ONE << S_DONE : ONE << S_FAIL;
             end
 
+            // A training that ends while a test is wanted leaves trained
+            // low, so the ports stay closed, and hands over to the test.
             state[S_DONE]: begin
-                trained       <= 1'b1;
+                trained       <= !test_wanted;
                 training      <= 1'b0;
                 tracking      <= 1'b0;
                 track_pending <= 1'b0;
@@ -692,13 +843,25 @@ module capture_train #(
                     report_taps[7*lane +: 7] <= tap[lane];
                 if (fixed_mode)
                     report_windows <= 96'd0;
+                report_lane_fail <= lane_marked;
+                report_bit_fail  <= bit_marked;
                 report_update <= 1'b1;
-                state         <= ONE << S_IDLE;
+                state         <= test_wanted ? ONE << S_TEST_CLOSE : ONE << S_IDLE;
             end
 
+            // A failed training retries, unless a test is wanted: then the
+            // taps go to their targets and the test runs at that setting.
             state[S_FAIL]: begin
                 failed <= 1'b1;
-                state  <= ONE << S_START;
+                report_lane_fail <= lane_marked;
+                report_bit_fail  <= bit_marked;
+                if (test_wanted) begin
+                    test_after_failure <= 1'b1;
+                    return_state[S_DONE] <= 1'b1;
+                    state <= ONE << S_MOVE;
+                end else begin
+                    state <= ONE << S_START;
+                end
             end
 
             // tracking, once per request, while no read is waiting
@@ -706,7 +869,9 @@ module capture_train #(
                 state <= ONE << S_IDLE;
                 hold_wait <= 3'd0;
                 hold_over <= 1'b0;
-                if (track_pending && !fixed_mode && !reads_waiting) begin
+                if (test_wanted) begin
+                    state <= ONE << S_TEST_CLOSE;
+                end else if (track_pending && !fixed_mode && !reads_waiting) begin
                     tracking <= 1'b1;
                     state    <= ONE << S_HOLD;
                 end
@@ -803,6 +968,57 @@ module capture_train #(
                 state         <= ONE << S_IDLE;
             end
 
+            // memory test: close the ports, wait for the controller to idle
+            state[S_TEST_CLOSE]: begin
+                trained       <= 1'b0;
+                testing       <= 1'b1;
+                test_close    <= 1'b1;
+                track_pending <= 1'b0;
+                idle_count    <= 8'd0;
+                state         <= ONE << S_TEST_IDLE;
+            end
+
+            state[S_TEST_IDLE]: begin
+                state      <= ONE << S_TEST_IDLE;
+                idle_count <= controller_idle ? idle_count + 8'd1 : 8'd0;
+                if (idle_count == 8'd15) begin
+                    test_start <= 1'b1;
+                    state      <= ONE << S_ACCESS_NEXT;
+                end
+            end
+
+            // each access of the test through the port, then a full training
+            state[S_ACCESS_NEXT]: begin
+                state <= ONE << S_ACCESS_NEXT;
+                track_pending <= 1'b0;
+                if (test_end) begin
+                    state <= ONE << S_START;
+                end else if (access_valid) begin
+                    train_valid  <= 1'b1;
+                    train_write  <= access_write;
+                    train_bank   <= access_bank;
+                    train_row    <= access_row;
+                    train_column <= access_column;
+                    state        <= ONE << S_ACCESS_ISSUE;
+                end
+            end
+
+            state[S_ACCESS_ISSUE]: begin
+                state <= ONE << S_ACCESS_ISSUE;
+                if (train_taken) begin
+                    train_valid <= 1'b0;
+                    state       <= train_write ? ONE << S_ACCESS_WRITE : ONE << S_ACCESS_READ;
+                end
+            end
+
+            state[S_ACCESS_WRITE]: begin
+                state <= train_write_issued ? ONE << S_ACCESS_NEXT : ONE << S_ACCESS_WRITE;
+            end
+
+            state[S_ACCESS_READ]: begin
+                state <= word_due ? ONE << S_ACCESS_NEXT : ONE << S_ACCESS_READ;
+            end
+
             // taps one step per three cycles towards their targets; the cell
             // moves on the falling edge of MOVE
             state[S_MOVE]: begin
@@ -861,6 +1077,7 @@ module capture_train #(
             state[S_TEST]: begin
                 candidate_pass <= {(LANES*CANDIDATES){1'b1}};
                 chosen_pass    <= 12'hfff;
+                chosen_bits    <= {96{1'b1}};
                 reads_done     <= 2'd0;
                 state          <= ONE << S_TEST_ISSUE;
             end
@@ -884,6 +1101,8 @@ module capture_train #(
                         candidate_pass[LANES*candidate +: LANES] <= candidate_pass[LANES*candidate +: LANES] & lane_match;
                 if (chosen_due)
                     chosen_pass <= chosen_pass & lane_match;
+                if (bit_due)
+                    chosen_bits <= chosen_bits & bit_match;
                 if (elapsed[LAST_CHECK]) begin
                     reads_done <= reads_done + 2'd1;
                     if (last_read) begin
@@ -930,6 +1149,11 @@ module capture_train #(
             report_update <= 1'b0;
             failed        <= 1'b0;
             step_timer    <= 8'd0;
+            testing       <= 1'b0;
+            test_close    <= 1'b0;
+            test_start    <= 1'b0;
+            train_row     <= PATTERN_ROW;
+            train_column  <= 9'd0;
         end
     end
 

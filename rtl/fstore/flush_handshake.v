@@ -9,6 +9,7 @@ module flush_handshake #(
     input  wire mem_rst,
     input  wire mem_ready,
     input  wire mem_idle,
+    input  wire mem_close,
     output reg  mem_open = 1'b0,
     output wire mem_open_next,
     output wire mem_discard
@@ -56,7 +57,8 @@ module flush_handshake #(
 
     // memory side
     // the request is held through SDRAM initialization, so the core side
-    // reopens only once the memory is usable
+    // reopens only once the memory is usable; mem_close raises it again for
+    // a memory test
     always @(posedge mem_clk or posedge mem_rst) begin
         if (mem_rst) begin
             mem_request    <= 1'b1;
@@ -65,7 +67,9 @@ module flush_handshake #(
             mem_open       <= 1'b0;
         end else begin
             mem_open <= mem_open_next;
-            if (core_ack_seen && mem_ready)
+            if (mem_close)
+                mem_request <= 1'b1;
+            else if (core_ack_seen && mem_ready)
                 mem_request <= 1'b0;
 
             mem_idle_count <= (core_request_seen && mem_idle) ? {mem_idle_count[ACK_DELAY-2:0], 1'b1} : {ACK_DELAY{1'b0}};

@@ -59,6 +59,17 @@ module frame_store #(
     output wire [95:0]  capture_windows,
     output wire         capture_trained,
     output wire         capture_failed,
+    output wire [11:0]  capture_lane_fail,
+    output wire [95:0]  capture_bit_fail,
+
+    // memory test: request level and report in core_clk
+    input  wire         memtest_request,
+    output wire         memtest_finished,
+    output wire [3:0]   memtest_status,
+    output wire [95:0]  memtest_dq,
+    output wire [14:0]  memtest_address,
+    output wire [14:0]  memtest_fail_row,
+    output wire [9:0]   memtest_fail_column,
 
     // SDRAM pins
     output wire [1:0]   sdram_clk,
@@ -81,12 +92,14 @@ module frame_store #(
     wire controller_idle;
     wire initialized;
     wire trained;
+    wire test_close;
 
     assign controller_ready = initialized && trained;
 
     flush_handshake handshake (
         .core_clk(core_clk), .core_rst(core_rst), .core_open(core_open),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_ready(controller_ready), .mem_idle(controller_idle),
+        .mem_close(test_close),
         .mem_open(mem_open), .mem_open_next(mem_open_next), .mem_discard(mem_discard));
 
     // The core side takes the open flag one cycle later, from a copy for
@@ -200,8 +213,12 @@ module frame_store #(
     wire        train_write;
     wire [1:0]  train_bank;
     wire [12:0] train_row;
+    wire [8:0]  train_column;
+    wire        testing;
+    wire [95:0] test_word;
     wire        train_taken;
     wire        train_read_issued;
+    wire        train_write_issued;
     wire        hold_reads;
     wire        reads_drained;
     wire        reads_waiting;
@@ -220,7 +237,9 @@ module frame_store #(
     ) controller (
         .clk(mem_clk), .rst(mem_rst), .open(mem_open), .open_next(mem_open_next), .ready(initialized), .idle(controller_idle),
         .train_valid(train_valid), .train_write(train_write), .train_bank(train_bank), .train_row(train_row),
-        .train_taken(train_taken), .train_read_issued(train_read_issued), .hold_reads(hold_reads),
+        .train_column(train_column), .test_mode(testing), .test_word(test_word),
+        .train_taken(train_taken), .train_read_issued(train_read_issued),
+        .train_write_issued(train_write_issued), .hold_reads(hold_reads),
         .reads_drained(reads_drained), .reads_waiting(reads_waiting), .read_latency(read_latency),
         .write_entry(write_entry), .write_level(write_level), .write_pop(write_pop),
         .desc_entry(desc_entry), .desc_empty(desc_empty), .desc_pop(desc_pop),
@@ -252,21 +271,86 @@ module frame_store #(
     wire [15:0] tracks;
     wire        report_update;
     wire        failed;
+    wire [11:0] report_lane_fail;
+    wire [95:0] report_bit_fail;
+
+    // memory test request: taken while no test has ended for it
+    wire        request_mem;
+    wire        test_wanted;
+    wire        test_start;
+    wire        test_end;
+    wire        test_after_failure;
+    wire        access_valid;
+    wire        access_write;
+    wire [1:0]  access_bank;
+    wire [12:0] access_row;
+    wire [8:0]  access_column;
+    wire        access_done;
+    wire [95:0] read_window;
+    reg         test_ended = 1'b0;
+
+    sync_bits request_sync (.clk(mem_clk), .in(memtest_request), .out(request_mem));
+
+    always @(posedge mem_clk or posedge mem_rst)
+        if (mem_rst)
+            test_ended <= 1'b0;
+        else if (test_end)
+            test_ended <= 1'b1;
+        else if (!request_mem)
+            test_ended <= 1'b0;
+
+    assign test_wanted = request_mem && !test_ended;
 
     sync_bits fixed_sync (.clk(mem_clk), .in(capture_fixed), .out(fixed_mem));
 
     capture_train #(.STEP_SETTLE(STEP_SETTLE)) trainer (
         .clk(mem_clk), .rst(mem_rst), .initialized(initialized), .fixed_request(fixed_mem),
-        .track_request(track_request),
+        .track_request(track_request), .test_wanted(test_wanted), .controller_idle(controller_idle),
         .train_valid(train_valid), .train_write(train_write), .train_bank(train_bank), .train_row(train_row),
-        .train_taken(train_taken), .train_read_issued(train_read_issued), .hold_reads(hold_reads),
+        .train_column(train_column), .train_taken(train_taken), .train_read_issued(train_read_issued),
+        .train_write_issued(train_write_issued), .hold_reads(hold_reads),
         .reads_drained(reads_drained), .reads_waiting(reads_waiting), .dq_in(dq_in),
         .tap_load_n(tap_load_n), .tap_move(tap_move), .tap_direction(tap_direction),
         .align_toggle(align_toggle), .phase_step(capture_phase_step), .phase_direction(capture_phase_direction),
         .read_latency(read_latency),
         .trained(trained), .training(training), .fixed_mode(fixed_mode), .report_phase(report_phase),
         .report_taps(report_taps), .report_windows(report_windows), .trainings(trainings), .moves(moves),
-        .phase_moves(phase_moves), .tracks(tracks), .report_update(report_update), .failed(failed));
+        .phase_moves(phase_moves), .tracks(tracks), .report_lane_fail(report_lane_fail),
+        .report_bit_fail(report_bit_fail), .report_update(report_update), .failed(failed),
+        .testing(testing), .test_close(test_close), .test_start(test_start),
+        .test_after_failure(test_after_failure), .access_valid(access_valid), .access_write(access_write),
+        .access_bank(access_bank), .access_row(access_row), .access_column(access_column),
+        .access_done(access_done), .read_window(read_window), .test_end(test_end));
+
+    wire [3:0]  test_status;
+    wire [95:0] test_dq;
+    wire [14:0] test_address;
+    wire [14:0] test_fail_row;
+    wire [9:0]  test_fail_column;
+    wire        test_update;
+
+    memory_test tester (
+        .clk(mem_clk), .rst(mem_rst), .start(test_start), .training_failed(test_after_failure),
+        .finished(test_end), .access_valid(access_valid), .access_write(access_write),
+        .access_bank(access_bank), .access_row(access_row), .access_column(access_column),
+        .access_word(test_word), .access_done(access_done), .read_window(read_window),
+        .report_status(test_status), .report_dq(test_dq), .report_address(test_address),
+        .report_fail_row(test_fail_row), .report_fail_column(test_fail_column),
+        .report_update(test_update));
+
+    capture_report #(.WIDTH(140)) test_report (
+        .mem_clk(mem_clk), .update(test_update),
+        .value({test_fail_column, test_fail_row, test_address, test_dq, test_status}),
+        .core_clk(core_clk),
+        .core_value({memtest_fail_column, memtest_fail_row, memtest_address, memtest_dq, memtest_status}));
+
+    // the end snapshot is the one whose done bit is set
+    reg test_done_seen = 1'b0;
+
+    always @(posedge core_clk)
+        test_done_seen <= memtest_status[0];
+
+    assign memtest_finished = memtest_status[0] && !test_done_seen;
 
     // tracking is armed once per output frame and asked for once the read
     // port has had no line pending for TRACK_QUIET cycles, which after the
@@ -308,11 +392,13 @@ module frame_store #(
     wire [15:0] report_status;
     wire        trained_core;
 
-    capture_report #(.WIDTH(260)) report (
+    capture_report #(.WIDTH(368)) report (
         .mem_clk(mem_clk), .update(report_update),
-        .value({report_windows, report_taps, tracks, phase_moves, moves, trainings, status_mem}),
+        .value({report_bit_fail, report_lane_fail, report_windows, report_taps, tracks, phase_moves, moves,
+                trainings, status_mem}),
         .core_clk(core_clk),
-        .core_value({capture_windows, capture_taps, capture_counts, report_status}));
+        .core_value({capture_bit_fail, capture_lane_fail, capture_windows, capture_taps, capture_counts,
+                     report_status}));
 
     // The snapshot keeps its trained bit through a mem_clk reset, so the
     // host sees trained only while the trainer's own flag, cleared by that

@@ -22,13 +22,18 @@ module sdram_ctrl #(
     output reg          ready = 1'b0,
     output wire         idle,
 
-    // training port: one burst of the pattern, taken between runs
+    // training port: one burst, taken between runs, of the pattern or, in
+    // test mode, of test_word in the first beat with the others masked
     input  wire         train_valid,
     input  wire         train_write,
     input  wire [1:0]   train_bank,
     input  wire [12:0]  train_row,
+    input  wire [8:0]   train_column,
+    input  wire         test_mode,
+    input  wire [95:0]  test_word,
     output reg          train_taken = 1'b0,
     output reg          train_read_issued = 1'b0,
+    output reg          train_write_issued = 1'b0,
     input  wire         hold_reads,
     output reg          reads_drained = 1'b0,
     output reg          reads_waiting = 1'b0,
@@ -494,6 +499,7 @@ module sdram_ctrl #(
             ack_holdoff    <= 4'd0;
             train_taken    <= 1'b0;
             train_read_issued <= 1'b0;
+            train_write_issued <= 1'b0;
             reads_drained  <= 1'b0;
             reads_waiting  <= 1'b0;
         end else begin
@@ -581,7 +587,7 @@ module sdram_ctrl #(
                 head_bank    <= next_bank;
                 head_row     <= next_row;
                 head_known   <= 1'b0;
-                head_column  <= 9'd0;
+                head_column  <= train_column;
                 head_count   <= 4'd8;
                 write_room   <= 1'b0;
                 read_room    <= 1'b0;
@@ -605,6 +611,7 @@ module sdram_ctrl #(
             chosen_train     <= pick_train;
             train_taken      <= pick_train;
             train_read_issued <= issue_burst && !head_write && head_train;
+            train_write_issued <= issue_burst && head_write && head_train;
             chosen_continues <= write_continues || read_continues;
             chosen_pop       <= pick_marker || pick_write;
             if (choosing && !pick_any) begin
@@ -685,15 +692,16 @@ module sdram_ctrl #(
     // beat state per die edge for the data and mask outputs, bytes 0 to 5
     // on the top edge and 6 to 11 on the right. The copies are register
     // primitives, which synthesis does not merge.
-    wire [4:0] beat_state_next = {write_active_next, train_writing_next, write_beat_next};
-    wire [4:0] edge_state [0:1];
+    wire       train_mask_next = test_mode && write_beat_next != 3'd0;
+    wire [2:0] beat_state_next = {train_mask_next, write_active_next, train_writing_next};
+    wire [2:0] edge_state [0:1];
     wire [1:0] edge_release;
 
     genvar side;
     genvar state_bit;
     generate
         for (side = 0; side < 2; side = side + 1) begin : edge_copy
-            for (state_bit = 0; state_bit < 5; state_bit = state_bit + 1) begin : state
+            for (state_bit = 0; state_bit < 3; state_bit = state_bit + 1) begin : state
                 FD1S3DX #(.GSR("DISABLED")) copy (
                     .D(beat_state_next[state_bit]), .CK(clk), .CD(rst), .Q(edge_state[side][state_bit]));
             end
@@ -716,12 +724,24 @@ module sdram_ctrl #(
         end
     endgenerate
 
-    wire       top_active   = edge_state[0][4];
-    wire       top_train    = edge_state[0][3];
-    wire [2:0] top_beat     = edge_state[0][2:0];
-    wire       right_active = edge_state[1][4];
-    wire       right_train  = edge_state[1][3];
-    wire [2:0] right_beat   = edge_state[1][2:0];
+    wire       top_mask     = edge_state[0][2];
+    wire       top_active   = edge_state[0][1];
+    wire       top_train    = edge_state[0][0];
+    wire       right_mask   = edge_state[1][2];
+    wire       right_active = edge_state[1][1];
+    wire       right_train  = edge_state[1][0];
+
+    // Training write data per die edge, loaded with the word of the beat in
+    // the cycle before it, so that the data output selects between the write
+    // FIFO and one register.
+    reg [47:0] train_top = 48'd0;
+    reg [47:0] train_right = 48'd0;
+    wire [95:0] pattern_next = pattern_words[write_beat_next];
+
+    always @(posedge clk) begin
+        train_top   <= test_mode ? test_word[47:0] : pattern_next[47:0];
+        train_right <= test_mode ? test_word[95:48] : pattern_next[95:48];
+    end
 
     // third fabric stage: command with its write data
     always @(posedge clk or posedge rst) begin
@@ -739,17 +759,17 @@ module sdram_ctrl #(
             ba       <= staged_bank;
             addr     <= staged_addr;
 
-            dq_out[47:0] <= top_train ? pattern_words[top_beat][47:0] : write_entry[47:0];
+            dq_out[47:0] <= top_train ? train_top : write_entry[47:0];
             if (top_active && top_train)
-                dqm[5:0] <= 6'h00;
+                dqm[5:0] <= {6{top_mask}};
             else if (top_active)
                 dqm[5:0] <= (beat_valid && open) ? 6'h00 : 6'h3f;
             else
                 dqm[5:0] <= ready ? 6'h00 : 6'h3f;
 
-            dq_out[95:48] <= right_train ? pattern_words[right_beat][95:48] : write_entry[95:48];
+            dq_out[95:48] <= right_train ? train_right : write_entry[95:48];
             if (right_active && right_train)
-                dqm[11:6] <= 6'h00;
+                dqm[11:6] <= {6{right_mask}};
             else if (right_active)
                 dqm[11:6] <= (beat_valid && open) ? {6{write_entry[96]}} : 6'h3f;
             else

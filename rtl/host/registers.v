@@ -48,6 +48,7 @@ module registers #(
     output reg  [15:0]  osd_bg_gb = 16'd0,
     output reg          osd_bg_enable = 1'b0,
     output reg          capture_fixed = 1'b0,
+    output reg          memtest_request = 1'b0,
 
     output wire [127:0] timing_set,
     output wire         timing_request,
@@ -83,6 +84,14 @@ module registers #(
     input  wire [63:0]  capture_counts,
     input  wire [83:0]  capture_taps,
     input  wire [95:0]  capture_windows,
+    input  wire [11:0]  capture_lane_fail,
+    input  wire [95:0]  capture_bit_fail,
+    input  wire         memtest_finished,
+    input  wire [3:0]   memtest_status,
+    input  wire [95:0]  memtest_dq,
+    input  wire [14:0]  memtest_address,
+    input  wire [14:0]  memtest_fail_row,
+    input  wire [9:0]   memtest_fail_column,
 
     input  wire         output_underflow,
     input  wire         input_overflow,
@@ -102,8 +111,8 @@ module registers #(
     input  wire         mem_rvalid
 );
 
-    reg [8:0]  error = 9'h080;
-    reg [8:0]  irq_enable = 9'd0;
+    reg [10:0] error = 11'h080;
+    reg [10:0] irq_enable = 11'd0;
     reg        memory_pending = 1'b0;
 
     // host copies of the panel timing and power delays
@@ -136,13 +145,17 @@ module registers #(
     wire in_trim = bus_addr == 15'h0018 || bus_addr == 15'h0019;
     wire in_taps = bus_addr[14:4] == 11'h006 && bus_addr[3:0] < 4'd12;
     wire in_windows = bus_addr[14:4] == 11'h007 && bus_addr[3:0] < 4'd12;
+    wire in_capture_fail = bus_addr == 15'h0056 || (bus_addr >= 15'h0058 && bus_addr <= 15'h005D);
+    wire in_memtest_report = bus_addr >= 15'h0081 && bus_addr <= 15'h008A;
     wire read_only = bus_addr == 15'h0000 || bus_addr == 15'h0001 || bus_addr == 15'h0003 ||
                      (bus_addr >= 15'h0006 && bus_addr <= 15'h000B) ||
-                     (bus_addr >= 15'h0051 && bus_addr <= 15'h0055) || in_taps || in_windows;
+                     (bus_addr >= 15'h0051 && bus_addr <= 15'h0055) || in_taps || in_windows ||
+                     in_capture_fail || in_memtest_report;
     wire address_mapped = in_memory || read_only || in_timing || in_power || in_trim ||
                           bus_addr == 15'h0002 || bus_addr == 15'h0004 || bus_addr == 15'h0005 ||
                           bus_addr == 15'h000C || (bus_addr >= 15'h0020 && bus_addr <= 15'h0025) ||
-                          (bus_addr >= 15'h0030 && bus_addr <= 15'h0037) || bus_addr == 15'h0050;
+                          (bus_addr >= 15'h0030 && bus_addr <= 15'h0037) || bus_addr == 15'h0050 ||
+                          bus_addr == 15'h0080;
 
     // commits, each refused while its own is pending
     wire timing_pending;
@@ -156,8 +169,12 @@ module registers #(
     wire restart_refused = trim_pending || panel_power || panel_powered;
     wire trim_commit = commit_write && bus_wdata[2] && !restart_refused;
 
+    // a memory test request while one is pending is refused
+    wire memtest_write = bus_write && bus_addr == 15'h0080 && bus_wdata[0];
+    wire memtest_refused = memtest_write && memtest_request;
+
     wire memory_free = !core_rst && queue_free != 10'd0;
-    wire write_refused = bus_write && (!address_mapped ||
+    wire write_refused = bus_write && (!address_mapped || memtest_refused ||
                                        (in_memory && !memory_free) ||
                                        (in_timing && timing_pending) ||
                                        (in_power && power_pending) ||
@@ -168,7 +185,7 @@ module registers #(
     wire copy_write = bus_write && !(in_timing && timing_pending) && !(in_power && power_pending) &&
                       !(in_trim && trim_pending);
 
-    wire [8:0] events = {capture_failed, core_rst, write_refused || read_refused || queue_refused,
+    wire [10:0] events = {memtest_finished, 1'b0, capture_failed, core_rst, write_refused || read_refused || queue_refused,
                          frame_discarded, mode_change, source_lost, write_overflow,
                          input_overflow, output_underflow};
 
@@ -228,8 +245,9 @@ module registers #(
             force_black    <= 1'b0;
             panel_power    <= 1'b1;
             soft_reset     <= 4'd0;
-            error          <= 9'h080;
-            irq_enable     <= 9'd0;
+            error          <= 11'h080;
+            irq_enable     <= 11'd0;
+            memtest_request <= 1'b0;
             h_total        <= H_TOTAL;
             h_active       <= H_ACTIVE;
             h_sync_start   <= H_SYNC_START;
@@ -266,7 +284,7 @@ module registers #(
 
             // an event in the cycle of a clearing write still sets its bit
             if (bus_write && bus_addr == 15'h0004)
-                error <= (error & ~bus_wdata[8:0]) | events;
+                error <= (error & ~bus_wdata[10:0]) | events;
             else
                 error <= error | events;
 
@@ -274,6 +292,11 @@ module registers #(
 
             if (trim_commit)
                 link_restart <= 1'b1;
+
+            if (memtest_finished)
+                memtest_request <= 1'b0;
+            else if (memtest_write)
+                memtest_request <= 1'b1;
 
             if (copy_write) begin
                 case (bus_addr)
@@ -285,7 +308,7 @@ module registers #(
                         panel_power   <= bus_wdata[4];
                         soft_reset    <= bus_wdata[11:8];
                     end
-                    15'h0005: irq_enable     <= bus_wdata[8:0];
+                    15'h0005: irq_enable     <= bus_wdata[10:0];
                     15'h0010: h_total        <= bus_wdata;
                     15'h0011: h_active       <= bus_wdata;
                     15'h0012: h_sync_start   <= bus_wdata;
@@ -341,9 +364,17 @@ module registers #(
     reg [5:0]  select_capture = 6'd0;
     reg [11:0] select_taps = 12'd0;
     reg [11:0] select_windows = 12'd0;
+    reg [6:0]  select_marks = 7'd0;
+    reg [10:0] select_memtest = 11'd0;
 
     always @(posedge clk) begin
-        decode_mapped <= bus_addr[14:7] == 8'd0 && bus_addr[3:0] < ROW_LENGTHS[4 * bus_addr[6:4] +: 4];
+        decode_mapped <= (bus_addr[14:7] == 8'd0 && bus_addr[3:0] < ROW_LENGTHS[4 * bus_addr[6:4] +: 4])
+                         || in_capture_fail || bus_addr == 15'h0080 || in_memtest_report;
+        select_marks[0] <= bus_addr == 15'h0056;
+        for (i = 1; i < 7; i = i + 1)
+            select_marks[i] <= bus_addr == 15'h0057 + i[14:0];
+        for (i = 0; i < 11; i = i + 1)
+            select_memtest[i] <= bus_addr == 15'h0080 + i[14:0];
         for (i = 0; i < 13; i = i + 1)
             select_system[i] <= bus_addr == 15'h0000 + i[14:0];
         for (i = 0; i < 10; i = i + 1)
@@ -396,6 +427,11 @@ module registers #(
     reg [15:0] capture_word = 16'd0;
     reg [15:0] taps_word = 16'd0;
     reg [15:0] windows_word = 16'd0;
+    reg [15:0] memtest_word = 16'd0;
+    reg [15:0] marks_word = 16'd0;
+
+    // the running bit only while the request is pending, so not after a reset
+    wire memtest_running = memtest_status[2] && memtest_request;
 
     always @(posedge clk) begin
         mapped <= decode_mapped;
@@ -403,8 +439,8 @@ module registers #(
                             {48'd0,
                              {13'd0, trim_pending, power_pending, timing_pending},
                              96'd0,
-                             {7'd0, irq_enable},
-                             {7'd0, error},
+                             {5'd0, irq_enable},
+                             {5'd0, error},
                              16'd0,
                              {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable},
                              16'h0100,
@@ -418,7 +454,7 @@ module registers #(
                              frames_dropped,
                              frames_in,
                              32'd0,
-                             {2'd0, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
+                             {memtest_running, 1'b0, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
                               mem_ready, pll_locked, read_valid, mode, locked},
                              48'd0});
         timing_word <= pick({8'd0, select_panel[7:0]},
@@ -450,11 +486,22 @@ module registers #(
                               {15'd0, capture_fixed}});
         taps_word <= pick({4'd0, select_taps}, {64'd0, taps_values});
         windows_word <= pick({4'd0, select_windows}, {64'd0, windows_values});
+        memtest_word <= pick({2'd0, select_memtest, select_marks[6:4]},
+                             {32'd0,
+                              {memtest_fail_column[9], 6'd0, memtest_fail_column[8:0]},
+                              {1'd0, memtest_fail_row},
+                              {1'd0, memtest_address},
+                              memtest_dq,
+                              {12'd0, memtest_status[3], memtest_running, memtest_status[1:0]},
+                              {15'd0, memtest_request},
+                              capture_bit_fail[95:48]});
+        marks_word <= pick({9'd0, select_marks[3:0], 3'd0},
+                           {144'd0, capture_bit_fail[47:0], {4'd0, capture_lane_fail}, 48'd0});
     end
 
     // read stage 3, the group choice is an OR because one select at most is set
     wire [15:0] register_value = system_word | status_word | timing_word | power_word | core_word |
-                                 osd_word | capture_word | taps_word | windows_word;
+                                 osd_word | capture_word | taps_word | windows_word | memtest_word | marks_word;
 
     // A memory read finds the core in reset either when it arrives or while
     // the core works on it. The read then returns 0 and is marked refused.

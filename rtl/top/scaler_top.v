@@ -223,6 +223,17 @@ module scaler_top #(
     wire [63:0] capture_counts;
     wire [83:0] capture_taps;
     wire [95:0] capture_windows;
+
+    // memory test request and report
+    wire [11:0] capture_lane_fail;
+    wire [95:0] capture_bit_fail;
+    wire        memtest_request;
+    wire        memtest_finished;
+    wire [3:0]  memtest_status;
+    wire [95:0] memtest_dq;
+    wire [14:0] memtest_address;
+    wire [14:0] memtest_fail_row;
+    wire [9:0]  memtest_fail_column;
     wire        capture_trained;
     wire        capture_failed;
     wire        capture_fixed;
@@ -294,6 +305,7 @@ module scaler_top #(
         .osd_bg_gb(osd_bg_gb),
         .osd_bg_enable(osd_bg_enable),
         .capture_fixed(capture_fixed),
+        .memtest_request(memtest_request),
         .timing_set(timing_set),
         .timing_request(timing_request),
         .timing_acknowledge(timing_acknowledge),
@@ -327,6 +339,14 @@ module scaler_top #(
         .capture_counts(capture_counts),
         .capture_taps(capture_taps),
         .capture_windows(capture_windows),
+        .capture_lane_fail(capture_lane_fail),
+        .capture_bit_fail(capture_bit_fail),
+        .memtest_finished(memtest_finished),
+        .memtest_status(memtest_status),
+        .memtest_dq(memtest_dq),
+        .memtest_address(memtest_address),
+        .memtest_fail_row(memtest_fail_row),
+        .memtest_fail_column(memtest_fail_column),
         .output_underflow(output_underflow),
         .input_overflow(input_overflow),
         .write_overflow(write_overflow),
@@ -405,6 +425,15 @@ module scaler_top #(
         .capture_windows(capture_windows),
         .capture_trained(capture_trained),
         .capture_failed(capture_failed),
+        .capture_lane_fail(capture_lane_fail),
+        .capture_bit_fail(capture_bit_fail),
+        .memtest_request(memtest_request),
+        .memtest_finished(memtest_finished),
+        .memtest_status(memtest_status),
+        .memtest_dq(memtest_dq),
+        .memtest_address(memtest_address),
+        .memtest_fail_row(memtest_fail_row),
+        .memtest_fail_column(memtest_fail_column),
         .wr_valid(pix_valid),
         .wr_frame_start(pix_frame_start),
         .wr_line_start(pix_line_start),

@@ -51,6 +51,13 @@ module sdram_x16 #(
     input  int         drift_limit_ps,
     input  int         narrow_lane,
     input  int         narrow_eye_ps,
+    // board faults: bits stuck at stuck_value, bit k shorted to k+1 (both
+    // read the AND), address pins A0..A12, BA0, BA1 reading 0, no device
+    input  bit [15:0]  stuck_bits,
+    input  bit         stuck_value,
+    input  bit [15:0]  short_bits,
+    input  bit [14:0]  open_pins,
+    input  bit         absent,
     output int         round_trip_now_ps,
     output int         errors,
     output bit [31:0]  fired
@@ -89,7 +96,7 @@ module sdram_x16 #(
 
     always @(clk) clk_device <= #(CLOCK_DELAY) clk;
     always @(cke or cs_n or ras_n or cas_n or we_n or ba or a)
-        command_device <= #(COMMAND_DELAY) {cke, cs_n, ras_n, cas_n, we_n, ba, a};
+        command_device <= #(COMMAND_DELAY) {cke, cs_n, ras_n, cas_n, we_n, ba & ~open_pins[14:13], a & ~open_pins[12:0]};
     always @(dqm) dqm_device <= #(DATA_DELAY) dqm;
     always @(dq) dq_device <= #(DATA_DELAY) dq;
 
@@ -121,10 +128,25 @@ module sdram_x16 #(
     reg [15:0] pin_enable = 16'd0;
     reg [15:0] pin_value = 16'd0;
 
+    // A stuck or shorted bit holds on the board net, so the device stores
+    // the faulted value and drives it.
+    function automatic bit [15:0] on_board(input bit [15:0] value);
+        bit [15:0] result;
+        result = value;
+        for (int index = 0; index < 15; index++)
+            if (short_bits[index]) begin
+                result[index] = value[index] & value[index+1];
+                result[index+1] = value[index] & value[index+1];
+            end
+        return (result & ~stuck_bits) | ({16{stuck_value}} & stuck_bits);
+    endfunction
+
+    wire [15:0] pin_board = on_board(pin_value);
+
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : pin
-            assign dq[bit_index] = pin_enable[bit_index] ? pin_value[bit_index] : 1'bz;
+            assign dq[bit_index] = (pin_enable[bit_index] && !absent) ? pin_board[bit_index] : 1'bz;
         end
     endgenerate
 
@@ -133,6 +155,8 @@ module sdram_x16 #(
 
     // every device runs every check, and only one reports the command checks
     task automatic fail(input int check, input string message);
+        if (absent)
+            return;
         if (!REPORT_COMMANDS && check != CHECK_DATA_SETUP_HOLD && check != CHECK_CONTENTION)
             return;
         errors++;
@@ -461,7 +485,8 @@ module sdram_x16 #(
         read_pending[slot] = 1'b0;
     endtask
 
-    always @(posedge clk_device) begin
+    // an absent device takes no command and drives nothing
+    always @(posedge clk_device) if (!absent) begin
         realtime now;
         bit      clock_enable;
         bit      chip_select_n;
@@ -725,11 +750,13 @@ module sdram_x16 #(
                      now - data_changed, T_IS));
             if (!dqm_device[0] || !dqm_device[1]) begin
                 bit [15:0] word;
+                bit [15:0] taken;
+                taken = on_board(dq_device);
                 word = memory.exists(write_address[slot]) ? memory[write_address[slot]] : 16'hDEAD ^ write_address[slot][15:0];
                 if (!dqm_device[0])
-                    word[7:0] = dq_device[7:0];
+                    word[7:0] = taken[7:0];
                 if (!dqm_device[1])
-                    word[15:8] = dq_device[15:8];
+                    word[15:8] = taken[15:8];
                 memory[write_address[slot]] = word;
                 bank_written[write_address[slot][23:22]] = now;
             end

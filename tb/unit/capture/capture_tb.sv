@@ -17,6 +17,21 @@ module capture_tb;
     real   ready_limit_ns = 1.0e6;
     real   arm_ns = 100000.0;
 
+    // memory test cases: board fault, request time, expected report
+    bit    memtest = 1'b0;
+    bit    memtest_early = 1'b0;
+    bit    memtest_reset = 1'b0;
+    int    stuck_bit = -1;
+    bit    stuck_value = 1'b0;
+    int    short_bit = -1;
+    int    open_device = -1;
+    int    open_pin = 0;
+    int    absent_device = -1;
+    bit [95:0] expect_dq = 96'd0;
+    bit [14:0] expect_address = 15'd0;
+    bit [11:0] expect_lanes = 12'd0;
+    bit [95:0] expect_bits = 96'd0;
+
     // clocks from the system PLL, as in clock_reset
     reg  osc_sys = 1'b0;
     wire core_clk;
@@ -44,6 +59,7 @@ module capture_tb;
 
     reg core_rst = 1'b1;
     reg mem_rst = 1'b1;
+    reg reinit_arm = 1'b0;
 
     // device under test
     reg         rd_req_valid = 1'b0;
@@ -64,6 +80,15 @@ module capture_tb;
     wire [95:0] capture_windows;
     wire        capture_trained;
     wire        capture_failed;
+    wire [11:0] capture_lane_fail;
+    wire [95:0] capture_bit_fail;
+    reg         memtest_request = 1'b0;
+    wire        memtest_finished;
+    wire [3:0]  memtest_status;
+    wire [95:0] memtest_dq;
+    wire [14:0] memtest_address;
+    wire [14:0] memtest_fail_row;
+    wire [9:0]  memtest_fail_column;
 
     wire [1:0]  sdram_clk;
     wire        sdram_cke;
@@ -84,6 +109,10 @@ module capture_tb;
         .capture_fixed(fixed), .track_arm(track_arm), .capture_status(capture_status),
         .capture_counts(capture_counts), .capture_taps(capture_taps), .capture_windows(capture_windows),
         .capture_trained(capture_trained), .capture_failed(capture_failed),
+        .capture_lane_fail(capture_lane_fail), .capture_bit_fail(capture_bit_fail),
+        .memtest_request(memtest_request), .memtest_finished(memtest_finished), .memtest_status(memtest_status),
+        .memtest_dq(memtest_dq), .memtest_address(memtest_address), .memtest_fail_row(memtest_fail_row),
+        .memtest_fail_column(memtest_fail_column),
         .wr_valid(1'b0), .wr_frame_start(1'b0), .wr_line_start(1'b0), .wr_data(48'd0), .wr_frame_end(1'b0),
         .write_buffer(2'd0), .wr_frame_acked(wr_frame_acked), .wr_overflow(wr_overflow),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_buffer(2'd0),
@@ -109,10 +138,16 @@ module capture_tb;
             ) chip (
                 .clk(sdram_clk[device / 3]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
                 .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
-                .dqm(sdram_dqm[2*device +: 2]), .dq(sdram_dq[16*device +: 16]), .reinit_arm(1'b0),
+                .dqm(sdram_dqm[2*device +: 2]), .dq(sdram_dq[16*device +: 16]), .reinit_arm(reinit_arm),
                 .round_trip_ps(device_round_trip[device]), .drift_ps_per_ms(drift_ps_per_ms),
                 .drift_limit_ps(drift_limit_ps), .narrow_lane(device == narrow_device ? 0 : -1),
-                .narrow_eye_ps(narrow_eye_ps), .round_trip_now_ps(round_trip_now[device]),
+                .narrow_eye_ps(narrow_eye_ps),
+                .stuck_bits(stuck_bit / 16 == device ? 16'd1 << (stuck_bit % 16) : 16'd0),
+                .stuck_value(stuck_value),
+                .short_bits(short_bit / 16 == device ? 16'd1 << (short_bit % 16) : 16'd0),
+                .open_pins(open_device == device ? 15'd1 << open_pin : 15'd0),
+                .absent(absent_device == device),
+                .round_trip_now_ps(round_trip_now[device]),
                 .errors(device_errors[device]), .fired(device_fired[device]));
         end
     endgenerate
@@ -185,10 +220,30 @@ module capture_tb;
 
     int shown = 0;
     always @(posedge mem_clk)
-        if (verbose && dut.trainer.counting && shown < 60) begin
+        if (verbose && dut.trainer.elapsed != 0 && shown < 60) begin
             shown++;
-            $display("  t %0d dq_in %h lane_match %b", dut.trainer.since_issue, dut.dq_in, dut.trainer.lane_match);
+            $display("  elapsed %b dq_in %h lane_match %b", dut.trainer.elapsed, dut.dq_in, dut.trainer.lane_match);
         end
+
+    // memory test: the host side of the request, and the run time
+    int  tests_finished = 0;
+    real test_closed = -1.0;
+    real test_ns = 0.0;
+    real test_first_ns = 0.0;
+    always @(posedge core_clk)
+        if (memtest_finished) begin
+            tests_finished++;
+            memtest_request <= 1'b0;
+        end
+    always @(posedge mem_clk) begin
+        if (dut.trainer.test_close)
+            test_closed = $realtime;
+        if (dut.trainer.test_end && test_closed >= 0.0) begin
+            test_ns = $realtime - test_closed;
+            if (test_first_ns == 0.0)
+                test_first_ns = test_ns;
+        end
+    end
 
     int events = 0;
     always @(posedge core_clk)
@@ -242,11 +297,109 @@ module capture_tb;
         return text;
     endfunction
 
-    initial begin
-        real ready_at;
-        real next_arm;
-        int  line;
+    // A memory test against the expected report. A good board is read
+    // before and after it; a faulty one requests the test from the start,
+    // so it runs after the first training.
+    task automatic run_memtest();
+        bit training_fault;
+        bit fail_expected;
+        int failures_before;
 
+        training_fault = expect_lanes != 12'd0 || expect_bits != 96'd0;
+        fail_expected = expect_dq != 96'd0 || expect_address != 15'd0;
+        if (!memtest_early) begin
+            wait (mem_ready);
+            $display("case %s: mem_ready at %0.1f us", case_name, $realtime / 1000.0);
+            #20000.0;
+            @(posedge core_clk);
+            memtest_request <= 1'b1;
+            fork
+                wait (!mem_ready);
+                #2000.0;
+            join_any
+            disable fork;
+            if (mem_ready)
+                fail("mem_ready still high 2 us after the test request");
+        end
+        if (memtest_reset) begin
+            wait (dut.tester.state != 3'd0);
+            #10000.0;
+            $display("  mem_clk reset at %0.1f us, in the test", $realtime / 1000.0);
+            reinit_arm = 1'b1;
+            @(posedge mem_clk) mem_rst = 1'b1;
+            #200.0;
+            @(posedge mem_clk) mem_rst = 1'b0;
+        end
+        fork
+            wait (tests_finished != 0);
+            #(memtest_reset ? 2.0e6 : 1.5e6);
+        join_any
+        disable fork;
+        #100.0;
+        $display("  test finished %0d times at %0.1f us, last run %0.1f us from close to end; status %b dq %h address %h row %h column %h",
+                 tests_finished, $realtime / 1000.0, test_ns / 1000.0, memtest_status, memtest_dq,
+                 memtest_address, memtest_fail_row, memtest_fail_column);
+        $display("  lane marks %b, bit marks %h, failures %0d", capture_lane_fail, capture_bit_fail, failures_seen);
+        $display("  %s", report());
+        if (tests_finished != 1)
+            fail($sformatf("%0d test ends", tests_finished));
+        if (memtest_request)
+            fail("request still pending after the end");
+        if (memtest_status != {training_fault, 1'b0, !fail_expected, 1'b1})
+            fail($sformatf("status %b, expected %b", memtest_status, {training_fault, 1'b0, !fail_expected, 1'b1}));
+        if (memtest_dq != expect_dq)
+            fail($sformatf("DQ mask %h, expected %h", memtest_dq, expect_dq));
+        if (memtest_address != expect_address)
+            fail($sformatf("address mask %h, expected %h", memtest_address, expect_address));
+        if (memtest_fail_row != 15'd0 || memtest_fail_column != {fail_expected, 9'd0})
+            fail($sformatf("first failing read %h %h", memtest_fail_row, memtest_fail_column));
+        if (capture_lane_fail != expect_lanes)
+            fail($sformatf("lane marks %b, expected %b", capture_lane_fail, expect_lanes));
+        if (capture_bit_fail != expect_bits)
+            fail($sformatf("bit marks %h, expected %h", capture_bit_fail, expect_bits));
+        if (training_fault && failures_seen == 0)
+            fail("no training failure before the test");
+
+        // the training after the test
+        failures_before = failures_seen;
+        fork
+            wait (mem_ready);
+            #400000.0;
+        join_any
+        disable fork;
+        if (training_fault) begin
+            if (mem_ready)
+                fail("mem_ready rose on a faulty board");
+            if (failures_seen == failures_before)
+                fail("the training after the test did not fail and retry");
+        end else if (!mem_ready) begin
+            fail("mem_ready did not rise after the test");
+        end else begin
+            $display("  mem_ready again at %0.1f us", $realtime / 1000.0);
+            if (!memtest_early) begin
+                for (int l = 0; l < 8; l++)
+                    for (int w = 0; w < 64; w++)
+                        store(l, w, word_value(l, w));
+                for (int l = 0; l < 24; l++) begin
+                    @(negedge core_clk);
+                    rd_req_valid = 1'b1;
+                    rd_req_line  = 11'(l % 8);
+                    rd_req_tag   = 4'(l % 8);
+                    while (!rd_req_ready)
+                        @(negedge core_clk);
+                    @(posedge core_clk);
+                    @(negedge core_clk);
+                    rd_req_valid = 1'b0;
+                    #(2000.0);
+                end
+                #5000.0;
+                if (lines_read < 24 || word_errors != 0)
+                    fail($sformatf("%0d lines read after the test, %0d word errors", lines_read, word_errors));
+            end
+        end
+    endtask
+
+    initial begin
         void'($value$plusargs("case=%s", case_name));
         verbose = $test$plusargs("verbose");
         void'($value$plusargs("run_us=%f", run_ns));
@@ -275,6 +428,43 @@ module capture_tb;
                 expect_data = 1'b0;
                 run_ns = 0.5e6;
             end
+            "memtest": memtest = 1'b1;
+            "memtest_reset": begin
+                memtest = 1'b1;
+                memtest_reset = 1'b1;
+            end
+            "memtest_stuck": begin
+                memtest = 1'b1;
+                memtest_early = 1'b1;
+                stuck_bit = 37;
+                stuck_value = 1'b1;
+                expect_dq[37] = 1'b1;
+                expect_lanes[4] = 1'b1;
+                expect_bits[37] = 1'b1;
+            end
+            "memtest_short": begin
+                memtest = 1'b1;
+                memtest_early = 1'b1;
+                short_bit = 55;
+                expect_dq[56:55] = 2'b11;
+                expect_lanes[7:6] = 2'b11;
+                expect_bits[56:55] = 2'b11;
+            end
+            "memtest_open": begin
+                memtest = 1'b1;
+                memtest_early = 1'b1;
+                open_device = 4;
+                open_pin = 11;
+                expect_address[11] = 1'b1;
+            end
+            "memtest_absent": begin
+                memtest = 1'b1;
+                memtest_early = 1'b1;
+                absent_device = 3;
+                expect_dq[63:48] = 16'hFFFF;
+                expect_lanes[7:6] = 2'b11;
+                expect_bits[63:48] = 16'hFFFF;
+            end
             default: begin
                 $display("unknown case %s", case_name);
                 $finish;
@@ -286,10 +476,34 @@ module capture_tb;
             for (int w = 0; w < 64; w++)
                 store(l, w, word_value(l, w));
 
+        if (memtest_early)
+            memtest_request = 1'b1;
+
         wait (pll_locked);
         #200.0;
         @(posedge core_clk) core_rst = 1'b0;
         @(posedge mem_clk) mem_rst = 1'b0;
+
+        if (memtest)
+            run_memtest();
+        else
+            run_training();
+
+        for (int d = 0; d < 6; d++)
+            if (device_errors[d] != 0)
+                fail($sformatf("sdram%0d reported %0d errors", d, device_errors[d]));
+        if (pll.phase_errors != 0)
+            fail($sformatf("PLL model reported %0d phase step errors", pll.phase_errors));
+
+        $display("case %s: %s", case_name, errors == 0 ? "PASS" : "FAIL");
+        $finish;
+    end
+
+    // training, then line reads with tracking
+    task automatic run_training();
+        real ready_at;
+        real next_arm;
+        int  line;
 
         fork
             begin
@@ -369,15 +583,6 @@ module capture_tb;
             if (case_name == "drift" && capture_counts[47:32] == 16'd0)
                 fail("the drift moved no phase step");
         end
-
-        for (int d = 0; d < 6; d++)
-            if (device_errors[d] != 0)
-                fail($sformatf("sdram%0d reported %0d errors", d, device_errors[d]));
-        if (pll.phase_errors != 0)
-            fail($sformatf("PLL model reported %0d phase step errors", pll.phase_errors));
-
-        $display("case %s: %s", case_name, errors == 0 ? "PASS" : "FAIL");
-        $finish;
-    end
+    endtask
 
 endmodule

@@ -91,6 +91,8 @@ module fstore_tb #(
         .capture_clk(mem_clk), .capture_phase_step(), .capture_phase_direction(),
         .capture_fixed(1'b0), .track_arm(1'b0), .capture_status(), .capture_counts(),
         .capture_taps(), .capture_windows(), .capture_trained(), .capture_failed(),
+        .capture_lane_fail(), .capture_bit_fail(), .memtest_request(1'b0), .memtest_finished(),
+        .memtest_status(), .memtest_dq(), .memtest_address(), .memtest_fail_row(), .memtest_fail_column(),
         .wr_valid(wr_valid), .wr_frame_start(wr_frame_start), .wr_line_start(wr_line_start),
         .wr_data(wr_data), .wr_frame_end(wr_frame_end), .write_buffer(write_buffer),
         .wr_frame_acked(wr_frame_acked), .wr_overflow(wr_overflow),
@@ -123,6 +125,7 @@ module fstore_tb #(
                 .dqm(sdram_dqm[2*device +: 2]),
                 .dq(sdram_dq[16*device +: 16]),
                 .reinit_arm(1'b0),
+                .stuck_bits(16'd0), .stuck_value(1'b0), .short_bits(16'd0), .open_pins(15'd0), .absent(1'b0),
                 .errors(device_errors[device]),
                 .fired(device_fired[device])
             );
