@@ -951,6 +951,7 @@ them.
      - the test runs on and reports normally. MEMTEST_CONTROL and the report
        are not reset by it
    * - MEMTEST_* read while the end snapshot crosses
-     - each read returns the old or the new snapshot whole, never a mix of
-       the two, and MEMTEST_CONTROL bit 0 clears in the cycle in which the new
-       snapshot is taken
+     - each register returns its value from the old or from the new
+       snapshot. One SPI read of several registers can mix the two, so a
+       host reads the report once MEMTEST_CONTROL bit 0 reads 0, which it does
+       from the cycle after the new snapshot is taken

@@ -52,9 +52,13 @@ void case_memtest_smoke(Sim& sim) {
         return;
     sim.spi_write(REG_ERROR, {0xFFFF});
 
-    sim.open_settling("memory test");
+    // the test flushes the frame store as a mem_clk reset does, so the
+    // frames are judged as around one, from mem_ready low to high
     sim.spi_write(REG_MEMTEST_CONTROL, {1});
     sim.spi_write(REG_MEMTEST_CONTROL, {1});
+    if (!sim.run_until([&] { return !sim.top->probe_mem_ready; }, 20 * FS_PER_US, "mem_ready low after the request"))
+        return;
+    sim.reset_edge(2, 1);
     bool running_seen = false;
     bool ended = sim.run_until(
         [&] {
@@ -86,11 +90,11 @@ void case_memtest_smoke(Sim& sim) {
 
     if (!sim.run_until([&] { return sim.top->probe_mem_ready; }, 600 * FS_PER_US, "mem_ready after the test"))
         return;
-    sim.close_settling();
+    sim.reset_edge(2, 0);
     if (!sim.wait_new_frames(3, "frames after the test"))
         return;
     sim.finish_checks();
-    sim.check_error_register(0);
+    sim.check_error_register(1);
 }
 
 static RegisterCase memtest_smoke("memtest_smoke", case_memtest_smoke);

@@ -339,7 +339,8 @@ module capture_tb;
         $display("  test finished %0d times at %0.1f us, last run %0.1f us from close to end; status %b dq %h address %h row %h column %h",
                  tests_finished, $realtime / 1000.0, test_ns / 1000.0, memtest_status, memtest_dq,
                  memtest_address, memtest_fail_row, memtest_fail_column);
-        $display("  lane marks %b, bit marks %h, failures %0d", capture_lane_fail, capture_bit_fail, failures_seen);
+        $display("  lane marks %b, bit marks %h, failures %0d, first training %0.1f us", capture_lane_fail,
+                 capture_bit_fail, failures_seen, training_ns / 1000.0);
         $display("  %s", report());
         if (tests_finished != 1)
             fail($sformatf("%0d test ends", tests_finished));
