@@ -52,13 +52,21 @@ module memory_test (
     reg        recorded = 1'b0;
     reg [14:0] pin_bit = 15'd0;
 
-    // word of the data bus test, the same on every device
-    function [15:0] data_word(input [5:0] number);
-        case (number[5:4])
-            2'd0: data_word = 16'd1 << number[3:0];
-            2'd1: data_word = ~(16'd1 << number[3:0]);
+    // Walking bits as shift registers, so that no access field needs an
+    // adder or a barrel shift: walk is the bit of the data bus test, and
+    // hot has bit i-1 set for address i of the address test, laid out as
+    // {bank, row, column}.
+    reg [15:0] walk = 16'd1;
+    reg [23:0] hot = 24'd1;
+
+    reg [15:0] data_word;
+
+    always @(*)
+        case (index[5:4])
+            2'd0: data_word = walk;
+            2'd1: data_word = ~walk;
             default: begin
-                case (number[1:0])
+                case (index[1:0])
                     2'd0: data_word = 16'h0000;
                     2'd1: data_word = 16'hFFFF;
                     2'd2: data_word = 16'h5555;
@@ -66,42 +74,14 @@ module memory_test (
                 endcase
             end
         endcase
-    endfunction
-
-    // distinct word of address number i of the address test
-    function [15:0] address_word(input [5:0] number);
-        address_word = {2'b00, number, 2'b11, ~number};
-    endfunction
-
-    // address number i: 0 the base, 1 to 9 a column bit, 10 to 22 a row
-    // bit, 23 and 24 a bank bit
-    function [23:0] address_of(input [5:0] number);
-        if (number == 6'd0)
-            address_of = 24'd0;
-        else if (number <= 6'd9)
-            address_of = {2'b00, 13'd0, 9'd1 << (number - 6'd1)};
-        else if (number <= 6'd22)
-            address_of = {2'b00, 13'd1 << (number - 6'd10), 9'd0};
-        else
-            address_of = {number == 6'd23 ? 2'b01 : 2'b10, 13'd0, 9'd0};
-    endfunction
-
-    function [14:0] pin_of(input [5:0] number);
-        if (number <= 6'd9)
-            pin_of = 15'd1 << (number - 6'd1);
-        else if (number <= 6'd22)
-            pin_of = 15'd1 << (number - 6'd10);
-        else
-            pin_of = number == 6'd23 ? 15'h2000 : 15'h4000;
-    endfunction
 
     // the access of a step: data test write then read at the base; address
     // test writes W(i) at i, reads the base, writes W(0) at the base; the
-    // last step reads every single-bit address
+    // last step reads every single-bit address. W(i) is {i, ~i} in bytes.
     wire        base_access = step == STEP_DATA || step == STEP_BASE || (step == STEP_WALK && part != 2'd0);
     wire [5:0]  word_number = (step == STEP_WALK && part != 2'd0) ? 6'd0 : index;
-    wire [15:0] step_word = (step == STEP_DATA) ? data_word(index) : address_word(word_number);
-    wire [23:0] step_address = base_access ? 24'd0 : address_of(index);
+    wire [15:0] step_word = (step == STEP_DATA) ? data_word : {2'b00, word_number, 2'b11, ~word_number};
+    wire [23:0] step_address = base_access ? 24'd0 : hot;
     wire        step_write = (step == STEP_DATA) ? part == 2'd0 : step != STEP_CHECK && part != 2'd1;
 
     // The reset stops the test but keeps the report, like the trainer's.
@@ -115,6 +95,8 @@ module memory_test (
                     step               <= STEP_DATA;
                     index              <= 6'd0;
                     part               <= 2'd0;
+                    walk               <= 16'd1;
+                    hot                <= 24'd1;
                     recorded           <= 1'b0;
                     report_status      <= {training_failed, 3'b100};
                     report_dq          <= 96'd0;
@@ -133,7 +115,7 @@ module memory_test (
                 access_row    <= step_address[21:9];
                 access_column <= step_address[8:0];
                 access_word   <= {6{step_word}};
-                pin_bit       <= pin_of(index);
+                pin_bit       <= {hot[23:22], hot[21:9] | {4'd0, hot[8:0]}};
                 state         <= S_ACCESS;
             end
 
@@ -178,6 +160,7 @@ module memory_test (
                         part <= part + 2'd1;
                         if (part == 2'd1) begin
                             part  <= 2'd0;
+                            walk  <= {walk[14:0], walk[15]};
                             index <= index + 6'd1;
                             if (index == 6'd35) begin
                                 step  <= STEP_BASE;
@@ -193,14 +176,17 @@ module memory_test (
                         part <= part + 2'd1;
                         if (part == 2'd2) begin
                             part  <= 2'd0;
+                            hot   <= {hot[22:0], 1'b0};
                             index <= index + 6'd1;
                             if (index == 6'd24) begin
                                 step  <= STEP_CHECK;
+                                hot   <= 24'd1;
                                 index <= 6'd1;
                             end
                         end
                     end
                     default: begin
+                        hot   <= {hot[22:0], 1'b0};
                         index <= index + 6'd1;
                         if (index == 6'd24)
                             state <= S_FINISH;
