@@ -694,17 +694,22 @@ board it fails and retries until the next test request.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (production, ``mem_clk`` 125 MHz)
-     - Value
-   * - accesses
-     - 169 (72 data bus, 97 address)
-   * - run time, from the start of the test to the end snapshot, derived
-       from the command timing
-     - about 4,000 ``mem_clk`` cycles (32 us): a write burst takes about
-       12 cycles after the choice, a read about 30 with the read latency,
-       and a change of row adds a precharge and an activate
-   * - with the training before and after
-     - two trainings of about 145 us each on a good board
+   * - Run, measured in the capture unit testbench (production clocks, RTL of
+       83c2efe, cases memtest, memtest_open and memtest_stuck)
+     - Time
+   * - memory test, 169 accesses (72 data bus, 97 address), from closing the
+       ports to the end snapshot
+     - 23.5 to 24.1 us (about 3,000 ``mem_clk`` cycles)
+   * - training of a good board, from its start to its end
+     - 140.6 us
+   * - training with one stuck bit, both second sweeps, to its end
+     - 265.9 us
+
+On a good board a test requested in normal operation therefore keeps
+``mem_ready`` low for the test and one training, about 165 us, far less than
+one production panel frame (16.66 ms). The panel is black from the next
+output frame start until a frame written after ``mem_ready`` has risen has
+completed.
 
 Where requests meet the test:
 
