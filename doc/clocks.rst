@@ -567,8 +567,8 @@ request FIFO's. The DELAYF controls (LOADN, MOVE, DIRECTION) come from
      - ``pulse_sync``
      - 13.3 ns
    * - ``mem_clk`` to ``core_clk``
-     - capture report, 260 bits (``capture_report``): CAPTURE_STATUS, the
-       four counters, taps and windows
+     - capture report, 368 bits (``capture_report``): CAPTURE_STATUS, the
+       four counters, taps, windows and the lane and bit marks
      - bus held from its request toggle until the acknowledge toggle
        returns, sampled once per request
      - ``sync_bits`` on the request (``request_sync``), one sampling
@@ -586,6 +586,29 @@ request FIFO's. The DELAYF controls (LOADN, MOVE, DIRECTION) come from
      - 13.3 ns
    * - ``core_clk`` to ``mem_clk``
      - capture report acknowledge (``capture_report.ack_sync``)
+     - toggle
+     - ``sync_bits``
+     - 8.0 ns
+   * - ``core_clk`` to ``mem_clk``
+     - memory test request, MEMTEST_CONTROL bit 0
+       (``frame_store.request_sync``)
+     - level, held from the host's request until the end snapshot of the
+       test has arrived, taken by the trainer only when it is idle or at the
+       end of a training or tracking run
+     - ``sync_bits``
+     - 8.0 ns
+   * - ``mem_clk`` to ``core_clk``
+     - memory test report, 140 bits (``frame_store.test_report``, a
+       ``capture_report``): MEMTEST_STATUS, the DQ and pin masks and the
+       first failing read
+     - bus held from its request toggle until the acknowledge toggle
+       returns, sampled once per request, sent at the start and at the end
+       of a test
+     - ``sync_bits`` on the request (``test_report.request_sync``), one
+       sampling register per bit
+     - 13.3 ns
+   * - ``core_clk`` to ``mem_clk``
+     - memory test report acknowledge (``test_report.ack_sync``)
      - toggle
      - ``sync_bits``
      - 8.0 ns
