@@ -850,10 +850,14 @@ of each line (the HS that ends it) and at each VS.
      - locked ``c``, proven from the first completed frame
    * - locked ``c``, not proven
      - line outside the window of ``c``, active line with other active
-       clocks than ``c``, overrun of the line or frame limit, or a VS that
-       ends a frame opened under ``c`` with other active lines
+       clocks than ``c``, or overrun of the line or frame limit
      - search, with no event (the lock ended before a completed frame). The
        frame being written is dropped
+   * - locked ``c``, not proven
+     - VS that ends a frame opened under ``c`` with other active lines
+     - candidate ``c``, with no event. The frame that ends is dropped, and
+       the frame that the VS begins is opened under the candidate, because
+       every line up to the VS lay in the window of ``c``
    * - locked ``c``, proven
      - line outside the window of ``c``, active line with other active
        clocks than ``c``, or overrun of the line or frame limit

@@ -280,8 +280,8 @@ module mode_detect #(
             if (complete) begin
                 proven_next = 1'b1;
             end else if (state_next == LOCKED && !proven_next && frame_code_next == current_next) begin
-                state_next   = SEARCH;
-                current_next = 2'd0;
+                state_next   = CANDIDATE;
+                counted_next = 1'b0;
             end
 
             if (interval_open) begin
