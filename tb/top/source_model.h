@@ -25,11 +25,21 @@ struct ModeTiming {
 constexpr int TIMING_CVT_REDUCED = 4;
 constexpr int TIMING_CVT_NORMAL = 5;
 
+// PC timings that no mode supports, sent as pairs. Their mode field names the
+// mode whose line window holds their total, and only selects the images and
+// the black frame that the checks use.
+constexpr int TIMING_DMT_1366X768 = 6;
+constexpr int TIMING_DMT_1360X768 = 7;
+constexpr int TIMING_CVT_1600X1200_REDUCED = 8;
+
 // CI geometry (microarchitecture, Geometry). Sync positions are not given
 // there, so they follow the production proportions: front porch, sync,
 // back porch, with VS starting at the HS edge of its first line. The CI
 // normal-blanking total is 80 clocks, not the production proportion of 75,
-// because 75 lies within the line window of CI mode 1 (72).
+// because 75 lies within the line window of CI mode 1 (72). The CI row of
+// 1600x1200 reduced blanking keeps more active lines (112) than the frame
+// limit of CI mode 3 (94), as production does (1200 against 1004), where the
+// production proportion would give 60.
 inline const ModeTiming& ci_timing(int timing) {
     static const ModeTiming rows[] = {
         {1, 72, 48, 110, 54, 52, 60, 56, 59, 2, 96, 74.25e6},
@@ -37,13 +47,17 @@ inline const ModeTiming& ci_timing(int timing) {
         {3, 64, 40, 90, 45, 43, 53, 46, 49, 2, 80, 54.0e6},
         {3, 62, 40, 84, 45, 44, 48, 48, 53, 2, 80, 48.875e6},
         {3, 80, 40, 79, 45, 46, 66, 48, 53, 2, 80, 59.125e6},
+        {3, 63, 49, 72, 38, 52, 57, 39, 42, 2, 98, 42.75e6},
+        {3, 63, 48, 71, 38, 51, 55, 39, 43, 2, 96, 42.75e6},
+        {3, 62, 40, 120, 112, 44, 48, 114, 117, 2, 80, 65.125e6},
     };
     return rows[timing - 1];
 }
 
 // CEA-861 1080p60 and 720p60, VESA DMT 1600x900 reduced blanking, and CVT
-// 1600x900 with reduced and normal blanking; horizontal figures in source
-// clocks, pairs at 1080p and 1600x900
+// 1600x900 with reduced and normal blanking, VESA DMT 1366x768 and 1360x768
+// at 60 Hz, CVT 1600x1200 reduced blanking; horizontal figures in source
+// clocks, pairs except at 720p, an odd pixel count rounded down
 inline const ModeTiming& full_timing(int timing) {
     static const ModeTiming rows[] = {
         {1, 1100, 960, 1125, 1080, 1004, 1026, 1084, 1089, 2, 1920, 74.25e6},
@@ -51,6 +65,9 @@ inline const ModeTiming& full_timing(int timing) {
         {3, 900, 800, 1000, 900, 812, 852, 901, 904, 2, 1600, 54.0e6},
         {3, 880, 800, 926, 900, 824, 840, 903, 908, 2, 1600, 48.875e6},
         {3, 1056, 800, 934, 900, 844, 928, 903, 908, 2, 1600, 59.125e6},
+        {3, 896, 683, 798, 768, 718, 789, 771, 774, 2, 1366, 42.75e6},
+        {3, 896, 680, 795, 768, 712, 768, 771, 777, 2, 1360, 42.75e6},
+        {3, 880, 800, 1235, 1200, 824, 840, 1203, 1207, 2, 1600, 65.125e6},
     };
     return rows[timing - 1];
 }
@@ -338,6 +355,8 @@ private:
         if (found == images.end() || found->second.empty())
             return;
         const Image& image = found->second[id % int(found->second.size())];
+        if (line >= image.height)
+            return;
         auto stamp_found = stamps.find(t.mode);
         const Stamp* stamp = stamp_found != stamps.end() && id < stamp_found->second->frames ? stamp_found->second : nullptr;
         auto pixel = [&](int x) -> uint64_t {
