@@ -204,12 +204,13 @@ void check_nothing_completed(Sim& sim, Time from, Time to, const std::string& wh
                      (frame.shown ? "shown" : "completed"));
 }
 
-// STATUS once a frame, with the unsupported bit required from its event on
+// STATUS once a frame, with the unsupported bit required from the source's own event on
 void run_frames(Sim& sim, ErrorLog& log, int frames, Time period, bool never_locked, const std::string& what) {
+    size_t events_before = log.events[ERROR_UNSUPPORTED].size();
     for (int frame = 0; frame < frames; frame++) {
         log.run_for(period);
         uint16_t status = sim.spi_read(REG_STATUS, 1)[0];
-        bool event_seen = !log.events[ERROR_UNSUPPORTED].empty();
+        bool event_seen = log.events[ERROR_UNSUPPORTED].size() > events_before;
         if (event_seen && (!(status >> STATUS_UNSUPPORTED & 1) || (status & 7)))
             sim.fail("STATUS 0x" + Sim::hex(status) + " with " + what + " after its unsupported event, expected bit 14 set, "
                      "bits 2:0 clear");
