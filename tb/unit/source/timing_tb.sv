@@ -253,7 +253,7 @@ module timing_tb;
                         frames_with_wrong_pairs++;
                 end else begin
                     if (frames_other == 0)
-                        first_other = $sformatf("%0d lines, code %0d at %0t", frame_lines, pix_mode, $realtime);
+                        first_other = $sformatf("%0d lines, code %0d at %.3f ms", frame_lines, pix_mode, $realtime / 1e6);
                     frames_other++;
                 end
                 in_frame = 1'b0;
@@ -337,7 +337,7 @@ module timing_tb;
 
         if (outcome != 0) begin
             check(locked_at != 0 && !lock_left && mode == outcome,
-                  $sformatf("mode %0d at the end, locked at %0t, lock left %0d", mode, locked_at, lock_left));
+                  $sformatf("mode %0d at the end, locked at %.3f ms, lock left %0d", mode, locked_at / 1e6, lock_left));
             check(frames_complete == 4, $sformatf("%0d complete frames over four frame intervals", frames_complete));
             check(frames_dropped == 0, $sformatf("%0d frames dropped", frames_dropped));
             check(frames_with_wrong_pairs == 0, $sformatf("%0d complete frames with a wrong pair count",
@@ -350,8 +350,8 @@ module timing_tb;
                   $sformatf("unsupported rose %0d times with %0d event pulses, level %0d at the end, expected one rise",
                             unsupported_rises, unsupported_pulses, unsupported));
             check(unsupported_rises == 0 || (unsupported_rise_at > vs_times[2] && unsupported_rise_at < vs_times[3]),
-                  $sformatf("unsupported rose at %0t, expected between the third VS (%0t) and the fourth (%0t)",
-                            unsupported_rise_at, vs_times[2], vs_times[3]));
+                  $sformatf("unsupported rose at %.3f ms, expected between the third VS (%.3f ms) and the fourth (%.3f ms)",
+                            unsupported_rise_at / 1e6, vs_times[2] / 1e6, vs_times[3] / 1e6));
             check(frames_complete == 0, $sformatf("%0d complete frames", frames_complete));
             check(locks ? highest_mode == window : highest_mode == 0,
                   $sformatf("highest locked mode %0d, expected %0d", highest_mode, locks ? window : 0));
