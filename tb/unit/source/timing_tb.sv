@@ -1,9 +1,3 @@
-// One source timing per run (+timing=N), sent to src_input at production
-// parameters from line 0 until five VS have passed. The figures are VESA DMT,
-// CVT and CEA-861 timings as the receiver sends them, pairs except at 720p,
-// with odd pixel counts rounded down. The outcome is derived from the rules of
-// the Scaler specification, section Mode detection, with the windows and
-// limits typed from its table, and is also typed from its outcome table.
 module timing_tb;
 
     localparam int TIMINGS = 18;
@@ -16,6 +10,9 @@ module timing_tb;
     bit    pairs;
     int    typed_outcome;
 
+    // VESA DMT, CVT and CEA-861 figures as the receiver sends them, pairs
+    // except at 720p, odd pixel counts rounded down; typed_outcome is the
+    // specification's outcome table
     task automatic load(input int index);
         pairs = 1'b1;
         case (index)
