@@ -590,7 +590,7 @@ its total clocks and its active clocks (clocks with DE high). The total of a
 line lies in the window of mode ``k`` when it is within ``LINE_WINDOW``
 clocks of the mode's total, both ends included. The windows of the three
 modes are disjoint, so a total lies in at most one window, and
-``scaler_top`` stops elaboration (yosys, Verilator and Icarus alike) for
+``mode_detect`` stops elaboration (yosys, Verilator and Icarus alike) for
 parameters whose windows overlap. A line with no active clocks is a blanking
 line. A line matches mode ``k`` exactly when its total lies in the window of
 ``k`` and its active clocks equal the mode's.
@@ -644,7 +644,8 @@ opened at a VS when the code is not zero, and its first entry in the input
 FIFO carries the code to the core, so a frame begun under a candidate
 completes once the candidate locks. A frame whose candidate is dropped, or
 whose lock ends before it is proven, is closed with a frame end marked
-dropped, which the buffer manager discards without an ERROR bit. A frame
+dropped, which the buffer manager discards without an ERROR bit. So is a
+frame that reaches its VS while its mode is still a candidate. A frame
 completes at the source when it ends at a VS while the detector holds the
 lock of the code that the frame was opened under, and the frame had the
 active lines of that mode. STATUS bits 0 and 2:1 report the locked mode only,
