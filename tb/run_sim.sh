@@ -87,6 +87,30 @@ if [ $model_ok -eq 0 ]; then
     exit 1
 fi
 
+# test pattern frames at the CI panel size and the trim words of a line;
+# without them the pattern cases fail for want of their model
+rm -rf "$model/patterns"
+mkdir -p "$model/patterns"
+if ! (cd "$root" && python3 - "$model/patterns" > "$model/patterns.log" 2>&1 <<'PY'
+import os, sys
+from model import geometry, patterns, ppm
+out = sys.argv[1]
+width, height = geometry.panel_size("ci")
+for select in (2, 3, 5, 6):
+    ppm.write_ppm(os.path.join(out, "select_%d.ppm" % select), patterns.draw(select, width, height, (0, 0, 0)))
+for fill in ("5ac396", "a53c69"):
+    color = tuple(int(fill[index:index + 2], 16) for index in (0, 2, 4))
+    ppm.write_ppm(os.path.join(out, "fill_%s.ppm" % fill), patterns.draw(1, width, height, color))
+with open(os.path.join(out, "trim.txt"), "w") as words:
+    for clock in range(width // 4):
+        words.write("%d %s\n" % (clock, format(patterns.trim_word(clock), "07b")))
+PY
+); then
+    echo "FAIL model patterns"
+    tail -n 5 "$model/patterns.log"
+    failed=$((failed + 1))
+fi
+
 # testbench build
 build=$out/obj
 flags=()
@@ -139,7 +163,7 @@ run_case() {
     [ "$mode3_model" = 1 ] && extra=(--model 3="$model/m3")
     "$build/tb_top" "$name" --out "$dir" \
         --model 1="$model/m1" --model 2="$model/m2" --model 1lut="$model/m1lut" --model 1osd="$model/m1osd" \
-        "${extra[@]}" > "$dir/log" 2>&1
+        --patterns "$model/patterns" "${extra[@]}" > "$dir/log" 2>&1
     local status=$?
     echo $status > "$dir/status"
     [ $status -eq 0 ] || touch "$out/cases/stop"

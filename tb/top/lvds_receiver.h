@@ -40,6 +40,8 @@ public:
     bool clock_required = false;
     // every assembled word of link 0: start time, DE, VS, HS
     std::function<void(Time, int, int, int)> on_word;
+    // the four words of every link clock, before the frame is assembled
+    std::function<void(const std::array<Word, 4>&)> on_words;
 
     // value of one bit of the 20 inputs at time t
     void observe(Time now, uint16_t data, uint8_t clocks) {
@@ -196,6 +198,8 @@ private:
                 error(now, "links disagree on DE or VS");
         if (on_word)
             on_word(word[0].start, de, vs, (word[0].data[2] >> 4) & 1);
+        if (on_words)
+            on_words(word);
 
         if (vs && !previous_vs) {
             if (in_frame) {

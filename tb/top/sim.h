@@ -100,6 +100,7 @@ struct Options {
     std::string case_name;
     std::map<std::string, std::string> models;
     std::string out;
+    std::string patterns;
     unsigned seed = 1;
     double sck_hz = 5e6;
     int frames = 0;
@@ -353,6 +354,8 @@ public:
     // after every time step, and for every received frame before its checks
     std::function<void()> on_step_hook;
     std::function<void(const LvdsReceiver::Frame&)> on_frame_hook;
+    // a case that checks some frames itself returns true for those
+    std::function<bool(const LvdsReceiver::Frame&)> frame_taken;
 
     long long core_cycles = 0;
     long long underflows = 0;
@@ -730,6 +733,8 @@ public:
         frames_received++;
         if (on_frame_hook)
             on_frame_hook(frame);
+        if (frame_taken && frame_taken(frame))
+            return;
         trim_expected();
         Time begin = frame.vsync > panel_frame() ? frame.vsync - panel_frame() : 0;
         if (const Window* window = window_at(disturbed, begin, frame.end)) {

@@ -478,6 +478,8 @@ int main(int argc, char** argv) {
             options.models[entry.substr(0, equals)] = entry.substr(equals + 1);
         } else if (argument == "--out") {
             options.out = value();
+        } else if (argument == "--patterns") {
+            options.patterns = value();
         } else if (argument == "--seed") {
             options.seed = unsigned(std::stoul(value()));
         } else if (argument == "--sck") {
