@@ -133,20 +133,24 @@ bool start_without_source(Sim& sim) {
     return true;
 }
 
+// the SDRAM model is told that the mem reset ends its initialized state
 void hold_core_and_mem(Sim& sim) {
+    sim.top->sdram_reinit_arm = 1;
     sim.top->core_reset_hold = 1;
     sim.top->mem_reset_hold = 1;
 }
 
-// both domains in reset now and never released since the case began
-bool check_held(Sim& sim, const std::string& when) {
-    bool held = sim.top->probe_core_rst && sim.top->probe_mem_rst && sim.reset_release_times[1].empty() &&
-                sim.reset_release_times[2].empty();
+// both domains in reset now and never released since the hold began
+bool check_held(Sim& sim, const std::string& when, Time held_from = 0) {
+    int releases = 0;
+    for (int domain : {1, 2})
+        for (Time at : sim.reset_release_times[domain])
+            releases += at >= held_from;
+    bool held = sim.top->probe_core_rst && sim.top->probe_mem_rst && !releases;
     if (!held)
         sim.fail(when + ": core_clk and mem_clk domains not held in reset (core_rst " +
                  std::to_string(int(sim.top->probe_core_rst)) + ", mem_rst " + std::to_string(int(sim.top->probe_mem_rst)) +
-                 ", releases " + std::to_string(sim.reset_release_times[1].size()) + " and " +
-                 std::to_string(sim.reset_release_times[2].size()) + ")");
+                 ", " + std::to_string(releases) + " releases)");
     return held;
 }
 
@@ -292,24 +296,46 @@ private:
     std::vector<Time> firsts;
 };
 
-// 1: every pattern but trim, no source, core_clk and mem_clk domains held in
-// reset by the testbench's soft reset hold
+// 1: every pattern but trim with no source, and with the core_clk and
+// mem_clk domains held in reset by the testbench's soft reset hold
+// (core_reset_hold and mem_reset_hold). The first fill is committed with
+// the domains running, so the output FIFOs are aligned when the hold starts
+// and then run empty under the pattern, which must raise no underflow. The
+// other patterns, a second fill among them, are committed and shown with
+// both domains held.
 void case_patterns_held(Sim& sim) {
     PatternModel model;
     if (!load_patterns(sim, model))
         return;
-    hold_core_and_mem(sim);
     SelectionCheck check(sim, model);
     sim.frame_taken = [&](const LvdsReceiver::Frame& frame) {
         check.check(frame);
         return true;
     };
-    if (!start_without_source(sim) || !check_held(sim, "after the link start"))
+    if (!start_without_source(sim))
         return;
     sim.spi_write(REG_ERROR, {0xFFFF});
 
-    const std::vector<std::pair<int, uint32_t>> order = {{FILL, FILL_A}, {BARS, 0}, {RAMP, 0}, {LINK_ID, 0}, {GRID, 0}};
-    Time underflow_from = NEVER;
+    Time first = commit_selection(sim, FILL, FILL_A);
+    check.add(first, FILL, FILL_A);
+    if (first == NEVER || !check.wait_frames(1, first, "fill frames"))
+        return;
+    hold_core_and_mem(sim);
+    if (!sim.run_until([&] { return sim.top->probe_core_rst && sim.top->probe_mem_rst; }, 2 * FS_PER_US,
+                       "the core and mem resets"))
+        return;
+    Time held_from = sim.now;
+    sim.top->sdram_reinit_arm = 0;
+    if (!check.wait_frames(2, held_from, "fill frames with the domains held"))
+        return;
+    // lowest level since the last output frame start, which came before the hold
+    int lowest = int(sim.top->stats_output_low);
+    sim.note("core_clk and mem_clk domains held in reset from " + Sim::format_us(held_from) +
+             "; lowest output FIFO level in an active cycle since then " + std::to_string(lowest));
+    if (lowest >= 2)
+        sim.fail("the output FIFOs did not run empty under the pattern, so the underflow check proves nothing");
+
+    const std::vector<std::pair<int, uint32_t>> order = {{FILL, FILL_B}, {BARS, 0}, {RAMP, 0}, {LINK_ID, 0}, {GRID, 0}};
     for (const auto& [select, fill] : order) {
         Time from = commit_selection(sim, select, fill);
         if (from == NEVER)
@@ -317,22 +343,18 @@ void case_patterns_held(Sim& sim) {
         check.add(from, select, fill);
         if (!check.wait_frames(2, from, select_name(select, fill) + " frames"))
             return;
-        // cycles replaced by a pattern raise no underflow from here on
-        if (underflow_from == NEVER) {
-            sim.spi_write(REG_ERROR, {uint16_t(ERROR_UNDERFLOW)});
-            underflow_from = sim.now;
-        }
-        check_held(sim, select_name(select, fill));
+        check_held(sim, select_name(select, fill), held_from);
     }
     check.report(2);
 
     int error = sim.spi_read(REG_ERROR, 1)[0];
-    sim.note("ERROR 0x" + Sim::hex(error) + " at the end, bit 0 cleared once the first pattern was shown");
-    if (error & ERROR_UNDERFLOW)
-        sim.fail("ERROR bit 0 (underflow) set while a pattern replaced every pixel");
     int pulses = 0;
     for (Time at : sim.underflow_times)
-        pulses += at > underflow_from;
+        pulses += at > first;
+    sim.note("ERROR 0x" + Sim::hex(error) + " at the end, " + std::to_string(pulses) +
+             " underflow pulses seen by the testbench since the first pattern");
+    if (error & ERROR_UNDERFLOW)
+        sim.fail("ERROR bit 0 (underflow) set while a pattern replaced every pixel");
     if (pulses)
         sim.fail(std::to_string(pulses) + " underflow pulses while a pattern replaced every pixel");
     finish_without_source(sim);
