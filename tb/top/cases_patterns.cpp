@@ -232,15 +232,13 @@ public:
     // frames before the first commit are not checked
     void check(const LvdsReceiver::Frame& frame) {
         firsts.push_back(frame.first_pixel);
-        Entry* entry = nullptr;
-        Entry* previous = nullptr;
-        for (auto& candidate : entries)
-            if (candidate.from < frame.first_pixel) {
-                previous = entry;
-                entry = &candidate;
-            }
-        if (!entry)
+        size_t found = entries.size();
+        for (size_t index = 0; index < entries.size(); index++)
+            if (entries[index].from < frame.first_pixel)
+                found = index;
+        if (found == entries.size())
             return;
+        Entry* entry = &entries[found];
         std::string what = label + " panel frame " + std::to_string(frame.index) + " (first pixel " +
                            Sim::format_us(frame.first_pixel) + ")";
         if (!frame.well_formed) {
@@ -264,14 +262,16 @@ public:
         char text[400];
         std::snprintf(text, sizeof text, "%s differs from %s in %d pixels, first at (%d, %d): 0x%06x, expected 0x%06x", what.c_str(),
                       select_name(entry->select, entry->fill).c_str(), count, x, y, frame.image.at(x, y), want->at(x, y));
+        // a mixed frame shows pixels of the selection before or after
         std::string detail = text;
-        const Image* before = previous ? model.expected(previous->select, previous->fill) : nullptr;
-        if (before) {
+        for (size_t other : {found - 1, found + 1}) {
+            const Image* image = other < entries.size() ? model.expected(entries[other].select, entries[other].fill) : nullptr;
+            if (!image)
+                continue;
             int other_x, other_y;
-            int other = sim.differences(frame.image, *before, other_x, other_y);
-            detail += other == 0 ? "; it is the previous selection, " + select_name(previous->select, previous->fill)
-                                 : "; " + std::to_string(frame.image.width * frame.image.height - other) +
-                                       " pixels agree with the previous selection";
+            int agree = frame.image.width * frame.image.height - sim.differences(frame.image, *image, other_x, other_y);
+            detail += "; " + std::to_string(agree) + " pixels agree with the " + (other < found ? "previous" : "next") +
+                      " selection, " + select_name(entries[other].select, entries[other].fill);
         }
         complain(detail);
         if (frames_wrong <= 2 && !expect_failure && !sim.options.out.empty()) {
