@@ -73,6 +73,7 @@ module tb_top #(
     input  wire        pll_ul_unlock,
     input  wire        pll_urc_unlock,
     input  wire        core_reset_hold,
+    input  wire        mem_reset_hold,
     input  wire        power_commit_hold,
     output wire        probe_host_write,
     output wire        probe_host_read,
@@ -323,8 +324,8 @@ module tb_top #(
     assign link_starts = start_count;
 `endif
 
-    // PLL loss of lock and a core soft reset request held for as long as
-    // core_reset_hold is high, both forced by name
+    // PLL loss of lock and a core or mem soft reset request held for as long
+    // as core_reset_hold or mem_reset_hold is high, all forced by name
 `ifdef TB_NETLIST
     assign probe_host_write = 1'b0;
     assign probe_host_read = 1'b0;
@@ -336,6 +337,11 @@ module tb_top #(
     always @(core_reset_hold)
         if (core_reset_hold)
             force dut.soft_reset = 4'b0010;
+        else
+            release dut.soft_reset;
+    always @(mem_reset_hold)
+        if (mem_reset_hold)
+            force dut.soft_reset = 4'b0100;
         else
             release dut.soft_reset;
     // testbench hold of a power commit: the sequencer does not see the
