@@ -676,6 +676,7 @@ struct Placement {
     Time spi_latency = 0;
     Time reset_latency = 0;
     double shift = 0.0;
+    int residue = 0;
     bool calibrated = false;
 };
 
@@ -695,9 +696,9 @@ const std::vector<Time>& releases(const Watch& watch, int domain) {
 // core_clk and mem_clk come from one VCO and repeat their relative phase
 // every three core_clk cycles, so a transaction that starts at an edge of
 // one residue class meets both clocks the same way on every attempt
-bool align(Sim& sim, Watch& watch) {
+bool align(Sim& sim, Watch& watch, int residue = 0) {
     long long from = watch.edge_index;
-    return sim.run_until([&] { return watch.edge_index > from && watch.edge_index % 3 == 0 && watch.edges.back() == sim.now; },
+    return sim.run_until([&] { return watch.edge_index > from && watch.edge_index % 3 == residue && watch.edges.back() == sim.now; },
                          FS_PER_US, "a core_clk edge");
 }
 
@@ -751,7 +752,7 @@ struct PlacedAccess {
 PlacedAccess place(Sim& sim, Watch& watch, const Placement& placement, bool write, uint16_t data, int read_words) {
     PlacedAccess result;
     Time half = Time(sim.spi.half_period_fs);
-    if (!align(sim, watch))
+    if (!align(sim, watch, placement.residue))
         return result;
     Time begin = sim.now;
     int bits = write ? 32 : 16;
@@ -787,36 +788,45 @@ PlacedAccess place(Sim& sim, Watch& watch, const Placement& placement, bool writ
 // Attempts until one access falls in the first cycle after the release.
 // check judges every attempt, in reset or not; the expected outcome of a
 // register access does not depend on it, since neither reset touches the
-// host port.
+// host port. The release of a mem reset, seen at core_clk edges, moves by
+// one or two cycles as the hold moves by one, so for some starts no shift
+// meets the access, and the start then moves to the next residue class.
 bool place_first_cycle(Sim& sim, Watch& watch, Placement& placement, bool write, uint16_t data, int read_words,
                        const std::function<void(const PlacedAccess&)>& check, const std::string& what,
                        const std::function<bool()>& keep_going = [] { return true; }) {
-    static const double shifts[] = {0, -0.5, 0.5, -1, 1, -1.5, 1.5, -2, 2, -2.5, 2.5, -3, 3};
-    double base = placement.shift;
-    for (double shift : shifts) {
-        if (sim.failures.size() > 50 || !keep_going())
-            break;
-        if (placement.domain == 2)
-            sim.top->sdram_reinit_arm = 1;
-        hold(sim, placement.domain, 1);
-        if (!sim.run_until([&] { return in_reset(sim, placement.domain); }, 2 * FS_PER_US, "the held reset"))
-            return false;
-        sim.run_for(FS_PER_US);
-        placement.shift = base + shift;
-        PlacedAccess result = place(sim, watch, placement, write, data, read_words);
-        check(result);
-        if (!result.hit && shift == shifts[0])
-            sim.note(what + ": first attempt with the access at " +
-                     (result.access == NEVER ? std::string("none") : Sim::format_us(result.access)) + " and the release at " +
-                     (result.release == NEVER ? std::string("none") : Sim::format_us(result.release)));
-        if (result.hit) {
-            sim.note(what + ": access at " + Sim::format_us(result.access) + ", the first core_clk cycle after the " +
-                     (placement.domain == 1 ? std::string("core") : std::string("mem")) + " reset released at " +
-                     Sim::format_us(result.release) + " (shift " + std::to_string(placement.shift) + " cycles)");
-            return true;
+    static const double shifts[] = {0, -0.5, 0.5, -1, 1};
+    double base_shift = placement.shift;
+    int base_residue = placement.residue;
+    for (int step = 0; step < 3; step++)
+        for (double shift : shifts) {
+            if (sim.failures.size() > 50 || !keep_going())
+                break;
+            if (placement.domain == 2)
+                sim.top->sdram_reinit_arm = 1;
+            hold(sim, placement.domain, 1);
+            if (!sim.run_until([&] { return in_reset(sim, placement.domain); }, 2 * FS_PER_US, "the held reset"))
+                return false;
+            sim.run_for(FS_PER_US);
+            placement.shift = base_shift + shift;
+            placement.residue = (base_residue + step) % 3;
+            PlacedAccess result = place(sim, watch, placement, write, data, read_words);
+            check(result);
+            if (result.hit) {
+                sim.note(what + ": access at " + Sim::format_us(result.access) + ", the first core_clk cycle after the " +
+                         (placement.domain == 1 ? std::string("core") : std::string("mem")) + " reset released at " +
+                         Sim::format_us(result.release) + " (start residue " + std::to_string(placement.residue) + ", shift " +
+                         std::to_string(placement.shift) + " cycles)");
+                return true;
+            }
+            char text[200];
+            std::snprintf(text, sizeof text, "%s: residue %d, shift %.1f cycles, access at %s, release at %s", what.c_str(),
+                          placement.residue, placement.shift,
+                          result.access == NEVER ? "none" : Sim::format_us(result.access).c_str(),
+                          result.release == NEVER ? "none" : Sim::format_us(result.release).c_str());
+            sim.note(text);
         }
-    }
-    placement.shift = base;
+    placement.shift = base_shift;
+    placement.residue = base_residue;
     sim.fail(what + ": no access could be placed in the first cycle after the reset");
     return false;
 }
@@ -861,6 +871,7 @@ void case_reset(Sim& sim, int domain) {
     if (!place_first_cycle(sim, watch, placement, false, 0, MEMTEST_REGISTERS, idle_read, "idle read"))
         return;
     double read_shift = placement.shift;
+    int read_residue = placement.residue;
     if (domain == 2) {
         sim.top->sdram_reinit_arm = 0;
         if (!sim.run_until([&] { return bool(sim.top->probe_mem_ready); }, 2 * FS_PER_MILLISECOND, "mem_ready after the idle resets"))
@@ -904,7 +915,9 @@ void case_reset(Sim& sim, int domain) {
     bool written = place_first_cycle(sim, watch, placement, true, 1, 0, refused_write, "MEMTEST_CONTROL write while pending",
                                      pending);
     double write_shift = placement.shift;
+    int write_residue = placement.residue;
     placement.shift = read_shift;
+    placement.residue = read_residue;
 
     // The report words (MEMTEST_STATUS onwards) are one snapshot, the start
     // or the end one, whole. MEMTEST_CONTROL is fetched first and clears in
@@ -940,6 +953,7 @@ void case_reset(Sim& sim, int domain) {
     };
     bool read_placed = place_first_cycle(sim, watch, placement, false, 0, read_words, running_read, "memory test registers read");
     placement.shift = write_shift;
+    placement.residue = write_residue;
     size_t resets = sim.reset_assert_times[domain].size() - resets_before;
     sim.note(name + " reset at " + Sim::format_us(reset_at) + ", " + Sim::format_us(reset_at - closed) +
              " after the test closed the ports; " + std::to_string(resets) + " resets placed for the write and the read");
