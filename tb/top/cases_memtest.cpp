@@ -12,7 +12,6 @@ constexpr int REG_CAPTURE_TRAININGS = 0x0052;
 constexpr int REG_CAPTURE_LANE_FAIL = 0x0056;
 constexpr int REG_CAPTURE_BIT_FAIL0 = 0x0058;
 constexpr int REG_MEMTEST_CONTROL = 0x0080;
-constexpr int REG_MEMTEST_STATUS = 0x0081;
 constexpr int MEMTEST_REGISTERS = 11;
 
 constexpr int ERROR_UNDERFLOW = 1 << 0;
@@ -210,7 +209,6 @@ struct Watch {
     int last_mem_reset = 1;
     int last_snapshots = 0;
     std::vector<Time> irq_falls;
-    std::vector<Time> ready_falls;
     std::vector<Time> ready_rises;
     std::vector<Time> frame_starts;
     std::vector<Time> edges;
@@ -256,7 +254,6 @@ struct Watch {
 
         int ready = sim.top->probe_mem_ready;
         if (!ready && last_ready) {
-            ready_falls.push_back(now);
             if (test_armed && !sim.top->probe_mem_rst && !sim.top->probe_core_rst) {
                 // the ports close as in a frame-store flush
                 test_armed = false;
@@ -369,7 +366,6 @@ struct TestRun {
     Time ended = NEVER;
     bool running_seen = false;
     bool status_running_seen = false;
-    bool pending_seen = false;
 };
 
 // the request counts from the start of its write, since the test may start
@@ -385,8 +381,6 @@ bool wait_test_end(Sim& sim, TestRun& run, Time timeout, const std::string& what
     while (sim.now < limit && sim.failures.size() < 50) {
         auto words = sim.spi_read(REG_MEMTEST_CONTROL, 2);
         uint16_t status = uint16_t(read_one(sim, REG_STATUS));
-        if (words[0] & 1)
-            run.pending_seen = true;
         if (words[1] & TEST_RUNNING)
             run.running_seen = true;
         if (status & STATUS_MEMTEST_RUNNING)
