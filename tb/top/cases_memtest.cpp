@@ -57,6 +57,10 @@ struct Report {
         for (size_t index = 0; index < words.size() && index < fields.size(); index++)
             *fields[index] = words[index];
     }
+
+    std::array<uint16_t, MEMTEST_REGISTERS> words() const {
+        return {control, status, dq[0], dq[1], dq[2], dq[3], dq[4], dq[5], address, fail_row, fail_column};
+    }
 };
 
 Report read_report(Sim& sim) {
@@ -69,14 +73,16 @@ Report read_report(Sim& sim) {
     return report;
 }
 
-std::string describe(const Report& report) {
+std::string describe(const Report& report, bool marks = true) {
     std::string text = "MEMTEST_CONTROL 0x" + Sim::hex(report.control) + ", MEMTEST_STATUS 0x" + Sim::hex(report.status) +
                        ", MEMTEST_DQ0-5";
     for (uint16_t word : report.dq)
         text += " " + Sim::hex(word);
     text += ", MEMTEST_ADDRESS 0x" + Sim::hex(report.address) + ", MEMTEST_FAIL_ROW 0x" + Sim::hex(report.fail_row) +
-            ", MEMTEST_FAIL_COLUMN 0x" + Sim::hex(report.fail_column) + "; CAPTURE_LANE_FAIL 0x" + Sim::hex(report.lane_fail) +
-            ", CAPTURE_BIT_FAIL0-5";
+            ", MEMTEST_FAIL_COLUMN 0x" + Sim::hex(report.fail_column);
+    if (!marks)
+        return text;
+    text += "; CAPTURE_LANE_FAIL 0x" + Sim::hex(report.lane_fail) + ", CAPTURE_BIT_FAIL0-5";
     for (uint16_t word : report.bit_fail)
         text += " " + Sim::hex(word);
     return text;
@@ -913,35 +919,37 @@ void case_reset(Sim& sim, int domain) {
     placement.shift = read_shift;
     placement.residue = read_residue;
 
-    // The report words (MEMTEST_STATUS onwards) are one snapshot, the start
-    // or the end one, whole. MEMTEST_CONTROL is fetched first and clears in
-    // the cycle of the end snapshot, so a read across it may give 1 with the
-    // end snapshot after it, never 0 with the start snapshot.
+    // Across the end snapshot each register reads its value from the start
+    // or from the end snapshot, and one read of several registers may mix
+    // the two (Scaler interface, Where requests meet).
     int read_words = MEMTEST_REGISTERS;
-    auto same_report = [](const Report& a, const Report& b) {
-        return a.status == b.status && a.dq == b.dq && a.address == b.address && a.fail_row == b.fail_row &&
-               a.fail_column == b.fail_column;
-    };
     auto running_read = [&](const PlacedAccess& access) {
         std::string what = "read of the memory test registers at " + Sim::format_us(access.access);
         Report running = running_report();
         Report passed = passed_report();
         Report got;
         got.take(access.words);
-        bool is_running = same_report(got, running) && got.control == 1;
-        bool is_passed = same_report(got, passed);
         // a core reset does not stop the test, so its end snapshot may come
         // before or during the read
         Time end = test_end();
         if (end != NEVER && end <= access.access) {
             expect_memtest(sim, got, passed, what + ", after the end snapshot");
         } else if (end != NEVER && end <= access.finished) {
-            if (!is_running && !is_passed)
-                sim.fail(what + ", across the end snapshot, shows neither snapshot whole: " + describe(got));
-            else
-                sim.note(what + ", across the end snapshot, shows the " + (is_running ? "start" : "end") +
-                         " snapshot whole with MEMTEST_CONTROL " + std::to_string(got.control));
-        } else if (!is_running) {
+            int from_end = 0;
+            auto before = running.words();
+            auto after = passed.words();
+            for (size_t index = 0; index < access.words.size() && index < before.size(); index++) {
+                uint16_t value = access.words[index];
+                if (value != before[index] && value != after[index])
+                    sim.fail(what + ", across the end snapshot: register " + std::to_string(index) + " from MEMTEST_CONTROL reads 0x" +
+                             Sim::hex(value) + ", neither the start snapshot's 0x" + Sim::hex(before[index]) +
+                             " nor the end snapshot's 0x" + Sim::hex(after[index]));
+                else if (value != before[index])
+                    from_end++;
+            }
+            sim.note(what + ", across the end snapshot: " + describe(got, false) + " (" + std::to_string(from_end) +
+                     " registers from the end snapshot where the two differ)");
+        } else {
             expect_memtest(sim, got, running, what + " after the " + name + " reset, test running");
         }
     };
