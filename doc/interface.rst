@@ -372,8 +372,8 @@ return and take their data in the low bits.
    * - 0x0001
      - VERSION
      - R
-     - 0x0100
-     - design version
+     - 0x0102
+     - release of the design (1.2)
    * - 0x0002
      - CONTROL
      - RW
