@@ -685,6 +685,219 @@ only by the host reset. A read returns a value from one ``core_clk`` cycle.
 STATUS and LINE_CLOCKS report values from other domains through synchronizers
 and lag them by up to four cycles.
 
+Bring-up procedure
+------------------
+
+A board is brought up through the host port alone, in the order of this
+section: the host port and the image release, the panel and its four links
+with a test pattern, the SDRAM with the memory test, the LVDS trim with the
+trim pattern, and only then a source. Each step needs only the steps before
+it. The patterns are defined in Panel test patterns, and the memory test in
+the Scaler specification, section SDRAM memory test.
+
+After RESET_N
+~~~~~~~~~~~~~
+
+CONTROL resets to 0x0011 (output_enable and panel_power), so the panel is
+powered with the default panel timing, power delays and LVDS taps once the
+link start sequence has ended, without any write of the host. A board whose
+panel takes the defaults needs steps 1 to 4 only. The host writes in this
+order:
+
+1. Read ID until it returns 0x5CA1, because a transaction that starts before
+   PLL_UR has locked and the host reset has been released is ignored. Then
+   read VERSION, which is 0x0102 for this release. Release 1.1 reads 0x0100
+   and refuses the addresses that this release adds (0x000D, 0x000E, 0x001A
+   to 0x001C, 0x0056 to 0x005D and 0x0080 to 0x008A) with ERROR bit 6.
+2. Read ERROR, which holds 0x0080 (reset seen) and any event since the
+   reset, and write the value read back to clear it. ERROR bit 7 set again
+   later means RESET_N, a PLL_UR loss of lock or a ``core_clk`` soft reset.
+   After the first two every register holds its reset value, and the host
+   repeats this procedure.
+3. Write IRQ_ENABLE with the ERROR bits that should pull IRQ_N low (bits
+   10:0). While the SDRAM of a board fails its training, ERROR bit 8 is set
+   again at every retry, so a host that brings up an untested board enables
+   bit 8 only once the SDRAM has passed.
+4. Wait until COMMIT reads 0. After the host reset it reads 7 until the
+   default sets have been taken, and bit 0 clears only at the first panel
+   frame wrap after the panel timing starts. A write to a host copy before
+   then is refused with ERROR bit 6.
+5. For a panel that needs other values, write CONTROL with 0x0001. This keeps
+   output_enable and starts the power-down sequence if the panel has already
+   been powered.
+6. Write the panel timing (H_TOTAL to V_SYNC_END, eight words from 0x0010)
+   and the power delays (PWR_T1 to PWR_T4, four words from 0x0040), then
+   write COMMIT with 0x0003 and wait until bits 1:0 read 0. Bit 0 clears at
+   the panel frame wrap that applies the timing, bit 1 once the power
+   sequencer has taken the delays. A board with its own LVDS taps loads them
+   at this point, as in step 4 of LVDS trim with the trim pattern.
+7. Write CONTROL with 0x0011. The power sequencer raises ``panel_vdd_en``,
+   enables the data after PWR_T1 and the backlight after PWR_T2 more (207 ms
+   with the defaults), and STATUS bit 6 (panel_on) then reads 1.
+
+A PLL_UR loss of lock resets the host port as RESET_N does, and the same
+order applies after it, except that the panel stays powered through it.
+
+Without a source and without a pattern the panel shows black with the link
+running. STATUS then reads 1 in bit 4 (PLL_UR locked and the link running)
+and bit 6, 1 in bits 5 and 7 once the SDRAM has been initialized and trained,
+and 0 in bits 3:0, 14 and 15. LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and
+FRAME_LINES read 0.
+
+Lighting the panel with a pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pattern needs neither a source nor a trained SDRAM, so the panel and its
+links are checked before either. With COMMIT bit 0 reading 0:
+
+1. Write PATTERN, PATTERN_FILL_RG and PATTERN_FILL_B as three words from
+   0x001A, for example 1, 0xFF00 and 0x0000 for a red fill, or 5 for the link
+   identification pattern and 6 for the border and grid with any fill.
+2. Write COMMIT with 0x0001. The commit carries the host copy of the panel
+   timing with the pattern, so that copy must hold the timing in use, as it
+   does after a host reset or a commit of its own. COMMIT bit 0 reads 1 until
+   the panel frame wrap that applies the set, within about one panel frame
+   (16.7 ms), and the pattern is shown from the first pixel of the next panel
+   frame.
+3. Set CONTROL.panel_power if it is 0 (CONTROL 0x0011). The data pairs stay
+   low until the power sequencer enables the data, PWR_T1 after
+   ``panel_vdd_en`` rises.
+
+The panel then shows the pattern, COMMIT reads 0 and STATUS bits 4 and 6
+read 1. ERROR bit 0 is not set under a pattern, because an empty output FIFO
+in a cycle whose pixel a pattern replaces raises no underflow. CONTROL bits
+output_enable, force_black, osd_enable and color_bypass have no effect on a
+pattern. In the link identification pattern a missing link removes one color
+from every diagonal, and two swapped links move their pixels one place off
+it. The pattern stays through a ``pnl_clk`` reset, a link start by COMMIT bit
+2 and a PLL_UL relock. A host reset commits PATTERN 0 with the default
+timing, so the host writes the pattern and commits it again after one.
+PATTERN 0 committed by COMMIT bit 0 returns to the image. A source shown
+under a pattern is written and counted as usual, so its image returns at
+that frame wrap without a relock.
+
+Running the memory test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDRAM is initialized after every ``mem_clk`` reset and then trained,
+which takes about 200 us and one training of about 145 us. On a good board
+STATUS bits 5 (mem_ready) and 7 (capture_trained) then read 1. On a faulty
+board the training fails, ERROR bit 8 is set, and the training starts again
+until a memory test is requested. The test then runs at the setting that the
+failed training chose. During the test and until a frame written after it
+has completed, the panel is black unless it shows a pattern.
+
+1. Write MEMTEST_CONTROL with 0x0001. Bit 0 reads 1 from this write until
+   the report has arrived. A second write while it reads 1 is refused with
+   ERROR bit 6 and does not change the test under way. The test starts once
+   a training or a tracking run under way has ended.
+2. While the test runs, STATUS bit 15 and MEMTEST_STATUS bit 2 read 1 and
+   ``mem_ready`` is low, so every buffer is invalid and the frame of a source
+   being written is discarded (ERROR bit 5). The test itself takes about
+   4,000 ``mem_clk`` cycles (32 us).
+3. Wait until MEMTEST_CONTROL bit 0 reads 0, or for ERROR bit 10 through
+   IRQ_N with IRQ_ENABLE bit 10 set. The end of the test sets ERROR bit 10 and
+   clears MEMTEST_CONTROL bit 0 in the same ``core_clk`` cycle, so the whole
+   report can be read from then on. MEMTEST_STATUS bit 0 (done) alone is no
+   sign of the end, because the report registers keep the previous report,
+   done included, until the new test has started.
+4. Read the report as ten words from 0x0081: MEMTEST_STATUS, MEMTEST_DQ0 to
+   MEMTEST_DQ5, MEMTEST_ADDRESS, MEMTEST_FAIL_ROW and MEMTEST_FAIL_COLUMN.
+   Write 0x0400 to ERROR to clear bit 10.
+5. Read CAPTURE_LANE_FAIL at 0x0056, and CAPTURE_BIT_FAIL0 to
+   CAPTURE_BIT_FAIL5 as six words from 0x0058. They are read apart, because
+   0x0057 is not in the map and a read across it sets ERROR bit 6. They hold
+   the marks of the last training that ended, which is the training before
+   the test until the training after the test replaces them.
+
+After the report the controller trains again. On a good board ``mem_ready``
+rises after that training and normal operation resumes, and on a faulty one
+the training fails and retries until the next request. A ``mem_clk`` reset
+during the test makes the test run again from its first step after the
+training that follows the reset, and the report and ERROR bit 10 come once,
+at the end of that run. RESET_N and a PLL_UR loss of lock cancel the request,
+so the host requests the test again after them.
+
+The test passes when MEMTEST_STATUS bits 1:0 (pass and done) read 3 and both
+masks are 0. A failing report is read as in the table, where ``n`` is the
+device (``sdram_dq[16n+15:16n]``, byte lanes ``2n`` and ``2n+1``). The
+faults of the SDRAM model of the testbench and their reports are listed in
+the Scaler specification, section SDRAM memory test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Report
+     - Board fault
+   * - bit ``b`` of MEMTEST_DQ ``n`` set, the same bit of CAPTURE_BIT_FAIL
+       ``n`` and bit ``2n + b/8`` of CAPTURE_LANE_FAIL set
+     - DQ bit ``16n + b`` stuck at 0 or 1
+   * - bits ``b`` and ``b + 1`` of MEMTEST_DQ ``n`` set, both marked in
+       CAPTURE_BIT_FAIL ``n`` with their lanes
+     - DQ bits ``16n + b`` and ``16n + b + 1`` shorted to each other
+   * - MEMTEST_DQ ``n`` and CAPTURE_BIT_FAIL ``n`` read 0xFFFF, lanes ``2n``
+       and ``2n + 1`` marked
+     - device ``n`` does not answer
+   * - bit ``p`` of MEMTEST_ADDRESS set (A0 to A12, 13 BA0, 14 BA1), every
+       MEMTEST_DQ 0
+     - address or bank pin ``p`` open or stuck at 1 at one device or more.
+       The report does not name the device
+   * - two bits of MEMTEST_ADDRESS set, every MEMTEST_DQ 0
+     - the two pins shorted to each other, or two faults
+
+MEMTEST_STATUS bit 3 is set whenever the training before the test failed,
+which a stuck or shorted DQ bit and a device that does not answer cause. An
+open A0, A1, A4, A5 or A10 also changes how its device answers, because these
+pins carry the burst length and CAS latency of the mode register and the
+precharge of all banks, so its report is not limited to the pin and can show
+DQ bits of that device and a failed training. MEMTEST_FAIL_ROW and
+MEMTEST_FAIL_COLUMN give the bank, row and column of the first failing read,
+and MEMTEST_FAIL_COLUMN bit 15 says that one was recorded. The data bus test
+and the first half of the address test read only bank 0, row 0, column 0, so
+every fault of the table gives that address. Any other address comes from
+the last reads of the address test, which check each single-bit address
+itself.
+
+LVDS trim with the trim pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the trim pattern (PATTERN 4) every data pair of every link sends
+1010101 and 0101010 in its slot order on alternate link clocks of the active
+line, so each pair changes in every bit slot and its data eye at the panel
+receiver can be measured against the link clock. The values are worked out
+as in LVDS skew trim. The taps are loaded only with the panel unpowered,
+while the measurement needs it powered, so each pass powers the panel down
+and up once.
+
+1. Write PATTERN with 4 and COMMIT with 0x0001, and power the panel (CONTROL
+   0x0011). The data pairs change only once the power sequencer has enabled
+   the data.
+2. On each link, at the input pins of the panel receiver, measure the offset
+   ``s`` of the data transitions from their ideal position against the link
+   clock, in the active part of a line. The blanking link clocks carry their
+   usual words, and the DE slot alternates with the data bits, so what the
+   panel displays says nothing about the trim. Work out the new
+   LVDS_DATA_TAPS and LVDS_CLOCK_TAPS from the four links' values as in
+   steps 2 and 3 of LVDS skew trim.
+3. Write CONTROL with 0x0001 and wait PWR_T3 + PWR_T4 and 1 ms more (213 ms
+   with the defaults). STATUS bit 6 falls when the backlight goes off, at the
+   start of that time.
+4. Clear ERROR bit 6, write LVDS_DATA_TAPS and LVDS_CLOCK_TAPS as two words
+   from 0x0018, then write COMMIT with 0x0004. COMMIT bit 2 reads 1 until the
+   link runs again, within 20 us while PLL_UL stays locked, and STATUS bit 4
+   reads 0 for about 10 us meanwhile. If ERROR bit 6 is set after the write,
+   the commit was refused because the panel was still powered, and it is
+   repeated later. The committed pattern is shown again after the link
+   start.
+5. Write CONTROL with 0x0011 and measure again once the data are enabled.
+   A second pass removes the error of the assumed tap size of 25 ps.
+6. Write PATTERN with 0 and COMMIT with 0x0001 to return to the image.
+
+A host reset returns the pair to 32 and 0 (LVDS skew trim), so the host keeps
+the board's pair and loads it again after every host reset, with steps 5 and
+6 of After RESET_N.
+
 Where requests meet
 -------------------
 
