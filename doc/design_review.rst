@@ -9,14 +9,17 @@ in the same way, while the units were designed. Rows S1 to S5 are the
 findings of a second review of the changes made after the first build: the
 trained read capture, refused host writes, the panel timing commit and the
 panel power domain. Rows T1 to T5 are the findings of a third review, of the
-1600x900 input mode (mode 3).
+1600x900 input mode (mode 3). Rows U1 to U8 are the findings of a fourth
+review, of release 1.2: sources of another size, the panel test patterns and
+the SDRAM memory test.
 
 A covering test marked *exists* is written and runs in ``make test`` (the
 top-level testbench cases in ``tb/top``, the model tests of
 ``tests/test_model.py``, the pin check) or in ``make model`` (the Murphi
 runs of ``formal/run_models.sh``). One marked *run* is a full-length run
 at production geometry in ``make full``, an out-of-context timing run or
-another run outside CI, recorded in ``runs/``. No row is planned.
+another run outside CI, recorded in ``runs/``. One marked *open* has not
+been written or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +330,141 @@ another run outside CI, recorded in ``runs/``. No row is planned.
        (113 tile rows, the last of 4 lines) and at 80x45 against the model
        (exists). Model test of the 4-line row at 1600x900 in
        ``tests/test_mode3.py`` (exists). Full-length mode-3 runs (run).
+   * - U1
+     - 1600x1200 with reduced blanking arrives as 880 clocks per line with
+       800 active (1235 lines at 65.125 MHz), which is the line of the CVT
+       variant of mode 3. Its first two active lines locked mode 3, and the
+       frame limit ended the lock at active line 1005 as a loss, so ERROR
+       bit 3 and its interrupt fired in every frame and STATUS showed mode 3
+       for 81% of the time.
+     - serious
+     - A lock is proven by its first completed frame, and only a proven lock
+       can be lost. A limit overrun, a line that leaves the mode or a wrong
+       line count before that ends the lock without an event, and a source
+       that completes no frame in two frame intervals running is unsupported
+       (ERROR bit 9 once, STATUS bit 14). Scaler specification, sections
+       Mode detection and Unsupported sources.
+     - The source unit testbench ``tb/unit/source`` sends this timing and 17
+       others through ``src_input`` at production parameters for five VS
+       each, and checks exactly one unsupported event between the third and
+       the fourth VS and no loss (exists). Case
+       ``unsupported_active_over_limit``, the same timing at the CI geometry
+       from power-up, counts every ERROR bit over eight frames and requires
+       one event of bit 9 and none of any other bit (exists). Case ``unsupported_same_total``
+       changes from the CVT variant of mode 3 to this timing and back
+       (exists).
+   * - U2
+     - A frame begun under a candidate carried mode 0 to the buffer manager
+       and started while ``src_lost`` was high, so rule 1 or rule 2
+       discarded the first frame after a relock, and relock at 1080p took
+       3.02 source frames against the limit of 3. 1366x768 sent as pairs
+       dropped a candidate in every frame, each time with a discarded frame
+       and ERROR bit 5, 60 times a second.
+     - serious
+     - The frame marker carries the code of the candidate or lock as the
+       frame's mode, and the lock crosses as a separate level. A frame whose
+       candidate is dropped, or whose lock ends before it is proven, ends
+       with a dropped flag and is discarded by rule 2 without an ERROR bit.
+     - Relock measured again in the full-length loss and mode change runs of
+       every mode (``full_m1_loss_clock``, ``full_m1_loss_syncs``,
+       ``full_m2_loss_clock``, ``full_m2_loss_syncs``,
+       ``full_m3_loss_clock``, ``full_m3_loss_syncs``,
+       ``full_mode_change``, ``full_mode_change_1_to_3``,
+       ``full_mode_change_3_to_2``) on the release 1.2 logic (open). Case
+       ``unsupported_blanking_in_window``, 1366x768 from power-up with every
+       ERROR bit counted through IRQ_N, and case ``unsupported_from_mode3``,
+       from mode 3 to 1366x768 and back with one loss, one unsupported event
+       and a relock within three stable source frames (exist).
+   * - U3
+     - Training counted a position only when every lane passed there, so a
+       stuck DQ bit, two shorted DQ bits or an absent device failed all 288
+       positions. Training restarted every 145 us without setting a phase,
+       latency or taps, and a memory test at that setting would have marked
+       bits of the good devices.
+     - serious
+     - The phase and latency are chosen from the lanes that pass and each
+       lane's taps from its bits that pass, by a second sweep that leaves out
+       whatever passed nowhere. Those lanes and bits are marked in
+       CAPTURE_LANE_FAIL and CAPTURE_BIT_FAIL. Training with a mark still
+       fails (ERROR bit 8), but stops retrying once a memory test is
+       requested, and the test runs at the setting chosen. Scaler
+       specification, sections Read capture training and SDRAM memory test.
+     - Cases ``memtest_stuck0`` and ``memtest_stuck1`` (DQ 37 stuck at 0
+       and at 1), ``memtest_short`` (DQ 55 and 56, on either side of a lane
+       boundary), ``memtest_open_row`` (A12 at device 2),
+       ``memtest_open_column`` (A2 at device 3), ``memtest_open_bank`` (BA1
+       at device 4) and ``memtest_absent`` (device 1), each checking the
+       training result, the marks and the report that the specification
+       gives for its fault (open).
+   * - U4
+     - Output frames go on during a memory test, so tracking ran each frame
+       on the training port. A test that writes over the training rows
+       breaks their pattern, tracking then starts a full training that
+       rewrites them, and a good board fails.
+     - minor
+     - Tracking and full training are disarmed from the start of the test
+       until the training after it, which writes the training rows again.
+     - Case ``memtest_pass``, a fault-free board with a source on display
+       and an output frame start placed while the test accesses run, in
+       which no tracking run ends and no training starts between the test
+       start and the training after it (open). The test takes about 32 us,
+       so it meets one output frame start, not several.
+   * - U5
+     - Link ``l`` carries pixels ``4k + l``, so a one-pixel checkerboard
+       holds every data pair constant along a line, and one solid color per
+       link does not show a swap of two links.
+     - minor
+     - The trim pattern is defined on the link words (1010101 and 0101010 in
+       slot order on alternate link clocks), and the link identification
+       pattern draws one-pixel diagonals in the color of each link (Scaler
+       interface, section Panel test patterns).
+     - Case ``pattern_all_held`` compares the fill, color bars, ramp, link
+       identification and border and grid patterns bit for bit at the
+       receiver model against ``model/patterns.py``, with no source and the
+       core and memory domains held in reset. Case ``pattern_trim`` checks
+       the trim words on all 20 pairs, link clock by link clock. Case
+       ``pattern_link_swap`` feeds the link identification frames to six
+       further receivers, one for each pair of links swapped, and requires
+       every one of their frames to fail the check (all exist).
+   * - U6
+     - A selection crossing as a synchronized level can change its three
+       bits a cycle apart (3 to 4) and show select 7 or 0 for a frame, and a
+       24-bit fill color written as two registers can show a mixed color. A
+       pattern cannot run without ``core_clk``, because the host port runs
+       on it.
+     - minor
+     - The selection and the fill color travel in the committed panel timing
+       set, which grows to 123 bits, and are applied at a panel frame wrap.
+       The claim is reworded to the core and memory domains held in reset.
+     - Case ``pattern_change``, a pattern change and a fill color change
+       between frames, checked frame by frame at the receiver with the
+       second fill color the bitwise inverse of the first, so that a mixed
+       color fails (exists).
+   * - U7
+     - An unsupported source whose clock stops was never reset, because the
+       watchdog declared a loss only for a locked mode. STATUS kept the
+       unsupported bit and the old totals with nothing connected, and a
+       second unsupported source of the same line total raised no event.
+     - minor
+     - A stop of ``src_clk`` resets the source domain in every state, clears
+       the unsupported state and the measurements, and counts as a change of
+       the source.
+     - Case ``unsupported_clock_stop``: 1366x768, its clock stopped (STATUS
+       bit 14 and the four measurements read 0 within 20 us and for two
+       panel frames), then 1360x768, of the same line total, which must
+       raise its own ERROR bit 9 event (exists).
+   * - U8
+     - The source domain and the receiver budget were closed at 74.25 MHz,
+       while unsupported timings that must be measured arrive faster
+       (1600x1200 at 60 Hz as 81.0 MHz pairs, 1920x1200 with reduced
+       blanking at 77.0 MHz).
+     - minor
+     - ``src_clk`` is constrained at 82.5 MHz, the highest pair clock of a
+       165 MHz receiver (assumed), in the LPF and in the pin and flow
+       checks, and the receiver budget is derived at that rate.
+     - Receiver budget at 82.5 MHz in Timing budgets, section Receiver input
+       at 74.25 and 82.5 MHz (exists). With the assumed receiver figures it
+       misses setup by 0.47 ns, and the zero-hold input delay is kept.
+       ``scripts/check_pins.py`` and ``scripts/check_flow.py`` require
+       82.5 MHz (exist). Place and route with ``src_clk`` at 82.5 MHz on
+       four seeds in ``make full`` (open).
