@@ -779,8 +779,8 @@ that frame wrap without a relock.
 Running the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SDRAM is initialized after every ``mem_clk`` reset and then trained,
-which takes about 200 us and one training of about 145 us. On a good board
+After every ``mem_clk`` reset the SDRAM is initialized (200 us) and then
+trained (about 145 us on a good board). On a good board
 STATUS bits 5 (mem_ready) and 7 (capture_trained) then read 1. On a faulty
 board the training fails, ERROR bit 8 is set, and the training starts again
 until a memory test is requested. The test then runs at the setting that the
@@ -853,11 +853,10 @@ pins carry the burst length and CAS latency of the mode register and the
 precharge of all banks, so its report is not limited to the pin and can show
 DQ bits of that device and a failed training. MEMTEST_FAIL_ROW and
 MEMTEST_FAIL_COLUMN give the bank, row and column of the first failing read,
-and MEMTEST_FAIL_COLUMN bit 15 says that one was recorded. The data bus test
-and the first half of the address test read only bank 0, row 0, column 0, so
-every fault of the table gives that address. Any other address comes from
-the last reads of the address test, which check each single-bit address
-itself.
+and MEMTEST_FAIL_COLUMN bit 15 says that one was recorded. Every read of
+steps 1 and 3 of the test is at bank 0, row 0, column 0, so every fault of
+the table gives that address. Any other address comes from step 4, which
+reads each single-bit address itself.
 
 LVDS trim with the trim pattern
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
