@@ -701,8 +701,8 @@ After RESET_N
 CONTROL resets to 0x0011 (output_enable and panel_power), so the panel is
 powered with the default panel timing, power delays and LVDS taps once the
 link start sequence has ended, without any write of the host. A board whose
-panel takes the defaults needs steps 1 to 4 only. The host writes in this
-order:
+panel takes the defaults needs steps 1 to 4 only. The host takes these
+steps in order:
 
 1. Read ID until it returns 0x5CA1, because a transaction that starts before
    PLL_UR has locked and the host reset has been released is ignored. Then
@@ -712,8 +712,9 @@ order:
 2. Read ERROR, which holds 0x0080 (reset seen) and any event since the
    reset, and write the value read back to clear it. ERROR bit 7 set again
    later means RESET_N, a PLL_UR loss of lock or a ``core_clk`` soft reset.
-   After the first two every register holds its reset value, and the host
-   repeats this procedure.
+   After RESET_N or a loss of lock every register holds its reset value and
+   the host repeats this procedure, while a soft reset leaves the registers
+   as they were.
 3. Write IRQ_ENABLE with the ERROR bits that should pull IRQ_N low (bits
    10:0). While the SDRAM of a board fails its training, ERROR bit 8 is set
    again at every retry, so a host that brings up an untested board enables
