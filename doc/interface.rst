@@ -780,8 +780,8 @@ that frame wrap without a relock.
 Running the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-After every ``mem_clk`` reset the SDRAM is initialized (200 us) and then
-trained (about 145 us on a good board). On a good board
+After every ``mem_clk`` reset the SDRAM is initialized (about 200 us) and
+then trained (about 145 us on a good board). On a good board
 STATUS bits 5 (mem_ready) and 7 (capture_trained) then read 1. On a faulty
 board the training fails, ERROR bit 8 is set, and the training starts again
 until a memory test is requested. The test then runs at the setting that the
