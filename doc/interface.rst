@@ -876,8 +876,9 @@ and up once.
 2. On each link, at the input pins of the panel receiver, measure the offset
    ``s`` of the data transitions from their ideal position against the link
    clock, in the active part of a line. The blanking link clocks carry their
-   usual words, and the DE slot alternates with the data bits, so what the
-   panel displays says nothing about the trim. Work out the new
+   usual words, and the DE, HS and VS slots alternate with the data bits, so
+   what the panel displays is not defined and says nothing about the trim.
+   Work out the new
    LVDS_DATA_TAPS and LVDS_CLOCK_TAPS from the four links' values as in
    steps 2 and 3 of LVDS skew trim.
 3. Write CONTROL with 0x0001 and wait PWR_T3 + PWR_T4 and 1 ms more (213 ms
