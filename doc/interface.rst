@@ -878,9 +878,8 @@ and up once.
    clock, in the active part of a line. The blanking link clocks carry their
    usual words, and the DE, HS and VS slots alternate with the data bits, so
    what the panel displays is not defined and says nothing about the trim.
-   Work out the new
-   LVDS_DATA_TAPS and LVDS_CLOCK_TAPS from the four links' values as in
-   steps 2 and 3 of LVDS skew trim.
+   Work out the new LVDS_DATA_TAPS and LVDS_CLOCK_TAPS from the four links'
+   values as in steps 2 and 3 of LVDS skew trim.
 3. Write CONTROL with 0x0001 and wait PWR_T3 + PWR_T4 and 1 ms more (213 ms
    with the defaults). STATUS bit 6 falls when the backlight goes off, at the
    start of that time.
