@@ -425,7 +425,10 @@ been written or run yet.
        the trim words on all 20 pairs, link clock by link clock. Case
        ``pattern_link_swap`` feeds the link identification frames to six
        further receivers, one for each pair of links swapped, and requires
-       every one of their frames to fail the check (all exist).
+       every one of their frames to fail the check (all exist). Model tests
+       of ``model/patterns.py`` in ``tests/test_patterns.py``, among them
+       ``test_identification_swapped_links`` and
+       ``test_trim_alternates_every_slot`` (exist).
    * - U6
      - A selection crossing as a synchronized level can change its three
        bits a cycle apart (3 to 4) and show select 7 or 0 for a frame, and a
