@@ -395,7 +395,7 @@ been written or run yet.
        ``memtest_open_column`` (A2 at device 3), ``memtest_open_bank`` (BA1
        at device 4) and ``memtest_absent`` (device 1), each checking the
        training result, the marks and the report that the specification
-       gives for its fault (open).
+       gives for its fault (exist).
    * - U4
      - Output frames go on during a memory test, so tracking ran each frame
        on the training port. A test that writes over the training rows
@@ -404,11 +404,12 @@ been written or run yet.
      - minor
      - Tracking and full training are disarmed from the start of the test
        until the training after it, which writes the training rows again.
-     - Case ``memtest_pass``, a fault-free board with a source on display
-       and an output frame start placed while the test accesses run, in
-       which no tracking run ends and no training starts between the test
-       start and the training after it (open). The test takes about 32 us,
-       so it meets one output frame start, not several.
+     - Case ``memtest_pass``, a fault-free board with a source on display,
+       where the test closes the ports shortly before an output frame start
+       whose tracking run would fall inside the test. No tracking run and no
+       training may report between the test start and the training after
+       it, and the frames after the test are shown (exists). The test takes
+       about 32 us, so it meets one output frame start, not several.
    * - U5
      - Link ``l`` carries pixels ``4k + l``, so a one-pixel checkerboard
        holds every data pair constant along a line, and one solid color per

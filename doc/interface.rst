@@ -774,8 +774,8 @@ it. The pattern stays through a ``pnl_clk`` reset, a link start by COMMIT bit
 2 and a PLL_UL relock. A host reset commits PATTERN 0 with the default
 timing, so the host writes the pattern and commits it again after one.
 PATTERN 0 committed by COMMIT bit 0 returns to the image. A source shown
-under a pattern is written and counted as usual, so its image returns at
-that frame wrap without a relock.
+under a pattern is written and counted as usual, so its image returns
+without a relock, as given in Panel test patterns.
 
 Running the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~
