@@ -334,9 +334,9 @@ been written or run yet.
      - 1600x1200 with reduced blanking arrives as 880 clocks per line with
        800 active (1235 lines at 65.125 MHz), which is the line of the CVT
        variant of mode 3. Its first two active lines locked mode 3, and the
-       frame limit ended the lock at active line 1005 as a loss, so ERROR
-       bit 3 and its interrupt fired in every frame and STATUS showed mode 3
-       for 81% of the time.
+       frame limit ended the lock at the 1005th line after its VS as a loss,
+       so ERROR bit 3 and its interrupt fired in every frame and STATUS
+       showed mode 3 for 81% of the time.
      - serious
      - A lock is proven by its first completed frame, and only a proven lock
        can be lost. A limit overrun, a line that leaves the mode or a wrong
