@@ -461,7 +461,7 @@ module registers #(
                              {5'd0, error},
                              16'd0,
                              {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable},
-                             16'h0100,
+                             16'h0102,
                              16'h5CA1});
         status_word <= pick({1'b0, select_system[14:13], 1'b0, select_system[11:6], 2'd0, select_system[3], 3'd0},
                             {16'd0,

@@ -482,7 +482,7 @@ void case_cut_word(Sim& sim) {
 
     // a cut read, then transactions that must work
     spi_cut(sim, true, REG_ID, {}, 2, 16 + 8 + 5);
-    expect_registers(sim, REG_ID, {0x5CA1, 0x0100}, "read after a cut read");
+    expect_registers(sim, REG_ID, {0x5CA1, 0x0102}, "read after a cut read");
     spi_cut(sim, false, REG_OSD_X, {0x1111}, 0, 16 + 9);
     sim.spi_write(REG_OSD_X + 3, {0x0404});
     expect_registers(sim, REG_OSD_X, {0, 0, 0, 0x0404}, "write after a cut write");
@@ -550,7 +550,7 @@ void case_unmapped(Sim& sim) {
     error = read_one(sim, REG_ERROR);
     if (error & ERROR_REFUSED)
         sim.fail("a write to ID and VERSION set ERROR bit 6");
-    expect_registers(sim, REG_ID, {0x5CA1, 0x0100}, "read-only registers after a write");
+    expect_registers(sim, REG_ID, {0x5CA1, 0x0102}, "read-only registers after a write");
 
     sim.run_for(sim.panel_frame());
     sim.finish_checks();
