@@ -239,9 +239,12 @@ defaults).
 
 The trim of a board is set from a measurement of its clock-to-data skew:
 
-1. With the panel on and showing an image, measure on each link, at the
-   input pins of the panel receiver, the offset ``s`` of the data
-   transitions from their ideal position against the link clock. ``s`` is
+1. With the panel on and the trim pattern selected (PATTERN 4, section Panel
+   test patterns), measure on each link, at the input pins of the panel
+   receiver, the offset ``s`` of the data transitions from their ideal
+   position against the link clock. The data pairs of a link toggle at
+   every bit under the trim pattern, and ``s`` of a link is the mean of its
+   four data pairs. ``s`` is
    positive when the clock edge comes late against the data.
 2. Take ``s`` as the middle of the smallest and the largest of the four
    links' values.
