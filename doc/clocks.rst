@@ -416,12 +416,12 @@ without a bound.
      - 13.3 ns
    * - ``core_clk`` to ``osc_panel``
      - committed LVDS tap pair and restart bit, 15 bits
-       (``link_trim.capture``)
+       (``link_trim.commit.capture``)
      - bus, as the timing set
-     - ``link_trim``, one sampling register per bit
+     - ``commit_receiver``, one sampling register per bit
      - 16.0 ns
    * - ``core_clk`` to ``osc_panel``
-     - tap pair request (``link_trim.request_sync``)
+     - tap pair request (``link_trim.commit.request_sync``)
      - four-phase handshake of levels
      - ``sync_bits``
      - 33.3 ns

@@ -1196,8 +1196,9 @@ settled handshake leaves the committed set applied, and, as liveness, that
 every commit is delivered and that the panel returns to the committed set
 after its reset. It leaves out the timing generator, whose use of the set at
 the frame wrap is covered by the cases ``panel_timing_commit`` and
-``panel_reset_commit``, and the power timing commit, which uses the same two
-modules.
+``panel_reset_commit``, the power timing commit, which uses the same two
+modules, and the LVDS tap pair, which uses them too but is acknowledged only
+once its link start has run (``lvds_trim``).
 
 The model showed that the design relies on every reset being seen by at
 least one clock edge of its domain. A host reset asserted and released with

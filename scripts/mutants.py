@@ -30,6 +30,7 @@ CHECKS = [
 # order saves time without dropping a check.
 FIRST_CASES = [
     ('rtl/panel/panel_power.v', ['power_commit', 'power_pll_ul_loss']),
+    ('rtl/host/commit_receiver.v', ['lvds_trim', 'panel_timing_commit', 'power_commit']),
     ('rtl/host/', ['spi_unmapped', 'panel_timing_commit', 'power_commit']),
     ('rtl/core/host_queue.v', ['spi_cut_word', 'spi_unmapped']),
     ('rtl/fstore/capture_report.v', ['capture_snapshot', 'capture_nominal', 'reset_mem']),

@@ -16,6 +16,8 @@ module commit_receiver #(
     // when it was taken only at the start after the reset.
     input  wire             ready,
     input  wire             confirm,
+    // the acknowledge follows done, at the apply or any cycle after it
+    input  wire             done,
     output reg  [WIDTH-1:0] set = INIT,
     output wire             apply
 );
@@ -32,7 +34,8 @@ module commit_receiver #(
     // sender holds it stable. The sampling register feeds only the set in
     // use, so the crossing check finds it as the first stage of a bus.
     reg captured = 1'b0;
-    wire take = request_stable && !acknowledge && !captured;
+    reg finishing = 1'b0;
+    wire take = request_stable && !acknowledge && !captured && !finishing;
 
     generate
         if (1) begin : capture
@@ -52,13 +55,19 @@ module commit_receiver #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            captured <= 1'b0;
-            wanted   <= 1'b1;
+            captured  <= 1'b0;
+            finishing <= 1'b0;
+            wanted    <= 1'b1;
         end else begin
             if (take)
                 captured <= 1'b1;
             else if (apply)
                 captured <= 1'b0;
+
+            if (done)
+                finishing <= 1'b0;
+            else if (apply)
+                finishing <= 1'b1;
 
             if (apply && confirm)
                 wanted <= 1'b0;
@@ -69,7 +78,7 @@ module commit_receiver #(
     // the sender never sees the transfer end while the request may still be
     // seen here, and never changes the set under a sample.
     always @(posedge clk) begin
-        if (apply)
+        if (done)
             acknowledge <= 1'b1;
         else if (!request_stable)
             acknowledge <= 1'b0;

@@ -6,8 +6,8 @@ module link_trim #(
 
     input  wire [14:0] committed,
     input  wire        request,
-    output reg         acknowledge = 1'b0,
-    output reg         wanted = 1'b1,
+    output wire        acknowledge,
+    output wire        wanted,
 
     output wire        restart,
     input  wire        load,
@@ -19,80 +19,48 @@ module link_trim #(
     output reg         clock_move = 1'b0
 );
 
-    // The committed pair is sampled only while the request is up, when the
-    // sender holds it stable, and it reaches the taps in use only outside a
-    // load, so a load never sees it change.
-    wire request_stable;
-
-    sync_bits request_sync (
-        .clk(clk),
-        .in(request),
-        .out(request_stable)
-    );
-
-    reg captured = 1'b0;
-    reg taken = 1'b0;
-    reg [14:0] set = {1'b0, DATA_TAPS, CLOCK_TAPS};
+    // A set without the restart bit comes from a host reset and waits for
+    // the next link start. One with it is acknowledged once the link runs
+    // again with its taps. The set in use changes only outside a load, so a
+    // load never sees it change.
+    wire [14:0] set;
+    wire apply;
     reg applied = 1'b0;
     reg restart_wanted = 1'b0;
     reg restart_loaded = 1'b0;
-    wire take = request_stable && !taken;
-    wire apply = captured && !load;
+    wire restarted = restart_loaded && link_running;
 
-    // the sampling register feeds only the set in use, so the crossing
-    // check finds it as the first stage of a bus
-    generate
-        if (1) begin : capture
-            (* ASYNC_REG = "TRUE" *) reg [14:0] meta = {1'b0, DATA_TAPS, CLOCK_TAPS};
-
-            always @(posedge clk)
-                if (take)
-                    meta <= committed;
-
-            always @(posedge clk)
-                if (apply)
-                    set <= meta;
-        end
-    endgenerate
+    commit_receiver #(
+        .WIDTH(15),
+        .INIT({1'b0, DATA_TAPS, CLOCK_TAPS})
+    ) commit (
+        .clk(clk),
+        .rst(1'b0),
+        .committed(committed),
+        .request(request),
+        .acknowledge(acknowledge),
+        .wanted(wanted),
+        .ready(!load),
+        .confirm(1'b1),
+        .done(applied && !set[14] || restarted),
+        .set(set),
+        .apply(apply)
+    );
 
     wire [13:0] taps = set[13:0];
 
-    // a set without the restart bit comes from a host reset and waits for
-    // the next link start, one with it is acknowledged once the link runs
-    // again with its taps
     always @(posedge clk) begin
-        if (take)
-            captured <= 1'b1;
-        else if (apply)
-            captured <= 1'b0;
         applied <= apply;
-
-        // asks for the committed pair until the first one has been taken
-        if (apply)
-            wanted <= 1'b0;
-
-        // one sample per request, which stays up until the acknowledge
-        if (take)
-            taken <= 1'b1;
-        else if (!request_stable)
-            taken <= 1'b0;
 
         if (applied) begin
             restart_wanted <= set[14];
             restart_loaded <= 1'b0;
         end else if (restart_wanted && loaded) begin
             restart_loaded <= 1'b1;
-        end else if (restart_loaded && link_running) begin
+        end else if (restarted) begin
             restart_wanted <= 1'b0;
             restart_loaded <= 1'b0;
         end
-
-        if (applied && !set[14])
-            acknowledge <= 1'b1;
-        else if (restart_loaded && link_running)
-            acknowledge <= 1'b1;
-        else if (!request_stable)
-            acknowledge <= 1'b0;
     end
 
     assign restart = restart_wanted && !restart_loaded;

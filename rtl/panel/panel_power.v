@@ -61,7 +61,7 @@ module panel_power #(
 
     // delays in milliseconds
     wire [63:0] delays;
-    wire        unused_apply;
+    wire        power_applied;
 
     commit_receiver #(
         .WIDTH(64),
@@ -75,8 +75,9 @@ module panel_power #(
         .wanted(power_wanted),
         .ready(1'b1),
         .confirm(1'b1),
+        .done(power_applied),
         .set(delays),
-        .apply(unused_apply)
+        .apply(power_applied)
     );
 
     localparam OFF           = 3'd0;

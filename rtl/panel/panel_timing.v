@@ -66,6 +66,7 @@ module panel_timing #(
         .wanted(timing_wanted),
         .ready(!running && !primed || running && line_wrap && frame_wrap && !hold),
         .confirm(running),
+        .done(apply),
         .set(set),
         .apply(apply)
     );
