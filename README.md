@@ -209,15 +209,15 @@ Each item is open, with its reason.
    snapshot.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
-    only 7 to 20 us per wall second at production geometry. This round ran
-    the fast one again with the capture prints (3f42a4b) and not the slow
-    one. The other full-length runs, those of mode 3 included, use a DELAYF
-    model without delay, and they ran at 75916bd, before e805d5f changed
-    when the panel power-up starts after a PLL_UL relock. Only one scene
-    (desktop_office) runs at full size. The drop and repeat runs use source
-    offsets of 4%, and their latency is reported, not held to 2.1. The
-    round trips do not drift in these runs, so tracking runs in every output
-    frame but moves no tap and no phase at full size.
+    only about 11.5 us per wall second at production geometry (7,318 and
+    7,304 s in the release run of b824d77). The other full-length runs,
+    those of mode 3 included, use a DELAYF model without delay. Both round
+    trips and all sixteen other runs ran at b824d77 in the release run
+    (`runs/release_1.1.md`). Only one scene (desktop_office) runs at full
+    size. The drop and repeat runs use source offsets of 4%, and their
+    latency is reported, not held to 2.1. The round trips do not drift in
+    these runs, so tracking runs in every output frame but moves no tap and
+    no phase at full size.
 11. At the CI geometry the last-pixel latency reaches 2.26 source frames,
     because the CI source is blank for 56 of its 110 lines against 45 of
     1125 in production; the limit of 2.1 is applied there to the first
@@ -233,10 +233,12 @@ Each item is open, with its reason.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. A clean clone of 2a05ffd with an empty HOME ran `.ci/run`
-    in 403 s on an otherwise idle machine, and one of adb1eb6 in 977 s
-    with sixteen full-length runs beside it, against an aim of 20 minutes.
-    The planted faults take the longest lane (973 s loaded).
+    `make test`. A clean clone of 3ace41d (the design and tests of b824d77)
+    with an empty HOME ran `.ci/run` in 688 s, 8 passed and 0 failed, on an
+    otherwise idle machine with one documentation job beside it, against an
+    aim of 20 minutes. One of adb1eb6 took 977 s with sixteen full-length
+    runs beside it, and there the planted faults took the longest lane
+    (973 s).
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives

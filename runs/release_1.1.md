@@ -199,6 +199,10 @@ again.
 
 ## Wall times
 
+A clean clone of 3ace41d, which adds only this record and the README to
+b824d77, ran `.ci/run` with an empty HOME in 688 s on an otherwise idle
+machine with one documentation job beside it: 8 passed, 0 failed.
+
 `make full` took 7,363 s and exited with status 2 (`make` reports the
 script's exit 1). The simulations ran from the start beside synthesis and
 place and route, 677% of one core on average, at most 2.9 GB resident in
