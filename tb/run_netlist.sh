@@ -4,6 +4,8 @@
 # goes to its netlist/), TB_BUILD_JOBS the compile jobs. TB_NETLIST_FILE
 # takes an existing netlist instead of synthesizing one.
 # The smoke case runs in mode 1 (netlist_smoke) and mode 3 (netlist_smoke_m3).
+# Every panel frame must be black or the model frame of the source frame
+# number that it carries, and that number must follow the buffer rule.
 # --fault plants one fault in a copy of the netlist and passes only if both
 # smoke cases fail on it: data inverts D0 of the first LVDS data serializer,
 # stuck ties the D input of the read_valid flip-flop of the buffer manager to 0.
@@ -109,7 +111,7 @@ model=$out/model
 for run in "1 m1" "2 m2" "3 m3"; do
     set -- $run
     (cd "$root" && python3 -m model.run --scene tests/cases/ci_mixed.json --geometry ci --mode "$1" --frames 6 \
-        --out "$model/$2") > "$out/model_$2.log" 2>&1 || { echo "FAIL model $2"; result "0 passed, 2 failed"; }
+        --stamps 256 --out "$model/$2") > "$out/model_$2.log" 2>&1 || { echo "FAIL model $2"; result "0 passed, 2 failed"; }
 done
 
 if ! verilator --cc --exe --build --timing -j "${TB_BUILD_JOBS:-8}" -O1 --timescale 1ns/1fs --no-sched-zero-delay \

@@ -746,6 +746,8 @@ public:
         }
         const OutputChoice* choice = choice_for(frame.first_pixel);
         int chosen = choice ? choice->frame : -1;
+        if (choice)
+            start_lead_max = std::max(start_lead_max, frame.first_pixel - choice->at);
         const Image& want = expected_for(chosen);
         int x, y;
         int count = differences(frame.image, want, x, y);
@@ -792,6 +794,7 @@ public:
     }
 
     int numbers_checked = 0;
+    Time start_lead_max = 0;
     // for sources far off 60 Hz, where the latency limit does not apply
     bool latency_limit_off = false;
 
@@ -993,8 +996,22 @@ public:
     }
 
     // Without the internal events of a netlist, a frame must be black or the
-    // expected frame of a source image, and images must not run backwards.
-    int loose_last_image = -1;
+    // model frame of the source frame number that it carries. That frame must
+    // have ended before the panel frame, no later frame may have completed
+    // before the earliest output frame start, and numbers never run
+    // backwards. The RTL cases measure both bounds (start_lead_max).
+    int loose_last_frame = -1;
+
+    // the output FIFOs run ahead by 512 link words, then the vertical
+    // blanking, and two lines of margin
+    Time start_lead_limit() const {
+        const PanelGeometry& panel = panel_geometry();
+        int row_words = panel.width / 4;
+        int lines = (512 + row_words - 1) / row_words + panel.total_lines - panel.height + 2;
+        return Time(double(lines) * panel.line_clocks / PNL_HZ * FS_PER_S);
+    }
+
+    Time completion_limit() const { return 2 * source_frame() / source.timing->total_lines; }
 
     void check_frame_loose(const LvdsReceiver::Frame& frame) {
         const ModelSet* model = model_of_mode.at(source.timing->mode);
@@ -1004,21 +1021,44 @@ public:
             frames_black++;
             return;
         }
-        for (int image = 0; image < int(model->expected.size()); image++) {
-            if (differences(frame.image, model->expected[image], x, y) == 0) {
-                if (image != loose_last_image) {
-                    frames_new++;
-                    int count = int(model->expected.size());
-                    if (loose_last_image >= 0 && (image - loose_last_image + count) % count > count / 2)
-                        fail("panel frame " + std::to_string(frame.index) + " shows an older image than the frame before");
-                    loose_last_image = image;
-                }
-                return;
-            }
+        std::string what = "panel frame " + std::to_string(frame.index);
+        int number = stamped_number(frame.image, source.timing->mode);
+        int chosen = -1;
+        for (int index = 0; index < int(source.frames.size()); index++)
+            if (source.frames[index].id == number && source.frames[index].mode == source.timing->mode)
+                chosen = index;
+        if (chosen < 0) {
+            frames_mismatched++;
+            fail(what + (number < 0 ? std::string(" is neither black nor a numbered source frame")
+                                    : " carries the number of source frame " + std::to_string(number) + ", which was not sent"));
+            dump(frame, model->black);
+            return;
         }
-        frames_mismatched++;
-        fail("panel frame " + std::to_string(frame.index) + " is neither black nor any expected frame");
-        dump(frame, model->black);
+        const Image& want = expected_image(model, number);
+        int count = differences(frame.image, want, x, y);
+        if (count) {
+            frames_mismatched++;
+            fail(what + " carries the number of source frame " + std::to_string(number) + " and differs from it in " +
+                 std::to_string(count) + " pixels, first at (" + std::to_string(x) + ", " + std::to_string(y) + ")");
+            dump(frame, want);
+            return;
+        }
+        numbers_checked++;
+        const SourceFrame& shown_frame = source.frames[chosen];
+        if (!shown_frame.whole || !shown_frame.after_clean_vs || shown_frame.frame_end >= frame.first_pixel)
+            fail(what + " shows source frame " + std::to_string(number) + ", which had not ended whole before it");
+        Time earliest_start = frame.first_pixel - start_lead_limit();
+        for (const auto& later : source.frames)
+            if (later.id > number && later.mode == shown_frame.mode && later.whole && later.after_clean_vs &&
+                later.frame_end + completion_limit() < earliest_start) {
+                fail(what + " shows source frame " + std::to_string(number) + ", but source frame " + std::to_string(later.id) +
+                     " had completed before the output frame started");
+                break;
+            }
+        if (chosen < loose_last_frame)
+            fail(what + " shows source frame " + std::to_string(number) + ", older than the frame before");
+        loose_last_frame = std::max(loose_last_frame, chosen);
+        accept(frame, chosen);
     }
 
     // at the mode's own clock, which the source may have left since
@@ -1038,7 +1078,7 @@ public:
             source.images[entry.first] = entry.second->sources;
             if (entry.second->stamp.frames)
                 source.stamps[entry.first] = &entry.second->stamp;
-            else if (!options.netlist)
+            else
                 fail("the model output of mode " + std::to_string(entry.first) + " has no frame numbers (stamp.txt)");
             if (!entry.second->sources.empty() && entry.second->sources[0].width != mode_timing(entry.first).width)
                 fail("the model output of mode " + std::to_string(entry.first) + " is " +
@@ -1222,6 +1262,18 @@ public:
         }
         for (const auto& text : reset_frames)
             notes.push_back(text);
+        if (!options.netlist) {
+            notes.push_back("output frame start to its first pixel at most " + format_us(start_lead_max) +
+                            ", bound of the netlist check " + format_us(start_lead_limit()) +
+                            "; completion at most " + format_us(completion_latency_max) + " after VS, bound " +
+                            format_us(completion_limit()));
+            notes.push_back("read port: " + std::to_string(top->read_requests) + " line requests, " +
+                            std::to_string(top->read_short_requests) + " of them ending in a short burst, " +
+                            std::to_string(top->read_word_errors) + " words past a line's end or off their request");
+            if (top->read_word_errors)
+                fail("read port delivered " + std::to_string(top->read_word_errors) +
+                     " words past the end of their line or off their request");
+        }
         notes.insert(notes.begin(), figures_summary());
         char rate[160];
         std::snprintf(rate, sizeof rate, "wall %.0f s, %.1f us simulated per wall second; %d frame numbers checked", wall,

@@ -95,7 +95,10 @@ module tb_top #(
     output int         stats_write_peak,
     output int         stats_output_low,
     output int         stats_input_overflows,
-    output int         stats_write_overflows
+    output int         stats_write_overflows,
+    output int         read_requests,
+    output int         read_short_requests,
+    output int         read_word_errors
 );
 
     wire [1:0]  sdram_clk;
@@ -369,6 +372,74 @@ module tb_top #(
 `endif
 
     assign probe_geometry_full = (CI == 0);
+
+    // Read words at the core boundary. A line request of n words must
+    // deliver exactly n words to the core, in request order with its tag,
+    // the last one flagged. A word beyond them lies past the end of the
+    // line. Closing the read port or a core reset drops the requests in
+    // flight, and their words never reach the core.
+`ifdef TB_NETLIST
+    assign read_requests = 0;
+    assign read_short_requests = 0;
+    assign read_word_errors = 0;
+`else
+    int       request_words [$];
+    bit [3:0] request_tags [$];
+    int       words_delivered = 0;
+    bit       line_ended = 1'b0;
+    bit [3:0] ended_tag = 4'd0;
+    int       ended_words = 0;
+    int       request_count = 0;
+    int       short_count = 0;
+    int       word_errors = 0;
+
+    task automatic read_word_error(input string what);
+        word_errors++;
+        if (word_errors <= 10)
+            $display("read port error at %0.3f ns: %s", $realtime, what);
+    endtask
+
+    always @(posedge `PROBE_CORE_CLK) begin
+        if (`PROBE_CORE_RST || !dut.memory.read_open) begin
+            request_words.delete();
+            request_tags.delete();
+            words_delivered = 0;
+            line_ended = 1'b0;
+        end else begin
+            if (dut.rd_data_valid && dut.rd_data_ready) begin
+                if (request_words.size() != 0 && dut.rd_data_tag == request_tags[0]) begin
+                    words_delivered++;
+                    if (dut.rd_data_last != (words_delivered == request_words[0]))
+                        read_word_error($sformatf("word %0d of the %0d-word line with tag %0d has last %0d",
+                                                  words_delivered, request_words[0], request_tags[0], dut.rd_data_last));
+                    if (words_delivered == request_words[0]) begin
+                        line_ended = 1'b1;
+                        ended_tag = request_tags[0];
+                        ended_words = request_words[0];
+                        void'(request_words.pop_front());
+                        void'(request_tags.pop_front());
+                        words_delivered = 0;
+                    end
+                end else if (line_ended && dut.rd_data_tag == ended_tag) begin
+                    read_word_error($sformatf("word past the end of the %0d-word line with tag %0d", ended_words, ended_tag));
+                end else begin
+                    read_word_error($sformatf("word with tag %0d, which no line request in flight has", dut.rd_data_tag));
+                end
+            end
+            if (dut.rd_req_valid && dut.rd_req_ready && dut.rd_req_words != 10'd0) begin
+                request_words.push_back(dut.rd_req_words[9] ? 512 : int'(dut.rd_req_words));
+                request_tags.push_back(dut.rd_req_tag);
+                request_count++;
+                if (dut.rd_req_words[2:0] != 3'd0)
+                    short_count++;
+            end
+        end
+    end
+
+    assign read_requests = request_count;
+    assign read_short_requests = short_count;
+    assign read_word_errors = word_errors;
+`endif
 
     // Frame-store and output figures since the last change of stats_toggle:
     // bus words from READ and WRITE commands at the pins (eight each), the
