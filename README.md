@@ -310,10 +310,17 @@ Each item is open, with its reason.
     cycles against the line limit of 96, so a limit counted in `core_clk`
     (review T2) shows only in `mode3_cvt_reduced`, whose source runs 5%
     slow. The mode-3 lock case starts its source at about 1.2 ms, after
-    training. At the CI geometry burst-8 reads run past the 20-word line
-    of mode 3 (5,664 reads of unwritten words in `mode3_drift`); at
-    production 400 words is a whole number of bursts, and nothing checks
-    the count. Only the ci_mixed scene runs in mode 3 at the CI geometry.
+    training. At the CI geometry burst-8 reads run past the 20-word line of
+    mode 3 (5,664 reads of unwritten words in `mode3_drift`); at production
+    400 words is a whole number of bursts. The controller puts only the
+    requested words of a short last burst into the read data FIFO, and the
+    testbench checks in every case that each line request gave the core
+    exactly its words, with its tag and the last one flagged, and fails the
+    case on a word past a line's end (`mode3_drift`: 1,416 requests, each
+    ending in a short burst, 0 such words); it is seen to fail on a
+    controller copy that pushes every word of a burst (24 words past a
+    line's end in `mode3_drift`). Only the ci_mixed scene runs in mode 3 at
+    the CI geometry.
 25. The watchdog's three-sample lock is exactly enough for skew below one
     period plus one cycle of metastability, with no margin. No planted fault
     covers it in `tests/mutants.tsv`, because `scripts/mutants.py` draws no
