@@ -276,11 +276,15 @@ Each item is open, with its reason.
     documentation as understood here; nothing on the bench confirmed it.
 20. The four-state run uses a plain SDRAM stand-in without timing checks,
     its pulled-down DQ bus never floats, checking starts 1 us after PLL
-    lock, and it reads internal names of the capture path. The netlist
-    smoke test fails on an inverted LVDS data bit and on a stuck `read_valid`
-    flip-flop planted in the netlist (`runs/netlist_fault.md`). It compares
-    frames only against black and every expected frame, so a fault that
-    changes which frame is shown passes it.
+    lock, and it reads internal names of the capture path. The netlist smoke
+    test names the frame shown from its number, and both cases fail on an
+    inverted LVDS data bit and on a stuck `read_valid` flip-flop planted in
+    the netlist, and on a buffer manager copy that shows frames late
+    (`runs/netlist_fault.md`). Without internal events it bounds the output
+    frame start (26 panel lines before the first pixel at the CI geometry)
+    and the completion (two source lines after VS), so a late frame whose
+    newer frame completed inside those bounds passes it, as does a fault
+    that changes only timing.
 21. The shared register window of scaler_core holds four source rows, not
     the five of the architecture: the vertical mirror is folded into the
     per-line row select, so each lane still reads its 5x5 window through the

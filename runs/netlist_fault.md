@@ -41,10 +41,67 @@ Lines of the two failing cases:
       FAIL at 1291.007 us: timed out waiting for the first source frame on the panel
     PASS planted netlist fault stuck caught by the smoke case
 
-The smoke case compares each panel frame with black and with every expected
-frame of the model, without the internal events that the RTL build uses,
-so it catches a fault that changes the picture or stops it. A fault that
-only changes which frame is shown, or its timing, would pass it. The faults
+Up to 92c5a3d the smoke case compared each panel frame with black and with
+every expected frame of the model, without the internal events that the RTL
+build uses, so it caught a fault that changes the picture or stops it, and a
+fault that only changes which frame is shown passed it. The faults
 are not part of `make test` or `make full`, and the cell names are those of
 the current synthesis, so a renamed cell makes the run fail with `the fault
 could not be planted` rather than pass.
+
+## Frame numbers
+
+Since 3e66cb2 the netlist run numbers its source frames as the RTL cases do
+(`--stamps 256`), and the smoke case names the frame shown from the number
+that each panel frame carries. A frame that is not black must equal the
+model frame of that number bit for bit. Its source frame must have ended
+before the panel frame, no later source frame may have completed before
+the earliest output frame start, the numbers never run backwards, and the
+first-pixel latency is held to 2.1 source frames. Without the internal
+events these times are bounds. An output frame starts at most 26 panel
+lines (34.67 us at the CI geometry) before its first pixel, which is the
+512 link words of the output FIFOs, the 8 blanking lines and 2 lines of
+margin, and a frame completes at most two source lines after its VS. The RTL
+cases print what they measure: 32.80 us and 0.52 us in `mode3_drift`, 32.80
+us and 0.34 us in `mode1_drift` (3e66cb2).
+
+The netlist was synthesized by `bash tb/run_netlist.sh` from the RTL of
+92c5a3d, and both planted faults ran on copies of it. The fourth row is a
+bad input for the new check: a copy of the RTL whose buffer manager takes
+the latest frame only at every other output frame start, synthesized with
+`TB_RTL`. It shows every second frame twice, always a whole numbered frame
+in order. The testbench of 92c5a3d, before the number check, ran on the same
+netlist for comparison (`git archive 92c5a3d`, run with `TB_NETLIST_FILE`).
+
+    bash tb/run_netlist.sh
+    TB_NETLIST_FILE=clean_netlist.v bash tb/run_netlist.sh --fault data
+    TB_NETLIST_FILE=clean_netlist.v bash tb/run_netlist.sh --fault stuck
+    TB_RTL=stale/rtl bash tb/run_netlist.sh
+
+| Netlist | `netlist_smoke` (mode 1) | `netlist_smoke_m3` (mode 3) | Result |
+|---|---|---|---|
+| clean | PASS, 8 compared, 4 black, 4 numbers checked, 100 s | PASS, 8 compared, 4 black, 4 numbers checked, 103 s | PASS netlist smoke, modes 1 and 3 |
+| `data` | FAIL, 11 compared, none black or numbered, 146 s | FAIL, the same, 173 s | fault caught by both cases |
+| `stuck` | FAIL, 11 compared, all black, 140 s | FAIL, the same, 167 s | fault caught by both cases |
+| latest taken at every other start | FAIL, 7 numbers checked, 3 frames shown late, 144 s | FAIL, the same, 145 s | 0 passed, 2 failed |
+| the same, testbench of 92c5a3d | PASS, 11 compared, 4 black, 4 new source frames, 137 s | PASS, the same, 131 s | PASS netlist smoke, modes 1 and 3 |
+
+The case walls are from runs beside other simulations. Lines of the failing
+cases:
+
+    planted in \panel.transmitter.data_pair[0].serializer: .D0(\panel.data_words [1]) became .D0(~\panel.data_words [1])
+      FAIL at 221.824 us: panel frame 0 is neither black nor a numbered source frame
+    PASS planted netlist fault data caught by both smoke cases
+
+    planted in \buffers.read_valid_TRELLIS_FF_Q: .DI(\buffers.read_valid_LUT4_A_Z [2]) became .DI(1'h0)
+      FAIL at 1293.935 us: timed out waiting for the first source frame on the panel
+    PASS planted netlist fault stuck caught by both smoke cases
+
+    case netlist_smoke: FAIL
+      FAIL at 755.115 us: panel frame 5 shows source frame 3, but source frame 4 had completed before the output frame started
+      FAIL at 968.483 us: panel frame 7 shows source frame 5, but source frame 6 had completed before the output frame started
+      FAIL at 1181.759 us: panel frame 9 shows source frame 7, but source frame 8 had completed before the output frame started
+
+A frame shown late by less than the margin of these bounds, or a fault that
+changes only the timing of a frame, still passes. Each smoke case runs four
+new frames without drift.
