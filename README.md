@@ -320,11 +320,11 @@ Each item is open, with its reason.
     requested words of a short last burst into the read data FIFO, and the
     testbench checks in every case that each line request gave the core
     exactly its words, with its tag and the last one flagged, and fails the
-    case on a word past a line's end (`mode3_drift`: 1,416 requests, each
-    ending in a short burst, 0 such words); it is seen to fail on a
-    controller copy that pushes every word of a burst (24 words past a
-    line's end in `mode3_drift`). Only the ci_mixed scene runs in mode 3 at
-    the CI geometry.
+    case on a word past a line's end (the 55 cases at 3e66cb2: 35,765
+    requests, 6,918 of them ending in a short burst, 0 such words); it is
+    seen to fail on a controller copy that pushes every word of a burst (24
+    words past a line's end in `mode3_drift`). Only the ci_mixed scene runs
+    in mode 3 at the CI geometry.
 25. The watchdog's three-sample lock is exactly enough for skew below one
     period plus one cycle of metastability, with no margin. No planted fault
     covers it in `tests/mutants.tsv`, because `scripts/mutants.py` draws no
