@@ -56,14 +56,14 @@ Since 3e66cb2 the netlist run numbers its source frames as the RTL cases do
 that each panel frame carries. A frame that is not black must equal the
 model frame of that number bit for bit. Its source frame must have ended
 before the panel frame, no later source frame may have completed before the
-earliest output frame start, the numbers never run backwards, and the first-
-pixel latency is held to 2.1 source frames. Without the internal events
-these times are bounds. An output frame starts at most 26 panel lines (34.67
-us at the CI geometry) before its first pixel, which is the 512 link words
-of the output FIFOs, the 8 blanking lines and 2 lines of margin, and a frame
-completes at most two source lines after its VS. The RTL cases print what
-they measure. Over the 55 cases at 3e66cb2 the start came at most 32.80 us
-before the first pixel with the default panel timing and 34.57 us in the
+earliest output frame start, the numbers never run backwards, and the
+first-pixel latency is held to 2.1 source frames. Without the internal
+events these times are bounds. An output frame starts at most 26 panel lines
+(34.67 us at the CI geometry) before its first pixel, which is the 512 link
+words of the output FIFOs, the 8 blanking lines and 2 lines of margin, and a
+frame completes at most two source lines after its VS. The RTL cases print
+what they measure. Over the 55 cases at 3e66cb2 the start came at most 32.80
+us before the first pixel with the default panel timing and 34.57 us in the
 three cases that commit another timing (`panel_timing_commit`,
 `commit_pending`, `panel_reset_commit`), and a frame completed at most 0.76
 us after its VS (`mode3_cvt_reduced`).
