@@ -209,15 +209,15 @@ Each item is open, with its reason.
    snapshot.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
-    only 7 to 20 us per wall second at production geometry. This round ran
-    the fast one again with the capture prints (3f42a4b) and not the slow
-    one. The other full-length runs, those of mode 3 included, use a DELAYF
-    model without delay, and they ran at 75916bd, before e805d5f changed
-    when the panel power-up starts after a PLL_UL relock. Only one scene
-    (desktop_office) runs at full size. The drop and repeat runs use source
-    offsets of 4%, and their latency is reported, not held to 2.1. The
-    round trips do not drift in these runs, so tracking runs in every output
-    frame but moves no tap and no phase at full size.
+    only about 11.5 us per wall second at production geometry (7,318 and
+    7,304 s in the release run of b824d77). The other full-length runs,
+    those of mode 3 included, use a DELAYF model without delay. Both round
+    trips and all sixteen other runs ran at b824d77 in the release run
+    (`runs/release_1.1.md`). Only one scene (desktop_office) runs at full
+    size. The drop and repeat runs use source offsets of 4%, and their
+    latency is reported, not held to 2.1. The round trips do not drift in
+    these runs, so tracking runs in every output frame but moves no tap and
+    no phase at full size.
 11. At the CI geometry the last-pixel latency reaches 2.26 source frames,
     because the CI source is blank for 56 of its 110 lines against 45 of
     1125 in production; the limit of 2.1 is applied there to the first
@@ -233,10 +233,12 @@ Each item is open, with its reason.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. A clean clone of 2a05ffd with an empty HOME ran `.ci/run`
-    in 403 s on an otherwise idle machine, and one of adb1eb6 in 977 s
-    with sixteen full-length runs beside it, against an aim of 20 minutes.
-    The planted faults take the longest lane (973 s loaded).
+    `make test`. A clean clone of 3ace41d (the design and tests of b824d77)
+    with an empty HOME ran `.ci/run` in 688 s, 8 passed and 0 failed, on an
+    otherwise idle machine with one documentation job beside it, against an
+    aim of 20 minutes. One of adb1eb6 took 977 s with sixteen full-length
+    runs beside it, and there the planted faults took the longest lane
+    (973 s).
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -274,11 +276,15 @@ Each item is open, with its reason.
     documentation as understood here; nothing on the bench confirmed it.
 20. The four-state run uses a plain SDRAM stand-in without timing checks,
     its pulled-down DQ bus never floats, checking starts 1 us after PLL
-    lock, and it reads internal names of the capture path. The netlist
-    smoke test fails on an inverted LVDS data bit and on a stuck `read_valid`
-    flip-flop planted in the netlist (`runs/netlist_fault.md`). It compares
-    frames only against black and every expected frame, so a fault that
-    changes which frame is shown passes it.
+    lock, and it reads internal names of the capture path. The netlist smoke
+    test names the frame shown from its number, and both cases fail on an
+    inverted LVDS data bit and on a stuck `read_valid` flip-flop planted in
+    the netlist, and on a buffer manager copy that shows frames late
+    (`runs/netlist_fault.md`). Without internal events it bounds the output
+    frame start (26 panel lines before the first pixel at the CI geometry)
+    and the completion (two source lines after VS), so a late frame whose
+    newer frame completed inside those bounds passes it, as does a fault
+    that changes only timing.
 21. The shared register window of scaler_core holds four source rows, not
     the five of the architecture: the vertical mirror is folded into the
     per-line row select, so each lane still reads its 5x5 window through the
@@ -308,10 +314,17 @@ Each item is open, with its reason.
     cycles against the line limit of 96, so a limit counted in `core_clk`
     (review T2) shows only in `mode3_cvt_reduced`, whose source runs 5%
     slow. The mode-3 lock case starts its source at about 1.2 ms, after
-    training. At the CI geometry burst-8 reads run past the 20-word line
-    of mode 3 (5,664 reads of unwritten words in `mode3_drift`); at
-    production 400 words is a whole number of bursts, and nothing checks
-    the count. Only the ci_mixed scene runs in mode 3 at the CI geometry.
+    training. At the CI geometry burst-8 reads run past the 20-word line of
+    mode 3 (5,664 reads of unwritten words in `mode3_drift`); at production
+    400 words is a whole number of bursts. The controller puts only the
+    requested words of a short last burst into the read data FIFO, and the
+    testbench checks in every case that each line request gave the core
+    exactly its words, with its tag and the last one flagged, and fails the
+    case on a word past a line's end (the 55 cases at 3e66cb2: 35,765
+    requests, 6,918 of them ending in a short burst, 0 such words); it is
+    seen to fail on a controller copy that pushes every word of a burst (24
+    words past a line's end in `mode3_drift`). Only the ci_mixed scene runs
+    in mode 3 at the CI geometry.
 25. The watchdog's three-sample lock is exactly enough for skew below one
     period plus one cycle of metastability, with no margin. No planted fault
     covers it in `tests/mutants.tsv`, because `scripts/mutants.py` draws no
