@@ -36,11 +36,13 @@ FIRST_CASES = [
     ('rtl/fstore/capture_report.v', ['capture_snapshot', 'capture_nominal', 'reset_mem']),
     ('rtl/fstore/capture_', ['capture_nominal', 'reset_mem']),
     ('rtl/fstore/read_capture.v', ['capture_nominal']),
-    ('rtl/source/mode_detect.v', ['mode3_cvt_normal', 'mode3_cvt_reduced', 'loss_sync_stop']),
+    ('rtl/source/mode_detect.v', ['mode3_cvt_normal', 'unsupported_blanking_in_window', 'loss_sync_stop']),
+    ('rtl/fstore/buffer_manager.v', ['unsupported_active_over_limit', 'mode1_drift']),
     ('rtl/source/', ['loss_vs_stop', 'loss_sync_stop']),
     ('rtl/core/lane_groups.v', ['mode3_drift', 'mode1_drift']),
     ('rtl/lanes/lane_window.v', ['mode3_drift', 'mode1_drift']),
     ('rtl/panel/link_trim.v', ['lvds_trim']),
+    ('rtl/panel/panel_pattern.v', ['pattern_all_held', 'pattern_change']),
 ]
 
 
