@@ -662,13 +662,13 @@ snapshot to ``core_clk``.
 
 The training port takes a bank, row and column (``train_bank``,
 ``train_row``, ``train_column``), so the memory test reaches every address
-through it. Its write data is a register per die edge, loaded in the cycle
-before each beat with the pattern word of that beat, or with
-``test_word`` while ``test_mode`` is high. During a test every training
-write masks beats 1 to 7 with DQM (a sixth bit of the per-edge beat state),
-so it changes one column. The write data output thus selects between the
-write FIFO and one register, and the FIFO read enable, the read capture ring
-and the crossing FIFO compares gain no logic.
+through it. Its write data is the pattern word of the beat XOR ``test_word``,
+which is 0 outside a test. The first beat of the pattern is all zeros, so
+that beat carries the test word, and during a test every training write
+masks beats 1 to 7 with DQM (a sixth bit of the per-edge beat state), so it
+changes one column. The XOR sits in the pattern term in front of the select
+of the write data output, and the write FIFO's data, the FIFO read enable,
+the read capture ring and the crossing FIFO compares gain no logic.
 
 ``memory_test`` in ``mem_clk`` holds the sequence of the Scaler
 specification (section SDRAM memory test), one access at a time, and the

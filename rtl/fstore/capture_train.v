@@ -135,9 +135,10 @@ module capture_train #(
     localparam S_ACCESS_ISSUE = 54;
     localparam S_ACCESS_READ  = 55;
     localparam S_ACCESS_WRITE = 56;
+    localparam S_BIT_SETTLE   = 57;
 
     // one-hot, STATES wide, indexed by the S_ values
-    localparam STATES = 57;
+    localparam STATES = 58;
     localparam [STATES-1:0] ONE = {{(STATES-1){1'b0}}, 1'b1};
 
     reg [STATES-1:0] state = ONE << S_WAIT_INIT;
@@ -201,6 +202,9 @@ module capture_train #(
     reg [7:0]  lane_best [0:LANES-1];
     reg [6:0]  lane_best_start [0:LANES-1];
     reg        window_short = 1'b0;
+    // per lane first, because the tap pick reads the flag three cycles
+    // after the last update of lane_best
+    reg [11:0] lane_short = 12'd0;
 
     // tracking probes
     reg [11:0] pass_center = 12'd0;
@@ -331,13 +335,20 @@ module capture_train #(
     reg [7:0] idle_count = 8'd0;
     integer dead;
 
+    // the wide flags in two steps, per lane first
+    reg [11:0] lane_bits_lost = 12'd0;
+    reg [11:0] lane_any_marked = 12'd0;
+
     always @(posedge clk) begin
         some_lane_lost  <= lane_seen != 12'hfff;
         every_lane_lost <= lane_seen == 12'd0;
-        some_bit_lost   <= bit_seen != {96{1'b1}};
-        anything_marked <= lane_marked != 12'd0 || bit_marked != 96'd0;
-        for (dead = 0; dead < LANES; dead = dead + 1)
-            lane_dead[dead] <= &bit_ignore[8*dead +: 8];
+        some_bit_lost   <= lane_bits_lost != 12'd0;
+        anything_marked <= lane_any_marked != 12'd0;
+        for (dead = 0; dead < LANES; dead = dead + 1) begin
+            lane_dead[dead]       <= &bit_ignore[8*dead +: 8];
+            lane_bits_lost[dead]  <= bit_seen[8*dead +: 8] != 8'hff;
+            lane_any_marked[dead] <= lane_marked[dead] || bit_marked[8*dead +: 8] != 8'd0;
+        end
     end
 
     wire [5:0] phase_later = (phase == 6'd47) ? 6'd0 : phase + 6'd1;
@@ -424,12 +435,11 @@ module capture_train #(
         sweep_end     <= sweep_tap == 7'd127;
         last_read     <= reads_done == READS[1:0] - 2'd1;
         moving_groups <= 4'd0;
-        window_short  <= 1'b0;
+        window_short  <= lane_short != 12'd0;
         for (ahead = 0; ahead < LANES; ahead = ahead + 1) begin
             if (tap[ahead] != target[ahead])
                 moving_groups[ahead / 3] <= 1'b1;
-            if (lane_best[ahead] < MIN_WINDOW[7:0])
-                window_short <= 1'b1;
+            lane_short[ahead]  <= lane_best[ahead] < MIN_WINDOW[7:0];
             center_low[ahead]  <= {1'b0, lane_best_start[ahead]} + {1'b0, lane_best[ahead][7:1]} < {1'b0, TAP_MARGIN[6:0]};
             center_high[ahead] <= {1'b0, lane_best_start[ahead]} + {1'b0, lane_best[ahead][7:1]} > 8'd127 - TAP_MARGIN[7:0];
         end
@@ -786,6 +796,10 @@ module capture_train #(
             end
 
             state[S_BIT_WAIT]: begin
+                state <= ONE << S_BIT_SETTLE;
+            end
+
+            state[S_BIT_SETTLE]: begin
                 state <= ONE << S_BITS;
             end
 

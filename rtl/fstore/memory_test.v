@@ -50,6 +50,7 @@ module memory_test (
     reg [95:0] difference = 96'd0;
     reg        differs = 1'b0;
     reg        recorded = 1'b0;
+    reg        index_last = 1'b0;
     reg [14:0] pin_bit = 15'd0;
 
     // Walking bits as shift registers, so that no access field needs an
@@ -88,6 +89,9 @@ module memory_test (
     always @(posedge clk) begin
         finished      <= 1'b0;
         report_update <= 1'b0;
+
+        // the index changes only in S_ADVANCE, three or more cycles apart
+        index_last <= (step == STEP_DATA) ? index == 6'd35 : index == 6'd24;
 
         case (state)
             S_IDLE: begin
@@ -162,7 +166,7 @@ module memory_test (
                             part  <= 2'd0;
                             walk  <= {walk[14:0], walk[15]};
                             index <= index + 6'd1;
-                            if (index == 6'd35) begin
+                            if (index_last) begin
                                 step  <= STEP_BASE;
                                 index <= 6'd0;
                             end
@@ -178,7 +182,7 @@ module memory_test (
                             part  <= 2'd0;
                             hot   <= {hot[22:0], 1'b0};
                             index <= index + 6'd1;
-                            if (index == 6'd24) begin
+                            if (index_last) begin
                                 step  <= STEP_CHECK;
                                 hot   <= 24'd1;
                                 index <= 6'd1;
@@ -188,7 +192,7 @@ module memory_test (
                     default: begin
                         hot   <= {hot[22:0], 1'b0};
                         index <= index + 6'd1;
-                        if (index == 6'd24)
+                        if (index_last)
                             state <= S_FINISH;
                     end
                 endcase
@@ -196,6 +200,7 @@ module memory_test (
 
             default: begin
                 report_status <= {report_status[3], 1'b0, report_dq == 96'd0 && report_address == 15'd0, 1'b1};
+                access_word   <= 96'd0;
                 report_update <= 1'b1;
                 finished      <= 1'b1;
                 state         <= S_IDLE;
@@ -205,6 +210,7 @@ module memory_test (
         if (rst) begin
             state         <= S_IDLE;
             access_valid  <= 1'b0;
+            access_word   <= 96'd0;
             finished      <= 1'b0;
             report_update <= 1'b0;
         end

@@ -23,7 +23,8 @@ module sdram_ctrl #(
     output wire         idle,
 
     // training port: one burst, taken between runs, of the pattern or, in
-    // test mode, of test_word in the first beat with the others masked
+    // test mode, of test_word in the first beat with the others masked.
+    // test_word is 0 outside a test.
     input  wire         train_valid,
     input  wire         train_write,
     input  wire [1:0]   train_bank,
@@ -693,15 +694,15 @@ module sdram_ctrl #(
     // on the top edge and 6 to 11 on the right. The copies are register
     // primitives, which synthesis does not merge.
     wire       train_mask_next = test_mode && write_beat_next != 3'd0;
-    wire [2:0] beat_state_next = {train_mask_next, write_active_next, train_writing_next};
-    wire [2:0] edge_state [0:1];
+    wire [5:0] beat_state_next = {train_mask_next, write_active_next, train_writing_next, write_beat_next};
+    wire [5:0] edge_state [0:1];
     wire [1:0] edge_release;
 
     genvar side;
     genvar state_bit;
     generate
         for (side = 0; side < 2; side = side + 1) begin : edge_copy
-            for (state_bit = 0; state_bit < 3; state_bit = state_bit + 1) begin : state
+            for (state_bit = 0; state_bit < 6; state_bit = state_bit + 1) begin : state
                 FD1S3DX #(.GSR("DISABLED")) copy (
                     .D(beat_state_next[state_bit]), .CK(clk), .CD(rst), .Q(edge_state[side][state_bit]));
             end
@@ -724,24 +725,20 @@ module sdram_ctrl #(
         end
     endgenerate
 
-    wire       top_mask     = edge_state[0][2];
-    wire       top_active   = edge_state[0][1];
-    wire       top_train    = edge_state[0][0];
-    wire       right_mask   = edge_state[1][2];
-    wire       right_active = edge_state[1][1];
-    wire       right_train  = edge_state[1][0];
+    wire       top_mask     = edge_state[0][5];
+    wire       top_active   = edge_state[0][4];
+    wire       top_train    = edge_state[0][3];
+    wire [2:0] top_beat     = edge_state[0][2:0];
+    wire       right_mask   = edge_state[1][5];
+    wire       right_active = edge_state[1][4];
+    wire       right_train  = edge_state[1][3];
+    wire [2:0] right_beat   = edge_state[1][2:0];
 
-    // Training write data per die edge, loaded with the word of the beat in
-    // the cycle before it, so that the data output selects between the write
-    // FIFO and one register.
-    reg [47:0] train_top = 48'd0;
-    reg [47:0] train_right = 48'd0;
-    wire [95:0] pattern_next = pattern_words[write_beat_next];
-
-    always @(posedge clk) begin
-        train_top   <= test_mode ? test_word[47:0] : pattern_next[47:0];
-        train_right <= test_mode ? test_word[95:48] : pattern_next[95:48];
-    end
+    // The first beat of the pattern is all zeros, so a test word enters the
+    // pattern term by an XOR, in front of the select and not on the write
+    // FIFO's way to the pins. The other beats of a test write are masked.
+    wire [47:0] top_pattern = pattern_words[top_beat][47:0] ^ test_word[47:0];
+    wire [47:0] right_pattern = pattern_words[right_beat][95:48] ^ test_word[95:48];
 
     // third fabric stage: command with its write data
     always @(posedge clk or posedge rst) begin
@@ -759,7 +756,7 @@ module sdram_ctrl #(
             ba       <= staged_bank;
             addr     <= staged_addr;
 
-            dq_out[47:0] <= top_train ? train_top : write_entry[47:0];
+            dq_out[47:0] <= top_train ? top_pattern : write_entry[47:0];
             if (top_active && top_train)
                 dqm[5:0] <= {6{top_mask}};
             else if (top_active)
@@ -767,7 +764,7 @@ module sdram_ctrl #(
             else
                 dqm[5:0] <= ready ? 6'h00 : 6'h3f;
 
-            dq_out[95:48] <= right_train ? train_right : write_entry[95:48];
+            dq_out[95:48] <= right_train ? right_pattern : write_entry[95:48];
             if (right_active && right_train)
                 dqm[11:6] <= {6{right_mask}};
             else if (right_active)
