@@ -435,3 +435,49 @@ gave `mem_clk` 151.08 and 153.02 MHz, `core_clk` 103.58 and 119.39 MHz and
 on seed 1 (6 LUT levels, 4.55 ns of routing) and the read-side flush compare
 of `write_data_fifo` on seed 2 (7 levels, 4.62 ns of routing). The frame
 store misses 167 MHz after three attempts, and the README lists it.
+
+## Memory test and training choice (release 1.2)
+
+The memory test (`memory_test`), the extended training port and the lane and
+bit marks of the trainer were timed with `flow/ooc_fstore.sh` on seeds 1 and
+2, run side by side, after each change. The first column is the frame store
+of ee63bb6 (release 1.1) in the same session, which gives the recorded
+152.70 / 151.72 MHz again.
+
+| Step | Worst `mem_clk` path (from, to) | `mem_clk` s1 / s2 (MHz) |
+|---|---|---|
+| ee63bb6 | as recorded above | 152.70 / 151.72 |
+| test and marks as first written | `memory_test` index through shifts and subtractions (carry chains) into `access_word` | 119.46 / 120.19 |
+| walking bits and addresses from shift registers | trainer `lane_best` to `window_short`, 6 LUT levels; trainer `state` to `target` CE | 139.68 / 146.33 |
+| `window_short` from per-lane flags | `memory_test` last-index compare into `step`; controller `write_beat_next` through the pattern mux into the per-edge training word registers | 147.02 / 150.63 |
+| test word by an XOR into the pattern term, last index registered | trainer `anything_marked` (108-input OR), 6 LUT levels; trainer `return_state` CE | 150.90 / 143.23 |
+| mark flags per lane first | `write_desc_fifo` `discard_step` to `ram_ready` (rtl/common); trainer `moving_groups` to `return_state` CE | 144.95 / 153.78 |
+
+The last row is the RTL of 5ca13e9. Its worst paths
+are the crossing FIFO's flush logic, which the change does not touch, and
+the trainer's `return_state` enable, whose callers are those of release 1.1:
+
+    seed 1  clk-to-q  0.46  0.46 Source write_desc_fifo.discard_step_TRELLIS_FF_Q.Q
+            setup     0.00  6.90 Source write_desc_fifo.ram_ready_TRELLIS_FF_Q.DI
+            1.71 ns logic, 5.19 ns routing
+    seed 2  clk-to-q  0.46  0.46 Source trainer.moving_groups_TRELLIS_FF_Q_3.Q
+            setup     0.00  6.50 Source trainer.return_state_TRELLIS_FF_Q_1.CE
+            1.29 ns logic, 5.21 ns routing
+
+| Resource | ee63bb6 | with the test |
+|---|---|---|
+| TRELLIS_COMB | 6,995 | 8,133 |
+| TRELLIS_FF | 6,393 | 7,907 |
+| DP16KD | 7 | 7 |
+
+The 1,138 cells of logic and 1,514 flip-flops added are mostly the per-bit
+compare and marks of the trainer (96 bits each of match, seen, ignore and
+marked), the test's 96-bit word, read word and difference, and the two
+snapshots (108 more bits of the capture report, 140 of the test report, each
+held and sampled). `core_clk` stays above 100 MHz (119.1 / 118.1 on the last
+row). The write data output still selects between the write FIFO word and one
+pattern term, the read capture ring and the crossing FIFOs are unchanged, and
+the write FIFO read enable (`beat_valid`) gains no load.
+
+Not run: seeds 3 and 4, and the frame store in the whole design placed and
+routed.
