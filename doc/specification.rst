@@ -695,7 +695,8 @@ board it fails and retries until the next test request.
    :header-rows: 1
 
    * - Run, measured in the capture unit testbench (production clocks, RTL of
-       83c2efe, cases memtest, memtest_open and memtest_stuck)
+       83c2efe and again of 5ca13e9 with the same figures, cases memtest,
+       memtest_open and memtest_stuck)
      - Time
    * - memory test, 169 accesses (72 data bus, 97 address), from closing the
        ports to the end snapshot
