@@ -39,7 +39,7 @@ FIRST_CASES = [
     ('rtl/fstore/memory_test.v', ['memtest_open_row', 'memtest_stuck0']),
     ('rtl/fstore/read_capture.v', ['capture_nominal']),
     ('rtl/source/mode_detect.v', ['mode3_cvt_normal', 'unsupported_blanking_in_window', 'loss_sync_stop']),
-    ('rtl/fstore/buffer_manager.v', ['unsupported_active_over_limit', 'mode1_drift']),
+    ('rtl/fstore/buffer_manager.v', ['unsupported_same_total', 'unsupported_active_over_limit']),
     ('rtl/source/', ['loss_vs_stop', 'loss_sync_stop']),
     ('rtl/core/lane_groups.v', ['mode3_drift', 'mode1_drift']),
     ('rtl/lanes/lane_window.v', ['mode3_drift', 'mode1_drift']),
