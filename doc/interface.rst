@@ -678,27 +678,27 @@ return and take their data in the low bits.
    * - 0x0081
      - MEMTEST_STATUS
      - R
-     - 0
+     - 0 at configuration, kept through every reset
      - bit 0 done, 1 pass (valid with done), 2 running, 3 the training before the test had failed and the test ran at the setting it chose
    * - 0x0082 to 0x0087
      - MEMTEST_DQ0 to MEMTEST_DQ5
      - R
-     - 0
+     - 0 at configuration, kept through every reset
      - bit b of register n: ``sdram_dq[16n+b]`` (device n) failed the data bus test
    * - 0x0088
      - MEMTEST_ADDRESS
      - R
-     - 0
+     - 0 at configuration, kept through every reset
      - failing pins: bits 12:0 A12 to A0 (bit p is A p), 13 BA0, 14 BA1
    * - 0x0089
      - MEMTEST_FAIL_ROW
      - R
-     - 0
+     - 0 at configuration, kept through every reset
      - first failing read: bits 14:13 bank, 12:0 row
    * - 0x008A
      - MEMTEST_FAIL_COLUMN
      - R
-     - 0
+     - 0 at configuration, kept through every reset
      - first failing read: bits 8:0 column, bit 15 set when a failure was recorded
    * - 0x1000 to 0x17FF
      - CHAR
