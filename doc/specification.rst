@@ -541,7 +541,11 @@ reset (soft reset, PLL_UR loss or RESET_N) until a training passes and its
 end snapshot has arrived. The start snapshot shows trained 0 and training 1
 with the phase, latency, taps and windows of the previous training, because
 the trainer's reset does not clear its reported values. A snapshot that
-waits for the handshake carries the values at the time it is sent. The
+waits for the handshake carries the values at the time it is sent. A
+training that fails sends no end snapshot of its own, because the trainer
+goes from the failure straight to the start of the retry, so its marks
+(CAPTURE_LANE_FAIL and CAPTURE_BIT_FAIL) reach the host with the start
+snapshot of that retry. The
 ``capture_snapshot`` case checks every read against the last snapshot, with
 bit 0 and STATUS bit 7 taken as 0 from the reset until training passes.
 
