@@ -61,6 +61,24 @@ for mode, number in ((1, 63), (2, 42), (3, 51)):
 sys.exit(failed)
 PY
 
+# test pattern frames at the production panel size and the trim words of a line
+rm -rf "$model/patterns"
+mkdir -p "$model/patterns"
+(cd "$source_tree" && python3 - "$model/patterns" > "$out/patterns.log" 2>&1) <<'PY' &
+import os, sys
+from model import geometry, patterns, ppm
+out = sys.argv[1]
+width, height = geometry.panel_size("full")
+for select in (2, 3, 5, 6):
+    ppm.write_ppm(os.path.join(out, "select_%d.ppm" % select), patterns.draw(select, width, height, (0, 0, 0)))
+for fill in ("5ac396", "a53c69"):
+    color = tuple(int(fill[index:index + 2], 16) for index in (0, 2, 4))
+    ppm.write_ppm(os.path.join(out, "fill_%s.ppm" % fill), patterns.draw(1, width, height, color))
+with open(os.path.join(out, "trim.txt"), "w") as words:
+    for clock in range(width // 4):
+        words.write("%d %s\n" % (clock, format(patterns.trim_word(clock), "07b")))
+PY
+
 # testbench at CI=0
 build=$out/obj
 rtl=$(find "$source_tree/rtl" -name '*.v' | sort)
@@ -81,6 +99,7 @@ wait || true
 for mode in 1 2 3; do
     [ -f "$model/m$mode/stamp.txt" ] || { echo "FAIL model of mode $mode (see $out/model_m$mode.log)"; model_ok=1; }
 done
+[ -f "$model/patterns/trim.txt" ] || { echo "FAIL pattern model (see $out/patterns.log)"; model_ok=1; }
 if [ $built -ne 0 ]; then
     echo "FAIL testbench build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
@@ -105,7 +124,7 @@ run_case() {
     mkdir -p "$dir"
     local begin=$SECONDS
     "$build/tb_top" "$name" --out "$dir" --per-frame --progress --model 1="$model/m1" --model 2="$model/m2" --model 3="$model/m3" \
-        > "$dir/log" 2> "$dir/progress"
+        --patterns "$model/patterns" > "$dir/log" 2> "$dir/progress"
     echo $? > "$dir/status"
     echo $((SECONDS - begin)) > "$dir/wall"
     echo "done $name ($(cat "$dir/wall") s)"
@@ -129,7 +148,12 @@ failed=0
         dir=$out/cases/$name
         status=$(cat "$dir/status" 2>/dev/null || echo missing)
         wall=$(cat "$dir/wall" 2>/dev/null || echo "?")
-        if [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log" && ! grep -q "^  capture: trained" "$dir/log"; then
+        # the pattern run holds mem_clk in reset and the memory test runs
+        # read the capture registers themselves, so they have no capture log
+        capture_log=1
+        case "$name" in full_patterns|full_memtest_*) capture_log=0 ;; esac
+        if [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log" && [ $capture_log -eq 1 ] &&
+            ! grep -q "^  capture: trained" "$dir/log"; then
             echo "FAIL $name passed without the capture settings line"
         elif [ "$status" = 0 ] && grep -q "^case $name: PASS" "$dir/log"; then
             echo "PASS $name, wall $wall s"

@@ -341,6 +341,296 @@ void full_mode_change(Sim& sim, int from, int to) {
     sim.check_error_register(0);
 }
 
+// A host beside the capture reads: STATUS and ERROR read together every poll
+// interval and whenever IRQ_N is low, the ERROR bits read written back to
+// clear them, and the measurement registers read once on request. Each
+// transaction is queued only while the port is idle, as the capture reads
+// are, so the two never interleave. The first reading only notes what ERROR
+// held before the count.
+constexpr int REG_IRQ_ENABLE = 0x0005;
+constexpr int REG_LINE_CLOCKS = 0x0009;
+constexpr int ERROR_BITS = 11;
+constexpr int ERROR_SOURCE_LOST = 3;
+constexpr int ERROR_DISCARDED = 5;
+constexpr int ERROR_UNSUPPORTED = 9;
+constexpr int STATUS_UNSUPPORTED = 14;
+
+class HostPoll {
+public:
+    explicit HostPoll(Sim& sim) : sim(sim) {
+        previous = sim.on_step_hook;
+        sim.on_step_hook = [this] {
+            if (previous)
+                previous();
+            step();
+        };
+        enable_pending = true;
+    }
+
+    ~HostPoll() { sim.on_step_hook = previous; }
+
+    struct Reading {
+        Time at;
+        uint16_t status;
+    };
+
+    Sim& sim;
+    Time interval = 50 * FS_PER_US;
+    bool counting = false;
+    std::vector<Time> events[ERROR_BITS];
+    std::vector<Reading> statuses;
+    std::vector<uint16_t> measured;
+    bool measure_wanted = false;
+
+    void measure() {
+        measured.clear();
+        measure_wanted = true;
+    }
+
+    bool measurement_ready() const { return !measure_wanted && pending != Pending::measure && !measured.empty(); }
+
+    // lets the last transaction end, then queues nothing more
+    void finish() {
+        stopped = true;
+        sim.run_until([&] { return pending == Pending::none && clear_value == 0; }, 200 * FS_PER_US, "the last host poll");
+    }
+
+    int count(int bit, Time from = 0, Time to = NEVER) const {
+        int found = 0;
+        for (Time at : events[bit])
+            found += at >= from && at <= to;
+        return found;
+    }
+
+    // every bit outside the expected ones stays clear
+    void expect(const std::map<int, int>& wanted) {
+        static const char* names[ERROR_BITS] = {"underflow", "input overflow", "write overflow", "source lost",
+                                                "mode change", "frame discarded", "access refused", "reset seen",
+                                                "training failed", "unsupported", "memory test finished"};
+        std::string text = "ERROR events by bit:";
+        for (int bit = 0; bit < ERROR_BITS; bit++)
+            text += " " + std::to_string(bit) + ":" + std::to_string(events[bit].size());
+        sim.note(text + "; " + std::to_string(statuses.size()) + " STATUS and ERROR readings");
+        for (int bit = 0; bit < ERROR_BITS; bit++) {
+            auto found = wanted.find(bit);
+            int want = found == wanted.end() ? 0 : found->second;
+            if (int(events[bit].size()) != want)
+                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " + std::to_string(events[bit].size()) +
+                         " events, expected " + std::to_string(want));
+        }
+    }
+
+private:
+    enum class Pending { none, enable, status_error, clear, measure };
+    std::function<void()> previous;
+    Pending pending = Pending::none;
+    bool enable_pending = false;
+    bool stopped = false;
+    uint16_t clear_value = 0;
+    size_t first = 0;
+    Time next_poll = 0;
+
+    void step() {
+        if (pending != Pending::none) {
+            if (sim.spi.finished.size() <= first)
+                return;
+            collect(sim.spi.finished[first]);
+        }
+        if (sim.spi.busy())
+            return;
+        first = sim.spi.finished.size();
+        if (clear_value) {
+            sim.spi.write(REG_ERROR, {clear_value});
+            clear_value = 0;
+            pending = Pending::clear;
+        } else if (stopped) {
+            return;
+        } else if (enable_pending) {
+            enable_pending = false;
+            sim.spi.write(REG_IRQ_ENABLE, {uint16_t((1 << ERROR_BITS) - 1)});
+            pending = Pending::enable;
+        } else if (measure_wanted) {
+            measure_wanted = false;
+            sim.spi.read(REG_LINE_CLOCKS, 6);
+            pending = Pending::measure;
+        } else if (!sim.top->irq_n || sim.now >= next_poll) {
+            next_poll = sim.now + interval;
+            sim.spi.read(REG_STATUS, 2);
+            pending = Pending::status_error;
+        } else {
+            return;
+        }
+        sim.spi.kick(sim.now);
+    }
+
+    void collect(const SpiMaster::Transaction& done) {
+        Pending what = pending;
+        pending = Pending::none;
+        if (what == Pending::measure) {
+            measured = done.result;
+            return;
+        }
+        if (what != Pending::status_error)
+            return;
+        uint16_t status = done.result[0], error = done.result[1];
+        statuses.push_back({sim.now, status});
+        clear_value = error;
+        if (!counting) {
+            counting = true;
+            sim.note("ERROR 0x" + Sim::hex(error) + " before the count");
+            return;
+        }
+        for (int bit = 0; bit < ERROR_BITS; bit++)
+            if (error >> bit & 1)
+                events[bit].push_back(sim.now);
+        if (error >> ERROR_BITS)
+            sim.fail("ERROR 0x" + Sim::hex(error) + ": bits above bit " + std::to_string(ERROR_BITS - 1) + " set");
+    }
+};
+
+Time frame_period(int timing) {
+    const ModeTiming& row = mode_timing(timing);
+    return Time(double(row.total_clocks) * row.total_lines / row.clock_hz * FS_PER_S);
+}
+
+// the measurement registers against a timing: LINE_CLOCKS, FRAME_LINES, then LINE_ACTIVE and FRAME_TOTAL after two others
+void check_measured(Sim& sim, const std::vector<uint16_t>& words, const ModeTiming& timing, const std::string& when) {
+    if (words.size() < 6) {
+        sim.fail("measurement registers not read " + when);
+        return;
+    }
+    struct Entry {
+        const char* name;
+        int value;
+        int want;
+    };
+    Entry entries[4] = {{"LINE_CLOCKS", words[0], timing.total_clocks},
+                        {"LINE_ACTIVE", words[4], timing.active_clocks},
+                        {"FRAME_TOTAL", words[5], timing.total_lines},
+                        {"FRAME_LINES", words[1], timing.active_lines}};
+    std::string text;
+    for (const Entry& entry : entries) {
+        text += std::string(text.empty() ? "" : ", ") + entry.name + " " + std::to_string(entry.value);
+        if (entry.value != entry.want)
+            sim.fail(std::string(entry.name) + " " + std::to_string(entry.value) + " " + when + ", expected " +
+                     std::to_string(entry.want));
+    }
+    sim.note(text + " " + when);
+}
+
+// An unsupported PC timing from power-up for four source frames, then a
+// supported mode: one unsupported event between the third and the fourth VS,
+// no loss and no discard, STATUS and the measurements as specified, nothing
+// of the unsupported source shown, and the relock measured as after a loss.
+// The source clock starts at line 0 once the link runs.
+void full_unsupported(Sim& sim, int timing, int supported, bool never_locked, const std::string& what) {
+    full_clocks(sim);
+    CaptureLog log(sim);
+    sim.source.images.clear();
+    sim.source.stamps.clear();
+    for (const auto& entry : sim.model_of_mode) {
+        sim.source.images[entry.first] = entry.second->sources;
+        if (entry.second->stamp.frames)
+            sim.source.stamps[entry.first] = &entry.second->stamp;
+    }
+    if (!sim.model_of_mode.count(mode_timing(supported).mode)) {
+        sim.fail("no model output for mode " + std::to_string(mode_timing(supported).mode));
+        return;
+    }
+    sim.source.start_line = 0;
+    sim.source.setup(timing, mode_timing(timing).clock_hz, source_ppm(supported), 50, 31e-3);
+    sim.source.clock.stop();
+    sim.top->src_de = 0;
+    sim.top->src_hs = 0;
+    sim.top->src_vs = 0;
+    sim.top->src_data = 0;
+    sim.top->eval();
+    if (!sim.run_until([&] { return sim.rx.words_decoded > 100; }, 40000 * FS_PER_US, "the panel link to start"))
+        return;
+    sim.rx.clock_required = true;
+    HostPoll poll(sim);
+    if (!sim.run_until([&] { return poll.counting; }, 500 * FS_PER_US, "the first ERROR read"))
+        return;
+    sim.source.start_clock(sim.now + 1000, 0);
+    Time started = sim.source.resumed_at;
+
+    auto vs_after = [&](Time from) {
+        std::vector<Time> found;
+        for (Time at : sim.source.vs_times)
+            if (at >= from)
+                found.push_back(at);
+        return found;
+    };
+    if (!sim.run_until([&] { return vs_after(started).size() >= 4; }, 5 * frame_period(timing), "four frames of " + what))
+        return;
+    poll.measure();
+    if (!sim.run_until([&] { return poll.measurement_ready(); }, 500 * FS_PER_US, "the measurement registers"))
+        return;
+    check_measured(sim, poll.measured, mode_timing(timing), "after four frames of " + what);
+
+    Time changed_at = sim.now;
+    int first_new = int(sim.source.frames.size());
+    sim.source.switch_mode(supported);
+    if (!sim.run_until([&] { return int(sim.source.frames.size()) > first_new; }, 2 * frame_period(supported),
+                       "the first frame after the change"))
+        return;
+    // it holds every active line of the new timing, so the design may complete it
+    sim.source.frames[first_new].after_clean_vs = true;
+    sim.run_for(6 * frame_period(supported));
+    poll.measure();
+    if (!sim.run_until([&] { return poll.measurement_ready(); }, 500 * FS_PER_US, "the measurement registers"))
+        return;
+    check_measured(sim, poll.measured, mode_timing(supported), "after the change");
+    poll.finish();
+    full_end(sim, log);
+    check_loss_sequence(sim, changed_at, what + " to " + mode_name(mode_timing(supported).mode));
+
+    // the unsupported event after the third VS and before the fourth
+    std::vector<Time> vs = vs_after(started);
+    const auto& unsupported = poll.events[ERROR_UNSUPPORTED];
+    if (!unsupported.empty()) {
+        Time at = unsupported[0];
+        sim.note(what + ": unsupported event read " + Sim::format_us(at - vs[2]) + " after the third VS, " +
+                 std::to_string(vs.size() - vs_after(changed_at).size()) + " VS sent before the change");
+        if (at < vs[2] || at > vs[3])
+            sim.fail(what + ": unsupported event read at " + Sim::format_us(at) + ", expected between the third VS (" +
+                     Sim::format_us(vs[2]) + ") and the fourth (" + Sim::format_us(vs[3]) + ")");
+    }
+
+    // STATUS over the unsupported source and at the end
+    int readings = 0;
+    for (const auto& reading : poll.statuses) {
+        if (reading.at >= changed_at)
+            continue;
+        readings++;
+        bool after_event = !unsupported.empty() && reading.at > unsupported[0];
+        if (after_event && (!(reading.status >> STATUS_UNSUPPORTED & 1) || (reading.status & 7)))
+            sim.fail("STATUS 0x" + Sim::hex(reading.status) + " at " + Sim::format_us(reading.at) + " with " + what +
+                     " after its unsupported event, expected bit 14 set and bits 2:0 clear");
+        if (never_locked && (reading.status & 7))
+            sim.fail("STATUS 0x" + Sim::hex(reading.status) + " at " + Sim::format_us(reading.at) + " with " + what +
+                     ": locked or a mode, which it never matches");
+    }
+    uint16_t last = poll.statuses.empty() ? 0xFFFF : poll.statuses.back().status;
+    int mode = mode_timing(supported).mode;
+    sim.note(std::to_string(readings) + " STATUS readings with " + what + "; STATUS 0x" + Sim::hex(last) + " at the end");
+    if ((last >> STATUS_UNSUPPORTED & 1) || (last & 7) != (mode << 1 | 1))
+        sim.fail("STATUS 0x" + Sim::hex(last) + " at the end, expected locked in mode " + std::to_string(mode) +
+                 " and bit 14 clear");
+
+    for (const auto& frame : sim.source.frames)
+        if (frame.first_pixel >= started && frame.first_pixel < changed_at && (frame.completed || frame.shown))
+            sim.fail("source frame " + std::to_string(frame.id) + " of " + what + " was " +
+                     (frame.shown ? "shown" : "completed"));
+    int shown_new = 0;
+    for (const auto& frame : sim.source.frames)
+        shown_new += frame.first_pixel >= changed_at && frame.shown;
+    sim.note(std::to_string(shown_new) + " source frames of " + mode_name(mode) + " shown bit-exact after the change");
+    if (shown_new < 2)
+        sim.fail("fewer than two " + std::string(mode_name(mode)) + " source frames shown after the change");
+    poll.expect({{ERROR_UNSUPPORTED, 1}});
+}
+
 RegisterFullCase steady_1080("full_m1_steady", [](Sim& sim) { full_steady(sim, 1); });
 RegisterFullCase steady_720("full_m2_steady", [](Sim& sim) { full_steady(sim, 2); });
 RegisterFullCase drop_repeat_1080("full_m1_drop_repeat", [](Sim& sim) { full_drop_repeat(sim, 1); });
@@ -369,6 +659,16 @@ RegisterFullCase fast_round_trip("full_m1_sdram_fast", [](Sim& sim) {
 });
 RegisterFullCase slow_round_trip("full_m1_sdram_slow", [](Sim& sim) {
     full_steady(sim, 1, [](Sim& setup) { setup.top->sdram_round_trip_ps = 8000; }, 2);
+});
+
+// PC timings that no mode supports: 1366x768 as pairs, whose blanking lines
+// fall in the mode 3 window, and 1600x1200 with reduced blanking, which
+// matches mode 3's lines with more active lines than its frame limit
+RegisterFullCase unsupported_1366("full_unsupported_1366", [](Sim& sim) {
+    full_unsupported(sim, TIMING_DMT_1366X768, 1, true, "1366x768");
+});
+RegisterFullCase unsupported_1600x1200("full_unsupported_1600x1200", [](Sim& sim) {
+    full_unsupported(sim, TIMING_CVT_1600X1200_REDUCED, 3, false, "1600x1200 reduced blanking");
 });
 
 }  // namespace

@@ -324,7 +324,8 @@ struct Watch {
 
 // the link running and the receiver taking frames, without a source
 bool power_up(Sim& sim) {
-    if (!sim.run_until([&] { return sim.rx.words_decoded > 100; }, 400 * FS_PER_US, "the panel link to start"))
+    Time link_wait = panel_geometry().full ? 40000 * FS_PER_US : 400 * FS_PER_US;
+    if (!sim.run_until([&] { return sim.rx.words_decoded > 100; }, link_wait, "the panel link to start"))
         return false;
     sim.rx.clock_required = true;
     return true;
@@ -657,6 +658,10 @@ void case_fault(Sim& sim, const BoardFault& fault) {
     Report after = read_report(sim);
     expect_report(sim, after, want, "report after the training that followed the test");
     expect_one_event(sim, watch, run.requested, fault.name());
+
+    // the black check wants four panel frames, which take longer than the test at production size
+    if (!sim.run_until([&] { return sim.frames_compared >= 4; }, 6 * sim.panel_frame(), "four panel frames"))
+        return;
     board_checks(sim);
 }
 
@@ -1173,5 +1178,7 @@ RegisterCase memtest_reset_core("memtest_reset_core", [](Sim& sim) { case_reset(
 RegisterCase memtest_reset_mem("memtest_reset_mem", [](Sim& sim) { case_reset(sim, 2); });
 RegisterCase memtest_twice("memtest_twice", case_twice);
 RegisterCase memtest_in_training("memtest_in_training", case_in_training);
+RegisterFullCase full_memtest_pass("full_memtest_pass", case_pass);
+RegisterFullCase full_memtest_fault("full_memtest_fault", [](Sim& sim) { case_fault(sim, stuck(37, 0)); });
 
 }  // namespace

@@ -30,9 +30,17 @@ constexpr int GRID = 6;
 constexpr uint32_t FILL_A = 0x5AC396;
 constexpr uint32_t FILL_B = 0xA53C69;
 
-// default panel timing of the CI geometry, in link clocks and lines
-constexpr int H_TOTAL = 80, H_ACTIVE = 32, H_SYNC_START = 36, H_SYNC_END = 40;
-constexpr int V_TOTAL = 80, V_ACTIVE = 72, V_SYNC_START = 74, V_SYNC_END = 76;
+struct PanelTiming {
+    int h_total, h_active, h_sync_start, h_sync_end;
+    int v_total, v_active, v_sync_start, v_sync_end;
+};
+
+// default panel timing of scaler_top, in link clocks and lines
+const PanelTiming& panel_timing() {
+    static const PanelTiming ci = {80, 32, 36, 40, 80, 72, 74, 76};
+    static const PanelTiming full = {680, 640, 648, 656, 1470, 1440, 1443, 1448};
+    return panel_geometry().full ? full : ci;
+}
 
 // data bit carried in each serial slot (Panel link mapping)
 constexpr int BIT_OF_SLOT[7] = {1, 0, 6, 5, 4, 3, 2};
@@ -51,7 +59,8 @@ std::string select_name(int select, uint32_t fill) {
     return name;
 }
 
-// frames of model/patterns.py at the CI panel size, written by tb/run_sim.sh
+// frames of model/patterns.py at the panel size, written by tb/run_sim.sh
+// and flow/full_runs.sh
 struct PatternModel {
     std::map<int, Image> selects;
     std::map<uint32_t, Image> fills;
@@ -68,10 +77,6 @@ struct PatternModel {
 };
 
 bool load_patterns(Sim& sim, PatternModel& model) {
-    if (panel_geometry().full) {
-        sim.fail("the pattern cases run at the CI geometry only");
-        return false;
-    }
     const std::string& directory = sim.options.patterns;
     if (directory.empty()) {
         sim.fail("no pattern model frames given (--patterns)");
@@ -107,9 +112,9 @@ bool load_patterns(Sim& sim, PatternModel& model) {
     while (std::fscanf(file, "%d %15s", &clock, word) == 2 && clock == int(model.trim.size()))
         model.trim.push_back(word);
     std::fclose(file);
-    if (int(model.trim.size()) != H_ACTIVE) {
+    if (int(model.trim.size()) != panel_timing().h_active) {
         sim.fail("trim.txt holds " + std::to_string(model.trim.size()) + " words in order, the active line " +
-                 std::to_string(H_ACTIVE) + " link clocks");
+                 std::to_string(panel_timing().h_active) + " link clocks");
         return false;
     }
     return true;
@@ -120,7 +125,8 @@ bool load_patterns(Sim& sim, PatternModel& model) {
 // since a copy write while its commit is pending is refused.
 bool start_without_source(Sim& sim) {
     sim.source.clock.stop();
-    if (!sim.run_until([&] { return sim.rx.words_decoded > 100; }, 400 * FS_PER_US, "the panel link to start"))
+    Time link_wait = panel_geometry().full ? 40000 * FS_PER_US : 400 * FS_PER_US;
+    if (!sim.run_until([&] { return sim.rx.words_decoded > 100; }, link_wait, "the panel link to start"))
         return false;
     sim.rx.clock_required = true;
     Time limit = sim.now + 4 * sim.panel_frame();
@@ -486,11 +492,11 @@ private:
                 frame(long(lines.size()) - 1);
         }
         previous_sync = sync;
-        while (words.size() > size_t(3 * V_TOTAL * H_TOTAL)) {
+        while (words.size() > size_t((panel_timing().v_total + 2) * panel_timing().h_total)) {
             words.pop_front();
             first_word++;
         }
-        while (!lines.empty() && lines.front().start - H_SYNC_START < first_word)
+        while (!lines.empty() && lines.front().start - panel_timing().h_sync_start < first_word)
             lines.pop_front();
     }
 
@@ -503,10 +509,10 @@ private:
     // ones before it. A line runs from its h = 0, H_SYNC_START words before
     // its HS start, and all of them have arrived.
     void frame(long vs_line) {
-        long first = vs_line - V_SYNC_START;
+        long first = vs_line - panel_timing().v_sync_start;
         if (first < 0)
             return;
-        long top = lines[size_t(first)].start - H_SYNC_START;
+        long top = lines[size_t(first)].start - panel_timing().h_sync_start;
         if (from == NEVER || at(top)[0].start <= from)
             return;
         bool wrong = false;
@@ -514,21 +520,21 @@ private:
             int v = int(index - first);
             long start = lines[size_t(index)].start;
             long next = lines[size_t(index + 1)].start;
-            if (next - start != H_TOTAL) {
+            if (next - start != panel_timing().h_total) {
                 mismatch("trim frame at " + Sim::format_us(lines[size_t(first)].at) + ": line " + std::to_string(v) + " has " +
-                         std::to_string(next - start) + " link clocks, H_TOTAL is " + std::to_string(H_TOTAL));
+                         std::to_string(next - start) + " link clocks, H_TOTAL is " + std::to_string(panel_timing().h_total));
                 wrong = true;
                 continue;
             }
-            for (int h = 0; h < H_TOTAL; h++)
-                wrong |= !word(at(start - H_SYNC_START + h), v, h, lines[size_t(first)].at);
+            for (int h = 0; h < panel_timing().h_total; h++)
+                wrong |= !word(at(start - panel_timing().h_sync_start + h), v, h, lines[size_t(first)].at);
         }
         frames_checked++;
         frames_wrong += wrong;
     }
 
     bool word(const std::array<LvdsReceiver::Word, 4>& group, int v, int h, Time frame_at) {
-        bool active = v < V_ACTIVE && h < H_ACTIVE;
+        bool active = v < panel_timing().v_active && h < panel_timing().h_active;
         bool good = true;
         for (int link = 0; link < 4; link++) {
             for (int pair = 0; pair < 4; pair++) {
@@ -539,8 +545,8 @@ private:
                     want = std::stoi(model.trim[size_t(h)], nullptr, 2);
                     active_words[index]++;
                 } else {
-                    int sync = pair == 2 ? (((v >= V_SYNC_START && v < V_SYNC_END) << 5) |
-                                            ((h >= H_SYNC_START && h < H_SYNC_END) << 4))
+                    int sync = pair == 2 ? (((v >= panel_timing().v_sync_start && v < panel_timing().v_sync_end) << 5) |
+                                            ((h >= panel_timing().h_sync_start && h < panel_timing().h_sync_end) << 4))
                                          : 0;
                     want = slot_word(uint8_t(sync));
                     blanking_words++;
@@ -566,13 +572,33 @@ private:
     }
 };
 
+// active words of the 20 pairs counted and judged over the frames checked
+void report_trim(Sim& sim, const TrimCheck& check) {
+    long active_total = 0;
+    std::string counts;
+    for (int pair = 0; pair < 20; pair++) {
+        active_total += check.active_words[size_t(pair)];
+        if (check.active_words[size_t(pair)] != long(check.frames_checked) * panel_timing().v_active * panel_timing().h_active)
+            sim.fail("pair " + std::to_string(pair) + ": " + std::to_string(check.active_words[size_t(pair)]) +
+                     " active words checked in " + std::to_string(check.frames_checked) + " frames");
+        if (check.active_wrong[size_t(pair)])
+            counts += " " + std::to_string(pair) + ":" + std::to_string(check.active_wrong[size_t(pair)]);
+    }
+    sim.note(std::to_string(check.frames_checked) + " trim frames, " + std::to_string(check.frames_wrong) + " wrong; " +
+             std::to_string(active_total) + " active words on the 20 pairs (" +
+             std::to_string(check.active_words[0]) + " each), wrong per pair:" + (counts.empty() ? " none" : counts) + "; " +
+             std::to_string(check.blanking_words) + " blanking pair words, " + std::to_string(check.blanking_wrong) + " wrong");
+    if (check.frames_wrong)
+        sim.fail(std::to_string(check.frames_wrong) + " of " + std::to_string(check.frames_checked) + " trim frames wrong");
+}
+
 void case_pattern_trim(Sim& sim) {
     PatternModel model;
     if (!load_patterns(sim, model))
         return;
 
     // the model against the words that the specification gives
-    for (int clock = 0; clock < H_ACTIVE; clock++) {
+    for (int clock = 0; clock < panel_timing().h_active; clock++) {
         std::string want = clock % 2 ? "0101010" : "1010101";
         if (model.trim[size_t(clock)] != want)
             sim.fail("model trim_word(" + std::to_string(clock) + ") is " + model.trim[size_t(clock)] + ", expected " + want);
@@ -597,22 +623,7 @@ void case_pattern_trim(Sim& sim) {
         return;
     check_held(sim, "after the trim frames");
 
-    long active_total = 0;
-    std::string counts;
-    for (int pair = 0; pair < 20; pair++) {
-        active_total += check.active_words[size_t(pair)];
-        if (check.active_words[size_t(pair)] != long(check.frames_checked) * V_ACTIVE * H_ACTIVE)
-            sim.fail("pair " + std::to_string(pair) + ": " + std::to_string(check.active_words[size_t(pair)]) +
-                     " active words checked in " + std::to_string(check.frames_checked) + " frames");
-        if (check.active_wrong[size_t(pair)])
-            counts += " " + std::to_string(pair) + ":" + std::to_string(check.active_wrong[size_t(pair)]);
-    }
-    sim.note(std::to_string(check.frames_checked) + " trim frames, " + std::to_string(check.frames_wrong) + " wrong; " +
-             std::to_string(active_total) + " active words on the 20 pairs (" +
-             std::to_string(check.active_words[0]) + " each), wrong per pair:" + (counts.empty() ? " none" : counts) + "; " +
-             std::to_string(check.blanking_words) + " blanking pair words, " + std::to_string(check.blanking_wrong) + " wrong");
-    if (check.frames_wrong)
-        sim.fail(std::to_string(check.frames_wrong) + " of " + std::to_string(check.frames_checked) + " trim frames wrong");
+    report_trim(sim, check);
     finish_without_source(sim);
 }
 
@@ -870,11 +881,75 @@ void case_pattern_osd_lut(Sim& sim) {
     finish_without_source(sim);
 }
 
+// Production geometry: each pattern for one panel frame, then the trim words
+// for one frame, with no source and the core_clk and mem_clk domains held in
+// reset from power-up. Before the first commit the panel reads the empty
+// output FIFOs, so underflow counts from the first fill frame on.
+void case_full_patterns(Sim& sim) {
+    PatternModel model;
+    if (!load_patterns(sim, model))
+        return;
+    hold_core_and_mem(sim);
+    SelectionCheck check(sim, model);
+    TrimCheck trim(sim, model);
+    trim.attach();
+    Time trim_from = NEVER;
+    Time first_pattern = NEVER;
+    int frames_taken = 0;
+    sim.frame_taken = [&](const LvdsReceiver::Frame& frame) {
+        frames_taken++;
+        if (trim_from == NEVER || frame.first_pixel < trim_from)
+            check.check(frame);
+        return true;
+    };
+    if (!start_without_source(sim) || !check_held(sim, "after the link start"))
+        return;
+
+    const std::vector<std::pair<int, uint32_t>> order = {{FILL, FILL_A}, {BARS, 0}, {RAMP, 0}, {LINK_ID, 0}, {GRID, 0}};
+    for (const auto& [select, fill] : order) {
+        Time from = commit_selection(sim, select, fill);
+        if (from == NEVER)
+            return;
+        check.add(from, select, fill);
+        if (!check.wait_frames(1, from, select_name(select, fill) + " frame"))
+            return;
+        if (first_pattern == NEVER) {
+            first_pattern = sim.now;
+            sim.spi_write(REG_ERROR, {0xFFFF});
+        }
+        check_held(sim, select_name(select, fill));
+    }
+    check.report(1);
+
+    trim_from = commit_selection(sim, TRIM, 0);
+    if (trim_from == NEVER)
+        return;
+    trim.from = trim_from;
+    if (!sim.run_until([&] { return trim.frames_checked >= 1; }, 4 * sim.panel_frame(), "a trim frame"))
+        return;
+    check_held(sim, "after the trim frame");
+    report_trim(sim, trim);
+
+    int error = sim.spi_read(REG_ERROR, 1)[0];
+    int pulses = 0;
+    for (Time at : sim.underflow_times)
+        pulses += at > first_pattern;
+    sim.note(std::to_string(check.frames_checked) + " pattern frames checked, " + std::to_string(check.frames_wrong) +
+             " wrong, " + std::to_string(frames_taken) + " frames taken by the receiver; ERROR 0x" + Sim::hex(error) +
+             " at the end, " + std::to_string(pulses) + " underflow pulses after the first fill frame");
+    if (error & ERROR_UNDERFLOW)
+        sim.fail("ERROR bit 0 (underflow) set while a pattern replaced every pixel");
+    if (pulses)
+        sim.fail(std::to_string(pulses) + " underflow pulses while a pattern replaced every pixel");
+    finish_without_source(sim);
+}
+
 RegisterCase patterns_held("pattern_all_held", case_patterns_held);
 RegisterCase pattern_change("pattern_change", case_pattern_change);
 RegisterCase pattern_trim("pattern_trim", case_pattern_trim);
 RegisterCase pattern_link_swap("pattern_link_swap", case_pattern_link_swap);
 RegisterCase pattern_with_source("pattern_with_source", case_pattern_with_source);
 RegisterCase pattern_osd_lut("pattern_osd_lut", case_pattern_osd_lut);
+RegisterFullCase full_patterns("full_patterns", case_full_patterns);
 
 }  // namespace
