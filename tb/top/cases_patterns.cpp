@@ -921,9 +921,13 @@ void case_full_patterns(Sim& sim) {
     }
     check.report(1);
 
+    // The trim words toggle VS in the active area, where the receiver would
+    // begin a new 2560x1440 frame every other link clock, so frame assembly
+    // stops here and the frame in progress is left unchecked.
     trim_from = commit_selection(sim, TRIM, 0);
     if (trim_from == NEVER)
         return;
+    sim.rx.assemble = false;
     trim.from = trim_from;
     if (!sim.run_until([&] { return trim.frames_checked >= 1; }, 4 * sim.panel_frame(), "a trim frame"))
         return;
