@@ -884,7 +884,7 @@ void case_pattern_osd_lut(Sim& sim) {
 // Production geometry: each pattern for one panel frame, then the trim words
 // for one frame, with no source and the core_clk and mem_clk domains held in
 // reset from power-up. Before the first commit the panel reads the empty
-// output FIFOs, so underflow counts from the first fill frame on.
+// output FIFOs, so underflow counts from the first frame of the fill on.
 void case_full_patterns(Sim& sim) {
     PatternModel model;
     if (!load_patterns(sim, model))
@@ -905,20 +905,27 @@ void case_full_patterns(Sim& sim) {
     if (!start_without_source(sim) || !check_held(sim, "after the link start"))
         return;
 
+    // The copies are written and committed at the first active line of the
+    // frame that shows the selection before, once its commit has been
+    // applied, so every frame carries a new selection.
     const std::vector<std::pair<int, uint32_t>> order = {{FILL, FILL_A}, {BARS, 0}, {RAMP, 0}, {LINK_ID, 0}, {GRID, 0}};
+    Time from = NEVER;
     for (const auto& [select, fill] : order) {
-        Time from = commit_selection(sim, select, fill);
-        if (from == NEVER)
+        if (!sim.run_until([&] { return sim.rx.lines_in_frame() != 1; }, 2 * sim.panel_frame(), "the end of the first line") ||
+            !sim.run_until([&] { return sim.rx.lines_in_frame() == 1; }, 2 * sim.panel_frame(), "the first active line"))
             return;
+        sim.spi_write(REG_PATTERN, {uint16_t(select), uint16_t(fill >> 8), uint16_t(fill & 0xFF)});
+        sim.spi_write(REG_COMMIT, {uint16_t(COMMIT_TIMING)});
+        from = sim.now;
         check.add(from, select, fill);
-        if (!check.wait_frames(1, from, select_name(select, fill) + " frame"))
-            return;
-        if (first_pattern == NEVER) {
+        if (select != FILL && first_pattern == NEVER) {
             first_pattern = sim.now;
             sim.spi_write(REG_ERROR, {0xFFFF});
         }
         check_held(sim, select_name(select, fill));
     }
+    if (!check.wait_frames(1, from, "the border and grid frame"))
+        return;
     check.report(1);
 
     // The trim words toggle VS in the active area, where the receiver would
@@ -927,7 +934,7 @@ void case_full_patterns(Sim& sim) {
     trim_from = commit_selection(sim, TRIM, 0);
     if (trim_from == NEVER)
         return;
-    sim.rx.assemble = false;
+    sim.rx.frames_on = false;
     trim.from = trim_from;
     if (!sim.run_until([&] { return trim.frames_checked >= 1; }, 4 * sim.panel_frame(), "a trim frame"))
         return;
@@ -940,9 +947,11 @@ void case_full_patterns(Sim& sim) {
         pulses += at > first_pattern;
     sim.note(std::to_string(check.frames_checked) + " pattern frames checked, " + std::to_string(check.frames_wrong) +
              " wrong, " + std::to_string(frames_taken) + " frames taken by the receiver; ERROR 0x" + Sim::hex(error) +
-             " at the end, " + std::to_string(pulses) + " underflow pulses after the first fill frame");
+             " at the end, " + std::to_string(pulses) + " underflow pulses after the fill was applied");
     if (error & ERROR_UNDERFLOW)
         sim.fail("ERROR bit 0 (underflow) set while a pattern replaced every pixel");
+    if (error & ERROR_REFUSED)
+        sim.fail("ERROR bit 6 (access refused) set by a pattern write");
     if (pulses)
         sim.fail(std::to_string(pulses) + " underflow pulses while a pattern replaced every pixel");
     finish_without_source(sim);

@@ -43,7 +43,7 @@ public:
     // the four words of every link clock, before the frame is assembled
     std::function<void(const std::array<Word, 4>&)> on_words;
     // off for a case that judges the words alone
-    bool assemble = true;
+    bool frames_on = true;
 
     // value of one bit of the 20 inputs at time t
     void observe(Time now, uint16_t data, uint8_t clocks) {
@@ -202,7 +202,7 @@ private:
             on_word(word[0].start, de, vs, (word[0].data[2] >> 4) & 1);
         if (on_words)
             on_words(word);
-        if (!assemble) {
+        if (!frames_on) {
             in_frame = false;
             previous_vs = vs;
             previous_de = de;
