@@ -233,3 +233,94 @@ starts after a PLL_UL relock, came after this run; none of these runs loses
 PLL_UL, and at power-up the sequence now waits for the end of the link
 start sequence as well, which is some microseconds before the first
 compared frame.
+
+## Release 1.2: unsupported sources, patterns and the memory test (3a3d2c4)
+
+The RTL of 3a3d2c4 holds the sources of another size, the panel test
+patterns and the memory test. Every run below used that RTL, built with
+`--ideal-delay`, up to eight runs side by side on the shared machine. The
+loss runs came from a snapshot of 3a3d2c4 itself, the unsupported-source and
+memory test runs from d6fc7b8 and the pattern run from a1bec8a, which change
+only the testbench and `flow/full_runs.sh`.
+
+    FULL_OUT=build/full/sim_loss flow/full_runs.sh --ideal-delay --jobs 4 full_m1_loss_clock ...
+    flow/full_runs.sh --ideal-delay --jobs 4 full_patterns full_unsupported_1366 ...
+    FULL_OUT=build/full/sim_patterns flow/full_runs.sh --ideal-delay --jobs 1 full_patterns
+
+The unsupported-source runs start the source clock at line 0 once the link
+runs, send four frames of the PC timing, then switch to the supported mode
+in the same window for six frames. A host poll reads STATUS and ERROR every
+50 us and whenever IRQ_N is low (every bit enabled) and clears the bits that
+it read, beside the capture reads. The ERROR value before the count was
+0x0080 (reset seen) in both runs. Relock is measured as in the loss runs,
+from the first stable VS of the new timing to the first new pixel on the
+panel. The panel was black for the whole unsupported source, so the loss
+runs' black time only gives the next panel frame start here (11.3 ms).
+
+| Run | Wall s | ERROR events | Unsupported event after the third VS | Measured (clocks, active, lines, active lines) | Relock, source frames | Frames after the change |
+|---|---|---|---|---|---|---|
+| full_unsupported_1366 (1366x768 pairs, then 1080p) | 2,671 | bit 9: 1, every other bit 0 | 13.5 us | 896, 683, 798, 768 | 1.713 | 3 shown, bit-exact |
+| full_unsupported_1600x1200 (1600x1200 reduced blanking, then 1600x900) | 2,695 | bit 9: 1, every other bit 0 | 11.6 us | 880, 800, 1235, 1200 | 0.776 | 4 shown, bit-exact |
+
+In both runs no source frame of the unsupported timing was completed or
+shown, every STATUS read after the event had bit 14 set and bits 2:0 clear
+(1,326 and 1,325 readings), the 1366x768 source never read locked, and
+STATUS at the end read the supported mode locked with bit 14 clear. After
+the change the measurements read the supported timing (1100, 960, 1125, 1080
+and 900, 800, 1000, 900). 1600x900 relocks in under one frame because the
+lines of 1600x1200 with reduced blanking keep mode 3 a candidate across the
+change, so the first 1600x900 frame completes.
+
+The loss runs measure black time and relock again on this RTL. All six
+passed, every compared frame bit-exact, with the figures of 75916bd to
+within 0.001 source frames.
+
+| Run | Wall s | Panel frames (new) | Loss to black | Relock, source frames |
+|---|---|---|---|---|
+| full_m1_loss_clock | 3,246 | 11 (6) | 17.01 ms | 1.756 |
+| full_m1_loss_syncs | 3,291 | 11 (6) | 17.01 ms | 1.755 |
+| full_m2_loss_clock | 3,419 | 12 (6) | 17.01 ms | 1.752 |
+| full_m2_loss_syncs | 3,570 | 12 (6) | 17.01 ms | 1.751 |
+| full_m3_loss_clock | 3,123 | 11 (6) | 17.01 ms | 1.818 |
+| full_m3_loss_syncs | 3,386 | 11 (6) | 17.01 ms | 1.818 |
+
+The memory test runs use the checks of the CI memory test cases at
+production geometry. `full_memtest_pass` requests the test 1080p frames into
+the run, placed so that the ports close just before an output frame start.
+`full_memtest_fault` plants DQ 37 stuck at 0 from power-up with no source.
+
+| Run | Wall s | Report | Training | Frames |
+|---|---|---|---|---|
+| full_memtest_pass | 4,216 | MEMTEST_STATUS 0x0003 (done, pass), every DQ, address and failure register 0, no lane or bit marked | one training after the test; mem_ready low for 183.4 us, ERROR bit 10 23.5 us after the ports closed | 14 panel frames, 10 new source frames bit-exact, the first frame started after mem_ready shown |
+| full_memtest_fault | 1,401 | MEMTEST_STATUS 0x0009 (done, training failed), MEMTEST_DQ2 0x0020, MEMTEST_FAIL_COLUMN 0x8000, CAPTURE_LANE_FAIL 0x0010, CAPTURE_BIT_FAIL2 0x0020 | failed before the test (ERROR bit 8) and retried after it, 3 trainings in 600 us | 4 panel frames, all black |
+
+ERROR read 0x0420 at the end of the fault-free run: bit 10 and bit 5 for the
+frame being written when the test closed the ports. Tracking and training
+stayed disarmed from the test start to the training after it.
+
+`full_patterns` holds the core_clk and mem_clk domains in reset from
+power-up with no source and commits each pattern in the frame of the one
+before, so each panel frame shows the next selection. It passed in 1,759 s:
+fill (5a c3 96), color bars, ramp, link identification and border and grid
+were each bit-exact in one 2560x1440 frame against `draw()` of
+`model/patterns.py` at that size, and the trim frame carried the expected
+word on all 20 pairs (921,600 active words each, none wrong, and 954,240
+blanking pair words, none wrong). ERROR bit 0 stayed clear and the testbench
+saw no underflow pulse once the fill was applied.
+
+The first attempt of this run (d6fc7b8) was stopped after 4,169 s at 205 ms
+simulated. Under the trim pattern VS toggles in the active area, and the
+panel receiver model began a new 2560x1440 frame every other link clock, so
+the run advanced 3 ms in 1,000 s. From a1bec8a the receiver's frame assembly
+is switched off at the trim commit, and the trim check reads the link words
+alone. With one pixel of the fill model frame changed (red 0x5a to 0x5b at
+(100, 200)), the case failed at the fill frame: `differs from fill 5ac396 in
+1 pixels, first at (100, 200)`.
+
+The loss batch's own summary was cut short, because `flow/full_runs.sh` was
+changed while bash was still reading it, and `--summary` judged its folder
+again (7 passed, 0 failed). The CI case `unsupported_same_total` fails with
+a relock of 3.093 source frames against 3, on this tree and on the
+unsupported-source cases' own tree alike. Its path (a shown source that
+becomes unsupported and returns) is not run at production size. Only DQ 37
+stuck at 0 ran at production size among the board faults.
