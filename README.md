@@ -8,6 +8,10 @@ store, and scales the newest complete frame to a 2560x1440 panel on four 7:1
 LVDS links. A tile classifier marks each 8x8 source tile as line art or natural
 image. Line art goes through a rule network and everything else through a
 directional interpolator, and the two are blended per pixel from the tile map.
+A source of any other timing is measured and reported once to the host as
+unsupported. For board bring-up the image draws test patterns on the panel
+without a source and runs a host-started test of the SDRAM bus that reports
+its faults pin by pin (Scaler interface, section Bring-up procedure).
 
 ## Layout
 
@@ -47,7 +51,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port` and the frame store, seeds 1 and 2), line coverage, the netlist smoke test in modes 1 and 3, the four-state run, the sixteen full-length production-geometry runs of all three modes and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port` and the frame store, seeds 1 and 2), line coverage, the netlist smoke test in modes 1 and 3, the four-state run, the twenty-one full-length production-geometry runs (all three modes, the unsupported sources, the test patterns and the memory test) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes) |
@@ -57,6 +61,27 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 `build/` holds every generated file and is not committed.
 
 ## Status
+
+The release 1.2 function is in: sources of another size, panel test
+patterns, the SDRAM memory test with the training choice, VERSION 0x0102 and
+the bring-up procedure. It is not a release: `make full` has not been run on
+it, and its place and route was run on single seeds only. The figures below
+name their commit; CLEAN_CI_LINE
+
+| Item | Result | Commit |
+|---|---|---|
+| Sources of another size | mode detector with search, candidate and lock states: a blanking line in a mode window makes a candidate, the first two active lines that match exactly lock it, the candidate's code travels with its frame, a loss only for a lock that has completed a frame, an unsupported state (STATUS bit 14, ERROR bit 9 once per change of the source) and the measurements LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and FRAME_LINES; watchdog lock after four equal samples; mode windows checked at elaboration (fails yosys, Verilator and Icarus on overlapping parameters); `src_clk` constrained at 82.5 MHz | 4ff034a, 3a6b1e8 |
+| Mode detector unit testbench at production parameters (`tb/unit/source`) | 18 timings as the receiver sends them pass (the three modes, both 1600x900 variants and CVT normal blanking, 1080p30 as pairs shown as mode 1; 1366x768, 1360x768, 1280x960, 1280x1024, 1440x900 and 1680x1050 with both blankings, 1600x1200 DMT and reduced blanking, 1920x1080 CVT reduced blanking and 800x600 each unsupported with exactly one event between the third and fourth VS); fails on a planted one-frame unsupported rule | 10243e7 |
+| Unsupported sources at the CI geometry | `unsupported_blanking_in_window`, `unsupported_active_over_limit` (one ERROR bit 9 event, no bit 3 or 5, STATUS and the four measurements read over SPI), `unsupported_clock_stop` (two events, measurements 0 while stopped), `unsupported_from_mode3` (one loss, one unsupported event, relock 1.70 source frames) and `unsupported_same_total` (relock 2.09, was 3.09 before 3a6b1e8) pass; all five fail on the RTL of release 1.1 | a0f916d |
+| Panel test patterns | generator after the output FIFOs on `pnl_clk` (fill, bars, ramp, trim, link identification, border and grid), selection and fill in the committed panel set, model `model/patterns.py` (30 model tests). Six cases pass: every pattern bit-exact with no source and the core and mem domains held in reset, changes checked frame by frame, trim words on all 20 pairs (6,912 active words each), six receivers with two links swapped each fail the identification check, on and off with a source running without underflow, no OSD or color table on a pattern | 722ba7a, 82b61aa |
+| SDRAM memory test | data bus test (36 words) and address test (24 single-bit addresses) through the training port, 23.5 to 24.1 us at 125 MHz plus a training of 140.6 us; training chooses from the lanes and bits that pass and marks the rest (CAPTURE_LANE_FAIL, CAPTURE_BIT_FAIL). Twelve cases pass: a fault-free test across an output frame start with tracking disarmed, DQ 37 stuck at 0 and at 1, DQ 55 and 56 shorted, A12, A2 and BA1 open at one device, device 1 absent, each reported exactly; a `mem_clk` and a `core_clk` reset in mid-test with an access in the first cycle after each; a second request refused; a request during training | ced9735, 983f20a |
+| Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
+| Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
+| Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
+| Left from release 1.1 | `link_trim` takes its set through `commit_receiver`; the netlist smoke test checks the frame number of every panel frame in modes 1 and 3, and both planted netlist faults fail both cases again; every case checks that no read word past a line's end reaches the core (0 of 35,765 line requests) | 6499638 |
+| Planted faults | rows M20 to M26 drawn in the watchdog lock, the candidate lock, buffer rule 1 with the dropped flag, the pattern generator, the unsupported total change, the training choice and the memory test compare; all seven caught (`scripts/mutants.py run --only`; M22 by `unsupported_same_total`, now its first case) | fab451a, 361b321 |
+
+The rest of this section is the record of release 1.1.
 
 Release 1.1 is commit b824d77. `make full` ran on a clean clone of it with an
 empty build folder and an empty HOME in 7,363 s (`runs/release_1.1.md`); the
@@ -162,7 +187,10 @@ Each item is open, with its reason.
    controller and trainer logic restructured with registered end flags and
    picks (`runs/ooc_fstore.md`). The limits are now the crossing FIFO's
    flush compare on its read side, its full compare, and the block RAM
-   output, because yosys does not use the DP16KD output register. The mode
+   output, because yosys does not use the DP16KD output register. With the
+   memory test in it the frame store reaches 144.95 / 153.78 MHz (149bacc),
+   and the fourth attempt with the DP16KD output registers has not been
+   made. The mode
    3 block select also grows the window and interpolator unit by 11%,
    more than the tenth that the requirements expected for mode 3, because
    every lane's mirror alternates with the group, not only the offsets of
@@ -299,17 +327,20 @@ Each item is open, with its reason.
     they stay listed and are not run. A row whose first cases and unit
     testbench miss it runs the whole top-level suite before `make unit`,
     so any case that fails on the design would count as a catch.
-23. Mode detection matches a line with no DE by its total alone, so a
-    source of another active size whose line total falls in a mode window
-    locks during its vertical blanking and is lost at its first active
-    line, in every frame (panel black, ERROR bit 3 and its interrupt each
-    frame). Production CVT normal blanking (1056) lies 12 clocks outside
-    the window of 1080p. The windows are not checked against each other
-    at elaboration. A line whose total alone is off by up to 32 clocks (CI
-    3) is accepted. With the CVT reduced-blanking timing (926 lines) a
-    stopped VS is seen only after 79 lines, because the frame limit uses
-    the DMT total of 1000, so black follows 18.4 ms after the loss (limit
-    33.3 ms).
+23. The mode detector takes a change of the line total between two lines
+    as a change of the source, by exact compare, so a receiver whose line
+    totals vary never reaches the unsupported state, and one late-sampled
+    HS would count as a new source and raise ERROR bit 9 again. With the
+    CVT reduced-blanking timing (926 lines) a stopped VS is seen only after
+    79 lines, because the frame limit uses the DMT total of 1000, so black
+    follows 18.4 ms after the loss (limit 33.3 ms). ERROR bit 5 is raised
+    for a frame cut short only if the watchdog held the lock of its mode
+    while it was written, which covers a `src_clk` stop or an SDRAM flush
+    during a candidate. The source unit testbench starts every timing at
+    line 0 and has no clock stop (the top-level cases have one). The
+    top-level cases count ERROR events by reading and clearing the register
+    at least every 20 us, so two events of one bit closer than that would
+    count as one; every expected event is a frame apart.
 24. At the CI geometry a line of the 1600x900 timing lasts 88.9 `core_clk`
     cycles against the line limit of 96, so a limit counted in `core_clk`
     (review T2) shows only in `mode3_cvt_reduced`, whose source runs 5%
@@ -325,9 +356,45 @@ Each item is open, with its reason.
     seen to fail on a controller copy that pushes every word of a burst (24
     words past a line's end in `mode3_drift`). Only the ci_mixed scene runs
     in mode 3 at the CI geometry.
-25. The watchdog's three-sample lock is exactly enough for skew below one
-    period plus one cycle of metastability, with no margin. No planted fault
-    covers it in `tests/mutants.tsv`, because `scripts/mutants.py` draws no
-    row from its lines. The floorplan document and `runs/placement.png` are
-    from the release run of b824d77, seed 1; the block-select cell count in
-    it is a count of cell names, not the output of a committed script.
+25. The floorplan document and `runs/placement.png` are from the release
+    run of b824d77, seed 1; the block-select cell count in it is a count of
+    cell names, not the output of a committed script.
+26. The receiver input budget at 82.5 MHz misses setup by 0.47 ns with the
+    receiver's figures assumed (Timing budgets); closing it needs about
+    0.8 ns less input delay. Place and route of the release 1.2 function
+    ran on seed 1 of single branches only (`src_clk` 96.4 MHz, the target
+    of a third above 82.5 being 110); the four-seed closure, hold,
+    crossings with the new structures and the out-of-context units at
+    their targets have not been run on the merged design.
+27. Under the trim pattern every slot of every data pair alternates, the
+    DE, HS and VS slots included, so the panel picture is not defined
+    while it runs, against the four-pixel columns that the architecture
+    describes. A pattern is shown with the core and memory domains held in
+    reset only through a testbench hold (`core_reset_hold`,
+    `mem_reset_hold`), because the host's soft resets clear themselves
+    after four cycles. A pattern ignores CONTROL.output_enable and
+    force_black, and after a `pnl_clk` reset or a PLL_UL relock its first
+    frame still waits up to 32 lines (known issue 12). A missing link is
+    not tested, only swapped ones. The pattern generator adds 597 LUT4
+    equivalents to `panel_out`, mostly comparators.
+28. An open A0, A1, A4, A5 or A10 also changes the mode register or the
+    precharge of its device, so its memory test report is not defined.
+    The first failing address is the base address (bank 0, row 0, column 0)
+    for every fault the cases plant, so it adds little. The model's shorted
+    pair acts only within one device, and with device 0 absent the model
+    loses its command timing checks. A test closes the ports, so the panel
+    goes black with one output underflow (ERROR bit 0), as after a
+    `mem_clk` flush. The request-to-report time has no bound in the
+    specification beyond the measured test and training times, because the
+    test waits for a training under way. On a board whose SDRAM fails
+    training, ERROR bit 8 is set again at every retry (about every 266 us
+    with one stuck bit). BA0 and the excluded pins are not planted.
+29. `link_trim` was compared with its earlier version by a bounded yosys
+    equivalence check over 30 cycles in one clock; the 45-cycle run did
+    not finish. The two differ if a request falls before its acknowledge,
+    which `commit_sender` never does. The netlist smoke test's start bound
+    leaves 0.1 us with a committed panel timing other than the default.
+30. The production full-length runs of release 1.2 (unsupported sources,
+    patterns, memory test) and the loss runs measuring relock again were
+    run on the function branches before their final merge, as
+    `runs/full_length.md` states; FULL_LINE

@@ -319,8 +319,12 @@ alone. With one pixel of the fill model frame changed (red 0x5a to 0x5b at
 
 The loss batch's own summary was cut short, because `flow/full_runs.sh` was
 changed while bash was still reading it, and `--summary` judged its folder
-again (7 passed, 0 failed). The CI case `unsupported_same_total` fails with
-a relock of 3.093 source frames against 3, on this tree and on the
-unsupported-source cases' own tree alike. Its path (a shown source that
+again (7 passed, 0 failed). The CI case `unsupported_same_total` failed on
+this RTL with a relock of 3.093 source frames against 3. 3a6b1e8 then
+returned an unproven lock whose frame ends at a VS with other active lines
+to a candidate of its mode, so the frame that begins there is opened, and
+the case passes at 2.09 source frames. These runs were not repeated with
+3a6b1e8 or with the later timing changes of the memory test (83c2efe,
+5ca13e9), which are not in 3a3d2c4. The same-total path (a shown source that
 becomes unsupported and returns) is not run at production size. Only DQ 37
 stuck at 0 ran at production size among the board faults.
