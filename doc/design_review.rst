@@ -365,12 +365,14 @@ been written or run yet.
        frame's mode, and the lock crosses as a separate level. A frame whose
        candidate is dropped, or whose lock ends before it is proven, ends
        with a dropped flag and is discarded by rule 2 without an ERROR bit.
-     - Relock measured again in the full-length loss and mode change runs of
-       every mode (``full_m1_loss_clock``, ``full_m1_loss_syncs``,
+     - Relock measured again in the full-length loss runs of every mode
+       (``full_m1_loss_clock``, ``full_m1_loss_syncs``,
        ``full_m2_loss_clock``, ``full_m2_loss_syncs``,
-       ``full_m3_loss_clock``, ``full_m3_loss_syncs``,
-       ``full_mode_change``, ``full_mode_change_1_to_3``,
-       ``full_mode_change_3_to_2``) on the release 1.2 logic (open). Case
+       ``full_m3_loss_clock``, ``full_m3_loss_syncs``, run on the RTL of
+       3a3d2c4: 1.751 to 1.818 source frames, exist) and in
+       ``full_unsupported_1366`` and ``full_unsupported_1600x1200`` (1.713
+       and 0.776, exist); the mode change runs were not run on the release
+       1.2 logic (open). Case
        ``unsupported_blanking_in_window``, 1366x768 from power-up with every
        ERROR bit counted through IRQ_N, and case ``unsupported_from_mode3``,
        from mode 3 to 1366x768 and back with one loss, one unsupported event

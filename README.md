@@ -78,6 +78,7 @@ name their commit; CLEAN_CI_LINE
 | Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
 | Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
 | Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
+| Full-length runs at production geometry (`runs/full_length.md`) | 11 of 11 pass: 1366x768 as pairs then 1080p and 1600x1200 reduced blanking then 1600x900 (one ERROR bit 9 event, every other bit 0, relock 1.713 and 0.776 source frames, frames bit-exact after), every pattern bit-exact in one 2560x1440 frame with the trim words on all 20 pairs, the memory test passing on a good board with 10 new frames bit-exact after it and reporting DQ 37 stuck at 0 exactly, and the six loss runs of the three modes (black 17.01 ms, relock 1.751 to 1.818 source frames, within 0.001 of release 1.1) | RTL of 3a3d2c4 |
 | Left from release 1.1 | `link_trim` takes its set through `commit_receiver`; the netlist smoke test checks the frame number of every panel frame in modes 1 and 3, and both planted netlist faults fail both cases again; every case checks that no read word past a line's end reaches the core (0 of 35,765 line requests) | 6499638 |
 | Planted faults | rows M20 to M26 drawn in the watchdog lock, the candidate lock, buffer rule 1 with the dropped flag, the pattern generator, the unsupported total change, the training choice and the memory test compare; all seven caught (`scripts/mutants.py run --only`; M22 by `unsupported_same_total`, now its first case) | fab451a, 361b321 |
 
@@ -395,6 +396,10 @@ Each item is open, with its reason.
     which `commit_sender` never does. The netlist smoke test's start bound
     leaves 0.1 us with a committed panel timing other than the default.
 30. The production full-length runs of release 1.2 (unsupported sources,
-    patterns, memory test) and the loss runs measuring relock again were
-    run on the function branches before their final merge, as
-    `runs/full_length.md` states; FULL_LINE
+    patterns, memory test) and the loss runs measuring relock again ran on
+    the RTL of 3a3d2c4, before the same-total change of 3a6b1e8 and the
+    memory test timing changes of 83c2efe and 5ca13e9, and were not
+    repeated (`runs/full_length.md`). Only one board fault (DQ 37 stuck at
+    0) ran at production size, the same-total change is not run at
+    production size, and the pattern and memory test runs have no capture
+    tracking log.
