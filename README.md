@@ -66,7 +66,12 @@ The release 1.2 function is in: sources of another size, panel test
 patterns, the SDRAM memory test with the training choice, VERSION 0x0102 and
 the bring-up procedure. It is not a release: `make full` has not been run on
 it, and its place and route was run on single seeds only. The figures below
-name their commit; CLEAN_CI_LINE
+name their commit. A clean clone of b5e0cea with an empty HOME ran
+`.ci/run` on an otherwise idle machine: 8 targets passed, 0 failed, in
+1,290 s of targets (21.5 min with the package step), the 79 top-level cases
+and the model self-test all passing and 22 of 22 runnable planted faults
+caught. The commits after b5e0cea change documents, run records and the list
+of full-length runs in `flow/full.sh`.
 
 | Item | Result | Commit |
 |---|---|---|
@@ -267,7 +272,9 @@ Each item is open, with its reason.
     otherwise idle machine with one documentation job beside it, against an
     aim of 20 minutes. One of adb1eb6 took 977 s with sixteen full-length
     runs beside it, and there the planted faults took the longest lane
-    (973 s).
+    (973 s). With the release 1.2 cases and rows M20 to M26 a clean clone of
+    b5e0cea took 1,290 s on an otherwise idle machine, above the aim of 20
+    minutes: the planted faults took 1,290 s and the top-level cases 988 s.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
