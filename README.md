@@ -65,7 +65,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 The release 1.2 function is in: sources of another size, panel test
 patterns, the SDRAM memory test with the training choice, VERSION 0x0102 and
 the bring-up procedure. It is not a release: `make full` has not been run on
-it, and its place and route was run on single seeds only. The figures below
+it, and on four seeds its place and route misses `mem_clk` on seeds 1 and 4. The figures below
 name their commit. A clean clone of b5e0cea with an empty HOME ran
 `.ci/run` on an otherwise idle machine: 8 targets passed, 0 failed, in
 1,290 s of targets (21.5 min with the package step), the 79 top-level cases
@@ -81,6 +81,7 @@ of full-length runs in `flow/full.sh`.
 | Panel test patterns | generator after the output FIFOs on `pnl_clk` (fill, bars, ramp, trim, link identification, border and grid), selection and fill in the committed panel set, model `model/patterns.py` (30 model tests). Six cases pass: every pattern bit-exact with no source and the core and mem domains held in reset, changes checked frame by frame, trim words on all 20 pairs (6,912 active words each), six receivers with two links swapped each fail the identification check, on and off with a source running without underflow, no OSD or color table on a pattern | 722ba7a, 82b61aa |
 | SDRAM memory test | data bus test (36 words) and address test (24 single-bit addresses) through the training port, 23.5 to 24.1 us at 125 MHz plus a training of 140.6 us; training chooses from the lanes and bits that pass and marks the rest (CAPTURE_LANE_FAIL, CAPTURE_BIT_FAIL). Twelve cases pass: a fault-free test across an output frame start with tracking disarmed, DQ 37 stuck at 0 and at 1, DQ 55 and 56 shorted, A12, A2 and BA1 open at one device, device 1 absent, each reported exactly; a `mem_clk` and a `core_clk` reset in mid-test with an access in the first cycle after each; a second request refused; a request during training | ced9735, 983f20a |
 | Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
+| Place and route of the merged design, four seeds (`runs/pnr_release12_function.md`) | seeds 2 and 3 meet every clock; seed 1 misses `mem_clk` at 124.9 MHz (the memory test word in the `dq_out` path) and seed 4 at 121.4 MHz, so the committed seed misses (known issue 26). `core_clk` 86.3, 91.6, 86.2, 75.1 and `src_clk` 92.6, 92.9, 91.8, 90.0 MHz against 82.5. Hold 0 violations over 53,308 pairs, crossings pass (54 structures), ODDR71B inputs at most 6.03 ns, DQ spread 0.441 ns on every seed; 42,000 LUT4 equivalents | RTL of b5e0cea |
 | Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
 | Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
 | Full-length runs at production geometry (`runs/full_length.md`) | 11 of 11 pass: 1366x768 as pairs then 1080p and 1600x1200 reduced blanking then 1600x900 (one ERROR bit 9 event, every other bit 0, relock 1.713 and 0.776 source frames, frames bit-exact after), every pattern bit-exact in one 2560x1440 frame with the trim words on all 20 pairs, the memory test passing on a good board with 10 new frames bit-exact after it and reporting DQ 37 stuck at 0 exactly, and the six loss runs of the three modes (black 17.01 ms, relock 1.751 to 1.818 source frames, within 0.001 of release 1.1) | RTL of 3a3d2c4 |
@@ -369,11 +370,15 @@ Each item is open, with its reason.
     cell names, not the output of a committed script.
 26. The receiver input budget at 82.5 MHz misses setup by 0.47 ns with the
     receiver's figures assumed (Timing budgets); closing it needs about
-    0.8 ns less input delay. Place and route of the release 1.2 function
-    ran on seed 1 of single branches only (`src_clk` 96.4 MHz, the target
-    of a third above 82.5 being 110); the four-seed closure, hold,
-    crossings with the new structures and the out-of-context units at
-    their targets have not been run on the merged design.
+    0.8 ns less input delay. On the merged design of b5e0cea seeds 1 and
+    4 miss `mem_clk` (124.9 and 121.4 MHz): seed 1 on the write data path
+    into `dq_out`, which the memory test word now passes through, against
+    the rule that the test adds no logic to the paths that limit `mem_clk`,
+    and seed 4 on the controller's idle flag into the write port's line
+    start. The committed seed therefore misses, and the release rule is not
+    met (`runs/pnr_release12_function.md`). The out-of-context units at
+    their targets (`src_clk` a third above 82.5 is 110 MHz) have not been
+    run.
 27. Under the trim pattern every slot of every data pair alternates, the
     DE, HS and VS slots included, so the panel picture is not defined
     while it runs, against the four-pixel columns that the architecture
