@@ -728,17 +728,22 @@ module sdram_ctrl #(
     wire       top_mask     = edge_state[0][5];
     wire       top_active   = edge_state[0][4];
     wire       top_train    = edge_state[0][3];
-    wire [2:0] top_beat     = edge_state[0][2:0];
     wire       right_mask   = edge_state[1][5];
     wire       right_active = edge_state[1][4];
     wire       right_train  = edge_state[1][3];
-    wire [2:0] right_beat   = edge_state[1][2:0];
 
     // The first beat of the pattern is all zeros, so a test word enters the
-    // pattern term by an XOR, in front of the select and not on the write
-    // FIFO's way to the pins. The other beats of a test write are masked.
-    wire [47:0] top_pattern = pattern_words[top_beat][47:0] ^ test_word[47:0];
-    wire [47:0] right_pattern = pattern_words[right_beat][95:48] ^ test_word[95:48];
+    // pattern term by an XOR. The term is registered from the next beat,
+    // beside the edge copies, so the data stage at the pins selects between
+    // two registers. test_word is held for the whole access, and the other
+    // beats of a test write are masked.
+    reg [95:0] pattern_term = 96'd0;
+
+    always @(posedge clk)
+        pattern_term <= pattern_words[beat_state_next[2:0]] ^ test_word;
+
+    wire [47:0] top_pattern = pattern_term[47:0];
+    wire [47:0] right_pattern = pattern_term[95:48];
 
     // third fabric stage: command with its write data
     always @(posedge clk or posedge rst) begin
