@@ -733,14 +733,26 @@ module sdram_ctrl #(
     wire       right_train  = edge_state[1][3];
 
     // The first beat of the pattern is all zeros, so a test word enters the
-    // pattern term by an XOR. The term is registered from the next beat,
-    // beside the edge copies, so the data stage at the pins selects between
-    // two registers. test_word is held for the whole access, and the other
+    // pattern term by an XOR. The term is registered for the next beat, so
+    // the data stage at the pins selects between two registers. It is looked
+    // up from the beat registers in tables of this beat and the one after,
+    // not from the next-beat sum, because write_start sits at the controller
+    // a die edge away. test_word is held for the whole access, and the other
     // beats of a test write are masked.
-    reg [95:0] pattern_term = 96'd0;
+    wire [95:0] pattern_after [0:7];
+    reg  [95:0] pattern_term = 96'd0;
+
+    generate
+        for (beat = 0; beat < 8; beat = beat + 1) begin : pattern_ahead
+            assign pattern_after[beat] = pattern_words[(beat + 1) % 8];
+        end
+    endgenerate
 
     always @(posedge clk)
-        pattern_term <= pattern_words[beat_state_next[2:0]] ^ test_word;
+        if (write_start)
+            pattern_term <= test_word;
+        else
+            pattern_term <= (write_active ? pattern_after[write_beat] : pattern_words[write_beat]) ^ test_word;
 
     wire [47:0] top_pattern = pattern_term[47:0];
     wire [47:0] right_pattern = pattern_term[95:48];
