@@ -208,6 +208,35 @@ module scaler_top #(
         .fifo_overflow(input_overflow)
     );
 
+    // One register stage carries the pixel bus to the classifier and the
+    // buffer manager, and a second copy of it to the frame store's write
+    // port across the die. Both copies hold the same values, so every user
+    // sees each event in the same cycle.
+    wire        core_valid;
+    wire        core_frame_start;
+    wire        core_line_start;
+    wire [47:0] core_data;
+    wire        core_frame_end;
+    wire        store_valid;
+    wire        store_frame_start;
+    wire        store_line_start;
+    wire [47:0] store_data;
+    wire        store_frame_end;
+
+    pixel_stage core_stage (
+        .clk(core_clk), .rst(core_rst),
+        .pix_valid(pix_valid), .pix_frame_start(pix_frame_start), .pix_line_start(pix_line_start),
+        .pix_data(pix_data), .frame_end(frame_end),
+        .staged_valid(core_valid), .staged_frame_start(core_frame_start), .staged_line_start(core_line_start),
+        .staged_data(core_data), .staged_frame_end(core_frame_end));
+
+    pixel_stage store_stage (
+        .clk(core_clk), .rst(core_rst),
+        .pix_valid(pix_valid), .pix_frame_start(pix_frame_start), .pix_line_start(pix_line_start),
+        .pix_data(pix_data), .frame_end(frame_end),
+        .staged_valid(store_valid), .staged_frame_start(store_frame_start), .staged_line_start(store_line_start),
+        .staged_data(store_data), .staged_frame_end(store_frame_end));
+
     // host port and registers
     wire        output_enable;
     wire        osd_enable;
@@ -402,10 +431,10 @@ module scaler_top #(
     ) classifier (
         .clk(core_clk),
         .rst(core_rst),
-        .pix_valid(pix_valid),
-        .pix_frame_start(pix_frame_start),
-        .pix_line_start(pix_line_start),
-        .pix_data(pix_data),
+        .pix_valid(core_valid),
+        .pix_frame_start(core_frame_start),
+        .pix_line_start(core_line_start),
+        .pix_data(core_data),
         .mode(pix_mode),
         .cls_flat(cls_flat),
         .cls_edge(cls_edge),
@@ -457,11 +486,11 @@ module scaler_top #(
         .memtest_address(memtest_address),
         .memtest_fail_row(memtest_fail_row),
         .memtest_fail_column(memtest_fail_column),
-        .wr_valid(pix_valid),
-        .wr_frame_start(pix_frame_start),
-        .wr_line_start(pix_line_start),
-        .wr_data(pix_data),
-        .wr_frame_end(frame_end),
+        .wr_valid(store_valid),
+        .wr_frame_start(store_frame_start),
+        .wr_line_start(store_line_start),
+        .wr_data(store_data),
+        .wr_frame_end(store_frame_end),
         .write_buffer(write_buffer),
         .wr_frame_acked(wr_frame_acked),
         .wr_overflow(write_overflow),
@@ -498,10 +527,10 @@ module scaler_top #(
         .rst(core_rst),
         .counter_rst(host_rst),
         .mem_ready(mem_ready),
-        .pix_valid(pix_valid),
-        .pix_frame_start(pix_frame_start),
+        .pix_valid(core_valid),
+        .pix_frame_start(core_frame_start),
         .frame_mode(pix_mode),
-        .frame_end(frame_end),
+        .frame_end(core_frame_end),
         .frame_lines(frame_lines),
         .frame_dropped(frame_dropped),
         .mode(mode),
