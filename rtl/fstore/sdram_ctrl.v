@@ -716,12 +716,13 @@ module sdram_ctrl #(
     // the stage at the pins takes it without a LUT. The copies take the
     // release from their edge's copy of write_active rather than from the
     // controller, because one hop from the controller to the far end of the
-    // top edge is a whole die width of routing.
+    // top edge is a whole die width of routing. They take no reset, as the
+    // pin stages after them take none, and follow the preset edge copy a
+    // cycle later, so mem_rst does not have to reach the far pins in a cycle.
     genvar lane;
     generate
         for (lane = 0; lane < 12; lane = lane + 1) begin : release_copy
-            FD1S3BX #(.GSR("DISABLED")) copy (
-                .D(edge_release[lane / 6]), .CK(clk), .PD(rst), .Q(dq_release[lane]));
+            FD1S3AY #(.GSR("DISABLED")) copy (.D(edge_release[lane / 6]), .CK(clk), .Q(dq_release[lane]));
         end
     endgenerate
 
