@@ -509,6 +509,15 @@ measurement register with its toggle.
 ``src_hold``, ``src_loss_reset``, ``loss_event``, ``mode_change``,
 ``clock_stopped``, ``unsupported`` and ``unsupported_event``. ``pix_line_start`` is also high with ``pix_frame_start``.
 
+The pixel bus (``pix_valid``, ``pix_frame_start``, ``pix_line_start``,
+``pix_data`` and ``frame_end``) reaches its users through one register stage
+(``pixel_stage``) in two copies of equal content: one feeds the tile
+classifier and the buffer manager, the other the frame store's write port,
+which lies across the die from the source pins. Every user sees each event
+one cycle after ``src_input`` drives it, and all of them in the same cycle.
+``frame_lines``, ``frame_dropped`` and ``pix_mode`` are held from their event
+to the next, so they need no stage.
+
 tile_classifier
 ~~~~~~~~~~~~~~~
 

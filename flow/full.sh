@@ -139,6 +139,11 @@ grep -E "line coverage|passed, " "$out/coverage.log" | tail -n 2
 TB_OUT=build/full/release TB_BUILD_JOBS=3 timed "netlist smoke" bash tb/run_netlist.sh \
     > "$out/netlist.log" 2>&1 || status=1
 tail -n 2 "$out/netlist.log"
+for fault in data stuck; do
+    TB_OUT=build/full/release TB_NETLIST_FILE=build/full/release/netlist/synth/scaler_top_netlist.v \
+        timed "netlist fault $fault" bash tb/run_netlist.sh --fault "$fault" > "$out/netlist_$fault.log" 2>&1 || status=1
+    tail -n 1 "$out/netlist_$fault.log"
+done
 TB_OUT=build/full/release timed "four-state run" bash tb/run_xcheck.sh > "$out/xcheck.log" 2>&1 || status=1
 tail -n 3 "$out/xcheck.log"
 
