@@ -92,26 +92,48 @@ module mode_detect #(
         end
     endfunction
 
+    // The compares of the counts are registered from the next counts, so
+    // each equals the compare of the count in the same cycle and the state
+    // logic starts from registers.
+    localparam [1:0] WINDOW_AT_ZERO = window_of(12'd0);
+    localparam [3:1] ACTIVE_AT_ZERO = {ACTIVE3 == 12'd0, ACTIVE2 == 12'd0, ACTIVE1 == 12'd0};
+    localparam [3:1] LINES_AT_ZERO = {LINES3 == 12'd0, LINES2 == 12'd0, LINES1 == 12'd0};
+    localparam [3:1] ONE_SHORT_AT_ZERO = {LINES3 == 12'd1, LINES2 == 12'd1, LINES1 == 12'd1};
+
     // line measurement, HS to HS
     reg [11:0] clocks = 12'd0;
     reg [11:0] active = 12'd0;
     reg        line_seen = 1'b0;
     wire       line_end = line_start && line_seen;
 
+    wire [11:0] clocks_next = line_start ? 12'd1 :
+                              (clocks != COUNT_MAX) ? clocks + 1'b1 : clocks;
+    wire [11:0] active_next = line_start ? {11'd0, de} :
+                              (de && active != COUNT_MAX) ? active + 1'b1 : active;
+
+    reg [1:0]  line_window = WINDOW_AT_ZERO;
+    reg [3:1]  past_clock_limit = 3'b000;
+    reg [3:1]  active_equal = ACTIVE_AT_ZERO;
+    reg        active_seen = 1'b0;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            clocks    <= 12'd0;
-            active    <= 12'd0;
-            line_seen <= 1'b0;
-        end else if (line_start) begin
-            clocks    <= 12'd1;
-            active    <= {11'd0, de};
-            line_seen <= 1'b1;
+            clocks           <= 12'd0;
+            active           <= 12'd0;
+            line_seen        <= 1'b0;
+            line_window      <= WINDOW_AT_ZERO;
+            past_clock_limit <= 3'b000;
+            active_equal     <= ACTIVE_AT_ZERO;
+            active_seen      <= 1'b0;
         end else begin
-            if (clocks != COUNT_MAX)
-                clocks <= clocks + 1'b1;
-            if (de && active != COUNT_MAX)
-                active <= active + 1'b1;
+            clocks           <= clocks_next;
+            active           <= active_next;
+            line_seen        <= line_seen || line_start;
+            line_window      <= window_of(clocks_next);
+            past_clock_limit <= {clocks_next > CLOCK_LIMIT3, clocks_next > CLOCK_LIMIT2,
+                                 clocks_next > CLOCK_LIMIT1};
+            active_equal     <= {active_next == ACTIVE3, active_next == ACTIVE2, active_next == ACTIVE1};
+            active_seen      <= active_next != 12'd0;
         end
     end
 
@@ -119,20 +141,26 @@ module mode_detect #(
     reg [11:0] lines_since_frame = 12'd0;
     reg [11:0] lines_since_active = 12'd0;
 
+    wire [11:0] lines_since_frame_next =
+        frame_start ? 12'd0 :
+        (line_start && lines_since_frame != COUNT_MAX) ? lines_since_frame + 1'b1 : lines_since_frame;
+    wire [11:0] lines_since_active_next =
+        active_start ? 12'd0 :
+        (line_start && lines_since_active != COUNT_MAX) ? lines_since_active + 1'b1 : lines_since_active;
+
+    reg [3:1]  past_line_limit = 3'b000;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             lines_since_frame  <= 12'd0;
             lines_since_active <= 12'd0;
+            past_line_limit    <= 3'b000;
         end else begin
-            if (frame_start)
-                lines_since_frame <= 12'd0;
-            else if (line_start && lines_since_frame != COUNT_MAX)
-                lines_since_frame <= lines_since_frame + 1'b1;
-
-            if (active_start)
-                lines_since_active <= 12'd0;
-            else if (line_start && lines_since_active != COUNT_MAX)
-                lines_since_active <= lines_since_active + 1'b1;
+            lines_since_frame  <= lines_since_frame_next;
+            lines_since_active <= lines_since_active_next;
+            past_line_limit    <= {lines_since_frame_next > LINE_LIMIT3 || lines_since_active_next > LINE_LIMIT3,
+                                   lines_since_frame_next > LINE_LIMIT2 || lines_since_active_next > LINE_LIMIT2,
+                                   lines_since_frame_next > LINE_LIMIT1 || lines_since_active_next > LINE_LIMIT1};
         end
     end
 
@@ -142,21 +170,15 @@ module mode_detect #(
 
     // Each count is compared with the constants of all three modes and the
     // mode picks a result, which keeps the next-state logic shallow at 82.5 MHz.
-    wire [3:1] past_clock_limit = {clocks > CLOCK_LIMIT3, clocks > CLOCK_LIMIT2, clocks > CLOCK_LIMIT1};
-    wire [3:1] past_line_limit = {lines_since_frame > LINE_LIMIT3 || lines_since_active > LINE_LIMIT3,
-                                  lines_since_frame > LINE_LIMIT2 || lines_since_active > LINE_LIMIT2,
-                                  lines_since_frame > LINE_LIMIT1 || lines_since_active > LINE_LIMIT1};
-    wire [3:1] active_equal = {active == ACTIVE3, active == ACTIVE2, active == ACTIVE1};
-    wire [3:1] lines_equal = {active_lines == LINES3, active_lines == LINES2, active_lines == LINES1};
-    wire [3:1] lines_one_short = {active_lines == LINES3 - 12'd1, active_lines == LINES2 - 12'd1,
-                                  active_lines == LINES1 - 12'd1};
+    reg  [3:1] lines_equal = LINES_AT_ZERO;
+    reg  [3:1] lines_one_short = ONE_SHORT_AT_ZERO;
+    reg        lines_full = 1'b0;
     wire       current_valid = current != 2'd0;
     wire       overrun = state == LOCKED && current_valid &&
                          (past_clock_limit[current] || past_line_limit[current]);
-    wire [1:0] line_window = window_of(clocks);
     wire       active_match = current_valid && active_equal[current];
     wire       line_exact = line_window == current && active_match;
-    wire       line_adds = line_end && active != 12'd0 && active_lines != COUNT_MAX;
+    wire       line_adds = line_end && active_seen && !lines_full;
     wire       count_match = current_valid && (line_adds ? lines_one_short[current] : lines_equal[current]);
 
     reg        counted = 1'b0;
@@ -205,9 +227,9 @@ module mode_detect #(
 
         // line end
         if (line_end) begin
-            if (active != 12'd0) begin
+            if (active_seen) begin
                 last_active_next = active;
-                if (active_lines != COUNT_MAX)
+                if (!lines_full)
                     active_lines_next = active_lines + 1'b1;
             end
 
@@ -218,7 +240,7 @@ module mode_detect #(
 
             case (state)
                 SEARCH: begin
-                    if (active == 12'd0 && line_window != 2'd0) begin
+                    if (!active_seen && line_window != 2'd0) begin
                         state_next   = CANDIDATE;
                         current_next = line_window;
                         counted_next = 1'b0;
@@ -226,7 +248,7 @@ module mode_detect #(
                 end
 
                 CANDIDATE: begin
-                    if (active == 12'd0) begin
+                    if (!active_seen) begin
                         counted_next = 1'b0;
                         if (line_window != current) begin
                             drop_next    = 1'b1;
@@ -248,7 +270,7 @@ module mode_detect #(
                 end
 
                 default: begin
-                    if (line_window != current || (active != 12'd0 && !active_match))
+                    if (line_window != current || (active_seen && !active_match))
                         leave = 1'b1;
                 end
             endcase
@@ -316,6 +338,9 @@ module mode_detect #(
             code              <= 2'd0;
             mode              <= 2'd0;
             active_lines      <= 12'd0;
+            lines_equal       <= LINES_AT_ZERO;
+            lines_one_short   <= ONE_SHORT_AT_ZERO;
+            lines_full        <= 1'b0;
             interval_open     <= 1'b0;
             failures          <= 2'd0;
             unsupported       <= 1'b0;
@@ -336,6 +361,11 @@ module mode_detect #(
             code              <= (state_next != SEARCH && !fault_next) ? current_next : 2'd0;
             mode              <= (state_next == LOCKED) ? current_next : 2'd0;
             active_lines      <= active_lines_next;
+            lines_equal       <= {active_lines_next == LINES3, active_lines_next == LINES2,
+                                  active_lines_next == LINES1};
+            lines_one_short   <= {active_lines_next == LINES3 - 12'd1, active_lines_next == LINES2 - 12'd1,
+                                  active_lines_next == LINES1 - 12'd1};
+            lines_full        <= active_lines_next == COUNT_MAX;
             failures          <= failures_next;
             unsupported       <= unsupported_next;
             last_active       <= last_active_next;
