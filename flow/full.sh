@@ -98,14 +98,17 @@ else
 fi
 
 # out-of-context timing of the core units, the lanes behind the block select of
-# lane 3, the host port and the frame store, a third above their clocks
+# lane 3, the host port, the frame store, the panel output and the source
+# input, a third above their clocks
 core_files="rtl/core/*.v rtl/lanes/*.v rtl/common/ram_sdp.v"
 lane_files="flow/ooc_lanes.v rtl/lanes/lane_window.v rtl/lanes/rule_lane.v rtl/lanes/interp_lane.v
     rtl/lanes/color_distance.v rtl/lanes/lane_delay.v"
-mkdir -p "$out/ooc/host_src"
-# the SPI pin registers leave the I/O cells out of context
-sed 's/(\* syn_useioff = 1 \*) //' rtl/source/pin_register.v > "$out/ooc/host_src/pin_register.v"
-! grep -q syn_useioff "$out/ooc/host_src/pin_register.v" || status=1
+source_files="rtl/source/src_input.v rtl/source/mode_detect.v rtl/source/src_watchdog.v
+    rtl/common/async_fifo.v rtl/common/pulse_sync.v rtl/common/sync_bits.v"
+mkdir -p "$out/ooc/pin_src"
+# the SPI and source pin registers leave the I/O cells out of context
+sed 's/(\* syn_useioff = 1 \*) //' rtl/source/pin_register.v > "$out/ooc/pin_src/pin_register.v"
+! grep -q syn_useioff "$out/ooc/pin_src/pin_register.v" || status=1
 ooc_pids=()
 for seed in 1 2; do
     timed "ooc scaler_core seed$seed" bash flow/ooc.sh scaler_core 100 "$seed" "$out/ooc/scaler_core_s$seed" \
@@ -124,7 +127,14 @@ for seed in 1 2; do
         ooc_pids+=($!)
     done
     timed "ooc host_port seed$seed" bash flow/ooc.sh host_port 100 "$seed" "$out/ooc/host_port_s$seed" \
-        rtl/host/*.v rtl/common/sync_bits.v "$out/ooc/host_src/pin_register.v" > "$out/ooc/host_port_s$seed.log" 2>&1 &
+        rtl/host/*.v rtl/common/sync_bits.v "$out/ooc/pin_src/pin_register.v" > "$out/ooc/host_port_s$seed.log" 2>&1 &
+    ooc_pids+=($!)
+    timed "ooc panel_out seed$seed" bash flow/ooc_panel.sh "$seed" "$out/ooc/panel_out_s$seed" \
+        > "$out/ooc/panel_out_s$seed.log" 2>&1 &
+    ooc_pids+=($!)
+    timed "ooc src_input seed$seed" bash flow/ooc.sh src_input src_clk=110,core_clk=100 "$seed" \
+        "$out/ooc/src_input_s$seed" $source_files "$out/ooc/pin_src/pin_register.v" \
+        > "$out/ooc/src_input_s$seed.log" 2>&1 &
     ooc_pids+=($!)
 done
 for pid in "${ooc_pids[@]}"; do

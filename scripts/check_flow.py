@@ -17,7 +17,7 @@ CLOCKS = {
 }
 DEVICE = '--85k --package CABGA554 --speed 7'
 FORBIDDEN = ['--timing-allow-fail', '--allow-unconstrained', '--ignore-loops', '--force']
-FLOW_FILES = ['Makefile', 'flow/pnr.sh', 'flow/ooc.sh', 'flow/synth.sh', 'flow/full.sh']
+FLOW_FILES = ['Makefile', 'flow/pnr.sh', 'flow/ooc.sh', 'flow/ooc_panel.sh', 'flow/synth.sh', 'flow/full.sh']
 
 
 def main():
