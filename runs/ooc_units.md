@@ -202,3 +202,130 @@ context (102.25 MHz, the weight copy at (75,9) and its MULT18X18D at (5,10),
 an interpolator depth of 10. The mode register of the sequencer into the
 window buffer (seed 2 of the whole design above) can be replaced by a second
 register loaded in the same cycle as `frame_mode2`, which keeps its timing.
+
+## Release 1.2: panel output and source input
+
+The panel output (`panel_out` with the pattern generator, panel timing,
+power sequencer and `lvds_tx`) and the source input (`src_input` with the
+mode detector, the watchdog, the pin registers and the input FIFO) were
+placed and routed alone with the same tools and device, each clock a third
+above its own frequency. The targets are set per clock net by
+`flow/ooc.sh`, which now takes either one frequency for every clock or a
+list of `NET=MHZ` pairs that it passes to nextpnr as a pre-pack script.
+Seeds 1 and 2 ran side by side, at most four jobs at a time.
+
+```
+flow/ooc_panel.sh SEED OUT
+flow/ooc.sh src_input src_clk=110,core_clk=100 SEED OUT rtl/source/src_input.v rtl/source/mode_detect.v \
+    rtl/source/src_watchdog.v rtl/common/async_fifo.v rtl/common/pulse_sync.v rtl/common/sync_bits.v \
+    OUT_PINS/pin_register.v
+```
+
+`flow/ooc_panel.sh` copies the panel sources and replaces ODDR71B and
+DELAYF in `lvds_tx` by fabric stand-ins. The serializer stand-in registers
+its seven parallel inputs on SCLK, which is `pnl_clk`, so the link words and
+the clock-pair enable end at timed registers as they do at the ODDR71B. The
+delay stand-in folds LOADN and MOVE into its output. The script fails if an
+ODDR71B, DELAYF or edge clock primitive is left in the copy, and it times
+`osc_sys` (the power sequencer, 25 MHz) at 33.33 MHz besides `pnl_clk` at
+80 MHz and `core_clk` at 100 MHz. `link_eclk` has no load out of context.
+The source pin registers are timed from a copy of `pin_register.v` without
+`syn_useioff`, as for the host port.
+
+`flow/ooc.sh` fails when a named clock has no "Max frequency" line in
+`pnr.log`, and when a clock has such a line but no target of its own. nextpnr
+only warns about a net that does not exist and times an unnamed clock at its
+12 MHz default, both with exit status 0. Each check was seen to fail once:
+
+| Input | Result |
+|---|---|
+| `src_input src_clock=110,core_clk=100` | "clock src_clock has no Max frequency line", "clock src_clk is timed but has no target of its own", exit 1 |
+| `src_input src_clk=110` | "clock core_clk is timed but has no target of its own", exit 1 |
+| `panel_out` with `link_eclk=280` added | "clock link_eclk has no Max frequency line", exit 1 |
+| `src_input src_clk=110,core_clk=1OO` | "bad clock target 'core_clk=1OO'", exit 1 before nextpnr |
+| copy of `flow/ooc_panel.sh` substituting DELAYF alone | "ooc_panel: an I/O or clock primitive is left in the copy", exit 1 |
+
+The single-frequency form still works (`flow/ooc.sh tile_classifier 100 1`,
+103.68 MHz, exit 0).
+
+### Results
+
+The figures after are of c7912ab. The figures before are of the source RTL
+of aecf86d with the same scripts. The panel RTL did not change.
+
+| Unit | Clock | Target (MHz) | before s1 | before s2 | after s1 | after s2 |
+|---|---|---|---|---|---|---|
+| `src_input` | `src_clk` | 110 | 84.32 FAIL | 92.26 FAIL | 123.95 | 114.60 |
+| `src_input` | `core_clk` | 100 | 166.67 | 167.00 | 154.20 | 144.68 |
+| `panel_out` | `pnl_clk` | 80 | | | 122.20 | 123.29 |
+| `panel_out` | `core_clk` | 100 | | | 154.87 | 156.59 |
+| `panel_out` | `osc_sys` | 33.33 | | | 144.28 | 142.05 |
+
+`src_input` uses 1,036 LUT4 and 957 FF before, 1,043 and 976 after, and 2
+DP16KD. `panel_out` uses 2,337 LUT4, 1,799 FF and 4 DP16KD. Every run after
+exited with status 0.
+
+| Run | Clock | Worst path from | to | Logic (ns) | Routing (ns) |
+|---|---|---|---|---|---|
+| `src_input` before s1 | `src_clk` | line clock count (`clocks[4]`) | `mode` | 3.72 | 8.14 |
+| `src_input` before s2 | `src_clk` | line clock count (`clocks[6]`) | `mode` | 3.66 | 7.18 |
+| `src_input` after s1 | `src_clk` | registered active-count compare | `mode` | 2.33 | 5.74 |
+| `src_input` after s2 | `src_clk` | `lines_since_frame` | `past_line_limit` | 2.68 | 6.04 |
+| `src_input` after s1 | `core_clk` | input FIFO write count, read side | input FIFO read pointer | 2.12 | 4.36 |
+| `src_input` after s2 | `core_clk` | watchdog clock-stop idle count | `src_loss_reset` enable | 1.92 | 5.00 |
+| `panel_out` s1 | `pnl_clk` | applied panel timing set (`frame_active`) | `pattern_pixels` | 2.38 | 5.81 |
+| `panel_out` s2 | `pnl_clk` | output FIFO 0 read count | `available` | 3.02 | 5.09 |
+| `panel_out` s1 | `core_clk` | output FIFO 1 write count | `room` | 2.38 | 4.08 |
+| `panel_out` s2 | `core_clk` | output FIFO 1 write count | `room` | 2.38 | 4.01 |
+| `panel_out` s1 | `osc_sys` | power sequencer count | sequencer register enable | 2.33 | 4.60 |
+| `panel_out` s2 | `osc_sys` | power sequencer count | sequencer register enable | 2.52 | 4.52 |
+
+### Cause and fix in the mode detector
+
+Both seeds of the source input missed 110 MHz in the mode detector. The line
+clock count went through its carry-chain compare with the line limit, the
+overrun, the lock state and the frame-end decision into the mode register,
+20 steps on seed 1:
+
+    clk-to-q  0.46  0.46 Source detect.clocks_TRELLIS_FF_Q.Q
+    routing   1.30  1.76 Net detect.clocks[4] (75,44) -> (76,49)
+    setup     0.00 11.86 Source detect.mode_TRELLIS_FF_Q_1.DI
+    3.72 ns logic, 8.14 ns routing
+
+The compares of the counts with the mode constants (line window, line and
+frame limits, active width, active line count, zero and full tests) are now
+registers loaded from the next value of each count. Each register holds the
+compare of the count in the same cycle, so no output moves by a cycle. The
+state logic then starts from registers, and the worst `src_clk` path of seed
+2 is the increment and compare that load one of them.
+
+The changed detector was compared with that of aecf86d in a testbench
+outside the repository, both instances side by side with small mode
+constants, on random line and frame lengths, active widths, stops and
+resets: 20,014,486 cycles with every output equal in every cycle, 102 locks,
+102 faults and 30,886 unsupported events. The same bench with the line
+window loaded from the present count instead of the next reported its first
+difference at cycle 351,406. A bounded proof of the same pair with yosys
+`sat` to 45 cycles did not finish in 1,200 s and gave no result.
+
+`make lint` passes. `tb/unit/source/run.sh` passed 826 of 826 mode detector
+checks (413 at CI and 413 at production parameters) and 18 of 18 source
+timings. The top-level testbench passed these 27 cases: the five
+`unsupported_*` cases, `mode3_cvt_normal`, `mode3_cvt_reduced`,
+`mode3_drift`, `mode3_lock_relock`, the three `mode3_loss_*` cases,
+`mode3_reset_src`, the four `loss_*` cases, `mode_change`, the three
+`mode_change_*_to_*` cases, `line_long`, `line_short`, `line_missing`,
+`reset_src`, `mode1_drift` and `mode2_drift`.
+
+### Not covered
+
+Seeds 3 and 4 were not run, and `make full` was not run end to end. Its new
+commands were run one by one as above. The whole design was not placed and
+routed with the changed mode detector. Paths from and to the ports are not
+timed out of context, which leaves out the reset inputs, the LVDS outputs
+and the source pins. `link_eclk` and the ODDR71B gearing are not timed out
+of context. `flow/ooc.sh` gives nextpnr no `--threads 1`, as before, so a
+run can use more than one core. The `pattern_*` cases were not run because
+the panel RTL did not change, and the other top-level cases, the netlist
+smoke test and the full-length runs were not run with the changed detector.
+The worst `src_clk` path of seed 2 leaves 0.36 ns of slack at 110 MHz.
