@@ -51,7 +51,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port` and the frame store, seeds 1 and 2), line coverage, the netlist smoke test in modes 1 and 3, the four-state run, the twenty-one full-length production-geometry runs (all three modes, the unsupported sources, the test patterns and the memory test) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3, the four-state run, the twenty-one full-length production-geometry runs (all three modes, the unsupported sources, the test patterns and the memory test) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes) |
@@ -81,6 +81,7 @@ of full-length runs in `flow/full.sh`.
 | Panel test patterns | generator after the output FIFOs on `pnl_clk` (fill, bars, ramp, trim, link identification, border and grid), selection and fill in the committed panel set, model `model/patterns.py` (30 model tests). Six cases pass: every pattern bit-exact with no source and the core and mem domains held in reset, changes checked frame by frame, trim words on all 20 pairs (6,912 active words each), six receivers with two links swapped each fail the identification check, on and off with a source running without underflow, no OSD or color table on a pattern | 722ba7a, 82b61aa |
 | SDRAM memory test | data bus test (36 words) and address test (24 single-bit addresses) through the training port, 23.5 to 24.1 us at 125 MHz plus a training of 140.6 us; training chooses from the lanes and bits that pass and marks the rest (CAPTURE_LANE_FAIL, CAPTURE_BIT_FAIL). Twelve cases pass: a fault-free test across an output frame start with tracking disarmed, DQ 37 stuck at 0 and at 1, DQ 55 and 56 shorted, A12, A2 and BA1 open at one device, device 1 absent, each reported exactly; a `mem_clk` and a `core_clk` reset in mid-test with an access in the first cycle after each; a second request refused; a request during training | ced9735, 983f20a |
 | Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
+| Panel output and source input out of context (`runs/ooc_units.md`) | `src_input` 123.95 / 114.60 MHz on `src_clk` against 110 after the mode detector's compares were registered (84.32 / 92.26 before), 154.20 / 144.68 on `core_clk` against 100; `panel_out` 122.20 / 123.29 MHz on `pnl_clk` against 80, 154.87 / 156.59 on `core_clk`, 144.28 / 142.05 on `osc_sys` against 33.33 (seeds 1 and 2) | c7912ab |
 | Place and route of the merged design, four seeds (`runs/pnr_release12_function.md`) | seeds 2 and 3 meet every clock; seed 1 misses `mem_clk` at 124.9 MHz (the memory test word in the `dq_out` path) and seed 4 at 121.4 MHz, so the committed seed misses (known issue 26). `core_clk` 86.3, 91.6, 86.2, 75.1 and `src_clk` 92.6, 92.9, 91.8, 90.0 MHz against 82.5. Hold 0 violations over 53,308 pairs, crossings pass (54 structures), ODDR71B inputs at most 6.03 ns, DQ spread 0.441 ns on every seed; 42,000 LUT4 equivalents | RTL of b5e0cea |
 | Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
 | Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
@@ -376,9 +377,10 @@ Each item is open, with its reason.
     the rule that the test adds no logic to the paths that limit `mem_clk`,
     and seed 4 on the controller's idle flag into the write port's line
     start. The committed seed therefore misses, and the release rule is not
-    met (`runs/pnr_release12_function.md`). The out-of-context units at
-    their targets (`src_clk` a third above 82.5 is 110 MHz) have not been
-    run.
+    met (`runs/pnr_release12_function.md`). Out of context, `src_input`
+    meets 110 MHz on `src_clk` and `panel_out` meets 80 MHz on `pnl_clk` on
+    seeds 1 and 2 (`runs/ooc_units.md`). The whole design has not been
+    routed with the mode detector of fe98ce1.
 27. Under the trim pattern every slot of every data pair alternates, the
     DE, HS and VS slots included, so the panel picture is not defined
     while it runs, against the four-pixel columns that the architecture

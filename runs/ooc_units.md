@@ -319,8 +319,10 @@ timings. The top-level testbench passed these 27 cases: the five
 
 ### Not covered
 
-Seeds 3 and 4 were not run, and `make full` was not run end to end. Its new
-commands were run one by one as above. The whole design was not placed and
+Seeds 3 and 4 were not run, and `make full` was not run end to end. Its
+out-of-context section was run alone from a copy holding only the two new
+units, which gave the figures above with exit status 0 for each run in 18
+to 28 s, and `bash -n flow/full.sh` and `scripts/check_flow.py` pass. The whole design was not placed and
 routed with the changed mode detector. Paths from and to the ports are not
 timed out of context, which leaves out the reset inputs, the LVDS outputs
 and the source pins. `link_eclk` and the ODDR71B gearing are not timed out
