@@ -653,6 +653,11 @@ module sdram_ctrl #(
     wire       train_writing_next = write_start ? write_start_train : train_writing;
     wire [2:0] write_beat_next = write_start ? 3'd0 : write_active ? write_beat + 3'd1 : write_beat;
 
+    // whether the beat of the next cycle carries a word
+    wire       beat_valid_next = (write_start && !write_start_train)
+                                 || (write_active && !train_writing && write_beat != 3'd7
+                                     && {1'b0, write_beat} + 4'd1 < write_count);
+
     always @(posedge clk)
         {write_start_train, write_start_count} <= {head_train, head_count};
 
@@ -673,9 +678,7 @@ module sdram_ctrl #(
             if (write_start)
                 write_count <= write_start_count;
 
-            // whether the beat of the next cycle carries a word
-            beat_valid <= (write_start && !write_start_train)
-                          || (write_active && !train_writing && write_beat != 3'd7 && {1'b0, write_beat} + 4'd1 < write_count);
+            beat_valid <= beat_valid_next;
 
             // Words present beyond those of the burst under way, two cycles
             // old. A burst's words count as claimed from the cycle after it
@@ -697,6 +700,8 @@ module sdram_ctrl #(
     wire [5:0] beat_state_next = {train_mask_next, write_active_next, train_writing_next, write_beat_next};
     wire [5:0] edge_state [0:1];
     wire [1:0] edge_release;
+    wire       top_word;
+    wire       top_ready;
 
     genvar side;
     genvar state_bit;
@@ -710,6 +715,14 @@ module sdram_ctrl #(
                 .D(!write_active_next), .CK(clk), .PD(rst), .Q(edge_release[side]));
         end
     endgenerate
+
+    // The top edge's masks take their word and ready flags from copies of
+    // their own too, because lane 0 lies a whole die width from the
+    // controller and its mask stage had only the route in the cycle.
+    FD1S3DX #(.GSR("DISABLED")) top_word_copy (
+        .D(beat_valid_next && open_next), .CK(clk), .CD(rst), .Q(top_word));
+    FD1S3DX #(.GSR("DISABLED")) top_ready_copy (
+        .D(ready || (init_zero && init_step == 3'd4)), .CK(clk), .CD(rst), .Q(top_ready));
 
     // Output release per byte lane, each copy placed on the way to its own
     // pins, which are spread over three die edges. It is active high, so
@@ -778,9 +791,9 @@ module sdram_ctrl #(
             if (top_active && top_train)
                 dqm[5:0] <= {6{top_mask}};
             else if (top_active)
-                dqm[5:0] <= (beat_valid && open) ? 6'h00 : 6'h3f;
+                dqm[5:0] <= top_word ? 6'h00 : 6'h3f;
             else
-                dqm[5:0] <= ready ? 6'h00 : 6'h3f;
+                dqm[5:0] <= top_ready ? 6'h00 : 6'h3f;
 
             dq_out[95:48] <= right_train ? right_pattern : write_entry[95:48];
             if (right_active && right_train)
