@@ -27,8 +27,6 @@ module async_fifo #(
 
     localparam DEPTH = 1 << ADDR_BITS;
 
-    reg [WIDTH-1:0] storage [0:DEPTH-1];
-
     reg [ADDR_BITS:0] wr_bin = 0;
     reg [ADDR_BITS:0] wr_gray = 0;
     reg [ADDR_BITS:0] rd_bin = 0;
@@ -71,7 +69,6 @@ module async_fifo #(
 
     always @(posedge wr_clk) begin
         if (wr_push) begin
-            storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
             wr_bin  <= wr_bin_next;
             wr_gray <= wr_gray_plus_one;
             wr_gray_plus_one <= wr_bin_plus_two ^ (wr_bin_plus_two >> 1);
@@ -107,17 +104,18 @@ module async_fifo #(
     reg  discard_step = 1'b0;
     wire discarding = rd_flush || discard_step;
 
-    // First-word fall-through. The RAM output is registered in fabric
-    // (fetched) before the two-entry output buffer, and the RAM is read while
-    // the buffer and that register hold fewer than three entries, so a reader
-    // that takes one word per cycle is never starved. room is registered, so
-    // neither the caller's read enable nor the RAM clock-to-output time
+    // First-word fall-through. The RAM is read in two stages, its address
+    // register and its output register (fetched), and the word in fetched
+    // goes into the three-entry output buffer at the end of the cycle. The
+    // RAM is read while the buffer and fetched hold fewer than three
+    // entries, so a reader that takes one word per cycle is never starved.
+    // room is registered, so neither the caller's read enable nor the RAM
     // reaches the RAM address.
-    reg [WIDTH-1:0] head;
-    reg [WIDTH-1:0] fetched;
+    wire [WIDTH-1:0] fetched;
     reg             fetched_valid = 1'b0;
     reg [WIDTH-1:0] slot0;
     reg [WIDTH-1:0] slot1;
+    reg [WIDTH-1:0] slot2;
     reg [1:0]       count = 2'd0;
     reg             room = 1'b1;
     reg             ram_ready = 1'b0;
@@ -127,11 +125,9 @@ module async_fifo #(
     wire take = rd_en && !discarding && count != 2'd0;
     wire ram_pop = ram_ready && room && !discarding;
     wire advance = discard_step || ram_pop;
-    wire move = fetched_valid && (!count[1] || take);
     wire [ADDR_BITS:0] rd_bin_next = advance ? rd_bin_plus_one : rd_bin;
     wire [ADDR_BITS:0] rd_bin_plus_one_next = advance ? rd_bin_plus_two : rd_bin_plus_one;
-    wire [1:0] count_next = discarding ? 2'd0 : count + {1'b0, move} - {1'b0, take};
-    wire       fetched_valid_next = !discarding && (ram_pop || (fetched_valid && !move));
+    wire [1:0] count_next = discarding ? 2'd0 : count + {1'b0, fetched_valid} - {1'b0, take};
 
     always @(posedge rd_clk) begin
         rd_bin           <= rd_bin_next;
@@ -139,7 +135,6 @@ module async_fifo #(
         rd_gray          <= advance ? rd_gray_plus_one : rd_gray;
         rd_gray_plus_one <= advance ? rd_bin_plus_two ^ (rd_bin_plus_two >> 1) : rd_gray_plus_one;
         ram_ready        <= !rd_rst && !(advance ? next_at_write : at_write);
-        head             <= storage[rd_bin_next[ADDR_BITS-1:0]];
 
         // a flush steps one entry per cycle up to the write pointer seen
         // at its last cycle
@@ -151,11 +146,9 @@ module async_fifo #(
         end
 
         // output buffer
-        if (ram_pop)
-            fetched <= head;
-        fetched_valid <= fetched_valid_next;
+        fetched_valid <= ram_pop;
         count <= count_next;
-        room  <= !(count_next[1] && fetched_valid_next);
+        room  <= !(count_next[1] && (count_next[0] || ram_pop));
         if (discarding) begin
             taken_bin          <= rd_bin_next;
             taken_bin_plus_one <= rd_bin_plus_one_next;
@@ -164,13 +157,86 @@ module async_fifo #(
             taken_bin_plus_one <= taken_bin_plus_one + 1'b1;
         end
 
-        if (move && (count == 2'd0 || (count == 2'd1 && take)))
-            slot0 <= fetched;
-        else if (take && count == 2'd2)
+        if (take && count[1])
             slot0 <= slot1;
-        if (move && ((count == 2'd1 && !take) || (count == 2'd2 && take)))
+        else if (take || count == 2'd0)
+            slot0 <= fetched;
+        if (take && count == 2'd3)
+            slot1 <= slot2;
+        else if (take ? count == 2'd2 : count == 2'd1)
             slot1 <= fetched;
+        if (take ? count == 2'd3 : count == 2'd2)
+            slot2 <= fetched;
     end
+
+    // storage
+    // Block RAMs are placed as 36-bit simple dual-port DP16KD with the output
+    // register on. Their address and output registers run in every cycle, so
+    // fetched always holds the word at the read pointer of the cycle before.
+    localparam BLOCKS = (WIDTH + 35) / 36;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [WIDTH-1:0] storage [0:DEPTH-1];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        if (ADDR_BITS >= 5 && ADDR_BITS <= 9) begin : block_ram
+            wire [36*BLOCKS-1:0] data_in = {{(36 * BLOCKS - WIDTH){1'b0}}, wr_data};
+            wire [36*BLOCKS-1:0] data_out;
+            wire [8:0] write_address = {{(9 - ADDR_BITS){1'b0}}, wr_bin[ADDR_BITS-1:0]};
+            wire [8:0] read_address = {{(9 - ADDR_BITS){1'b0}}, rd_bin_next[ADDR_BITS-1:0]};
+            genvar block;
+            for (block = 0; block < BLOCKS; block = block + 1) begin : slice
+                wire [35:0] din = data_in[36 * block +: 36];
+                wire [35:0] dout;
+                assign data_out[36 * block +: 36] = dout;
+                DP16KD #(
+                    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+                    .RESETMODE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"), .GSR("DISABLED")
+                ) ram (
+                    .CLKA(wr_clk), .CEA(wr_push), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+                    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                    .ADA13(write_address[8]), .ADA12(write_address[7]), .ADA11(write_address[6]),
+                    .ADA10(write_address[5]), .ADA9(write_address[4]), .ADA8(write_address[3]),
+                    .ADA7(write_address[2]), .ADA6(write_address[1]), .ADA5(write_address[0]),
+                    .ADA4(1'b0), .ADA3(1'b1), .ADA2(1'b1), .ADA1(1'b1), .ADA0(1'b1),
+                    .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]), .DIA13(din[13]),
+                    .DIA12(din[12]), .DIA11(din[11]), .DIA10(din[10]), .DIA9(din[9]), .DIA8(din[8]),
+                    .DIA7(din[7]), .DIA6(din[6]), .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]),
+                    .DIA2(din[2]), .DIA1(din[1]), .DIA0(din[0]),
+                    .DIB17(din[35]), .DIB16(din[34]), .DIB15(din[33]), .DIB14(din[32]), .DIB13(din[31]),
+                    .DIB12(din[30]), .DIB11(din[29]), .DIB10(din[28]), .DIB9(din[27]), .DIB8(din[26]),
+                    .DIB7(din[25]), .DIB6(din[24]), .DIB5(din[23]), .DIB4(din[22]), .DIB3(din[21]),
+                    .DIB2(din[20]), .DIB1(din[19]), .DIB0(din[18]),
+                    .CLKB(rd_clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                    .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]),
+                    .ADB10(read_address[5]), .ADB9(read_address[4]), .ADB8(read_address[3]),
+                    .ADB7(read_address[2]), .ADB6(read_address[1]), .ADB5(read_address[0]),
+                    .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                    .DOA17(dout[17]), .DOA16(dout[16]), .DOA15(dout[15]), .DOA14(dout[14]), .DOA13(dout[13]),
+                    .DOA12(dout[12]), .DOA11(dout[11]), .DOA10(dout[10]), .DOA9(dout[9]), .DOA8(dout[8]),
+                    .DOA7(dout[7]), .DOA6(dout[6]), .DOA5(dout[5]), .DOA4(dout[4]), .DOA3(dout[3]),
+                    .DOA2(dout[2]), .DOA1(dout[1]), .DOA0(dout[0]),
+                    .DOB17(dout[35]), .DOB16(dout[34]), .DOB15(dout[33]), .DOB14(dout[32]), .DOB13(dout[31]),
+                    .DOB12(dout[30]), .DOB11(dout[29]), .DOB10(dout[28]), .DOB9(dout[27]), .DOB8(dout[26]),
+                    .DOB7(dout[25]), .DOB6(dout[24]), .DOB5(dout[23]), .DOB4(dout[22]), .DOB3(dout[21]),
+                    .DOB2(dout[20]), .DOB1(dout[19]), .DOB0(dout[18]));
+            end
+            assign fetched = data_out[WIDTH-1:0];
+        end else begin : distributed_ram
+            reg [WIDTH-1:0] head;
+            reg [WIDTH-1:0] word;
+            always @(posedge wr_clk)
+                if (wr_push)
+                    storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+            always @(posedge rd_clk) begin
+                head <= storage[rd_bin_next[ADDR_BITS-1:0]];
+                word <= head;
+            end
+            assign fetched = word;
+        end
+    endgenerate
 
     // The level counts writes one cycle after ram_ready sees them, and stays
     // zero for one cycle after a flush, the time an entry takes through

@@ -126,7 +126,7 @@ if (cd "$out" && TMPDIR=/tmp yosys -q -p "read_verilog $root/rtl/common/ram_sdp.
         synth_ecp5 -top ram_wrap9; rename ram_wrap9 ram_net9; write_verilog -noattr ram_net9.v") > "$out/ram_synth.log" 2>&1 &&
    verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
         --top-module ram_selftest -o ram_selftest --Mdir "$out/ram" -I"$cells" "$root/rtl/common/ram_sdp.v" \
-        "$root/tb/selftest/ram_wrap.v" "$out/ram_net96.v" "$out/ram_net9.v" "$root/tb/models/netlist/DP16KD.v" \
+        "$root/tb/selftest/ram_wrap.v" "$out/ram_net96.v" "$out/ram_net9.v" "$root/tb/models/DP16KD.v" \
         "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$root/tb/selftest/ram_selftest.sv" > "$out/ram_build.log" 2>&1; then
     line=$("$out/ram/ram_selftest" | grep "^ram selftest:")
     if echo "$line" | grep -q " 0 errors" && ! echo "$line" | grep -q ": 0 checks"; then

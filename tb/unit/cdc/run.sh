@@ -20,7 +20,7 @@ for file in async_fifo.v pulse_sync.v reset_sync.v sync_bits.v; do
     fi
 done
 
-sources=("$tb/cdc_checks.sv" "$rtl/pulse_sync.v" "$rtl/reset_sync.v" "$rtl/async_fifo.v"
+sources=("$tb/cdc_checks.sv" "$rtl/pulse_sync.v" "$rtl/reset_sync.v" "$rtl/async_fifo.v" "$root/tb/models/DP16KD.v"
          "$tb/fifo_bench.sv" "$tb/primitive_bench.sv" "$tb/cdc_tb.sv")
 
 # the RTL synchronizer, and the skewed stand-in that shows multi-bit Gray steps
