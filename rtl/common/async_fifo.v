@@ -26,6 +26,7 @@ module async_fifo #(
     // read side shows empty until it has caught up.
 
     localparam DEPTH = 1 << ADDR_BITS;
+    localparam [ADDR_BITS:0] THREE = 3;
 
     reg [ADDR_BITS:0] wr_bin = 0;
     reg [ADDR_BITS:0] wr_gray = 0;
@@ -46,32 +47,46 @@ module async_fifo #(
     sync_bits #(.WIDTH(ADDR_BITS + 1)) wr_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_at_rd));
 
     // write side
-    // Full is registered from the Gray pointers that wr_gray and the
-    // synchronized read pointer hold after the same edge (a distance of DEPTH
-    // inverts the two top Gray bits), so it equals the binary compare of
-    // wr_bin and rd_bin_at_wr in every cycle, and only wr_en and one gate lie
-    // between it and the RAM.
+    // The compares of the three write pointers with the full pattern of the
+    // synchronized read pointer (a distance of DEPTH inverts the two top
+    // Gray bits) are registered, and full is selected from them by the
+    // pushes of this cycle and the one before. Full therefore sees a read
+    // one cycle later than the synchronizer output, and rd_bin_at_wr is
+    // taken as late, so full equals the binary compare of wr_bin and
+    // rd_bin_at_wr in every cycle.
+    reg  [ADDR_BITS:0] rd_gray_seen = 0;
     reg  [ADDR_BITS:0] rd_bin_at_wr = 0;
     reg  [ADDR_BITS:0] wr_gray_plus_one = 1;
+    reg  [ADDR_BITS:0] wr_gray_plus_two = 3;
     reg                full = 1'b0;
+    reg                pushed = 1'b0;
+    reg                full_at_gray = 1'b0;
+    reg                full_at_plus_one = 1'b0;
+    reg                full_at_plus_two = 1'b0;
     wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
-    wire [ADDR_BITS:0] wr_bin_plus_two = wr_bin_next + 1'b1;
+    wire [ADDR_BITS:0] wr_bin_plus_three = wr_bin + THREE;
     wire               wr_push = wr_en && !full;
     wire [ADDR_BITS:0] full_gray = {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1], rd_gray_at_wr[ADDR_BITS-2:0]};
-    wire               full_if_push = wr_gray_plus_one == full_gray;
-    wire               full_if_hold = wr_gray == full_gray;
+    wire               full_if_push = pushed ? full_at_plus_two : full_at_plus_one;
+    wire               full_if_hold = pushed ? full_at_plus_one : full_at_gray;
     always @(posedge wr_clk) begin
-        rd_bin_at_wr <= gray_to_bin(rd_gray_at_wr);
-        full         <= wr_rst || (wr_push ? full_if_push : full_if_hold);
+        rd_gray_seen     <= rd_gray_at_wr;
+        rd_bin_at_wr     <= gray_to_bin(rd_gray_seen);
+        full_at_gray     <= wr_gray == full_gray;
+        full_at_plus_one <= wr_gray_plus_one == full_gray;
+        full_at_plus_two <= wr_gray_plus_two == full_gray;
+        pushed           <= wr_push;
+        full             <= wr_rst || (wr_push ? full_if_push : full_if_hold);
     end
     assign wr_level = wr_bin - rd_bin_at_wr;
     assign wr_full = full;
 
     always @(posedge wr_clk) begin
         if (wr_push) begin
-            wr_bin  <= wr_bin_next;
-            wr_gray <= wr_gray_plus_one;
-            wr_gray_plus_one <= wr_bin_plus_two ^ (wr_bin_plus_two >> 1);
+            wr_bin           <= wr_bin_next;
+            wr_gray          <= wr_gray_plus_one;
+            wr_gray_plus_one <= wr_gray_plus_two;
+            wr_gray_plus_two <= wr_bin_plus_three ^ (wr_bin_plus_three >> 1);
         end
     end
 
@@ -87,19 +102,45 @@ module async_fifo #(
         wr_bin_seen  <= wr_bin_at_rd;
     end
 
-    // Every decision below reads registers and equality compares between
-    // registers. ram_ready compares Gray pointers, so the synchronized write
-    // pointer needs no conversion in the path, and a flush steps the read
-    // pointer towards a target held in a register.
+    // Every compare of the read side is registered, between the three read
+    // pointers of a cycle and the synchronized write pointer, its converted
+    // copy or the flush target of the same cycle. In the next cycle the
+    // compares of the pointers that moved are selected by advanced. Both the
+    // converted write pointer and the target lag the Gray pointer by one
+    // cycle, so the selected flags equal compares of the current pointers
+    // with wr_bin_at_rd and discard_target.
     reg  [ADDR_BITS:0] rd_bin_plus_one = 1;
+    reg  [ADDR_BITS:0] rd_bin_plus_two = 2;
     reg  [ADDR_BITS:0] rd_gray_plus_one = 1;
-    wire [ADDR_BITS:0] rd_bin_plus_two = rd_bin_plus_one + 1'b1;
+    reg  [ADDR_BITS:0] rd_gray_plus_two = 3;
+    wire [ADDR_BITS:0] rd_bin_plus_three = rd_bin_plus_two + 1'b1;
     reg  [ADDR_BITS:0] discard_target = 0;
-    wire at_write = rd_gray == wr_gray_at_rd;
-    wire next_at_write = rd_gray_plus_one == wr_gray_at_rd;
-    wire bin_at_write = rd_bin == wr_bin_at_rd;
-    wire next_bin_at_write = rd_bin_plus_one == wr_bin_at_rd;
-    wire next_at_target = rd_bin_plus_one == discard_target;
+
+    reg advanced = 1'b0;
+    reg flushed = 1'b0;
+    reg gray_at_write = 1'b1;
+    reg plus_one_at_write = 1'b0;
+    reg plus_two_at_write = 1'b0;
+    reg plus_one_at_seen = 1'b0;
+    reg plus_two_at_seen = 1'b0;
+    reg plus_one_at_target = 1'b0;
+    reg plus_two_at_target = 1'b0;
+    always @(posedge rd_clk) begin
+        gray_at_write      <= rd_gray == wr_gray_at_rd;
+        plus_one_at_write  <= rd_gray_plus_one == wr_gray_at_rd;
+        plus_two_at_write  <= rd_gray_plus_two == wr_gray_at_rd;
+        plus_one_at_seen   <= rd_bin_plus_one == wr_bin_at_rd;
+        plus_two_at_seen   <= rd_bin_plus_two == wr_bin_at_rd;
+        plus_one_at_target <= rd_bin_plus_one == discard_target;
+        plus_two_at_target <= rd_bin_plus_two == discard_target;
+        flushed            <= rd_flush;
+    end
+
+    wire at_write = advanced ? plus_one_at_write : gray_at_write;
+    wire next_at_write = advanced ? plus_two_at_write : plus_one_at_write;
+    wire next_at_target = flushed ? (advanced ? plus_two_at_seen : plus_one_at_seen)
+                                  : (advanced ? plus_two_at_target : plus_one_at_target);
+    wire ram_ready = !rd_flush && !at_write;
 
     reg  discard_step = 1'b0;
     wire discarding = rd_flush || discard_step;
@@ -118,7 +159,6 @@ module async_fifo #(
     reg [WIDTH-1:0] slot2;
     reg [1:0]       count = 2'd0;
     reg             room = 1'b1;
-    reg             ram_ready = 1'b0;
     reg [ADDR_BITS:0] taken_bin = 0;
     reg [ADDR_BITS:0] taken_bin_plus_one = 1;
 
@@ -132,15 +172,19 @@ module async_fifo #(
     always @(posedge rd_clk) begin
         rd_bin           <= rd_bin_next;
         rd_bin_plus_one  <= rd_bin_plus_one_next;
-        rd_gray          <= advance ? rd_gray_plus_one : rd_gray;
-        rd_gray_plus_one <= advance ? rd_bin_plus_two ^ (rd_bin_plus_two >> 1) : rd_gray_plus_one;
-        ram_ready        <= !rd_rst && !(advance ? next_at_write : at_write);
+        advanced         <= advance;
+        if (advance) begin
+            rd_bin_plus_two  <= rd_bin_plus_three;
+            rd_gray          <= rd_gray_plus_one;
+            rd_gray_plus_one <= rd_gray_plus_two;
+            rd_gray_plus_two <= rd_bin_plus_three ^ (rd_bin_plus_three >> 1);
+        end
 
         // a flush steps one entry per cycle up to the write pointer seen
         // at its last cycle
         if (rd_flush) begin
             discard_target <= wr_bin_at_rd;
-            discard_step   <= !(discard_step ? next_bin_at_write : bin_at_write);
+            discard_step   <= !(discard_step ? next_at_write : at_write);
         end else begin
             discard_step   <= discard_step && !next_at_target;
         end
@@ -182,7 +226,9 @@ module async_fifo #(
     generate
         if (ADDR_BITS >= 5 && ADDR_BITS <= 9) begin : block_ram
             wire [36*BLOCKS-1:0] data_in = {{(36 * BLOCKS - WIDTH){1'b0}}, wr_data};
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [36*BLOCKS-1:0] data_out;
+            /* verilator lint_on UNUSEDSIGNAL */
             wire [8:0] write_address = {{(9 - ADDR_BITS){1'b0}}, wr_bin[ADDR_BITS-1:0]};
             wire [8:0] read_address = {{(9 - ADDR_BITS){1'b0}}, rd_bin_next[ADDR_BITS-1:0]};
             genvar block;
