@@ -22,10 +22,16 @@ module capture_report #(
     sync_bits ack_sync (.clk(mem_clk), .in(ack), .out(ack_seen));
     sync_bits request_sync (.clk(core_clk), .in(request), .out(request_seen));
 
+    // The acknowledge compare is registered, so an acknowledge is seen one
+    // cycle later, and the wide load enable is a single gate.
+    reg  acked = 1'b1;
+    wire load = (update || pending) && acked;
+
     always @(posedge mem_clk) begin
+        acked <= request == ack_seen && !load;
         if (update)
             pending <= 1'b1;
-        if ((update || pending) && request == ack_seen) begin
+        if (load) begin
             held    <= value;
             request <= !request;
             pending <= 1'b0;

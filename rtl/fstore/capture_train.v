@@ -1128,7 +1128,10 @@ module capture_train #(
                 end
             end
 
-            default: ;
+            // With no bit set the register is loaded with zero, which it
+            // holds already. Without a hold here, every bit is an OR of the
+            // transitions into it and needs no enable from all the others.
+            default: state <= {STATES{1'b0}};
         endcase
 
         // a state register with no bit set restarts, a cycle late
