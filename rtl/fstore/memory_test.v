@@ -51,6 +51,8 @@ module memory_test (
     reg        differs = 1'b0;
     reg        recorded = 1'b0;
     reg        index_last = 1'b0;
+    reg        part_last = 1'b0;
+    reg        step_last = 1'b0;
     reg [14:0] pin_bit = 15'd0;
 
     // Walking bits as shift registers, so that no access field needs an
@@ -90,8 +92,12 @@ module memory_test (
         finished      <= 1'b0;
         report_update <= 1'b0;
 
-        // the index changes only in S_ADVANCE, three or more cycles apart
+        // The index, part and step change only in S_IDLE and S_ADVANCE, and
+        // S_ADVANCE comes at least five cycles after either, so these flags
+        // settle in time.
         index_last <= (step == STEP_DATA) ? index == 6'd35 : index == 6'd24;
+        part_last  <= (step == STEP_WALK) ? part == 2'd2 : part == 2'd1;
+        step_last  <= step == STEP_BASE || (part_last && index_last);
 
         case (state)
             S_IDLE: begin
@@ -159,31 +165,29 @@ module memory_test (
 
             S_ADVANCE: begin
                 state <= S_PREPARE;
+                if (step_last && step != STEP_CHECK)
+                    step <= step + 3'd1;
                 case (step)
                     STEP_DATA: begin
                         part <= part + 2'd1;
-                        if (part == 2'd1) begin
+                        if (part_last) begin
                             part  <= 2'd0;
                             walk  <= {walk[14:0], walk[15]};
                             index <= index + 6'd1;
-                            if (index_last) begin
-                                step  <= STEP_BASE;
+                            if (index_last)
                                 index <= 6'd0;
-                            end
                         end
                     end
                     STEP_BASE: begin
-                        step  <= STEP_WALK;
                         index <= 6'd1;
                     end
                     STEP_WALK: begin
                         part <= part + 2'd1;
-                        if (part == 2'd2) begin
+                        if (part_last) begin
                             part  <= 2'd0;
                             hot   <= {hot[22:0], 1'b0};
                             index <= index + 6'd1;
                             if (index_last) begin
-                                step  <= STEP_CHECK;
                                 hot   <= 24'd1;
                                 index <= 6'd1;
                             end

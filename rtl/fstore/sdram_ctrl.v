@@ -736,11 +736,16 @@ module sdram_ctrl #(
     // pattern term by an XOR. The term is registered from the next beat,
     // beside the edge copies, so the data stage at the pins selects between
     // two registers. test_word is held for the whole access, and the other
-    // beats of a test write are masked.
+    // beats of a test write are masked. The next beat is zero at a burst
+    // start and otherwise pattern_beat, which is registered a cycle ahead
+    // from the beat state, so each term bit is a function of five registers.
     reg [95:0] pattern_term = 96'd0;
+    reg [2:0]  pattern_beat = 3'd0;
 
-    always @(posedge clk)
-        pattern_term <= pattern_words[beat_state_next[2:0]] ^ test_word;
+    always @(posedge clk) begin
+        pattern_beat <= write_active_next ? write_beat_next + 3'd1 : write_beat_next;
+        pattern_term <= pattern_words[write_start ? 3'd0 : pattern_beat] ^ test_word;
+    end
 
     wire [47:0] top_pattern = pattern_term[47:0];
     wire [47:0] right_pattern = pattern_term[95:48];
