@@ -333,6 +333,11 @@ module capture_train #(
     reg anything_marked = 1'b0;
     reg [11:0] lane_dead = 12'd0;
     reg [7:0] idle_count = 8'd0;
+    // a registered copy, so the controller's idle logic ends at a register
+    reg       idle_seen = 1'b0;
+
+    always @(posedge clk)
+        idle_seen <= controller_idle;
     integer dead;
 
     // the wide flags in two steps, per lane first
@@ -994,7 +999,7 @@ module capture_train #(
 
             state[S_TEST_IDLE]: begin
                 state      <= ONE << S_TEST_IDLE;
-                idle_count <= controller_idle ? idle_count + 8'd1 : 8'd0;
+                idle_count <= idle_seen ? idle_count + 8'd1 : 8'd0;
                 if (idle_count == 8'd15) begin
                     test_start <= 1'b1;
                     state      <= ONE << S_ACCESS_NEXT;
