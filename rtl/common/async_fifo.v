@@ -140,10 +140,14 @@ module async_fifo #(
     wire next_at_write = advanced ? plus_two_at_write : plus_one_at_write;
     wire next_at_target = flushed ? (advanced ? plus_two_at_seen : plus_one_at_seen)
                                   : (advanced ? plus_two_at_target : plus_one_at_target);
-    wire ram_ready = !rd_flush && !at_write;
+    wire ram_ready = !at_write;
 
+    // a flush steps one entry per cycle up to the write pointer seen at its
+    // last cycle
     reg  discard_step = 1'b0;
     wire discarding = rd_flush || discard_step;
+    wire discard_step_next = rd_flush ? !(discard_step ? next_at_write : at_write)
+                                      : discard_step && !next_at_target;
 
     // First-word fall-through. The RAM is read in two stages, its address
     // register and its output register (fetched), and the word in fetched
@@ -159,11 +163,14 @@ module async_fifo #(
     reg [WIDTH-1:0] slot2;
     reg [1:0]       count = 2'd0;
     reg             room = 1'b1;
+    reg             empty = 1'b1;
     reg [ADDR_BITS:0] taken_bin = 0;
     reg [ADDR_BITS:0] taken_bin_plus_one = 1;
 
-    wire take = rd_en && !discarding && count != 2'd0;
-    wire ram_pop = ram_ready && room && !discarding;
+    // room and empty are registered from their next values and include
+    // the flush, so a pop and a take are one gate from their registers
+    wire take = rd_en && !empty;
+    wire ram_pop = ram_ready && room;
     wire advance = discard_step || ram_pop;
     wire [ADDR_BITS:0] rd_bin_next = advance ? rd_bin_plus_one : rd_bin;
     wire [ADDR_BITS:0] rd_bin_plus_one_next = advance ? rd_bin_plus_two : rd_bin_plus_one;
@@ -180,19 +187,15 @@ module async_fifo #(
             rd_gray_plus_two <= rd_bin_plus_three ^ (rd_bin_plus_three >> 1);
         end
 
-        // a flush steps one entry per cycle up to the write pointer seen
-        // at its last cycle
-        if (rd_flush) begin
+        if (rd_flush)
             discard_target <= wr_bin_at_rd;
-            discard_step   <= !(discard_step ? next_at_write : at_write);
-        end else begin
-            discard_step   <= discard_step && !next_at_target;
-        end
+        discard_step <= discard_step_next;
 
         // output buffer
         fetched_valid <= ram_pop;
         count <= count_next;
-        room  <= !(count_next[1] && (count_next[0] || ram_pop));
+        room  <= !rd_rst && !discard_step_next && !(count_next[1] && (count_next[0] || ram_pop));
+        empty <= rd_rst || discard_step_next || count_next == 2'd0;
         if (discarding) begin
             taken_bin          <= rd_bin_next;
             taken_bin_plus_one <= rd_bin_plus_one_next;
@@ -293,7 +296,7 @@ module async_fifo #(
         was_discarding <= discarding;
 
     assign rd_level = (discarding || was_discarding) ? {(ADDR_BITS + 1){1'b0}} : wr_bin_seen - taken_bin;
-    assign rd_empty = discarding || count == 2'd0;
+    assign rd_empty = empty;
     assign rd_data = slot0;
 
 endmodule
