@@ -254,6 +254,45 @@ the panel FIFOs, while writes can wait in their FIFO. A refresh that falls
 due while a run is under way waits for the end of that run, and up to seven
 refreshes are held back.
 
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+Every FIFO between two clocks (``async_fifo``, in the frame store, the source
+input and the panel output) passes Gray pointers through two-stage
+synchronizers and shows its oldest word at ``rd_data`` while ``rd_empty`` is
+low (first-word fall-through). It holds its depth plus three words. Its block
+RAMs are DP16KD in the 36-bit simple dual-port mode with the output register
+on. That register is the second of the three stages between the RAM address
+and ``rd_data``, so the RAM's clock-to-output time ends at a register inside
+the block. FIFOs of 16 entries or fewer use distributed RAM with the same
+stages in fabric.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Meaning
+   * - ``rd_level``
+     - words that are at hand: a word counted in one read cycle is at
+       ``rd_data`` in the next. It counts a write one cycle after the read
+       side first sees it, and reads zero during a flush and for one cycle
+       after it
+   * - ``wr_level``, ``wr_full``
+     - the write pointer less the synchronized read pointer of two write
+       cycles before, so a read frees space one write cycle later than the
+       synchronizer alone would allow. Outside a write reset
+       ``wr_full`` is high exactly when ``wr_level`` equals the depth. It is
+       also high from one cycle after ``wr_rst`` rises to one cycle after it
+       falls
+
+The late view of reads only delays free space. The write port admits a group
+against ``wr_level`` with a margin of 10 words, the read port stops line
+requests on ``wr_full`` of the request FIFO, ``panel_out`` lets the core
+write while every output FIFO's ``wr_level`` is below its limit, and the
+source input flags an overflow on ``wr_full``, which its reader never lets
+the FIFO reach.
+
 Bandwidth at 1080p60
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -81,6 +81,7 @@ of full-length runs in `flow/full.sh`.
 | Panel test patterns | generator after the output FIFOs on `pnl_clk` (fill, bars, ramp, trim, link identification, border and grid), selection and fill in the committed panel set, model `model/patterns.py` (30 model tests). Six cases pass: every pattern bit-exact with no source and the core and mem domains held in reset, changes checked frame by frame, trim words on all 20 pairs (6,912 active words each), six receivers with two links swapped each fail the identification check, on and off with a source running without underflow, no OSD or color table on a pattern | 722ba7a, 82b61aa |
 | SDRAM memory test | data bus test (36 words) and address test (24 single-bit addresses) through the training port, 23.5 to 24.1 us at 125 MHz plus a training of 140.6 us; training chooses from the lanes and bits that pass and marks the rest (CAPTURE_LANE_FAIL, CAPTURE_BIT_FAIL). Twelve cases pass: a fault-free test across an output frame start with tracking disarmed, DQ 37 stuck at 0 and at 1, DQ 55 and 56 shorted, A12, A2 and BA1 open at one device, device 1 absent, each reported exactly; a `mem_clk` and a `core_clk` reset in mid-test with an access in the first cycle after each; a second request refused; a request during training | ced9735, 983f20a |
 | Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
+| Frame store out of context, fourth attempt | 142.21 / 143.47 MHz on `mem_clk` (seeds 1 and 2) against 167, from 137.87 / 143.86 at 356d209; the crossing FIFO block RAMs use the DP16KD output registers and its flush and full compares are registered, and the worst paths are now trainer resets with 5 ns or more of routing; best pair 152.51 / 145.01 at 12ee9fb (`runs/ooc_fstore.md`) | 33cec88 |
 | Place and route of the merged design, four seeds (`runs/pnr_release12_function.md`) | seeds 2 and 3 meet every clock; seed 1 misses `mem_clk` at 124.9 MHz (the memory test word in the `dq_out` path) and seed 4 at 121.4 MHz, so the committed seed misses (known issue 26). `core_clk` 86.3, 91.6, 86.2, 75.1 and `src_clk` 92.6, 92.9, 91.8, 90.0 MHz against 82.5. Hold 0 violations over 53,308 pairs, crossings pass (54 structures), ODDR71B inputs at most 6.03 ns, DQ spread 0.441 ns on every seed; 42,000 LUT4 equivalents | RTL of b5e0cea |
 | Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
 | Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
@@ -187,17 +188,19 @@ Each item is open, with its reason.
    register write decode (7 LUT levels into the clock enables of the
    written registers), which the rule that a word is written in the cycle
    of its 16th bit keeps in one cycle.
-2. Out of context the frame store reaches 151.1 and 153.0 MHz on `mem_clk`
+2. Out of context the frame store reached 151.1 and 153.0 MHz on `mem_clk`
    (158.4 on one seed at an earlier step) against its 167 MHz target after
    three attempts: the register stages of release 1.0 (144.0 / 140.3), the
    crossing FIFO's full flag registered from Gray compares, and the
    controller and trainer logic restructured with registered end flags and
-   picks (`runs/ooc_fstore.md`). The limits are now the crossing FIFO's
-   flush compare on its read side, its full compare, and the block RAM
-   output, because yosys does not use the DP16KD output register. With the
-   memory test in it the frame store reaches 144.95 / 153.78 MHz (149bacc),
-   and the fourth attempt with the DP16KD output registers has not been
-   made. The mode
+   picks (`runs/ooc_fstore.md`). With the memory test in it the frame
+   store reached 144.95 / 153.78 MHz (149bacc). The fourth attempt put the
+   crossing FIFO's block RAMs on the DP16KD output registers, registered its
+   flush and full compares and cut four more paths in the trainer, the
+   controller, the memory test and the capture report. It ends at 142.21 /
+   143.47 MHz (33cec88, 137.87 / 143.86 before at 356d209), with trainer
+   resets as the worst paths, 3 to 5 LUT levels with 5 ns or more of
+   routing. No crossing FIFO path is worst any more. The mode
    3 block select also grows the window and interpolator unit by 11%,
    more than the tenth that the requirements expected for mode 3, because
    every lane's mirror alternates with the group, not only the offsets of

@@ -481,3 +481,96 @@ the write FIFO read enable (`beat_valid`) gains no load.
 
 Not run: seeds 3 and 4, and the frame store in the whole design placed and
 routed.
+
+## DP16KD output registers (release 1.2)
+
+The fourth attempt at 167 MHz on `mem_clk` used the output registers of the
+block RAMs in the crossing FIFO and registered its remaining compares, and
+then took on the next worst path of each run. Both seeds were run side by
+side with `flow/ooc_fstore.sh` as committed, after each step. The before row
+is the frame store of 356d209, which reaches less than the 144.95 / 153.78
+MHz of 5ca13e9 recorded above, with the trainer state register as the worst
+path of both seeds.
+
+yosys 0.69 maps a registered read to DP16KD without its output register (its
+block RAM library has no option for it), so `async_fifo` instantiates the
+blocks: 36-bit simple dual port, `REGMODE_A` and `REGMODE_B` set to
+`OUTREG`, and the address and output registers enabled in every cycle. The
+synthesized netlist of the frame store holds seven DP16KD, all from this
+instance and all with `OUTREG`. The output register takes the place of the
+fabric `fetched` register, which goes, and the output buffer grows from two
+entries to three, so a word reaches `rd_data` in as many read cycles as
+before. FIFOs of 16 entries or fewer keep distributed RAM with the same
+stages in fabric.
+
+| Step | Commit | Change | Worst `mem_clk` path, seed 1 / seed 2 | `mem_clk` s1 / s2 (MHz) |
+|---|---|---|---|---|
+| before | 356d209 | | trainer `state` to `state` LSR, 6 LUT levels, on both | 137.87 / 143.86 |
+| 1 | 12ee9fb | block RAM output registers in place of `fetched` | `report.pending` to `report.pending` LSR, 2 levels, 5.32 ns routing / trainer `state` to `state` LSR | 152.51 / 145.01 |
+| 2 | 5b760e6 | read-side compares (flush step, `ram_ready`) and write-side full compares registered, selected by the last advance or push | trainer `state` to `state` LSR on both | 144.63 / 150.94 |
+| 3 | b1c69e3 | trainer state register loads zero when no bit is set, so no bit needs an enable; `capture_report` acknowledge compare registered | controller `write_start` to `pattern_term`, 6 levels / `memory_test` `state` to `step` LSR, 7 levels | 143.06 / 154.08 |
+| 4 | 001e09e | pattern term from a registered beat; memory test step from registered end flags | controller idle logic to trainer `idle_count` LSR / trainer `state` to `state` LSR | 144.13 / 147.95 |
+| 5 | d1c69c7 | trainer idle wait counts a registered copy of the controller's idle flag | `request_fifo.rd_flush` to `write_data_fifo` RAM address / the same flush through `rd_empty` and the controller's pop into `slot1` | 140.41 / 147.62 |
+| 6 | 33cec88 | FIFO `room` and `rd_empty` registered with the flush folded in | trainer `some_bit_lost` to `bit_ignore` LSR, 3 levels / trainer `state` to `scan_compare` LSR, 5 levels | 142.21 / 143.47 |
+
+`mem_clk` misses 167 MHz on both seeds. The last row's worst paths are
+routing, not logic:
+
+    seed 1  clk-to-q  0.46  0.46 Source trainer.some_bit_lost_TRELLIS_FF_Q.Q
+            routing   1.99  4.24 Net trainer.second_taps_LUT4_D_Z[2] (65,56) -> (42,61)
+            setup     0.36  7.03 Source trainer.bit_ignore_TRELLIS_FF_Q_7.LSR
+            1.44 ns logic, 5.59 ns routing
+    seed 2  clk-to-q  0.46  0.46 Source trainer.state_TRELLIS_FF_Q_44.Q
+            setup     0.36  6.97 Source trainer.scan_compare_TRELLIS_FF_Q.LSR
+            1.86 ns logic, 5.11 ns routing
+
+Each step removed the path it was aimed at, and no crossing FIFO path is
+worst after step 6. The figures move by up to 14 MHz from step to step on
+paths that the step did not touch, so they show placement as much as logic.
+Seed 2 ends 0.39 MHz below its figure before, and seed 1 4.34 MHz above it.
+The best pair at one netlist is 152.51 / 145.01 MHz (step 1). Out of context
+the paths at the end are 3 to 5 LUT levels with 5 ns or more of routing,
+against 6.0 ns for the whole period, so 167 MHz needs the trainer and
+controller logic placed closer rather than more register stages.
+
+In step 5 the worst path on both seeds started at one `rd_flush` register,
+which synthesis shares between the three FIFOs read in `mem_clk` because
+they take the same `rd_rst`. The register then drives the read side of all
+three across the die.
+
+The block RAM change keeps every figure of `tb/unit/fstore/run.sh --quick`
+line for line (write FIFO high-water 160 of 512 words, longest write wait
+515 cycles, smallest deadline slack 4.32 us), at 356d209 and at 12ee9fb and
+001e09e. Registering the full compares (step 2) makes `wr_level` and
+`wr_full` see a read one write cycle later, which only delays free space. It
+is written into the specification (Crossing FIFOs) with the callers' use of
+both. Every other change keeps the value and cycle of its decisions, apart
+from the capture and memory test reports and the test's idle wait, which see
+an acknowledge or the idle flag one `mem_clk` cycle later.
+
+| Resource | 356d209 | 33cec88 |
+|---|---|---|
+| TRELLIS_COMB | 8,147 | 8,477 |
+| TRELLIS_FF | 7,965 | 8,163 |
+| DP16KD | 7 | 7 |
+
+`core_clk` stays between 105.05 and 123.23 MHz against 100 on every run,
+and `capture_clk` above 418 MHz.
+
+### Checks
+
+| Check | Result |
+|---|---|
+| `tb/unit/cdc/run.sh` | 153 passed, 0 failed, at 12ee9fb, 5b760e6 (seeds 1 and 7) and 33cec88 |
+| `tb/unit/fstore/run.sh --quick` | 9 passed, 0 failed, at 12ee9fb and 001e09e |
+| `make lint` | pass at 33cec88 |
+| top-level cases memtest_pass, memtest_stuck0, memtest_reset_mem, memtest_reset_core, capture_snapshot, reset_src, reset_core, reset_mem, reset_pnl, reset_watchdog, core_reset_mid_write, mode1_drift, mode3_drift, loss_sync_stop, mode3_lock_relock | 15 passed, 0 failed, at d1c69c7 |
+
+The planted faults M10 and M11 follow the rewritten load condition of
+`capture_report` and were not run. Seeds 3 and 4, the capture unit testbench,
+`tb/unit/fstore/run.sh --full`, the netlist smoke test and place and route
+of the whole design were not run with these changes. The output register of
+the DOA half in the 36-bit mode is set by `REGMODE_A` as well, and both
+halves run in every cycle, so the result does not depend on which port's
+settings the block applies there. This was read from the nextpnr timing
+model and the project's block RAM model, not checked on a device.
