@@ -167,10 +167,12 @@ module async_fifo #(
     reg [ADDR_BITS:0] taken_bin = 0;
     reg [ADDR_BITS:0] taken_bin_plus_one = 1;
 
-    // room and empty are registered from their next values and include
-    // the flush, so a pop and a take are one gate from their registers
-    wire take = rd_en && !empty;
-    wire ram_pop = ram_ready && room;
+    // room and empty are registered from their next values and include the
+    // flush step, so a pop and a take are one gate from registers. rd_rst
+    // enters them only through rd_flush, because it arrives from another
+    // unit's logic across the die.
+    wire take = rd_en && !empty && !rd_flush;
+    wire ram_pop = ram_ready && room && !rd_flush;
     wire advance = discard_step || ram_pop;
     wire [ADDR_BITS:0] rd_bin_next = advance ? rd_bin_plus_one : rd_bin;
     wire [ADDR_BITS:0] rd_bin_plus_one_next = advance ? rd_bin_plus_two : rd_bin_plus_one;
@@ -194,8 +196,8 @@ module async_fifo #(
         // output buffer
         fetched_valid <= ram_pop;
         count <= count_next;
-        room  <= !rd_rst && !discard_step_next && !(count_next[1] && (count_next[0] || ram_pop));
-        empty <= rd_rst || discard_step_next || count_next == 2'd0;
+        room  <= !discard_step_next && !(count_next[1] && (count_next[0] || ram_pop));
+        empty <= discard_step_next || count_next == 2'd0;
         if (discarding) begin
             taken_bin          <= rd_bin_next;
             taken_bin_plus_one <= rd_bin_plus_one_next;
@@ -296,7 +298,7 @@ module async_fifo #(
         was_discarding <= discarding;
 
     assign rd_level = (discarding || was_discarding) ? {(ADDR_BITS + 1){1'b0}} : wr_bin_seen - taken_bin;
-    assign rd_empty = empty;
+    assign rd_empty = empty || rd_flush;
     assign rd_data = slot0;
 
 endmodule
