@@ -258,6 +258,8 @@ module src_input #(
         .dst_pulse(fifo_overflow)
     );
 
+    wire clock_stopped;
+
     src_watchdog #(
         .CLOCK_TIMEOUT(CLOCK_TIMEOUT),
         .RELEASE_CYCLES(RELEASE_CYCLES)
@@ -335,7 +337,6 @@ module src_input #(
         pix_data <= entry[47:0];
 
     // measurements, held stable in src_clk for at least 16 cycles
-    wire clock_stopped;
     wire measured_toggle_sync;
     reg  measured_toggle_seen = 1'b0;
 
