@@ -4,6 +4,11 @@
 # fabric stage of every SDRAM output, which drives the I/O logic. Left to the
 # placer, both were pulled towards the controller, up to 160 tiles away. The
 # placer leaves cells with a BEL attribute where they are put.
+#
+# An output stage is put part of the way from its pins towards the centroid
+# of all SDRAM output pins, near which the controller settles, so that the
+# route from the controller to a lane at the far corner of the top edge is
+# split between the two cycles instead of falling whole into the first.
 
 import re
 
@@ -11,6 +16,7 @@ SCOPE = 'memory.pins.'
 EXPECTED_CAPTURE = 96
 EXPECTED_OUTPUT = 140
 REACH = 10
+OUTPUT_PULL = 0.35
 IO_LOGIC = ('IOLOGIC', 'SIOLOGIC')
 SLICE_SETTINGS = ('SRMODE', 'GSR', 'CLKMUX', 'CEMUX', 'LSRMUX')
 
@@ -107,6 +113,11 @@ if len(captures) != EXPECTED_CAPTURE or len(outputs) != EXPECTED_OUTPUT:
     raise RuntimeError(f'place_near_pins: found {len(captures)} capture and {len(outputs)} output registers, '
                        f'expected {EXPECTED_CAPTURE} and {EXPECTED_OUTPUT}')
 
+centre = (sum(pin[0] for _, _, pin in outputs) / len(outputs), sum(pin[1] for _, _, pin in outputs) / len(outputs))
+outputs = [(name, cell, (round(pin[0] + OUTPUT_PULL * (centre[0] - pin[0])),
+                         round(pin[1] + OUTPUT_PULL * (centre[1] - pin[1]))))
+           for name, cell, pin in outputs]
+
 # free slice flip-flops by tile
 flops = {}
 for bel in ctx.getBels():
@@ -141,4 +152,5 @@ for name, cell, pin in sorted(captures) + sorted(outputs):
     farthest = max(farthest, best[0][0])
 
 print(f'place_near_pins: {len(captures)} capture and {len(outputs)} output registers placed, '
-      f'farthest {farthest} tiles from the pins')
+      f'farthest {farthest} tiles from their targets, output stages pulled {OUTPUT_PULL} of the way '
+      f'towards ({centre[0]:.0f}, {centre[1]:.0f})')
