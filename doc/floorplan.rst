@@ -8,7 +8,7 @@ SDRAM bus takes the top edge (banks 0 and 1), the lower right side (bank 3)
 and the right end of the bottom edge (bank 4), the source takes the lower
 left side (bank 6), and the four panel links take the upper halves of both
 sides (banks 7 and 2). Apart from the pins, three clocking cells and the
-registers next to the SDRAM pins, nothing is constrained, so every unit of
+registers of the SDRAM pins, nothing is constrained, so every unit of
 the fabric is where the placer put it.
 
 The figures and tables below are from the release run of ``make full`` on
@@ -563,15 +563,25 @@ their BEL attribute: PLL_UR (``X125/Y4``), PLL_UL (``X1/Y4``) and the left
 ECLKBRIDGECS (``X0/Y46``), which fixes the edge clock path of the panel
 links. The placer chooses the ECLKSYNCB and the CLKDIVF.
 
-The only fabric cells with a fixed place are 236 registers at the SDRAM
+The only fabric cells with a fixed place are 236 registers of the SDRAM
 pins: the 96 DQ capture registers, which the I/O logic drives, and 140
 output registers, the last fabric stage of every SDRAM data, mask, release,
 address and command output, which drive the I/O logic. The release register
 of a byte lane drives the output enables of its eight DQ pins, and every
 other output register drives one pin. ``flow/place_near_pins.py`` runs in
-nextpnr before placement (``--pre-place``) and gives each register the free
-slice flip-flop nearest to the site of its I/O cell (the mean site for a
-release register), by a BEL attribute that the placer keeps. Because
+nextpnr before placement (``--pre-place``) and gives each capture register
+the free slice flip-flop nearest to the site of its I/O cell, by a BEL
+attribute that the placer keeps. Each output register gets the free
+flip-flop nearest to a point 0.35 of the way from the site of its I/O cell
+(the mean site for a release register) towards the centroid of all 140
+output sites, near which the controller settles. The route from the
+controller to the far lanes of the top edge is so split between the
+controller's cycle and the output register's. With the output registers
+next to their pins, lane 0's ``dq_out`` and ``dqm`` took 7.5 to 8.2 ns of
+routing alone into their output registers and missed ``mem_clk`` on three
+of twelve seeds (32f952d seed 2, f3da917 seed 4 at 125.0 MHz, 85448a5 seed
+3); with the pull all four seeds of 85448a5 met ``mem_clk`` at 135.8 MHz or
+more. Because
 nextpnr allows one clock and one set or reset per tile, the registers that
 the script puts in one tile share their clock, clock enable, set or reset
 and modes. At 97000e2 the script kept one control set per slice only, and
