@@ -578,10 +578,10 @@ output sites, near which the controller settles. The route from the
 controller to the far lanes of the top edge is so split between the
 controller's cycle and the output register's. With the output registers
 next to their pins, lane 0's ``dq_out`` and ``dqm`` took 7.5 to 8.2 ns of
-routing alone into their output registers and missed ``mem_clk`` on three
-of twelve seeds (32f952d seed 2, f3da917 seed 4 at 125.0 MHz, 85448a5 seed
-3); with the pull all four seeds of 85448a5 met ``mem_clk`` at 135.8 MHz or
-more. Because
+routing alone into their output registers: ``mem_clk`` missed on seed 2 of
+32f952d (123.4 MHz) and seed 3 of 85448a5 (116.2 MHz) and met with no
+margin on seed 4 of f3da917 (125.0 MHz). With the pull all four seeds of
+85448a5 met ``mem_clk`` at 135.8 MHz or more. Because
 nextpnr allows one clock and one set or reset per tile, the registers that
 the script puts in one tile share their clock, clock enable, set or reset
 and modes. At 97000e2 the script kept one control set per slice only, and
