@@ -267,3 +267,48 @@ routes (0.441 ns) pass on every seed, and seed 1 packs. The SDRAM issue
 logic path of 6dfdff7 was not changed, and `mem_clk` keeps 2% of margin at
 worst. These runs are not the release run: release 1.1
 needs `make full` from a clean clone of one commit.
+
+## Closing release 1.2 on four seeds
+
+The merged release 1.2 function (b5e0cea) met every clock on seeds 2 and 3
+only (`runs/pnr_release12_function.md`). Each step below was synthesized
+with `flow/synth.sh` and placed and routed on the four seeds side by side
+with `flow/pnr.sh`, and hold, crossings, serializer inputs and DQ routes ran
+on every seed with the scripts of `make full`; all of those passed on every
+seed of every step. The worst `mem_clk` path of each failing seed decided
+the next change.
+
+| Commit | Change | `mem_clk` s1 / s2 / s3 / s4 (MHz) | `core_clk` s1 / s2 / s3 / s4 |
+|---|---|---|---|
+| b5e0cea | release 1.2 function | 124.9 / 134.3 / 133.8 / 121.4 | 86.3 / 91.6 / 86.2 / 75.1 |
+| 356d209 | training pattern term registered from the next beat | 133.2 / 133.4 / 123.4 / 120.5 | 88.8 / 87.4 / 89.6 / 85.9 |
+| aecf86d | pattern term looked up from the beat registers; pixel bus stage | 129.4 / 119.5 / 134.8 / 132.3 | 83.1 / 84.2 / 95.7 / 97.0 |
+| b4122e7 | DQ release copies without reset | 117.9 / 126.2 / 127.7 / 125.8 | 91.1 / 89.4 / 94.1 / 93.5 |
+| 32f952d | mode detector compares registered (`src_clk` 107.0 to 120.0) | 132.6 / 123.4 / 137.3 / 132.2 | 100.8 / 93.3 / 89.8 / 85.3 |
+| f3da917 | top-edge DQM flags from copies; crossing FIFOs on DP16KD output registers | 135.0 / 132.3 / 113.7 / 125.0 | 93.5 / 89.6 / 82.6 / 89.3 |
+| 85448a5 | `rd_rst` only through `rd_flush` | 126.9 / 120.9 / 116.2 / 130.4 | 86.8 / 87.5 / 86.5 / 86.8 |
+| bb2dedc | output stages pulled 0.35 towards the centroid of the output sites | 138.8 / 143.5 / 135.8 / 142.1 | 85.5 / 83.4 / 89.7 / 88.3 |
+
+The failing paths, from the reports:
+
+    356d209 s3/s4  controller write_start (108,20) -> next-beat sum, 4 LUTs -> pattern_term   1.29 ns logic, 6.81-7.01 ns routing
+    356d209 s4     core: source pix_frame_start (27,56) -> writer line start and group logic    4.29 ns first hop (85.9 MHz, met)
+    aecf86d s2     mem_rst (26,12) -> preset of DQ release copy 9 (114,77)                      7.55 ns routing
+    b4122e7 s1     write_data_fifo block RAM DOB, 5.05 ns clock to output -> fetched            3.44 ns routing
+    32f952d s2     controller dqm[0] (107,59) -> lane 0 mask stage (8,2)                        7.64 ns routing, no logic
+    f3da917 s3     mem_rst -> mem_discard -> write_data_fifo room                               1.08 ns logic, 7.71 ns routing
+    f3da917 s4     controller dqm[0] (106,55) -> lane 0 mask stage (8,2)                        7.54 ns routing (125.0 MHz, met)
+    85448a5 s3     controller dq_out[0] (109,60) -> lane 0 data stage (3,2)                     8.15 ns routing, no logic
+
+The block RAM output path is the one that the fourth out-of-context attempt
+removed (`runs/ooc_fstore.md`), and its first version put `rd_rst` back into
+the FIFO's read flags, which 85448a5 took out again. The top-edge DQM copies
+did not move `dqm[0]`: the register stayed beside the controller, whose
+other inputs pull it, and the far lanes' output registers, placed next to
+their pins, were left a whole die width of routing in one cycle. Placing the
+output stages part of the way towards the controller
+(`flow/place_near_pins.py`, Floorplan, section Placement constraints) split
+that route, and all four seeds met every clock, `mem_clk` with 0.64 ns of
+slack at worst (135.8 MHz on seed 3, 8.6% above 125 MHz). The place and
+route step took 15.7 to 16.5 minutes per seed beside a test run. These runs
+are not the release run, which `runs/release_1.2.md` records.
