@@ -12,7 +12,7 @@ registers of the SDRAM pins, nothing is constrained, so every unit of
 the fabric is where the placer put it.
 
 The figures and tables below are from the release run of ``make full`` on
-commit b824d77, seed 1, the committed seed. That run draws the picture and
+commit 8aebcec, seed 1, the committed seed. That run draws the picture and
 writes the tables from the routed design and the log of seed 1::
 
    python3 flow/placement_png.py build/full/seed1/routed.json build/full/placement.png --scale 3 --legend build/full/placement_legend.txt
@@ -23,11 +23,13 @@ Units on the die
 
 .. figure:: ../runs/placement.png
 
-   Placement of b824d77, seed 1, three pixels per tile, top edge at the top.
-   Lanes lime, window buffers mint, tile-map store pink, frame store apricot,
-   classifier green, panel output navy, host port olive, source input grey.
-   White is the top level, which in the picture also holds the carry cells
-   that the packer renames.
+   Placement of 8aebcec, seed 1, three pixels per tile, top edge at the top.
+   Lanes lime, window buffers mint, tile-map store pink, frame store navy,
+   classifier green, panel output grey, host port apricot, source input
+   white, blend orange, the pixel bus stage of the classifier olive and that
+   of the frame store light blue. Red is the buffer manager and the top
+   level, which in the picture also holds the carry cells that the packer
+   renames.
 
 The table groups cells by the first name of their hierarchy, and ``core`` by
 its second. ``core.lanes`` holds the four interpolator and rule lanes with
@@ -39,7 +41,7 @@ with the unit of the nets that they connect. The box is the smallest
 rectangle that holds every cell of the unit, and the middle 80% leaves out
 the outer tenth of the cells on each side in each direction. "Tiles used"
 counts the tiles that hold at least one cell of the unit, against the 12,192
-tiles of the grid. In all, 80,207 cells are placed.
+tiles of the grid. In all, 86,837 cells are placed.
 
 .. list-table::
    :header-rows: 1
@@ -54,106 +56,106 @@ tiles of the grid. In all, 80,207 cells are placed.
      - Tiles used
    * - ``core.lanes``
      - 38,483
-     - 48.0%
-     - 4..102 x 2..93
-     - 22..81 x 14..83
-     - 51, 49
-     - 75%
-     - 38.8%
+     - 44.3%
+     - 2..95 x 2..93
+     - 14..79 x 29..85
+     - 44, 51
+     - 71%
+     - 37.1%
    * - ``memory``
-     - 16,434
+     - 20,549
+     - 23.7%
+     - 4..126 x 0..95
+     - 94..121 x 12..73
+     - 107, 40
+     - 97%
      - 20.5%
-     - 3..126 x 0..95
-     - 88..121 x 7..50
-     - 104, 29
-     - 98%
-     - 17.5%
    * - ``core.windows``
      - 7,900
-     - 9.8%
-     - 51..109 x 18..77
-     - 60..99 x 57..74
-     - 80, 66
-     - 29%
-     - 7.9%
+     - 9.1%
+     - 28..108 x 8..84
+     - 39..81 x 62..79
+     - 60, 70
+     - 51%
+     - 8.9%
    * - ``panel``
-     - 3,349
-     - 4.2%
-     - 3..93 x 4..36
-     - 9..42 x 6..23
-     - 27, 14
-     - 25%
-     - 3.9%
+     - 4,619
+     - 5.3%
+     - 29..86 x 2..24
+     - 38..78 x 4..19
+     - 59, 10
+     - 11%
+     - 4.9%
    * - ``core``
      - 2,493
-     - 3.1%
-     - 4..106 x 2..69
-     - 18..86 x 12..43
-     - 50, 26
-     - 57%
-     - 4.8%
+     - 2.9%
+     - 20..97 x 3..86
+     - 40..92 x 13..79
+     - 68, 38
+     - 54%
+     - 4.9%
+   * - ``host``
+     - 2,340
+     - 2.7%
+     - 26..121 x 3..83
+     - 40..105 x 9..25
+     - 71, 18
+     - 64%
+     - 4.1%
    * - ``classifier``
      - 2,280
-     - 2.8%
-     - 5..82 x 22..49
-     - 11..78 x 30..43
-     - 51, 37
-     - 18%
-     - 3.0%
+     - 2.6%
+     - 50..98 x 27..78
+     - 70..94 x 57..74
+     - 81, 65
+     - 21%
+     - 2.7%
+   * - ``source``
+     - 2,126
+     - 2.4%
+     - 2..78 x 12..92
+     - 6..31 x 15..76
+     - 18, 46
+     - 51%
+     - 3.4%
    * - ``core.maps``
      - 1,948
-     - 2.4%
-     - 4..120 x 21..70
-     - 20..93 x 44..48
-     - 58, 46
-     - 48%
-     - 3.2%
-   * - ``host``
-     - 1,843
-     - 2.3%
-     - 5..110 x 5..83
-     - 12..93 x 13..26
-     - 30, 19
-     - 69%
-     - 2.5%
-   * - ``source``
-     - 1,491
-     - 1.9%
-     - 2..77 x 25..89
-     - 3..12 x 30..71
-     - 9, 54
-     - 41%
-     - 2.6%
+     - 2.2%
+     - 26..120 x 30..85
+     - 64..103 x 71..83
+     - 86, 78
+     - 44%
+     - 3.4%
    * - ``core.blend``
      - 1,400
-     - 1.7%
-     - 26..82 x 7..36
-     - 31..75 x 9..32
-     - 50, 20
-     - 14%
+     - 1.6%
+     - 31..63 x 6..36
+     - 40..56 x 9..31
+     - 48, 18
+     - 8%
      - 1.8%
    * - ``core.weights``
      - 792
-     - 1.0%
-     - 7..73 x 29..38
-     - 15..60 x 32..35
-     - 40, 33
-     - 5%
-     - 1.0%
+     - 0.9%
+     - 20..88 x 3..16
+     - 23..35 x 6..12
+     - 33, 8
+     - 8%
+     - 0.8%
    * - ``core.buffer``
      - 466
-     - 0.6%
-     - 19..61 x 20..26
-     - 21..57 x 21..25
-     - 34, 23
-     - 2%
+     - 0.5%
+     - 46..75 x 13..26
+     - 49..72 x 21..25
+     - 57, 23
+     - 3%
      - 0.6%
    * - ``clocks``
-     - 239
+     - 243
      - 0.3%
      - 0..126 x 4..46
-     - 3..10 x 12..25
-     - 7, 16
+     - 18..31 x 11..13
+     - 28, 13
      - 45%
      - 0.4%
    * - ``top``
@@ -166,79 +168,101 @@ tiles of the grid. In all, 80,207 cells are placed.
      - 0.5%
    * - ``core.queue``
      - 217
-     - 0.3%
-     - 20..34 x 16..26
-     - 22..27 x 19..26
-     - 24, 21
-     - 1%
+     - 0.2%
+     - 37..70 x 15..29
+     - 38..49 x 23..27
+     - 45, 25
+     - 4%
      - 0.3%
    * - ``core.tables``
      - 200
      - 0.2%
-     - 26..52 x 20..25
-     - 28..49 x 21..24
-     - 41, 22
-     - 1%
+     - 31..64 x 19..25
+     - 37..61 x 21..24
+     - 47, 23
+     - 2%
      - 0.5%
    * - ``buffers``
-     - 188
+     - 193
      - 0.2%
-     - 14..24 x 27..31
-     - 16..23 x 27..30
-     - 20, 28
-     - 0%
-     - 0.2%
+     - 34..56 x 16..38
+     - 35..47 x 17..27
+     - 40, 24
+     - 4%
+     - 0.3%
    * - ``core.overlay``
      - 183
      - 0.2%
-     - 24..37 x 11..26
-     - 29..36 x 16..21
-     - 33, 19
+     - 44..65 x 14..23
+     - 48..61 x 15..21
+     - 56, 18
      - 2%
      - 0.4%
+   * - ``store_stage``
+     - 52
+     - 0.1%
+     - 53..105 x 24..67
+     - 80..93 x 50..66
+     - 87, 57
+     - 19%
+     - 0.3%
+   * - ``core_stage``
+     - 52
+     - 0.1%
+     - 47..85 x 27..67
+     - 68..81 x 52..66
+     - 75, 59
+     - 13%
+     - 0.3%
    * - ``core.lane_tiles``
      - 37
      - 0.0%
-     - 6..7 x 28..32
-     - 6..7 x 29..32
-     - 6, 30
+     - 25..28 x 5..11
+     - 25..27 x 5..6
+     - 26, 6
      - 0%
      - 0.1%
    * - ``core.groups``
      - 27
      - 0.0%
-     - 55..60 x 42..44
-     - 55..57 x 42..43
-     - 56, 43
+     - 61..65 x 47..51
+     - 61..65 x 47..50
+     - 63, 49
      - 0%
      - 0.1%
 
-The lanes fill the left and centre of the die (columns 22 to 81 and rows 14
-to 83 for the middle 80%). The frame store gathers in the upper right,
-between its I/O on the top edge and the upper end of bank 3 (columns 88 to
-121, rows 7 to 50), and the window buffers lie below it, right of the centre
-(columns 60 to 99, rows 57 to 74). The tile-map store forms a narrow band
-across the middle of the die (rows 44 to 48), and the classifier a wider
-band above it (columns 11 to 78, rows 30 to 43). The panel output logic lies
-in the upper left (columns 9 to 42, rows 6 to 23), next to the links of bank
-7 and to the clock and reset logic (columns 3 to 10, rows 12 to 25). The
-host queue, the overlay, the buffer manager, the color tables and the output
-buffer sit in a cluster below it (columns 16 to 57, rows 16 to 30). The
-blend lies in the upper centre (columns 31 to 75, rows 9 to 32) with its
-weights below it (rows 32 to 35). The source input runs down the left edge
-(columns 3 to 12, rows 30 to 71), from above its pins in bank 6 (rows 47 to
-95) to their middle. The boxes of the frame store and the clocks span most
-of the die because their I/O logic and clocking cells sit on the edges. The
-host port is spread along the upper part of the die (columns 12 to 93, rows
-13 to 26), with its centroid at column 30.
+The lanes fill the left and centre of the die (columns 14 to 79 and rows 29
+to 85 for the middle 80%). The frame store gathers on the right, between
+its I/O on the top edge and bank 3 (columns 94 to 121, rows 12 to 73), and
+the window buffers lie below the centre (columns 39 to 81, rows 62 to 79).
+The tile-map store lies in the lower right of the centre (columns 64 to 103,
+rows 71 to 83), and the classifier above it (columns 70 to 94, rows 57 to
+74). The panel output logic lies along the top edge (columns 38 to 78, rows
+4 to 19), and the clock and reset logic in the upper left (columns 18 to 31,
+rows 11 to 13). The host queue, the overlay, the buffer manager, the color
+tables and the output buffer sit in a cluster below the panel output
+(columns 35 to 72, rows 15 to 27). The blend lies in the upper centre
+(columns 40 to 56, rows 9 to 31) with its weights to its left (columns 23
+to 35, rows 6 to 12). The source input runs down the left edge (columns 6
+to 31, rows 15 to 76), beside and above its pins in bank 6 (rows 47 to 95).
+The boxes of the frame store and the clocks span most of the die because
+their I/O logic and clocking cells sit on the edges. The host port is
+spread along the upper part of the die (columns 40 to 105, rows 9 to 25),
+with its centroid at column 71.
+
+The two copies of the pixel bus stage take the places that the stage was
+put in for: the classifier's copy (``core_stage``) beside the classifier
+(columns 68 to 81, rows 52 to 66) and the frame store's copy
+(``store_stage``) between the source input and the write port (columns 80
+to 93, rows 50 to 66).
 
 Mode 3 adds two parts to the placement. The block selects of the four lanes
 (instance ``block_select`` of each lane) hold 3,651 of the cells of
 ``core.lanes``, counted by instance name in the routed design. They lie in
-the lower middle of the lane area (columns 36 to 70, rows 45 to 69 for the
+the lower middle of the lane area (columns 31 to 70, rows 44 to 80 for the
 middle 80%), towards the window buffers that feed them. The group generator
-(``core.groups``, 27 cells) is placed in the middle of the die (columns 55
-to 57, rows 42 to 43), just above the tile-map band.
+(``core.groups``, 27 cells) is placed in the middle of the die (columns 61
+to 65, rows 47 to 50).
 
 I/O registers
 -------------
@@ -387,13 +411,13 @@ register. An I/O cell has one clock for its input and output registers, and
 the DQ capture runs on ``capture_clk`` while the DQ outputs run on
 ``mem_clk``, so each DQ input passes its DELAYF and reaches a fabric
 register (``memory.pins.capture``). These registers are put next to their
-I/O cells before placement (see Placement constraints). In b824d77, seed 1,
+I/O cells before placement (see Placement constraints). In 8aebcec, seed 1,
 every one is two tiles from its I/O cell, two rows inside the top and bottom
 edges and two columns inside the right edge.
 
 ``flow/dq_routes.py`` takes the pad-to-register routes of every seed from the
 SDF, and the spread of a byte lane is its slowest route less its fastest.
-In the release run of b824d77 the routes take 0.507 to 0.948 ns on every
+In the release run of 8aebcec the routes take 0.507 to 0.948 ns on every
 seed, and the lanes spread as follows (D1 of Timing budgets, section SDRAM
 at 125 MHz).
 
@@ -403,8 +427,8 @@ at 125 MHz).
    * - Edge
      - Bank
      - Lanes
-     - Spread, seeds 1 and 4
-     - Spread, seeds 2 and 3
+     - Spread, seeds 1, 3 and 4
+     - Spread, seed 2
    * - top
      - 0, 1
      - 0 to 5
@@ -418,8 +442,8 @@ at 125 MHz).
    * - bottom
      - 4
      - 11
-     - 0.096 ns
      - 0.159 ns
+     - 0.096 ns
 
 Left to the placer (fb24da9), the registers were pulled towards the
 retiming ring, up to 163 tiles from their pads, and the routes of one lane
@@ -478,7 +502,7 @@ resets.
      - 1
      - pad ``osc_sys``
      - ``123/46/RDCC0``
-     - 197
+     - 198
    * - ``capture_clk``
      - 2
      - EHXPLLL CLKOS2 (``EHXPLL_UR``)
@@ -488,22 +512,22 @@ resets.
      - 3
      - pad ``src_clk``
      - ``3/46/LDCC0``
-     - 375
+     - 521
    * - ``pnl_clk``
      - 4
      - CLKDIVF CDIVX (``CLKDIV1``)
      - ``123/46/RDCC1``
-     - 1134
+     - 1395
    * - ``mem_clk``
      - 5
      - EHXPLLL CLKOS (``EHXPLL_UR``)
      - ``67/0/TDCC5``
-     - 5278
+     - 6740
    * - ``core_clk``
      - 6
      - EHXPLLL CLKOP (``EHXPLL_UR``)
      - ``67/0/TDCC0``
-     - 27897
+     - 28648
 
 Loads are the cell pins on each global. ``link_eclk`` is on ECLK1 of banks 7
 and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
@@ -519,7 +543,7 @@ and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
    * - CLKDIVF
      - ``clocks.link_divider``
      - ``X126/Y46/CLKDIV1``
-     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_FF Q (``SLICEA.FF0``)
+     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_FF Q (``SLICEC.FF0``)
      - CDIVX to 1 DCCA
    * - ECLKBRIDGECS
      - ``clocks.bridge``
@@ -589,11 +613,11 @@ in 44 tiles a capture register on ``capture_clk`` sat beside an output
 register on ``mem_clk``. nextpnr reported this as a failed post-placement
 validity check and carried on to routing, so ``flow/pnr_summary.py`` now
 fails a seed whose log reports such an error. The logs of the four seeds
-of b824d77 have none (no line of ``build/full/seed*/pnr.log`` contains
-``validity``). On each of these seeds every register is at most three tiles
-(rows plus columns) from its I/O cell or mean site, as the script reports::
+of 8aebcec have none (no line of ``build/full/seed*/pnr.log`` contains
+``validity``). On each of these seeds every register is at most two tiles
+(rows plus columns) from its target, as the script reports::
 
-   place_near_pins: 96 capture and 140 output registers placed, farthest 3 tiles from the pins
+   place_near_pins: 96 capture and 140 output registers placed, farthest 2 tiles from their targets, output stages pulled 0.35 of the way towards (94, 34)
 
 The script stops the run when it finds other than 96 capture or 140 output
 registers, a register whose I/O cell has no place, no free flip-flop within
