@@ -176,36 +176,38 @@ latency, and the lanes are below theirs. Nothing was padded.
 
 Each item is open, with its reason.
 
-1. In the release run of b824d77 seed 4 misses `core_clk` (68.1 MHz, the
-   pixel bus from the source input across the die into the frame store's
-   write port) and `mem_clk` (112.2 MHz, the write data FIFO's read enable
-   placed by its block RAM); seeds 1 to 3 meet every clock, as all four did
-   at 730e35d before the watchdog change. The register stages these paths
-   justify were not put in (`runs/release_1.1.md`).
-   Every clock is met on all four seeds at 730e35d, with 2% of margin
-   on `mem_clk` at worst (127.2 MHz on seed 2). At 75916bd seed 2 missed
-   `core_clk` at 70.4 MHz on the host register read, which 730e35d
-   pipelines; out of context the host port's worst path is now the
-   register write decode (7 LUT levels into the clock enables of the
-   written registers), which the rule that a word is written in the cycle
-   of its 16th bit keeps in one cycle.
-2. Out of context the frame store reached 151.1 and 153.0 MHz on `mem_clk`
-   (158.4 on one seed at an earlier step) against its 167 MHz target after
-   three attempts: the register stages of release 1.0 (144.0 / 140.3), the
-   crossing FIFO's full flag registered from Gray compares, and the
-   controller and trainer logic restructured with registered end flags and
-   picks (`runs/ooc_fstore.md`). With the memory test in it the frame
-   store reached 144.95 / 153.78 MHz (149bacc). The fourth attempt put the
-   crossing FIFO's block RAMs on the DP16KD output registers, registered its
-   flush and full compares and cut four more paths in the trainer, the
-   controller, the memory test and the capture report. It ends at 142.21 /
-   143.47 MHz (33cec88, 137.87 / 143.86 before at 356d209), with trainer
-   resets as the worst paths, 3 to 5 LUT levels with 5 ns or more of
-   routing. No crossing FIFO path is worst any more. The mode
-   3 block select also grows the window and interpolator unit by 11%,
-   more than the tenth that the requirements expected for mode 3, because
-   every lane's mirror alternates with the group, not only the offsets of
-   lanes 1 and 2.
+1. In the release run of 8aebcec every clock is met on all four seeds.
+   The narrowest margins are `core_clk` on seed 4 (78.2 MHz, 4%), where
+   `core_rst` is used as logic in the window buffers' read handshake and
+   the path crosses the die into the frame store's read port, and
+   `mem_clk` on seed 1 (134.1 MHz, 7.3%), from the read flush register
+   that synthesis shares between the three crossing FIFOs read in
+   `mem_clk`. The output stage pull of `flow/place_near_pins.py` (0.35 of
+   the way towards the centroid of the SDRAM output sites) was chosen from
+   one place and route step of four seeds, not derived, and moves the
+   route of the far lanes from the controller's cycle into the output
+   register's (`runs/timing_closure.md`). Out of context the host port's
+   worst path is the register write decode (7 LUT levels into the clock
+   enables of the written registers), which the rule that a word is
+   written in the cycle of its 16th bit keeps in one cycle (113.7 MHz on
+   seed 2 against 100).
+2. Out of context the frame store reaches 153.8 and 148.9 MHz on `mem_clk`
+   in the release run of 8aebcec against its 167 MHz target, after four
+   attempts: the register stages of release 1.0 (144.0 / 140.3), the
+   crossing FIFO's full flag registered from Gray compares, the controller
+   and trainer logic restructured with registered end flags and picks
+   (151.1 / 153.0 at release 1.1), and in release 1.2 the crossing FIFOs
+   on the DP16KD output registers (instantiated, because yosys does not
+   use them) with their flush and full compares registered, and four more
+   trainer, controller, memory test and capture report paths cut
+   (`runs/ooc_fstore.md`). The worst paths are now the controller's issue
+   logic into `head_access_ready`, 1.71 ns of logic with 4.8 to 5.0 ns of
+   routing against a 6.0 ns period; more register stages there would
+   lengthen the command issue, so the target needs placement work or a
+   rewrite of the controller's choice. The mode 3 block select also grows
+   the window and interpolator unit by 11%, more than the tenth that the
+   requirements expected for mode 3, because every lane's mirror
+   alternates with the group, not only the offsets of lanes 1 and 2.
 3. Hold is checked from the routed SDF between registers of one clock
    source, with nextpnr's hold figures (0 ns at I/O logic inputs). Paths
    between clock sources (852 pins), the 96 DQ capture registers, whose
@@ -278,8 +280,10 @@ Each item is open, with its reason.
     aim of 20 minutes. One of adb1eb6 took 977 s with sixteen full-length
     runs beside it, and there the planted faults took the longest lane
     (973 s). With the release 1.2 cases and rows M20 to M26 a clean clone of
-    b5e0cea took 1,290 s on an otherwise idle machine, above the aim of 20
-    minutes: the planted faults took 1,290 s and the top-level cases 988 s.
+    b5e0cea took 1,290 s on an otherwise idle machine, and one of the
+    release commit 8aebcec 1,256 s of targets (1,260 s with the package
+    step), above the aim of 20 minutes by 56 s: the planted faults take the
+    longest lane (1,256 s) and the top-level cases 952 s.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -369,21 +373,13 @@ Each item is open, with its reason.
     seen to fail on a controller copy that pushes every word of a burst (24
     words past a line's end in `mode3_drift`). Only the ci_mixed scene runs
     in mode 3 at the CI geometry.
-25. The floorplan document and `runs/placement.png` are from the release
-    run of b824d77, seed 1; the block-select cell count in it is a count of
-    cell names, not the output of a committed script.
+25. The block-select cell count of the floorplan document is a count of
+    cell names in the routed design of the release run, not the output of
+    a committed script.
 26. The receiver input budget at 82.5 MHz misses setup by 0.47 ns with the
     receiver's figures assumed (Timing budgets); closing it needs about
-    0.8 ns less input delay. On the merged design of b5e0cea seeds 1 and
-    4 miss `mem_clk` (124.9 and 121.4 MHz): seed 1 on the write data path
-    into `dq_out`, which the memory test word now passes through, against
-    the rule that the test adds no logic to the paths that limit `mem_clk`,
-    and seed 4 on the controller's idle flag into the write port's line
-    start. The committed seed therefore misses, and the release rule is not
-    met (`runs/pnr_release12_function.md`). Out of context, `src_input`
-    meets 110 MHz on `src_clk` and `panel_out` meets 80 MHz on `pnl_clk` on
-    seeds 1 and 2 (`runs/ooc_units.md`). The whole design has not been
-    routed with the mode detector of fe98ce1.
+    0.8 ns less input delay. It closes at 74.25, 54 and 48.875 MHz, the
+    clocks of the supported modes.
 27. Under the trim pattern every slot of every data pair alternates, the
     DE, HS and VS slots included, so the panel picture is not defined
     while it runs, against the four-pixel columns that the architecture
@@ -420,3 +416,20 @@ Each item is open, with its reason.
     0) ran at production size, the same-total change is not run at
     production size, and the pattern and memory test runs have no capture
     tracking log.
+31. The crossing FIFOs instantiate their block RAMs as 36-bit DP16KD with
+    the output register on both ports, and the testbenches simulate them
+    with the project's own model (`tb/models/DP16KD.v`); the 36-bit
+    arrangement and the output register timing come from the nextpnr
+    timing model and that model only, and no vendor tool or device has
+    confirmed them. Synthesis merges the read flush registers of the three
+    FIFOs read in `mem_clk` into one, which then drives all three across
+    the die. A FIFO's write side sees a read one cycle later than before
+    (Scaler specification, section Crossing FIFOs), which only makes its
+    level and full flag more conservative.
+32. The four-state Icarus run is not part of `make test`. From the
+    measurement registers of 4ff034a until 5dee2c4 it did not build,
+    because `src_input` declared `clock_stopped` after its use, which
+    Verilator accepts and Icarus does not; the release run builds and runs
+    it. The pixel bus stage delays every source event by one `core_clk`
+    cycle on its way to the classifier, the buffer manager and the frame
+    store, 13.3 ns on the latency figures.
