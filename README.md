@@ -62,16 +62,36 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-The release 1.2 function is in: sources of another size, panel test
-patterns, the SDRAM memory test with the training choice, VERSION 0x0102 and
-the bring-up procedure. It is not a release: `make full` has not been run on
-it, and on four seeds its place and route misses `mem_clk` on seeds 1 and 4. The figures below
-name their commit. A clean clone of b5e0cea with an empty HOME ran
-`.ci/run` on an otherwise idle machine: 8 targets passed, 0 failed, in
-1,290 s of targets (21.5 min with the package step), the 79 top-level cases
-and the model self-test all passing and 22 of 22 runnable planted faults
-caught. The commits after b5e0cea change documents, run records and the list
-of full-length runs in `flow/full.sh`.
+Release 1.2 is commit 8aebcec. `make full` ran on a clean clone of it with
+an empty build folder and an empty HOME in 9,131 s, every stage passing but the frame store out of context (`runs/release_1.2.md`);
+the commits after it change documents and run records only. A clean clone of
+8aebcec with an empty HOME ran `.ci/run` on an otherwise idle machine before
+the release run: 8 targets passed, 0 failed, in 1,256 s of targets (1,260 s
+with the package step), the 79 top-level cases and the model self-test
+passing and 22 of 22 runnable planted faults caught. Everything was run with
+the installed tools; nothing was run on hardware.
+
+| Item | Result (release run of 8aebcec) |
+|---|---|
+| Place and route, four seeds | every seed meets every clock: `mem_clk` 134.1, 145.4, 141.9 and 140.9 MHz (slack 0.54 ns at worst), `core_clk` 88.1, 84.3, 88.0 and 78.2 MHz, `src_clk` at least 104.5 MHz against 82.5, `pnl_clk` at least 107.0, `capture_clk` at least 209.0 |
+| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations over 54,142 register pairs, worst +0.228 ns; crossings pass (54 structures, 532 first stages, 0 unsynchronized, worst 6.03 ns); ODDR71B inputs at most 6.02 ns against 15.67; DQ lane spread 0.441 ns; bitstream packs from seed 1 |
+| Utilization | 48,956 TRELLIS_COMB, 37,257 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D; 43,685 LUT4 equivalents against the estimated 53,000 (39,772 at release 1.1) |
+| Out of context, seeds 1 and 2 | `scaler_core` 114.5 / 102.4, `tile_classifier` 103.7 / 103.7, rule lane 184.0 / 180.6, interpolator 152.6 / 156.8, `host_port` 119.9 / 113.7 MHz against 100; `panel_out` 130.7 / 122.1 MHz on `pnl_clk` against 80; `src_input` 115.5 / 115.7 MHz on `src_clk` against 110; frame store 153.8 / 148.9 MHz on `mem_clk` against 167, not met after four attempts (known issue 2) |
+| Constraints | `git diff b824d77 8aebcec -- constraints/` changes only the source clock, 74.25 to 82.5 MHz; every pin site and bank of release 1.0 stands |
+| Timing budgets (Timing budgets) | SDRAM address and command and write data close as at release 1.1 (output registers in the I/O cells); read capture closes with the routed lane spread of 0.441 ns; the receiver input closes at 74.25, 54 and 48.875 MHz and misses setup by 0.47 ns at 82.5 MHz with assumed receiver figures (known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4); SPI closes |
+| Full-length runs | 21 of 21 plain runs pass bit-exact with every frame number checked: the sixteen of release 1.1 again (latency at most 2.008 source frames with 60 Hz sources, 2.004 for the reduced-blanking 1600x900 source; black 17.01 ms after a loss, relock 1.751 to 1.818 stable source frames), 1366x768 then 1080p and 1600x1200 reduced blanking then 1600x900 (one ERROR bit 9 event each and no other bit, relock 1.713 and 0.776), every pattern bit-exact at 2560x1440 with the trim words right on all 20 pairs, the memory test passing on a good board and reporting DQ 37 stuck at 0; the fast and slow SDRAM round trips pass with trained capture (phase 22 and 46, read latency 13) |
+| CI-geometry checks | line coverage 97.8% over 79 cases (all pass); netlist smoke test passes in modes 1 and 3 and both planted netlist faults fail both cases; four-state run 0 unknown to 418.8 us; frame store at 1080p line length 9 checks pass |
+
+Release 1.2 adds to release 1.1 the sources of another size, the panel test
+patterns, the SDRAM memory test with the training choice, VERSION 0x0102
+and the bring-up procedure (Scaler interface, section Bring-up procedure).
+Its closure added a register stage on the pixel bus into the frame store
+and the buffer manager, put the crossing FIFOs on the DP16KD output
+registers, registered the mode detector's compares and several controller
+and trainer terms, and placed the SDRAM output stages part of the way
+towards the controller (`runs/timing_closure.md`, section Closing release
+1.2 on four seeds). The table below holds the figures of the separate runs
+made before the release run, each with its commit.
 
 | Item | Result | Commit |
 |---|---|---|
@@ -83,7 +103,7 @@ of full-length runs in `flow/full.sh`.
 | Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
 | Panel output and source input out of context (`runs/ooc_units.md`) | `src_input` 123.95 / 114.60 MHz on `src_clk` against 110 after the mode detector's compares were registered (84.32 / 92.26 before), 154.20 / 144.68 on `core_clk` against 100; `panel_out` 122.20 / 123.29 MHz on `pnl_clk` against 80, 154.87 / 156.59 on `core_clk`, 144.28 / 142.05 on `osc_sys` against 33.33 (seeds 1 and 2) | c7912ab |
 | Frame store out of context, fourth attempt | 142.21 / 143.47 MHz on `mem_clk` (seeds 1 and 2) against 167, from 137.87 / 143.86 at 356d209; the crossing FIFO block RAMs use the DP16KD output registers and its flush and full compares are registered, and the worst paths are now trainer resets with 5 ns or more of routing; best pair 152.51 / 145.01 at 12ee9fb (`runs/ooc_fstore.md`) | 33cec88 |
-| Place and route of the merged design, four seeds (`runs/pnr_release12_function.md`) | seeds 2 and 3 meet every clock; seed 1 misses `mem_clk` at 124.9 MHz (the memory test word in the `dq_out` path) and seed 4 at 121.4 MHz, so the committed seed misses (known issue 26). `core_clk` 86.3, 91.6, 86.2, 75.1 and `src_clk` 92.6, 92.9, 91.8, 90.0 MHz against 82.5. Hold 0 violations over 53,308 pairs, crossings pass (54 structures), ODDR71B inputs at most 6.03 ns, DQ spread 0.441 ns on every seed; 42,000 LUT4 equivalents | RTL of b5e0cea |
+| Place and route of the merged design, four seeds (`runs/pnr_release12_function.md`) | seeds 2 and 3 meet every clock; seed 1 misses `mem_clk` at 124.9 MHz (the memory test word in the `dq_out` path) and seed 4 at 121.4 MHz, so the committed seed missed; closed for the release in `runs/timing_closure.md`. `core_clk` 86.3, 91.6, 86.2, 75.1 and `src_clk` 92.6, 92.9, 91.8, 90.0 MHz against 82.5. Hold 0 violations over 53,308 pairs, crossings pass (54 structures), ODDR71B inputs at most 6.03 ns, DQ spread 0.441 ns on every seed; 42,000 LUT4 equivalents | RTL of b5e0cea |
 | Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
 | Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
 | Full-length runs at production geometry (`runs/full_length.md`) | 11 of 11 pass: 1366x768 as pairs then 1080p and 1600x1200 reduced blanking then 1600x900 (one ERROR bit 9 event, every other bit 0, relock 1.713 and 0.776 source frames, frames bit-exact after), every pattern bit-exact in one 2560x1440 frame with the trim words on all 20 pairs, the memory test passing on a good board with 10 new frames bit-exact after it and reporting DQ 37 stuck at 0 exactly, and the six loss runs of the three modes (black 17.01 ms, relock 1.751 to 1.818 source frames, within 0.001 of release 1.1) | RTL of 3a3d2c4 |
@@ -250,15 +270,13 @@ Each item is open, with its reason.
    snapshot.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
-    only about 11.5 us per wall second at production geometry (7,318 and
-    7,304 s in the release run of b824d77). The other full-length runs,
-    those of mode 3 included, use a DELAYF model without delay. Both round
-    trips and all sixteen other runs ran at b824d77 in the release run
-    (`runs/release_1.1.md`). Only one scene (desktop_office) runs at full
-    size. The drop and repeat runs use source offsets of 4%, and their
-    latency is reported, not held to 2.1. The round trips do not drift in
-    these runs, so tracking runs in every output frame but moves no tap and
-    no phase at full size.
+    only about 9 to 11 us per wall second at production geometry (8,913
+    and 9,063 s in the release run of 8aebcec). The other full-length runs
+    use a DELAYF model without delay. Only one scene (desktop_office) runs
+    at full size. The drop and repeat runs use source offsets of 4%, and
+    their latency is reported, not held to 2.1. The round trips do not
+    drift in these runs, so tracking runs in every output frame but moves
+    no tap and no phase at full size.
 11. At the CI geometry the last-pixel latency reaches 2.26 source frames,
     because the CI source is blank for 56 of its 110 lines against 45 of
     1125 in production; the limit of 2.1 is applied there to the first
@@ -408,14 +426,11 @@ Each item is open, with its reason.
     not finish. The two differ if a request falls before its acknowledge,
     which `commit_sender` never does. The netlist smoke test's start bound
     leaves 0.1 us with a committed panel timing other than the default.
-30. The production full-length runs of release 1.2 (unsupported sources,
-    patterns, memory test) and the loss runs measuring relock again ran on
-    the RTL of 3a3d2c4, before the same-total change of 3a6b1e8 and the
-    memory test timing changes of 83c2efe and 5ca13e9, and were not
-    repeated (`runs/full_length.md`). Only one board fault (DQ 37 stuck at
-    0) ran at production size, the same-total change is not run at
-    production size, and the pattern and memory test runs have no capture
-    tracking log.
+30. The full-length runs of release 1.2 ran at the release commit in the
+    release run. Only one board fault (DQ 37 stuck at 0) runs at
+    production size, and the same-total change of 3a6b1e8 runs only at the
+    CI geometry (`unsupported_same_total`). Only one scene (desktop_office)
+    runs at full size.
 31. The crossing FIFOs instantiate their block RAMs as 36-bit DP16KD with
     the output register on both ports, and the testbenches simulate them
     with the project's own model (`tb/models/DP16KD.v`); the 36-bit
