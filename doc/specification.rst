@@ -10,6 +10,12 @@ frame is dropped or repeated whenever their rates differ. A lost or changing
 source turns the panel black within two panel frames, and a returning source
 is on display within three stable source frames.
 
+Besides the three built-in modes, the host loads a table of up to 16 source
+timings (section Timing table). A source that matches an entry is written and
+scaled like a built-in mode, into the entry's own window of the panel with a
+border color around it. Any timing of the range given there can be shown, so
+the image measures and matches while the host describes.
+
 The pixel arithmetic, the unit ports and the register map are given in the
 Scaler microarchitecture and in the Scaler interface. Pins and banks are given
 in the Pin and clock plan. The clocks, resets and crossings are given in
@@ -38,26 +44,31 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
      - captures the receiver bus in I/O registers, decodes DE, HS and VS,
        pairs 720p pixels, measures clocks per line and lines per frame,
        matches the mode, writes the input FIFO
-     - input FIFO entry of 53 bits ``{kind[1:0], code[1:0], dropped,
-       frame_lines or pair}``. Kind 0 is a pair, 1 the first pair of a line,
-       2 the first pair of a frame with the frame's mode code, 3 a frame end
-       whose bits 10:0 hold the lines written and whose ``dropped`` bit marks
-       a frame to be discarded silently
+     - input FIFO entry of 53 bits. Kinds 0, 1 and 2 are a pair, the first
+       pair of a line and the first pair of a frame, as ``{kind[1:0], 3'b0,
+       pair[47:0]}``. Kind 3 is a frame end ``{kind, code[4:0],
+       generation[3:0], dropped, 30'b0, lines[10:0]}`` with the code decided
+       at the frame end, the generation of its entry, the lines written and
+       the ``dropped`` bit that marks a frame to be discarded silently
    * - ``src_watchdog``, ``mode_detect``
      - ``core_clk``, ``src_clk``
-     - detects candidates, locks and unsupported sources, declares the
-       source lost, drives ``src_loss_reset``, reports the locked mode
-     - ``mode`` (0 none, 1 for 1080p, 2 for 720p, 3 for 1600x900),
-       ``src_lost`` and ``src_hold`` levels, ``unsupported`` level
+     - keeps the candidate set, decides each frame's code at its end,
+       detects locks and unsupported sources, declares the source lost,
+       drives ``src_loss_reset``, reports the locked mode
+     - ``mode[4:0]`` (0 none, 1 for 1080p, 2 for 720p, 3 for 1600x900, 4 to
+       19 for table entries 0 to 15), ``src_lost`` and ``src_hold`` levels,
+       ``unsupported`` level
    * - ``tile_classifier``
      - ``core_clk``
      - counts mid-contrast pairs and texture pixels per 8x8 tile along the
-       scan and writes one map entry per tile at the end of each tile row
+       scan and writes one map entry per tile at the end of each tile row,
+       with a partial last row and column taken from the counts it sees
      - map entry ``{class, weight[7:0]}`` at ``ty * TW + tx``, ``map_done``
        after the last entry of the frame
    * - ``tilemap_store``
      - ``core_clk``
-     - three maps of 16 DP16KD (2048x9), one per frame buffer
+     - three maps of 18 DP16KD (2048x9, 36,864 entries), one per frame
+       buffer
      - one blend weight per lane and pixel
    * - ``frame_store``
      - ``core_clk``, ``mem_clk``
@@ -65,13 +76,15 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
      - 96-bit words with a 4-bit request tag, ``wr_frame_acked``
    * - ``buffer_manager``
      - ``core_clk``
-     - owns ``write``, ``latest`` and ``read`` and the mode of each buffer
+     - owns ``write``, ``latest`` and ``read`` and the mode code and
+       generation of each buffer
      - ``write_buffer``, ``read_buffer``, ``read_valid``, ``read_mode``,
-       frame counters
+       ``read_generation``, ``latest_mode``, frame counters
    * - ``scaler_core``
      - ``core_clk``
      - line fetch, window buffers, four interpolator and four rule lanes,
-       blend weights, blender, OSD, color tables
+       blend weights, blender, OSD, color tables, the output window and its
+       border
      - four panel pixels per cycle with an output frame start marker
    * - ``panel_out``
      - ``core_clk``, ``pnl_clk``, ``link_eclk``, ``osc_sys``
@@ -81,7 +94,8 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
    * - ``host_port``
      - ``core_clk``
      - SPI slave, register file, interrupt, queue of writes to the OSD and
-       color memories
+       color memories, the timing table with its commit check and its
+       crossing to ``src_clk``
      - registers of the Scaler interface
 
 The window, the canonical orientation, the color distance, the interpolator,
@@ -93,12 +107,32 @@ sections of the same names of the Scaler microarchitecture. The model in
 Phase arithmetic
 ~~~~~~~~~~~~~~~~
 
-The ratios of source to panel size are 3/4 (1920/2560 and 1080/1440), 1/2
-(1280/2560 and 720/1440) and 5/8 (1600/2560 and 900/1440). Each is a whole
-number of sixteenths, so an output pixel advances the source position by
-exactly ``step = 12``, 8 or 10 sixteenths and every position and phase is
-exact. The formulas are those of the Microarchitecture
-document, section Phase arithmetic.
+Every mode runs through one position per direction, kept in 1/65536 source
+pixel. A panel pixel ``x`` inside the window of a mode, which starts at panel
+column ``left``, lies at source position ``S (x - left) + S/2 - 1/2``, where
+``S`` is the horizontal step (source pixels per output pixel, 16 fraction
+bits). The position plus half a pixel,
+``q = S (x - left) + floor(S / 2)``, gives the nearest source pixel
+``n = q >> 16`` and the signed phase ``delta = ((q >> 12) & 15) - 8`` in
+sixteenths (-8 to 7). Rows use ``y - top`` and the vertical step. The
+formulas are those of the Scaler microarchitecture, section Phase
+arithmetic, and hold for every step, so the interpolator weights, the rule
+network's coverage and slope cuts and the blend weights are defined at all
+sixteen phases.
+
+The built-in modes are special cases of the same arithmetic. Their steps of
+12, 8 and 10 sixteenths are ``S`` = 49152, 32768 and 40960, their window is
+the whole panel (``left = top = 0``) and their border is black. Each ``S`` is
+a multiple of 4096, so ``q = 4096 (step x + step / 2)`` and ``n`` and
+``delta`` are exactly those of release 1.2. The built-in modes must give
+output that is bit-identical to release 1.2, and the model tests compare
+every scene against the release 1.2 arithmetic.
+
+The ratios of source to panel size of the built-in modes are 3/4
+(1920/2560 and 1080/1440), 1/2 (1280/2560 and 720/1440) and 5/8 (1600/2560
+and 900/1440). Each is a whole number of sixteenths, so an output pixel
+advances the source position by exactly ``step = 12``, 8 or 10 sixteenths
+and every position and phase is exact.
 
 The nearest source pixel ``n`` of every output pixel lies inside the frame.
 At 1080p the first column has ``pos = -2``, so ``n = 0`` and ``delta = -2``,
@@ -109,6 +143,23 @@ and the last column 2559 has ``pos = 30706``, so ``n = 1919`` and
 ``delta = 3``), and the last line 1439 has ``pos = 14387`` (``n = 899``). Only
 the outer samples of the 5x5 window fall outside the frame, and they are
 clamped to the edge.
+
+For a table entry the nearest pixel lies inside the frame as well. The first
+window pixel has ``q = floor(S / 2)``, below one pixel, so ``n = 0``. The
+commit check accepts an entry only when ``S (2 width - 1) <= 131072 Ws``
+(section Timing table), and since ``2 width - 1`` is odd and ``0 < S < 2^16``,
+equality is impossible. The last window pixel therefore has
+``q = S (width - 1) + floor(S / 2) < 65536 Ws`` and ``n <= Ws - 1``. Source
+coordinates are clamped to the frame in any case, the window samples and the
+tile positions included.
+
+With ``S`` below one, the four lanes of a group lie within ``3 S`` source
+pixels of lane 0, so lane ``l`` has an offset ``k = n - n0`` of at most
+``l``, and the shift of the window from one group to the next,
+``n0(g + 1) - n0(g)``, is ``floor(4 S)`` or ``ceil(4 S)``, 0 to 4. A shift of
+4 occurs only above a step of 0.75, for example at 1920x1200 in a
+2304-pixel window (``S = 0.8333``). The group's samples reach from column
+``n0 - 2`` to ``n0 + k + 2`` with ``k <= 3``, which is eight columns.
 
 The four lanes of one cycle (a group) advance the window by ``4 * step / 16``
 source pixels, which is 3 at 1080p and 2 at 720p, and every group has the
@@ -127,50 +178,82 @@ source pixels), against 36 at 1080p. The model gives the table for any step
 of the RTL from it. Rows follow the same rule with the output line in place of
 the column.
 
-Each output line advances the source row by ``step / 16`` of a line, so by 0
-or 1 whole lines at every ratio, and the window buffer holds the five lines
-of the current window and fills a sixth. In mode 3 the advances from line
-``y`` to ``y + 1`` repeat with period 8 as 0, 1, 1, 0, 1, 1, 0, 1 from
-``y = 0``.
+Each output line advances the source row by the vertical step, below one
+line, so by 0 or 1 whole lines in every mode, and the window buffer holds
+the five lines of the current window and fills a sixth. In mode 3 the
+advances from line ``y`` to ``y + 1`` repeat with period 8 as 0, 1, 1, 0, 1,
+1, 0, 1 from ``y = 0``.
 
-Partial tile row
-~~~~~~~~~~~~~~~~
+Partial tiles
+~~~~~~~~~~~~~
 
-A frame has ``TH = ceil(Hs / 8)`` tile rows, and the last holds
-``h = Hs - 8 (TH - 1)`` lines. The classifier closes a tile row after line
-``8 ty + 7`` or after the last active line of the frame, whichever comes
-first, and scales both of its limits to the lines present
-(``thr_mid = (CLS_MID_MAX * h) >> 3``, ``thr_tex = (CLS_TEXTURE_MAX * h) >> 3``).
+A frame of ``Ws x Hs`` pixels has ``TW = ceil(Ws / 8)`` tile columns and
+``TH = ceil(Hs / 8)`` tile rows. The last column holds
+``w = Ws - 8 (TW - 1)`` pixels, which is 2, 4, 6 or 8 because ``Ws`` is even,
+and the last row holds ``h = Hs - 8 (TH - 1)`` lines. The classifier needs no
+mode for this. It takes ``TW`` from the pixels of the frame's first line
+(every line of an accepted frame has the same length), closes a tile row
+after line ``8 ty + 7``, and closes a partial last row at the frame end. Both
+limits scale with the pixels of the tile::
+
+   thr_mid = (CLS_MID_MAX * h * w) >> 6
+   thr_tex = (CLS_TEXTURE_MAX * h * w) >> 6
+
+For ``w = 8`` these equal ``(CLS_MID_MAX * h) >> 3`` and
+``(CLS_TEXTURE_MAX * h) >> 3`` of release 1.2, so the built-in modes keep
+their limits bit for bit.
 
 .. list-table::
    :header-rows: 1
 
    * - Source
      - ``TW x TH``
+     - Last column ``w``
      - Last row ``h``
      - Map entries
    * - 1920x1080
      - 240 x 135
      - 8
-     - 32,400 of 32,768
+     - 8
+     - 32,400
    * - 1280x720
      - 160 x 90
+     - 8
      - 8
      - 14,400
    * - 1600x900
      - 200 x 113
+     - 8
      - 4
      - 22,600
+   * - 1920x1200
+     - 240 x 150
+     - 8
+     - 8
+     - 36,000 of 36,864
+   * - 1680x1050
+     - 210 x 132
+     - 8
+     - 2
+     - 27,720
+   * - 1366x768
+     - 171 x 96
+     - 6
+     - 8
+     - 16,416
    * - CI mode 1, 96x54
      - 12 x 7
+     - 8
      - 6
      - 84
    * - CI mode 2, 64x36
      - 8 x 5
+     - 8
      - 4
      - 40
    * - CI mode 3, 80x45
      - 10 x 6
+     - 8
      - 5
      - 60
 
@@ -178,9 +261,12 @@ The map entry of tile ``(tx, ty)`` is at ``ty * TW + tx``, so in mode 3 the
 rows are 200 entries apart and the last entry is 22,599. The 4-line last row
 of mode 3 closes after line 899 with the default limits scaled to 6 mid pairs
 and 10 texture pixels, and the 5-line last row of CI mode 3 after line 44 with
-7 and 12. An interior tile counts 64 horizontal and 64 vertical pairs, so
-``n_mid`` reaches 128 and needs 8 bits. A row that is never closed would leave
-its frame without ``map_done``, and no frame would complete.
+7 and 12. At 1366x768 the 6-pixel last column has the default limits scaled
+to 9 mid pairs and 15 texture pixels, and the 2-line last row of 1680x1050
+to 3 and 5. An interior tile counts 64 horizontal and 64 vertical pairs, so
+``n_mid`` reaches 128 and needs 8 bits. A row that is never closed would
+leave its frame without ``map_done``, and no frame would complete. The map
+address ``ty * TW + tx`` reaches 35,999 at 1920x1200 and is 16 bits wide.
 
 Frame store
 -----------
@@ -203,14 +289,15 @@ four pixels and one device row of 512 columns holds one source line of up to
      - ``{2'b00, buffer[1:0], line[10:2]}``
    * - column
      - 9
-     - word within the line, 0 to 479 at 1080p, 0 to 319 at 720p and 0 to
-       399 in mode 3
+     - word within the line, 0 to ``ceil(Ws / 4) - 1``: 0 to 479 at 1080p,
+       0 to 319 at 720p and 0 to 399 in mode 3
 
 Consecutive lines therefore sit in different banks, and the activate of the
 next line is issued while the current one bursts. A buffer spans 270 rows of
-each bank at 1080p. The three buffers take 3 x 1080 x 480 words of 12 bytes,
-18.7 MB of the 192 MB, in the row ranges 0 to 269, 512 to 781 and 1024 to
-1293.
+each bank at 1080p and 300 at 1200 lines, the most that a frame can have.
+The three buffers take at most 3 x 1200 x 480 words of 12 bytes, 20.7 MB of
+the 192 MB (18.7 MB at 1080p), in the row ranges 0 to 299, 512 to 811 and
+1024 to 1323, so the training rows of buffer 3 from 1536 on stay free.
 
 Write path
 ~~~~~~~~~~
@@ -219,9 +306,15 @@ The write port packs two pixel pairs into a word and sends words in groups
 of up to eight, one burst each. A group's data enters the 512-word data FIFO
 whole, and its descriptor ``{frame_end, count[3:0], buffer[1:0], line[10:0],
 group[5:0]}`` follows in the 128-entry descriptor FIFO. The buffer is the
-``write_buffer`` taken at the frame's first pair. A line whose pixel count is
-not a multiple of four ends with a half-filled word whose upper pixels are
-masked by DQM.
+``write_buffer`` taken at the frame's first pair. A line of ``Ws`` pixels is
+``ceil(Ws / 4)`` words. A line with ``Ws mod 4 = 2`` (1366 pixels, for
+example, in 342 words) ends with a word whose upper two pixels both repeat
+the line's last pixel, with no byte masked. The window buffer pads each line
+with a word of four copies of the last pixel of its last word, so the
+columns beyond the line read the clamped edge that the model uses. With the
+upper half masked they would read whatever the SDRAM held there, and panel
+columns 2557 to 2559 of a 1366-pixel source fitted to the panel width would
+differ from the model on every line.
 
 At the frame end the write port sends a frame marker, a descriptor with
 ``frame_end`` set and no data. The SDRAM controller takes the marker after
@@ -434,6 +527,57 @@ line and read at up to 75 M pairs/s. Its reader never stalls, so the FIFO
 holds no more than the entries in flight through its pointer synchronizers
 and is empty again within each line. A line of 900 source clocks lasts 1250
 ``core_clk`` cycles.
+
+Table mode bandwidth and depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table mode writes one word per two pairs during the active part of its
+lines, so its peak write rate is half its pair rate. It reads at most one
+line of ``ceil(Ws / 4)`` words per output line, because no vertical step
+reaches one. The worst listed timing for the bus (section Timing table) is
+1920x1200 with reduced blanking, 154.0 MHz over 2080 x 1235 (59.95 Hz),
+which arrives as pairs at 77.0 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - M words/s
+   * - write, average
+     - 1920 x 1200 x 59.95 / 4
+     - 34.5
+   * - read, average
+     - 1920 x 1200 / 4 words per panel frame x 60.02
+     - 34.6
+   * - sum
+     -
+     - 69.1 (79% of usable)
+   * - read, peak
+     - 480 words per output line of 11.33 us
+     - 42.4
+   * - write, peak
+     - one word per two ``src_clk`` cycles during active video, 77.0 / 2
+     - 38.5
+   * - peak sum
+     -
+     - 80.9 (92% of usable), against 79.5 at 1080p
+
+Over one output line at the peak, 480 words are read and at most 437 arrive
+for writing (38.5 M words/s over 11.33 us is 436.3). With the turnaround,
+same-bank and refresh costs of 1080p, the bus is busy for
+480 + 437 + 32 + 52 + 19 = 1020 of 1417 ``mem_clk`` cycles (72%). The read
+line is 480 words as at 1080p, so the longest wait of a write is again one
+line read with a same-bank switch and a refresh, 506 cycles or 4.05 us. About
+156 words arrive meanwhile, and with the 7 words of a group being filled and
+the margin of 10 the write FIFO peaks at about 173 of its 512 words.
+
+The range allows more than any listed timing: 960 active pairs at 82.5 MHz
+write at 41.25 M words/s, a peak sum of 83.6 M words/s (96% of usable).
+Over an output line that is 468 written words and 1051 busy cycles of 1417
+(74%), and the write FIFO peaks at about 184 words. The pair rate averaged
+over a line stays below 75 M pairs/s (section Timing table), so the average
+write stays below 37.5 M words/s.
 
 Read capture training
 ~~~~~~~~~~~~~~~~~~~~~
@@ -796,137 +940,586 @@ Buffer exchange
 
 The buffer manager holds three indices, ``write`` (the buffer the source is
 written to), ``latest`` (the newest complete frame, or none) and ``read``
-(the buffer on display), and the mode of each buffer.
+(the buffer on display), and the mode code and generation of each buffer.
+The frame's code and generation arrive with its frame end, where the source
+decided them (section Mode detection). Built-in modes have generation 0.
 
 1. A source frame is complete when three conditions have been met in any
-   order: its frame end has arrived, not marked dropped, with
-   ``frame_lines`` equal to the active lines of the frame's mode while the
-   watchdog holds the lock of that mode, the write port has passed the
-   acknowledge of its marker, and ``map_done`` has arrived. The frame's mode
-   is the code of its first FIFO entry. Then ``latest`` takes ``write``, the
-   mode of the buffer is set to the frame's mode, and ``write`` takes the
-   buffer that is neither ``read`` nor the new ``latest``.
+   order: its frame end has arrived and passes the checks below, the write
+   port has passed the acknowledge of its marker, and ``map_done`` has
+   arrived. The frame end passes when it is not marked dropped, its code
+   ``c`` is not 0 and equals the watchdog's lock, ``frame_lines`` equals the
+   active lines of ``c`` (the built-in figure, or the entry's frame active
+   lines), and, for a table code, the frame's generation equals the entry's
+   generation in ``core_clk``. Then
+   ``latest`` takes ``write``, the code and generation of the buffer are set
+   to the frame's, and ``write`` takes the buffer that is neither ``read``
+   nor the new ``latest``.
 2. A frame start, a loss or a stop of ``src_clk`` (``src_hold``), a flush of
-   the frame store (``mem_ready`` low), a frame end with other lines, or a
+   the frame store (``mem_ready`` low), a frame end that fails rule 1, or a
    frame end marked dropped, before completion, discards the frame, and
    ``write`` keeps its buffer. A source frame start in the same cycle as the
    last completion condition comes first and discards the frame. A discard
-   sets ERROR bit 5 only when the watchdog held the lock of the frame's mode
-   at some cycle while the frame was written, the frame end was not marked
-   dropped, and the source is not unsupported. A dropped candidate or a lock
-   that ended before a completed frame is therefore discarded silently.
-3. At each output frame start, ``read`` takes ``latest`` if ``latest`` is
-   valid and differs from the ``read`` on display, and ``read_mode`` takes the
-   mode of that buffer. Otherwise the frame is repeated, or ``read_valid``
-   falls (black) when a loss has occurred since the last output frame start
-   or ``src_lost`` is high.
+   sets ERROR bit 5 only when the watchdog held a lock at some cycle while
+   the frame was written, the frame end was not marked dropped, the source
+   is not unsupported, and the frame did not fail by its generation alone. A
+   frame without a decided code, a lock that ended before a completed frame
+   and a frame of an entry committed again since it was begun are therefore
+   discarded silently.
+3. At each take (below), ``read`` takes ``latest`` if ``latest`` is valid and
+   differs from the ``read`` on display, and ``read_mode`` and
+   ``read_generation`` take the code and generation of that buffer.
+   Otherwise the frame is repeated, or ``read_valid`` falls (black) when a
+   loss has occurred since the last take or ``src_lost`` is high.
 
-Where a completion and an output frame start fall in the same cycle, rule 3
-is applied first and rule 1 then chooses ``write`` from the new ``read``. With
+The take of an output frame is the cycle in which ``scaler_core`` raises
+``output_frame_start``, which also arms the read capture tracking. It falls
+at output line ``max(0, top - PREFETCH_LINES)`` of the frame, with
+``PREFETCH_LINES = 8`` and ``top`` the first window line of the mode that
+``latest_mode`` names at the output frame's first line (0 for the built-in
+modes and when ``latest`` is none). For ``top <= 8`` the take is the output
+frame start, exactly as in release 1.2, so the built-in modes keep their
+timing bit for bit. For a window lower on the panel the core draws the
+border lines above it first, in the border color of that entry, and takes
+the buffer eight lines before the window, which leaves the prefetch of its
+first source lines (at most six lines, 25 us) and a tracking run (at most
+4.08 us) inside the border, against 90.7 us for eight panel lines. The
+output frame is black from the take to its end when ``read_mode`` at the
+take differs from the ``latest_mode`` that set the take line, when
+``read_generation`` differs from the entry's generation in ``core_clk`` at
+the take, or when ``read_valid`` is low. Section Latency gives what the take
+line gains.
+
+Where a completion and a take fall in the same cycle, rule 3 is applied
+first and rule 1 then chooses ``write`` from the new ``read``. With
 ``read = A``, ``latest = B`` and ``write = C``, the frame in C completing at
-an output frame start gives ``read = B``, ``latest = C`` and ``write = A``.
+a take gives ``read = B``, ``latest = C`` and ``write = A``.
 Applying both rules to the old state would give ``write = B``, and the next
 source frame would be written into the buffer on display.
 
-A loss sets ``latest`` to none, so black is shown from the next output frame
-start until a frame that completed after the loss is available. Without it,
+A loss sets ``latest`` to none, so black is shown from the next take
+until a frame that completed after the loss is available. Without it,
 the older frame in ``latest`` would appear between the black and the first new
 frame.
 
-``scaler_core`` samples ``read_buffer``, ``read_valid`` and ``read_mode`` two
-cycles after ``output_frame_start``, when the buffer manager's registers hold
-the result of rule 3, and keeps them for the whole output frame. The line
-fetch and the tile-map reads use these sampled values. Sampling in the cycle
-of ``output_frame_start`` would fetch the buffer that rule 1 may give to the
-writer in that same cycle.
+``scaler_core`` samples ``read_buffer``, ``read_valid``, ``read_mode`` and
+``read_generation`` two cycles after ``output_frame_start``, when the buffer
+manager's registers hold the result of rule 3, and keeps them, with the
+entry's geometry read at that point, for the rest of the output frame. The
+line fetch and the tile-map reads use these sampled values. Sampling in the
+cycle of ``output_frame_start`` would fetch the buffer that rule 1 may give
+to the writer in that same cycle.
 
 A frame is scaled with the mode it was written in, so a frame that completed
 before a mode change is never scaled with the new geometry. The loss rule
 already keeps every such frame off the display, and the stored mode remains
-as a second guard for any path that changes the mode without a loss.
+as a second guard for any path that changes the mode without a loss. For a
+table code the generation is that guard against a commit: the core reads
+the entry's geometry from the committed table in ``core_clk``, and a frame
+whose generation no longer equals the entry's was written under contents
+that have been replaced, so it is discarded at completion or shown black at
+the take.
 
 A source faster than the panel drops frames (``FRAMES_DROPPED``) and a slower
 one repeats them (``FRAMES_REPEATED``). These, black after a loss, and
 frames discarded by rule 2 are the only departures from showing every frame
 once.
 
+Timing table
+------------
+
+The host port holds a table of 16 entries, each describing one source timing
+and how it is shown. A source that matches an enabled entry is locked,
+written and shown like a built-in mode, with the mode code ``4 + index``.
+Mode codes are five bits wide in the input FIFO's frame end, the buffer
+descriptors, ``read_mode``, ``latest_mode``, the watchdog's lock and
+SOURCE_MODE: 0 is none, 1 to 3 the built-in modes and 4 to 19 the entries 0
+to 15. STATUS bits 2:1 keep their release 1.2 meaning for codes 1 to 3 and
+read 0 for a table code, and STATUS bit 0 reports a lock of any code (Scaler
+interface, section Register map).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - enable
+     - 1
+     - the entry takes part in matching
+   * - pairs
+     - 1
+     - the receiver sends two pixels per ``src_clk`` cycle, otherwise one,
+       which ``src_input`` pairs
+   * - line_total
+     - 12
+     - ``src_clk`` clocks from HS to HS, matched exactly
+   * - line_active
+     - 12
+     - ``src_clk`` clocks with DE, matched exactly
+   * - frame_total
+     - 12
+     - lines from VS to VS, the basis of the frame limit
+   * - frame_active
+     - 12
+     - lines with DE, which decide the frame's code at its end
+   * - step_x, step_y
+     - 16 each
+     - source pixels per output pixel and source lines per output line, 16
+       fraction bits (0x8000 is 0.5)
+   * - left, top
+     - 12 each
+     - first panel column and line of the window, ``left`` a multiple of 4
+   * - width, height
+     - 12 each
+     - window size in panel pixels and lines, ``width`` a multiple of 4
+   * - border
+     - 24
+     - color of the panel pixels outside the window
+   * - generation
+     - 4
+     - accepted commits of the entry, modulo 16, 0 after the host reset
+
+The source is ``Ws = pairs ? 2 line_active : line_active`` pixels wide and
+``Hs = frame_active`` lines high. Left and width are multiples of 4, so a
+group of four lanes never straddles the window's edge.
+
+Range
+~~~~~
+
+An entry can describe any source inside the range of the table. The commit
+check refuses a size outside it (section Commit), while the host reference
+(``model/table.py``) refuses the rates, because the image does not measure
+the frequency of ``src_clk``. The host takes the pixel clock or the vertical
+rate from the receiver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Limit
+     - Value
+     - Reason
+   * - active width
+     - 640 to 1920 pixels, even
+     - pairs carry two pixels; 1920 pixels are 480 words of a 512-word row
+       and 240 tile columns
+   * - active height
+     - 480 to 1200 lines
+     - 150 tile rows, 36,000 map entries of the 36,864 of a map, 300 rows
+       of each bank per buffer
+   * - ``src_clk``
+     - 10 to 82.5 MHz
+     - the receiver budget is derived at 82.5 MHz, the pair clock of a
+       165 MHz receiver (assumed). ``src_alive`` toggles every four
+       ``src_clk`` cycles and a stop is declared after 32 ``core_clk``
+       cycles, so four cycles plus one cycle of sampling must stay below
+       427 ns, which needs 9.7 MHz
+   * - packing
+     - pairs above 82.5 MHz of pixel clock, either below
+     - pairs keep ``src_clk`` within its limit. A single-pixel source runs
+       at 10 to 82.5 MHz and a pair source at 20 to 165 MHz of pixel clock
+   * - pair rate over a line
+     - below 75 M pairs/s
+     - the core takes one pair per ``core_clk`` cycle (below)
+   * - vertical rate
+     - 23 to 61 Hz
+     - latency (below). 23 Hz takes film at 23.976 Hz, and the design sets
+       no limit of its own at the low end
+   * - steps
+     - below one
+     - upscaling only. A step register holds at most 65535/65536, so a step
+       of one or more cannot be written, and every source of the range fits
+       the panel at a scale of 1.2 or more
+   * - line total
+     - at most 4063 clocks
+     - the line limit ``line_total + 32`` fits the 12-bit count
+   * - frame total
+     - at most 4091 lines
+     - the frame limit ``frame_total + 4`` fits the 12-bit count
+
+The core takes one pair per ``core_clk`` cycle and never stalls. A source of
+``N = Ws / 2`` active pairs that arrive at ``r`` M pairs/s (the ``src_clk``
+of a pair source, half of it for a single-pixel source) therefore leaves a
+backlog of ``B = N (1 - 75 / r)`` pairs in the input FIFO at the end of each
+active line when ``r`` is above 75, and the FIFO drains at 75 M pairs/s in
+the horizontal blanking. It drains within the line exactly when the line's
+pairs do not exceed the ``core_clk`` cycles of the line,
+``N <= 75 MHz x line_total / src_clk``, which is the condition that the pair
+rate averaged over a line stays below ``core_clk``. At the top of the range,
+960 pairs at 82.5 M pairs/s, ``B`` is 87.3 pairs of the 512 entries, so a
+timing that drains always fits. 960 pairs at 82.5 MHz need a line of at
+least 1056 clocks. With the 1040 clocks of reduced blanking the FIFO would
+gain 14.5 pairs a line and overflow after 35 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Pair rate
+     - Backlog ``B``
+     - Drained in
+     - Average over a line
+   * - 1920x1200, reduced blanking, 154.0 MHz over 2080 x 1235
+     - 77.0 M pairs/s
+     - 24.9 pairs
+     - 0.33 us of 1.04 us of blanking
+     - 71.1 M pairs/s
+   * - 1600x1200 at 60 Hz (DMT), 162.0 MHz over 2160 x 1250
+     - 81.0 M pairs/s
+     - 59.3 pairs
+     - 0.79 us of 3.46 us
+     - 60.0 M pairs/s
+
+The worst latency is that of the last pixel of a full-height window. It
+waits for the rest of its line and the front porch to the VS, 0.02 ms for
+completion, up to one panel frame (16.66 ms) for the take, 0.33 ms of panel
+blanking and the panel scan of 16.32 ms (section Latency). At 61 Hz
+(16.39 ms) with 3 lines of front porch of a 1235-line frame, that is
+33.37 ms, 2.04 source frames against 2.1. The bound reaches 2.1 at 62.9 Hz,
+and above 60.02 Hz the buffer rule already drops frames. The first pixel
+waits at most one source frame plus 17.01 ms, which is less in source frames
+at every lower rate (1.35 frames of a 1125-line frame at 23 Hz).
+
+Commit
+~~~~~~
+
+The host writes TABLE_INDEX and the staged fields, then writes TABLE_COMMIT
+bit 0 (Scaler interface, section Source timing table). The check of the
+staged fields takes at most 32 ``core_clk`` cycles. An accepted commit copies
+them into entry TABLE_INDEX, increments the entry's generation, clears
+TABLE_REFUSED and TABLE_COMMIT bit 1, and sends the table to the source
+side. A refused commit changes no entry, sets ERROR bit 11 and TABLE_COMMIT
+bit 1, and sets in TABLE_REFUSED the bit of every reason found. A commit with
+enable 0 is never refused. It removes the entry from matching and increments
+its generation. A second write of TABLE_COMMIT bit 0 while a check is under
+way is refused with ERROR bit 6 and changes nothing. At the SPI limits of the
+Scaler interface a word takes at least 2.46 us (184 ``core_clk`` cycles), so
+no other write can reach the staged fields before the check ends.
+
+The check uses the staged fields, ``Ws`` and ``Hs`` as above, and the panel
+size of the build (``PANEL_WIDTH = 4 H_ACTIVE`` and ``PANEL_HEIGHT =
+V_ACTIVE`` of the parameters, 2560 x 1440 in production, not the panel
+timing registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Bit
+     - Refused when
+   * - 0
+     - ``step_x = 0`` or ``step_y = 0``
+   * - 1
+     - ``width = 0``, ``height = 0``, ``left`` or ``width`` not a multiple of
+       4, ``left + width > PANEL_WIDTH`` or ``top + height > PANEL_HEIGHT``
+   * - 2
+     - ``line_active = 0``, ``frame_active = 0``,
+       ``line_active >= line_total`` or ``frame_active >= frame_total``
+   * - 3
+     - ``Ws`` odd, ``Ws`` outside ``MIN_WIDTH`` to ``MAX_WIDTH`` or ``Hs``
+       outside ``MIN_HEIGHT`` to ``MAX_HEIGHT`` (640, 1920, 480 and 1200 in
+       production, 32, 96, 24 and 60 at the CI geometry)
+   * - 4
+     - ``step_x (2 width - 1) > 131072 Ws``
+   * - 5
+     - ``step_y (2 height - 1) > 131072 Hs``
+
+Bits 4 and 5 refuse a window whose last pixel lies more than half a pixel
+beyond the source. The last window pixel lies at
+``S (width - 1) + S/2 - 1/2``, and it must not pass ``Ws - 1 + 1/2``, so
+``S (2 width - 1) <= 2 Ws``, which is the integer form above with
+``S = step_x / 65536``. An entry of width 640 with a step of 0.99 (64881)
+and a 2560-pixel window would reach source column 2534 and wrap the 9-bit
+word address. It gives ``64881 x 5119 = 332,125,839`` against
+``131072 x 640 = 83,886,080`` and is refused with bit 4. The comparisons are
+exact integers of up to 29 bits.
+
+Table crossing
+~~~~~~~~~~~~~~
+
+The committed table crosses to ``src_clk`` as one set of 864 bits, 54 per
+entry (``{generation[3:0], enable, pairs, line_total, line_active,
+frame_total, frame_active}``, entry ``e`` in bits ``54e + 53 : 54e``),
+through a ``commit_sender`` in the host domain and a ``commit_receiver`` in
+``src_input``, the pair that carries the panel timing. The sender holds the
+set stable while the receiver samples it, and the source side applies it in
+any cycle. Commits made while a transfer is under way coalesce. The transfer
+that follows carries the newest table, so the source side can skip an
+intermediate one. TABLE_COMMIT bit 0 reads 1 until the source side has taken
+the newest table. That needs a running ``src_clk``, so without a source the
+bit stays 1, and after a ``src_clk`` reset the receiver asks for the set
+again and the sender sends it once more.
+
+The buffer manager and ``scaler_core`` read the committed table in
+``core_clk`` (the heights, generations and geometry of every entry), so
+they see a commit at once, while the source side sees it when the set
+arrives, a few ``src_clk`` and ``core_clk`` cycles later (under 1 us at
+10 MHz). The generation covers that gap. Every frame carries the generation
+of its entry from the source side, the buffer manager completes a frame only
+when it equals the entry's generation in ``core_clk``, and ``scaler_core``
+shows a buffer only when its generation equals the entry's at the take. A
+frame written under older contents of an entry is therefore never shown with
+the new geometry, and it is discarded without ERROR bit 5. The generation
+wraps after 16 commits of one entry, which take at least 79 us over SPI. A
+frame of an older generation can reach the buffer manager only before the
+set arrives, and can wait in a buffer only while its entry is locked, where
+the commit is a loss that sets ``latest`` to none.
+
+What a commit does
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Entry committed
+     - Effect
+   * - neither locked nor a candidate
+     - nothing changes for the source on display. A frame of the entry still
+       in flight is discarded silently by its generation
+   * - the locked entry, whose lock is proven
+     - when the set arrives the detector declares a loss (one ERROR bit 3
+       event, ``src_loss_reset``), and the source relocks under the new
+       contents, or matches another mode or is unsupported if the entry was
+       removed or no longer fits it. The first output frame that starts
+       after the loss is black, within 17.0 ms of the commit, and black
+       lasts until a frame under the new contents has completed. A take
+       that falls between the commit and the loss already finds the
+       generation changed and is black from the take
+   * - a candidate of the frame being written, with no lock held
+     - the candidate leaves the set when the set arrives, without an event,
+       and the entry is a candidate again from the next blanking line under
+       its new contents
+   * - an entry that matches the locked source ahead of the lock in table
+       order
+     - the next frame end decides the entry, which is a change of mode: one
+       loss (ERROR bit 3) and a relock under the entry, with ERROR bit 4
+       when it is proven
+
+Listed timings
+~~~~~~~~~~~~~~
+
+The table gives timings of the range as the receiver sends them, with the
+modes that share their line. Pair clocks are half the pixel clock, and 720p
+at 50 Hz and 640x480 arrive as single pixels. A timing that shares its line
+with a built-in mode is a candidate of both, and the active clocks of its
+first active line or its active lines at the frame end decide (section Mode
+detection).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 9 9 12 24
+
+   * - Timing
+     - Clocks x lines
+     - Active clocks
+     - Active lines
+     - ``src_clk``
+     - Shares its line with
+   * - 1920x1200 at 60 Hz (CVT reduced blanking)
+     - 1040 x 1235
+     - 960
+     - 1200
+     - 77.0 MHz
+     - 1920x1080 and 1920x480 with reduced blanking
+   * - 1600x1200 at 60 Hz (CVT reduced blanking)
+     - 880 x 1235
+     - 800
+     - 1200
+     - 65.125 MHz
+     - mode 3 and its reduced-blanking variant, every line
+   * - 1600x1200 at 60 Hz (DMT)
+     - 1080 x 1250
+     - 800
+     - 1200
+     - 81.0 MHz
+     - mode 1 (window), blanking lines only
+   * - 1680x1050 at 60 Hz (CVT reduced blanking)
+     - 920 x 1080
+     - 840
+     - 1050
+     - 59.5 MHz
+     - mode 3 (window), blanking lines only
+   * - 1680x1050 at 60 Hz (CVT)
+     - 1120 x 1089
+     - 840
+     - 1050
+     - 73.125 MHz
+     - mode 1 (window), blanking lines only
+   * - 1440x900 at 60 Hz (CVT reduced blanking)
+     - 800 x 926
+     - 720
+     - 900
+     - 44.375 MHz
+     - none
+   * - 1280x1024 at 60 Hz (DMT)
+     - 844 x 1066
+     - 640
+     - 1024
+     - 54.0 MHz
+     - none
+   * - 1280x960 at 60 Hz (DMT)
+     - 900 x 1000
+     - 640
+     - 960
+     - 54.0 MHz
+     - mode 3 (its totals), blanking lines only
+   * - 1366x768 at 60 Hz (DMT)
+     - 896 x 798
+     - 683
+     - 768
+     - 42.75 MHz
+     - mode 3 (window), blanking lines only
+   * - 1920x1080 at 50 Hz (CEA)
+     - 1320 x 1125
+     - 960
+     - 1080
+     - 74.25 MHz
+     - none
+   * - 1280x720 at 50 Hz (CEA, single pixels)
+     - 1980 x 750
+     - 1280
+     - 720
+     - 74.25 MHz
+     - none
+   * - 1920x1080 at 24 Hz (CEA)
+     - 1375 x 1125
+     - 960
+     - 1080
+     - 37.125 MHz
+     - none
+   * - 640x480 at 60 Hz (DMT, single pixels)
+     - 800 x 525
+     - 640
+     - 480
+     - 25.175 MHz
+     - none
+   * - 1920x480 at 60 Hz (CVT reduced blanking)
+     - 1040 x 494
+     - 960
+     - 480
+     - 30.75 MHz
+     - 1920x1200 and 1920x1080 with reduced blanking
+
+Every timing of the table lies inside the range. Only 1920x1200 with reduced
+blanking and 1600x1200 at 60 Hz arrive above 75 M pairs/s.
+
 Mode detection
 --------------
 
 The mode detector measures every source line in ``src_clk`` from HS to HS:
-its total clocks and its active clocks (clocks with DE high). The total of a
-line lies in the window of mode ``k`` when it is within ``LINE_WINDOW``
-clocks of the mode's total, both ends included. The windows of the three
-modes are disjoint, so a total lies in at most one window, and
+its total clocks and its active clocks (clocks with DE high). A line with no
+active clocks is a blanking line. The total of a line agrees with built-in
+mode ``k`` when it is within ``LINE_WINDOW`` clocks of the mode's total, both
+ends included, and with an enabled table entry when it equals the entry's
+line total. The windows of the three built-in modes are disjoint, and
 ``mode_detect`` stops elaboration (yosys, Verilator and Icarus alike) for
-parameters whose windows overlap. A line with no active clocks is a blanking
-line. A line matches mode ``k`` exactly when its total lies in the window of
-``k`` and its active clocks equal the mode's.
+parameters whose windows overlap. An entry can agree with the same line as a
+built-in mode or another entry, because 1366x768 as pairs lies in the window
+of mode 3, 1280x960 has the totals of mode 3, and 1600x1200 with reduced
+blanking has the line of mode 3's reduced-blanking variant. A line matches a
+mode exactly when its total agrees with the mode and its active clocks equal
+the mode's.
 
-The detector is in one of three states, and it moves between them at the end
-of each line (the HS that ends it) and at each VS.
+The detector therefore keeps a set of candidates. Table order is entries 0
+to 15 and then modes 1, 2 and 3 (codes 4 to 19, then 1 to 3). The packing of
+mode 1 and mode 3 is pairs, that of mode 2 single pixels, and that of an
+entry its pairs flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect on the candidate set
+   * - blanking line
+     - the set becomes every mode whose total agrees with the line, less
+       those whose packing differs from that of the first of them in table
+       order. The set at the last blanking line before the first active line
+       fixes the packing of the frame's pairs
+   * - VS
+     - ends the frame under way (below), and opens a frame when the set is
+       not empty. Nothing of a frame is written while the set is empty at its
+       VS
+   * - active line
+     - drops every candidate that the line does not match exactly
+   * - line or frame limit passed
+     - empties the set, and the frame being written ends marked dropped
+   * - arrival of a table set
+     - drops every candidate whose entry changed its generation
+
+Without a lock, the line limit is the largest line total of the set plus
+``LINE_MARGIN`` (32 clocks since the last HS) and the frame limit the largest
+frame total of the set plus ``FRAME_MARGIN`` (4 lines since the last VS or
+active start), so a candidate is never cut by another's shorter frame. While
+a mode is locked, both limits are those of the lock. A locked source that
+changes to a longer frame with the same line therefore passes the lock's
+frame limit and is lost, and a VS that stops under the lock is found 5 lines
+after it is missed, whatever other candidate shares the line. With the
+largest limit under a lock, 1920x480 with reduced blanking locked beside an
+entry of 1920x1200 (1235 lines, same line) would find a stopped VS 746 lines
+late (25.2 ms), and the panel would turn black after 42.2 ms, 2.53 panel
+frames against 2.
+
+At the VS that ends a frame, the frame's code is the first candidate in
+table order whose active lines equal the frame's count of lines with DE. The
+frame end carries that code and, for an entry, the entry's generation at the
+source side, which has not changed since the blanking line because a change
+drops the candidate. The lock follows from the frame end:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - State
-     - Line or VS
+     - Event
      - Next state and event
-   * - search
-     - blanking line whose total lies in the window of mode ``m``
-     - candidate ``m``
-   * - candidate ``c``
-     - blanking line in the window of ``c``
-     - candidate ``c``
-   * - candidate ``c``
-     - blanking line in the window of another mode ``m``, or in none
-     - candidate ``m``, or search. The candidate is dropped
-   * - candidate ``c``
-     - active line that matches ``c`` exactly, the second such line in a row
-     - locked ``c``, not proven
-   * - candidate ``c``
-     - active line that does not match ``c`` exactly
-     - search. The candidate is dropped
+   * - no lock
+     - VS that decides code ``c``
+     - locked ``c``, proven at once, because the frame that decides it
+       completes at the source
+   * - no lock
+     - VS that decides no code, or a limit passed
+     - no lock. The frame ends marked dropped and is discarded silently
    * - locked ``c``
-     - VS that ends a frame opened under ``c`` with the active lines of
-       ``c`` (the frame completes)
-     - locked ``c``, proven from the first completed frame
-   * - locked ``c``, not proven
-     - line outside the window of ``c``, active line with other active
-       clocks than ``c``, or overrun of the line or frame limit
-     - search, with no event (the lock ended before a completed frame). The
-       frame being written is dropped
-   * - locked ``c``, not proven
-     - VS that ends a frame opened under ``c`` with other active lines
-     - candidate ``c``, with no event. The frame that ends is dropped, and
-       the frame that the VS begins is opened under the candidate, because
-       every line up to the VS lay in the window of ``c``
-   * - locked ``c``, proven
-     - line outside the window of ``c``, active line with other active
-       clocks than ``c``, or overrun of the line or frame limit
-     - a fault, held until the ``src_clk`` domain is reset by the loss that
-       follows (section Source loss and relock)
-   * - locked ``c``, proven
-     - VS that ends a frame opened under ``c`` with other active lines
-     - locked ``c``. The frame is discarded by buffer rule 1 (ERROR bit 5)
+     - VS that decides ``c``
+     - locked ``c``, and the frame completes at the source
+   * - locked ``c``
+     - VS that decides another code ``d``
+     - a fault (a change of mode), held until the ``src_clk`` domain is
+       reset by the loss that follows (section Source loss and relock)
+   * - locked ``c``
+     - VS that decides no code
+     - locked ``c``. The frame end is not marked dropped, and buffer rule 1
+       discards the frame (ERROR bit 5)
+   * - locked ``c``
+     - line whose total does not agree with ``c``, active line that does not
+       match ``c`` exactly, or a limit of ``c`` passed
+     - a fault
+   * - locked entry ``c``
+     - arrival of a set that changes the generation or the contents of
+       entry ``c``
+     - a fault
 
-The code of the candidate or of the lock is the frame's mode: a frame is
-opened at a VS when the code is not zero, and its first entry in the input
-FIFO carries the code to the core, so a frame begun under a candidate
-completes once the candidate locks. A frame whose candidate is dropped, or
-whose lock ends before it is proven, is closed with a frame end marked
-dropped, which the buffer manager discards without an ERROR bit. So is a
-frame that reaches its VS while its mode is still a candidate. A frame
-completes at the source when it ends at a VS while the detector holds the
-lock of the code that the frame was opened under, and the frame had the
-active lines of that mode. STATUS bits 0 and 2:1 report the locked mode only,
-through the watchdog, and read 0 while the source is unsupported.
+A frame whose lock ends within it is cut short by the loss. The first
+completed frame of a change decides and locks the mode, so a listed timing
+relocks like a built-in mode (section Relock). Nothing before the frame end
+needs the code. The write port writes by line and column, and the classifier
+closes its last tile row and column from the counts that it sees.
 
-The line limit and the frame limit apply to a locked mode and are counted in
-``src_clk`` against the totals of that mode. The ``core_clk`` watchdog only
-detects a stopped ``src_clk``, because a limit counted in ``core_clk`` would
-end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
+The mode detector of release 1.2 held one candidate and locked it at the
+second exactly matching active line. A frame now carries no code at its
+start, and a lock is taken only at a frame end, so STATUS shows no lock
+while a source is a candidate. STATUS bits 0 and 2:1 and SOURCE_MODE report
+the locked mode only, through the watchdog, and read 0 while the source is
+unsupported.
+
+The limits are counted in ``src_clk`` against the totals of the modes. The
+``core_clk`` watchdog only detects a stopped ``src_clk``, because a limit
+counted in ``core_clk`` would end every 54 MHz line of mode 3 (1250
+``core_clk`` cycles) as an overrun.
 
 .. list-table::
    :header-rows: 1
@@ -935,39 +1528,53 @@ end every 54 MHz line of mode 3 (1250 ``core_clk`` cycles) as an overrun.
      - Mode 1
      - Mode 2
      - Mode 3
-   * - STATUS bits 2:1
-     - 1
-     - 2
-     - 3
+     - Entry ``e``
+   * - SOURCE_MODE, STATUS bits 2:1
+     - 1, 1
+     - 2, 2
+     - 3, 3
+     - ``4 + e``, 0
    * - total clocks per line
      - 1100, 72
      - 1650, 108
      - 900, 64
-   * - window of the total, ``LINE_WINDOW`` 32 (CI 3)
+     - line_total
+   * - totals that agree, ``LINE_WINDOW`` 32 (CI 3)
      - 1068 to 1132, 69 to 75
      - 1618 to 1682, 105 to 111
      - 868 to 932, 61 to 67
+     - line_total only
    * - active clocks of an exactly matching line
      - 960, 48
      - 1280, 64
      - 800, 40
+     - line_active
+   * - packing
+     - pairs
+     - single
+     - pairs
+     - pairs flag
    * - line limit, clocks since the last HS (total + 32)
      - 1132, 104
      - 1682, 140
      - 932, 96
+     - line_total + 32
    * - frame limit, lines since the last VS or active start (total + 4)
      - 1129, 114
      - 754, 77
      - 1004, 94
+     - frame_total + 4
    * - active lines of a complete frame (buffer rule 1)
      - 1080, 54
      - 720, 36
      - 900, 45
+     - frame_active
 
 The CVT reduced-blanking timing of 1600x900 (880 clocks x 926 lines at
 48.875 MHz) has the active size of mode 3 and a total 20 clocks from it, so
 it is locked, written and shown as mode 3. Its lines and frames are shorter
-than the limits of mode 3, which are taken from the DMT totals. The CVT
+than the limits of mode 3, which are taken from the DMT totals. An entry
+with the same timing comes first in table order and takes it over. The CVT
 timing with normal blanking (1056 clocks x 934 lines at 59.125 MHz) lies 12
 clocks below the window of mode 1 and 124 above that of mode 3, so it never
 becomes a candidate and is unsupported (section Unsupported sources).
@@ -1037,15 +1644,19 @@ total, or a frame completed in between), never once per frame. STATUS bit 14
 follows the level. While the source is unsupported, candidates and locks are
 still formed, so a frame that completes ends the state. Nothing of an
 unsupported source is shown, because none of its frames completes, STATUS
-bits 0 and 2:1 read 0, and no discard raises ERROR bit 5.
+bits 0 and 2:1 and SOURCE_MODE read 0, and no discard raises ERROR bit 5. A
+commit of an entry that matches it makes it a candidate from the next
+blanking line, and the first frame that the entry decides ends the state.
 
 An unsupported source is found at the third VS after its clock starts, or at
 the second VS after a change of its line total, that is after two frame
-intervals (33.3 ms at 60 Hz). A lock that ends before it is proven
+intervals (33.3 ms at 60 Hz). A frame that ends without a decided code
 raises no ERROR bit, so a source that never completes a frame raises ERROR
 bit 9 alone.
 
-The table gives the outcome for timings as the receiver sends them. Every
+The table gives the outcome for timings as the receiver sends them, with no
+table entry enabled. Each of them can be shown through an entry, and the
+section Timing table lists those of the range. Every
 timing except 720p arrives as pixel pairs, so its clocks are half of the
 pixel counts. 800x600 would arrive as 1056 clocks with 800 active if the
 receiver sent single pixels, which also lies in no window.
@@ -1156,10 +1767,9 @@ receiver sent single pixels, which also lies in no window.
      - 800
      - 1200
      - 65.125 MHz
-     - locked 3 at its second active line, ended without an event by the
-       frame limit at the 1005th line after its VS, unsupported. STATUS
-       bits 2:0 read 7 while the lock lasts, until the source is found
-       unsupported
+     - candidate 3 on every active line, dropped without an event by the
+       frame limit of mode 3 at the 1005th line after its VS, unsupported.
+       STATUS shows no lock at any time
    * - 1920x1080 at 60 Hz (CVT reduced blanking)
      - 1040 x 1111
      - 960
@@ -1184,7 +1794,8 @@ Source loss and relock
 
 The watchdog in ``core_clk`` takes the locked mode from the detector and
 declares a loss of a proven lock (one that has completed a frame) on any of
-the following, with the detection times below. A loss sets ERROR bit 3.
+the following, with the detection times below. A lock is taken at a frame
+end that completes, so every lock is proven. A loss sets ERROR bit 3.
 
 .. list-table::
    :header-rows: 1
@@ -1198,32 +1809,40 @@ the following, with the detection times below. A loss sets ERROR bit 3.
    * - syncs stop, clock runs
      - clocks since the last HS exceed the mode total plus 32
      - 1132 clocks at 1080p (15.2 us), 1682 at 720p (22.7 us), 932 in mode
-       3 (17.3 us, 19.1 us in its reduced-blanking variant)
+       3 (17.3 us, 19.1 us in its reduced-blanking variant), line_total + 32
+       for an entry
    * - VS stops, HS runs
      - lines since the last VS or active start exceed the mode total plus 4
      - 5 lines after the missing VS (74 us at 1080p, 111 us at 720p, 83 us
-       in mode 3). The reduced-blanking variant of mode 3 has 926 lines, so
-       79 lines (1.42 ms)
+       in mode 3, at most 0.45 ms for an entry of the range, whose lines
+       last at most 90 us at 23 Hz). The reduced-blanking variant of mode 3
+       has 926 lines, so 79 lines (1.42 ms)
    * - timing leaves the mode
-     - a line outside the mode's window, or an active line with other active
-       clocks than the mode's
-     - one line
+     - a line whose total does not agree with the mode, an active line with
+       other active clocks than the mode's, or a frame end that decides
+       another code
+     - one line, or the VS
+   * - commit of the locked entry
+     - the table set that changes the entry arrives at the source side
+     - under 1 us after the commit
    * - reset of the ``src_clk`` domain
      - the mode detector restarts in search
      - immediate
 
-A lock that ends before it is proven is no loss. The detector returns to
-search, the watchdog waits again, and no ERROR bit, ``src_loss_reset`` or
-black frame results beyond the black that a source without a completed frame
-already gives. A stop of ``src_clk`` always resets the ``src_clk`` domain,
-whatever the state, and sets ERROR bit 3 only when a proven lock was held.
+A candidate that is dropped, or a frame that ends without a code while no
+lock is held, is no loss. The detector keeps forming candidates, the
+watchdog waits, and no ERROR bit, ``src_loss_reset`` or black frame results
+beyond the black that a source without a completed frame already gives. A
+stop of ``src_clk`` always resets the ``src_clk`` domain, whatever the
+state, and sets ERROR bit 3 only when a lock was held.
 
 The watchdog takes a mode from the synchronized code of the detector only
-after four equal samples in consecutive ``core_clk`` cycles. The code of
-mode 3 changes both bits at once, and routing skew below one period and
+after four equal samples in consecutive ``core_clk`` cycles. A code changes
+up to four of its five bits at once (mode 3 two, code 15 four, on the way
+from 0), and routing skew below one period and
 metastability can resolve them up to two cycles apart, so the code can read
-1 or 2 for at most two cycles on its way from 0 to 3. The fourth sample is a
-margin of one cycle beyond those two. The proven level of the detector
+another value for at most two cycles. The fourth sample is a margin of one
+cycle beyond those two. The proven level of the detector
 crosses to the watchdog as well, and the watchdog holds it for the lock.
 ERROR bit 4 is set when a lock becomes proven in a mode other than that of
 the last proven lock.
@@ -1279,13 +1898,14 @@ Relock
 
 After the fault clears, ``src_loss_reset`` is held for 256 cycles of a
 running clock (3.4 us, 4.7 us in mode 3). The first blanking line after the
-release makes the mode a candidate, about two lines later. Vertical blanking
-before the first active line is 41 lines at 1080p (VS and back porch), 25 at
-720p, 99 in mode 3 and 23 in its reduced-blanking variant, so the candidate
-is there at the first stable VS at the latest and the frame that starts there
-is opened under it. Its first two active lines lock the mode, and the frame
-completes at its VS if it has the mode's active lines. The times are those
-of release 1.1, where the lock came before the VS.
+release makes the modes that agree with it candidates, about two lines
+later. Vertical blanking before the first active line is 41 lines at 1080p
+(VS and back porch), 25 at 720p, 99 in mode 3 and 23 in its reduced-blanking
+variant, so the candidates are there at the first stable VS at the latest
+and the frame that starts there is opened. Its frame end decides the code
+and takes the lock, and the frame completes if it has the mode's active
+lines. The times are those of release 1.1, where the lock came before the
+VS.
 
 .. list-table::
    :header-rows: 1
@@ -1316,7 +1936,13 @@ of release 1.1, where the lock came before the VS.
      - 33.69 ms (2.02 source frames)
 
 The limit is three stable source frames (50.0 ms). A relock in another mode is
-a loss followed by this sequence.
+a loss followed by this sequence. A table entry relocks by the same sequence:
+one source frame to the frame end, 0.02 ms to completion, up to one panel
+frame to the take, and at most 0.43 ms from the take to the first window
+pixel (section Latency). At 61 Hz that is 33.50 ms, 2.04 source frames, and
+fewer source frames at every lower rate. A switch between two listed
+timings, or from a built-in mode to a listed timing, is a loss followed by
+this sequence, so the host has nothing to do for it.
 
 Resets
 ------
@@ -1343,7 +1969,10 @@ touches is flushed.
        none, black from the next output frame) and a relock
      - input FIFO: the write side is blocked while in reset, its pointers are
        never cleared, and the core reads out and discards everything up to
-       the first frame-start entry written after the reset
+       the first frame-start entry written after the reset. Timing table:
+       the source side keeps the table it holds, asks for the committed
+       table again after the reset and applies it when it arrives, and
+       TABLE_COMMIT bit 0 reads 1 until then
    * - ``core_clk``
      - every core unit except the host port and the register file. All three
        buffers become invalid, the writer's frame is discarded, the output
@@ -1393,7 +2022,10 @@ touches is flushed.
        taken. The tap pair carries no restart and is taken within 1 us, and
        the panel timing clears COMMIT bit 0 only when it has been applied at
        a frame wrap. After RESET_N, which resets the panel timing as well,
-       that is the first frame wrap after the panel timing starts again
+       that is the first frame wrap after the panel timing starts again. The
+       timing table returns to every entry disabled with generation 0, the
+       staged fields to 0, and the empty table is committed to the source
+       side like the defaults of a host copy
      - commit handshakes: not reset. A transfer under way completes, and the
        defaults follow by a second transfer
    * - ``osc_sys`` (RESET_N only)
@@ -1580,6 +2212,49 @@ The worst latency in mode 3 is therefore 2.002 source frames against the
 limit of 2.1. The window prefetch of an output frame is shorter in mode 3,
 whose lines are 400 words.
 
+A table mode is shown in its own window, and its first pixel leaves at the
+window's first line. ``scaler_core`` takes the buffer at output line
+``max(0, top - 8)`` (section Buffer exchange), so the take is never more than
+eight lines and the FIFO lead ahead of the window. For ``top <= 8`` the take
+is the output frame start, and the first window pixel follows it by the
+0.33 ms above and at most 8 lines and one line's left border more, at most
+0.43 ms. For a lower window the core reaches output line ``top - 8`` at most
+512 link clocks (8.5 us) ahead of the panel, and the panel reaches the first
+window pixel after those 8 lines (90.7 us) and at most one line of left
+border (10.7 us), at most 0.11 ms after the take. Either way the take waits
+at most one panel frame after a completion, so the bound of the full-panel
+window stands for every window, and the worst case is the last pixel of a
+full-height window at the top of the rate range, 2.04 source frames at 61 Hz
+(section Timing table).
+
+Without the take line a top border would add its whole height.
+1920x480 at 60 Hz with reduced blanking (61.5 MHz over 2080 x 494, 33.82 us
+lines, a frame of 16.71 ms) fitted as 2560x640 at line 400 shows the
+arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Take at the frame start
+     - Take at line 392
+   * - first active pixel in to the frame's VS (480 active lines and 3 lines
+       of front porch)
+     - 16.34 ms
+     - 16.34 ms
+   * - VS to completion, and completion to the next take
+     - 16.68 ms
+     - 16.68 ms
+   * - take to the first window pixel
+     - 0.33 ms and 400 lines of 11.33 us, 4.86 ms
+     - at most 0.11 ms
+   * - first pixel: in to out
+     - 37.88 ms (2.27 frames)
+     - 33.13 ms (1.98 frames)
+
+With the take at the frame start, any top border beyond 153 lines would pass
+2.1 source frames at this timing.
+
 Resource budget
 ---------------
 
@@ -1669,7 +2344,11 @@ from the synthesis report of each unit.
 
 The frame store's EBR are the write data FIFO (97 bits x 512, 3 EBR), the
 read data FIFO (102 bits x 512, 3 EBR) and the descriptor and request FIFOs.
-The tile maps take 48 EBR, and the four output FIFOs (25 bits x 512) one each.
+The tile maps take 54 EBR (three maps of 18 DP16KD, 36,864 entries each,
+since 1920x1200 needs 36,000), and the four output FIFOs (25 bits x 512) one
+each. Release 1.2 packs 97 DP16KD of 208, so the six map blocks that release
+1.3 adds bring the design to 103. The timing table lives in distributed RAM
+or registers of the host port.
 
 Protocol models
 ---------------
@@ -1681,7 +2360,10 @@ minutes or a missing tool. Each model checks ownership (no buffer is written
 while displayed), data (every displayed frame is complete and shown with its
 own map and mode), order (frames and words are shown in the order written)
 and deadlock (a new frame can always reach the display, and rumur's own
-deadlock check).
+deadlock check). The timing table crosses by the same ``commit_sender`` and
+``commit_receiver`` as the panel timing, so the handshake is that of the
+panel timing commit model. The generation rule between a commit, the frames
+in flight and the take is not model-checked.
 
 .. list-table::
    :header-rows: 1
