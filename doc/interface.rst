@@ -26,8 +26,9 @@ Ports
      - 1
      - LVCMOS33
      - receiver pixel clock, 74.25 MHz in modes 1 and 2 and 54.0 MHz in mode
-       3 (48.875 MHz in its reduced-blanking variant), at most 82.5 MHz for
-       an unsupported source that is measured, 45 to 55% duty
+       3 (48.875 MHz in its reduced-blanking variant), 10 to 82.5 MHz for a
+       table mode and for an unsupported source that is measured, 45 to 55%
+       duty
    * - ``src_de``, ``src_hs``, ``src_vs``
      - in
      - 3
@@ -39,7 +40,8 @@ Ports
      - 48
      - LVCMOS33
      - as DE. Two pixels per clock at 1080p and in mode 3 (bits 23:0 the left
-       pixel), one pixel in bits 23:0 at 720p
+       pixel), one pixel in bits 23:0 at 720p, and in a table mode as its
+       entry's pairs flag says
    * - ``sdram_clk[1:0]``
      - out
      - 2
@@ -152,11 +154,12 @@ Video timing at the pins
      - 680 x 1470
      - 60.02 Hz at 60 MHz
 
-A source is locked as mode 1, 2 or 3 once a blanking line has a total within
-32 clocks of the mode's total and the next two active lines have that total
-and exactly the mode's active clocks. Its frames are accepted when they have
-exactly 1080, 720 or 900 active lines, and a loss is declared only after a
-frame has been accepted (Scaler specification, section Mode detection). In
+A source is locked as mode 1, 2 or 3 at the end of a frame whose lines all
+had a total within 32 clocks of the mode's total, whose active lines had
+exactly the mode's active clocks, and which had exactly 1080, 720 or 900
+active lines. That frame and every later one of the same timing are
+accepted, and a loss is declared only for a lock (Scaler specification,
+section Mode detection). In
 mode 3 the receiver sends pixel pairs, so the host sets it to pair output for
 this timing. A source that completes no frame in two frame intervals running,
 such as 1600x900 with CVT normal blanking (1056 clocks per line at 59.125
@@ -167,6 +170,138 @@ shows black with the link running. Link ``l`` carries panel pixels
 ``x = 4k + l`` in the bit mapping of the Scaler microarchitecture, section
 Panel link mapping. An output frame with nothing to show is black, with the
 OSD drawn over it when enabled.
+
+Any other timing of the range (640 to 1920 by 480 to 1200 pixels, 23 to
+61 Hz, ``src_clk`` 10 to 82.5 MHz, Scaler specification, section Timing
+table) is shown once the host has loaded an entry for it, as given in Source
+timing table. Its picture fills the entry's window, and the rest of the
+panel shows the entry's border color.
+
+Source timing table
+~~~~~~~~~~~~~~~~~~~
+
+The host describes up to 16 source timings in a table. Entry ``e`` is
+matched like a built-in mode, its frames are written and shown in its window,
+and its lock reads ``4 + e`` in SOURCE_MODE. The three built-in modes need no
+entry and are matched as before. The rules by which entries and built-in
+modes share a source are those of the Scaler specification, sections Timing
+table and Mode detection.
+
+An entry is written to a staged set of registers and then committed as one:
+
+1. Write TABLE_INDEX and the staged fields as 14 words from 0x0090 in one
+   transaction: the index, TABLE_LINE_TOTAL, TABLE_LINE_ACTIVE,
+   TABLE_FRAME_TOTAL, TABLE_FRAME_ACTIVE, TABLE_FLAGS, TABLE_STEP_X,
+   TABLE_STEP_Y, TABLE_LEFT, TABLE_TOP, TABLE_WIDTH, TABLE_HEIGHT,
+   TABLE_BORDER_RG and TABLE_BORDER_B. The staged registers read back what
+   was written and change no entry.
+2. Write TABLE_COMMIT with 0x0001. The check of the staged fields takes at
+   most 32 ``core_clk`` cycles (0.43 us), less than one SPI word, so a read
+   of TABLE_COMMIT that follows the write shows the outcome. An accepted
+   commit copies the staged fields into entry TABLE_INDEX, increments the
+   entry's generation and clears TABLE_COMMIT bit 1 and TABLE_REFUSED. A
+   refused commit changes no entry, sets TABLE_COMMIT bit 1 and ERROR bit 11,
+   and sets in TABLE_REFUSED one bit for each reason found.
+3. TABLE_COMMIT bit 0 reads 1 until the source side has taken the newest
+   table. The host need not wait for it, because commits coalesce, and it
+   stays 1 while no ``src_clk`` runs.
+
+The staged fields keep their values after a commit, so a host that commits
+the same timing to another entry writes TABLE_INDEX and TABLE_COMMIT only.
+The entries themselves cannot be read over SPI, and the host keeps its own
+copy of the table. A commit with TABLE_FLAGS bit 0 (enable) at 0 is never
+refused and removes the entry from matching. A host reset disables every
+entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Value to write
+   * - TABLE_LINE_TOTAL, TABLE_LINE_ACTIVE
+     - LINE_CLOCKS and LINE_ACTIVE of the source, in ``src_clk`` clocks, so
+       pixels for a single-pixel source and pairs for a pair source
+   * - TABLE_FRAME_TOTAL, TABLE_FRAME_ACTIVE
+     - FRAME_TOTAL and FRAME_LINES of the source
+   * - TABLE_FLAGS
+     - bit 0 enable, bit 1 pairs (the receiver is set to send two pixels per
+       clock). The source is ``Ws = 2 x TABLE_LINE_ACTIVE`` pixels wide with
+       pairs and ``TABLE_LINE_ACTIVE`` without
+   * - TABLE_STEP_X, TABLE_STEP_Y
+     - ``floor(65536 Ws / TABLE_WIDTH)`` and
+       ``floor(65536 Hs / TABLE_HEIGHT)`` scale the source to the window.
+       Other values zoom into the source or leave part of the window beyond
+       it, within the checks below
+   * - TABLE_LEFT, TABLE_TOP, TABLE_WIDTH, TABLE_HEIGHT
+     - the window in panel pixels and lines, left and width multiples of 4
+   * - TABLE_BORDER_RG, TABLE_BORDER_B
+     - the color outside the window, which passes the color tables and the
+       OSD like a picture pixel
+
+A commit is refused for each of these reasons, with ``Ws`` and ``Hs`` the
+source size above and the panel of 2560 x 1440 (128 x 72 at the CI
+geometry). The exact integer conditions are those of the Scaler
+specification, section Timing table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - TABLE_REFUSED bit
+     - Reason
+   * - 0
+     - a step of zero
+   * - 1
+     - a window of zero width or height, a left edge or width that is not a
+       multiple of 4, or a window that leaves the panel
+   * - 2
+     - line or frame active of zero, or not below its total
+   * - 3
+     - a source size outside the range: ``Ws`` odd or outside 640 to 1920,
+       ``Hs`` outside 480 to 1200 (CI geometry 32 to 96 and 24 to 60)
+   * - 4
+     - the last window column lies more than half a pixel beyond the source
+   * - 5
+     - the last window line lies more than half a line beyond the source
+
+A step register cannot hold one or more, so no check for downscaling is
+needed. The check does not know the source clock, so the host also keeps to
+the rates of the range: ``src_clk`` from 10 to 82.5 MHz, a vertical rate of
+23 to 61 Hz, and an average over a line below 75 M pairs/s
+(``pairs per line x src_clk / LINE_CLOCKS``). The host reference in
+``model/table.py`` computes an entry from the four measurements and applies
+these limits.
+
+Each accepted commit of an entry, with enable 0 or 1, increments the entry's
+generation, a count of four bits that the frames of the entry carry. A frame
+written under the contents that a commit replaced is never shown with the
+new ones. What a commit does to the source depends on the entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Entry committed
+     - Outcome
+   * - the locked entry (SOURCE_MODE reads ``4 + TABLE_INDEX``)
+     - one loss: ERROR bit 3, SOURCE_MODE and STATUS bit 0 read 0, black from
+       the first output frame that starts after the loss (within 17.0 ms of
+       the commit, against two panel frames), and a relock under the new
+       contents within three stable source frames. The relock is in the same
+       code, so ERROR bit 4 is not set. With enable 0 the source is matched
+       by another mode or becomes unsupported (ERROR bit 9)
+   * - another entry while a mode is shown
+     - nothing that the host sees. No ERROR bit is set, and a frame of the
+       changed entry still in flight is discarded without ERROR bit 5
+   * - an entry that the source matches too, ahead of the locked mode in
+       table order (entries before built-in modes, lower index first)
+     - the next frame end decides the committed entry, so the source is lost
+       once (ERROR bit 3) and relocks under the entry (ERROR bit 4)
+   * - an entry for an unsupported source
+     - the source is a candidate of the entry from its next blanking line
+       and is locked at the frame end after that. STATUS bit 14 falls and
+       SOURCE_MODE reads the code
 
 Panel timing
 ~~~~~~~~~~~~
@@ -473,8 +608,8 @@ return and take their data in the low bits.
    * - 0x0001
      - VERSION
      - R
-     - 0x0102
-     - release of the design (1.2)
+     - 0x0103
+     - release of the design (1.3)
    * - 0x0002
      - CONTROL
      - RW
@@ -484,17 +619,17 @@ return and take their data in the low bits.
      - STATUS
      - R
      -
-     - bit 0 locked (the watchdog holds a lock), 2:1 mode of the lock (0 none, 1 1080p, 2 720p, 3 1600x900), bits 2:0 read 0 while the source is unsupported, 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer, 14 unsupported (section Unsupported sources of the Scaler specification), 15 memory test running (MEMTEST_STATUS bit 2)
+     - bit 0 locked (the watchdog holds a lock of any code), 2:1 built-in mode of the lock (0 none or a table entry, 1 1080p, 2 720p, 3 1600x900, the full code in SOURCE_MODE), bits 2:0 read 0 while the source is unsupported, 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer, 14 unsupported (section Unsupported sources of the Scaler specification), 15 memory test running (MEMTEST_STATUS bit 2)
    * - 0x0004
      - ERROR
      - RW1C
      - 0x0080
-     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded, 6 access refused, 7 reset seen (reset value 1), 8 capture training failed, 9 unsupported source, 10 memory test finished
+     - bit 0 output underflow, 1 input FIFO overflow, 2 write FIFO overflow, 3 source lost, 4 relocked in another mode, 5 frame discarded, 6 access refused, 7 reset seen (reset value 1), 8 capture training failed, 9 unsupported source, 10 memory test finished, 11 table commit refused
    * - 0x0005
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 10:0, one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
+     - bits 11:0, one bit per ERROR bit, IRQ_N is low while any enabled ERROR bit is set
    * - 0x0006
      - FRAMES_IN
      - R
@@ -545,6 +680,11 @@ return and take their data in the low bits.
      - 0
      - lines (HS edges) between the last two VS. Cleared by a stop of
        ``src_clk``
+   * - 0x000F
+     - SOURCE_MODE
+     - R
+     - 0
+     - bits 4:0 mode code of the lock: 0 none, 1 1080p, 2 720p, 3 1600x900, 4 to 19 table entries 0 to 15. Reads 0 while the source is unsupported, like STATUS bits 2:0
    * - 0x0010 to 0x0017
      - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
      - RW
@@ -700,6 +840,86 @@ return and take their data in the low bits.
      - R
      - 0 at configuration, kept through every reset
      - first failing read: bits 8:0 column, bit 15 set when a failure was recorded
+   * - 0x0090
+     - TABLE_INDEX
+     - RW
+     - 0
+     - bits 3:0 entry that the next commit writes
+   * - 0x0091
+     - TABLE_LINE_TOTAL
+     - RW
+     - 0
+     - staged line total, bits 11:0, ``src_clk`` clocks from HS to HS
+   * - 0x0092
+     - TABLE_LINE_ACTIVE
+     - RW
+     - 0
+     - staged active clocks of a line, bits 11:0
+   * - 0x0093
+     - TABLE_FRAME_TOTAL
+     - RW
+     - 0
+     - staged frame total, bits 11:0, lines from VS to VS
+   * - 0x0094
+     - TABLE_FRAME_ACTIVE
+     - RW
+     - 0
+     - staged active lines of a frame, bits 11:0
+   * - 0x0095
+     - TABLE_FLAGS
+     - RW
+     - 0
+     - bit 0 enable (0: the commit removes the entry), bit 1 pairs (two pixels per ``src_clk`` cycle, 0 one pixel per clock)
+   * - 0x0096
+     - TABLE_STEP_X
+     - RW
+     - 0
+     - source pixels per output pixel, 16 fraction bits (0x8000 is 0.5)
+   * - 0x0097
+     - TABLE_STEP_Y
+     - RW
+     - 0
+     - source lines per output line, as TABLE_STEP_X
+   * - 0x0098
+     - TABLE_LEFT
+     - RW
+     - 0
+     - window left edge in panel pixels, bits 11:0, a multiple of 4
+   * - 0x0099
+     - TABLE_TOP
+     - RW
+     - 0
+     - window top in panel lines, bits 11:0
+   * - 0x009A
+     - TABLE_WIDTH
+     - RW
+     - 0
+     - window width in panel pixels, bits 11:0, a multiple of 4
+   * - 0x009B
+     - TABLE_HEIGHT
+     - RW
+     - 0
+     - window height in panel lines, bits 11:0
+   * - 0x009C
+     - TABLE_BORDER_RG
+     - RW
+     - 0
+     - border color, R in bits 15:8 and G in bits 7:0
+   * - 0x009D
+     - TABLE_BORDER_B
+     - RW
+     - 0
+     - border color B in bits 7:0
+   * - 0x009E
+     - TABLE_COMMIT
+     - RW
+     - 0
+     - writing 1 to bit 0 checks the staged entry and, if it is accepted, copies it into entry TABLE_INDEX (see Source timing table). Read: bit 0 pending (the source side has not yet taken the newest table), bit 1 the last commit was refused. A write of bit 0 while a check is under way is refused (ERROR bit 6). Writing 0 has no effect
+   * - 0x009F
+     - TABLE_REFUSED
+     - R
+     - 0
+     - reasons of the last refused commit, cleared by an accepted one: bit 0 a step of zero, 1 window empty, misaligned or outside the panel, 2 active zero or not below its total, 3 source size outside the range, 4 last window column beyond the source, 5 last window line beyond the source
    * - 0x1000 to 0x17FF
      - CHAR
      - RW
@@ -757,6 +977,15 @@ setting never changes inside the item it governs.
        edge clock is stopped and every serializer is held in reset
      - at the link start sequence that the commit runs, and at every later
        one (PLL_UL relock). COMMIT bit 2 clears once the link runs again
+   * - TABLE_INDEX and the staged TABLE_* fields, by TABLE_COMMIT bit 0
+     - the host port's commit check (``core_clk``), then the buffer manager
+       and ``scaler_core`` from the committed table, and ``src_input``
+       (``src_clk``) from the set that crosses by a request and acknowledge
+       handshake
+     - the buffer manager and ``scaler_core`` from the cycle after the check,
+       ``scaler_core``'s geometry of an output frame at its take, the mode
+       detector when the set arrives. TABLE_COMMIT bit 0 clears once the
+       source side has taken the newest table
    * - CAPTURE_CONTROL.fixed
      - the read capture trainer (``mem_clk``), through a two-flop synchronizer
      - at the next training, which follows every ``mem_clk`` reset
@@ -842,21 +1071,23 @@ Events and counters
      - a group of words that found the write data FIFO without room (the
        frame is then never completed)
    * - 3 source lost
-     - each declared loss of a proven lock (one that has completed a frame):
-       a stop of ``src_clk``, stopped syncs, or timing that leaves the mode.
-       A lock that ends before a completed frame sets no bit
+     - each declared loss of a lock: a stop of ``src_clk``, stopped syncs,
+       timing that leaves the mode, a frame end that decides another code,
+       or a commit of the locked entry. A candidate that is dropped sets no
+       bit
    * - 4 mode change
      - a lock that becomes proven in a mode other than that of the last
        proven lock
    * - 5 frame discarded
      - each frame discarded by rule 2 of the buffer exchange while the
-       watchdog had held the lock of its mode, unless its frame end was
-       marked dropped or the source is unsupported
+       watchdog had held a lock, unless its frame end was marked dropped,
+       the source is unsupported, or the frame failed only by the generation
+       of its entry
    * - 6 access refused
      - a memory write or read refused (queue full or ``core_clk`` in reset),
        a write to a host copy or a COMMIT bit while its commit is pending,
        COMMIT bit 2 while the panel is powered, an access to an unlisted
-       address
+       address, TABLE_COMMIT bit 0 while a check is under way
    * - 7 reset seen
      - RESET_N, a system PLL loss of lock, a ``core_clk`` soft reset
    * - 8 capture training failed
@@ -870,6 +1101,9 @@ Events and counters
    * - 10 memory test finished
      - the end snapshot of each memory test, passed or failed, in the cycle
        in which MEMTEST_CONTROL bit 0 clears
+   * - 11 table commit refused
+     - each commit that the check refuses, in the cycle in which TABLE_COMMIT
+       bit 1 and TABLE_REFUSED are set
 
 FRAMES_IN counts completed frames, FRAMES_DROPPED completed frames replaced in
 ``latest`` before they were displayed, and FRAMES_REPEATED output frames that
@@ -887,8 +1121,8 @@ Bring-up procedure
 A board is brought up through the host port alone, in the order of this
 section: the host port and the image release, the panel and its four links
 with a test pattern, the SDRAM with the memory test, the LVDS trim with the
-trim pattern, and only then a source. Each step needs only the steps before
-it. The patterns are defined in Panel test patterns, and the memory test in
+trim pattern, then the timing table and a source. Each step needs only the
+steps before it. The patterns are defined in Panel test patterns, and the memory test in
 the Scaler specification, section SDRAM memory test.
 
 After RESET_N
@@ -902,9 +1136,11 @@ steps in order:
 
 1. Read ID until it returns 0x5CA1, because a transaction that starts before
    PLL_UR has locked and the host reset has been released is ignored. Then
-   read VERSION, which is 0x0102 for this release. Release 1.1 reads 0x0100
-   and refuses the addresses that this release adds (0x000D, 0x000E, 0x001A
-   to 0x001C, 0x0056 to 0x005D and 0x0080 to 0x008A) with ERROR bit 6.
+   read VERSION, which is 0x0103 for this release. Release 1.2 reads 0x0102
+   and refuses the addresses that release 1.3 adds (0x000F and 0x0090 to
+   0x009F) with ERROR bit 6. Release 1.1 reads 0x0100 and also refuses those
+   that release 1.2 added (0x000D, 0x000E, 0x001A to 0x001C, 0x0056 to
+   0x005D and 0x0080 to 0x008A).
 2. Read ERROR, which holds 0x0080 (reset seen) and any event since the
    reset, and write the value read back to clear it. ERROR bit 7 set again
    later means RESET_N, a PLL_UR loss of lock or a ``core_clk`` soft reset.
@@ -912,7 +1148,7 @@ steps in order:
    the host repeats this procedure, while a soft reset leaves the registers
    as they were.
 3. Write IRQ_ENABLE with the ERROR bits that should pull IRQ_N low (bits
-   10:0). While the SDRAM of a board fails its training, ERROR bit 8 is set
+   11:0). While the SDRAM of a board fails its training, ERROR bit 8 is set
    again at every retry, so a host that brings up an untested board enables
    bit 8 only once the SDRAM has passed.
 4. Wait until COMMIT reads 0. After the host reset it reads 7 until the
@@ -1094,6 +1330,75 @@ A host reset returns the pair to 32 and 0 (LVDS skew trim), so the host keeps
 the board's pair and loads it again after every host reset, with steps 5 and
 6 of After RESET_N.
 
+Loading the timing table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every host reset the table is empty, so the host loads the timings of
+its own list before it enables the source. For each entry:
+
+1. Write 14 words from 0x0090: TABLE_INDEX, the four timing fields,
+   TABLE_FLAGS with bit 0 set, the two steps, the window and the border
+   color (Source timing table).
+2. Write TABLE_COMMIT with 0x0001, then read TABLE_COMMIT. Bit 1 at 0 means
+   the entry was accepted. Bit 1 at 1 means it was refused, and TABLE_REFUSED
+   gives the reasons, ERROR bit 11 is set, and no entry has changed.
+
+Each entry takes about 42 us over SPI at 6.5 MHz (a write of 15 words and
+one of two for the commit). The host does not
+wait for TABLE_COMMIT bit 0 between entries, because commits that meet a
+transfer under way coalesce, and without a source clock the bit stays 1. Once
+the source runs, bit 0 clears within about 1 us of the last commit. A host
+that writes an entry again while its timing is shown causes one loss of the
+source (Source timing table), so it changes a shown entry only when it means
+to.
+
+From an unsupported source to a picture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source that matches no mode and no entry is reported once, as in the
+Scaler specification, section Unsupported sources. The host then adds an
+entry for it:
+
+1. ERROR bit 9 is set, through IRQ_N when IRQ_ENABLE bit 9 is set, and
+   STATUS bit 14 reads 1. This happens two frame intervals after the source
+   started or changed (33.3 ms at 60 Hz).
+2. Read seven words from 0x0009: LINE_CLOCKS, FRAME_LINES, QUEUE_FREE,
+   COMMIT, LINE_ACTIVE, FRAME_TOTAL and SOURCE_MODE. The four measurements
+   are copied together at a line end, so they describe one moment of the
+   source. Write 0x0200 to ERROR to clear bit 9.
+3. Compute the entry. The timing fields are the four measurements, and the
+   pairs flag is the receiver's setting. The source is
+   ``Ws = 2 x LINE_ACTIVE`` pixels wide with pairs and ``Hs = FRAME_LINES``
+   lines high. A window that keeps the source's aspect is
+   ``TABLE_HEIGHT = 1440`` and ``TABLE_WIDTH = 4 floor(1440 Ws / (4 Hs))``
+   when that is at most 2560, otherwise ``TABLE_WIDTH = 2560`` and
+   ``TABLE_HEIGHT = round(2560 Hs / Ws)``. It is centred by
+   ``TABLE_LEFT = 4 floor((2560 - TABLE_WIDTH) / 8)`` and
+   ``TABLE_TOP = floor((1440 - TABLE_HEIGHT) / 2)``, and the steps are
+   ``floor(65536 Ws / TABLE_WIDTH)`` and ``floor(65536 Hs / TABLE_HEIGHT)``.
+   The host checks the rates of the range against the pixel clock or the
+   vertical rate that the receiver reports. The host reference in
+   ``model/table.py`` does the same.
+4. Load the entry as in Loading the timing table, into a free index or
+   over the entry that the host replaces.
+5. Read SOURCE_MODE until it reads ``4 + TABLE_INDEX``, or wait for STATUS
+   bit 0. The entry is a candidate from the source's next blanking line, a
+   frame is opened at the next VS and decided at the VS after it, and the
+   panel shows it from the next take. The picture is therefore on the panel
+   at most two source frames and 17.1 ms after the commit (50.5 ms at
+   60 Hz). STATUS bit 14 falls when the first frame completes, and no
+   ERROR bit is set on the way.
+
+For 1280x1024 at 60 Hz sent as pairs the measurements are 844, 640, 1066 and
+1024, so ``Ws x Hs`` is 1280 x 1024. The entry is TABLE_LINE_TOTAL 844,
+TABLE_LINE_ACTIVE 640, TABLE_FRAME_TOTAL 1066, TABLE_FRAME_ACTIVE 1024,
+TABLE_FLAGS 3, both steps 46603 (0xB60B), TABLE_LEFT 380, TABLE_TOP 0,
+TABLE_WIDTH 1800 and TABLE_HEIGHT 1440, with the border of the host's choice.
+The last column check gives ``46603 x 3599 = 167,724,197`` against
+``131072 x 1280 = 167,772,160`` and the last line
+``46603 x 2879 = 134,170,037`` against ``134,217,728``, so the commit is
+accepted.
+
 Where requests meet
 -------------------
 
@@ -1213,22 +1518,19 @@ them.
      - the frame start wins and the frame is discarded
    * - a source line whose total lies in the window of one mode while its
        active clocks differ from that mode's
-     - the line does not match the mode exactly. A candidate is dropped, a
-       lock that is not proven ends without an event, and a proven lock is
-       lost (ERROR bit 3)
-   * - a candidate or a lock that is not proven while the source changes its
-       mode (any of modes 1, 2 and 3, at any point of a frame)
-     - the candidate is dropped or replaced, or the lock ends, without an
-       ERROR bit. The frame being written is discarded silently, and the new
-       mode becomes a candidate at its first blanking line. ERROR bit 4 is
-       set when the new lock is proven if its mode differs from that of the
-       last proven lock
-   * - ``src_clk`` stops while a candidate or a lock that is not proven is
-       held
+     - the line does not match the mode exactly. A candidate is dropped, and
+       a lock is lost (ERROR bit 3)
+   * - candidates without a lock while the source changes its timing (to any
+       mode or entry, at any point of a frame)
+     - the candidates are dropped or replaced without an ERROR bit. The
+       frame being written is discarded silently, and the modes of the new
+       timing become candidates at its first blanking line. ERROR bit 4 is
+       set when the new lock is taken if its code differs from that of the
+       last lock
+   * - ``src_clk`` stops while candidates are held and no lock
      - the watchdog resets the ``src_clk`` domain as for a loss, without
        ERROR bit 3. The frame being written is discarded without ERROR bit
-       5 unless the lock had reached the watchdog. The measurements read 0
-       and the unsupported state clears
+       5. The measurements read 0 and the unsupported state clears
    * - ``src_clk`` of an unsupported source stops
      - the ``src_clk`` domain is reset, STATUS bit 14 falls within six
        ``core_clk`` cycles of the reset, and LINE_CLOCKS, LINE_ACTIVE,
@@ -1271,10 +1573,21 @@ them.
        no other ERROR bit is set, and the panel stays black
    * - a source whose lines match a mode exactly but whose frames exceed the
        frame limit or end with other active lines
-     - the lock is taken at the second active line and ends without an event
-       at the limit or at the VS, so STATUS bits 2:0 show the lock until the
-       source is found unsupported (ERROR bit 9 once, STATUS bit 14), and
-       read 0 from then on
+     - no lock is taken. The candidate is dropped at the limit, or the frame
+       ends at its VS without a code, and the frame is discarded silently.
+       STATUS bits 2:0 read 0 throughout, and the source is found
+       unsupported (ERROR bit 9 once, STATUS bit 14)
+   * - a source whose line agrees with a built-in mode and an entry at once
+       (1366x768 as pairs with an entry for it, in the window of mode 3)
+     - both are candidates at the blanking line, provided their packing is
+       the same as that of the first in table order. The first active line
+       drops the one whose active clocks differ, or, when both match every
+       line (1600x1200 with reduced blanking and mode 3), the frame end
+       decides by the active lines, under the larger frame limit of the two.
+       No ERROR bit is set on the way
+   * - two enabled entries with the same line total and different packing
+     - the entry later in table order is dropped at every blanking line, so
+       only the first can be matched
    * - a source mode change or loss during a timing commit or a link restart
        (COMMIT bit 0 or 2)
      - they do not interact, and their order is free. The commit is applied
@@ -1361,3 +1674,60 @@ them.
        snapshot. One SPI read of several registers can mix the two, so a
        host reads the report once MEMTEST_CONTROL bit 0 reads 0, which it does
        from the cycle after the new snapshot is taken
+   * - TABLE_COMMIT bit 0 for the entry that is locked
+     - one loss when the set arrives, under 1 us later: ERROR bit 3 once,
+       SOURCE_MODE and STATUS bit 0 at 0, black from the first output frame
+       that starts after the loss (within 17.0 ms of the commit, inside two
+       panel frames), and a relock under the new contents within three
+       stable source frames, in the same code and so without ERROR bit 4
+   * - TABLE_COMMIT bit 0 for another entry while a mode is shown
+     - the mode shown goes on without a loss, and no ERROR bit is set. A
+       frame of the changed entry still in flight completes no buffer and is
+       discarded without ERROR bit 5
+   * - TABLE_COMMIT bit 0 for an entry that is a candidate of the frame being
+       written, with no lock held
+     - the candidate is dropped when the set arrives, without an event, and
+       the entry is a candidate again from the next blanking line. If no
+       other candidate is left the frame ends marked dropped and its frame
+       interval fails, so a source whose interval before it failed too
+       becomes unsupported (ERROR bit 9) until its next frame completes
+   * - TABLE_COMMIT bit 0 during a frame-store flush or a memory test
+     - they do not interact. The check and the crossing run in the host and
+       source domains, and frames are discarded while ``mem_ready`` is low
+       as they would be anyway. A commit of the locked entry is a loss as
+       above. After the flush or test the source is shown under the newest
+       table
+   * - TABLE_COMMIT bit 0 while the transfer of an earlier commit is under
+       way (TABLE_COMMIT bit 0 reads 1)
+     - the commit is checked and, if accepted, written to its entry with its
+       generation incremented. The commits coalesce: the next transfer
+       carries the newest table, and the source side may never see the
+       intermediate one. Bit 0 reads 1 until the newest table has been
+       taken
+   * - TABLE_COMMIT bit 0 while the check of the commit before is under way
+     - refused, ERROR bit 6, and the check under way goes on unchanged. At
+       the SPI limits a second word cannot arrive within the 32 cycles of a
+       check
+   * - TABLE_COMMIT bit 0 while ``src_clk`` is stopped or its domain is in
+       reset
+     - checked and written at once, so the buffer manager and the core use
+       it. The source side takes the table when its receiver runs again,
+       which asks for it after the reset, and bit 0 reads 1 until then
+   * - commit of the shown entry in the cycle of a take
+     - the order is free. The take finds the old generation and shows the
+       frame, or the new one and shows the frame black. In both cases the
+       loss that follows makes the next output frame black
+   * - source timing change in the same frame as a commit
+     - the order is free. A locked source is lost once (ERROR bit 3),
+       whether by the change or by a commit of its entry, and a second cause
+       during the same fault raises no second event. The new timing becomes
+       a candidate at its first blanking line after the set has arrived. The
+       relock within three stable source frames holds for a timing whose
+       entry was committed before its first stable VS, and a later commit
+       delays it to the frame that follows the commit
+   * - host reset while the table crosses
+     - the transfer under way completes, and the empty table of the reset
+       follows by a second transfer, so the source side loses a lock of an
+       entry. RESET_N and a PLL_UR loss of lock reset the ``src_clk`` domain
+       as well, so the source relocks only in a built-in mode until the host
+       loads the table again
