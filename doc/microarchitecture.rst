@@ -22,7 +22,8 @@ Geometry
 --------
 
 The panel geometry is fixed per build. The source geometry follows the
-matched mode.
+matched mode, that of a built-in mode from parameters and that of a table
+entry from the entry.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,16 @@ matched mode.
    * - mode 3 words per line
      - 400
      - 20
+   * - table entry source active (``MIN_WIDTH`` to ``MAX_WIDTH``, even, by
+       ``MIN_HEIGHT`` to ``MAX_HEIGHT``)
+     - 640 to 1920 x 480 to 1200
+     - 32 to 96 x 24 to 60
+   * - table entry words per line, tile columns and rows
+     - ``ceil(Ws / 4)``, ``ceil(Ws / 8)``, ``ceil(Hs / 8)``
+     - the same
+   * - ``PREFETCH_LINES``, lines between the take and the window
+     - 8
+     - 8
 
 The CI frames keep the production ratios (3/4, 1/2 and 5/8). Mode 1 in CI
 has 54 lines, mode 2 has 36 and mode 3 has 45, so all three end in a partial
@@ -88,28 +99,54 @@ active size of mode 3.
 Phase arithmetic
 ----------------
 
-Mode 1 has ``step = 12``, mode 2 has ``step = 8`` and mode 3 has
-``step = 10``. The source position of output column ``x``, in 1/16 source
-pixel, is ::
+Every mode has a step ``S`` per direction in 1/65536 source pixel (``S`` is
+TABLE_STEP_X or TABLE_STEP_Y of a table entry) and a window ``left``,
+``top``, ``width``, ``height`` in the panel. Panel column ``x`` of the
+window, ``left <= x < left + width``, has ::
 
-   pos = step * x + (step / 2) - 8
+   q      = S * (x - left) + (S >> 1)     (source position + 1/2, 1/65536)
+   n      = q >> 16                       (nearest source pixel)
+   frac16 = (q >> 12) & 15
+   delta  = frac16 - 8                    (range -8 to 7)
+   mirror = (delta < 0),  phase = |delta| (0 to 8)
 
-which is ``12x - 2`` in mode 1, ``8x - 4`` in mode 2 and ``10x - 3`` in mode
-3. Rows use the same formula with the output line ``y``. The nearest source
-pixel and the signed phase are ::
+Rows use the same formulas with ``y - top`` and the vertical step. ``q`` is
+at most 28 bits wide. ``S`` of a table entry is below 65536, and the commit
+check makes ``n`` lie within the source frame at every window pixel. A
+source coordinate outside the frame is clamped to the nearest edge pixel.
 
+The built-in modes are the special case ``S = 4096 step`` with the window
+the whole panel and a black border. Mode 1 has ``step = 12``
+(``S = 49152``), mode 2 ``step = 8`` (32768) and mode 3 ``step = 10``
+(40960). With ``q16 = q >> 12`` these are the formulas of release 1.2, in
+1/16 source pixel ::
+
+   pos = step * x + (step / 2) - 8         (q16 = pos + 8)
    n     = (pos + 8) >> 4          (arithmetic shift, floor)
    delta = pos - 16 * n            (range -8 to 7)
 
-``n`` always lies within the source frame. A source coordinate outside the
-frame is clamped to the nearest edge pixel.
+which give ``12x - 2`` in mode 1, ``8x - 4`` in mode 2 and ``10x - 3`` in
+mode 3, so the built-in modes are bit-identical to release 1.2. The low 12
+bits of ``q`` are 0 in every built-in mode.
 
 The four lanes take the output columns ``4g`` to ``4g + 3`` of group ``g``.
 Each lane has its column offset ``k = n - n0`` from the nearest column ``n0``
 of lane 0, and its phase. The shared window of the group starts at source
 column ``n0 - 2``, and the window moves by ``n0(g + 1) - n0(g)`` from one group
-to the next. Every step is even, so these repeat with the parity of ``g``.
-``lane_groups`` gives them to the issue stage, one group per cycle.
+to the next. ``lane_groups`` gives them to the issue stage, one group per
+cycle, as a generator that runs at any step. At the take it forms
+``S``, ``2S``, ``3S`` and ``4S`` and the ``q`` of lane 0 at the window's
+first group. Each group then adds ``4S`` to the ``q`` of lane 0, and lane
+``l`` has ``q + l S``, so ::
+
+   k(l)  = ((q + l S) >> 16) - (q >> 16)        (0 to l, at most 3)
+   shift = ((q + 4S) >> 16) - (q >> 16)         (0 to 4)
+
+with the phase and mirror of each lane from its own ``q``. Offsets above 3
+cannot occur because ``S`` is below one, and a shift of 4 needs ``S``
+above 0.75. The built-in steps are even numbers of sixteenths, so there the
+entries repeat with the parity of ``g``, as tabled below for the special
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +181,36 @@ Output lines follow the same rule, so each line advances the source row by 0
 or 1 (in mode 3 the pattern 0, 1, 1, 0, 1, 1, 0, 1 from line 0 on repeats
 every eight lines).
 
-``pixel.lane_groups(step, width)`` returns, for every group of a line, ``n0``,
-the shift from the group before, and each lane's offset and delta, derived
-from ``phase``. Every ``u`` and ``v`` of step 10 is odd (1, 3, 5 or 7).
+``pixel.lane_groups`` returns, for every group of a window line, ``n0``, the
+shift from the group before, and each lane's offset and delta, derived from
+``phase``, for a built-in step in sixteenths or any step in 1/65536. Every
+``u`` and ``v`` of step 10 is odd (1, 3, 5 or 7). A table step can give any
+of the sixteen phases, so the interpolator weights, the rule network's
+coverage and slope cuts and the blend-weight interpolation below are defined
+for every ``u`` and ``v`` from 0 to 8.
+
+Window and border
+-----------------
+
+The window of the mode is ``left <= x < left + width`` and
+``top <= y < top + height``. ``left`` and ``width`` are multiples of 4, so a
+group of four lanes is wholly inside or outside it. A group outside it, and
+every group of a line outside it, is a border group. It issues no lane work,
+and its four pixels take the entry's border color, which then passes the
+blend (as the pixel ``out``), the color tables unless
+``CONTROL.color_bypass`` is set, and the OSD, like a picture pixel. The
+built-in modes have no border group. A black frame (no frame on display,
+``CONTROL.force_black``, a generation that changed, a mode that changed
+before the take) is black over the whole panel, border included, before the
+OSD is drawn.
+
+The core takes the buffer and the geometry of the frame at the take, output
+line ``max(0, top - PREFETCH_LINES)``. At the frame's first line it reads the
+geometry of the entry that ``latest_mode`` names to find ``top`` and the
+border color of the lines before the take. Border lines need no source line,
+so the window buffer is filled after the take and its line fetch, at most
+six source lines, ends long before line ``top``. A mode whose ``top`` is at
+most 8 takes at the frame start, as every built-in mode does.
 
 Window and canonical orientation
 --------------------------------
@@ -225,9 +289,11 @@ The first rule that applies gives the output ``R``:
 Tile classifier
 ---------------
 
-Tiles are 8x8 source pixels. A frame has ``TW = Ws / 8`` tile columns and
-``TH = ceil(Hs / 8)`` tile rows. The last tile row holds ``h = Hs - 8 (TH - 1)``
-lines, which can be fewer than 8.
+Tiles are 8x8 source pixels. A frame has ``TW = ceil(Ws / 8)`` tile columns
+and ``TH = ceil(Hs / 8)`` tile rows. The last tile column holds
+``w = Ws - 8 (TW - 1)`` pixels (2, 4, 6 or 8) and the last tile row
+``h = Hs - 8 (TH - 1)`` lines, which can be fewer than 8. Every other tile
+has ``w = 8`` and ``h = 8``.
 
 A horizontal pair ``(x, y)-(x+1, y)`` is counted in the tile of its left
 pixel and a vertical pair ``(x, y-1)-(x, y)`` (``y >= 1``) in the tile of its
@@ -248,8 +314,8 @@ in its own tile. ``n_tex`` counts the texture pixels of a tile (at most 64,
 7 bits). The classifier registers are taken at the first pair of each frame.
 When a tile row is closed::
 
-   thr_mid = (CLS_MID_MAX * h) >> 3
-   thr_tex = (CLS_TEXTURE_MAX * h) >> 3
+   thr_mid = (CLS_MID_MAX * h * w) >> 6
+   thr_tex = (CLS_TEXTURE_MAX * h * w) >> 6
    by_mid  = (n_mid <= thr_mid)
    by_tex  = (n_tex <= thr_tex)
    class   = by_mid or by_tex                 1 = line art
@@ -257,11 +323,14 @@ When a tile row is closed::
    weight  = class ? 255 - min(255, 8 n) : 0
 
 A tile that passes on its mid pairs takes its weight from them, whatever its
-texture count.
+texture count. For ``w = 8`` the limits equal ``(CLS * h) >> 3``, those of
+release 1.2.
 
-A tile row is closed after its last line, which is line ``8 ty + 7`` or the last
-active line of the frame. The map entry is ``{class, weight[7:0]}`` (9 bits) at
-address ``ty * TW + tx``. The registers of a frame are used until its last
+The classifier takes ``TW`` from the pixels of the frame's first line, since
+every line of an accepted frame has the same length. A tile row is closed
+after its last line, which is line ``8 ty + 7``, or at the frame end for a
+partial last row. The map entry is ``{class, weight[7:0]}`` (9 bits) at
+address ``ty * TW + tx`` (at most 35,999, 16 bits). The registers of a frame are used until its last
 map entry is formed, so a frame start must come at least eight cycles after
 the last pair of the frame before. Vertical blanking is always longer.
 
@@ -269,12 +338,17 @@ Blend weights
 -------------
 
 The weight of an output pixel is interpolated between tile centres, which lie
-at 3.5 source pixels from each tile corner (56 in 1/16 units). ::
+at 3.5 source pixels from each tile corner. With ``q`` of the section Phase
+arithmetic (the position plus half a pixel) ::
 
-   tpos = pos - 56
-   t0   = tpos >> 7                (floor)
-   frac = (tpos >> 3) & 15
+   t    = q - 262144               (position - 3.5 pixels, 1/65536)
+   t0   = t >> 19                  (floor, one tile is 2^19)
+   frac = (t >> 15) & 15
    a = clamp(t0, 0, TW - 1),  b = clamp(t0 + 1, 0, TW - 1)
+
+In the built-in modes ``t = 4096 (pos - 56)`` with ``pos`` in 1/16 pixel, so
+``t0 = (pos - 56) >> 7`` and ``frac = ((pos - 56) >> 3) & 15``, as in
+release 1.2.
 
 Rows use the same formula with ``TH``. With the four tile weights
 ``w_ta, w_tb`` (upper row) and ``w_ba, w_bb`` (lower row)::
@@ -283,7 +357,7 @@ Rows use the same formula with ``TH``. With the four tile weights
    bot = w_ba (16 - fx) + w_bb fx
    w   = (top (16 - fy) + bot fy + 128) >> 8
 
-The nominal tile centre is also used for a partial last tile row.
+The nominal tile centre is also used for a partial last tile row or column.
 
 Blender, color tables and OSD
 -----------------------------
@@ -315,7 +389,8 @@ bits. The OSD colors are packed with the first-named color in the high byte:
 
 Output frames with no frame on display, and every frame while
 ``CONTROL.force_black`` is set, are black (all channels 0, no color table)
-before the OSD is drawn.
+before the OSD is drawn. A border pixel (section Window and border) enters
+the color tables with the entry's border color in place of ``out``.
 
 Panel link mapping
 ------------------
@@ -337,7 +412,8 @@ Units and ports
 ---------------
 
 Widths follow the production build. ``AW`` below is the 11-bit source line
-number and ``TAW`` the 15-bit tile-map address.
+number and ``TAW`` the 16-bit tile-map address. Mode codes are five bits
+wide at every port.
 
 clock_reset
 ~~~~~~~~~~~
@@ -436,15 +512,33 @@ side reads the FIFO and presents one stream.
      - out
      - 1
      - the frame end is marked dropped, valid with ``frame_end``
-   * - ``pix_mode``
+   * - ``frame_code``
      - out
-     - 2
-     - code of the frame being delivered, from its first entry, valid from
-       ``pix_frame_start`` to the next one
+     - 5
+     - code decided for the frame that ended (0 none), valid with
+       ``frame_end``
+   * - ``frame_generation``
+     - out
+     - 4
+     - generation of the entry of ``frame_code`` at the source side (0 for a
+       built-in code), valid with ``frame_end``
    * - ``mode``
      - out
-     - 2
-     - locked mode from the watchdog: 0 none, 1 mode 1, 2 mode 2, 3 mode 3
+     - 5
+     - locked mode from the watchdog: 0 none, 1 mode 1, 2 mode 2, 3 mode 3, 4
+       to 19 entries 0 to 15
+   * - ``table_committed``
+     - in
+     - 864
+     - committed timing table from the host port, entry ``e`` in bits
+       ``54e + 53 : 54e`` as ``{generation[3:0], enable, pairs,
+       line_total[11:0], line_active[11:0], frame_total[11:0],
+       frame_active[11:0]}``
+   * - ``table_request``, ``table_acknowledge``, ``table_wanted``
+     - in, out, out
+     - 1
+     - handshake of the table set (``commit_receiver`` in ``src_clk``, which
+       asks for the set again after ``src_rst``)
    * - ``src_lost``
      - out
      - 1
@@ -490,16 +584,19 @@ side reads the FIFO and presents one stream.
        a frame (LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL, FRAME_LINES), 0 after
        a ``src_clk`` stop
 
-Input FIFO entry (53 bits): bits 52:51 hold the kind, bits 50:49 the frame's
-code, bit 48 the dropped flag and bits 47:0 the pixel pair. Kind 0 is a pair,
-1 a pair that starts a line, 2 a pair that starts a frame (and its first
-line) with the frame's code, 3 a frame end whose bits 10:0 hold the line
-count and whose bit 48 marks a frame to be discarded silently.
+Input FIFO entry (53 bits): bits 52:51 hold the kind. Kind 0 is a pair, 1 a
+pair that starts a line and 2 a pair that starts a frame (and its first
+line), each as ``{kind, 3'b0, pair[47:0]}``. Kind 3 is a frame end with the
+code in bits 50:46, the generation in bits 45:42, the dropped flag in bit 41
+and the line count in bits 10:0, bits 40:11 zero.
 
-``mode_detect`` (``src_clk``) measures the lines, keeps the search, candidate
-and lock states of the Scaler specification, section Mode detection, and the
-unsupported state. Its outputs are ``code`` (candidate or lock, for the
-writer), ``mode`` (lock only), the levels ``proven``, ``fault`` (proven lock
+``mode_detect`` (``src_clk``) measures the lines, keeps the candidate set and
+the lock of the Scaler specification, section Mode detection, and the
+unsupported state. It compares each line with the three built-in modes and
+the 16 entries of the applied table, decides the frame's code at
+the VS by a priority choice in table order, and holds the packing of the
+set. Its outputs are the frame end's ``code`` and generation, ``mode`` (lock
+only), the levels ``proven``, ``fault`` (proven lock
 left, sticky) and ``unsupported``, the pulse ``frame_drop`` (close the open
 frame as dropped, or at a VS: the frame that ended is dropped), and the 48-bit
 measurement register with its toggle.
@@ -515,8 +612,8 @@ The pixel bus (``pix_valid``, ``pix_frame_start``, ``pix_line_start``,
 classifier and the buffer manager, the other the frame store's write port,
 which lies across the die from the source pins. Every user sees each event
 one cycle after ``src_input`` drives it, and all of them in the same cycle.
-``frame_lines``, ``frame_dropped`` and ``pix_mode`` are held from their event
-to the next, so they need no stage.
+``frame_lines``, ``frame_dropped``, ``frame_code`` and ``frame_generation``
+are held from their event to the next, so they need no stage.
 
 tile_classifier
 ~~~~~~~~~~~~~~~
@@ -530,19 +627,22 @@ Consumes the pixel stream and writes map entries.
      - Dir
      - Width
      - Function
-   * - ``pix_*``, ``mode``
+   * - ``pix_*``
      - in
      -
-     - stream from ``src_input``, ``mode`` connected to ``pix_mode`` (the
-       frame's code, sampled at ``pix_frame_start``)
+     - stream from ``src_input``
+   * - ``frame_end``
+     - in
+     - 1
+     - frame end pulse of ``src_input``, closes a partial last tile row
    * - ``map_we``
      - out
      - 1
      - write one entry
    * - ``map_addr``
      - out
-     - 15
-     - ``ty * TW + tx``
+     - 16
+     - ``ty * TW + tx``, up to 35,999
    * - ``map_data``
      - out
      - 9
@@ -559,8 +659,9 @@ Consumes the pixel stream and writes map entries.
 tilemap_store
 ~~~~~~~~~~~~~
 
-Three maps of 16 DP16KD (2048x9 each). The write port addresses the map of
-``write_buffer`` and the read side the map of ``read_buffer``. It returns one
+Three maps of 18 DP16KD (2048x9 each, 36,864 entries, 16-bit addresses).
+The write port addresses the map of ``write_buffer`` and the read side the
+map of ``read_buffer``. It returns one
 weight per lane, aligned with the lane pipeline (see ``scaler_core``).
 
 frame_store
@@ -741,37 +842,54 @@ the capture snapshot.
 buffer_manager
 ~~~~~~~~~~~~~~
 
-Owns ``write``, ``latest`` and ``read`` and the mode of each buffer. Inputs
-are ``mem_ready``, ``pix_valid``, ``pix_frame_start`` (writer begins a frame)
-with ``frame_mode`` (the frame's code), ``frame_end`` with ``frame_lines``
-and ``frame_dropped``, ``mode`` (locked mode), ``wr_frame_acked``,
-``map_done``, ``output_frame_start``, ``src_lost``, ``src_hold`` and
-``unsupported``. A frame completes when its frame end has arrived, not
-dropped, with ``frame_lines`` equal to the active lines of the frame's mode
-while ``mode`` equals it, every word is acknowledged and the map is written,
-in any order. A frame start, ``src_hold``, a dropped or short frame end or
+Owns ``write``, ``latest`` and ``read`` and the mode code and generation of
+each buffer. Inputs are ``mem_ready``, ``pix_valid``, ``pix_frame_start``
+(writer begins a frame), ``frame_end`` with ``frame_lines``,
+``frame_dropped``, ``frame_code`` and ``frame_generation``, ``mode`` (locked
+mode, 5 bits), ``table_heights`` (the frame active lines of every entry, 11
+bits each, entry ``e`` in bits ``11e + 10 : 11e``), ``table_generations`` (4
+bits each), ``wr_frame_acked``, ``map_done``, ``output_frame_start``,
+``src_lost``, ``src_hold`` and ``unsupported``. A frame completes when its
+frame end has arrived, not dropped, with a code other than 0 that ``mode``
+equals, with ``frame_lines`` equal to the active lines of that code (a
+parameter, or ``table_heights``), and for a code of 4 or more with
+``frame_generation`` equal to ``table_generations`` of its entry, and every
+word is acknowledged and the map is written, in any order. A frame start,
+``src_hold``, a dropped frame end or one that fails those checks, or
 ``mem_ready`` low before that discards it, as does a source frame start in
 the same cycle as the last completion condition. A discard raises
-``frame_discarded`` only when ``mode`` has equalled the frame's mode while it
-was written, the end was not dropped and ``unsupported`` is low. Outputs are ``write_buffer``, ``read_buffer``, ``read_valid``,
-``read_mode`` (latched with ``read``), ``latest`` (3 for none), the counters
-``frames_in``, ``frames_dropped``, ``frames_repeated`` and the pulse
-``frame_discarded`` (ERROR bit 5). The counters take the host reset
-(``host_rst``) and keep their values through a ``core_clk`` reset. Where ``frame_complete`` and
-``output_frame_start`` fall in one cycle, the frame start is applied first.
-Loss sets ``latest`` to none, so black is shown from the next output frame
-start until a frame completed after the loss is available.
+``frame_discarded`` only when ``mode`` was not 0 at some cycle while the
+frame was written, the end was not dropped, ``unsupported`` is low, and the
+frame did not fail by its generation alone. Outputs are ``write_buffer``,
+``read_buffer``, ``read_valid``, ``read_mode`` and ``read_generation``
+(latched with ``read``), ``latest`` (3 for none), ``latest_mode`` (the code
+of ``latest``, 0 for none), the counters ``frames_in``, ``frames_dropped``,
+``frames_repeated`` and the pulse ``frame_discarded`` (ERROR bit 5). The
+counters take the host reset (``host_rst``) and keep their values through a
+``core_clk`` reset. Where ``frame_complete`` and ``output_frame_start`` fall
+in one cycle, the take is applied first. Loss sets ``latest`` to none, so
+black is shown from the next take until a frame completed after the loss is
+available.
 
 scaler_core
 ~~~~~~~~~~~
 
 Window buffers, the group generator ``lane_groups``, the four block selects
 ``lane_window``, the four interpolator lanes, the four rule lanes, the
-tile-map read and the blender. Per output frame it samples ``read_buffer``,
-``read_valid`` and ``read_mode`` two cycles after ``output_frame_start``, requests the source
-lines of the frame from ``frame_store``, and writes four pixels per cycle into
-the output FIFOs. A frame of mode 1, 2 or 3 is shown, and mode 0 gives a black
-frame.
+tile-map read and the blender. Per output frame it reads the geometry of
+``latest_mode`` at the frame's first line, raises ``output_frame_start`` at
+the take (output line ``max(0, top - PREFETCH_LINES)``), samples
+``read_buffer``, ``read_valid``, ``read_mode`` and ``read_generation`` two
+cycles later with the geometry of ``read_mode``, requests the source lines
+of the window from ``frame_store``, and writes four pixels per cycle into
+the output FIFOs, border groups included. A frame of a built-in code or of
+an entry whose generation equals ``read_generation`` is shown, and code 0, a
+changed generation or a ``read_mode`` other than the ``latest_mode`` of the
+frame's first line gives black from the take. The geometry of code 1 to 3
+comes from parameters (steps 49152, 32768 and 40960, window the whole panel,
+border black), that of a code ``c`` of 4 or more from the host port's
+geometry port at index ``c - 4``, with ``Ws`` = source_width, ``ceil(Ws / 4)``
+words, ``ceil(Ws / 8)`` tile columns and ``ceil(Hs / 8)`` tile rows.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +913,31 @@ frame.
    * - ``output_frame_start``
      - out
      - 1
-     - pulse when the core begins an output frame
+     - pulse at the take of an output frame (rule 3 of the buffer manager,
+       ``track_arm`` of the frame store)
+   * - ``read_mode``, ``read_generation``, ``latest_mode``
+     - in
+     - 5, 4, 5
+     - from ``buffer_manager``
+   * - ``table_index``
+     - out
+     - 4
+     - entry of the geometry read
+   * - ``table_geometry``
+     - in
+     - 130
+     - geometry of entry ``table_index``, one cycle after it: ``{generation,
+       source_height[10:0], source_width[10:0], border[23:0], height, width,
+       top, left, step_y[15:0], step_x[15:0]}``, the window fields 12 bits
+       each
+   * - ``table_generations``
+     - in
+     - 64
+     - generation of every entry, 4 bits each
+   * - ``map_addr``
+     - out
+     - 16
+     - tile-map read address
    * - host memory port
      - in/out
      -
@@ -829,11 +971,16 @@ block column ``c`` (0 to 3, that is ``M[.][c+1]``) the window column ::
    m = 0:  k + 1 + c
    m = 1:  k + 3 - c
 
-Only the window columns that the lane meets in the three modes, in even and
-odd groups, are wired to each block column (three at most), so an offset and
-mirror that the lane never meets gives an undefined block. The parameter
-``LANE`` and the three mode steps fix that set. With the steps 12, 8 and 10
-the lanes meet these pairs ``(k, m)``:
+A table step can give lane ``l`` any offset from 0 to ``l`` with either
+mirror, so block column ``c`` of lane ``l`` selects among the window columns
+``k + 1 + c`` and ``k + 3 - c`` for ``k = 0 .. l``, which all lie in 0 to 7.
+Lane 0 has two choices per block column, lane 1 up to four, lane 2 up to
+six and lane 3 up to eight. The parameter ``LANE`` sets the offsets that the
+select accepts, and an offset above ``LANE`` gives an undefined block. The
+select is timed out of context with the rule lane, which reached 184.03 MHz
+behind the select of release 1.2 against the 100 MHz target of that run. With the
+built-in steps 12, 8 and 10 the lanes meet only these pairs ``(k, m)``,
+which release 1.2 wired alone:
 
 .. list-table::
    :header-rows: 1
@@ -878,7 +1025,8 @@ the lanes meet these pairs ``(k, m)``:
    * - ``select_offset``
      - in
      - 2
-     - column offset ``k`` of the lane from lane 0, one cycle ahead of ``window``
+     - column offset ``k`` of the lane from lane 0 (0 to ``LANE``), one cycle
+       ahead of ``window``
    * - ``select_mirror``
      - in
      - 1
@@ -1011,8 +1159,49 @@ cycle. The link words stay registered directly before the ODDR71B inputs.
 host_port
 ~~~~~~~~~
 
-SPI slave sampled in ``core_clk``, register file, status, interrupt, and the
-memory port to ``scaler_core``.
+SPI slave sampled in ``core_clk``, register file, status, interrupt, the
+memory port to ``scaler_core``, and the timing table. The table's commit
+check forms the conditions of the Scaler specification, section Timing
+table, in at most 32 cycles (a multiplier or a shift-add for the two
+products), and an accepted commit writes the entry and increments its
+generation. A ``commit_sender`` carries the committed table to
+``src_input``. Every table output is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``table_timing``
+     - out
+     - 864
+     - committed timing of the 16 entries, in the layout of
+       ``table_committed`` of ``src_input`` (the sender's copy)
+   * - ``table_generations``
+     - out
+     - 64
+     - generation of each entry, entry ``e`` in bits ``4e + 3 : 4e``
+   * - ``table_heights``
+     - out
+     - 176
+     - frame active lines of each entry, 11 bits each
+   * - ``table_index``, ``table_geometry``
+     - in, out
+     - 4, 130
+     - geometry read port, registered one cycle after the index (layout in
+       ``scaler_core``)
+   * - ``table_committed``, ``table_request``, ``table_acknowledge``,
+       ``table_wanted``
+     - out, out, in, in
+     - 864, 1, 1, 1
+     - the sender's transfer register and its handshake, to the ports of the
+       same names of ``src_input``
+   * - ``table_commit_pulse``, ``table_commit_entry``
+     - out
+     - 1, 4
+     - one cycle per accepted commit and its entry, for testbench observers
 
 Register map
 ------------
