@@ -11,7 +11,9 @@ trained read capture, refused host writes, the panel timing commit and the
 panel power domain. Rows T1 to T5 are the findings of a third review, of the
 1600x900 input mode (mode 3). Rows U1 to U8 are the findings of a fourth
 review, of release 1.2: sources of another size, the panel test patterns and
-the SDRAM memory test.
+the SDRAM memory test. Rows V1 to V10 are the findings of a fifth review, of
+release 1.3: source modes set by the host, whose draft had a single host
+mode.
 
 A covering test marked *exists* is written and runs in ``make test`` (the
 top-level testbench cases in ``tb/top``, the model tests of
@@ -19,7 +21,9 @@ top-level testbench cases in ``tb/top``, the model tests of
 runs of ``formal/run_models.sh``). One marked *run* is a full-length run
 at production geometry in ``make full``, an out-of-context timing run or
 another run outside CI, recorded in ``runs/``. One marked *open* has not
-been written or run yet.
+been written or run yet. The covering tests of rows V1 to V10 are named as
+they will be written, and none of them had been written or run when the rows
+were added, so all of them are marked *open*.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +478,123 @@ been written or run yet.
        ``scripts/check_pins.py`` and ``scripts/check_flow.py`` require
        82.5 MHz (exist). Place and route with ``src_clk`` at 82.5 MHz on
        four seeds in ``make full`` (open).
+   * - V1
+     - 1366x768 as pairs (896 clocks, 683 active) lies in the window of mode
+       3 and equals the line total of an entry for it, so both are
+       candidates. The draft fixed the frame's code at the end of the first
+       active line, while the code travelled with the first pair and the
+       classifier took its geometry from it. Holding the line back until
+       then needs 684 entries of the 512-entry input FIFO.
+     - serious
+     - The frame's code is decided at its VS and carried in the frame-end
+       entry, and nothing before the frame end needs it. The packing is
+       fixed at the blanking line by the first candidate in table order,
+       entries before built-in modes, and candidates of the other packing
+       are dropped there (Scaler specification, section Mode detection).
+     - Top-level cases ``table_shares_mode3_total`` (an entry sharing its
+       total with mode 3) and ``mode3_with_shared_entry`` (a real mode-3
+       source with that entry loaded), each shown bit-exact, and
+       ``table_two_packings`` (two candidates of different packing with one
+       total) (open).
+   * - V2
+     - 1600x1200 with reduced blanking (880 x 1235, 800 active) matches the
+       line of mode 3's reduced-blanking variant on every active line. If
+       mode 3 wins, its frame limit ends the frame at the 1005th line after
+       the VS, every frame. If the entry wins, a real 1600x900 source with
+       reduced blanking ends at 900 of 1200 lines, every frame.
+     - serious
+     - Both stay candidates under the larger frame limit while no lock is
+       held, and the active lines at the frame end decide. Under a lock the
+       limits are the lock's own.
+     - Top-level cases ``table_mode3_lines_more_active`` (an entry matching
+       the lines of mode 3 with more active lines) and
+       ``mode3_with_tall_entry`` (mode 3 with that entry loaded). Full-length
+       ``full_table_1600x1200_rb`` (open).
+   * - V3
+     - A 1366-pixel line is 342 words. The upper half of word 341 was masked
+       and kept old SDRAM contents, which the window buffer's edge padding
+       reads for columns 1366 to 1371, so panel columns 2557 to 2559 of a
+       source fitted to the panel width differed from the model's clamped
+       edge on every line.
+     - serious
+     - The write port fills the upper half of a line's last word with the
+       line's last pixel (Scaler specification, section Write path).
+     - Top-level case ``table_width_2mod4``, a CI width of 2 mod 4 shown
+       bit-exact. Full-length ``full_table_1366x768`` (open).
+   * - V4
+     - 1920x480 at 60 Hz with reduced blanking fitted as 2560x640 at line
+       400. Taking the buffer at the output frame start, the core waited 400
+       lines (4.53 ms) for the window, so the first pixel left after
+       37.9 ms, 2.27 source frames against 2.1. At this timing any top border
+       beyond 153 lines fails.
+     - serious
+     - The core takes the buffer and its geometry at output line
+       ``max(0, top - 8)``, eight lines before the window, which leaves the
+       first pixel at 1.98 source frames (Scaler specification, section
+       Latency).
+     - Top-level case ``table_top_border_latency``, a window with a top
+       border and its latency checked. Latency measured in every full-length
+       table run (open).
+   * - V5
+     - With one host mode, a switch from 1280x1024 to 1440x900 waits two
+       frame intervals for the unsupported report (33.4 ms) and then for the
+       host's commit, so the picture returns after about five source frames
+       against three. Counting the relock from the commit would ease the
+       requirement.
+     - serious
+     - The host loads a table of 16 entries, each matched like a built-in
+       mode, so a listed timing relocks within three stable source frames
+       with no host action.
+     - Top-level cases ``table_switch_listed`` (between two listed timings)
+       and ``table_switch_from_builtin`` (from a built-in mode to a listed
+       timing), relock measured. Full-length ``full_switch_1080p_1280x1024``
+       and ``full_switch_1280x1024_1440x900`` (open).
+   * - V6
+     - Codes 4 and above need more than the two bits of the input FIFO
+       entry, the buffer descriptors, ``read_mode`` and STATUS bits 2:1, so
+       an entry would read as mode 0 and be shown black.
+     - minor
+     - The code is five bits wide everywhere, and SOURCE_MODE reports it.
+       STATUS bits 2:1 keep their release 1.2 meaning and read 0 for a table
+       code.
+     - Every table case reads STATUS and SOURCE_MODE, checked by
+       ``table_status_fields`` (open).
+   * - V7
+     - A commit while 1080p is shown would count as a loss if an old frame
+       of the committed entry were still in a buffer, which blacks a
+       built-in mode.
+     - minor
+     - Only a commit of the locked entry is a loss. Frames of a changed
+       entry fail by their generation and are discarded without an ERROR
+       bit.
+     - Top-level case ``table_commit_other_entry``, a commit of another
+       entry while a mode is shown, every ERROR bit counted (open).
+   * - V8
+     - The 850-cycle budget of a panel line left out the border groups and
+       the line's set-up and drain. With a hold in every third group, a
+       2304-pixel window is 576 groups, 192 holds and 64 border groups, 832
+       cycles before set-up and drain.
+     - minor
+     - No group is held. The window buffer already delivers four columns a
+       group, and the window shifts by at most 4.
+     - Top-level case ``table_step_above_075``, a step above 0.75 (shift 4)
+       with no underflow. Full-length ``full_table_1920x1200_rb`` (open).
+   * - V9
+     - At 77 MHz (1920x1200 with reduced blanking) the receiver setup margin
+       is about -0.04 ns with the assumed figures, and -0.47 ns at 82.5 MHz
+       (Timing budgets, section Receiver input at 74.25 and 82.5 MHz), so
+       the top of the range cannot be received.
+     - minor
+     - The source input timing is improved (input delay or capture phase)
+       until the budget closes at 82.5 MHz.
+     - Receiver budget at 82.5 MHz with the routed input delays, in the
+       release 1.3 closure run (open until that run).
+   * - V10
+     - An entry of width 640 with a step of 0.99 and a 2560-pixel window
+       reaches source column 2534 (word 633) and wraps the 9-bit word
+       address.
+     - minor
+     - Such an entry is refused at commit (TABLE_REFUSED bits 4 and 5), and
+       source coordinates are clamped to the frame in any case.
+     - Top-level cases ``table_refused_*``, one per refusal reason, each
+       checking TABLE_REFUSED, ERROR bit 11 and an unchanged entry (open).
