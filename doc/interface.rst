@@ -1174,8 +1174,10 @@ order applies after it, except that the panel stays powered through it.
 Without a source and without a pattern the panel shows black with the link
 running. STATUS then reads 1 in bit 4 (PLL_UR locked and the link running)
 and bit 6, 1 in bits 5 and 7 once the SDRAM has been initialized and trained,
-and 0 in bits 3:0, 14 and 15. LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and
-FRAME_LINES read 0.
+and 0 in bits 3:0, 14 and 15. LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL,
+FRAME_LINES and SOURCE_MODE read 0. TABLE_COMMIT reads 1, because the host
+reset commits the empty table and the source side takes it only once a
+``src_clk`` runs.
 
 Lighting the panel with a pattern
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

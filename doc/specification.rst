@@ -1036,7 +1036,8 @@ descriptors, ``read_mode``, ``latest_mode``, the watchdog's lock and
 SOURCE_MODE: 0 is none, 1 to 3 the built-in modes and 4 to 19 the entries 0
 to 15. STATUS bits 2:1 keep their release 1.2 meaning for codes 1 to 3 and
 read 0 for a table code, and STATUS bit 0 reports a lock of any code (Scaler
-interface, section Register map).
+interface, section Register map). VERSION reads 0x0103 in the release that
+has the table.
 
 .. list-table::
    :header-rows: 1
@@ -1103,7 +1104,7 @@ rate from the receiver.
      - Reason
    * - active width
      - 640 to 1920 pixels, even
-     - pairs carry two pixels; 1920 pixels are 480 words of a 512-word row
+     - pairs carry two pixels, and 1920 pixels are 480 words of a 512-word row
        and 240 tile columns
    * - active height
      - 480 to 1200 lines
@@ -1114,8 +1115,8 @@ rate from the receiver.
      - the receiver budget is derived at 82.5 MHz, the pair clock of a
        165 MHz receiver (assumed). ``src_alive`` toggles every four
        ``src_clk`` cycles and a stop is declared after 32 ``core_clk``
-       cycles, so four cycles plus one cycle of sampling must stay below
-       427 ns, which needs 9.7 MHz
+       cycles, so four ``src_clk`` cycles and one ``core_clk`` cycle of
+       sampling must stay below 427 ns, which needs 9.7 MHz
    * - packing
      - pairs above 82.5 MHz of pixel clock, either below
      - pairs keep ``src_clk`` within its limit. A single-pixel source runs
@@ -1179,8 +1180,9 @@ blanking and the panel scan of 16.32 ms (section Latency). At 61 Hz
 (16.39 ms) with 3 lines of front porch of a 1235-line frame, that is
 33.37 ms, 2.04 source frames against 2.1. The bound reaches 2.1 at 62.9 Hz,
 and above 60.02 Hz the buffer rule already drops frames. The first pixel
-waits at most one source frame plus 17.01 ms, which is less in source frames
-at every lower rate (1.35 frames of a 1125-line frame at 23 Hz).
+waits less than one source frame and 17.11 ms, so in source frames both
+bounds fall as the rate falls (the first pixel at most 1.36 frames of a
+1125-line frame at 23 Hz).
 
 Commit
 ~~~~~~
@@ -1434,17 +1436,20 @@ entry its pairs flag.
 
    * - Event
      - Effect on the candidate set
-   * - blanking line
+   * - blanking line before the frame's first active line
      - the set becomes every mode whose total agrees with the line, less
        those whose packing differs from that of the first of them in table
-       order. The set at the last blanking line before the first active line
-       fixes the packing of the frame's pairs
-   * - VS
-     - ends the frame under way (below), and opens a frame when the set is
-       not empty. Nothing of a frame is written while the set is empty at its
-       VS
+       order. The set at the last such line fixes the packing of the frame's
+       pairs
    * - active line
      - drops every candidate that the line does not match exactly
+   * - blanking line after the frame's active lines
+     - drops every candidate whose total does not agree with the line
+   * - VS
+     - ends the frame under way (below). A new frame is opened when the
+       modes that agree with the last blanking line, less those of the other
+       packing, are not empty, and they are its set. Nothing of a frame is
+       written while they are empty at its VS
    * - line or frame limit passed
      - empties the set, and the frame being written ends marked dropped
    * - arrival of a table set
