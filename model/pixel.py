@@ -64,30 +64,71 @@ def complete_registers(regs):
 
 # phase arithmetic
 
-def source_position(coordinate, step):
+ONE = 65536
+TILE_OFFSET = 262144
+Mapping = collections.namedtuple("Mapping", "step_x step_y left top width height border")
+
+
+def fixed_step(step):
+    # release 1.2 steps are sixteenths (8, 10, 12), every other step is in 1/65536
+    step = int(step)
+    return step << 12 if 0 < step < 16 else step
+
+
+def mapping(step, panel_w=None, panel_h=None):
+    if isinstance(step, Mapping):
+        return step
+    if has_window(step):
+        fields = step if isinstance(step, dict) else step._asdict()
+        return Mapping(int(fields["step_x"]), int(fields["step_y"]), int(fields["left"]), int(fields["top"]),
+                       int(fields["width"]), int(fields["height"]), tuple(int(c) for c in fields["border"]))
+    step = fixed_step(step)
+    return Mapping(step, step, 0, 0, panel_w, panel_h, (0, 0, 0))
+
+
+def has_window(step):
+    return isinstance(step, (Mapping, dict)) or hasattr(step, "_asdict")
+
+
+def _axis_steps(step):
+    if has_window(step):
+        window = mapping(step)
+        return (window.step_x, window.left), (window.step_y, window.top)
+    step = fixed_step(step)
+    return (step, 0), (step, 0)
+
+
+def accumulator(coordinate, step, origin=0):
     coordinate = np.asarray(coordinate, dtype=np.int64)
-    return step * coordinate + step // 2 - 8
+    step = fixed_step(step)
+    return step * (coordinate - origin) + (step >> 1)
 
 
-def phase(coordinate, step):
-    pos = source_position(coordinate, step)
-    nearest = (pos + 8) >> 4
-    delta = pos - 16 * nearest
-    return nearest, delta
+def source_position(coordinate, step, origin=0):
+    return accumulator(coordinate, step, origin) - ONE // 2
+
+
+def phase(coordinate, step, origin=0):
+    q = accumulator(coordinate, step, origin)
+    return q >> 16, ((q >> 12) & 15) - 8
 
 
 LANES = 4
-LaneGroups = collections.namedtuple("LaneGroups", "column shift offset delta")
+LaneGroups = collections.namedtuple("LaneGroups", "column shift offset delta mirror phase")
 
 
 def lane_groups(step, width):
-    # column and shift per group of four output pixels, offset and delta per lane
+    # column and shift per group of four output pixels of the window, offset, mirror and phase per lane
     if width % LANES:
         raise ValueError("output width %d is not a multiple of %d" % (width, LANES))
+    step = fixed_step(step)
+    if not 0 < step < ONE:
+        raise ValueError("step %d is not between 0 and 1" % step)
     nearest, delta = phase(np.arange(width).reshape(-1, LANES), step)
     column = nearest[:, 0]
     shift = np.diff(column, prepend=0)
-    return LaneGroups(column, shift, nearest - column[:, None], delta)
+    offset = nearest - column[:, None]
+    return LaneGroups(column, shift, offset, delta, (delta < 0).astype(np.int64), np.abs(delta))
 
 
 # window and canonical orientation
@@ -99,17 +140,27 @@ def _mirrored_indices(nearest, delta, size):
     return np.clip(index, 0, size - 1)
 
 
-def canonical_windows(src, xs, ys, step):
+def pack(src):
+    src = np.asarray(src, dtype=np.int32)
+    return (src[..., 0] << 16) | (src[..., 1] << 8) | src[..., 2]
+
+
+def canonical_windows(src, xs, ys, step, packed=None):
     src = np.asarray(src)
     height, width = src.shape[:2]
     xs, ys = np.broadcast_arrays(np.asarray(xs), np.asarray(ys))
     xs = xs.reshape(-1)
     ys = ys.reshape(-1)
-    nx, dx = phase(xs, step)
-    ny, dy = phase(ys, step)
+    (step_x, left), (step_y, top) = _axis_steps(step)
+    nx, dx = phase(xs, step_x, left)
+    ny, dy = phase(ys, step_y, top)
     columns = _mirrored_indices(nx, dx, width)
     rows = _mirrored_indices(ny, dy, height)
-    M = src[rows[:, :, None], columns[:, None, :]].astype(np.int32)
+    # gather packed 24-bit words, then split them into channels
+    if packed is None:
+        packed = pack(src)
+    words = packed.reshape(-1)[rows[:, :, None] * width + columns[:, None, :]]
+    M = np.stack([words >> 16, (words >> 8) & 255, words & 255], axis=-1)
     return M, np.abs(dx).astype(np.int32), np.abs(dy).astype(np.int32)
 
 
@@ -177,9 +228,12 @@ def rule_decisions(M, u, v, T):
     M = np.asarray(M, dtype=np.int32)
     u = np.asarray(u, dtype=np.int32)
     v = np.asarray(v, dtype=np.int32)
+    # channel planes of each window position, contiguous over the pixels
+    planes = np.ascontiguousarray(M.transpose(1, 2, 3, 0))
 
     def d(a, b):
-        return distance(M[:, a[0], a[1]], M[:, b[0], b[1]])
+        p, q = planes[a], planes[b]
+        return np.abs(p[0] - q[0]) + 2 * np.abs(p[1] - q[1]) + np.abs(p[2] - q[2])
 
     def s(a, b):
         return d(a, b) <= T
@@ -225,35 +279,40 @@ def rule_pixels(M, u, v, T):
 # tile classifier
 
 def tile_grid(width, height):
-    if width % 8:
-        raise ValueError("source width %d is not a multiple of 8" % width)
-    return width // 8, (height + 7) // 8
+    if width % 2:
+        raise ValueError("source width %d is not even" % width)
+    return (width + 7) // 8, (height + 7) // 8
+
+
+def _tile_sums(counts, width, height):
+    tile_columns, tile_rows = tile_grid(width, height)
+    padded = np.zeros((tile_rows * 8, tile_columns * 8), dtype=np.int32)
+    padded[:height, :width] = counts
+    return padded.reshape(tile_rows, 8, tile_columns, 8).sum(axis=(1, 3))
 
 
 def tile_mid_counts(src, cls_flat, cls_edge):
     src = np.asarray(src, dtype=np.int32)
     height, width = src.shape[:2]
-    tile_columns, tile_rows = tile_grid(width, height)
-    mid = np.zeros((tile_rows * 8, width), dtype=np.int32)
+    mid = np.zeros((height, width), dtype=np.int32)
 
     horizontal = distance(src[:, :-1], src[:, 1:])
-    mid[:height, :-1] += (horizontal > cls_flat) & (horizontal < cls_edge)
+    mid[:, :-1] += (horizontal > cls_flat) & (horizontal < cls_edge)
 
     vertical = distance(src[:-1], src[1:])
-    mid[1:height] += (vertical > cls_flat) & (vertical < cls_edge)
+    mid[1:] += (vertical > cls_flat) & (vertical < cls_edge)
 
-    return mid.reshape(tile_rows, 8, tile_columns, 8).sum(axis=(1, 3))
+    return _tile_sums(mid, width, height)
 
 
 def tile_texture_counts(src, cls_edge):
     # cross difference of luma over each 2x2 block, counted at its lower right pixel
     lum = luma(src)
     height, width = lum.shape
-    tile_columns, tile_rows = tile_grid(width, height)
     cross = np.abs(lum[1:, 1:] - lum[1:, :-1] - lum[:-1, 1:] + lum[:-1, :-1])
-    texture = np.zeros((tile_rows * 8, width), dtype=np.int32)
-    texture[1:height, 1:] = (cross > 0) & (cross < cls_edge)
-    return texture.reshape(tile_rows, 8, tile_columns, 8).sum(axis=(1, 3))
+    texture = np.zeros((height, width), dtype=np.int32)
+    texture[1:, 1:] = (cross > 0) & (cross < cls_edge)
+    return _tile_sums(texture, width, height)
 
 
 def tile_heights(height):
@@ -263,10 +322,17 @@ def tile_heights(height):
     return heights
 
 
-def classify_counts(n_mid, n_texture, height, cls_mid_max, cls_texture_max):
+def tile_widths(width):
+    return tile_heights(width)
+
+
+def classify_counts(n_mid, n_texture, height, cls_mid_max, cls_texture_max, width=None):
+    n_mid = np.asarray(n_mid)
     heights = tile_heights(height)[:, None]
-    by_mid = n_mid <= (int(cls_mid_max) * heights) >> 3
-    by_texture = n_texture <= (int(cls_texture_max) * heights) >> 3
+    widths = 8 if width is None else tile_widths(width)[None, :]
+    pixels = heights * widths
+    by_mid = n_mid <= (int(cls_mid_max) * pixels) >> 6
+    by_texture = n_texture <= (int(cls_texture_max) * pixels) >> 6
     line_art = by_mid | by_texture
     evidence = np.where(by_mid, n_mid, n_texture)
     weight = np.where(line_art, 255 - np.minimum(255, 8 * evidence), 0)
@@ -276,16 +342,16 @@ def classify_counts(n_mid, n_texture, height, cls_mid_max, cls_texture_max):
 def classify(src, cls_flat, cls_edge, cls_mid_max, cls_texture_max=REGISTER_DEFAULTS["CLS_TEXTURE_MAX"]):
     n_mid = tile_mid_counts(src, int(cls_flat) & 0xFF, int(cls_edge) & 0x3FF)
     n_texture = tile_texture_counts(src, int(cls_edge) & 0x3FF)
-    return classify_counts(n_mid, n_texture, np.asarray(src).shape[0], int(cls_mid_max) & 0x7F,
-                           int(cls_texture_max) & 0x7F)
+    height, width = np.asarray(src).shape[:2]
+    return classify_counts(n_mid, n_texture, height, int(cls_mid_max) & 0x7F, int(cls_texture_max) & 0x7F, width)
 
 
 # blend weights
 
-def _tile_axis(coordinate, step, count):
-    tpos = source_position(coordinate, step) - 56
-    t0 = tpos >> 7
-    frac = (tpos >> 3) & 15
+def _tile_axis(coordinate, step, count, origin=0):
+    t = accumulator(coordinate, step, origin) - TILE_OFFSET
+    t0 = t >> 19
+    frac = (t >> 15) & 15
     a = np.clip(t0, 0, count - 1)
     b = np.clip(t0 + 1, 0, count - 1)
     return a, b, frac
@@ -297,11 +363,12 @@ def blend_weights(weight_map, xs, ys, step, Ws, Hs):
     if weight_map.shape != (tile_rows, tile_columns):
         raise ValueError("weight map shape %s does not match %dx%d" % (weight_map.shape, Ws, Hs))
     xs, ys = np.broadcast_arrays(np.asarray(xs), np.asarray(ys))
-    xa, xb, fx = _tile_axis(xs, step, tile_columns)
-    ya, yb, fy = _tile_axis(ys, step, tile_rows)
-    top = weight_map[ya, xa] * (16 - fx) + weight_map[ya, xb] * fx
-    bottom = weight_map[yb, xa] * (16 - fx) + weight_map[yb, xb] * fx
-    return ((top * (16 - fy) + bottom * fy + 128) >> 8).astype(np.int32)
+    (step_x, left), (step_y, top) = _axis_steps(step)
+    xa, xb, fx = _tile_axis(xs, step_x, tile_columns, left)
+    ya, yb, fy = _tile_axis(ys, step_y, tile_rows, top)
+    top_row = weight_map[ya, xa] * (16 - fx) + weight_map[ya, xb] * fx
+    bottom_row = weight_map[yb, xa] * (16 - fx) + weight_map[yb, xb] * fx
+    return ((top_row * (16 - fy) + bottom_row * fy + 128) >> 8).astype(np.int32)
 
 
 # blender, color tables and OSD
@@ -359,10 +426,19 @@ def output_color(out, regs):
 
 # whole frame
 
+def window_span(window, panel_w, panel_h):
+    x0 = min(max(window.left, 0), panel_w)
+    y0 = min(max(window.top, 0), panel_h)
+    x1 = min(max(window.left + window.width, x0), panel_w)
+    y1 = min(max(window.top + window.height, y0), panel_h)
+    return x0, y0, x1, y1
+
+
 def scale_frame(src, mode_step, panel_w, panel_h, regs, tile_map=None, paths=False):
     regs = complete_registers(regs)
     control = int(regs["CONTROL"])
     black = src is None or bool(control & CONTROL_FORCE_BLACK)
+    window = mapping(mode_step, panel_w, panel_h)
     frame = np.zeros((panel_h, panel_w, 3), dtype=np.uint8)
     interp_frame = rule_frame = weight_frame = None
 
@@ -375,30 +451,37 @@ def scale_frame(src, mode_step, panel_w, panel_h, regs, tile_map=None, paths=Fal
         weight_map = np.asarray(tile_map[1], dtype=np.int32)
         threshold = int(regs["RULE_THRESHOLD"]) & 0x3FF
         blend_mode = int(regs["BLEND_MODE"])
+        border = np.array(window.border, dtype=np.int32)
+        x0, y0, x1, y1 = window_span(window, panel_w, panel_h)
+        if not black:
+            frame[:] = output_color(border[None, None, :], regs)
         if paths:
             interp_frame = np.zeros_like(frame)
             rule_frame = np.zeros_like(frame)
+            interp_frame[:] = border
+            rule_frame[:] = border
             weight_frame = np.zeros((panel_h, panel_w), dtype=np.int32)
 
-        block = max(1, 65536 // panel_w)
-        xs_line = np.arange(panel_w)
-        for y0 in range(0, panel_h, block):
-            y1 = min(panel_h, y0 + block)
-            ys = np.arange(y0, y1)[:, None]
+        packed = pack(src)
+        block = max(1, 65536 // max(1, x1 - x0))
+        xs_line = np.arange(x0, x1)
+        for row0 in range(y0, y1, block):
+            row1 = min(y1, row0 + block)
+            ys = np.arange(row0, row1)[:, None]
             xs = xs_line[None, :]
-            M, u, v = canonical_windows(src, xs, ys, mode_step)
+            M, u, v = canonical_windows(src, xs, ys, window, packed)
             P = interp_pixels(M, u, v)
             R = rule_pixels(M, u, v, threshold)
-            w = blend_weights(weight_map, xs, ys, mode_step, source_w, source_h).reshape(-1)
+            w = blend_weights(weight_map, xs, ys, window, source_w, source_h).reshape(-1)
             out = blend_pixels(R, P, w, blend_mode)
             out = output_color(out, regs)
-            shape = (y1 - y0, panel_w, 3)
+            shape = (row1 - row0, x1 - x0, 3)
             if not black:
-                frame[y0:y1] = out.reshape(shape)
+                frame[row0:row1, x0:x1] = out.reshape(shape)
             if paths:
-                interp_frame[y0:y1] = P.reshape(shape)
-                rule_frame[y0:y1] = R.reshape(shape)
-                weight_frame[y0:y1] = w.reshape(shape[:2])
+                interp_frame[row0:row1, x0:x1] = P.reshape(shape)
+                rule_frame[row0:row1, x0:x1] = R.reshape(shape)
+                weight_frame[row0:row1, x0:x1] = w.reshape(shape[:2])
 
     if control & CONTROL_OSD_ENABLE:
         ys, xs = np.mgrid[0:panel_h, 0:panel_w]

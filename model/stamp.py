@@ -52,16 +52,18 @@ def output_rectangle(source_w, source_h, step, panel_w, panel_h):
     tile_x0, tile_x1 = max(0, -(-(x0 - 8) // 8)), min(tile_columns - 1, x1 // 8)
     tile_y0, tile_y1 = max(0, -(-(y0 - 7) // 8)), min(tile_rows - 1, (y1 + 1) // 8)
 
+    window = pixel.mapping(step, panel_w, panel_h)
+    span_x0, span_y0, span_x1, span_y1 = pixel.window_span(window, panel_w, panel_h)
     spans = []
-    for count, size, low, high, tile_low, tile_high, tiles in (
-            (panel_w, source_w, x0, x1, tile_x0, tile_x1, tile_columns),
-            (panel_h, source_h, y0, y1, tile_y0, tile_y1, tile_rows)):
-        coordinate = np.arange(count)
-        nearest, delta = pixel.phase(coordinate, step)
-        window = pixel._mirrored_indices(nearest, delta, size)
-        a, b, _ = pixel._tile_axis(coordinate, step, tiles)
-        hit = np.union1d(_touching(window, low, high), _touching(np.stack([a, b], axis=1), tile_low, tile_high))
-        spans.append((int(hit.min()), int(hit.max()) + 1))
+    for first, last, axis_step, origin, size, low, high, tile_low, tile_high, tiles in (
+            (span_x0, span_x1, window.step_x, window.left, source_w, x0, x1, tile_x0, tile_x1, tile_columns),
+            (span_y0, span_y1, window.step_y, window.top, source_h, y0, y1, tile_y0, tile_y1, tile_rows)):
+        coordinate = np.arange(first, last)
+        nearest, delta = pixel.phase(coordinate, axis_step, origin)
+        indices = pixel._mirrored_indices(nearest, delta, size)
+        a, b, _ = pixel._tile_axis(coordinate, axis_step, tiles, origin)
+        hit = np.union1d(_touching(indices, low, high), _touching(np.stack([a, b], axis=1), tile_low, tile_high))
+        spans.append((first + int(hit.min()), first + int(hit.max()) + 1))
     (px0, px1), (py0, py1) = spans
     return px0, py0, px1 - px0, py1 - py0
 
@@ -70,13 +72,20 @@ def region(src, tile_map, step, regs, xs, ys):
     regs = pixel.complete_registers(regs)
     control = int(regs["CONTROL"])
     source_h, source_w = src.shape[:2]
+    xs, ys = np.asarray(xs), np.asarray(ys)
     grid_x, grid_y = np.meshgrid(xs, ys)
     windows, u, v = pixel.canonical_windows(src, grid_x, grid_y, step)
     interp = pixel.interp_pixels(windows, u, v)
     rule = pixel.rule_pixels(windows, u, v, int(regs["RULE_THRESHOLD"]) & 0x3FF)
     weight = pixel.blend_weights(tile_map[1], grid_x, grid_y, step, source_w, source_h).reshape(-1)
     out = pixel.blend_pixels(rule, interp, weight, int(regs["BLEND_MODE"]))
-    out = pixel.output_color(out, regs).reshape(len(ys), len(xs), 3)
+    out = out.reshape(len(ys), len(xs), 3)
+    if pixel.has_window(step):
+        window = pixel.mapping(step)
+        outside = ((grid_x < window.left) | (grid_x >= window.left + window.width)
+                   | (grid_y < window.top) | (grid_y >= window.top + window.height))
+        out = np.where(outside[..., None], np.array(window.border, dtype=np.int32), out)
+    out = pixel.output_color(out, regs)
     if control & pixel.CONTROL_FORCE_BLACK:
         out = np.zeros_like(out)
     out = out.astype(np.uint8)

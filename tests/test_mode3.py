@@ -111,7 +111,7 @@ def test_nearest_within_source(panel, source):
 def test_vertical_pattern():
     y = np.arange(1440)
     # the source position (10 y - 3) / 16 rounded down advances 1, 1, 0, 1, 0, 1, 1, 0 from line 1
-    floor_advance = np.diff(pixel.source_position(y, 10) >> 4)
+    floor_advance = np.diff(pixel.source_position(y, 10) >> 16)
     assert np.array_equal(floor_advance, np.resize([1, 1, 0, 1, 0, 1, 1, 0], 1439))
     # the nearest row follows the same cycle four lines later
     nearest, _ = pixel.phase(y, 10)
