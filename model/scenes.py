@@ -653,8 +653,9 @@ def render(scene, width, height):
 def tile_truth(kind):
     height, width = kind.shape
     tile_rows = (height + 7) // 8
-    padded = np.pad(kind, ((0, tile_rows * 8 - height), (0, 0)), mode="edge")
-    blocks = padded.reshape(tile_rows, 8, width // 8, 8)
+    tile_columns = (width + 7) // 8
+    padded = np.pad(kind, ((0, tile_rows * 8 - height), (0, tile_columns * 8 - width)), mode="edge")
+    blocks = padded.reshape(tile_rows, 8, tile_columns, 8)
     low = blocks.min(axis=(1, 3))
     high = blocks.max(axis=(1, 3))
     pure = low == high

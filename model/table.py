@@ -1,15 +1,21 @@
 import collections
 from fractions import Fraction
 
-from . import pixel
+from . import geometry, pixel
 
 FIELDS = ("line_total", "line_active", "frame_total", "frame_active", "pairs", "step_x", "step_y",
           "left", "top", "width", "height", "border")
 Entry = collections.namedtuple("Entry", FIELDS)
 Limits = collections.namedtuple("Limits", "min_width max_width min_height max_height panel_width panel_height")
 
-PRODUCTION = Limits(640, 1920, 480, 1200, 2560, 1440)
-CI = Limits(32, 96, 24, 60, 128, 72)
+
+def geometry_limits(name):
+    (min_width, max_width), (min_height, max_height) = geometry.source_range(name)
+    return Limits(min_width, max_width, min_height, max_height, *geometry.panel_size(name))
+
+
+PRODUCTION = geometry_limits("full")
+CI = geometry_limits("ci")
 
 REFUSED_STEP = 1 << 0
 REFUSED_WINDOW = 1 << 1
@@ -169,6 +175,20 @@ def host_entry(line_total, line_active, frame_total, frame_active, pairs, pixel_
     if problems:
         raise Refused(problems)
     return fit_entry(line_total, line_active, frame_total, frame_active, pairs, fit, limits, border)
+
+
+def scene_entry(fields, name="ci"):
+    # an entry object of a scene: every field, or the timing with "fit" for the host reference's window
+    fields = dict(fields)
+    fit = fields.pop("fit", None)
+    if fit is None:
+        return entry(**fields)
+    timing = {key: int(fields.pop(key)) for key in ("line_total", "line_active", "frame_total", "frame_active",
+                                                     "pairs")}
+    border = tuple(fields.pop("border", (0, 0, 0)))
+    if fields:
+        raise ValueError("entry with a fit has unknown fields %s" % ", ".join(sorted(fields)))
+    return fit_entry(fit=fit, limits=geometry_limits(name), border=border, **timing)
 
 
 def register_writes(item, index, enable=True):
