@@ -12,7 +12,13 @@ module registers #(
     parameter [15:0] PWR_T3 = 201,
     parameter [15:0] PWR_T4 = 11,
     parameter [6:0]  LVDS_DATA_TAPS = 7'd32,
-    parameter [6:0]  LVDS_CLOCK_TAPS = 7'd0
+    parameter [6:0]  LVDS_CLOCK_TAPS = 7'd0,
+    parameter [15:0] MIN_WIDTH = 640,
+    parameter [15:0] MAX_WIDTH = 1920,
+    parameter [15:0] MIN_HEIGHT = 480,
+    parameter [15:0] MAX_HEIGHT = 1200,
+    parameter [15:0] PANEL_WIDTH = 2560,
+    parameter [15:0] PANEL_HEIGHT = 1440
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -64,8 +70,20 @@ module registers #(
     input  wire         trim_wanted,
     input  wire         panel_powered,
 
+    output wire [863:0] table_committed,
+    output wire         table_request,
+    input  wire         table_acknowledge,
+    input  wire         table_wanted,
+    output wire [863:0] table_timing,
+    output wire [63:0]  table_generations,
+    output wire [175:0] table_heights,
+    input  wire [3:0]   table_index,
+    output wire [129:0] table_geometry,
+    output wire         table_commit_pulse,
+    output wire [3:0]   table_commit_entry,
+
     input  wire         locked,
-    input  wire [1:0]   mode,
+    input  wire [4:0]   mode,
     input  wire         unsupported,
     input  wire         read_valid,
     input  wire         pll_locked,
@@ -115,8 +133,8 @@ module registers #(
     input  wire         mem_rvalid
 );
 
-    reg [10:0] error = 11'h080;
-    reg [10:0] irq_enable = 11'd0;
+    reg [11:0] error = 12'h080;
+    reg [11:0] irq_enable = 12'd0;
     reg        memory_pending = 1'b0;
 
     // host copies of the panel timing and power delays
@@ -141,6 +159,22 @@ module registers #(
     reg [15:0] pattern_fill_rg = 16'd0;
     reg [7:0]  pattern_fill_b = 8'd0;
 
+    // staged timing table entry
+    reg [3:0]  stage_index = 4'd0;
+    reg [11:0] stage_line_total = 12'd0;
+    reg [11:0] stage_line_active = 12'd0;
+    reg [11:0] stage_frame_total = 12'd0;
+    reg [11:0] stage_frame_active = 12'd0;
+    reg [1:0]  stage_flags = 2'd0;
+    reg [15:0] stage_step_x = 16'd0;
+    reg [15:0] stage_step_y = 16'd0;
+    reg [11:0] stage_left = 12'd0;
+    reg [11:0] stage_top = 12'd0;
+    reg [11:0] stage_width = 12'd0;
+    reg [11:0] stage_height = 12'd0;
+    reg [15:0] stage_border_rg = 16'd0;
+    reg [7:0]  stage_border_b = 8'd0;
+
     localparam [154:0] TIMING_DEFAULT = {27'd0, H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END,
                                          V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END};
     localparam [63:0]  POWER_DEFAULT = {PWR_T1, PWR_T2, PWR_T3, PWR_T4};
@@ -156,16 +190,17 @@ module registers #(
     wire in_windows = bus_addr[14:4] == 11'h007 && bus_addr[3:0] < 4'd12;
     wire in_capture_fail = bus_addr == 15'h0056 || (bus_addr >= 15'h0058 && bus_addr <= 15'h005D);
     wire in_memtest_report = bus_addr >= 15'h0081 && bus_addr <= 15'h008A;
+    wire in_stage = bus_addr[14:4] == 11'h009 && bus_addr[3:0] < 4'hE;
     wire read_only = bus_addr == 15'h0000 || bus_addr == 15'h0001 || bus_addr == 15'h0003 ||
                      (bus_addr >= 15'h0006 && bus_addr <= 15'h000B) ||
-                     bus_addr == 15'h000D || bus_addr == 15'h000E ||
+                     (bus_addr >= 15'h000D && bus_addr <= 15'h000F) || bus_addr == 15'h009F ||
                      (bus_addr >= 15'h0051 && bus_addr <= 15'h0055) || in_taps || in_windows ||
                      in_capture_fail || in_memtest_report;
     wire address_mapped = in_memory || read_only || in_timing || in_power || in_trim ||
                           bus_addr == 15'h0002 || bus_addr == 15'h0004 || bus_addr == 15'h0005 ||
                           bus_addr == 15'h000C || (bus_addr >= 15'h0020 && bus_addr <= 15'h0025) ||
                           (bus_addr >= 15'h0030 && bus_addr <= 15'h0037) || bus_addr == 15'h0050 ||
-                          bus_addr == 15'h0080;
+                          bus_addr == 15'h0080 || in_stage || bus_addr == 15'h009E;
 
     // commits, each refused while its own is pending
     wire timing_pending;
@@ -183,6 +218,13 @@ module registers #(
     wire memtest_write = bus_write && bus_addr == 15'h0080 && bus_wdata[0];
     wire memtest_refused = memtest_write && memtest_request;
 
+    // the staged entry holds while its commit is checked
+    wire table_checking;
+    wire table_commit_write = bus_write && bus_addr == 15'h009E && bus_wdata[0];
+    wire table_commit = table_commit_write && !table_checking;
+    wire table_write_refused = table_checking && (table_commit_write || (bus_write && in_stage));
+    wire table_refused_event;
+
     wire memory_free = !core_rst && queue_free != 10'd0;
     wire write_refused = bus_write && (!address_mapped || memtest_refused ||
                                        (in_memory && !memory_free) ||
@@ -191,11 +233,12 @@ module registers #(
                                        (in_trim && trim_pending) ||
                                        (commit_write && ((bus_wdata[0] && timing_pending) ||
                                                          (bus_wdata[1] && power_pending) ||
-                                                         (bus_wdata[2] && restart_refused))));
+                                                         (bus_wdata[2] && restart_refused))) ||
+                                       table_write_refused);
     wire copy_write = bus_write && !(in_timing && timing_pending) && !(in_power && power_pending) &&
-                      !(in_trim && trim_pending);
+                      !(in_trim && trim_pending) && !(in_stage && table_checking);
 
-    wire [10:0] events = {memtest_finished, unsupported_source,
+    wire [11:0] events = {table_refused_event, memtest_finished, unsupported_source,
                           capture_failed, core_rst, write_refused || read_refused || queue_refused,
                          frame_discarded, mode_change, source_lost, write_overflow,
                          input_overflow, output_underflow};
@@ -247,6 +290,53 @@ module registers #(
         .wanted(trim_wanted)
     );
 
+    wire       table_pending;
+    wire       table_last_refused;
+    wire [5:0] table_reasons;
+
+    timing_table #(
+        .MIN_WIDTH(MIN_WIDTH),
+        .MAX_WIDTH(MAX_WIDTH),
+        .MIN_HEIGHT(MIN_HEIGHT),
+        .MAX_HEIGHT(MAX_HEIGHT),
+        .PANEL_WIDTH(PANEL_WIDTH),
+        .PANEL_HEIGHT(PANEL_HEIGHT)
+    ) source_table (
+        .clk(clk),
+        .rst(rst),
+        .commit(table_commit),
+        .index(stage_index),
+        .enable(stage_flags[0]),
+        .pairs(stage_flags[1]),
+        .line_total(stage_line_total),
+        .line_active(stage_line_active),
+        .frame_total(stage_frame_total),
+        .frame_active(stage_frame_active),
+        .step_x(stage_step_x),
+        .step_y(stage_step_y),
+        .left(stage_left),
+        .top(stage_top),
+        .width(stage_width),
+        .height(stage_height),
+        .border({stage_border_rg, stage_border_b}),
+        .checking(table_checking),
+        .pending(table_pending),
+        .refused(table_last_refused),
+        .refused_reasons(table_reasons),
+        .refused_event(table_refused_event),
+        .commit_pulse(table_commit_pulse),
+        .commit_entry(table_commit_entry),
+        .table_timing(table_timing),
+        .table_generations(table_generations),
+        .table_heights(table_heights),
+        .table_index(table_index),
+        .table_geometry(table_geometry),
+        .table_committed(table_committed),
+        .table_request(table_request),
+        .table_acknowledge(table_acknowledge),
+        .table_wanted(table_wanted)
+    );
+
     // register file
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -256,8 +346,8 @@ module registers #(
             force_black    <= 1'b0;
             panel_power    <= 1'b1;
             soft_reset     <= 4'd0;
-            error          <= 11'h080;
-            irq_enable     <= 11'd0;
+            error          <= 12'h080;
+            irq_enable     <= 12'd0;
             memtest_request <= 1'b0;
             h_total        <= H_TOTAL;
             h_active       <= H_ACTIVE;
@@ -292,13 +382,27 @@ module registers #(
             pattern_fill_rg <= 16'd0;
             pattern_fill_b <= 8'd0;
             capture_fixed  <= 1'b0;
+            stage_index    <= 4'd0;
+            stage_line_total <= 12'd0;
+            stage_line_active <= 12'd0;
+            stage_frame_total <= 12'd0;
+            stage_frame_active <= 12'd0;
+            stage_flags    <= 2'd0;
+            stage_step_x   <= 16'd0;
+            stage_step_y   <= 16'd0;
+            stage_left     <= 12'd0;
+            stage_top      <= 12'd0;
+            stage_width    <= 12'd0;
+            stage_height   <= 12'd0;
+            stage_border_rg <= 16'd0;
+            stage_border_b <= 8'd0;
             irq_n          <= 1'b1;
         end else begin
             soft_reset <= 4'd0;
 
             // an event in the cycle of a clearing write still sets its bit
             if (bus_write && bus_addr == 15'h0004)
-                error <= (error & ~bus_wdata[10:0]) | events;
+                error <= (error & ~bus_wdata[11:0]) | events;
             else
                 error <= error | events;
 
@@ -322,7 +426,7 @@ module registers #(
                         panel_power   <= bus_wdata[4];
                         soft_reset    <= bus_wdata[11:8];
                     end
-                    15'h0005: irq_enable     <= bus_wdata[10:0];
+                    15'h0005: irq_enable     <= bus_wdata[11:0];
                     15'h0010: h_total        <= bus_wdata;
                     15'h0011: h_active       <= bus_wdata;
                     15'h0012: h_sync_start   <= bus_wdata;
@@ -355,6 +459,20 @@ module registers #(
                     15'h0042: pwr_t3         <= bus_wdata;
                     15'h0043: pwr_t4         <= bus_wdata;
                     15'h0050: capture_fixed  <= bus_wdata[0];
+                    15'h0090: stage_index    <= bus_wdata[3:0];
+                    15'h0091: stage_line_total <= bus_wdata[11:0];
+                    15'h0092: stage_line_active <= bus_wdata[11:0];
+                    15'h0093: stage_frame_total <= bus_wdata[11:0];
+                    15'h0094: stage_frame_active <= bus_wdata[11:0];
+                    15'h0095: stage_flags    <= bus_wdata[1:0];
+                    15'h0096: stage_step_x   <= bus_wdata;
+                    15'h0097: stage_step_y   <= bus_wdata;
+                    15'h0098: stage_left     <= bus_wdata[11:0];
+                    15'h0099: stage_top      <= bus_wdata[11:0];
+                    15'h009A: stage_width    <= bus_wdata[11:0];
+                    15'h009B: stage_height   <= bus_wdata[11:0];
+                    15'h009C: stage_border_rg <= bus_wdata;
+                    15'h009D: stage_border_b <= bus_wdata[7:0];
                     default: ;
                 endcase
             end
@@ -373,7 +491,8 @@ module registers #(
     reg        decode_valid = 1'b0;
     reg        decode_refused = 1'b0;
     reg        decode_mapped = 1'b0;
-    reg [14:0] select_system = 15'd0;
+    reg [15:0] select_system = 16'd0;
+    reg [15:0] select_table = 16'd0;
     reg [12:0] select_panel = 13'd0;
     reg [5:0]  select_core = 6'd0;
     reg [7:0]  select_osd = 8'd0;
@@ -386,14 +505,17 @@ module registers #(
 
     always @(posedge clk) begin
         decode_mapped <= (bus_addr[14:7] == 8'd0 && bus_addr[3:0] < ROW_LENGTHS[4 * bus_addr[6:4] +: 4])
-                         || in_capture_fail || bus_addr == 15'h0080 || in_memtest_report;
+                         || in_capture_fail || bus_addr == 15'h0080 || in_memtest_report ||
+                         bus_addr == 15'h000F || bus_addr[14:4] == 11'h009;
         select_marks[0] <= bus_addr == 15'h0056;
         for (i = 1; i < 7; i = i + 1)
             select_marks[i] <= bus_addr == 15'h0057 + i[14:0];
         for (i = 0; i < 11; i = i + 1)
             select_memtest[i] <= bus_addr == 15'h0080 + i[14:0];
-        for (i = 0; i < 15; i = i + 1)
+        for (i = 0; i < 16; i = i + 1) begin
             select_system[i] <= bus_addr == 15'h0000 + i[14:0];
+            select_table[i]  <= bus_addr == 15'h0090 + i[14:0];
+        end
         for (i = 0; i < 13; i = i + 1)
             select_panel[i] <= bus_addr == 15'h0010 + i[14:0];
         for (i = 0; i < 6; i = i + 1)
@@ -447,6 +569,10 @@ module registers #(
     reg [15:0] windows_word = 16'd0;
     reg [15:0] memtest_word = 16'd0;
     reg [15:0] marks_word = 16'd0;
+    reg [15:0] table_word = 16'd0;
+
+    // STATUS keeps the two-bit code of the built-in modes
+    wire [1:0] builtin_mode = (unsupported || mode[4:2] != 3'd0) ? 2'd0 : mode[1:0];
 
     // the running bit only while the request is pending, so not after a reset
     wire memtest_running = memtest_status[2] && memtest_request;
@@ -457,14 +583,14 @@ module registers #(
                             {48'd0,
                              {13'd0, trim_pending, power_pending, timing_pending},
                              96'd0,
-                             {5'd0, irq_enable},
-                             {5'd0, error},
+                             {4'd0, irq_enable},
+                             {4'd0, error},
                              16'd0,
                              {11'd0, panel_power, force_black, color_bypass, osd_enable, output_enable},
-                             16'h0102,
+                             16'h0103,
                              16'h5CA1});
-        status_word <= pick({1'b0, select_system[14:13], 1'b0, select_system[11:6], 2'd0, select_system[3], 3'd0},
-                            {16'd0,
+        status_word <= pick({select_system[15:13], 1'b0, select_system[11:6], 2'd0, select_system[3], 3'd0},
+                            {{11'd0, unsupported ? 5'd0 : mode},
                              {4'd0, frame_total},
                              {4'd0, line_active},
                              16'd0,
@@ -476,7 +602,7 @@ module registers #(
                              frames_in,
                              32'd0,
                              {memtest_running, unsupported, write_buffer, latest_buffer, read_buffer, capture_trained, panel_on,
-                              mem_ready, pll_locked, read_valid, unsupported ? 2'd0 : mode, locked && !unsupported},
+                              mem_ready, pll_locked, read_valid, builtin_mode, locked && !unsupported},
                              48'd0});
         timing_word <= pick({8'd0, select_panel[7:0]},
                             {128'd0,
@@ -520,11 +646,29 @@ module registers #(
                               capture_bit_fail[95:48]});
         marks_word <= pick({9'd0, select_marks[3:0], 3'd0},
                            {144'd0, capture_bit_fail[47:0], {4'd0, capture_lane_fail}, 48'd0});
+        table_word <= pick(select_table,
+                           {{10'd0, table_reasons},
+                            {14'd0, table_last_refused, table_pending},
+                            {8'd0, stage_border_b},
+                            stage_border_rg,
+                            {4'd0, stage_height},
+                            {4'd0, stage_width},
+                            {4'd0, stage_top},
+                            {4'd0, stage_left},
+                            stage_step_y,
+                            stage_step_x,
+                            {14'd0, stage_flags},
+                            {4'd0, stage_frame_active},
+                            {4'd0, stage_frame_total},
+                            {4'd0, stage_line_active},
+                            {4'd0, stage_line_total},
+                            {12'd0, stage_index}});
     end
 
     // read stage 3, the group choice is an OR because one select at most is set
     wire [15:0] register_value = system_word | status_word | timing_word | power_word | pattern_word |
-                                 core_word | osd_word | capture_word | taps_word | windows_word | memtest_word | marks_word;
+                                 core_word | osd_word | capture_word | taps_word | windows_word | memtest_word | marks_word |
+                                 table_word;
 
     // A memory read finds the core in reset either when it arrives or while
     // the core works on it. The read then returns 0 and is marked refused.
