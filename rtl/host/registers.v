@@ -13,12 +13,12 @@ module registers #(
     parameter [15:0] PWR_T4 = 11,
     parameter [6:0]  LVDS_DATA_TAPS = 7'd32,
     parameter [6:0]  LVDS_CLOCK_TAPS = 7'd0,
-    parameter [15:0] MIN_WIDTH = 640,
-    parameter [15:0] MAX_WIDTH = 1920,
-    parameter [15:0] MIN_HEIGHT = 480,
-    parameter [15:0] MAX_HEIGHT = 1200,
-    parameter [15:0] PANEL_WIDTH = 2560,
-    parameter [15:0] PANEL_HEIGHT = 1440
+    parameter MIN_WIDTH = 640,
+    parameter MAX_WIDTH = 1920,
+    parameter MIN_HEIGHT = 480,
+    parameter MAX_HEIGHT = 1200,
+    parameter PANEL_WIDTH = 2560,
+    parameter PANEL_HEIGHT = 1440
 ) (
     input  wire         clk,
     input  wire         rst,

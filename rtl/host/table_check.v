@@ -1,10 +1,10 @@
 module table_check #(
-    parameter [15:0] MIN_WIDTH = 640,
-    parameter [15:0] MAX_WIDTH = 1920,
-    parameter [15:0] MIN_HEIGHT = 480,
-    parameter [15:0] MAX_HEIGHT = 1200,
-    parameter [15:0] PANEL_WIDTH = 2560,
-    parameter [15:0] PANEL_HEIGHT = 1440
+    parameter MIN_WIDTH = 640,
+    parameter MAX_WIDTH = 1920,
+    parameter MIN_HEIGHT = 480,
+    parameter MAX_HEIGHT = 1200,
+    parameter PANEL_WIDTH = 2560,
+    parameter PANEL_HEIGHT = 1440
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -28,6 +28,13 @@ module table_check #(
     output reg  [5:0]  reasons = 6'd0
 );
 
+    localparam [15:0] WIDTH_LOW = MIN_WIDTH[15:0];
+    localparam [15:0] WIDTH_HIGH = MAX_WIDTH[15:0];
+    localparam [15:0] HEIGHT_LOW = MIN_HEIGHT[15:0];
+    localparam [15:0] HEIGHT_HIGH = MAX_HEIGHT[15:0];
+    localparam [15:0] RIGHT_EDGE = PANEL_WIDTH[15:0];
+    localparam [15:0] BOTTOM_EDGE = PANEL_HEIGHT[15:0];
+
     wire [15:0] source_width = pairs ? {3'd0, line_active, 1'b0} : {4'd0, line_active};
     wire [15:0] source_height = {4'd0, frame_active};
     wire [15:0] right = {4'd0, left} + {4'd0, width};
@@ -36,11 +43,11 @@ module table_check #(
     // checks without a product
     wire zero_step = step_x == 16'd0 || step_y == 16'd0;
     wire bad_window = width == 12'd0 || height == 12'd0 || left[1:0] != 2'd0 || width[1:0] != 2'd0 ||
-                      right > PANEL_WIDTH || bottom > PANEL_HEIGHT;
+                      right > RIGHT_EDGE || bottom > BOTTOM_EDGE;
     wire bad_timing = line_active == 12'd0 || frame_active == 12'd0 ||
                       line_active >= line_total || frame_active >= frame_total;
-    wire bad_size = source_width[0] || source_width < MIN_WIDTH || source_width > MAX_WIDTH ||
-                    source_height < MIN_HEIGHT || source_height > MAX_HEIGHT;
+    wire bad_size = source_width[0] || source_width < WIDTH_LOW || source_width > WIDTH_HIGH ||
+                    source_height < HEIGHT_LOW || source_height > HEIGHT_HIGH;
 
     // STEP * (2 SIZE - 1) by shift and add, the factor's top bit first
     reg [12:0] factor_x = 13'd0;

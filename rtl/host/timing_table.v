@@ -1,10 +1,10 @@
 module timing_table #(
-    parameter [15:0] MIN_WIDTH = 640,
-    parameter [15:0] MAX_WIDTH = 1920,
-    parameter [15:0] MIN_HEIGHT = 480,
-    parameter [15:0] MAX_HEIGHT = 1200,
-    parameter [15:0] PANEL_WIDTH = 2560,
-    parameter [15:0] PANEL_HEIGHT = 1440
+    parameter MIN_WIDTH = 640,
+    parameter MAX_WIDTH = 1920,
+    parameter MIN_HEIGHT = 480,
+    parameter MAX_HEIGHT = 1200,
+    parameter PANEL_WIDTH = 2560,
+    parameter PANEL_HEIGHT = 1440
 ) (
     input  wire          clk,
     input  wire          rst,
