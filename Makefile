@@ -30,6 +30,7 @@ unit:
 	bash tb/unit/cdc/run.sh
 	bash tb/unit/classifier/run.sh
 	bash tb/unit/source/run.sh
+	bash tb/unit/host/run.sh
 
 sim:
 	bash tb/run_sim.sh
