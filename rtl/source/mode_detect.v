@@ -15,23 +15,33 @@ module mode_detect #(
     parameter LINE_MARGIN = 32,
     parameter FRAME_MARGIN = 4
 ) (
-    input  wire        clk,
-    input  wire        rst,
+    input  wire         clk,
+    input  wire         rst,
 
-    input  wire        de,
-    input  wire        line_start,
-    input  wire        frame_start,
-    input  wire        active_start,
+    input  wire         de,
+    input  wire         line_start,
+    input  wire         frame_start,
+    input  wire         active_start,
 
-    output reg  [1:0]  code = 2'd0,
-    output reg  [1:0]  mode = 2'd0,
-    output reg         proven = 1'b0,
-    output reg         fault = 1'b0,
-    output reg         frame_drop = 1'b0,
-    output reg         unsupported = 1'b0,
+    // applied timing table, 54 bits an entry
+    input  wire [863:0] table_set,
 
-    output reg  [47:0] measured = 48'd0,
-    output reg         measured_toggle = 1'b0
+    output reg  [4:0]   code = 5'd0,
+    output reg  [4:0]   mode = 5'd0,
+    output reg          proven = 1'b0,
+    output reg          fault = 1'b0,
+    output reg          frame_drop = 1'b0,
+    output reg          unsupported = 1'b0,
+
+    // for the writer, two cycles after each VS
+    output reg          open = 1'b0,
+    output reg          pairs = 1'b0,
+    output wire [4:0]   end_code,
+    output wire [3:0]   end_generation,
+    output reg          end_drop = 1'b0,
+
+    output reg  [47:0]  measured = 48'd0,
+    output reg          measured_toggle = 1'b0
 );
 
     // A total must lie in one window at most. Verilator reports $error as a
@@ -58,6 +68,11 @@ module mode_detect #(
     localparam [1:0] CANDIDATE = 2'd1;
     localparam [1:0] LOCKED = 2'd2;
 
+    // Candidates are kept in table order: entries 0 to 15 in bits 0 to 15,
+    // modes 1, 2 and 3 in bits 16, 17 and 18.
+    localparam CANDIDATES = 19;
+    localparam ENTRIES = 16;
+
     localparam [11:0] COUNT_MAX = 12'hFFF;
     localparam [11:0] SHORTEST_PUBLISHED = 12'd16;
     localparam [11:0] LOW1 = MODE1_TOTAL_CLOCKS - LINE_WINDOW;
@@ -72,12 +87,14 @@ module mode_detect #(
     localparam [11:0] LINES1 = MODE1_ACTIVE_LINES;
     localparam [11:0] LINES2 = MODE2_ACTIVE_LINES;
     localparam [11:0] LINES3 = MODE3_ACTIVE_LINES;
-    localparam [11:0] CLOCK_LIMIT1 = MODE1_TOTAL_CLOCKS + LINE_MARGIN;
-    localparam [11:0] CLOCK_LIMIT2 = MODE2_TOTAL_CLOCKS + LINE_MARGIN;
-    localparam [11:0] CLOCK_LIMIT3 = MODE3_TOTAL_CLOCKS + LINE_MARGIN;
-    localparam [11:0] LINE_LIMIT1 = MODE1_TOTAL_LINES + FRAME_MARGIN;
-    localparam [11:0] LINE_LIMIT2 = MODE2_TOTAL_LINES + FRAME_MARGIN;
-    localparam [11:0] LINE_LIMIT3 = MODE3_TOTAL_LINES + FRAME_MARGIN;
+    localparam [12:0] CLOCK_LIMIT1 = MODE1_TOTAL_CLOCKS + LINE_MARGIN;
+    localparam [12:0] CLOCK_LIMIT2 = MODE2_TOTAL_CLOCKS + LINE_MARGIN;
+    localparam [12:0] CLOCK_LIMIT3 = MODE3_TOTAL_CLOCKS + LINE_MARGIN;
+    localparam [12:0] LINE_LIMIT1 = MODE1_TOTAL_LINES + FRAME_MARGIN;
+    localparam [12:0] LINE_LIMIT2 = MODE2_TOTAL_LINES + FRAME_MARGIN;
+    localparam [12:0] LINE_LIMIT3 = MODE3_TOTAL_LINES + FRAME_MARGIN;
+    localparam [12:0] CLOCK_MARGIN = LINE_MARGIN;
+    localparam [12:0] LINES_MARGIN = FRAME_MARGIN;
 
     function [1:0] window_of(input [11:0] total);
         begin
@@ -92,13 +109,60 @@ module mode_detect #(
         end
     endfunction
 
+    function [CANDIDATES-1:0] first_of(input [CANDIDATES-1:0] set);
+        integer i;
+        reg     found;
+        begin
+            found = 1'b0;
+            for (i = 0; i < CANDIDATES; i = i + 1) begin
+                first_of[i] = set[i] && !found;
+                found = found || set[i];
+            end
+        end
+    endfunction
+
+    // entry e has code 4 + e, mode k code k
+    function [4:0] code_of(input [CANDIDATES-1:0] onehot);
+        integer i;
+        begin
+            code_of = 5'd0;
+            for (i = 0; i < ENTRIES; i = i + 1)
+                if (onehot[i])
+                    code_of = code_of | (5'd4 + i[4:0]);
+            if (onehot[16])
+                code_of = code_of | 5'd1;
+            if (onehot[17])
+                code_of = code_of | 5'd2;
+            if (onehot[18])
+                code_of = code_of | 5'd3;
+        end
+    endfunction
+
+    // table fields
+    reg [ENTRIES-1:0] table_enable;
+    reg [ENTRIES-1:0] table_pairs;
+    reg [63:0]        table_generations;
+    integer e;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            table_generations[4*e +: 4] = table_set[54*e + 50 +: 4];
+            table_enable[e]             = table_set[54*e + 49];
+            table_pairs[e]              = table_set[54*e + 48];
+        end
+    end
+
+    // packing of each candidate: modes 1 and 3 arrive as pairs, mode 2 single
+    wire [CANDIDATES-1:0] packing = {1'b1, 1'b0, 1'b1, table_pairs};
+
     // The compares of the counts are registered from the next counts, so
     // each equals the compare of the count in the same cycle and the state
     // logic starts from registers.
     localparam [1:0] WINDOW_AT_ZERO = window_of(12'd0);
-    localparam [3:1] ACTIVE_AT_ZERO = {ACTIVE3 == 12'd0, ACTIVE2 == 12'd0, ACTIVE1 == 12'd0};
-    localparam [3:1] LINES_AT_ZERO = {LINES3 == 12'd0, LINES2 == 12'd0, LINES1 == 12'd0};
-    localparam [3:1] ONE_SHORT_AT_ZERO = {LINES3 == 12'd1, LINES2 == 12'd1, LINES1 == 12'd1};
+    localparam [2:0] ACTIVE_AT_ZERO = {ACTIVE3 == 12'd0, ACTIVE2 == 12'd0, ACTIVE1 == 12'd0};
+    localparam [2:0] LINES_AT_ZERO = {LINES3 == 12'd0, LINES2 == 12'd0, LINES1 == 12'd0};
+    localparam [CANDIDATES-1:0] AGREE_AT_ZERO = {WINDOW_AT_ZERO == 2'd3, WINDOW_AT_ZERO == 2'd2,
+                                                 WINDOW_AT_ZERO == 2'd1, 16'd0};
 
     // line measurement, HS to HS
     reg [11:0] clocks = 12'd0;
@@ -111,35 +175,53 @@ module mode_detect #(
     wire [11:0] active_next = line_start ? {11'd0, de} :
                               (de && active != COUNT_MAX) ? active + 1'b1 : active;
 
-    reg [1:0]  line_window = WINDOW_AT_ZERO;
-    reg [3:1]  past_clock_limit = 3'b000;
-    reg [3:1]  active_equal = ACTIVE_AT_ZERO;
-    reg        active_seen = 1'b0;
+    // agree: the total matches (entries exactly, modes by window)
+    reg [CANDIDATES-1:0] agree = AGREE_AT_ZERO;
+    reg [CANDIDATES-1:0] active_equal = {ACTIVE_AT_ZERO, 16'd0};
+    reg [CANDIDATES-1:0] past_clock_limit = {CANDIDATES{1'b0}};
+    reg                  active_seen = 1'b0;
+    reg [1:0]            line_window;
+    reg [CANDIDATES-1:0] agree_next;
+    reg [CANDIDATES-1:0] active_equal_next;
+    reg [CANDIDATES-1:0] past_clock_next;
+
+    always @(*) begin
+        line_window = window_of(clocks_next);
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            agree_next[e]        = table_enable[e] && clocks_next == table_set[54*e + 36 +: 12];
+            active_equal_next[e] = active_next == table_set[54*e + 24 +: 12];
+            past_clock_next[e]   = {1'b0, clocks_next} > {1'b0, table_set[54*e + 36 +: 12]} + CLOCK_MARGIN;
+        end
+        agree_next[18:16]        = {line_window == 2'd3, line_window == 2'd2, line_window == 2'd1};
+        active_equal_next[18:16] = {active_next == ACTIVE3, active_next == ACTIVE2, active_next == ACTIVE1};
+        past_clock_next[18:16]   = {{1'b0, clocks_next} > CLOCK_LIMIT3, {1'b0, clocks_next} > CLOCK_LIMIT2,
+                                    {1'b0, clocks_next} > CLOCK_LIMIT1};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             clocks           <= 12'd0;
             active           <= 12'd0;
             line_seen        <= 1'b0;
-            line_window      <= WINDOW_AT_ZERO;
-            past_clock_limit <= 3'b000;
-            active_equal     <= ACTIVE_AT_ZERO;
+            agree            <= AGREE_AT_ZERO;
+            past_clock_limit <= {CANDIDATES{1'b0}};
+            active_equal     <= {ACTIVE_AT_ZERO, 16'd0};
             active_seen      <= 1'b0;
         end else begin
             clocks           <= clocks_next;
             active           <= active_next;
             line_seen        <= line_seen || line_start;
-            line_window      <= window_of(clocks_next);
-            past_clock_limit <= {clocks_next > CLOCK_LIMIT3, clocks_next > CLOCK_LIMIT2,
-                                 clocks_next > CLOCK_LIMIT1};
-            active_equal     <= {active_next == ACTIVE3, active_next == ACTIVE2, active_next == ACTIVE1};
+            agree            <= agree_next;
+            past_clock_limit <= past_clock_next;
+            active_equal     <= active_equal_next;
             active_seen      <= active_next != 12'd0;
         end
     end
 
-    // running counts against the limits of the lock
+    // running counts against the frame limits
     reg [11:0] lines_since_frame = 12'd0;
     reg [11:0] lines_since_active = 12'd0;
+    reg [11:0] lines_longest = 12'd0;
 
     wire [11:0] lines_since_frame_next =
         frame_start ? 12'd0 :
@@ -148,90 +230,184 @@ module mode_detect #(
         active_start ? 12'd0 :
         (line_start && lines_since_active != COUNT_MAX) ? lines_since_active + 1'b1 : lines_since_active;
 
-    reg [3:1]  past_line_limit = 3'b000;
+    // the larger of the two counts, which either limit compare needs
+    wire [11:0] lines_longest_next =
+        frame_start ? lines_since_active_next :
+        active_start ? lines_since_frame_next :
+        (line_start && lines_longest != COUNT_MAX) ? lines_longest + 1'b1 : lines_longest;
+
+    reg [CANDIDATES-1:0] past_line_limit = {CANDIDATES{1'b0}};
+    reg [CANDIDATES-1:0] past_line_next;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1)
+            past_line_next[e] = {1'b0, lines_longest_next} > {1'b0, table_set[54*e + 12 +: 12]} + LINES_MARGIN;
+        past_line_next[18:16] = {{1'b0, lines_longest_next} > LINE_LIMIT3, {1'b0, lines_longest_next} > LINE_LIMIT2,
+                                 {1'b0, lines_longest_next} > LINE_LIMIT1};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             lines_since_frame  <= 12'd0;
             lines_since_active <= 12'd0;
-            past_line_limit    <= 3'b000;
+            lines_longest      <= 12'd0;
+            past_line_limit    <= {CANDIDATES{1'b0}};
         end else begin
             lines_since_frame  <= lines_since_frame_next;
             lines_since_active <= lines_since_active_next;
-            past_line_limit    <= {lines_since_frame_next > LINE_LIMIT3 || lines_since_active_next > LINE_LIMIT3,
-                                   lines_since_frame_next > LINE_LIMIT2 || lines_since_active_next > LINE_LIMIT2,
-                                   lines_since_frame_next > LINE_LIMIT1 || lines_since_active_next > LINE_LIMIT1};
+            lines_longest      <= lines_longest_next;
+            past_line_limit    <= past_line_next;
         end
     end
 
-    reg  [1:0]  state = SEARCH;
-    reg  [1:0]  current = 2'd0;
-    reg  [11:0] active_lines = 12'd0;
+    // Generations of the table seen one cycle earlier, which is the table of
+    // the compares in this cycle. An entry whose generation moved is dropped
+    // from the candidates in the first cycle whose compares see it.
+    reg [63:0]        generations_seen = 64'd0;
+    reg [63:0]        generations_before = 64'd0;
+    reg [ENTRIES-1:0] changed = {ENTRIES{1'b0}};
 
-    // Each count is compared with the constants of all three modes and the
-    // mode picks a result, which keeps the next-state logic shallow at 82.5 MHz.
-    reg  [3:1] lines_equal = LINES_AT_ZERO;
-    reg  [3:1] lines_one_short = ONE_SHORT_AT_ZERO;
-    reg        lines_full = 1'b0;
-    wire       current_valid = current != 2'd0;
-    wire       overrun = state == LOCKED && current_valid &&
-                         (past_clock_limit[current] || past_line_limit[current]);
-    wire       active_match = current_valid && active_equal[current];
-    wire       line_exact = line_window == current && active_match;
-    wire       line_adds = line_end && active_seen && !lines_full;
-    wire       count_match = current_valid && (line_adds ? lines_one_short[current] : lines_equal[current]);
+    always @(posedge clk) begin
+        generations_seen   <= table_generations;
+        generations_before <= generations_seen;
+        for (e = 0; e < ENTRIES; e = e + 1)
+            changed[e] <= table_generations[4*e +: 4] != generations_seen[4*e +: 4];
+    end
+
+    // The VS is decided one cycle after its edge, from the active line count
+    // of the frame compared in the cycle of the edge.
+    reg frame_end = 1'b0;
+
+    reg  [1:0]            state = SEARCH;
+    reg  [CANDIDATES-1:0] candidates = {CANDIDATES{1'b0}};
+    reg  [CANDIDATES-1:0] held = {CANDIDATES{1'b0}};
+    reg                   lock_proven = 1'b0;
+    reg  [11:0]           active_lines = 12'd0;
+    reg  [CANDIDATES-1:0] lines_equal = {LINES_AT_ZERO, 16'd0};
+    reg                   lines_full = 1'b0;
+
+    wire [CANDIDATES-1:0] usable = candidates & ~{3'b000, changed} & (pairs ? packing : ~packing);
+    wire [CANDIDATES-1:0] keep = agree & (active_seen ? active_equal : {CANDIDATES{1'b1}});
+    wire [CANDIDATES-1:0] line_set = usable & keep;
+    wire                  line_any = |line_set;
+    wire                  agree_any = |agree;
+    wire                  formed_pairs = |(first_of(agree) & packing);
+    wire                  held_kept = |(held & keep);
+    wire                  overrun = state == LOCKED &&
+                                    (&(past_clock_limit | ~candidates) || &(past_line_limit | ~candidates));
+    wire                  changed_candidate = |(candidates[ENTRIES-1:0] & changed);
+    wire                  changed_held = |(held[ENTRIES-1:0] & changed);
+    wire [CANDIDATES-1:0] frame_match = usable & lines_equal;
+    wire                  match_any = |frame_match;
+    wire                  held_match = |(held & lines_equal);
+    wire                  line_adds = line_end && active_seen && !lines_full;
+    wire [11:0]           lines_counted = line_adds ? active_lines + 1'b1 : active_lines;
 
     reg        counted = 1'b0;
-    reg [1:0]  frame_code = 2'd0;
     reg        interval_open = 1'b0;
     reg [1:0]  failures = 2'd0;
     reg [11:0] previous_total = 12'd0;
+    reg [CANDIDATES-1:0] end_select = {CANDIDATES{1'b0}};
 
     // measurement holders
     reg [11:0] last_active = 12'd0;
     reg [11:0] last_frame_total = 12'd0;
     reg [11:0] last_frame_active = 12'd0;
 
-    reg [1:0]  state_next;
-    reg [1:0]  current_next;
-    reg        counted_next;
-    reg        proven_next;
-    reg        fault_next;
-    reg [1:0]  frame_code_next;
-    reg        drop_next;
-    reg        leave;
-    reg        complete;
-    reg [1:0]  failures_next;
-    reg        unsupported_next;
-    reg [11:0] active_lines_next;
-    reg [11:0] last_active_next;
-    reg [11:0] frame_total_next;
-    reg [11:0] frame_active_next;
+    reg [1:0]            state_next;
+    reg [CANDIDATES-1:0] candidates_next;
+    reg [CANDIDATES-1:0] held_next;
+    reg                  pairs_next;
+    reg                  counted_next;
+    reg                  lock_proven_next;
+    reg                  fault_next;
+    reg                  open_next;
+    reg                  vs_drop;
+    reg                  line_drop;
+    reg                  end_drop_next;
+    reg [CANDIDATES-1:0] end_select_next;
+    reg                  leave;
+    reg                  complete;
+    reg [1:0]            failures_next;
+    reg                  unsupported_next;
+    reg [11:0]           active_lines_next;
+    reg [11:0]           last_active_next;
+    reg [11:0]           frame_total_next;
+    reg [11:0]           frame_active_next;
 
     always @(*) begin
         state_next        = state;
-        current_next      = current;
+        candidates_next   = usable;
+        held_next         = held;
+        pairs_next        = pairs;
         counted_next      = counted;
-        proven_next       = proven;
+        lock_proven_next      = lock_proven;
         fault_next        = fault;
-        frame_code_next   = frame_code;
-        drop_next         = 1'b0;
+        open_next         = open;
+        vs_drop           = 1'b0;
+        line_drop         = 1'b0;
+        end_drop_next     = end_drop;
+        end_select_next   = end_select;
         leave             = 1'b0;
         complete          = 1'b0;
         failures_next     = failures;
         unsupported_next  = unsupported;
-        active_lines_next = active_lines;
+        active_lines_next = frame_start ? 12'd0 : lines_counted;
         last_active_next  = last_active;
         frame_total_next  = last_frame_total;
         frame_active_next = last_frame_active;
 
+        // frame end, decided by the active lines of the frame
+        if (frame_end) begin
+            end_drop_next   = 1'b1;
+            end_select_next = {CANDIDATES{1'b0}};
+            if (open && !fault) begin
+                if (state == LOCKED && lock_proven) begin
+                    if (changed_held) begin
+                        end_drop_next = 1'b1;
+                    end else if (held_match) begin
+                        complete        = 1'b1;
+                        end_drop_next   = 1'b0;
+                        end_select_next = held;
+                    end else if (match_any) begin
+                        // another candidate took the frame, a mode change
+                        fault_next = 1'b1;
+                    end else begin
+                        end_drop_next   = 1'b0;
+                        end_select_next = held;
+                    end
+                end else if (state == LOCKED && match_any && !changed_candidate) begin
+                    complete        = 1'b1;
+                    lock_proven_next    = 1'b1;
+                    held_next       = first_of(frame_match);
+                    end_drop_next   = 1'b0;
+                    end_select_next = first_of(frame_match);
+                end else begin
+                    vs_drop = 1'b1;
+                    if (state == LOCKED) begin
+                        state_next   = CANDIDATE;
+                        counted_next = 1'b0;
+                    end
+                end
+            end
+
+            if (interval_open) begin
+                if (complete) begin
+                    failures_next    = 2'd0;
+                    unsupported_next = 1'b0;
+                end else if (failures == 2'd1) begin
+                    failures_next    = 2'd2;
+                    unsupported_next = 1'b1;
+                end else if (failures == 2'd0) begin
+                    failures_next = 2'd1;
+                end
+            end
+        end
+
         // line end
         if (line_end) begin
-            if (active_seen) begin
+            if (active_seen)
                 last_active_next = active;
-                if (!lines_full)
-                    active_lines_next = active_lines + 1'b1;
-            end
 
             if (previous_total != 12'd0 && clocks != previous_total) begin
                 failures_next    = 2'd0;
@@ -240,37 +416,44 @@ module mode_detect #(
 
             case (state)
                 SEARCH: begin
-                    if (!active_seen && line_window != 2'd0) begin
-                        state_next   = CANDIDATE;
-                        current_next = line_window;
-                        counted_next = 1'b0;
+                    if (!active_seen && agree_any) begin
+                        state_next      = CANDIDATE;
+                        candidates_next = agree;
+                        pairs_next      = formed_pairs;
+                        counted_next    = 1'b0;
                     end
                 end
 
                 CANDIDATE: begin
                     if (!active_seen) begin
                         counted_next = 1'b0;
-                        if (line_window != current) begin
-                            drop_next    = 1'b1;
-                            state_next   = (line_window != 2'd0) ? CANDIDATE : SEARCH;
-                            current_next = line_window;
+                        if (line_any) begin
+                            candidates_next = line_set;
+                        end else begin
+                            line_drop       = 1'b1;
+                            state_next      = agree_any ? CANDIDATE : SEARCH;
+                            candidates_next = agree;
+                            pairs_next      = formed_pairs;
                         end
-                    end else if (line_exact) begin
-                        counted_next = 1'b1;
+                    end else if (line_any) begin
+                        candidates_next = line_set;
+                        counted_next    = 1'b1;
                         if (counted) begin
                             state_next   = LOCKED;
                             counted_next = 1'b0;
                         end
                     end else begin
-                        drop_next    = 1'b1;
-                        state_next   = SEARCH;
-                        current_next = 2'd0;
-                        counted_next = 1'b0;
+                        line_drop       = 1'b1;
+                        state_next      = SEARCH;
+                        candidates_next = {CANDIDATES{1'b0}};
+                        counted_next    = 1'b0;
                     end
                 end
 
                 default: begin
-                    if (line_window != current || (active_seen && !active_match))
+                    if (lock_proven ? held_kept : line_any)
+                        candidates_next = line_set;
+                    else
                         leave = 1'b1;
                 end
             endcase
@@ -279,67 +462,74 @@ module mode_detect #(
         if (overrun)
             leave = 1'b1;
 
-        // a proven lock ends in a loss, any other quietly
+        // a lock_proven lock ends in a loss, any other quietly
         if (leave) begin
-            if (proven) begin
+            if (lock_proven) begin
                 fault_next = 1'b1;
             end else begin
-                drop_next    = 1'b1;
-                state_next   = SEARCH;
-                current_next = 2'd0;
+                line_drop       = 1'b1;
+                state_next      = SEARCH;
+                candidates_next = {CANDIDATES{1'b0}};
+                counted_next    = 1'b0;
             end
         end
-        if (drop_next)
-            frame_code_next = 2'd0;
 
-        // frame end at VS, where a lock that holds keeps current
-        if (frame_start) begin
-            complete = state_next == LOCKED && !fault_next && frame_code_next == current && count_match;
+        // a new table that changes a candidate restarts the search, or ends a
+        // lock_proven lock when it changes the locked entry
+        if (lock_proven) begin
+            if (changed_held)
+                fault_next = 1'b1;
+        end else if (changed_candidate) begin
+            line_drop       = 1'b1;
+            state_next      = SEARCH;
+            candidates_next = {CANDIDATES{1'b0}};
+            counted_next    = 1'b0;
+        end
 
-            if (frame_code_next != 2'd0 && !complete && !(state_next == LOCKED && proven_next))
-                drop_next = 1'b1;
+        // the frame that the VS begins is opened under the candidates
+        if (frame_end)
+            open_next = state_next != SEARCH && !line_drop;
+        else if (line_drop)
+            open_next = 1'b0;
+        if (fault_next)
+            open_next = 1'b0;
 
-            if (complete) begin
-                proven_next = 1'b1;
-            end else if (state_next == LOCKED && !proven_next && frame_code_next == current_next) begin
-                state_next   = CANDIDATE;
-                counted_next = 1'b0;
-            end
-
-            if (interval_open) begin
-                frame_total_next  = (line_start && lines_since_frame != COUNT_MAX) ? lines_since_frame + 1'b1
-                                                                                   : lines_since_frame;
-                frame_active_next = active_lines_next;
-                if (complete) begin
-                    failures_next    = 2'd0;
-                    unsupported_next = 1'b0;
-                end else if (failures_next == 2'd1) begin
-                    failures_next    = 2'd2;
-                    unsupported_next = 1'b1;
-                end else if (failures_next == 2'd0) begin
-                    failures_next = 2'd1;
-                end
-            end
-
-            active_lines_next = 12'd0;
-            frame_code_next   = (state_next != SEARCH && !fault_next) ? current_next : 2'd0;
+        // frame measurement at the VS edge
+        if (frame_start && interval_open) begin
+            frame_total_next  = (line_start && lines_since_frame != COUNT_MAX) ? lines_since_frame + 1'b1
+                                                                               : lines_since_frame;
+            frame_active_next = lines_counted;
         end
     end
 
+    // The lock code before the first completed frame is that of the first
+    // candidate, and it can move to another candidate at that frame's end.
+    // proven then waits eight cycles after the code, so that the watchdog
+    // has left the first code when it sees proven.
+    wire [CANDIDATES-1:0] first_candidate = first_of(candidates);
+    wire [4:0] mode_value = (state != LOCKED) ? 5'd0 : lock_proven ? code_of(held) : code_of(first_candidate);
+    reg  [2:0] mode_age = 3'd0;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            frame_end         <= 1'b0;
             state             <= SEARCH;
-            current           <= 2'd0;
+            candidates        <= {CANDIDATES{1'b0}};
+            held              <= {CANDIDATES{1'b0}};
+            pairs             <= 1'b0;
             counted           <= 1'b0;
-            proven            <= 1'b0;
+            lock_proven           <= 1'b0;
             fault             <= 1'b0;
-            frame_code        <= 2'd0;
+            open              <= 1'b0;
             frame_drop        <= 1'b0;
-            code              <= 2'd0;
-            mode              <= 2'd0;
+            end_drop          <= 1'b0;
+            end_select        <= {CANDIDATES{1'b0}};
+            code              <= 5'd0;
+            mode              <= 5'd0;
+            mode_age          <= 3'd0;
+            proven            <= 1'b0;
             active_lines      <= 12'd0;
-            lines_equal       <= LINES_AT_ZERO;
-            lines_one_short   <= ONE_SHORT_AT_ZERO;
+            lines_equal       <= {LINES_AT_ZERO, 16'd0};
             lines_full        <= 1'b0;
             interval_open     <= 1'b0;
             failures          <= 2'd0;
@@ -351,20 +541,23 @@ module mode_detect #(
             measured          <= 48'd0;
             measured_toggle   <= 1'b0;
         end else begin
+            frame_end         <= frame_start;
             state             <= state_next;
-            current           <= current_next;
+            candidates        <= candidates_next;
+            held              <= held_next;
+            pairs             <= pairs_next;
             counted           <= counted_next;
-            proven            <= proven_next;
+            lock_proven           <= lock_proven_next;
             fault             <= fault_next;
-            frame_code        <= frame_code_next;
-            frame_drop        <= drop_next;
-            code              <= (state_next != SEARCH && !fault_next) ? current_next : 2'd0;
-            mode              <= (state_next == LOCKED) ? current_next : 2'd0;
+            open              <= open_next;
+            frame_drop        <= vs_drop || line_drop;
+            end_drop          <= end_drop_next;
+            end_select        <= end_select_next;
+            code              <= fault ? 5'd0 : code_of(first_candidate);
+            mode              <= mode_value;
+            mode_age          <= (mode_value != mode) ? 3'd0 : (mode_age != 3'd7) ? mode_age + 1'b1 : mode_age;
+            proven            <= lock_proven && mode_age == 3'd7 && mode_value == mode;
             active_lines      <= active_lines_next;
-            lines_equal       <= {active_lines_next == LINES3, active_lines_next == LINES2,
-                                  active_lines_next == LINES1};
-            lines_one_short   <= {active_lines_next == LINES3 - 12'd1, active_lines_next == LINES2 - 12'd1,
-                                  active_lines_next == LINES1 - 12'd1};
             lines_full        <= active_lines_next == COUNT_MAX;
             failures          <= failures_next;
             unsupported       <= unsupported_next;
@@ -372,7 +565,11 @@ module mode_detect #(
             last_frame_total  <= frame_total_next;
             last_frame_active <= frame_active_next;
 
-            if (frame_start)
+            for (e = 0; e < ENTRIES; e = e + 1)
+                lines_equal[e] <= lines_counted == table_set[54*e +: 12];
+            lines_equal[18:16] <= {lines_counted == LINES3, lines_counted == LINES2, lines_counted == LINES1};
+
+            if (frame_end)
                 interval_open <= 1'b1;
             if (line_end)
                 previous_total <= clocks;
@@ -385,5 +582,18 @@ module mode_detect #(
             end
         end
     end
+
+    // frame end fields, read by the writer in the cycle after end_select
+    // loads, with the generations of the table that the frame was matched on
+    assign end_code = code_of(end_select);
+
+    reg [3:0] generation_selected;
+    always @(*) begin
+        generation_selected = 4'd0;
+        for (e = 0; e < ENTRIES; e = e + 1)
+            if (end_select[e])
+                generation_selected = generation_selected | generations_before[4*e +: 4];
+    end
+    assign end_generation = generation_selected;
 
 endmodule

@@ -16,7 +16,8 @@ module src_input #(
     parameter FRAME_MARGIN = 4,
     parameter CLOCK_TIMEOUT = 32,
     parameter RELEASE_CYCLES = 256,
-    parameter IOB_REGISTERS = 1
+    parameter IOB_REGISTERS = 1,
+    parameter END_WAIT = 15
 ) (
     input  wire        src_clk,
     input  wire        src_rst,
@@ -24,6 +25,12 @@ module src_input #(
     input  wire        src_hs,
     input  wire        src_vs,
     input  wire [47:0] src_data,
+
+    // timing table from the host port
+    input  wire [863:0] table_committed,
+    input  wire        table_request,
+    output wire        table_acknowledge,
+    output wire        table_wanted,
 
     input  wire        core_clk,
     input  wire        core_rst,
@@ -34,8 +41,9 @@ module src_input #(
     output reg         frame_end = 1'b0,
     output reg  [10:0] frame_lines = 11'd0,
     output reg         frame_dropped = 1'b0,
-    output reg  [1:0]  pix_mode = 2'd0,
-    output wire [1:0]  mode,
+    output reg  [4:0]  frame_code = 5'd0,
+    output reg  [3:0]  frame_generation = 4'd0,
+    output wire [4:0]  mode,
     output wire        src_lost,
     output wire        src_hold,
     output wire        src_loss_reset,
@@ -86,12 +94,38 @@ module src_input #(
         data_measure <= data_pin;
     end
 
-    wire [1:0]  src_code;
-    wire [1:0]  src_mode;
+    // The table is taken in any cycle. A new table restarts the matching of
+    // the candidates it changes, and ends a lock whose entry it changes.
+    wire [863:0] table_set;
+    wire         table_apply;
+
+    commit_receiver #(
+        .WIDTH(864)
+    ) table_commit (
+        .clk(src_clk),
+        .rst(src_rst),
+        .committed(table_committed),
+        .request(table_request),
+        .acknowledge(table_acknowledge),
+        .wanted(table_wanted),
+        .ready(1'b1),
+        .confirm(1'b1),
+        .done(table_apply),
+        .set(table_set),
+        .apply(table_apply)
+    );
+
+    wire [4:0]  unused_code;
+    wire [4:0]  src_mode;
     wire        src_proven;
     wire        src_fault;
     wire        src_drop;
     wire        src_unsupported;
+    wire        src_open;
+    wire        src_pairs;
+    wire [4:0]  end_code;
+    wire [3:0]  end_generation;
+    wire        end_drop;
     wire [47:0] measured;
     wire        measured_toggle;
 
@@ -118,34 +152,49 @@ module src_input #(
         .line_start(line_start),
         .frame_start(frame_start),
         .active_start(active_start),
-        .code(src_code),
+        .table_set(table_set),
+        .code(unused_code),
         .mode(src_mode),
         .proven(src_proven),
         .fault(src_fault),
         .frame_drop(src_drop),
         .unsupported(src_unsupported),
+        .open(src_open),
+        .pairs(src_pairs),
+        .end_code(end_code),
+        .end_generation(end_generation),
+        .end_drop(end_drop),
         .measured(measured),
         .measured_toggle(measured_toggle)
     );
 
-    // The writer sees each sync edge one cycle after the detector, so a
-    // candidate found on the line that ends at the VS edge already opens that
-    // frame, and a drop in the cycle of the VS marks the frame that ended.
+    // The writer sees each sync edge two cycles after the detector, which
+    // decides a frame one cycle after its VS. A candidate found on the line
+    // that ends at the VS edge already opens the next frame, and a drop in
+    // the cycle after the VS edge marks the frame that ended.
+    reg        de_delay = 1'b0;
+    reg        frame_delay = 1'b0;
+    reg        active_delay = 1'b0;
+    reg [47:0] data_delay = 48'd0;
     reg        de_write = 1'b0;
     reg        frame_write = 1'b0;
     reg        active_write = 1'b0;
     reg [47:0] data_write = 48'd0;
 
     always @(posedge src_clk) begin
-        de_write     <= de_measure;
-        frame_write  <= frame_start;
-        active_write <= active_start;
-        data_write   <= data_measure;
+        de_delay     <= de_measure;
+        frame_delay  <= frame_start;
+        active_delay <= active_start;
+        data_delay   <= data_measure;
+        de_write     <= de_delay;
+        frame_write  <= frame_delay;
+        active_write <= active_delay;
+        data_write   <= data_delay;
     end
 
     // pairing and markers
     reg        frame_open = 1'b0;
-    reg [1:0]  frame_code = 2'd0;
+    reg        frame_pairs = 1'b0;
     reg        frame_pending = 1'b0;
     reg        frame_written = 1'b0;
     reg        line_pending = 1'b0;
@@ -158,16 +207,15 @@ module src_input #(
     reg        overflow_pulse = 1'b0;
     wire       fifo_full;
 
-    // modes 1 and 3 arrive as pairs, mode 2 is paired here
-    wire pairs_at_pins = (frame_code == 2'd1 || frame_code == 2'd3);
-    wire pair_ready = frame_open && de_write && (pairs_at_pins || odd_phase);
+    // single pixels are paired here
+    wire pair_ready = frame_open && de_write && (frame_pairs || odd_phase);
     wire first_of_line = line_pending || active_write;
-    wire [47:0] pair = pairs_at_pins ? data_write : {data_write[23:0], even_pixel};
+    wire [47:0] pair = frame_pairs ? data_write : {data_write[23:0], even_pixel};
 
     always @(posedge src_clk or posedge src_rst) begin
         if (src_rst) begin
             frame_open     <= 1'b0;
-            frame_code     <= 2'd0;
+            frame_pairs    <= 1'b0;
             frame_pending  <= 1'b0;
             frame_written  <= 1'b0;
             line_pending   <= 1'b0;
@@ -180,7 +228,7 @@ module src_input #(
             fifo_write     <= 1'b0;
             overflow_pulse <= fifo_write && fifo_full;
 
-            if (frame_code == 2'd2 && de_write)
+            if (frame_open && !frame_pairs && de_write)
                 odd_phase <= !odd_phase;
             else
                 odd_phase <= 1'b0;
@@ -188,10 +236,10 @@ module src_input #(
             if (frame_write) begin
                 if (frame_open && frame_written) begin
                     fifo_write <= 1'b1;
-                    fifo_entry <= {KIND_END, frame_code, src_drop, 37'd0, lines_written};
+                    fifo_entry <= {KIND_END, end_code, end_generation, end_drop, 30'd0, lines_written};
                 end
-                frame_open    <= (src_code != 2'd0);
-                frame_code    <= src_code;
+                frame_open    <= src_open;
+                frame_pairs   <= src_pairs;
                 frame_pending <= 1'b1;
                 frame_written <= 1'b0;
                 line_pending  <= 1'b0;
@@ -199,13 +247,13 @@ module src_input #(
             end else if (src_drop && frame_open) begin
                 if (frame_written) begin
                     fifo_write <= 1'b1;
-                    fifo_entry <= {KIND_END, frame_code, 1'b1, 37'd0, lines_written};
+                    fifo_entry <= {KIND_END, 5'd0, 4'd0, 1'b1, 30'd0, lines_written};
                 end
                 frame_open <= 1'b0;
             end else if (pair_ready) begin
                 fifo_write    <= 1'b1;
                 fifo_entry    <= {frame_pending ? KIND_FRAME : first_of_line ? KIND_LINE : KIND_PAIR,
-                                  frame_code, 1'b0, pair};
+                                  3'd0, pair};
                 frame_pending <= 1'b0;
                 frame_written <= 1'b1;
                 line_pending  <= 1'b0;
@@ -235,6 +283,7 @@ module src_input #(
     wire        empty;
     wire [9:0]  unused_wr_level;
     wire [9:0]  unused_rd_level;
+    wire        end_waits;
 
     async_fifo #(.WIDTH(53), .ADDR_BITS(9)) fifo (
         .wr_clk(src_clk),
@@ -245,7 +294,7 @@ module src_input #(
         .wr_level(unused_wr_level),
         .rd_clk(core_clk),
         .rd_rst(core_rst),
-        .rd_en(1'b1),
+        .rd_en(!end_waits),
         .rd_data(head),
         .rd_empty(empty),
         .rd_level(unused_rd_level)
@@ -285,24 +334,39 @@ module src_input #(
     // one register stage after the FIFO head keeps its empty flag local
     reg        entry_valid = 1'b0;
     reg [52:0] entry = 53'd0;
+    reg [3:0]  end_wait_count = 4'd0;
+
+    wire [1:0] kind = entry[52:51];
+    wire [4:0] entry_code = entry[50:46];
+    wire [3:0] entry_generation = entry[45:42];
+    wire       entry_dropped = entry[41];
+
+    // A frame end whose code the watchdog has not yet locked waits up to
+    // END_WAIT cycles for it, because the lock of the first frame of a
+    // listed timing is taken at that frame's end and crosses more slowly than
+    // the FIFO.
+    assign end_waits = entry_valid && kind == KIND_END && !entry_dropped && entry_code != 5'd0 &&
+                       entry_code != mode && end_wait_count != END_WAIT;
 
     always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            entry_valid <= 1'b0;
-        else
-            entry_valid <= !empty;
+        if (core_rst) begin
+            entry_valid    <= 1'b0;
+            end_wait_count <= 4'd0;
+        end else begin
+            if (!end_waits)
+                entry_valid <= !empty;
+            end_wait_count <= end_waits ? end_wait_count + 1'b1 : 4'd0;
+        end
     end
 
     always @(posedge core_clk)
-        entry <= head;
+        if (!end_waits)
+            entry <= head;
 
     // Input is dropped from a loss, a clock stop or a reset up to the first
     // frame marker after the hold.
-    wire [1:0] kind = entry[52:51];
-    wire [1:0] entry_code = entry[50:49];
-    wire       entry_dropped = entry[48];
     reg        discard = 1'b1;
-    wire       accept = entry_valid && !src_hold && (!discard || kind == KIND_FRAME);
+    wire       accept = entry_valid && !end_waits && !src_hold && (!discard || kind == KIND_FRAME);
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -313,7 +377,8 @@ module src_input #(
             frame_end       <= 1'b0;
             frame_lines     <= 11'd0;
             frame_dropped   <= 1'b0;
-            pix_mode        <= 2'd0;
+            frame_code      <= 5'd0;
+            frame_generation <= 4'd0;
         end else begin
             if (src_hold)
                 discard <= 1'b1;
@@ -325,11 +390,11 @@ module src_input #(
             pix_line_start  <= accept && (kind == KIND_FRAME || kind == KIND_LINE);
             frame_end       <= accept && kind == KIND_END;
             if (accept && kind == KIND_END) begin
-                frame_lines   <= entry[10:0];
-                frame_dropped <= entry_dropped;
+                frame_lines      <= entry[10:0];
+                frame_dropped    <= entry_dropped;
+                frame_code       <= entry_code;
+                frame_generation <= entry_generation;
             end
-            if (accept && kind == KIND_FRAME)
-                pix_mode <= entry_code;
         end
     end
 

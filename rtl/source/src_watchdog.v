@@ -6,12 +6,12 @@ module src_watchdog #(
     input  wire       rst,
 
     input  wire       src_alive,
-    input  wire [1:0] src_mode,
+    input  wire [4:0] src_mode,
     input  wire       src_proven,
     input  wire       src_fault,
     input  wire       src_unsupported,
 
-    output reg  [1:0] mode = 2'd0,
+    output reg  [4:0] mode = 5'd0,
     output reg        src_lost = 1'b1,
     output reg        src_hold = 1'b1,
     output reg        src_loss_reset = 1'b0,
@@ -30,12 +30,12 @@ module src_watchdog #(
     localparam [11:0] RELEASE = RELEASE_CYCLES;
 
     wire       alive_sync;
-    wire [1:0] mode_sync;
+    wire [4:0] mode_sync;
     wire       proven_sync;
     wire       fault_sync;
     wire       unsupported_sync;
 
-    sync_bits #(.WIDTH(6)) sync (
+    sync_bits #(.WIDTH(9)) sync (
         .clk(clk),
         .in({src_alive, src_mode, src_proven, src_fault, src_unsupported}),
         .out({alive_sync, mode_sync, proven_sync, fault_sync, unsupported_sync})
@@ -59,20 +59,21 @@ module src_watchdog #(
         end
     end
 
-    // The two mode bits cross as levels and can resolve up to two cycles
-    // apart, so the code can read 1 or 2 on its way from 0 to 3. A mode is
-    // taken after four equal samples, one cycle of margin beyond those two.
-    reg [1:0] mode_previous = 2'd0;
-    reg [1:0] mode_before = 2'd0;
-    reg [1:0] mode_oldest = 2'd0;
+    // The five mode bits cross as levels and can resolve up to two cycles
+    // apart, so the code can read a mix of the old and new codes on its way.
+    // A mode is taken after four equal samples, one cycle of margin beyond
+    // those two.
+    reg [4:0] mode_previous = 5'd0;
+    reg [4:0] mode_before = 5'd0;
+    reg [4:0] mode_oldest = 5'd0;
     wire      mode_steady = (mode_sync == mode_previous) && (mode_previous == mode_before) &&
                             (mode_before == mode_oldest);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            mode_previous <= 2'd0;
-            mode_before   <= 2'd0;
-            mode_oldest   <= 2'd0;
+            mode_previous <= 5'd0;
+            mode_before   <= 5'd0;
+            mode_oldest   <= 5'd0;
         end else begin
             mode_previous <= mode_sync;
             mode_before   <= mode_previous;
@@ -93,7 +94,7 @@ module src_watchdog #(
 
     // lock, loss and relock
     reg [1:0]  state = WAIT;
-    reg [1:0]  last_mode = 2'd0;
+    reg [4:0]  last_mode = 5'd0;
     reg        proven_seen = 1'b0;
     reg [11:0] hold_count = 12'd0;
     wire       was_proven = proven_seen || proven_sync || fault_sync;
@@ -101,10 +102,10 @@ module src_watchdog #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state          <= WAIT;
-            last_mode      <= 2'd0;
+            last_mode      <= 5'd0;
             proven_seen    <= 1'b0;
             hold_count     <= 12'd0;
-            mode           <= 2'd0;
+            mode           <= 5'd0;
             src_lost       <= 1'b1;
             src_hold       <= 1'b1;
             src_loss_reset <= 1'b0;
@@ -122,7 +123,7 @@ module src_watchdog #(
                         state          <= HOLD;
                         src_hold       <= 1'b1;
                         src_loss_reset <= 1'b1;
-                    end else if (mode_sync != 2'd0 && mode_steady) begin
+                    end else if (mode_sync != 5'd0 && mode_steady) begin
                         state    <= LOCKED;
                         mode     <= mode_sync;
                         src_lost <= 1'b0;
@@ -134,12 +135,12 @@ module src_watchdog #(
                     if (proven_sync && !proven_seen) begin
                         proven_seen <= 1'b1;
                         last_mode   <= mode;
-                        mode_change <= (last_mode != 2'd0 && last_mode != mode);
+                        mode_change <= (last_mode != 5'd0 && last_mode != mode);
                     end
 
                     // a lock that never completed a frame ends quietly
                     if (clock_stopped || fault_sync || mode_sync != mode) begin
-                        mode        <= 2'd0;
+                        mode        <= 5'd0;
                         src_lost    <= 1'b1;
                         proven_seen <= 1'b0;
                         if (clock_stopped || was_proven) begin

@@ -30,12 +30,18 @@ module detect_bench #(
     reg frame_start = 1'b0;
     reg active_start = 1'b0;
 
-    wire [1:0]  code;
-    wire [1:0]  mode;
+    reg  [863:0] table_set = 864'd0;
+    wire [4:0]  code;
+    wire [4:0]  mode;
     wire        proven;
     wire        fault;
     wire        frame_drop;
     wire        unsupported;
+    wire        open;
+    wire        pairs;
+    wire [4:0]  end_code;
+    wire [3:0]  end_generation;
+    wire        end_drop;
     wire [47:0] measured;
     wire        measured_toggle;
 
@@ -64,12 +70,18 @@ module detect_bench #(
         .line_start(line_start),
         .frame_start(frame_start),
         .active_start(active_start),
+        .table_set(table_set),
         .code(code),
         .mode(mode),
         .proven(proven),
         .fault(fault),
         .frame_drop(frame_drop),
         .unsupported(unsupported),
+        .open(open),
+        .pairs(pairs),
+        .end_code(end_code),
+        .end_generation(end_generation),
+        .end_drop(end_drop),
         .measured(measured),
         .measured_toggle(measured_toggle)
     );

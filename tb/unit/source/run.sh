@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tb/unit/source/run.sh
 # DETECT_RTL may name a copy of rtl/source, for example one with a planted fault,
-# next to a copy of rtl/common.
+# next to copies of rtl/common and rtl/host.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/source
@@ -29,11 +29,12 @@ fi
 
 # source timings through src_input, one run each
 common=$(cd "$rtl/../common" && pwd)
+host=$(cd "$rtl/../host" && pwd)
 if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps \
         -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
         --top-module timing_tb --Mdir "$out/obj_timing" -o timing_tb \
         "$rtl/src_input.v" "$rtl/mode_detect.v" "$rtl/src_watchdog.v" "$rtl/pin_register.v" \
-        "$common/async_fifo.v" "$common/pulse_sync.v" "$common/sync_bits.v" "$common/reset_sync.v" \
+        "$host/commit_receiver.v" "$common/async_fifo.v" "$common/pulse_sync.v" "$common/sync_bits.v" "$common/reset_sync.v" \
         "$root/tb/models/DP16KD.v" "$here/timing_tb.sv" > "$out/build_timing.log" 2>&1; then
     echo "FAIL source timings build (see $out/build_timing.log)"
     grep -E "%Error" "$out/build_timing.log" | head -n 20

@@ -166,8 +166,10 @@ module timing_tb;
     wire        frame_end;
     wire [10:0] frame_lines;
     wire        frame_dropped;
-    wire [1:0]  pix_mode;
-    wire [1:0]  mode;
+    wire [4:0]  frame_code;
+    wire [3:0]  frame_generation;
+    wire [4:0]  mode;
+    wire        table_acknowledge, table_wanted;
     wire        src_lost, src_hold, unsupported, unsupported_event;
     wire        loss_event, mode_change, fifo_overflow;
     wire [11:0] line_clocks, line_active, frame_total, frame_active;
@@ -185,6 +187,10 @@ module timing_tb;
         .src_hs(src_hs),
         .src_vs(src_vs),
         .src_data(src_data),
+        .table_committed(864'd0),
+        .table_request(1'b0),
+        .table_acknowledge(table_acknowledge),
+        .table_wanted(table_wanted),
         .core_clk(core_clk),
         .core_rst(core_rst),
         .pix_valid(pix_valid),
@@ -194,7 +200,8 @@ module timing_tb;
         .frame_end(frame_end),
         .frame_lines(frame_lines),
         .frame_dropped(frame_dropped),
-        .pix_mode(pix_mode),
+        .frame_code(frame_code),
+        .frame_generation(frame_generation),
         .mode(mode),
         .src_lost(src_lost),
         .src_hold(src_hold),
@@ -244,13 +251,13 @@ module timing_tb;
             if (frame_end) begin
                 if (frame_dropped) begin
                     frames_dropped++;
-                end else if (frame_lines == active_lines && pix_mode == outcome && outcome != 0) begin
+                end else if (frame_lines == active_lines && frame_code == outcome && outcome != 0) begin
                     frames_complete++;
                     if (pairs_in_frame != active_lines * (pairs ? active : active / 2))
                         frames_with_wrong_pairs++;
                 end else begin
                     if (frames_other == 0)
-                        first_other = $sformatf("%0d lines, code %0d at %.3f ms", frame_lines, pix_mode, $realtime / 1e6);
+                        first_other = $sformatf("%0d lines, code %0d at %.3f ms", frame_lines, frame_code, $realtime / 1e6);
                     frames_other++;
                 end
                 in_frame = 1'b0;
