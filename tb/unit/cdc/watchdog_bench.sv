@@ -37,7 +37,7 @@ module watchdog_bench;
 
     // source side
     reg [2:0] alive_count = 3'd0;
-    reg [1:0] src_mode = 2'd0;
+    reg [4:0] src_mode = 5'd0;
     reg       src_proven = 1'b0;
     reg       src_fault = 1'b0;
     reg       src_unsupported = 1'b0;
@@ -46,7 +46,7 @@ module watchdog_bench;
     always @(posedge src_clk)
         alive_count <= alive_count + 1'b1;
 
-    wire [1:0] mode;
+    wire [4:0] mode;
     wire       src_lost;
     wire       src_hold;
     wire       src_loss_reset;
@@ -80,7 +80,9 @@ module watchdog_bench;
 
     // shared between stimulus and checker
     longint   cycle = 0;
-    reg [1:0] target = 2'd0;
+    reg [4:0] target = 5'd0;
+    reg [4:0] previous_target = 5'd0;
+    bit       switching = 1'b0;
     longint   settle_cycle = 0;
     longint   clear_cycle = 0;
     longint   release_cycle = 0;
@@ -90,7 +92,7 @@ module watchdog_bench;
     bit       quiet_pending = 1'b0;
     bit       change_pending = 1'b0;
     longint   change_cycle = 0;
-    reg [1:0] last_proven = 2'd0;
+    reg [4:0] last_proven = 5'd0;
     int       unsupported_rises = 0;
     int       unsupported_events = 0;
     int       proven_locks = 0;
@@ -98,23 +100,36 @@ module watchdog_bench;
     bit       stop_toggles = 1'b0;
     longint   reset_cycle = 0;
     bit       checking = 1'b0;
-    int       locks [4] = '{0, 0, 0, 0};
+    int       locks [20];
+    int       switches = 0;
     int       worst_lock = 0;
     int       worst_loss = 0;
 
-    // The two mode bits are routed with their own delays. The design takes one of them
-    // arriving up to just under one core_clk period after the other, and the bench gives
-    // them up to two periods, the margin cycle of the four-sample lock, so that a lock
-    // from three samples fails here.
-    task automatic drive_code(input [1:0] code);
+    // The five mode bits are routed with their own delays. The design takes one of them
+    // arriving up to just under one core_clk period after another, and the bench spreads
+    // the bits that change over up to two periods, the margin cycle of the four-sample
+    // lock, so that a lock from three samples fails here.
+    task automatic drive_code(input [4:0] code);
         bit     corner = ($urandom_range(3, 0) == 0);
         longint skew = corner ? $urandom_range(2 * CORE_PERIOD - 1, 2 * CORE_PERIOD - 1500)
                               : $urandom_range(2 * CORE_PERIOD - 1, 1);
-        int     first = $urandom_range(1, 0);
+        int     first = $urandom_range(4, 0);
+        int     last;
         longint launch = $urandom_range(2000, 200);
-        bit     second_changes = (src_mode[1 - first] != code[1 - first]);
+        longint offset [5];
+        longint elapsed = 0;
+        bit     pending [5];
 
-        // the corner: the first bit just before a core_clk edge, the second
+        // the first bit at 0, the last of the others at the skew, the rest between
+        do
+            last = $urandom_range(4, 0);
+        while (last == first);
+        for (int i = 0; i < 5; i++) begin
+            pending[i] = (src_mode[i] != code[i]);
+            offset[i] = (i == first) ? 0 : (i == last) ? skew : $urandom_range(skew, 0);
+        end
+
+        // the corner: the first bit just before a core_clk edge, the last
         // close to two periods later
         @(posedge src_clk);
         if (corner) begin
@@ -125,13 +140,19 @@ module watchdog_bench;
         end
         if (loss_pending)
             loss_cycle = cycle;
-        if (src_mode[first] != code[first]) begin
-            src_mode[first] = code[first];
-            settle_cycle = cycle;
-        end
-        if (second_changes) begin
-            #(skew);
-            src_mode[1 - first] = code[1 - first];
+        while (pending[0] || pending[1] || pending[2] || pending[3] || pending[4]) begin
+            longint soonest = -1;
+            for (int i = 0; i < 5; i++)
+                if (pending[i] && (soonest < 0 || offset[i] < soonest))
+                    soonest = offset[i];
+            if (soonest > elapsed)
+                #(soonest - elapsed);
+            elapsed = soonest;
+            for (int i = 0; i < 5; i++)
+                if (pending[i] && offset[i] == soonest) begin
+                    src_mode[i] = code[i];
+                    pending[i] = 1'b0;
+                end
             settle_cycle = cycle;
         end
     endtask
@@ -146,16 +167,46 @@ module watchdog_bench;
     endtask
 
     // the detector proves a lock at a VS; ERROR bit 4 follows for a new mode
-    task automatic make_proven();
-        @(posedge src_clk);
-        #($urandom_range(2000, 200));
+    task automatic set_proven();
         src_proven = 1'b1;
         proven_locks++;
-        if (last_proven != 2'd0 && last_proven != target) begin
+        if (last_proven != 5'd0 && last_proven != target) begin
             change_pending = 1'b1;
             change_cycle = cycle;
         end
         last_proven = target;
+    endtask
+
+    task automatic make_proven();
+        @(posedge src_clk);
+        #($urandom_range(2000, 200));
+        set_proven();
+    endtask
+
+    // The first frame of a listed timing can move an unproven lock straight
+    // to another code at its end, and the detector raises proven eight
+    // src_clk cycles after the code.
+    task automatic switch_code(input [4:0] code);
+        previous_target = target;
+        switching = 1'b1;
+        quiet_pending = 1'b1;
+        quiet_ends++;
+        switches++;
+        fork
+            begin
+                @(posedge src_clk);
+                repeat (8) @(posedge src_clk);
+                #($urandom_range(2000, 200));
+                set_proven();
+            end
+        join_none
+        target = code;
+        drive_code(code);
+        for (int i = 0; i < WAIT_LIMIT && !(mode == target && src_proven); i++)
+            @(posedge core_clk);
+        wait_core(8);
+        switching = 1'b0;
+        quiet_pending = 1'b0;
     endtask
 
     // a proven lock ends in a loss, by a fault or by a source reset that
@@ -165,11 +216,11 @@ module watchdog_bench;
         if (!src_proven) begin
             quiet_pending = 1'b1;
             quiet_ends++;
-            drive_code(2'd0);
+            drive_code(5'd0);
         end else if (kind == 0) begin
             loss_pending = 1'b1;
             loss_cycle = cycle;
-            drive_code(2'd0);
+            drive_code(5'd0);
             src_proven = 1'b0;
         end else begin
             @(posedge src_clk);
@@ -214,21 +265,22 @@ module watchdog_bench;
         checking = 1'b1;
 
         for (int lock = 0; lock < LOCKS; lock++) begin
-            reg [1:0] code;
+            reg [4:0] code;
+            reg [4:0] other;
 
             if (lock == LOCKS / 2)
                 source_period = SOURCE_PERIOD_SLOW;
 
             // after a fault the code can stay, then the relock needs no code change
-            if (kind != 0 && src_mode != 2'd0 && $urandom_range(1, 0) == 1)
+            if (kind != 0 && src_mode != 5'd0 && $urandom_range(1, 0) == 1)
                 code = src_mode;
             else
-                code = 2'd0;
+                code = 5'd0;
 
-            if (code == 2'd0) begin
-                if (src_mode != 2'd0)
-                    drive_code(2'd0);
-                code = 2'($urandom_range(3, 1));
+            if (code == 5'd0) begin
+                if (src_mode != 5'd0)
+                    drive_code(5'd0);
+                code = 5'($urandom_range(19, 1));
                 target = code;
 
                 // most codes arrive after the hold ends, when the watchdog samples them
@@ -245,7 +297,13 @@ module watchdog_bench;
             for (int i = 0; i < WAIT_LIMIT && mode != target; i++)
                 @(posedge core_clk);
             wait_core($urandom_range(120, 4));
-            if (!src_proven && $urandom_range(2, 0) != 0) begin
+            if (!src_proven && $urandom_range(3, 0) == 0) begin
+                do
+                    other = 5'($urandom_range(19, 1));
+                while (other == target);
+                switch_code(other);
+                wait_core($urandom_range(60, 8));
+            end else if (!src_proven && $urandom_range(2, 0) != 0) begin
                 make_proven();
                 wait_core($urandom_range(60, 8));
             end
@@ -277,7 +335,8 @@ module watchdog_bench;
     end
 
     // checks on every core_clk cycle
-    reg [1:0] mode_before = 2'd0;
+    reg [4:0] mode_before = 5'd0;
+    longint   lock_cycle = 0;
     reg       lost_before = 1'b1;
     reg       loss_reset_before = 1'b0;
     bit       lock_missed = 1'b0;
@@ -287,7 +346,8 @@ module watchdog_bench;
 
         cycle <= cycle + 1;
         if (checking) begin
-            expect_true("mode is 0 or the mode being locked", mode == 2'd0 || mode == target,
+            expect_true("mode is 0 or the mode being locked",
+                        mode == 5'd0 || mode == target || (switching && mode == previous_target),
                         $sformatf("mode %0d while locking mode %0d", mode, target));
 
             if (loss_reset_before && !src_loss_reset)
@@ -326,18 +386,20 @@ module watchdog_bench;
                 expect_true("mode_change only on a new proven mode", change_pending,
                             $sformatf("mode_change in mode %0d, last proven %0d", mode, last_proven));
                 change_pending = 1'b0;
-            end else if (change_pending && cycle - change_cycle > CHANGE_BOUND) begin
+            end else if (change_pending && mode != 5'd0 && cycle - change_cycle > CHANGE_BOUND &&
+                         cycle - lock_cycle > CHANGE_BOUND) begin
                 fail("mode_change in bound", $sformatf("no mode_change %0d cycles after the proof of mode %0d",
                                                       cycle - change_cycle, target));
                 change_pending = 1'b0;
             end else if (change_pending) begin
                 pass("mode_change in bound");
             end
-            expect_true("src_lost matches mode", src_lost == (mode == 2'd0),
+            expect_true("src_lost matches mode", src_lost == (mode == 5'd0),
                         $sformatf("src_lost %0d with mode %0d", src_lost, mode));
 
             // lock
-            if (mode != 2'd0 && mode_before == 2'd0) begin
+            if (mode != 5'd0 && mode_before == 5'd0) begin
+                lock_cycle = cycle;
                 ready = settle_cycle;
                 if (clear_cycle > ready)
                     ready = clear_cycle;
@@ -355,7 +417,7 @@ module watchdog_bench;
             ready = settle_cycle > clear_cycle ? settle_cycle : clear_cycle;
             if (release_cycle > ready)
                 ready = release_cycle;
-            if (mode == 2'd0 && target != 2'd0 && src_mode == target && !fault_active && !loss_pending
+            if (mode == 5'd0 && target != 5'd0 && src_mode == target && !fault_active && !loss_pending
                     && !src_loss_reset && cycle - ready > LOCK_BOUND && !lock_missed) begin
                 fail("lock in bound", $sformatf("no lock in mode %0d %0d cycles after the code settled",
                                                target, cycle - ready));
@@ -371,8 +433,17 @@ module watchdog_bench;
         longint checks = 0;
         int     missed = 0;
         longint failures = 0;
-        int     total = locks[1] + locks[2] + locks[3];
+        int     total = 0;
+        int     listed = 0;
         string  figures;
+
+        foreach (locks[code]) begin
+            total += locks[code];
+            if (code >= 4)
+                listed += locks[code];
+        end
+        if (switches == 0)
+            missed++;
 
         if (unsupported_events == unsupported_rises && unsupported_rises > 0)
             pass("one unsupported_event per rise");
@@ -389,9 +460,9 @@ module watchdog_bench;
         end
         if (total < LOCKS)
             missed++;
-        figures = $sformatf("%0d checks, %0d locks (mode 1 %0d, mode 2 %0d, mode 3 %0d, %0d proven, %0d quiet ends), worst lock %0d cycles, worst loss %0d cycles, seed %0d",
-                            checks, total, locks[1], locks[2], locks[3], proven_locks, quiet_ends, worst_lock,
-                            worst_loss, seed);
+        figures = $sformatf("%0d checks, %0d locks (mode 1 %0d, mode 2 %0d, mode 3 %0d, codes 4 to 19 %0d, %0d proven, %0d quiet ends, %0d switches), worst lock %0d cycles, worst loss %0d cycles, seed %0d",
+                            checks, total, locks[1], locks[2], locks[3], listed, proven_locks, quiet_ends, switches,
+                            worst_lock, worst_loss, seed);
         if (missed == 0) begin
             $display("PASS watchdog mode lock: %s", figures);
             $display("1 passed, 0 failed");
