@@ -34,7 +34,7 @@ module mode_detect #(
     output reg          unsupported = 1'b0,
 
     // for the writer, two cycles after each VS
-    output reg          open = 1'b0,
+    output wire         open,
     output reg          pairs = 1'b0,
     output wire [4:0]   end_code,
     output wire [3:0]   end_generation,
@@ -142,24 +142,35 @@ module mode_detect #(
     reg [ENTRIES-1:0] table_enable;
     reg [ENTRIES-1:0] table_pairs;
     reg [63:0]        table_generations;
-    integer e;
+    integer field;
 
     always @(*) begin
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            table_generations[4*e +: 4] = table_set[54*e + 50 +: 4];
-            table_enable[e]             = table_set[54*e + 49];
-            table_pairs[e]              = table_set[54*e + 48];
+        for (field = 0; field < ENTRIES; field = field + 1) begin
+            table_generations[4*field +: 4] = table_set[54*field + 50 +: 4];
+            table_enable[field]             = table_set[54*field + 49];
+            table_pairs[field]              = table_set[54*field + 48];
         end
     end
 
     // packing of each candidate: modes 1 and 3 arrive as pairs, mode 2 single
     wire [CANDIDATES-1:0] packing = {1'b1, 1'b0, 1'b1, table_pairs};
 
+    // The limits of the entries are registered from the table, one cycle
+    // behind it, so the limit compares carry no adder.
+    reg [13*ENTRIES-1:0] clock_limits = {13*ENTRIES{1'b0}};
+    reg [13*ENTRIES-1:0] line_limits = {13*ENTRIES{1'b0}};
+    integer limit;
+
+    always @(posedge clk)
+        for (limit = 0; limit < ENTRIES; limit = limit + 1) begin
+            clock_limits[13*limit +: 13] <= {1'b0, table_set[54*limit + 36 +: 12]} + CLOCK_MARGIN;
+            line_limits[13*limit +: 13]  <= {1'b0, table_set[54*limit + 12 +: 12]} + LINES_MARGIN;
+        end
+
     // The compares of the counts are registered from the next counts, so
     // each equals the compare of the count in the same cycle and the state
     // logic starts from registers.
     localparam [1:0] WINDOW_AT_ZERO = window_of(12'd0);
-    localparam [2:0] ACTIVE_AT_ZERO = {ACTIVE3 == 12'd0, ACTIVE2 == 12'd0, ACTIVE1 == 12'd0};
     localparam [2:0] LINES_AT_ZERO = {LINES3 == 12'd0, LINES2 == 12'd0, LINES1 == 12'd0};
     localparam [CANDIDATES-1:0] AGREE_AT_ZERO = {WINDOW_AT_ZERO == 2'd3, WINDOW_AT_ZERO == 2'd2,
                                                  WINDOW_AT_ZERO == 2'd1, 16'd0};
@@ -167,30 +178,36 @@ module mode_detect #(
     // line measurement, HS to HS
     reg [11:0] clocks = 12'd0;
     reg [11:0] active = 12'd0;
+    reg        clocks_full = 1'b0;
+    reg        active_full = 1'b0;
     reg        line_seen = 1'b0;
     wire       line_end = line_start && line_seen;
 
     wire [11:0] clocks_next = line_start ? 12'd1 :
-                              (clocks != COUNT_MAX) ? clocks + 1'b1 : clocks;
+                              !clocks_full ? clocks + 1'b1 : clocks;
     wire [11:0] active_next = line_start ? {11'd0, de} :
-                              (de && active != COUNT_MAX) ? active + 1'b1 : active;
+                              (de && !active_full) ? active + 1'b1 : active;
 
-    // agree: the total matches (entries exactly, modes by window)
+    // agree: the total matches (entries exactly, modes by window); keep:
+    // the line keeps the candidate (a blanking line by its total, an active
+    // line by its total and active clocks)
     reg [CANDIDATES-1:0] agree = AGREE_AT_ZERO;
-    reg [CANDIDATES-1:0] active_equal = {ACTIVE_AT_ZERO, 16'd0};
+    reg [CANDIDATES-1:0] keep = AGREE_AT_ZERO;
     reg [CANDIDATES-1:0] past_clock_limit = {CANDIDATES{1'b0}};
     reg                  active_seen = 1'b0;
     reg [1:0]            line_window;
     reg [CANDIDATES-1:0] agree_next;
     reg [CANDIDATES-1:0] active_equal_next;
     reg [CANDIDATES-1:0] past_clock_next;
+    integer line_compare;
 
     always @(*) begin
         line_window = window_of(clocks_next);
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            agree_next[e]        = table_enable[e] && clocks_next == table_set[54*e + 36 +: 12];
-            active_equal_next[e] = active_next == table_set[54*e + 24 +: 12];
-            past_clock_next[e]   = {1'b0, clocks_next} > {1'b0, table_set[54*e + 36 +: 12]} + CLOCK_MARGIN;
+        for (line_compare = 0; line_compare < ENTRIES; line_compare = line_compare + 1) begin
+            agree_next[line_compare] = table_enable[line_compare] &&
+                                       clocks_next == table_set[54*line_compare + 36 +: 12];
+            active_equal_next[line_compare] = active_next == table_set[54*line_compare + 24 +: 12];
+            past_clock_next[line_compare] = {1'b0, clocks_next} > clock_limits[13*line_compare +: 13];
         end
         agree_next[18:16]        = {line_window == 2'd3, line_window == 2'd2, line_window == 2'd1};
         active_equal_next[18:16] = {active_next == ACTIVE3, active_next == ACTIVE2, active_next == ACTIVE1};
@@ -202,18 +219,22 @@ module mode_detect #(
         if (rst) begin
             clocks           <= 12'd0;
             active           <= 12'd0;
+            clocks_full      <= 1'b0;
+            active_full      <= 1'b0;
             line_seen        <= 1'b0;
             agree            <= AGREE_AT_ZERO;
+            keep             <= AGREE_AT_ZERO;
             past_clock_limit <= {CANDIDATES{1'b0}};
-            active_equal     <= {ACTIVE_AT_ZERO, 16'd0};
             active_seen      <= 1'b0;
         end else begin
             clocks           <= clocks_next;
             active           <= active_next;
+            clocks_full      <= clocks_next == COUNT_MAX;
+            active_full      <= active_next == COUNT_MAX;
             line_seen        <= line_seen || line_start;
             agree            <= agree_next;
+            keep             <= agree_next & ((active_next != 12'd0) ? active_equal_next : {CANDIDATES{1'b1}});
             past_clock_limit <= past_clock_next;
-            active_equal     <= active_equal_next;
             active_seen      <= active_next != 12'd0;
         end
     end
@@ -222,26 +243,32 @@ module mode_detect #(
     reg [11:0] lines_since_frame = 12'd0;
     reg [11:0] lines_since_active = 12'd0;
     reg [11:0] lines_longest = 12'd0;
+    reg        frame_count_full = 1'b0;
+    reg        active_count_full = 1'b0;
+    reg        longest_full = 1'b0;
 
     wire [11:0] lines_since_frame_next =
         frame_start ? 12'd0 :
         (line_start && lines_since_frame != COUNT_MAX) ? lines_since_frame + 1'b1 : lines_since_frame;
-    wire [11:0] lines_since_active_next =
-        active_start ? 12'd0 :
-        (line_start && lines_since_active != COUNT_MAX) ? lines_since_active + 1'b1 : lines_since_active;
+    wire [11:0] frame_count_step = (line_start && !frame_count_full) ? lines_since_frame + 1'b1 : lines_since_frame;
+    wire [11:0] active_count_step = (line_start && !active_count_full) ? lines_since_active + 1'b1
+                                                                         : lines_since_active;
+    wire [11:0] lines_since_active_next = active_start ? 12'd0 : active_count_step;
 
     // the larger of the two counts, which either limit compare needs
     wire [11:0] lines_longest_next =
-        frame_start ? lines_since_active_next :
-        active_start ? lines_since_frame_next :
-        (line_start && lines_longest != COUNT_MAX) ? lines_longest + 1'b1 : lines_longest;
+        (frame_start && active_start) ? 12'd0 :
+        frame_start ? active_count_step :
+        active_start ? frame_count_step :
+        (line_start && !longest_full) ? lines_longest + 1'b1 : lines_longest;
 
     reg [CANDIDATES-1:0] past_line_limit = {CANDIDATES{1'b0}};
     reg [CANDIDATES-1:0] past_line_next;
+    integer frame_compare;
 
     always @(*) begin
-        for (e = 0; e < ENTRIES; e = e + 1)
-            past_line_next[e] = {1'b0, lines_longest_next} > {1'b0, table_set[54*e + 12 +: 12]} + LINES_MARGIN;
+        for (frame_compare = 0; frame_compare < ENTRIES; frame_compare = frame_compare + 1)
+            past_line_next[frame_compare] = {1'b0, lines_longest_next} > line_limits[13*frame_compare +: 13];
         past_line_next[18:16] = {{1'b0, lines_longest_next} > LINE_LIMIT3, {1'b0, lines_longest_next} > LINE_LIMIT2,
                                  {1'b0, lines_longest_next} > LINE_LIMIT1};
     end
@@ -251,44 +278,56 @@ module mode_detect #(
             lines_since_frame  <= 12'd0;
             lines_since_active <= 12'd0;
             lines_longest      <= 12'd0;
+            frame_count_full   <= 1'b0;
+            active_count_full  <= 1'b0;
+            longest_full       <= 1'b0;
             past_line_limit    <= {CANDIDATES{1'b0}};
         end else begin
             lines_since_frame  <= lines_since_frame_next;
             lines_since_active <= lines_since_active_next;
             lines_longest      <= lines_longest_next;
+            frame_count_full   <= lines_since_frame_next == COUNT_MAX;
+            active_count_full  <= lines_since_active_next == COUNT_MAX;
+            longest_full       <= lines_longest_next == COUNT_MAX;
             past_line_limit    <= past_line_next;
         end
     end
 
     // Generations of the table seen one cycle earlier, which is the table of
-    // the compares in this cycle. An entry whose generation moved is dropped
-    // from the candidates in the first cycle whose compares see it.
+    // the compares in this cycle. An entry whose generation moved leaves the
+    // candidates in the first cycle whose compares see it.
     reg [63:0]        generations_seen = 64'd0;
     reg [63:0]        generations_before = 64'd0;
     reg [ENTRIES-1:0] changed = {ENTRIES{1'b0}};
+    integer generation;
 
     always @(posedge clk) begin
         generations_seen   <= table_generations;
         generations_before <= generations_seen;
-        for (e = 0; e < ENTRIES; e = e + 1)
-            changed[e] <= table_generations[4*e +: 4] != generations_seen[4*e +: 4];
+        for (generation = 0; generation < ENTRIES; generation = generation + 1)
+            changed[generation] <= table_generations[4*generation +: 4] != generations_seen[4*generation +: 4];
     end
 
     // The VS is decided one cycle after its edge, from the active line count
     // of the frame compared in the cycle of the edge.
     reg frame_end = 1'b0;
+    reg frame_end_before = 1'b0;
 
     reg  [1:0]            state = SEARCH;
     reg  [CANDIDATES-1:0] candidates = {CANDIDATES{1'b0}};
     reg  [CANDIDATES-1:0] held = {CANDIDATES{1'b0}};
     reg                   lock_proven = 1'b0;
+    reg                   filter = 1'b0;
+    reg                   line_dropped = 1'b0;
     reg  [11:0]           active_lines = 12'd0;
     reg  [CANDIDATES-1:0] lines_equal = {LINES_AT_ZERO, 16'd0};
     reg                   lines_full = 1'b0;
 
-    wire [CANDIDATES-1:0] usable = candidates & ~{3'b000, changed} & (pairs ? packing : ~packing);
-    wire [CANDIDATES-1:0] keep = agree & (active_seen ? active_equal : {CANDIDATES{1'b1}});
-    wire [CANDIDATES-1:0] line_set = usable & keep;
+    // A new table removes the entries it changes, and the packing of the
+    // first candidate removes the others one cycle after they were formed.
+    wire [CANDIDATES-1:0] remaining = ~{3'b000, changed} &
+                                      (!filter ? {CANDIDATES{1'b1}} : pairs ? packing : ~packing);
+    wire [CANDIDATES-1:0] line_set = candidates & keep;
     wire                  line_any = |line_set;
     wire                  agree_any = |agree;
     wire                  formed_pairs = |(first_of(agree) & packing);
@@ -297,7 +336,9 @@ module mode_detect #(
                                     (&(past_clock_limit | ~candidates) || &(past_line_limit | ~candidates));
     wire                  changed_candidate = |(candidates[ENTRIES-1:0] & changed);
     wire                  changed_held = |(held[ENTRIES-1:0] & changed);
-    wire [CANDIDATES-1:0] frame_match = usable & lines_equal;
+    reg                   opened = 1'b0;
+    wire                  frame_open = opened && !line_dropped && !fault;
+    wire [CANDIDATES-1:0] frame_match = candidates & ~{3'b000, changed} & lines_equal;
     wire                  match_any = |frame_match;
     wire                  held_match = |(held & lines_equal);
     wire                  line_adds = line_end && active_seen && !lines_full;
@@ -321,7 +362,7 @@ module mode_detect #(
     reg                  counted_next;
     reg                  lock_proven_next;
     reg                  fault_next;
-    reg                  open_next;
+    reg                  formed;
     reg                  vs_drop;
     reg                  line_drop;
     reg                  end_drop_next;
@@ -337,13 +378,13 @@ module mode_detect #(
 
     always @(*) begin
         state_next        = state;
-        candidates_next   = usable;
+        candidates_next   = candidates;
         held_next         = held;
         pairs_next        = pairs;
         counted_next      = counted;
-        lock_proven_next      = lock_proven;
+        lock_proven_next  = lock_proven;
         fault_next        = fault;
-        open_next         = open;
+        formed            = 1'b0;
         vs_drop           = 1'b0;
         line_drop         = 1'b0;
         end_drop_next     = end_drop;
@@ -361,7 +402,7 @@ module mode_detect #(
         if (frame_end) begin
             end_drop_next   = 1'b1;
             end_select_next = {CANDIDATES{1'b0}};
-            if (open && !fault) begin
+            if (frame_open) begin
                 if (state == LOCKED && lock_proven) begin
                     if (changed_held) begin
                         end_drop_next = 1'b1;
@@ -378,7 +419,7 @@ module mode_detect #(
                     end
                 end else if (state == LOCKED && match_any && !changed_candidate) begin
                     complete        = 1'b1;
-                    lock_proven_next    = 1'b1;
+                    lock_proven_next = 1'b1;
                     held_next       = first_of(frame_match);
                     end_drop_next   = 1'b0;
                     end_select_next = first_of(frame_match);
@@ -417,6 +458,7 @@ module mode_detect #(
             case (state)
                 SEARCH: begin
                     if (!active_seen && agree_any) begin
+                        formed          = 1'b1;
                         state_next      = CANDIDATE;
                         candidates_next = agree;
                         pairs_next      = formed_pairs;
@@ -431,6 +473,7 @@ module mode_detect #(
                             candidates_next = line_set;
                         end else begin
                             line_drop       = 1'b1;
+                            formed          = agree_any;
                             state_next      = agree_any ? CANDIDATE : SEARCH;
                             candidates_next = agree;
                             pairs_next      = formed_pairs;
@@ -462,7 +505,7 @@ module mode_detect #(
         if (overrun)
             leave = 1'b1;
 
-        // a lock_proven lock ends in a loss, any other quietly
+        // a proven lock ends in a loss, any other quietly
         if (leave) begin
             if (lock_proven) begin
                 fault_next = 1'b1;
@@ -475,24 +518,20 @@ module mode_detect #(
         end
 
         // a new table that changes a candidate restarts the search, or ends a
-        // lock_proven lock when it changes the locked entry
+        // proven lock when it changes the locked entry
         if (lock_proven) begin
             if (changed_held)
                 fault_next = 1'b1;
         end else if (changed_candidate) begin
             line_drop       = 1'b1;
+            formed          = 1'b0;
             state_next      = SEARCH;
             candidates_next = {CANDIDATES{1'b0}};
             counted_next    = 1'b0;
         end
 
-        // the frame that the VS begins is opened under the candidates
-        if (frame_end)
-            open_next = state_next != SEARCH && !line_drop;
-        else if (line_drop)
-            open_next = 1'b0;
-        if (fault_next)
-            open_next = 1'b0;
+        if (!formed)
+            candidates_next = candidates_next & remaining;
 
         // frame measurement at the VS edge
         if (frame_start && interval_open) begin
@@ -509,10 +548,14 @@ module mode_detect #(
     wire [CANDIDATES-1:0] first_candidate = first_of(candidates);
     wire [4:0] mode_value = (state != LOCKED) ? 5'd0 : lock_proven ? code_of(held) : code_of(first_candidate);
     reg  [2:0] mode_age = 3'd0;
+    integer    count_compare;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             frame_end         <= 1'b0;
+            frame_end_before  <= 1'b0;
+            filter            <= 1'b0;
+            line_dropped      <= 1'b0;
             state             <= SEARCH;
             candidates        <= {CANDIDATES{1'b0}};
             held              <= {CANDIDATES{1'b0}};
@@ -520,7 +563,7 @@ module mode_detect #(
             counted           <= 1'b0;
             lock_proven           <= 1'b0;
             fault             <= 1'b0;
-            open              <= 1'b0;
+            opened            <= 1'b0;
             frame_drop        <= 1'b0;
             end_drop          <= 1'b0;
             end_select        <= {CANDIDATES{1'b0}};
@@ -542,6 +585,9 @@ module mode_detect #(
             measured_toggle   <= 1'b0;
         end else begin
             frame_end         <= frame_start;
+            frame_end_before  <= frame_end;
+            filter            <= formed;
+            line_dropped      <= line_drop;
             state             <= state_next;
             candidates        <= candidates_next;
             held              <= held_next;
@@ -549,7 +595,7 @@ module mode_detect #(
             counted           <= counted_next;
             lock_proven           <= lock_proven_next;
             fault             <= fault_next;
-            open              <= open_next;
+            opened            <= (frame_end_before ? state != SEARCH : opened) && !line_dropped && !fault;
             frame_drop        <= vs_drop || line_drop;
             end_drop          <= end_drop_next;
             end_select        <= end_select_next;
@@ -565,8 +611,8 @@ module mode_detect #(
             last_frame_total  <= frame_total_next;
             last_frame_active <= frame_active_next;
 
-            for (e = 0; e < ENTRIES; e = e + 1)
-                lines_equal[e] <= lines_counted == table_set[54*e +: 12];
+            for (count_compare = 0; count_compare < ENTRIES; count_compare = count_compare + 1)
+                lines_equal[count_compare] <= lines_counted == table_set[54*count_compare +: 12];
             lines_equal[18:16] <= {lines_counted == LINES3, lines_counted == LINES2, lines_counted == LINES1};
 
             if (frame_end)
@@ -583,16 +629,21 @@ module mode_detect #(
         end
     end
 
+    // a frame is opened at each VS while there are candidates
+    assign open = state != SEARCH && !fault;
+
     // frame end fields, read by the writer in the cycle after end_select
     // loads, with the generations of the table that the frame was matched on
     assign end_code = code_of(end_select);
 
     reg [3:0] generation_selected;
+    integer   selected;
+
     always @(*) begin
         generation_selected = 4'd0;
-        for (e = 0; e < ENTRIES; e = e + 1)
-            if (end_select[e])
-                generation_selected = generation_selected | generations_before[4*e +: 4];
+        for (selected = 0; selected < ENTRIES; selected = selected + 1)
+            if (end_select[selected])
+                generation_selected = generation_selected | generations_before[4*selected +: 4];
     end
     assign end_generation = generation_selected;
 
