@@ -1,12 +1,10 @@
-module lane_groups #(
-    parameter MODE1_STEP = 12,
-    parameter MODE2_STEP = 8,
-    parameter MODE3_STEP = 10
-) (
+module lane_groups (
     input  wire        clk,
-    input  wire [1:0]  mode,
 
-    // group 0 of a line next, or one group issued
+    // source pixels per output pixel in 1/65536, held over a frame
+    input  wire [15:0] step,
+
+    // group 0 of a window line next, or one group issued
     input  wire        start,
     input  wire        advance,
 
@@ -18,87 +16,56 @@ module lane_groups #(
     output reg  [15:0] lane_phases = 16'd0
 );
 
-    // nearest source column and signed phase of output column x, as the model's phase()
-    function integer nearest;
-        input integer step;
-        input integer x;
+    // Each lane keeps its own position, S (4g + l) + S/2, as a fraction and a source column
+    // modulo 8, so that no adder feeds another within a cycle. Position 4 is lane 0 of the next
+    // group and gives the window shift.
+    reg [17:0] multiple [1:4];
+    reg [18:0] origin [0:4];
+
+    integer index;
+
+    always @(posedge clk) begin
+        multiple[1] <= {2'b00, step};
+        multiple[2] <= {1'b0, step, 1'b0};
+        multiple[3] <= {2'b00, step} + {1'b0, step, 1'b0};
+        multiple[4] <= {step, 2'b00};
+        origin[0]   <= {4'd0, step[15:1]};
+        for (index = 1; index <= 4; index = index + 1)
+            origin[index] <= {4'd0, step[15:1]} + {1'b0, multiple[index]};
+    end
+
+    // signed phase of a position fraction, frac16 - 8
+    function [4:0] lane_phase;
+        input [3:0] sixteenths;
         begin
-            nearest = (step * x + step / 2) / 16;
+            lane_phase[4]   = !sixteenths[3];
+            lane_phase[3:0] = sixteenths[3] ? {1'b0, sixteenths[2:0]} : 4'd8 - {1'b0, sixteenths[2:0]};
         end
     endfunction
 
-    function integer delta;
-        input integer step;
-        input integer x;
-        begin
-            delta = step * x + step / 2 - 8 - 16 * nearest(step, x);
-        end
-    endfunction
+    reg [15:0] fraction [0:4];
+    reg [2:0]  column [0:4];
 
-    // {shift, offsets, mirrors, phases} of a group of the given parity. An even step repeats its
-    // pattern every two groups, so the parity is enough.
-    /* verilator lint_off WIDTHTRUNC */
-    function [30:0] group_entry;
-        input integer step;
-        input integer parity;
-        integer lane;
-        integer x;
-        integer base;
-        integer phase;
-        begin
-            base = nearest(step, 4 * parity);
-            group_entry = 31'd0;
-            group_entry[30:28] = nearest(step, 4 * parity + 4) - base;
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                x = 4 * parity + lane;
-                phase = delta(step, x);
-                group_entry[20 + 2*lane +: 2] = nearest(step, x) - base;
-                group_entry[16 + lane]        = (phase < 0) ? 1'b1 : 1'b0;
-                group_entry[4*lane +: 4]      = (phase < 0) ? -phase : phase;
-            end
-        end
-    endfunction
-    /* verilator lint_on WIDTHTRUNC */
-
-    // a shift past one word or a lane past the window must not elaborate
-    generate
-        if (MODE1_STEP % 2 != 0 || MODE2_STEP % 2 != 0 || MODE3_STEP % 2 != 0 ||
-            MODE1_STEP > 16 || MODE2_STEP > 16 || MODE3_STEP > 16) begin : step_check
-            lane_groups_step_unsupported step_unsupported ();
-        end
-    endgenerate
-
-    localparam [30:0] MODE1_EVEN = group_entry(MODE1_STEP, 0);
-    localparam [30:0] MODE1_ODD  = group_entry(MODE1_STEP, 1);
-    localparam [30:0] MODE2_EVEN = group_entry(MODE2_STEP, 0);
-    localparam [30:0] MODE2_ODD  = group_entry(MODE2_STEP, 1);
-    localparam [30:0] MODE3_EVEN = group_entry(MODE3_STEP, 0);
-    localparam [30:0] MODE3_ODD  = group_entry(MODE3_STEP, 1);
-
-    reg odd = 1'b0;
-
-    wire next_odd = !start && !odd;
-
-    reg [30:0] entry;
+    reg [18:0] next_position [0:4];
+    reg [2:0]  next_column [0:4];
 
     always @(*)
-        case ({mode, next_odd})
-            3'b100:  entry = MODE2_EVEN;
-            3'b101:  entry = MODE2_ODD;
-            3'b110:  entry = MODE3_EVEN;
-            3'b111:  entry = MODE3_ODD;
-            3'b001,
-            3'b011:  entry = MODE1_ODD;
-            default: entry = MODE1_EVEN;
-        endcase
+        for (index = 0; index <= 4; index = index + 1) begin
+            next_position[index] = start ? origin[index] : {3'd0, fraction[index]} + {1'b0, multiple[4]};
+            next_column[index]   = start ? next_position[index][18:16] : column[index] + next_position[index][18:16];
+        end
 
     always @(posedge clk)
         if (start || advance) begin
-            odd          <= next_odd;
-            window_shift <= entry[30:28];
-            lane_offsets <= entry[27:20];
-            lane_mirrors <= entry[19:16];
-            lane_phases  <= entry[15:0];
+            for (index = 0; index <= 4; index = index + 1) begin
+                fraction[index] <= next_position[index][15:0];
+                column[index]   <= next_column[index];
+            end
+            window_shift <= next_column[4] - next_column[0];
+            for (index = 0; index < 4; index = index + 1) begin
+                lane_offsets[2*index +: 2] <= next_column[index][1:0] - next_column[0][1:0];
+                {lane_mirrors[index], lane_phases[4*index +: 4]} <= lane_phase(next_position[index][15:12]);
+            end
         end
 
 endmodule

@@ -1,131 +1,127 @@
 module scaler_core #(
-    parameter PANEL_WIDTH  = 2560,
-    parameter PANEL_HEIGHT = 1440,
-    parameter MODE1_WIDTH  = 1920,
-    parameter MODE1_HEIGHT = 1080,
-    parameter MODE1_STEP   = 12,
-    parameter MODE2_WIDTH  = 1280,
-    parameter MODE2_HEIGHT = 720,
-    parameter MODE2_STEP   = 8,
-    parameter MODE3_WIDTH  = 1600,
-    parameter MODE3_HEIGHT = 900,
-    parameter MODE3_STEP   = 10,
-    parameter LANE_LATENCY = 11,
-    parameter FILL_TIMEOUT = 16383
+    parameter PANEL_WIDTH    = 2560,
+    parameter PANEL_HEIGHT   = 1440,
+    parameter MODE1_WIDTH    = 1920,
+    parameter MODE1_HEIGHT   = 1080,
+    parameter MODE1_STEP     = 49152,
+    parameter MODE2_WIDTH    = 1280,
+    parameter MODE2_HEIGHT   = 720,
+    parameter MODE2_STEP     = 32768,
+    parameter MODE3_WIDTH    = 1600,
+    parameter MODE3_HEIGHT   = 900,
+    parameter MODE3_STEP     = 40960,
+    parameter PREFETCH_LINES = 8,
+    parameter LANE_LATENCY   = 11,
+    parameter FILL_TIMEOUT   = 16383
 ) (
-    input  wire        clk,
-    input  wire        rst,
+    input  wire         clk,
+    input  wire         rst,
 
     // buffer manager
-    output wire        output_frame_start,
-    input  wire [1:0]  read_buffer,
-    input  wire        read_valid,
-    input  wire [1:0]  read_mode,
+    output wire         output_frame_start,
+    input  wire [1:0]   read_buffer,
+    input  wire         read_valid,
+    input  wire [4:0]   read_mode,
+    input  wire [3:0]   read_generation,
+    input  wire [4:0]   latest_mode,
+
+    // timing table
+    output reg  [3:0]   table_index = 4'd0,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [129:0] table_geometry,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [63:0]  table_generations,
 
     // tile maps
-    input  wire [1:0]  write_buffer,
-    input  wire        map_we,
-    input  wire [14:0] map_addr,
-    input  wire [8:0]  map_data,
+    input  wire [1:0]   write_buffer,
+    input  wire         map_we,
+    input  wire [15:0]  map_addr,
+    input  wire [8:0]   map_data,
 
     // frame store read port
-    output wire        rd_req_valid,
-    input  wire        rd_req_ready,
-    output wire [1:0]  rd_req_buffer,
-    output wire [10:0] rd_req_line,
-    output wire [9:0]  rd_req_words,
-    output wire [3:0]  rd_req_tag,
-    input  wire        rd_data_valid,
-    output wire        rd_data_ready,
-    input  wire [95:0] rd_data,
-    input  wire [3:0]  rd_data_tag,
-    input  wire        rd_data_last,
+    output wire         rd_req_valid,
+    input  wire         rd_req_ready,
+    output wire [1:0]   rd_req_buffer,
+    output wire [10:0]  rd_req_line,
+    output wire [9:0]   rd_req_words,
+    output wire [3:0]   rd_req_tag,
+    input  wire         rd_data_valid,
+    output wire         rd_data_ready,
+    input  wire [95:0]  rd_data,
+    input  wire [3:0]   rd_data_tag,
+    input  wire         rd_data_last,
 
     // output FIFOs
-    output wire        out_valid,
-    input  wire        out_ready,
-    output wire [95:0] out_pixels,
-    output wire        out_sof,
-    input  wire        output_restart,
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [95:0]  out_pixels,
+    output wire         out_sof,
+    input  wire         output_restart,
 
     // host memory port
-    input  wire        mem_wr,
-    input  wire        mem_rd,
-    input  wire [14:0] mem_addr,
+    input  wire         mem_wr,
+    input  wire         mem_rd,
+    input  wire [14:0]  mem_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0] mem_wdata,
+    input  wire [15:0]  mem_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg  [15:0] mem_rdata = 16'd0,
-    output wire        mem_rvalid,
-    output wire        mem_write_dropped,
-    output wire [9:0]  mem_queue_free,
+    output reg  [15:0]  mem_rdata = 16'd0,
+    output wire         mem_rvalid,
+    output wire         mem_write_dropped,
+    output wire [9:0]   mem_queue_free,
 
     // registers
-    input  wire [9:0]  rule_threshold,
-    input  wire [1:0]  blend_mode,
-    input  wire        osd_enable,
-    input  wire        color_bypass,
-    input  wire        force_black,
-    input  wire [15:0] osd_x,
-    input  wire [15:0] osd_y,
-    input  wire [15:0] osd_cols,
-    input  wire [15:0] osd_rows,
-    input  wire [15:0] osd_fg_rg,
-    input  wire [15:0] osd_fg_b_bg_r,
-    input  wire [15:0] osd_bg_gb,
-    input  wire        osd_bg_enable
+    input  wire [9:0]   rule_threshold,
+    input  wire [1:0]   blend_mode,
+    input  wire         osd_enable,
+    input  wire         color_bypass,
+    input  wire         force_black,
+    input  wire [15:0]  osd_x,
+    input  wire [15:0]  osd_y,
+    input  wire [15:0]  osd_cols,
+    input  wire [15:0]  osd_rows,
+    input  wire [15:0]  osd_fg_rg,
+    input  wire [15:0]  osd_fg_b_bg_r,
+    input  wire [15:0]  osd_bg_gb,
+    input  wire         osd_bg_enable
 );
 
     localparam integer GROUPS = PANEL_WIDTH / 4;
 
-    localparam integer MODE1_WORDS        = MODE1_WIDTH / 4;
-    localparam integer MODE1_TILE_COLUMNS = MODE1_WIDTH / 8;
-    localparam integer MODE1_TILE_ROWS    = (MODE1_HEIGHT + 7) / 8;
-    localparam integer MODE1_LAST_SLOT    = (MODE1_HEIGHT - 1) % 6;
-    localparam integer MODE2_WORDS        = MODE2_WIDTH / 4;
-    localparam integer MODE2_TILE_COLUMNS = MODE2_WIDTH / 8;
-    localparam integer MODE2_TILE_ROWS    = (MODE2_HEIGHT + 7) / 8;
-    localparam integer MODE2_LAST_SLOT    = (MODE2_HEIGHT - 1) % 6;
-    localparam integer MODE3_WORDS        = MODE3_WIDTH / 4;
-    localparam integer MODE3_TILE_COLUMNS = MODE3_WIDTH / 8;
-    localparam integer MODE3_TILE_ROWS    = (MODE3_HEIGHT + 7) / 8;
-    localparam integer MODE3_LAST_SLOT    = (MODE3_HEIGHT - 1) % 6;
-
-    // an odd step, or a line that does not fit a line buffer with its two edge words, must not
-    // elaborate
+    // a step outside (0, 1), or a line that does not fit a line buffer with its two edge words,
+    // must not elaborate
     generate
-        if (MODE1_STEP % 2 != 0 || MODE2_STEP % 2 != 0 || MODE3_STEP % 2 != 0 ||
-            MODE1_STEP > 16 || MODE2_STEP > 16 || MODE3_STEP > 16 ||
-            MODE1_WIDTH % 8 != 0 || MODE2_WIDTH % 8 != 0 || MODE3_WIDTH % 8 != 0 ||
+        if (MODE1_STEP <= 0 || MODE2_STEP <= 0 || MODE3_STEP <= 0 ||
+            MODE1_STEP > 65535 || MODE2_STEP > 65535 || MODE3_STEP > 65535 ||
+            MODE1_WIDTH % 2 != 0 || MODE2_WIDTH % 2 != 0 || MODE3_WIDTH % 2 != 0 ||
             MODE1_WIDTH > 2040 || MODE2_WIDTH > 2040 || MODE3_WIDTH > 2040 ||
-            PANEL_WIDTH % 4 != 0) begin : geometry_check
+            MODE1_HEIGHT > 2047 || MODE2_HEIGHT > 2047 || MODE3_HEIGHT > 2047 ||
+            PANEL_WIDTH % 4 != 0 || PANEL_WIDTH > 4092 || PANEL_HEIGHT > 2047 ||
+            PREFETCH_LINES < 0 || PREFETCH_LINES > 2047) begin : geometry_check
             scaler_core_geometry_unsupported geometry_unsupported ();
         end
     endgenerate
 
     // sized copies of the geometry
     /* verilator lint_off WIDTHTRUNC */
-    localparam [4:0]  STEP_1        = MODE1_STEP;
-    localparam [4:0]  STEP_2        = MODE2_STEP;
-    localparam [4:0]  STEP_3        = MODE3_STEP;
-    localparam [10:0] LINES_1       = MODE1_HEIGHT;
-    localparam [10:0] LINES_2       = MODE2_HEIGHT;
-    localparam [10:0] LINES_3       = MODE3_HEIGHT;
-    localparam [9:0]  WORDS_1       = MODE1_WORDS;
-    localparam [9:0]  WORDS_2       = MODE2_WORDS;
-    localparam [9:0]  WORDS_3       = MODE3_WORDS;
-    localparam [7:0]  TILE_COLUMNS_1 = MODE1_TILE_COLUMNS;
-    localparam [7:0]  TILE_COLUMNS_2 = MODE2_TILE_COLUMNS;
-    localparam [7:0]  TILE_COLUMNS_3 = MODE3_TILE_COLUMNS;
-    localparam [7:0]  TILE_ROWS_1   = MODE1_TILE_ROWS;
-    localparam [7:0]  TILE_ROWS_2   = MODE2_TILE_ROWS;
-    localparam [7:0]  TILE_ROWS_3   = MODE3_TILE_ROWS;
-    localparam [2:0]  LAST_SLOT_1   = MODE1_LAST_SLOT;
-    localparam [2:0]  LAST_SLOT_2   = MODE2_LAST_SLOT;
-    localparam [2:0]  LAST_SLOT_3   = MODE3_LAST_SLOT;
-    localparam [9:0]  LAST_GROUP    = GROUPS - 1;
-    localparam [10:0] LAST_LINE     = PANEL_HEIGHT - 1;
-    localparam [13:0] FILL_LIMIT    = FILL_TIMEOUT;
+    localparam [15:0] STEP_1         = MODE1_STEP;
+    localparam [15:0] STEP_2         = MODE2_STEP;
+    localparam [15:0] STEP_3         = MODE3_STEP;
+    localparam [10:0] WIDTH_1        = MODE1_WIDTH;
+    localparam [10:0] WIDTH_2        = MODE2_WIDTH;
+    localparam [10:0] WIDTH_3        = MODE3_WIDTH;
+    localparam [10:0] LINES_1        = MODE1_HEIGHT;
+    localparam [10:0] LINES_2        = MODE2_HEIGHT;
+    localparam [10:0] LINES_3        = MODE3_HEIGHT;
+    localparam [9:0]  WORDS_1        = (MODE1_WIDTH + 3) / 4;
+    localparam [7:0]  TILE_COLUMNS_1 = (MODE1_WIDTH + 7) / 8;
+    localparam [7:0]  TILE_ROWS_1    = (MODE1_HEIGHT + 7) / 8;
+    localparam [2:0]  LAST_SLOT_1    = (MODE1_HEIGHT - 1) % 6;
+    localparam [11:0] PANEL_LINES    = PANEL_HEIGHT;
+    localparam [11:0] PREFETCH       = PREFETCH_LINES;
+    localparam [9:0]  LAST_GROUP     = GROUPS - 1;
+    localparam [10:0] LAST_LINE      = PANEL_HEIGHT - 1;
+    localparam [13:0] FILL_LIMIT     = FILL_TIMEOUT;
     /* verilator lint_on WIDTHTRUNC */
 
     localparam [3:0] STATE_START  = 4'd0;
@@ -212,79 +208,213 @@ module scaler_core #(
         .commit_data   (commit_data)
     );
 
-    // frame, latched two cycles after output_frame_start
-    reg       frame_show = 1'b0;
-    reg [1:0] frame_mode = 2'd0;
-    reg [1:0] frame_buffer = 2'd0;
-    reg       abandoned = 1'b0;
+    // Geometry of the latest buffer's entry, followed every cycle. The table port answers one
+    // cycle after its index, and each stage carries the code that its values belong to, so the
+    // frame start latches one consistent set.
+    reg [4:0] index_code = 5'd0;
+    reg [4:0] geometry_code = 5'd0;
 
-    wire line_show = frame_show && !abandoned;
-    wire frame_latch = (state == STATE_LATCH) && (phase_count == 2'd1);
+    always @(posedge clk) begin
+        index_code    <= latest_mode;
+        table_index   <= latest_mode[3:0] - 4'd4;
+        geometry_code <= index_code;
+    end
 
-    // geometry of the frame's mode, latched with it, mode 1 where none is shown
-    reg [4:0]  step = STEP_1;
+    wire geometry_listed = geometry_code >= 5'd4 && geometry_code <= 5'd19;
+
+    reg [4:0]  peek_code = 5'd0;
+    reg [3:0]  peek_generation = 4'd0;
+    reg [15:0] peek_step_x = STEP_1;
+    reg [15:0] peek_step_y = STEP_1;
+    reg [9:0]  peek_left_group = 10'd0;
+    reg [9:0]  peek_width_groups = LAST_GROUP + 10'd1;
+    reg [11:0] peek_top = 12'd0;
+    reg [11:0] peek_height = PANEL_LINES;
+    reg [23:0] peek_border = 24'd0;
+    reg [10:0] peek_source_width = WIDTH_1;
+    reg [10:0] peek_source_lines = LINES_1;
+
+    always @(posedge clk) begin
+        peek_code <= geometry_code;
+        if (geometry_listed) begin
+            peek_step_x       <= table_geometry[15:0];
+            peek_step_y       <= table_geometry[31:16];
+            peek_left_group   <= table_geometry[43:34];
+            peek_top          <= table_geometry[55:44];
+            peek_width_groups <= table_geometry[67:58];
+            peek_height       <= table_geometry[79:68];
+            peek_border       <= table_geometry[103:80];
+            peek_source_width <= table_geometry[114:104];
+            peek_source_lines <= table_geometry[125:115];
+            peek_generation   <= table_geometry[129:126];
+        end else begin
+            peek_step_x       <= (geometry_code == 5'd2) ? STEP_2 : (geometry_code == 5'd3) ? STEP_3 : STEP_1;
+            peek_step_y       <= (geometry_code == 5'd2) ? STEP_2 : (geometry_code == 5'd3) ? STEP_3 : STEP_1;
+            peek_left_group   <= 10'd0;
+            peek_top          <= 12'd0;
+            peek_width_groups <= LAST_GROUP + 10'd1;
+            peek_height       <= PANEL_LINES;
+            peek_border       <= 24'd0;
+            peek_source_width <= (geometry_code == 5'd2) ? WIDTH_2 : (geometry_code == 5'd3) ? WIDTH_3 : WIDTH_1;
+            peek_source_lines <= (geometry_code == 5'd2) ? LINES_2 : (geometry_code == 5'd3) ? LINES_3 : LINES_1;
+            peek_generation   <= 4'd0;
+        end
+    end
+
+    // (lines - 1) mod 6 from its residues mod 2 and mod 3, the latter from base-4 digits
+    function [2:0] last_line_slot;
+        input [10:0] lines;
+        reg [11:0] last;
+        reg [4:0]  digits;
+        reg [4:0]  third;
+        integer digit;
+        begin
+            last = {1'b0, lines} - 12'd1;
+            digits = 5'd0;
+            for (digit = 0; digit < 6; digit = digit + 1)
+                digits = digits + {3'd0, last[2*digit +: 2]};
+            third = digits % 5'd3;
+            last_line_slot = (third == 5'd0) ? (last[0] ? 3'd3 : 3'd0) :
+                             (third == 5'd1) ? (last[0] ? 3'd1 : 3'd4) :
+                                               (last[0] ? 3'd5 : 3'd2);
+        end
+    endfunction
+
+    reg [4:0]  next_code = 5'd0;
+    reg [3:0]  next_generation = 4'd0;
+    reg [15:0] next_step_x = STEP_1;
+    reg [15:0] next_step_y = STEP_1;
+    reg [9:0]  next_left_group = 10'd0;
+    reg [10:0] next_right_group = {1'b0, LAST_GROUP} + 11'd1;
+    reg [11:0] next_top = 12'd0;
+    reg [12:0] next_bottom = {1'b0, PANEL_LINES};
+    reg [23:0] next_border = 24'd0;
+    reg [10:0] next_lines = LINES_1;
+    reg [9:0]  next_words = WORDS_1;
+    reg [7:0]  next_tile_columns = TILE_COLUMNS_1;
+    reg [7:0]  next_tile_rows = TILE_ROWS_1;
+    reg [2:0]  next_last_slot = LAST_SLOT_1;
+    reg [11:0] next_take_line = 12'd0;
+    reg        next_take_zero = 1'b1;
+
+    /* verilator lint_off WIDTHTRUNC */
+    always @(posedge clk) begin
+        next_code         <= peek_code;
+        next_generation   <= peek_generation;
+        next_step_x       <= peek_step_x;
+        next_step_y       <= peek_step_y;
+        next_left_group   <= peek_left_group;
+        next_right_group  <= {1'b0, peek_left_group} + {1'b0, peek_width_groups};
+        next_top          <= peek_top;
+        next_bottom       <= {1'b0, peek_top} + {1'b0, peek_height};
+        next_border       <= peek_border;
+        next_lines        <= peek_source_lines;
+        next_words        <= ({1'b0, peek_source_width} + 12'd3) >> 2;
+        next_tile_columns <= ({1'b0, peek_source_width} + 12'd7) >> 3;
+        next_tile_rows    <= ({1'b0, peek_source_lines} + 12'd7) >> 3;
+        next_last_slot    <= last_line_slot(peek_source_lines);
+        next_take_line    <= (peek_top > PREFETCH) ? peek_top - PREFETCH : 12'd0;
+        next_take_zero    <= peek_top <= PREFETCH;
+    end
+    /* verilator lint_on WIDTHTRUNC */
+
+    // frame, its geometry latched at the frame start and its buffer at the take
+    reg [4:0]  frame_code = 5'd0;
+    reg [3:0]  frame_generation = 4'd0;
+    reg [15:0] step_x = STEP_1;
+    reg [15:0] step_y = STEP_1;
+    reg [9:0]  left_group = 10'd0;
+    reg [10:0] right_group = {1'b0, LAST_GROUP} + 11'd1;
+    reg [11:0] window_top = 12'd0;
+    reg [12:0] window_bottom = {1'b0, PANEL_LINES};
+    reg [23:0] border_color = 24'd0;
     reg [10:0] source_lines = LINES_1;
     reg [9:0]  source_words = WORDS_1;
     reg [7:0]  tile_columns = TILE_COLUMNS_1;
     reg [7:0]  tile_rows = TILE_ROWS_1;
     reg [2:0]  last_slot = LAST_SLOT_1;
+    reg [11:0] take_line = 12'd0;
 
-    always @(posedge clk)
-        if (frame_latch)
-            case (read_mode)
-                2'd2: begin
-                    step         <= STEP_2;
-                    source_lines <= LINES_2;
-                    source_words <= WORDS_2;
-                    tile_columns <= TILE_COLUMNS_2;
-                    tile_rows    <= TILE_ROWS_2;
-                    last_slot    <= LAST_SLOT_2;
-                end
-                2'd3: begin
-                    step         <= STEP_3;
-                    source_lines <= LINES_3;
-                    source_words <= WORDS_3;
-                    tile_columns <= TILE_COLUMNS_3;
-                    tile_rows    <= TILE_ROWS_3;
-                    last_slot    <= LAST_SLOT_3;
-                end
-                default: begin
-                    step         <= STEP_1;
-                    source_lines <= LINES_1;
-                    source_words <= WORDS_1;
-                    tile_columns <= TILE_COLUMNS_1;
-                    tile_rows    <= TILE_ROWS_1;
-                    last_slot    <= LAST_SLOT_1;
-                end
-            endcase
+    reg        early_show = 1'b0;
+    reg        frame_taken = 1'b0;
+    reg        frame_show = 1'b0;
+    reg [1:0]  frame_buffer = 2'd0;
+    reg        abandoned = 1'b0;
+    reg [3:0]  table_generation = 4'd0;
 
-    // The group issue takes its own copies of the mode and geometry, because a single register
-    // driving every load missed core_clk. Synthesis must keep them apart. They follow the frame
-    // registers by a cycle, long before the first group of the frame issues.
-    reg [1:0] issue_mode = 2'd0;
-    reg [4:0] issue_step = STEP_1;
-    reg [7:0] issue_tile_columns = TILE_COLUMNS_1;
+    wire [3:0] frame_entry = frame_code[3:0] - 4'd4;
+    wire frame_begin = (state == STATE_FRAME);
+    wire frame_init = (state == STATE_LATCH) && (phase_count == 2'd2);
+
+    always @(posedge clk) begin
+        if (frame_begin) begin
+            frame_code       <= next_code;
+            frame_generation <= next_generation;
+            step_x           <= next_step_x;
+            step_y           <= next_step_y;
+            left_group       <= next_left_group;
+            right_group      <= next_right_group;
+            window_top       <= next_top;
+            window_bottom    <= next_bottom;
+            border_color     <= next_border;
+            source_lines     <= next_lines;
+            source_words     <= next_words;
+            tile_columns     <= next_tile_columns;
+            tile_rows        <= next_tile_rows;
+            last_slot        <= next_last_slot;
+            take_line        <= next_take_line;
+        end
+
+        table_generation <= table_generations[4*frame_entry +: 4];
+    end
+
+    // the buffer is shown only under the entry whose top and border were used before the take,
+    // and only while that entry still has the generation that the buffer was written with
+    wire code_known = frame_code != 5'd0 && frame_code <= 5'd19;
+    wire generation_current = frame_code < 5'd4 ||
+                              (read_generation == frame_generation && read_generation == table_generation);
+    wire take_show = read_valid && !force_black && code_known && read_mode == frame_code && generation_current;
+
+    // lines before the take show the border, and from the take the buffer's frame or black
+    wire line_show = (frame_taken ? frame_show : early_show) && !abandoned;
+    wire fetching = frame_taken && frame_show && !abandoned;
+
+    // The group issue takes its own copies of the step multiples and tile columns, because a
+    // single register driving every load missed core_clk. Synthesis must keep them apart. They
+    // follow the frame registers by two cycles, long before the first group of the frame issues.
+    reg [17:0] tile_multiple [1:4];
+    reg [18:0] tile_origin = 19'd0;
+    reg [7:0]  issue_tile_columns = TILE_COLUMNS_1;
 
     (* keep *)
     always @(posedge clk) begin
-        issue_mode         <= frame_mode;
-        issue_step         <= step;
+        tile_multiple[1]   <= {2'b00, step_x};
+        tile_multiple[2]   <= {1'b0, step_x, 1'b0};
+        tile_multiple[3]   <= {2'b00, step_x} + {1'b0, step_x, 1'b0};
+        tile_multiple[4]   <= {step_x, 2'b00};
+        tile_origin        <= {4'b1000, step_x[15:1]};
         issue_tile_columns <= tile_columns;
     end
 
-    // line position
+    // line position, q = S (y - top) + S/2 in 1/65536 from the window's first line to its last
     reg [10:0] line_y = 11'd0;
-    reg [16:0] position_y = 17'd0;
+    reg [26:0] position_y = 27'd0;
+    reg        line_window = 1'b0;
+    reg        line_advance = 1'b0;
+    reg        line_take_next = 1'b0;
 
-    wire frame_init = (state == STATE_LATCH) && (phase_count == 2'd2);
-
-    // line setup, a chain of registers that settles within the setup state
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [16:0] position_y8 = position_y + 17'd8;
-    wire [16:0] next_position_y8 = position_y + {12'd0, step} + 17'd8;
-    wire [16:0] tile_position_y = position_y - 17'd56;
+    wire [26:0] next_position_y = position_y + (line_advance ? {11'd0, step_y} : 27'd0);
+    wire [27:0] tile_position_y = {1'b0, position_y} - 28'd262144;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    always @(posedge clk) begin
+        line_window    <= {1'b0, line_y} >= window_top && {2'b00, line_y} < window_bottom;
+        line_advance   <= {1'b0, line_y} >= window_top && {2'b00, line_y} + 13'd1 < window_bottom;
+        line_take_next <= !frame_taken && {1'b0, line_y} + 12'd1 == take_line;
+    end
+
+    // line setup, a chain of registers that settles within the setup state
     reg [10:0] nearest_y = 11'd0;
     reg [10:0] next_nearest_y = 11'd0;
     reg        mirror_y = 1'b0;
@@ -293,12 +423,12 @@ module scaler_core #(
     reg [9:0]  tile_y = 10'd0;
 
     always @(posedge clk) begin
-        nearest_y <= position_y8[14:4];
-        next_nearest_y <= next_position_y8[14:4];
-        mirror_y  <= !position_y8[3];
-        phase_v   <= position_y8[3] ? {1'b0, position_y8[2:0]} : 4'd8 - {1'b0, position_y8[2:0]};
-        frac_y    <= tile_position_y[6:3];
-        tile_y    <= tile_position_y[16:7];
+        nearest_y      <= position_y[26:16];
+        next_nearest_y <= next_position_y[26:16];
+        mirror_y       <= !position_y[15];
+        phase_v        <= position_y[15] ? {1'b0, position_y[14:12]} : 4'd8 - {1'b0, position_y[14:12]};
+        frac_y         <= tile_position_y[18:15];
+        tile_y         <= {tile_position_y[27], tile_position_y[27:19]};
     end
 
     reg [7:0]  upper_row = 8'd0;
@@ -325,17 +455,17 @@ module scaler_core #(
     reg [2:0]  current_slot = 3'd0;
     reg [7:0]  current_upper = 8'd0;
     reg [7:0]  current_lower = 8'd0;
-    reg [14:0] upper_base = 15'd0;
-    reg [14:0] lower_base = 15'd0;
+    reg [15:0] upper_base = 16'd0;
+    reg [15:0] lower_base = 16'd0;
 
     always @(posedge clk) begin
-        if (frame_init) begin
+        if (frame_begin || frame_init) begin
             current_y     <= 11'd0;
             current_slot  <= 3'd0;
             current_upper <= 8'd0;
             current_lower <= 8'd0;
-            upper_base    <= 15'd0;
-            lower_base    <= 15'd0;
+            upper_base    <= 16'd0;
+            lower_base    <= 16'd0;
         end else if (state == STATE_SETUP && phase_count == 2'd2) begin
             if (nearest_y != current_y) begin
                 current_y    <= current_y + 1'b1;
@@ -343,11 +473,11 @@ module scaler_core #(
             end
             if (upper_row != current_upper) begin
                 current_upper <= current_upper + 1'b1;
-                upper_base    <= upper_base + {7'd0, tile_columns};
+                upper_base    <= upper_base + {8'd0, tile_columns};
             end
             if (lower_row != current_lower) begin
                 current_lower <= current_lower + 1'b1;
-                lower_base    <= lower_base + {7'd0, tile_columns};
+                lower_base    <= lower_base + {8'd0, tile_columns};
             end
         end
     end
@@ -416,7 +546,7 @@ module scaler_core #(
         .frame_buffer  (frame_buffer),
         .frame_words   (source_words),
         .frame_lines   (source_lines),
-        .fetch_enable  (line_show),
+        .fetch_enable  (fetching),
         .fetch_limit   (fetch_limit),
         .rows_filled   (rows_filled),
         .rd_req_valid  (rd_req_valid),
@@ -440,48 +570,47 @@ module scaler_core #(
     // group issue, stage 0
     reg [10:0] outstanding = 11'd0;
     reg [9:0]  group = 10'd0;
+    reg        group_inside = 1'b0;
     reg [8:0]  word_next = 9'd0;
     reg [1:0]  offset_next = 2'd0;
     reg        word_shift_next = 1'b0;
     reg [9:0]  tile_next = 10'd0;
-    reg [6:0]  tile_frac_next = 7'd0;
+    reg [18:0] tile_frac_next = 19'd0;
     reg        tile_shift_next = 1'b0;
 
     reg        issue_valid = 1'b0;
     reg        issue_first = 1'b0;
     reg        issue_last = 1'b0;
+    reg        issue_border = 1'b0;
     reg        issue_word_read = 1'b0;
     reg [8:0]  issue_word_address = 9'd0;
     reg [1:0]  issue_offset = 2'd0;
     reg        issue_tile_read = 1'b0;
-    reg [14:0] issue_upper_address = 15'd0;
-    reg [14:0] issue_lower_address = 15'd0;
+    reg [15:0] issue_upper_address = 16'd0;
+    reg [15:0] issue_lower_address = 16'd0;
     reg [3:0]  issue_pick = 4'd0;
     reg [15:0] issue_frac_x = 16'd0;
     reg [11:0] issue_x = 12'd0;
 
     wire issue_group = (state == STATE_ISSUE) && !outstanding[9];
+    wire issue_inside = issue_group && group_inside;
     wire priming = (state == STATE_PRIME);
 
     wire [7:0] tile_column = tile_next[9] ? 8'd0 :
                              (tile_next[7:0] > issue_tile_columns - 8'd1) ? issue_tile_columns - 8'd1 :
                              tile_next[7:0];
 
-    // window shift, lane offsets, mirrors and phases of the group being issued
+    // window shift, lane offsets, mirrors and phases of the window group being issued
     wire [2:0]  group_shift;
     wire [7:0]  group_offsets;
     wire [3:0]  group_mirrors;
     wire [15:0] group_phases;
 
-    lane_groups #(
-        .MODE1_STEP (MODE1_STEP),
-        .MODE2_STEP (MODE2_STEP),
-        .MODE3_STEP (MODE3_STEP)
-    ) groups (
+    lane_groups groups (
         .clk          (clk),
-        .mode         (issue_mode),
+        .step         (step_x),
         .start        (state == STATE_WAIT),
-        .advance      (issue_group),
+        .advance      (issue_inside),
         .window_shift (group_shift),
         .lane_offsets (group_offsets),
         .lane_mirrors (group_mirrors),
@@ -496,63 +625,74 @@ module scaler_core #(
         issue_phases <= group_phases;
     end
 
-    wire [2:0] offset_sum = {1'b0, offset_next} + group_shift;
-    wire [7:0] tile_sum = {1'b0, tile_frac_next} + {1'b0, issue_step, 2'b00};
+    wire [2:0]  offset_sum = {1'b0, offset_next} + group_shift;
+    wire [19:0] tile_sum = {1'b0, tile_frac_next} + {2'b00, tile_multiple[4]};
 
     always @(posedge clk) begin
         issue_valid     <= issue_group;
         issue_first     <= issue_group && (group == 10'd0) && (line_y == 11'd0);
         issue_last      <= issue_group && (group == LAST_GROUP);
-        issue_word_read <= priming || (issue_group && word_shift_next);
-        issue_tile_read <= priming || (issue_group && tile_shift_next);
+        issue_border    <= !group_inside;
+        issue_word_read <= priming || (issue_inside && word_shift_next);
+        issue_tile_read <= priming || (issue_inside && tile_shift_next);
         issue_word_address  <= word_next;
         issue_offset        <= offset_next;
-        issue_upper_address <= upper_base + {7'd0, tile_column};
-        issue_lower_address <= lower_base + {7'd0, tile_column};
+        issue_upper_address <= upper_base + {8'd0, tile_column};
+        issue_lower_address <= lower_base + {8'd0, tile_column};
         issue_x             <= {group, 2'b00};
     end
 
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lane_tiles
-            localparam [7:0] OFFSET_1 = MODE1_STEP * lane;
-            localparam [7:0] OFFSET_2 = MODE2_STEP * lane;
-            localparam [7:0] OFFSET_3 = MODE3_STEP * lane;
-
-            wire [7:0] lane_offset = (issue_mode == 2'd2) ? OFFSET_2 : (issue_mode == 2'd3) ? OFFSET_3 : OFFSET_1;
-
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [7:0] lane_frac = {1'b0, tile_frac_next} + lane_offset;
+            wire [19:0] lane_frac;
             /* verilator lint_on UNUSEDSIGNAL */
 
+            if (lane == 0) begin : first
+                assign lane_frac = {1'b0, tile_frac_next};
+            end else begin : other
+                assign lane_frac = {1'b0, tile_frac_next} + {2'b00, tile_multiple[lane]};
+            end
+
             always @(posedge clk) begin
-                issue_pick[lane]           <= lane_frac[7];
-                issue_frac_x[4*lane +: 4]  <= lane_frac[6:3];
+                issue_pick[lane]          <= lane_frac[19];
+                issue_frac_x[4*lane +: 4] <= lane_frac[18:15];
             end
         end
     endgenerate
 
+    // the window's first group starts at source column -2 and tile column -1, and border groups
+    // leave the column and tile trackers where they are
+    wire [10:0] group_following = {1'b0, group} + 11'd1;
+
     always @(posedge clk) begin
         if (state == STATE_WAIT) begin
-            // group 0 starts at source column -2 and tile column -1
             group           <= 10'd0;
+            group_inside    <= line_window && left_group == 10'd0 && right_group != 11'd0;
             word_next       <= 9'd0;
             offset_next     <= 2'd2;
             word_shift_next <= 1'b1;
             tile_next       <= 10'h3ff;
-            tile_frac_next  <= {3'b000, issue_step[4:1]} + 7'd64;
+            tile_frac_next  <= tile_origin;
             tile_shift_next <= 1'b1;
         end else if (priming) begin
             word_next <= word_next + 1'b1;
             tile_next <= tile_next + 1'b1;
         end else if (issue_group) begin
-            group           <= group + 1'b1;
-            word_next       <= word_next + {8'd0, word_shift_next};
-            offset_next     <= offset_sum[1:0];
-            word_shift_next <= offset_sum[2];
-            tile_next       <= tile_next + {9'd0, tile_shift_next};
-            tile_frac_next  <= tile_sum[6:0];
-            tile_shift_next <= tile_sum[7];
+            group <= group + 1'b1;
+            if (group_following == right_group)
+                group_inside <= 1'b0;
+            else if (group_following == {1'b0, left_group})
+                group_inside <= line_window;
+            if (group_inside) begin
+                word_next       <= word_next + {8'd0, word_shift_next};
+                offset_next     <= offset_sum[1:0];
+                word_shift_next <= offset_sum[2];
+                tile_next       <= tile_next + {9'd0, tile_shift_next};
+                tile_frac_next  <= tile_sum[18:0];
+                tile_shift_next <= tile_sum[19];
+            end
         end
     end
 
@@ -587,24 +727,30 @@ module scaler_core #(
                 state <= STATE_FRAME;
             end
 
+            // a window whose top lies beyond the prefetch takes its buffer at a later line
             STATE_FRAME: begin
-                frame_pulse <= 1'b1;
                 phase_count <= 2'd0;
-                state <= STATE_LATCH;
+                early_show  <= !force_black && next_code != 5'd0 && next_code <= 5'd19;
+                frame_taken <= 1'b0;
+                abandoned   <= 1'b0;
+                line_y      <= 11'd0;
+                position_y  <= {12'd0, next_step_y[15:1]};
+                if (next_take_zero) begin
+                    frame_pulse <= 1'b1;
+                    state       <= STATE_LATCH;
+                end else begin
+                    state <= STATE_COMMIT;
+                end
             end
 
             STATE_LATCH: begin
                 if (phase_count == 2'd1) begin
-                    frame_show   <= read_valid && !force_black && (read_mode != 2'd0);
-                    frame_mode   <= read_mode;
+                    frame_show   <= take_show;
                     frame_buffer <= read_buffer;
-                    abandoned    <= 1'b0;
+                    frame_taken  <= 1'b1;
                 end
-                if (phase_count == 2'd2) begin
-                    line_y     <= 11'd0;
-                    position_y <= {12'd0, step[4:1]} - 17'd8;
-                    state      <= STATE_COMMIT;
-                end
+                if (phase_count == 2'd2)
+                    state <= STATE_COMMIT;
             end
 
             STATE_COMMIT: begin
@@ -621,7 +767,7 @@ module scaler_core #(
             STATE_WAIT: begin
                 wait_count <= wait_count + 1'b1;
                 phase_count <= 2'd0;
-                if (!line_show || rows_filled >= need_rows) begin
+                if (!fetching || !line_window || rows_filled >= need_rows) begin
                     wait_count <= 14'd0;
                     state <= STATE_PRIME;
                 end else if (wait_count == FILL_LIMIT) begin
@@ -648,8 +794,14 @@ module scaler_core #(
                         state <= STATE_FRAME;
                     end else begin
                         line_y     <= line_y + 1'b1;
-                        position_y <= position_y + {12'd0, step};
-                        state      <= STATE_COMMIT;
+                        position_y <= next_position_y;
+                        if (line_take_next) begin
+                            frame_pulse <= 1'b1;
+                            phase_count <= 2'd0;
+                            state       <= STATE_LATCH;
+                        end else begin
+                            state <= STATE_COMMIT;
+                        end
                     end
                 end
             end
@@ -666,14 +818,16 @@ module scaler_core #(
             state              <= STATE_START;
             frame_pulse        <= 1'b0;
             frame_show         <= 1'b0;
+            early_show         <= 1'b0;
+            frame_taken        <= 1'b0;
             wait_count         <= 14'd0;
         end
     end
 
-    // window read four stages after issue, so that the blocks meet the tile weights
-    reg       window_read_1 = 1'b0, window_read_2 = 1'b0, window_read_3 = 1'b0;
-    reg [8:0] window_address_1 = 9'd0, window_address_2 = 9'd0, window_address_3 = 9'd0;
-    reg [1:0] window_offset_1 = 2'd0, window_offset_2 = 2'd0, window_offset_3 = 2'd0;
+    // window read three stages after issue, so that the blocks meet the tile weights
+    reg       window_read_1 = 1'b0, window_read_2 = 1'b0;
+    reg [8:0] window_address_1 = 9'd0, window_address_2 = 9'd0;
+    reg [1:0] window_offset_1 = 2'd0, window_offset_2 = 2'd0;
 
     always @(posedge clk) begin
         window_read_1    <= issue_word_read;
@@ -682,12 +836,9 @@ module scaler_core #(
         window_read_2    <= window_read_1;
         window_address_2 <= window_address_1;
         window_offset_2  <= window_offset_1;
-        window_read_3    <= window_read_2;
-        window_address_3 <= window_address_2;
-        window_offset_3  <= window_offset_2;
-        window_read      <= window_read_3;
-        window_address   <= window_address_3;
-        window_offset    <= window_offset_3;
+        window_read      <= window_read_2;
+        window_address   <= window_address_2;
+        window_offset    <= window_offset_2;
     end
 
     // tile map and blend weights
@@ -773,20 +924,22 @@ module scaler_core #(
     reg [9:0]  valid_pipe = 10'd0;
     reg [9:0]  first_pipe = 10'd0;
     reg [9:0]  last_pipe = 10'd0;
+    reg [9:0]  border_pipe = 10'd0;
     reg [24:0] osd_pipe = 25'd0;
 
     always @(posedge clk) begin
         valid_pipe <= {valid_pipe[8:0], issue_valid};
         first_pipe <= {first_pipe[8:0], issue_first};
         last_pipe  <= {last_pipe[8:0], issue_last};
+        border_pipe <= {border_pipe[8:0], issue_border};
         osd_pipe   <= {osd_pipe[19:0], osd_inside, osd_on};
         if (rst)
             valid_pipe <= 10'd0;
     end
 
-    localparam SIDE_WIDTH = 1 + 1 + 1 + 4 + 32;
+    localparam SIDE_WIDTH = 1 + 1 + 1 + 1 + 4 + 32;
 
-    wire [SIDE_WIDTH-1:0] side_in = {first_pipe[9], last_pipe[9], osd_pipe[24:20], lane_weights};
+    wire [SIDE_WIDTH-1:0] side_in = {border_pipe[9], first_pipe[9], last_pipe[9], osd_pipe[24:20], lane_weights};
     wire [SIDE_WIDTH-1:0] side_out;
     wire [95:0] rule_pixels;
     wire [95:0] interp_pixels;
@@ -794,15 +947,15 @@ module scaler_core #(
 
     // lane selects reach lane_window a cycle ahead of the window rows, and the phases reach the
     // lanes with their blocks
-    reg [95:0]  select_pipe = 96'd0;
+    reg [83:0]  select_pipe = 84'd0;
     reg [159:0] phase_pipe = 160'd0;
 
     always @(posedge clk) begin
-        select_pipe <= {select_pipe[83:0], issue_select};
+        select_pipe <= {select_pipe[71:0], issue_select};
         phase_pipe  <= {phase_pipe[143:0], issue_phases};
     end
 
-    wire [11:0] lane_select = select_pipe[95:84];
+    wire [11:0] lane_select = select_pipe[83:72];
     wire [15:0] phase_u = phase_pipe[159:144];
 
     generate
@@ -814,12 +967,7 @@ module scaler_core #(
 
             wire [383:0] lane_block;
 
-            lane_window #(
-                .LANE       (lane),
-                .MODE1_STEP (MODE1_STEP),
-                .MODE2_STEP (MODE2_STEP),
-                .MODE3_STEP (MODE3_STEP)
-            ) block_select (
+            lane_window #(.LANE(lane)) block_select (
                 .clk           (clk),
                 .select_offset (lane_select[2*lane +: 2]),
                 .select_mirror (lane_select[8 + lane]),
@@ -892,6 +1040,7 @@ module scaler_core #(
     reg [5:0]  blend_first = 6'd0;
     reg [5:0]  blend_last = 6'd0;
     reg [5:0]  blend_inside = 6'd0;
+    reg [3:0]  blend_border = 4'd0;
     reg [23:0] blend_on = 24'd0;
 
     always @(posedge clk) begin
@@ -899,10 +1048,14 @@ module scaler_core #(
         blend_first  <= {blend_first[4:0], side_out[38]};
         blend_last   <= {blend_last[4:0], side_out[37]};
         blend_inside <= {blend_inside[4:0], side_out[36]};
+        blend_border <= {blend_border[2:0], side_out[39]};
         blend_on     <= {blend_on[19:0], side_out[35:32]};
         if (rst)
             blend_valid <= 6'd0;
     end
+
+    // border groups take the entry's border color ahead of the color tables
+    wire [95:0] colored = blend_border[3] ? {4{border_color}} : blended;
 
     // output color, two stages
     wire [95:0] mapped;
@@ -912,7 +1065,7 @@ module scaler_core #(
 
     color_lut tables (
         .clk           (clk),
-        .pixels        (blended),
+        .pixels        (colored),
         .mapped        (mapped),
         .write_enable  (commit_write && commit_target == 2'd3),
         .write_channel (commit_index[9:8]),
@@ -924,7 +1077,7 @@ module scaler_core #(
     );
 
     always @(posedge clk) begin
-        blended_1 <= blended;
+        blended_1 <= colored;
         blended_2 <= blended_1;
     end
 

@@ -3,12 +3,12 @@ module tilemap_store (
 
     input  wire [1:0]  write_buffer,
     input  wire        map_we,
-    input  wire [14:0] map_addr,
+    input  wire [15:0] map_addr,
     input  wire [8:0]  map_data,
 
     input  wire [1:0]  read_buffer,
-    input  wire [14:0] upper_addr,
-    input  wire [14:0] lower_addr,
+    input  wire [15:0] upper_addr,
+    input  wire [15:0] lower_addr,
     output reg  [8:0]  upper_entry,
     output reg  [8:0]  lower_entry
 );

@@ -11,13 +11,16 @@ module buffer_manager #(
     input  wire        src_lost,
     input  wire        src_hold,
     input  wire        unsupported,
-    input  wire [1:0]  mode,
+    input  wire [4:0]  mode,
     input  wire        pix_valid,
     input  wire        pix_frame_start,
-    input  wire [1:0]  frame_mode,
     input  wire        frame_end,
+    input  wire [4:0]  frame_code,
+    input  wire [3:0]  frame_generation,
     input  wire [10:0] frame_lines,
     input  wire        frame_dropped,
+    input  wire [175:0] table_heights,
+    input  wire [63:0] table_generations,
     input  wire        map_done,
     input  wire        wr_frame_acked,
     input  wire        output_frame_start,
@@ -25,7 +28,9 @@ module buffer_manager #(
     output wire [1:0]  write_buffer,
     output wire [1:0]  read_buffer,
     output reg         read_valid = 1'b0,
-    output reg  [1:0]  read_mode = 2'd0,
+    output reg  [4:0]  read_mode = 5'd0,
+    output reg  [3:0]  read_generation = 4'd0,
+    output wire [4:0]  latest_mode,
     output wire [1:0]  latest,
     output reg  [15:0] frames_in = 16'd0,
     output reg  [15:0] frames_dropped = 16'd0,
@@ -38,32 +43,45 @@ module buffer_manager #(
     reg [1:0] latest_index = 2'd0;
     reg       latest_valid = 1'b0;
     reg       black_pending = 1'b0;
-    reg [1:0] buffer_mode [0:2];
+    reg [4:0] buffer_mode [0:2];
+    reg [3:0] buffer_generation [0:2];
 
     reg       writer_active = 1'b0;
     reg       writer_ended = 1'b0;
     reg       writer_mapped = 1'b0;
     reg       writer_acked = 1'b0;
     reg       writer_locked = 1'b0;
-    reg [1:0] writer_mode = 2'd0;
+    reg [4:0] writer_lock = 5'd0;
+    reg [4:0] writer_code = 5'd0;
+    reg [3:0] writer_generation = 4'd0;
 
     integer b;
     initial
-        for (b = 0; b < 3; b = b + 1)
-            buffer_mode[b] = 2'd0;
+        for (b = 0; b < 3; b = b + 1) begin
+            buffer_mode[b] = 5'd0;
+            buffer_generation[b] = 4'd0;
+        end
 
     assign write_buffer = write_index;
     assign read_buffer = read_index;
     assign latest = latest_valid ? latest_index : 2'd3;
+    assign latest_mode = latest_valid ? buffer_mode[latest_index] : 5'd0;
 
     // Completion takes its three conditions in any order. A source frame
     // start in the same cycle comes first and discards the frame. The
-    // writer's mode is the code of its frame marker, and the lock of that
-    // mode must be held when its end arrives.
+    // frame's code comes with its end, and the lock of that code must be
+    // held then. A listed code also needs the generation that its entry
+    // has now.
     wire frame_starts = pix_valid && pix_frame_start;
-    wire [10:0] mode_lines = (writer_mode == 2'd1) ? MODE1_LINES[10:0] :
-                             (writer_mode == 2'd2) ? MODE2_LINES[10:0] : MODE3_LINES[10:0];
-    wire lines_match = writer_mode != 2'd0 && mode == writer_mode && frame_lines == mode_lines && !frame_dropped;
+    wire [3:0] frame_entry = frame_code[3:0] - 4'd4;
+    wire       frame_listed = frame_code >= 5'd4 && frame_code <= 5'd19;
+    wire [10:0] code_lines = frame_listed ? table_heights[11*frame_entry +: 11] :
+                             (frame_code == 5'd1) ? MODE1_LINES[10:0] :
+                             (frame_code == 5'd2) ? MODE2_LINES[10:0] : MODE3_LINES[10:0];
+    wire generation_current = !frame_listed || frame_generation == table_generations[4*frame_entry +: 4];
+    wire code_known = frame_code != 5'd0 && frame_code <= 5'd19;
+    wire lines_match = code_known && mode == frame_code && frame_lines == code_lines && !frame_dropped &&
+                       generation_current;
     wire usable = mem_ready && !src_hold;
     wire end_good = writer_active && !writer_ended && frame_end && lines_match;
     wire end_bad = writer_active && !writer_ended && frame_end && !lines_match;
@@ -71,9 +89,11 @@ module buffer_manager #(
                     && (writer_ended || end_good) && (writer_mapped || map_done) && (writer_acked || wr_frame_acked);
     wire cut_short = writer_active && !complete && (!usable || frame_starts || end_bad);
 
-    // a dropped candidate or a lock that ended unproven is discarded silently
-    wire locked_now = writer_locked || (writer_mode != 2'd0 && mode == writer_mode);
-    wire reported = locked_now && !(frame_end && frame_dropped) && !unsupported;
+    // A dropped candidate, a lock that ended unproven and a frame of a changed entry are
+    // discarded silently. Until its end the frame counts as one of the lock held during it.
+    wire locked_end = code_known && ((writer_locked && writer_lock == frame_code) || mode == frame_code);
+    wire locked_now = frame_end ? locked_end : (writer_locked || mode != 5'd0);
+    wire reported = locked_now && !(frame_end && (frame_dropped || !generation_current)) && !unsupported;
 
     // the output frame start is applied first, but after a loss or SDRAM
     // flush in the same cycle
@@ -99,7 +119,8 @@ module buffer_manager #(
                 if (take_latest) begin
                     read_index <= latest_index;
                     read_valid <= 1'b1;
-                    read_mode  <= buffer_mode[latest_index];
+                    read_mode       <= buffer_mode[latest_index];
+                    read_generation <= buffer_generation[latest_index];
                 end else if (black_pending || src_lost) begin
                     read_valid <= 1'b0;
                 end
@@ -110,7 +131,8 @@ module buffer_manager #(
             if (complete) begin
                 latest_index <= write_index;
                 latest_valid <= 1'b1;
-                buffer_mode[write_index] <= writer_mode;
+                buffer_mode[write_index]       <= end_good ? frame_code : writer_code;
+                buffer_generation[write_index] <= end_good ? frame_generation : writer_generation;
                 write_index  <= new_write;
             end
 
@@ -123,12 +145,16 @@ module buffer_manager #(
                 writer_mapped <= 1'b0;
                 writer_acked  <= 1'b0;
                 writer_locked <= 1'b0;
-                writer_mode   <= frame_mode;
             end else begin
-                if (locked_now)
+                if (mode != 5'd0) begin
                     writer_locked <= 1'b1;
-                if (end_good)
-                    writer_ended <= 1'b1;
+                    writer_lock   <= mode;
+                end
+                if (end_good) begin
+                    writer_ended      <= 1'b1;
+                    writer_code       <= frame_code;
+                    writer_generation <= frame_generation;
+                end
                 if (map_done)
                     writer_mapped <= 1'b1;
                 if (wr_frame_acked)

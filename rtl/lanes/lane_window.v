@@ -1,12 +1,9 @@
 module lane_window #(
-    parameter LANE       = 0,
-    parameter MODE1_STEP = 12,
-    parameter MODE2_STEP = 8,
-    parameter MODE3_STEP = 10
+    parameter LANE = 0
 ) (
     input  wire         clk,
 
-    // lane column offset from lane 0 and mirror, one cycle ahead of the window
+    // lane column offset from lane 0 (at most LANE) and mirror, one cycle ahead of the window
     input  wire [1:0]   select_offset,
     input  wire         select_mirror,
 
@@ -15,141 +12,64 @@ module lane_window #(
     input  wire [767:0] window,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // canonical block M[1..4][1..4], one cycle after the window
+    // canonical block M[1..4][1..4], two cycles after the window
     output reg  [383:0] block
 );
 
-    // window column of block column c for a lane offset and mirror
-    function integer column_index;
+    // A lane reads window columns offset to offset + 4. The first stage moves them to columns 0
+    // to 4 and the second mirrors, M[r][c] = column 3 - c mirrored and 1 + c otherwise, so that
+    // neither stage selects from more than four inputs. An offset above the lane's own is never
+    // sent and reads as the lane's largest.
+    localparam integer LAST_OFFSET = (LANE > 3) ? 3 : LANE;
+
+    function integer moved_column;
+        input integer column;
         input integer offset;
-        input integer mirror;
-        input integer column;
         begin
-            column_index = (mirror != 0) ? offset + 3 - column : offset + 1 + column;
+            moved_column = column + ((offset > LAST_OFFSET) ? LAST_OFFSET : offset);
         end
     endfunction
 
-    // lane offset and mirror in the group of the given parity, as the model's phase()
-    function integer lane_nearest;
-        input integer step;
-        input integer x;
-        begin
-            lane_nearest = (step * x + step / 2) / 16;
-        end
-    endfunction
+    reg mirror_1 = 1'b0;
 
-    function integer lane_offset;
-        input integer step;
-        input integer parity;
-        begin
-            lane_offset = lane_nearest(step, 4 * parity + LANE) - lane_nearest(step, 4 * parity);
-        end
-    endfunction
-
-    function integer lane_mirror;
-        input integer step;
-        input integer parity;
-        integer x;
-        begin
-            x = 4 * parity + LANE;
-            lane_mirror = (step * x + step / 2 - 8 < 16 * lane_nearest(step, x)) ? 1 : 0;
-        end
-    endfunction
-
-    // the six arrangements are modes 1 to 3 in even and odd groups
-    function integer arrangement_step;
-        input integer arrangement;
-        begin
-            arrangement_step = (arrangement < 2) ? MODE1_STEP : (arrangement < 4) ? MODE2_STEP : MODE3_STEP;
-        end
-    endfunction
-
-    function integer arrangement_index;
-        input integer arrangement;
-        input integer column;
-        begin
-            arrangement_index = column_index(lane_offset(arrangement_step(arrangement), arrangement % 2),
-                                             lane_mirror(arrangement_step(arrangement), arrangement % 2),
-                                             column);
-        end
-    endfunction
-
-    // distinct window columns that block column c takes over the arrangements, in order
-    function integer candidate;
-        input integer column;
-        input integer slot;
-        integer arrangement;
-        integer earlier;
-        integer seen;
-        integer count;
-        begin
-            candidate = -1;
-            count = 0;
-            for (arrangement = 0; arrangement < 6; arrangement = arrangement + 1) begin
-                seen = 0;
-                for (earlier = 0; earlier < arrangement; earlier = earlier + 1)
-                    if (arrangement_index(earlier, column) == arrangement_index(arrangement, column))
-                        seen = 1;
-                if (seen == 0) begin
-                    if (count == slot)
-                        candidate = arrangement_index(arrangement, column);
-                    count = count + 1;
-                end
-            end
-        end
-    endfunction
-
-    function integer candidate_count;
-        input integer column;
-        integer slot;
-        begin
-            candidate_count = 0;
-            for (slot = 0; slot < 6; slot = slot + 1)
-                if (candidate(column, slot) >= 0)
-                    candidate_count = slot + 1;
-        end
-    endfunction
+    always @(posedge clk)
+        mirror_1 <= select_mirror;
 
     genvar row, column;
     generate
-        for (column = 0; column < 4; column = column + 1) begin : columns
-            localparam integer COUNT = candidate_count(column);
-            localparam integer CANDIDATE_0 = candidate(column, 0);
-            localparam integer CANDIDATE_1 = (COUNT > 1) ? candidate(column, 1) : CANDIDATE_0;
-            localparam integer CANDIDATE_2 = (COUNT > 2) ? candidate(column, 2) : CANDIDATE_1;
+        for (row = 0; row < 4; row = row + 1) begin : rows
+            // own copies of the selects per row, kept apart by synthesis, so that no single
+            // register drives a whole block
+            reg [1:0] row_offset = 2'd0;
+            reg       row_mirror = 1'b0;
 
-            // a lane meets at most three columns per block column in the three modes
-            if (COUNT > 3 || CANDIDATE_0 < 0 || CANDIDATE_0 > 7 || CANDIDATE_1 > 7 || CANDIDATE_2 > 7) begin : span_check
-                lane_window_span_unsupported span_unsupported ();
+            (* keep *)
+            always @(posedge clk) begin
+                row_offset <= select_offset;
+                row_mirror <= mirror_1;
             end
 
-            /* verilator lint_off WIDTHTRUNC */
-            localparam [2:0] INDEX_0 = CANDIDATE_0;
-            localparam [2:0] INDEX_1 = CANDIDATE_1;
-            localparam [2:0] INDEX_2 = CANDIDATE_2;
-            localparam [2:0] COLUMN  = column;
-            /* verilator lint_on WIDTHTRUNC */
+            reg [119:0] shifted = 120'd0;
 
-            wire [2:0] requested = select_mirror ? {1'b0, select_offset} + 3'd3 - COLUMN
-                                                 : {1'b0, select_offset} + 3'd1 + COLUMN;
-            wire [1:0] pick = (requested == INDEX_2 && COUNT > 2) ? 2'd2 :
-                              (requested == INDEX_1 && COUNT > 1) ? 2'd1 : 2'd0;
-
-            for (row = 0; row < 4; row = row + 1) begin : rows
-                // own copy of the pick per row and column, kept apart by synthesis, so that no
-                // single register drives a whole block
-                reg [1:0] row_pick = 2'd0;
-
-                (* keep *)
-                always @(posedge clk)
-                    row_pick <= pick;
-
-                wire [23:0] pixel_0 = window[192*row + 24*INDEX_0 +: 24];
-                wire [23:0] pixel_1 = window[192*row + 24*INDEX_1 +: 24];
-                wire [23:0] pixel_2 = window[192*row + 24*INDEX_2 +: 24];
+            for (column = 0; column < 5; column = column + 1) begin : moved
+                wire [23:0] pixel_0 = window[192*row + 24*moved_column(column, 0) +: 24];
+                wire [23:0] pixel_1 = window[192*row + 24*moved_column(column, 1) +: 24];
+                wire [23:0] pixel_2 = window[192*row + 24*moved_column(column, 2) +: 24];
+                wire [23:0] pixel_3 = window[192*row + 24*moved_column(column, 3) +: 24];
 
                 always @(posedge clk)
-                    block[24*(4*row + column) +: 24] <= row_pick[1] ? pixel_2 : row_pick[0] ? pixel_1 : pixel_0;
+                    case (row_offset)
+                        2'd0:    shifted[24*column +: 24] <= pixel_0;
+                        2'd1:    shifted[24*column +: 24] <= pixel_1;
+                        2'd2:    shifted[24*column +: 24] <= pixel_2;
+                        default: shifted[24*column +: 24] <= pixel_3;
+                    endcase
+            end
+
+            for (column = 0; column < 4; column = column + 1) begin : mirrored
+                always @(posedge clk)
+                    block[24*(4*row + column) +: 24] <= row_mirror ? shifted[24*(3 - column) +: 24]
+                                                                  : shifted[24*(1 + column) +: 24];
             end
         end
     endgenerate

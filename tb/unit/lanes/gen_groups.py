@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
 """Writes lane group vectors: a shared window and four lanes per line, from model/pixel.py.
 
-Each line holds the step, the group number in its output line, the window shift to
-the next group, the vertical phase v, the threshold and the shared window (four
-canonical rows of eight columns, 192 hex digits, row 3 column 7 first). Four lane
-fields follow, each with the column offset, the mirror, u, the expected rule and
-interpolator pixels and a hash of the expected block.
+Each line holds the step in 1/65536, the group number in its output line, the window
+shift to the next group, the vertical phase v, the threshold and the shared window
+(four canonical rows of eight columns, 192 hex digits, row 3 column 7 first). Four
+lane fields follow, each with the column offset, the mirror, u, the expected rule
+and interpolator pixels and a hash of the expected block.
+
+Positions follow the accumulator of the section Phase arithmetic of the Scaler
+microarchitecture, q = S x + S/2 in 1/65536 with n = q >> 16 and
+delta = ((q >> 12) & 15) - 8. The built-in steps are checked against the model's
+own phase arithmetic, and every step against pixel.lane_groups where the model
+takes steps in 1/65536.
 """
 
 import argparse
@@ -20,6 +26,9 @@ sys.path.insert(0, REPOSITORY)
 from model import geometry, pixel, scenes  # noqa: E402
 
 LANES = 4
+ONE = 65536
+# steps in 1/65536 beside the built-in ones: 0.9, 0.56, 0.78, 0.999, the largest, 1/3 and 1/4
+STEPS = (58982, 36700, 51118, 65470, 65535, 21845, 16384)
 THRESHOLDS = np.array([0, 8, 24, 48, 96, 200, 600, 1020, 1023])
 SCENES = ("ci_lines", "text_sizes", "photo_gallery")
 PALETTE = np.array([
@@ -60,26 +69,66 @@ def frames(rng, width, height):
     return out
 
 
+def phase(coordinate, step):
+    """Nearest source pixel and signed phase in sixteenths of output pixel ``coordinate``."""
+    q = int(step) * np.asarray(coordinate, dtype=np.int64) + (int(step) >> 1)
+    return q >> 16, ((q >> 12) & 15) - 8
+
+
+def canonical_windows(src, xs, ys, step):
+    """Mirrored 5x5 windows and phases, as pixel.canonical_windows."""
+    height, width = src.shape[:2]
+    nx, dx = phase(xs.reshape(-1), step)
+    ny, dy = phase(ys.reshape(-1), step)
+    offsets = np.arange(5) - 2
+    columns = np.clip(nx[:, None] + np.where(dx < 0, -1, 1)[:, None] * offsets, 0, width - 1)
+    rows = np.clip(ny[:, None] + np.where(dy < 0, -1, 1)[:, None] * offsets, 0, height - 1)
+    M = src[rows[:, :, None], columns[:, None, :]].astype(np.int32)
+    return M, np.abs(dx).astype(np.int32), np.abs(dy).astype(np.int32)
+
+
+def check_model(step, sixteenths, panel_width):
+    """The accumulator against the model: the release 1.2 arithmetic for a built-in step, and
+    pixel.lane_groups for every step once the model takes steps in 1/65536."""
+    xs = np.arange(panel_width)
+    nearest, delta = phase(xs, step)
+    if sixteenths is not None:
+        model_nearest, model_delta = pixel.phase(xs, sixteenths)
+        if not (np.array_equal(nearest, model_nearest) and np.array_equal(delta, model_delta)):
+            raise SystemExit("the accumulator disagrees with pixel.phase at step %d/16" % sixteenths)
+    if not hasattr(pixel, "accumulator"):
+        return "release 1.2 model" if sixteenths is not None else "formula only"
+    groups = pixel.lane_groups(step, panel_width)
+    column = nearest.reshape(-1, LANES)[:, 0]
+    if not (np.array_equal(groups.column, column)
+            and np.array_equal(groups.offset, nearest.reshape(-1, LANES) - column[:, None])
+            and np.array_equal(groups.delta, delta.reshape(-1, LANES))):
+        raise SystemExit("the accumulator disagrees with pixel.lane_groups at step %d" % step)
+    return "pixel.lane_groups"
+
+
 def group_vectors(src, step, panel_width, panel_height, rng):
     height, width = src.shape[:2]
-    groups = pixel.lane_groups(step, panel_width)
-    column = np.asarray(groups.column)
-    offset = np.asarray(groups.offset)
-    delta = np.asarray(groups.delta)
+    xs = np.arange(panel_width)
+    nearest, signed = phase(xs, step)
+    column = nearest.reshape(-1, LANES)[:, 0]
+    offset = nearest.reshape(-1, LANES) - column[:, None]
+    delta = signed.reshape(-1, LANES)
     group_count = panel_width // LANES
+    if offset.min() < 0 or (offset > np.arange(LANES)).any():
+        raise SystemExit("step %d gives a lane offset outside 0 to its lane" % step)
 
     # shared window: canonical rows of the output line, eight columns from n0 - 2
     ys = np.arange(panel_height)
-    ny, dy = pixel.phase(ys, step)
+    ny, dy = phase(ys, step)
     sign = np.where(dy < 0, -1, 1)
     rows = np.clip(ny[:, None] + sign[:, None] * (np.arange(1, 5) - 2), 0, height - 1)
     columns = np.clip(column[:, None] - 2 + np.arange(8), 0, width - 1)
     windows = src[rows[:, None, :, None], columns[None, :, None, :]]
 
-    # expected blocks and pixels of every output pixel, from the model alone
-    xs = np.arange(panel_width)
+    # expected blocks and pixels of every output pixel
     grid_y, grid_x = np.meshgrid(ys, xs, indexing="ij")
-    M, u, v = pixel.canonical_windows(src, grid_x, grid_y, step)
+    M, u, v = canonical_windows(src, grid_x, grid_y, step)
     T = rng.choice(THRESHOLDS, size=(panel_height, group_count))
     T_pixels = np.repeat(T, LANES, axis=1).reshape(-1)
     P = np.asarray(pixel.interp_pixels(M, u, v), dtype=np.int64)
@@ -89,18 +138,8 @@ def group_vectors(src, step, panel_width, panel_height, rng):
         R[chosen] = pixel.rule_pixels(M[chosen], u[chosen], v[chosen], int(threshold))
     hashes = block_hash(M[:, 1:5, 1:5])
 
-    # the lane select comes from the model's group table and must agree with phase()
-    nearest, signed = pixel.phase(xs, step)
-    if not (np.array_equal(nearest.reshape(-1, LANES) - column[:, None], offset)
-            and np.array_equal(signed.reshape(-1, LANES), delta)):
-        raise SystemExit("pixel.lane_groups disagrees with pixel.phase at step %d" % step)
-    if not np.array_equal(np.abs(delta).reshape(-1), u[:panel_width]):
-        raise SystemExit("canonical_windows u disagrees with the lane deltas at step %d" % step)
-
     # shift to the next group, also after the last group of the line
-    following, _ = pixel.phase(4 * np.arange(1, group_count + 1), step)
-    if not np.array_equal(following[:-1] - column[:-1], np.asarray(groups.shift)[1:]):
-        raise SystemExit("pixel.lane_groups shift disagrees with pixel.phase at step %d" % step)
+    following, _ = phase(4 * np.arange(1, group_count + 1), step)
 
     shape = (panel_height, group_count, LANES)
     return {
@@ -115,6 +154,13 @@ def group_vectors(src, step, panel_width, panel_height, rng):
         "interp": pack(P).reshape(shape),
         "hash": hashes.reshape(shape),
     }
+
+
+def source_size(step, panel_width, panel_height):
+    """Smallest even size whose last position lies within half a pixel of the source."""
+    width = -(-step * (2 * panel_width - 1) // (2 * ONE))
+    height = -(-step * (2 * panel_height - 1) // (2 * ONE))
+    return width + width % 2, max(height, 8)
 
 
 def pack(pixels):
@@ -146,12 +192,21 @@ def main():
 
     rng = np.random.default_rng(arguments.seed)
     panel_width, panel_height = geometry.panel_size(arguments.geometry)
+    runs = [(geometry.STEPS[mode] << 12, geometry.STEPS[mode], geometry.source_size(arguments.geometry, mode))
+            for mode in (1, 2, 3)]
+    runs += [(step, None, source_size(step, panel_width, panel_height)) for step in STEPS]
     count = 0
     with open(arguments.output, "w") as out:
-        for mode in (1, 2, 3):
-            step = geometry.STEPS[mode]
-            width, height = geometry.source_size(arguments.geometry, mode)
+        for step, sixteenths, (width, height) in runs:
+            checked = check_model(step, sixteenths, panel_width)
+            print("step %d: source %dx%d, positions checked against %s" % (step, width, height, checked))
             for src in frames(rng, width, height):
+                if sixteenths is not None:
+                    grid_y, grid_x = np.meshgrid(np.arange(panel_height), np.arange(panel_width), indexing="ij")
+                    own = canonical_windows(src, grid_x, grid_y, step)
+                    model = pixel.canonical_windows(src, grid_x, grid_y, sixteenths)
+                    if not all(np.array_equal(a, b) for a, b in zip(own, model)):
+                        raise SystemExit("canonical windows disagree with the model at step %d/16" % sixteenths)
                 count += write_vectors(out, step, group_vectors(src, step, panel_width, panel_height, rng))
     print("%d groups written to %s" % (count, arguments.output))
 

@@ -40,7 +40,8 @@ for latencies in "8 9" "9 9"; do
     fi
 done
 
-# four lanes behind their window selects and the group generator, group by group at steps 12, 8 and 10
+# four lanes behind their window selects and the group generator, group by group at the built-in
+# steps and seven others
 python3 "$root/tb/unit/lanes/gen_groups.py" --seed "$seed" "$out/groups.txt"
 build=$out/obj_groups
 verilator --cc --exe --build -j 2 -O2 -Wno-PROCASSINIT \

@@ -51,6 +51,11 @@ struct Tally {
 
 using Key = std::tuple<unsigned, unsigned, unsigned>;
 
+// steps of the built-in modes in 1/65536, whose groups repeat with their parity
+static bool builtin(unsigned step) {
+    return step == 49152 || step == 32768 || step == 40960;
+}
+
 static bool parse_hex(const std::string &text, uint64_t limit, uint64_t &value) {
     if (text.empty() || text.size() > 16)
         return false;
@@ -65,13 +70,13 @@ static bool parse_line(const std::string &line, Group &group) {
     if (!(fields >> step >> number >> shift >> v >> threshold >> window) || window.size() != 192)
         return false;
     uint64_t value;
-    if (!parse_hex(step, 16, value))
+    if (!parse_hex(step, 0xffff, value) || value == 0)
         return false;
     group.step = unsigned(value);
     if (!parse_hex(number, 1023, value))
         return false;
     group.number = unsigned(value);
-    group.parity = group.number % 2;
+    group.parity = builtin(group.step) ? group.number % 2 : 2;
     if (!parse_hex(shift, 7, value))
         return false;
     group.shift = unsigned(value);
@@ -282,14 +287,12 @@ int main(int argc, char **argv) {
     top->in_valid = 0;
     top->in_start = 0;
     top->in_advance = 0;
-    top->in_mode = 0;
+    top->in_step = groups.front().step;
     for (int count = 0; count < 4; count++) {
         scramble();
         edge();
     }
     top->rst = 0;
-
-    auto mode_of = [](unsigned step) { return step == 12 ? 1u : step == 8 ? 2u : step == 10 ? 3u : 0u; };
 
     // the generator's group against the model's, before the group is sent
     auto check_generator = [&](uint32_t index) {
@@ -313,19 +316,30 @@ int main(int argc, char **argv) {
     };
 
     // A line starts the generator in a cycle of its own, then one group per cycle with random
-    // bubbles, whose inputs are random. The generator steps only on a group sent.
+    // bubbles, whose inputs are random. The generator steps only on a group sent. A new step is
+    // applied three cycles before the start, as the frame start does in the core.
     size_t next = 0;
     bool started = false;
+    unsigned settle = 0;
+    std::map<unsigned, std::set<unsigned>> offsets_seen[4];
+    std::set<int> deltas_seen[4];
+    std::set<unsigned> shifts_seen;
     while (next < groups.size() || !block_pending.empty() || !lane_pending.empty()) {
         scramble();
         top->in_start = 0;
         top->in_advance = 0;
         bool send = next < groups.size() && (random() % 8) != 0;
         if (send && groups[next].number == 0 && !started) {
-            top->in_mode = mode_of(groups[next].step);
-            top->in_start = 1;
-            started = true;
             send = false;
+            if (top->in_step != groups[next].step) {
+                top->in_step = groups[next].step;
+                settle = 3;
+            } else if (settle > 0) {
+                settle--;
+            } else {
+                top->in_start = 1;
+                started = true;
+            }
         }
         top->in_valid = send;
         if (send) {
@@ -335,10 +349,15 @@ int main(int argc, char **argv) {
             top->in_advance = 1;
             for (int word = 0; word < 24; word++)
                 top->in_window[word] = group.window[word];
+            shifts_seen.insert(group.shift);
             for (unsigned lane = 0; lane < 4; lane++) {
                 Key key = key_of(group, lane);
                 tallies[key].groups++;
                 int delta = signed_delta(group.lanes[lane]);
+                offsets_seen[lane][0].insert(group.lanes[lane].offset);
+                deltas_seen[lane].insert(delta);
+                if (group.parity == 2)
+                    continue;
                 if (deltas.count(key) && deltas[key] != delta) {
                     printf("step %u parity %u lane %u has deltas %d and %d, not one per group parity\n",
                            group.step, group.parity, lane, deltas[key], delta);
@@ -349,8 +368,8 @@ int main(int argc, char **argv) {
             top->in_v = group.v;
             top->in_threshold = group.threshold;
             top->in_tag = uint32_t(next);
-            block_pending.push_back({uint32_t(next), cycle + 2});
-            lane_pending.push_back({uint32_t(next), cycle + 2 + latency});
+            block_pending.push_back({uint32_t(next), cycle + 3});
+            lane_pending.push_back({uint32_t(next), cycle + 3 + latency});
             next++;
         }
         edge();
@@ -370,22 +389,39 @@ int main(int argc, char **argv) {
         }
     }
 
-    // every step needs both parities, and step 10 the eight odd phases
+    // every built-in step needs both parities, and step 10/16 the eight odd phases
     std::map<unsigned, std::set<unsigned>> parities;
     std::set<int> odd_deltas;
     for (const auto &entry : tallies) {
         parities[std::get<0>(entry.first)].insert(std::get<1>(entry.first));
-        if (std::get<0>(entry.first) == 10)
+        if (std::get<0>(entry.first) == 40960)
             odd_deltas.insert(deltas[entry.first]);
     }
-    for (unsigned step : {12u, 8u, 10u}) {
+    for (unsigned step : {49152u, 32768u, 40960u}) {
         if (parities[step].size() != 2) {
             printf("step %u: groups of %zu parities, expected 2\n", step, parities[step].size());
             protocol_failed++;
         }
     }
     if (odd_deltas != std::set<int>{-7, -5, -3, -1, 1, 3, 5, 7}) {
-        printf("step 10: %zu distinct deltas, expected the eight odd ones\n", odd_deltas.size());
+        printf("step 40960: %zu distinct deltas, expected the eight odd ones\n", odd_deltas.size());
+        protocol_failed++;
+    }
+
+    // over all steps, every lane meets each of its offsets and all sixteen deltas, and the window
+    // shifts by 1 to 4
+    for (unsigned lane = 0; lane < 4; lane++) {
+        if (offsets_seen[lane][0].size() != lane + 1 || *offsets_seen[lane][0].rbegin() != lane) {
+            printf("lane %u: %zu distinct offsets, expected 0 to %u\n", lane, offsets_seen[lane][0].size(), lane);
+            protocol_failed++;
+        }
+        if (deltas_seen[lane].size() != 16) {
+            printf("lane %u: %zu distinct deltas, expected 16\n", lane, deltas_seen[lane].size());
+            protocol_failed++;
+        }
+    }
+    if (shifts_seen != std::set<unsigned>{1, 2, 3, 4}) {
+        printf("%zu distinct window shifts, expected 1 to 4\n", shifts_seen.size());
         protocol_failed++;
     }
 
@@ -395,9 +431,11 @@ int main(int argc, char **argv) {
         const Tally &tally = entry.second;
         unsigned step, parity, lane;
         std::tie(step, parity, lane) = entry.first;
-        printf("step %2u %s lane %u delta %+d: %llu groups, %llu generator, %llu block, %llu rule, "
+        char delta[16];
+        snprintf(delta, sizeof delta, parity == 2 ? "any" : "%+d", deltas[entry.first]);
+        printf("step %5u %s lane %u delta %s: %llu groups, %llu generator, %llu block, %llu rule, "
                "%llu interpolator mismatches\n",
-               step, parity ? "odd " : "even", lane, deltas[entry.first], (unsigned long long)tally.groups,
+               step, parity == 2 ? "all " : parity ? "odd " : "even", lane, delta, (unsigned long long)tally.groups,
                (unsigned long long)tally.generator_failed, (unsigned long long)tally.block_failed,
                (unsigned long long)tally.rule_failed, (unsigned long long)tally.interp_failed);
         passed += tally.passed;
