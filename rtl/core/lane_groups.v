@@ -16,56 +16,66 @@ module lane_groups (
     output reg  [15:0] lane_phases = 16'd0
 );
 
+    // four steps, the advance of one group
+    reg [17:0] group_step = 18'd0;
+
+    always @(posedge clk)
+        group_step <= {step, 2'b00};
+
     // Each lane keeps its own position, S (4g + l) + S/2, as a fraction and a source column
     // modulo 8, so that no adder feeds another within a cycle. Position 4 is lane 0 of the next
     // group and gives the window shift.
-    reg [17:0] multiple [1:4];
-    reg [18:0] origin [0:4];
+    wire [2:0] column_next [0:4];
+    wire [3:0] sixteenths [0:4];
 
-    integer index;
+    genvar position;
+    generate
+        for (position = 0; position <= 4; position = position + 1) begin : positions
+            // S/2 + position S, two stages after the step
+            localparam [2:0] FACTOR = position;
 
-    always @(posedge clk) begin
-        multiple[1] <= {2'b00, step};
-        multiple[2] <= {1'b0, step, 1'b0};
-        multiple[3] <= {2'b00, step} + {1'b0, step, 1'b0};
-        multiple[4] <= {step, 2'b00};
-        origin[0]   <= {4'd0, step[15:1]};
-        for (index = 1; index <= 4; index = index + 1)
-            origin[index] <= {4'd0, step[15:1]} + {1'b0, multiple[index]};
-    end
+            reg [17:0] multiple = 18'd0;
+            reg [18:0] origin = 19'd0;
 
-    // signed phase of a position fraction, frac16 - 8
-    function [4:0] lane_phase;
-        input [3:0] sixteenths;
-        begin
-            lane_phase[4]   = !sixteenths[3];
-            lane_phase[3:0] = sixteenths[3] ? {1'b0, sixteenths[2:0]} : 4'd8 - {1'b0, sixteenths[2:0]};
+            always @(posedge clk) begin
+                multiple <= {2'b00, step} * FACTOR;
+                origin   <= {4'd0, step[15:1]} + {1'b0, multiple};
+            end
+
+            reg [15:0] fraction = 16'd0;
+            reg [2:0]  column = 3'd0;
+
+            wire [18:0] sum = start ? origin : {3'd0, fraction} + {1'b0, group_step};
+
+            assign column_next[position] = start ? sum[18:16] : column + sum[18:16];
+            assign sixteenths[position] = sum[15:12];
+
+            always @(posedge clk)
+                if (start || advance) begin
+                    fraction <= sum[15:0];
+                    column   <= column_next[position];
+                end
         end
-    endfunction
+    endgenerate
 
-    reg [15:0] fraction [0:4];
-    reg [2:0]  column [0:4];
+    // signed phase frac16 - 8 as mirror and magnitude
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+            wire [3:0] frac = sixteenths[lane];
+            wire [1:0] offset = column_next[lane][1:0] - column_next[0][1:0];
 
-    reg [18:0] next_position [0:4];
-    reg [2:0]  next_column [0:4];
-
-    always @(*)
-        for (index = 0; index <= 4; index = index + 1) begin
-            next_position[index] = start ? origin[index] : {3'd0, fraction[index]} + {1'b0, multiple[4]};
-            next_column[index]   = start ? next_position[index][18:16] : column[index] + next_position[index][18:16];
+            always @(posedge clk)
+                if (start || advance) begin
+                    lane_offsets[2*lane +: 2] <= offset;
+                    lane_mirrors[lane]        <= !frac[3];
+                    lane_phases[4*lane +: 4]  <= frac[3] ? {1'b0, frac[2:0]} : 4'd8 - {1'b0, frac[2:0]};
+                end
         end
+    endgenerate
 
     always @(posedge clk)
-        if (start || advance) begin
-            for (index = 0; index <= 4; index = index + 1) begin
-                fraction[index] <= next_position[index][15:0];
-                column[index]   <= next_column[index];
-            end
-            window_shift <= next_column[4] - next_column[0];
-            for (index = 0; index < 4; index = index + 1) begin
-                lane_offsets[2*index +: 2] <= next_column[index][1:0] - next_column[0][1:0];
-                {lane_mirrors[index], lane_phases[4*index +: 4]} <= lane_phase(next_position[index][15:12]);
-            end
-        end
+        if (start || advance)
+            window_shift <= column_next[4] - column_next[0];
 
 endmodule
