@@ -14,7 +14,7 @@
 
 struct Case {
     std::string name;
-    unsigned read_code, read_generation, latest_code, table_generation;
+    unsigned read_code, read_generation, latest_code, table_generation, geometry_generation;
     uint64_t fields[9];
     unsigned take_line;
     unsigned width, height;
@@ -39,13 +39,14 @@ static bool read_case(const std::string &path, Case &c) {
     if (!in || !(in >> c.name))
         return false;
     uint64_t value[5];
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
         if (!read_hex(in, value[i]))
             return false;
     c.read_code = unsigned(value[0]);
     c.read_generation = unsigned(value[1]);
     c.latest_code = unsigned(value[2]);
     c.table_generation = unsigned(value[3]);
+    c.geometry_generation = unsigned(value[4]);
     for (uint64_t &field : c.fields)
         if (!read_hex(in, field))
             return false;
@@ -90,7 +91,7 @@ static void pack_geometry(const Case &c, uint32_t *words) {
     put(80, 24, c.fields[6]);
     put(104, 11, c.fields[7]);
     put(115, 11, c.fields[8]);
-    put(126, 4, c.table_generation);
+    put(126, 4, c.geometry_generation);
 }
 
 struct Request {
@@ -126,8 +127,7 @@ int main(int argc, char **argv) {
         top->read_mode = 0;
         top->read_generation = 0;
         top->latest_mode = 0;
-        for (int i = 0; i < 2; i++)
-            top->table_generations = uint64_t(c.table_generation & 15) << (4 * entry);
+        top->table_generations = uint64_t(c.table_generation & 15) << (4 * entry);
         top->write_buffer = 0;
         top->map_we = 0;
         top->rd_req_ready = 0;

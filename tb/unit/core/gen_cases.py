@@ -3,7 +3,7 @@
 expected panel frame from model/pixel.py.
 
 A case file holds whitespace-separated hex tokens: the name, the read code, read generation,
-latest code and table generation, the entry's geometry (step_x, step_y, left, top, width,
+latest code, table generation and the generation that the geometry port reads, the entry's geometry (step_x, step_y, left, top, width,
 height, border, source width and height), the line at which the buffer is taken, then the
 source size and pixels, the tile map size and entries, and the expected frame.
 """
@@ -45,23 +45,26 @@ def source_frame(rng, width, height):
 
 
 def cases(panel_width, panel_height):
-    """(name, read code, read generation, latest code, table generation, entry or built-in mode)"""
+    """(name, read code, read generation, latest code, table generation, generation at the geometry
+    port, entry or built-in mode). A geometry generation behind the table's stands for a commit
+    between the frame start and the take."""
     gray = (40, 90, 160)
     return [
-        ("builtin_mode1", 1, 0, 1, 0, 1),
-        ("builtin_mode3", 3, 0, 3, 0, 3),
-        ("centred_border", 4, 3, 4, 3, entry(70, 34, 16, 12, 96, 48, gray)),
-        ("top_beyond_prefetch", 5, 1, 5, 1, entry(100, 30, 0, 20, panel_width, 40, (200, 16, 8))),
-        ("shift_four", 6, 0, 6, 0, entry(124, 70, 0, 0, panel_width, panel_height, (0, 0, 0))),
-        ("width_two_mod_four", 7, 2, 7, 2, entry(94, 54, 0, 0, panel_width, panel_height, (0, 0, 0))),
-        ("top_within_prefetch", 8, 5, 8, 5, entry(80, 40, 8, 6, 112, 60, (250, 250, 250))),
-        ("generation_stale", 9, 4, 9, 5, entry(100, 30, 0, 20, panel_width, 40, (16, 200, 8))),
-        ("code_changed", 1, 0, 10, 0, entry(100, 30, 0, 20, panel_width, 40, (8, 16, 200))),
+        ("builtin_mode1", 1, 0, 1, 0, 0, 1),
+        ("builtin_mode3", 3, 0, 3, 0, 0, 3),
+        ("centred_border", 4, 3, 4, 3, 3, entry(70, 34, 16, 12, 96, 48, gray)),
+        ("top_beyond_prefetch", 5, 1, 5, 1, 1, entry(100, 30, 0, 20, panel_width, 40, (200, 16, 8))),
+        ("shift_four", 6, 0, 6, 0, 0, entry(124, 70, 0, 0, panel_width, panel_height, (0, 0, 0))),
+        ("width_two_mod_four", 7, 2, 7, 2, 2, entry(94, 54, 0, 0, panel_width, panel_height, (0, 0, 0))),
+        ("top_within_prefetch", 8, 5, 8, 5, 5, entry(80, 40, 8, 6, 112, 60, (250, 250, 250))),
+        ("generation_stale", 9, 4, 9, 5, 5, entry(100, 30, 0, 20, panel_width, 40, (16, 200, 8))),
+        ("generation_changed", 11, 4, 11, 5, 4, entry(100, 30, 0, 20, panel_width, 40, (96, 16, 8))),
+        ("code_changed", 1, 0, 10, 0, 0, entry(100, 30, 0, 20, panel_width, 40, (8, 16, 200))),
     ]
 
 
-def write_case(path, name, read_code, read_generation, latest_code, table_generation, mapping, rng,
-               panel_width, panel_height):
+def write_case(path, name, read_code, read_generation, latest_code, table_generation, geometry_generation,
+               mapping, rng, panel_width, panel_height):
     if isinstance(mapping, int):
         width, height = geometry.source_size("ci", mapping)
         step = geometry.STEPS[mapping]
@@ -80,12 +83,19 @@ def write_case(path, name, read_code, read_generation, latest_code, table_genera
 
     src = source_frame(rng, width, height)
     regs = pixel.default_registers()
-    tile_map = pixel.classify(src, regs["CLS_FLAT"], regs["CLS_EDGE"], regs["CLS_MID_MAX"],
-                              regs["CLS_TEXTURE_MAX"])
-    expected = pixel.scale_frame(src, model_step, panel_width, panel_height, {}, tile_map=tile_map)
+    try:
+        tile_map = pixel.classify(src, regs["CLS_FLAT"], regs["CLS_EDGE"], regs["CLS_MID_MAX"],
+                                  regs["CLS_TEXTURE_MAX"])
+    except ValueError as error:
+        raise SystemExit("model/pixel.py cannot classify case %s: %s" % (name, error))
+    try:
+        expected = pixel.scale_frame(src, model_step, panel_width, panel_height, {}, tile_map=tile_map)
+    except (TypeError, ValueError, KeyError, AttributeError) as error:
+        raise SystemExit("model/pixel.py cannot scale case %s: %s" % (name, error))
 
     # a frame shown under another code or a changed entry is black from the take
-    shown = read_code == latest_code and (read_code < 4 or read_generation == table_generation)
+    shown = read_code == latest_code and (read_code < 4 or read_generation == table_generation ==
+                                          geometry_generation)
     if not shown:
         expected = expected.copy()
         expected[take_line:] = 0
@@ -96,7 +106,8 @@ def write_case(path, name, read_code, read_generation, latest_code, table_genera
 
     entries = (tile_map[0].astype(np.int64) << 8) | tile_map[1].astype(np.int64)
     with open(path, "w") as out:
-        out.write("%s %x %x %x %x\n" % (name, read_code, read_generation, latest_code, table_generation))
+        out.write("%s %x %x %x %x %x\n" % (name, read_code, read_generation, latest_code, table_generation,
+                                          geometry_generation))
         out.write(" ".join("%x" % value for value in fields) + " %x\n" % take_line)
         out.write("%x %x\n" % (width, height))
         for row in packed(src):
@@ -119,10 +130,9 @@ def main():
     panel_width, panel_height = geometry.panel_size("ci")
     os.makedirs(arguments.output, exist_ok=True)
     names = []
-    for name, read_code, read_generation, latest_code, table_generation, mapping in cases(panel_width, panel_height):
-        write_case(os.path.join(arguments.output, name + ".txt"), name, read_code, read_generation, latest_code,
-                   table_generation, mapping, rng, panel_width, panel_height)
-        names.append(name)
+    for case in cases(panel_width, panel_height):
+        write_case(os.path.join(arguments.output, case[0] + ".txt"), *case, rng, panel_width, panel_height)
+        names.append(case[0])
     with open(os.path.join(arguments.output, "cases.txt"), "w") as out:
         out.write("\n".join(names) + "\n")
     print("%d cases written to %s" % (len(names), arguments.output))
