@@ -27,6 +27,7 @@ model-test:
 unit:
 	bash tb/unit/lanes/run.sh
 	bash tb/unit/core/run.sh
+	bash tb/unit/buffers/run.sh
 	bash tb/unit/fstore/run.sh --quick
 	bash tb/unit/cdc/run.sh
 	bash tb/unit/classifier/run.sh
