@@ -1,10 +1,5 @@
 module classifier_tb #(
-    parameter MODE1_WIDTH = 96,
-    parameter MODE1_HEIGHT = 54,
-    parameter MODE2_WIDTH = 64,
-    parameter MODE2_HEIGHT = 36,
-    parameter MODE3_WIDTH = 80,
-    parameter MODE3_HEIGHT = 45
+    parameter MAX_WIDTH = 96
 );
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -14,24 +9,20 @@ module classifier_tb #(
     reg        pix_frame_start = 1'b0;
     reg        pix_line_start = 1'b0;
     reg [47:0] pix_data = 48'd0;
-    reg [1:0]  mode = 2'd0;
+    reg        frame_end = 1'b0;
     reg [7:0]  cls_flat = 8'd2;
     reg [9:0]  cls_edge = 10'd64;
     reg [6:0]  cls_mid_max = 7'd12;
     reg [6:0]  cls_texture_max = 7'd20;
     wire        map_we;
-    wire [14:0] map_addr;
+    wire [15:0] map_addr;
     wire [8:0]  map_data;
     wire        map_done;
 
-    tile_classifier #(
-        .MODE1_WIDTH(MODE1_WIDTH), .MODE1_HEIGHT(MODE1_HEIGHT),
-        .MODE2_WIDTH(MODE2_WIDTH), .MODE2_HEIGHT(MODE2_HEIGHT),
-        .MODE3_WIDTH(MODE3_WIDTH), .MODE3_HEIGHT(MODE3_HEIGHT)
-    ) dut (
+    tile_classifier #(.MAX_WIDTH(MAX_WIDTH)) dut (
         .clk(clk), .rst(rst),
         .pix_valid(pix_valid), .pix_frame_start(pix_frame_start), .pix_line_start(pix_line_start),
-        .pix_data(pix_data), .mode(mode),
+        .pix_data(pix_data), .frame_end(frame_end),
         .cls_flat(cls_flat), .cls_edge(cls_edge), .cls_mid_max(cls_mid_max), .cls_texture_max(cls_texture_max),
         .map_we(map_we), .map_addr(map_addr), .map_data(map_data), .map_done(map_done)
     );
@@ -54,15 +45,19 @@ module classifier_tb #(
         repeat (4) @(negedge clk);
         rst = 1'b0;
         @(negedge clk);
-        // kinds: 0 pair, 1 first pair of a line, 2 first pair of a frame, 3 mode, 4 registers, 5 idle cycles
+        // kinds: 0 pair, 1 first pair of a line, 2 first pair of a frame, 3 frame end, 4 registers, 5 idle cycles
         while (1) begin
             status = $fscanf(in_file, "%d %h\n", kind, value);
             if (status != 2)
                 break;
             if (kind == 3) begin
-                mode = value[1:0];
+                while (($urandom % 100) < gaps)
+                    @(negedge clk);
+                frame_end = 1'b1;
+                @(negedge clk);
+                frame_end = 1'b0;
             end else if (kind == 5) begin
-                repeat (value[15:0]) @(negedge clk);
+                repeat (int'(value[15:0])) @(negedge clk);
             end else if (kind == 4) begin
                 {cls_texture_max, cls_mid_max, cls_edge, cls_flat} = value[31:0];
             end else begin

@@ -9,15 +9,18 @@ out=$root/build/unit_classifier
 mkdir -p "$out"
 passed=0
 failed=0
-for run in "ci scenes 30 1,2" "ci synthetic 30 1,2" "ci synthetic 0 1,2" "full hmi_panel,photo_gallery 10 1,2" \
-           "ci scenes 30 3" "ci synthetic 30 3" "ci scenes 0 2,3,1" "full hmi_panel,photo_gallery 10 3"; do
+# sizes: 1 to 3 are the geometry's built-in modes; widths of 2, 4 and 6 mod 8 leave a partial tile column
+ci_sizes=1,2,3,90x50,86x27,92x60,32x24
+for run in "ci scenes 30 $ci_sizes 16" "ci synthetic 30 $ci_sizes 16" "ci synthetic 0 $ci_sizes 0" \
+           "ci scenes 0 3,90x50,2,1 0" "full hmi_panel,photo_gallery 10 1,2,3,1366x768 16" \
+           "full random 10 1920x1200,640x480 16"; do
     set -- $run
-    name=$1_$2_$3_${4//,/}
-    if python3 "$here/check.py" --geometry "$1" --frames "$2" --gaps "$3" --modes "$4" --seed "$seed" --rtl "$rtl" \
-            --out "$out/$name" 2> "$out.$name.log"; then
+    name=$1_$2_$3_$5_${4//[,x]/}
+    if python3 "$here/check.py" --geometry "$1" --frames "$2" --gaps "$3" --sizes "$4" --blank "$5" --seed "$seed" \
+            --rtl "$rtl" --out "$out/$name" 2> "$out.$name.log"; then
         passed=$((passed + 1))
     else
-        echo "FAIL classifier $1 $2 (gaps $3, modes $4), see $out.$name.log"
+        echo "FAIL classifier $1 $2 (gaps $3, sizes $4, blank $5), see $out.$name.log"
         failed=$((failed + 1))
     fi
 done
