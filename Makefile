@@ -29,6 +29,7 @@ unit:
 	bash tb/unit/fstore/run.sh --quick
 	bash tb/unit/cdc/run.sh
 	bash tb/unit/classifier/run.sh
+	bash tb/unit/tilemap/run.sh
 	bash tb/unit/source/run.sh
 
 sim:

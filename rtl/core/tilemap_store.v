@@ -3,12 +3,12 @@ module tilemap_store (
 
     input  wire [1:0]  write_buffer,
     input  wire        map_we,
-    input  wire [14:0] map_addr,
+    input  wire [15:0] map_addr,
     input  wire [8:0]  map_data,
 
     input  wire [1:0]  read_buffer,
-    input  wire [14:0] upper_addr,
-    input  wire [14:0] lower_addr,
+    input  wire [15:0] upper_addr,
+    input  wire [15:0] lower_addr,
     output reg  [8:0]  upper_entry,
     output reg  [8:0]  lower_entry
 );
@@ -16,7 +16,7 @@ module tilemap_store (
     // classifier writes, registered once
     reg        write_enable = 1'b0;
     reg [1:0]  write_map = 2'd0;
-    reg [14:0] write_addr = 15'd0;
+    reg [15:0] write_addr = 16'd0;
     reg [8:0]  write_data = 9'd0;
 
     always @(posedge clk) begin
@@ -27,31 +27,33 @@ module tilemap_store (
     end
 
     // block select follows the read data by two and three cycles
-    reg [3:0] upper_block_1 = 4'd0;
-    reg [3:0] lower_block_1 = 4'd0;
-    reg [3:0] upper_block = 4'd0;
-    reg [3:0] lower_block = 4'd0;
-    reg [1:0] upper_group = 2'd0;
-    reg [1:0] lower_group = 2'd0;
+    reg [4:0] upper_block_1 = 5'd0;
+    reg [4:0] lower_block_1 = 5'd0;
+    reg [4:0] upper_block = 5'd0;
+    reg [4:0] lower_block = 5'd0;
     reg [1:0] read_map_1 = 2'd0;
     reg [1:0] read_map = 2'd0;
-    reg [1:0] entry_map = 2'd0;
+    reg [3:0] upper_select = 4'd0;
+    reg [3:0] lower_select = 4'd0;
+
+    // five groups a map, so the group of the displayed map is one of fifteen
+    wire [1:0] entry_map = (read_map == 2'd3) ? 2'd0 : read_map;
+    wire [3:0] entry_base = {entry_map, 2'b00} + {2'b00, entry_map};
 
     always @(posedge clk) begin
-        upper_block_1 <= upper_addr[14:11];
-        lower_block_1 <= lower_addr[14:11];
+        upper_block_1 <= upper_addr[15:11];
+        lower_block_1 <= lower_addr[15:11];
         upper_block   <= upper_block_1;
         lower_block   <= lower_block_1;
-        upper_group   <= upper_block[3:2];
-        lower_group   <= lower_block[3:2];
         read_map_1    <= read_buffer;
         read_map      <= read_map_1;
-        entry_map     <= (read_map == 2'd3) ? 2'd0 : read_map;
+        upper_select  <= entry_base + {1'b0, upper_block[4:2]};
+        lower_select  <= entry_base + {1'b0, lower_block[4:2]};
     end
 
     // first level of the output select, four blocks each, next to the blocks
-    reg [8:0] group_upper [0:11];
-    reg [8:0] group_lower [0:11];
+    reg [8:0] group_upper [0:14];
+    reg [8:0] group_lower [0:14];
 
     genvar map, block;
     generate
@@ -60,10 +62,10 @@ module tilemap_store (
             wire        writing = write_enable && (write_map == map);
             wire [10:0] port_a_addr = writing ? write_addr[10:0] : upper_addr[10:0];
 
-            wire [8:0] block_upper [0:15];
-            wire [8:0] block_lower [0:15];
+            wire [8:0] block_upper [0:17];
+            wire [8:0] block_lower [0:17];
 
-            for (block = 0; block < 16; block = block + 1) begin : blocks
+            for (block = 0; block < 18; block = block + 1) begin : blocks
                 // port A reads are unused while it writes
                 (* no_rw_check *)
                 reg [8:0] storage [0:2047];
@@ -71,7 +73,7 @@ module tilemap_store (
                 reg [8:0] port_b_data;
 
                 always @(posedge clk) begin
-                    if (writing && write_addr[14:11] == block)
+                    if (writing && write_addr[15:11] == block)
                         storage[port_a_addr] <= write_data;
                     port_a_data <= storage[port_a_addr];
                 end
@@ -93,20 +95,26 @@ module tilemap_store (
             end
 
             for (block = 0; block < 4; block = block + 1) begin : groups
-                localparam [1:0] GROUP = block;
+                localparam [2:0] GROUP = block;
 
                 always @(posedge clk) begin
-                    group_upper[4*map + block] <= block_upper[{GROUP, upper_block[1:0]}];
-                    group_lower[4*map + block] <= block_lower[{GROUP, lower_block[1:0]}];
+                    group_upper[5*map + block] <= block_upper[{GROUP, upper_block[1:0]}];
+                    group_lower[5*map + block] <= block_lower[{GROUP, lower_block[1:0]}];
                 end
+            end
+
+            // blocks 16 and 17 hold the entries from 32,768
+            always @(posedge clk) begin
+                group_upper[5*map + 4] <= block_upper[{4'b1000, upper_block[0]}];
+                group_lower[5*map + 4] <= block_lower[{4'b1000, lower_block[0]}];
             end
         end
     endgenerate
 
     // second level, group of the displayed map
     always @(posedge clk) begin
-        upper_entry <= group_upper[{entry_map, upper_group}];
-        lower_entry <= group_lower[{entry_map, lower_group}];
+        upper_entry <= group_upper[upper_select];
+        lower_entry <= group_lower[lower_select];
     end
 
 endmodule
