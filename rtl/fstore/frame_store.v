@@ -119,9 +119,9 @@ module frame_store #(
     wire        unused_desc_full;
     wire [7:0]  unused_desc_level;
     wire        data_push;
-    wire [96:0] data_entry;
+    wire [95:0] data_entry;
     wire [9:0]  data_level_core;
-    wire [96:0] write_entry;
+    wire [95:0] write_entry;
     wire [9:0]  write_level;
     wire        write_pop;
     wire        desc_push;
@@ -141,7 +141,7 @@ module frame_store #(
         .desc_push(desc_push), .desc_entry(desc_entry_core), .desc_level(desc_level_core),
         .ack_seen(frame_ack_core), .wr_frame_acked(wr_frame_acked), .wr_overflow(wr_overflow));
 
-    async_fifo #(.WIDTH(97), .ADDR_BITS(9)) write_data_fifo (
+    async_fifo #(.WIDTH(96), .ADDR_BITS(9)) write_data_fifo (
         .wr_clk(core_clk), .wr_rst(!write_open), .wr_en(data_push), .wr_data(data_entry),
         .wr_full(unused_data_full), .wr_level(data_level_core),
         .rd_clk(mem_clk), .rd_rst(mem_discard), .rd_en(write_pop), .rd_data(write_entry),

@@ -40,7 +40,7 @@ module sdram_ctrl #(
     output reg          reads_waiting = 1'b0,
     input  wire [3:0]   read_latency,
 
-    input  wire [96:0]  write_entry,
+    input  wire [95:0]  write_entry,
     input  wire [9:0]   write_level,
     output wire         write_pop,
     input  wire [23:0]  desc_entry,
@@ -196,6 +196,7 @@ module sdram_ctrl #(
     reg [3:0]  pops_pending = 4'd0;
     reg [9:0]  stock = 10'd0;
     reg [3:0]  ack_holdoff = 4'd0;
+    reg [7:0]  ack_wait = 8'd0;
 
     // read return: count, tag, epoch, last per stage
     reg [RETURN_DELAY-1:0] return_valid = {RETURN_DELAY{1'b0}};
@@ -498,6 +499,7 @@ module sdram_ctrl #(
             request_active <= 1'b0;
             frame_ack      <= 1'b0;
             ack_holdoff    <= 4'd0;
+            ack_wait       <= 8'd0;
             train_taken    <= 1'b0;
             train_read_issued <= 1'b0;
             train_write_issued <= 1'b0;
@@ -509,8 +511,13 @@ module sdram_ctrl #(
                              && return_valid == {RETURN_DELAY{1'b0}} && !return_active;
             reads_waiting <= request_active || request_seen;
 
-            frame_ack   <= 1'b0;
             ack_holdoff <= (ack_holdoff == 4'd0) ? 4'd0 : ack_holdoff - 4'd1;
+
+            // A marker can be taken two cycles after the frame's last burst,
+            // whose beats then still take up to ten cycles to the pins, so
+            // the acknowledge waits eight cycles before it crosses.
+            ack_wait  <= {ack_wait[6:0], take_marker};
+            frame_ack <= ack_wait[7];
 
             write_ready     <= open_next && desc_write_next;
             marker_ready    <= open_next && !desc_empty && !desc_pop && desc_marker
@@ -545,10 +552,8 @@ module sdram_ctrl #(
                 head_hit  <= 1'b0;
             end
 
-            if (take_marker) begin
-                frame_ack   <= 1'b1;
+            if (take_marker)
                 ack_holdoff <= 4'd8;
-            end
 
             if (choose_refresh) begin
                 head_valid   <= 1'b1;
@@ -799,7 +804,7 @@ module sdram_ctrl #(
             if (right_active && right_train)
                 dqm[11:6] <= {6{right_mask}};
             else if (right_active)
-                dqm[11:6] <= (beat_valid && open) ? {6{write_entry[96]}} : 6'h3f;
+                dqm[11:6] <= (beat_valid && open) ? 6'h00 : 6'h3f;
             else
                 dqm[11:6] <= ready ? 6'h00 : 6'h3f;
         end

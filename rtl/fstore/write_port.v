@@ -14,7 +14,7 @@ module write_port #(
     input  wire [1:0]  write_buffer,
 
     output reg         data_push,
-    output reg  [96:0] data_entry,
+    output reg  [95:0] data_entry,
     input  wire [DATA_ADDR_BITS:0] data_level,
     output reg         desc_push,
     output reg  [23:0] desc_entry,
@@ -29,6 +29,8 @@ module write_port #(
     // of a group is pushed whole or not at all, and its descriptor follows
     // it: {frame_end, count[3:0], buffer[1:0], line[10:0], group[5:0]}.
     // A frame end is a descriptor of its own with a count of zero.
+    // A line of 2 mod 4 pixels ends with half a word, whose upper pair
+    // repeats the line's last pixel so that a read past the edge finds it.
 
     localparam DATA_DEPTH = 1 << DATA_ADDR_BITS;
     localparam DESC_DEPTH = 1 << DESC_ADDR_BITS;
@@ -120,7 +122,7 @@ module write_port #(
             // words
             if (word_push) begin
                 data_push  <= group_kept;
-                data_entry <= word_done ? {1'b0, wr_data, held_pair} : {1'b1, 48'd0, held_pair};
+                data_entry <= word_done ? {wr_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
                 column     <= column + 9'd1;
                 if (group_refused) begin
                     frame_good  <= 1'b0;

@@ -8,8 +8,6 @@ module fstore_tb #(
     localparam real PI = 3.14159265358979;
 
     localparam int LINE_CLOCKS = 1100;
-    localparam int LINE_PAIRS = 960;
-    localparam int LINE_WORDS = 480;
     localparam int FRONT_PORCH_LINES = 4;
     localparam int FIRST_ROWS = 6;
     localparam int STEP = 12;
@@ -30,6 +28,7 @@ module fstore_tb #(
     real   lead_ns = 25000.0;
     int    frames_wanted = 2;
     int    geometry_active [3];
+    int    geometry_pairs [3];
     int    geometry_total [3];
     int    trigger_frame = 1;
     int    trigger_line = 3;
@@ -165,8 +164,13 @@ module fstore_tb #(
         return {4'(frame), 11'(line), 10'(pair), hash[22:0]};
     endfunction
 
+    // the upper half of a line's last word repeats its last pixel when the line has 2 mod 4 pixels
     function automatic bit [95:0] word_value(input int frame, input int line, input int word);
-        return {pair_value(frame, line, 2 * word + 1), pair_value(frame, line, 2 * word)};
+        bit [47:0] lower;
+        lower = pair_value(frame, line, 2 * word);
+        if (2 * word + 1 < line_pairs(frame))
+            return {pair_value(frame, line, 2 * word + 1), lower};
+        return {lower[47:24], lower[47:24], lower};
     endfunction
 
     function automatic bit [23:0] sdram_address(input int buffer, input int line, input int word);
@@ -240,20 +244,29 @@ module fstore_tb #(
         return frame < 2 ? frame : 2;
     endfunction
 
+    // a buffer never written is read with the last geometry
+    function automatic int line_pairs(input int frame);
+        return geometry_pairs[frame < 0 ? 2 : geometry_index(frame)];
+    endfunction
+
+    function automatic int line_words(input int frame);
+        return (line_pairs(frame) + 1) / 2;
+    endfunction
+
     always @(posedge src_clk) begin
         if (source_running) begin
             int active;
             int total;
             active = geometry_active[geometry_index(source_frame)];
             total = geometry_total[geometry_index(source_frame)];
-            if (source_line < active && source_clock < LINE_PAIRS) begin
+            if (source_line < active && source_clock < line_pairs(source_frame)) begin
                 source_entry_t entry;
                 entry.kind = source_clock != 0 ? KIND_PAIR : source_line == 0 ? KIND_FRAME : KIND_LINE;
                 entry.frame = 4'(source_frame);
                 entry.line = 11'(source_line);
                 entry.pair = 10'(source_clock);
                 source_queue.push_back(entry);
-                if (source_clock == LINE_PAIRS - 1)
+                if (source_clock == line_pairs(source_frame) - 1)
                     lines_started[source_frame] = source_line + 1;
             end
             if (source_line == active + FRONT_PORCH_LINES && source_clock == 0) begin
@@ -459,19 +472,27 @@ module fstore_tb #(
     // every word of a frame must be in the SDRAM when its acknowledge arrives
     task automatic check_frame_stored(input int frame);
         int missing;
+        int first_line;
+        int first_word;
         missing = 0;
         for (int line = 0; line < lines_started[frame]; line++)
-            for (int word = 0; word < LINE_WORDS; word++) begin
+            for (int word = 0; word < line_words(frame); word++) begin
                 bit [95:0] expected;
                 bit [23:0] address;
                 expected = word_value(frame, line, word);
                 address = sdram_address(frame_buffer[frame], line, word);
                 for (int lane = 0; lane < 6; lane++)
-                    if (stored_lane(lane, address) != int'(expected[16*lane +: 16]))
+                    if (stored_lane(lane, address) != int'(expected[16*lane +: 16])) begin
+                        if (missing == 0) begin
+                            first_line = line;
+                            first_word = word;
+                        end
                         missing++;
+                    end
             end
         if (missing != 0)
-            fail("write_ack", $sformatf("frame %0d acknowledged with %0d lanes not yet stored", frame, missing));
+            fail("write_ack", $sformatf("frame %0d acknowledged with %0d lanes not yet stored, the first at line %0d word %0d",
+                 frame, missing, first_line, first_word));
     endtask
 
     // write stream in core_clk
@@ -535,6 +556,7 @@ module fstore_tb #(
         real wanted;
         real deadline;
         int  words;
+        int  line_words;
     } request_t;
 
     request_t waiting [$];
@@ -576,6 +598,7 @@ module fstore_tb #(
         request.wanted = $realtime;
         request.deadline = output_start + lead_ns + real'(first_need[row]) * OUTPUT_LINE_NS;
         request.words = 0;
+        request.line_words = line_words(output_source_frame);
         next_tag = (next_tag + 1) % 16;
         lines_requested++;
         waiting.push_back(request);
@@ -607,7 +630,7 @@ module fstore_tb #(
                 if (rd_data !== expected)
                     fail("read_lines", $sformatf("buffer %0d line %0d word %0d: read %h, expected %h",
                          request.buffer, request.line, request.words, rd_data, expected));
-                if (rd_data_last != (request.words == LINE_WORDS - 1))
+                if (rd_data_last != (request.words == request.line_words - 1))
                     fail("read_lines", $sformatf("buffer %0d line %0d word %0d: last flag %0d",
                          request.buffer, request.line, request.words, rd_data_last));
                 if (request.words == 0) begin
@@ -616,7 +639,7 @@ module fstore_tb #(
                 end
                 request.words++;
                 words_read++;
-                if (request.words == LINE_WORDS) begin
+                if (request.words == request.line_words) begin
                     real slack;
                     lines_read++;
                     if ($realtime - request.wanted > max_last_latency[request.first_rows])
@@ -687,7 +710,7 @@ module fstore_tb #(
         if (waiting.size() != 0) begin
             rd_req_buffer <= 2'(waiting[0].buffer);
             rd_req_line <= 11'(waiting[0].line);
-            rd_req_words <= 10'(LINE_WORDS);
+            rd_req_words <= 10'(waiting[0].line_words);
             rd_req_tag <= 4'(waiting[0].tag);
         end
         rd_data_ready <= ($urandom % 100) >= stall_percent;
@@ -818,11 +841,18 @@ module fstore_tb #(
         int expected_entries;
         int mismatches;
         int owner [int];
+        int written_words [int];
 
-        // the last frame written into each line of each buffer
+        // the last frame written into each line of each buffer, and the most
+        // words that any frame wrote there
         foreach (frame_buffer[frame])
-            for (int line = 0; line < (lines_started.exists(frame) ? lines_started[frame] : 0); line++)
-                owner[frame_buffer[frame] * 2048 + line] = frame;
+            for (int line = 0; line < (lines_started.exists(frame) ? lines_started[frame] : 0); line++) begin
+                int key;
+                key = frame_buffer[frame] * 2048 + line;
+                owner[key] = frame;
+                if (!written_words.exists(key) || written_words[key] < line_words(frame))
+                    written_words[key] = line_words(frame);
+            end
 
         expected_entries = 0;
         mismatches = 0;
@@ -833,7 +863,8 @@ module fstore_tb #(
             buffer = key / 2048;
             line = key % 2048;
             frame = owner[key];
-            for (int word = 0; word < LINE_WORDS; word++) begin
+            expected_entries += written_words[key] - line_words(frame);
+            for (int word = 0; word < line_words(frame); word++) begin
                 bit [23:0] address;
                 bit [95:0] expected;
                 address = sdram_address(buffer, line, word);
@@ -888,6 +919,7 @@ module fstore_tb #(
 
         if (case_name == "full") begin
             geometry_active = '{1080, 1080, 1080};
+            geometry_pairs = '{960, 960, 960};
             geometry_total = '{1125, 1125, 1125};
             frames_wanted = 2;
             trigger_frame = 0;
@@ -896,6 +928,7 @@ module fstore_tb #(
             time_limit_ns = 40.0e6;
         end else if (case_name == "quick") begin
             geometry_active = '{12, 32, 12};
+            geometry_pairs = '{683, 960, 683};
             geometry_total = '{20, 40, 20};
             frames_wanted = 2;
             trigger_frame = 1;
