@@ -61,6 +61,15 @@ module scaler_top #(
     // CI line totals are only 8 clocks apart
     localparam LINE_WINDOW = CI ? 3 : 32;
 
+    // range of the host's timing table
+    localparam TABLE_MIN_WIDTH  = CI ? 32 : 640;
+    localparam TABLE_MAX_WIDTH  = CI ? 96 : 1920;
+    localparam TABLE_MIN_HEIGHT = CI ? 24 : 480;
+    localparam TABLE_MAX_HEIGHT = CI ? 60 : 1200;
+    localparam PREFETCH_LINES   = CI ? 2 : 8;
+    localparam integer PANEL_PIXELS = 4 * {20'd0, H_ACTIVE};
+    localparam integer PANEL_LINES  = {20'd0, V_ACTIVE};
+
     // power delays in ticks of POWER_TICK osc_sys cycles, 1 ms in production
     localparam [15:0] PWR_T1 = 16'd6;
     localparam [15:0] PWR_T2 = 16'd201;
@@ -148,10 +157,26 @@ module scaler_top #(
     wire        frame_end;
     wire [10:0] frame_lines;
     wire        frame_dropped;
-    wire [1:0]  pix_mode;
-    wire [1:0]  mode;
+    wire [4:0]  frame_code;
+    wire [3:0]  frame_generation;
+    wire [4:0]  mode;
     wire        src_lost;
     wire        src_hold;
+
+    // timing table, host to source
+    wire [863:0] table_committed;
+    wire         table_request;
+    wire         table_acknowledge;
+    wire         table_wanted;
+    wire [63:0]  table_generations;
+    wire [175:0] table_heights;
+    wire [3:0]   table_index;
+    wire [129:0] table_geometry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [863:0] table_timing;
+    wire         table_commit_pulse;
+    wire [3:0]   table_commit_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        loss_event;
     wire        mode_change;
     wire        unsupported;
@@ -192,7 +217,8 @@ module scaler_top #(
         .frame_end(frame_end),
         .frame_lines(frame_lines),
         .frame_dropped(frame_dropped),
-        .pix_mode(pix_mode),
+        .frame_code(frame_code),
+        .frame_generation(frame_generation),
         .mode(mode),
         .src_lost(src_lost),
         .src_hold(src_hold),
@@ -205,7 +231,11 @@ module scaler_top #(
         .line_active(line_active),
         .frame_total(frame_total),
         .frame_active(frame_active),
-        .fifo_overflow(input_overflow)
+        .fifo_overflow(input_overflow),
+        .table_committed(table_committed),
+        .table_request(table_request),
+        .table_acknowledge(table_acknowledge),
+        .table_wanted(table_wanted)
     );
 
     // One register stage carries the pixel bus to the classifier and the
@@ -293,7 +323,9 @@ module scaler_top #(
     wire [1:0]  latest_buffer;
     wire [1:0]  read_buffer;
     wire        read_valid;
-    wire [1:0]  read_mode;
+    wire [4:0]  read_mode;
+    wire [3:0]  read_generation;
+    wire [4:0]  latest_mode;
     wire [15:0] frames_in;
     wire [15:0] frames_dropped;
     wire [15:0] frames_repeated;
@@ -322,7 +354,13 @@ module scaler_top #(
         .PWR_T3(PWR_T3),
         .PWR_T4(PWR_T4),
         .LVDS_DATA_TAPS(LVDS_DATA_TAPS),
-        .LVDS_CLOCK_TAPS(LVDS_CLOCK_TAPS)
+        .LVDS_CLOCK_TAPS(LVDS_CLOCK_TAPS),
+        .MIN_WIDTH(TABLE_MIN_WIDTH),
+        .MAX_WIDTH(TABLE_MAX_WIDTH),
+        .MIN_HEIGHT(TABLE_MIN_HEIGHT),
+        .MAX_HEIGHT(TABLE_MAX_HEIGHT),
+        .PANEL_WIDTH(PANEL_PIXELS),
+        .PANEL_HEIGHT(PANEL_LINES)
     ) host (
         .clk(core_clk),
         .rst(host_rst),
@@ -367,7 +405,7 @@ module scaler_top #(
         .trim_acknowledge(trim_acknowledge),
         .trim_wanted(trim_wanted),
         .panel_powered(panel_powered),
-        .locked(mode != 2'd0 && !src_lost),
+        .locked(mode != 5'd0 && !src_lost),
         .mode(mode),
         .unsupported(unsupported),
         .read_valid(read_valid),
@@ -412,30 +450,34 @@ module scaler_top #(
         .mem_addr(host_mem_addr),
         .mem_wdata(host_mem_wdata),
         .mem_rdata(host_mem_rdata),
-        .mem_rvalid(host_mem_rvalid)
+        .mem_rvalid(host_mem_rvalid),
+        .table_committed(table_committed),
+        .table_request(table_request),
+        .table_acknowledge(table_acknowledge),
+        .table_wanted(table_wanted),
+        .table_timing(table_timing),
+        .table_commit_pulse(table_commit_pulse),
+        .table_commit_entry(table_commit_entry),
+        .table_generations(table_generations),
+        .table_heights(table_heights),
+        .table_index(table_index),
+        .table_geometry(table_geometry)
     );
 
     // tile classifier
     wire        map_we;
-    wire [14:0] map_addr;
+    wire [15:0] map_addr;
     wire [8:0]  map_data;
     wire        map_done;
 
-    tile_classifier #(
-        .MODE1_WIDTH(MODE1_WIDTH),
-        .MODE1_HEIGHT(MODE1_HEIGHT),
-        .MODE2_WIDTH(MODE2_WIDTH),
-        .MODE2_HEIGHT(MODE2_HEIGHT),
-        .MODE3_WIDTH(MODE3_WIDTH),
-        .MODE3_HEIGHT(MODE3_HEIGHT)
-    ) classifier (
+    tile_classifier classifier (
         .clk(core_clk),
         .rst(core_rst),
         .pix_valid(core_valid),
         .pix_frame_start(core_frame_start),
         .pix_line_start(core_line_start),
         .pix_data(core_data),
-        .mode(pix_mode),
+        .frame_end(core_frame_end),
         .cls_flat(cls_flat),
         .cls_edge(cls_edge),
         .cls_mid_max(cls_mid_max),
@@ -529,11 +571,14 @@ module scaler_top #(
         .mem_ready(mem_ready),
         .pix_valid(core_valid),
         .pix_frame_start(core_frame_start),
-        .frame_mode(pix_mode),
         .frame_end(core_frame_end),
+        .frame_code(frame_code),
+        .frame_generation(frame_generation),
         .frame_lines(frame_lines),
         .frame_dropped(frame_dropped),
         .mode(mode),
+        .table_heights(table_heights),
+        .table_generations(table_generations),
         .wr_frame_acked(wr_frame_acked),
         .map_done(map_done),
         .output_frame_start(output_frame_start),
@@ -545,6 +590,8 @@ module scaler_top #(
         .read_buffer(read_buffer),
         .read_valid(read_valid),
         .read_mode(read_mode),
+        .read_generation(read_generation),
+        .latest_mode(latest_mode),
         .frames_in(frames_in),
         .frames_dropped(frames_dropped),
         .frames_repeated(frames_repeated),
@@ -566,7 +613,8 @@ module scaler_top #(
         .MODE2_WIDTH(MODE2_WIDTH),
         .MODE2_HEIGHT(MODE2_HEIGHT),
         .MODE3_WIDTH(MODE3_WIDTH),
-        .MODE3_HEIGHT(MODE3_HEIGHT)
+        .MODE3_HEIGHT(MODE3_HEIGHT),
+        .PREFETCH_LINES(PREFETCH_LINES)
     ) core (
         .clk(core_clk),
         .rst(core_rst),
@@ -574,6 +622,11 @@ module scaler_top #(
         .read_buffer(read_buffer),
         .read_valid(read_valid),
         .read_mode(read_mode),
+        .read_generation(read_generation),
+        .latest_mode(latest_mode),
+        .table_index(table_index),
+        .table_geometry(table_geometry),
+        .table_generations(table_generations),
         .write_buffer(write_buffer),
         .map_we(map_we),
         .map_addr(map_addr),

@@ -482,7 +482,7 @@ void case_cut_word(Sim& sim) {
 
     // a cut read, then transactions that must work
     spi_cut(sim, true, REG_ID, {}, 2, 16 + 8 + 5);
-    expect_registers(sim, REG_ID, {0x5CA1, 0x0102}, "read after a cut read");
+    expect_registers(sim, REG_ID, {0x5CA1, 0x0103}, "read after a cut read");
     spi_cut(sim, false, REG_OSD_X, {0x1111}, 0, 16 + 9);
     sim.spi_write(REG_OSD_X + 3, {0x0404});
     expect_registers(sim, REG_OSD_X, {0, 0, 0, 0x0404}, "write after a cut write");
@@ -507,7 +507,7 @@ void case_unmapped(Sim& sim) {
     auto timing = sim.spi_read(0x0010, 8);
     int lut = read_one(sim, 0x3030);
 
-    static const int unmapped[] = {0x000F, 0x001D, 0x001F, 0x0026, 0x002F, 0x0038, 0x003F,
+    static const int unmapped[] = {0x008F, 0x00A0, 0x001D, 0x001F, 0x0026, 0x002F, 0x0038, 0x003F,
                                    0x0044, 0x004F, 0x0057, 0x005F, 0x006C, 0x006F, 0x007C, 0x007F,
                                    0x008B, 0x0FFF, 0x1800, 0x1FFF, 0x3300, 0x3FFF, 0x4010, 0x4030,
                                    0x5000, 0x7030, 0x7FFF};
@@ -550,7 +550,7 @@ void case_unmapped(Sim& sim) {
     error = read_one(sim, REG_ERROR);
     if (error & ERROR_REFUSED)
         sim.fail("a write to ID and VERSION set ERROR bit 6");
-    expect_registers(sim, REG_ID, {0x5CA1, 0x0102}, "read-only registers after a write");
+    expect_registers(sim, REG_ID, {0x5CA1, 0x0103}, "read-only registers after a write");
 
     sim.run_for(sim.panel_frame());
     sim.finish_checks();
