@@ -470,7 +470,9 @@ module scaler_top #(
     wire [8:0]  map_data;
     wire        map_done;
 
-    tile_classifier classifier (
+    tile_classifier #(
+        .MAX_WIDTH(TABLE_MAX_WIDTH)
+    ) classifier (
         .clk(core_clk),
         .rst(core_rst),
         .pix_valid(core_valid),
