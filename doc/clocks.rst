@@ -300,17 +300,37 @@ without a bound.
      - as above
      - ``sync_bits`` x 10
      - 12.1 ns
+   * - ``core_clk`` to ``src_clk``
+     - committed timing table, 16 entries of 54 bits
+       (``src_input.table_commit.capture``)
+     - bus held stable by the sender from before its request rises until
+       the acknowledge falls, sampled once per request
+     - ``commit_receiver``, one sampling register per bit
+     - 12.1 ns
+   * - ``core_clk`` to ``src_clk``
+     - table commit request (``src_input.table_commit.request_sync``)
+     - four-phase handshake of levels
+     - ``sync_bits``
+     - 12.1 ns
+   * - ``src_clk`` to ``core_clk``
+     - table commit acknowledge and wanted
+       (``timing_table.table_commit_sender.handshake_sync``)
+     - as the panel timing commit. Wanted asks for the table after a
+       ``src_clk`` reset
+     - ``sync_bits`` x 2
+     - 13.3 ns
    * - ``src_clk`` to ``core_clk``
      - input FIFO overflow (``src_input.overflow_sync``)
      - toggle
      - ``pulse_sync``
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``
-     - ``src_alive``, ``src_mode[1:0]``, ``src_proven``, ``src_fault``,
+     - ``src_alive``, ``src_mode[4:0]``, ``src_proven``, ``src_fault``,
        ``src_unsupported`` (``src_watchdog.sync``)
-     - levels. ``src_mode`` changes only between 0 and the locked mode. For
-       mode 3 both bits change at once and can be resolved up to two cycles
-       apart, so the watchdog takes a mode only after four equal samples.
+     - levels. ``src_mode`` changes only between 0 and the locked mode. A
+       code such as 3 or 19 changes several bits at once, which can be
+       resolved up to two cycles apart, so the watchdog takes a mode only
+       after four equal samples.
        ``src_proven`` rises at a VS at least one line after the lock, and
        ``src_fault`` stays high until the ``src_clk`` reset. ``src_unsupported``
        is used as a level and its rising edge sets ERROR bit 9
