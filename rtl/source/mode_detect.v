@@ -175,18 +175,17 @@ module mode_detect #(
     localparam [CANDIDATES-1:0] AGREE_AT_ZERO = {WINDOW_AT_ZERO == 2'd3, WINDOW_AT_ZERO == 2'd2,
                                                  WINDOW_AT_ZERO == 2'd1, 16'd0};
 
-    // line measurement, HS to HS
+    // line measurement, HS to HS; each count keeps its saturated successor
+    // in a register, so its next value is a multiplexer
     reg [11:0] clocks = 12'd0;
     reg [11:0] active = 12'd0;
-    reg        clocks_full = 1'b0;
-    reg        active_full = 1'b0;
+    reg [11:0] clocks_plus = 12'd1;
+    reg [11:0] active_plus = 12'd1;
     reg        line_seen = 1'b0;
     wire       line_end = line_start && line_seen;
 
-    wire [11:0] clocks_next = line_start ? 12'd1 :
-                              !clocks_full ? clocks + 1'b1 : clocks;
-    wire [11:0] active_next = line_start ? {11'd0, de} :
-                              (de && !active_full) ? active + 1'b1 : active;
+    wire [11:0] clocks_next = line_start ? 12'd1 : clocks_plus;
+    wire [11:0] active_next = line_start ? {11'd0, de} : de ? active_plus : active;
 
     // agree: the total matches (entries exactly, modes by window); keep:
     // the line keeps the candidate (a blanking line by its total, an active
@@ -219,8 +218,8 @@ module mode_detect #(
         if (rst) begin
             clocks           <= 12'd0;
             active           <= 12'd0;
-            clocks_full      <= 1'b0;
-            active_full      <= 1'b0;
+            clocks_plus      <= 12'd1;
+            active_plus      <= 12'd1;
             line_seen        <= 1'b0;
             agree            <= AGREE_AT_ZERO;
             keep             <= AGREE_AT_ZERO;
@@ -229,8 +228,8 @@ module mode_detect #(
         end else begin
             clocks           <= clocks_next;
             active           <= active_next;
-            clocks_full      <= clocks_next == COUNT_MAX;
-            active_full      <= active_next == COUNT_MAX;
+            clocks_plus      <= (clocks_next == COUNT_MAX) ? COUNT_MAX : clocks_next + 1'b1;
+            active_plus      <= (active_next == COUNT_MAX) ? COUNT_MAX : active_next + 1'b1;
             line_seen        <= line_seen || line_start;
             agree            <= agree_next;
             keep             <= agree_next & ((active_next != 12'd0) ? active_equal_next : {CANDIDATES{1'b1}});
@@ -243,16 +242,15 @@ module mode_detect #(
     reg [11:0] lines_since_frame = 12'd0;
     reg [11:0] lines_since_active = 12'd0;
     reg [11:0] lines_longest = 12'd0;
-    reg        frame_count_full = 1'b0;
-    reg        active_count_full = 1'b0;
-    reg        longest_full = 1'b0;
+    reg [11:0] frame_count_plus = 12'd1;
+    reg [11:0] active_count_plus = 12'd1;
+    reg [11:0] longest_plus = 12'd1;
 
     wire [11:0] lines_since_frame_next =
         frame_start ? 12'd0 :
         (line_start && lines_since_frame != COUNT_MAX) ? lines_since_frame + 1'b1 : lines_since_frame;
-    wire [11:0] frame_count_step = (line_start && !frame_count_full) ? lines_since_frame + 1'b1 : lines_since_frame;
-    wire [11:0] active_count_step = (line_start && !active_count_full) ? lines_since_active + 1'b1
-                                                                         : lines_since_active;
+    wire [11:0] frame_count_step = line_start ? frame_count_plus : lines_since_frame;
+    wire [11:0] active_count_step = line_start ? active_count_plus : lines_since_active;
     wire [11:0] lines_since_active_next = active_start ? 12'd0 : active_count_step;
 
     // the larger of the two counts, which either limit compare needs
@@ -260,7 +258,7 @@ module mode_detect #(
         (frame_start && active_start) ? 12'd0 :
         frame_start ? active_count_step :
         active_start ? frame_count_step :
-        (line_start && !longest_full) ? lines_longest + 1'b1 : lines_longest;
+        line_start ? longest_plus : lines_longest;
 
     reg [CANDIDATES-1:0] past_line_limit = {CANDIDATES{1'b0}};
     reg [CANDIDATES-1:0] past_line_next;
@@ -278,17 +276,18 @@ module mode_detect #(
             lines_since_frame  <= 12'd0;
             lines_since_active <= 12'd0;
             lines_longest      <= 12'd0;
-            frame_count_full   <= 1'b0;
-            active_count_full  <= 1'b0;
-            longest_full       <= 1'b0;
+            frame_count_plus   <= 12'd1;
+            active_count_plus  <= 12'd1;
+            longest_plus       <= 12'd1;
             past_line_limit    <= {CANDIDATES{1'b0}};
         end else begin
             lines_since_frame  <= lines_since_frame_next;
             lines_since_active <= lines_since_active_next;
             lines_longest      <= lines_longest_next;
-            frame_count_full   <= lines_since_frame_next == COUNT_MAX;
-            active_count_full  <= lines_since_active_next == COUNT_MAX;
-            longest_full       <= lines_longest_next == COUNT_MAX;
+            frame_count_plus   <= (lines_since_frame_next == COUNT_MAX) ? COUNT_MAX : lines_since_frame_next + 1'b1;
+            active_count_plus  <= (lines_since_active_next == COUNT_MAX) ? COUNT_MAX
+                                                                         : lines_since_active_next + 1'b1;
+            longest_plus       <= (lines_longest_next == COUNT_MAX) ? COUNT_MAX : lines_longest_next + 1'b1;
             past_line_limit    <= past_line_next;
         end
     end

@@ -142,6 +142,10 @@ module detect_bench #(
     reg [47:0] measured_before;
     bit   measured_moved;
     int   unsupported_rises;
+    int   end_codes [$];
+    int   end_generations [$];
+    int   end_drops [$];
+    int   pairs_at_ends [$];
     bit   unsupported_before;
 
     task automatic check(input bit condition, input string name, input string detail);
@@ -184,6 +188,10 @@ module detect_bench #(
         measured_moved = 1'b0;
         unsupported_rises = 0;
         unsupported_before = 1'b0;
+        end_codes.delete();
+        end_generations.delete();
+        end_drops.delete();
+        pairs_at_ends.delete();
         repeat (2) @(posedge clk);
         #1;
     endtask
@@ -202,6 +210,13 @@ module detect_bench #(
                 lines_since_de = 0;
             @(posedge clk);
             #1;
+            // the frame end fields and the packing, two cycles after the VS
+            if (c == 4 && vs) begin
+                end_codes.push_back(end_code);
+                end_generations.push_back(end_generation);
+                end_drops.push_back(end_drop);
+                pairs_at_ends.push_back(pairs);
+            end
             if (c == 4 && line_number < 4096) begin
                 mode_at[line_number] = mode;
                 code_at[line_number] = code;
@@ -599,8 +614,221 @@ module detect_bench #(
                         unsupported));
     endtask
 
+    // Table entries, typed from the timings of the architecture's range:
+    // 1600x1200 and 1366x768 as pairs at 60 Hz, 1280x1024 as pairs.
+    task automatic set_entry(input int index, input int generation, input bit enable, input bit entry_pairs,
+                             input int line_total, input int line_active, input int frame_total,
+                             input int frame_active);
+        table_set[54*index +: 54] = {4'(generation), enable, entry_pairs, 12'(line_total), 12'(line_active),
+                                     12'(frame_total), 12'(frame_active)};
+    endtask
+
+    // whole frames from just before a VS, the first opened at that VS
+    task automatic send_frames(input int total, input int active, input int lines, input int active_lines,
+                               input int vs_line, input int frames);
+        for (int row = active_lines; row < lines; row++)
+            send_line(total, 0, row == vs_line);
+        continue_frames(total, active, lines, active_lines, vs_line, frames);
+    endtask
+
+    task automatic continue_frames(input int total, input int active, input int lines, input int active_lines,
+                                   input int vs_line, input int frames);
+        for (int frame = 0; frame < frames; frame++)
+            for (int row = 0; row < lines; row++)
+                send_line(total, row < active_lines ? active : 0, row == vs_line);
+    endtask
+
+    // frame ends from the second VS on must carry the code, none dropped
+    function automatic string ends_of(input int first);
+        string text = "";
+        for (int i = first; i < end_codes.size(); i++)
+            text = {text, $sformatf(" %0d/%0d/%0d", end_codes[i], end_generations[i], end_drops[i])};
+        return text;
+    endfunction
+
+    function automatic bit ends_are(input int first, input int expected_code, input int expected_generation);
+        if (end_codes.size() <= first)
+            return 1'b0;
+        for (int i = first; i < end_codes.size(); i++)
+            if (end_codes[i] != expected_code || end_generations[i] != expected_generation || end_drops[i] != 0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic table_cases();
+        string name;
+        int    count;
+
+        // 1600x1200 with reduced blanking matches mode 3's lines with more active lines
+        name = "table: 1600x1200 reduced blanking listed as entry 0";
+        table_set = 864'd0;
+        set_entry(0, 1, 1'b1, 1'b1, 880, 800, 1235, 1200);
+        reset_detector();
+        send_frames(880, 800, 1235, 1200, 1203, 2);
+        probe_line();
+        check(mode == 4 && proven && !fault && !unsupported && drops == 0, name,
+              $sformatf("mode %0d proven %0d fault %0d unsupported %0d, %0d drops", mode, proven, fault,
+                        unsupported, drops));
+        check(ends_are(1, 4, 1), name, $sformatf("frame ends (code/generation/dropped)%s", ends_of(0)));
+
+        name = "table: 1600x900 CVT reduced blanking with that entry loaded";
+        reset_detector();
+        send_frames(REDUCED_TOTAL, ACTIVE3, REDUCED_LINES, ACTIVE_LINES3, REDUCED_VS_LINE, 2);
+        check(mode == 3 && proven && !fault && !unsupported && drops == 0 && highest_mode == 4, name,
+              $sformatf("mode %0d proven %0d fault %0d unsupported %0d, %0d drops, highest mode %0d", mode,
+                        proven, fault, unsupported, drops, highest_mode));
+        check(ends_are(1, 3, 0), name, $sformatf("frame ends%s", ends_of(0)));
+
+        // the frame limit is that of the entry, the larger
+        name = "table: mode 3 proven beside the entry, VS stops";
+        count = 0;
+        while (!fault_seen && count < 2000) begin
+            send_line(REDUCED_TOTAL, ACTIVE3, 1'b0);
+            count++;
+        end
+        check(fault_seen && fault_lines_vs == 1240, name,
+              $sformatf("fault %0d lines after VS, expected 1240 (1235 + 4 + 1)", fault_seen ? fault_lines_vs : -1));
+
+        name = "table: entry 0 disabled, 1600x1200 reduced blanking";
+        set_entry(0, 2, 1'b0, 1'b1, 880, 800, 1235, 1200);
+        reset_detector();
+        send_frames(880, 800, 1235, 1200, 1203, 3);
+        check(unsupported && unsupported_rises == 1 && !proven && !fault && highest_mode == 3, name,
+              $sformatf("unsupported %0d rises %0d proven %0d fault %0d highest mode %0d", unsupported,
+                        unsupported_rises, proven, fault, highest_mode));
+
+        // 1366x768 as pairs lies in mode 3's window and equals the entry's total
+        name = "table: 1366x768 listed as entry 5";
+        table_set = 864'd0;
+        set_entry(5, 3, 1'b1, 1'b1, 896, 683, 798, 768);
+        reset_detector();
+        send_frames(896, 683, 798, 768, 771, 2);
+        probe_line();
+        check(mode == 9 && proven && !fault && drops == 0 && highest_mode == 9, name,
+              $sformatf("mode %0d proven %0d fault %0d, %0d drops, highest mode %0d", mode, proven, fault, drops,
+                        highest_mode));
+        check(ends_are(1, 9, 3), name, $sformatf("frame ends%s", ends_of(0)));
+
+        name = "table: mode 3 with the 1366x768 entry loaded";
+        reset_detector();
+        send_frames(TOTAL3, ACTIVE3, LINES3, ACTIVE_LINES3, VS_LINE3, 2);
+        probe_line();
+        check(mode == 3 && proven && !fault && drops == 0 && highest_mode == 3, name,
+              $sformatf("mode %0d proven %0d fault %0d, %0d drops, highest mode %0d", mode, proven, fault, drops,
+                        highest_mode));
+        check(ends_are(1, 3, 0), name, $sformatf("frame ends%s", ends_of(0)));
+
+        // one total, two packings: the first entry in table order fixes it
+        name = "table: entries 2 (single) and 3 (pairs) of one timing";
+        table_set = 864'd0;
+        set_entry(2, 1, 1'b1, 1'b0, 896, 683, 798, 768);
+        set_entry(3, 1, 1'b1, 1'b1, 896, 683, 798, 768);
+        reset_detector();
+        send_frames(896, 683, 798, 768, 771, 2);
+        probe_line();
+        check(mode == 6 && proven && ends_are(1, 6, 1) && pairs_at_ends[1] == 0 && pairs_at_ends[2] == 0, name,
+              $sformatf("mode %0d proven %0d, frame ends%s, pairs %0d", mode, proven, ends_of(0), pairs));
+
+        name = "table: entries 2 (pairs) and 3 (single) of one timing";
+        set_entry(2, 2, 1'b1, 1'b1, 896, 683, 798, 768);
+        set_entry(3, 2, 1'b1, 1'b0, 896, 683, 798, 768);
+        reset_detector();
+        send_frames(896, 683, 798, 768, 771, 2);
+        probe_line();
+        check(mode == 6 && proven && ends_are(1, 6, 2) && pairs_at_ends[1] == 1 && pairs_at_ends[2] == 1, name,
+              $sformatf("mode %0d proven %0d, frame ends%s, pairs %0d", mode, proven, ends_of(0), pairs));
+
+        name = "table: a single-pixel entry in mode 3's window blocks a mode-3 source";
+        table_set = 864'd0;
+        set_entry(0, 1, 1'b1, 1'b0, 900, 720, 1000, 900);
+        reset_detector();
+        send_frames(TOTAL3, ACTIVE3, LINES3, ACTIVE_LINES3, VS_LINE3, 3);
+        check(highest_mode == 0 && unsupported && !fault, name,
+              $sformatf("highest mode %0d unsupported %0d fault %0d", highest_mode, unsupported, fault));
+
+        // commits
+        name = "table: commit of the proven entry";
+        table_set = 864'd0;
+        set_entry(1, 4, 1'b1, 1'b1, 844, 640, 1066, 1024);
+        reset_detector();
+        send_frames(844, 640, 1066, 1024, 1025, 1);
+        for (int row = 0; row < 100; row++)
+            send_line(844, 640, 1'b0);
+        check(mode == 5 && proven && !fault, name, $sformatf("mode %0d proven %0d fault %0d before the commit",
+                                                              mode, proven, fault));
+        set_entry(1, 5, 1'b1, 1'b1, 844, 640, 1066, 1024);
+        send_line(844, 640, 1'b0);
+        check(fault_seen && fault_line == line_number && mode == 5, name,
+              $sformatf("fault %0d in line %0d of %0d, mode %0d", fault_seen, fault_line, line_number, mode));
+
+        name = "table: commit of another entry while one is proven";
+        set_entry(1, 5, 1'b1, 1'b1, 844, 640, 1066, 1024);
+        reset_detector();
+        send_frames(844, 640, 1066, 1024, 1025, 1);
+        set_entry(7, 1, 1'b1, 1'b1, 844, 640, 1066, 1024);
+        continue_frames(844, 640, 1066, 1024, 1025, 1);
+        probe_line();
+        check(mode == 5 && proven && !fault_seen && drops == 0 && ends_are(1, 5, 5), name,
+              $sformatf("mode %0d proven %0d fault %0d, %0d drops, frame ends%s", mode, proven, fault_seen, drops,
+                        ends_of(0)));
+
+        name = "table: commit of the entry of an unproven lock";
+        set_entry(7, 0, 1'b0, 1'b0, 0, 0, 0, 0);
+        reset_detector();
+        for (int row = 1024; row < 1066; row++)
+            send_line(844, 0, row == 1025);
+        for (int row = 0; row < 10; row++)
+            send_line(844, 640, 1'b0);
+        check(mode == 5 && !proven, name, $sformatf("mode %0d proven %0d before the commit", mode, proven));
+        set_entry(1, 6, 1'b1, 1'b1, 844, 640, 1066, 1024);
+        repeat (20) begin
+            @(posedge clk);
+            #1;
+            if (frame_drop)
+                drops++;
+        end
+        check(mode == 0 && !fault && drops == 1, name,
+              $sformatf("mode %0d fault %0d, %0d drops after the commit", mode, fault, drops));
+        for (int row = 10; row < 1066; row++)
+            send_line(844, row < 1024 ? 640 : 0, row == 1025);
+        continue_frames(844, 640, 1066, 1024, 1025, 1);
+        probe_line();
+        check(mode == 5 && proven && !fault_seen && end_codes.size() == 3 && end_drops[1] == 1 &&
+              ends_are(2, 5, 6), name,
+              $sformatf("mode %0d proven %0d fault %0d, frame ends%s", mode, proven, fault_seen, ends_of(0)));
+
+        // a switch between two listed timings is a mode change
+        name = "table: switch from entry 1 to entry 5";
+        set_entry(5, 3, 1'b1, 1'b1, 896, 683, 798, 768);
+        reset_detector();
+        send_frames(844, 640, 1066, 1024, 1025, 1);
+        check(mode == 5 && proven, name, $sformatf("mode %0d proven %0d before the switch", mode, proven));
+        for (int row = 0; row < 10; row++)
+            send_line(896, 0, 1'b0);
+        check(fault_seen, name, "no fault at the blanking lines of the new timing");
+        reset_detector();
+        send_frames(896, 683, 798, 768, 771, 2);
+        probe_line();
+        check(mode == 9 && proven && ends_are(1, 9, 3), name,
+              $sformatf("mode %0d proven %0d after the relock, frame ends%s", mode, proven, ends_of(0)));
+
+        table_set = 864'd0;
+    endtask
+
+    // +part=production, ci or table picks the cases of one run
     initial begin
-        int k;
+        int    k;
+        string part;
+        if (!$value$plusargs("part=%s", part))
+            part = "";
+        if (part == "table") begin
+            if (GEOMETRY == "production")
+                table_cases();
+            $display("%s table: %0d checks passed, %0d failed", GEOMETRY, passed, failed);
+            done = 1'b1;
+        end else if (part != GEOMETRY) begin
+            done = 1'b1;
+        end else begin
         for (k = 1; k <= 3; k++) begin
             window_case(k, low_of(k), active_of(k), k, k);
             window_case(k, high_of(k), active_of(k), k, k);
@@ -629,6 +857,7 @@ module detect_bench #(
         variant_cases();
         $display("%s: %0d checks passed, %0d failed", GEOMETRY, passed, failed);
         done = 1'b1;
+        end
     end
 
 endmodule

@@ -30,14 +30,21 @@ module detect_tb;
         .failed(ci_failed)
     );
 
+    // one part a run: the production or ci geometry, or the table cases at
+    // production geometry
     initial begin
+        string part;
+        if (!$value$plusargs("part=%s", part) || !(part == "production" || part == "ci" || part == "table")) begin
+            $display("FAIL mode_detect: +part=production, ci or table missing");
+            $finish;
+        end
         wait (production_done && ci_done);
-        $display("mode_detect: %0d checks passed, %0d failed",
+        $display("mode_detect %s: %0d checks passed, %0d failed", part,
                  production_passed + ci_passed, production_failed + ci_failed);
-        if (production_failed + ci_failed == 0 && production_passed > 0 && ci_passed > 0)
-            $display("PASS mode_detect");
+        if (production_failed + ci_failed == 0 && production_passed + ci_passed > 0)
+            $display("PASS mode_detect %s", part);
         else
-            $display("FAIL mode_detect");
+            $display("FAIL mode_detect %s", part);
         $finish;
     end
 

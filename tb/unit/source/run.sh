@@ -19,12 +19,20 @@ if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps 
     echo "FAIL mode_detect build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
 else
+    # the two geometries and the table cases run side by side
     start=$SECONDS
-    timeout 300 "$out/obj/detect_tb" > "$out/run.log" 2>&1
-    status=$?
-    grep -E "^(FAIL|PASS|production|ci|mode_detect)" "$out/run.log" | head -n 40
-    echo "mode_detect ran $((SECONDS - start)) s, exit $status"
-    [ "$status" -eq 0 ] && grep -q "^PASS mode_detect$" "$out/run.log" && detect_ok=1
+    for part in production ci table; do
+        (timeout 600 "$out/obj/detect_tb" +part=$part > "$out/run_$part.log" 2>&1
+         echo "exit $?" >> "$out/run_$part.log") &
+    done
+    wait
+    detect_ok=1
+    for part in production ci table; do
+        log=$out/run_$part.log
+        grep -E "^(FAIL|PASS|production|ci|mode_detect)" "$log" | head -n 40
+        grep -q "^PASS mode_detect $part$" "$log" && [ "$(tail -n 1 "$log")" = "exit 0" ] || detect_ok=0
+    done
+    echo "mode_detect ran $((SECONDS - start)) s"
 fi
 
 # source timings through src_input, one run each
