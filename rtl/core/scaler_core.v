@@ -261,25 +261,6 @@ module scaler_core #(
         end
     end
 
-    // (lines - 1) mod 6 from its residues mod 2 and mod 3, the latter from base-4 digits
-    function [2:0] last_line_slot;
-        input [10:0] lines;
-        reg [11:0] last;
-        reg [4:0]  digits;
-        reg [4:0]  third;
-        integer digit;
-        begin
-            last = {1'b0, lines} - 12'd1;
-            digits = 5'd0;
-            for (digit = 0; digit < 6; digit = digit + 1)
-                digits = digits + {3'd0, last[2*digit +: 2]};
-            third = digits % 5'd3;
-            last_line_slot = (third == 5'd0) ? (last[0] ? 3'd3 : 3'd0) :
-                             (third == 5'd1) ? (last[0] ? 3'd1 : 3'd4) :
-                                               (last[0] ? 3'd5 : 3'd2);
-        end
-    endfunction
-
     reg [4:0]  next_code = 5'd0;
     reg [3:0]  next_generation = 4'd0;
     reg [15:0] next_step_x = STEP_1;
@@ -293,7 +274,6 @@ module scaler_core #(
     reg [9:0]  next_words = WORDS_1;
     reg [7:0]  next_tile_columns = TILE_COLUMNS_1;
     reg [7:0]  next_tile_rows = TILE_ROWS_1;
-    reg [2:0]  next_last_slot = LAST_SLOT_1;
     reg [11:0] next_take_line = 12'd0;
     reg        next_take_zero = 1'b1;
 
@@ -312,7 +292,6 @@ module scaler_core #(
         next_words        <= ({1'b0, peek_source_width} + 12'd3) >> 2;
         next_tile_columns <= ({1'b0, peek_source_width} + 12'd7) >> 3;
         next_tile_rows    <= ({1'b0, peek_source_lines} + 12'd7) >> 3;
-        next_last_slot    <= last_line_slot(peek_source_lines);
         next_take_line    <= (peek_top > PREFETCH) ? peek_top - PREFETCH : 12'd0;
         next_take_zero    <= peek_top <= PREFETCH;
     end
@@ -361,11 +340,31 @@ module scaler_core #(
             source_words     <= next_words;
             tile_columns     <= next_tile_columns;
             tile_rows        <= next_tile_rows;
-            last_slot        <= next_last_slot;
             take_line        <= next_take_line;
         end
 
         table_generation <= table_generations[4*frame_entry +: 4];
+    end
+
+    // Slot of the last source line, (lines - 1) mod 6, from its residues mod 2 and mod 3 and the
+    // mod 3 residue from the sum of its base-4 digits. Three stages after the frame start, long
+    // before the first line's rows are selected.
+    localparam [63:0] THIRDS = 64'h4924924924924924;
+
+    reg [10:0] last_line = LINES_1 - 11'd1;
+    reg [4:0]  last_digits = 5'd0;
+    reg        last_odd = 1'b0;
+
+    wire [1:0] last_third = THIRDS[2*last_digits +: 2];
+
+    always @(posedge clk) begin
+        last_line   <= source_lines - 11'd1;
+        last_digits <= {3'd0, last_line[1:0]} + {3'd0, last_line[3:2]} + {3'd0, last_line[5:4]} +
+                       {3'd0, last_line[7:6]} + {3'd0, last_line[9:8]} + {4'd0, last_line[10]};
+        last_odd    <= last_line[0];
+        last_slot   <= (last_third == 2'd0) ? (last_odd ? 3'd3 : 3'd0) :
+                       (last_third == 2'd1) ? (last_odd ? 3'd1 : 3'd4) :
+                                              (last_odd ? 3'd5 : 3'd2);
     end
 
     // the buffer is shown only under the entry whose top and border were used before the take,
