@@ -37,8 +37,10 @@ module lane_groups (
             reg [17:0] multiple = 18'd0;
             reg [18:0] origin = 19'd0;
 
+            // shifts and adds, so that synthesis takes no multiplier for the constant
             always @(posedge clk) begin
-                multiple <= {2'b00, step} * FACTOR;
+                multiple <= (FACTOR[0] ? {2'b00, step} : 18'd0) + (FACTOR[1] ? {1'b0, step, 1'b0} : 18'd0) +
+                            (FACTOR[2] ? {step, 2'b00} : 18'd0);
                 origin   <= {4'd0, step[15:1]} + {1'b0, multiple};
             end
 
