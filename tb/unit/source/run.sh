@@ -37,25 +37,68 @@ if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps 
         "$root/tb/models/DP16KD.v" "$here/timing_tb.sv" > "$out/build_timing.log" 2>&1; then
     echo "FAIL source timings build (see $out/build_timing.log)"
     grep -E "%Error" "$out/build_timing.log" | head -n 20
-    exit 1
+    timings_failed=18
+else
+    start=$SECONDS
+    rm -f "$out"/timing_*.log
+    seq 0 17 | xargs -P "${DETECT_JOBS:-3}" -I{} sh -c \
+        "timeout 300 '$out/obj_timing/timing_tb' +timing={} > '$out/timing_{}.log' 2>&1; echo \$? >> '$out/timing_{}.log'"
+    timings_passed=0
+    timings_failed=0
+    for index in $(seq 0 17); do
+        log=$out/timing_$index.log
+        if grep -q "^PASS timing $index " "$log" && [ "$(tail -n 1 "$log")" = 0 ]; then
+            timings_passed=$((timings_passed + 1))
+            grep -E "^PASS" "$log"
+        else
+            timings_failed=$((timings_failed + 1))
+            echo "FAIL timing $index (exit $(tail -n 1 "$log"))"
+            grep -E "^(timing|FAIL|%Error)" "$log" | head -n 20
+        fi
+    done
+    echo "source timings: $timings_passed passed, $timings_failed failed, $((SECONDS - start)) s"
 fi
 
-start=$SECONDS
-rm -f "$out"/timing_*.log
-seq 0 17 | xargs -P "${DETECT_JOBS:-3}" -I{} sh -c \
-    "timeout 300 '$out/obj_timing/timing_tb' +timing={} > '$out/timing_{}.log' 2>&1; echo \$? >> '$out/timing_{}.log'"
-timings_passed=0
-timings_failed=0
-for index in $(seq 0 17); do
-    log=$out/timing_$index.log
-    if grep -q "^PASS timing $index " "$log" && [ "$(tail -n 1 "$log")" = 0 ]; then
-        timings_passed=$((timings_passed + 1))
-        grep -E "^PASS" "$log"
-    else
-        timings_failed=$((timings_failed + 1))
-        echo "FAIL timing $index (exit $(tail -n 1 "$log"))"
-        grep -E "^(timing|FAIL|%Error)" "$log" | head -n 20
-    fi
-done
-echo "source timings: $timings_passed passed, $timings_failed failed, $((SECONDS - start)) s"
-[ "$detect_ok" -eq 1 ] && [ "$timings_failed" -eq 0 ]
+# loaded table at production parameters, one run per case
+table=$out/table
+host=$(cd "$rtl/../host" && pwd)
+mkdir -p "$table"
+cases=29
+cases_passed=0
+cases_failed=0
+checks_passed=0
+checks_failed=0
+if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps \
+        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
+        --top-module table_tb --Mdir "$table/obj" -o table_tb \
+        -y "$rtl" -y "$common" -y "$host" -y "$root/tb/models" \
+        "$here/table_tb.sv" > "$table/build.log" 2>&1; then
+    echo "FAIL table build (see $table/build.log)"
+    grep -E "%Error" "$table/build.log" | head -n 20
+    cases_failed=$cases
+else
+    start=$SECONDS
+    rm -f "$table"/case_*.log
+    seq 0 $((cases - 1)) | xargs -P "${DETECT_JOBS:-3}" -I{} sh -c \
+        "timeout 900 '$table/obj/table_tb' +case={} > '$table/case_{}.log' 2>&1; echo \$? >> '$table/case_{}.log'"
+    for index in $(seq 0 $((cases - 1))); do
+        log=$table/case_$index.log
+        counts=$(sed -n "s/^table $index checks: \([0-9]*\) passed, \([0-9]*\) failed$/\1 \2/p" "$log")
+        if [ -n "$counts" ]; then
+            checks_passed=$((checks_passed + ${counts% *}))
+            checks_failed=$((checks_failed + ${counts#* }))
+        else
+            checks_failed=$((checks_failed + 1))
+        fi
+        if grep -q "^PASS table $index " "$log" && [ "$(tail -n 1 "$log")" = 0 ] && [ -n "$counts" ]; then
+            cases_passed=$((cases_passed + 1))
+            grep -E "^PASS" "$log"
+        else
+            cases_failed=$((cases_failed + 1))
+            echo "FAIL table $index (exit $(tail -n 1 "$log"))"
+            grep -E "^(table $index:|FAIL|%Error)" "$log" | head -n 20
+        fi
+    done
+    echo "table cases: $cases_passed passed, $cases_failed failed, checks $checks_passed passed, $checks_failed failed, $((SECONDS - start)) s"
+fi
+[ "$detect_ok" -eq 1 ] && [ "$timings_failed" -eq 0 ] && [ "$cases_failed" -eq 0 ]
