@@ -321,6 +321,8 @@ module table_tb;
                 src_data <= {48{1'b1}};
             else if (now.pairs)
                 src_data <= {pixel(line, 2 * column + 1), pixel(line, 2 * column)};
+            // the upper lanes of a single pixel carry another value, so a
+            // wrong packing shows in the pixel compare
             else
                 src_data <= {pixel(line, column) ^ 24'h5a5a5a, pixel(line, column)};
             column = column + 1;
@@ -736,8 +738,8 @@ module table_tb;
                 value = locks[i].value;
             end
         end
-        check(other == 0 && value == last, {phase, ": lock values"},
-              $sformatf("lock changed to%s, %0d other codes, %0d at the end, expected %0d", seen, other, value, last));
+        check(other == 0 && value == last, {phase, ": lock only to decided codes"},
+              $sformatf("lock changed to%s, %0d changes to a code no frame decided, %0d at the end, expected %0d", seen, other, value, last));
     endtask
 
     task automatic check_measured(input timing_t t);
