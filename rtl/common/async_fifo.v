@@ -91,13 +91,19 @@ module async_fifo #(
     end
 
     // read side
-    // the flush follows rd_rst by one cycle, so the reset net does not reach
-    // the RAM address in the same cycle
+    // The flush follows rd_rst by one cycle, so the reset net does not reach
+    // the RAM address in the same cycle. Every FIFO keeps its own flush
+    // register, because FIFOs that share one rd_rst would otherwise share one
+    // register that drives all of their read sides across the die.
     reg rd_flush = 1'b0;
+
+    (* keep *)
+    always @(posedge rd_clk)
+        rd_flush <= rd_rst;
+
     reg [ADDR_BITS:0] wr_bin_at_rd = 0;
     reg [ADDR_BITS:0] wr_bin_seen = 0;
     always @(posedge rd_clk) begin
-        rd_flush     <= rd_rst;
         wr_bin_at_rd <= gray_to_bin(wr_gray_at_rd);
         wr_bin_seen  <= wr_bin_at_rd;
     end

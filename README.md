@@ -201,9 +201,8 @@ Each item is open, with its reason.
    `core_rst` is used as logic in the window buffers' read handshake and
    the path crosses the die into the frame store's read port, and
    `mem_clk` on seed 1 (134.1 MHz, 7.3%), from the read flush register
-   that synthesis shares between the three crossing FIFOs read in
-   `mem_clk`. The output stage pull of `flow/place_near_pins.py` (0.35 of
-   the way towards the centroid of the SDRAM output sites) was chosen from
+   of the write data FIFO. The output stage pull of
+   `flow/place_near_pins.py` (0.35 of the way towards the centroid of the SDRAM output sites) was chosen from
    one place and route step of four seeds, not derived, and moves the
    route of the far lanes from the controller's cycle into the output
    register's (`runs/timing_closure.md`). Out of context the host port's
@@ -436,10 +435,8 @@ Each item is open, with its reason.
     with the project's own model (`tb/models/DP16KD.v`); the 36-bit
     arrangement and the output register timing come from the nextpnr
     timing model and that model only, and no vendor tool or device has
-    confirmed them. Synthesis merges the read flush registers of the three
-    FIFOs read in `mem_clk` into one, which then drives all three across
-    the die. A FIFO's write side sees a read one cycle later than before
-    (Scaler specification, section Crossing FIFOs), which only makes its
+    confirmed them. A FIFO's write side sees a read one cycle later than
+    before (Scaler specification, section Crossing FIFOs), which only makes its
     level and full flag more conservative.
 32. The four-state Icarus run is not part of `make test`. From the
     measurement registers of 4ff034a until 5dee2c4 it did not build,
