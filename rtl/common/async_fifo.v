@@ -230,10 +230,6 @@ module async_fifo #(
     // fetched always holds the word at the read pointer of the cycle before.
     localparam BLOCKS = (WIDTH + 35) / 36;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [WIDTH-1:0] storage [0:DEPTH-1];
-    /* verilator lint_on UNUSEDSIGNAL */
-
     generate
         if (ADDR_BITS >= 5 && ADDR_BITS <= 9) begin : block_ram
             wire [36*BLOCKS-1:0] data_in = {{(36 * BLOCKS - WIDTH){1'b0}}, wr_data};
@@ -282,6 +278,7 @@ module async_fifo #(
             end
             assign fetched = data_out[WIDTH-1:0];
         end else begin : distributed_ram
+            reg [WIDTH-1:0] storage [0:DEPTH-1];
             reg [WIDTH-1:0] head;
             reg [WIDTH-1:0] word;
             always @(posedge wr_clk)
