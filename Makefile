@@ -9,7 +9,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEEDS := 1 2 3 4
 SEED ?= 1
 
-.PHONY: test lint unit model-test pins sim synth pack mutants model full clean
+.PHONY: test lint xcheck-build unit model-test pins sim synth pack mutants model full clean
 
 test:
 	bash scripts/run_tests.sh
@@ -17,6 +17,9 @@ test:
 lint:
 	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --top-module scaler_top -GCI=0 $(SIM_MODELS) $(RTL)
 	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --top-module scaler_top -GCI=1 $(SIM_MODELS) $(RTL)
+
+xcheck-build:
+	bash tb/run_xcheck.sh --build-only
 
 pins:
 	python3 scripts/check_pins.py --lpf $(LPF)

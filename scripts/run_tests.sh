@@ -3,13 +3,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
 
-targets=(lint pins model-test unit sim synth pack mutants)
+targets=(lint xcheck-build pins model-test unit sim synth pack mutants)
 
 # The targets of one lane run in order and the lanes side by side; no target
 # reads another lane's output. The planted faults run at a lower priority,
 # so that the top-level cases, whose slowest case bounds the run, keep their
 # cores.
-lanes=("lint pins model-test unit synth pack" "sim" "mutants")
+lanes=("lint xcheck-build pins model-test unit synth pack" "sim" "mutants")
 
 run_lane() {
     local target start priority status

@@ -38,7 +38,8 @@ The test command, which CI runs on a clean checkout:
 It runs each of the following as its own make target, in three lanes side
 by side (the top-level testbench alone, the planted faults alone at a lower
 priority, and the rest in order): Verilator lint with
-`-Wall` of both geometries (`lint`), the pin check against the Trellis
+`-Wall` of both geometries (`lint`), the Icarus Verilog build of the
+four-state bench, which is not run (`xcheck-build`), the pin check against the Trellis
 database (`pins`), the model tests (`model-test`), the lane, frame-store,
 crossing, classifier and mode detector unit testbenches (`unit`), the top-level testbench at
 the CI geometry (`sim`), Yosys `synth_ecp5` of the production design
@@ -54,7 +55,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and both planted netlist faults, the four-state run, the twenty-one full-length production-geometry runs (all three modes, the unsupported sources, the test patterns and the memory test) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
-| `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes) |
+| `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes); `--build-only` compiles the bench, as `make xcheck-build` does in CI |
 | `bash tb/run_netlist.sh` | smoke test of the synthesized netlist in modes 1 and 3; `--fault data` or `--fault stuck` plants a fault in a copy of the netlist and passes only if both smoke cases fail on it (`runs/netlist_fault.md`) |
 | `bash flow/hold_probe/run.sh` | the hold analysis of nextpnr-ecp5 on three small designs |
 
@@ -438,7 +439,8 @@ Each item is open, with its reason.
     confirmed them. A FIFO's write side sees a read one cycle later than
     before (Scaler specification, section Crossing FIFOs), which only makes its
     level and full flag more conservative.
-32. The four-state Icarus run is not part of `make test`. From the
+32. The four-state Icarus run is not part of `make test`, which only
+    builds its bench (`xcheck-build`). From the
     measurement registers of 4ff034a until 5dee2c4 it did not build,
     because `src_input` declared `clock_stopped` after its use, which
     Verilator accepts and Icarus does not; the release run builds and runs
