@@ -10,7 +10,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TABLE = os.path.join(ROOT, 'tests', 'mutants.tsv')
+TABLE = os.environ.get('MUTANTS_TABLE', os.path.join(ROOT, 'tests', 'mutants.tsv'))
 WORK = os.environ.get('MUTANTS_WORK', os.path.join(ROOT, 'build', 'mutants'))
 FIELDS = ['id', 'file', 'anchor', 'occurrence', 'operator', 'before', 'after', 'status']
 
@@ -247,19 +247,30 @@ def draw(args):
     write_table(rows)
 
 
-def apply(row, tree):
+class Unplantable(Exception):
+    pass
+
+
+def planted(row, tree):
     path = os.path.join(tree, row['file'])
+    if not os.path.isfile(path):
+        raise Unplantable(f"{row['id']}: no file {row['file']}")
     lines = open(path).read().split('\n')
     matches = [index for index, line in enumerate(lines) if line.strip() == row['anchor']]
     occurrence = int(row['occurrence'])
     if len(matches) <= occurrence:
-        raise RuntimeError(f"{row['id']}: line not found in {row['file']}: {row['anchor']!r}")
+        raise Unplantable(f"{row['id']}: line not found in {row['file']}: {row['anchor']!r}")
     index = matches[occurrence]
     if row['before'] not in lines[index]:
-        raise RuntimeError(f"{row['id']}: text {row['before']!r} not on its line")
+        raise Unplantable(f"{row['id']}: text {row['before']!r} not on its line")
     lines[index] = lines[index].replace(row['before'], row['after'], 1)
-    with open(path, 'w') as handle:
-        handle.write('\n'.join(lines))
+    return '\n'.join(lines)
+
+
+def apply(row, tree):
+    text = planted(row, tree)
+    with open(os.path.join(tree, row['file']), 'w') as handle:
+        handle.write(text)
 
 
 def copy_tree(destination):
@@ -339,6 +350,13 @@ def run_one(row):
     return None, time.time() - begin
 
 
+def attempt(row):
+    try:
+        return (row, *run_one(row), None)
+    except Exception as error:
+        return row, None, 0, f'{type(error).__name__}: {error}'
+
+
 def run(args):
     rows = read_table()
     if len(rows) < 3:
@@ -353,18 +371,30 @@ def run(args):
     selected = [row for row in selected if not row['status'].startswith(listed_only)]
     if len(selected) < 3 and not args.only:
         raise SystemExit('mutants: fewer than three rows can run')
+    # a row that cannot be planted is a failure, reported with every other one
+    unplantable = []
+    for row in selected:
+        try:
+            planted(row, ROOT)
+        except Unplantable as error:
+            unplantable.append((row, str(error)))
+            print(f'not plantable: {error}', flush=True)
+    runnable = [row for row in selected if row not in [entry[0] for entry in unplantable]]
     from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(lambda row: (row, *run_one(row)), selected))
+        outcomes = list(pool.map(attempt, runnable))
     survived = 0
-    for row, caught_by, seconds in outcomes:
-        verdict = f'caught by {caught_by}' if caught_by else 'SURVIVED'
+    for row, caught_by, seconds, error in outcomes:
+        verdict = f'caught by {caught_by}' if caught_by else f'NOT RUN, {error}' if error else 'SURVIVED'
         if not caught_by:
             survived += 1
         print(f"{row['id']}\t{row['file']}\t{row['operator']}\t{row['before']!r} -> {row['after']!r}\t"
               f"{verdict} ({seconds:.0f} s)")
-    print(f'{len(outcomes) - survived} passed, {survived} failed')
-    sys.exit(1 if survived else 0)
+    for row, error in unplantable:
+        print(f"{row['id']}\t{row['file']}\t{row['operator']}\tNOT PLANTED, {error}")
+    failed = survived + len(unplantable)
+    print(f'{len(outcomes) - survived} passed, {failed} failed ({len(unplantable)} not plantable)')
+    sys.exit(1 if failed else 0)
 
 
 def main():
