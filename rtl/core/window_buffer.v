@@ -36,6 +36,18 @@ module window_buffer (
     output wire [767:0]  window_rows
 );
 
+    // The read handshake is refused by a register that the reset sets
+    // asynchronously and that clears one cycle after the reset ends. The read
+    // port lies across the die, so the reset net must reach it through no gate.
+    reg handshake_held = 1'b1;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            handshake_held <= 1'b1;
+        else
+            handshake_held <= 1'b0;
+
     // requests
     reg        request_valid = 1'b0;
     reg [3:0]  tag_counter = 4'd0;
@@ -43,7 +55,7 @@ module window_buffer (
 
     wire request_new = fetch_enable && !frame_start && (next_row < frame_lines) && (next_row <= fetch_limit);
 
-    assign rd_req_valid = request_valid && !rst;
+    assign rd_req_valid = request_valid && !handshake_held;
 
     always @(posedge clk) begin
         if (rd_req_valid && rd_req_ready)
@@ -80,7 +92,7 @@ module window_buffer (
     reg        pad_last = 1'b0;
     reg [23:0] pad_pixel = 24'd0;
 
-    assign rd_data_ready = !rst && !pad_pending;
+    assign rd_data_ready = !handshake_held && !pad_pending;
     assign rows_filled = rows_done;
 
     wire take = rd_data_valid && rd_data_ready && (rows_ahead != 4'd0) && (rd_data_tag == expected_tag);

@@ -202,9 +202,12 @@ Each item is open, with its reason.
    `core_rst` is used as logic in the window buffers' read handshake and
    the path crosses the die into the frame store's read port, and
    `mem_clk` on seed 1 (134.1 MHz, 7.3%), from the read flush register
-   of the write data FIFO. The output stage pull of
-   `flow/place_near_pins.py` (0.35 of the way towards the centroid of the SDRAM output sites) was chosen from
-   one place and route step of four seeds, not derived, and moves the
+   of the write data FIFO. The window buffers now refuse the handshake
+   from a register that the reset sets, which has not been placed and
+   routed on seed 4. The output stage pull of `flow/place_near_pins.py`
+   (0.35 of the way towards the centroid of the SDRAM output sites) was
+   chosen from one place and route step of four seeds, not derived, and
+   moves the
    route of the far lanes from the controller's cycle into the output
    register's (`runs/timing_closure.md`). Out of context the host port's
    worst path is the register write decode (7 LUT levels into the clock
