@@ -349,15 +349,14 @@ void full_mode_change(Sim& sim, int from, int to) {
 // held before the count.
 constexpr int REG_IRQ_ENABLE = 0x0005;
 constexpr int REG_LINE_CLOCKS = 0x0009;
-constexpr int ERROR_BITS = 11;
 constexpr int ERROR_SOURCE_LOST = 3;
 constexpr int ERROR_DISCARDED = 5;
 constexpr int ERROR_UNSUPPORTED = 9;
 constexpr int STATUS_UNSUPPORTED = 14;
 
-class HostPoll {
+class HostPoll : public ErrorEvents {
 public:
-    explicit HostPoll(Sim& sim) : sim(sim) {
+    explicit HostPoll(Sim& sim) : ErrorEvents(sim) {
         previous = sim.on_step_hook;
         sim.on_step_hook = [this] {
             if (previous)
@@ -374,10 +373,8 @@ public:
         uint16_t status;
     };
 
-    Sim& sim;
     Time interval = 50 * FS_PER_US;
     bool counting = false;
-    std::vector<Time> events[ERROR_BITS];
     std::vector<Reading> statuses;
     std::vector<uint16_t> measured;
     bool measure_wanted = false;
@@ -395,29 +392,8 @@ public:
         sim.run_until([&] { return pending == Pending::none && clear_value == 0; }, 200 * FS_PER_US, "the last host poll");
     }
 
-    int count(int bit, Time from = 0, Time to = NEVER) const {
-        int found = 0;
-        for (Time at : events[bit])
-            found += at >= from && at <= to;
-        return found;
-    }
-
-    // every bit outside the expected ones stays clear
     void expect(const std::map<int, int>& wanted) {
-        static const char* names[ERROR_BITS] = {"underflow", "input overflow", "write overflow", "source lost",
-                                                "mode change", "frame discarded", "access refused", "reset seen",
-                                                "training failed", "unsupported", "memory test finished"};
-        std::string text = "ERROR events by bit:";
-        for (int bit = 0; bit < ERROR_BITS; bit++)
-            text += " " + std::to_string(bit) + ":" + std::to_string(events[bit].size());
-        sim.note(text + "; " + std::to_string(statuses.size()) + " STATUS and ERROR readings");
-        for (int bit = 0; bit < ERROR_BITS; bit++) {
-            auto found = wanted.find(bit);
-            int want = found == wanted.end() ? 0 : found->second;
-            if (int(events[bit].size()) != want)
-                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " + std::to_string(events[bit].size()) +
-                         " events, expected " + std::to_string(want));
-        }
+        ErrorEvents::expect(wanted, "; " + std::to_string(statuses.size()) + " STATUS and ERROR readings");
     }
 
 private:
@@ -480,11 +456,7 @@ private:
             sim.note("ERROR 0x" + Sim::hex(error) + " before the count");
             return;
         }
-        for (int bit = 0; bit < ERROR_BITS; bit++)
-            if (error >> bit & 1)
-                events[bit].push_back(sim.now);
-        if (error >> ERROR_BITS)
-            sim.fail("ERROR 0x" + Sim::hex(error) + ": bits above bit " + std::to_string(ERROR_BITS - 1) + " set");
+        record(error);
     }
 };
 

@@ -10,7 +10,6 @@ constexpr int REG_FRAME_LINES = 0x000A;
 constexpr int REG_LINE_ACTIVE = 0x000D;
 constexpr int REG_FRAME_TOTAL = 0x000E;
 
-constexpr int ERROR_BITS = 11;
 constexpr int ERROR_SOURCE_LOST = 3;
 constexpr int ERROR_DISCARDED = 5;
 constexpr int ERROR_UNSUPPORTED = 9;
@@ -20,12 +19,10 @@ constexpr int STATUS_UNSUPPORTED = 14;
 // and at least every poll interval, and the bits read are written back to
 // clear them. A bit set again between the read and the write-back (16 us)
 // would be missed, so every expected event lies a source frame apart.
-class ErrorLog {
+class ErrorLog : public ErrorEvents {
 public:
-    explicit ErrorLog(Sim& sim) : sim(sim) {}
+    explicit ErrorLog(Sim& sim) : ErrorEvents(sim) {}
 
-    Sim& sim;
-    std::vector<Time> events[ERROR_BITS];
     Time poll_interval = 20 * FS_PER_US;
 
     // what ERROR held before the count starts (bit 7 from power-up) is noted, not counted
@@ -40,11 +37,7 @@ public:
         uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
         if (value)
             sim.spi_write(REG_ERROR, {value});
-        for (int bit = 0; bit < ERROR_BITS; bit++)
-            if (value >> bit & 1)
-                events[bit].push_back(sim.now);
-        if (value >> ERROR_BITS)
-            sim.fail("ERROR 0x" + Sim::hex(value) + ": bits above bit " + std::to_string(ERROR_BITS - 1) + " set");
+        record(value);
     }
 
     void run_for(Time duration) {
@@ -65,35 +58,6 @@ public:
             return true;
         sim.fail("timed out waiting for " + what);
         return false;
-    }
-
-    int count(int bit, Time from = 0, Time to = NEVER) const {
-        int found = 0;
-        for (Time at : events[bit])
-            found += at >= from && at <= to;
-        return found;
-    }
-
-    std::string summary() const {
-        std::string text = "ERROR events by bit:";
-        for (int bit = 0; bit < ERROR_BITS; bit++)
-            text += " " + std::to_string(bit) + ":" + std::to_string(events[bit].size());
-        return text;
-    }
-
-    // every bit outside the expected ones stays clear
-    void expect(const std::map<int, int>& wanted) {
-        static const char* names[ERROR_BITS] = {"underflow", "input overflow", "write overflow", "source lost",
-                                                "mode change", "frame discarded", "access refused", "reset seen",
-                                                "training failed", "unsupported", "memory test finished"};
-        sim.note(summary());
-        for (int bit = 0; bit < ERROR_BITS; bit++) {
-            auto found = wanted.find(bit);
-            int want = found == wanted.end() ? 0 : found->second;
-            if (int(events[bit].size()) != want)
-                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " +
-                         std::to_string(events[bit].size()) + " events, expected " + std::to_string(want));
-        }
     }
 };
 

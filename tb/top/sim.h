@@ -1299,6 +1299,54 @@ public:
     }
 };
 
+constexpr int ERROR_BITS = 11;
+
+// ERROR events as a host counts them, one time for every reading with the bit set
+class ErrorEvents {
+public:
+    explicit ErrorEvents(Sim& sim) : sim(sim) {}
+
+    Sim& sim;
+    std::vector<Time> events[ERROR_BITS];
+
+    void record(uint16_t value) {
+        for (int bit = 0; bit < ERROR_BITS; bit++)
+            if (value >> bit & 1)
+                events[bit].push_back(sim.now);
+        if (value >> ERROR_BITS)
+            sim.fail("ERROR 0x" + Sim::hex(value) + ": bits above bit " + std::to_string(ERROR_BITS - 1) + " set");
+    }
+
+    int count(int bit, Time from = 0, Time to = NEVER) const {
+        int found = 0;
+        for (Time at : events[bit])
+            found += at >= from && at <= to;
+        return found;
+    }
+
+    std::string summary() const {
+        std::string text = "ERROR events by bit:";
+        for (int bit = 0; bit < ERROR_BITS; bit++)
+            text += " " + std::to_string(bit) + ":" + std::to_string(events[bit].size());
+        return text;
+    }
+
+    // every bit outside the expected ones stays clear
+    void expect(const std::map<int, int>& wanted, const std::string& remark = "") {
+        static const char* names[ERROR_BITS] = {"underflow", "input overflow", "write overflow", "source lost",
+                                                "mode change", "frame discarded", "access refused", "reset seen",
+                                                "training failed", "unsupported", "memory test finished"};
+        sim.note(summary() + remark);
+        for (int bit = 0; bit < ERROR_BITS; bit++) {
+            auto found = wanted.find(bit);
+            int want = found == wanted.end() ? 0 : found->second;
+            if (int(events[bit].size()) != want)
+                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " +
+                         std::to_string(events[bit].size()) + " events, expected " + std::to_string(want));
+        }
+    }
+};
+
 using CaseFunction = std::function<void(Sim&)>;
 using CaseTable = std::map<std::string, CaseFunction>;
 
