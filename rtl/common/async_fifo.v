@@ -91,13 +91,19 @@ module async_fifo #(
     end
 
     // read side
-    // the flush follows rd_rst by one cycle, so the reset net does not reach
-    // the RAM address in the same cycle
+    // The flush follows rd_rst by one cycle, so the reset net does not reach
+    // the RAM address in the same cycle. Every FIFO keeps its own flush
+    // register, because FIFOs that share one rd_rst would otherwise share one
+    // register that drives all of their read sides across the die.
     reg rd_flush = 1'b0;
+
+    (* keep *)
+    always @(posedge rd_clk)
+        rd_flush <= rd_rst;
+
     reg [ADDR_BITS:0] wr_bin_at_rd = 0;
     reg [ADDR_BITS:0] wr_bin_seen = 0;
     always @(posedge rd_clk) begin
-        rd_flush     <= rd_rst;
         wr_bin_at_rd <= gray_to_bin(wr_gray_at_rd);
         wr_bin_seen  <= wr_bin_at_rd;
     end
@@ -224,10 +230,6 @@ module async_fifo #(
     // fetched always holds the word at the read pointer of the cycle before.
     localparam BLOCKS = (WIDTH + 35) / 36;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [WIDTH-1:0] storage [0:DEPTH-1];
-    /* verilator lint_on UNUSEDSIGNAL */
-
     generate
         if (ADDR_BITS >= 5 && ADDR_BITS <= 9) begin : block_ram
             wire [36*BLOCKS-1:0] data_in = {{(36 * BLOCKS - WIDTH){1'b0}}, wr_data};
@@ -276,6 +278,7 @@ module async_fifo #(
             end
             assign fetched = data_out[WIDTH-1:0];
         end else begin : distributed_ram
+            reg [WIDTH-1:0] storage [0:DEPTH-1];
             reg [WIDTH-1:0] head;
             reg [WIDTH-1:0] word;
             always @(posedge wr_clk)
