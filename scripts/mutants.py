@@ -310,7 +310,7 @@ def check_first_cases():
 # Unit testbenches that exercise a file directly, run before any top-level
 # case; like the first cases, they only come earlier, and the full list follows.
 FIRST_UNITS = [
-    ('rtl/source/mode_detect.v', ['bash', 'tb/unit/source/run.sh']),
+    ('rtl/source/mode_detect.v', ['bash', 'tb/unit/source/run.sh', '--fail-fast']),
     ('rtl/source/src_watchdog.v', ['bash', 'tb/unit/cdc/run.sh']),
     ('rtl/core/lane_groups.v', ['bash', 'tb/unit/lanes/run.sh']),
     ('rtl/lanes/', ['bash', 'tb/unit/lanes/run.sh']),
@@ -380,9 +380,19 @@ def run(args):
             unplantable.append((row, str(error)))
             print(f'not plantable: {error}', flush=True)
     runnable = [row for row in selected if row not in [entry[0] for entry in unplantable]]
+    # The rows of the mode detector start first, because its unit testbench is
+    # the longest first check. The verdicts keep the table order.
+    order = sorted(runnable, key=lambda row: not row['file'].startswith('rtl/source/mode_detect.v'))
+    # every Verilator build of the run shares one object cache, started empty
+    cache = os.path.join(WORK, 'objcache')
+    shutil.rmtree(cache, ignore_errors=True)
+    os.makedirs(cache)
+    os.environ['OBJCACHE'] = f"python3 {os.path.join(ROOT, 'tb', 'objcache.py')}"
+    os.environ['OBJCACHE_DIR'] = cache
     from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(attempt, runnable))
+        finished = dict((row['id'], outcome) for row, outcome in zip(order, pool.map(attempt, order)))
+    outcomes = [finished[row['id']] for row in runnable]
     survived = 0
     for row, caught_by, seconds, error in outcomes:
         verdict = f'caught by {caught_by}' if caught_by else f'NOT RUN, {error}' if error else 'SURVIVED'

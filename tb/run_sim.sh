@@ -1,16 +1,21 @@
 #!/usr/bin/env bash
-# usage: tb/run_sim.sh [--quick] [--coverage] [--grade 7E] [--jobs N] [--fail-fast] [CASE...]
-# --fail-fast starts no further case once one has failed; the cases not run
-# are reported as failed.
+# usage: tb/run_sim.sh [--quick] [--coverage] [--grade 7E] [--jobs N] [--fail-fast] [--build-only] [CASE...]
+# --fail-fast ends each case at its first failure, stops the running cases
+# and starts no further case once one has failed; the cases stopped or not
+# run are reported as failed. --build-only builds the testbench and stops.
 # TB_RTL names another RTL folder, for example a copy with a planted fault,
 # TB_MODELS another folder of simulation models, TB_OUT another build folder.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${TB_OUT:-$root/build/tb}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+[ -n "${TB_RTL:-}" ] && TB_RTL=$(cd "$TB_RTL" && pwd)
+[ -n "${TB_MODELS:-}" ] && TB_MODELS=$(cd "$TB_MODELS" && pwd)
 
 quick=0
 fail_fast=0
+build_only=0
 coverage=0
 grade=
 cores=$(nproc)
@@ -20,6 +25,7 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --quick) quick=1 ;;
         --fail-fast) fail_fast=1 ;;
+        --build-only) build_only=1 ;;
         --coverage) coverage=1 ;;
         --jobs) jobs=$2; shift ;;
         --grade) grade=$2; shift ;;
@@ -31,18 +37,15 @@ done
 passed=0
 failed=0
 
-# model checks, unless only named cases run
-if [ ${#selected[@]} -eq 0 ] && [ $quick -eq 0 ]; then
-    if SELFTEST_OUT=${SELFTEST_OUT:-$out/selftest} bash "$root/tb/selftest/run.sh" > "$out/selftest.log" 2>&1; then
-        echo "PASS selftest ($(tail -n 1 "$out/selftest.log"))"
-        passed=$((passed + 1))
-    else
-        echo "FAIL selftest"
-        grep -E "^FAIL" "$out/selftest.log"
-        failed=$((failed + 1))
-    fi
+# model checks, unless only named cases run, beside the build and the cases
+selftest=
+if [ ${#selected[@]} -eq 0 ] && [ $quick -eq 0 ] && [ $build_only -eq 0 ]; then
+    SELFTEST_OUT=${SELFTEST_OUT:-$out/selftest} bash "$root/tb/selftest/run.sh" > "$out/selftest.log" 2>&1 &
+    selftest=$!
 fi
+trap wait EXIT
 
+if [ $build_only -eq 0 ]; then
 # model frames: the plain scene in every mode, and for mode 1 the same scene
 # with a gamma table and with the table and an OSD window
 model=$out/model
@@ -58,6 +61,7 @@ json.dump(lut, open(sys.argv[2] + "/ci_mixed_lut.json", "w"))
 json.dump(osd, open(sys.argv[2] + "/ci_mixed_osd.json", "w"))
 PY
 model_ok=1
+model_jobs=()
 runs=("1 tests/cases/ci_mixed.json m1" "2 tests/cases/ci_mixed.json m2" "3 tests/cases/ci_mixed.json m3"
       "1 $model/ci_mixed_lut.json m1lut" "1 $model/ci_mixed_osd.json m1osd")
 for run in "${runs[@]}"; do
@@ -65,8 +69,9 @@ for run in "${runs[@]}"; do
     rm -f "$model/$3.status"
     ( (cd "$root" && python3 -m model.run --scene "$2" --geometry ci --mode "$1" --frames 6 --stamps 256 --out "$model/$3") \
         > "$model/$3.log" 2>&1; echo $? > "$model/$3.status" ) &
+    model_jobs+=($!)
 done
-wait
+wait "${model_jobs[@]}"
 # without mode-3 frames the other cases still run, and every case that
 # needs them fails for want of its model
 mode3_model=1
@@ -110,6 +115,7 @@ PY
     tail -n 5 "$model/patterns.log"
     failed=$((failed + 1))
 fi
+fi
 
 # testbench build
 build=$out/obj
@@ -123,20 +129,28 @@ if [ "$grade" = 7E ]; then
     build=${build}_7e
     flags+=(-GSDRAM_T_RCD=15.0 -GSDRAM_T_RP=15.0 -GSDRAM_T_RAS=37.0)
 fi
-rtl=$(find "${TB_RTL:-$root/rtl}" -name '*.v' | sort)
-models_dir=${TB_MODELS:-$root/tb/models}
+# The Verilog sources of the tree are named relative to it, so that a copy
+# of the tree generates the same C++ where its sources are the same, and an
+# object cache (OBJCACHE, as in tb/objcache.py) can reuse the objects.
+cd "$root"
+rtl=$(find "${TB_RTL:-rtl}" -name '*.v' | sort)
+models_dir=${TB_MODELS:-tb/models}
 models=$(ls "$models_dir"/*.v)
 if ! verilator --cc --exe --build --timing -j "${TB_BUILD_JOBS:-8}" -O2 "${flags[@]}" \
         --timescale 1ns/1fs --no-sched-zero-delay \
         -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-        --top-module tb_top -I"$root/tb/top" --Mdir "$build" -o tb_top \
+        --top-module tb_top -Itb/top --Mdir "$build" -o tb_top \
         -CFLAGS "-O2 -I$root/tb/top" \
-        "$models_dir/sdram_x16.sv" $models $rtl "$root/tb/top/tb_top.sv" "$root"/tb/top/*.cpp \
+        "$models_dir/sdram_x16.sv" $models $rtl tb/top/tb_top.sv "$root"/tb/top/*.cpp \
         > "$out/build.log" 2>&1; then
     echo "FAIL testbench build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
     echo "$passed passed, $((failed + 1)) failed"
     exit 1
+fi
+if [ $build_only -eq 1 ]; then
+    echo "testbench built in $build"
+    exit 0
 fi
 
 # cases
@@ -161,9 +175,23 @@ run_case() {
     fi
     local extra=()
     [ "$mode3_model" = 1 ] && extra=(--model 3="$model/m3")
+    [ "$fail_fast" = 1 ] && extra+=(--first-failure-ends)
     "$build/tb_top" "$name" --out "$dir" \
         --model 1="$model/m1" --model 2="$model/m2" --model 1lut="$model/m1lut" --model 1osd="$model/m1osd" \
-        --patterns "$model/patterns" "${extra[@]}" > "$dir/log" 2>&1
+        --patterns "$model/patterns" "${extra[@]}" > "$dir/log" 2>&1 &
+    local pid=$!
+    # with --fail-fast a failure elsewhere stops this case
+    while [ "$fail_fast" = 1 ] && kill -0 $pid 2> /dev/null; do
+        if [ -e "$out/cases/stop" ]; then
+            kill $pid 2> /dev/null
+            wait $pid
+            echo "case $name: stopped after an earlier failure" >> "$dir/log"
+            echo stopped > "$dir/status"
+            return
+        fi
+        sleep 1
+    done
+    wait $pid
     local status=$?
     echo $status > "$dir/status"
     [ $status -eq 0 ] || touch "$out/cases/stop"
@@ -192,6 +220,17 @@ for name in "${cases[@]}"; do
         grep -E "^(case|  )|error" "$dir/log" | head -n 40
     fi
 done
+
+if [ -n "$selftest" ]; then
+    if wait $selftest; then
+        echo "PASS selftest ($(tail -n 1 "$out/selftest.log"))"
+        passed=$((passed + 1))
+    else
+        echo "FAIL selftest"
+        grep -E "^FAIL" "$out/selftest.log"
+        failed=$((failed + 1))
+    fi
+fi
 
 if [ $coverage -eq 1 ]; then
     python3 "$root/tb/coverage_report.py" "$out/cases" "${TB_RTL:-$root/rtl}" || failed=$((failed + 1))

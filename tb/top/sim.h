@@ -110,7 +110,11 @@ struct Options {
     bool netlist = false;
     bool per_frame = false;
     bool progress = false;
+    bool first_failure_ends = false;
 };
+
+// thrown by the first failure of a case run with --first-failure-ends
+struct CaseEnded {};
 
 // the choice made by the buffer rule at one output frame start
 struct OutputChoice {
@@ -200,7 +204,13 @@ public:
     void fail(const std::string& text) {
         if (failures.size() < 200)
             failures.push_back("at " + format_us(now) + ": " + text);
+        if (options.first_failure_ends && !ended) {
+            ended = true;
+            throw CaseEnded();
+        }
     }
+
+    bool ended = false;
 
     void note(const std::string& text) { notes.push_back(text); }
 

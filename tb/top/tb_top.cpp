@@ -496,6 +496,8 @@ int main(int argc, char** argv) {
             options.per_frame = true;
         } else if (argument == "--progress") {
             options.progress = true;
+        } else if (argument == "--first-failure-ends") {
+            options.first_failure_ends = true;
         } else if (argument == "--list") {
             for (const auto& entry : options.netlist ? netlist_cases() : all_cases())
                 std::printf("%s\n", entry.first.c_str());
@@ -541,8 +543,12 @@ int main(int argc, char** argv) {
             sim.alternatives.push_back(&models["1lut"]);
             sim.alternatives.push_back(&models["1osd"]);
         }
-        found->second(sim);
-        sim.summary();
+        try {
+            found->second(sim);
+            sim.summary();
+        } catch (const CaseEnded&) {
+            sim.notes.push_back("ended at the first failure");
+        }
 
         bool passed = sim.failures.empty();
         std::printf("case %s: %s\n", options.case_name.c_str(), passed ? "PASS" : "FAIL");

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# usage: tb/unit/source/run.sh
+# usage: tb/unit/source/run.sh [--fail-fast]
 # DETECT_RTL may name a copy of rtl/source, for example one with a planted fault,
-# next to a copy of rtl/common.
+# next to a copy of rtl/common. --fail-fast runs no source timing after a
+# mode_detect failure.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/source
@@ -9,6 +10,8 @@ rtl=${DETECT_RTL:-$root/rtl/source}
 out=$root/build/unit_source
 [ -n "${DETECT_RTL:-}" ] && out=$out/copy_$(printf "%s" "$rtl" | md5sum | cut -c1-8)
 mkdir -p "$out"
+fail_fast=0
+[ "${1:-}" = --fail-fast ] && fail_fast=1
 
 detect_ok=0
 if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps \
@@ -19,12 +22,18 @@ if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps 
     echo "FAIL mode_detect build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
 else
+    # about 150 s alone; the limit only ends a hang, so it allows for a loaded machine
     start=$SECONDS
-    timeout 300 "$out/obj/detect_tb" > "$out/run.log" 2>&1
+    timeout 900 "$out/obj/detect_tb" > "$out/run.log" 2>&1
     status=$?
     grep -E "^(FAIL|PASS|production|ci|mode_detect)" "$out/run.log" | head -n 40
     echo "mode_detect ran $((SECONDS - start)) s, exit $status"
     [ "$status" -eq 0 ] && grep -q "^PASS mode_detect$" "$out/run.log" && detect_ok=1
+fi
+
+if [ $fail_fast -eq 1 ] && [ $detect_ok -eq 0 ]; then
+    echo "source timings not run after the mode_detect failure"
+    exit 1
 fi
 
 # source timings through src_input, one run each

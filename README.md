@@ -304,7 +304,11 @@ Each item is open, with its reason.
     b5e0cea took 1,290 s on an otherwise idle machine, and one of the
     release commit 8aebcec 1,256 s of targets (1,260 s with the package
     step), above the aim of 20 minutes by 56 s: the planted faults take the
-    longest lane (1,256 s) and the top-level cases 952 s.
+    longest lane (1,256 s) and the top-level cases 952 s. After it the
+    planted faults stop at the first failure, skip the source timings after
+    a mode detector failure and reuse compiled objects, which cut their
+    compiler and simulator time from 8,355 s to 4,471 s (`runs/ci_time.md`).
+    `.ci/run` has not been timed again on an idle machine.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -364,7 +368,9 @@ Each item is open, with its reason.
     are equivalent, because no lane phase of steps 12, 8 and 10 is zero;
     they stay listed and are not run. A row whose first cases and unit
     testbench miss it runs the whole top-level suite before `make unit`,
-    so any case that fails on the design would count as a catch.
+    so any case that fails on the design would count as a catch. A catch
+    is taken at the first failure: the failing case ends there and the
+    cases beside it are stopped.
 23. The mode detector takes a change of the line total between two lines
     as a change of the source, by exact compare, so a receiver whose line
     totals vary never reaches the unsupported state, and one late-sampled
