@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# usage: tb/unit/source/run.sh
+# usage: tb/unit/source/run.sh [--fail-fast]
 # DETECT_RTL may name a copy of rtl/source, for example one with a planted fault,
-# next to copies of rtl/common and rtl/host.
+# next to copies of rtl/common and rtl/host. --fail-fast runs no source
+# timing after a mode_detect failure.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/source
@@ -9,6 +10,8 @@ rtl=${DETECT_RTL:-$root/rtl/source}
 out=$root/build/unit_source
 [ -n "${DETECT_RTL:-}" ] && out=$out/copy_$(printf "%s" "$rtl" | md5sum | cut -c1-8)
 mkdir -p "$out"
+fail_fast=0
+[ "${1:-}" = --fail-fast ] && fail_fast=1
 
 detect_ok=0
 if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps \
@@ -19,10 +22,11 @@ if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps 
     echo "FAIL mode_detect build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
 else
-    # the two geometries and the table cases run side by side
+    # the two geometries and the table cases run side by side; the limit
+    # only ends a hang, so it allows for a loaded machine
     start=$SECONDS
     for part in production ci table; do
-        (timeout 600 "$out/obj/detect_tb" +part=$part > "$out/run_$part.log" 2>&1
+        (timeout 900 "$out/obj/detect_tb" +part=$part > "$out/run_$part.log" 2>&1
          echo "exit $?" >> "$out/run_$part.log") &
     done
     wait
@@ -33,6 +37,11 @@ else
         grep -q "^PASS mode_detect $part$" "$log" && [ "$(tail -n 1 "$log")" = "exit 0" ] || detect_ok=0
     done
     echo "mode_detect ran $((SECONDS - start)) s"
+fi
+
+if [ $fail_fast -eq 1 ] && [ $detect_ok -eq 0 ]; then
+    echo "source timings not run after the mode_detect failure"
+    exit 1
 fi
 
 # source timings through src_input, one run each
