@@ -12,6 +12,7 @@ module src_watchdog #(
     input  wire       src_unsupported,
 
     output reg  [4:0] mode = 5'd0,
+    output reg  [4:0] shown_mode = 5'd0,
     output reg        src_lost = 1'b1,
     output reg        src_hold = 1'b1,
     output reg        src_loss_reset = 1'b0,
@@ -167,6 +168,16 @@ module src_watchdog #(
                 end
             endcase
         end
+    end
+
+    // The lock follows the first candidate from its second exact line, as
+    // the buffer rule needs, and may move at the frame end that decides the
+    // code. The host sees a code only once a frame has decided it.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            shown_mode <= 5'd0;
+        else
+            shown_mode <= (state == LOCKED && proven_seen) ? mode : 5'd0;
     end
 
 endmodule

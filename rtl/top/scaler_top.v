@@ -160,6 +160,7 @@ module scaler_top #(
     wire [4:0]  frame_code;
     wire [3:0]  frame_generation;
     wire [4:0]  mode;
+    wire [4:0]  shown_mode;
     wire        src_lost;
     wire        src_hold;
 
@@ -220,6 +221,7 @@ module scaler_top #(
         .frame_code(frame_code),
         .frame_generation(frame_generation),
         .mode(mode),
+        .shown_mode(shown_mode),
         .src_lost(src_lost),
         .src_hold(src_hold),
         .src_loss_reset(src_loss_reset),
@@ -405,8 +407,8 @@ module scaler_top #(
         .trim_acknowledge(trim_acknowledge),
         .trim_wanted(trim_wanted),
         .panel_powered(panel_powered),
-        .locked(mode != 5'd0 && !src_lost),
-        .mode(mode),
+        .locked(shown_mode != 5'd0 && !src_lost),
+        .mode(shown_mode),
         .unsupported(unsupported),
         .read_valid(read_valid),
         .pll_locked(pll_locked),

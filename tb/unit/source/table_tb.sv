@@ -401,6 +401,7 @@ module table_tb;
     wire [4:0]  frame_code;
     wire [3:0]  frame_generation;
     wire [4:0]  mode;
+    wire [4:0]  shown_mode;
     wire        src_lost, src_hold, unsupported, unsupported_event;
     wire        loss_event, mode_change, fifo_overflow;
     wire [11:0] line_clocks, line_active, frame_total, frame_active;
@@ -434,6 +435,7 @@ module table_tb;
         .frame_code(frame_code),
         .frame_generation(frame_generation),
         .mode(mode),
+        .shown_mode(shown_mode),
         .src_lost(src_lost),
         .src_hold(src_hold),
         .src_loss_reset(src_loss_reset),
@@ -545,9 +547,9 @@ module table_tb;
                 line_pairs = 0;
             end
 
-            if (mode != lock_seen)
-                locks.push_back('{$realtime, mode});
-            lock_seen = mode;
+            if (shown_mode != lock_seen)
+                locks.push_back('{$realtime, shown_mode});
+            lock_seen = shown_mode;
             if (unsupported && !unsupported_seen)
                 unsupported_rises.push_back($realtime);
             unsupported_seen = unsupported;
