@@ -331,8 +331,11 @@ module mode_detect #(
     wire                  agree_any = |agree;
     wire                  formed_pairs = |(first_of(agree) & packing);
     wire                  held_kept = |(held & keep);
+    // a proven lock keeps only its own limits, so that a stopped source is
+    // found as soon as with the lock alone
     wire                  overrun = state == LOCKED &&
-                                    (&(past_clock_limit | ~candidates) || &(past_line_limit | ~candidates));
+                                    (lock_proven ? |(held & (past_clock_limit | past_line_limit))
+                                                 : &(past_clock_limit | ~candidates) || &(past_line_limit | ~candidates));
     wire                  changed_candidate = |(candidates[ENTRIES-1:0] & changed);
     wire                  changed_held = |(held[ENTRIES-1:0] & changed);
     reg                   opened = 1'b0;

@@ -679,15 +679,15 @@ module detect_bench #(
                         proven, fault, unsupported, drops, highest_mode));
         check(ends_are(1, 3, 0), name, $sformatf("frame ends%s", ends_of(0)));
 
-        // the frame limit is that of the entry, the larger
+        // once proven the frame limit is the lock's own, not the larger one of the entry
         name = "table: mode 3 proven beside the entry, VS stops";
         count = 0;
         while (!fault_seen && count < 2000) begin
             send_line(REDUCED_TOTAL, ACTIVE3, 1'b0);
             count++;
         end
-        check(fault_seen && fault_lines_vs == 1240, name,
-              $sformatf("fault %0d lines after VS, expected 1240 (1235 + 4 + 1)", fault_seen ? fault_lines_vs : -1));
+        check(fault_seen && fault_lines_vs == 1005, name,
+              $sformatf("fault %0d lines after VS, expected 1005 (1000 + 4 + 1)", fault_seen ? fault_lines_vs : -1));
 
         name = "table: entry 0 disabled, 1600x1200 reduced blanking";
         set_entry(0, 2, 1'b0, 1'b1, 880, 800, 1235, 1200);
