@@ -104,7 +104,7 @@ core_files="rtl/core/*.v rtl/lanes/*.v rtl/common/ram_sdp.v"
 lane_files="flow/ooc_lanes.v rtl/lanes/lane_window.v rtl/lanes/rule_lane.v rtl/lanes/interp_lane.v
     rtl/lanes/color_distance.v rtl/lanes/lane_delay.v"
 source_files="rtl/source/src_input.v rtl/source/mode_detect.v rtl/source/src_watchdog.v
-    rtl/common/async_fifo.v rtl/common/pulse_sync.v rtl/common/sync_bits.v"
+    rtl/host/commit_receiver.v rtl/common/async_fifo.v rtl/common/pulse_sync.v rtl/common/sync_bits.v"
 mkdir -p "$out/ooc/pin_src"
 # the SPI and source pin registers leave the I/O cells out of context
 sed 's/(\* syn_useioff = 1 \*) //' rtl/source/pin_register.v > "$out/ooc/pin_src/pin_register.v"

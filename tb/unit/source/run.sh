@@ -51,11 +51,11 @@ fi
 
 start=$SECONDS
 rm -f "$out"/timing_*.log
-seq 0 17 | xargs -P "${DETECT_JOBS:-3}" -I{} sh -c \
+seq 0 19 | xargs -P "${DETECT_JOBS:-3}" -I{} sh -c \
     "timeout 300 '$out/obj_timing/timing_tb' +timing={} > '$out/timing_{}.log' 2>&1; echo \$? >> '$out/timing_{}.log'"
 timings_passed=0
 timings_failed=0
-for index in $(seq 0 17); do
+for index in $(seq 0 19); do
     log=$out/timing_$index.log
     if grep -q "^PASS timing $index " "$log" && [ "$(tail -n 1 "$log")" = 0 ]; then
         timings_passed=$((timings_passed + 1))

@@ -1,6 +1,6 @@
 module timing_tb;
 
-    localparam int TIMINGS = 18;
+    localparam int TIMINGS = 20;
 
     // typed figures of the timing under test
     string name;
@@ -10,11 +10,21 @@ module timing_tb;
     bit    pairs;
     int    typed_outcome;
 
+    // a listed timing: entry 0 of the table, and the code the lock may take
+    // before the first frame end decides
+    bit          listed;
+    int          generation;
+    int          provisional;
+    reg [863:0]  table_value = 864'd0;
+
     // VESA DMT, CVT and CEA-861 figures as the receiver sends them, pairs
     // except at 720p, odd pixel counts rounded down; typed_outcome is the
     // specification's outcome table
     task automatic load(input int index);
         pairs = 1'b1;
+        listed = 1'b0;
+        generation = 0;
+        provisional = 0;
         case (index)
             0:  begin name = "1920x1080 at 60 Hz (CEA)";
                       total = 1100; active = 960; lines = 1125; active_lines = 1080;
@@ -65,13 +75,25 @@ module timing_tb;
             15: begin name = "1600x1200 at 60 Hz (CVT reduced blanking)";
                       total = 880; active = 800; lines = 1235; active_lines = 1200;
                       hs_start = 824; hs_end = 840; vs_start = 1203; vs_end = 1207; clock_mhz = 65.125; typed_outcome = 0; end
+            18: begin name = "1600x900 at 60 Hz (CVT reduced blanking), 1600x1200 reduced blanking listed";
+                      total = 880; active = 800; lines = 926; active_lines = 900;
+                      hs_start = 824; hs_end = 840; vs_start = 903; vs_end = 908; clock_mhz = 48.875; typed_outcome = 3;
+                      listed = 1'b1; provisional = 4; end
+            19: begin name = "1600x1200 at 60 Hz (CVT reduced blanking) listed";
+                      total = 880; active = 800; lines = 1235; active_lines = 1200;
+                      hs_start = 824; hs_end = 840; vs_start = 1203; vs_end = 1207; clock_mhz = 65.125; typed_outcome = 4;
+                      listed = 1'b1; generation = 1; provisional = 4; end
             16: begin name = "1920x1080 at 60 Hz (CVT reduced blanking)";
                       total = 1040; active = 960; lines = 1111; active_lines = 1080;
                       hs_start = 984; hs_end = 1000; vs_start = 1083; vs_end = 1088; clock_mhz = 69.25; typed_outcome = 0; end
-            default: begin name = "800x600 at 60 Hz (DMT)";
+            17: begin name = "800x600 at 60 Hz (DMT)";
                       total = 528; active = 400; lines = 628; active_lines = 600;
                       hs_start = 420; hs_end = 484; vs_start = 601; vs_end = 605; clock_mhz = 20.0; typed_outcome = 0; end
+            default: ;
         endcase
+        // entry 0, generation 1: 1600x1200 with reduced blanking as pairs
+        if (listed)
+            table_value[53:0] = {4'd1, 1'b1, 1'b1, 12'd880, 12'd800, 12'd1235, 12'd1200};
     endtask
 
     // production windows and limits (Scaler specification, Mode detection)
@@ -103,7 +125,12 @@ module timing_tb;
         window = window_of(total);
         locks = 1'b0;
         outcome = 0;
-        if (window == 0) begin
+        if (listed) begin
+            locks = 1'b1;
+            outcome = typed_outcome;
+            derivation = $sformatf("candidates entry 0 and %0d, lock %0d, decided %0d at the frame end, shown",
+                                   window, provisional, outcome);
+        end else if (window == 0) begin
             derivation = "no window, unsupported";
         end else if (active != active_of(window)) begin
             derivation = $sformatf("candidate %0d, dropped at the first active line, unsupported", window);
@@ -170,6 +197,8 @@ module timing_tb;
     wire [3:0]  frame_generation;
     wire [4:0]  mode;
     wire        table_acknowledge, table_wanted;
+    reg         table_request = 1'b0;
+    reg [863:0] table_committed = 864'd0;
     wire        src_lost, src_hold, unsupported, unsupported_event;
     wire        loss_event, mode_change, fifo_overflow;
     wire [11:0] line_clocks, line_active, frame_total, frame_active;
@@ -187,8 +216,8 @@ module timing_tb;
         .src_hs(src_hs),
         .src_vs(src_vs),
         .src_data(src_data),
-        .table_committed(864'd0),
-        .table_request(1'b0),
+        .table_committed(table_committed),
+        .table_request(table_request),
         .table_acknowledge(table_acknowledge),
         .table_wanted(table_wanted),
         .core_clk(core_clk),
@@ -224,6 +253,8 @@ module timing_tb;
     int      frames_other = 0;
     int      frames_dropped = 0;
     int      frames_with_wrong_pairs = 0;
+    int      frames_with_wrong_generation = 0;
+    int      ends_before_lock = 0;
     string   first_other;
     int      unsupported_rises = 0;
     realtime unsupported_rise_at = 0;
@@ -253,6 +284,8 @@ module timing_tb;
                     frames_dropped++;
                 end else if (frame_lines == active_lines && frame_code == outcome && outcome != 0) begin
                     frames_complete++;
+                    if (frame_generation != generation)
+                        frames_with_wrong_generation++;
                     if (pairs_in_frame != active_lines * (pairs ? active : active / 2))
                         frames_with_wrong_pairs++;
                 end else begin
@@ -260,6 +293,9 @@ module timing_tb;
                         first_other = $sformatf("%0d lines, code %0d at %.3f ms", frame_lines, frame_code, $realtime / 1e6);
                     frames_other++;
                 end
+                // the buffer manager completes a frame only under the lock of its code
+                if (!frame_dropped && mode != frame_code)
+                    ends_before_lock++;
                 in_frame = 1'b0;
             end
 
@@ -276,7 +312,7 @@ module timing_tb;
 
             if (mode > highest_mode)
                 highest_mode = mode;
-            if (mode != 0 && mode != window)
+            if (mode != 0 && mode != window && !(listed && (mode == outcome || mode == provisional)))
                 other_modes++;
             if (mode == outcome && outcome != 0 && locked_at == 0)
                 locked_at = $realtime;
@@ -321,6 +357,15 @@ module timing_tb;
         bench_reset = 1'b0;
         core_rst = 1'b0;
         running = 1'b1;
+
+        // the table crosses in a few src_clk cycles, long before the first line ends
+        table_committed = table_value;
+        @(posedge core_clk);
+        table_request = 1'b1;
+        wait (table_acknowledge);
+        @(posedge core_clk);
+        table_request = 1'b0;
+        wait (!table_acknowledge);
         wait (vs_times.size() == 5);
         repeat (20 * total) @(posedge src_clk);
 
@@ -338,6 +383,8 @@ module timing_tb;
         check(frames_other == 0, $sformatf("%0d frame ends neither complete nor dropped, the first %s",
                                            frames_other, first_other));
         check(other_modes == 0, $sformatf("a locked mode other than the window's for %0d cycles", other_modes));
+        check(ends_before_lock == 0, $sformatf("%0d frame ends, not dropped, without the lock of their code",
+                                               ends_before_lock));
 
         if (outcome != 0) begin
             check(locked_at != 0 && !lock_left && mode == outcome,
@@ -346,6 +393,8 @@ module timing_tb;
             check(frames_dropped == 0, $sformatf("%0d frames dropped", frames_dropped));
             check(frames_with_wrong_pairs == 0, $sformatf("%0d complete frames with a wrong pair count",
                                                           frames_with_wrong_pairs));
+            check(frames_with_wrong_generation == 0, $sformatf("%0d complete frames with another generation than %0d",
+                                                               frames_with_wrong_generation, generation));
             check(unsupported_rises == 0 && unsupported_pulses == 0,
                   $sformatf("unsupported rose %0d times with %0d event pulses", unsupported_rises, unsupported_pulses));
             check(!src_lost, "src_lost high at the end");
