@@ -1436,90 +1436,110 @@ entry its pairs flag.
 
    * - Event
      - Effect on the candidate set
-   * - blanking line before the frame's first active line
-     - the set becomes every mode whose total agrees with the line, less
-       those whose packing differs from that of the first of them in table
-       order. The set at the last such line fixes the packing of the frame's
-       pairs
-   * - active line
-     - drops every candidate that the line does not match exactly
-   * - blanking line after the frame's active lines
-     - drops every candidate whose total does not agree with the line
+   * - blanking line, no set held
+     - the set becomes every mode whose total agrees with the line. The
+       packing of the frame's pairs is that of the first of them in table
+       order, and those of the other packing leave the set one cycle later
+   * - blanking line, set held
+     - keeps the candidates that agree with the line. When none agrees, the
+       set is dropped and a new one is formed from the line as above
+   * - active line, set held
+     - keeps the candidates that the line matches exactly. When none is
+       left, the set is dropped and the detector searches again
+   * - second exactly matching active line in a row, no lock held
+     - a provisional lock of the set, with the code of its first candidate
+       in table order
    * - VS
-     - ends the frame under way (below). A new frame is opened when the
-       modes that agree with the last blanking line, less those of the other
-       packing, are not empty, and they are its set. Nothing of a frame is
-       written while they are empty at its VS
-   * - line or frame limit passed
-     - empties the set, and the frame being written ends marked dropped
+     - decides the frame under way (below). A frame is opened at every VS
+       while a set is held, and nothing of a frame is written while none is.
+       The set is not narrowed at the VS
+   * - line or frame limit passed, lock held
+     - ends the lock (below), and the frame being written ends marked
+       dropped when the lock was provisional
    * - arrival of a table set
-     - drops every candidate whose entry changed its generation
+     - see the end of this section
 
-Without a lock, the line limit is the largest line total of the set plus
-``LINE_MARGIN`` (32 clocks since the last HS) and the frame limit the largest
-frame total of the set plus ``FRAME_MARGIN`` (4 lines since the last VS or
-active start), so a candidate is never cut by another's shorter frame. While
-a mode is locked, both limits are those of the lock. A locked source that
-changes to a longer frame with the same line therefore passes the lock's
-frame limit and is lost, and a VS that stops under the lock is found 5 lines
-after it is missed, whatever other candidate shares the line. With the
-largest limit under a lock, 1920x480 with reduced blanking locked beside an
-entry of 1920x1200 (1235 lines, same line) would find a stopped VS 746 lines
-late (25.2 ms), and the panel would turn black after 42.2 ms, 2.53 panel
-frames against 2.
+The provisional lock is that of release 1.2, taken at the second exact
+active line. The watchdog's lock, ``src_lost`` and ``src_hold`` follow it, so
+the hold and the timing of the buffer rule are those of release 1.2. Until a
+frame end proves it, its code follows the first candidate of the set, and a
+line that leaves no candidate, or a limit passed, ends it quietly and the
+search starts again. Once proven, the code is fixed, and a line that the
+locked code does not match, or a limit passed, is a fault (a loss).
 
-At the VS that ends a frame, the frame's code is the first candidate in
-table order whose active lines equal the frame's count of lines with DE. The
-frame end carries that code and, for an entry, the entry's generation at the
-source side, which has not changed since the blanking line because a change
-drops the candidate. The lock follows from the frame end:
+A limit is passed only while a lock is held, and only when every candidate
+left is past its own limit: clocks since the last HS above ``line_total +
+LINE_MARGIN`` (32), or lines since the VS or since the last active start,
+whichever is larger, above ``frame_total + FRAME_MARGIN`` (4). The
+effective limits are therefore the largest of the set, so a candidate is
+never cut by another's shorter frame. The set is not narrowed to the locked
+code when the lock is proven, and a candidate that matches every line of the
+lock stays in it, so the largest limit of the set applies to a proven lock
+as well. A VS that stops under a lock that shares no line with another
+candidate is found 5 lines after it is missed. 1920x480 with reduced
+blanking locked beside an entry of 1920x1200 with reduced blanking (1235
+lines, the same line) finds a stopped VS 746 lines late (25.2 ms), and the
+panel turns black 42.2 ms after the missed VS, 2.53 panel frames against the
+two of the specification. 1600x900 with reduced blanking under mode 3
+beside an entry of 1600x1200 with reduced blanking finds it 314 lines late
+(5.65 ms, black after 22.7 ms).
+
+The frame end is decided one cycle after the VS from the count of lines with
+DE at the VS, and only for a frame that was opened at its VS and not dropped
+since. The frame end carries the code and, for an entry, the generation of
+the table that its compares used.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - State
-     - Event
-     - Next state and event
-   * - no lock
-     - VS that decides code ``c``
-     - locked ``c``, proven at once, because the frame that decides it
-       completes at the source
-   * - no lock
-     - VS that decides no code, or a limit passed
+     - Frame end
+     - Next state and outcome
+   * - set held, no lock
+     - any
      - no lock. The frame ends marked dropped and is discarded silently
-   * - locked ``c``
-     - VS that decides ``c``
+   * - provisional lock
+     - the first candidate in table order whose active lines equal the
+       count is ``c``
+     - locked ``c``, proven. The lock moves to ``c`` when it is not the
+       first candidate, and the frame completes at the source
+   * - provisional lock
+     - no candidate's active lines equal the count
+     - the lock is dropped and the set kept. The frame ends marked dropped
+   * - proven ``c``
+     - the active lines of ``c`` equal the count
      - locked ``c``, and the frame completes at the source
-   * - locked ``c``
-     - VS that decides another code ``d``
+   * - proven ``c``
+     - another candidate's active lines equal the count, those of ``c``
+       do not
      - a fault (a change of mode), held until the ``src_clk`` domain is
        reset by the loss that follows (section Source loss and relock)
-   * - locked ``c``
-     - VS that decides no code
-     - locked ``c``. The frame end is not marked dropped, and buffer rule 1
-       discards the frame (ERROR bit 5)
-   * - locked ``c``
-     - line whose total does not agree with ``c``, active line that does not
-       match ``c`` exactly, or a limit of ``c`` passed
-     - a fault
-   * - locked entry ``c``
-     - arrival of a set that changes the generation or the contents of
-       entry ``c``
-     - a fault
+   * - proven ``c``
+     - no candidate's active lines equal the count
+     - locked ``c``. The frame end carries ``c`` and is not marked dropped,
+       and buffer rule 1 discards the frame (ERROR bit 5)
 
-A frame whose lock ends within it is cut short by the loss. The first
-completed frame of a change decides and locks the mode, so a listed timing
-relocks like a built-in mode (section Relock). Nothing before the frame end
-needs the code. The write port writes by line and column, and the classifier
-closes its last tile row and column from the counts that it sees.
+A new table is seen in the first cycle whose compares use it, and entries
+whose generation changed are found from the generations alone. Under a
+proven lock a change to the locked entry is a fault (one loss), and other
+changed entries leave the set without an event. Otherwise a change to any
+candidate drops the set, and the search starts again. An entry that is
+added or changed joins the candidates only when a set is formed, so a new
+entry that matches the source of a proven lock does not take it while the
+lock holds.
 
-The mode detector of release 1.2 held one candidate and locked it at the
-second exactly matching active line. A frame now carries no code at its
-start, and a lock is taken only at a frame end, so STATUS shows no lock
-while a source is a candidate. STATUS bits 0 and 2:1 and SOURCE_MODE report
-the locked mode only, through the watchdog, and read 0 while the source is
-unsupported.
+A frame whose lock ends within it is cut short. The first completed frame of
+a change proves the lock, so a listed timing relocks like a built-in mode
+(section Relock). Nothing before the frame end needs the code. The write
+port writes by line and column, and the classifier closes its last tile row
+and column from the counts that it sees.
+
+STATUS bits 0 and 2:1 and SOURCE_MODE show the watchdog's lock only once a
+frame end has proven it, so the host never reads the code of a provisional
+lock. STATUS bit 0 therefore rises at the end of the first completed frame,
+where release 1.2 raised it at the second exact active line. All three read
+0 while the source is unsupported.
 
 The limits are counted in ``src_clk`` against the totals of the modes. The
 ``core_clk`` watchdog only detects a stopped ``src_clk``, because a limit
@@ -1799,8 +1819,8 @@ Source loss and relock
 
 The watchdog in ``core_clk`` takes the locked mode from the detector and
 declares a loss of a proven lock (one that has completed a frame) on any of
-the following, with the detection times below. A lock is taken at a frame
-end that completes, so every lock is proven. A loss sets ERROR bit 3.
+the following, with the detection times below. A provisional lock that ends
+before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
 
 .. list-table::
    :header-rows: 1
@@ -1817,8 +1837,10 @@ end that completes, so every lock is proven. A loss sets ERROR bit 3.
        3 (17.3 us, 19.1 us in its reduced-blanking variant), line_total + 32
        for an entry
    * - VS stops, HS runs
-     - lines since the last VS or active start exceed the mode total plus 4
-     - 5 lines after the missing VS (74 us at 1080p, 111 us at 720p, 83 us
+     - lines since the last VS or active start exceed the largest frame
+       total of the candidates left plus 4 (section Mode detection)
+     - 5 lines after the missing VS when no other candidate shares the
+       lock's lines (74 us at 1080p, 111 us at 720p, 83 us
        in mode 3, at most 0.45 ms for an entry of the range, whose lines
        last at most 90 us at 23 Hz). The reduced-blanking variant of mode 3
        has 926 lines, so 79 lines (1.42 ms)
@@ -1834,8 +1856,9 @@ end that completes, so every lock is proven. A loss sets ERROR bit 3.
      - the mode detector restarts in search
      - immediate
 
-A candidate that is dropped, or a frame that ends without a code while no
-lock is held, is no loss. The detector keeps forming candidates, the
+A candidate that is dropped, a provisional lock that ends, or a frame that
+ends without a code while no lock is proven, is no loss. The detector keeps
+forming candidates, the
 watchdog waits, and no ERROR bit, ``src_loss_reset`` or black frame results
 beyond the black that a source without a completed frame already gives. A
 stop of ``src_clk`` always resets the ``src_clk`` domain, whatever the
@@ -1847,10 +1870,16 @@ up to four of its five bits at once (mode 3 two, code 15 four, on the way
 from 0), and routing skew below one period and
 metastability can resolve them up to two cycles apart, so the code can read
 another value for at most two cycles. The fourth sample is a margin of one
-cycle beyond those two. The proven level of the detector
-crosses to the watchdog as well, and the watchdog holds it for the lock.
-ERROR bit 4 is set when a lock becomes proven in a mode other than that of
-the last proven lock.
+cycle beyond those two. The code can also change from one nonzero value to
+another, when a provisional lock moves at its frame end, and the watchdog
+then leaves the old code quietly and takes the new one after four equal
+samples. The proven level of the detector rises eight ``src_clk`` cycles
+after the code has settled, so the watchdog has left the old code before it
+sees proven, and the watchdog holds it for the lock. A frame end that is not
+dropped waits in ``src_input`` up to 15 ``core_clk`` cycles (``END_WAIT``)
+until the watchdog holds its code, so the buffer manager checks it against
+the moved lock. ERROR bit 4 is set when a lock becomes proven in a mode
+other than that of the last proven lock.
 
 .. list-table::
    :header-rows: 1
@@ -1858,7 +1887,9 @@ the last proven lock.
    * - Watchdog output
      - Meaning
    * - ``mode``, locked
-     - the mode of the lock taken from four samples, 0 while none is held
+     - the mode of the lock taken from four samples, 0 while none is held.
+       The lock shown to the host is ``mode`` once the watchdog has seen it
+       proven, and 0 before
    * - ``src_lost``
      - high while no lock is held (black rule of buffer rule 3)
    * - ``src_hold``
@@ -1907,10 +1938,10 @@ release makes the modes that agree with it candidates, about two lines
 later. Vertical blanking before the first active line is 41 lines at 1080p
 (VS and back porch), 25 at 720p, 99 in mode 3 and 23 in its reduced-blanking
 variant, so the candidates are there at the first stable VS at the latest
-and the frame that starts there is opened. Its frame end decides the code
-and takes the lock, and the frame completes if it has the mode's active
-lines. The times are those of release 1.1, where the lock came before the
-VS.
+and the frame that starts there is opened. Its second active line takes a
+provisional lock, its frame end proves it, and the frame completes if it has
+the mode's active lines. STATUS reports the lock from that frame end. The
+times are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
