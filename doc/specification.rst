@@ -61,8 +61,9 @@ horizontally adjacent pixels, pixel ``4j + i`` of a line in bits
    * - ``tile_classifier``
      - ``core_clk``
      - counts mid-contrast pairs and texture pixels per 8x8 tile along the
-       scan and writes one map entry per tile at the end of each tile row,
-       with a partial last row and column taken from the counts it sees
+       scan and writes the entries of a tile row on every line of it, the
+       last write standing, with a partial last row and column taken from
+       the counts it sees
      - map entry ``{class, weight[7:0]}`` at ``ty * TW + tx``, ``map_done``
        after the last entry of the frame
    * - ``tilemap_store``
@@ -192,9 +193,15 @@ A frame of ``Ws x Hs`` pixels has ``TW = ceil(Ws / 8)`` tile columns and
 ``w = Ws - 8 (TW - 1)`` pixels, which is 2, 4, 6 or 8 because ``Ws`` is even,
 and the last row holds ``h = Hs - 8 (TH - 1)`` lines. The classifier needs no
 mode for this. It takes ``TW`` from the pixels of the frame's first line
-(every line of an accepted frame has the same length), closes a tile row
-after line ``8 ty + 7``, and closes a partial last row at the frame end. Both
-limits scale with the pixels of the tile::
+(every line of an accepted frame has the same length), and ignores pairs of
+a first line beyond ``MAX_WIDTH`` (1920, 96 at the CI geometry). Pairs and
+texture pixels are counted only over the pixels present. Every line of a
+tile row writes the row's entries with the limits for the lines seen so
+far, and the last write stands, so a partial last row needs no step of its
+own. A tile is finished at the first pair after it (of the next tile, of
+the next line, or the frame end), and ``map_done`` follows 9 ``core_clk``
+cycles after the frame end reaches the classifier. Both limits scale with
+the pixels of the tile::
 
    thr_mid = (CLS_MID_MAX * h * w) >> 6
    thr_tex = (CLS_TEXTURE_MAX * h * w) >> 6
@@ -256,17 +263,24 @@ their limits bit for bit.
      - 8
      - 5
      - 60
+   * - CI table entry, 90x50
+     - 12 x 7
+     - 2
+     - 2
+     - 84
 
 The map entry of tile ``(tx, ty)`` is at ``ty * TW + tx``, so in mode 3 the
 rows are 200 entries apart and the last entry is 22,599. The 4-line last row
-of mode 3 closes after line 899 with the default limits scaled to 6 mid pairs
-and 10 texture pixels, and the 5-line last row of CI mode 3 after line 44 with
-7 and 12. At 1366x768 the 6-pixel last column has the default limits scaled
-to 9 mid pairs and 15 texture pixels, and the 2-line last row of 1680x1050
-to 3 and 5. An interior tile counts 64 horizontal and 64 vertical pairs, so
-``n_mid`` reaches 128 and needs 8 bits. A row that is never closed would
-leave its frame without ``map_done``, and no frame would complete. The map
-address ``ty * TW + tx`` reaches 35,999 at 1920x1200 and is 16 bits wide.
+of mode 3 is last written at line 899 with the default limits scaled to 6
+mid pairs and 10 texture pixels, and the 5-line last row of CI mode 3 at
+line 44 with 7 and 12. At 1366x768 the 6-pixel last column has the default
+limits scaled to 9 mid pairs and 15 texture pixels, and the 2-line last row
+of 1680x1050 to 3 and 5, as has the 2-pixel last column of the CI entry. An
+interior tile counts 64 horizontal and 64 vertical pairs, so ``n_mid``
+reaches 128 and needs 8 bits. The map address ``ty * TW + tx`` reaches
+35,999 at 1920x1200 and is 16 bits wide. The CLS registers are taken at each
+frame's first pair and reach the stages with it, so a frame may start in the
+cycle after the previous frame's end.
 
 Frame store
 -----------
@@ -318,7 +332,9 @@ differ from the model on every line.
 
 At the frame end the write port sends a frame marker, a descriptor with
 ``frame_end`` set and no data. The SDRAM controller takes the marker after
-every earlier word has been written and returns one acknowledge pulse. The
+every earlier word has been written and returns one acknowledge pulse eight
+``mem_clk`` cycles later, because a marker can be taken while the last burst
+of its frame is still on the bus. The
 write port passes an acknowledge to the buffer manager as ``wr_frame_acked``
 only when it belongs to the marker of the frame being written. Acknowledges
 of frames that were voided by a frame start are counted in
@@ -960,12 +976,15 @@ decided them (section Mode detection). Built-in modes have generation 0.
    frame end marked dropped, before completion, discards the frame, and
    ``write`` keeps its buffer. A source frame start in the same cycle as the
    last completion condition comes first and discards the frame. A discard
-   sets ERROR bit 5 only when the watchdog held a lock at some cycle while
-   the frame was written, the frame end was not marked dropped, the source
-   is not unsupported, and the frame did not fail by its generation alone. A
-   frame without a decided code, a lock that ended before a completed frame
-   and a frame of an entry committed again since it was begun are therefore
-   discarded silently.
+   sets ERROR bit 5 only while the source is not unsupported. A frame cut
+   short before its frame end sets it when the watchdog held a lock,
+   provisional ones included, at some cycle while the frame was written. A
+   frame end that fails sets it only when it is not marked dropped, its
+   generation is the entry's, and its code is that of the lock held during
+   the frame or of the lock held at the end. A frame without a decided code,
+   a lock that ended before a completed frame and a frame of an entry
+   committed again since it was begun are therefore discarded silently, and
+   so is a frame end of an unknown code (20 to 31).
 3. At each take (below), ``read`` takes ``latest`` if ``latest`` is valid and
    differs from the ``read`` on display, and ``read_mode`` and
    ``read_generation`` take the code and generation of that buffer.
@@ -973,22 +992,27 @@ decided them (section Mode detection). Built-in modes have generation 0.
    loss has occurred since the last take or ``src_lost`` is high.
 
 The take of an output frame is the cycle in which ``scaler_core`` raises
-``output_frame_start``, which also arms the read capture tracking. It falls
-at output line ``max(0, top - PREFETCH_LINES)`` of the frame, with
-``PREFETCH_LINES = 8`` and ``top`` the first window line of the mode that
-``latest_mode`` names at the output frame's first line (0 for the built-in
-modes and when ``latest`` is none). For ``top <= 8`` the take is the output
+``output_frame_start``, which also arms the read capture tracking. At the
+output frame's first line the core reads the geometry of the mode that
+``latest_mode`` names (the built-in parameters, or the entry's fields with
+its generation), once for the frame. The take falls at output line
+``max(0, top - PREFETCH_LINES)`` of the frame, with ``PREFETCH_LINES = 8``
+and ``top`` from that geometry (0 for the built-in modes and when
+``latest`` is none). For ``top <= 8`` the take is the output
 frame start, exactly as in release 1.2, so the built-in modes keep their
 timing bit for bit. For a window lower on the panel the core draws the
 border lines above it first, in the border color of that entry, and takes
 the buffer eight lines before the window, which leaves the prefetch of its
 first source lines (at most six lines, 25 us) and a tracking run (at most
 4.08 us) inside the border, against 90.7 us for eight panel lines. The
-output frame is black from the take to its end when ``read_mode`` at the
-take differs from the ``latest_mode`` that set the take line, when
-``read_generation`` differs from the entry's generation in ``core_clk`` at
-the take, or when ``read_valid`` is low. Section Latency gives what the take
-line gains.
+border lines before the take are drawn unless that code is 0 or
+CONTROL.force_black is set. The output frame is black from the take to its
+end when ``read_mode`` at the take differs from the code whose geometry was
+read, when ``read_generation`` differs from the generation read with it or
+from the entry's generation in ``core_clk`` at the take, or when
+``read_valid`` is low. A commit of the entry between the frame's first line
+and its take therefore blacks that frame. Section Latency gives what the
+take line gains.
 
 Where a completion and a take fall in the same cycle, rule 3 is applied
 first and rule 1 then chooses ``write`` from the new ``read``. With
@@ -1005,7 +1029,7 @@ frame.
 ``scaler_core`` samples ``read_buffer``, ``read_valid``, ``read_mode`` and
 ``read_generation`` two cycles after ``output_frame_start``, when the buffer
 manager's registers hold the result of rule 3, and keeps them, with the
-entry's geometry read at that point, for the rest of the output frame. The
+geometry read at the frame's first line, for the rest of the output frame. The
 line fetch and the tile-map reads use these sampled values. Sampling in the
 cycle of ``output_frame_start`` would fetch the buffer that rule 1 may give
 to the writer in that same cycle.
@@ -1189,14 +1213,17 @@ Commit
 
 The host writes TABLE_INDEX and the staged fields, then writes TABLE_COMMIT
 bit 0 (Scaler interface, section Source timing table). The check of the
-staged fields takes at most 32 ``core_clk`` cycles. An accepted commit copies
-them into entry TABLE_INDEX, increments the entry's generation, clears
-TABLE_REFUSED and TABLE_COMMIT bit 1, and sends the table to the source
-side. A refused commit changes no entry, sets ERROR bit 11 and TABLE_COMMIT
-bit 1, and sets in TABLE_REFUSED the bit of every reason found. A commit with
-enable 0 is never refused. It removes the entry from matching and increments
-its generation. A second write of TABLE_COMMIT bit 0 while a check is under
-way is refused with ERROR bit 6 and changes nothing. At the SPI limits of the
+staged fields takes 16 ``core_clk`` cycles, and its outcome is in the
+registers from then. An accepted commit copies them into entry TABLE_INDEX,
+increments the entry's generation, clears TABLE_REFUSED and TABLE_COMMIT
+bit 1, and sends the table to the source side. A refused commit changes no
+entry, sets ERROR bit 11 and TABLE_COMMIT bit 1, and sets in TABLE_REFUSED
+the bit of every reason found. A commit with enable 0 is never refused. It
+removes the entry from matching, clears its timing fields and increments its
+generation, and a disabled entry reads geometry 0 with its generation at the
+core's port. Generations restart at 0 after a host reset. A write of
+TABLE_COMMIT bit 0 or of a staged field while a check is under way is
+refused with ERROR bit 6 and changes nothing. At the SPI limits of the
 Scaler interface a word takes at least 2.46 us (184 ``core_clk`` cycles), so
 no other write can reach the staged fields before the check ends.
 
@@ -1290,15 +1317,18 @@ What a commit does
        lasts until a frame under the new contents has completed. A take
        that falls between the commit and the loss already finds the
        generation changed and is black from the take
-   * - a candidate of the frame being written, with no lock held
-     - the candidate leaves the set when the set arrives, without an event,
-       and the entry is a candidate again from the next blanking line under
-       its new contents
-   * - an entry that matches the locked source ahead of the lock in table
-       order
-     - the next frame end decides the entry, which is a change of mode: one
-       loss (ERROR bit 3) and a relock under the entry, with ERROR bit 4
-       when it is proven
+   * - a candidate, with no proven lock
+     - when the set arrives the candidate set is dropped without an event,
+       a provisional lock included, and the frame being written ends marked
+       dropped. The search starts again, and the entry is a candidate under
+       its new contents from the next blanking line at which a set is formed
+   * - a candidate beside a proven lock of another code
+     - the entry leaves the set without an event, and the lock goes on
+   * - an entry that matches the source of a proven lock but is no candidate
+       (added, or changed to match)
+     - nothing changes while the lock holds, because an entry joins the
+       candidates only when a set is formed. The entry takes the source at
+       the next relock, after a loss or a stop of ``src_clk``
 
 Listed timings
 ~~~~~~~~~~~~~~
@@ -1671,7 +1701,9 @@ still formed, so a frame that completes ends the state. Nothing of an
 unsupported source is shown, because none of its frames completes, STATUS
 bits 0 and 2:1 and SOURCE_MODE read 0, and no discard raises ERROR bit 5. A
 commit of an entry that matches it makes it a candidate from the next
-blanking line, and the first frame that the entry decides ends the state.
+blanking line at which a set is formed (the first after the next active
+area at the latest), and the first frame that the entry decides ends the
+state.
 
 An unsupported source is found at the third VS after its clock starts, or at
 the second VS after a change of its line total, that is after two frame
@@ -1792,9 +1824,10 @@ receiver sent single pixels, which also lies in no window.
      - 800
      - 1200
      - 65.125 MHz
-     - candidate 3 on every active line, dropped without an event by the
-       frame limit of mode 3 at the 1005th line after its VS, unsupported.
-       STATUS shows no lock at any time
+     - candidate 3 on every active line, locked provisionally at the second
+       and dropped without an event by the frame limit of mode 3 at the
+       1005th line after its VS, unsupported. STATUS shows no lock at any
+       time
    * - 1920x1080 at 60 Hz (CVT reduced blanking)
      - 1040 x 1111
      - 960
@@ -2378,13 +2411,56 @@ from the synthesis report of each unit.
      -
      -
 
-The frame store's EBR are the write data FIFO (97 bits x 512, 3 EBR), the
+The frame store's EBR are the write data FIFO (96 bits x 512, 3 EBR, since
+release 1.3 without the mask bit), the
+
 read data FIFO (102 bits x 512, 3 EBR) and the descriptor and request FIFOs.
 The tile maps take 54 EBR (three maps of 18 DP16KD, 36,864 entries each,
 since 1920x1200 needs 36,000), and the four output FIFOs (25 bits x 512) one
 each. Release 1.2 packs 97 DP16KD of 208, so the six map blocks that release
 1.3 adds bring the design to 103. The timing table lives in distributed RAM
 or registers of the host port.
+
+Out of context, the units of release 1.3 that were synthesized alone give
+the figures below. The source input and the host port exceed their
+estimates because the 864-bit table is held twice in each, as the
+receiver's sample and the applied set in ``src_input`` and as the table and
+the sender's copy in ``host_port`` (about 1,700 of its flip-flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 or logic cells
+     - FF
+     - EBR
+     - MULT18
+     - Estimate
+   * - ``src_input``
+     - 3,624 (1,043 in release 1.2)
+     - 3,608
+     - 2
+     - 0
+     - 1,500 LUT4
+   * - ``host_port``
+     - 2,319
+     - 3,288
+     - 0
+     - 0
+     - 1,500 LUT4
+   * - ``tile_classifier``
+     - 1,582
+     - 1,019
+     - 4
+     - 0
+     - 5,000 LUT4
+   * - ``scaler_core``
+     - 32,905
+     - 24,867
+     - 80
+     - 65
+     -
+
 
 Protocol models
 ---------------
