@@ -154,12 +154,12 @@ Video timing at the pins
      - 680 x 1470
      - 60.02 Hz at 60 MHz
 
-A source is locked as mode 1, 2 or 3 at the end of a frame whose lines all
-had a total within 32 clocks of the mode's total, whose active lines had
-exactly the mode's active clocks, and which had exactly 1080, 720 or 900
-active lines. That frame and every later one of the same timing are
-accepted, and a loss is declared only for a lock (Scaler specification,
-section Mode detection). In
+STATUS and SOURCE_MODE report a source as mode 1, 2 or 3 from the end of a
+frame whose lines all had a total within 32 clocks of the mode's total,
+whose active lines had exactly the mode's active clocks, and which had
+exactly 1080, 720 or 900 active lines. That frame and every later one of the
+same timing are accepted, and a loss is declared only for a lock that such a
+frame end has proven (Scaler specification, section Mode detection). In
 mode 3 the receiver sends pixel pairs, so the host sets it to pair output for
 this timing. A source that completes no frame in two frame intervals running,
 such as 1600x900 with CVT normal blanking (1056 clocks per line at 59.125
@@ -194,24 +194,28 @@ An entry is written to a staged set of registers and then committed as one:
    TABLE_FRAME_TOTAL, TABLE_FRAME_ACTIVE, TABLE_FLAGS, TABLE_STEP_X,
    TABLE_STEP_Y, TABLE_LEFT, TABLE_TOP, TABLE_WIDTH, TABLE_HEIGHT,
    TABLE_BORDER_RG and TABLE_BORDER_B. The staged registers read back what
-   was written and change no entry.
-2. Write TABLE_COMMIT with 0x0001. The check of the staged fields takes at
-   most 32 ``core_clk`` cycles (0.43 us), less than one SPI word, so a read
-   of TABLE_COMMIT that follows the write shows the outcome. An accepted
+   was written, with unused bits 0, and change no entry.
+2. Write TABLE_COMMIT with 0x0001. The check of the staged fields takes 16
+   ``core_clk`` cycles (0.21 us), less than one SPI word, so a read of
+   TABLE_COMMIT that follows the write shows the outcome. An accepted
    commit copies the staged fields into entry TABLE_INDEX, increments the
    entry's generation and clears TABLE_COMMIT bit 1 and TABLE_REFUSED. A
    refused commit changes no entry, sets TABLE_COMMIT bit 1 and ERROR bit 11,
    and sets in TABLE_REFUSED one bit for each reason found.
-3. TABLE_COMMIT bit 0 reads 1 until the source side has taken the newest
-   table. The host need not wait for it, because commits coalesce, and it
-   stays 1 while no ``src_clk`` runs.
+3. TABLE_COMMIT bit 0 reads 1 from the cycle after the write until the
+   source side has taken the newest table, or until the check ends with a
+   refusal while no table is in flight. The host need not wait for it,
+   because commits coalesce, and it stays 1 while no ``src_clk`` runs.
 
 The staged fields keep their values after a commit, so a host that commits
 the same timing to another entry writes TABLE_INDEX and TABLE_COMMIT only.
 The entries themselves cannot be read over SPI, and the host keeps its own
 copy of the table. A commit with TABLE_FLAGS bit 0 (enable) at 0 is never
-refused and removes the entry from matching. A host reset disables every
-entry.
+refused, removes the entry from matching and clears its timing fields. A
+host reset disables every entry, returns every generation to 0, and sets
+TABLE_COMMIT bit 0 until the empty table has reached the source side. A
+write to a staged register or to TABLE_COMMIT bit 0 during a check is
+refused (not stored, ERROR bit 6).
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +298,16 @@ new ones. What a commit does to the source depends on the entry:
    * - another entry while a mode is shown
      - nothing that the host sees. No ERROR bit is set, and a frame of the
        changed entry still in flight is discarded without ERROR bit 5
-   * - an entry that the source matches too, ahead of the locked mode in
-       table order (entries before built-in modes, lower index first)
-     - the next frame end decides the committed entry, so the source is lost
-       once (ERROR bit 3) and relocks under the entry (ERROR bit 4)
+   * - an entry that the source of the shown mode matches too (added, or
+       changed to match)
+     - nothing while the lock holds, because an entry joins the candidates
+       only when the detector forms a new set. The entry takes the source at
+       the next relock, after a loss or a stop of ``src_clk``
    * - an entry for an unsupported source
-     - the source is a candidate of the entry from its next blanking line
-       and is locked at the frame end after that. STATUS bit 14 falls and
-       SOURCE_MODE reads the code
+     - the source is a candidate of the entry from the next blanking line at
+       which the detector forms a set (the first after the next active area
+       at the latest) and is shown from the frame end after that. STATUS bit
+       14 falls and SOURCE_MODE reads the code
 
 Panel timing
 ~~~~~~~~~~~~
@@ -619,7 +625,7 @@ return and take their data in the low bits.
      - STATUS
      - R
      -
-     - bit 0 locked (the watchdog holds a lock of any code), 2:1 built-in mode of the lock (0 none or a table entry, 1 1080p, 2 720p, 3 1600x900, the full code in SOURCE_MODE), bits 2:0 read 0 while the source is unsupported, 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer, 14 unsupported (section Unsupported sources of the Scaler specification), 15 memory test running (MEMTEST_STATUS bit 2)
+     - bit 0 locked (the watchdog holds a lock of any code that a frame end has proven), 2:1 built-in mode of the lock (0 none or a table entry, 1 1080p, 2 720p, 3 1600x900, the full code in SOURCE_MODE), bits 2:0 read 0 while the source is unsupported, 3 read_valid (a frame is on display), 4 pll_locked (PLL_UR locked and the link running), 5 mem_ready (SDRAM initialized and the flush released), 6 panel_on (backlight enabled), 7 capture_trained, 9:8 read buffer, 11:10 latest buffer (3 none), 13:12 write buffer, 14 unsupported (section Unsupported sources of the Scaler specification), 15 memory test running (MEMTEST_STATUS bit 2)
    * - 0x0004
      - ERROR
      - RW1C
@@ -684,7 +690,7 @@ return and take their data in the low bits.
      - SOURCE_MODE
      - R
      - 0
-     - bits 4:0 mode code of the lock: 0 none, 1 1080p, 2 720p, 3 1600x900, 4 to 19 table entries 0 to 15. Reads 0 while the source is unsupported, like STATUS bits 2:0
+     - bits 4:0 mode code of the lock once a frame end has proven it: 0 none, 1 1080p, 2 720p, 3 1600x900, 4 to 19 table entries 0 to 15. Reads 0 while the source is unsupported, like STATUS bits 2:0
    * - 0x0010 to 0x0017
      - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
      - RW
@@ -913,13 +919,13 @@ return and take their data in the low bits.
    * - 0x009E
      - TABLE_COMMIT
      - RW
-     - 0
+     - 1
      - writing 1 to bit 0 checks the staged entry and, if it is accepted, copies it into entry TABLE_INDEX (see Source timing table). Read: bit 0 pending (the source side has not yet taken the newest table), bit 1 the last commit was refused. A write of bit 0 while a check is under way is refused (ERROR bit 6). Writing 0 has no effect
    * - 0x009F
      - TABLE_REFUSED
      - R
      - 0
-     - reasons of the last refused commit, cleared by an accepted one: bit 0 a step of zero, 1 window empty, misaligned or outside the panel, 2 active zero or not below its total, 3 source size outside the range, 4 last window column beyond the source, 5 last window line beyond the source
+     - writes ignored without an error. Reasons of the last refused commit, cleared by an accepted one: bit 0 a step of zero, 1 window empty, misaligned or outside the panel, 2 active zero or not below its total, 3 source size outside the range, 4 last window column beyond the source, 5 last window line beyond the source
    * - 0x1000 to 0x17FF
      - CHAR
      - RW
@@ -1002,8 +1008,8 @@ setting never changes inside the item it governs.
      - ``scaler_core`` at each output line boundary
      - from the output line after the one being produced
    * - CLS_FLAT, CLS_EDGE, CLS_MID_MAX, CLS_TEXTURE_MAX
-     - ``tile_classifier`` at each source frame start
-     - from the next source frame
+     - ``tile_classifier`` at the first pair of each source frame
+     - from the next source frame, each stage with that frame's first pair
    * - CONTROL soft reset bits
      - ``clock_reset``, held four cycles
      - immediately, the bits read back 0
@@ -1080,14 +1086,17 @@ Events and counters
        proven lock
    * - 5 frame discarded
      - each frame discarded by rule 2 of the buffer exchange while the
-       watchdog had held a lock, unless its frame end was marked dropped,
-       the source is unsupported, or the frame failed only by the generation
-       of its entry
+       source is not unsupported: a frame cut short before its end while the
+       watchdog held a lock (provisional ones included) at some cycle of it,
+       or a frame end that fails rule 1, is not marked dropped, has its
+       entry's generation and carries the code of the lock held during the
+       frame or at its end
    * - 6 access refused
      - a memory write or read refused (queue full or ``core_clk`` in reset),
        a write to a host copy or a COMMIT bit while its commit is pending,
        COMMIT bit 2 while the panel is powered, an access to an unlisted
-       address, TABLE_COMMIT bit 0 while a check is under way
+       address, TABLE_COMMIT bit 0 or a staged TABLE_* register while a
+       check is under way
    * - 7 reset seen
      - RESET_N, a system PLL loss of lock, a ``core_clk`` soft reset
    * - 8 capture training failed
@@ -1527,8 +1536,8 @@ them.
      - the candidates are dropped or replaced without an ERROR bit. The
        frame being written is discarded silently, and the modes of the new
        timing become candidates at its first blanking line. ERROR bit 4 is
-       set when the new lock is taken if its code differs from that of the
-       last lock
+       set when the new lock is proven if its code differs from that of the
+       last proven lock
    * - ``src_clk`` stops while candidates are held and no lock
      - the watchdog resets the ``src_clk`` domain as for a loss, without
        ERROR bit 3. The frame being written is discarded without ERROR bit
@@ -1575,10 +1584,11 @@ them.
        no other ERROR bit is set, and the panel stays black
    * - a source whose lines match a mode exactly but whose frames exceed the
        frame limit or end with other active lines
-     - no lock is taken. The candidate is dropped at the limit, or the frame
-       ends at its VS without a code, and the frame is discarded silently.
-       STATUS bits 2:0 read 0 throughout, and the source is found
-       unsupported (ERROR bit 9 once, STATUS bit 14)
+     - the detector holds a provisional lock from the second exact line,
+       which ends quietly at the limit or at the VS without a code, and the
+       frame is discarded silently. STATUS bits 2:0 and SOURCE_MODE read 0
+       throughout, because no frame end proves the lock, and the source is
+       found unsupported (ERROR bit 9 once, STATUS bit 14)
    * - a source whose line agrees with a built-in mode and an entry at once
        (1366x768 as pairs with an entry for it, in the window of mode 3)
      - both are candidates at the blanking line, provided their packing is
@@ -1687,12 +1697,12 @@ them.
        frame of the changed entry still in flight completes no buffer and is
        discarded without ERROR bit 5
    * - TABLE_COMMIT bit 0 for an entry that is a candidate of the frame being
-       written, with no lock held
-     - the candidate is dropped when the set arrives, without an event, and
-       the entry is a candidate again from the next blanking line. If no
-       other candidate is left the frame ends marked dropped and its frame
-       interval fails, so a source whose interval before it failed too
-       becomes unsupported (ERROR bit 9) until its next frame completes
+       written, with no proven lock
+     - the whole candidate set is dropped when the set arrives, a
+       provisional lock included, without an event, and the search starts
+       again. The frame ends marked dropped and its frame interval fails, so
+       a source whose interval before it failed too becomes unsupported
+       (ERROR bit 9) until its next frame completes
    * - TABLE_COMMIT bit 0 during a frame-store flush or a memory test
      - they do not interact. The check and the crossing run in the host and
        source domains, and frames are discarded while ``mem_ready`` is low
@@ -1708,8 +1718,9 @@ them.
        taken
    * - TABLE_COMMIT bit 0 while the check of the commit before is under way
      - refused, ERROR bit 6, and the check under way goes on unchanged. At
-       the SPI limits a second word cannot arrive within the 32 cycles of a
+       the SPI limits a second word cannot arrive within the 16 cycles of a
        check
+
    * - TABLE_COMMIT bit 0 while ``src_clk`` is stopped or its domain is in
        reset
      - checked and written at once, so the buffer manager and the core use
