@@ -327,13 +327,18 @@ without a bound.
    * - ``src_clk`` to ``core_clk``
      - ``src_alive``, ``src_mode[4:0]``, ``src_proven``, ``src_fault``,
        ``src_unsupported`` (``src_watchdog.sync``)
-     - levels. ``src_mode`` changes only between 0 and the locked mode. A
-       code such as 3 or 19 changes several bits at once, which can be
-       resolved up to two cycles apart, so the watchdog takes a mode only
+     - levels. ``src_mode`` changes between 0 and a code, or directly from
+       one code to another when a provisional lock moves at its frame end.
+       A code such as 3 or 19 changes several bits at once, which can be
+       resolved up to two cycles apart, so the watchdog takes a code only
        after four equal samples.
-       ``src_proven`` rises at a VS at least one line after the lock, and
-       ``src_fault`` stays high until the ``src_clk`` reset. ``src_unsupported``
-       is used as a level and its rising edge sets ERROR bit 9
+       ``src_proven`` rises eight ``src_clk`` cycles after the code has
+       settled, so the watchdog has left the old code when it sees proven,
+       and ``src_fault`` stays high until the ``src_clk`` reset. A frame end
+       waits in ``src_input`` up to 15 ``core_clk`` cycles (``END_WAIT``)
+       for the watchdog to hold its code. ``src_unsupported`` is used as a
+       level and its rising edge sets ERROR bit 9
+
      - ``sync_bits`` x 6
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``
