@@ -136,11 +136,16 @@ column ``n0 - 2``, and the window moves by ``n0(g + 1) - n0(g)`` from one group
 to the next. ``lane_groups`` gives them to the issue stage, one group per
 cycle, as a generator that runs at any step. At the take it forms
 ``S``, ``2S``, ``3S`` and ``4S`` and the ``q`` of lane 0 at the window's
-first group. Each group then adds ``4S`` to the ``q`` of lane 0, and lane
-``l`` has ``q + l S``, so ::
+first group. The RTL keeps five positions, lanes 0 to 3 and lane 0 of the
+next group, each as a 16-bit fraction and a 3-bit column modulo 8, with
+origins ``S/2 + l S`` ready two stages after the step. Each window group
+adds ``4S`` to every position in one 19-bit add, so ::
 
-   k(l)  = ((q + l S) >> 16) - (q >> 16)        (0 to l, at most 3)
-   shift = ((q + 4S) >> 16) - (q >> 16)         (0 to 4)
+   k(l)  = (column(l) - column(0)) mod 4        (0 to l, at most 3)
+   shift = column(4) - column(0)                (0 to 4)
+
+and the mirror and phase of each lane come from bits 15:12 of its fraction.
+The positions are registered, one group per cycle, and no group is held.
 
 with the phase and mirror of each lane from its own ``q``. Offsets above 3
 cannot occur because ``S`` is below one, and a shift of 4 needs ``S``
@@ -196,18 +201,19 @@ The window of the mode is ``left <= x < left + width`` and
 ``top <= y < top + height``. ``left`` and ``width`` are multiples of 4, so a
 group of four lanes is wholly inside or outside it. A group outside it, and
 every group of a line outside it, is a border group. It issues no lane work,
-and its four pixels take the entry's border color, which then passes the
-blend (as the pixel ``out``), the color tables unless
-``CONTROL.color_bypass`` is set, and the OSD, like a picture pixel. The
+and at the blender output its four pixels become the entry's border color,
+which then passes the color tables unless ``CONTROL.color_bypass`` is set,
+and the OSD, like a picture pixel. The
 built-in modes have no border group. A black frame (no frame on display,
 ``CONTROL.force_black``, a generation that changed, a mode that changed
 before the take) is black over the whole panel, border included, before the
 OSD is drawn.
 
-The core takes the buffer and the geometry of the frame at the take, output
-line ``max(0, top - PREFETCH_LINES)``. At the frame's first line it reads the
-geometry of the entry that ``latest_mode`` names to find ``top`` and the
-border color of the lines before the take. Border lines need no source line,
+The core reads the geometry of the entry that ``latest_mode`` names once, at
+the frame's first line, which gives ``top``, the border color of the lines
+before the take and the scaling of the frame. It takes the buffer at the
+take, output line ``max(0, top - PREFETCH_LINES)``, and shows it only when
+its code and generation are those of the geometry read. Border lines need no source line,
 so the window buffer is filled after the take and its line fetch, at most
 six source lines, ends long before line ``top``. A mode whose ``top`` is at
 most 8 takes at the frame start, as every built-in mode does.
@@ -593,18 +599,31 @@ and the line count in bits 10:0, bits 40:11 zero.
 ``mode_detect`` (``src_clk``) measures the lines, keeps the candidate set and
 the lock of the Scaler specification, section Mode detection, and the
 unsupported state. It compares each line with the three built-in modes and
-the 16 entries of the applied table, decides the frame's code at
-the VS by a priority choice in table order, and holds the packing of the
-set. Its outputs are the frame end's ``code`` and generation, ``mode`` (lock
-only), the levels ``proven``, ``fault`` (proven lock
-left, sticky) and ``unsupported``, the pulse ``frame_drop`` (close the open
-frame as dropped, or at a VS: the frame that ended is dropped), and the 48-bit
-measurement register with its toggle.
+the 16 entries of the applied table, decides the frame's code one cycle
+after the VS by a priority choice in table order, and holds the packing of
+the set. Its outputs are the frame end's ``code`` and generation, ``mode``
+(lock only, the first candidate's code while the lock is provisional),
+the levels ``proven``, ``fault`` (proven lock left, sticky) and
+``unsupported``, the pulse ``frame_drop`` (close the open frame as dropped,
+or at a VS: the frame that ended is dropped), and the 48-bit measurement
+register with its toggle. ``code`` and ``mode`` come one cycle later than in
+release 1.2 and ``proven`` two, and ``proven`` rises eight cycles after a
+change of ``mode``. The table is held twice, as the receiver's sample and
+as the applied set, and a changed entry is found by its generation alone,
+so 16 commits of one entry inside one transfer, which can only happen while
+``src_clk`` is held in reset, would go unseen.
+
+The core side holds a frame end that is not dropped and has a code other
+than ``mode`` at the FIFO head for up to ``END_WAIT`` (15) ``core_clk``
+cycles, until the watchdog holds the moved lock.
 
 ``src_watchdog`` (``core_clk``) synchronizes ``src_alive``, ``mode``,
 ``proven``, ``fault`` and ``unsupported`` and drives ``mode``, ``src_lost``,
 ``src_hold``, ``src_loss_reset``, ``loss_event``, ``mode_change``,
-``clock_stopped``, ``unsupported`` and ``unsupported_event``. ``pix_line_start`` is also high with ``pix_frame_start``.
+``clock_stopped``, ``unsupported`` and ``unsupported_event``, and
+``shown_mode``, which is ``mode`` once the watchdog has seen the lock proven
+and 0 before, for STATUS and SOURCE_MODE. ``pix_line_start`` is also high
+with ``pix_frame_start``.
 
 The pixel bus (``pix_valid``, ``pix_frame_start``, ``pix_line_start``,
 ``pix_data`` and ``frame_end``) reaches its users through one register stage
@@ -650,7 +669,8 @@ Consumes the pixel stream and writes map entries.
    * - ``map_done``
      - out
      - 1
-     - pulse after the last entry of the frame is written
+     - pulse 9 cycles after ``frame_end`` at the input, once the last entry
+       of the frame is written
    * - ``cls_flat``, ``cls_edge``, ``cls_mid_max``, ``cls_texture_max``
      - in
      - 8, 10, 7, 7
@@ -659,10 +679,20 @@ Consumes the pixel stream and writes map entries.
 tilemap_store
 ~~~~~~~~~~~~~
 
-Three maps of 18 DP16KD (2048x9 each, 36,864 entries, 16-bit addresses).
-The write port addresses the map of ``write_buffer`` and the read side the
-map of ``read_buffer``. It returns one
-weight per lane, aligned with the lane pipeline (see ``scaler_core``).
+Three maps of 18 DP16KD (2048x9 each, 36,864 entries, 16-bit addresses),
+block ``addr[15:11]``. The write port addresses the map of ``write_buffer``
+and the read side the map of ``read_buffer``. The read side selects in two
+registered levels: groups of four blocks (blocks 16 and 17 a fifth group)
+beside the blocks, then one of the 15 groups of the three maps by a
+registered index, so an entry arrives 4 cycles after its address. It
+returns one weight per lane, aligned with the lane pipeline (see
+``scaler_core``).
+
+The classifier takes its CLS registers at each frame's first pair. Every
+line of a tile row writes the row's entries with the limits for the lines
+seen so far, and a tile is finished at the first pair after it. The
+parameter ``MAX_WIDTH`` (1920, 96 at the CI geometry) bounds the first line,
+whose pairs beyond it are ignored.
 
 frame_store
 ~~~~~~~~~~~
@@ -857,10 +887,13 @@ parameter, or ``table_heights``), and for a code of 4 or more with
 word is acknowledged and the map is written, in any order. A frame start,
 ``src_hold``, a dropped frame end or one that fails those checks, or
 ``mem_ready`` low before that discards it, as does a source frame start in
-the same cycle as the last completion condition. A discard raises
-``frame_discarded`` only when ``mode`` was not 0 at some cycle while the
-frame was written, the end was not dropped, ``unsupported`` is low, and the
-frame did not fail by its generation alone. Outputs are ``write_buffer``,
+the same cycle as the last completion condition. With ``unsupported`` low, a
+frame cut short before its end raises ``frame_discarded`` when ``mode`` was
+not 0 at some cycle while it was written, and a failing frame end raises it
+only when it is not dropped, its generation is current and its code equals
+the ``mode`` held during the frame or at the end. Codes 20 to 31 are
+discarded silently. ``latest_mode`` is combinational from the registers,
+and ``read_generation`` is taken at the take. Outputs are ``write_buffer``,
 ``read_buffer``, ``read_valid``, ``read_mode`` and ``read_generation``
 (latched with ``read``), ``latest`` (3 for none), ``latest_mode`` (the code
 of ``latest``, 0 for none), the counters ``frames_in``, ``frames_dropped``,
@@ -877,15 +910,52 @@ scaler_core
 Window buffers, the group generator ``lane_groups``, the four block selects
 ``lane_window``, the four interpolator lanes, the four rule lanes, the
 tile-map read and the blender. Per output frame it reads the geometry of
-``latest_mode`` at the frame's first line, raises ``output_frame_start`` at
-the take (output line ``max(0, top - PREFETCH_LINES)``), samples
-``read_buffer``, ``read_valid``, ``read_mode`` and ``read_generation`` two
-cycles later with the geometry of ``read_mode``, requests the source lines
-of the window from ``frame_store``, and writes four pixels per cycle into
-the output FIFOs, border groups included. A frame of a built-in code or of
-an entry whose generation equals ``read_generation`` is shown, and code 0, a
-changed generation or a ``read_mode`` other than the ``latest_mode`` of the
-frame's first line gives black from the take. The geometry of code 1 to 3
+``latest_mode`` once, at the frame's first line, raises
+``output_frame_start`` at the take (output line ``max(0, top -
+PREFETCH_LINES)``), samples ``read_buffer``, ``read_valid``, ``read_mode``
+and ``read_generation`` two cycles later, requests the source lines of the
+window from ``frame_store``, and writes four pixels per cycle into the
+output FIFOs, border groups included. The frame is shown when ``read_mode``
+equals the code read at the first line and ``read_generation`` equals both
+the generation read with it and ``table_generations`` of the entry. Code 0,
+codes 20 to 31 and any other outcome give black from the take.
+
+The geometry read is a chain of stages: ``table_index`` takes
+``latest_mode - 4``, the port answers one cycle later, a peek stage chooses
+the built-in parameters or the entry's fields, and then follow the right
+group, the bottom line, ``ceil(Ws / 4)`` words, ``ceil(Ws / 8)`` tile
+columns, ``ceil(Hs / 8)`` tile rows and the take line, latched with the code
+and generation in state FRAME. For ``top <= PREFETCH_LINES`` state FRAME
+pulses ``output_frame_start`` as in release 1.2. Otherwise it goes to COMMIT,
+the lines before the take are border lines (drawn unless the code read is 0
+or CONTROL.force_black is set), and at the end of line ``take - 1`` the core
+pulses and passes through LATCH with its line count kept. Fetching starts
+only after the take, and the fill wait is skipped on lines outside the
+window. Every line issues ``PANEL_WIDTH / 4`` groups, and a group is inside
+the window when its line lies in ``[top, top + height)`` and the group in
+``[left / 4, (left + width) / 4)``. Only inside groups advance the position
+trackers and read the window. The border flag travels with the group, and at
+the blender output a border group's pixels become the border color ahead of
+the color tables and the bypass delay. Black and the OSD stay at the final
+stage.
+
+The vertical position is 27 bits (11 integer, 16 fraction), set to
+``S_y / 2`` at the frame start, held above the window and advanced by
+``S_y`` at the end of every window line except the last. ``n = q[26:16]``,
+``frac16 = q[15:12]`` and the mirror is ``!q[15]``. The tile axis is the
+28-bit signed ``t = q - 2^18``, with the tile row in ``t[27:19]`` and
+``fy`` in ``t[18:15]``. Horizontally a tile tracker keeps a 19-bit fraction
+within a tile column (8 pixels are ``2^19``), starting at ``2^18 + S/2``
+in tile column -1. Each group adds ``4S`` and its carry steps the tile
+column, and lane ``l`` takes its tile pick and ``fx`` from bits 19 and 18:15
+of the fraction plus ``l S``.
+
+The window select stages, counted from the group's issue ``I``, are the
+window read register at ``I + 3`` (``I + 4`` in release 1.2), the window
+rows at ``I + 8`` (``I + 9``), the select into ``lane_window`` at ``I + 7``
+(``I + 8``), the shift by the lane offset at ``I + 9`` (new) and the block
+with its mirror at ``I + 10`` (unchanged), so the total latency is that of
+release 1.2. The geometry of code 1 to 3
 comes from parameters (steps 49152, 32768 and 40960, window the whole panel,
 border black), that of a code ``c`` of 4 or more from the host port's
 geometry port at index ``c - 4``, with ``Ws`` = source_width, ``ceil(Ws / 4)``
@@ -978,7 +1048,11 @@ Lane 0 has two choices per block column, lane 1 up to four, lane 2 up to
 six and lane 3 up to eight. The parameter ``LANE`` sets the offsets that the
 select accepts, and an offset above ``LANE`` gives an undefined block. The
 select is timed out of context with the rule lane, which reached 184.03 MHz
-behind the select of release 1.2 against the 100 MHz target of that run. With the
+behind the select of release 1.2 and 176.87 MHz behind the two-stage select
+of lane 3 (the interpolator 155.91 MHz, seed 1), against the 100 MHz target
+of those runs. The two stages add about 1,900 FF and 2,500 LUT4 over the
+four lanes, and lane 3's select grows from 678 to 1,732 LUT4. With the
+
 built-in steps 12, 8 and 10 the lanes meet only these pairs ``(k, m)``,
 which release 1.2 wired alone:
 
@@ -1038,7 +1112,7 @@ which release 1.2 wired alone:
    * - ``block``
      - out
      - 384
-     - the lane's block in the layout of ``interp_lane`` and ``rule_lane``, registered, one cycle after ``window``
+     - the lane's block in the layout of ``interp_lane`` and ``rule_lane``, two cycles after ``window``: a first stage moves the lane's five columns (at most 4:1) and a second applies the mirror (2:1)
 
 The offsets and mirrors of every lane, with the window shift between groups,
 are those of the section Phase arithmetic.
@@ -1162,10 +1236,14 @@ host_port
 SPI slave sampled in ``core_clk``, register file, status, interrupt, the
 memory port to ``scaler_core``, and the timing table. The table's commit
 check forms the conditions of the Scaler specification, section Timing
-table, in at most 32 cycles (a multiplier or a shift-add for the two
-products), and an accepted commit writes the entry and increments its
-generation. A ``commit_sender`` carries the committed table to
-``src_input``. Every table output is registered.
+table, in 16 cycles, and an accepted commit writes the entry and increments
+its generation, with or without enable. A commit with enable 0 clears the
+entry's timing fields, and a disabled entry reads geometry 0 with its
+generation. A write to a staged register or TABLE_COMMIT bit 0 during a check
+is refused with ERROR bit 6. A ``commit_sender`` carries the committed table
+to ``src_input``, and TABLE_COMMIT bit 0 reads 1 from a host reset until the
+empty table has been delivered. Every table output is registered.
+
 
 .. list-table::
    :header-rows: 1
