@@ -1497,22 +1497,18 @@ line that leaves no candidate, or a limit passed, ends it quietly and the
 search starts again. Once proven, the code is fixed, and a line that the
 locked code does not match, or a limit passed, is a fault (a loss).
 
-A limit is passed only while a lock is held, and only when every candidate
-left is past its own limit: clocks since the last HS above ``line_total +
-LINE_MARGIN`` (32), or lines since the VS or since the last active start,
-whichever is larger, above ``frame_total + FRAME_MARGIN`` (4). The
-effective limits are therefore the largest of the set, so a candidate is
-never cut by another's shorter frame. The set is not narrowed to the locked
-code when the lock is proven, and a candidate that matches every line of the
-lock stays in it, so the largest limit of the set applies to a proven lock
-as well. A VS that stops under a lock that shares no line with another
-candidate is found 5 lines after it is missed. 1920x480 with reduced
-blanking locked beside an entry of 1920x1200 with reduced blanking (1235
-lines, the same line) finds a stopped VS 746 lines late (25.2 ms), and the
-panel turns black 42.2 ms after the missed VS, 2.53 panel frames against the
-two of the specification. 1600x900 with reduced blanking under mode 3
-beside an entry of 1600x1200 with reduced blanking finds it 314 lines late
-(5.65 ms, black after 22.7 ms).
+A limit is passed only while a lock is held. Before the lock is proven, a
+limit is passed only when every candidate left is past its own limit: clocks
+since the last HS above ``line_total + LINE_MARGIN`` (32), or lines since
+the VS or since the last active start, whichever is larger, above
+``frame_total + FRAME_MARGIN`` (4). A candidate is therefore never cut by
+another's shorter frame. A proven lock keeps only its own limits, so a VS
+that stops is found ``FRAME_MARGIN + 1`` lines after the lock's frame total
+whatever else is listed. With the largest limit of the set, 1920x480 with
+reduced blanking locked beside an entry of 1920x1200 with reduced blanking
+(1235 lines, the same line) would find a stopped VS 746 lines late
+(25.2 ms) and turn the panel black 42.2 ms after the missed VS, 2.53 panel
+frames against the two of the specification.
 
 The frame end is decided one cycle after the VS from the count of lines with
 DE at the VS, and only for a frame that was opened at its VS and not dropped
