@@ -9,7 +9,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEEDS := 1 2 3 4
 SEED ?= 1
 
-.PHONY: test lint xcheck-build unit model-test pins sim synth pack mutants model full clean
+.PHONY: test lint xcheck-build unit unit-source unit-others model-test pins sim synth pack mutants model full clean
 
 test:
 	bash scripts/run_tests.sh
@@ -27,7 +27,15 @@ pins:
 model-test:
 	python3 -m pytest -q tests
 
+# the source benches take about as long as all the others, so the two
+# groups run side by side
 unit:
+	$(MAKE) --no-print-directory -j2 --output-sync=target unit-source unit-others
+
+unit-source:
+	bash tb/unit/source/run.sh
+
+unit-others:
 	bash tb/unit/lanes/run.sh
 	bash tb/unit/core/run.sh
 	bash tb/unit/buffers/run.sh
@@ -35,7 +43,6 @@ unit:
 	bash tb/unit/cdc/run.sh
 	bash tb/unit/classifier/run.sh
 	bash tb/unit/tilemap/run.sh
-	bash tb/unit/source/run.sh
 	bash tb/unit/host/run.sh
 
 sim:

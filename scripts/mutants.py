@@ -38,8 +38,14 @@ FIRST_CASES = [
     ('rtl/fstore/capture_', ['capture_nominal', 'reset_mem']),
     ('rtl/fstore/memory_test.v', ['memtest_open_row', 'memtest_stuck0']),
     ('rtl/fstore/read_capture.v', ['capture_nominal']),
+    ('rtl/host/table_check.v', ['table_refused_size', 'table_refused_last_x', 'table_centred_border']),
+    ('rtl/host/timing_table.v', ['table_commit_locked', 'table_centred_border']),
+    ('rtl/core/scaler_core.v', ['table_centred_border', 'table_top_border_latency', 'mode1_drift']),
+    ('rtl/source/tile_classifier.v', ['table_width_2mod4', 'mode3_drift']),
+    ('rtl/fstore/write_port.v', ['table_width_2mod4', 'mode1_drift']),
     ('rtl/source/mode_detect.v', ['mode3_cvt_normal', 'unsupported_blanking_in_window', 'loss_sync_stop']),
-    ('rtl/fstore/buffer_manager.v', ['unsupported_same_total', 'unsupported_active_over_limit']),
+    ('rtl/fstore/buffer_manager.v', ['unsupported_same_total', 'unsupported_active_over_limit',
+                                     'table_commit_locked']),
     ('rtl/source/', ['loss_vs_stop', 'loss_sync_stop']),
     ('rtl/core/lane_groups.v', ['mode3_drift', 'mode1_drift']),
     ('rtl/lanes/lane_window.v', ['mode3_drift', 'mode1_drift']),
@@ -312,8 +318,15 @@ def check_first_cases():
 FIRST_UNITS = [
     ('rtl/source/mode_detect.v', ['bash', 'tb/unit/source/run.sh', '--fail-fast']),
     ('rtl/source/src_watchdog.v', ['bash', 'tb/unit/cdc/run.sh']),
+    ('rtl/source/tile_classifier.v', ['bash', 'tb/unit/classifier/run.sh']),
     ('rtl/core/lane_groups.v', ['bash', 'tb/unit/lanes/run.sh']),
+    ('rtl/core/scaler_core.v', ['bash', 'tb/unit/core/run.sh']),
+    ('rtl/core/tilemap_store.v', ['bash', 'tb/unit/tilemap/run.sh']),
     ('rtl/lanes/', ['bash', 'tb/unit/lanes/run.sh']),
+    ('rtl/fstore/buffer_manager.v', ['bash', 'tb/unit/buffers/run.sh']),
+    ('rtl/fstore/write_port.v', ['bash', 'tb/unit/fstore/run.sh', '--quick']),
+    ('rtl/host/table_check.v', ['bash', 'tb/unit/host/run.sh']),
+    ('rtl/host/timing_table.v', ['bash', 'tb/unit/host/run.sh']),
 ]
 
 

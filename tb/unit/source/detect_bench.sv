@@ -154,6 +154,11 @@ module detect_bench #(
         end else begin
             failed++;
             $display("FAIL %s %s: %s", GEOMETRY, name, detail);
+            // the planted-fault runs need only the first failure
+            if ($test$plusargs("stop_on_fail")) begin
+                $display("FAIL mode_detect: stopped at the first failure");
+                $finish;
+            end
         end
     endtask
 

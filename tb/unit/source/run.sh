@@ -25,10 +25,23 @@ else
     # the two geometries and the table cases run side by side; the limit
     # only ends a hang, so it allows for a loaded machine
     start=$SECONDS
+    stop=()
+    [ $fail_fast -eq 1 ] && stop=(+stop_on_fail)
+    rm -f "$out"/run_*.log
     for part in production ci table; do
-        (timeout 900 "$out/obj/detect_tb" +part=$part > "$out/run_$part.log" 2>&1
+        (timeout 900 "$out/obj/detect_tb" +part=$part "${stop[@]}" > "$out/run_$part.log" 2>&1
          echo "exit $?" >> "$out/run_$part.log") &
     done
+    # with --fail-fast the first part that fails ends the others
+    if [ $fail_fast -eq 1 ]; then
+        for part in production ci table; do
+            wait -n
+            if grep -q "^FAIL" "$out"/run_*.log 2>/dev/null; then
+                pkill -f "$out/obj/detect_tb" 2>/dev/null
+                break
+            fi
+        done
+    fi
     wait
     detect_ok=1
     for part in production ci table; do
