@@ -87,6 +87,45 @@ if [ $model_ok -eq 0 ]; then
     exit 1
 fi
 
+# model frames of every table entry of the CI cases, one folder per entry
+# (t_NAME, at the entry's own mode code); a case whose entry failed fails
+# for want of its model
+entries=$root/tests/cases/ci_table_entries.json
+table_runs=()
+if python3 - "$entries" "$model" > "$model/table_entries.txt" 2> "$model/table_entries.log" <<'PY'
+import json, os, sys
+listing = json.load(open(sys.argv[1]))
+for item in listing["entries"]:
+    path = os.path.join(sys.argv[2], "entry_%s.json" % item["name"])
+    json.dump(item["entry"], open(path, "w"))
+    print(item["name"], 4 + item["index"], os.path.join(os.path.dirname(sys.argv[1]), listing["scene"]), path)
+PY
+then
+    mapfile -t table_runs < "$model/table_entries.txt"
+else
+    echo "FAIL table entries ($entries)"
+    tail -n 5 "$model/table_entries.log"
+    failed=$((failed + 1))
+fi
+for run in "${table_runs[@]}"; do
+    set -- $run
+    rm -f "$model/t_$1.status"
+    ( (cd "$root" && python3 -m model.run --scene "$3" --geometry ci --mode "$2" --entry "$4" --frames 6 --stamps 256 \
+        --out "$model/t_$1") > "$model/t_$1.log" 2>&1; echo $? > "$model/t_$1.status" ) &
+done
+wait
+table_models=
+for run in "${table_runs[@]}"; do
+    set -- $run
+    if [ "$(cat "$model/t_$1.status" 2>/dev/null)" = 0 ]; then
+        table_models="$table_models t_$1"
+    else
+        echo "FAIL model t_$1"
+        tail -n 5 "$model/t_$1.log"
+        failed=$((failed + 1))
+    fi
+done
+
 # test pattern frames at the CI panel size and the trim words of a line;
 # without them the pattern cases fail for want of their model
 rm -rf "$model/patterns"
@@ -161,6 +200,9 @@ run_case() {
     fi
     local extra=()
     [ "$mode3_model" = 1 ] && extra=(--model 3="$model/m3")
+    for name in $table_models; do
+        extra+=(--model "$name=$model/$name")
+    done
     "$build/tb_top" "$name" --out "$dir" \
         --model 1="$model/m1" --model 2="$model/m2" --model 1lut="$model/m1lut" --model 1osd="$model/m1osd" \
         --patterns "$model/patterns" "${extra[@]}" > "$dir/log" 2>&1
@@ -169,7 +211,7 @@ run_case() {
     [ $status -eq 0 ] || touch "$out/cases/stop"
 }
 export -f run_case
-export out build model fail_fast mode3_model
+export out build model fail_fast mode3_model table_models
 mkdir -p "$out/cases"
 rm -f "$out/cases/stop"
 

@@ -46,12 +46,62 @@ constexpr int REG_STATUS = 0x0003;
 constexpr int REG_ERROR = 0x0004;
 constexpr int REG_FRAMES_IN = 0x0006;
 constexpr int CONTROL_DEFAULT = 0x0011;
+constexpr int REG_SOURCE_MODE = 0x000F;
+constexpr int REG_TABLE_INDEX = 0x0090;
+constexpr int REG_TABLE_COMMIT = 0x009E;
+constexpr int REG_TABLE_REFUSED = 0x009F;
+
+// one entry of the source timing table, as its staged registers hold it
+struct TableEntry {
+    int line_total = 0, line_active = 0, frame_total = 0, frame_active = 0;
+    bool enable = true, pairs = false;
+    int step_x = 0, step_y = 0, left = 0, top = 0, width = 0, height = 0;
+    int red = 0, green = 0, blue = 0;
+
+    int source_width() const { return pairs ? 2 * line_active : line_active; }
+
+    // TABLE_LINE_TOTAL to TABLE_BORDER_B
+    std::vector<uint16_t> words() const {
+        return {uint16_t(line_total), uint16_t(line_active), uint16_t(frame_total), uint16_t(frame_active),
+                uint16_t((pairs ? 2 : 0) | (enable ? 1 : 0)), uint16_t(step_x), uint16_t(step_y), uint16_t(left),
+                uint16_t(top), uint16_t(width), uint16_t(height), uint16_t((red << 8) | green), uint16_t(blue)};
+    }
+};
+
+// the entry from the register writes of the model (table.txt), or false
+inline bool entry_from_writes(const std::vector<std::pair<int, int>>& writes, TableEntry& entry, int& index) {
+    std::map<int, int> value;
+    for (const auto& write : writes)
+        value[write.first] = write.second;
+    for (int address = REG_TABLE_INDEX; address <= REG_TABLE_COMMIT; address++)
+        if (!value.count(address))
+            return false;
+    index = value[0x0090];
+    entry.line_total = value[0x0091];
+    entry.line_active = value[0x0092];
+    entry.frame_total = value[0x0093];
+    entry.frame_active = value[0x0094];
+    entry.enable = value[0x0095] & 1;
+    entry.pairs = value[0x0095] >> 1 & 1;
+    entry.step_x = value[0x0096];
+    entry.step_y = value[0x0097];
+    entry.left = value[0x0098];
+    entry.top = value[0x0099];
+    entry.width = value[0x009A];
+    entry.height = value[0x009B];
+    entry.red = value[0x009C] >> 8;
+    entry.green = value[0x009C] & 0xFF;
+    entry.blue = value[0x009D];
+    return true;
+}
 
 struct ModelSet {
     std::vector<Image> sources;
     std::vector<Image> expected;
     Image black;
     std::vector<std::pair<int, int>> registers;
+    // the register writes of a table entry, for the model of an entry
+    std::vector<std::pair<int, int>> table;
     Stamp stamp;
 };
 
@@ -93,6 +143,13 @@ inline bool load_model(const std::string& directory, ModelSet& set) {
             set.registers.emplace_back(int(address), int(value));
         std::fclose(file);
     }
+    file = std::fopen((directory + "/table.txt").c_str(), "r");
+    if (file) {
+        unsigned address, value;
+        while (std::fscanf(file, "%x %x", &address, &value) == 2)
+            set.table.emplace_back(int(address), int(value));
+        std::fclose(file);
+    }
     return true;
 }
 
@@ -112,11 +169,22 @@ struct Options {
     bool progress = false;
 };
 
-// the choice made by the buffer rule at one output frame start
+// the choice made by the buffer rule at one output frame start; a window
+// below the prefetch lines takes its buffer later, at the take
 struct OutputChoice {
     Time at = 0;
+    Time take = NEVER;
     int frame = -1;
     int alternative = -2;
+    // latest at the frame start, whose entry gives the lines before the take
+    int early = -1;
+    // a frame that rule 3 took but the core shows black (other entry or generation)
+    int blacked = -1;
+};
+
+// the output window of a mode in panel pixels
+struct PanelWindow {
+    int left = 0, top = 0, width = 0, height = 0;
 };
 
 struct Window {
@@ -193,6 +261,83 @@ public:
 
     std::map<int, const ModelSet*> model_of_mode;
     std::vector<const ModelSet*> alternatives;
+    // every model output given on the command line, by name
+    std::map<std::string, const ModelSet*> named_models;
+
+    // table modes: the code (4 + index) and window of each timing code
+    std::map<int, int> code_of_mode;
+    std::map<int, PanelWindow> window_of_mode;
+    // accepted commits by code
+    std::map<int, std::vector<Time>> commits;
+    int prefetch_lines = 2;
+
+    int code_of(int mode) const {
+        auto found = code_of_mode.find(mode);
+        return found != code_of_mode.end() ? found->second : mode;
+    }
+
+    PanelWindow window_of(int mode) const {
+        auto found = window_of_mode.find(mode);
+        if (found != window_of_mode.end())
+            return found->second;
+        return {0, 0, panel_geometry().width, panel_geometry().height};
+    }
+
+    // panel line of the take of an output frame begun with this mode latest
+    int take_line_of(int mode) const { return std::max(0, window_of(mode).top - prefetch_lines); }
+
+    // a table entry shown as timing code `mode` from the model output `set`;
+    // the source timing follows the entry at clock_hz
+    bool add_table_mode(int mode, const ModelSet* set, double clock_hz, TableEntry* entry_out = nullptr,
+                        int* index_out = nullptr) {
+        TableEntry entry;
+        int index = 0;
+        if (!set || !entry_from_writes(set->table, entry, index)) {
+            fail("model output of timing " + std::to_string(mode) + " has no table entry (table.txt)");
+            return false;
+        }
+        add_table_timing(mode, entry.line_total, entry.line_active, entry.frame_total, entry.frame_active, entry.pairs,
+                         clock_hz);
+        model_of_mode[mode] = set;
+        code_of_mode[mode] = 4 + index;
+        window_of_mode[mode] = {entry.left, entry.top, entry.width, entry.height};
+        if (entry_out)
+            *entry_out = entry;
+        if (index_out)
+            *index_out = index;
+        return true;
+    }
+
+    // stages an entry and commits it; returns TABLE_COMMIT read after the check
+    uint16_t commit_entry(const TableEntry& entry, int index) {
+        std::vector<uint16_t> words = entry.words();
+        words.insert(words.begin(), uint16_t(index));
+        spi_write(REG_TABLE_INDEX, words);
+        spi_write(REG_TABLE_COMMIT, {1});
+        Time committed = now;
+        uint16_t status = spi_read(REG_TABLE_COMMIT, 1)[0];
+        if (!(status & 2))
+            commits[4 + (index & 15)].push_back(committed);
+        return status;
+    }
+
+    // the timing code's entry from its model, loaded at its own index
+    bool load_table_mode(int mode) {
+        TableEntry entry;
+        int index = 0;
+        if (!entry_from_writes(model_of_mode.at(mode)->table, entry, index)) {
+            fail("no table entry for timing " + std::to_string(mode));
+            return false;
+        }
+        uint16_t status = commit_entry(entry, index);
+        if (status & 2) {
+            uint16_t reasons = spi_read(REG_TABLE_REFUSED, 1)[0];
+            fail("commit of entry " + std::to_string(index) + " refused, TABLE_COMMIT 0x" + hex(status) + ", TABLE_REFUSED 0x" +
+                 hex(reasons));
+            return false;
+        }
+        return true;
+    }
 
     std::vector<std::string> failures;
     std::vector<std::string> notes;
@@ -526,6 +671,14 @@ public:
         if (start && complete)
             coincidences++;
 
+        // the core's frame start, which is the take unless a window lies below the prefetch
+        if (top->probe_core_frame_begin) {
+            OutputChoice choice;
+            choice.at = now;
+            choice.early = latest;
+            choices.push_back(choice);
+        }
+
         loss_this_cycle = lost && !last_src_lost;
         int latest_before_loss = latest;
         if (loss_this_cycle) {
@@ -558,9 +711,32 @@ public:
     bool overlap_reported = false;
     long long cycles_since_start = 1 << 20;
 
+    // the core shows a buffer only under the entry of latest at the frame
+    // start, and only while its entry has not been committed since
+    bool take_shows(int frame, int early) const {
+        if (frame < 0 || early < 0)
+            return frame >= 0 && early >= 0;
+        const SourceFrame& taken = source.frames[frame];
+        int code = code_of(taken.mode);
+        if (code != code_of(source.frames[early].mode))
+            return false;
+        auto found = commits.find(code);
+        if (found != commits.end())
+            for (Time at : found->second)
+                if (at > taken.completed_at && at <= now)
+                    return false;
+        return true;
+    }
+
     void apply_start(int alternative_latest) {
-        OutputChoice choice;
-        choice.at = now;
+        if (choices.empty() || choices.back().take != NEVER) {
+            OutputChoice begun;
+            begun.at = now;
+            begun.early = alternative_latest >= -1 ? alternative_latest : latest;
+            choices.push_back(begun);
+        }
+        OutputChoice& choice = choices.back();
+        choice.take = now;
         if (latest < 0) {
             read = -1;
         } else if (latest != read) {
@@ -569,11 +745,14 @@ public:
             shadow_repeated++;
         }
         choice.frame = read;
+        if (!take_shows(read, choice.early)) {
+            choice.blacked = read;
+            choice.frame = -1;
+        }
         if (alternative_latest >= -1 && alternative_latest != -1) {
-            choice.alternative = alternative_latest;
+            choice.alternative = take_shows(alternative_latest, choice.early) ? alternative_latest : -1;
             loss_alternative_pending = true;
         }
-        choices.push_back(choice);
         check_read_next = true;
     }
 
@@ -641,6 +820,30 @@ public:
                 break;
         }
         return found;
+    }
+
+    // a frame begun with a table mode latest shows its border above the take,
+    // and black from the take when the take shows no frame
+    mutable std::map<std::pair<int, int>, Image> early_cache;
+
+    const Image& expected_choice(const OutputChoice* choice, int chosen) const {
+        if (chosen >= 0 || !choice || choice->early < 0)
+            return expected_for(chosen);
+        int mode = source.frames[choice->early].mode;
+        int lines = take_line_of(mode);
+        if (lines == 0)
+            return expected_for(-1);
+        auto key = std::make_pair(mode, lines);
+        auto found = early_cache.find(key);
+        if (found != early_cache.end())
+            return found->second;
+        const Image& border = expected_for(choice->early);
+        Image& image = early_cache[key];
+        image = Image(border.width, border.height);
+        for (int y = 0; y < lines && y < border.height; y++)
+            for (int x = 0; x < border.width; x++)
+                image.at(x, y) = border.at(x, y);
+        return image;
     }
 
     const Image& expected_for(int frame) const {
@@ -753,7 +956,7 @@ public:
         int chosen = choice ? choice->frame : -1;
         if (choice)
             start_lead_max = std::max(start_lead_max, frame.first_pixel - choice->at);
-        const Image& want = expected_for(chosen);
+        const Image& want = expected_choice(choice, chosen);
         int x, y;
         int count = differences(frame.image, want, x, y);
         if (count && choice && choice->alternative >= -1) {
@@ -816,13 +1019,16 @@ public:
         if (chosen < 0 || source.frames[chosen].shown)
             return;
         SourceFrame& source_frame = source.frames[chosen];
+        PanelWindow window = window_of(source_frame.mode);
+        Time first_out = pixel_time(frame, window.left, window.top);
+        Time last_out = pixel_time(frame, window.left + window.width - 1, window.top + window.height - 1);
         source_frame.shown = true;
-        source_frame.first_shown = frame.first_pixel;
+        source_frame.first_shown = first_out;
         frames_new++;
-        Time latency = frame.first_pixel - source_frame.first_pixel;
+        Time latency = first_out - source_frame.first_pixel;
         double period = double(source_frame_of(source_frame.mode));
         double frames = double(latency) / period;
-        double last = double(frame.last_pixel - source_frame.last_pixel) / period;
+        double last = double(last_out - source_frame.last_pixel) / period;
         latencies.push_back({source_frame.id, frames, last});
         if (latency > latency_max) {
             latency_max = latency;
@@ -863,6 +1069,19 @@ public:
             if (got.pixels[rest] != 0)
                 return -1;
         return long(index);
+    }
+
+    // the link clock of a panel pixel, interpolated from the frame's first and last pixels
+    Time pixel_time(const LvdsReceiver::Frame& frame, int x, int y) const {
+        const PanelGeometry& panel = panel_geometry();
+        int row_words = panel.width / 4;
+        if (x == 0 && y == 0)
+            return frame.first_pixel;
+        if (x == panel.width - 1 && y == panel.height - 1)
+            return frame.last_pixel;
+        double span = double((panel.height - 1) * panel.line_clocks + row_words - 1);
+        double word = double(frame.last_pixel - frame.first_pixel) / span;
+        return frame.first_pixel + Time(word * (double(y) * panel.line_clocks + x / 4));
     }
 
     // active link words of a received frame sent before t

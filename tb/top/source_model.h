@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <map>
 
 #include "common.h"
@@ -95,7 +96,44 @@ inline void select_geometry(bool full) {
     geometry.total_lines = full ? 1470 : 80;
 }
 
-inline const ModeTiming& mode_timing(int mode) { return panel_geometry().full ? full_timing(mode) : ci_timing(mode); }
+// Timings of table entries, added by a case before the source starts. Their
+// codes begin at TIMING_TABLE and their mode field is the code itself, which
+// selects the model output of the entry. Two codes may share one timing when
+// an entry is committed again with other contents.
+constexpr int TIMING_TABLE = 100;
+
+inline std::map<int, ModeTiming>& table_timings() {
+    static std::map<int, ModeTiming> rows;
+    return rows;
+}
+
+// sync positions in the proportions of the rows above: front porch, sync, back porch
+inline const ModeTiming& add_table_timing(int code, int total_clocks, int active_clocks, int total_lines, int active_lines,
+                                          bool pairs, double clock_hz) {
+    int horizontal = total_clocks - active_clocks;
+    int vertical = total_lines - active_lines;
+    ModeTiming row;
+    row.mode = code;
+    row.total_clocks = total_clocks;
+    row.active_clocks = active_clocks;
+    row.total_lines = total_lines;
+    row.active_lines = active_lines;
+    row.hs_start = active_clocks + std::max(1, horizontal / 6);
+    row.hs_end = std::min(total_clocks - 1, row.hs_start + std::max(1, horizontal / 3));
+    row.vs_start = active_lines + std::max(1, vertical / 12);
+    row.vs_end = std::min(total_lines - 1, row.vs_start + 3);
+    row.pixels_per_clock = pairs ? 2 : 1;
+    row.width = pairs ? 2 * active_clocks : active_clocks;
+    row.clock_hz = clock_hz;
+    return table_timings()[code] = row;
+}
+
+inline const ModeTiming& mode_timing(int mode) {
+    auto found = table_timings().find(mode);
+    if (found != table_timings().end())
+        return found->second;
+    return panel_geometry().full ? full_timing(mode) : ci_timing(mode);
+}
 
 struct SourceFrame {
     int id = 0;

@@ -533,6 +533,8 @@ int main(int argc, char** argv) {
     int status;
     {
         Sim sim(options);
+        for (const auto& entry : models)
+            sim.named_models[entry.first] = &entry.second;
         sim.model_of_mode[1] = &models["1"];
         sim.model_of_mode[2] = &models["2"];
         if (models.count("3"))

@@ -86,6 +86,7 @@ module tb_top #(
     output wire        probe_src_loss_reset,
     output wire        probe_underflow,
     output wire        probe_output_frame_start,
+    output wire        probe_core_frame_begin,
     output wire        probe_frame_complete,
     output wire [1:0]  probe_write_buffer,
     output wire [1:0]  probe_read_buffer,
@@ -369,6 +370,7 @@ module tb_top #(
     assign probe_src_loss_reset = 1'b0;
     assign probe_underflow = 1'b0;
     assign probe_output_frame_start = 1'b0;
+    assign probe_core_frame_begin = 1'b0;
     assign probe_frame_complete = 1'b0;
     assign probe_write_buffer = 2'd0;
     assign probe_read_buffer = 2'd0;
@@ -384,6 +386,7 @@ module tb_top #(
     assign probe_src_loss_reset = `PROBE_SRC_LOSS_RESET;
     assign probe_underflow = `PROBE_UNDERFLOW;
     assign probe_output_frame_start = `PROBE_OUTPUT_FRAME_START;
+    assign probe_core_frame_begin = `PROBE_CORE_FRAME_BEGIN;
     assign probe_frame_complete = `PROBE_FRAME_COMPLETE;
     assign probe_write_buffer = `PROBE_WRITE_BUFFER;
     assign probe_read_buffer = `PROBE_READ_BUFFER;
