@@ -200,8 +200,9 @@ run_case() {
     fi
     local extra=()
     [ "$mode3_model" = 1 ] && extra=(--model 3="$model/m3")
-    for name in $table_models; do
-        extra+=(--model "$name=$model/$name")
+    local table
+    for table in $table_models; do
+        extra+=(--model "$table=$model/$table")
     done
     "$build/tb_top" "$name" --out "$dir" \
         --model 1="$model/m1" --model 2="$model/m2" --model 1lut="$model/m1lut" --model 1osd="$model/m1osd" \
