@@ -26,10 +26,14 @@ model-test:
 
 unit:
 	bash tb/unit/lanes/run.sh
+	bash tb/unit/core/run.sh
+	bash tb/unit/buffers/run.sh
 	bash tb/unit/fstore/run.sh --quick
 	bash tb/unit/cdc/run.sh
 	bash tb/unit/classifier/run.sh
+	bash tb/unit/tilemap/run.sh
 	bash tb/unit/source/run.sh
+	bash tb/unit/host/run.sh
 
 sim:
 	bash tb/run_sim.sh
