@@ -671,4 +671,156 @@ RegisterFullCase unsupported_1600x1200("full_unsupported_1600x1200", [](Sim& sim
     full_unsupported(sim, TIMING_CVT_1600X1200_REDUCED, 3, false, "1600x1200 reduced blanking");
 });
 
+// Table entries at production geometry: the timings as the receiver sends
+// them (pairs except 720p50), and the entries that the host reference fits
+// to the panel, keeping the aspect (tests/cases/full_table_entries.json,
+// model outputs t_NAME). CVT reduced blanking: front porch 48, sync 32
+// pixels, 3 lines and a sync of 6 lines at 16:10; DMT and CEA as published.
+struct FullEntry {
+    const char* name;
+    ModeTiming row;
+};
+
+constexpr int T_1920X1200 = TIMING_TABLE + 20;
+constexpr int T_1280X1024 = TIMING_TABLE + 21;
+constexpr int T_1366X768 = TIMING_TABLE + 22;
+constexpr int T_1600X1200 = TIMING_TABLE + 23;
+constexpr int T_720P50 = TIMING_TABLE + 24;
+constexpr int T_1440X900 = TIMING_TABLE + 25;
+
+const FullEntry FULL_ENTRIES[] = {
+    {"1920x1200_rb", {T_1920X1200, 1040, 960, 1235, 1200, 984, 1000, 1203, 1209, 2, 1920, 77.0e6}},
+    {"1280x1024", {T_1280X1024, 844, 640, 1066, 1024, 664, 720, 1025, 1028, 2, 1280, 54.0e6}},
+    {"1366x768", {T_1366X768, 896, 683, 798, 768, 718, 789, 771, 774, 2, 1366, 42.75e6}},
+    {"1600x1200_rb", {T_1600X1200, 880, 800, 1235, 1200, 824, 840, 1203, 1207, 2, 1600, 65.125e6}},
+    {"720p50", {T_720P50, 1980, 1280, 750, 720, 1720, 1760, 725, 730, 1, 1280, 74.25e6}},
+    {"1440x900_rb", {T_1440X900, 800, 720, 926, 900, 744, 760, 903, 909, 2, 1440, 44.375e6}},
+};
+
+bool full_entries(Sim& sim, std::initializer_list<int> timings) {
+    for (int timing : timings) {
+        const FullEntry* found = nullptr;
+        for (const auto& entry : FULL_ENTRIES)
+            if (entry.row.mode == timing)
+                found = &entry;
+        std::string name = std::string("t_") + found->name;
+        auto set = sim.named_models.find(name);
+        if (set == sim.named_models.end()) {
+            sim.fail("no model output " + name);
+            return false;
+        }
+        table_timings()[timing] = found->row;
+        if (!sim.add_table_mode(timing, set->second, found->row.clock_hz))
+            return false;
+    }
+    return true;
+}
+
+// the entries are committed once the host port answers, before the source clock starts
+bool full_table_start(Sim& sim, int timing, double offset_ppm, std::initializer_list<int> loads) {
+    full_clocks(sim);
+    sim.source.clock.stop();
+    sim.top->src_de = 0;
+    sim.top->src_hs = 0;
+    sim.top->src_vs = 0;
+    sim.top->src_data = 0;
+    Time limit = sim.now + 5000 * FS_PER_US;
+    while (sim.spi_read(REG_ID, 1)[0] != 0x5CA1) {
+        if (sim.now > limit) {
+            sim.fail("the host port never answered with its ID");
+            return false;
+        }
+        sim.run_for(20 * FS_PER_US);
+    }
+    for (int mode : loads)
+        if (!sim.load_table_mode(mode))
+            return false;
+    sim.note("entries committed at " + Sim::format_us(sim.now));
+    sim.source.start_line = 0;
+    sim.source_start = sim.now + 1000;
+    if (!sim.start(timing, offset_ppm, 50))
+        return false;
+    sim.source.clock.drift_period_s = 31e-3;
+    return true;
+}
+
+// the busiest output line and the write FIFO high-water mark against the
+// specification's figures for 1920x1200 with reduced blanking
+void report_bus(Sim& sim, bool against_specification) {
+    double line_cycles = panel_geometry().line_clocks / PNL_HZ * 125e6;
+    int bus_peak = 0, write_peak = 0;
+    for (size_t index = 3; index < sim.figures.size(); index++) {
+        bus_peak = std::max(bus_peak, sim.figures[index].bus_peak);
+        write_peak = std::max(write_peak, sim.figures[index].write_peak);
+    }
+    char text[256];
+    std::snprintf(text, sizeof text, "busiest output line %d of %.0f mem_clk cycles busy, write FIFO high-water %d of 512%s",
+                  bus_peak, line_cycles, write_peak,
+                  against_specification ? " (specification: 1020 of 1417, about 173)" : "");
+    sim.note(text);
+    if (sim.top->stats_input_overflows || sim.top->stats_write_overflows)
+        sim.fail(std::to_string(sim.top->stats_input_overflows) + " input FIFO and " +
+                 std::to_string(sim.top->stats_write_overflows) + " write FIFO overflows");
+}
+
+void full_table_steady(Sim& sim, int timing, double offset_ppm, int frames) {
+    if (!full_entries(sim, {timing}))
+        return;
+    CaptureLog log(sim);
+    if (!full_table_start(sim, timing, offset_ppm, {timing}))
+        return;
+    int target = sim.frames_new + frames;
+    if (!sim.run_until([&] { return sim.frames_new >= target; }, Time(2 * frames + 4) * sim.source_frame(),
+                       std::to_string(frames) + " new source frames"))
+        return;
+    full_end(sim, log);
+    uint16_t source_mode = sim.spi_read(REG_SOURCE_MODE, 1)[0];
+    sim.note("SOURCE_MODE " + std::to_string(source_mode));
+    if (source_mode != sim.code_of(timing))
+        sim.fail("SOURCE_MODE " + std::to_string(source_mode) + ", expected " + std::to_string(sim.code_of(timing)));
+    report_bus(sim, timing == T_1920X1200);
+}
+
+// a switch at output line 400 into a listed timing, relock measured from its first stable VS
+void full_table_switch(Sim& sim, int from, int to, std::initializer_list<int> entries) {
+    if (!full_entries(sim, entries))
+        return;
+    CaptureLog log(sim);
+    if (!full_table_start(sim, from, 200, entries))
+        return;
+    if (!sim.wait_new_frames(2, "steady display"))
+        return;
+    int line = panel_geometry().height * 400 / 1440;
+    if (!sim.run_until([&] { return sim.rx.lines_in_frame() == line + 1; }, 2 * sim.panel_frame(), "output line 400"))
+        return;
+    Time changed_at = sim.now;
+    sim.source.switch_mode(to);
+    sim.run_for(6 * Time(double(sim.source_frame_of(to))));
+    log.finish();
+    sim.finish_checks();
+    check_loss_sequence(sim, changed_at, "switch");
+    int shown = 0;
+    for (const auto& frame : sim.source.frames)
+        shown += frame.mode == to && frame.shown;
+    sim.note(std::to_string(shown) + " source frames of the new timing shown bit-exact");
+    if (shown < 3)
+        sim.fail("fewer than three source frames of the new timing shown");
+    sim.check_error_register(0);
+    uint16_t source_mode = sim.spi_read(REG_SOURCE_MODE, 1)[0];
+    if (source_mode != sim.code_of(to))
+        sim.fail("SOURCE_MODE " + std::to_string(source_mode) + " after the switch, expected " + std::to_string(sim.code_of(to)));
+    report_bus(sim, false);
+}
+
+RegisterFullCase table_1920x1200("full_table_1920x1200_rb", [](Sim& sim) { full_table_steady(sim, T_1920X1200, 150, 5); });
+RegisterFullCase table_1280x1024("full_table_1280x1024", [](Sim& sim) { full_table_steady(sim, T_1280X1024, -200, 5); });
+RegisterFullCase table_1366x768("full_table_1366x768", [](Sim& sim) { full_table_steady(sim, T_1366X768, 250, 5); });
+RegisterFullCase table_1600x1200("full_table_1600x1200_rb", [](Sim& sim) { full_table_steady(sim, T_1600X1200, -150, 5); });
+RegisterFullCase table_720p50("full_table_720p50", [](Sim& sim) { full_table_steady(sim, T_720P50, 100, 5); });
+RegisterFullCase switch_1080p_1280x1024("full_switch_1080p_1280x1024",
+                                        [](Sim& sim) { full_table_switch(sim, 1, T_1280X1024, {T_1280X1024}); });
+RegisterFullCase switch_1280x1024_1440x900("full_switch_1280x1024_1440x900", [](Sim& sim) {
+    full_table_switch(sim, T_1280X1024, T_1440X900, {T_1280X1024, T_1440X900});
+});
+
 }  // namespace

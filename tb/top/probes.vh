@@ -7,7 +7,7 @@
 `define PROBE_SRC_LOSS_RESET      dut.clocks.src_loss_reset
 `define PROBE_UNDERFLOW           dut.panel.underflow
 `define PROBE_OUTPUT_FRAME_START  dut.buffers.output_frame_start
-`define PROBE_CORE_FRAME_BEGIN    dut.buffers.output_frame_start
+`define PROBE_CORE_FRAME_BEGIN    dut.core.frame_begin
 `define PROBE_FRAME_COMPLETE      dut.buffers.complete
 `define PROBE_WRITE_BUFFER        dut.buffers.write_buffer
 `define PROBE_READ_BUFFER         dut.buffers.read_buffer

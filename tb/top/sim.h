@@ -269,7 +269,7 @@ public:
     std::map<int, PanelWindow> window_of_mode;
     // accepted commits by code
     std::map<int, std::vector<Time>> commits;
-    int prefetch_lines = 2;
+    int prefetch_lines = panel_geometry().full ? 8 : 2;
 
     int code_of(int mode) const {
         auto found = code_of_mode.find(mode);
@@ -296,8 +296,20 @@ public:
             fail("model output of timing " + std::to_string(mode) + " has no table entry (table.txt)");
             return false;
         }
-        add_table_timing(mode, entry.line_total, entry.line_active, entry.frame_total, entry.frame_active, entry.pairs,
-                         clock_hz);
+        // a timing registered beforehand keeps its own sync positions and clock
+        auto known = table_timings().find(mode);
+        if (known == table_timings().end()) {
+            add_table_timing(mode, entry.line_total, entry.line_active, entry.frame_total, entry.frame_active, entry.pairs,
+                             clock_hz);
+        } else {
+            const ModeTiming& row = known->second;
+            if (row.mode != mode || row.total_clocks != entry.line_total || row.active_clocks != entry.line_active ||
+                row.total_lines != entry.frame_total || row.active_lines != entry.frame_active ||
+                row.pixels_per_clock != (entry.pairs ? 2 : 1)) {
+                fail("the entry of the model output for timing " + std::to_string(mode) + " is not the timing sent");
+                return false;
+            }
+        }
         model_of_mode[mode] = set;
         code_of_mode[mode] = 4 + index;
         window_of_mode[mode] = {entry.left, entry.top, entry.width, entry.height};
