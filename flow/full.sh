@@ -27,7 +27,9 @@ plain="full_m1_steady full_m2_steady full_m1_drop_repeat full_m2_drop_repeat ful
     full_m1_loss_syncs full_m2_loss_clock full_m2_loss_syncs full_mode_change
     full_m3_steady full_m3_drop_repeat full_m3_loss_clock full_m3_loss_syncs full_mode_change_1_to_3
     full_mode_change_3_to_2 full_m3_cvt_reduced full_unsupported_1366 full_unsupported_1600x1200
-    full_patterns full_memtest_pass full_memtest_fault"
+    full_patterns full_memtest_pass full_memtest_fault
+    full_table_1920x1200_rb full_table_1280x1024 full_table_1366x768 full_table_1600x1200_rb full_table_720p50
+    full_switch_1080p_1280x1024 full_switch_1280x1024_1440x900"
 FULL_OUT=build/full/sim_plain timed "simulation plain, all three modes" nice -n 5 bash flow/full_runs.sh \
     --jobs 16 --ideal-delay $plain > "$out/sim_plain.log" 2>&1 &
 plain_pid=$!

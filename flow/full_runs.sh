@@ -61,6 +61,36 @@ for mode, number in ((1, 63), (2, 42), (3, 51)):
 sys.exit(failed)
 PY
 
+# model frames of the table entries that the host reference fits to the
+# panel (aspect fit), each timing first checked against the rates of the range
+entries=$root/tests/cases/full_table_entries.json
+table_runs=()
+if (cd "$source_tree" && python3 - "$entries" "$model" > "$out/table_entries.txt" 2> "$out/table_entries.log") <<'PY'
+import json, os, sys
+from model import table
+listing = json.load(open(sys.argv[1]))
+os.makedirs(sys.argv[2], exist_ok=True)
+for item in listing["entries"]:
+    fields = dict(item["entry"])
+    fields.pop("fit")
+    border = fields.pop("border")
+    table.host_entry(pixel_clock=item["pixel_clock"], fit="aspect", border=border, **fields)
+    path = os.path.join(sys.argv[2], "entry_%s.json" % item["name"])
+    json.dump(item["entry"], open(path, "w"))
+    print(item["name"], 4 + item["index"], os.path.join(os.path.dirname(sys.argv[1]), listing["scene"]), path)
+PY
+then
+    mapfile -t table_runs < "$out/table_entries.txt"
+else
+    echo "FAIL table entries refused by the host reference (see $out/table_entries.log)"
+    exit 1
+fi
+for run in "${table_runs[@]}"; do
+    set -- $run
+    (cd "$source_tree" && python3 -m model.run --scene "$3" --geometry full --mode "$2" --entry "$4" --frames 2 --stamps 64 \
+        --no-paths --out "$model/t_$1") > "$out/model_t_$1.log" 2>&1 &
+done
+
 # test pattern frames at the production panel size and the trim words of a line
 rm -rf "$model/patterns"
 mkdir -p "$model/patterns"
@@ -100,6 +130,12 @@ for mode in 1 2 3; do
     [ -f "$model/m$mode/stamp.txt" ] || { echo "FAIL model of mode $mode (see $out/model_m$mode.log)"; model_ok=1; }
 done
 [ -f "$model/patterns/trim.txt" ] || { echo "FAIL pattern model (see $out/patterns.log)"; model_ok=1; }
+table_models=
+for run in "${table_runs[@]}"; do
+    set -- $run
+    [ -f "$model/t_$1/stamp.txt" ] || { echo "FAIL model of entry $1 (see $out/model_t_$1.log)"; model_ok=1; }
+    table_models="$table_models t_$1"
+done
 if [ $built -ne 0 ]; then
     echo "FAIL testbench build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
@@ -123,14 +159,18 @@ run_case() {
     rm -rf "$dir"
     mkdir -p "$dir"
     local begin=$SECONDS
+    local extra=() table
+    for table in $table_models; do
+        extra+=(--model "$table=$model/$table")
+    done
     "$build/tb_top" "$name" --out "$dir" --per-frame --progress --model 1="$model/m1" --model 2="$model/m2" --model 3="$model/m3" \
-        --patterns "$model/patterns" > "$dir/log" 2> "$dir/progress"
+        "${extra[@]}" --patterns "$model/patterns" > "$dir/log" 2> "$dir/progress"
     echo $? > "$dir/status"
     echo $((SECONDS - begin)) > "$dir/wall"
     echo "done $name ($(cat "$dir/wall") s)"
 }
 export -f run_case
-export out build model
+export out build model table_models
 
 printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
 fi

@@ -747,6 +747,62 @@ std::vector<Variant> refused_last_y() {
     return {{"step_y 47000 over 68 lines of a 48-line source", [](TableEntry& e) { e.step_y = 47000; }, -1, REFUSED_LAST_Y}};
 }
 
+// A second TABLE_COMMIT write while the check of the first runs is refused
+// with ERROR bit 6, and the check under way ends as it would alone. The
+// second write is forced at the register file (tb_top.sv), since the SPI
+// limits keep any second word out of the check's 32 cycles.
+void case_commit_during_check(Sim& sim) {
+    if (!use_entries(sim, {T_CENTRED, T_STEP}))
+        return;
+    if (!table_start(sim, T_CENTRED, 30, {T_CENTRED}))
+        return;
+    if (!sim.wait_new_frames(2, "steady display"))
+        return;
+    ErrorLog log(sim);
+    log.enable();
+    Time first_commit = sim.now;
+
+    // a refused entry first, then an accepted one, each with a second write inside its check
+    int locked_index = 0;
+    TableEntry refused = entry_of(sim, T_CENTRED, &locked_index);
+    refused.step_x = 0;
+    int other_index = 0;
+    TableEntry accepted = entry_of(sim, T_STEP, &other_index);
+    struct Attempt {
+        const char* what;
+        TableEntry entry;
+        int index;
+        int reasons;
+    } attempts[2] = {{"refused entry (step_x 0) at the locked index", refused, locked_index, REFUSED_STEP},
+                     {"accepted entry at another index", accepted, other_index, 0}};
+    for (const auto& attempt : attempts) {
+        size_t refusals_before = log.events[ERROR_REFUSED].size();
+        size_t table_before = log.events[ERROR_TABLE_REFUSED].size();
+        sim.top->table_commit_repeat = 1;
+        uint16_t commit = sim.commit_entry(attempt.entry, attempt.index);
+        sim.top->table_commit_repeat = 0;
+        uint16_t reasons = sim.spi_read(REG_TABLE_REFUSED, 1)[0];
+        log.poll();
+        int access = int(log.events[ERROR_REFUSED].size() - refusals_before);
+        int table = int(log.events[ERROR_TABLE_REFUSED].size() - table_before);
+        sim.note(std::string(attempt.what) + " with a second write in its check: TABLE_COMMIT 0x" + Sim::hex(commit) +
+                 ", TABLE_REFUSED 0x" + Sim::hex(reasons) + ", ERROR bit 6 " + std::to_string(access) + ", bit 11 " +
+                 std::to_string(table));
+        if (access != 1)
+            sim.fail(std::string(attempt.what) + ": " + std::to_string(access) +
+                     " ERROR bit 6 events for the write inside the check, expected 1");
+        if (bool(commit & 2) != (attempt.reasons != 0) || reasons != attempt.reasons || table != (attempt.reasons ? 1 : 0))
+            sim.fail(std::string(attempt.what) + ": the check under way ended with TABLE_COMMIT 0x" + Sim::hex(commit) +
+                     ", TABLE_REFUSED 0x" + Sim::hex(reasons) + ", expected 0x" + Sim::hex(attempt.reasons));
+        log.run_for(sim.source_frame() / 2);
+    }
+    log.run_for(3 * sim.source_frame());
+    check_mode(sim, sim.code_of(T_CENTRED), false, "after the commits");
+    sim.finish_checks();
+    check_no_black_after(sim, first_commit, "the commits");
+    log.expect({{ERROR_REFUSED, exactly(2)}, {ERROR_TABLE_REFUSED, exactly(1)}});
+}
+
 // STATUS, SOURCE_MODE and every ERROR bit from a built-in mode to a timing
 // in no entry, and from there to a picture once its entry is committed
 void case_status_fields(Sim& sim) {
@@ -822,6 +878,7 @@ RegisterCase refused_active_case("table_refused_active", [](Sim& sim) { case_ref
 RegisterCase refused_size_case("table_refused_size", [](Sim& sim) { case_refused(sim, refused_size()); });
 RegisterCase refused_last_x_case("table_refused_last_x", [](Sim& sim) { case_refused(sim, refused_last_x()); });
 RegisterCase refused_last_y_case("table_refused_last_y", [](Sim& sim) { case_refused(sim, refused_last_y()); });
+RegisterCase commit_during_check("table_refused_during_check", case_commit_during_check);
 RegisterCase status_fields("table_status_fields", case_status_fields);
 
 }  // namespace

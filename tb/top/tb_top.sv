@@ -75,6 +75,7 @@ module tb_top #(
     input  wire        core_reset_hold,
     input  wire        mem_reset_hold,
     input  wire        power_commit_hold,
+    input  wire        table_commit_repeat,
     output wire        probe_host_write,
     output wire        probe_host_read,
 
@@ -355,6 +356,22 @@ module tb_top #(
             force dut.panel.power.commit.request_sync.stable = 1'b0;
         else
             release dut.panel.power.commit.request_sync.stable;
+    // A second write of TABLE_COMMIT bit 0 two core_clk cycles after the
+    // host's own, inside the check. No SPI transaction within the interface's
+    // limits can place one there, so it is forced at the register file.
+    always @(posedge table_commit_repeat) begin
+        @(posedge `PROBE_CORE_CLK iff (dut.host.bus_write && dut.host.bus_addr == 15'h009E));
+        @(posedge `PROBE_CORE_CLK);
+        #0.1;
+        force dut.host.bus_write = 1'b1;
+        force dut.host.bus_addr = 15'h009E;
+        force dut.host.bus_wdata = 16'h0001;
+        @(posedge `PROBE_CORE_CLK);
+        #0.1;
+        release dut.host.bus_write;
+        release dut.host.bus_addr;
+        release dut.host.bus_wdata;
+    end
     // a word or command taken by the spi port, refused or not
     assign probe_host_write = dut.host.bus_write;
     assign probe_host_read = dut.host.bus_read;
