@@ -373,11 +373,14 @@ void case_top_border_latency(Sim& sim) {
         sim.run_until([&] { return sim.choices[begun].take != NEVER; }, frame, "the take");
         Time begin = sim.choices[begun].at;
         Time take = sim.choices[begun].take;
-        if (take == NEVER || take <= begin) {
-            sim.fail("no take after the frame start at " + Sim::format_us(begin) + ", or the take is the frame start");
+        // the take lies take_line panel lines into the frame, less what the core runs ahead
+        if (take == NEVER || take < begin + Time(sim.take_line_of(T_TOP)) * sim.panel_line() / 2) {
+            sim.fail("the take came " + (take == NEVER ? std::string("never") : Sim::format_us(take - begin)) +
+                     " after the core's frame start at " + Sim::format_us(begin) + ", expected line " +
+                     std::to_string(sim.take_line_of(T_TOP)));
             return;
         }
-        if (completion < take) {
+        if (completion >= begin + sim.panel_line() && completion + sim.panel_line() <= take) {
             for (int index = int(sim.source.frames.size()) - 1; index >= 0; index--)
                 if (sim.source.frames[index].completed_at == completion)
                     steered = index;
@@ -482,7 +485,6 @@ void case_two_packings(Sim& sim) {
     check_mode(sim, sim.code_of(T_PAIRS), false, "with the pair source");
     if (!sim.wait_new_frames(3, "frames of the pair source"))
         return;
-    Time changed_at = sim.now;
     sim.source.switch_mode(T_SINGLE);
     log.run_for(5 * sim.source_frame());
     check_mode(sim, 0, true, "with the single-pixel source of the second entry");
@@ -494,7 +496,6 @@ void case_two_packings(Sim& sim) {
     int pairs_shown = frames_shown_of(sim, T_PAIRS, 0);
     sim.note(std::to_string(pairs_shown) + " frames of the first entry shown");
     log.expect({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}, {ERROR_UNSUPPORTED, exactly(1)}});
-    (void)changed_at;
 }
 
 // a switch at a random point of a frame, measured as the release 1.2 relock cases are
