@@ -63,7 +63,7 @@ PY
 
 # model frames of the table entries that the host reference fits to the
 # panel (aspect fit), each timing first checked against the rates of the range
-entries=$root/tests/cases/full_table_entries.json
+entries=$root/tests/cases/entries/full_table.json
 table_runs=()
 if (cd "$source_tree" && python3 - "$entries" "$model" > "$out/table_entries.txt" 2> "$out/table_entries.log") <<'PY'
 import json, os, sys

@@ -95,7 +95,7 @@ fi
 # model frames of every table entry of the CI cases, one folder per entry
 # (t_NAME, at the entry's own mode code); a case whose entry failed fails
 # for want of its model
-entries=$root/tests/cases/ci_table_entries.json
+entries=$root/tests/cases/entries/ci_table.json
 table_runs=()
 if python3 - "$entries" "$model" > "$model/table_entries.txt" 2> "$model/table_entries.log" <<'PY'
 import json, os, sys

@@ -645,7 +645,7 @@ RegisterFullCase unsupported_1600x1200("full_unsupported_1600x1200", [](Sim& sim
 
 // Table entries at production geometry: the timings as the receiver sends
 // them (pairs except 720p50), and the entries that the host reference fits
-// to the panel, keeping the aspect (tests/cases/full_table_entries.json,
+// to the panel, keeping the aspect (tests/cases/entries/full_table.json,
 // model outputs t_NAME). CVT reduced blanking: front porch 48, sync 32
 // pixels, 3 lines and a sync of 6 lines at 16:10; DMT and CEA as published.
 struct FullEntry {

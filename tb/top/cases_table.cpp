@@ -22,7 +22,7 @@ constexpr int REFUSED_SIZE = 1 << 3;
 constexpr int REFUSED_LAST_X = 1 << 4;
 constexpr int REFUSED_LAST_Y = 1 << 5;
 
-// timing codes of the entries in tests/cases/ci_table_entries.json
+// timing codes of the entries in tests/cases/entries/ci_table.json
 constexpr int T_CENTRED = TIMING_TABLE + 0;
 constexpr int T_MOVED = TIMING_TABLE + 1;
 constexpr int T_TOP = TIMING_TABLE + 2;

@@ -13,7 +13,7 @@ the testbench changes below. The two table cases changed after that run
 (`table_top_border_latency` and `table_two_packings`) were run again on their
 own and passed (88 s and 78 s).
 
-Each entry is written in `tests/cases/ci_table_entries.json` and drawn by
+Each entry is written in `tests/cases/entries/ci_table.json` and drawn by
 `python3 -m model.run --mode 4+index --entry`, whose `table.txt` the testbench
 commits over SPI before the source clock starts. The source sends the
 entry's timing at a clock that gives a 106.67 us frame (the CI panel frame,
