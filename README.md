@@ -8,10 +8,12 @@ store, and scales the newest complete frame to a 2560x1440 panel on four 7:1
 LVDS links. A tile classifier marks each 8x8 source tile as line art or natural
 image. Line art goes through a rule network and everything else through a
 directional interpolator, and the two are blended per pixel from the tile map.
-A source of any other timing is measured and reported once to the host as
-unsupported. For board bring-up the image draws test patterns on the panel
-without a source and runs a host-started test of the SDRAM bus that reports
-its faults pin by pin (Scaler interface, section Bring-up procedure).
+The host can load a table of 16 further source timings, each shown in its
+own window of the panel with a border color, and a source of a timing in no
+entry is measured and reported once to the host as unsupported. For board
+bring-up the image draws test patterns on the panel without a source and
+runs a host-started test of the SDRAM bus that reports its faults pin by pin
+(Scaler interface, section Bring-up procedure).
 
 ## Layout
 
@@ -19,7 +21,7 @@ its faults pin by pin (Scaler interface, section Bring-up procedure).
 |---|---|
 | `rtl/` | the design in Verilog, top level `rtl/top/scaler_top.v` |
 | `tb/top/` | Verilator top-level testbench with SDRAM and panel receiver models (`tb/models/`) |
-| `tb/unit/` | unit testbenches of the lanes, the frame store, the clock-domain crossings and the mode detector |
+| `tb/unit/` | unit testbenches of the lanes, the core, the buffer manager, the tile maps, the frame store, the clock-domain crossings, the classifier, the mode detector and the host port |
 | `model/` | bit-exact Python and NumPy model and the frame generator |
 | `formal/` | Murphi models of the buffer exchange, the line-fetch pipeline and the panel timing commit |
 | `constraints/` | production LPF |
@@ -41,7 +43,7 @@ priority, and the rest in order): Verilator lint with
 `-Wall` of both geometries (`lint`), the Icarus Verilog build of the
 four-state bench, which is not run (`xcheck-build`), the pin check against the Trellis
 database (`pins`), the model tests (`model-test`), the lane, frame-store,
-crossing, classifier and mode detector unit testbenches (`unit`), the top-level testbench at
+crossing, classifier, mode detector, core, buffer manager, tile map and host port unit testbenches, in two groups side by side (`unit`), the top-level testbench at
 the CI geometry (`sim`), Yosys `synth_ecp5` of the production design
 (`synth`), `nextpnr-ecp5 --pack-only` with the production constraints
 (`pack`) and the planted-fault check (`mutants`). It ends with a line
@@ -52,7 +54,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and both planted netlist faults, the four-state run, the twenty-one full-length production-geometry runs (all three modes, the unsupported sources, the test patterns and the memory test) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes); `--build-only` compiles the bench, as `make xcheck-build` does in CI |
@@ -62,6 +64,32 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 `build/` holds every generated file and is not committed.
 
 ## Status
+
+The main line holds the function of release 1.3, source modes set by the
+host, at commit @HEAD@. The host loads and commits a table of 16 source
+timings (registers 0x0090 to 0x009F, SOURCE_MODE 0x000F, ERROR bit 11,
+VERSION 0x0103; Scaler interface, section Source timing table), a source
+that matches an entry is decided at its frame end beside the three built-in
+modes, and every mode is scaled through one run-time path (positions in
+1/65536 of a pixel, any step below one, an output window with a border
+color, the buffer taken eight lines before the window). The built-in modes
+give the output of release 1.2 bit for bit. Release 1.3 has not had its
+closure or its release run: the place and route below is a trial on two
+seeds of an earlier integration commit and misses `core_clk`, and hold,
+crossings, coverage, the netlist smoke test and the four-state run of
+`make full` have not been run on this RTL. Everything was run with the
+installed tools; nothing was run on hardware.
+
+| Item | Result | Commit |
+|---|---|---|
+| CI (`.ci/run`, clean clone, empty HOME) | @CI@ | @CICOMMIT@ |
+| Model (`make model-test`, 268 tests) | the release 1.2 frames of every scene and built-in mode (72 frames, source, map, output and both paths) recomputed and compared by SHA-256 with those of the model of 8aebcec (`scripts/release12_frames.py`): all equal; positions checked against exact fractions, the interpolator, rule cuts and blend weights at all sixteen phases, partial tile columns, window and border; the host reference (`model/table.py`) accepts 17 listed timings in both fits and refuses a 75 Hz source, an 85 MHz clock, a 2048-pixel line and a downscale | 4200b8b |
+| Top-level cases at the CI geometry | 103 of 103 pass: the 79 of release 1.2 unchanged, the selftest and 23 table cases (`runs/table_cases.md`), among them a centred window with border, a top border (first pixel 1.215 source frames after the source's, 2.216 with a take at the frame start), a step of 0.8, a width of 90, a 50 Hz source, entries sharing mode 3's totals or its line, two packings on one total, switches between listed timings and from mode 1 (relock within three stable frames), a commit of the locked entry (one ERROR bit 3, relock 1.41 source frames) and of other entries (no ERROR bit), each refusal reason and STATUS and SOURCE_MODE | @CICOMMIT@ |
+| Unit testbenches (`make unit`) | lanes 2,613,713 checks (the built-in steps and seven others, every offset, delta and shift); core 10 cases pixel-exact against the model (windows, borders, take line, shift 4, width 2 mod 4, stale generations); buffer manager 8 cases; classifier 6 runs with partial tile columns, 1366x768 and 1920x1200; tile maps every one of 36,864 entries of each map; frame store 9 quick checks with 683-pair lines; host port 119,059 checks at both ranges; mode detector 413 + 413 + 22 checks, 20 source timings and the table bench of 29 cases (599 checks: the listed timings, the collisions with mode 3, generations, a commit of the locked entry, a switch) | @CICOMMIT@ |
+| Full-length runs at production geometry | @FULL@ | afe0c66 |
+| Utilization (`flow/unit_utilisation.py`) | 50,046 LUT4 equivalents against the estimated 53,000 (43,685 at release 1.2): `scaler_core` 29,238, frame store 11,133, `src_input` 3,343 (estimate 1,500), `panel_out` 2,486, `host_port` 2,100 (estimate 1,500), `tile_classifier` 1,262; packed 56,057 TRELLIS_COMB and 45,043 TRELLIS_FF, 103 DP16KD (97 at release 1.2), 65 MULT18X18D | 5a803ff |
+| Out of context, seeds 1 and 2 | `scaler_core` 103.06 / 109.47 MHz against 100 (`runs/ooc_core_r13.md`); rule lane and interpolator behind the lane 3 select 176.87 and 155.91 (seed 1); `tile_classifier` 104.30 / 103.20 and `tilemap_store` 159.59 / 161.52 (`runs/classifier_map_write_1.3.md`); `src_input` 122.58 / 120.16 on `src_clk` against 110 and 127.53 / 152.37 on `core_clk`; `host_port` 126.25 / 115.30 against 100; frame store 146.80 / 153.56 on `mem_clk` against 167, not met (known issue 2) | 3f42cad, 56c641d, 6a77dd0, aacb89a |
+| Place and route trial, seeds 1 and 2, production LPF | `core_clk` 72.47 and 74.17 MHz against 75, not met (the buffer manager's frame-end check reads the entry's height and generation through 14 LUT levels into the buffer descriptors); `mem_clk` 126.74 and 125.69, `src_clk` 112.20 and 105.60, `pnl_clk` 107.03 and 117.47, `capture_clk` 242.25 and 197.08 MHz | RTL of 71f7e6a |
 
 Release 1.2 is commit 8aebcec. `make full` ran on a clean clone of it with
 an empty build folder and an empty HOME in 9,131 s, every stage passing but the frame store out of context (`runs/release_1.2.md`);
@@ -364,9 +392,11 @@ Each item is open, with its reason.
     serializer input check fails if logic is ever put between a register
     and an ODDR71B input, and the per-seed place and route lines of
     `stages.tsv` show exit 0, because `flow/pnr.sh` keeps nextpnr's status
-    for the summary table. Rows M14, M17 and M18 (lane group generator)
-    are equivalent, because no lane phase of steps 12, 8 and 10 is zero;
-    they stay listed and are not run. A row whose first cases and unit
+    for the summary table. Rows M14, M17 and M18 were equivalent on the
+    lane group tables built at elaboration and left with those tables when
+    the run-time generator of release 1.3 replaced them; M32 (a lane
+    limit above the lanes that exist) is equivalent and listed. Rows M15,
+    M19 and M22 follow their rewritten lines. A row whose first cases and unit
     testbench miss it runs the whole top-level suite before `make unit`,
     so any case that fails on the design would count as a catch. A catch
     is taken at the first failure: the failing case ends there and the
@@ -456,3 +486,43 @@ Each item is open, with its reason.
     it. The pixel bus stage delays every source event by one `core_clk`
     cycle on its way to the classifier, the buffer manager and the frame
     store, 13.3 ns on the latency figures.
+33. Release 1.3 has not been closed. The place and route trial of the RTL
+    of 71f7e6a (seeds 1 and 2) misses `core_clk` at 72.47 and 74.17 MHz:
+    the buffer manager reads the height and generation of the frame's
+    entry from its five-bit code in the cycle of the frame end and
+    completes the frame through 14 LUT levels, which wants the lookup
+    registered ahead of the frame end. `mem_clk` passes with 1.1% and 0.5%
+    margin. The receiver input budget at 82.5 MHz still misses by 0.47 ns
+    with assumed figures (known issue 26, review V9). Hold, crossings with
+    the table structures listed in `flow/crossings.txt`, line coverage, the
+    netlist smoke test with a table entry and the four-state run have not
+    been run on the release 1.3 RTL.
+34. The source input (3,343 LUT4 equivalents) and the host port (2,100)
+    exceed their estimates of 1,500 each: the 864-bit table is held three
+    times (the host's committed copy, the receiver's sample and the applied
+    set in `src_clk`) and each entry has its own registered compares. The
+    whole design stays below the estimated 53,000.
+35. The watchdog's lock still follows the first candidate in table order
+    from its second exact active line, as in release 1.2, and may move at
+    the frame end that decides the code; STATUS bits 0 and 2:1 and
+    SOURCE_MODE show a code only once a frame end has proven it, so STATUS
+    bit 0 now rises at the end of the first completed frame rather than two
+    lines into it. A frame end that is not dropped waits up to 15
+    `core_clk` cycles in `src_input` until the watchdog shows its code; no
+    testbench shows that wait to be needed, because the FIFO path is slower.
+    A changed entry is found by its 4-bit generation only, and generations
+    restart at 0 after a host reset.
+36. The core reads an entry's geometry once, at the output frame start,
+    from the latest buffer's code, and at the take checks only the code and
+    generation, so a commit of the entry shown between the frame start and
+    the take blacks that frame. Staging writes during the 16-cycle commit
+    check are refused with ERROR bit 6. The specification does not say
+    whether the frame cut by a loss that a commit causes raises ERROR bit 5;
+    the cases accept one such event and saw exactly one.
+37. The model reads an integer step below 16 as sixteenths (the release 1.2
+    steps), and a step error of one unit in 65536 does not show in the
+    release 1.2 frame digests, because only whole sixteenths reach the
+    output over 2560 pixels. Two testbench probes read internal names
+    (`dut.core.frame_begin` and the register file's bus), and the case of a
+    second TABLE_COMMIT write inside the check forces it onto that bus,
+    since no SPI transaction within the interface's limits can reach it.
