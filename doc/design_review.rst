@@ -21,9 +21,7 @@ top-level testbench cases in ``tb/top``, the model tests of
 runs of ``formal/run_models.sh``). One marked *run* is a full-length run
 at production geometry in ``make full``, an out-of-context timing run or
 another run outside CI, recorded in ``runs/``. One marked *open* has not
-been written or run yet. The covering tests of rows V1 to V10 are named as
-they will be written, and none of them had been written or run when the rows
-were added, so all of them are marked *open*.
+been written or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +493,7 @@ were added, so all of them are marked *open*.
        total with mode 3) and ``mode3_with_shared_entry`` (a real mode-3
        source with that entry loaded), each shown bit-exact, and
        ``table_two_packings`` (two candidates of different packing with one
-       total) (open).
+       total) (exist).
    * - V2
      - 1600x1200 with reduced blanking (880 x 1235, 800 active) matches the
        line of mode 3's reduced-blanking variant on every active line. If
@@ -508,8 +506,8 @@ were added, so all of them are marked *open*.
        limits are the lock's own.
      - Top-level cases ``table_mode3_lines_more_active`` (an entry matching
        the lines of mode 3 with more active lines) and
-       ``mode3_with_tall_entry`` (mode 3 with that entry loaded). Full-length
-       ``full_table_1600x1200_rb`` (open).
+       ``mode3_with_tall_entry`` (mode 3 with that entry loaded) (exist).
+       Full-length ``full_table_1600x1200_rb`` (@V2@).
    * - V3
      - A 1366-pixel line is 342 words. The upper half of word 341 was masked
        and kept old SDRAM contents, which the window buffer's edge padding
@@ -520,7 +518,7 @@ were added, so all of them are marked *open*.
      - The write port fills the upper half of a line's last word with the
        line's last pixel (Scaler specification, section Write path).
      - Top-level case ``table_width_2mod4``, a CI width of 2 mod 4 shown
-       bit-exact. Full-length ``full_table_1366x768`` (open).
+       bit-exact (exists). Full-length ``full_table_1366x768`` (@V3@).
    * - V4
      - 1920x480 at 60 Hz with reduced blanking fitted as 2560x640 at line
        400. Taking the buffer at the output frame start, the core waited 400
@@ -533,8 +531,8 @@ were added, so all of them are marked *open*.
        first pixel at 1.98 source frames (Scaler specification, section
        Latency).
      - Top-level case ``table_top_border_latency``, a window with a top
-       border and its latency checked. Latency measured in every full-length
-       table run (open).
+       border and its latency checked (exists). Latency measured in every
+       full-length table run (@V4@).
    * - V5
      - With one host mode, a switch from 1280x1024 to 1440x900 waits two
        frame intervals for the unsupported report (33.4 ms) and then for the
@@ -547,8 +545,9 @@ were added, so all of them are marked *open*.
        with no host action.
      - Top-level cases ``table_switch_listed`` (between two listed timings)
        and ``table_switch_from_builtin`` (from a built-in mode to a listed
-       timing), relock measured. Full-length ``full_switch_1080p_1280x1024``
-       and ``full_switch_1280x1024_1440x900`` (open).
+       timing), relock measured (exist). Full-length
+       ``full_switch_1080p_1280x1024`` and ``full_switch_1280x1024_1440x900``
+       (@V5@).
    * - V6
      - Codes 4 and above need more than the two bits of the input FIFO
        entry, the buffer descriptors, ``read_mode`` and STATUS bits 2:1, so
@@ -558,7 +557,7 @@ were added, so all of them are marked *open*.
        STATUS bits 2:1 keep their release 1.2 meaning and read 0 for a table
        code.
      - Every table case reads STATUS and SOURCE_MODE, checked by
-       ``table_status_fields`` (open).
+       ``table_status_fields`` (exists).
    * - V7
      - A commit while 1080p is shown would count as a loss if an old frame
        of the committed entry were still in a buffer, which blacks a
@@ -568,7 +567,8 @@ were added, so all of them are marked *open*.
        entry fail by their generation and are discarded without an ERROR
        bit.
      - Top-level case ``table_commit_other_entry``, a commit of another
-       entry while a mode is shown, every ERROR bit counted (open).
+       entry while a table mode is shown, and ``table_commit_other_builtin``,
+       the same while mode 1 is shown, every ERROR bit counted (exist).
    * - V8
      - The 850-cycle budget of a panel line left out the border groups and
        the line's set-up and drain. With a hold in every third group, a
@@ -578,7 +578,8 @@ were added, so all of them are marked *open*.
      - No group is held. The window buffer already delivers four columns a
        group, and the window shifts by at most 4.
      - Top-level case ``table_step_above_075``, a step above 0.75 (shift 4)
-       with no underflow. Full-length ``full_table_1920x1200_rb`` (open).
+       with no underflow (exists). Full-length ``full_table_1920x1200_rb``
+       (@V8@).
    * - V9
      - At 77 MHz (1920x1200 with reduced blanking) the receiver setup margin
        is about -0.04 ns with the assumed figures, and -0.47 ns at 82.5 MHz
@@ -597,4 +598,5 @@ were added, so all of them are marked *open*.
      - Such an entry is refused at commit (TABLE_REFUSED bits 4 and 5), and
        source coordinates are clamped to the frame in any case.
      - Top-level cases ``table_refused_*``, one per refusal reason, each
-       checking TABLE_REFUSED, ERROR bit 11 and an unchanged entry (open).
+       checking TABLE_REFUSED, ERROR bit 11 and an unchanged entry, and
+       ``table_refused_during_check`` (exist).

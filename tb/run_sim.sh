@@ -112,13 +112,16 @@ else
     tail -n 5 "$model/table_entries.log"
     failed=$((failed + 1))
 fi
+# a plain wait would also take the selftest's status, which its own wait reads below
+table_jobs=()
 for run in "${table_runs[@]}"; do
     set -- $run
     rm -f "$model/t_$1.status"
     ( (cd "$root" && python3 -m model.run --scene "$3" --geometry ci --mode "$2" --entry "$4" --frames 6 --stamps 256 \
         --out "$model/t_$1") > "$model/t_$1.log" 2>&1; echo $? > "$model/t_$1.status" ) &
+    table_jobs+=($!)
 done
-wait
+[ ${#table_jobs[@]} -eq 0 ] || wait "${table_jobs[@]}"
 table_models=
 for run in "${table_runs[@]}"; do
     set -- $run
