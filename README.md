@@ -66,7 +66,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 ## Status
 
 The main line holds the function of release 1.3, source modes set by the
-host, at commit @HEAD@. The host loads and commits a table of 16 source
+host, at commit c0f4a3c. The host loads and commits a table of 16 source
 timings (registers 0x0090 to 0x009F, SOURCE_MODE 0x000F, ERROR bit 11,
 VERSION 0x0103; Scaler interface, section Source timing table), a source
 that matches an entry is decided at its frame end beside the three built-in
@@ -82,10 +82,10 @@ installed tools; nothing was run on hardware.
 
 | Item | Result | Commit |
 |---|---|---|
-| CI (`.ci/run`, clean clone, empty HOME) | @CI@ | @CICOMMIT@ |
+| CI (`.ci/run`, clean clone, empty HOME) | 9 targets passed, 0 failed, in 1,626 s of targets (27 min 10 s with the package step) with seven full-length runs beside it on the machine: 103 top-level cases and the selftest, 37 of 37 runnable planted faults caught (longest lane), cases 1,276 s, unit testbenches 856 s; not timed on an idle machine (known issue 13) | c0f4a3c |
 | Model (`make model-test`, 268 tests) | the release 1.2 frames of every scene and built-in mode (72 frames, source, map, output and both paths) recomputed and compared by SHA-256 with those of the model of 8aebcec (`scripts/release12_frames.py`): all equal; positions checked against exact fractions, the interpolator, rule cuts and blend weights at all sixteen phases, partial tile columns, window and border; the host reference (`model/table.py`) accepts 17 listed timings in both fits and refuses a 75 Hz source, an 85 MHz clock, a 2048-pixel line and a downscale | 4200b8b |
-| Top-level cases at the CI geometry | 103 of 103 pass: the 79 of release 1.2 unchanged, the selftest and 23 table cases (`runs/table_cases.md`), among them a centred window with border, a top border (first pixel 1.215 source frames after the source's, 2.216 with a take at the frame start), a step of 0.8, a width of 90, a 50 Hz source, entries sharing mode 3's totals or its line, two packings on one total, switches between listed timings and from mode 1 (relock within three stable frames), a commit of the locked entry (one ERROR bit 3, relock 1.41 source frames) and of other entries (no ERROR bit), each refusal reason and STATUS and SOURCE_MODE | @CICOMMIT@ |
-| Unit testbenches (`make unit`) | lanes 2,613,713 checks (the built-in steps and seven others, every offset, delta and shift); core 10 cases pixel-exact against the model (windows, borders, take line, shift 4, width 2 mod 4, stale generations); buffer manager 8 cases; classifier 6 runs with partial tile columns, 1366x768 and 1920x1200; tile maps every one of 36,864 entries of each map; frame store 9 quick checks with 683-pair lines; host port 119,059 checks at both ranges; mode detector 413 + 413 + 22 checks, 20 source timings and the table bench of 29 cases (599 checks: the listed timings, the collisions with mode 3, generations, a commit of the locked entry, a switch) | @CICOMMIT@ |
+| Top-level cases at the CI geometry | 103 of 103 pass: the 79 of release 1.2 unchanged, the selftest and 23 table cases (`runs/table_cases.md`), among them a centred window with border, a top border (first pixel 1.215 source frames after the source's, 2.216 with a take at the frame start), a step of 0.8, a width of 90, a 50 Hz source, entries sharing mode 3's totals or its line, two packings on one total, switches between listed timings and from mode 1 (relock within three stable frames), a commit of the locked entry (one ERROR bit 3, relock 1.41 source frames) and of other entries (no ERROR bit), each refusal reason and STATUS and SOURCE_MODE | c0f4a3c |
+| Unit testbenches (`make unit`) | lanes 2,613,713 checks (the built-in steps and seven others, every offset, delta and shift); core 10 cases pixel-exact against the model (windows, borders, take line, shift 4, width 2 mod 4, stale generations); buffer manager 8 cases; classifier 6 runs with partial tile columns, 1366x768 and 1920x1200; tile maps every one of 36,864 entries of each map; frame store 9 quick checks with 683-pair lines; host port 119,059 checks at both ranges; mode detector 413 + 413 + 22 checks, 20 source timings and the table bench of 29 cases (599 checks: the listed timings, the collisions with mode 3, generations, a commit of the locked entry, a switch) | c0f4a3c |
 | Full-length runs at production geometry | @FULL@ | afe0c66 |
 | Utilization (`flow/unit_utilisation.py`) | 50,046 LUT4 equivalents against the estimated 53,000 (43,685 at release 1.2): `scaler_core` 29,238, frame store 11,133, `src_input` 3,343 (estimate 1,500), `panel_out` 2,486, `host_port` 2,100 (estimate 1,500), `tile_classifier` 1,262; packed 56,057 TRELLIS_COMB and 45,043 TRELLIS_FF, 103 DP16KD (97 at release 1.2), 65 MULT18X18D | 5a803ff |
 | Out of context, seeds 1 and 2 | `scaler_core` 103.06 / 109.47 MHz against 100 (`runs/ooc_core_r13.md`); rule lane and interpolator behind the lane 3 select 176.87 and 155.91 (seed 1); `tile_classifier` 104.30 / 103.20 and `tilemap_store` 159.59 / 161.52 (`runs/classifier_map_write_1.3.md`); `src_input` 122.58 / 120.16 on `src_clk` against 110 and 127.53 / 152.37 on `core_clk`; `host_port` 126.25 / 115.30 against 100; frame store 146.80 / 153.56 on `mem_clk` against 167, not met (known issue 2) | 3f42cad, 56c641d, 6a77dd0, aacb89a |
@@ -336,7 +336,14 @@ Each item is open, with its reason.
     planted faults stop at the first failure, skip the source timings after
     a mode detector failure and reuse compiled objects, which cut their
     compiler and simulator time from 8,355 s to 4,471 s (`runs/ci_time.md`).
-    `.ci/run` has not been timed again on an idle machine.
+    With the release 1.3 cases (103) and rows M27 to M42 a clean clone of
+    c0f4a3c took 1,626 s of targets (27 min 10 s with the package step),
+    with seven full-length runs using seven of the 15 cores beside it: the
+    planted faults took the longest lane (1,626 s), the cases 1,276 s and
+    the unit testbenches, now in two groups side by side, 856 s. The mode
+    detector rows take 415 to 721 s each there, mostly the build of the
+    detector bench under that load. `.ci/run` has not been timed on an idle
+    machine at release 1.3, and the run above is over the 20-minute aim.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
