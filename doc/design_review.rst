@@ -507,7 +507,7 @@ been written or run yet.
      - Top-level cases ``table_mode3_lines_more_active`` (an entry matching
        the lines of mode 3 with more active lines) and
        ``mode3_with_tall_entry`` (mode 3 with that entry loaded) (exist).
-       Full-length ``full_table_1600x1200_rb`` (@V2@).
+       Full-length ``full_table_1600x1200_rb`` (run, passes at afe0c66).
    * - V3
      - A 1366-pixel line is 342 words. The upper half of word 341 was masked
        and kept old SDRAM contents, which the window buffer's edge padding
@@ -518,7 +518,7 @@ been written or run yet.
      - The write port fills the upper half of a line's last word with the
        line's last pixel (Scaler specification, section Write path).
      - Top-level case ``table_width_2mod4``, a CI width of 2 mod 4 shown
-       bit-exact (exists). Full-length ``full_table_1366x768`` (@V3@).
+       bit-exact (exists). Full-length ``full_table_1366x768`` (run, passes at afe0c66).
    * - V4
      - 1920x480 at 60 Hz with reduced blanking fitted as 2560x640 at line
        400. Taking the buffer at the output frame start, the core waited 400
@@ -532,7 +532,8 @@ been written or run yet.
        Latency).
      - Top-level case ``table_top_border_latency``, a window with a top
        border and its latency checked (exists). Latency measured in every
-       full-length table run (@V4@).
+       full-length table run (run for 1920x1200, 1280x1024, 1366x768 and
+       1600x1200 at afe0c66, at most 1.036 source frames; 720p50 open).
    * - V5
      - With one host mode, a switch from 1280x1024 to 1440x900 waits two
        frame intervals for the unsupported report (33.4 ms) and then for the
@@ -547,7 +548,7 @@ been written or run yet.
        and ``table_switch_from_builtin`` (from a built-in mode to a listed
        timing), relock measured (exist). Full-length
        ``full_switch_1080p_1280x1024`` and ``full_switch_1280x1024_1440x900``
-       (@V5@).
+       (written, not yet run to the end).
    * - V6
      - Codes 4 and above need more than the two bits of the input FIFO
        entry, the buffer descriptors, ``read_mode`` and STATUS bits 2:1, so
@@ -579,7 +580,7 @@ been written or run yet.
        group, and the window shifts by at most 4.
      - Top-level case ``table_step_above_075``, a step above 0.75 (shift 4)
        with no underflow (exists). Full-length ``full_table_1920x1200_rb``
-       (@V8@).
+       (run, passes at afe0c66 with no underflow).
    * - V9
      - At 77 MHz (1920x1200 with reduced blanking) the receiver setup margin
        is about -0.04 ns with the assumed figures, and -0.47 ns at 82.5 MHz

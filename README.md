@@ -86,7 +86,7 @@ installed tools; nothing was run on hardware.
 | Model (`make model-test`, 268 tests) | the release 1.2 frames of every scene and built-in mode (72 frames, source, map, output and both paths) recomputed and compared by SHA-256 with those of the model of 8aebcec (`scripts/release12_frames.py`): all equal; positions checked against exact fractions, the interpolator, rule cuts and blend weights at all sixteen phases, partial tile columns, window and border; the host reference (`model/table.py`) accepts 17 listed timings in both fits and refuses a 75 Hz source, an 85 MHz clock, a 2048-pixel line and a downscale | 4200b8b |
 | Top-level cases at the CI geometry | 103 of 103 pass: the 79 of release 1.2 unchanged, the selftest and 23 table cases (`runs/table_cases.md`), among them a centred window with border, a top border (first pixel 1.215 source frames after the source's, 2.216 with a take at the frame start), a step of 0.8, a width of 90, a 50 Hz source, entries sharing mode 3's totals or its line, two packings on one total, switches between listed timings and from mode 1 (relock within three stable frames), a commit of the locked entry (one ERROR bit 3, relock 1.41 source frames) and of other entries (no ERROR bit), each refusal reason and STATUS and SOURCE_MODE | c0f4a3c |
 | Unit testbenches (`make unit`) | lanes 2,613,713 checks (the built-in steps and seven others, every offset, delta and shift); core 10 cases pixel-exact against the model (windows, borders, take line, shift 4, width 2 mod 4, stale generations); buffer manager 8 cases; classifier 6 runs with partial tile columns, 1366x768 and 1920x1200; tile maps every one of 36,864 entries of each map; frame store 9 quick checks with 683-pair lines; host port 119,059 checks at both ranges; mode detector 413 + 413 + 22 checks, 20 source timings and the table bench of 29 cases (599 checks: the listed timings, the collisions with mode 3, generations, a commit of the locked entry, a switch) | c0f4a3c |
-| Full-length runs at production geometry | @FULL@ | afe0c66 |
+| Full-length runs at production geometry (`runs/full_length.md`) | 4 of 7 table runs ended, all passing bit-exact with 6 new source frames each, no underflow or FIFO overflow: 1920x1200 reduced blanking (latency 1.015 / 1.022 source frames, busiest line 976 of 1417 `mem_clk` cycles and write FIFO 162 of 512 against the specification's 1020 and 173), 1280x1024, 1366x768 and 1600x1200 reduced blanking (busiest lines 1048 to 1072 cycles); 720p50 and both switches had not ended, without a failure up to 142 to 149 ms simulated | afe0c66 |
 | Utilization (`flow/unit_utilisation.py`) | 50,046 LUT4 equivalents against the estimated 53,000 (43,685 at release 1.2): `scaler_core` 29,238, frame store 11,133, `src_input` 3,343 (estimate 1,500), `panel_out` 2,486, `host_port` 2,100 (estimate 1,500), `tile_classifier` 1,262; packed 56,057 TRELLIS_COMB and 45,043 TRELLIS_FF, 103 DP16KD (97 at release 1.2), 65 MULT18X18D | 5a803ff |
 | Out of context, seeds 1 and 2 | `scaler_core` 103.06 / 109.47 MHz against 100 (`runs/ooc_core_r13.md`); rule lane and interpolator behind the lane 3 select 176.87 and 155.91 (seed 1); `tile_classifier` 104.30 / 103.20 and `tilemap_store` 159.59 / 161.52 (`runs/classifier_map_write_1.3.md`); `src_input` 122.58 / 120.16 on `src_clk` against 110 and 127.53 / 152.37 on `core_clk`; `host_port` 126.25 / 115.30 against 100; frame store 146.80 / 153.56 on `mem_clk` against 167, not met (known issue 2) | 3f42cad, 56c641d, 6a77dd0, aacb89a |
 | Place and route trial, seeds 1 and 2, production LPF | `core_clk` 72.47 and 74.17 MHz against 75, not met (the buffer manager's frame-end check reads the entry's height and generation through 14 LUT levels into the buffer descriptors); `mem_clk` 126.74 and 125.69, `src_clk` 112.20 and 105.60, `pnl_clk` 107.03 and 117.47, `capture_clk` 242.25 and 197.08 MHz | RTL of 71f7e6a |
@@ -526,7 +526,16 @@ Each item is open, with its reason.
     check are refused with ERROR bit 6. The specification does not say
     whether the frame cut by a loss that a commit causes raises ERROR bit 5;
     the cases accept one such event and saw exactly one.
-37. The model reads an integer step below 16 as sixteenths (the release 1.2
+37. Of the seven full-length table runs, 720p50 and the two switches
+    (`full_switch_1080p_1280x1024`, `full_switch_1280x1024_1440x900`) had
+    not ended when this was written, at about 17 us simulated per wall
+    second with seven side by side, so the relock after a switch to a
+    listed timing is measured only at the CI geometry. The busiest output
+    line of 1280x1024, 1366x768 and 1600x1200 (1048 to 1072 of 1417
+    `mem_clk` cycles) is above the specification's worst case, 1020 for
+    1920x1200 with reduced blanking (976 measured); the cause was not
+    analysed.
+38. The model reads an integer step below 16 as sixteenths (the release 1.2
     steps), and a step error of one unit in 65536 does not show in the
     release 1.2 frame digests, because only whole sixteenths reach the
     output over 2560 pixels. Two testbench probes read internal names

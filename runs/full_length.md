@@ -328,3 +328,42 @@ the case passes at 2.09 source frames. These runs were not repeated with
 5ca13e9), which are not in 3a3d2c4. The same-total path (a shown source that
 becomes unsupported and returns) is not run at production size. Only DQ 37
 stuck at 0 ran at production size among the board faults.
+
+## Release 1.3: listed timings (afe0c66)
+
+The RTL of afe0c66 (the same as c0f4a3c) holds the timing table. The seven
+table runs were built from a clean clone of it and run side by side with
+`flow/full_runs.sh --jobs 7` (default DQ delays), with a CI run beside them
+for its first hour. Each entry of `tests/cases/entries/full_table.json` is
+checked by the host reference against the range and fitted with the aspect
+policy, the testbench commits it over SPI before the source starts, and
+every output frame is compared bit for bit with the model frame of the
+entry that the buffer rule chose. At about 17 us simulated per wall second
+a run needs over two hours, and four of the seven had ended when this
+record was written.
+
+| Run | Wall s | Frames compared (new) | Latency, first / last pixel (source frames) | Bus busy, mean / busiest line | Write FIFO peak | SOURCE_MODE, ERROR |
+|---|---|---|---|---|---|---|
+| full_table_1920x1200_rb (154 MHz, pairs at 77 MHz) | 7,745 | 7 (6) | 1.015 / 1.022 | 51.3% / 976 of 1417 cycles (68.9%) | 162 of 512 | 4, 0x0080 |
+| full_table_1280x1024 | 7,324 | 7 (6) | 1.017 / 1.036 | 29.2% / 1072 of 1417 (75.7%) | 83 | 5, 0x0080 |
+| full_table_1366x768 | 7,673 | 7 (6) | 1.010 / 1.023 | 23.6% / 1048 of 1417 (74.0%) | 71 | 6, 0x0080 |
+| full_table_1600x1200_rb | 7,615 | 7 (6) | 1.014 / 1.020 | 42.8% / 1048 of 1417 (74.0%) | 120 | 7, 0x0080 |
+| full_table_720p50 | not ended | 4 new frames bit-exact by 149 ms simulated, no failure | | | | |
+| full_switch_1080p_1280x1024 | not ended | 4 new frames by 144 ms simulated, no failure | | | | |
+| full_switch_1280x1024_1440x900 | not ended | 4 new frames by 142 ms simulated, no failure | | | | |
+
+Every ended run had no underflow pulse, no input or write FIFO overflow,
+every frame number checked, 7 completions with no drop or repeat, and the
+lowest output FIFO level 473 entries. For 1920x1200 with reduced blanking
+the specification gives 1020 of 1417 `mem_clk` cycles in the busiest line
+and a write FIFO peak of about 173 words; the run measured 976 and 162. The
+busiest line of 1280x1024, 1366x768 and 1600x1200 is higher (1048 to 1072
+cycles) than that of 1920x1200, so the specification's worst case is not
+the worst line measured; every line stays within its 1417 cycles, and the
+cause was not analysed. The
+1366x768 run read 9,228 words past line ends in short last bursts (342 words
+a line), none of which reached the core.
+
+The switch runs and the 50 Hz run did not end before this record: the
+relock of a switch to a listed timing is measured only at the CI geometry
+(`table_switch_listed`, `table_switch_from_builtin`) so far.
