@@ -4,9 +4,6 @@ namespace {
 
 using namespace tb;
 
-constexpr int REG_IRQ_ENABLE = 0x0005;
-
-constexpr int ERROR_BITS = 12;
 constexpr int ERROR_SOURCE_LOST = 3;
 constexpr int ERROR_MODE_CHANGE = 4;
 constexpr int ERROR_DISCARDED = 5;
@@ -46,91 +43,6 @@ const EntryModel ENTRY_MODELS[] = {
     {T_STEP, "step_above", 1.0},        {T_2MOD4, "width_2mod4", 1.0},   {T_SLOW, "slow_source", 50.0 / 60.0},
     {T_M3_TOTAL, "mode3_total", 1.0},   {T_M3_TALL, "mode3_tall", 1.0},  {T_PAIRS, "packing_pairs", 1.0},
     {T_SINGLE, "packing_single", 1.0},
-};
-
-// ERROR events as a host counts them: ERROR is read whenever IRQ_N is low,
-// and at least every poll interval, and the bits read are written back.
-class ErrorLog {
-public:
-    explicit ErrorLog(Sim& sim) : sim(sim) {}
-
-    Sim& sim;
-    std::vector<Time> events[ERROR_BITS];
-    Time poll_interval = 20 * FS_PER_US;
-    bool enabled = false;
-
-    void enable() {
-        sim.spi_write(REG_IRQ_ENABLE, {uint16_t((1 << ERROR_BITS) - 1)});
-        uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
-        sim.spi_write(REG_ERROR, {value});
-        sim.note("ERROR 0x" + Sim::hex(value) + " before the count");
-        enabled = true;
-    }
-
-    void poll() {
-        uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
-        if (value)
-            sim.spi_write(REG_ERROR, {value});
-        for (int bit = 0; bit < ERROR_BITS; bit++)
-            if (value >> bit & 1)
-                events[bit].push_back(sim.now);
-        if (value >> ERROR_BITS)
-            sim.fail("ERROR 0x" + Sim::hex(value) + ": bits above bit " + std::to_string(ERROR_BITS - 1) + " set");
-    }
-
-    void run_for(Time duration) {
-        Time end = sim.now + duration;
-        while (sim.now < end && sim.failures.size() < 200) {
-            Time next = std::min(end, sim.now + poll_interval);
-            while (sim.now < next && sim.top->irq_n)
-                sim.step();
-            poll();
-        }
-    }
-
-    bool run_until(const std::function<bool()>& condition, Time timeout, const std::string& what) {
-        Time end = sim.now + timeout;
-        while (sim.now < end && !condition())
-            run_for(std::min(poll_interval, end - sim.now));
-        if (condition())
-            return true;
-        sim.fail("timed out waiting for " + what);
-        return false;
-    }
-
-    int count(int bit, Time from = 0, Time to = NEVER) const {
-        int found = 0;
-        for (Time at : events[bit])
-            found += at >= from && at <= to;
-        return found;
-    }
-
-    std::string summary() const {
-        std::string text = "ERROR events by bit:";
-        for (int bit = 0; bit < ERROR_BITS; bit++)
-            text += " " + std::to_string(bit) + ":" + std::to_string(events[bit].size());
-        return text;
-    }
-
-    // each bit's count within its range (low, high); a bit not named must stay clear
-    void expect(const std::map<int, std::pair<int, int>>& wanted) {
-        static const char* names[ERROR_BITS] = {"underflow",     "input overflow", "write overflow", "source lost",
-                                                "mode change",   "frame discarded", "access refused", "reset seen",
-                                                "training failed", "unsupported",   "memory test finished",
-                                                "table commit refused"};
-        poll();
-        sim.note(summary());
-        for (int bit = 0; bit < ERROR_BITS; bit++) {
-            auto found = wanted.find(bit);
-            std::pair<int, int> range = found == wanted.end() ? std::make_pair(0, 0) : found->second;
-            int seen = int(events[bit].size());
-            if (seen < range.first || seen > range.second)
-                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " + std::to_string(seen) +
-                         " events, expected " +
-                         (range.first == range.second ? std::to_string(range.first)
-                                                      : std::to_string(range.first) + " to " + std::to_string(range.second)));
-        }
-    }
 };
 
 std::pair<int, int> exactly(int count) { return {count, count}; }
@@ -495,7 +407,8 @@ void case_two_packings(Sim& sim) {
                      (frame.shown ? "shown" : "completed"));
     int pairs_shown = frames_shown_of(sim, T_PAIRS, 0);
     sim.note(std::to_string(pairs_shown) + " frames of the first entry shown");
-    log.expect({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}, {ERROR_UNSUPPORTED, exactly(1)}});
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}, {ERROR_UNSUPPORTED, exactly(1)}});
 }
 
 // a switch at a random point of a frame, measured as the release 1.2 relock cases are
@@ -521,7 +434,8 @@ void case_switch(Sim& sim, int from, int to, std::initializer_list<int> entries,
     sim.note(std::to_string(shown) + " frames shown after the switch");
     if (shown < 3)
         sim.fail("only " + std::to_string(shown) + " frames shown after the switch");
-    log.expect({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
 }
 
 // A commit of the locked entry with a new window and border: one loss, black
@@ -566,7 +480,8 @@ void case_commit_locked(Sim& sim) {
             sim.source.frames[entry.second].completed_at > committed)
             sim.fail("source frame " + std::to_string(sim.source.frames[entry.second].id) +
                      " completed after the commit was shown with the old contents");
-    log.expect({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
 }
 
 // A commit of another entry while a mode is shown changes nothing the host sees
@@ -596,7 +511,8 @@ void case_commit_other(Sim& sim, int shown_timing, std::initializer_list<int> lo
     int shown = frames_shown_of(sim, shown_timing, committed);
     if (shown < 3)
         sim.fail("only " + std::to_string(shown) + " new frames after the commits");
-    log.expect({});
+    log.poll();
+    log.expect_within({});
 }
 
 // the TABLE_REFUSED bits of the specification's commit check, at the CI range and panel
@@ -687,7 +603,8 @@ void case_refused(Sim& sim, const std::vector<Variant>& variants) {
     int shown = frames_shown_of(sim, T_CENTRED, first_commit);
     if (shown < 3)
         sim.fail("only " + std::to_string(shown) + " new frames of the locked entry after the refused commits");
-    log.expect({{ERROR_TABLE_REFUSED, exactly(refusals)}});
+    log.poll();
+    log.expect_within({{ERROR_TABLE_REFUSED, exactly(refusals)}});
 }
 
 std::vector<Variant> refused_step() {
@@ -801,7 +718,8 @@ void case_commit_during_check(Sim& sim) {
     check_mode(sim, sim.code_of(T_CENTRED), false, "after the commits");
     sim.finish_checks();
     check_no_black_after(sim, first_commit, "the commits");
-    log.expect({{ERROR_REFUSED, exactly(2)}, {ERROR_TABLE_REFUSED, exactly(1)}});
+    log.poll();
+    log.expect_within({{ERROR_REFUSED, exactly(2)}, {ERROR_TABLE_REFUSED, exactly(1)}});
 }
 
 // STATUS, SOURCE_MODE and every ERROR bit from a built-in mode to a timing
@@ -843,7 +761,8 @@ void case_status_fields(Sim& sim) {
     check_mode(sim, sim.code_of(T_CENTRED), false, "three frames later");
     sim.finish_checks();
     check_loss_sequence(sim, changed_at, "mode 1 to a timing in no entry");
-    log.expect({{ERROR_SOURCE_LOST, exactly(1)},
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)},
                 {ERROR_MODE_CHANGE, exactly(1)},
                 {ERROR_DISCARDED, {0, 1}},
                 {ERROR_UNSUPPORTED, exactly(1)}});

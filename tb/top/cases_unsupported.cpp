@@ -4,7 +4,6 @@ namespace {
 
 using namespace tb;
 
-constexpr int REG_IRQ_ENABLE = 0x0005;
 constexpr int REG_LINE_CLOCKS = 0x0009;
 constexpr int REG_FRAME_LINES = 0x000A;
 constexpr int REG_LINE_ACTIVE = 0x000D;
@@ -14,52 +13,6 @@ constexpr int ERROR_SOURCE_LOST = 3;
 constexpr int ERROR_DISCARDED = 5;
 constexpr int ERROR_UNSUPPORTED = 9;
 constexpr int STATUS_UNSUPPORTED = 14;
-
-// ERROR events as a host counts them: ERROR is read whenever IRQ_N is low,
-// and at least every poll interval, and the bits read are written back to
-// clear them. A bit set again between the read and the write-back (16 us)
-// would be missed, so every expected event lies a source frame apart.
-class ErrorLog : public ErrorEvents {
-public:
-    explicit ErrorLog(Sim& sim) : ErrorEvents(sim) {}
-
-    Time poll_interval = 20 * FS_PER_US;
-
-    // what ERROR held before the count starts (bit 7 from power-up) is noted, not counted
-    void enable() {
-        sim.spi_write(REG_IRQ_ENABLE, {uint16_t((1 << ERROR_BITS) - 1)});
-        uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
-        sim.spi_write(REG_ERROR, {value});
-        sim.note("ERROR 0x" + Sim::hex(value) + " before the count");
-    }
-
-    void poll() {
-        uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
-        if (value)
-            sim.spi_write(REG_ERROR, {value});
-        record(value);
-    }
-
-    void run_for(Time duration) {
-        Time end = sim.now + duration;
-        while (sim.now < end && sim.failures.size() < 200) {
-            Time next = std::min(end, sim.now + poll_interval);
-            while (sim.now < next && sim.top->irq_n)
-                sim.step();
-            poll();
-        }
-    }
-
-    bool run_until(const std::function<bool()>& condition, Time timeout, const std::string& what) {
-        Time end = sim.now + timeout;
-        while (sim.now < end && !condition())
-            run_for(std::min(poll_interval, end - sim.now));
-        if (condition())
-            return true;
-        sim.fail("timed out waiting for " + what);
-        return false;
-    }
-};
 
 void check_status(Sim& sim, bool unsupported, int mode, const std::string& when) {
     uint16_t status = sim.spi_read(REG_STATUS, 1)[0];

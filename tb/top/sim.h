@@ -1540,7 +1540,8 @@ public:
     }
 };
 
-constexpr int ERROR_BITS = 11;
+constexpr int ERROR_BITS = 12;
+constexpr int REG_IRQ_ENABLE = 0x0005;
 
 // ERROR events as a host counts them, one time for every reading with the bit set
 class ErrorEvents {
@@ -1574,17 +1575,76 @@ public:
 
     // every bit outside the expected ones stays clear
     void expect(const std::map<int, int>& wanted, const std::string& remark = "") {
-        static const char* names[ERROR_BITS] = {"underflow", "input overflow", "write overflow", "source lost",
-                                                "mode change", "frame discarded", "access refused", "reset seen",
-                                                "training failed", "unsupported", "memory test finished"};
+        std::map<int, std::pair<int, int>> ranges;
+        for (const auto& bit : wanted)
+            ranges[bit.first] = {bit.second, bit.second};
+        expect_within(ranges, remark);
+    }
+
+    // each bit's count within its range (low, high); a bit not named stays clear
+    void expect_within(const std::map<int, std::pair<int, int>>& wanted, const std::string& remark = "") {
+        static const char* names[ERROR_BITS] = {"underflow",       "input overflow", "write overflow",
+                                                "source lost",     "mode change",    "frame discarded",
+                                                "access refused",  "reset seen",     "training failed",
+                                                "unsupported",     "memory test finished",
+                                                "table commit refused"};
         sim.note(summary() + remark);
         for (int bit = 0; bit < ERROR_BITS; bit++) {
             auto found = wanted.find(bit);
-            int want = found == wanted.end() ? 0 : found->second;
-            if (int(events[bit].size()) != want)
-                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " +
-                         std::to_string(events[bit].size()) + " events, expected " + std::to_string(want));
+            std::pair<int, int> range = found == wanted.end() ? std::make_pair(0, 0) : found->second;
+            int seen = int(events[bit].size());
+            if (seen < range.first || seen > range.second)
+                sim.fail("ERROR bit " + std::to_string(bit) + " (" + names[bit] + "): " + std::to_string(seen) +
+                         " events, expected " +
+                         (range.first == range.second ? std::to_string(range.first)
+                                                      : std::to_string(range.first) + " to " + std::to_string(range.second)));
         }
+    }
+};
+
+// ERROR events as a host counts them: ERROR is read whenever IRQ_N is low,
+// and at least every poll interval, and the bits read are written back to
+// clear them. A bit set again between the read and the write-back (16 us)
+// would be missed, so every expected event lies a source frame apart.
+class ErrorLog : public ErrorEvents {
+public:
+    explicit ErrorLog(Sim& sim) : ErrorEvents(sim) {}
+
+    Time poll_interval = 20 * FS_PER_US;
+
+    // what ERROR held before the count starts (bit 7 from power-up) is noted, not counted
+    void enable() {
+        sim.spi_write(REG_IRQ_ENABLE, {uint16_t((1 << ERROR_BITS) - 1)});
+        uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
+        sim.spi_write(REG_ERROR, {value});
+        sim.note("ERROR 0x" + Sim::hex(value) + " before the count");
+    }
+
+    void poll() {
+        uint16_t value = sim.spi_read(REG_ERROR, 1)[0];
+        if (value)
+            sim.spi_write(REG_ERROR, {value});
+        record(value);
+    }
+
+    void run_for(Time duration) {
+        Time end = sim.now + duration;
+        while (sim.now < end && sim.failures.size() < 200) {
+            Time next = std::min(end, sim.now + poll_interval);
+            while (sim.now < next && sim.top->irq_n)
+                sim.step();
+            poll();
+        }
+    }
+
+    bool run_until(const std::function<bool()>& condition, Time timeout, const std::string& what) {
+        Time end = sim.now + timeout;
+        while (sim.now < end && !condition())
+            run_for(std::min(poll_interval, end - sim.now));
+        if (condition())
+            return true;
+        sim.fail("timed out waiting for " + what);
+        return false;
     }
 };
 
