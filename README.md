@@ -66,7 +66,9 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 ## Status
 
 The main line holds the function of release 1.3, source modes set by the
-host, at commit c0f4a3c. The host loads and commits a table of 16 source
+host, at commit c0f4a3c (8f10956 after it shares the testbench's ERROR
+event log between the table and unsupported-source cases, which pass again,
+and changes no RTL). The host loads and commits a table of 16 source
 timings (registers 0x0090 to 0x009F, SOURCE_MODE 0x000F, ERROR bit 11,
 VERSION 0x0103; Scaler interface, section Source timing table), a source
 that matches an entry is decided at its frame end beside the three built-in
