@@ -892,7 +892,11 @@ frame cut short before its end raises ``frame_discarded`` when ``mode`` was
 not 0 at some cycle while it was written, and a failing frame end raises it
 only when it is not dropped, its generation is current and its code equals
 the ``mode`` held during the frame or at the end. Codes 20 to 31 are
-discarded silently. ``latest_mode`` is combinational from the registers,
+discarded silently. The checks of lines, drop and generation are registered
+one cycle before the staged ``frame_end`` from the held frame identity and
+the table as it is then, so a commit that changes the table in the cycle of
+the staged end takes effect from the next frame, as if it had arrived one
+cycle later. The unit bench drives the identity one cycle ahead of the end. ``latest_mode`` is combinational from the registers,
 and ``read_generation`` is taken at the take. Outputs are ``write_buffer``,
 ``read_buffer``, ``read_valid``, ``read_mode`` and ``read_generation``
 (latched with ``read``), ``latest`` (3 for none), ``latest_mode`` (the code

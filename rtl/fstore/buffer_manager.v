@@ -80,8 +80,19 @@ module buffer_manager #(
                              (frame_code == 5'd2) ? MODE2_LINES[10:0] : MODE3_LINES[10:0];
     wire generation_current = !frame_listed || frame_generation == table_generations[4*frame_entry +: 4];
     wire code_known = frame_code != 5'd0 && frame_code <= 5'd19;
-    wire lines_match = code_known && mode == frame_code && frame_lines == code_lines && !frame_dropped &&
-                       generation_current;
+
+    // The frame identity is held from the end at src_input, one cycle before
+    // the staged frame_end, so its table checks are registered then. A table
+    // commit that lands in the cycle of the staged end counts from the next
+    // frame.
+    reg identity_fits = 1'b0;
+    reg identity_current = 1'b1;
+    always @(posedge clk) begin
+        identity_fits    <= code_known && frame_lines == code_lines && !frame_dropped && generation_current;
+        identity_current <= generation_current;
+    end
+
+    wire lines_match = identity_fits && mode == frame_code;
     wire usable = mem_ready && !src_hold;
     wire end_good = writer_active && !writer_ended && frame_end && lines_match;
     wire end_bad = writer_active && !writer_ended && frame_end && !lines_match;
@@ -93,7 +104,7 @@ module buffer_manager #(
     // discarded silently. Until its end the frame counts as one of the lock held during it.
     wire locked_end = code_known && ((writer_locked && writer_lock == frame_code) || mode == frame_code);
     wire locked_now = frame_end ? locked_end : (writer_locked || mode != 5'd0);
-    wire reported = locked_now && !(frame_end && (frame_dropped || !generation_current)) && !unsupported;
+    wire reported = locked_now && !(frame_end && (frame_dropped || !identity_current)) && !unsupported;
 
     // the output frame start is applied first, but after a loss or SDRAM
     // flush in the same cycle

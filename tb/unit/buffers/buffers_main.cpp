@@ -97,16 +97,17 @@ int main() {
         top->wr_frame_acked = 0;
         tick();
 
-        top->frame_end = 1;
+        // the identity is held from one cycle before the staged frame end
         top->frame_code = frame.code;
         top->frame_generation = frame.generation;
         top->frame_lines = frame.lines;
         top->frame_dropped = frame.dropped;
+        tick();
+        top->frame_end = 1;
         top->eval();
         bool discarded = false;
         tick();
         top->frame_end = 0;
-        top->frame_code = 0;
         for (int i = 0; i < 3; i++) {
             discarded = discarded || top->frame_discarded;
             tick();
