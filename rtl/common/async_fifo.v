@@ -176,8 +176,11 @@ module async_fifo #(
     // room and empty are registered from their next values and include the
     // flush step, so a pop and a take are one gate from registers. rd_rst
     // enters them only through rd_flush, because it arrives from another
-    // unit's logic across the die.
-    wire take = rd_en && !empty && !rd_flush;
+    // unit's logic across the die. A take in the first flush cycle is left
+    // in, since the flush clears count and the taken pointer first and the
+    // slots are refilled before they are read, and rd_flush, which is placed
+    // by the RAM address, then stays off the path into the output slots.
+    wire take = rd_en && !empty;
     wire ram_pop = ram_ready && room && !rd_flush;
     wire advance = discard_step || ram_pop;
     wire [ADDR_BITS:0] rd_bin_next = advance ? rd_bin_plus_one : rd_bin;

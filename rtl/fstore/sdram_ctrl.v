@@ -789,10 +789,7 @@ module sdram_ctrl #(
             cke      <= 1'b1;
             cs_n     <= staged_cs_n;
             {ras_n, cas_n, we_n} <= staged_command;
-            ba       <= staged_bank;
-            addr     <= staged_addr;
 
-            dq_out[47:0] <= top_train ? top_pattern : write_entry[47:0];
             if (top_active && top_train)
                 dqm[5:0] <= {6{top_mask}};
             else if (top_active)
@@ -800,7 +797,6 @@ module sdram_ctrl #(
             else
                 dqm[5:0] <= top_ready ? 6'h00 : 6'h3f;
 
-            dq_out[95:48] <= right_train ? right_pattern : write_entry[95:48];
             if (right_active && right_train)
                 dqm[11:6] <= {6{right_mask}};
             else if (right_active)
@@ -808,6 +804,17 @@ module sdram_ctrl #(
             else
                 dqm[11:6] <= ready ? 6'h00 : 6'h3f;
         end
+    end
+
+    // Address, bank and write data carry no reset. Held in the reset block
+    // they took mem_rst as a clock enable, a whole-die route to the I/O
+    // registers, and while cs_n is high and dqm is set their values are
+    // never used.
+    always @(posedge clk) begin
+        ba            <= staged_bank;
+        addr          <= staged_addr;
+        dq_out[47:0]  <= top_train ? top_pattern : write_entry[47:0];
+        dq_out[95:48] <= right_train ? right_pattern : write_entry[95:48];
     end
 
     // read return
