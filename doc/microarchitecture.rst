@@ -629,8 +629,12 @@ The pixel bus (``pix_valid``, ``pix_frame_start``, ``pix_line_start``,
 ``pix_data`` and ``frame_end``) reaches its users through one register stage
 (``pixel_stage``) in two copies of equal content: one feeds the tile
 classifier and the buffer manager, the other the frame store's write port,
-which lies across the die from the source pins. Every user sees each event
-one cycle after ``src_input`` drives it, and all of them in the same cycle.
+which lies across the die from the source pins. The classifier and the
+buffer manager see each event one cycle after ``src_input`` drives it. The
+write port registers the bus once more on entry, because the store copy is
+placed near the source, so it sees each event one cycle after the buffer
+manager. ``write_buffer`` cannot change in that cycle, since a frame does
+not complete in the cycle after its own start.
 ``frame_lines``, ``frame_dropped``, ``frame_code`` and ``frame_generation``
 are held from their event to the next, so they need no stage.
 
@@ -719,7 +723,7 @@ frame_store
    * - ``wr_valid``, ``wr_frame_start``, ``wr_line_start``, ``wr_data``
      - in
      - 1, 1, 1, 48
-     - pixel-pair stream in ``core_clk`` (the ``pix_*`` stream), packed two pairs to a word, never stalls
+     - pixel-pair stream in ``core_clk`` (the ``pix_*`` stream), packed two pairs to a word, never stalls, registered on entry
    * - ``wr_frame_end``
      - in
      - 1

@@ -32,6 +32,34 @@ module write_port #(
     // A line of 2 mod 4 pixels ends with half a word, whose upper pair
     // repeats the line's last pixel so that a read past the edge finds it.
 
+    // Input stage. The store copy of the pixel stage settles near the
+    // source, so the bus is registered once more here, beside the port's
+    // logic. The port sees every event one cycle after the buffer manager,
+    // which leaves write_buffer unchanged in that cycle, since a frame
+    // cannot complete in the cycle after its own start.
+    reg        staged_valid = 1'b0;
+    reg        staged_frame_start = 1'b0;
+    reg        staged_line_start = 1'b0;
+    reg        staged_frame_end = 1'b0;
+    reg [47:0] staged_data = 48'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            staged_valid       <= 1'b0;
+            staged_frame_start <= 1'b0;
+            staged_line_start  <= 1'b0;
+            staged_frame_end   <= 1'b0;
+        end else begin
+            staged_valid       <= wr_valid;
+            staged_frame_start <= wr_frame_start;
+            staged_line_start  <= wr_line_start;
+            staged_frame_end   <= wr_frame_end;
+        end
+    end
+
+    always @(posedge clk)
+        staged_data <= wr_data;
+
     localparam DATA_DEPTH = 1 << DATA_ADDR_BITS;
     localparam DESC_DEPTH = 1 << DESC_ADDR_BITS;
 
@@ -54,9 +82,9 @@ module write_port #(
     always @(posedge clk)
         space_ok <= (data_level <= DATA_DEPTH - 10) && (desc_level <= DESC_DEPTH - 4);
 
-    wire pair = open && wr_valid;
-    wire starts_line = pair && (wr_frame_start || wr_line_start);
-    wire ends_frame = open && wr_frame_end && in_frame;
+    wire pair = open && staged_valid;
+    wire starts_line = pair && (staged_frame_start || staged_line_start);
+    wire ends_frame = open && staged_frame_end && in_frame;
 
     // the line so far ends before this pair or at the frame end
     wire line_closes = in_frame && (starts_line || ends_frame);
@@ -74,7 +102,7 @@ module write_port #(
     wire group_refused = group_begins && !space_ok;
 
     // a frame start before or with the acknowledge of the previous frame voids it
-    wire frame_starts = pair && wr_frame_start;
+    wire frame_starts = pair && staged_frame_start;
     wire marker_push = marker_pending && !group_closes;
     wire ack_current = ack_seen && acks_to_skip == 3'd0 && ack_expected;
     wire ack_taken = ack_current && !frame_starts;
@@ -122,7 +150,7 @@ module write_port #(
             // words
             if (word_push) begin
                 data_push  <= group_kept;
-                data_entry <= word_done ? {wr_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
+                data_entry <= word_done ? {staged_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
                 column     <= column + 9'd1;
                 if (group_refused) begin
                     frame_good  <= 1'b0;
@@ -156,13 +184,13 @@ module write_port #(
             // pairs
             if (pair) begin
                 pair_held <= !pair_held || starts_line;
-                held_pair <= wr_data;
+                held_pair <= staged_data;
             end else if (half_word) begin
                 pair_held <= 1'b0;
             end
             if (starts_line) begin
                 column <= 9'd0;
-                line   <= wr_frame_start ? 11'd0 : line + 11'd1;
+                line   <= staged_frame_start ? 11'd0 : line + 11'd1;
             end
             if (frame_starts) begin
                 in_frame      <= 1'b1;
