@@ -166,6 +166,32 @@ start beside synthesis and place and route.
 | nine plain full-length runs, side by side | 3,598 |
 | two round-trip runs, side by side | 7,474 |
 
+## Moved from the README
+
+Until release 1.3 the README's status section carried the rows below,
+which this record lacked. They are copied unchanged, each with the commit
+that it named there.
+
+| Item | Result | Commit |
+|---|---|---|
+| RTL of every unit at production width and geometry | written, no stubs: trained SDRAM read capture, refused host accesses with QUEUE_FREE and the reset-seen bit, panel and power timing committed as sets by handshake, power sequencer on the oscillator domain with per-PLL resets, classifier texture count, forwarded SDRAM clocks delayed by 36 taps, retimed crossing FIFO read side, registered write burst start and output release per byte lane in the SDRAM controller | 23ab3af |
+| Verilator lint `-Wall`, both geometries | clean, with `-Wno-PROCASSINIT` (power-up register values are intended) and a waiver for reset nets used both ways in `scaler_top` | 23ab3af |
+| Pin plan | 232 of 259 pins, 16 LVDS data pairs on A pads of banks 2 and 7, 4 emulated clock pairs on C pads; `scripts/check_pins.py` passes and fails on a planted data pair on a C pad (Pin and bank plan) | 23ab3af |
+| Classifier against generated ground truth | 99.91% of scored tiles at 1080p (184,747 of 184,909) and 99.92% at 720p (80,232 of 80,300); held-out set of twelve seeds 99.82% and 99.91%; every scene above 95% alone, the lowest the held-out HMI scene 3616 at 98.71% (`runs/classifier_bar.md`) | 999c92a |
+| Classifier RTL and lanes against the model | every map entry equal on nine scenes at both CI sizes, 18 synthetic frames and two scenes at full size; lanes 770,513 vector checks, 0 mismatches (both in `make unit`) | 5c96bb7 |
+| Top-level testbench, CI geometry | 35 cases and the model self-test, bit-exact against the model frame chosen by the buffer rule, every frame's number checked against that choice, frames around each reset compared with what the panel must show; 36 of 36 pass. A clean clone with an empty HOME ran `.ci/run` with `make full` running beside it: 8 targets passed, 0 failed, in 35 min on the loaded machine | 5c96bb7 |
+| Read capture cases | fast, nominal, slow and between-edge round trips bit-exact after training (read latency 13, 14 at the slowest), a drift carried past the tap range with a phase step and no wrong pixel, a dead lane giving ERROR bit 8, a fixed setting that fails, and the capture registers read over SPI against every snapshot (`capture_snapshot`) | 5c96bb7 |
+| DQ capture routes | every capture register two tiles from its pin; lane spread at most 0.441 ns on every seed (limit 0.5 ns) | 23ab3af |
+| Murphi models (`make model`) | 14 passed, 0 failed: buffer exchange 223,304 states, line fetch 5,325,728 states, panel timing commit 7,178 states, no error; every fault variant gives its counterexample | 5c96bb7 |
+| Planted faults (`tests/mutants.tsv`) | 11 of 11 runnable rows caught in the clean-clone CI run, one of them (M4) in the constraints; rows M9 to M12 were drawn this round in the commit sender, the capture report and the read capture ring, and M10 and M11 are caught by `capture_snapshot`, added for them; M1 stays listed as not run, because the fixed capture edge it changed was deleted | 5c96bb7 |
+| Timing budgets (Timing budgets) | SDRAM address and command close with at least 0.92 ns, write data with 0.22 ns of hold on byte 11, read capture with 0.24 ns each side between tracking runs using the routed lane spread; receiver input and SPI (SCK at most 6.5 MHz) close; the LVDS skew budget misses by 0.32 ns | 23ab3af |
+
+The unit estimates of the requirements sum to 53,000 LUT4, 124 EBR and 100
+multipliers. The measured design uses 37,520 LUT4 equivalents, 97 EBR and
+65 multipliers. The frame store (8,061) is above its estimate of 4,000,
+because the read capture trainer compares every lane at every candidate
+latency, and the lanes are below theirs. Nothing was padded.
+
 ## Not run or not met
 
 Seed 3 misses `mem_clk` (above). The frame store misses its out-of-context

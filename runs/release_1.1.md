@@ -225,6 +225,34 @@ one process.
 The stages with a nonzero exit are the two frame store out-of-context runs,
 and the summary adds "timing not met on every seed" for seed 4.
 
+## Moved from the README
+
+Until release 1.3 the README's status section carried the rows below,
+which this record lacked. The first belongs to the release run and the
+others are the separate runs made before it. They are copied unchanged,
+each with the commit that it named there (the release run's row with
+b824d77).
+
+| Item | Result | Commit |
+|---|---|---|
+| Design change in this release | the source watchdog takes a mode only after three equal synchronized samples, since the mode-3 code changes two bits at once (c73e8ef); `tb/unit/cdc` drives it through skewed synchronizers, 4,800 locks, and fails on the first-sample lock | b824d77 |
+| Mode 3 in the RTL | mode detector with line totals matched within 32 clocks (CI 3), so the CVT reduced-blanking timing locks as mode 3 and CVT normal blanking matches no mode; pairs as at 1080p; classifier at 200 tiles per row with the 4-line last row; frame store at 400 words a line; lane group generator (`lane_groups`) and a per-lane block select (`lane_window`) in front of the rule network and the interpolator; no new pins or LPF sites | e805d5f |
+| Growth of the changed units against release 1.0 (LUT4 equivalents, `flow/unit_utilisation.py`) | `scaler_core` 24,963 to 26,317 (+1,354, of which 1,284 the block select and 40 the group generator and mode-3 geometry), `src_input` 652 to 748, `tile_classifier` 1,216 to 1,227, `buffer_manager` 100 to 104; no EBR or multiplier added. The block select is 11% of the window and interpolator unit, more than the tenth that the requirements expected (README, known issue 2) | e805d5f |
+| Whole design | 44,948 TRELLIS_COMB, 34,632 TRELLIS_FF, 97 DP16KD, 65 MULT18X18D, 212 TRELLIS_IO; 39,773 LUT4 equivalents against the estimated 53,000 | 730e35d |
+| Place and route, four seeds | every clock met on all four seeds: `mem_clk` 127.3, 127.2, 128.3 and 133.3 MHz, `core_clk` 90.1, 83.2, 86.7 and 85.3 MHz, `capture_clk` at least 214.3, `pnl_clk` at least 83.4 MHz. The crossing FIFO's full flag is registered from Gray compares, the controller and trainer logic were restructured, the DQ release copies take their edge's copy (which removed release 1.0's seed-3 path) and the host register read is pipelined (`runs/timing_closure.md`). e805d5f, before the register read change, also met every clock on all four seeds (`core_clk` 80.4 MHz at worst) | RTL of 730e35d |
+| Hold, crossings, serializer inputs and DQ routes, every seed | hold 0 violations over 49,110 register pairs, worst +0.228 ns; crossings pass with 51 structures and 501 first stages, none unsynchronized, worst routed delay 5.13 ns, Gray bits at most 1.63 ns; ODDR71B parallel inputs at most 7.93 ns against 15.67 ns; DQ lane spread 0.441 ns (limit 0.5); bitstream packs from seed 1 | RTL of 730e35d |
+| Out-of-context units | lanes behind the block select at 100 MHz: rule lane 184.0 / 180.6 MHz, interpolator 152.6 / 156.8 MHz, `scaler_core` 102.5 / 109.5 MHz (8630c19, `runs/ooc_lanes.md`); frame store 151.1 / 153.0 MHz on `mem_clk` against 167 MHz, not met (f137be1, `runs/ooc_fstore.md`) | as named |
+| Top-level testbench, CI geometry | 55 cases and the model self-test pass bit-exact (also at 730e35d in its CI run), among them 14 mode-3 cases (drift, lock and relock, loss by clock, syncs and VS, the three mode changes, both CVT timings, each domain reset), the exact reset-frame compare of every panel frame around a reset, `core_reset_mid_write`, `loss_with_latest_pending`, `link_relock_alignment`, `commit_pending`, `power_commit_pending` and `lvds_trim`; slowest case `capture_drift` 402 s on a loaded machine | adb1eb6 |
+| Unit testbenches (`make unit`) | lanes 1,323,473 checks (552,960 through `lane_groups` and `lane_window` at steps 12, 8 and 10, both group parities, every odd phase), classifier 8 runs against the model including 1600x900 and 80x45, mode detector 476 checks at both geometries, frame store 9, crossings 152; 0 failures | adb1eb6 |
+| Model tests (`make model-test`) | 122 passed, 51 of them for mode 3 (group generator, edges, row pattern, 4-line last tile row) | adb1eb6 |
+| Classifier at 1600x900 | 99.92% of scored tiles over the scenes and 99.88% over the held-out seeds, every scene at 99.15% or more, every scored tile of the 4-line last row agreeing (`runs/classifier_bar.md`) | bebf6ac |
+| Timing budgets (Timing budgets) | receiver input derived again at 54 and 48.875 MHz: setup and hold margins 2.7 / 1.2 ns and 3.7 / 1.2 ns with the receiver's figures assumed; LVDS skew with the settable trim misses by 0.065 ns (0.015 ns with a non-varying tap), against 0.32 ns at release 1.0 (`runs/lvds_trim.md`) | e805d5f |
+| Murphi models (`make model`) | 15 passed, 0 failed; the panel timing commit model follows the new acknowledge rule (8,647 states) and its new fault variant `deliver_at_start` gives a counterexample | e805d5f |
+| Full-length runs at production geometry | 16 of 16 pass bit-exact with every frame number checked: the nine plain runs of release 1.0 again and seven of mode 3 (ten or more output frames steady, a drop and a repeat, loss by clock and by syncs at the worst panel phase, the changes 1080p to 1600x900 and 1600x900 to 720p at output line 400, the CVT reduced-blanking timing). Mode 3: latency at most 1.044 source frames (2.004 in the reduced-blanking variant, whose source runs slower than the panel), bus 33.1% busy over a frame and 92.0% over the busiest line, write FIFO peak 104 of 512, black 17.0 ms after a loss, relock 1.82 stable source frames, a tracking run in every output frame; no underflow or overflow in any run (`runs/full_length.md`) | 75916bd |
+| Line coverage, netlist smoke test, four-state run | line coverage 97.5% over 55 cases of all three modes, all passing (target 90%; 97.3% at 0e3a1b5 before the register read change); the smoke test passes on the synthesized netlist (8 panel frames compared, 4 of them new source frames, in mode 1 only) and fails on the planted inverted LVDS data bit (`tb/run_netlist.sh --fault data`; both planted faults at 875d1be, `runs/netlist_fault.md`); the four-state run shows 0 unknown on 153 control outputs and MISO to 418.8 us, through SDRAM initialization, training and the first tracking run | 783e174 (RTL of 730e35d) |
+| Frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) | 9 checks pass; bus 49.8% busy over a source frame and 92.6% over the busiest output line, write FIFO high-water 160 of 512 words, longest write wait 516 `mem_clk` cycles, smallest read deadline slack 4.22 us, the same as release 1.0 | 783e174 (RTL of 730e35d) |
+| CI (`.ci/run` on a clean clone with an empty HOME) | 8 targets passed, 0 failed, in 970 s with four place and route seeds beside it (977 s at adb1eb6 with sixteen full-length runs); planted faults 15 of 15 runnable rows caught (M13 to M19 drawn this round in the mode detector, the lane group generator, the lane select and the trim loader; M1 deleted and M14, M17 and M18 equivalent, listed and not run). On an idle machine a clean clone of 2a05ffd ran in 403 s | 730e35d |
+
 ## Not run or not met
 
 Seed 4 misses `core_clk` and `mem_clk` (above). The frame store misses its

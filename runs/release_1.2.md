@@ -282,6 +282,46 @@ ran from the start beside synthesis, place and route and the later stages.
 | twenty-one plain full-length runs, side by side | 7,464 |
 | two round-trip runs, side by side | 9,131 |
 
+## Moved from the README
+
+Until release 1.3 the README's status section carried the text and rows
+below, which this record lacked. They are copied unchanged. The timing
+budgets of the release run stood in its summary table:
+
+| Item | Result | Commit |
+|---|---|---|
+| Timing budgets (Timing budgets) | SDRAM address and command and write data close as at release 1.1 (output registers in the I/O cells); read capture closes with the routed lane spread of 0.441 ns; the receiver input closes at 74.25, 54 and 48.875 MHz and misses setup by 0.47 ns at 82.5 MHz with assumed receiver figures (README, known issue 26); LVDS skew with the trim misses by 0.065 ns (README, known issue 4); SPI closes | 8aebcec |
+
+The rest stood after that table, each row with the commit that it named.
+
+Release 1.2 adds to release 1.1 the sources of another size, the panel test
+patterns, the SDRAM memory test with the training choice, VERSION 0x0102
+and the bring-up procedure (Scaler interface, section Bring-up procedure).
+Its closure added a register stage on the pixel bus into the frame store
+and the buffer manager, put the crossing FIFOs on the DP16KD output
+registers, registered the mode detector's compares and several controller
+and trainer terms, and placed the SDRAM output stages part of the way
+towards the controller (`runs/timing_closure.md`, section Closing release
+1.2 on four seeds). The table below holds the figures of the separate runs
+made before the release run, each with its commit.
+
+| Item | Result | Commit |
+|---|---|---|
+| Sources of another size | mode detector with search, candidate and lock states: a blanking line in a mode window makes a candidate, the first two active lines that match exactly lock it, the candidate's code travels with its frame, a loss only for a lock that has completed a frame, an unsupported state (STATUS bit 14, ERROR bit 9 once per change of the source) and the measurements LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and FRAME_LINES; watchdog lock after four equal samples; mode windows checked at elaboration (fails yosys, Verilator and Icarus on overlapping parameters); `src_clk` constrained at 82.5 MHz | 4ff034a, 3a6b1e8 |
+| Mode detector unit testbench at production parameters (`tb/unit/source`) | 18 timings as the receiver sends them pass (the three modes, both 1600x900 variants and CVT normal blanking, 1080p30 as pairs shown as mode 1; 1366x768, 1360x768, 1280x960, 1280x1024, 1440x900 and 1680x1050 with both blankings, 1600x1200 DMT and reduced blanking, 1920x1080 CVT reduced blanking and 800x600 each unsupported with exactly one event between the third and fourth VS); fails on a planted one-frame unsupported rule | 10243e7 |
+| Unsupported sources at the CI geometry | `unsupported_blanking_in_window`, `unsupported_active_over_limit` (one ERROR bit 9 event, no bit 3 or 5, STATUS and the four measurements read over SPI), `unsupported_clock_stop` (two events, measurements 0 while stopped), `unsupported_from_mode3` (one loss, one unsupported event, relock 1.70 source frames) and `unsupported_same_total` (relock 2.09, was 3.09 before 3a6b1e8) pass; all five fail on the RTL of release 1.1 | a0f916d |
+| Panel test patterns | generator after the output FIFOs on `pnl_clk` (fill, bars, ramp, trim, link identification, border and grid), selection and fill in the committed panel set, model `model/patterns.py` (30 model tests). Six cases pass: every pattern bit-exact with no source and the core and mem domains held in reset, changes checked frame by frame, trim words on all 20 pairs (6,912 active words each), six receivers with two links swapped each fail the identification check, on and off with a source running without underflow, no OSD or color table on a pattern | 722ba7a, 82b61aa |
+| SDRAM memory test | data bus test (36 words) and address test (24 single-bit addresses) through the training port, 23.5 to 24.1 us at 125 MHz plus a training of 140.6 us; training chooses from the lanes and bits that pass and marks the rest (CAPTURE_LANE_FAIL, CAPTURE_BIT_FAIL). Twelve cases pass: a fault-free test across an output frame start with tracking disarmed, DQ 37 stuck at 0 and at 1, DQ 55 and 56 shorted, A12, A2 and BA1 open at one device, device 1 absent, each reported exactly; a `mem_clk` and a `core_clk` reset in mid-test with an access in the first cycle after each; a second request refused; a request during training | ced9735, 983f20a |
+| Frame store out of context with the memory test | 144.95 / 153.78 MHz on `mem_clk` (seeds 1 and 2) against 167, and 152.70 / 151.72 for release 1.1 with the same script in the same session; the worst paths are the crossing FIFO's flush logic (seed 1) and the trainer's state enable (seed 2), not the new logic (`runs/ooc_fstore.md`) | 149bacc |
+| Panel output and source input out of context (`runs/ooc_units.md`) | `src_input` 123.95 / 114.60 MHz on `src_clk` against 110 after the mode detector's compares were registered (84.32 / 92.26 before), 154.20 / 144.68 on `core_clk` against 100; `panel_out` 122.20 / 123.29 MHz on `pnl_clk` against 80, 154.87 / 156.59 on `core_clk`, 144.28 / 142.05 on `osc_sys` against 33.33 (seeds 1 and 2) | c7912ab |
+| Frame store out of context, fourth attempt | 142.21 / 143.47 MHz on `mem_clk` (seeds 1 and 2) against 167, from 137.87 / 143.86 at 356d209; the crossing FIFO block RAMs use the DP16KD output registers and its flush and full compares are registered, and the worst paths are now trainer resets with 5 ns or more of routing; best pair 152.51 / 145.01 at 12ee9fb (`runs/ooc_fstore.md`) | 33cec88 |
+| Place and route of the merged design, four seeds (`runs/pnr_release12_function.md`) | seeds 2 and 3 meet every clock; seed 1 misses `mem_clk` at 124.9 MHz (the memory test word in the `dq_out` path) and seed 4 at 121.4 MHz, so the committed seed missed; closed for the release in `runs/timing_closure.md`. `core_clk` 86.3, 91.6, 86.2, 75.1 and `src_clk` 92.6, 92.9, 91.8, 90.0 MHz against 82.5. Hold 0 violations over 53,308 pairs, crossings pass (54 structures), ODDR71B inputs at most 6.03 ns, DQ spread 0.441 ns on every seed; 42,000 LUT4 equivalents | RTL of b5e0cea |
+| Place and route, one seed each (not the merged design) | sources branch: `src_clk` 96.4 MHz against 82.5 on seed 1; patterns branch: `pnl_clk` 114.8, `core_clk` 95.5, `mem_clk` 143.7 MHz on seed 1, crossings pass (51 structures), ODDR71B inputs at most 6.25 ns | 4ff034a, 8cb124e |
+| Utilization growth (LUT4 equivalents, `flow/unit_utilisation.py`) | `src_input` 747 to 1,036, `panel_out` 1,627 to 2,224, frame store about 1,140 logic cells and 1,510 flip-flops more; packed whole design 46,177 TRELLIS_COMB and 36,201 TRELLIS_FF on the memory test branch | 4ff034a, 8829c17, ced9735 |
+| Full-length runs at production geometry (`runs/full_length.md`) | 11 of 11 pass: 1366x768 as pairs then 1080p and 1600x1200 reduced blanking then 1600x900 (one ERROR bit 9 event, every other bit 0, relock 1.713 and 0.776 source frames, frames bit-exact after), every pattern bit-exact in one 2560x1440 frame with the trim words on all 20 pairs, the memory test passing on a good board with 10 new frames bit-exact after it and reporting DQ 37 stuck at 0 exactly, and the six loss runs of the three modes (black 17.01 ms, relock 1.751 to 1.818 source frames, within 0.001 of release 1.1) | RTL of 3a3d2c4 |
+| Left from release 1.1 | `link_trim` takes its set through `commit_receiver`; the netlist smoke test checks the frame number of every panel frame in modes 1 and 3, and both planted netlist faults fail both cases again; every case checks that no read word past a line's end reaches the core (0 of 35,765 line requests) | 6499638 |
+| Planted faults | rows M20 to M26 drawn in the watchdog lock, the candidate lock, buffer rule 1 with the dropped flag, the pattern generator, the unsupported total change, the training choice and the memory test compare; all seven caught (`scripts/mutants.py run --only`; M22 by `unsupported_same_total`, now its first case) | fab451a, 361b321 |
+
 ## Not run or not met
 
 The frame store misses its out-of-context target on `mem_clk` (153.8 / 148.9
