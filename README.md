@@ -108,7 +108,9 @@ made before it, are in `runs/release_1.2.md`, `runs/release_1.1.md` and
 
 ## Known issues
 
-Each item is open, with its reason.
+Each item is open, with its reason. The release 1.3 closure and release
+run are expected to settle items 1, 13, 33 and 37, and each of them says
+which of its figures that run replaces.
 
 1. In the release run of 8aebcec every clock is met on all four seeds.
    The narrowest margins are `core_clk` on seed 4 (78.2 MHz, 4%), where
@@ -126,7 +128,8 @@ Each item is open, with its reason.
    worst path is the register write decode (7 LUT levels into the clock
    enables of the written registers), which the rule that a word is
    written in the cycle of its 16th bit keeps in one cycle (113.7 MHz on
-   seed 2 against 100).
+   seed 2 against 100). The closure run places and routes release 1.3 on
+   four seeds and gives the new margins, seed 4 included.
 2. Out of context the frame store reaches 153.8 and 148.9 MHz on `mem_clk`
    in the release run of 8aebcec against its 167 MHz target, after four
    attempts: the register stages of release 1.0 (144.0 / 140.3), the
@@ -229,6 +232,8 @@ Each item is open, with its reason.
     detector rows take 415 to 721 s each there, mostly the build of the
     detector bench under that load. `.ci/run` has not been timed on an idle
     machine at release 1.3, and the run above is over the 20-minute aim.
+    The closure run times a clean clone of the release commit on an idle
+    machine.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -387,8 +392,10 @@ Each item is open, with its reason.
     margin. The receiver input budget at 82.5 MHz still misses by 0.47 ns
     with assumed figures (known issue 26, review V9). Hold, crossings with
     the table structures listed in `flow/crossings.txt`, line coverage, the
-    netlist smoke test with a table entry and the four-state run have not
-    been run on the release 1.3 RTL.
+    netlist smoke test and the four-state run have not been run on the
+    release 1.3 RTL. The netlist smoke test runs modes 1 and 3 only and has
+    no case with a table entry. The closure run gives all of these except
+    a table entry in the netlist.
 34. The source input (3,343 LUT4 equivalents) and the host port (2,100)
     exceed their estimates of 1,500 each: the 864-bit table is held three
     times (the host's committed copy, the receiver's sample and the applied
@@ -419,7 +426,8 @@ Each item is open, with its reason.
     line of 1280x1024, 1366x768 and 1600x1200 (1048 to 1072 of 1417
     `mem_clk` cycles) is above the specification's worst case, 1020 for
     1920x1200 with reduced blanking (976 measured); the cause was not
-    analysed.
+    analysed. The release run runs all seven to their end, which settles
+    the relock at production size but not the cause of the busier lines.
 38. The model reads an integer step below 16 as sixteenths (the release 1.2
     steps), and a step error of one unit in 65536 does not show in the
     release 1.2 frame digests, because only whole sixteenths reach the
