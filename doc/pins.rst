@@ -12,8 +12,14 @@ package ``CABGA554``) and against the tables below.
 The pinout is frozen as of commit 178dacc, the first full place and route
 with the production constraints, which placed and routed every port on four
 seeds. A change to a pin after it goes through the same review as a change
-to the architecture. The 1600x900 mode and the settable LVDS skew trim added
-no port and moved no site.
+to the architecture. No release since 1.0 has added a port or moved a site:
+neither the 1600x900 mode and the LVDS skew trim of release 1.1, nor the
+sources of another size, the test patterns and the memory test of release
+1.2, nor the timing table of release 1.3. The only change to the LPF since
+release 1.0 is the ``src_clk`` FREQUENCY, raised from 74.25 to 82.5 MHz in
+release 1.2, and the LPF of release 1.3 equals that of release 1.2. Each of
+its 212 LOCATE sites equals the ball that the bank maps below give for the
+port, and every I/O type, drive and slew is that of I/O settings.
 
 Banks
 -----
@@ -302,7 +308,9 @@ Source
 ``src_clk`` is on PCLKT6_0 (H2), so it reaches the primary clock network
 without fabric routing. It runs at 74.25 MHz in modes 1 and 2 and at 54.0 MHz
 in mode 3 (48.875 MHz in its reduced-blanking variant), which sends pixel
-pairs on the same pins as 1080p. DE, HS and VS share its pad group (H3, J3,
+pairs on the same pins as 1080p. A timing of the host's table runs it at 10
+to 82.5 MHz, as pairs or as single pixels on ``src_data[23:0]`` (Scaler
+specification, section Timing table). DE, HS and VS share its pad group (H3, J3,
 H1).
 ``src_data[43:0]`` follows bank 6 from row 50 down to row 92 in PIO order, and
 ``src_data[47:44]`` continues on the bank 8 pins next to that corner (AA1, AB1,
@@ -529,7 +537,8 @@ Clocks
      - Source
      - Path
    * - ``src_clk``
-     - 74.25 MHz, 54.0 or 48.875 MHz in mode 3, constrained at 82.5 MHz
+     - 74.25 MHz, 54.0 or 48.875 MHz in mode 3, 10 to 82.5 MHz for a table
+       entry, constrained at 82.5 MHz
      - PCLKT6_0 (H2)
      - primary clock network
    * - ``core_clk``
