@@ -23,9 +23,10 @@ Clocks
      - Contents
    * - ``src_clk``
      - 74.25 MHz, 54.0 MHz in mode 3 (48.875 MHz in its reduced-blanking
-       variant), up to 82.5 MHz for unsupported sources, constrained at
-       82.5 MHz
-     - 13.47 ns (18.52 ns, 20.46 ns), 12.12 ns at 82.5 MHz
+       variant), 10 to 82.5 MHz for a table entry, up to 82.5 MHz for
+       unsupported sources, constrained at 82.5 MHz
+     - 13.47 ns (18.52 ns, 20.46 ns), 12.12 ns at 82.5 MHz, 100 ns at
+       10 MHz
      - receiver pixel clock on PCLKT6_0, primary network
      - input registers, sync decode, pairing, mode detector, input FIFO
        write side
@@ -70,7 +71,9 @@ Clocks
 The frequency of every clock except ``capture_clk`` is constrained in the
 LPF. ``src_clk`` is constrained at 82.5 MHz, the highest pair clock of a
 165 MHz receiver (assumed), because an unsupported source such as 1600x1200
-at 60 Hz (81.0 MHz as pairs) must still be measured. That covers the 74.25
+at 60 Hz (81.0 MHz as pairs) must still be measured. The same figure ends
+the range of a table entry (Scaler specification, section Timing table), so
+a listed timing needs no constraint of its own. That covers the 74.25
 MHz of modes 1 and 2 and the slower clocks of mode 3, and nextpnr derives the 125 MHz of ``capture_clk`` from the PLL settings. ``core_clk`` and ``mem_clk`` are constrained as unrelated although they share
 a VCO, so no path between them is timed.
 
@@ -281,6 +284,18 @@ single-bit crossings (26.6 ns into ``core_clk``) have no effect. A path from
 a PLL lock output has no launching clock in the timing report and is listed
 without a bound.
 
+The timing table of release 1.3 is held in ``core_clk`` by the host port
+(``timing_table``). The buffer manager and ``scaler_core`` read the
+heights, generations and geometry of its entries there, in their own clock,
+so that read is no crossing. The table reaches ``src_clk`` as one set of 864
+bits through the commit pair that carries the panel timing (sender in the
+host port, receiver in ``src_input``), and it comes back into ``core_clk``
+in two ways: each frame's five-bit code, four-bit generation and dropped
+flag travel in the frame-end entry of the input FIFO, and the code of the
+lock travels with the watchdog's levels, which are taken only after four
+equal samples. Both ways cross in structures that release 1.2 already had,
+now wider. The rows below give the bounds.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 24 30 16 12
@@ -292,7 +307,9 @@ without a bound.
      - Bound
    * - ``src_clk`` to ``core_clk``
      - input FIFO write pointer (``src_input.fifo``)
-     - ``async_fifo``, 53 x 512, 2 EBR, Gray pointers never reset
+     - ``async_fifo``, 53 x 512, 2 EBR, Gray pointers never reset. The
+       frame-end entry carries the frame's five-bit code, its entry's
+       four-bit generation and the dropped flag
      - ``sync_bits`` x 10
      - 13.3 ns
    * - ``core_clk`` to ``src_clk``
@@ -339,7 +356,7 @@ without a bound.
        for the watchdog to hold its code. ``src_unsupported`` is used as a
        level and its rising edge sets ERROR bit 9
 
-     - ``sync_bits`` x 6
+     - ``sync_bits`` x 9
      - 13.3 ns
    * - ``src_clk`` to ``core_clk``
      - measurements, 48 bits: line clocks, line active clocks, frame lines,
