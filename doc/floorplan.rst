@@ -18,6 +18,18 @@ writes the tables from the routed design and the log of seed 1::
    python3 flow/placement_png.py build/full/seed1/routed.json build/full/placement.png --scale 3 --legend build/full/placement_legend.txt
    python3 flow/floorplan_report.py build/full/seed1/routed.json build/full/seed1/pnr.log > build/full/floorplan.rst
 
+They describe release 1.2. Release 1.3 has not yet been placed and routed
+in a release run; its trial on two seeds (RTL of 71f7e6a) was not kept for
+this chapter. The picture and tables of release 1.3 will come from seed 1
+of its release run by the same two commands: ``build/full/placement.png``
+replaces ``runs/placement.png``, and the tables of
+``build/full/floorplan.rst`` replace those below, with the commit named in
+each caption and lead-in. Release 1.3 adds the timing table to the host
+port and the table receiver and candidate compares to the source input, so
+the host port and source input areas are expected to grow (both exceed
+their estimates, README, known issue 34). The pins and the placement
+constraints are those of release 1.2.
+
 Units on the die
 ----------------
 
