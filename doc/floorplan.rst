@@ -25,10 +25,9 @@ of its release run by the same two commands: ``build/full/placement.png``
 replaces ``runs/placement.png``, and the tables of
 ``build/full/floorplan.rst`` replace those below, with the commit named in
 each caption and lead-in. Release 1.3 adds the timing table to the host
-port and the table receiver and candidate compares to the source input, so
-the host port and source input areas are expected to grow (both exceed
-their estimates, README, known issue 34). The pins and the placement
-constraints are those of release 1.2.
+port and the table receiver and its compares to the source input, whose
+areas the release 1.2 picture therefore understates. The pins and the
+placement constraints are those of release 1.2.
 
 Units on the die
 ----------------
