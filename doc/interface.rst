@@ -1350,18 +1350,51 @@ its own list before it enables the source. For each entry:
 1. Write 14 words from 0x0090: TABLE_INDEX, the four timing fields,
    TABLE_FLAGS with bit 0 set, the two steps, the window and the border
    color (Source timing table).
-2. Write TABLE_COMMIT with 0x0001, then read TABLE_COMMIT. Bit 1 at 0 means
-   the entry was accepted. Bit 1 at 1 means it was refused, and TABLE_REFUSED
-   gives the reasons, ERROR bit 11 is set, and no entry has changed.
+2. Write TABLE_COMMIT with 0x0001, then read two words from 0x009E,
+   TABLE_COMMIT and TABLE_REFUSED. TABLE_COMMIT bit 1 at 0 means the entry
+   was accepted, and TABLE_REFUSED then reads 0.
+3. If TABLE_COMMIT bit 1 reads 1, the entry was refused and no entry has
+   changed. TABLE_REFUSED gives one bit for each reason (Source timing
+   table). Write 0x0800 to ERROR to clear bit 11, correct the staged fields
+   that the reasons name and write TABLE_COMMIT with 0x0001 again, since
+   the other staged fields keep their values.
 
 Each entry takes about 42 us over SPI at 6.5 MHz (a write of 15 words and
-one of two for the commit). The host does not
-wait for TABLE_COMMIT bit 0 between entries, because commits that meet a
-transfer under way coalesce, and without a source clock the bit stays 1. Once
-the source runs, bit 0 clears within about 1 us of the last commit. A host
-that writes an entry again while its timing is shown causes one loss of the
-source (Source timing table), so it changes a shown entry only when it means
-to.
+one of two for the commit), and about 50 us with the read of step 2. The
+host does not wait for TABLE_COMMIT bit 0 between entries, because commits
+that meet a transfer under way coalesce, and without a source clock the bit
+stays 1. Once the source runs, bit 0 clears within about 1 us of the last
+commit. A host that writes an entry again while its timing is shown causes
+one loss of the source (Source timing table), so it changes a shown entry
+only when it means to.
+
+With the table loaded and the source running, the host reads SOURCE_MODE
+(0x000F) to see which mode shows the source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - SOURCE_MODE, STATUS
+     - Meaning
+   * - ``4 + e``, STATUS bit 0 at 1 and bits 2:1 at 0
+     - entry ``e`` holds a lock that a frame end has proven, and its frames
+       are shown in the entry's window
+   * - 1 to 3, STATUS bits 2:1 the same code
+     - a built-in mode shows the source. An enabled entry that the source
+       matches as well comes first in table order, so it takes the source at
+       the next relock, not while this lock holds (Scaler specification,
+       section Mode detection)
+   * - 0, STATUS bit 14 at 1
+     - the source matches no built-in mode and no enabled entry, and ERROR
+       bit 9 has been set once (From an unsupported source to a picture)
+   * - 0, STATUS bits 0 and 14 at 0
+     - no lock has been proven yet, or no source runs
+
+The code reads 0 until a frame end has proven the lock. A frame is opened
+at a VS and decided at the next, so that takes up to two source frames
+after the source starts or after the entry's commit reached the source
+side.
 
 From an unsupported source to a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
