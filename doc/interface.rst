@@ -163,10 +163,10 @@ frame end has proven (Scaler specification, section Mode detection). In
 mode 3 the receiver sends pixel pairs, so the host sets it to pair output for
 this timing. A source that completes no frame in two frame intervals running,
 such as 1600x900 with CVT normal blanking (1056 clocks per line at 59.125
-MHz) or 1366x768 while no enabled table entry matches it, is unsupported: ERROR bit 9 and STATUS bit 14 are set, and
-the host reads its timing from LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and
-FRAME_LINES. Nothing of it is written, and the panel
-shows black with the link running. Link ``l`` carries panel pixels
+MHz) or 1366x768 while no enabled table entry matches it, is unsupported:
+ERROR bit 9 and STATUS bit 14 are set, and the host reads its timing from
+LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and FRAME_LINES. Nothing of it is
+written, and the panel shows black with the link running. Link ``l`` carries panel pixels
 ``x = 4k + l`` in the bit mapping of the Scaler microarchitecture, section
 Panel link mapping. An output frame with nothing to show is black, with the
 OSD drawn over it when enabled.
