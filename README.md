@@ -89,10 +89,10 @@ nothing was run on hardware.
 
 | Closure item | Release run (commit PENDING) | Before the release run |
 |---|---|---|
-| Place and route, four seeds, setup | PENDING | trial of the RTL of 71f7e6a, seeds 1 and 2: `core_clk` 72.47 and 74.17 MHz against 75, not met (known issue 33); every other clock met |
+| Place and route, four seeds, setup | PENDING | trial of the RTL of 71f7e6a, seeds 1 and 2: `core_clk` 72.47 and 74.17 MHz against 75, not met (known issue 33); `mem_clk`, `src_clk`, `pnl_clk` and `capture_clk` met |
 | Hold from the routed SDF, every seed | PENDING | not run on the release 1.3 RTL |
 | Clock crossings, every seed | PENDING | not run; the table structures are listed in `flow/crossings.txt` |
-| I/O budgets (Timing budgets) | PENDING | as at release 1.2: receiver input misses setup by 0.47 ns at 82.5 MHz with assumed figures (known issue 26), LVDS skew misses by 0.065 ns (known issue 4) |
+| I/O budgets (Timing budgets) | PENDING | not derived again; at release 1.2 the receiver input missed setup by 0.47 ns at 82.5 MHz with assumed figures (known issue 26) and the LVDS skew by 0.065 ns (known issue 4) |
 | Out-of-context units, seeds 1 and 2 | PENDING | `scaler_core`, `tile_classifier`, `tilemap_store`, `src_input` and `host_port` met on both seeds and the lanes on seed 1; the frame store 146.80 / 153.56 MHz on `mem_clk` against 167, not met (known issue 2); `panel_out`, unchanged since release 1.2, not run again; 3f42cad, 56c641d, 6a77dd0, aacb89a |
 | Line coverage | PENDING | not run |
 | Netlist smoke test and planted netlist faults | PENDING | not run |
