@@ -14,9 +14,13 @@ with a nonzero exit are PENDING.
 
 ## Constraints against release 1.2 (8aebcec)
 
-`git diff 8aebcec -- constraints/`, run in the worktree of 885dad9 (after
-c0f4a3c), prints nothing: the LPF is byte for byte that of release 1.2.
-There is therefore no line to explain. Every FREQUENCY line stands,
+Run in the worktree of 885dad9 (after c0f4a3c):
+
+    $ git diff 8aebcec -- constraints/
+    $
+
+The diff is empty: the LPF is byte for byte that of release 1.2, so there
+is no line to explain. Every FREQUENCY line stands,
 `src_clk` included at 82.5 MHz, which is also the top of the table's range
 of `src_clk` (Scaler specification, section Timing table), so a listed
 timing needs no constraint of its own. Every pin site, bank and I/O
