@@ -88,6 +88,10 @@ for seed in 1 2 3 4; do
         "$out/seed$seed/dq_routes.md")"
 done
 
+# routes into and out of the SDRAM output stages, and the pull that evens them
+python3 flow/output_stage_routes.py "$out"/seed{1,2,3,4} > "$out/output_stage_routes.md" 2>&1 || status=1
+cat "$out/output_stage_routes.md"
+
 # placement picture, floorplan tables and bitstream of the committed seed
 python3 flow/placement_png.py "$out/seed1/routed.json" "$out/placement.png" --scale 3 \
     --legend "$out/placement_legend.txt" || status=1

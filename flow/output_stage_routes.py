@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # usage: flow/output_stage_routes.py [--pull P] SEED_DIR...
+# P defaults to OUTPUT_PULL of flow/place_near_pins.py, the pull of the runs read.
 # SEED_DIR holds routed.json and routed.sdf of one run. exit status 2 on an
 # unusable file or an output stage that cannot be traced.
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -101,8 +103,15 @@ def seed_routes(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('seeds', nargs='+')
-    parser.add_argument('--pull', type=float, default=0.35, help='the pull of the runs read')
+    parser.add_argument('--pull', type=float, help='the pull of the runs read, by default that of place_near_pins.py')
     arguments = parser.parse_args()
+    if arguments.pull is None:
+        with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), 'place_near_pins.py')) as handle:
+            match = re.search(r'^OUTPUT_PULL = ([\d.]+)$', handle.read(), re.M)
+        if not match:
+            print('FAIL no OUTPUT_PULL line in place_near_pins.py')
+            return 2
+        arguments.pull = float(match.group(1))
     try:
         results = [(folder, seed_routes(folder)) for folder in arguments.seeds]
     except InputError as error:
