@@ -96,6 +96,20 @@ module frame_store #(
 
     assign controller_ready = initialized && trained;
 
+    // The controller, the trainer and the memory test leave reset one cycle
+    // after mem_rst falls, through a register placed among them. mem_rst
+    // comes from across the die and reaches their enables through logic.
+    // The handshake keeps every port closed until the controller is ready,
+    // so nothing is offered to them in that cycle.
+    /* verilator lint_off SYNCASYNCNET */
+    reg control_rst = 1'b1;
+    /* verilator lint_on SYNCASYNCNET */
+    always @(posedge mem_clk or posedge mem_rst)
+        if (mem_rst)
+            control_rst <= 1'b1;
+        else
+            control_rst <= 1'b0;
+
     flush_handshake handshake (
         .core_clk(core_clk), .core_rst(core_rst), .core_open(core_open),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_ready(controller_ready), .mem_idle(controller_idle),
@@ -235,7 +249,7 @@ module frame_store #(
         .CAS_LATENCY(CAS_LATENCY), .TURNAROUND_CYCLES(TURNAROUND_CYCLES),
         .GRANT_BURSTS(GRANT_BURSTS)
     ) controller (
-        .clk(mem_clk), .rst(mem_rst), .open(mem_open), .open_next(mem_open_next), .ready(initialized), .idle(controller_idle),
+        .clk(mem_clk), .rst(control_rst), .open(mem_open), .open_next(mem_open_next), .ready(initialized), .idle(controller_idle),
         .train_valid(train_valid), .train_write(train_write), .train_bank(train_bank), .train_row(train_row),
         .train_column(train_column), .test_mode(testing), .test_word(test_word),
         .train_taken(train_taken), .train_read_issued(train_read_issued),
@@ -291,8 +305,8 @@ module frame_store #(
 
     sync_bits request_sync (.clk(mem_clk), .in(memtest_request), .out(request_mem));
 
-    always @(posedge mem_clk or posedge mem_rst)
-        if (mem_rst)
+    always @(posedge mem_clk or posedge control_rst)
+        if (control_rst)
             test_ended <= 1'b0;
         else if (test_end)
             test_ended <= 1'b1;
@@ -304,7 +318,7 @@ module frame_store #(
     sync_bits fixed_sync (.clk(mem_clk), .in(capture_fixed), .out(fixed_mem));
 
     capture_train #(.STEP_SETTLE(STEP_SETTLE)) trainer (
-        .clk(mem_clk), .rst(mem_rst), .initialized(initialized), .fixed_request(fixed_mem),
+        .clk(mem_clk), .rst(control_rst), .initialized(initialized), .fixed_request(fixed_mem),
         .track_request(track_request), .test_wanted(test_wanted), .controller_idle(controller_idle),
         .train_valid(train_valid), .train_write(train_write), .train_bank(train_bank), .train_row(train_row),
         .train_column(train_column), .train_taken(train_taken), .train_read_issued(train_read_issued),
@@ -330,7 +344,7 @@ module frame_store #(
     wire        test_update;
 
     memory_test tester (
-        .clk(mem_clk), .rst(mem_rst), .start(test_start), .training_failed(test_after_failure),
+        .clk(mem_clk), .rst(control_rst), .start(test_start), .training_failed(test_after_failure),
         .finished(test_end), .access_valid(access_valid), .access_write(access_write),
         .access_bank(access_bank), .access_row(access_row), .access_column(access_column),
         .access_word(test_word), .access_done(access_done), .read_window(read_window),

@@ -77,10 +77,19 @@ module write_port #(
     reg        ack_expected = 1'b0;
     reg [2:0]  acks_to_skip = 3'd0;
     reg        space_ok = 1'b0;
+    reg        descriptor_push = 1'b0;
+    reg [23:0] descriptor = 24'd0;
 
-    // one cycle stale, so two entries of margin for the pushes meanwhile
+    // One cycle stale, so two entries of margin for the pushes meanwhile. A
+    // descriptor waits one more cycle in the output stage, which the four
+    // free descriptor entries still cover.
     always @(posedge clk)
         space_ok <= (data_level <= DATA_DEPTH - 10) && (desc_level <= DESC_DEPTH - 4);
+
+    // The descriptor FIFO's block RAM can be placed across the die from this
+    // logic, so descriptors leave through one more stage.
+    always @(posedge clk)
+        desc_entry <= descriptor;
 
     wire pair = open && staged_valid;
     wire starts_line = pair && (staged_frame_start || staged_line_start);
@@ -124,6 +133,7 @@ module write_port #(
             ack_expected   <= 1'b0;
             acks_to_skip   <= 3'd0;
             data_push      <= 1'b0;
+            descriptor_push <= 1'b0;
             desc_push      <= 1'b0;
             wr_frame_acked <= 1'b0;
             wr_overflow    <= 1'b0;
@@ -138,14 +148,17 @@ module write_port #(
             ack_expected   <= 1'b0;
             acks_to_skip   <= 3'd0;
             data_push      <= 1'b0;
+            descriptor_push <= 1'b0;
             desc_push      <= 1'b0;
             wr_frame_acked <= 1'b0;
             wr_overflow    <= 1'b0;
         end else begin
             data_push      <= 1'b0;
-            desc_push      <= 1'b0;
+            descriptor_push <= 1'b0;
             wr_frame_acked <= 1'b0;
             wr_overflow    <= 1'b0;
+
+            desc_push      <= descriptor_push;
 
             // words
             if (word_push) begin
@@ -160,8 +173,8 @@ module write_port #(
 
             // groups
             if (group_closes) begin
-                desc_push     <= group_kept;
-                desc_entry    <= {1'b0, words_after, buffer, line, group};
+                descriptor_push     <= group_kept;
+                descriptor    <= {1'b0, words_after, buffer, line, group};
                 group_words   <= 4'd0;
                 group_dropped <= 1'b0;
             end else if (word_push) begin
@@ -171,8 +184,8 @@ module write_port #(
 
             // frame end marker, sent in the next free descriptor slot
             if (marker_push) begin
-                desc_push      <= 1'b1;
-                desc_entry     <= {1'b1, 4'd0, buffer, line, 6'd0};
+                descriptor_push      <= 1'b1;
+                descriptor     <= {1'b1, 4'd0, buffer, line, 6'd0};
                 marker_pending <= 1'b0;
             end
             if (ends_frame) begin
