@@ -108,9 +108,11 @@ lane_files="flow/ooc_lanes.v rtl/lanes/lane_window.v rtl/lanes/rule_lane.v rtl/l
 source_files="rtl/source/src_input.v rtl/source/mode_detect.v rtl/source/src_watchdog.v
     rtl/host/commit_receiver.v rtl/common/async_fifo.v rtl/common/pulse_sync.v rtl/common/sync_bits.v"
 mkdir -p "$out/ooc/pin_src"
-# the SPI and source pin registers leave the I/O cells out of context
-sed 's/(\* syn_useioff = 1 \*) //' rtl/source/pin_register.v > "$out/ooc/pin_src/pin_register.v"
-! grep -q syn_useioff "$out/ooc/pin_src/pin_register.v" || status=1
+# the SPI and source pin registers leave the I/O cells out of context, and
+# the source pins their input delay cells, which need a placed pin
+sed -e 's/(\* syn_useioff = 1 \*) //' -e 's/if (DELAY_TAPS > 0)/if (0)/' rtl/source/pin_register.v \
+    > "$out/ooc/pin_src/pin_register.v"
+! grep -q "syn_useioff\|DELAY_TAPS > 0" "$out/ooc/pin_src/pin_register.v" || status=1
 ooc_pids=()
 for seed in 1 2; do
     timed "ooc scaler_core seed$seed" bash flow/ooc.sh scaler_core 100 "$seed" "$out/ooc/scaler_core_s$seed" \

@@ -17,6 +17,7 @@ module src_input #(
     parameter CLOCK_TIMEOUT = 32,
     parameter RELEASE_CYCLES = 256,
     parameter IOB_REGISTERS = 1,
+    parameter INPUT_DELAY_TAPS = 26,
     parameter END_WAIT = 15
 ) (
     input  wire        src_clk,
@@ -64,13 +65,14 @@ module src_input #(
     localparam [1:0] KIND_FRAME = 2'd2;
     localparam [1:0] KIND_END = 2'd3;
 
-    // pin registers, packed into IOLOGIC
+    // pin registers and their input delay, packed into IOLOGIC. The delay
+    // centres the receiver's window at 82.5 MHz (Timing budgets).
     wire        de_pin;
     wire        hs_pin;
     wire        vs_pin;
     wire [47:0] data_pin;
 
-    pin_register #(.WIDTH(51), .IOB(IOB_REGISTERS)) pins (
+    pin_register #(.WIDTH(51), .IOB(IOB_REGISTERS), .DELAY_TAPS(INPUT_DELAY_TAPS)) pins (
         .clk(src_clk),
         .d({src_de, src_hs, src_vs, src_data}),
         .q({de_pin, hs_pin, vs_pin, data_pin})

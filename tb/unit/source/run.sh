@@ -65,7 +65,7 @@ if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps 
         --top-module timing_tb --Mdir "$out/obj_timing" -o timing_tb \
         "$rtl/src_input.v" "$rtl/mode_detect.v" "$rtl/src_watchdog.v" "$rtl/pin_register.v" \
         "$host/commit_receiver.v" "$common/async_fifo.v" "$common/pulse_sync.v" "$common/sync_bits.v" "$common/reset_sync.v" \
-        "$root/tb/models/DP16KD.v" "$here/timing_tb.sv" > "$out/build_timing.log" 2>&1; then
+        "$root/tb/models/DP16KD.v" "$root/tb/models/DELAYG.v" "$here/timing_tb.sv" > "$out/build_timing.log" 2>&1; then
     echo "FAIL source timings build (see $out/build_timing.log)"
     grep -E "%Error" "$out/build_timing.log" | head -n 20
     timings_failed=20
