@@ -28,8 +28,8 @@ Assumed figures
      - +-0.5 / +-0.9 ns
      - LFE5U-85F grade 7
    * - F3
-     - input register with the zero-hold input delay, primary clock, setup /
-       hold referred to the pins
+     - input register with the zero-hold input delay (59 taps), primary
+       clock, setup / hold referred to the pins
      - 2.0 / 0.0 ns
      - LFE5U-85F grade 7
    * - F4
@@ -45,8 +45,8 @@ Assumed figures
      - +-0.10 ns
      - LFE5U-85F grade 7
    * - F7
-     - output delay cell (DELAYG, DELAYF) tap, over process, voltage and
-       temperature
+     - delay cell (DELAYG, DELAYF) tap on the input or output path, over
+       process, voltage and temperature
      - 20 to 30 ps, 25 ps nominal
      - LFE5U-85F grade 7
    * - F8
@@ -61,6 +61,11 @@ Assumed figures
    * - F10
      - LVDS25E output path, spread between the four clock pads of one device
      - +-0.05 ns
+     - LFE5U-85F grade 7
+   * - F12
+     - PLL VCO range, so that one divider setting takes an input clock
+       range of at most 2:1
+     - 400 to 800 MHz
      - LFE5U-85F grade 7
    * - S1
      - SDRAM input setup / hold (address, command, DQ, DQM)
@@ -353,12 +358,21 @@ ns. Left to the placer (fb24da9), the registers followed the retiming ring
 and four lanes on each seed spread by more than 2.0 ns, up to 6.31 ns.
 
 Receiver input at 74.25 and 82.5 MHz
-------------------------------------
+-------------------------------------
 
-The 52 source pins are captured by I/O registers on ``src_clk``, which enters
-on PCLKT6_0 and the primary clock network. With the zero-hold input delay the
-registers need the data 2.0 ns before and 0.0 ns after the clock edge at the
-pins (F3).
+The 51 source inputs (``src_de``, ``src_hs``, ``src_vs`` and
+``src_data[47:0]``) are captured by I/O registers on ``src_clk``, which
+enters on PCLKT6_0 and the primary clock network. Each input passes the
+delay cell of its pad (DELAYG, ``INPUT_DELAY_TAPS`` of ``src_input``, 26
+taps) before the register, and both are packed into the pad's IOLOGIC.
+
+nextpnr-ecp5 writes an input delay as a tap count (``DELAY.DEL_VALUE``, 7
+bits) and has no separate delay mode. A register without a DELAYG gets 0
+taps, and the zero-hold mode of the DELAYG (``SCLK_ZEROHOLD``) is written as
+59 taps, the setting that F3 describes. With N taps the input path is 59 - N
+taps shorter than in F3, so the setup requirement at the pins falls by at
+least (59 - N) x 20 ps and the hold requirement rises by at most
+(59 - N) x 30 ps (F7). Each side takes the tap that is worse for it.
 
 .. list-table::
    :header-rows: 1
@@ -378,39 +392,65 @@ pins (F3).
      - -0.3 ns
      - -0.3 ns
      - -0.3 ns
-   * - FPGA requirement (F3)
+   * - FPGA requirement at 59 taps (F3)
      - -2.0 ns
      - -0.0 ns
      - -2.0 ns
      - -0.0 ns
+   * - 26 taps, 33 fewer than F3 (F7)
+     - +0.66 ns
+     - -0.99 ns
+     - +0.66 ns
+     - -0.99 ns
    * - margin
-     - 0.2 ns
-     - 1.2 ns
-     - -0.47 ns
-     - 1.2 ns
+     - 0.86 ns
+     - 0.21 ns
+     - 0.19 ns
+     - 0.21 ns
 
-The budget closes at 74.25 MHz, the highest clock of a supported mode.
-Reducing the input delay by 0.5 ns from its zero-hold value would balance the
-margins at 0.7 ns each.
+The budget closes at both rates, with 0.19 ns of setup and 0.21 ns of hold
+margin at 82.5 MHz, the highest pair clock of a 165 MHz receiver and the rate
+at which ``src_clk`` is constrained. Each tap moves 20 to 30 ps between the
+two sides, and 26 taps balances them. Every figure of R3 is assumed.
 
-At 82.5 MHz, the highest pair clock of a 165 MHz receiver and the rate at
-which ``src_clk`` is constrained, the budget does not close with the
-zero-hold input delay. Every figure of R3 is assumed. Only unsupported
-sources arrive above 74.25 MHz (1600x1200 at 60 Hz at 81.0 MHz, 1920x1200
-with reduced blanking at 77.0 MHz), and they are measured, not shown. A DE,
-HS or VS sampled one clock late changes a measured line total, which the mode
-detector takes as a change of the source, so such a source can set ERROR bit
-9 more than once. The input delay would have to be reduced by 0.8 ns from its
-zero-hold value to leave 0.33 ns of setup and 0.4 ns of hold margin at
-82.5 MHz. The LPF and the I/O registers keep the zero-hold delay.
+nextpnr-ecp5 does not time the path from a pin to its I/O register. The
+routed SDF of seed 1 at 885dad9 and at ec7c977 (run record of the receiver
+budget) gives every source pin 0.050 ns from the pad to the IOLOGIC and
+every source register a clock arrival of 0.250 ns, which is the route from
+the clock pad to the global buffer, with 0 ns on the primary network. The
+routed design therefore shows no skew between the 51 registers, and the pad
+and clock paths are those of F3. ``flow/src_pin_routes.py`` reads these
+delays from the SDF and the input register mode, clock edge and tap count of
+every source pin from the configuration, and fails a pin whose taps differ
+from the expected count. At ec7c977 it finds 26 taps on all 51 pins.
+
+Before release 1.3 the source pins had no DELAYG, so their registers ran at
+0 taps, 59 taps shorter than F3. The requirement at the pins was then 0.82 ns
+of setup and 1.77 ns of hold, which leaves 0.71 ns of setup margin at
+82.5 MHz and -0.57 ns of hold margin at every rate. The zero-hold delay that
+this section assumed had never been set by the flow.
+
+Two other ways to move the sampling point were rejected. A PLL fed by
+``src_clk`` with its feedback from the clock tree could set the capture
+phase, but one divider setting covers at most one octave of input clock
+(F12) and the dividers are fixed in the bitstream, while ``src_clk`` runs
+from 10 to 82.5 MHz (8.25:1), which would need four settings. Below the
+range of one setting the registers would take the direct clock, whose hold
+margin does not depend on the rate, so the delay cells would be needed in
+any case. Capturing on the falling edge (the IOLOGIC's clock inversion)
+samples 6.06 ns after the rising edge at 82.5 MHz. R3 and B4 guarantee the
+old data until 1.2 ns after the rising edge and the new data from 10.59 ns,
+while a register at 0 taps needs its data from 5.24 to 7.83 ns, so the
+falling edge misses by 5.35 ns. Even 127 taps (2.54 ns at 20 ps) cannot move
+the sampling point back into the window.
 
 Receiver input in mode 3
 ------------------------
 
 Mode 3 arrives as pixel pairs on the same pins and I/O registers, at 54.0 MHz
 (18.52 ns), and its reduced-blanking variant at 48.875 MHz (20.46 ns). The
-input register needs the same 2.0 ns and 0.0 ns at the pins (F3), so only the
-receiver's figures change with the rate.
+input register and its 26 taps need the same 1.34 ns and 0.99 ns at the pins
+(F3, F7), so only the receiver's figures change with the rate.
 
 .. list-table::
    :header-rows: 1
@@ -430,20 +470,20 @@ receiver's figures change with the rate.
      - -0.3 ns
      - -0.3 ns
      - -0.3 ns
-   * - FPGA requirement (F3)
-     - -2.0 ns
-     - -0.0 ns
-     - -2.0 ns
-     - -0.0 ns
+   * - FPGA requirement at 26 taps (F3, F7)
+     - -1.34 ns
+     - -0.99 ns
+     - -1.34 ns
+     - -0.99 ns
    * - margin
-     - 2.7 ns
-     - 1.2 ns
-     - 3.7 ns
-     - 1.2 ns
+     - 3.36 ns
+     - 0.21 ns
+     - 4.36 ns
+     - 0.21 ns
 
 The budget closes at both rates. If the receiver's valid window does not
 grow at the lower rates, that is with R1 at every rate, the margins are those
-at 74.25 MHz, 0.2 ns and 1.2 ns, and the budget still closes. The hold margin
+at 74.25 MHz, 0.86 ns and 0.21 ns, and the budget still closes. The hold margin
 does not depend on the rate. The 1600x900 timing with CVT normal blanking
 (59.125 MHz) is captured with margins between these and those at 74.25 MHz,
 which the mode detector needs to measure it and find it unsupported. Inside

@@ -471,8 +471,9 @@ been written or run yet.
        165 MHz receiver (assumed), in the LPF and in the pin and flow
        checks, and the receiver budget is derived at that rate.
      - Receiver budget at 82.5 MHz in Timing budgets, section Receiver input
-       at 74.25 and 82.5 MHz (exists). With the assumed receiver figures it
-       misses setup by 0.47 ns, and the zero-hold input delay is kept.
+       at 74.25 and 82.5 MHz (exists). With the assumed receiver figures and
+       26 taps of input delay it closes with 0.19 ns of setup and 0.21 ns of
+       hold margin (row V9).
        ``scripts/check_pins.py`` and ``scripts/check_flow.py`` require
        82.5 MHz (exist). Place and route with ``src_clk`` at 82.5 MHz on
        four seeds in ``make full`` (open).
@@ -587,10 +588,18 @@ been written or run yet.
        (Timing budgets, section Receiver input at 74.25 and 82.5 MHz), so
        the top of the range cannot be received.
      - minor
-     - The source input timing is improved (input delay or capture phase)
-       until the budget closes at 82.5 MHz.
-     - Receiver budget at 82.5 MHz with the routed input delays, in the
-       release 1.3 closure run (open until that run).
+     - Each source input passes a DELAYG of 26 taps before its I/O register.
+       nextpnr-ecp5 had given the registers 0 taps, not the zero-hold delay
+       that the budget assumed, which left -0.57 ns of hold margin at every
+       rate. With 26 taps the budget closes at 82.5 MHz with 0.19 ns of setup
+       and 0.21 ns of hold margin. A PLL for the capture phase cannot follow
+       10 to 82.5 MHz, and the falling edge misses by 5.35 ns.
+     - Timing budgets, section Receiver input at 74.25 and 82.5 MHz
+       (exists). Place and route of seed 1 at ec7c977: 26 taps on all 51
+       source pins in the configuration (``flow/src_pin_routes.py``) and
+       ``src_clk`` at 103.8 MHz against 82.5, with ``core_clk`` missing on
+       that seed as it does at 885dad9 (run). The same check on four seeds
+       in ``make full`` (open).
    * - V10
      - An entry of width 640 with a step of 0.99 and a 2560-pixel window
        reaches source column 2534 (word 633) and wraps the 9-bit word

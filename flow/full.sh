@@ -88,6 +88,15 @@ for seed in 1 2 3 4; do
         "$out/seed$seed/dq_routes.md")"
 done
 
+# input delay, register mode and routed delays of the source pins
+for seed in 1 2 3 4; do
+    timed "source pins seed$seed" python3 flow/src_pin_routes.py "$out/seed$seed/routed.json" \
+        "$out/seed$seed/routed.sdf" "$out/seed$seed/scaler.config" --taps 26 \
+        > "$out/seed$seed/src_pin_routes.txt" 2>&1 || status=1
+    echo "seed$seed source pins: $(tail -n 1 "$out/seed$seed/src_pin_routes.txt"), $(grep -m 1 'taps in the' \
+        "$out/seed$seed/src_pin_routes.txt")"
+done
+
 # placement picture, floorplan tables and bitstream of the committed seed
 python3 flow/placement_png.py "$out/seed1/routed.json" "$out/placement.png" --scale 3 \
     --legend "$out/placement_legend.txt" || status=1
