@@ -424,7 +424,7 @@ delays from the SDF and the input register mode, clock edge and tap count of
 every source pin from the configuration, and fails a pin whose taps differ
 from the expected count. At ec7c977 it finds 26 taps on all 51 pins.
 
-Before release 1.3 the source pins had no DELAYG, so their registers ran at
+Up to 885dad9 the source pins had no DELAYG, so their registers ran at
 0 taps, 59 taps shorter than F3. The requirement at the pins was then 0.82 ns
 of setup and 1.77 ns of hold, which leaves 0.71 ns of setup margin at
 82.5 MHz and -0.57 ns of hold margin at every rate. The zero-hold delay that
