@@ -122,6 +122,7 @@ Commit ec7c977 (RTL), synthesis of the full design and place and route of seed 1
 | `make lint`, both geometries | clean |
 | source timing bench (`tb/unit/source`, timing_tb, 20 timings, built by hand with the DELAYG model) | 20 passed; 20.6 to 55.8 s each against about 12 s without the delay cells (timing 0: 12.2 s before, 42.5 s after) |
 | top-level case `mode2_drift` (`tb/run_sim.sh` build, CI geometry), at ec7c977 and at 885dad9 side by side | passes on both with the same report; 158 s against 138 s (23.9 against 27.2 us simulated per second) |
+| netlist smoke test (`tb/run_netlist.sh`, CI geometry netlist of ec7c977 with the DELAYG model) | PASS in modes 1 and 3, 8 panel frames compared in each (4 new source frames) |
 | `--pack-only` | 51 `IOLOGIC component source.pins.in_iologic.input_delay.taps[i].delay connected to PIO Bel ...`, IOLOGIC 115 / 224 and SIOLOGIC 90 / 141, as before |
 | place and route, seed 1 | `src_clk` 103.8 MHz against 82.5; `core_clk` misses at 71.7 MHz (below), every other clock meets; nextpnr exit 1, 14.7 min |
 | `flow/hold_check.py` on the SDF of seed 1 | 67,869 register-to-register hold checks, 0 violations, worst slack 0.228 ns |
@@ -147,9 +148,9 @@ it is a miss of that build, not of this change.
 
 ## Not checked
 
-- Of the top-level testbench only `mode2_drift` was run. The other cases,
-  the netlist smoke test, the four-state run and the full-length runs were
-  not run with the delay cells. The DELAYG model delays each source input by
+- Of the top-level testbench only `mode2_drift` and the netlist smoke test
+  were run. The other cases, the four-state run and the full-length runs
+  were not run with the delay cells. The DELAYG model delays each source input by
   26 x 25 ps, and the source model of the testbench changes its outputs at
   the falling edge, so the sampled values do not change. The model costs
   time: the source timing bench ran about three times slower and
