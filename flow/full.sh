@@ -92,6 +92,15 @@ done
 python3 flow/output_stage_routes.py "$out"/seed{1,2,3,4} > "$out/output_stage_routes.md" 2>&1 || status=1
 cat "$out/output_stage_routes.md"
 
+# input delay, register mode and routed delays of the source pins
+for seed in 1 2 3 4; do
+    timed "source pins seed$seed" python3 flow/src_pin_routes.py "$out/seed$seed/routed.json" \
+        "$out/seed$seed/routed.sdf" "$out/seed$seed/scaler.config" --taps 26 \
+        > "$out/seed$seed/src_pin_routes.txt" 2>&1 || status=1
+    echo "seed$seed source pins: $(tail -n 1 "$out/seed$seed/src_pin_routes.txt"), $(grep -m 1 'taps in the' \
+        "$out/seed$seed/src_pin_routes.txt")"
+done
+
 # placement picture, floorplan tables and bitstream of the committed seed
 python3 flow/placement_png.py "$out/seed1/routed.json" "$out/placement.png" --scale 3 \
     --legend "$out/placement_legend.txt" || status=1
@@ -112,9 +121,11 @@ lane_files="flow/ooc_lanes.v rtl/lanes/lane_window.v rtl/lanes/rule_lane.v rtl/l
 source_files="rtl/source/src_input.v rtl/source/mode_detect.v rtl/source/src_watchdog.v
     rtl/host/commit_receiver.v rtl/common/async_fifo.v rtl/common/pulse_sync.v rtl/common/sync_bits.v"
 mkdir -p "$out/ooc/pin_src"
-# the SPI and source pin registers leave the I/O cells out of context
-sed 's/(\* syn_useioff = 1 \*) //' rtl/source/pin_register.v > "$out/ooc/pin_src/pin_register.v"
-! grep -q syn_useioff "$out/ooc/pin_src/pin_register.v" || status=1
+# the SPI and source pin registers leave the I/O cells out of context, and
+# the source pins their input delay cells, which need a placed pin
+sed -e 's/(\* syn_useioff = 1 \*) //' -e 's/if (DELAY_TAPS > 0)/if (0)/' rtl/source/pin_register.v \
+    > "$out/ooc/pin_src/pin_register.v"
+! grep -q "syn_useioff\|DELAY_TAPS > 0" "$out/ooc/pin_src/pin_register.v" || status=1
 ooc_pids=()
 for seed in 1 2; do
     timed "ooc scaler_core seed$seed" bash flow/ooc.sh scaler_core 100 "$seed" "$out/ooc/scaler_core_s$seed" \
