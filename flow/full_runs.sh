@@ -2,8 +2,8 @@
 # usage: flow/full_runs.sh [--jobs N] [--build-jobs N] [--threads N] [--ideal-delay] [--list] [--summary] [CASE...]
 # Production-geometry runs of the top-level testbench. FULL_SOURCE names
 # another tree to take rtl/, tb/ and model/ from (a snapshot while others edit), and
-# FULL_OUT another output folder. --ideal-delay builds the DELAYF model without
-# delay, for the runs that do not set an SDRAM round trip. --summary judges the
+# FULL_OUT another output folder. --ideal-delay builds the DELAYF and DELAYG
+# models without delay, for the runs that do not set an SDRAM round trip. --summary judges the
 # named cases already run in the output folder again, without building.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
