@@ -259,6 +259,12 @@ Seen from each source, the resets are these.
    * - source loss watchdog
      - ``src_rst`` (``src_loss_reset``)
 
+Inside the frame store, the SDRAM controller, the read capture trainer and
+the memory test take ``mem_rst`` through one more register placed among
+them, so they leave reset one ``mem_clk`` cycle after the rest of the
+domain. The handshake keeps every port of the controller closed until it
+reports ready, so nothing is offered to them in that cycle.
+
 ``capture_clk`` has no reset. The DQ input registers and the write side of
 the retiming ring keep no state across a training, because the alignment
 toggle restarts the ring's write pointer at the start of every training, and

@@ -723,7 +723,7 @@ frame_store
    * - ``wr_valid``, ``wr_frame_start``, ``wr_line_start``, ``wr_data``
      - in
      - 1, 1, 1, 48
-     - pixel-pair stream in ``core_clk`` (the ``pix_*`` stream), packed two pairs to a word, never stalls, registered on entry
+     - pixel-pair stream in ``core_clk`` (the ``pix_*`` stream), packed two pairs to a word, never stalls, registered on entry; each descriptor leaves one cycle after its group closes, through an output stage
    * - ``wr_frame_end``
      - in
      - 1
