@@ -86,11 +86,6 @@ module write_port #(
     always @(posedge clk)
         space_ok <= (data_level <= DATA_DEPTH - 10) && (desc_level <= DESC_DEPTH - 4);
 
-    // The descriptor FIFO's block RAM can be placed across the die from this
-    // logic, so descriptors leave through one more stage.
-    always @(posedge clk)
-        desc_entry <= descriptor;
-
     wire pair = open && staged_valid;
     wire starts_line = pair && (staged_frame_start || staged_line_start);
     wire ends_frame = open && staged_frame_end && in_frame;
@@ -118,6 +113,15 @@ module write_port #(
     wire skip_used = ack_seen && acks_to_skip != 3'd0;
     wire expected_void = frame_starts && ack_expected && !ack_current;
     wire marker_void = frame_starts && marker_pending && marker_counts;
+
+    // The descriptor FIFO's block RAM can be placed across the die from this
+    // logic, so descriptors leave through one more stage. The data word is
+    // formed in every cycle and used only with data_push, so the word logic
+    // does not need the push decision, which is placed by the group logic.
+    always @(posedge clk) begin
+        desc_entry <= descriptor;
+        data_entry <= word_done ? {staged_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -163,7 +167,6 @@ module write_port #(
             // words
             if (word_push) begin
                 data_push  <= group_kept;
-                data_entry <= word_done ? {staged_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
                 column     <= column + 9'd1;
                 if (group_refused) begin
                     frame_good  <= 1'b0;
