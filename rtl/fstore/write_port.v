@@ -115,12 +115,18 @@ module write_port #(
     wire marker_void = frame_starts && marker_pending && marker_counts;
 
     // The descriptor FIFO's block RAM can be placed across the die from this
-    // logic, so descriptors leave through one more stage. The data word is
-    // formed in every cycle and used only with data_push, so the word logic
-    // does not need the push decision, which is placed by the group logic.
+    // logic, so descriptors leave through one more stage. The data word and
+    // the held pair are formed from the staged bus alone and used only with
+    // data_push, so their registers by the data FIFO take nothing from the
+    // group logic. A pair that does not start a line fills a word, and the
+    // frame end never comes with a pair.
+    wire full_word = staged_valid && !staged_frame_start && !staged_line_start;
+
     always @(posedge clk) begin
         desc_entry <= descriptor;
-        data_entry <= word_done ? {staged_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
+        data_entry <= full_word ? {staged_data, held_pair} : {{2{held_pair[47:24]}}, held_pair};
+        if (staged_valid)
+            held_pair <= staged_data;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -176,8 +182,8 @@ module write_port #(
 
             // groups
             if (group_closes) begin
-                descriptor_push     <= group_kept;
-                descriptor    <= {1'b0, words_after, buffer, line, group};
+                descriptor_push <= group_kept;
+                descriptor      <= {1'b0, words_after, buffer, line, group};
                 group_words   <= 4'd0;
                 group_dropped <= 1'b0;
             end else if (word_push) begin
@@ -187,8 +193,8 @@ module write_port #(
 
             // frame end marker, sent in the next free descriptor slot
             if (marker_push) begin
-                descriptor_push      <= 1'b1;
-                descriptor     <= {1'b1, 4'd0, buffer, line, 6'd0};
+                descriptor_push <= 1'b1;
+                descriptor      <= {1'b1, 4'd0, buffer, line, 6'd0};
                 marker_pending <= 1'b0;
             end
             if (ends_frame) begin
@@ -198,12 +204,10 @@ module write_port #(
             end
 
             // pairs
-            if (pair) begin
+            if (pair)
                 pair_held <= !pair_held || starts_line;
-                held_pair <= staged_data;
-            end else if (half_word) begin
+            else if (half_word)
                 pair_held <= 1'b0;
-            end
             if (starts_line) begin
                 column <= 9'd0;
                 line   <= staged_frame_start ? 11'd0 : line + 11'd1;
