@@ -312,3 +312,59 @@ that route, and all four seeds met every clock, `mem_clk` with 0.64 ns of
 slack at worst (135.8 MHz on seed 3, 8.6% above 125 MHz). The place and
 route step took 15.7 to 16.5 minutes per seed beside a test run. These runs
 are not the release run, which `runs/release_1.2.md` records.
+
+## Closing release 1.3 on four seeds
+
+The release 1.3 function (RTL of c0f4a3c, main at 885dad9) met `core_clk`
+on seed 4 only, with the buffer manager's frame-end lookup of the table
+heights and generations on the worst path of seeds 1 to 3, and `mem_clk`
+missed on seed 2. Each step below was synthesized with `flow/synth.sh` and
+placed and routed side by side with `flow/pnr.sh` (static placer), one to
+four seeds, and the worst path of every failing seed decided the next
+change. These runs are not the release run, which `runs/release_1.3.md`
+records.
+
+| Commit | Change | `mem_clk` s1 / s2 / s3 / s4 (MHz) | `core_clk` s1 / s2 / s3 / s4 |
+|---|---|---|---|
+| 885dad9 | release 1.3 function | 127.4 / 114.6 / 128.4 / 146.8 | 73.7 / 70.9 / 68.3 / 79.9 |
+| df90562 | frame identity checks registered a cycle before the staged frame end | 128.0 / 123.4 / - / - | 78.3 / 75.5 / - / - |
+| a219384 | address, bank and write data out of the controller's reset block; FIFO take without `rd_flush`; write port input stage | 133.1 / 132.9 / 124.5 / 125.5 | 83.3 / 74.1 / 87.7 / 84.0 |
+| c84eb48 | as a219384, output stages pulled 0.46 instead of 0.35 | 133.2 / 127.7 / 128.1 / 133.5 | 68.5 / 78.5 / 85.9 / 82.6 |
+| 438ba79 | descriptor output stage; local reset of controller, trainer and memory test; 26 taps of source input delay | 140.6 / 137.8 / 131.8 / 147.8 | 89.0 / 86.0 / 61.4 / 91.4 |
+| 6210799 | data word and held pair from the staged bus alone | 140.1 / 138.1 / 130.4 / 137.8 | 86.7 / 88.5 / 93.0 / 89.8 |
+
+The failing paths, from the reports:
+
+    885dad9 s1-s3  frame_code or table_heights -> lookup, compare -> end_good -> complete -> buffer_mode CE    2.75-2.96 ns logic, 10.8-11.7 ns routing, 14 levels
+    885dad9 s2     write_data_fifo rd_flush (102,17) -> take -> count -> slot1                               1.29 ns logic, 7.43 ns routing
+    df90562 s1/s2  store pixel stage (39,64) -> write port line start and group logic -> desc_entry           4.28 ns first hop (75.5 MHz on s2)
+    df90562 s2     mem_rst (17,13) -> dq_out[55] CE, right edge (117,73)                                      7.64 ns routing, no logic
+    a219384 s2     write port input stage (39,66) -> group logic (81,28) -> desc_entry CE LUT (34,26) -> back  2.70 and 2.69 ns hops to the descriptor FIFO's side
+    a219384 s3/s4  mem_rst (18,28) -> head_known LSR / trainer elapsed LSR (121,18)                          5.50-5.56 ns routing, two LUTs
+    c84eb48 s1     write port group logic (116,35) -> LUT by the data FIFO (80,64) -> back (118,35)           3.45 and 3.65 ns hops
+    438ba79 s3     the same round trip through the pair enable of the held pair (112,31) -> (82,69) -> (115,30)  3.49 and 3.96 ns hops
+
+Registers in a block with an asynchronous reset that the reset branch does
+not assign hold their value through the reset, so synthesis gives them the
+reset as a clock enable. `mem_rst`, whose synchronizer the placer puts near
+the middle of its loads, then reached the right-edge DQ registers and the
+controller's flags through logic. The address, bank and write data now sit
+in a block without reset, and the controller, trainer and memory test take
+`mem_rst` through one register placed among them (Clocks and resets). The
+write port had the same shape of problem twice: its group logic sits by the
+descriptor FIFO's control and its data registers by the data FIFO's block
+RAM, often 40 tiles apart, and every signal that both used was placed on
+one side and routed to the other and back. The descriptor output stage and
+the data word and held pair formed from the staged bus alone remove those
+round trips. The input stage of the write port was placed near the source
+copy of the pixel stage on every seed (3.5 to 4.7 ns first hop), so the
+two stages split the route from the source side but do not bring it to the
+port.
+
+`flow/output_stage_routes.py` reads the routed delays into and out of the
+140 SDRAM output stages. At the pull of 0.35 (885dad9), the worst route
+into a stage was 5.20 to 6.25 ns and out to the pins 3.20 to 3.27 ns, an
+even pull of 0.44 to 0.48 by the script's linear model. At 0.46 (c84eb48)
+they were 4.96 to 5.58 ns and 3.43 to 3.55 ns. Neither route is on a
+failing path at either pull, so the pull is kept at 0.46, the mean of the
+derived values, and the script reports it on every seed of `make full`.
