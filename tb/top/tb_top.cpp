@@ -421,6 +421,92 @@ void case_netlist_smoke(Sim& sim, int mode) {
     sim.check_error_register(0);
 }
 
+// One table entry loaded over SPI before the source clock starts, then a
+// source of its timing through the netlist. The entry is that of the model
+// output t_netlist_single (tests/cases/entries/netlist_table.json). Its
+// frame is half blanking, like the CI modes, because at the CI geometry an
+// output frame starts a third of a panel frame before its first pixel, and
+// a source of 50 active lines in 60 reached 2.18 source frames at the first
+// pixel in the worst phase.
+void case_netlist_table(Sim& sim) {
+    if (!sim.options.netlist) {
+        sim.fail("netlist_smoke_table needs --netlist and a netlist build");
+        return;
+    }
+    auto found = sim.named_models.find("t_netlist_single");
+    if (found == sim.named_models.end()) {
+        sim.fail("no model output t_netlist_single");
+        return;
+    }
+    TableEntry entry;
+    int index = 0;
+    if (!entry_from_writes(found->second->table, entry, index)) {
+        sim.fail("model output t_netlist_single has no table entry (table.txt)");
+        return;
+    }
+    int timing = TIMING_TABLE + index;
+    double clock_hz = double(entry.line_total) * entry.frame_total * PNL_HZ / Sim::panel_clocks();
+    if (!sim.add_table_mode(timing, found->second, clock_hz))
+        return;
+    int code = sim.code_of(timing);
+    char text[200];
+    std::snprintf(text, sizeof text, "entry %d (code %d): %d of %d clocks, %d of %d lines, %s, window %d x %d at (%d, %d)",
+                  index, code, entry.line_active, entry.line_total, entry.frame_active, entry.frame_total,
+                  entry.pairs ? "pairs" : "single pixels", entry.width, entry.height, entry.left, entry.top);
+    sim.note(text);
+    if (sim.take_line_of(timing) != 0)
+        sim.fail("the window top " + std::to_string(entry.top) + " lies below the prefetch lines, where a frame is "
+                 "neither black nor whole and the netlist check cannot name it");
+
+    // load without a source clock
+    sim.source.clock.stop();
+    sim.top->src_de = 0;
+    sim.top->src_hs = 0;
+    sim.top->src_vs = 0;
+    sim.top->src_data = 0;
+    Time limit = sim.now + 2000 * FS_PER_US;
+    while (sim.spi_read(REG_ID, 1)[0] != 0x5CA1) {
+        if (sim.now > limit) {
+            sim.fail("the host port never answered with its ID");
+            return;
+        }
+        sim.run_for(10 * FS_PER_US);
+    }
+    if (!sim.load_table_mode(timing))
+        return;
+    uint16_t commit = sim.spi_read(REG_TABLE_COMMIT, 1)[0];
+    uint16_t reasons = sim.spi_read(REG_TABLE_REFUSED, 1)[0];
+    sim.note("TABLE_COMMIT 0x" + Sim::hex(commit) + ", TABLE_REFUSED 0x" + Sim::hex(reasons) + " without a source clock");
+    if (commit != 1 || reasons)
+        sim.fail("TABLE_COMMIT 0x" + Sim::hex(commit) + " and TABLE_REFUSED 0x" + Sim::hex(reasons) +
+                 " after the commit without a source clock, expected pending (0x0001) and no reason");
+
+    sim.source.start_line = 0;
+    sim.source_start = sim.now + 1000;
+    if (!sim.start(timing, 0, 0))
+        return;
+    if (!sim.wait_new_frames(3, "three new frames of the entry from the netlist"))
+        return;
+
+    // lock and table state
+    uint16_t status = sim.spi_read(REG_STATUS, 1)[0];
+    uint16_t source_mode = sim.spi_read(REG_SOURCE_MODE, 1)[0];
+    commit = sim.spi_read(REG_TABLE_COMMIT, 1)[0];
+    sim.note("STATUS 0x" + Sim::hex(status) + ", SOURCE_MODE " + std::to_string(source_mode) + ", TABLE_COMMIT 0x" +
+             Sim::hex(commit) + " with the entry shown");
+    if ((status & 7) != 1 || status >> 14 & 1 || source_mode != code)
+        sim.fail("STATUS 0x" + Sim::hex(status) + " and SOURCE_MODE " + std::to_string(source_mode) +
+                 ", expected locked with bits 2:1 at 0, bit 14 clear and SOURCE_MODE " + std::to_string(code));
+    if (commit)
+        sim.fail("TABLE_COMMIT 0x" + Sim::hex(commit) + " with the source running, expected the table taken (0x0000)");
+
+    sim.finish_checks();
+    uint16_t error = sim.spi_read(REG_ERROR, 1)[0];
+    sim.note("ERROR register 0x" + Sim::hex(error));
+    if (error & ~0x0080)
+        sim.fail("ERROR register 0x" + Sim::hex(error) + ", expected no bit but 7 (reset seen)");
+}
+
 std::map<std::string, CaseFunction> all_cases() {
     std::map<std::string, CaseFunction> cases;
     cases["mode1_drift"] = [](Sim& sim) { case_mode_drift(sim, 1, -50000, 30); };
@@ -459,6 +545,7 @@ std::map<std::string, CaseFunction> netlist_cases() {
     std::map<std::string, CaseFunction> cases;
     cases["netlist_smoke"] = [](Sim& sim) { case_netlist_smoke(sim, 1); };
     cases["netlist_smoke_m3"] = [](Sim& sim) { case_netlist_smoke(sim, 3); };
+    cases["netlist_smoke_table"] = case_netlist_table;
     return cases;
 }
 
