@@ -108,3 +108,52 @@ cases:
 A frame shown late by less than the margin of these bounds, or a fault that
 changes only the timing of a frame, still passes. Each smoke case runs four
 new frames without drift.
+
+## Table entry
+
+Release 1.3 adds a third smoke case, `netlist_smoke_table`. With no source
+clock running it stages entry 15 over SPI (code 19, single pixels, 80 of 90
+clocks and 48 of 96 lines, window 112 x 68 at (8, 2), border 0x28a0dc) and
+commits it. A source of that timing then runs through the netlist, and every
+panel frame is judged by the frame-number check above against the model
+frames of the entry, which `tb/run_netlist.sh` makes from
+`tests/cases/entries/netlist_table.json`. The case also reads the registers
+that the Scaler interface gives for a table lock: TABLE_COMMIT 0x0001 and
+TABLE_REFUSED 0 before the source clock starts, and once the entry is shown
+STATUS bit 0 set with bits 2:1 and 14 clear, SOURCE_MODE 19, TABLE_COMMIT 0
+and ERROR with bit 7 alone. The window top of 2 lines keeps the take at the
+output frame start. A lower window draws border lines before a later take,
+and such a frame is neither black nor a whole numbered frame, so the check
+without internal events could not name it.
+
+The first entry tried had 50 active lines in 60. Every frame was black or
+its numbered model frame, but the first pixel of each came 2.180 source
+frames after it:
+
+    FAIL at 755.142 us: latency of source frame 3 is 2.180251 source frames at its first pixel and 2.192136 at its last, limit 2.1
+
+This comes from the proportions of the CI geometry, not from the netlist. An
+output frame starts up to 26 panel lines before its first pixel, a third of
+a CI panel frame against 0.02 of a production one, so a completion just
+after an output frame start puts the first pixel at the active share of the
+source frame plus about 1.33 frames. For 50 of 60 lines that is 2.18, which
+this run met. The entry now has 48 active lines in 96, close to the CI modes
+(54 of 110, 36 of 73 and 45 of 90), for a worst case near 1.9. The limit
+stays at 2.1. By the same arithmetic the CI entries of the RTL table cases
+with 48 active lines in 60 (`centred_border`, `step_above`) would pass 2.1 at
+their first pixel near the worst phase, and they pass at the phases that
+they run.
+
+The netlist was synthesized by `tb/run_netlist.sh` from the RTL of 885dad9,
+which cb4dc6f leaves unchanged, and the three runs of cb4dc6f took it with
+`TB_NETLIST_FILE`. The testbench builds used one compile job each beside a
+coverage run, which is most of the run's wall time.
+
+    TB_NETLIST_FILE=build/tb/netlist/synth/scaler_top_netlist.v TB_BUILD_JOBS=1 bash tb/run_netlist.sh
+    TB_NETLIST_FILE=build/tb/netlist/synth/scaler_top_netlist.v TB_BUILD_JOBS=1 bash tb/run_netlist.sh --fault data
+    TB_NETLIST_FILE=build/tb/netlist/synth/scaler_top_netlist.v TB_BUILD_JOBS=1 bash tb/run_netlist.sh --fault stuck
+
+| Netlist | `netlist_smoke` | `netlist_smoke_m3` | `netlist_smoke_table` | Result | Wall of the run |
+|---|---|---|---|---|---|
+| clean | PASS, 8 compared, 4 black, 4 numbers checked, 128 s | PASS, the same, 124 s | PASS, the same, latency 1.180 source frames, 133 s | PASS netlist smoke, modes 1 and 3 and a table entry | 1,306 s |
+| `data` | FAIL, 11 compared, none black or numbered, 170 s | FAIL, the same, 177 s | FAIL, 12 compared, none black or numbered, 200 s | fault caught by all three cases | 1,088 s |
