@@ -157,3 +157,14 @@ coverage run, which is most of the run's wall time.
 |---|---|---|---|---|---|
 | clean | PASS, 8 compared, 4 black, 4 numbers checked, 128 s | PASS, the same, 124 s | PASS, the same, latency 1.180 source frames, 133 s | PASS netlist smoke, modes 1 and 3 and a table entry | 1,306 s |
 | `data` | FAIL, 11 compared, none black or numbered, 170 s | FAIL, the same, 177 s | FAIL, 12 compared, none black or numbered, 200 s | fault caught by all three cases | 1,088 s |
+| `stuck` | FAIL, 11 compared, all black, 174 s | FAIL, the same, 169 s | FAIL, 12 compared, all black, 192 s | fault caught by all three cases | 1,113 s |
+
+In this netlist the stuck site reads `.DI(\buffers.read_valid_LUT4_B_Z [2])`,
+which the fault replaced with `.DI(1'h0)` as before. Every faulty case ends
+with the same line, in the table case too:
+
+    FAIL at 1293.935 us: timed out waiting for the first source frame on the panel
+
+The table case checks one entry, committed once before the source starts.
+A commit while the entry is shown, a window below the prefetch lines and a
+pair source of an entry are left to the RTL cases.
