@@ -161,9 +161,11 @@ coverage run, which is most of the run's wall time.
 
 In this netlist the stuck site reads `.DI(\buffers.read_valid_LUT4_B_Z [2])`,
 which the fault replaced with `.DI(1'h0)` as before. Every faulty case ends
-with the same line, in the table case too:
+with the same line, in the table case 0.2 ms later because its source starts
+after the commit:
 
     FAIL at 1293.935 us: timed out waiting for the first source frame on the panel
+    FAIL at 1493.005 us: timed out waiting for the first source frame on the panel
 
 The table case checks one entry, committed once before the source starts.
 A commit while the entry is shown, a window below the prefetch lines and a
