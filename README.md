@@ -330,10 +330,23 @@ which of its figures that run replaces.
 25. The block-select cell count of the floorplan document is a count of
     cell names in the routed design of the release run, not the output of
     a committed script.
-26. The receiver input budget at 82.5 MHz misses setup by 0.47 ns with the
-    receiver's figures assumed (Timing budgets); closing it needs about
-    0.8 ns less input delay. It closes at 74.25, 54 and 48.875 MHz, the
-    clocks of the supported modes.
+26. The receiver input budget closes at 82.5 MHz with 0.19 ns of setup
+    and 0.21 ns of hold margin through a DELAYG of 26 taps before each of
+    the 51 source input registers, but only with the receiver's, the
+    board's and the device's figures assumed (Timing budgets,
+    `runs/receiver_budget_1.3.md`). Up to 885dad9 the registers ran at 0
+    taps, because nextpnr-ecp5 writes the zero-hold delay mode as a tap
+    count only when a DELAYG asks for it and leaves a bare I/O register at
+    0, so the budget's zero-hold figure was never applied: by the assumed
+    figures that left -0.57 ns of hold at every source clock, the
+    supported modes included, in releases 1.0 to 1.2. nextpnr does not
+    time the pin-to-register path, so the margins rest on the assumed
+    figures F3, F7, R1 to R3 and B4 alone; `flow/src_pin_routes.py` checks
+    the 26 taps in the routed configuration of every seed. The tap count
+    is written both in `src_input` and in the check's line of
+    `flow/full.sh`. The DELAYG model slows the source input in simulation,
+    so the full-length runs without a round trip build it without delay,
+    as they do the DELAYF model.
 27. Under the trim pattern every slot of every data pair alternates, the
     DE, HS and VS slots included, so the panel picture is not defined
     while it runs, against the four-pixel columns that the architecture

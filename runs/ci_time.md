@@ -88,3 +88,23 @@ check. The limit only ends a hang, and it is now 900 s. Run again with
 `MUTANTS_WORK=build/mutants_rerun python3 scripts/mutants.py run --only M3
 M21` (383 s of wall), the bench ran 241 s and 233 s and printed 25 and 38
 FAIL lines, so both rows are caught by their checks again.
+
+## Release 1.3 on an idle machine
+
+A clean clone of the release commit 0e32b46 ran `.ci/run` with an empty
+HOME at 14:09 to 14:31 UTC on an otherwise idle machine of 15 cores (no
+other run of the project beside it): 9 targets passed, 0 failed, in 1,290 s
+of wall time with the package step.
+
+| Lane | Targets and seconds |
+|---|---|
+| first | lint 9, xcheck-build 0, pins 0, model-test 42, unit 1,130, synth 96, pack 9 (1,286 s) |
+| second | sim 1,035 (103 cases and the selftest; cases 1,001 s) |
+| third | mutants 1,160 (37 of 37 rows caught, 0 not plantable) |
+
+The unit testbenches are now the longest lane, 274 s longer than at c0f4a3c
+(856 s, with seven full-length runs beside it). The source group inside
+them (mode detector 246 s, the 20 source timings 264 s, the 29 table cases
+388 s) builds the source input with the DELAYG model, whose 51 delayed
+inputs made the timing bench about 3.5 times slower in a single run. The
+run is 90 s over the aim of 20 minutes (README, known issue 13).
