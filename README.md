@@ -54,7 +54,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about two hours: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs and the DQ capture routes on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, {FULLHOURS}: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes); `--build-only` compiles the bench, as `make xcheck-build` does in CI |
@@ -65,41 +65,31 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-The main line holds the function of release 1.3 at commit c0f4a3c: the
-host loads and commits a table of 16 source timings (registers 0x0090 to
-0x009F, SOURCE_MODE 0x000F, ERROR bit 11, VERSION 0x0103; Scaler
-interface, section Source timing table), a source that matches an entry is
-decided at its frame end beside the three built-in modes, and every mode is
-scaled through one run-time path (positions in 1/65536 of a pixel, any step
-below one, an output window with a border color). The built-in modes give
-the output of release 1.2 bit for bit. 8f10956 after it changes only the
-testbench. Release 1.3 has not had its closure or its release run, so the
-figures that it will give read PENDING below, beside what was measured
-before it. Every run behind both tables is given in full, with its commit,
-in `runs/release_1.3.md`. Everything was run with the installed tools;
-nothing was run on hardware.
+Release 1.3 is commit 0e32b46. The host loads and commits a table of 16
+source timings (registers 0x0090 to 0x009F, SOURCE_MODE 0x000F, ERROR bit
+11, VERSION 0x0103; Scaler interface, section Source timing table), a
+source that matches an entry is decided at its frame end beside the three
+built-in modes, and every mode is scaled through one run-time path. The
+built-in modes give the output of release 1.2 bit for bit. `make full` ran
+on a clean clone of 0e32b46 with an empty build folder and an empty HOME
+({FULLWALL}); its figures, with the closure steps before it, are in
+`runs/release_1.3.md` and `runs/timing_closure.md`. Commits after 0e32b46
+change documents and run records only. Everything was run with the
+installed tools; nothing was run on hardware.
 
-| Item | Result | Commit |
+| Item | Release 1.3 (0e32b46) | Met |
 |---|---|---|
-| CI (`.ci/run`, clean clone, empty HOME) | 9 targets passed, 0 failed: 103 top-level cases and the selftest, 37 of 37 runnable planted faults caught | c0f4a3c |
-| Model tests (`make model-test`) | 268 pass; every release 1.2 frame of every scene and built-in mode equal to that of 8aebcec by SHA-256 | 4200b8b |
-| Top-level cases at the CI geometry | 103 of 103 pass, 23 of them table cases (`runs/table_cases.md`); the 23 table and 5 unsupported cases pass again at 8f10956 | c0f4a3c |
-| Unit testbenches (`make unit`) | all pass, the mode detector's table bench of 29 cases among them | c0f4a3c |
-| Utilization (`flow/unit_utilisation.py`) | 50,046 LUT4 equivalents against the estimated 53,000; 103 DP16KD, 65 MULT18X18D | 5a803ff |
-
-| Closure item | Release run (commit PENDING) | Before the release run |
-|---|---|---|
-| Place and route, four seeds, setup | PENDING | trial of the RTL of 71f7e6a, seeds 1 and 2: `core_clk` 72.47 and 74.17 MHz against 75, not met (known issue 33); `mem_clk`, `src_clk`, `pnl_clk` and `capture_clk` met |
-| Hold from the routed SDF, every seed | PENDING | not run on the release 1.3 RTL |
-| Clock crossings, every seed | PENDING | not run; the table structures are listed in `flow/crossings.txt` |
-| I/O budgets (Timing budgets) | PENDING | not derived again; at release 1.2 the receiver input missed setup by 0.47 ns at 82.5 MHz with assumed figures (known issue 26) and the LVDS skew by 0.065 ns (known issue 4) |
-| Out-of-context units, seeds 1 and 2 | PENDING | `scaler_core`, `tile_classifier`, `tilemap_store`, `src_input` and `host_port` met on both seeds and the lanes on seed 1; the frame store 146.80 / 153.56 MHz on `mem_clk` against 167, not met (known issue 2); `panel_out`, unchanged since release 1.2, not run again; 3f42cad, 56c641d, 6a77dd0, aacb89a |
-| Line coverage | PENDING | not run |
-| Netlist smoke test and planted netlist faults | PENDING | not run |
-| Four-state run | PENDING | not run |
-| Full-length runs at production geometry | PENDING | 4 of the 7 table runs pass bit-exact at afe0c66, 3 not ended (known issue 37) |
-| CI time, clean clone on an idle machine | PENDING | 1,626 s of targets at c0f4a3c with seven full-length runs beside it (known issue 13) |
-| `make full` wall time | PENDING | not run |
+| Setup, four seeds, production LPF, no allow-fail | every clock on every seed: `core_clk` 86.7 / 88.5 / 93.0 / 89.8 MHz (75), `mem_clk` 140.1 / 138.1 / 130.4 / 137.8 (125, slack 0.33 ns at worst), `src_clk` 100.4 to 115.8 (82.5), `pnl_clk` 91.8 to 116.6 (60), `capture_clk` 219.5 to 239.0 (125) | yes |
+| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,747 pairs (worst +0.228 ns); 57 crossing structures, 0 unsynchronized, worst routed 5.22 to 5.61 ns; ODDR71B inputs at most 7.23 of 15.67 ns; DQ lane spread 0.441 ns | yes |
+| I/O budgets (Timing budgets) | SDRAM and SPI close; the receiver input closes at 82.5 MHz with 26 taps of input delay (0.19 / 0.21 ns, assumed figures, known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4) | LVDS skew no |
+| Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port and `panel_out` met; `scaler_core` 100.55 / 89.81 MHz against 100, `src_input` 109.96 / 109.57 on `src_clk` against 110, the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | three units no |
+| Utilization | 50,057 LUT4 equivalents against 53,000; 56,067 COMB and 45,123 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
+| Line coverage, every case | {COV} | {COVMET} |
+| Netlist smoke test and planted netlist faults | {NET} | {NETMET} |
+| Four-state run | {XCHECK} | {XMET} |
+| Full-length runs at production geometry | {FULLRUNS} | {FULLMET} |
+| Bitstream | packs from seed 1 (`ecppack --compress`) | yes |
+| CI, clean clone, empty HOME, idle machine | 9 targets passed, 0 failed, 1,290 s with the package step; 103 cases and the selftest; 37 of 37 planted faults caught (`runs/ci_time.md`) | 90 s over the 20-minute aim (known issue 13) |
 
 Release 1.2 is commit 8aebcec, release 1.1 b824d77 and release 1.0
 23ab3af. The figures of each release run, and those of the separate runs
@@ -108,44 +98,41 @@ made before it, are in `runs/release_1.2.md`, `runs/release_1.1.md` and
 
 ## Known issues
 
-Each item is open, with its reason. The release 1.3 closure and release
-run are expected to settle items 1, 13, 33 and 37, and each of them says
-which of its figures that run replaces.
+Each item is open, with its reason.
 
-1. In the release run of 8aebcec every clock is met on all four seeds.
-   The narrowest margins are `core_clk` on seed 4 (78.2 MHz, 4%), where
-   `core_rst` is used as logic in the window buffers' read handshake and
-   the path crosses the die into the frame store's read port, and
-   `mem_clk` on seed 1 (134.1 MHz, 7.3%), from the read flush register
-   of the write data FIFO. The window buffers now refuse the handshake
-   from a register that the reset sets, which has not been placed and
-   routed on seed 4. The output stage pull of `flow/place_near_pins.py`
-   (0.35 of the way towards the centroid of the SDRAM output sites) was
-   chosen from one place and route step of four seeds, not derived, and
-   moves the
-   route of the far lanes from the controller's cycle into the output
-   register's (`runs/timing_closure.md`). Out of context the host port's
+1. In the release run of 0e32b46 every clock is met on all four seeds.
+   The narrowest margins are `mem_clk` on seed 3 (130.4 MHz, 0.33 ns of
+   slack, the write descriptor FIFO's read address) and `core_clk` on
+   seed 1 (86.7 MHz, 15.6%, the core's read of the table geometry across
+   the die). The output stages of the SDRAM pins are pulled 0.46 of the
+   way towards the centroid of the output sites, the mean of the pulls
+   that even the worst routes into and out of the stages on the four trial
+   seeds at 0.35 (`flow/output_stage_routes.py`); at 0.46 the script's
+   linear model asks for about 0.53, which was not run, and neither route
+   is on a worst path (`runs/timing_closure.md`). The write port's input
+   stage is placed near the source copy of the pixel stage on every seed,
+   so its first route is 3.5 to 4.7 ns. Out of context the host port's
    worst path is the register write decode (7 LUT levels into the clock
    enables of the written registers), which the rule that a word is
-   written in the cycle of its 16th bit keeps in one cycle (113.7 MHz on
-   seed 2 against 100). The closure run places and routes release 1.3 on
-   four seeds and gives the new margins, seed 4 included.
-2. Out of context the frame store reaches 153.8 and 148.9 MHz on `mem_clk`
-   in the release run of 8aebcec against its 167 MHz target, after four
-   attempts: the register stages of release 1.0 (144.0 / 140.3), the
-   crossing FIFO's full flag registered from Gray compares, the controller
-   and trainer logic restructured with registered end flags and picks
-   (151.1 / 153.0 at release 1.1), and in release 1.2 the crossing FIFOs
-   on the DP16KD output registers (instantiated, because yosys does not
-   use them) with their flush and full compares registered, and four more
-   trainer, controller, memory test and capture report paths cut
-   (`runs/ooc_fstore.md`). The worst paths are now the controller's issue
-   logic into `head_access_ready`, 1.71 ns of logic with 4.8 to 5.0 ns of
-   routing against a 6.0 ns period; more register stages there would
-   lengthen the command issue, so the target needs placement work or a
-   rewrite of the controller's choice. The mode 3 block select also grows
-   the window and interpolator unit by 11%, more than the tenth that the
-   requirements expected for mode 3, because every lane's mirror
+   written in the cycle of its 16th bit keeps in one cycle (115.3 MHz on
+   seed 2 against 100).
+2. Out of context the frame store reaches 119.56 and 117.67 MHz on
+   `mem_clk` in the release run of 0e32b46 against its 167 MHz target
+   (153.8 / 148.9 at release 1.2), after four attempts in earlier releases:
+   the register stages of release 1.0, the crossing FIFO's full flag
+   registered from Gray compares, the controller and trainer logic
+   restructured with registered end flags and picks, and in release 1.2 the
+   crossing FIFOs on the DP16KD output registers with their flush and full
+   compares registered and four more paths cut (`runs/ooc_fstore.md`). The
+   worst path of the release run is the trainer's one-hot state through
+   its hold and tap-load logic into the state registers' set and reset (8
+   LUT levels, 2.27 ns logic, 6.1 ns routing against 6.0 ns). The same
+   flow at 9eac889, whose frame store differs only in the write port's data
+   word and held pair, gave 157.36 MHz on seed 1, so the drop is the placer's spread of
+   that path; the target needs placement work or a rewrite of the
+   trainer's and controller's choice logic. The mode 3 block select also
+   grows the window and interpolator unit by 11%, more than the tenth that
+   the requirements expected for mode 3, because every lane's mirror
    alternates with the group, not only the offsets of lanes 1 and 2.
 3. Hold is checked from the routed SDF between registers of one clock
    source, with nextpnr's hold figures (0 ns at I/O logic inputs). Paths
@@ -211,29 +198,15 @@ which of its figures that run replaces.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. A clean clone of 3ace41d (the design and tests of b824d77)
-    with an empty HOME ran `.ci/run` in 688 s, 8 passed and 0 failed, on an
-    otherwise idle machine with one documentation job beside it, against an
-    aim of 20 minutes. One of adb1eb6 took 977 s with sixteen full-length
-    runs beside it, and there the planted faults took the longest lane
-    (973 s). With the release 1.2 cases and rows M20 to M26 a clean clone of
-    b5e0cea took 1,290 s on an otherwise idle machine, and one of the
-    release commit 8aebcec 1,256 s of targets (1,260 s with the package
-    step), above the aim of 20 minutes by 56 s: the planted faults take the
-    longest lane (1,256 s) and the top-level cases 952 s. After it the
-    planted faults stop at the first failure, skip the source timings after
-    a mode detector failure and reuse compiled objects, which cut their
-    compiler and simulator time from 8,355 s to 4,471 s (`runs/ci_time.md`).
-    With the release 1.3 cases (103) and rows M27 to M42 a clean clone of
-    c0f4a3c took 1,626 s of targets (27 min 10 s with the package step),
-    with seven full-length runs using seven of the 15 cores beside it: the
-    planted faults took the longest lane (1,626 s), the cases 1,276 s and
-    the unit testbenches, now in two groups side by side, 856 s. The mode
-    detector rows take 415 to 721 s each there, mostly the build of the
-    detector bench under that load. `.ci/run` has not been timed on an idle
-    machine at release 1.3, and the run above is over the 20-minute aim.
-    The closure run times a clean clone of the release commit on an idle
-    machine.
+    `make test`. A clean clone of the release commit 0e32b46 with an empty
+    HOME ran `.ci/run` on an otherwise idle machine in 1,290 s with the
+    package step, 90 s over the aim of 20 minutes (`runs/ci_time.md`). The
+    unit testbenches are now the longest lane (1,130 s), because the source
+    group builds the source input with the DELAYG model of the new input
+    delay, which made the source timing bench about 3.5 times slower; the
+    planted faults took 1,160 s and the top-level cases 1,035 s. The
+    testbenches were not given the delay-free model of the full-length
+    runs, since they are the ones that see the delay cells simulated.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -272,7 +245,8 @@ which of its figures that run replaces.
 20. The four-state run uses a plain SDRAM stand-in without timing checks,
     its pulled-down DQ bus never floats, checking starts 1 us after PLL
     lock, and it reads internal names of the capture path. The netlist smoke
-    test names the frame shown from its number, and both cases fail on an
+    test names the frame shown from its number in mode 1, mode 3 and table
+    entry 15, and all three cases fail on an
     inverted LVDS data bit and on a stuck `read_valid` flip-flop planted in
     the netlist, and on a buffer manager copy that shows frames late
     (`runs/netlist_fault.md`). Without internal events it bounds the output
@@ -396,19 +370,23 @@ which of its figures that run replaces.
     it. The pixel bus stage delays every source event by one `core_clk`
     cycle on its way to the classifier, the buffer manager and the frame
     store, 13.3 ns on the latency figures.
-33. Release 1.3 has not been closed. The place and route trial of the RTL
-    of 71f7e6a (seeds 1 and 2) misses `core_clk` at 72.47 and 74.17 MHz:
-    the buffer manager reads the height and generation of the frame's
-    entry from its five-bit code in the cycle of the frame end and
-    completes the frame through 14 LUT levels, which wants the lookup
-    registered ahead of the frame end. `mem_clk` passes with 1.1% and 0.5%
-    margin. The receiver input budget at 82.5 MHz still misses by 0.47 ns
-    with assumed figures (known issue 26, review V9). Hold, crossings with
-    the table structures listed in `flow/crossings.txt`, line coverage, the
-    netlist smoke test and the four-state run have not been run on the
-    release 1.3 RTL. The netlist smoke test runs modes 1 and 3 only and has
-    no case with a table entry. The closure run gives all of these except
-    a table entry in the netlist.
+33. Two more units miss their out-of-context targets in the release run of
+    0e32b46, with the full design meeting their clocks on every seed.
+    `scaler_core` reaches 100.55 MHz on seed 1 and 89.81 on seed 2 against
+    100 (103.06 / 109.47 before the 18-block tile maps, `runs/ooc_core_r13.md`):
+    on seed 2 the core's `frame_init` crosses the die (4.44 ns) into the
+    window buffer's request and its word count enable. `src_input` reaches
+    109.96 and 109.57 MHz on `src_clk` against 110.01, through the mode
+    detector's `mode_value` encoding into `proven` (10 LUT levels); the
+    logic is that of aacb89a, which gave 122.58 / 120.16, so the miss is the
+    placer's spread, and a register stage there would move the proven flag
+    by a cycle. The controller, trainer and memory test leave reset one
+    `mem_clk` cycle after `mem_rst` (Clocks and resets), which the top-level
+    reset cases cover but no case isolates. The netlist smoke test's table
+    case shows one entry, committed before the source starts, with its
+    window top at line 2; a commit while an entry is shown, a lower window
+    and a pair-source entry run as RTL cases only, because the netlist
+    check cannot judge frames with border lines above a later take.
 34. The source input (3,343 LUT4 equivalents) and the host port (2,100)
     exceed their estimates of 1,500 each: the 864-bit table is held three
     times (the host's committed copy, the receiver's sample and the applied
@@ -448,3 +426,18 @@ which of its figures that run replaces.
     (`dut.core.frame_begin` and the register file's bus), and the case of a
     second TABLE_COMMIT write inside the check forces it onto that bus,
     since no SPI transaction within the interface's limits can reach it.
+39. At the CI geometry an output frame starts about a third of a panel
+    frame before its first pixel, against 0.02 at production, so a source
+    whose active lines fill most of its frame comes near the 2.1 latency
+    limit in the worst phase: a netlist entry with 50 of 60 active lines
+    reached 2.180 source frames at its first pixel and was replaced by one
+    of 48 of 96 (`runs/netlist_fault.md`). The RTL table cases
+    `centred_border` and `step_above` use 48 of 60 lines and pass at the
+    phases they run; by the same arithmetic a worse phase would exceed 2.1
+    at the CI geometry only.
+40. The stuck netlist fault finds its site by the `read_valid` flip-flop's
+    name; the name of the LUT in front of it changes between synthesis runs
+    (`read_valid_LUT4_A_Z` to `read_valid_LUT4_B_Z`), so the planting
+    depends on yosys keeping that register's name. The Timing budgets
+    document uses the ids F8 to F11 twice, for the LVDS figures and again
+    in the read capture table, so the receiver's new figure is F12.

@@ -31,87 +31,114 @@ The diff is to be run again on the release commit: PENDING.
 ## Place and route
 
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static`, production
-LPF, `flow/place_near_pins.py` before placement, no allow-fail option, four
-seeds side by side (PENDING minutes each). Seed 1 is the committed seed.
+LPF, `flow/place_near_pins.py` before placement (output stages pulled 0.46),
+no allow-fail option, four seeds side by side (834 to 878 s each, 878 s for
+the four). Seed 1 is the committed seed. nextpnr exited 0 on every seed.
 
 | Clock (MHz) | Target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 75.00 | PENDING | PENDING | PENDING | PENDING |
-| mem_clk | 125.00 | PENDING | PENDING | PENDING | PENDING |
-| capture_clk | 125.00 | PENDING | PENDING | PENDING | PENDING |
-| pnl_clk | 60.00 | PENDING | PENDING | PENDING | PENDING |
-| src_clk | 82.50 | PENDING | PENDING | PENDING | PENDING |
-| osc_sys | 25.00 | PENDING | PENDING | PENDING | PENDING |
-| osc_panel | 30.00 | PENDING | PENDING | PENDING | PENDING |
-| nextpnr exit status | | PENDING | PENDING | PENDING | PENDING |
+| core_clk | 75.00 | 86.72 | 88.5 | 93.0 | 89.8 |
+| mem_clk | 125.00 | 140.13 | 138.1 | 130.4 | 137.8 |
+| mem_clk slack | | 0.86 ns | 0.76 ns | 0.33 ns | 0.74 ns |
+| capture_clk | 125.00 | 223.31 | 219.5 | 239.0 | 219.5 |
+| pnl_clk | 60.00 | 91.82 | 114.6 | 116.6 | 106.8 |
+| src_clk | 82.50 | 100.39 | 115.8 | 109.3 | 102.8 |
+| osc_sys | 25.00 | 135.94 | 154.2 | 132.3 | 140.8 |
+| osc_panel | 30.00 | 247.22 | 231.4 | 245.8 | 231.0 |
 
-The rule is that the committed seed and at least one other meet every
-clock. The worst paths of each seed: PENDING. The trial of the RTL of
-71f7e6a (seeds 1 and 2, section Runs before the release run) missed
-`core_clk` in the buffer manager's frame-end check, which reads the height
-and generation of the frame's entry from its five-bit code (README, known
-issue 33).
+Every seed meets every clock. The worst paths:
+
+    s1 core_clk  core.index_code -> host table_geometry read (2 LUTs)               1.44 ns logic, 10.09 ns routing
+    s2 core_clk  core.queue.read_pointer -> core.state CE (10 LUTs)                 2.75 ns logic, 8.56 ns routing
+    s3 core_clk  core.queue.read_pointer -> core.state CE (10 LUTs)                 2.75 ns logic, 8.01 ns routing
+    s4 core_clk  core.state -> core.windows.last_word (6 LUTs)                      1.92 ns logic, 9.23 ns routing
+    s1 mem_clk   trainer.tap_load_n -> DQ 1 DELAYF LOADN (route only)               0.56 ns logic, 6.58 ns routing
+    s2 mem_clk   controller desc_pop -> write_desc_fifo.slot1 (4 LUTs)              1.50 ns logic, 5.74 ns routing
+    s3 mem_clk   write_desc_fifo gray_at_write -> block RAM read address (2 LUTs)   1.27 ns logic, 6.40 ns routing
+    s4 mem_clk   controller idle -> handshake mem_idle count (4 LUTs)               1.50 ns logic, 5.76 ns routing
+
+The steps that took the release 1.3 function (core_clk on seed 4 only,
+mem_clk missing on seed 2) to this are in `runs/timing_closure.md`, section
+Closing release 1.3 on four seeds.
 
 `link_eclk` has no figure of its own (Clocks and resets, section Link start).
-The 128 ODDR71B parallel inputs, 12 of them constant, arrive at most
-PENDING ns after `pnl_clk` against 15.67 ns (16.67 ns less an assumed 1.0 ns
-setup) on every seed (`flow/serializer_inputs.py`: PENDING).
+The 128 ODDR71B parallel inputs, 12 of them constant, arrive at most 7.232 ns
+after `pnl_clk` against 15.666 ns (16.67 ns less an assumed 1.0 ns setup) on
+every seed (`flow/serializer_inputs.py`: 7.220, 7.232, 6.359 and 6.494 ns).
+
+The routes into the 140 SDRAM output stages and out to their pins
+(`flow/output_stage_routes.py`) are at most 5.48 ns and 3.56 ns:
+
+| Seed | Worst route into a stage, ns (tiles) | Worst route to the pins, ns (tiles) | Even pull |
+|---|---|---|---|
+| 1 | 5.44 (107) | 3.56 (56) | 0.54 |
+| 2 | 5.12 (97) | 3.56 (56) | 0.53 |
+| 3 | 4.57 (83) | 3.46 (57) | 0.51 |
+| 4 | 5.48 (104) | 3.54 (60) | 0.54 |
+
+Neither route is on a worst path, so the pull of 0.46, the mean even pull
+of the four trial seeds at 0.35, stays; the script's linear model now asks
+for about 0.53, which was not run.
 
 | Timing budget (Timing budgets) | Release 1.3 | Release 1.2 |
 |---|---|---|
-| SDRAM address, command and write data | PENDING | close, output registers in the I/O cells |
-| read capture, routed lane spread | PENDING | closes with 0.441 ns |
-| receiver input at 82.5 MHz | PENDING | misses setup by 0.47 ns with assumed receiver figures (README, known issue 26) |
-| LVDS skew with the trim | PENDING | misses by 0.065 ns (README, known issue 4) |
-| SPI | PENDING | closes |
+| SDRAM address, command and write data | close, output registers in the I/O cells (unchanged) | close |
+| read capture, routed lane spread | closes with 0.441 ns on every seed (limit 0.5 ns) | closes with 0.441 ns |
+| receiver input at 82.5 MHz | closes with 0.19 ns setup and 0.21 ns hold margin with assumed figures, 26 taps of DELAYG on all 51 source pins of every seed (`flow/src_pin_routes.py`); `runs/receiver_budget_1.3.md` | misses setup by 0.47 ns with assumed receiver figures; the registers had 0 taps, which left -0.57 ns of hold |
+| LVDS skew with the trim | misses by 0.065 ns (unchanged, README, known issue 4) | misses by 0.065 ns |
+| SPI | closes (its pins keep 0 taps, 0.82 ns setup needed against 2.0 ns) | closes |
 
 ## Hold, crossings and DQ routes
 
 | Check | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|
-| hold, PENDING register pairs from the SDF (`flow/hold_check.py`) | PENDING | PENDING | PENDING | PENDING |
-| clock crossings (`flow/crossings.py`) | PENDING | PENDING | PENDING | PENDING |
-| worst routed crossing delay | PENDING | PENDING | PENDING | PENDING |
-| DQ pad-to-register lane spread (`flow/dq_routes.py`, limit 0.5 ns) | PENDING | PENDING | PENDING | PENDING |
+| hold, 67,747 register pairs from the SDF (`flow/hold_check.py`) | 0 violations, worst +0.394 ns | 0, +0.228 ns | 0, +0.228 ns | 0, +0.394 ns |
+| clock crossings (`flow/crossings.py`) | pass | pass | pass | pass |
+| worst routed crossing delay | 5.219 ns | 5.611 ns | 5.385 ns | 5.382 ns |
+| DQ pad-to-register lane spread (`flow/dq_routes.py`, limit 0.5 ns) | 0.441 ns | 0.441 ns | 0.441 ns | 0.441 ns |
 
-Every seed has PENDING clocked inputs, PENDING synchronized or bounded
-structures with PENDING first stages, PENDING unsynchronized inputs and
-PENDING pad loopbacks (release 1.2: 54 structures, 532 first stages, 0 and
-96). The structures that release 1.3 adds are in `flow/crossings.txt` and
-Clocks and resets, section Crossings: the committed table of 864 bits into
-`src_clk` (`src_input.table_commit.capture`), its request
-(`table_commit.request_sync`) and its acknowledge and wanted levels back
-into `core_clk` (`timing_table.table_commit_sender.handshake_sync`). The
-watchdog's synchronizer grows from 6 to 9 bits with the five-bit code, and
-the input FIFO's frame end carries the code and the entry's generation, so
-neither adds a structure. The buffer manager and `scaler_core` read the
-committed table in `core_clk`, where it is held, so that read is no
-crossing. The hold check compares register pairs of one clock source only
-(README, known issue 3).
+Every seed has 70,488 clocked inputs, 57 synchronized or bounded structures
+with 1,402 first stages, 20 asynchronous reset inputs, 0 unsynchronized
+inputs and 96 pad loopbacks (release 1.2: 54 structures, 532 first stages).
+The worst crossing is the storage of the request FIFO (distributed RAM,
+read in `mem_clk`). The structures that release 1.3 adds, with their routed
+worst and rule on seed 1:
+
+| Structure | Bits | Launch, capture | Worst ns | Rule ns |
+|---|---|---|---|---|
+| committed table into the source input (`source.table_commit.capture`) | 864 | core_clk, src_clk | 2.092 | 12.12 |
+| table request (`source.table_commit.request_sync`) | 1 | core_clk, src_clk | 1.440 | 12.12 |
+| table acknowledge and wanted levels (`table_commit_sender.handshake_sync`) | 2 | src_clk, core_clk | 1.121 | 13.33 |
+| watchdog synchronizer with the five-bit code (`source.watchdog.sync`) | 9 | src_clk, core_clk | 1.408 | 13.33 |
+
+The input FIFO's frame end carries the code and the entry's generation, so
+it adds no structure. The buffer manager and `scaler_core` read the
+committed table in `core_clk`, where it is held. The hold check compares
+register pairs of one clock source only (README, known issue 3).
 
 ## Utilization
 
-Seed 1 packs PENDING TRELLIS_COMB, PENDING TRELLIS_FF, PENDING DP16KD of 208,
-PENDING MULT18X18D of 156, 212 TRELLIS_IO, PENDING IOLOGIC and PENDING
-SIOLOGIC (release 1.2: 48,956 and 37,257, 97 DP16KD, 65 MULT18X18D, 115 and
-90). Against the estimates of the requirements and release 1.2, from the
-synthesis statistics (`flow/unit_utilisation.py`, LUT4 equivalents with a
-CCU2C counted as two):
+Seed 1 packs 56,067 TRELLIS_COMB (67%), 45,123 TRELLIS_FF (53%), 103 DP16KD
+of 208, 65 MULT18X18D of 156, 212 TRELLIS_IO, 115 IOLOGIC (51 of them with
+the source input delay) and 90 SIOLOGIC (release 1.2: 48,956 and 37,257, 97
+DP16KD, 65 MULT18X18D, 115 and 90). Against the estimates of the
+requirements and release 1.2, from the synthesis statistics
+(`flow/unit_utilisation.py`, LUT4 equivalents with a CCU2C counted as two):
 
 | Unit | Estimate LUT4 | Release 1.3 | Release 1.2 | Estimate EBR / MULT | Measured EBR / MULT |
 |---|---|---|---|---|---|
-| source input and mode detector (`src_input`) | 1,500 | PENDING | 1,133 | 2 / 0 | PENDING |
-| tile classifier | 5,000 | PENDING | 1,227 | 12 / 8 | PENDING |
-| tile maps, window buffers, lanes, blender (`scaler_core`) | 39,500 | PENDING | 26,317 | 94 / 92 | PENDING |
-| frame store, with the read capture trainer and the memory test | 4,000 | PENDING | 11,064 | 12 / 0 | PENDING |
-| panel timing, LVDS and test patterns (`panel_out`) | 1,500 | PENDING | 2,474 | 4 / 0 | PENDING |
-| host port, registers and the timing table | 1,500 | PENDING | 1,244 | 0 / 0 | PENDING |
-| buffer manager, clocking and the pixel bus stages | | PENDING | 225 | | PENDING |
-| whole design | 53,000 | PENDING | 43,685 | 124 / 100 | PENDING |
+| source input and mode detector (`src_input`) | 1,500 | 3,343 | 1,133 | 2 / 0 | 2 / 0 |
+| tile classifier | 5,000 | 1,262 | 1,227 | 12 / 8 | 4 / 0 |
+| tile maps, window buffers, lanes, blender (`scaler_core`) | 39,500 | 29,238 | 26,317 | 94 / 92 | 86 / 65 |
+| frame store, with the read capture trainer and the memory test | 4,000 | 11,124 | 11,064 | 12 / 0 | 7 / 0 |
+| panel timing, LVDS and test patterns (`panel_out`) | 1,500 | 2,502 | 2,474 | 4 / 0 | 4 / 0 |
+| host port, registers and the timing table | 1,500 | 2,100 | 1,244 | 0 / 0 | 0 / 0 |
+| buffer manager, clocking and the pixel bus stages | | 486 | 225 | | 0 / 0 |
+| whole design | 53,000 | 50,057 | 43,685 | 124 / 100 | 103 / 65 |
 
-Before the release run, 5a803ff gave 50,046 LUT4 equivalents, with
-`src_input` (3,343) and `host_port` (2,100) above their estimates (README,
-known issue 34).
+`src_input` and `host_port` exceed their estimates because the 864-bit
+table is held three times and each entry has its own registered compares
+(README, known issue 34).
 
 ## Out-of-context units
 
@@ -121,22 +148,44 @@ Each unit alone, `--out-of-context`, a third above its clock, seeds 1 and 2
 
 | Unit | Clock | Target (MHz) | seed 1 | seed 2 | Release 1.2 |
 |---|---|---|---|---|---|
-| `scaler_core` | core_clk | 100 | PENDING | PENDING | 114.5 / 102.4 |
-| `tile_classifier` | core_clk | 100 | PENDING | PENDING | 103.7 / 103.7 |
-| rule lane behind `lane_window` | core_clk | 100 | PENDING | PENDING | 184.0 / 180.6 |
-| interpolator lane behind `lane_window` | core_clk | 100 | PENDING | PENDING | 152.6 / 156.8 |
-| `host_port` with the timing table | core_clk | 100 | PENDING | PENDING | 119.9 / 113.7 |
-| `panel_out` with the pattern generator | pnl_clk | 80 | PENDING | PENDING | 130.7 / 122.1 |
-| `panel_out` | core_clk | 100 | PENDING | PENDING | 145.0 / 158.3 |
-| `panel_out` | osc_sys | 33.3 | PENDING | PENDING | 134.4 / 137.9 |
-| `src_input` | src_clk | 110 | PENDING | PENDING | 115.5 / 115.7 |
-| `src_input` | core_clk | 100 | PENDING | PENDING | 174.3 / 181.5 |
-| frame store with the memory test | mem_clk | 167 | PENDING | PENDING | 153.8 / 148.9 FAIL |
-| frame store | core_clk | 100 | PENDING | PENDING | 117.3 / 112.0 |
-| frame store | capture_clk | 167 | PENDING | PENDING | 497.5 / 437.1 |
+| `scaler_core` | core_clk | 100 | 100.55 | 89.81 FAIL | 114.5 / 102.4 |
+| `tile_classifier` | core_clk | 100 | 104.30 | 103.20 | 103.7 / 103.7 |
+| rule lane behind `lane_window` | core_clk | 100 | 176.87 | 177.02 | 184.0 / 180.6 |
+| interpolator lane behind `lane_window` | core_clk | 100 | 155.91 | 155.55 | 152.6 / 156.8 |
+| `host_port` with the timing table | core_clk | 100 | 126.25 | 115.30 | 119.9 / 113.7 |
+| `panel_out` with the pattern generator | pnl_clk | 80 | 121.86 | 122.50 | 130.7 / 122.1 |
+| `panel_out` | core_clk | 100 | 158.78 | 164.80 | 145.0 / 158.3 |
+| `panel_out` | osc_sys | 33.3 | 141.68 | 140.08 | 134.4 / 137.9 |
+| `src_input` | src_clk | 110 | 109.96 FAIL | 109.57 FAIL | 115.5 / 115.7 |
+| `src_input` | core_clk | 100 | 126.77 | 138.08 | 174.3 / 181.5 |
+| frame store with the memory test | mem_clk | 167 | 119.56 FAIL | 117.67 FAIL | 153.8 / 148.9 FAIL |
+| frame store | core_clk | 100 | 116.40 | 115.26 | 117.3 / 112.0 |
+| frame store | capture_clk | 167 | 476.87 | 417.54 | 497.5 / 437.1 |
 
-The frame store's `mem_clk` target has not been met in any release (README,
-known issue 2). `tilemap_store` is timed alone outside `make full`
+Three units miss their out-of-context target:
+
+- `scaler_core` on seed 2 (89.81 MHz): `state` -> `frame_init` (4.44 ns of
+  routing across the die) -> the window buffer's request -> `rd_req_words`
+  enable, 1.29 ns logic and 9.84 ns routing. The core alone spreads over the
+  whole die. In the full design `core_clk` meets 75 MHz with 15.6 to 24.0%
+  margin on every seed.
+- `src_input` on `src_clk`, by 0.05 and 0.44 MHz: the mode detector's
+  `mode_value` encoding into `proven`, 10 LUT levels (2.33 ns logic, 6.76
+  ns routing). The same unit gave 122.58 / 120.16 at aacb89a and 111.4 on
+  seed 1 at ec7c977; the logic did not change, so this is the placer's
+  spread. In the full design `src_clk` meets 82.5 MHz with 21.7% margin at
+  worst.
+- the frame store on `mem_clk` (119.56 / 117.67 against 167, 153.8 / 148.9
+  at release 1.2): the worst path on both seeds is the trainer's one-hot
+  state through its hold and tap-load logic into the state registers' set
+  and reset, 8 LUT levels, 2.27 ns logic and 6.1 to 6.2 ns routing. The
+  same flow at 9eac889, whose frame store differs from the release only in
+  the write port's data word, gave 157.36 MHz on seed 1 (154.25 at c84eb48,
+  before the local reset of the controller), so the drop is the placer's
+  spread of that path, not a logic change. The target has not been met in
+  any release (README, known issue 2).
+
+`tilemap_store` is timed alone outside `make full`
 (`runs/classifier_map_write_1.3.md`).
 
 ## Full-length runs
