@@ -11,30 +11,20 @@ sides (banks 7 and 2). Apart from the pins, three clocking cells and the
 registers of the SDRAM pins, nothing is constrained, so every unit of
 the fabric is where the placer put it.
 
-The figures and tables below are from the release run of ``make full`` on
-commit 8aebcec, seed 1, the committed seed. That run draws the picture and
-writes the tables from the routed design and the log of seed 1::
+The figures and tables below describe release 1.3. They are from the
+release run of ``make full`` on commit 0e32b46, seed 1, the committed seed.
+That run draws the picture and writes the tables from the routed design and
+the log of seed 1::
 
    python3 flow/placement_png.py build/full/seed1/routed.json build/full/placement.png --scale 3 --legend build/full/placement_legend.txt
    python3 flow/floorplan_report.py build/full/seed1/routed.json build/full/seed1/pnr.log > build/full/floorplan.rst
-
-They describe release 1.2. Release 1.3 has not yet been placed and routed
-in a release run; its trial on two seeds (RTL of 71f7e6a) was not kept for
-this chapter. The picture and tables of release 1.3 will come from seed 1
-of its release run by the same two commands: ``build/full/placement.png``
-replaces ``runs/placement.png``, and the tables of
-``build/full/floorplan.rst`` replace those below, with the commit named in
-each caption and lead-in. Release 1.3 adds the timing table to the host
-port and the table receiver and its compares to the source input, whose
-areas the release 1.2 picture therefore understates. The pins and the
-placement constraints are those of release 1.2.
 
 Units on the die
 ----------------
 
 .. figure:: ../runs/placement.png
 
-   Placement of 8aebcec, seed 1, three pixels per tile, top edge at the top.
+   Placement of 0e32b46, seed 1, three pixels per tile, top edge at the top.
    Lanes lime, window buffers mint, tile-map store pink, frame store navy,
    classifier green, panel output grey, host port apricot, source input
    white, blend orange, the pixel bus stage of the classifier olive and that
@@ -52,7 +42,7 @@ with the unit of the nets that they connect. The box is the smallest
 rectangle that holds every cell of the unit, and the middle 80% leaves out
 the outer tenth of the cells on each side in each direction. "Tiles used"
 counts the tiles that hold at least one cell of the unit, against the 12,192
-tiles of the grid. In all, 86,837 cells are placed.
+tiles of the grid. In all, 101,852 cells of 0e32b46, seed 1, are placed.
 
 .. list-table::
    :header-rows: 1
@@ -66,112 +56,128 @@ tiles of the grid. In all, 86,837 cells are placed.
      - Box of die
      - Tiles used
    * - ``core.lanes``
-     - 38,483
-     - 44.3%
-     - 2..95 x 2..93
-     - 14..79 x 29..85
-     - 44, 51
-     - 71%
-     - 37.1%
+     - 42,379
+     - 41.6%
+     - 2..109 x 3..93
+     - 13..89 x 29..84
+     - 50, 52
+     - 81%
+     - 40.7%
    * - ``memory``
-     - 20,549
-     - 23.7%
-     - 4..126 x 0..95
-     - 94..121 x 12..73
-     - 107, 40
-     - 97%
-     - 20.5%
+     - 20,691
+     - 20.3%
+     - 3..126 x 0..95
+     - 91..122 x 7..78
+     - 108, 39
+     - 98%
+     - 20.9%
    * - ``core.windows``
-     - 7,900
-     - 9.1%
-     - 28..108 x 8..84
-     - 39..81 x 62..79
-     - 60, 70
-     - 51%
-     - 8.9%
-   * - ``panel``
-     - 4,619
-     - 5.3%
-     - 29..86 x 2..24
-     - 38..78 x 4..19
-     - 59, 10
-     - 11%
-     - 4.9%
-   * - ``core``
-     - 2,493
-     - 2.9%
-     - 20..97 x 3..86
-     - 40..92 x 13..79
-     - 68, 38
-     - 54%
-     - 4.9%
-   * - ``host``
-     - 2,340
-     - 2.7%
-     - 26..121 x 3..83
-     - 40..105 x 9..25
-     - 71, 18
-     - 64%
-     - 4.1%
-   * - ``classifier``
-     - 2,280
-     - 2.6%
-     - 50..98 x 27..78
-     - 70..94 x 57..74
-     - 81, 65
-     - 21%
-     - 2.7%
+     - 8,253
+     - 8.1%
+     - 13..112 x 14..86
+     - 50..86 x 54..81
+     - 71, 69
+     - 60%
+     - 9.0%
    * - ``source``
-     - 2,126
+     - 7,178
+     - 7.0%
+     - 2..89 x 4..93
+     - 4..25 x 31..88
+     - 14, 71
+     - 65%
+     - 7.5%
+   * - ``host``
+     - 5,506
+     - 5.4%
+     - 2..114 x 7..93
+     - 13..71 x 14..80
+     - 42, 38
+     - 81%
+     - 8.5%
+   * - ``panel``
+     - 4,647
+     - 4.6%
+     - 7..103 x 2..46
+     - 21..68 x 2..23
+     - 47, 11
+     - 36%
+     - 5.5%
+   * - ``core``
+     - 3,673
+     - 3.6%
+     - 2..110 x 2..69
+     - 18..80 x 5..33
+     - 54, 18
+     - 61%
+     - 7.0%
+   * - ``classifier``
+     - 2,401
      - 2.4%
-     - 2..78 x 12..92
-     - 6..31 x 15..76
-     - 18, 46
-     - 51%
-     - 3.4%
+     - 54..109 x 28..92
+     - 88..100 x 37..89
+     - 95, 68
+     - 30%
+     - 3.1%
    * - ``core.maps``
-     - 1,948
-     - 2.2%
-     - 26..120 x 30..85
-     - 64..103 x 71..83
-     - 86, 78
-     - 44%
-     - 3.4%
+     - 2,167
+     - 2.1%
+     - 4..123 x 12..46
+     - 25..95 x 21..41
+     - 69, 27
+     - 34%
+     - 4.8%
    * - ``core.blend``
      - 1,400
-     - 1.6%
-     - 31..63 x 6..36
-     - 40..56 x 9..31
-     - 48, 18
-     - 8%
-     - 1.8%
+     - 1.4%
+     - 30..75 x 7..40
+     - 34..69 x 11..36
+     - 50, 24
+     - 13%
+     - 2.3%
    * - ``core.weights``
      - 792
-     - 0.9%
-     - 20..88 x 3..16
-     - 23..35 x 6..12
-     - 33, 8
-     - 8%
      - 0.8%
+     - 55..79 x 2..14
+     - 62..74 x 3..9
+     - 69, 7
+     - 3%
+     - 0.8%
+   * - ``core.groups``
+     - 546
+     - 0.5%
+     - 2..11 x 9..19
+     - 4..9 x 11..17
+     - 7, 14
+     - 1%
+     - 0.5%
+   * - ``buffers``
+     - 496
+     - 0.5%
+     - 15..32 x 18..73
+     - 19..29 x 20..68
+     - 23, 43
+     - 8%
+     - 1.0%
    * - ``core.buffer``
      - 466
      - 0.5%
-     - 46..75 x 13..26
-     - 49..72 x 21..25
-     - 57, 23
-     - 3%
-     - 0.6%
+     - 25..53 x 18..41
+     - 31..48 x 20..38
+     - 40, 27
+     - 6%
+     - 0.9%
    * - ``clocks``
      - 243
-     - 0.3%
+     - 0.2%
      - 0..126 x 4..46
-     - 18..31 x 11..13
-     - 28, 13
+     - 9..20 x 7..17
+     - 13, 13
      - 45%
      - 0.4%
    * - ``top``
-     - 237
-     - 0.3%
+     - 238
+     - 0.2%
      - 0..126 x 0..95
      - 0..126 x 0..92
      - 38, 48
@@ -180,100 +186,90 @@ tiles of the grid. In all, 86,837 cells are placed.
    * - ``core.queue``
      - 217
      - 0.2%
-     - 37..70 x 15..29
-     - 38..49 x 23..27
-     - 45, 25
-     - 4%
+     - 24..80 x 11..24
+     - 25..64 x 14..21
+     - 34, 17
+     - 7%
      - 0.3%
    * - ``core.tables``
      - 200
      - 0.2%
-     - 31..64 x 19..25
-     - 37..61 x 21..24
-     - 47, 23
-     - 2%
-     - 0.5%
-   * - ``buffers``
-     - 193
-     - 0.2%
-     - 34..56 x 16..38
-     - 35..47 x 17..27
-     - 40, 24
-     - 4%
-     - 0.3%
+     - 16..87 x 20..46
+     - 20..74 x 23..45
+     - 44, 33
+     - 16%
+     - 0.8%
    * - ``core.overlay``
      - 183
      - 0.2%
-     - 44..65 x 14..23
-     - 48..61 x 15..21
-     - 56, 18
-     - 2%
+     - 26..93 x 4..24
+     - 49..73 x 11..22
+     - 56, 17
+     - 12%
      - 0.4%
-   * - ``store_stage``
-     - 52
+   * - ``core.lane_tiles``
+     - 72
      - 0.1%
-     - 53..105 x 24..67
-     - 80..93 x 50..66
-     - 87, 57
-     - 19%
-     - 0.3%
+     - 14..19 x 4..5
+     - 14..19 x 4..5
+     - 17, 5
+     - 0%
+     - 0.1%
    * - ``core_stage``
      - 52
      - 0.1%
-     - 47..85 x 27..67
-     - 68..81 x 52..66
-     - 75, 59
-     - 13%
-     - 0.3%
-   * - ``core.lane_tiles``
-     - 37
-     - 0.0%
-     - 25..28 x 5..11
-     - 25..27 x 5..6
-     - 26, 6
-     - 0%
+     - 31..100 x 36..84
+     - 91..97 x 74..81
+     - 91, 76
+     - 28%
+     - 0.2%
+   * - ``store_stage``
+     - 52
      - 0.1%
-   * - ``core.groups``
-     - 27
-     - 0.0%
-     - 61..65 x 47..51
-     - 61..65 x 47..50
-     - 63, 49
-     - 0%
-     - 0.1%
+     - 31..100 x 28..80
+     - 91..99 x 72..80
+     - 92, 74
+     - 30%
+     - 0.2%
 
-The lanes fill the left and centre of the die (columns 14 to 79 and rows 29
-to 85 for the middle 80%). The frame store gathers on the right, between
-its I/O on the top edge and bank 3 (columns 94 to 121, rows 12 to 73), and
-the window buffers lie below the centre (columns 39 to 81, rows 62 to 79).
-The tile-map store lies in the lower right of the centre (columns 64 to 103,
-rows 71 to 83), and the classifier above it (columns 70 to 94, rows 57 to
-74). The panel output logic lies along the top edge (columns 38 to 78, rows
-4 to 19), and the clock and reset logic in the upper left (columns 18 to 31,
-rows 11 to 13). The host queue, the overlay, the buffer manager, the color
-tables and the output buffer sit in a cluster below the panel output
-(columns 35 to 72, rows 15 to 27). The blend lies in the upper centre
-(columns 40 to 56, rows 9 to 31) with its weights to its left (columns 23
-to 35, rows 6 to 12). The source input runs down the left edge (columns 6
-to 31, rows 15 to 76), beside and above its pins in bank 6 (rows 47 to 95).
-The boxes of the frame store and the clocks span most of the die because
-their I/O logic and clocking cells sit on the edges. The host port is
-spread along the upper part of the die (columns 40 to 105, rows 9 to 25),
-with its centroid at column 71.
+The lanes fill the left and centre of the die (columns 13 to 89 and rows 29
+to 84 for the middle 80%). The frame store gathers on the right, between
+its I/O on the top edge and bank 3 (columns 91 to 122, rows 7 to 78), and
+the window buffers lie below the centre (columns 50 to 86, rows 54 to 81).
+The classifier takes a narrow band between the lanes and the frame store
+(columns 88 to 100, rows 37 to 89). The panel output logic lies along the
+top edge (columns 21 to 68, rows 2 to 23), and the clock and reset logic in
+the upper left (columns 9 to 20, rows 7 to 17). Below the panel output the
+tile-map store (columns 25 to 95, rows 21 to 41) shares the upper centre
+with the blend (columns 34 to 69, rows 11 to 36) and with the host queue,
+the overlay, the color tables and the output buffer (together columns 20 to
+74, rows 11 to 45). The blend's weights lie above it against the top edge
+(columns 62 to 74, rows 3 to 9). The source input runs down the left edge
+(columns 4 to 25, rows 31 to 88), beside and above its pins in bank 6 (rows
+47 to 95), and the buffer manager lies along its inner side (columns 19 to
+29, rows 20 to 68). The boxes of the frame store and the clocks span most of
+the die because their I/O logic and clocking cells sit on the edges. The
+host port is spread over the left half of the die (columns 13 to 71, rows
+14 to 80), with its centroid at column 42, row 38.
 
-The two copies of the pixel bus stage take the places that the stage was
-put in for: the classifier's copy (``core_stage``) beside the classifier
-(columns 68 to 81, rows 52 to 66) and the frame store's copy
-(``store_stage``) between the source input and the write port (columns 80
-to 93, rows 50 to 66).
+Against release 1.2 (8aebcec, seed 1), the source input grows from 2,126 to
+7,178 cells with the table receiver and its compares, and the host port from
+2,340 to 5,506 cells with the timing table.
+
+Both copies of the pixel bus stage lie in the lower right (columns 91 to
+99, rows 72 to 81): the classifier's copy (``core_stage``) beside the
+classifier, and the frame store's copy (``store_stage``) at the lower end
+of the write port.
 
 Mode 3 adds two parts to the placement. The block selects of the four lanes
-(instance ``block_select`` of each lane) hold 3,651 of the cells of
-``core.lanes``, counted by instance name in the routed design. They lie in
-the lower middle of the lane area (columns 31 to 70, rows 44 to 80 for the
-middle 80%), towards the window buffers that feed them. The group generator
-(``core.groups``, 27 cells) is placed in the middle of the die (columns 61
-to 65, rows 47 to 50).
+(instance ``block_select`` of each lane) hold 7,536 of the cells of
+``core.lanes``, counted by instance name in the routed design, against
+3,651 with the one-stage select of 8aebcec. They lie in the middle of the
+lane area (columns 36 to 72, rows 48 to 72 for the middle 80%), towards the
+window buffers that feed them. The group generator (``core.groups``, 546
+cells against 27 at 8aebcec, with the run-time scaling path) is placed in
+the upper left corner (columns 4 to 9, rows 11 to 17), beside the clock and
+reset logic.
 
 I/O registers
 -------------
@@ -282,8 +278,12 @@ Every SDRAM output and output enable, every source input other than the
 clock and every LVDS output is registered in its I/O cell: IOLOGIC on the
 left and right sides, SIOLOGIC on the top and bottom edges. The SDRAM clocks
 leave through an output DDR cell and the LVDS pairs through ODDR71B
-serializers. The Enable FF column counts the tristate registers of the DQ
-pins.
+serializers. Each of the 51 source inputs passes an input delay cell
+(DELAYG, 26 taps) before its register, and both are packed into the pad's
+I/O cell (Timing budgets, section Receiver input at 74.25 and 82.5 MHz).
+``flow/src_pin_routes.py`` finds 26 taps on all 51 source pins on every
+seed of 0e32b46. The table gives the I/O registers of 0e32b46, seed 1, and
+its Enable FF column counts the tristate registers of the DQ pins.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ pins.
      - 0
      - 0
 
-Pins whose path has no register in the I/O cell:
+Pins whose path has no register in the I/O cell, in 0e32b46, seed 1:
 
 * ``sdram_dq[95:0]`` input, 96 ports, bank 0, 1, 3, 4, I/O logic without register, first loads TRELLIS_FF at 2 to 2 tiles (median 2) from the pads of bank 0, 2 to 2 tiles (median 2) from the pads of bank 1, 2 to 2 tiles (median 2) from the pads of bank 3, 2 to 2 tiles (median 2) from the pads of bank 4
 * ``irq_n`` output, one port, bank 8, no I/O logic cell (not required)
@@ -422,15 +422,15 @@ register. An I/O cell has one clock for its input and output registers, and
 the DQ capture runs on ``capture_clk`` while the DQ outputs run on
 ``mem_clk``, so each DQ input passes its DELAYF and reaches a fabric
 register (``memory.pins.capture``). These registers are put next to their
-I/O cells before placement (see Placement constraints). In 8aebcec, seed 1,
+I/O cells before placement (see Placement constraints). In 0e32b46, seed 1,
 every one is two tiles from its I/O cell, two rows inside the top and bottom
 edges and two columns inside the right edge.
 
 ``flow/dq_routes.py`` takes the pad-to-register routes of every seed from the
 SDF, and the spread of a byte lane is its slowest route less its fastest.
-In the release run of 8aebcec the routes take 0.507 to 0.948 ns on every
-seed, and the lanes spread as follows (D1 of Timing budgets, section SDRAM
-at 125 MHz).
+In the release run of 0e32b46 the routes take 0.507 to 0.948 ns on every
+seed, and the lanes spread as follows on all four seeds (D1 of Timing
+budgets, section SDRAM at 125 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -438,23 +438,19 @@ at 125 MHz).
    * - Edge
      - Bank
      - Lanes
-     - Spread, seeds 1, 3 and 4
-     - Spread, seed 2
+     - Spread, seeds 1 to 4
    * - top
      - 0, 1
      - 0 to 5
-     - 0.016 to 0.040 ns
      - 0.016 to 0.040 ns
    * - right
      - 3
      - 6 to 10
      - 0.434 to 0.441 ns
-     - 0.434 to 0.441 ns
    * - bottom
      - 4
      - 11
      - 0.159 ns
-     - 0.096 ns
 
 Left to the placer (fb24da9), the registers were pulled towards the
 retiming ring, up to 163 tiles from their pads, and the routes of one lane
@@ -469,7 +465,8 @@ sequencer needs it too. ``link_eclk`` leaves PLL_UL through the left
 ECLKBRIDGECS and its ECLKSYNCB onto the bridge edge clock, which feeds ECLK1
 of both bank 7 and bank 2, and the CLKDIVF on the right side divides it into
 ``pnl_clk``. The clocking rules behind these choices are in Clocks and
-resets.
+resets. The tables give the clock resources, globals and clocking cells of
+0e32b46, seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -519,29 +516,32 @@ resets.
      - EHXPLLL CLKOS2 (``EHXPLL_UR``)
      - ``67/0/TDCC2``
      - 198
-   * - ``src_clk``
-     - 3
-     - pad ``src_clk``
-     - ``3/46/LDCC0``
-     - 521
    * - ``pnl_clk``
-     - 4
+     - 3
      - CLKDIVF CDIVX (``CLKDIV1``)
      - ``123/46/RDCC1``
      - 1395
+   * - ``src_clk``
+     - 4
+     - pad ``src_clk``
+     - ``3/46/LDCC0``
+     - 3080
    * - ``mem_clk``
      - 5
      - EHXPLLL CLKOS (``EHXPLL_UR``)
      - ``67/0/TDCC5``
-     - 6740
+     - 6746
    * - ``core_clk``
      - 6
      - EHXPLLL CLKOP (``EHXPLL_UR``)
      - ``67/0/TDCC0``
-     - 28648
+     - 34089
 
-Loads are the cell pins on each global. ``link_eclk`` is on ECLK1 of banks 7
-and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
+Loads are the cell pins on each global. The edge clocks are those that the
+log reports (``Promoted 'link_eclk' to bank 7 ECLK1``):
+
+* ``link_eclk`` on ECLK1 of bank 7
+* ``link_eclk`` on ECLK1 of bank 2
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +564,7 @@ and 2, as the log reports (``Promoted 'link_eclk' to bank 7 ECLK1``).
    * - ECLKSYNCB
      - ``clocks.edge_gate``
      - ``X0/Y46/BRGECLKSYNC1``
-     - ECLKI from ECLKBRIDGECS ECSOUT (``ECLKBRIDGECS1``); STOP from TRELLIS_FF Q (``SLICEA.FF0``)
+     - ECLKI from ECLKBRIDGECS ECSOUT (``ECLKBRIDGECS1``); STOP from TRELLIS_FF Q (``SLICEB.FF0``)
      - ECLKO to 2 TRELLIS_ECLKBUF
    * - EHXPLLL
      - ``clocks.panel_pll``
@@ -607,28 +607,74 @@ other output register drives one pin. ``flow/place_near_pins.py`` runs in
 nextpnr before placement (``--pre-place``) and gives each capture register
 the free slice flip-flop nearest to the site of its I/O cell, by a BEL
 attribute that the placer keeps. Each output register gets the free
-flip-flop nearest to a point 0.35 of the way from the site of its I/O cell
-(the mean site for a release register) towards the centroid of all 140
-output sites, near which the controller settles. The route from the
-controller to the far lanes of the top edge is so split between the
+flip-flop nearest to a point 0.46 of the way (``OUTPUT_PULL``) from the site
+of its I/O cell (the mean site for a release register) towards the centroid
+of all 140 output sites, near which the controller settles. The route from
+the controller to the far lanes of the top edge is so split between the
 controller's cycle and the output register's. With the output registers
 next to their pins, lane 0's ``dq_out`` and ``dqm`` took 7.5 to 8.2 ns of
 routing alone into their output registers: ``mem_clk`` missed on seed 2 of
 32f952d (123.4 MHz) and seed 3 of 85448a5 (116.2 MHz) and met with no
-margin on seed 4 of f3da917 (125.0 MHz). With the pull all four seeds of
-85448a5 met ``mem_clk`` at 135.8 MHz or more. Because
-nextpnr allows one clock and one set or reset per tile, the registers that
-the script puts in one tile share their clock, clock enable, set or reset
-and modes. At 97000e2 the script kept one control set per slice only, and
-in 44 tiles a capture register on ``capture_clk`` sat beside an output
-register on ``mem_clk``. nextpnr reported this as a failed post-placement
-validity check and carried on to routing, so ``flow/pnr_summary.py`` now
-fails a seed whose log reports such an error. The logs of the four seeds
-of 8aebcec have none (no line of ``build/full/seed*/pnr.log`` contains
-``validity``). On each of these seeds every register is at most two tiles
-(rows plus columns) from its target, as the script reports::
+margin on seed 4 of f3da917 (125.0 MHz). With a pull of 0.35 all four seeds
+of 85448a5 met ``mem_clk`` at 135.8 MHz or more.
 
-   place_near_pins: 96 capture and 140 output registers placed, farthest 2 tiles from their targets, output stages pulled 0.35 of the way towards (94, 34)
+``flow/output_stage_routes.py`` reads from the routed design and SDF of each
+seed the route into every output register and the route from it to its I/O
+logic, and takes the worst of each. Moving a stage by a fraction of its span
+from source to pin moves about that fraction of route from one cycle into
+the other, so the two worst stages give the pull that evens the two cycles.
+At 0.35, the four seeds of the trial of 885dad9 took 5.20 to 6.25 ns into a
+stage and 3.20 to 3.27 ns out to the pins, an even pull of 0.44 to 0.48,
+and the pull is now 0.46. The release run of 0e32b46 gives the following at
+0.46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Worst route into a stage, ns (tiles)
+     - Worst route to the pins, ns (tiles)
+     - ns per tile
+     - Even pull
+   * - 1
+     - 5.44 (107)
+     - 3.56 (56)
+     - 0.070
+     - 0.54
+   * - 2
+     - 5.12 (97)
+     - 3.56 (56)
+     - 0.073
+     - 0.53
+   * - 3
+     - 4.57 (83)
+     - 3.46 (57)
+     - 0.073
+     - 0.51
+   * - 4
+     - 5.48 (104)
+     - 3.54 (60)
+     - 0.073
+     - 0.54
+
+The worst route into a stage falls to 4.57 to 5.48 ns and the worst route
+to the pins rises to 3.46 to 3.56 ns, and ``mem_clk`` reaches 130.4 to
+140.1 MHz on the four seeds. The route into a stage is still the longer, and
+the even pull of this run is 0.51 to 0.54.
+
+Because nextpnr allows one clock and one set or reset per tile, the
+registers that the script puts in one tile share their clock, clock enable,
+set or reset and modes. At 97000e2 the script kept one control set per
+slice only, and in 44 tiles a capture register on ``capture_clk`` sat beside
+an output register on ``mem_clk``. nextpnr reported this as a failed
+post-placement validity check and carried on to routing, so
+``flow/pnr_summary.py`` now fails a seed whose log reports such an error.
+The logs of the four seeds of 0e32b46 have none (no line of
+``build/full/seed*/pnr.log`` contains ``validity``). On each of these seeds
+every register is at most two tiles (rows plus columns) from its target, as
+the script reports in the output of nextpnr (``build/full/seed*/stdout``)::
+
+   place_near_pins: 96 capture and 140 output registers placed, farthest 2 tiles from their targets, output stages pulled 0.46 of the way towards (94, 34)
 
 The script stops the run when it finds other than 96 capture or 140 output
 registers, a register whose I/O cell has no place, no free flip-flop within
