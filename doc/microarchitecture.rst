@@ -631,10 +631,10 @@ The pixel bus (``pix_valid``, ``pix_frame_start``, ``pix_line_start``,
 classifier and the buffer manager, the other the frame store's write port,
 which lies across the die from the source pins. The classifier and the
 buffer manager see each event one cycle after ``src_input`` drives it. The
-write port registers the bus once more on entry, because the store copy is
-placed near the source, so it sees each event one cycle after the buffer
-manager. ``write_buffer`` cannot change in that cycle, since a frame does
-not complete in the cycle after its own start.
+write port registers the bus once more on entry, because the placer can
+put the store copy near the source, and so sees each event one cycle after
+the buffer manager. ``write_buffer`` cannot change in that cycle, since a
+frame does not complete in the cycle after its own start.
 ``frame_lines``, ``frame_dropped``, ``frame_code`` and ``frame_generation``
 are held from their event to the next, so they need no stage.
 

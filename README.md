@@ -110,8 +110,9 @@ Each item is open, with its reason.
    seeds at 0.35 (`flow/output_stage_routes.py`); at 0.46 the script's
    linear model asks for about 0.53, which was not run, and neither route
    is on a worst path (`runs/timing_closure.md`). The write port's input
-   stage is placed near the source copy of the pixel stage on every seed,
-   so its first route is 3.5 to 4.7 ns. Out of context the host port's
+   stage was placed near the source copy of the pixel stage on the trial
+   seeds (first route 3.5 to 4.7 ns). At 0.46 the routes into the stages
+   are still the longer ones (4.57 to 5.48 ns against 3.46 to 3.56 ns). Out of context the host port's
    worst path is the register write decode (7 LUT levels into the clock
    enables of the written registers), which the rule that a word is
    written in the cycle of its 16th bit keeps in one cycle (115.3 MHz on
