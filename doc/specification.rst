@@ -548,9 +548,11 @@ Table mode bandwidth and depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A table mode writes one word per two pairs during the active part of its
-lines, so its peak write rate is half its pair rate. It reads at most one
-line of ``ceil(Ws / 4)`` words per output line, because no vertical step
-reaches one. The worst listed timing for the bus (section Timing table) is
+lines, so its peak write rate is half its pair rate. After the window
+prefetch it reads at most one line of ``W = ceil(Ws / 4)`` words per output
+line, because no vertical step reaches one and the line fetch is raised once
+per output line. The prefetch at the output frame start reads more, as
+worked out at the end of this section. The worst listed timing for the bus (section Timing table) is
 1920x1200 with reduced blanking, 154.0 MHz over 2080 x 1235 (59.95 Hz),
 which arrives as pairs at 77.0 MHz.
 
@@ -594,6 +596,91 @@ Over an output line that is 468 written words and 1051 busy cycles of 1417
 (74%), and the write FIFO peaks at about 184 words. The pair rate averaged
 over a line stays below 75 M pairs/s (section Timing table), so the average
 write stays below 37.5 M words/s.
+
+The figures above hold once the window is filled. At the output frame start
+the window buffer requests source lines 0 to 5 at once, whatever the step,
+and each is accepted as soon as the read data FIFO has room for all of its
+words. The core takes 0.6 words per ``mem_clk`` cycle, so line ``k`` of the
+prefetch is accepted ``((k + 1) W - 512) / 0.6`` cycles after the first word
+arrives, while a line read holds the bus for about ``1.065 W`` cycles (511
+for 480 words). Lines ``k`` and ``k + 1`` are therefore read back to back
+when ``((k + 2) W - 512) / 0.6 <= 1.065 (k + 1) W``, which holds for the
+first two lines below 377 words (1508 pixels), for the first three below 298
+words, and for all six below 182 words (728 pixels). During the prefetch
+several lines are read within one output line, and the prefetch lasts about
+two to three output lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - ``W``
+     - Lines back to back
+     - Words read in 1417 cycles
+     - Longest write wait
+     - Write FIFO peak
+   * - 1920x1200 RB, 1080p
+     - 480
+     - 1
+     - 960
+     - 506 cycles
+     - about 173 (168 at 1080p)
+   * - 1600x1200 RB
+     - 400
+     - 1
+     - 1040
+     - 439 cycles
+     - about 131
+   * - 1440x900 RB
+     - 360
+     - 2
+     - 1080
+     - 780 cycles
+     - about 155
+   * - 1366x768
+     - 342
+     - 2
+     - 1026
+     - 741 cycles
+     - about 144
+   * - 1280x1024
+     - 320
+     - 2
+     - 1074
+     - 694 cycles
+     - about 167
+   * - 1280x720 at 50 Hz
+     - 320
+     - 2
+     - 1074
+     - 694 cycles
+     - about 120
+   * - range, 712 pixels at 82.5 M pairs/s
+     - 178
+     - 6
+     - 1068
+     - 1150 cycles
+     - about 396
+
+The longest write wait is the run of line reads with a refresh (13 cycles),
+and the FIFO peak is the words that arrive at the peak write rate during it
+plus 7 of a group and the margin of 10. A prefetch that falls in the
+source's active lines leaves the writes only the cycles between line reads,
+267 to 395 of an output line, and the backlog then fills them, so the bus is
+busy for nearly all 1417 cycles of the busiest output line at the frame
+start of every timing. This is the worst output line of the bus, not the
+1020 cycles of the steady state. It needs no margin of its own, because
+reads wait for no write and the writes only need the FIFO to hold the
+backlog of the longest wait. The backlog drains in the first output lines
+after the prefetch, where the steady state leaves at least 26% of the bus
+free. Over the range the longest wait is six back-to-back lines of about 180
+words, about 1150 cycles (9.2 us), in which at most 380 words arrive at
+41.25 M words/s, so the write FIFO peaks at about 396 of its 512 words. The
+listed timings peak at about 173 (1920x1200 with reduced blanking) and 167
+(1280x1024). A busiest output line counted in data words alone, as the
+full-length runs report it, leaves out the turnaround, bank and refresh
+cycles, so its steady-state figure for 1920x1200 with reduced blanking is
+480 + 437 = 917 words.
 
 Read capture training
 ~~~~~~~~~~~~~~~~~~~~~
