@@ -8,7 +8,7 @@ The full-length table runs reported a busiest output line of 976 for
 1417 `mem_clk` cycles as the worst case. This record explains the
 difference. No simulation or build was run for it. The figures come from
 the logs of the three runs at 885dad9 named below, from reading the RTL and
-testbench at 0e32b46, and from arithmetic (`runs/bus_prefetch.py`).
+testbench at 0e32b46, and from arithmetic (`scripts/bus_prefetch.py`).
 
 ## What the testbench counts
 
