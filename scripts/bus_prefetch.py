@@ -1,35 +1,76 @@
-# six-line prefetch at an output frame start: line k is accepted when the read
-# data FIFO (512) has room for all its words; the core takes 0.6 words per
-# mem_clk cycle while a word is there; a line read occupies the bus 511/480
-# cycles per word and starts as soon as it is accepted and the bus is free.
+#!/usr/bin/env python3
+# usage: scripts/bus_prefetch.py WORDS_PER_LINE...
+# Six-line window prefetch at an output frame start. Line k is accepted when
+# the read data FIFO (512 words) has room for all of it, the core takes 0.6
+# words per mem_clk cycle while a word is there, and a line read holds the
+# bus 511/480 cycles per word from the moment it is accepted and the bus is
+# free.
+
 import sys
-LAT, COST, STEP = 15, 511 / 480, 0.25
-def prefetch(W, lines=6, take=0.6):
-    reads = []; k = 0; taken = 0.0; t = 0.0; free = 0.0
-    while t < 20000:
-        while k < lines and (k + 1) * W - taken <= 512:
-            start = max(t, free); free = start + COST * W; reads.append((start, free)); k += 1
-        arrived = sum(min(W, max(0.0, (t - a - LAT) / COST)) for a, _ in reads)
-        taken = min(arrived, taken + take * STEP)
-        t += STEP
-        if k == lines and taken >= lines * W - 1e-6:
+
+READ_LATENCY = 15
+CYCLES_PER_WORD = 511 / 480
+TIME_STEP = 0.25
+FIFO_WORDS = 512
+LINE_CYCLES = 1417
+
+
+def prefetch(words, lines=6, take_rate=0.6):
+    reads = []
+    accepted = 0
+    taken = 0.0
+    now = 0.0
+    bus_free = 0.0
+    while now < 20000:
+        while accepted < lines and (accepted + 1) * words - taken <= FIFO_WORDS:
+            start = max(now, bus_free)
+            bus_free = start + CYCLES_PER_WORD * words
+            reads.append((start, bus_free))
+            accepted += 1
+
+        arrived = sum(min(words, max(0.0, (now - start - READ_LATENCY) / CYCLES_PER_WORD)) for start, _ in reads)
+        taken = min(arrived, taken + take_rate * TIME_STEP)
+        now += TIME_STEP
+        if accepted == lines and taken >= lines * words - 1e-6:
             break
     return reads
-def bunches(reads):
-    out = []; s, e = reads[0]
-    for a, b in reads[1:]:
-        if a - e < 1: e = b
-        else: out.append((s, e)); s, e = a, b
-    out.append((s, e)); return out
-def window_reads(reads, span=1417):
-    best = 0
-    for start in [a for a, _ in reads] + [b - span for _, b in reads]:
-        best = max(best, sum(max(0, min(b, start + span) - max(a, start)) for a, b in reads) / COST)
+
+
+def back_to_back(reads):
+    runs = []
+    run_start, run_end = reads[0]
+    for start, end in reads[1:]:
+        if start - run_end < 1:
+            run_end = end
+        else:
+            runs.append((run_start, run_end))
+            run_start, run_end = start, end
+    runs.append((run_start, run_end))
+    return runs
+
+
+def most_read_in_a_line(reads):
+    best = 0.0
+    for window in [start for start, _ in reads] + [end - LINE_CYCLES for _, end in reads]:
+        busy = sum(max(0.0, min(end, window + LINE_CYCLES) - max(start, window)) for start, end in reads)
+        best = max(best, busy / CYCLES_PER_WORD)
     return best
-if __name__ == "__main__":
-    for W in map(int, sys.argv[1:]):
-        r = prefetch(W)
-        longest = max(e - s for s, e in bunches(r))
-        wr = window_reads(r)
-        print("%3d words: starts %s, longest run of reads %.0f cycles (%.1f lines), most read in 1417 cycles %.0f words, %.0f cycles left"
-          % (W, [round(a) for a, _ in r], longest, longest / (W * COST), wr, 1417 - wr * COST))
+
+
+def main():
+    if len(sys.argv) < 2:
+        print('usage: scripts/bus_prefetch.py WORDS_PER_LINE...')
+        return 2
+    for words in map(int, sys.argv[1:]):
+        reads = prefetch(words)
+        longest = max(end - start for start, end in back_to_back(reads))
+        most = most_read_in_a_line(reads)
+        print('%3d words: starts %s, longest run of reads %.0f cycles (%.1f lines), most read in %d cycles '
+              '%.0f words, %.0f cycles left'
+              % (words, [round(start) for start, _ in reads], longest, longest / (words * CYCLES_PER_WORD),
+                 LINE_CYCLES, most, LINE_CYCLES - most * CYCLES_PER_WORD))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
