@@ -410,16 +410,21 @@ Each item is open, with its reason.
     check are refused with ERROR bit 6. The specification does not say
     whether the frame cut by a loss that a commit causes raises ERROR bit 5;
     the cases accept one such event and saw exactly one.
-37. Of the seven full-length table runs, 720p50 and the two switches
-    (`full_switch_1080p_1280x1024`, `full_switch_1280x1024_1440x900`) had
-    not ended when this was written, at about 17 us simulated per wall
-    second with seven side by side, so the relock after a switch to a
-    listed timing is measured only at the CI geometry. The busiest output
-    line of 1280x1024, 1366x768 and 1600x1200 (1048 to 1072 of 1417
-    `mem_clk` cycles) is above the specification's worst case, 1020 for
-    1920x1200 with reduced blanking (976 measured); the cause was not
-    analysed. The release run runs all seven to their end, which settles
-    the relock at production size but not the cause of the busier lines.
+37. The busiest output line reported by the full-length runs is the most
+    data words (eight per READ or WRITE command) in any 1417-cycle window,
+    without turnaround, bank or refresh cycles, and it falls in the
+    six-line window prefetch at the output frame start, where lines are
+    read as fast as the 512-word read FIFO frees room: two back to back
+    below 377 words per line, all six below 182 (Scaler specification,
+    section Table mode bandwidth and depths; `runs/bus_worst_line_1.3.md`).
+    A prefetch during source blanking gives {BUSY_BLANK}; with the source
+    active the write backlog fills the bus almost completely ({BUSY_ACTIVE}).
+    The testbench still labels that word count as cycles busy. The write
+    FIFO peak at the range corner (six back-to-back lines of about 180 words
+    at 82.5 M pairs/s) is derived as about 396 of 512 but not measured: no
+    case covers a narrow source at a high pair rate or places the prefetch
+    in the source's active lines on purpose, and the derivation is
+    arithmetic (`scripts/bus_prefetch.py`), not a run of the RTL.
 38. The model reads an integer step below 16 as sixteenths (the release 1.2
     steps), and a step error of one unit in 65536 does not show in the
     release 1.2 frame digests, because only whole sixteenths reach the
