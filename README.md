@@ -84,10 +84,10 @@ installed tools; nothing was run on hardware.
 | I/O budgets (Timing budgets) | SDRAM and SPI close; the receiver input closes at 82.5 MHz with 26 taps of input delay (0.19 / 0.21 ns, assumed figures, known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4) | LVDS skew no |
 | Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port and `panel_out` met; `scaler_core` 100.55 / 89.81 MHz against 100, `src_input` 109.96 / 109.57 on `src_clk` against 110, the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | three units no |
 | Utilization | 50,057 LUT4 equivalents against 53,000; 56,067 COMB and 45,123 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
-| Line coverage, every case | {COV} | {COVMET} |
-| Netlist smoke test and planted netlist faults | {NET} | {NETMET} |
-| Four-state run | {XCHECK} | {XMET} |
-| Full-length runs at production geometry | {FULLRUNS} | {FULLMET} |
+| Line coverage, every case | 98.6% over 102 cases, all passing (target 90%) | yes |
+| Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15 with the frame number check; both planted netlist faults fail all three cases | yes |
+| Four-state run | 0 unknown in 115,137 samples of 153 control outputs and MISO to 418.9 us | yes |
+| Full-length runs at production geometry | 28 of 28 plain runs bit-exact, the seven table runs among them: latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; {RT_README} | {FULLMET} |
 | Bitstream | packs from seed 1 (`ecppack --compress`) | yes |
 | CI, clean clone, empty HOME, idle machine | 9 targets passed, 0 failed, 1,290 s with the package step; 103 cases and the selftest; 37 of 37 planted faults caught (`runs/ci_time.md`) | 90 s over the 20-minute aim (known issue 13) |
 
@@ -177,9 +177,10 @@ Each item is open, with its reason.
    snapshot.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
-    only about 9 to 11 us per wall second at production geometry (8,913
-    and 9,063 s in the release run of 8aebcec). The other full-length runs
-    use a DELAYF model without delay. Only one scene (desktop_office) runs
+    only about 7 to 9 us per wall second at production geometry ({RT_WALL}
+    s in the release run of 0e32b46). The other full-length runs use the
+    DELAYF and DELAYG models without delay, so the source inputs' 26 taps
+    are simulated only at the CI geometry. Only one scene (desktop_office) runs
     at full size. The drop and repeat runs use source offsets of 4%, and
     their latency is reported, not held to 2.1. The round trips do not
     drift in these runs, so tracking runs in every output frame but moves
@@ -350,8 +351,8 @@ Each item is open, with its reason.
     not finish. The two differ if a request falls before its acknowledge,
     which `commit_sender` never does. The netlist smoke test's start bound
     leaves 0.1 us with a committed panel timing other than the default.
-30. The full-length runs of release 1.2 ran at the release commit in the
-    release run. Only one board fault (DQ 37 stuck at 0) runs at
+30. The full-length runs ran at the release commit 0e32b46 in the release
+    run. Only one board fault (DQ 37 stuck at 0) runs at
     production size, and the same-total change of 3a6b1e8 runs only at the
     CI geometry (`unsupported_same_total`). Only one scene (desktop_office)
     runs at full size.
@@ -370,7 +371,8 @@ Each item is open, with its reason.
     Verilator accepts and Icarus does not; the release run builds and runs
     it. The pixel bus stage delays every source event by one `core_clk`
     cycle on its way to the classifier, the buffer manager and the frame
-    store, 13.3 ns on the latency figures.
+    store, and the write port's input stage by one more on its way into the
+    frame store, 13.3 and 26.7 ns on the latency figures.
 33. Two more units miss their out-of-context targets in the release run of
     0e32b46, with the full design meeting their clocks on every seed.
     `scaler_core` reaches 100.55 MHz on seed 1 and 89.81 on seed 2 against
@@ -417,8 +419,8 @@ Each item is open, with its reason.
     read as fast as the 512-word read FIFO frees room: two back to back
     below 377 words per line, all six below 182 (Scaler specification,
     section Table mode bandwidth and depths; `runs/bus_worst_line_1.3.md`).
-    A prefetch during source blanking gives {BUSY_BLANK}; with the source
-    active the write backlog fills the bus almost completely ({BUSY_ACTIVE}).
+    A prefetch during source blanking gives 976 words (1920x1200 RB) and 1048 to 1072 (1280x1024, 1366x768, 1600x1200) in the release run; with the source
+    active the write backlog fills the bus almost completely (1272 for 720p50, 1312 and 1360 after the switches, with write FIFO peaks of 86 to 161 of 512).
     The testbench still labels that word count as cycles busy. The write
     FIFO peak at the range corner (six back-to-back lines of about 180 words
     at 82.5 M pairs/s) is derived as about 396 of 512 but not measured: no
