@@ -54,7 +54,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, {FULLHOURS}: synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, about three hours (11,213 s in the release run): synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes); `--build-only` compiles the bench, as `make xcheck-build` does in CI |
@@ -72,10 +72,12 @@ source that matches an entry is decided at its frame end beside the three
 built-in modes, and every mode is scaled through one run-time path. The
 built-in modes give the output of release 1.2 bit for bit. `make full` ran
 on a clean clone of 0e32b46 with an empty build folder and an empty HOME
-({FULLWALL}); its figures, with the closure steps before it, are in
+in 11,213 s, with a nonzero exit only for the out-of-context runs that
+miss their targets. Its figures, with the closure steps before it, are in
 `runs/release_1.3.md` and `runs/timing_closure.md`. Commits after 0e32b46
-change documents and run records only. Everything was run with the
-installed tools; nothing was run on hardware.
+change documents, run records and the bandwidth arithmetic of
+`scripts/bus_prefetch.py` only. Everything was run with the installed
+tools; nothing was run on hardware.
 
 | Item | Release 1.3 (0e32b46) | Met |
 |---|---|---|
@@ -87,7 +89,7 @@ installed tools; nothing was run on hardware.
 | Line coverage, every case | 98.6% over 102 cases, all passing (target 90%) | yes |
 | Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15 with the frame number check; both planted netlist faults fail all three cases | yes |
 | Four-state run | 0 unknown in 115,137 samples of 153 control outputs and MISO to 418.9 us | yes |
-| Full-length runs at production geometry | 28 of 28 plain runs bit-exact, the seven table runs among them: latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; {RT_README} | {FULLMET} |
+| Full-length runs at production geometry | 28 of 28 plain runs bit-exact, the seven table runs among them: latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; both SDRAM round trips (4.0 and 8.0 ns) pass | yes |
 | Bitstream | packs from seed 1 (`ecppack --compress`) | yes |
 | CI, clean clone, empty HOME, idle machine | 9 targets passed, 0 failed, 1,290 s with the package step; 103 cases and the selftest; 37 of 37 planted faults caught (`runs/ci_time.md`) | 90 s over the 20-minute aim (known issue 13) |
 
@@ -177,8 +179,8 @@ Each item is open, with its reason.
    snapshot.
 10. The fast and slow SDRAM round trips run at full size for two output
     frames each, because with the delayed DQ inputs the testbench simulates
-    only about 7 to 9 us per wall second at production geometry ({RT_WALL}
-    s in the release run of 0e32b46). The other full-length runs use the
+    only about 7.5 us per wall second at production geometry (11,093 and
+    11,143 s in the release run of 0e32b46). The other full-length runs use the
     DELAYF and DELAYG models without delay, so the source inputs' 26 taps
     are simulated only at the CI geometry. Only one scene (desktop_office) runs
     at full size. The drop and repeat runs use source offsets of 4%, and

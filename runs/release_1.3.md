@@ -11,7 +11,7 @@ nextpnr-ecp5, Verilator 5.046 and Icarus Verilog 13:
     git clone <repository> full14/repo && cd full14/repo && git checkout 0e32b46
     env -i PATH=$PATH HOME=<empty folder> make full
 
-It started at 14:34 UTC and took {FULLWALL_S} s.
+It started at 14:34 UTC and took 11,213 s.
 
 ## Constraints against release 1.2 (8aebcec)
 
@@ -254,7 +254,15 @@ blanking, 1048 to 1072 for 1280x1024, 1366x768 and 1600x1200, 1272 for
 720p50 and 1312 and 1360 after the switches, with write FIFO peaks of 71 to
 162 of 512 (README, known issue 37).
 
-{ROUNDTRIP}
+The fast and slow SDRAM round trips (`full_m1_sdram_fast`, device 0 at a
+4.0 ns round trip, and `full_m1_sdram_slow`, 8.0 ns) used the delayed DQ
+inputs and the delayed source inputs and ran for two output frames after
+the start, 11,093 and 11,143 s at 7.5 us per wall second (9.2 to 9.4 at
+release 1.2, before the source input delay cells). Both passed: each
+trained once (phase 22 and 46, read latency 13, the same taps and windows),
+compared four panel frames bit for bit (one black, three new source frames)
+with latency 0.987 / 1.007, a tracking run in each output frame without a
+move, no underflow and write FIFO high-water 161 of 512 words.
 
 ## Checks at the CI geometry
 
@@ -280,8 +288,8 @@ README, known issue 13).
 
 ## Wall times
 
-`make full` started at 14:34 UTC and took {FULLWALL_S} s; it exited with
-status {FULLEXIT}, which stands for the stages with a nonzero exit, the
+`make full` started at 14:34 UTC and took 11,213 s; it exited with
+status 1 (make 2), which stands for the stages with a nonzero exit, the
 out-of-context runs of `scaler_core` seed 2, `src_input` and the frame
 store, whose targets are missed (section Out-of-context units).
 
@@ -298,7 +306,7 @@ store, whose targets are missed (section Out-of-context units).
 | four-state run | 166 |
 | frame store at 1080p line length | 992 |
 | twenty-eight plain full-length runs, side by side | 7,606 |
-| two round-trip runs, side by side | {RT_WALL} |
+| two round-trip runs, side by side | 11,213 |
 
 ## Runs before the release run
 
