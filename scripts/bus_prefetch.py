@@ -16,6 +16,8 @@ LINE_CYCLES = 1417
 
 
 def prefetch(words, lines=6, take_rate=0.6):
+    if not 0 < words <= FIFO_WORDS:
+        raise ValueError(f'{words} words per line: a line must fit the {FIFO_WORDS}-word read FIFO')
     reads = []
     accepted = 0
     taken = 0.0
@@ -32,8 +34,8 @@ def prefetch(words, lines=6, take_rate=0.6):
         taken = min(arrived, taken + take_rate * TIME_STEP)
         now += TIME_STEP
         if accepted == lines and taken >= lines * words - 1e-6:
-            break
-    return reads
+            return reads
+    raise RuntimeError(f'{words} words per line: prefetch not taken by cycle {now:.0f}')
 
 
 def back_to_back(reads):
@@ -62,7 +64,11 @@ def main():
         print('usage: scripts/bus_prefetch.py WORDS_PER_LINE...')
         return 2
     for words in map(int, sys.argv[1:]):
-        reads = prefetch(words)
+        try:
+            reads = prefetch(words)
+        except (ValueError, RuntimeError) as error:
+            print(f'FAIL {error}')
+            return 1
         longest = max(end - start for start, end in back_to_back(reads))
         most = most_read_in_a_line(reads)
         print('%3d words: starts %s, longest run of reads %.0f cycles (%.1f lines), most read in %d cycles '
