@@ -552,9 +552,9 @@ lines, so its peak write rate is half its pair rate. After the window
 prefetch it reads at most one line of ``W = ceil(Ws / 4)`` words per output
 line, because no vertical step reaches one and the line fetch is raised once
 per output line. The prefetch at the output frame start reads more, as
-worked out at the end of this section. The worst listed timing for the bus (section Timing table) is
-1920x1200 with reduced blanking, 154.0 MHz over 2080 x 1235 (59.95 Hz),
-which arrives as pairs at 77.0 MHz.
+worked out at the end of this section. The worst listed timing for the bus
+(section Timing table) is 1920x1200 with reduced blanking, 154.0 MHz over
+2080 x 1235 (59.95 Hz), which arrives as pairs at 77.0 MHz.
 
 .. list-table::
    :header-rows: 1
