@@ -100,9 +100,12 @@ module EHXPLLL #(
     real    tick_time = 0.0;
     real    last_pfd = -1.0;
     longint anchor_tick = 0;
+    longint vco_tick = 0;
     integer input_edges = 0;
     integer stable_edges = 0;
     reg     running = 1'b0;
+    reg     reference_lost = 1'b0;
+    reg     restarting = 1'b0;
 
     // reference edges
     always begin
@@ -114,11 +117,19 @@ module EHXPLLL #(
             stable_edges = 0;
             last_pfd = -1.0;
             input_edges = 0;
+            reference_lost = 1'b0;
+            restarting = 1'b0;
         end else begin
             input_edges = input_edges + 1;
             if (input_edges >= CLKI_DIV) begin
                 input_edges = 0;
-                if (last_pfd >= 0.0) begin
+                if (reference_lost || (last_pfd >= 0.0 && tick_time > 0.0 &&
+                                       $realtime - last_pfd > 3.0 * tick_time * TICKS_PER_PFD)) begin
+                    // first edge after a gap: no period to measure yet
+                    reference_lost = 1'b0;
+                    restarting = 1'b1;
+                    stable_edges = 0;
+                end else if (last_pfd >= 0.0) begin
                     if (tick_time > 0.0 &&
                         ($realtime - last_pfd) > 0.99 * tick_time * TICKS_PER_PFD &&
                         ($realtime - last_pfd) < 1.01 * tick_time * TICKS_PER_PFD) begin
@@ -127,8 +138,18 @@ module EHXPLLL #(
                     end else begin
                         stable_edges = 0;
                     end
+                    // After a gap the outputs go on from the tick count that
+                    // the VCO has reached, rounded up to the next feedback
+                    // edge, so they keep their phase to the reference and none
+                    // waits out the gap.
+                    if (restarting) begin
+                        restarting = 1'b0;
+                        vco_tick = anchor_tick + longint'(($realtime - anchor_time) / tick_time);
+                        anchor_tick = ((vco_tick + TICKS_PER_PFD - 1) / TICKS_PER_PFD) * TICKS_PER_PFD;
+                    end else begin
+                        anchor_tick = anchor_tick + TICKS_PER_PFD;
+                    end
                     tick_time = ($realtime - last_pfd) / TICKS_PER_PFD;
-                    anchor_tick = anchor_tick + TICKS_PER_PFD;
                     anchor_time = $realtime;
                     running = 1'b1;
                 end
@@ -139,7 +160,9 @@ module EHXPLLL #(
         end
     end
 
-    // reference loss: the VCO runs on at its last frequency
+    // Reference loss: the VCO runs on at its last frequency. On the reference's
+    // return the outputs restart from its new period and lock is gained after
+    // LOCK_CYCLES edges, as after a reset.
     always begin
         wait (running && tick_time > 0.0);
         #(4.0 * tick_time * TICKS_PER_PFD);
@@ -147,6 +170,9 @@ module EHXPLLL #(
             LOCK = 1'b0;
             INTLOCK = 1'b0;
             stable_edges = 0;
+            input_edges = 0;
+            reference_lost = 1'b1;
+            restarting = 1'b0;
         end
     end
 

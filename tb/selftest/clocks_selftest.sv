@@ -91,6 +91,19 @@ module clocks_selftest;
     always @(posedge sclk) halves_since_rise = 0;
     always @(posedge eclk or negedge eclk) halves_since_rise++;
 
+    // CLKOP against the reference, 1 ns after each reference rise
+    real clkop_rise = 0.0;
+    real reference_lag = 0.0;
+    real relocked_at = -1.0;
+    always @(posedge core_clk) clkop_rise = $realtime;
+    always @(posedge osc) begin
+        #(1.0);
+        reference_lag = $realtime - clkop_rise - 1.0;
+    end
+    always @(posedge locked) relocked_at = $realtime;
+
+    real lag_before, returned_at;
+
     initial begin
         #(5000.0);
         check(locked, "pll locks within 5 us");
@@ -124,6 +137,28 @@ module clocks_selftest;
         #(2000.0);
         check(words_checked > 50 && word_errors == 0,
                $sformatf("ODDR71B sends D0 first, %0d words, %0d wrong", words_checked, word_errors));
+
+        // a 20 us stop: CLKOP restarts from the reference on its return, in
+        // the same phase, and lock follows after the usual 64 edges
+        lag_before = reference_lag;
+        osc_running = 1'b0;
+        #(20000.0);
+        check(!locked, "lock drops in a 20 us reference stop");
+        osc_running = 1'b1;
+        returned_at = $realtime;
+        #(1000.0);
+        core_edges = 0;
+        counting = 1'b1;
+        #(10000.0);
+        counting = 1'b0;
+        check(core_edges >= 749 && core_edges <= 751,
+              $sformatf("CLKOP runs at 75 MHz from 1 us after the reference returns: %0d edges in 10 us", core_edges));
+        check(relocked_at > returned_at && relocked_at - returned_at < 66.5 * 40.0,
+              $sformatf("lock returns %0.3f us after the reference, within 66 of its periods (2.64 us)",
+                        (relocked_at - returned_at) / 1000.0));
+        check(reference_lag > lag_before - 0.01 && reference_lag < lag_before + 0.01,
+              $sformatf("CLKOP keeps its phase to the reference: %0.3f ns after the stop, %0.3f ns before",
+                        reference_lag, lag_before));
 
         $display("clocks selftest: %0d errors", errors);
         $finish;
