@@ -655,6 +655,236 @@ void case_pll_urc_loss(Sim& sim) {
     sim.check_error_register(1);
 }
 
+// PLL_UL lock, the serializer reset and the sequencer's data enable as
+// edges, and the edge clock and the LVDS pins by their quiet spans
+struct QuietSpans {
+    Time last = NEVER;
+    std::vector<std::pair<Time, Time>> gaps;
+
+    void seen(Time at) {
+        if (last != NEVER && at - last > FS_PER_US)
+            gaps.emplace_back(last, at);
+        last = at;
+    }
+
+    // the last transition at or before t, or t itself while transitions
+    // less than 1 us apart run through it
+    Time last_at(Time t) const {
+        if (last == NEVER || last <= t)
+            return last;
+        for (const auto& gap : gaps)
+            if (gap.first <= t && gap.second > t)
+                return gap.first;
+        return t;
+    }
+};
+
+struct LinkWatch {
+    std::vector<std::pair<Time, int>> lock, link_reset, data_enable;
+    QuietSpans edge_clock, pins;
+    int last_lock = -1, last_reset = -1, last_data_enable = -1, last_edge_clock = -1;
+    uint16_t last_data = 0;
+    uint8_t last_clock = 0;
+    bool primed = false;
+
+    void attach(Sim& sim, PinWatch& watch) {
+        sim.on_step_hook = [this, &sim, &watch] {
+            watch.step(sim);
+            step(sim);
+        };
+    }
+
+    static void track(std::vector<std::pair<Time, int>>& edges, int& last, int level, Time now) {
+        if (level != last) {
+            if (last >= 0)
+                edges.emplace_back(now, level);
+            last = level;
+        }
+    }
+
+    void step(Sim& sim) {
+        track(lock, last_lock, sim.top->probe_panel_locked, sim.now);
+        track(link_reset, last_reset, sim.top->probe_link_rst, sim.now);
+        track(data_enable, last_data_enable, sim.top->probe_data_en, sim.now);
+        int edge = sim.top->probe_link_eclk;
+        if (last_edge_clock >= 0 && edge != last_edge_clock)
+            edge_clock.seen(sim.now);
+        last_edge_clock = edge;
+        uint16_t data = sim.top->lvds_data;
+        uint8_t clock = sim.top->lvds_clk;
+        if (primed && (data != last_data || clock != last_clock))
+            pins.seen(sim.now);
+        last_data = data;
+        last_clock = clock;
+        primed = true;
+    }
+};
+
+// power delays short enough that T3 and T4 end inside a 20 us stop
+const std::array<int, 4> QUICK_POWER = {2, 5, 8, 3};
+
+// osc_panel held low with the panel powered and the link running. PLL_UL
+// loses lock while the clock of the link start sequencer is stopped, so the
+// backlight and the link stop must follow from osc_sys alone. With quick
+// delays the power-down ends inside the stop and the case follows the
+// link start and the power-up after the return. With the defaults it ends
+// once the power-down has completed.
+void osc_panel_stop(Sim& sim, bool quick, Time stop_length) {
+    if (panel_geometry().full) {
+        sim.fail("the osc_panel stop cases run at the CI geometry only");
+        return;
+    }
+    PinWatch pins;
+    LinkWatch link;
+    link.attach(sim, pins);
+    drift_clocks(sim);
+    if (!sim.start(1, 0, 0))
+        return;
+    if (!sim.wait_new_frames(2, "steady display"))
+        return;
+    std::array<int, 4> delays = DEFAULT_POWER;
+    if (quick) {
+        delays = QUICK_POWER;
+        sim.spi_write(REG_PWR_T1, {uint16_t(delays[0]), uint16_t(delays[1]), uint16_t(delays[2]), uint16_t(delays[3])});
+        sim.spi_write(REG_COMMIT, {COMMIT_POWER});
+        if (sim.spi_read(REG_COMMIT, 1)[0] & COMMIT_POWER)
+            sim.fail("COMMIT bit 1 still set before the stop");
+        if (read_power(sim) != delays)
+            sim.fail("PWR_T1 to PWR_T4 do not read back the committed set");
+    }
+    if (!sim.top->panel_vdd_en || !sim.top->panel_bl_en)
+        sim.fail("panel not powered before the osc_panel stop");
+    if (!sim.top->probe_panel_locked)
+        sim.fail("PLL_UL not locked before the osc_panel stop");
+    int starts_before = sim.top->link_starts;
+
+    size_t window = open_outage(sim, "osc_panel stopped");
+    sim.rx.clock_required = false;
+    sim.osc_panel.stop();
+    if (!sim.run_until([&] { return !sim.osc_panel.running; }, FS_PER_US, "osc_panel to stop"))
+        return;
+    Time stopped_at = sim.now;
+    sim.run_for(stop_length);
+    Time restart_at = sim.now;
+    int starts_in_stop = sim.top->link_starts - starts_before;
+    sim.osc_panel.start(restart_at);
+    sim.note("osc_panel held low from " + Sim::format_us(stopped_at) + " to " + Sim::format_us(restart_at));
+
+    // loss of lock and link stop
+    Time lock_lost = PinWatch::edge(link.lock, stopped_at, 0);
+    if (lock_lost == NEVER || lock_lost >= restart_at) {
+        sim.fail("PLL_UL kept its lock through the osc_panel stop");
+        return;
+    }
+    sim.note("PLL_UL LOCK fell " + Sim::format_us(lock_lost - stopped_at) + " after osc_panel stopped");
+    Time response = lock_lost + power_response();
+    Time link_limit = response + 200 * FS_PER_NS;
+    Time backlight_off = PinWatch::edge(pins.backlight, stopped_at, 0);
+    if (backlight_off == NEVER || backlight_off >= restart_at) {
+        sim.fail("backlight still on when osc_panel returned, " + Sim::format_us(restart_at - lock_lost) +
+                 " after the loss of lock");
+    } else {
+        sim.note("backlight off " + Sim::format_us(backlight_off - lock_lost) + " after the loss of lock");
+        if (backlight_off > response)
+            sim.fail("backlight off " + Sim::format_us(backlight_off - lock_lost) + " after the loss of lock, limit " +
+                     Sim::format_us(power_response()));
+    }
+    Time reset_at = PinWatch::edge(link.link_reset, stopped_at, 1);
+    if (reset_at == NEVER || reset_at >= restart_at) {
+        sim.fail("link_rst low for the whole osc_panel stop, so the serializers were never held in reset");
+    } else {
+        sim.note("link_rst asserted " + Sim::format_us(reset_at - lock_lost) + " after the loss of lock");
+        if (reset_at > link_limit)
+            sim.fail("link_rst asserted " + Sim::format_us(reset_at - lock_lost) + " after the loss of lock, limit " +
+                     Sim::format_us(link_limit - lock_lost));
+    }
+    Time edge_clock_last = link.edge_clock.last_at(restart_at);
+    if (edge_clock_last > link_limit)
+        sim.fail("link_eclk ran until " + Sim::format_us(edge_clock_last) + ", " + Sim::format_us(edge_clock_last - lock_lost) +
+                 " after the loss of lock (limit " + Sim::format_us(link_limit - lock_lost) + "), with osc_panel stopped until " +
+                 Sim::format_us(restart_at));
+    Time pins_last = link.pins.last_at(restart_at);
+    if (pins_last != NEVER && pins_last > link_limit)
+        sim.fail("LVDS pairs toggled until " + Sim::format_us(pins_last) + ", " + Sim::format_us(pins_last - lock_lost) +
+                 " after the loss of lock (limit " + Sim::format_us(link_limit - lock_lost) + "), with osc_panel stopped until " +
+                 Sim::format_us(restart_at));
+    if (starts_in_stop)
+        sim.fail("the serializers were released " + std::to_string(starts_in_stop) + " times during the osc_panel stop");
+
+    // power-down, inside the stop when its delays fit
+    if (!sim.run_until([&] { return !sim.top->panel_vdd_en; }, power_delay(delays[2] + delays[3], 2) + 100 * FS_PER_US,
+                       "VDD off after the loss of lock"))
+        return;
+    backlight_off = PinWatch::edge(pins.backlight, stopped_at, 0);
+    Time data_off = PinWatch::edge(link.data_enable, stopped_at, 0);
+    Time vdd_off = PinWatch::edge(pins.vdd, stopped_at, 0);
+    if (quick) {
+        if (data_off != NEVER && data_off >= restart_at)
+            sim.fail("data enable off at " + Sim::format_us(data_off) + ", after osc_panel returned");
+        if (vdd_off != NEVER && vdd_off >= restart_at)
+            sim.fail("VDD off at " + Sim::format_us(vdd_off) + ", after osc_panel returned");
+    }
+    check_delay(sim, "osc_panel stop, backlight off to data enable off (T3)", backlight_off, data_off, delays[2]);
+    check_delay(sim, "osc_panel stop, data enable off to VDD off (T4)", data_off, vdd_off, delays[3]);
+
+    // relock and link start
+    if (!sim.run_until([&] { return bool(sim.top->probe_panel_locked); }, 20 * FS_PER_US, "PLL_UL lock after osc_panel returned"))
+        return;
+    Time relocked_at = PinWatch::edge(link.lock, restart_at, 1);
+    if (relocked_at != NEVER)
+        sim.note("PLL_UL locked again " + Sim::format_us(relocked_at - restart_at) + " after osc_panel returned");
+    if (!sim.run_until([&] { return sim.top->link_starts != starts_before; }, 200 * FS_PER_US,
+                       "the serializer start after osc_panel returned"))
+        return;
+    Time released_at = PinWatch::edge(link.link_reset, reset_at == NEVER ? stopped_at : reset_at, 0);
+    if (relocked_at == NEVER || released_at == NEVER || released_at < relocked_at)
+        sim.fail("link_rst fell at " + Sim::format_us(released_at) + ", before PLL_UL locked again");
+    else
+        sim.note("serializers released " + Sim::format_us(released_at - relocked_at) + " after the relock");
+    if (!quick) {
+        sim.finish_checks();
+        sim.check_error_register(1);
+        return;
+    }
+
+    // power-up
+    if (!sim.run_until([&] { return sim.top->panel_bl_en; }, power_delay(2 * (delays[0] + delays[1])) + 200 * FS_PER_US,
+                       "backlight on after osc_panel returned"))
+        return;
+    Time vdd_on = PinWatch::edge(pins.vdd, vdd_off, 1);
+    Time data_enable_on = PinWatch::edge(link.data_enable, vdd_off, 1);
+    Time data_on = pins.data_on(vdd_on == NEVER ? restart_at : vdd_on);
+    Time backlight_on = PinWatch::edge(pins.backlight, vdd_off, 1);
+    sim.note("link activity from the return to backlight on:" + pins.describe(restart_at, sim.now));
+    if (vdd_on == NEVER) {
+        sim.fail("VDD did not come on again after osc_panel returned");
+    } else {
+        if (pins.link_active(restart_at, vdd_on))
+            sim.fail("link pairs active between the return of osc_panel and VDD on at " + Sim::format_us(vdd_on));
+        // the end of the link start sequence is eight osc_panel cycles after
+        // the release, and one more for the edge counted here
+        Time start_end = Time(9 / PANEL_OSC_HZ * FS_PER_S);
+        if (vdd_on < released_at)
+            sim.fail("VDD on at " + Sim::format_us(vdd_on) + ", before the serializers were released");
+        else if (vdd_on - released_at > start_end + power_response())
+            sim.fail("VDD on " + Sim::format_us(vdd_on - released_at) + " after the serializers were released, limit " +
+                     Sim::format_us(start_end + power_response()) + " (end of the link start and six osc_sys cycles)");
+        else
+            sim.note("VDD on " + Sim::format_us(vdd_on - released_at) + " after the serializers were released");
+    }
+    check_delay(sim, "after the return, VDD on to data enable (T1)", vdd_on, data_enable_on, delays[0]);
+    check_delay(sim, "after the return, VDD on to data on (T1)", vdd_on, data_on, delays[0]);
+    check_delay(sim, "after the return, data on to backlight on (T2)", data_on, backlight_on, delays[1]);
+    int starts = sim.top->link_starts - starts_before;
+    sim.note(std::to_string(starts) + " serializer starts after osc_panel returned");
+    if (!after_power_up(sim, window, data_on))
+        return;
+    if (!sim.wait_new_frames(2, "bit-exact frames after the return"))
+        return;
+    sim.finish_checks();
+    sim.check_error_register(1);
+}
+
 // A timing commit written while PLL_UL is unlocked stays pending until the
 // panel timing runs again, long enough for the host to read COMMIT at 1 and
 // to write both copies meanwhile. The power commit has no such wait.
@@ -787,5 +1017,7 @@ RegisterCase power_commit("power_commit", case_power_commit);
 RegisterCase pll_ul_loss("power_pll_ul_loss", case_pll_ul_loss);
 RegisterCase pll_urc_loss("power_pll_urc_loss", case_pll_urc_loss);
 RegisterCase commit_pending("commit_pending", case_commit_pending);
+RegisterCase osc_panel_stop_quick("power_osc_panel_stop", [](Sim& sim) { osc_panel_stop(sim, true, 20 * FS_PER_US); });
+RegisterCase osc_panel_stop_defaults("power_osc_panel_stop_defaults", [](Sim& sim) { osc_panel_stop(sim, false, 20 * FS_PER_US); });
 
 }  // namespace

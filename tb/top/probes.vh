@@ -24,3 +24,7 @@
 `define PROBE_PANEL_LINE          dut.panel.timing.line
 `define PROBE_CAPTURE_TRAINER     dut.memory.trainer
 `define PROBE_CAPTURE_STATUS      dut.memory.status_mem
+`define PROBE_PANEL_LOCK          dut.clocks.panel_pll.LOCK
+`define PROBE_LINK_RST            dut.clocks.link_rst
+`define PROBE_LINK_ECLK           dut.clocks.link_eclk
+`define PROBE_DATA_EN             dut.panel.data_en

@@ -94,6 +94,10 @@ module tb_top #(
     output wire        probe_read_valid,
     output wire        probe_src_lost,
     output wire        probe_mem_ready,
+    output wire        probe_panel_locked,
+    output wire        probe_link_rst,
+    output wire        probe_link_eclk,
+    output wire        probe_data_en,
     output int         capture_snapshots,
     output bit [15:0]  snapshot_status,
     output bit [63:0]  snapshot_counts,
@@ -394,6 +398,10 @@ module tb_top #(
     assign probe_read_valid = 1'b0;
     assign probe_src_lost = 1'b0;
     assign probe_mem_ready = 1'b1;
+    assign probe_panel_locked = 1'b0;
+    assign probe_link_rst = 1'b0;
+    assign probe_link_eclk = 1'b0;
+    assign probe_data_en = 1'b0;
 `else
     assign probe_core_clk = `PROBE_CORE_CLK;
     assign probe_src_rst = `PROBE_SRC_RST;
@@ -410,6 +418,10 @@ module tb_top #(
     assign probe_read_valid = `PROBE_READ_VALID;
     assign probe_src_lost = `PROBE_SRC_LOST;
     assign probe_mem_ready = `PROBE_MEM_READY;
+    assign probe_panel_locked = `PROBE_PANEL_LOCK;
+    assign probe_link_rst = `PROBE_LINK_RST;
+    assign probe_link_eclk = `PROBE_LINK_ECLK;
+    assign probe_data_en = `PROBE_DATA_EN;
 `endif
 
     assign probe_geometry_full = (CI == 0);
