@@ -412,12 +412,9 @@ module mode_detect #(
                         complete        = 1'b1;
                         end_drop_next   = 1'b0;
                         end_select_next = held;
-                    end else if (match_any) begin
-                        // another candidate took the frame, a mode change
-                        fault_next = 1'b1;
                     end else begin
-                        end_drop_next   = 1'b0;
-                        end_select_next = held;
+                        // other active lines than the lock's, a change of the source
+                        fault_next = 1'b1;
                     end
                 end else if (state == LOCKED && match_any && !changed_candidate) begin
                     complete        = 1'b1;
