@@ -25,7 +25,6 @@ module panel_power #(
     // requests and lock levels
     wire panel_power_stable;
     wire system_locked_stable;
-    wire link_ready_stable;
     reg  panel_power_late = 1'b0;
     reg  requested = 1'b0;
 
@@ -35,12 +34,10 @@ module panel_power #(
         .out(panel_power_stable)
     );
 
-    sync_bits #(
-        .WIDTH(2)
-    ) lock_sync (
+    sync_bits lock_sync (
         .clk(clk),
-        .in({system_locked, link_ready}),
-        .out({system_locked_stable, link_ready_stable})
+        .in(system_locked),
+        .out(system_locked_stable)
     );
 
     // A system PLL unlock resets the register file, whose panel_power then
@@ -57,7 +54,8 @@ module panel_power #(
         end
     end
 
-    wire enable = requested && link_ready_stable;
+    // link_ready is a register of this clock
+    wire enable = requested && link_ready;
 
     // delays in milliseconds
     wire [63:0] delays;

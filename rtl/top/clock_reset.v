@@ -173,6 +173,32 @@ module clock_reset #(
         .CDIVX(pnl_clk)
     );
 
+    // PLL_UL lock in osc_sys, which keeps running when the panel reference
+    // stops and takes the lock with it. A loss stops the edge clock and holds
+    // the serializers in reset from osc_sys, and link_lost stays up until the
+    // sequencer below has seen it and left the running state.
+    wire panel_locked_sys;
+    wire link_running_sys;
+    reg  link_lost = 1'b1;
+    reg  link_ready_sys = 1'b0;
+    reg  link_running = 1'b0;
+
+    sync_bits #(
+        .WIDTH(2)
+    ) link_sys_sync (
+        .clk(osc_sys),
+        .in({panel_locked, link_running}),
+        .out({panel_locked_sys, link_running_sys})
+    );
+
+    always @(posedge osc_sys) begin
+        if (!panel_locked_sys)
+            link_lost <= 1'b1;
+        else if (!link_running_sys)
+            link_lost <= 1'b0;
+        link_ready_sys <= link_running_sys && panel_locked_sys && !link_lost;
+    end
+
     // serializer start, in the panel oscillator domain: wait for a steady
     // lock, stop the edge clock, load the output delays, release the divider
     // and every ODDR71B, then restart, so all twenty take their word position
@@ -183,7 +209,7 @@ module clock_reset #(
     localparam RELEASING = 3'd3;
     localparam RUNNING   = 3'd4;
 
-    wire panel_locked_osc;
+    wire link_lost_osc;
     wire trim_restart;
     wire trim_loaded;
     reg [2:0] link_state = WAIT_LOCK;
@@ -191,16 +217,17 @@ module clock_reset #(
     reg [STEP_BITS-1:0] step_count = {STEP_BITS{1'b0}};
     reg stop = 1'b0;
     reg serializer_reset = 1'b1;
-    reg link_running = 1'b0;
 
-    sync_bits panel_lock_sync (
+    sync_bits #(
+        .INIT(1'b1)
+    ) lost_sync (
         .clk(osc_panel),
-        .in(panel_locked),
-        .out(panel_locked_osc)
+        .in(link_lost),
+        .out(link_lost_osc)
     );
 
     always @(posedge osc_panel) begin
-        if (!panel_locked_osc) begin
+        if (link_lost_osc) begin
             link_state       <= WAIT_LOCK;
             lock_count       <= {LOCK_WAIT_BITS{1'b0}};
             step_count       <= {STEP_BITS{1'b0}};
@@ -249,9 +276,9 @@ module clock_reset #(
         end
     end
 
-    assign link_stop = stop;
-    assign link_ready = link_running;
-    assign link_rst = serializer_reset;
+    assign link_stop = stop || link_lost;
+    assign link_ready = link_ready_sys;
+    assign link_rst = serializer_reset || link_lost;
 
     link_trim #(
         .DATA_TAPS(LVDS_DATA_TAPS),
@@ -330,7 +357,7 @@ module clock_reset #(
 
     reset_sync pnl_reset (
         .clk(pnl_clk),
-        .async_rst(!reset_n || !link_running || soft_hold[3]),
+        .async_rst(!reset_n || !link_running || link_lost || soft_hold[3]),
         .rst(pnl_rst)
     );
 
@@ -340,7 +367,7 @@ module clock_reset #(
         .WIDTH(2)
     ) lock_sync (
         .clk(core_clk),
-        .in({system_locked, link_running}),
+        .in({system_locked, link_ready_sys}),
         .out(locked_core)
     );
 
