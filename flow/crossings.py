@@ -476,6 +476,14 @@ def main():
             continue
         setup = max(setups.get(m['port'], setups['*']) for m in members)
         rule = periods[capture] - setup if expected['kind'] in ('gray', 'bus', 'storage') else periods[capture]
+        # a Gray pointer can move once per launching cycle, so its bits must
+        # arrive within the faster of the two periods
+        if expected['kind'] == 'gray':
+            launch_periods = [periods[m['launch']] for m in members if m['launch'] in periods]
+            if len(launch_periods) != sum(1 for m in members if m['launch'] != '<async>'):
+                errors.append(f'{instance}: no period known for its launching clock')
+            if launch_periods:
+                rule = min(rule, min(launch_periods) - setup)
         bound = rule if expected['doc_bound'] is None else min(rule, expected['doc_bound'])
         bound = expected.get('override', bound)
         for member in members:

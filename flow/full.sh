@@ -72,6 +72,20 @@ for seed in 1 2 3 4; do
         "$out/seed$seed/crossings.txt")"
 done
 
+# the crossing check must refuse a Gray pointer bit routed longer than its
+# launching period (mem_clk, 8.0 ns) though shorter than the receiving one
+planted=$out/seed1/crossings_planted
+timed "crossings planted route seed1" python3 flow/plant_crossing_delay.py "$out/seed1/report.json" \
+    "$planted.json" --cell '^memory\.read_data_fifo\.wr_to_rd\.' --delay 9.0 > "$planted.txt" 2>&1 || status=1
+python3 flow/crossings.py "$out/seed1/routed.json" "$planted.json" >> "$planted.txt" 2>&1
+planted_status=$?
+if [ $planted_status -eq 1 ] && grep -q '^error: memory\.read_data_fifo\.wr_to_rd: .* routed 9\.000 ns above bound' "$planted.txt"; then
+    echo "seed1 crossings with a planted 9.0 ns pointer route: refused"
+else
+    echo "seed1 crossings with a planted 9.0 ns pointer route: not refused (exit $planted_status)"
+    status=1
+fi
+
 # ODDR71B parallel inputs against pnl_clk
 for seed in 1 2 3 4; do
     timed "serializer inputs seed$seed" python3 flow/serializer_inputs.py "$out/seed$seed/routed.json" \
