@@ -129,9 +129,19 @@ A sequencer in ``osc_panel``, which runs while PLL_UL does not, waits for
 input, asserts ``link_rst`` 8 cycles later (it is already asserted after
 configuration and after a loss of lock), loads the output delay cells,
 releases ``link_rst``, and restarts the edge clock 8 cycles after that.
-``link_rst`` and STOP are therefore asynchronous to ``link_eclk`` but change
-only while it is stopped, so they need no timing. A loss of PLL_UL lock
-returns the sequencer to its first step.
+``link_rst`` and STOP are therefore asynchronous to ``link_eclk`` but are
+released only while it is stopped, so they need no timing.
+
+The PLL_UL lock is taken in ``osc_sys`` (``clock_reset.link_sys_sync``),
+because the usual cause of a loss is a stopped ``osc_panel``, which would
+leave a sequencer in that clock unable to see it. Within three ``osc_sys`` cycles
+after the lock falls, ``link_lost`` asserts STOP, ``link_rst`` and
+``pnl_rst`` and drops ``link_ready``, whether ``osc_panel`` runs or not.
+``link_lost`` returns the sequencer to its first step once ``osc_panel``
+runs, and stays up until the lock is back and ``link_running`` is seen low
+in ``osc_sys``, so every loss passes through a full start sequence. The
+edge clock then runs with ``link_rst`` held until the sequencer's stop
+step.
 
 Every pair passes a DELAYF between its ODDR71B and the pad, configured to 0
 taps. The load (``link_trim``) holds LOADN low for one ``osc_panel`` cycle,
@@ -152,10 +162,12 @@ COMMIT bit 2 is sent once ``link_running`` has risen after a load of that
 pair. The pair that a host reset sends has no restart bit, so it is stored
 and acknowledged at once and reaches the cells at the next start.
 
-The panel power sequencer takes ``link_running`` in place of the PLL_UL lock
-(``panel_power.lock_sync``). A power-up after configuration, RESET_N or a
-PLL_UL relock therefore raises VDD only once the delay cells are loaded and
-the serializers run, so the load never shortens PWR_T1. The sequence that
+The panel power sequencer takes ``link_ready`` from ``clock_reset`` in
+place of the PLL_UL lock. It is an ``osc_sys`` register, high while
+``link_running`` is seen in ``osc_sys``, the lock is held and ``link_lost``
+is low. A power-up after configuration, RESET_N or a PLL_UL relock
+therefore raises VDD only once the delay cells are loaded and the
+serializers run, so the load never shortens PWR_T1. The sequence that
 follows is given in the Specification, section Resets.
 
 nextpnr reports no figure for ``link_eclk``, because no input in its model is
@@ -249,8 +261,9 @@ Seen from each source, the resets are these.
    * - PLL_UR loss of lock
      - ``src_rst``, ``core_rst``, ``host_rst``, ``mem_rst``
    * - PLL_UL loss of lock
-     - ``link_rst`` through ``panel_lock_sync`` and the link start
-       sequencer, and ``pnl_rst`` while ``link_running`` is low
+     - ``link_rst``, STOP and ``pnl_rst`` from ``link_lost`` in
+       ``osc_sys``, then through the link start sequencer, and ``pnl_rst``
+       while ``link_running`` is low
    * - CONTROL bits 8, 9, 10, 11
      - ``src_rst``, ``core_rst``, ``mem_rst``, ``pnl_rst`` in that order
    * - COMMIT bit 2 (link restart)
@@ -269,9 +282,10 @@ reports ready, so nothing is offered to them in that cycle.
 the retiming ring keep no state across a training, because the alignment
 toggle restarts the ring's write pointer at the start of every training, and
 a training follows every ``mem_rst``. The link start sequencer in
-``osc_panel`` has no reset either. It starts from its power-up values,
-returns to its first step on a loss of PLL_UL lock and goes to its stop step
-on a link restart.
+``osc_panel`` and ``link_lost`` in ``osc_sys`` have no reset either. They
+start from their power-up values (``link_lost`` high), the sequencer
+returns to its first step while ``link_lost`` is high and goes to its stop
+step on a link restart.
 
 Crossings
 ---------
@@ -279,16 +293,18 @@ Crossings
 Each crossing below is the only path between its two clocks for the signals
 it names. The bound is the largest routed delay, from the launching register
 to the first synchronizer register, that the crossing tolerates, and the
-routed-delay check (``flow/crossings.py``) tests every path against it. The
-bound is one period of the receiving clock, less the setup time of the first
-synchronizer register for a Gray pointer, a bus that must be sampled whole or
-the distributed RAM of a FIFO, so it also bounds the skew between the bits.
-A single-bit level or toggle is bounded by one receiving period as well.
-``flow/crossings.py`` applies the smaller of this rule and the figure listed
-in ``flow/crossings.txt``, so the two receiving periods listed there for most
-single-bit crossings (26.6 ns into ``core_clk``) have no effect. A path from
-a PLL lock output has no launching clock in the timing report and is listed
-without a bound.
+routed-delay check (``flow/crossings.py``) tests every path against it. A
+Gray pointer can move once in every cycle of its launching clock, and it is
+read as one of two adjacent codes only while the skew between its bits stays
+below that interval, so its bound is the shorter of the launching and the
+receiving period, less the setup time of the first synchronizer register. A
+bus that is sampled whole and the distributed RAM of a FIFO are held from
+before their sampling edge, and are bounded by one receiving period less
+that setup time. A single-bit level or toggle is bounded by one receiving
+period. ``flow/crossings.py`` applies the smaller of this rule and the
+figure listed in ``flow/crossings.txt``, which is the figure in the table
+below. A path from a PLL lock output has no launching clock in the timing
+report and is listed without a bound.
 
 The timing table of release 1.3 is held in ``core_clk`` by the host port
 (``timing_table``). The buffer manager and ``scaler_core`` read the
@@ -317,7 +333,7 @@ now wider. The rows below give the bounds.
        frame-end entry carries the frame's five-bit code, its entry's
        four-bit generation and the dropped flag
      - ``sync_bits`` x 10
-     - 13.3 ns
+     - 12.1 ns
    * - ``core_clk`` to ``src_clk``
      - input FIFO read pointer (``src_input.fifo``)
      - as above
@@ -386,7 +402,7 @@ now wider. The rows below give the bounds.
      - their read pointers
      - as above
      - ``sync_bits`` x 10, x 8
-     - 13.3 ns
+     - 8.0 ns
    * - ``core_clk`` to ``mem_clk``
      - request FIFO write pointer (``frame_store.request_fifo``)
      - ``async_fifo``, 27 x 16
@@ -396,12 +412,12 @@ now wider. The rows below give the bounds.
      - request FIFO read pointer
      - as above
      - ``sync_bits`` x 5
-     - 13.3 ns
+     - 8.0 ns
    * - ``mem_clk`` to ``core_clk``
      - read data FIFO write pointer (``frame_store.read_data_fifo``)
      - ``async_fifo``, 102 x 512, words tagged with epoch and request tag
      - ``sync_bits`` x 10
-     - 13.3 ns
+     - 8.0 ns
    * - ``core_clk`` to ``mem_clk``
      - read data FIFO read pointer
      - as above
@@ -429,7 +445,7 @@ now wider. The rows below give the bounds.
      - output FIFO write pointers, four (``panel_out``)
      - ``async_fifo``, 25 x 512 each, written together
      - ``sync_bits`` x 10 each
-     - 16.6 ns
+     - 13.3 ns
    * - ``pnl_clk`` to ``core_clk``
      - output FIFO read pointers, four
      - as above
@@ -527,32 +543,38 @@ now wider. The rows below give the bounds.
      - level
      - ``sync_bits``
      - 13.3 ns
-   * - PLL lock to ``core_clk``
-     - PLL_UR lock and ``link_running`` (``clock_reset.lock_sync``)
+   * - PLL lock and ``osc_sys`` to ``core_clk``
+     - PLL_UR lock and ``link_ready`` (``clock_reset.lock_sync``)
      - levels
      - ``sync_bits`` x 2
-     - 13.3 ns (``link_running``), none for the lock (no launching clock)
-   * - PLL_UL lock to ``osc_panel``
-     - ``panel_locked`` (``clock_reset.panel_lock_sync``)
-     - level
-     - ``sync_bits``
-     - none (no launching clock)
-   * - PLL_UR lock and ``osc_panel`` to ``osc_sys``
-     - PLL_UR lock, and ``link_running`` of the link start sequence, which
-       falls two ``osc_panel`` cycles after a PLL_UL loss of lock
-       (``panel_power.lock_sync``)
+     - 13.3 ns (``link_ready``), none for the lock (no launching clock)
+   * - PLL_UL lock and ``osc_panel`` to ``osc_sys``
+     - PLL_UL lock and ``link_running`` of the link start sequence
+       (``clock_reset.link_sys_sync``)
      - levels
      - ``sync_bits`` x 2
      - 40.0 ns (``link_running``), none for the lock
-   * - ``osc_panel`` to ``link_eclk`` and ``pnl_clk``
+   * - ``osc_sys`` to ``osc_panel``
+     - ``link_lost`` into the link start sequencer (``clock_reset.lost_sync``)
+     - level
+     - ``sync_bits``
+     - 33.3 ns
+   * - PLL lock to ``osc_sys``
+     - PLL_UR lock (``panel_power.lock_sync``)
+     - level
+     - ``sync_bits``
+     - none (no launching clock)
+   * - ``osc_panel`` and ``osc_sys`` to ``link_eclk`` and ``pnl_clk``
      - STOP, ``link_rst`` (serializers, CLKDIVF, and as an asynchronous
        clear the link word registers of ``panel_out``), LOADN and MOVE of the
        output delay cells of the LVDS pairs
-     - changed only while the edge clock, and so ``pnl_clk``, is stopped
+     - released only while the edge clock, and so ``pnl_clk``, is stopped.
+       ``link_lost`` asserts STOP and ``link_rst`` while the edge clock can
+       still run from the unlocked VCO
      - none
      - none
-   * - ``osc_panel`` to ``pnl_clk``
-     - ``link_running`` into ``pnl_rst``
+   * - ``osc_panel`` and ``osc_sys`` to ``pnl_clk``
+     - ``link_running`` and ``link_lost`` into ``pnl_rst``
      - asynchronous reset
      - ``reset_sync``
      - none

@@ -1078,9 +1078,9 @@ Events and counters
        frame is then never completed)
    * - 3 source lost
      - each declared loss of a lock: a stop of ``src_clk``, stopped syncs,
-       timing that leaves the mode, a frame end that decides another code,
-       or a commit of the locked entry. A candidate that is dropped sets no
-       bit
+       timing that leaves the mode, a frame end whose active lines are not
+       the lock's, or a commit of the locked entry. A candidate that is
+       dropped sets no bit
    * - 4 mode change
      - a lock that becomes proven in a mode other than that of the last
        proven lock

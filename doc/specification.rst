@@ -1582,7 +1582,8 @@ the hold and the timing of the buffer rule are those of release 1.2. Until a
 frame end proves it, its code follows the first candidate of the set, and a
 line that leaves no candidate, or a limit passed, ends it quietly and the
 search starts again. Once proven, the code is fixed, and a line that the
-locked code does not match, or a limit passed, is a fault (a loss).
+locked code does not match, a limit passed, or a frame end whose active
+lines are not the lock's is a fault (a loss).
 
 A limit is passed only while a lock is held. Before the lock is proven, a
 limit is passed only when every candidate left is past its own limit: clocks
@@ -1624,14 +1625,11 @@ the table that its compares used.
      - the active lines of ``c`` equal the count
      - locked ``c``, and the frame completes at the source
    * - proven ``c``
-     - another candidate's active lines equal the count, those of ``c``
-       do not
-     - a fault (a change of mode), held until the ``src_clk`` domain is
-       reset by the loss that follows (section Source loss and relock)
-   * - proven ``c``
-     - no candidate's active lines equal the count
-     - locked ``c``. The frame end carries ``c`` and is not marked dropped,
-       and buffer rule 1 discards the frame (ERROR bit 5)
+     - the active lines of ``c`` do not equal the count, whether or not
+       another candidate's do
+     - a fault (a change of the source), held until the ``src_clk`` domain
+       is reset by the loss that follows (section Source loss and relock).
+       The frame ends marked dropped
 
 A new table is seen in the first cycle whose compares use it, and entries
 whose generation changed are found from the generations alone. Under a
@@ -1644,7 +1642,17 @@ lock holds.
 
 A frame whose lock ends within it is cut short. The first completed frame of
 a change proves the lock, so a listed timing relocks like a built-in mode
-(section Relock). Nothing before the frame end needs the code. The write
+(section Relock).
+
+A proven lock therefore ends with every change of the source timing that
+the detector measures. A line total or active clock count of another
+timing ends it at the first such line, a frame longer than the lock's
+frame total plus ``FRAME_MARGIN`` at the limit, and any other count of
+active lines at the frame end, also when the frame has more active lines
+than the lock's. A source whose lines and active lines equal the lock's
+but whose frames are shorter, by fewer blanking lines, keeps the lock. Its
+frames are whole frames of the locked raster and are shown, at the
+source's frame rate. Nothing before the frame end needs the code. The write
 port writes by line and column, and the classifier closes its last tile row
 and column from the counts that it sees.
 
@@ -1962,9 +1970,9 @@ before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
        has 926 lines, so 79 lines (1.42 ms)
    * - timing leaves the mode
      - a line whose total does not agree with the mode, an active line with
-       other active clocks than the mode's, or a frame end that decides
-       another code
-     - one line, or the VS
+       other active clocks than the mode's, or a frame end whose active
+       lines are not the mode's
+     - one line, or the VS that ends the first frame of the new timing
    * - commit of the locked entry
      - the table set that changes the entry arrives at the source side
      - under 1 us after the commit
@@ -2044,6 +2052,32 @@ frame's vertical blanking, 30 lines of 11.33 us (0.34 ms).
      - 0.34 ms
    * - loss to the first black pixel
      - 18.42 ms, 1.11 panel frames, against 2
+
+A change to a timing whose every line agrees with the lock (the same line
+total and active clocks, other active lines) is seen only at the VS that
+ends the first frame of the new timing, because no line before it differs
+from the lock. Black then follows as above, after one source frame more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, change of the source at a frame start
+     - 1920x1200 to 1920x1080, reduced blanking, 60 Hz
+   * - first frame of the new timing (1040 x 1111 at 69.25 MHz)
+     - 16.69 ms
+   * - wait for the next output frame start
+     - 16.66 ms
+   * - panel blanking before the black active area
+     - 0.34 ms
+   * - change to the first black pixel
+     - 33.69 ms, 2.02 panel frames, against 2 counted from the change
+   * - frame end that shows the change to the first black pixel
+     - 17.00 ms, 1.02 panel frames
+
+Counted from the change, the figure exceeds the two panel frames of the
+requirement whenever the new frame ends just after an output frame start,
+by up to the length of the new frame less 16.32 ms. The picture shown in
+that time is the last whole frame of the old timing.
 
 Relock
 ~~~~~~
@@ -2216,7 +2250,7 @@ shows follows from it.
    * - PLL_UL loss of lock
      - ``pnl_clk``, which stops with ``link_eclk``
      - the link stops at once, backlight off at once, data off after T3 and
-       VDD off after T4. After relock the serializer start sequence runs, the
+       VDD off after T4, whether ``osc_panel`` runs or not. After relock the serializer start sequence runs, the
        panel timing takes the committed set, and the power-up sequence runs
        again if panel_power is set (VDD, T1, data, T2, backlight)
 
@@ -2226,8 +2260,8 @@ cycles (1.28 us), so the defaults of 6, 201, 201 and 11 become 7.68, 257.28,
 257.28 and 14.08 us. Between two enable edges of a sequence a delay lasts
 its value in ticks and one more ``osc_sys`` cycle. The first edge follows the
 request, the loss of PLL_UL lock or the end of the link start sequence,
-within six ``osc_sys`` cycles (and two ``osc_panel`` cycles after a loss of
-lock). The power-up waits for the end of the link start sequence rather than
+within six ``osc_sys`` cycles. The PLL_UL lock is taken in ``osc_sys``,
+so a loss is acted on while ``osc_panel``, the usual cause, has stopped. The power-up waits for the end of the link start sequence rather than
 for the PLL_UL lock, because loading the output delay taps (up to 8.6 us)
 would otherwise eat into T1, which at the CI geometry is 1.28 us per unit.
 
