@@ -451,3 +451,16 @@ Each item is open, with its reason.
     depends on yosys keeping that register's name. The Timing budgets
     document uses the ids F8 to F11 twice, for the LVDS figures and again
     in the read capture table, so the receiver's new figure is F12.
+41. A change of the source to a timing whose every line agrees with the
+    proven lock (the same line total and active clocks, other active
+    lines) is seen only at the VS that ends the first frame of the new
+    timing, because no line before it differs from the lock, and the
+    panel turns black from the next output frame start. Counted from the
+    change that takes up to 33.69 ms for 1920x1200 to 1920x1080 at 60 Hz,
+    2.02 panel frames against the two of the requirements, and longer for
+    a new timing of a lower frame rate (Scaler specification, section Loss
+    to black); counted from the frame end that shows the change it is
+    17.0 ms. A frame with more active lines than the lock's is found at
+    its frame end as well, not at its first extra line. A missing DE line
+    in one frame gives such a frame end, and is therefore a loss, with
+    black and a relock.
