@@ -70,14 +70,23 @@ entry from the entry.
      - the same
    * - ``PREFETCH_LINES``, lines between the take and the window
      - 8
-     - 8
+     - 2
+   * - table entry vertical rate, panel frame
+     - 23 to 61 Hz, 16.66 ms
+     - 3.59 to 9.53 kHz, 106.67 us
 
 The CI frames keep the production ratios (3/4, 1/2 and 5/8). Mode 1 in CI
 has 54 lines, mode 2 has 36 and mode 3 has 45, so all three end in a partial
 tile row (6, 4 and 5 lines). A CI frame lasts 106.67 us in every mode
-(64 x 90 clocks at 54 MHz in mode 3), as does the CI panel frame. The
-geometry reaches the RTL through parameters of ``scaler_top`` (``MODE3_*``
-and ``LINE_WINDOW`` for mode 3). Counts are from 0 at the first active clock
+(64 x 90 clocks at 54 MHz in mode 3), as does the CI panel frame. A table
+entry's frames are scaled in time in the same way, so its rate range is that
+of production times 9375 / 60.02, the ratio of the two panel frame rates
+(frames of 104.9 to 278.3 us), with ``src_clk`` kept within 10 to 82.5 MHz.
+Near the top of that range the latency of a tall window can pass 2.1 source
+frames at the CI geometry only, because a CI output frame starts about a
+third of a panel frame before its first pixel. The geometry reaches the RTL
+through parameters of ``scaler_top`` (``MODE3_*`` and ``LINE_WINDOW`` for
+mode 3). Counts are from 0 at the first active clock
 and line, and an end is the first clock or line after the pulse.
 
 The test source also drives two timings that are not modes. Both have the
@@ -216,7 +225,7 @@ take, output line ``max(0, top - PREFETCH_LINES)``, and shows it only when
 its code and generation are those of the geometry read. Border lines need no source line,
 so the window buffer is filled after the take and its line fetch, at most
 six source lines, ends long before line ``top``. A mode whose ``top`` is at
-most 8 takes at the frame start, as every built-in mode does.
+most ``PREFETCH_LINES`` takes at the frame start, as every built-in mode does.
 
 Window and canonical orientation
 --------------------------------
