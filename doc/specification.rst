@@ -1084,8 +1084,8 @@ output frame's first line the core reads the geometry of the mode that
 ``latest_mode`` names (the built-in parameters, or the entry's fields with
 its generation), once for the frame. The take falls at output line
 ``max(0, top - PREFETCH_LINES)`` of the frame, with ``PREFETCH_LINES = 8``
-and ``top`` from that geometry (0 for the built-in modes and when
-``latest`` is none). For ``top <= 8`` the take is the output
+(2 at the CI geometry) and ``top`` from that geometry (0 for the built-in
+modes and when ``latest`` is none). For ``top <= 8`` the take is the output
 frame start, exactly as in release 1.2, so the built-in modes keep their
 timing bit for bit. For a window lower on the panel the core draws the
 border lines above it first, in the border color of that entry, and takes
@@ -1751,7 +1751,11 @@ toggle, longer than the three ``core_clk`` cycles that the toggle takes to
 cross. The frame values are those of the last VS before that line end. A
 ``src_clk`` reset clears the source copy, and a stopped ``src_clk`` (section
 Source loss and relock) clears the core copy, so every register reads 0 from
-the detection of a stop until the source has run for a line.
+the detection of a stop until the source has run for a line. After a
+``src_clk`` reset with the clock running (a soft reset, or the reset of a
+loss whose clock runs on) the registers may keep their values or read 0
+until the first line end after it, and the frame values read 0 until the
+interval between the first two VS after the reset has been measured.
 
 Unsupported sources
 ~~~~~~~~~~~~~~~~~~~
@@ -1978,7 +1982,7 @@ forming candidates, the
 watchdog waits, and no ERROR bit, ``src_loss_reset`` or black frame results
 beyond the black that a source without a completed frame already gives. A
 stop of ``src_clk`` always resets the ``src_clk`` domain, whatever the
-state, and sets ERROR bit 3 only when a lock was held.
+state, and sets ERROR bit 3 only when a proven lock was held.
 
 The watchdog takes a mode from the synchronized code of the detector only
 after four equal samples in consecutive ``core_clk`` cycles. A code changes
@@ -2144,17 +2148,17 @@ touches is flushed.
        so the core sees ``mem_ready`` low for the whole time. Read words
        returned before the reset carry the old epoch and are dropped
    * - ``pnl_clk``
-     - panel timing restarts at the first blanking line, output FIFO read
-       side, underflow flag logic. Serializers, ``link_eclk``, the CLKDIVF
-       and the link clock pairs keep running, and the data pairs send blank
-       words. The core abandons the output frame under way when it sees the
-       end of the reset and starts a new one at once, with rule 3 applied at
-       that start. The first panel frame after the restart waits in its last
-       blanking line, which repeats with its HS pulse, until a start-of-frame
-       entry heads the output FIFOs and each FIFO holds at least 256
-       entries, and for 32 lines at most. If the bound is reached the frame
-       goes on. It is black when no start-of-frame entry heads the FIFOs at
-       its first active line, and black from an underflow on if one comes
+     - panel timing restarts at the first blanking line, output FIFO read side,
+       underflow flag logic. Serializers, ``link_eclk``, the CLKDIVF and the
+       link clock pairs keep running, and the data pairs send all-zero words
+       (DE, HS and VS low). The core abandons the output frame under way when
+       it sees the end of the reset and starts a new one at once, with rule 3
+       applied at that start. The first panel frame after the restart waits in
+       its last blanking line, which repeats with its HS pulse, until a
+       start-of-frame entry heads the output FIFOs and each FIFO holds at least
+       256 entries, and for 32 lines at most. If the bound is reached the frame
+       goes on. It is black when no start-of-frame entry heads the FIFOs at its
+       first active line, and black from an underflow on if one comes
      - output FIFOs: the core writes nothing while it sees the reset (a
        level synchronized into ``core_clk``). The read side steps one entry
        per cycle up to the write pointer seen during the reset, showing empty
@@ -2231,6 +2235,16 @@ lock). The power-up waits for the end of the link start sequence rather than
 for the PLL_UL lock, because loading the output delay taps (up to 8.6 us)
 would otherwise eat into T1, which at the CI geometry is 1.28 us per unit.
 
+A power-down request during the power-up leaves from the step reached. Before
+the data enable it turns VDD off after T4, and after the data enable it turns
+the data off after T3 and VDD after T4 more. A power-up request during the
+power-down waits for its end. When the conditions of the power-up already hold
+at that end, VDD rises again one ``osc_sys`` cycle (40 ns) after it fell. This
+is the case when CONTROL.panel_power returns to 1 before the power-down has
+ended, and after a PLL_UL loss of lock whose relock and link start end before
+it. The sequencer sets no minimum time for VDD off, which panel data sheets
+usually give.
+
 The flush handshake joins ``core_clk`` and ``mem_clk``. Each side raises a
 request from its own reset and holds it until the other side acknowledges, so
 a reset of any length is seen. The memory side acknowledges once its
@@ -2262,9 +2276,14 @@ No port accepts a transfer while the logic behind it is in reset or flushed.
      - a transaction whose CS_N falling edge precedes the release of the host
        reset is ignored to its end, and MISO is 0
    * - SDRAM pins
-     - CS_N high (deselect), CKE low until initialization, DQ released
+     - CS_N, RAS_N, CAS_N, WE_N and DQM high and CKE low until
+       initialization, from the second ``mem_clk`` edge after ``mem_rst``
+       rises, and DQ released from the third, so a write burst cut by the
+       reset drives DQ for one more cycle with CKE low and DQM high. Address
+       and bank keep their last values
    * - LVDS pairs
-     - keep toggling with blank words, never stopped by a soft reset
+     - the link clock pairs keep running and the data pairs send all-zero
+       words, never stopped by a soft reset
    * - CHAR, FONT and LUT through SPI
      - refused while ``core_rst`` is high: writes are not queued, reads return
        0, and ERROR bit 6 is set
