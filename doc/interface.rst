@@ -116,12 +116,15 @@ Ports
      - asynchronous, low for at least 100 ns
 
 Every output holds its reset value while the logic behind it is in reset:
-SDRAM CS_N high and CKE low, DQ released, the LVDS pairs sending blank words
-with the link clock running, MISO 0, IRQ_N high. The panel enables follow
-only the power sequencer. RESET_N turns them off at once, a PLL_UL loss of
-lock runs the power-down sequence, and neither a soft reset nor a PLL_UR
-loss of lock changes them. While the sequencer holds the data off, the LVDS
-pairs and the link clock pairs stay low.
+SDRAM CS_N high and CKE low, DQ released, the LVDS data pairs sending all-zero
+words with the link clock running, MISO 0, IRQ_N high. The SDRAM pins take
+these values from the second ``mem_clk`` edge after ``mem_rst`` rises (CKE,
+CS_N, RAS_N, CAS_N, WE_N and DQM) and from the third (the DQ release), so a
+write burst cut by the reset drives DQ for one more cycle with CKE low. The
+panel enables follow only the power sequencer. RESET_N turns them off at once,
+a PLL_UL loss of lock runs the power-down sequence, and neither a soft reset
+nor a PLL_UR loss of lock changes them. While the sequencer holds the data
+off, the LVDS pairs and the link clock pairs stay low.
 
 Video timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,6 +156,16 @@ Video timing at the pins
      - 640 link clocks x 1440 lines
      - 680 x 1470
      - 60.02 Hz at 60 MHz
+
+A source line is measured from one rising edge of HS to the next, and a
+frame from one rising edge of VS to the next. No sync position or width is
+matched, so HS may rise at any clock at which DE is low, and VS at any clock
+from the HS that ends the last active line of a frame to the clock before the
+first DE of the next. The detector counts a line with DE at the HS that ends
+it, so a VS that rises in the last active line, after its DE and before that
+HS, moves the line into the next frame, and no frame of the timing completes.
+The sync positions in the Scaler microarchitecture, section Geometry, are
+those of the test source.
 
 STATUS and SOURCE_MODE report a source as mode 1, 2 or 3 from the end of a
 frame whose lines all had a total within 32 clocks of the mode's total,
@@ -356,6 +369,36 @@ V_ACTIVE, the first blanking line, so the first frame start follows a whole
 vertical blanking interval. That first frame repeats its last blanking line, up to 32
 times, until the output FIFOs hold the start of an output frame and at least
 256 entries each (Scaler specification, section Resets).
+
+The core draws the panel of the build, 640 link clocks by 1440 lines (32 by
+72 at the CI geometry), whatever these registers hold, so the image is
+defined only when the committed H_ACTIVE and V_ACTIVE are those of the build.
+Another active size is for a test pattern, whose pixels do not come from the
+output FIFOs. The FIFOs lose their frame alignment under it, so the frame wrap
+that returns to the size of the build can set ERROR bit 0 once before the
+image is aligned again at a later frame start.
+
+The blanking must leave the core enough time. A panel line lasts 1.25 H_TOTAL
+``core_clk`` cycles, and the core takes H_ACTIVE + 41 cycles for an output
+line, and up to 19 more when memory writes are committed at its end. From the
+take of an output frame to its first pixel in the FIFOs it needs a tracking
+run of at most 4.08 us and three source lines at one word per cycle, about 24
+us for 480-word lines and 5 us at the CI geometry. At the take the FIFOs hold
+510 entries, 8.5 us of the panel in production and 16 lines at the CI
+geometry.
+
+* In production an output line of 681 cycles fits any panel line longer than
+  H_ACTIVE (801 cycles at H_TOTAL 641), so the FIFOs need no horizontal
+  blanking beyond one link clock. The 8.5 us, the rest of the last line and
+  two blanking lines give 31.8 us against the 24 us, one line gives 20.5 us,
+  so V_TOTAL must be at least V_ACTIVE + 2.
+* At the CI geometry the 16 lines alone (21 us) cover the 5 us, so one line of
+  vertical blanking is enough. An output line takes 73 cycles (58.4 link
+  clocks) and a frame about 300 link clocks more, so 72 x 58.4 + 300 must fit
+  V_TOTAL x H_TOTAL, and with V_TOTAL at 80 H_TOTAL must be at least 57, that
+  is 25 link clocks of horizontal blanking. In the top-level testbench a panel
+  clock raised by 42%, which shortens the 80-clock line to 56.3 link clocks
+  of 60 MHz, gave no underflow, and one raised by 45% (55.2) underflowed.
 
 LVDS skew trim
 ~~~~~~~~~~~~~~
@@ -594,9 +637,15 @@ Register map
 SPI frames are MSB first in mode 0 with ``spi_cs_n`` low for the whole
 transaction. The first 16 bits are ``{read, address[14:0]}``. A write follows
 with 16-bit data words, and the address increments after each word. A read
-has 8 turnaround bits after the address, during which MISO is 0, then 16-bit
-words with the address incrementing. Registers are 16 bits wide. Memories
-return and take their data in the low bits.
+has 8 turnaround bits after the address, then 16-bit words with the address
+incrementing. The address wraps from 0x7FFF to 0x0000. MISO is 0 except in
+the data words of a read, and MOSI is ignored after the address of a read.
+
+Registers are 16 bits wide. A register that the host writes stores only the
+bits or fields that the table gives it, and its other bits read 0. One for
+which the table gives neither stores all 16 bits, and so do H_* and V_*, of
+which bits 11:0 are used. Memories return and take their data in the low
+bits.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +669,7 @@ return and take their data in the low bits.
      - CONTROL
      - RW
      - 0x0011
-     - bit 0 output_enable, 1 osd_enable, 2 color_bypass, 3 force_black, 4 panel_power, 8..11 soft resets of src, core, mem and pnl (self-clearing). A write sets every field, so a soft reset write must carry the wanted bits 4:0
+     - bit 0 output_enable (0 sends black pixels, the OSD included, and leaves a test pattern as it is), 1 osd_enable, 2 color_bypass, 3 force_black, 4 panel_power, 8..11 soft resets of src, core, mem and pnl (self-clearing). A write sets every field, so a soft reset write must carry the wanted bits 4:0
    * - 0x0003
      - STATUS
      - R
@@ -695,7 +744,7 @@ return and take their data in the low bits.
      - H_TOTAL, H_ACTIVE, H_SYNC_START, H_SYNC_END, V_TOTAL, V_ACTIVE, V_SYNC_START, V_SYNC_END
      - RW
      - see Panel timing
-     - host copy of the panel timing in link clocks and lines, bits 11:0 used, applied by COMMIT bit 0
+     - host copy of the panel timing in link clocks and lines, 16 bits stored, bits 11:0 used, applied by COMMIT bit 0
    * - 0x0018
      - LVDS_DATA_TAPS
      - RW
@@ -745,7 +794,7 @@ return and take their data in the low bits.
      - BLEND_MODE
      - RW
      - 0
-     - 0 tile map, 1 interpolator only, 2 rule network only, 3 as 0
+     - bits 1:0, 0 tile map, 1 interpolator only, 2 rule network only, 3 as 0
    * - 0x0025
      - CLS_TEXTURE_MAX
      - RW
@@ -1019,12 +1068,21 @@ setting never changes inside the item it governs.
 
 Writes to CHAR, FONT and LUT enter a queue of 512 writes and are committed to
 the memories at output line boundaries, at most 16 at each boundary, while no
-pixel of a line is drawn. A line boundary occurs every 11.33 us in production.
-A read of these memories returns the committed contents. A write that finds
-the queue full, or arrives while the ``core_clk`` domain is in reset, is
-refused: it is not written and ERROR bit 6 is set. A memory read that cannot
-be carried out for the same reason returns 0 and sets the same bit. A host
-that keeps its writes within QUEUE_FREE is never refused.
+pixel of a line is drawn. A line boundary is the end of an output line in the
+core, which runs ahead of the panel by the output FIFOs and waits while they
+are full. While the panel draws its active lines a boundary therefore follows
+about one panel line (11.33 us in production) after the one before. The panel
+reads nothing in its vertical blanking, so the core waits there in the line it
+is producing. A write that comes in the blanking, or in production in the last
+8.5 us of the active area, where the core already waits in the first line of
+the next frame, is committed up to about 0.35 ms later (30 lines of 11.33 us).
+At the CI geometry, whose FIFOs hold 16 of its 1.33 us lines, the longest wait
+of a write in the testbench was 11.9 us. More than 16 queued writes wait for
+further boundaries. A read of these memories returns the committed contents. A
+write that finds the queue full, or arrives while the ``core_clk`` domain is
+in reset, is refused: it is not written and ERROR bit 6 is set. A memory read
+that cannot be carried out for the same reason returns 0 and sets the same
+bit. A host that keeps its writes within QUEUE_FREE is never refused.
 
 CHAR, FONT and LUT hold their contents through every reset. They take the
 values of the register map only at configuration, so after a reset the host
@@ -1077,20 +1135,24 @@ Events and counters
      - a group of words that found the write data FIFO without room (the
        frame is then never completed)
    * - 3 source lost
-     - each declared loss of a lock: a stop of ``src_clk``, stopped syncs,
-       timing that leaves the mode, a frame end that decides another code,
-       or a commit of the locked entry. A candidate that is dropped sets no
-       bit
+     - each declared loss of a proven lock: a stop of ``src_clk``, stopped
+       syncs, timing that leaves the mode, a frame end that decides another
+       code, a commit of the locked entry, or a reset of the ``src_clk``
+       domain alone (CONTROL bit 8). A candidate that is dropped, or a
+       provisional lock that ends, sets no bit
    * - 4 mode change
      - a lock that becomes proven in a mode other than that of the last
-       proven lock
+       proven lock. The first lock proven after a ``core_clk`` reset sets no
+       bit 4
    * - 5 frame discarded
      - each frame discarded by rule 2 of the buffer exchange while the
        source is not unsupported: a frame cut short before its end while the
        watchdog held a lock (provisional ones included) at some cycle of it,
        or a frame end that fails rule 1, is not marked dropped, has its
        entry's generation and carries the code of the lock held during the
-       frame or at its end
+       frame or at its end. The loss that a commit of the locked entry causes
+       sets bit 5 once, for the frame that it cuts short, and not when no
+       frame is being written
    * - 6 access refused
      - a memory write or read refused (queue full or ``core_clk`` in reset),
        a write to a host copy or a COMMIT bit while its commit is pending,
@@ -1114,15 +1176,19 @@ Events and counters
      - each commit that the check refuses, in the cycle in which TABLE_COMMIT
        bit 1 and TABLE_REFUSED are set
 
-FRAMES_IN counts completed frames, FRAMES_DROPPED completed frames replaced in
-``latest`` before they were displayed, and FRAMES_REPEATED output frames that
-repeated the frame before them. All three are 16-bit, wrap, and are cleared
-only by the host reset. A read returns a value from one ``core_clk`` cycle.
-STATUS reports values from other domains through synchronizers and lags them
-by up to four cycles. LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and FRAME_LINES
-are copied together from one ``src_clk`` register at the end of a source
-line, so a read returns four values of the same moment, and all four read 0
-from the detection of a ``src_clk`` stop until a line has been measured.
+FRAMES_IN counts completed frames, and FRAMES_DROPPED completed frames
+replaced in ``latest`` before they were displayed. A frame that a loss or a
+frame-store flush removes from ``latest`` is not counted. FRAMES_REPEATED
+counts output frames that repeated a picture, because no newer frame was in
+``latest`` at the take. An output frame that is black after a loss or with no
+frame on display is not counted, and CONTROL.force_black does not change the
+count. All three are 16-bit, wrap, and are cleared only by the host reset. A
+read returns a value from one ``core_clk`` cycle. STATUS reports values from
+other domains through synchronizers and lags them by up to four cycles.
+LINE_CLOCKS, LINE_ACTIVE, FRAME_TOTAL and FRAME_LINES are copied together from
+one ``src_clk`` register at the end of a source line, so a read returns four
+values of the same moment, and all four read 0 from the detection of a
+``src_clk`` stop until a line has been measured.
 
 Bring-up procedure
 ------------------
@@ -1426,12 +1492,16 @@ entry for it:
 4. Load the entry as in Loading the timing table, into a free index or
    over the entry that the host replaces.
 5. Read SOURCE_MODE until it reads ``4 + TABLE_INDEX``, or wait for STATUS
-   bit 0. The entry is a candidate from the source's next blanking line, a
-   frame is opened at the next VS and decided at the VS after it, and the
-   panel shows it from the next take. The picture is therefore on the panel
-   at most two source frames and 17.1 ms after the commit (50.5 ms at
-   60 Hz). STATUS bit 14 falls when the first frame completes, and no
-   ERROR bit is set on the way.
+   bit 0. The entry is a candidate from the next blanking line at which the
+   detector forms a candidate set, a frame is opened at the next VS and
+   decided at the VS after it, and the panel shows it from the next take. The
+   picture is therefore on the panel at most two source frames and 17.1 ms
+   after the commit (50.5 ms at 60 Hz). When the source's blanking lines agree
+   with a built-in mode (1366x768 against mode 3), a set of that mode held
+   when the commit arrives keeps the entry out until the next active area has
+   ended, so the bound is two source frames, the source's front porch and 17.1
+   ms. STATUS bit 14 falls when the first frame completes, and no ERROR bit is
+   set on the way.
 
 For 1280x1024 at 60 Hz sent as pairs the measurements are 844, 640, 1066 and
 1024, so ``Ws x Hs`` is 1280 x 1024. The entry is TABLE_LINE_TOTAL 844,
@@ -1499,9 +1569,10 @@ them.
      - the committed pair is loaded by the start sequence that follows the
        relock, and bit 2 clears once the link runs
    * - CONTROL.panel_power set to 1 while COMMIT bit 2 is pending
-     - the power sequence starts at once. The link start sequence ends within
-       10 us, before the data enable that follows PWR_T1, and the panel sees
-       the same start as after a PLL_UL relock
+     - the power-up waits for the end of the link start sequence (Scaler
+       specification, section Resets), so VDD rises when the link runs
+       again, within 10 us, and the panel sees the same start as after a
+       PLL_UL relock
    * - COMMIT bit 0 while a link start sequence runs
      - the timing commit stays pending while ``pnl_clk`` is in reset and is
        applied at the first frame wrap after it
@@ -1526,8 +1597,8 @@ them.
        and new ones below the line where the write was committed
    * - host read of CHAR, FONT or LUT after a write to the same address
      - the read returns the old value until the write has been committed at
-       a line boundary (up to 11.33 us, longer if more than 16 writes are
-       queued)
+       a line boundary (up to 11.33 us in the active lines and about 0.35 ms
+       in the vertical blanking, longer if more than 16 writes are queued)
    * - host read of CHAR, FONT or LUT in the cycle of a committed write
      - the read waits one cycle and returns the new value
    * - memory write that finds the queue full

@@ -411,9 +411,7 @@ Each item is open, with its reason.
     from the latest buffer's code, and at the take checks only the code and
     generation, so a commit of the entry shown between the frame start and
     the take blacks that frame. Staging writes during the 16-cycle commit
-    check are refused with ERROR bit 6. The specification does not say
-    whether the frame cut by a loss that a commit causes raises ERROR bit 5;
-    the cases accept one such event and saw exactly one.
+    check are refused with ERROR bit 6.
 37. The busiest output line reported by the full-length runs is the most
     data words (eight per READ or WRITE command) in any 1417-cycle window,
     without turnaround, bank or refresh cycles, and it falls in the
