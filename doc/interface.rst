@@ -1217,7 +1217,8 @@ steps in order:
    that release 1.2 added (0x000D, 0x000E, 0x001A to 0x001C, 0x0056 to
    0x005D and 0x0080 to 0x008A).
 2. Read ERROR, which holds 0x0080 (reset seen) and any event since the
-   reset, and write the value read back to clear it. ERROR bit 7 set again
+   reset, and write the value read back to clear it. Bit 0 may be set
+   before the first output frame reaches the panel. ERROR bit 7 set again
    later means RESET_N, a PLL_UR loss of lock or a ``core_clk`` soft reset.
    After RESET_N or a loss of lock every register holds its reset value and
    the host repeats this procedure, while a soft reset leaves the registers
