@@ -1085,11 +1085,12 @@ output frame's first line the core reads the geometry of the mode that
 its generation), once for the frame. The take falls at output line
 ``max(0, top - PREFETCH_LINES)`` of the frame, with ``PREFETCH_LINES = 8``
 (2 at the CI geometry) and ``top`` from that geometry (0 for the built-in
-modes and when ``latest`` is none). For ``top <= 8`` the take is the output
-frame start, exactly as in release 1.2, so the built-in modes keep their
-timing bit for bit. For a window lower on the panel the core draws the
-border lines above it first, in the border color of that entry, and takes
-the buffer eight lines before the window, which leaves the prefetch of its
+modes and when ``latest`` is none). For ``top <= PREFETCH_LINES`` the take
+is the output frame start, exactly as in release 1.2, so the built-in modes
+keep their timing bit for bit. For a window lower on the panel the core
+draws the border lines above it first, in the border color of that entry,
+and takes the buffer ``PREFETCH_LINES`` lines before the window, which
+leaves the prefetch of its
 first source lines (at most six lines, 25 us) and a tracking run (at most
 4.08 us) inside the border, against 90.7 us for eight panel lines. The
 border lines before the take are drawn unless that code is 0 or
