@@ -726,9 +726,10 @@ const std::array<int, 4> QUICK_POWER = {2, 5, 8, 3};
 // osc_panel held low with the panel powered and the link running. PLL_UL
 // loses lock while the clock of the link start sequencer is stopped, so the
 // backlight and the link stop must follow from osc_sys alone. With quick
-// delays the power-down ends inside the stop and the case follows the
-// link start and the power-up after the return. With the defaults it ends
-// once the power-down has completed.
+// delays the power-down ends inside the stop, and the case follows the
+// link start, the power-up and the frames after the return. With the
+// defaults the relock and the link start fall in T3, and the case ends at
+// backlight on.
 void osc_panel_stop(Sim& sim, bool quick, Time stop_length) {
     if (panel_geometry().full) {
         sim.fail("the osc_panel stop cases run at the CI geometry only");
@@ -799,11 +800,14 @@ void osc_panel_stop(Sim& sim, bool quick, Time stop_length) {
                      Sim::format_us(link_limit - lock_lost));
     }
     Time edge_clock_last = link.edge_clock.last_at(restart_at);
+    Time pins_last = link.pins.last_at(restart_at);
+    if (edge_clock_last != NEVER && pins_last != NEVER && edge_clock_last >= lock_lost && pins_last >= lock_lost)
+        sim.note("last link_eclk edge " + Sim::format_us(edge_clock_last - lock_lost) + " and last LVDS pin change " +
+                 Sim::format_us(pins_last - lock_lost) + " after the loss of lock");
     if (edge_clock_last > link_limit)
         sim.fail("link_eclk ran until " + Sim::format_us(edge_clock_last) + ", " + Sim::format_us(edge_clock_last - lock_lost) +
                  " after the loss of lock (limit " + Sim::format_us(link_limit - lock_lost) + "), with osc_panel stopped until " +
                  Sim::format_us(restart_at));
-    Time pins_last = link.pins.last_at(restart_at);
     if (pins_last != NEVER && pins_last > link_limit)
         sim.fail("LVDS pairs toggled until " + Sim::format_us(pins_last) + ", " + Sim::format_us(pins_last - lock_lost) +
                  " after the loss of lock (limit " + Sim::format_us(link_limit - lock_lost) + "), with osc_panel stopped until " +
@@ -841,11 +845,6 @@ void osc_panel_stop(Sim& sim, bool quick, Time stop_length) {
         sim.fail("link_rst fell at " + Sim::format_us(released_at) + ", before PLL_UL locked again");
     else
         sim.note("serializers released " + Sim::format_us(released_at - relocked_at) + " after the relock");
-    if (!quick) {
-        sim.finish_checks();
-        sim.check_error_register(1);
-        return;
-    }
 
     // power-up
     if (!sim.run_until([&] { return sim.top->panel_bl_en; }, power_delay(2 * (delays[0] + delays[1])) + 200 * FS_PER_US,
@@ -859,24 +858,39 @@ void osc_panel_stop(Sim& sim, bool quick, Time stop_length) {
     if (vdd_on == NEVER) {
         sim.fail("VDD did not come on again after osc_panel returned");
     } else {
-        if (pins.link_active(restart_at, vdd_on))
-            sim.fail("link pairs active between the return of osc_panel and VDD on at " + Sim::format_us(vdd_on));
+        // With the defaults the relock falls in T3, whose data enable lets
+        // the restarted link send, so the pairs are quiet only from its end.
+        Time quiet_from = data_off == NEVER ? restart_at : std::max(restart_at, data_off + 200 * FS_PER_NS);
+        if (pins.link_active(quiet_from, vdd_on))
+            sim.fail("link pairs active between " + Sim::format_us(quiet_from) + " and VDD on at " + Sim::format_us(vdd_on));
         // the end of the link start sequence is eight osc_panel cycles after
         // the release, and one more for the edge counted here
         Time start_end = Time(9 / PANEL_OSC_HZ * FS_PER_S);
-        if (vdd_on < released_at)
+        if (vdd_on < released_at) {
             sim.fail("VDD on at " + Sim::format_us(vdd_on) + ", before the serializers were released");
-        else if (vdd_on - released_at > start_end + power_response())
+        } else if (vdd_off != NEVER && released_at != NEVER && vdd_off > released_at + start_end) {
+            sim.note("VDD off for " + Sim::format_us(vdd_on - vdd_off) + ", the link start having ended " +
+                     Sim::format_us(vdd_off - released_at - start_end) + " before VDD off");
+            if (vdd_on - vdd_off > sys_cycles(1.5))
+                sim.fail("VDD off for " + Sim::format_us(vdd_on - vdd_off) +
+                         " after a link start that ended inside the power-down, expected one osc_sys cycle");
+        } else if (vdd_on - released_at > start_end + power_response()) {
             sim.fail("VDD on " + Sim::format_us(vdd_on - released_at) + " after the serializers were released, limit " +
                      Sim::format_us(start_end + power_response()) + " (end of the link start and six osc_sys cycles)");
-        else
+        } else {
             sim.note("VDD on " + Sim::format_us(vdd_on - released_at) + " after the serializers were released");
+        }
     }
     check_delay(sim, "after the return, VDD on to data enable (T1)", vdd_on, data_enable_on, delays[0]);
     check_delay(sim, "after the return, VDD on to data on (T1)", vdd_on, data_on, delays[0]);
     check_delay(sim, "after the return, data on to backlight on (T2)", data_on, backlight_on, delays[1]);
     int starts = sim.top->link_starts - starts_before;
     sim.note(std::to_string(starts) + " serializer starts after osc_panel returned");
+    if (!quick) {
+        sim.finish_checks();
+        sim.check_error_register(1);
+        return;
+    }
     if (!after_power_up(sim, window, data_on))
         return;
     if (!sim.wait_new_frames(2, "bit-exact frames after the return"))
