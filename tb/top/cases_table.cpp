@@ -30,6 +30,12 @@ constexpr int T_M3_TOTAL = TIMING_TABLE + 6;
 constexpr int T_M3_TALL = TIMING_TABLE + 7;
 constexpr int T_PAIRS = TIMING_TABLE + 8;
 constexpr int T_SINGLE = TIMING_TABLE + 9;
+constexpr int T_M3_FEWER = TIMING_TABLE + 10;
+
+constexpr int REG_LINE_CLOCKS = 0x0009;
+constexpr int REG_FRAME_LINES = 0x000A;
+constexpr int REG_LINE_ACTIVE = 0x000D;
+constexpr int REG_FRAME_TOTAL = 0x000E;
 
 struct EntryModel {
     int timing;
@@ -42,7 +48,7 @@ const EntryModel ENTRY_MODELS[] = {
     {T_CENTRED, "centred_border", 1.0}, {T_MOVED, "centred_moved", 1.0}, {T_TOP, "top_border", 1.0},
     {T_STEP, "step_above", 1.0},        {T_2MOD4, "width_2mod4", 1.0},   {T_SLOW, "slow_source", 50.0 / 60.0},
     {T_M3_TOTAL, "mode3_total", 1.0},   {T_M3_TALL, "mode3_tall", 1.0},  {T_PAIRS, "packing_pairs", 1.0},
-    {T_SINGLE, "packing_single", 1.0},
+    {T_SINGLE, "packing_single", 1.0},  {T_M3_FEWER, "mode3_fewer_lines", 1.0},
 };
 
 std::pair<int, int> exactly(int count) { return {count, count}; }
@@ -768,6 +774,246 @@ void case_status_fields(Sim& sim) {
                 {ERROR_UNSUPPORTED, exactly(1)}});
 }
 
+// The source takes another timing where its next frame would begin, so the
+// frame before ends whole at its VS. Returns the first frame of the new
+// timing, or -1.
+int switch_at_frame_start(Sim& sim, int timing) {
+    int last = sim.source.timing->total_lines - 1;
+    if (!sim.run_until([&] { return sim.source.line == last; }, 2 * sim.source_frame(), "the last line of a frame"))
+        return -1;
+    int first = int(sim.source.frames.size());
+    sim.source.switch_mode(timing);
+    if (!sim.run_until([&] { return int(sim.source.frames.size()) > first; }, 2 * sim.source_frame(),
+                       "the first frame of the new timing"))
+        return -1;
+    return first;
+}
+
+void check_measurements(Sim& sim, const ModeTiming& timing, const std::string& when) {
+    struct Field {
+        const char* name;
+        int address;
+        int want;
+    } fields[4] = {{"LINE_CLOCKS", REG_LINE_CLOCKS, timing.total_clocks},
+                   {"LINE_ACTIVE", REG_LINE_ACTIVE, timing.active_clocks},
+                   {"FRAME_TOTAL", REG_FRAME_TOTAL, timing.total_lines},
+                   {"FRAME_LINES", REG_FRAME_LINES, timing.active_lines}};
+    std::string text;
+    for (const Field& field : fields) {
+        uint16_t value = sim.spi_read(field.address, 1)[0];
+        text += std::string(text.empty() ? "" : ", ") + field.name + " " + std::to_string(value);
+        if (value != field.want)
+            sim.fail(std::string(field.name) + " " + std::to_string(value) + " " + when + ", expected " +
+                     std::to_string(field.want));
+    }
+    sim.note(text + " " + when);
+}
+
+// Mode 3 is shown, and at a frame start the source takes a timing whose
+// every line agrees with mode 3 (64 clocks, 40 active) while its frames
+// have 52 lines with 40 active. Under the proven lock the first frame end
+// of the new timing is a change of the source: one loss, black from the
+// next output frame start, and then the new timing through its entry when
+// one is loaded, or black and unsupported without one.
+void case_mode3_fewer_lines(Sim& sim, bool listed) {
+    if (!sim.model_of_mode.count(3)) {
+        sim.fail("no model output for mode 3");
+        return;
+    }
+    if (!use_entries(sim, {T_M3_FEWER}))
+        return;
+    drift_clocks(sim);
+    if (!sim.start(3, 40, 30))
+        return;
+    if (!sim.wait_new_frames(2, "steady display of mode 3"))
+        return;
+    ErrorLog log(sim);
+    log.enable();
+    check_mode(sim, 3, false, "before the change");
+
+    struct Received {
+        Time first_pixel;
+        bool black;
+    };
+    std::vector<Received> received;
+    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
+        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
+        received.push_back({frame.first_pixel, black});
+    };
+
+    // an entry loaded under the lock joins the candidates only at a relock
+    Time committed = sim.now;
+    if (listed) {
+        if (!sim.load_table_mode(T_M3_FEWER))
+            return;
+        check_commit_taken(sim, "with mode 3 locked");
+        log.run_for(sim.source_frame());
+        check_mode(sim, 3, false, "with the entry loaded");
+    }
+
+    // loss edges, and the first release of src_loss_reset, after which the
+    // next VS is the first stable one (Scaler specification, section Relock)
+    std::vector<Time> losses;
+    sim.on_core_cycle_hook = [&] {
+        if (sim.loss_this_cycle)
+            losses.push_back(sim.now);
+    };
+    Time released = NEVER;
+    sim.on_reset_edge = [&](int domain, int level) {
+        if (domain == 4 && !level && released == NEVER) {
+            released = sim.now;
+            sim.source.restart_relock(sim.now);
+        }
+    };
+    int first = switch_at_frame_start(sim, T_M3_FEWER);
+    if (first < 0)
+        return;
+    Time changed_at = sim.source.frames[first].first_pixel;
+    std::string what = listed ? "mode 3 to a listed timing of fewer lines" : "mode 3 to a timing of fewer lines in no entry";
+
+    if (listed) {
+        log.run_until([&] { return frames_shown_of(sim, T_M3_FEWER, changed_at) >= 2; }, 7 * sim.source_frame(),
+                      "two frames of the entry");
+        check_mode(sim, sim.code_of(T_M3_FEWER), false, "with the new timing");
+    } else {
+        log.run_until([&] { return !log.events[ERROR_UNSUPPORTED].empty(); }, 6 * sim.source_frame(),
+                      "the unsupported event");
+        log.run_for(sim.source_frame());
+        check_mode(sim, 0, true, "with the new timing");
+        uint16_t status = sim.spi_read(REG_STATUS, 1)[0];
+        if (status >> 3 & 1)
+            sim.fail("STATUS 0x" + Sim::hex(status) + " with the new timing: bit 3 (read_valid) set, a frame is on display");
+    }
+    check_measurements(sim, mode_timing(T_M3_FEWER), "with the new timing");
+    sim.on_core_cycle_hook = nullptr;
+    sim.on_reset_edge = nullptr;
+    sim.on_frame_hook = nullptr;
+    sim.finish_checks();
+
+    // the loss at the frame end that shows the change
+    Time frame_end = NEVER;
+    for (Time at : sim.source.vs_times)
+        if (at > changed_at && frame_end == NEVER)
+            frame_end = at;
+    if (frame_end == NEVER) {
+        sim.fail("no VS of the new timing");
+        return;
+    }
+    Time line = Time(sim.source.line_period_s() * FS_PER_S);
+    Time lost_at = NEVER;
+    int lost = 0;
+    for (Time at : losses)
+        if (at > changed_at) {
+            lost++;
+            if (lost_at == NEVER)
+                lost_at = at;
+        }
+    sim.note("change at " + Sim::format_us(changed_at) + ", its first frame end (VS) " +
+             Sim::format_us(frame_end - changed_at) + " later");
+    if (lost_at == NEVER) {
+        sim.fail("no loss after the frame end that shows the change");
+    } else {
+        sim.note("src_lost rose " + Sim::format_us(lost_at - frame_end) + " after that frame end");
+        if (lost_at < frame_end || lost_at > frame_end + line)
+            sim.fail("src_lost rose " + std::string(lost_at < frame_end ? "before" : "more than a line after") +
+                     " the frame end that shows the change");
+        if (lost > 1)
+            sim.fail(std::to_string(lost) + " rises of src_lost after the change, expected 1");
+    }
+
+    // black from the first output frame that begins after the loss
+    Time detected = lost_at != NEVER ? lost_at : frame_end + line;
+    const OutputChoice* next = sim.first_choice_after(detected);
+    const Received* after_loss = nullptr;
+    for (const auto& frame : received)
+        if (next && frame.first_pixel > next->at && !after_loss)
+            after_loss = &frame;
+    if (!after_loss)
+        sim.fail("no panel frame begun after the frame end that shows the change");
+    else if (!after_loss->black)
+        sim.fail("the panel frame of the first output frame begun after the frame end that shows the change (first pixel " +
+                 Sim::format_us(after_loss->first_pixel) + ") is not black");
+    Time first_black = NEVER;
+    for (const auto& frame : received)
+        if (frame.first_pixel > changed_at && frame.black && first_black == NEVER)
+            first_black = frame.first_pixel;
+    if (first_black == NEVER) {
+        sim.fail("no black panel frame after the change");
+    } else {
+        sim.note("first black pixel " + Sim::format_us(first_black - changed_at) + " after the change (" +
+                 std::to_string(double(first_black - changed_at) / double(sim.panel_frame())) + " panel frames), " +
+                 Sim::format_us(first_black - frame_end) + " after its frame end");
+        if (first_black - changed_at > 2 * sim.panel_frame())
+            sim.fail("black came " + Sim::format_us(first_black - changed_at) + " after the change, limit two panel frames");
+    }
+
+    // no picture of the old timing after black
+    Time black_from = first_black != NEVER ? first_black : frame_end + line + 2 * sim.panel_frame();
+    int old = 0;
+    for (const auto& entry : sim.shown)
+        old += entry.first >= black_from && entry.second >= 0 && sim.source.frames[entry.second].first_pixel < changed_at;
+    if (old)
+        sim.fail(std::to_string(old) + " panel frames from " + Sim::format_us(black_from) +
+                 " on show a source frame from before the change");
+
+    int black_before = 0;
+    for (const auto& frame : received)
+        black_before += frame.first_pixel > committed && frame.first_pixel <= changed_at && frame.black;
+    if (black_before)
+        sim.fail(std::to_string(black_before) + " black panel frames before the change");
+
+    Time loss_read = log.events[ERROR_SOURCE_LOST].empty() ? NEVER : log.events[ERROR_SOURCE_LOST][0];
+    int discards_after = loss_read == NEVER ? 0 : log.count(ERROR_DISCARDED, loss_read + 1);
+    if (discards_after)
+        sim.fail(std::to_string(discards_after) + " ERROR bit 5 events after the loss, expected none");
+
+    if (listed) {
+        check_loss_sequence(sim, changed_at, what);
+        for (const auto& frame : sim.source.frames)
+            if (frame.mode == T_M3_FEWER && frame.shown) {
+                sim.note("first window pixel of the entry " + Sim::format_us(frame.first_shown - changed_at) +
+                         " after the change (" +
+                         std::to_string(double(frame.first_shown - changed_at) / double(sim.source_frame())) +
+                         " source frames), " + Sim::format_us(frame.first_shown - frame_end) + " after its frame end");
+                break;
+            }
+        log.poll();
+        log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
+        return;
+    }
+
+    int shown_after = 0;
+    for (const auto& frame : received)
+        shown_after += frame.first_pixel > black_from && !frame.black;
+    if (shown_after)
+        sim.fail(std::to_string(shown_after) + " panel frames after the first black one are not black");
+    for (const auto& frame : sim.source.frames)
+        if (frame.first_pixel >= changed_at && (frame.completed || frame.shown))
+            sim.fail("source frame " + std::to_string(frame.id) + " of the timing in no entry was " +
+                     (frame.shown ? "shown" : "completed"));
+
+    // two failed frame intervals after the release: the event follows the
+    // third VS after it and comes before the fourth
+    if (!log.events[ERROR_UNSUPPORTED].empty() && released != NEVER) {
+        std::vector<Time> vs;
+        for (Time at : sim.source.vs_times)
+            if (at > released)
+                vs.push_back(at);
+        Time at = log.events[ERROR_UNSUPPORTED][0];
+        if (vs.size() < 4)
+            sim.fail("fewer than four VS after the release of src_loss_reset");
+        else if (at < vs[2] || at > vs[3])
+            sim.fail("unsupported event read at " + Sim::format_us(at) + ", expected between the third VS after the release (" +
+                     Sim::format_us(vs[2]) + ") and the fourth (" + Sim::format_us(vs[3]) + ")");
+        else
+            sim.note("unsupported event read " + Sim::format_us(at - vs[2]) + " after the third VS after the release");
+    }
+    if (!log.events[ERROR_UNSUPPORTED].empty() && loss_read != NEVER && log.events[ERROR_UNSUPPORTED][0] < loss_read)
+        sim.fail("the unsupported event came before the loss");
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}, {ERROR_UNSUPPORTED, exactly(1)}});
+}
+
 RegisterCase centred_border("table_centred_border", case_centred_border);
 RegisterCase top_border("table_top_border_latency", case_top_border_latency);
 RegisterCase step_above("table_step_above_075", case_step_above);
@@ -800,5 +1046,7 @@ RegisterCase refused_last_x_case("table_refused_last_x", [](Sim& sim) { case_ref
 RegisterCase refused_last_y_case("table_refused_last_y", [](Sim& sim) { case_refused(sim, refused_last_y()); });
 RegisterCase commit_during_check("table_refused_during_check", case_commit_during_check);
 RegisterCase status_fields("table_status_fields", case_status_fields);
+RegisterCase fewer_lines_unsupported("mode3_fewer_lines_unsupported", [](Sim& sim) { case_mode3_fewer_lines(sim, false); });
+RegisterCase fewer_lines_listed("mode3_fewer_lines_listed", [](Sim& sim) { case_mode3_fewer_lines(sim, true); });
 
 }  // namespace
