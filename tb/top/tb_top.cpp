@@ -172,23 +172,35 @@ void case_soft_reset(Sim& sim, int domain, int mode = 1) {
     sim.check_error_register(domain == 1 || domain == 2 || domain == 3 ? 1 : 0);
 }
 
-// one faulty active line in mid-frame. A short or long DE line leaves the
-// mode (a loss, Scaler specification, Source loss and relock); a missing DE
-// line is a blanking line to the mode detector, so the frame ends one line
-// short and rule 2 discards it while the display repeats the last frame.
+// One faulty active line in mid-frame. A short or long DE line leaves the
+// mode there. A missing DE line is a blanking line to the mode detector, so
+// the frame ends one line short, and under a proven lock a frame end with
+// other active lines than the lock's is a change of the source, found at
+// its VS. Both are a loss (Scaler specification, Source loss and relock).
+// After a loss found at a VS, the first stable VS is the next one after
+// src_loss_reset is released.
 void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     drift_clocks(sim);
     if (!sim.start(1, 90, 30))
         return;
     if (!sim.wait_new_frames(3, "steady display"))
         return;
+    bool missing = fault == SourceModel::LineFault::missing_de;
+    Time released = NEVER;
+    sim.on_reset_edge = [&](int domain, int level) {
+        if (missing && domain == 4 && !level && released == NEVER && sim.source.fault_at != NEVER) {
+            released = sim.now;
+            sim.source.restart_relock(sim.now);
+        }
+    };
     sim.source.plant_line_fault(fault, sim.source.timing->active_lines / 2, 3);
     if (!sim.run_until([&] { return sim.source.fault_at != NEVER; }, 3 * sim.source_frame(), "the faulty line"))
         return;
     Time fault_at = sim.source.fault_at;
     int faulty = sim.source.fault_frame;
     int new_before = sim.frames_new;
-    sim.run_for(6 * sim.source_frame());
+    sim.run_for((missing ? 7 : 6) * sim.source_frame());
+    sim.on_reset_edge = nullptr;
     sim.finish_checks();
     for (const auto& frame : sim.source.frames)
         if (frame.id == faulty && (frame.completed || frame.shown))
@@ -201,14 +213,20 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     sim.note("ERROR register 0x" + Sim::hex(error[0]));
     if (error[0] & 0x7)
         sim.fail("ERROR register 0x" + Sim::hex(error[0]) + ": underflow or overflow bits set");
-    if (fault == SourceModel::LineFault::missing_de) {
-        for (const auto& entry : sim.shown)
-            if (entry.first > fault_at && entry.second < 0)
-                sim.fail("a black panel frame after a frame with a missing DE line, the last whole frame must be repeated");
-        if (!(error[0] & 0x20))
-            sim.fail("ERROR bit 5 (frame discarded) not set after a frame one line short");
-        if (error[0] & 0x08)
-            sim.fail("ERROR bit 3 (source lost) set by a missing DE line");
+    if (missing) {
+        Time frame_end = NEVER;
+        for (Time at : sim.source.vs_times)
+            if (at > fault_at && frame_end == NEVER)
+                frame_end = at;
+        if (frame_end == NEVER) {
+            sim.fail("no VS after the missing DE line");
+            return;
+        }
+        if (released == NEVER)
+            sim.fail("src_loss_reset was not released after the frame one line short");
+        check_loss_sequence(sim, frame_end, "frame one line short");
+        if (!(error[0] & 0x08))
+            sim.fail("ERROR bit 3 (source lost) not set after a frame one line short");
     } else {
         check_loss_sequence(sim, fault_at, fault == SourceModel::LineFault::short_de ? "short DE line" : "long DE line");
         if (!(error[0] & 0x08))
