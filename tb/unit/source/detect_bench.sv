@@ -502,6 +502,48 @@ module detect_bench #(
                         fault_seen ? fault_lines_de : -1, fault_since_hs, limit + 1));
     endtask
 
+    // A proven lock meets frames of other active lines whose every line
+    // agrees with it, with the VS in line vs_line. The source changes at the
+    // lock's VS, so that no limit is passed. The frame end is a change of the
+    // source, so the lock faults there, or earlier for more active lines than
+    // the lock's, and no frame end carries the locked code unless it is
+    // marked dropped. frames adds whole frames of the new timing.
+    task automatic other_lines_case(input int k, input int total, input int lines, input int active_lines,
+                                    input int vs_line, input int frames);
+        string name;
+        int    first_end;
+        int    first_line;
+        int    vs_number;
+        int    earliest;
+        int    locked_ends;
+        name = $sformatf("proven mode %0d meets a frame of %0d active lines in %0d", k, active_lines, lines);
+        prove(k);
+        check(mode_at[line_number] == k && proven && !fault_seen, name,
+              $sformatf("mode %0d proven %0d fault %0d before the change", mode_at[line_number], proven, fault_seen));
+        first_end = end_codes.size();
+        for (int row = vs_line + 1; row < lines; row++)
+            send_line(total, 0, 1'b0);
+        first_line = line_number + 1;
+        vs_number = first_line + vs_line;
+        earliest = active_lines > active_lines_of(k) ? first_line + active_lines_of(k) : vs_number;
+        for (int frame = 0; frame <= frames; frame++)
+            for (int row = 0; row < (frame == frames ? vs_line + 1 : lines); row++)
+                send_line(total, row < active_lines ? active_of(k) : 0, row == vs_line);
+        probe_line();
+        check(fault_seen && fault_line >= earliest && fault_line <= vs_number &&
+              (fault_line < vs_number || fault_since_hs <= 3), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected lines %0d to %0d, within three clocks of the VS",
+                                     fault_line, fault_since_hs, earliest, vs_number)
+                         : $sformatf("no fault, mode %0d code %0d", mode, code));
+        locked_ends = 0;
+        for (int i = first_end; i < end_codes.size(); i++)
+            if (end_codes[i] == k && !end_drops[i])
+                locked_ends++;
+        check(end_codes.size() > first_end && locked_ends == 0, name,
+              $sformatf("%0d frame ends of code %0d not marked dropped, frame ends (code/generation/dropped)%s",
+                        locked_ends, k, ends_of(first_end)));
+    endtask
+
     // frame ends, proof and the unsupported state
     task automatic frame_cases(input int k);
         string name;
@@ -535,15 +577,7 @@ module detect_bench #(
               $sformatf("proven %0d, fault %0d, lock end %0d at %0d lines after VS, %0d drops",
                         proven, fault_seen, end_seen, end_lines_vs, drops));
 
-        name = $sformatf("proven mode %0d keeps its lock through a frame one line short", k);
-        prove(k);
-        for (int row = vs_line_of(k) + 1; row < lines_of(k); row++)
-            send_line(total_of(k), 0, 1'b0);
-        for (int row = 0; row <= vs_line_of(k); row++)
-            send_line(total_of(k), row < active_lines_of(k) - 1 ? active_of(k) : 0, row == vs_line_of(k));
-        probe_line();
-        check(mode_at[line_number] == k && !fault_seen && drops == 0, name,
-              $sformatf("mode %0d, fault %0d, %0d drops", mode_at[line_number], fault_seen, drops));
+        other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) - 1, vs_line_of(k), 0);
 
         name = $sformatf("mode %0d candidate dropped in every frame", k);
         reset_detector();
@@ -663,6 +697,8 @@ module detect_bench #(
     task automatic table_cases();
         string name;
         int    count;
+        int    first_line;
+        int    locked_ends;
 
         // 1600x1200 with reduced blanking matches mode 3's lines with more active lines
         name = "table: 1600x1200 reduced blanking listed as entry 0";
@@ -817,6 +853,36 @@ module detect_bench #(
         check(mode == 9 && proven && ends_are(1, 9, 3), name,
               $sformatf("mode %0d proven %0d after the relock, frame ends%s", mode, proven, ends_of(0)));
 
+        // 1920x1080 with reduced blanking in no entry, after a proven lock of
+        // 1920x1200 with reduced blanking: every line agrees with the lock
+        name = "table: proven 1920x1200 reduced blanking meets 1920x1080 reduced blanking";
+        table_set = 864'd0;
+        set_entry(0, 1, 1'b1, 1'b1, 1040, 960, 1235, 1200);
+        reset_detector();
+        send_frames(1040, 960, 1235, 1200, 1203, 2);
+        check(mode == 4 && proven && !fault_seen && ends_are(1, 4, 1), name,
+              $sformatf("mode %0d proven %0d fault %0d before the change, frame ends%s", mode, proven, fault_seen,
+                        ends_of(0)));
+        count = end_codes.size();
+        first_line = line_number + 1;
+        for (int row = 0; row < 1111; row++)
+            send_line(1040, row < 1080 ? 960 : 0, row == 1083);
+        for (int row = 0; row <= 1083; row++)
+            send_line(1040, row < 1080 ? 960 : 0, row == 1083);
+        probe_line();
+        check(fault_seen && fault_line == first_line + 1083 && fault_since_hs <= 3, name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) within three clocks",
+                                     fault_line, fault_since_hs, first_line + 1083)
+                         : $sformatf("no fault, mode %0d code %0d", mode, code));
+        locked_ends = 0;
+        for (int i = count; i < end_codes.size(); i++)
+            if (end_codes[i] == 4 && !end_drops[i])
+                locked_ends++;
+        check(end_codes.size() == count + 2 && locked_ends == 0, name,
+              $sformatf("%0d frame ends of code 4 not marked dropped, frame ends%s", locked_ends, ends_of(count)));
+
+        // 960 active lines on the totals of mode 3
+        other_lines_case(3, TOTAL3, LINES3, 960, 961, 1);
         table_set = 864'd0;
     endtask
 
