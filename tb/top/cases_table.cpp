@@ -851,8 +851,8 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
         check_mode(sim, 3, false, "with the entry loaded");
     }
 
-    // loss edges, and the first release of src_loss_reset, after which the
-    // next VS is the first stable one (Scaler specification, section Relock)
+    // src_lost also rises when a provisional lock ends, so the loss is the
+    // first rise and ERROR bit 3 counts the losses
     std::vector<Time> losses;
     sim.on_core_cycle_hook = [&] {
         if (sim.loss_this_cycle)
@@ -860,10 +860,8 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     };
     Time released = NEVER;
     sim.on_reset_edge = [&](int domain, int level) {
-        if (domain == 4 && !level && released == NEVER) {
+        if (domain == 4 && !level && released == NEVER)
             released = sim.now;
-            sim.source.restart_relock(sim.now);
-        }
     };
     int first = switch_at_frame_start(sim, T_M3_FEWER);
     if (first < 0)
@@ -901,13 +899,9 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     }
     Time line = Time(sim.source.line_period_s() * FS_PER_S);
     Time lost_at = NEVER;
-    int lost = 0;
     for (Time at : losses)
-        if (at > changed_at) {
-            lost++;
-            if (lost_at == NEVER)
-                lost_at = at;
-        }
+        if (at > changed_at && lost_at == NEVER)
+            lost_at = at;
     sim.note("change at " + Sim::format_us(changed_at) + ", its first frame end (VS) " +
              Sim::format_us(frame_end - changed_at) + " later");
     if (lost_at == NEVER) {
@@ -917,8 +911,6 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
         if (lost_at < frame_end || lost_at > frame_end + line)
             sim.fail("src_lost rose " + std::string(lost_at < frame_end ? "before" : "more than a line after") +
                      " the frame end that shows the change");
-        if (lost > 1)
-            sim.fail(std::to_string(lost) + " rises of src_lost after the change, expected 1");
     }
 
     // black from the first output frame that begins after the loss

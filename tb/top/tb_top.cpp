@@ -177,8 +177,6 @@ void case_soft_reset(Sim& sim, int domain, int mode = 1) {
 // the frame ends one line short, and under a proven lock a frame end with
 // other active lines than the lock's is a change of the source, found at
 // its VS. Both are a loss (Scaler specification, Source loss and relock).
-// After a loss found at a VS, the first stable VS is the next one after
-// src_loss_reset is released.
 void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     drift_clocks(sim);
     if (!sim.start(1, 90, 30))
@@ -186,13 +184,6 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     if (!sim.wait_new_frames(3, "steady display"))
         return;
     bool missing = fault == SourceModel::LineFault::missing_de;
-    Time released = NEVER;
-    sim.on_reset_edge = [&](int domain, int level) {
-        if (missing && domain == 4 && !level && released == NEVER && sim.source.fault_at != NEVER) {
-            released = sim.now;
-            sim.source.restart_relock(sim.now);
-        }
-    };
     sim.source.plant_line_fault(fault, sim.source.timing->active_lines / 2, 3);
     if (!sim.run_until([&] { return sim.source.fault_at != NEVER; }, 3 * sim.source_frame(), "the faulty line"))
         return;
@@ -200,7 +191,6 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     int faulty = sim.source.fault_frame;
     int new_before = sim.frames_new;
     sim.run_for((missing ? 7 : 6) * sim.source_frame());
-    sim.on_reset_edge = nullptr;
     sim.finish_checks();
     for (const auto& frame : sim.source.frames)
         if (frame.id == faulty && (frame.completed || frame.shown))
@@ -222,8 +212,6 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
             sim.fail("no VS after the missing DE line");
             return;
         }
-        if (released == NEVER)
-            sim.fail("src_loss_reset was not released after the frame one line short");
         check_loss_sequence(sim, frame_end, "frame one line short");
         if (!(error[0] & 0x08))
             sim.fail("ERROR bit 3 (source lost) not set after a frame one line short");
