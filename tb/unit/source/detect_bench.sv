@@ -489,6 +489,7 @@ module detect_bench #(
               $sformatf("fault %0d, lock ended %0d lines after VS at clock %0d, %0d drops, expected %0d lines",
                         fault_seen, end_seen ? end_lines_vs : -1, end_since_hs, drops, limit + 1));
 
+        // the frame end at the first VS has other active lines than the lock's
         name = $sformatf("proven mode %0d DE stops, VS every %0d lines", k, VS_EVERY);
         prove(k);
         repeat (4) send_line(total_of(k), active_of(k), 1'b0);
@@ -497,9 +498,9 @@ module detect_bench #(
             count++;
             send_line(total_of(k), 0, count % VS_EVERY == 0);
         end
-        check(fault_seen && fault_lines_de == limit + 1 && fault_since_hs <= 3, name,
-              $sformatf("fault %0d lines after the last active start at clock %0d, expected %0d lines",
-                        fault_seen ? fault_lines_de : -1, fault_since_hs, limit + 1));
+        check(fault_seen && fault_lines_vs == 0 && fault_lines_de == VS_EVERY && fault_since_hs <= 3, name,
+              $sformatf("fault %0d lines after the last active start at clock %0d, expected at the first VS, %0d lines",
+                        fault_seen ? fault_lines_de : -1, fault_since_hs, VS_EVERY));
     endtask
 
     // A proven lock meets frames of other active lines whose every line
