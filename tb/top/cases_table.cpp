@@ -935,6 +935,8 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
         sim.note("first black pixel " + Sim::format_us(first_black - changed_at) + " after the change (" +
                  std::to_string(double(first_black - changed_at) / double(sim.panel_frame())) + " panel frames), " +
                  Sim::format_us(first_black - frame_end) + " after its frame end");
+        // at the CI geometry the first frame of the new timing ends 0.8 panel
+        // frames after the change, so black must come within two of them
         if (first_black - changed_at > 2 * sim.panel_frame())
             sim.fail("black came " + Sim::format_us(first_black - changed_at) + " after the change, limit two panel frames");
     }
