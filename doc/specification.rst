@@ -1570,7 +1570,8 @@ entry its pairs flag.
    * - VS
      - decides the frame under way (below). A frame is opened at every VS
        while a set is held, and nothing of a frame is written while none is.
-       The set is not narrowed at the VS
+       The one exception follows a loss found at a frame end (section
+       Relock). The set is not narrowed at the VS
    * - line or frame limit passed, lock held
      - ends the lock (below), and the frame being written ends marked
        dropped when the lock was provisional
@@ -2097,6 +2098,16 @@ and the frame that starts there is opened. Its second active line takes a
 provisional lock, its frame end proves it, and the frame completes if it has
 the mode's active lines. STATUS reports the lock from that frame end. The
 times are those of release 1.1.
+
+A loss found at a frame end (active lines other than the lock's) resets the
+domain just after the VS at which the next frame starts, so no set is held
+at that VS. The detector keeps this in a register without reset
+(``mode_detect.reopen``), and the first set formed after the release opens
+that frame, provided no DE has come since the VS. The frame then has every
+active line still to come, so it is the first frame of the relock, and the
+table below counts from that VS. At the CI geometry the release comes about
+three lines after the VS, and 41 lines of vertical blanking follow it in
+mode 3.
 
 .. list-table::
    :header-rows: 1

@@ -32,6 +32,7 @@ module mode_detect #(
     output reg          fault = 1'b0,
     output reg          frame_drop = 1'b0,
     output reg          unsupported = 1'b0,
+    output reg          late_open = 1'b0,
 
     // for the writer, two cycles after each VS
     output wire         open,
@@ -365,6 +366,7 @@ module mode_detect #(
     reg                  lock_proven_next;
     reg                  fault_next;
     reg                  formed;
+    reg                  changed_at_end;
     reg                  vs_drop;
     reg                  line_drop;
     reg                  end_drop_next;
@@ -387,6 +389,7 @@ module mode_detect #(
         lock_proven_next  = lock_proven;
         fault_next        = fault;
         formed            = 1'b0;
+        changed_at_end    = 1'b0;
         vs_drop           = 1'b0;
         line_drop         = 1'b0;
         end_drop_next     = end_drop;
@@ -415,6 +418,7 @@ module mode_detect #(
                     end else begin
                         // other active lines than the lock's, a change of the source
                         fault_next = 1'b1;
+                        changed_at_end = 1'b1;
                     end
                 end else if (state == LOCKED && match_any && !changed_candidate) begin
                     complete        = 1'b1;
@@ -540,6 +544,18 @@ module mode_detect #(
         end
     end
 
+    // A change found at a frame end costs the frame that starts at that VS,
+    // because the loss resets this domain just after it. reopen has no reset,
+    // so it survives the loss, and a set formed before the frame's first DE
+    // opens the frame then. Every active line of it is still to come.
+    reg reopen = 1'b0;
+
+    always @(posedge clk)
+        if (changed_at_end)
+            reopen <= 1'b1;
+        else if (frame_start || de || late_open)
+            reopen <= 1'b0;
+
     // The lock code before the first completed frame is that of the first
     // candidate, and it can move to another candidate at that frame's end.
     // proven then waits eight cycles after the code, so that the watchdog
@@ -563,6 +579,7 @@ module mode_detect #(
             lock_proven           <= 1'b0;
             fault             <= 1'b0;
             opened            <= 1'b0;
+            late_open         <= 1'b0;
             frame_drop        <= 1'b0;
             end_drop          <= 1'b0;
             end_select        <= {CANDIDATES{1'b0}};
@@ -594,7 +611,9 @@ module mode_detect #(
             counted           <= counted_next;
             lock_proven           <= lock_proven_next;
             fault             <= fault_next;
-            opened            <= (frame_end_before ? state != SEARCH : opened) && !line_dropped && !fault;
+            late_open         <= reopen && formed && !frame_start;
+            opened            <= ((frame_end_before ? state != SEARCH : opened) || late_open) &&
+                                 !line_dropped && !fault;
             frame_drop        <= vs_drop || line_drop;
             end_drop          <= end_drop_next;
             end_select        <= end_select_next;

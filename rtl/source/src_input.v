@@ -124,6 +124,7 @@ module src_input #(
     wire        src_fault;
     wire        src_drop;
     wire        src_unsupported;
+    wire        src_late_open;
     wire        src_open;
     wire        src_pairs;
     wire [4:0]  end_code;
@@ -162,6 +163,7 @@ module src_input #(
         .fault(src_fault),
         .frame_drop(src_drop),
         .unsupported(src_unsupported),
+        .late_open(src_late_open),
         .open(src_open),
         .pairs(src_pairs),
         .end_code(end_code),
@@ -242,6 +244,13 @@ module src_input #(
                     fifo_entry <= {KIND_END, end_code, end_generation, end_drop, 30'd0, lines_written};
                 end
                 frame_open    <= src_open;
+                frame_pairs   <= src_pairs;
+                frame_pending <= 1'b1;
+                frame_written <= 1'b0;
+                line_pending  <= 1'b0;
+                lines_written <= 11'd0;
+            end else if (src_late_open && !frame_open) begin
+                frame_open    <= 1'b1;
                 frame_pairs   <= src_pairs;
                 frame_pending <= 1'b1;
                 frame_written <= 1'b0;
