@@ -461,4 +461,9 @@ Each item is open, with its reason.
     17.0 ms. A frame with more active lines than the lock's is found at
     its frame end as well, not at its first extra line. A missing DE line
     in one frame gives such a frame end, and is therefore a loss, with
-    black and a relock.
+    black and a relock (2.15 source frames from its VS in `line_missing`
+    at e17c206). The frame that starts at that VS is opened late, after
+    the loss reset (Scaler specification, section Relock); this is done
+    only after a loss found at a frame end, so a soft reset or a clock
+    stop that ends in the vertical blanking still loses the frame under
+    way.
