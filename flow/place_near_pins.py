@@ -151,6 +151,30 @@ for name, cell, pin in sorted(captures) + sorted(outputs):
     cell.setAttr('BEL', best[1])
     farthest = max(farthest, best[0][0])
 
+# The block RAMs of the write data FIFO are read in mem_clk by the SDRAM
+# controller, whose read side settles near RAM_ANCHOR on every seed. Left to
+# the placer, one of its three slices went to X37 on one seed, and the read
+# address route took 5.0 of the 8 ns cycle. The slices are put on the free
+# EBR sites nearest to the anchor, the write side in core_clk having the
+# slack for the longer route.
+RAM_ANCHOR = (112, 58)
+RAM_SCOPE = 'memory.write_data_fifo.block_ram.'
+EXPECTED_RAMS = 3
+rams = sorted(str(name) for name, cell in items(ctx.cells)
+              if cell.type == 'DP16KD' and str(name).startswith(RAM_SCOPE))
+if len(rams) != EXPECTED_RAMS:
+    raise RuntimeError(f'place_near_pins: found {len(rams)} write data FIFO block RAMs, expected {EXPECTED_RAMS}')
+sites = []
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == 'DP16KD' and ctx.checkBelAvail(bel):
+        x, y = location(bel)
+        sites.append((abs(x - RAM_ANCHOR[0]) + abs(y - RAM_ANCHOR[1]), str(bel)))
+sites.sort()
+if len(sites) < len(rams):
+    raise RuntimeError('place_near_pins: too few free EBR sites for the write data FIFO')
+for name, (_, bel_name) in zip(rams, sites):
+    ctx.cells[name].setAttr('BEL', bel_name)
+
 print(f'place_near_pins: {len(captures)} capture and {len(outputs)} output registers placed, '
       f'farthest {farthest} tiles from their targets, output stages pulled {OUTPUT_PULL} of the way '
-      f'towards ({centre[0]:.0f}, {centre[1]:.0f})')
+      f'towards ({centre[0]:.0f}, {centre[1]:.0f}), write data FIFO RAMs on {", ".join(b for _, b in sites[:len(rams)])}')
