@@ -7,14 +7,15 @@ right, ``Y0`` the top edge and ``Y95`` the bottom. The pins fix the edges: the
 SDRAM bus takes the top edge (banks 0 and 1), the lower right side (bank 3)
 and the right end of the bottom edge (bank 4), the source takes the lower
 left side (bank 6), and the four panel links take the upper halves of both
-sides (banks 7 and 2). Apart from the pins, three clocking cells and the
-registers of the SDRAM pins, nothing is constrained, so every unit of
-the fabric is where the placer put it.
+sides (banks 7 and 2). Apart from the pins, three clocking cells, the
+registers of the SDRAM pins and the three block RAMs of the write data FIFO,
+nothing is constrained, so the rest of the fabric is where the placer put it.
 
-The figures and tables below describe release 1.3. They are from the
-release run of ``make full`` on commit 0e32b46, seed 1, the committed seed.
-That run draws the picture and writes the tables from the routed design and
-the log of seed 1::
+The figures and tables below describe commit 1531662, seed 1, the committed
+seed. The netlist is the synthesis of commit e17c206, whose RTL is that of
+1531662, and it was placed and routed by the flow of 1531662. ``make full``
+draws the picture and writes the tables from the routed design and the log
+of seed 1::
 
    python3 flow/placement_png.py build/full/seed1/routed.json build/full/placement.png --scale 3 --legend build/full/placement_legend.txt
    python3 flow/floorplan_report.py build/full/seed1/routed.json build/full/seed1/pnr.log > build/full/floorplan.rst
@@ -24,7 +25,7 @@ Units on the die
 
 .. figure:: ../runs/placement.png
 
-   Placement of 0e32b46, seed 1, three pixels per tile, top edge at the top.
+   Placement of 1531662, seed 1, three pixels per tile, top edge at the top.
    Lanes lime, window buffers mint, tile-map store pink, frame store navy,
    classifier green, panel output grey, host port apricot, source input
    white, blend orange, the pixel bus stage of the classifier olive and that
@@ -42,7 +43,7 @@ with the unit of the nets that they connect. The box is the smallest
 rectangle that holds every cell of the unit, and the middle 80% leaves out
 the outer tenth of the cells on each side in each direction. "Tiles used"
 counts the tiles that hold at least one cell of the unit, against the 12,192
-tiles of the grid. In all, 101,852 cells of 0e32b46, seed 1, are placed.
+tiles of the grid. In all, 101,863 cells of 1531662, seed 1, are placed.
 
 .. list-table::
    :header-rows: 1
@@ -58,218 +59,222 @@ tiles of the grid. In all, 101,852 cells of 0e32b46, seed 1, are placed.
    * - ``core.lanes``
      - 42,379
      - 41.6%
-     - 2..109 x 3..93
-     - 13..89 x 29..84
-     - 50, 52
-     - 81%
-     - 40.7%
+     - 2..120 x 2..93
+     - 8..87 x 20..75
+     - 45, 46
+     - 90%
+     - 41.0%
    * - ``memory``
      - 20,691
      - 20.3%
-     - 3..126 x 0..95
-     - 91..122 x 7..78
-     - 108, 39
-     - 98%
-     - 20.9%
+     - 4..126 x 0..95
+     - 92..122 x 8..76
+     - 108, 37
+     - 97%
+     - 20.5%
    * - ``core.windows``
      - 8,253
      - 8.1%
-     - 13..112 x 14..86
-     - 50..86 x 54..81
-     - 71, 69
-     - 60%
-     - 9.0%
+     - 25..111 x 43..74
+     - 37..80 x 51..71
+     - 58, 62
+     - 23%
+     - 9.3%
    * - ``source``
-     - 7,178
-     - 7.0%
-     - 2..89 x 4..93
-     - 4..25 x 31..88
-     - 14, 71
-     - 65%
-     - 7.5%
+     - 7,183
+     - 7.1%
+     - 2..99 x 48..93
+     - 34..71 x 76..92
+     - 51, 84
+     - 37%
+     - 7.9%
    * - ``host``
      - 5,506
      - 5.4%
-     - 2..114 x 7..93
-     - 13..71 x 14..80
-     - 42, 38
-     - 81%
-     - 8.5%
+     - 5..110 x 3..93
+     - 26..82 x 13..87
+     - 51, 44
+     - 79%
+     - 8.9%
    * - ``panel``
-     - 4,647
+     - 4,645
      - 4.6%
-     - 7..103 x 2..46
-     - 21..68 x 2..23
-     - 47, 11
+     - 7..77 x 2..62
+     - 20..68 x 3..16
+     - 45, 8
      - 36%
-     - 5.5%
+     - 5.1%
    * - ``core``
      - 3,673
      - 3.6%
-     - 2..110 x 2..69
-     - 18..80 x 5..33
-     - 54, 18
-     - 61%
-     - 7.0%
+     - 6..94 x 2..93
+     - 35..86 x 13..74
+     - 62, 36
+     - 67%
+     - 6.7%
    * - ``classifier``
      - 2,401
      - 2.4%
-     - 54..109 x 28..92
-     - 88..100 x 37..89
-     - 95, 68
-     - 30%
-     - 3.1%
+     - 77..105 x 68..93
+     - 86..101 x 76..91
+     - 94, 83
+     - 6%
+     - 2.6%
    * - ``core.maps``
      - 2,167
      - 2.1%
-     - 4..123 x 12..46
-     - 25..95 x 21..41
-     - 69, 27
-     - 34%
-     - 4.8%
+     - 3..120 x 69..92
+     - 21..93 x 75..84
+     - 64, 80
+     - 23%
+     - 4.4%
    * - ``core.blend``
      - 1,400
      - 1.4%
-     - 30..75 x 7..40
-     - 34..69 x 11..36
-     - 50, 24
+     - 24..74 x 5..36
+     - 31..63 x 9..32
+     - 45, 17
      - 13%
-     - 2.3%
+     - 2.1%
    * - ``core.weights``
      - 792
      - 0.8%
-     - 55..79 x 2..14
-     - 62..74 x 3..9
-     - 69, 7
-     - 3%
-     - 0.8%
+     - 60..86 x 2..48
+     - 70..83 x 3..10
+     - 78, 9
+     - 10%
+     - 0.9%
    * - ``core.groups``
      - 546
      - 0.5%
-     - 2..11 x 9..19
-     - 4..9 x 11..17
-     - 7, 14
+     - 31..43 x 38..47
+     - 33..40 x 39..44
+     - 36, 42
      - 1%
      - 0.5%
    * - ``buffers``
      - 496
      - 0.5%
-     - 15..32 x 18..73
-     - 19..29 x 20..68
-     - 23, 43
-     - 8%
-     - 1.0%
+     - 52..74 x 71..92
+     - 54..71 x 73..87
+     - 65, 77
+     - 4%
+     - 0.8%
    * - ``core.buffer``
      - 466
      - 0.5%
-     - 25..53 x 18..41
-     - 31..48 x 20..38
-     - 40, 27
-     - 6%
-     - 0.9%
+     - 27..58 x 17..27
+     - 32..55 x 19..26
+     - 44, 23
+     - 3%
+     - 0.7%
    * - ``clocks``
-     - 243
+     - 251
      - 0.2%
-     - 0..126 x 4..46
-     - 9..20 x 7..17
-     - 13, 13
-     - 45%
-     - 0.4%
+     - 0..126 x 4..74
+     - 4..42 x 7..39
+     - 13, 17
+     - 74%
+     - 0.5%
    * - ``top``
      - 238
      - 0.2%
      - 0..126 x 0..95
      - 0..126 x 0..92
-     - 38, 48
+     - 38, 49
      - 100%
      - 0.5%
    * - ``core.queue``
      - 217
      - 0.2%
-     - 24..80 x 11..24
-     - 25..64 x 14..21
-     - 34, 17
-     - 7%
+     - 25..61 x 19..64
+     - 27..44 x 21..64
+     - 31, 27
+     - 14%
      - 0.3%
    * - ``core.tables``
      - 200
      - 0.2%
-     - 16..87 x 20..46
-     - 20..74 x 23..45
-     - 44, 33
-     - 16%
-     - 0.8%
+     - 24..58 x 19..25
+     - 26..54 x 20..23
+     - 39, 21
+     - 2%
+     - 0.6%
    * - ``core.overlay``
      - 183
      - 0.2%
-     - 26..93 x 4..24
-     - 49..73 x 11..22
-     - 56, 17
-     - 12%
+     - 27..42 x 5..23
+     - 33..41 x 13..21
+     - 37, 17
+     - 2%
      - 0.4%
    * - ``core.lane_tiles``
      - 72
      - 0.1%
-     - 14..19 x 4..5
-     - 14..19 x 4..5
-     - 17, 5
+     - 79..84 x 11..13
+     - 79..84 x 11..13
+     - 82, 12
      - 0%
      - 0.1%
    * - ``core_stage``
      - 52
      - 0.1%
-     - 31..100 x 36..84
-     - 91..97 x 74..81
-     - 91, 76
-     - 28%
+     - 79..102 x 75..81
+     - 89..99 x 75..79
+     - 94, 77
+     - 1%
      - 0.2%
    * - ``store_stage``
      - 52
      - 0.1%
-     - 31..100 x 28..80
-     - 91..99 x 72..80
-     - 92, 74
-     - 30%
-     - 0.2%
+     - 81..109 x 72..79
+     - 95..107 x 73..78
+     - 100, 76
+     - 2%
+     - 0.3%
 
-The lanes fill the left and centre of the die (columns 13 to 89 and rows 29
-to 84 for the middle 80%). The frame store gathers on the right, between
-its I/O on the top edge and bank 3 (columns 91 to 122, rows 7 to 78), and
-the window buffers lie below the centre (columns 50 to 86, rows 54 to 81).
-The classifier takes a narrow band between the lanes and the frame store
-(columns 88 to 100, rows 37 to 89). The panel output logic lies along the
-top edge (columns 21 to 68, rows 2 to 23), and the clock and reset logic in
-the upper left (columns 9 to 20, rows 7 to 17). Below the panel output the
-tile-map store (columns 25 to 95, rows 21 to 41) shares the upper centre
-with the blend (columns 34 to 69, rows 11 to 36) and with the host queue,
-the overlay, the color tables and the output buffer (together columns 20 to
-74, rows 11 to 45). The blend's weights lie above it against the top edge
-(columns 62 to 74, rows 3 to 9). The source input runs down the left edge
-(columns 4 to 25, rows 31 to 88), beside and above its pins in bank 6 (rows
-47 to 95), and the buffer manager lies along its inner side (columns 19 to
-29, rows 20 to 68). The boxes of the frame store and the clocks span most of
-the die because their I/O logic and clocking cells sit on the edges. The
-host port is spread over the left half of the die (columns 13 to 71, rows
-14 to 80), with its centroid at column 42, row 38.
+The lanes fill the left and centre of the die (columns 8 to 87 and rows 20
+to 75 for the middle 80%), and a wedge of them reaches column 120 between
+the upper and lower parts of the frame store (rows 49 to 65). The frame
+store gathers on the right, between its I/O on the top edge and bank 3
+(columns 92 to 122, rows 8 to 76), and the window buffers lie below the
+centre (columns 37 to 80, rows 51 to 71). The panel output logic lies along
+the top edge (columns 20 to 68, rows 3 to 16), and the clock and reset logic
+in the upper left (columns 4 to 42, rows 7 to 39). Below the panel output
+the blend (columns 31 to 63, rows 9 to 32) shares the upper centre with the
+overlay, the color tables and the output buffer (together columns 26 to 55,
+rows 13 to 26), and the host queue reaches from there down to row 64
+(columns 27 to 44, rows 21 to 64). The blend's weights lie to its upper
+right against the top edge (columns 70 to 83, rows 3 to 10). The source
+input lies in the lower centre (columns 34 to 71, rows 76 to 92), to the
+right of its pins on the left side (bank 6, rows 47 to 92), and shares the
+bottom of the die with the tile-map store (columns 21 to 93, rows 75 to 84)
+and the buffer manager (columns 54 to 71, rows 73 to 87). The classifier
+lies to their right, against the frame store (columns 86 to 101, rows 76 to
+91). The boxes of the frame store and the clocks span most of the die
+because their I/O logic and clocking cells sit on the edges. The host port
+is spread over the centre of the die (columns 26 to 82, rows 13 to 87), with
+its centroid at column 51, row 44.
 
 Against release 1.2 (8aebcec, seed 1), the source input grows from 2,126 to
-7,178 cells with the table receiver and its compares, and the host port from
+7,183 cells with the table receiver and its compares, and the host port from
 2,340 to 5,506 cells with the timing table.
 
-Both copies of the pixel bus stage lie in the lower right (columns 91 to
-99, rows 72 to 81): the classifier's copy (``core_stage``) beside the
-classifier, and the frame store's copy (``store_stage``) at the lower end
-of the write port.
+Both copies of the pixel bus stage lie in the lower right (columns 89 to
+107, rows 73 to 79): the classifier's copy (``core_stage``) at the upper
+edge of the classifier, and the frame store's copy (``store_stage``) to its
+right, towards the write port of the frame store (``memory.writer``, columns
+109 to 122, rows 50 to 69).
 
 Mode 3 adds two parts to the placement. The block selects of the four lanes
 (instance ``block_select`` of each lane) hold 7,536 of the cells of
 ``core.lanes``, counted by instance name in the routed design, against
 3,651 with the one-stage select of 8aebcec. They lie in the middle of the
-lane area (columns 36 to 72, rows 48 to 72 for the middle 80%), towards the
-window buffers that feed them. The group generator (``core.groups``, 546
-cells against 27 at 8aebcec, with the run-time scaling path) is placed in
-the upper left corner (columns 4 to 9, rows 11 to 17), beside the clock and
-reset logic.
+lane area (columns 19 to 73, rows 44 to 65 for the middle 80%), over much of
+the window buffers that feed them. The group generator (``core.groups``, 546
+cells against 27 at 8aebcec, with the run-time scaling path) is placed
+inside the lane area, left of its centre (columns 33 to 40, rows 39 to
+44).
 
 I/O registers
 -------------
@@ -282,7 +287,7 @@ serializers. Each of the 51 source inputs passes an input delay cell
 (DELAYG, 26 taps) before its register, and both are packed into the pad's
 I/O cell (Timing budgets, section Receiver input at 74.25 and 82.5 MHz).
 ``flow/src_pin_routes.py`` finds 26 taps on all 51 source pins on every
-seed of 0e32b46. The table gives the I/O registers of 0e32b46, seed 1, and
+seed of 1531662. The table gives the I/O registers of 1531662, seed 1, and
 its Enable FF column counts the tristate registers of the DQ pins.
 
 .. list-table::
@@ -406,7 +411,7 @@ its Enable FF column counts the tristate registers of the DQ pins.
      - 0
      - 0
 
-Pins whose path has no register in the I/O cell, in 0e32b46, seed 1:
+Pins whose path has no register in the I/O cell, in 1531662, seed 1:
 
 * ``sdram_dq[95:0]`` input, 96 ports, bank 0, 1, 3, 4, I/O logic without register, first loads TRELLIS_FF at 2 to 2 tiles (median 2) from the pads of bank 0, 2 to 2 tiles (median 2) from the pads of bank 1, 2 to 2 tiles (median 2) from the pads of bank 3, 2 to 2 tiles (median 2) from the pads of bank 4
 * ``irq_n`` output, one port, bank 8, no I/O logic cell (not required)
@@ -422,15 +427,15 @@ register. An I/O cell has one clock for its input and output registers, and
 the DQ capture runs on ``capture_clk`` while the DQ outputs run on
 ``mem_clk``, so each DQ input passes its DELAYF and reaches a fabric
 register (``memory.pins.capture``). These registers are put next to their
-I/O cells before placement (see Placement constraints). In 0e32b46, seed 1,
+I/O cells before placement (see Placement constraints). In 1531662, seed 1,
 every one is two tiles from its I/O cell, two rows inside the top and bottom
 edges and two columns inside the right edge.
 
 ``flow/dq_routes.py`` takes the pad-to-register routes of every seed from the
 SDF, and the spread of a byte lane is its slowest route less its fastest.
-In the release run of 0e32b46 the routes take 0.507 to 0.948 ns on every
-seed, and the lanes spread as follows on all four seeds (D1 of Timing
-budgets, section SDRAM at 125 MHz).
+At 1531662 the routes take 0.507 to 0.948 ns on every seed, and the lanes
+spread as follows on the four seeds (D1 of Timing budgets, section SDRAM at
+125 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +455,7 @@ budgets, section SDRAM at 125 MHz).
    * - bottom
      - 4
      - 11
-     - 0.159 ns
+     - 0.096 to 0.159 ns
 
 Left to the placer (fb24da9), the registers were pulled towards the
 retiming ring, up to 163 tiles from their pads, and the routes of one lane
@@ -466,7 +471,7 @@ ECLKBRIDGECS and its ECLKSYNCB onto the bridge edge clock, which feeds ECLK1
 of both bank 7 and bank 2, and the CLKDIVF on the right side divides it into
 ``pnl_clk``. The clocking rules behind these choices are in Clocks and
 resets. The tables give the clock resources, globals and clocking cells of
-0e32b46, seed 1.
+1531662, seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -506,16 +511,16 @@ resets. The tables give the clock resources, globals and clocking cells of
      - pad ``osc_panel``
      - ``3/46/LDCC2``
      - 82
-   * - ``osc_sys``
-     - 1
-     - pad ``osc_sys``
-     - ``123/46/RDCC0``
-     - 198
    * - ``capture_clk``
-     - 2
+     - 1
      - EHXPLLL CLKOS2 (``EHXPLL_UR``)
      - ``67/0/TDCC2``
      - 198
+   * - ``osc_sys``
+     - 2
+     - pad ``osc_sys``
+     - ``123/46/RDCC0``
+     - 202
    * - ``pnl_clk``
      - 3
      - CLKDIVF CDIVX (``CLKDIV1``)
@@ -525,7 +530,7 @@ resets. The tables give the clock resources, globals and clocking cells of
      - 4
      - pad ``src_clk``
      - ``3/46/LDCC0``
-     - 3080
+     - 3082
    * - ``mem_clk``
      - 5
      - EHXPLLL CLKOS (``EHXPLL_UR``)
@@ -554,7 +559,7 @@ log reports (``Promoted 'link_eclk' to bank 7 ECLK1``):
    * - CLKDIVF
      - ``clocks.link_divider``
      - ``X126/Y46/CLKDIV1``
-     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_FF Q (``SLICEC.FF0``)
+     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_COMB F (``SLICED.K0``)
      - CDIVX to 1 DCCA
    * - ECLKBRIDGECS
      - ``clocks.bridge``
@@ -564,7 +569,7 @@ log reports (``Promoted 'link_eclk' to bank 7 ECLK1``):
    * - ECLKSYNCB
      - ``clocks.edge_gate``
      - ``X0/Y46/BRGECLKSYNC1``
-     - ECLKI from ECLKBRIDGECS ECSOUT (``ECLKBRIDGECS1``); STOP from TRELLIS_FF Q (``SLICEB.FF0``)
+     - ECLKI from ECLKBRIDGECS ECSOUT (``ECLKBRIDGECS1``); STOP from TRELLIS_COMB F (``SLICED.K1``)
      - ECLKO to 2 TRELLIS_ECLKBUF
    * - EHXPLLL
      - ``clocks.panel_pll``
@@ -598,25 +603,26 @@ their BEL attribute: PLL_UR (``X125/Y4``), PLL_UL (``X1/Y4``) and the left
 ECLKBRIDGECS (``X0/Y46``), which fixes the edge clock path of the panel
 links. The placer chooses the ECLKSYNCB and the CLKDIVF.
 
-The only fabric cells with a fixed place are 236 registers of the SDRAM
-pins: the 96 DQ capture registers, which the I/O logic drives, and 140
-output registers, the last fabric stage of every SDRAM data, mask, release,
-address and command output, which drive the I/O logic. The release register
-of a byte lane drives the output enables of its eight DQ pins, and every
-other output register drives one pin. ``flow/place_near_pins.py`` runs in
-nextpnr before placement (``--pre-place``) and gives each capture register
-the free slice flip-flop nearest to the site of its I/O cell, by a BEL
-attribute that the placer keeps. Each output register gets the free
-flip-flop nearest to a point 0.46 of the way (``OUTPUT_PULL``) from the site
-of its I/O cell (the mean site for a release register) towards the centroid
-of all 140 output sites, near which the controller settles. The route from
-the controller to the far lanes of the top edge is so split between the
-controller's cycle and the output register's. With the output registers
-next to their pins, lane 0's ``dq_out`` and ``dqm`` took 7.5 to 8.2 ns of
-routing alone into their output registers: ``mem_clk`` missed on seed 2 of
-32f952d (123.4 MHz) and seed 3 of 85448a5 (116.2 MHz) and met with no
-margin on seed 4 of f3da917 (125.0 MHz). With a pull of 0.35 all four seeds
-of 85448a5 met ``mem_clk`` at 135.8 MHz or more.
+The fabric cells with a fixed place are 236 registers of the SDRAM pins and
+the three block RAMs of the write data FIFO. The registers are the 96 DQ
+capture registers, which the I/O logic drives, and 140 output registers, the
+last fabric stage of every SDRAM data, mask, release, address and command
+output, which drive the I/O logic. The release register of a byte lane
+drives the output enables of its eight DQ pins, and every other output
+register drives one pin. ``flow/place_near_pins.py`` runs in nextpnr before
+placement (``--pre-place``) and gives each capture register the free slice
+flip-flop nearest to the site of its I/O cell, by a BEL attribute that the
+placer keeps. Each output register gets the free flip-flop nearest to a
+point 0.46 of the way (``OUTPUT_PULL``) from the site of its I/O cell (the
+mean site for a release register) towards the centroid of all 140 output
+sites, near which the controller settles. The route from the controller to
+the far lanes of the top edge is so split between the controller's cycle and
+the output register's. With the output registers next to their pins, lane
+0's ``dq_out`` and ``dqm`` took 7.5 to 8.2 ns of routing alone into their
+output registers: ``mem_clk`` missed on seed 2 of 32f952d (123.4 MHz) and
+seed 3 of 85448a5 (116.2 MHz) and met with no margin on seed 4 of f3da917
+(125.0 MHz). With a pull of 0.35 all four seeds of 85448a5 met ``mem_clk``
+at 135.8 MHz or more.
 
 ``flow/output_stage_routes.py`` reads from the routed design and SDF of each
 seed the route into every output register and the route from it to its I/O
@@ -625,8 +631,7 @@ from source to pin moves about that fraction of route from one cycle into
 the other, so the two worst stages give the pull that evens the two cycles.
 At 0.35, the four seeds of the trial of 885dad9 took 5.20 to 6.25 ns into a
 stage and 3.20 to 3.27 ns out to the pins, an even pull of 0.44 to 0.48,
-and the pull is now 0.46. The release run of 0e32b46 gives the following at
-0.46.
+and the pull is now 0.46. Commit 1531662 gives the following at 0.46.
 
 .. list-table::
    :header-rows: 1
@@ -637,48 +642,59 @@ and the pull is now 0.46. The release run of 0e32b46 gives the following at
      - ns per tile
      - Even pull
    * - 1
-     - 5.44 (107)
-     - 3.56 (56)
-     - 0.070
+     - 5.48 (105)
+     - 3.70 (60)
+     - 0.071
      - 0.54
    * - 2
-     - 5.12 (97)
-     - 3.56 (56)
-     - 0.073
+     - 5.17 (104)
+     - 3.52 (57)
+     - 0.070
      - 0.53
    * - 3
-     - 4.57 (83)
-     - 3.46 (57)
-     - 0.073
-     - 0.51
+     - 5.36 (102)
+     - 3.44 (60)
+     - 0.070
+     - 0.55
    * - 4
-     - 5.48 (104)
-     - 3.54 (60)
-     - 0.073
-     - 0.54
+     - 5.70 (108)
+     - 3.56 (56)
+     - 0.070
+     - 0.55
 
-The worst route into a stage falls to 4.57 to 5.48 ns and the worst route
-to the pins rises to 3.46 to 3.56 ns, and ``mem_clk`` reaches 130.4 to
-140.1 MHz on the four seeds. The route into a stage is still the longer, and
-the even pull of this run is 0.51 to 0.54.
+The worst route into a stage falls to 5.17 to 5.70 ns and the worst route
+to the pins rises to 3.44 to 3.70 ns, and ``mem_clk`` reaches 133.7 to
+141.0 MHz on the four seeds. The route into a stage is still the longer, and
+the even pull of this run is 0.53 to 0.55.
+
+The same script puts the three block RAMs of the write data FIFO
+(``memory.write_data_fifo.block_ram.slice[0..2]``) on the free EBR sites
+nearest to column 112, row 58 (``RAM_ANCHOR``), near which the read side of
+the SDRAM controller settles. The controller reads the FIFO in ``mem_clk``,
+and the write side in ``core_clk`` has the slack for a longer route. Left to
+the placer, one slice went to ``X37/Y70`` on seed 3 of e17c206, and its read
+address route of 4.96 ns held ``mem_clk`` to 122.5 MHz. At 1531662 the
+slices take ``X111/Y46``, ``X111/Y70`` and ``X114/Y46`` on every seed.
 
 Because nextpnr allows one clock and one set or reset per tile, the
 registers that the script puts in one tile share their clock, clock enable,
-set or reset and modes. At 97000e2 the script kept one control set per
-slice only, and in 44 tiles a capture register on ``capture_clk`` sat beside
-an output register on ``mem_clk``. nextpnr reported this as a failed
+set or reset and modes. At 97000e2 the script kept one control set per slice
+only, and in 44 tiles a capture register on ``capture_clk`` sat beside an
+output register on ``mem_clk``. nextpnr reported this as a failed
 post-placement validity check and carried on to routing, so
 ``flow/pnr_summary.py`` now fails a seed whose log reports such an error.
-The logs of the four seeds of 0e32b46 have none (no line of
-``build/full/seed*/pnr.log`` contains ``validity``). On each of these seeds
-every register is at most two tiles (rows plus columns) from its target, as
-the script reports in the output of nextpnr (``build/full/seed*/stdout``)::
+The logs of the four seeds of 1531662 have none (no line of their
+``pnr.log`` contains ``validity``). On each of these seeds every register is
+at most two tiles (rows plus columns) from its target, as the script reports
+in the output of nextpnr (``build/full/seed*/stdout``)::
 
-   place_near_pins: 96 capture and 140 output registers placed, farthest 2 tiles from their targets, output stages pulled 0.46 of the way towards (94, 34)
+   place_near_pins: 96 capture and 140 output registers placed, farthest 2 tiles from their targets, output stages pulled 0.46 of the way towards (94, 34), write data FIFO RAMs on X111/Y46/EBR3, X111/Y70/EBR3, X114/Y46/EBR0
 
 The script stops the run when it finds other than 96 capture or 140 output
-registers, a register whose I/O cell has no place, no free flip-flop within
-10 tiles in each direction, or an output register that takes its data
-through a LUT. Such a LUT is packed with the register into one slice, which
-a fixed place of the register alone cannot follow, and it made nextpnr's
-placement assert. No region or group constrains the rest of the fabric.
+registers or other than three block RAMs of the write data FIFO, a register
+whose I/O cell has no place, no free flip-flop within 10 tiles in each
+direction, fewer free EBR sites than RAMs, or an output register that takes
+its data through a LUT. Such a LUT is packed with the register into one
+slice, which a fixed place of the register alone cannot follow, and it made
+nextpnr's placement assert. No region or group constrains the rest of the
+fabric.
