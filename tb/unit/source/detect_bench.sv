@@ -162,13 +162,17 @@ module detect_bench #(
         end
     endtask
 
+    // reopen has no reset, so a DE in the reset clears a frame end change
+    // that the case before left
     task automatic reset_detector();
         rst = 1'b1;
-        de = 1'b0;
+        de = 1'b1;
         line_start = 1'b0;
         frame_start = 1'b0;
         active_start = 1'b0;
-        repeat (3) @(posedge clk);
+        @(posedge clk);
+        #1 de = 1'b0;
+        repeat (2) @(posedge clk);
         #1 rst = 1'b0;
         line_number = -1;
         lines_since_vs = 0;
