@@ -37,6 +37,7 @@ module detect_bench #(
     wire        fault;
     wire        frame_drop;
     wire        unsupported;
+    wire        late_open;
     wire        open;
     wire        pairs;
     wire [4:0]  end_code;
@@ -77,6 +78,7 @@ module detect_bench #(
         .fault(fault),
         .frame_drop(frame_drop),
         .unsupported(unsupported),
+        .late_open(late_open),
         .open(open),
         .pairs(pairs),
         .end_code(end_code),
@@ -147,6 +149,21 @@ module detect_bench #(
     int   end_drops [$];
     int   pairs_at_ends [$];
     bit   unsupported_before;
+    int   late_opens;
+    int   late_open_line;
+    int   late_open_since_hs;
+
+    // A reset of the domain while lines are sent, from clock reset_from to
+    // reset_until of clock_count. The watchdog resets the domain a few clocks
+    // after the fault, for 256 core_clk cycles and the release of the reset
+    // synchronizer, which 260 src_clk cycles cover in every mode.
+    localparam int LOSS_RESET_DELAY = 6;
+    localparam int LOSS_RESET_CYCLES = 260;
+    longint clock_count = 0;
+    longint reset_from = -1;
+    longint reset_until = -1;
+    int     release_line;
+    int     release_since_hs;
 
     task automatic check(input bit condition, input string name, input string detail);
         if (condition) begin
@@ -174,6 +191,13 @@ module detect_bench #(
         #1 de = 1'b0;
         repeat (2) @(posedge clk);
         #1 rst = 1'b0;
+        reset_from = -1;
+        reset_until = -1;
+        release_line = -1;
+        release_since_hs = -1;
+        late_opens = 0;
+        late_open_line = -1;
+        late_open_since_hs = -1;
         line_number = -1;
         lines_since_vs = 0;
         lines_since_de = 0;
@@ -217,7 +241,17 @@ module detect_bench #(
             active_start = (c == 2) && (active > 0);
             if (c == 2 && active > 0)
                 lines_since_de = 0;
+            if (reset_until >= 0) begin
+                rst = clock_count >= reset_from && clock_count < reset_until;
+                if (clock_count == reset_until) begin
+                    release_line = line_number;
+                    release_since_hs = c;
+                    reset_from = -1;
+                    reset_until = -1;
+                end
+            end
             @(posedge clk);
+            clock_count++;
             #1;
             // the frame end fields and the packing, two cycles after the VS
             if (c == 4 && vs) begin
@@ -248,6 +282,11 @@ module detect_bench #(
             if (unsupported && !unsupported_before)
                 unsupported_rises++;
             unsupported_before = unsupported;
+            if (late_open) begin
+                late_opens++;
+                late_open_line = line_number;
+                late_open_since_hs = c;
+            end
             if (fault && !fault_seen) begin
                 fault_seen = 1'b1;
                 fault_since_hs = c;
@@ -547,6 +586,119 @@ module detect_bench #(
         check(end_codes.size() > first_end && locked_ends == 0, name,
               $sformatf("%0d frame ends of code %0d not marked dropped, frame ends (code/generation/dropped)%s",
                         locked_ends, k, ends_of(first_end)));
+    endtask
+
+    // rows first to last of a raster with its VS in row vs_line
+    task automatic send_rows(input int total, input int active, input int active_lines, input int vs_line,
+                             input int first, input int last);
+        for (int row = first; row <= last; row++)
+            send_line(total, row < active_lines ? active : 0, row == vs_line);
+    endtask
+
+    // line numbers of the changed frame's VS and the next frame's first line
+    int changed_vs;
+    int next_first;
+
+    // The lock is proven and its frame has ended. A frame of changed_lines
+    // active lines follows, the domain is reset from a few clocks after its
+    // VS for reset_cycles, and the next frame has next_lines active lines.
+    task automatic changed_frame(input int total, input int active, input int lines, input int vs_line,
+                                 input int changed_lines, input int next_lines, input int reset_cycles);
+        send_rows(total, active, changed_lines, vs_line, 0, vs_line - 1);
+        changed_vs = line_number + 1;
+        reset_from = clock_count + LOSS_RESET_DELAY;
+        reset_until = reset_from + reset_cycles;
+        send_rows(total, active, changed_lines, vs_line, vs_line, lines - 1);
+        next_first = line_number + 1;
+        send_rows(total, active, next_lines, vs_line, 0, vs_line);
+        probe_line();
+    endtask
+
+    // the fault at the VS of the changed frame, and one late open at the end
+    // of the first whole line after the release
+    task automatic check_late_open(input string name);
+        int expected;
+        expected = release_since_hs == 0 ? release_line + 1 : release_line + 2;
+        check(fault_seen && fault_line == changed_vs && fault_since_hs <= 3, name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) within three clocks",
+                                     fault_line, fault_since_hs, changed_vs)
+                         : "no fault at the frame end");
+        check(late_opens == 1 && late_open_line == expected && late_open_since_hs <= 3 && expected < next_first,
+              name, $sformatf("%0d late opens, the last in line %0d at clock %0d, expected one in line %0d within three clocks (release in line %0d at clock %0d, first active line %0d)",
+                              late_opens, late_open_line, late_open_since_hs, expected, release_line,
+                              release_since_hs, next_first));
+    endtask
+
+    // A proven lock meets a frame one line short, a loss at its end. The
+    // loss reset leaves no set at the VS, so the first set formed after the
+    // release opens that frame. It proves the lock again when the source
+    // returns to the mode, or drops the provisional lock when the frame is
+    // again one line short.
+    task automatic late_open_case(input int k, input bit returns);
+        string name;
+        int    next_lines;
+        next_lines = returns ? active_lines_of(k) : active_lines_of(k) - 1;
+        name = $sformatf("proven mode %0d, a frame of %0d active lines and its loss reset, then %0d", k,
+                         active_lines_of(k) - 1, next_lines);
+        prove(k);
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), vs_line_of(k) + 1, lines_of(k) - 1);
+        changed_frame(total_of(k), active_of(k), lines_of(k), vs_line_of(k), active_lines_of(k) - 1, next_lines,
+                      LOSS_RESET_CYCLES);
+        check_late_open(name);
+        if (returns)
+            check(end_codes[$] == k && end_drops[$] == 0 && mode == k && proven && !fault, name,
+                  $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d fault %0d, expected %0d/0/0 and mode %0d proven",
+                            end_codes[$], end_generations[$], end_drops[$], mode, proven, fault, k, k));
+        else
+            check(end_drops[$] == 1 && mode == 0 && !proven && !fault, name,
+                  $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d fault %0d, expected dropped and no lock",
+                            end_codes[$], end_generations[$], end_drops[$], mode, proven, fault));
+    endtask
+
+    // a reset in the vertical blanking after a completed frame end opens nothing
+    task automatic late_reset_case(input int k);
+        string name;
+        name = $sformatf("proven mode %0d, reset of the domain after a completed frame end", k);
+        reset_detector();
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), active_lines_of(k), lines_of(k) - 1);
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), 0, vs_line_of(k) - 1);
+        reset_from = clock_count + LOSS_RESET_DELAY;
+        reset_until = reset_from + LOSS_RESET_CYCLES;
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), vs_line_of(k), lines_of(k) - 1);
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), 0, vs_line_of(k));
+        probe_line();
+        check(end_codes.size() == 3 && end_codes[1] == k && end_drops[1] == 0 && release_line >= 0, name,
+              $sformatf("frame ends%s before the reset, release in line %0d", ends_of(0), release_line));
+        check(late_opens == 0 && !fault_seen, name, $sformatf("%0d late opens, fault %0d", late_opens, fault_seen));
+        check(end_drops[$] == 1 && mode == k && !proven, name,
+              $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d, expected dropped and mode %0d not proven",
+                        end_codes[$], end_generations[$], end_drops[$], mode, proven, k));
+    endtask
+
+    // a loss reset released after the first DE of the next frame opens nothing
+    task automatic late_release_case(input int k);
+        string name;
+        int    cycles;
+        name = $sformatf("proven mode %0d, a frame of %0d active lines, reset released after the next DE", k,
+                         active_lines_of(k) - 1);
+        cycles = (lines_of(k) - vs_line_of(k)) * total_of(k) - LOSS_RESET_DELAY + total_of(k) / 2;
+        prove(k);
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), vs_line_of(k) + 1, lines_of(k) - 1);
+        changed_frame(total_of(k), active_of(k), lines_of(k), vs_line_of(k), active_lines_of(k) - 1,
+                      active_lines_of(k), cycles);
+        check(fault_seen && fault_line == changed_vs && release_line == next_first && release_since_hs > 2, name,
+              $sformatf("fault %0d in line %0d (VS in %0d), release in line %0d at clock %0d (first active line %0d)",
+                        fault_seen, fault_line, changed_vs, release_line, release_since_hs, next_first));
+        check(late_opens == 0 && end_drops[$] == 1 && !proven, name,
+              $sformatf("%0d late opens, frame end %0d/%0d/%0d, proven %0d, expected none, dropped, not proven",
+                        late_opens, end_codes[$], end_generations[$], end_drops[$], proven));
+    endtask
+
+    task automatic late_open_cases(input int k);
+        late_open_case(k, 1'b1);
+        late_open_case(k, 1'b0);
+        late_reset_case(k);
+        late_release_case(k);
     endtask
 
     // frame ends, proof and the unsupported state
@@ -891,7 +1043,28 @@ module detect_bench #(
         table_set = 864'd0;
     endtask
 
-    // +part=production, ci or table picks the cases of one run
+    // 1920x1200 with reduced blanking proven, then 1920x1080 with reduced
+    // blanking listed as entry 1, whose frame relocks after the loss reset
+    task automatic table_late_open_case();
+        string name;
+        name = "table: proven 1920x1200 reduced blanking, loss reset, 1920x1080 reduced blanking as entry 1";
+        table_set = 864'd0;
+        set_entry(0, 1, 1'b1, 1'b1, 1040, 960, 1235, 1200);
+        set_entry(1, 2, 1'b1, 1'b1, 1040, 960, 1111, 1080);
+        reset_detector();
+        send_frames(1040, 960, 1235, 1200, 1203, 1);
+        check(mode == 4 && proven && !fault_seen && ends_are(1, 4, 1), name,
+              $sformatf("mode %0d proven %0d fault %0d before the change, frame ends%s", mode, proven, fault_seen,
+                        ends_of(0)));
+        changed_frame(1040, 960, 1111, 1083, 1080, 1080, LOSS_RESET_CYCLES);
+        check_late_open(name);
+        check(end_codes[$] == 5 && end_generations[$] == 2 && end_drops[$] == 0 && mode == 5 && proven && !fault, name,
+              $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d fault %0d, expected 5/2/0 and mode 5 proven",
+                        end_codes[$], end_generations[$], end_drops[$], mode, proven, fault));
+        table_set = 864'd0;
+    endtask
+
+    // +part=production, ci, table or relock picks the cases of one run
     initial begin
         int    k;
         string part;
@@ -901,6 +1074,13 @@ module detect_bench #(
             if (GEOMETRY == "production")
                 table_cases();
             $display("%s table: %0d checks passed, %0d failed", GEOMETRY, passed, failed);
+            done = 1'b1;
+        end else if (part == "relock") begin
+            for (k = 1; k <= 3; k++)
+                late_open_cases(k);
+            if (GEOMETRY == "production")
+                table_late_open_case();
+            $display("%s relock: %0d checks passed, %0d failed", GEOMETRY, passed, failed);
             done = 1'b1;
         end else if (part != GEOMETRY) begin
             done = 1'b1;

@@ -30,12 +30,13 @@ module detect_tb;
         .failed(ci_failed)
     );
 
-    // one part a run: the production or ci geometry, or the table cases at
-    // production geometry
+    // one part a run: the production or ci geometry, the table cases at
+    // production geometry, or the relock after a loss at a frame end in both
     initial begin
         string part;
-        if (!$value$plusargs("part=%s", part) || !(part == "production" || part == "ci" || part == "table")) begin
-            $display("FAIL mode_detect: +part=production, ci or table missing");
+        if (!$value$plusargs("part=%s", part) ||
+            !(part == "production" || part == "ci" || part == "table" || part == "relock")) begin
+            $display("FAIL mode_detect: +part=production, ci, table or relock missing");
             $finish;
         end
         wait (production_done && ci_done);

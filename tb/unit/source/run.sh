@@ -22,19 +22,19 @@ if ! verilator --binary --timing -j "${DETECT_JOBS:-3}" -O2 --timescale 1ns/1ps 
     echo "FAIL mode_detect build (see $out/build.log)"
     grep -E "%Error" "$out/build.log" | head -n 20
 else
-    # the two geometries and the table cases run side by side; the limit
-    # only ends a hang, so it allows for a loaded machine
+    # the two geometries, the table cases and the relock cases run side by
+    # side; the limit only ends a hang, so it allows for a loaded machine
     start=$SECONDS
     stop=()
     [ $fail_fast -eq 1 ] && stop=(+stop_on_fail)
     rm -f "$out"/run_*.log
-    for part in production ci table; do
+    for part in production ci table relock; do
         (timeout 900 "$out/obj/detect_tb" +part=$part "${stop[@]}" > "$out/run_$part.log" 2>&1
          echo "exit $?" >> "$out/run_$part.log") &
     done
     # with --fail-fast the first part that fails ends the others
     if [ $fail_fast -eq 1 ]; then
-        for part in production ci table; do
+        for part in production ci table relock; do
             wait -n
             if grep -q "^FAIL" "$out"/run_*.log 2>/dev/null; then
                 pkill -f "$out/obj/detect_tb" 2>/dev/null
@@ -44,7 +44,7 @@ else
     fi
     wait
     detect_ok=1
-    for part in production ci table; do
+    for part in production ci table relock; do
         log=$out/run_$part.log
         grep -E "^(FAIL|PASS|production|ci|mode_detect)" "$log" | head -n 40
         grep -q "^PASS mode_detect $part$" "$log" && [ "$(tail -n 1 "$log")" = "exit 0" ] || detect_ok=0
