@@ -65,33 +65,31 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-Release 1.3 is commit 0e32b46. The host loads and commits a table of 16
-source timings (registers 0x0090 to 0x009F, SOURCE_MODE 0x000F, ERROR bit
-11, VERSION 0x0103; Scaler interface, section Source timing table), a
-source that matches an entry is decided at its frame end beside the three
-built-in modes, and every mode is scaled through one run-time path. The
-built-in modes give the output of release 1.2 bit for bit. `make full` ran
-on a clean clone of 0e32b46 with an empty build folder and an empty HOME
-in 11,213 s, with a nonzero exit only for the out-of-context runs that
-miss their targets. Its figures, with the closure steps before it, are in
-`runs/release_1.3.md` and `runs/timing_closure.md`. Commits after 0e32b46
-change documents, run records and the bandwidth arithmetic of
-`scripts/bus_prefetch.py` only. Everything was run with the installed
+Release 1.3.1 is commit RELEASE. It is release 1.3 (0e32b46, the timing
+table, `runs/release_1.3.md`) with three repairs and no new function: a
+proven lock ends in a loss at a frame end whose active lines are not the
+lock's, so a source that changes to a timing with the lock's lines no
+longer freezes the picture, and the frame after that VS is opened after
+the loss reset; the PLL_UL lock is taken in `osc_sys`, so a stopped panel
+oscillator powers the panel down; and the crossing check bounds a Gray
+pointer by the shorter of its two periods. VERSION still reads 0x0103.
+`make full` ran on a clean clone of e17c206 with an empty build folder and
+an empty HOME in FULLTIME s. Seed 3 missed `mem_clk` there by a misplaced
+FIFO RAM, which `flow/place_near_pins.py` now places (1531662), and place
+and route with every check of the routed design was run again on the four
+seeds of 1531662 from the same netlist. The figures are in
+`runs/release_1.3.1.md`. Commits after 1531662 change documents, run
+records and testbench cases only. Everything was run with the installed
 tools; nothing was run on hardware.
 
-| Item | Release 1.3 (0e32b46) | Met |
+| Item | Release 1.3.1 (e17c206 make full, 1531662 place and route) | Met |
 |---|---|---|
-| Setup, four seeds, production LPF, no allow-fail | every clock on every seed: `core_clk` 86.7 / 88.5 / 93.0 / 89.8 MHz (75), `mem_clk` 140.1 / 138.1 / 130.4 / 137.8 (125, slack 0.33 ns at worst), `src_clk` 100.4 to 115.8 (82.5), `pnl_clk` 91.8 to 116.6 (60), `capture_clk` 219.5 to 239.0 (125) | yes |
-| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,747 pairs (worst +0.228 ns); 57 crossing structures, 0 unsynchronized, worst routed 5.22 to 5.61 ns; ODDR71B inputs at most 7.23 of 15.67 ns; DQ lane spread 0.441 ns | yes |
+| Setup, four seeds, production LPF, no allow-fail | every clock on every seed of 1531662: `core_clk` 94.2 / 87.6 / 93.1 / 96.1 MHz (75), `mem_clk` 141.0 / 136.0 / 133.7 / 134.5 (125), `src_clk` 92.6 to 106.8 (82.5), `pnl_clk` 105.0 to 119.3 (60), `capture_clk` 207.7 to 229.0 (125) | yes |
+| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,754 pairs (worst +0.228 ns); 58 crossing structures, 0 unsynchronized, worst routed 4.89 to 5.44 ns, Gray pointers bounded by the shorter period and a planted 9.0 ns pointer route refused; ODDR71B inputs at most 6.26 of 15.67 ns; DQ lane spread 0.441 ns | yes |
 | I/O budgets (Timing budgets) | SDRAM and SPI close; the receiver input closes at 82.5 MHz with 26 taps of input delay (0.19 / 0.21 ns, assumed figures, known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4) | LVDS skew no |
-| Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port and `panel_out` met; `scaler_core` 100.55 / 89.81 MHz against 100, `src_input` 109.96 / 109.57 on `src_clk` against 110, the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | three units no |
-| Utilization | 50,057 LUT4 equivalents against 53,000; 56,067 COMB and 45,123 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
-| Line coverage, every case | 98.6% over 102 cases, all passing (target 90%) | yes |
-| Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15 with the frame number check; both planted netlist faults fail all three cases | yes |
-| Four-state run | 0 unknown in 115,137 samples of 153 control outputs and MISO to 418.9 us | yes |
-| Full-length runs at production geometry | 28 of 28 plain runs bit-exact, the seven table runs among them: latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; both SDRAM round trips (4.0 and 8.0 ns) pass | yes |
-| Bitstream | packs from seed 1 (`ecppack --compress`) | yes |
-| CI, clean clone, empty HOME, idle machine | 9 targets passed, 0 failed, 1,290 s with the package step; 103 cases and the selftest; 37 of 37 planted faults caught (`runs/ci_time.md`) | 90 s over the 20-minute aim (known issue 13) |
+| Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port, `panel_out` and `src_input` (119.96 / 113.49 MHz on `src_clk` against 110) met; `scaler_core` 100.55 / 89.81 MHz against 100 and the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | two units no |
+| Utilization | 50,062 LUT4 equivalents against 53,000; 56,072 COMB and 45,129 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
+SIMROWS
 
 Release 1.2 is commit 8aebcec, release 1.1 b824d77 and release 1.0
 23ab3af. The figures of each release run, and those of the separate runs
@@ -102,20 +100,25 @@ made before it, are in `runs/release_1.2.md`, `runs/release_1.1.md` and
 
 Each item is open, with its reason.
 
-1. In the release run of 0e32b46 every clock is met on all four seeds.
-   The narrowest margins are `mem_clk` on seed 3 (130.4 MHz, 0.33 ns of
-   slack, the write descriptor FIFO's read address) and `core_clk` on
-   seed 1 (86.7 MHz, 15.6%, the core's read of the table geometry across
-   the die). The output stages of the SDRAM pins are pulled 0.46 of the
-   way towards the centroid of the output sites, the mean of the pulls
+1. In the place and route of 1531662 every clock is met on all four
+   seeds. The narrowest margins are `mem_clk` on seed 3 (133.7 MHz, 0.52 ns
+   of slack, the trainer's tap load into the DQ delay cells) and
+   `core_clk` on seed 2 (87.6 MHz, 16.8%, the OSD character memory
+   output). The three block RAMs of the write data FIFO are placed near
+   (112, 58) by `flow/place_near_pins.py`, a point taken from where the
+   controller's read side settled on the seeds of e17c206, not derived; on
+   seed 3 of e17c206 the placer had put one of them across the die and
+   `mem_clk` missed (122.5 MHz). The output stages of the SDRAM pins are
+   pulled 0.46 of the way towards the centroid of the output sites, the mean of the pulls
    that even the worst routes into and out of the stages on the four trial
    seeds at 0.35 (`flow/output_stage_routes.py`); at 0.46 the script's
-   linear model asks for about 0.53, which was not run, and neither route
+   linear model asks for about 0.53 to 0.55, which was not run, and neither route
    is on a worst path (`runs/timing_closure.md`). The write port's input
    stage was placed near the source copy of the pixel stage on the trial
    seeds (first route 3.5 to 4.7 ns). At 0.46 the routes into the stages
-   are still the longer ones (4.57 to 5.48 ns against 3.46 to 3.56 ns). Out of context the host port's
-   worst path is the register write decode (7 LUT levels into the clock
+   are still the longer ones (5.17 to 5.70 ns against 3.44 to 3.70 ns at
+   1531662). Out of context the host port's worst path is the register
+   write decode (7 LUT levels into the clock
    enables of the written registers), which the rule that a word is
    written in the cycle of its 16th bit keeps in one cycle (115.3 MHz on
    seed 2 against 100).
@@ -306,8 +309,9 @@ Each item is open, with its reason.
     words past a line's end in `mode3_drift`). Only the ci_mixed scene runs
     in mode 3 at the CI geometry.
 25. The block-select cell count of the floorplan document is a count of
-    cell names in the routed design of the release run, not the output of
-    a committed script.
+    cell names in the routed design of seed 1 of 1531662, not the output
+    of a committed script, and so are the positions of the lane wedge and
+    the write port that it quotes.
 26. The receiver input budget closes at 82.5 MHz with 0.19 ns of setup
     and 0.21 ns of hold margin through a DELAYG of 26 taps before each of
     the 51 source input registers, but only with the receiver's, the
