@@ -2088,10 +2088,10 @@ that time is the last whole frame of the old timing.
 Relock
 ~~~~~~
 
-After the fault clears, ``src_loss_reset`` is held for 256 cycles of a
-running clock (3.4 us, 4.7 us in mode 3). The first blanking line after the
-release makes the modes that agree with it candidates, about two lines
-later. Vertical blanking before the first active line is 41 lines at 1080p
+After the fault clears, ``src_loss_reset`` is held for 256 ``core_clk``
+cycles (3.4 us in every mode), and the ``src_clk`` domain leaves reset two
+of its own cycles later. The first blanking line after the release makes
+the modes that agree with it candidates, about two lines later. Vertical blanking before the first active line is 41 lines at 1080p
 (VS and back porch), 25 at 720p, 99 in mode 3 and 23 in its reduced-blanking
 variant, so the candidates are there at the first stable VS at the latest
 and the frame that starts there is opened. Its second active line takes a
