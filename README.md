@@ -91,10 +91,10 @@ tools; nothing was run on hardware.
 | Utilization | 50,062 LUT4 equivalents against 53,000; 56,072 COMB and 45,129 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
 SIMROWS
 
-Release 1.2 is commit 8aebcec, release 1.1 b824d77 and release 1.0
-23ab3af. The figures of each release run, and those of the separate runs
-made before it, are in `runs/release_1.2.md`, `runs/release_1.1.md` and
-`runs/release_1.0.md`.
+Release 1.3 is commit 0e32b46, release 1.2 8aebcec, release 1.1 b824d77
+and release 1.0 23ab3af. The figures of each release run, and those of the
+separate runs made before it, are in `runs/release_1.3.md`,
+`runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
 
 ## Known issues
 
