@@ -65,24 +65,26 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-Release 1.3.1 is commit RELEASE. It is release 1.3 (0e32b46, the timing
-table, `runs/release_1.3.md`) with three repairs and no new function: a
-proven lock ends in a loss at a frame end whose active lines are not the
+Release 1.3 is commit 0e32b46 (the timing table, `runs/release_1.3.md`).
+Main holds the candidate for release 1.3.1: the RTL of e17c206 with the
+placement of 1531662, release 1.3 with three repairs and no new function.
+A proven lock ends in a loss at a frame end whose active lines are not the
 lock's, so a source that changes to a timing with the lock's lines no
 longer freezes the picture, and the frame after that VS is opened after
-the loss reset; the PLL_UL lock is taken in `osc_sys`, so a stopped panel
-oscillator powers the panel down; and the crossing check bounds a Gray
-pointer by the shorter of its two periods. VERSION still reads 0x0103.
-`make full` ran on a clean clone of e17c206 with an empty build folder and
-an empty HOME in FULLTIME s. Seed 3 missed `mem_clk` there by a misplaced
-FIFO RAM, which `flow/place_near_pins.py` now places (1531662), and place
-and route with every check of the routed design was run again on the four
-seeds of 1531662 from the same netlist. The figures are in
-`runs/release_1.3.1.md`. Commits after 1531662 change documents, run
-records and testbench cases only. Everything was run with the installed
-tools; nothing was run on hardware.
+the loss reset. The PLL_UL lock is taken in `osc_sys`, so a stopped panel
+oscillator powers the panel down. The crossing check bounds a Gray pointer
+by the shorter of its two periods. VERSION still reads 0x0103. `make full`
+ran on a clean clone of e17c206 with an empty build folder and an empty
+HOME. Seed 3 missed `mem_clk` there by a misplaced FIFO RAM, which
+`flow/place_near_pins.py` now places (1531662), and place and route with
+every check of the routed design was run again on the four seeds of
+1531662 from the same netlist. The make full run had not finished its
+last full-length runs when this was written, so 1.3.1 is not yet a
+release (`runs/release_1.3.1.md`, section Not done). Commits after 1531662
+change documents, run records and testbench cases only. Everything was run
+with the installed tools; nothing was run on hardware.
 
-| Item | Release 1.3.1 (e17c206 make full, 1531662 place and route) | Met |
+| Item | Candidate 1.3.1 (e17c206 make full, 1531662 place and route) | Met |
 |---|---|---|
 | Setup, four seeds, production LPF, no allow-fail | every clock on every seed of 1531662: `core_clk` 94.2 / 87.6 / 93.1 / 96.1 MHz (75), `mem_clk` 141.0 / 136.0 / 133.7 / 134.5 (125), `src_clk` 92.6 to 106.8 (82.5), `pnl_clk` 105.0 to 119.3 (60), `capture_clk` 207.7 to 229.0 (125) | yes |
 | Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,754 pairs (worst +0.228 ns); 58 crossing structures, 0 unsynchronized, worst routed 4.89 to 5.44 ns, Gray pointers bounded by the shorter period and a planted 9.0 ns pointer route refused; ODDR71B inputs at most 6.26 of 15.67 ns; DQ lane spread 0.441 ns | yes |
@@ -471,3 +473,21 @@ Each item is open, with its reason.
     only after a loss found at a frame end, so a soft reset or a clock
     stop that ends in the vertical blanking still loses the frame under
     way.
+42. The panel oscillator stop is run only at the CI geometry, for 20 us,
+    held low and returning at 30 MHz (`power_osc_panel_stop` and
+    `power_osc_panel_stop_defaults`, `runs/osc_panel_stop.md`); a stop
+    held high, a stop shorter than the three reference periods after which
+    the testbench PLL model drops its lock, and a return at another
+    frequency are not run. With the default power delays the relock and
+    the link start end inside T3, and the link then sends frames with the
+    backlight off until the data enable falls at the end of T3; the
+    specification does not say whether it should, and the case only logs
+    it. `mode_detect.reopen` has no reset, so after a loss found at a
+    frame end a source that stops and restarts in its front porch can have
+    a frame opened there, which the next VS drops.
+43. The Scaler interface quotes two testbench figures as limits of the
+    design: the longest wait of a CHAR, FONT or LUT write at the CI
+    geometry (11.9 us) and the panel clock offsets at which the CI
+    geometry underflows (section Panel timing). The production figure of
+    about 24 us from the take to the first pixel in the output FIFOs is
+    derived, not simulated.

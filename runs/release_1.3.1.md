@@ -1,7 +1,10 @@
-# Release 1.3.1
+# Release 1.3.1 candidate
 
-Release 1.3.1 is commit COMMIT. It repairs three faults of release 1.3 and
-adds no function:
+The candidate for release 1.3.1 is the RTL of e17c206 with the placement
+of 1531662. It repairs three faults of release 1.3 and adds no function.
+It is not yet a release, because the make full run below was cut short by
+the end of the session before its last full-length runs had finished
+(section Not done).
 
 - A source that changed to a timing whose every line agrees with the
   proven lock (the same line total and active clocks, other active lines)
@@ -28,7 +31,7 @@ Icarus Verilog 13, from 23:58 UTC:
     git clone <repository> full16/repo && cd full16/repo && git checkout e17c206
     env -i PATH=$PATH HOME=<empty folder> make full
 
-It took FULLTIME s. On seed 3 `mem_clk` reached 122.5 MHz against 125: the
+It had not ended when this record was written (section Not done). On seed 3 `mem_clk` reached 122.5 MHz against 125: the
 placer had put one of the three block RAMs of the write data FIFO at X37,
 across the die from the controller that reads it (X100 to X120 on the other
 seeds), and the read address route took 4.96 of the 8 ns:
@@ -65,14 +68,14 @@ run.
 At e17c206 seeds 1, 2 and 4 met every clock (`mem_clk` 146.1, 145.1 and
 146.5 MHz). At 1531662 every seed meets every clock. The worst paths:
 
-    s1 core_clk  core.queue.commit_end -> ...            2.75 ns logic, 7.86 ns routing
-    s2 core_clk  core.overlay.char_storage DOB0 -> ...   5.46 ns logic, 5.95 ns routing
-    s3 core_clk  lane 2 interpolator corner_weight -> ... 3.96 ns logic, 6.78 ns routing
-    s4 core_clk  core.windows.rd_req_words -> ...        3.60 ns logic, 6.81 ns routing
-    s1 mem_clk   memory.handshake.mem_open -> ...        1.71 ns logic, 5.38 ns routing
-    s2 mem_clk   memory.controller.head_train -> ...     1.71 ns logic, 5.64 ns routing
-    s3 mem_clk   trainer.tap_load_n -> DQ DELAYF LOADN   0.56 ns logic, 6.92 ns routing
-    s4 mem_clk   trainer.tap_load_n -> DQ DELAYF LOADN   0.56 ns logic, 6.87 ns routing
+    s1 core_clk  from core.queue.commit_end                       2.75 ns logic, 7.86 ns routing
+    s2 core_clk  from core.overlay.char_storage (EBR output)      5.46 ns logic, 5.95 ns routing
+    s3 core_clk  from lane 2 interpolator corner_weight           3.96 ns logic, 6.78 ns routing
+    s4 core_clk  from core.windows.rd_req_words                   3.60 ns logic, 6.81 ns routing
+    s1 mem_clk   from memory.handshake.mem_open                   1.71 ns logic, 5.38 ns routing
+    s2 mem_clk   from memory.controller.head_train                1.71 ns logic, 5.64 ns routing
+    s3 mem_clk   trainer.tap_load_n -> DQ DELAYF LOADN            0.56 ns logic, 6.92 ns routing
+    s4 mem_clk   trainer.tap_load_n -> DQ DELAYF LOADN            0.56 ns logic, 6.87 ns routing
 
 ## Checks of the routed design, every seed of 1531662
 
@@ -123,7 +126,13 @@ and 33).
 
 ## Simulations
 
-SIMULATIONS
+All of the make full run at e17c206, at the CI geometry unless named.
+
+| Check | Result |
+|---|---|
+| line coverage | 98.7% over 106 cases, all passing (target 90%) |
+| full-length runs, first 16 (all three modes steady, drop and repeat, clock and sync losses, the three mode changes, the CVT variant of mode 3) | 16 of 16 bit-exact and passing: latency at most 2.008 source frames outside the 4%-off drop and repeat runs (2.024 / 2.088 reported there), black 17.01 ms after a loss and 12.13 ms after a mode change, relock 1.751 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512 |
+NETLISTROWS
 
 ## Testbench cases for the three repairs
 
