@@ -215,7 +215,12 @@ Each item is open, with its reason.
     delay, which made the source timing bench about 3.5 times slower; the
     planted faults took 1,160 s and the top-level cases 1,035 s. The
     testbenches were not given the delay-free model of the full-length
-    runs, since they are the ones that see the delay cells simulated.
+    runs, since they are the ones that see the delay cells simulated. The
+    landing CI of 63aef31 took 1,681 s. A clean clone of b664751, which
+    adds six top-level cases and a relock part to the source bench, passed
+    all 9 targets here in 4,321 s while make full ran beside it, so that
+    figure says nothing of the aim, and the CI time of the candidate on an
+    idle machine was not measured.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
