@@ -91,7 +91,12 @@ with the installed tools; nothing was run on hardware.
 | I/O budgets (Timing budgets) | SDRAM and SPI close; the receiver input closes at 82.5 MHz with 26 taps of input delay (0.19 / 0.21 ns, assumed figures, known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4) | LVDS skew no |
 | Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port, `panel_out` and `src_input` (119.96 / 113.49 MHz on `src_clk` against 110) met; `scaler_core` 100.55 / 89.81 MHz against 100 and the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | two units no |
 | Utilization | 50,062 LUT4 equivalents against 53,000; 56,072 COMB and 45,129 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
-SIMROWS
+| Line coverage, every case | 98.7% over 106 cases, all passing (target 90%) | yes |
+| Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15; the data fault fails all three cases; the stuck fault not finished | stuck fault not run |
+| Four-state run, frame store at 1080p line length | not finished in the make full run | not run |
+| Full-length runs at production geometry | 27 of 28 plain runs passing and bit-exact, latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms of a loss, relock 1.751 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; `full_memtest_pass` and both SDRAM round trips had not finished (no failure up to 211 and 72 ms) | three runs not finished |
+| Bitstream | packs from seed 1 of 1531662 | yes |
+| CI, clean clone of b664751, empty HOME | 9 targets passed, 0 failed; 37 of 37 planted faults caught; 4,321 s on a machine shared with make full (known issue 13) | time not measured idle |
 
 Release 1.3 is commit 0e32b46, release 1.2 8aebcec, release 1.1 b824d77
 and release 1.0 23ab3af. The figures of each release run, and those of the

@@ -132,7 +132,9 @@ All of the make full run at e17c206, at the CI geometry unless named.
 |---|---|
 | line coverage | 98.7% over 106 cases, all passing (target 90%) |
 | full-length runs, first 16 (all three modes steady, drop and repeat, clock and sync losses, the three mode changes, the CVT variant of mode 3) | 16 of 16 bit-exact and passing: latency at most 2.008 source frames outside the 4%-off drop and repeat runs (2.024 / 2.088 reported there), black 17.01 ms after a loss and 12.13 ms after a mode change, relock 1.751 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512 |
-NETLISTROWS
+| full-length runs, the next 11 (five table entries, two switches to listed timings, both unsupported sources, the test patterns, the memory test with a fault) | 11 of 11 passing, table latency at most 1.680 source frames |
+| netlist smoke test | passes in mode 1, mode 3 and table entry 15 |
+| planted netlist fault, data | fails all three smoke cases, as required |
 
 ## Testbench cases for the three repairs
 
@@ -152,4 +154,19 @@ reference that returns after a gap (`runs/osc_panel_stop.md`).
 
 ## Not done
 
-NOTDONE
+At 03:14 UTC, when this record was written so that the work could land,
+the make full run of e17c206 was still running, and these parts of it had
+not finished. They end with the session and were not run again.
+
+- `full_memtest_pass` at production geometry, at 211 ms simulated with no
+  failure so far.
+- Both SDRAM round trips (`full_m1_sdram_fast` and `full_m1_sdram_slow`),
+  at 72.1 and 72.6 ms simulated, three panel frames, no failure so far.
+- The planted netlist fault `stuck`, the four-state Icarus run and the frame
+  store at 1080p line length, which follow it in `flow/full.sh`.
+
+The RTL of the frame store and the SDRAM controller is that of release 1.3,
+where all of these passed, but that is no run of this candidate. The CI of
+a clean clone of b664751 (the candidate's RTL and tests) passed all 9
+targets in 4,321 s on this machine while the make full run shared it; the
+CI time on an idle machine was not measured.
