@@ -889,10 +889,7 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     sim.finish_checks();
 
     // the loss at the frame end that shows the change
-    Time frame_end = NEVER;
-    for (Time at : sim.source.vs_times)
-        if (at > changed_at && frame_end == NEVER)
-            frame_end = at;
+    Time frame_end = sim.source.first_vs_after(changed_at);
     if (frame_end == NEVER) {
         sim.fail("no VS of the new timing");
         return;

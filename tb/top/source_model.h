@@ -183,6 +183,13 @@ public:
     Time resumed_at = 0;
     std::vector<Time> vs_times;
     bool pixel_in_cycle = false;
+
+    Time first_vs_after(Time from) const {
+        for (Time at : vs_times)
+            if (at > from)
+                return at;
+        return NEVER;
+    }
     Time last_sample = 0;
 
     // first line sent, VS when negative

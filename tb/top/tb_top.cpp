@@ -204,10 +204,7 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     if (error[0] & 0x7)
         sim.fail("ERROR register 0x" + Sim::hex(error[0]) + ": underflow or overflow bits set");
     if (missing) {
-        Time frame_end = NEVER;
-        for (Time at : sim.source.vs_times)
-            if (at > fault_at && frame_end == NEVER)
-                frame_end = at;
+        Time frame_end = sim.source.first_vs_after(fault_at);
         if (frame_end == NEVER) {
             sim.fail("no VS after the missing DE line");
             return;
