@@ -13,7 +13,9 @@ nothing is constrained, so the rest of the fabric is where the placer put it.
 
 The figures and tables below describe commit 1531662, seed 1, the committed
 seed. The netlist is the synthesis of commit e17c206, whose RTL is that of
-1531662, and it was placed and routed by the flow of 1531662. ``make full``
+1531662, and it was placed and routed by the flow of 1531662. The make full
+run of release 1.3.1 (commit a935c8c, the same RTL and flow) gave the same
+configuration on every seed, byte for byte, and the same tables. ``make full``
 draws the picture and writes the tables from the routed design and the log
 of seed 1::
 

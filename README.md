@@ -54,7 +54,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about three hours (11,213 s in the release run): synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, about three and a quarter hours (11,812 s in the run of release 1.3.1): synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes); `--build-only` compiles the bench, as `make xcheck-build` does in CI |
@@ -65,49 +65,45 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-Release 1.3 is commit 0e32b46 (the timing table, `runs/release_1.3.md`).
-Main holds the candidate for release 1.3.1: the RTL of e17c206 with the
-placement of 1531662, release 1.3 with three repairs and no new function.
-A proven lock ends in a loss at a frame end whose active lines are not the
-lock's, so a source that changes to a timing with the lock's lines no
-longer freezes the picture, and the frame after that VS is opened after
-the loss reset. The PLL_UL lock is taken in `osc_sys`, so a stopped panel
-oscillator powers the panel down. The crossing check bounds a Gray pointer
-by the shorter of its two periods. VERSION still reads 0x0103. `make full`
-ran on a clean clone of e17c206 with an empty build folder and an empty
-HOME. Seed 3 missed `mem_clk` there by a misplaced FIFO RAM, which
-`flow/place_near_pins.py` now places (1531662), and place and route with
-every check of the routed design was run again on the four seeds of
-1531662 from the same netlist. The make full run had not finished its
-last full-length runs when this was written, so 1.3.1 is not yet a
-release (`runs/release_1.3.1.md`, section Not done). Commits after 1531662
-change documents, run records and testbench cases only. Everything was run
-with the installed tools; nothing was run on hardware.
+Release 1.3.1 is commit a935c8c (`runs/release_1.3.1.md`): release 1.3
+with three repairs and no new function, the RTL of e17c206 with the
+placement of 1531662. A proven lock ends in a loss at a frame end whose
+active lines are not the lock's, so a source that changes to a timing with
+the lock's lines no longer freezes the picture, and the frame after that
+VS is opened after the loss reset. The PLL_UL lock is taken in `osc_sys`,
+so a stopped panel oscillator powers the panel down. The crossing check
+bounds a Gray pointer by the shorter of its two periods. VERSION still
+reads 0x0103. `make full` ran on a clean clone of a935c8c with an empty
+build folder and an empty HOME in 11,812 s, and every figure below is of
+that run unless named. It is one new run, not an ECO, so the tree holds no
+ECO script or patch. Everything was run with the installed tools; nothing
+was run on hardware.
 
-| Item | Candidate 1.3.1 (e17c206 make full, 1531662 place and route) | Met |
+| Item | Release 1.3.1 (a935c8c, make full) | Met |
 |---|---|---|
-| Setup, four seeds, production LPF, no allow-fail | every clock on every seed of 1531662: `core_clk` 94.2 / 87.6 / 93.1 / 96.1 MHz (75), `mem_clk` 141.0 / 136.0 / 133.7 / 134.5 (125), `src_clk` 92.6 to 106.8 (82.5), `pnl_clk` 105.0 to 119.3 (60), `capture_clk` 207.7 to 229.0 (125) | yes |
+| Setup, four seeds, production LPF, no allow-fail | every clock on every seed: `core_clk` 94.2 / 87.6 / 93.1 / 96.1 MHz (75), `mem_clk` 141.0 / 136.0 / 133.7 / 134.5 (125), `src_clk` 92.6 to 106.8 (82.5), `pnl_clk` 105.0 to 119.3 (60), `capture_clk` 207.7 to 229.0 (125) | yes |
 | Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,754 pairs (worst +0.228 ns); 58 crossing structures, 0 unsynchronized, worst routed 4.89 to 5.44 ns, Gray pointers bounded by the shorter period and a planted 9.0 ns pointer route refused; ODDR71B inputs at most 6.26 of 15.67 ns; DQ lane spread 0.441 ns | yes |
 | I/O budgets (Timing budgets) | SDRAM and SPI close; the receiver input closes at 82.5 MHz with 26 taps of input delay (0.19 / 0.21 ns, assumed figures, known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4) | LVDS skew no |
 | Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port, `panel_out` and `src_input` (119.96 / 113.49 MHz on `src_clk` against 110) met; `scaler_core` 100.55 / 89.81 MHz against 100 and the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | two units no |
 | Utilization | 50,062 LUT4 equivalents against 53,000; 56,072 COMB and 45,129 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
 | Line coverage, every case | 98.7% over 106 cases, all passing (target 90%) | yes |
-| Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15; the data fault fails all three cases; the stuck fault not finished | stuck fault not run |
-| Four-state run, frame store at 1080p line length | not finished in the make full run | not run |
-| Full-length runs at production geometry | 27 of 28 plain runs passing and bit-exact, latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms of a loss, relock 1.751 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; `full_memtest_pass` and both SDRAM round trips had not finished (no failure up to 211 and 72 ms) | three runs not finished |
-| Bitstream | packs from seed 1 of 1531662 | yes |
-| CI, clean clone of b664751, empty HOME | 9 targets passed, 0 failed; 37 of 37 planted faults caught; 4,321 s on a machine shared with make full (known issue 13) | time not measured idle |
+| Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15; the data and the stuck fault each fail all three cases | yes |
+| Four-state run, frame store at 1080p line length | 0 unknown in 115,080 samples of 153 control outputs and MISO; frame store 9 of 9 | yes |
+| Full-length runs at production geometry | 28 of 28 plain runs passing and bit-exact, latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms of a loss, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; both SDRAM round trips pass (phase 22 / 46, read latency 13) | yes |
+| Bitstream | packs from seed 1 | yes |
+| CI, clean clone of a935c8c, empty HOME, idle machine | 9 targets passed, 0 failed; 106 cases and the selftest passed; 37 of 37 planted faults caught; 1,454 s with the package step, 254 s over the aim of 20 minutes (known issue 13) | time no |
 
-Release 1.3 is commit 0e32b46, release 1.2 8aebcec, release 1.1 b824d77
-and release 1.0 23ab3af. The figures of each release run, and those of the
-separate runs made before it, are in `runs/release_1.3.md`,
-`runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
+Release 1.3.1 is commit a935c8c, release 1.3 0e32b46, release 1.2
+8aebcec, release 1.1 b824d77 and release 1.0 23ab3af. The figures of each
+release run, and those of the separate runs made before it, are in
+`runs/release_1.3.1.md`, `runs/release_1.3.md`, `runs/release_1.2.md`,
+`runs/release_1.1.md` and `runs/release_1.0.md`.
 
 ## Known issues
 
 Each item is open, with its reason.
 
-1. In the place and route of 1531662 every clock is met on all four
+1. In the release run of 1.3.1 every clock is met on all four
    seeds. The narrowest margins are `mem_clk` on seed 3 (133.7 MHz, 0.52 ns
    of slack, the trainer's tap load into the DQ delay cells) and
    `core_clk` on seed 2 (87.6 MHz, 16.8%, the OSD character memory
@@ -123,8 +119,8 @@ Each item is open, with its reason.
    is on a worst path (`runs/timing_closure.md`). The write port's input
    stage was placed near the source copy of the pixel stage on the trial
    seeds (first route 3.5 to 4.7 ns). At 0.46 the routes into the stages
-   are still the longer ones (5.17 to 5.70 ns against 3.44 to 3.70 ns at
-   1531662). Out of context the host port's worst path is the register
+   are still the longer ones (5.17 to 5.70 ns against 3.44 to 3.70 ns in
+   the release run). Out of context the host port's worst path is the register
    write decode (7 LUT levels into the clock
    enables of the written registers), which the rule that a word is
    written in the cycle of its 16th bit keeps in one cycle (115.3 MHz on
@@ -212,20 +208,17 @@ Each item is open, with its reason.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. A clean clone of the release commit 0e32b46 with an empty
-    HOME ran `.ci/run` on an otherwise idle machine in 1,290 s with the
-    package step, 90 s over the aim of 20 minutes (`runs/ci_time.md`). The
-    unit testbenches are now the longest lane (1,130 s), because the source
-    group builds the source input with the DELAYG model of the new input
-    delay, which made the source timing bench about 3.5 times slower; the
-    planted faults took 1,160 s and the top-level cases 1,035 s. The
-    testbenches were not given the delay-free model of the full-length
-    runs, since they are the ones that see the delay cells simulated. The
-    landing CI of 63aef31 took 1,681 s. A clean clone of b664751, which
-    adds six top-level cases and a relock part to the source bench, passed
-    all 9 targets here in 4,321 s while make full ran beside it, so that
-    figure says nothing of the aim, and the CI time of the candidate on an
-    idle machine was not measured.
+    `make test`. A clean clone of the release commit a935c8c with an empty
+    HOME ran `.ci/run` on an otherwise idle machine in 1,454 s with the
+    package step, 254 s over the aim of 20 minutes (1,290 s at release
+    1.3, `runs/ci_time.md`). The planted faults were the longest lane
+    (1,319 s), then the unit testbenches (1,263 s) and the top-level cases
+    (1,168 s, four cases more than at 1.3). The unit testbenches are slow
+    because the source group builds the source input with the DELAYG
+    model of the input delay, which made the source timing bench about
+    3.5 times slower; the testbenches were not given the delay-free model
+    of the full-length runs, since they are the ones that see the delay
+    cells simulated. The landing CI of a935c8c took 1,716 s.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives

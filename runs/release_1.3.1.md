@@ -1,10 +1,7 @@
-# Release 1.3.1 candidate
+# Release 1.3.1
 
-The candidate for release 1.3.1 is the RTL of e17c206 with the placement
-of 1531662. It repairs three faults of release 1.3 and adds no function.
-It is not yet a release, because the make full run below was cut short by
-the end of the session before its last full-length runs had finished
-(section Not done).
+Release 1.3.1 is commit a935c8c: the RTL of e17c206 with the placement of
+1531662. It repairs three faults of release 1.3 and adds no function.
 
 - A source that changed to a timing whose every line agrees with the
   proven lock (the same line total and active clocks, other active lines)
@@ -22,19 +19,35 @@ the end of the session before its last full-length runs had finished
 The VERSION register still reads 0x0103, since it holds a major and a minor
 number only.
 
+The release is one new run of `make full`, not an ECO: no routed design
+was edited and no ECO or metal-change script or patch exists in the tree.
+
 ## Runs
 
-`make full` ran on a clean clone of e17c206 with an empty build folder and
-an empty HOME, with yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046 and
-Icarus Verilog 13, from 23:58 UTC:
+`make full` ran on a clean clone of a935c8c with an empty build folder and
+an empty HOME, on a machine of 15 cores with nothing else of the project
+running, with yosys 0.69, nextpnr-ecp5 0.11.1,
+Verilator 5.046 and Icarus Verilog 13:
 
-    git clone <repository> full16/repo && cd full16/repo && git checkout e17c206
+    git clone <repository> full17/repo && cd full17/repo && git checkout a935c8c
     env -i PATH=$PATH HOME=<empty folder> make full
 
-It had not ended when this record was written (section Not done). On seed 3 `mem_clk` reached 122.5 MHz against 125: the
-placer had put one of the three block RAMs of the write data FIFO at X37,
-across the die from the controller that reads it (X100 to X120 on the other
-seeds), and the read address route took 4.96 of the 8 ns:
+It ran from 03:48:58 to 07:05:45 UTC on 2026-12-25, 11,812 s. Its exit
+is nonzero for the three out-of-context stages that miss their targets
+(`ooc frame_store seed1`, `ooc frame_store seed2`, `ooc scaler_core
+seed2`, section Out of context) and for no other stage.
+
+The commits after 1531662 change documents, run records and the
+testbench (a935c8c: one helper for the first source VS after a time,
+used by three cases, with the same results); the RTL and the flow are
+those of e17c206 and 1531662.
+
+An earlier make full of e17c206 (from 23:58 UTC on 2026-12-24) met every
+clock on seeds 1, 2 and 4, but on seed 3 `mem_clk` reached 122.5 MHz
+against 125: the placer had put one of the three block RAMs of the write
+data FIFO at X37, across the die from the controller that reads it (X100
+to X120 on the other seeds), and the read address route took 4.96 of the
+8 ns:
 
     Source memory.write_data_fifo.rd_bin_next_LUT4_Z_2.F
     routing  4.96  7.98 Net memory.write_data_fifo.rd_bin_next[3] (121,59) -> (37,70)
@@ -42,20 +55,30 @@ seeds), and the read address route took 4.96 of the 8 ns:
 
 `flow/place_near_pins.py` now puts those three RAMs on the free EBR sites
 nearest to (112, 58), where the controller's read side settled on every
-seed (1531662). The change is after synthesis, so place and route and every
-check that reads the routed design were run again at 1531662 from the
-netlist of the make full run, with the commands of `flow/full.sh` and the
-outputs in `build/pre2`. The simulations, synthesis, utilization and the
-out-of-context runs do not read the placement and are those of the make
-full run.
+seed (1531662). The place and route of the four seeds was first run at
+1531662 from the netlist of that earlier run; the release run gives
+configurations byte for byte equal to those on all four seeds, and the
+same bitstream.
+
+## Constraints against release 1.3 (0e32b46)
+
+Run on the release commit a935c8c:
+
+    $ git diff 0e32b46 a935c8c -- constraints/
+    $
+
+The diff is empty. Release 1.3.1 adds no port to `scaler_top`, and
+`scripts/check_pins.py` passes on the LPF (232 of 259 pins, 0 errors).
 
 ## Place and route
 
-Four seeds side by side, production LPF, no allow-fail option, 18 to 25
-minutes each on a machine that also ran the simulations of the make full
-run.
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static`,
+production LPF, `flow/place_near_pins.py` before placement, no allow-fail
+option, four seeds side by side in the release run (906 to 1,243 s each,
+beside the full-length simulations that start with them). Seed 1 is the
+committed seed. nextpnr exited 0 on every seed.
 
-| Clock (MHz) | Target | e17c206 seed 3 | seed 1 | seed 2 | seed 3 | seed 4 |
+| Clock (MHz) | Target | e17c206 seed 3 (earlier run) | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|
 | core_clk | 75.00 | 90.1 | 94.2 | 87.6 | 93.1 | 96.1 |
 | mem_clk | 125.00 | 122.5 FAIL | 141.0 | 136.0 | 133.7 | 134.5 |
@@ -65,8 +88,9 @@ run.
 | osc_sys | 25.00 | 147.5 | 129.6 | 146.4 | 141.1 | 142.1 |
 | osc_panel | 30.00 | 223.4 | 236.4 | 211.6 | 228.5 | 255.4 |
 
-At e17c206 seeds 1, 2 and 4 met every clock (`mem_clk` 146.1, 145.1 and
-146.5 MHz). At 1531662 every seed meets every clock. The worst paths:
+In the earlier run of e17c206 seeds 1, 2 and 4 met every clock (`mem_clk`
+146.1, 145.1 and 146.5 MHz). In the release run every seed meets every
+clock. The worst paths:
 
     s1 core_clk  from core.queue.commit_end                       2.75 ns logic, 7.86 ns routing
     s2 core_clk  from core.overlay.char_storage (EBR output)      5.46 ns logic, 5.95 ns routing
@@ -77,7 +101,7 @@ At e17c206 seeds 1, 2 and 4 met every clock (`mem_clk` 146.1, 145.1 and
     s3 mem_clk   trainer.tap_load_n -> DQ DELAYF LOADN            0.56 ns logic, 6.92 ns routing
     s4 mem_clk   trainer.tap_load_n -> DQ DELAYF LOADN            0.56 ns logic, 6.87 ns routing
 
-## Checks of the routed design, every seed of 1531662
+## Checks of the routed design, every seed
 
 | Check | Result |
 |---|---|
@@ -101,7 +125,7 @@ and `clock_reset.lost_sync` (`link_lost` into `osc_panel`) are new.
 `link_lost` drives STOP and `link_rst` through the same OR as the
 sequencer's registers, and the waivers of those paths name it.
 
-## Out of context, make full at e17c206
+## Out of context
 
 | Unit | Clock (target MHz) | seed 1 | seed 2 |
 |---|---|---|---|
@@ -115,6 +139,7 @@ sequencer's registers, and the waivers of those paths name it.
 | frame store | mem_clk (167) / core_clk (100) / capture_clk (167) | 119.56 FAIL / 116.40 / 476.87 | 117.67 FAIL / 115.26 / 417.54 |
 
 `src_input` now meets its target on both seeds (109.96 / 109.57 at 1.3).
+The figures are those of the earlier run of e17c206 to the hundredth.
 `scaler_core` and the frame store give the figures of release 1.3 to the
 hundredth, since neither changed; both stay open (README known issues 2
 and 33).
@@ -126,15 +151,25 @@ and 33).
 
 ## Simulations
 
-All of the make full run at e17c206, at the CI geometry unless named.
+All of the release run, at the CI geometry unless named.
 
-| Check | Result |
+| Check | Result | Wall (s) |
+|---|---|---|
+| line coverage (`tb/run_sim.sh --coverage`) | 98.7% over 106 cases, all passing, with the selftest 107 passed (target 90%) | 4,303 |
+| netlist smoke test (`tb/run_netlist.sh`) | passes in mode 1, mode 3 and table entry 15 | 1,171 |
+| planted netlist faults (`--fault data`, `--fault stuck`) | each fails all three smoke cases, as required (stuck: no first source frame on the panel by 1493 us) | 1,038 and 991 |
+| four-state Icarus run (`tb/run_xcheck.sh`) | 0 unknown in 115,080 samples of 153 control outputs and `spi_miso`, to 418,911 ns | 106 |
+| frame store at 1080p line length (`tb/unit/fstore/run.sh --full`) | 9 of 9 pass; 2,160 lines read, 1,072,800 stored words checked, write FIFO at most 161 of 512, smallest deadline slack 4.23 us | 903 |
+| 28 plain full-length runs at production geometry (`flow/full_runs.sh`) | 28 of 28 passing and bit-exact, with the numbered-rectangle check 29 passed | 8,230 |
+| SDRAM round trips, 4.0 and 8.0 ns (`full_m1_sdram_fast`, `full_m1_sdram_slow`) | both pass: trained once (phase 22 and 46, read latency 13), 4 panel frames compared bit for bit (1 black, 3 new source frames), latency 0.987 / 1.007, a tracking run in each output frame without a move, no underflow, write FIFO 161 of 512 | 11,725 and 11,420 (7.1 and 7.3 us simulated per wall second) |
+
+The 28 plain full-length runs:
+
+| Runs | Result |
 |---|---|
-| line coverage | 98.7% over 106 cases, all passing (target 90%) |
-| full-length runs, first 16 (all three modes steady, drop and repeat, clock and sync losses, the three mode changes, the CVT variant of mode 3) | 16 of 16 bit-exact and passing: latency at most 2.008 source frames outside the 4%-off drop and repeat runs (2.024 / 2.088 reported there), black 17.01 ms after a loss and 12.13 ms after a mode change, relock 1.751 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512 |
-| full-length runs, the next 11 (five table entries, two switches to listed timings, both unsupported sources, the test patterns, the memory test with a fault) | 11 of 11 passing, table latency at most 1.680 source frames |
-| netlist smoke test | passes in mode 1, mode 3 and table entry 15 |
-| planted netlist fault, data | fails all three smoke cases, as required |
+| all three modes steady, drop and repeat, clock and sync losses, the three mode changes, the CVT variant of mode 3 (16) | latency at most 2.008 source frames at the last pixel outside the 4%-off drop and repeat runs (2.024 / 2.088 in `full_m2_drop_repeat`), black 17.01 ms after a loss and 12.13 ms after a mode change (limit 33.32), relock 1.751 to 1.826 source frames (limit 3), no underflow or FIFO overflow, write FIFO at most 162 of 512 |
+| five table entries and two switches to listed timings (7) | table latency at most 1.680 source frames; the switches black 12.13 ms after the change and relock in 1.766 and 1.746 source frames |
+| both unsupported sources, the test patterns, the memory test with and without a fault (5) | pass; `full_memtest_pass` latency 2.004 at the last pixel after the test, write FIFO 161 of 512 |
 
 ## Testbench cases for the three repairs
 
@@ -152,21 +187,24 @@ Each case was run on the RTL before its repair and after it.
 The EHXPLLL model of the testbench now restarts its outputs from a
 reference that returns after a gap (`runs/osc_panel_stop.md`).
 
-## Not done
+## CI
 
-At 03:14 UTC, when this record was written so that the work could land,
-the make full run of e17c206 was still running, and these parts of it had
-not finished. They end with the session and were not run again.
+`.ci/run` on a clean clone of a935c8c with an empty HOME, on the same
+machine with nothing else of the project running, after the release run
+(07:08 to 07:33 UTC):
 
-- `full_memtest_pass` at production geometry, at 211 ms simulated with no
-  failure so far.
-- Both SDRAM round trips (`full_m1_sdram_fast` and `full_m1_sdram_slow`),
-  at 72.1 and 72.6 ms simulated, three panel frames, no failure so far.
-- The planted netlist fault `stuck`, the four-state Icarus run and the frame
-  store at 1080p line length, which follow it in `flow/full.sh`.
+    PASS lint (11 s)
+    PASS xcheck-build (0 s)
+    PASS pins (0 s)
+    PASS model-test (53 s)
+    PASS unit (1263 s)
+    PASS sim (1168 s)
+    PASS synth (113 s)
+    PASS pack (9 s)
+    PASS mutants (1319 s)
+    all targets took 1449 s
+    9 passed, 0 failed
 
-The RTL of the frame store and the SDRAM controller is that of release 1.3,
-where all of these passed, but that is no run of this candidate. The CI of
-a clean clone of b664751 (the candidate's RTL and tests) passed all 9
-targets in 4,321 s on this machine while the make full run shared it; the
-CI time on an idle machine was not measured.
+1,454 s with the package step, against the aim of 20 minutes (README,
+known issue 13). The top-level cases are 106 and the selftest, all passing,
+and 37 of 37 planted faults are caught.
