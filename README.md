@@ -75,7 +75,7 @@ so a stopped panel oscillator powers the panel down. The crossing check
 bounds a Gray pointer by the shorter of its two periods. VERSION still
 reads 0x0103. `make full` ran on a clean clone of a935c8c with an empty
 build folder and an empty HOME in 11,812 s, and every figure below is of
-that run unless named; commits after a935c8c change the README and the run
+that run unless named; commits after a935c8c change documents and run
 records only. It is one new run, not an ECO, so the tree holds no ECO
 script or patch. Everything was run with the installed tools; nothing
 was run on hardware.
