@@ -26,8 +26,8 @@ was edited and no ECO or metal-change script or patch exists in the tree.
 
 `make full` ran on a clean clone of a935c8c with an empty build folder and
 an empty HOME, on a machine of 15 cores with nothing else of the project
-running, with yosys 0.69, nextpnr-ecp5 0.11.1,
-Verilator 5.046 and Icarus Verilog 13:
+running, with yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046 and Icarus
+Verilog 13:
 
     git clone <repository> full17/repo && cd full17/repo && git checkout a935c8c
     env -i PATH=$PATH HOME=<empty folder> make full
