@@ -86,7 +86,8 @@ Near the top of that range the latency of a tall window can pass 2.1 source
 frames at the CI geometry only, because a CI output frame starts about a
 third of a panel frame before its first pixel. The geometry reaches the RTL
 through parameters of ``scaler_top`` (``MODE3_*`` and ``LINE_WINDOW`` for
-mode 3). Counts are from 0 at the first active clock
+mode 3, ``RATE_WINDOW`` for the rate check of the source watchdog, 8192
+``core_clk`` cycles in production and 2048 at the CI geometry). Counts are from 0 at the first active clock
 and line, and an end is the first clock or line after the pulse.
 
 The test source also drives two timings that are not modes. Both have the

@@ -1650,8 +1650,9 @@ A proven lock therefore ends with every change of the source timing that
 the detector measures. A line total or active clock count of another
 timing ends it at the first such line, a frame longer than the lock's
 frame total plus ``FRAME_MARGIN`` at the limit, and any other count of
-active lines at the frame end, also when the frame has more active lines
-than the lock's. A source whose lines and active lines equal the lock's
+active lines at the frame end. An active line past the lock's active lines
+ends it at that line, so a frame with more active lines than the lock's is
+found there and not at its end. A source whose lines and active lines equal the lock's
 but whose frames are shorter, by fewer blanking lines, keeps the lock. Its
 frames are whole frames of the locked raster and are shown, at the
 source's frame rate. Nothing before the frame end needs the code. The write
@@ -1974,10 +1975,16 @@ before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
        in mode 3, at most 0.45 ms for an entry of the range, whose lines
        last at most 90 us at 23 Hz). The reduced-blanking variant of mode 3
        has 926 lines, so 79 lines (1.42 ms)
+   * - ``src_clk`` rate changes
+     - a whole window of ``RATE_WINDOW`` ``core_clk`` cycles holds more or
+       fewer toggles of ``src_alive`` than the lock's reference window, by
+       more than a sixteenth of the reference (below)
+     - at most two windows: 0.22 ms with windows of 8192 cycles (109 us),
+       55 us with the 2048 cycles of the CI geometry
    * - timing leaves the mode
      - a line whose total does not agree with the mode, an active line with
-       other active clocks than the mode's, or a frame end whose active
-       lines are not the mode's
+       other active clocks than the mode's, an active line past the mode's
+       active lines, or a frame end whose active lines are not the mode's
      - one line, or the VS that ends the first frame of the new timing
    * - commit of the locked entry
      - the table set that changes the entry arrives at the source side
@@ -1985,6 +1992,20 @@ before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
    * - reset of the ``src_clk`` domain
      - the mode detector restarts in search
      - immediate
+
+The rate check compares windows of ``src_alive`` toggles, one toggle per
+four ``src_clk`` cycles, counted in ``core_clk``. The reference is the last
+whole window of the lock before the watchdog sees it proven, or the first
+whole window after that when none came before. A window is whole when
+the lock was held from its first cycle to its last. Once the lock is proven,
+every whole window is compared with the reference, and a count outside the
+reference plus or minus a sixteenth of it (rounded down) is a loss. The
+smallest count of the range, 10 MHz in a window of 109 us, is 273 toggles
+(68 at the CI geometry), so the quantization of one toggle in each window
+stays below a third of the tolerance. A sixteenth lies well above the clock
+tolerance of the listed timings (0.5%), and a clock within it keeps the
+lock. 1920x1200 and 1920x1080 with reduced blanking share their line, and
+their clocks are 10% apart.
 
 A candidate that is dropped, a provisional lock that ends, or a frame that
 ends without a code while no lock is proven, is no loss. The detector keeps
@@ -2060,30 +2081,33 @@ frame's vertical blanking, 30 lines of 11.33 us (0.34 ms).
      - 18.42 ms, 1.11 panel frames, against 2
 
 A change to a timing whose every line agrees with the lock (the same line
-total and active clocks, other active lines) is seen only at the VS that
-ends the first frame of the new timing, because no line before it differs
-from the lock. Black then follows as above, after one source frame more.
+total and active clocks, other active lines) is found from the rate of
+``src_clk`` when the new clock differs from the lock's by more than a
+sixteenth, within two rate windows of the change.
 
 .. list-table::
    :header-rows: 1
 
    * - Step, change of the source at a frame start
      - 1920x1200 to 1920x1080, reduced blanking, 60 Hz
-   * - first frame of the new timing (1040 x 1111 at 69.25 MHz)
-     - 16.69 ms
+   * - detection, two rate windows (clock 10% lower)
+     - 0.22 ms
    * - wait for the next output frame start
      - 16.66 ms
    * - panel blanking before the black active area
      - 0.34 ms
    * - change to the first black pixel
-     - 33.69 ms, 2.02 panel frames, against 2 counted from the change
-   * - frame end that shows the change to the first black pixel
-     - 17.00 ms, 1.02 panel frames
+     - 17.22 ms, 1.03 panel frames, against 2
 
-Counted from the change, the figure exceeds the two panel frames of the
-requirement whenever the new frame ends just after an output frame start,
-by up to the length of the new frame less 16.32 ms. The picture shown in
-that time is the last whole frame of the old timing.
+A new timing whose clock lies within a sixteenth of the lock's sends lines
+of the locked raster until its first line that differs: a line of another
+total or active clocks, an active line past the lock's active lines, or a
+frame that passes the frame limit. A frame of fewer active lines is found at
+its frame end. The time from such a change to the first black pixel is the
+time to that line or frame end plus up to 17.0 ms, which is more than two
+panel frames when the first frame of the new timing ends later than
+16.32 ms after the change. The picture shown in that time is the last whole
+frame of the old timing.
 
 Relock
 ~~~~~~

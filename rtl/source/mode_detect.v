@@ -496,8 +496,12 @@ module mode_detect #(
                     end
                 end
 
+                // Under a proven lock an active line past the lock's active
+                // lines is a change of the source at that line. frame_end
+                // excludes the first line after a VS, whose count is the
+                // previous frame's.
                 default: begin
-                    if (lock_proven ? held_kept : line_any)
+                    if (lock_proven ? held_kept && !(active_seen && held_match && !frame_end) : line_any)
                         candidates_next = line_set;
                     else
                         leave = 1'b1;

@@ -16,6 +16,7 @@ module src_input #(
     parameter FRAME_MARGIN = 4,
     parameter CLOCK_TIMEOUT = 32,
     parameter RELEASE_CYCLES = 256,
+    parameter RATE_WINDOW = 8192,
     parameter IOB_REGISTERS = 1,
     parameter INPUT_DELAY_TAPS = 26,
     parameter END_WAIT = 15
@@ -323,7 +324,8 @@ module src_input #(
 
     src_watchdog #(
         .CLOCK_TIMEOUT(CLOCK_TIMEOUT),
-        .RELEASE_CYCLES(RELEASE_CYCLES)
+        .RELEASE_CYCLES(RELEASE_CYCLES),
+        .RATE_WINDOW(RATE_WINDOW)
     ) watchdog (
         .clk(core_clk),
         .rst(core_rst),

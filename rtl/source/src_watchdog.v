@@ -1,6 +1,7 @@
 module src_watchdog #(
     parameter CLOCK_TIMEOUT = 32,
-    parameter RELEASE_CYCLES = 256
+    parameter RELEASE_CYCLES = 256,
+    parameter RATE_WINDOW = 8192
 ) (
     input  wire       clk,
     input  wire       rst,
@@ -60,6 +61,41 @@ module src_watchdog #(
         end
     end
 
+    // src_clk rate, counted in toggles of src_alive (four src_clk cycles
+    // each) over windows of RATE_WINDOW cycles
+    localparam RATE_BITS = $clog2(RATE_WINDOW + 1);
+    localparam [RATE_BITS-1:0] WINDOW_LAST = RATE_WINDOW - 1;
+
+    reg [RATE_BITS-1:0] window_count = WINDOW_LAST;
+    reg [RATE_BITS-1:0] toggles = {RATE_BITS{1'b0}};
+    reg [RATE_BITS-1:0] rate = {RATE_BITS{1'b0}};
+    reg                 rate_ready = 1'b0;
+    reg                 window_locked = 1'b0;
+    reg                 rate_locked = 1'b0;
+    wire                toggle = alive_sync != alive_seen;
+    wire                window_last = window_count == {RATE_BITS{1'b0}};
+    wire                locked;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            window_count  <= WINDOW_LAST;
+            toggles       <= {RATE_BITS{1'b0}};
+            rate          <= {RATE_BITS{1'b0}};
+            rate_ready    <= 1'b0;
+            window_locked <= 1'b0;
+            rate_locked   <= 1'b0;
+        end else begin
+            window_count  <= window_last ? WINDOW_LAST : window_count - 1'b1;
+            toggles       <= window_last ? {RATE_BITS{1'b0}} : toggles + toggle;
+            rate_ready    <= window_last;
+            window_locked <= window_last ? locked : window_locked && locked;
+            if (window_last) begin
+                rate        <= toggles + toggle;
+                rate_locked <= window_locked && locked;
+            end
+        end
+    end
+
     // The five mode bits cross as levels and can resolve up to two cycles
     // apart, so the code can read a mix of the old and new codes on its way.
     // A mode is taken after four equal samples, one cycle of margin beyond
@@ -95,10 +131,39 @@ module src_watchdog #(
 
     // lock, loss and relock
     reg [1:0]  state = WAIT;
+    assign locked = state == LOCKED;
     reg [4:0]  last_mode = 5'd0;
     reg        proven_seen = 1'b0;
     reg [11:0] hold_count = 12'd0;
     wire       was_proven = proven_seen || proven_sync || fault_sync;
+
+    // The reference rate is that of the last whole window of the lock before
+    // its proof, or of the first one after it. Once proven, a whole window
+    // more than a sixteenth away from it is a change of the source.
+    reg [RATE_BITS:0] rate_low = {(RATE_BITS + 1){1'b0}};
+    reg [RATE_BITS:0] rate_high = {(RATE_BITS + 1){1'b0}};
+    reg               rate_known = 1'b0;
+    reg               rate_fault = 1'b0;
+    wire              rate_whole = rate_ready && rate_locked && locked;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rate_low   <= {(RATE_BITS + 1){1'b0}};
+            rate_high  <= {(RATE_BITS + 1){1'b0}};
+            rate_known <= 1'b0;
+            rate_fault <= 1'b0;
+        end else begin
+            if (!locked)
+                rate_known <= 1'b0;
+            else if (rate_whole && (!proven_seen || !rate_known)) begin
+                rate_low   <= {1'b0, rate} - {5'd0, rate[RATE_BITS-1:4]};
+                rate_high  <= {1'b0, rate} + {5'd0, rate[RATE_BITS-1:4]};
+                rate_known <= 1'b1;
+            end
+            rate_fault <= rate_whole && rate_known && proven_seen &&
+                          ({1'b0, rate} < rate_low || {1'b0, rate} > rate_high);
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -140,7 +205,7 @@ module src_watchdog #(
                     end
 
                     // a lock that never completed a frame ends quietly
-                    if (clock_stopped || fault_sync || mode_sync != mode) begin
+                    if (clock_stopped || fault_sync || rate_fault || mode_sync != mode) begin
                         mode        <= 5'd0;
                         src_lost    <= 1'b1;
                         proven_seen <= 1'b0;

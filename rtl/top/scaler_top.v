@@ -60,6 +60,8 @@ module scaler_top #(
     localparam MODE3_TOTAL_LINES  = CI ? 90 : 1000;
     // CI line totals are only 8 clocks apart
     localparam LINE_WINDOW = CI ? 3 : 32;
+    // src_clk rate windows of 109 us, 27.3 us at the short CI frames
+    localparam RATE_WINDOW = CI ? 2048 : 8192;
 
     // range of the host's timing table
     localparam TABLE_MIN_WIDTH  = CI ? 32 : 640;
@@ -201,7 +203,8 @@ module scaler_top #(
         .MODE3_ACTIVE_CLOCKS(MODE3_ACTIVE_CLOCKS),
         .MODE3_TOTAL_LINES(MODE3_TOTAL_LINES),
         .MODE3_ACTIVE_LINES(MODE3_HEIGHT),
-        .LINE_WINDOW(LINE_WINDOW)
+        .LINE_WINDOW(LINE_WINDOW),
+        .RATE_WINDOW(RATE_WINDOW)
     ) source (
         .src_clk(src_clk),
         .src_rst(src_rst),
