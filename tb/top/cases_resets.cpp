@@ -162,11 +162,15 @@ void case_loss_with_latest_pending(Sim& sim) {
 
     std::vector<Time> starts;
     std::vector<Time> completions;
+    Time lost_at = NEVER;
+    int steered_losses = 0;
     sim.on_core_cycle_hook = [&] {
         if (sim.top->probe_output_frame_start)
             starts.push_back(sim.now);
         if (sim.top->probe_frame_complete)
             completions.push_back(sim.now);
+        if (sim.loss_this_cycle && lost_at == NEVER)
+            steered_losses++;
     };
 
     // The source clock is steered until a completion falls after the first
@@ -174,8 +178,7 @@ void case_loss_with_latest_pending(Sim& sim) {
     // at the CI geometry, and far from the next output frame start.
     Time frame = sim.panel_frame();
     int pending = -1;
-    Time lost_at = NEVER;
-    for (int attempt = 0; attempt < 12 && lost_at == NEVER; attempt++) {
+    for (int attempt = 0; attempt < 24 && lost_at == NEVER; attempt++) {
         size_t seen = completions.size();
         if (!sim.run_until([&] { return completions.size() > seen; }, 3 * frame, "a completion"))
             return;
@@ -190,13 +193,16 @@ void case_loss_with_latest_pending(Sim& sim) {
             sim.note("source clock stopped " + Sim::format_us(since) + " after an output frame start, with source frame " +
                      std::to_string(sim.source.frames[pending].id) + " completed and waiting in latest");
         } else {
-            sim.source.clock.scale = since < frame * 2 / 5 || since > frame * 17 / 20 ? 0.9 : 1.1;
+            // a twentieth, inside the rate check's sixteenth
+            sim.source.clock.scale = since < frame * 2 / 5 || since > frame * 17 / 20 ? 0.95 : 1.05;
         }
     }
     if (lost_at == NEVER) {
         sim.fail("no completion could be placed between two fifths and seven tenths of an output frame");
         return;
     }
+    if (steered_losses)
+        sim.fail(std::to_string(steered_losses) + " losses while the source clock was steered, before it stopped");
 
     // every panel frame from the loss on is searched for the waiting frame's number
     int waiting_id = sim.source.frames[pending].id;

@@ -31,6 +31,7 @@ constexpr int T_M3_TALL = TIMING_TABLE + 7;
 constexpr int T_PAIRS = TIMING_TABLE + 8;
 constexpr int T_SINGLE = TIMING_TABLE + 9;
 constexpr int T_M3_FEWER = TIMING_TABLE + 10;
+constexpr int T_M3_SLOW = TIMING_TABLE + 11;
 
 constexpr int REG_LINE_CLOCKS = 0x0009;
 constexpr int REG_FRAME_LINES = 0x000A;
@@ -48,7 +49,7 @@ const EntryModel ENTRY_MODELS[] = {
     {T_CENTRED, "centred_border", 1.0}, {T_MOVED, "centred_moved", 1.0}, {T_TOP, "top_border", 1.0},
     {T_STEP, "step_above", 1.0},        {T_2MOD4, "width_2mod4", 1.0},   {T_SLOW, "slow_source", 50.0 / 60.0},
     {T_M3_TOTAL, "mode3_total", 1.0},   {T_M3_TALL, "mode3_tall", 1.0},  {T_PAIRS, "packing_pairs", 1.0},
-    {T_SINGLE, "packing_single", 1.0},  {T_M3_FEWER, "mode3_fewer_lines", 1.0},
+    {T_SINGLE, "packing_single", 1.0},  {T_M3_FEWER, "mode3_fewer_lines", 1.0}, {T_M3_SLOW, "mode3_slow_clock", 0.5},
 };
 
 std::pair<int, int> exactly(int count) { return {count, count}; }
@@ -315,7 +316,8 @@ void case_top_border_latency(Sim& sim) {
         double limit = 0.08 * double(frame);
         step = std::max(-limit, std::min(limit, step));
         double period = double(frame) + step;
-        sim.source.clock.scale *= double(sim.source_frame()) / period;
+        // within a twentieth of the locked rate, inside the rate check's sixteenth
+        sim.source.clock.scale = std::max(0.95, std::min(1.05, sim.source.clock.scale * double(sim.source_frame()) / period));
     }
     sim.source.clock.scale = 1.0;
     if (steered < 0) {
@@ -809,12 +811,67 @@ void check_measurements(Sim& sim, const ModeTiming& timing, const std::string& w
     sim.note(text + " " + when);
 }
 
+// "X us before" or "X us after" the reference
+std::string before_or_after(Time at, Time reference) {
+    return at < reference ? Sim::format_us(reference - at) + " before" : Sim::format_us(at - reference) + " after";
+}
+
+struct Moment {
+    Time at = NEVER;
+    long long cycle = 0;
+};
+
+// the src_clk edge at which the source takes its next timing and clock
+void watch_clock_change(Sim& sim, Moment& change) {
+    const ModeTiming* before = sim.source.timing;
+    sim.on_step_hook = [&sim, &change, before] {
+        if (change.at == NEVER && sim.source.timing != before)
+            change = {sim.now, sim.core_cycles};
+    };
+}
+
+// The first src_lost rise after a change of src_clk by more than a
+// sixteenth, which the rate check finds within two whole windows. The
+// margin covers the src_alive synchronizer and the compare.
+constexpr long long RATE_LOSS_MARGIN = 8;
+
+Time check_rate_loss(Sim& sim, const std::vector<Moment>& losses, const Moment& change) {
+    long long window = panel_geometry().full ? 8192 : 2048;
+    long long limit = 2 * window + RATE_LOSS_MARGIN;
+    if (change.at == NEVER) {
+        sim.fail("the source clock never changed");
+        return NEVER;
+    }
+    const Moment* lost = nullptr;
+    for (const auto& loss : losses) {
+        if (loss.at <= change.at)
+            sim.fail("src_lost rose at " + Sim::format_us(loss.at) + ", before the clock change at " +
+                     Sim::format_us(change.at));
+        else if (!lost)
+            lost = &loss;
+    }
+    if (!lost) {
+        sim.fail("no loss after the clock change");
+        return NEVER;
+    }
+    long long cycles = lost->cycle - change.cycle;
+    std::string text = "src_lost rose " + Sim::format_us(lost->at - change.at) + " (" + std::to_string(cycles) +
+                       " core_clk cycles) after the clock change at " + Sim::format_us(change.at) + ", limit two rate windows (" +
+                       std::to_string(2 * window) + " cycles) and " + std::to_string(RATE_LOSS_MARGIN);
+    sim.note(text);
+    if (cycles > limit)
+        sim.fail(text + ": later than the rate check allows");
+    return lost->at;
+}
+
 // Mode 3 is shown, and at a frame start the source takes a timing whose
 // every line agrees with mode 3 (64 clocks, 40 active) while its frames
-// have 52 lines with 40 active. Under the proven lock the first frame end
-// of the new timing is a change of the source: one loss, black from the
-// next output frame start, and then the new timing through its entry when
-// one is loaded, or black and unsupported without one.
+// have 52 lines with 40 active. Its clock of about 31.2 MHz is far more than
+// a sixteenth off the 54 MHz of mode 3, so the rate check ends the proven
+// lock within two rate windows of the change, before the first frame end of
+// the new timing: one loss, black from the next output frame start, and
+// then the new timing through its entry when one is loaded, or black and
+// unsupported without one.
 void case_mode3_fewer_lines(Sim& sim, bool listed) {
     if (!sim.model_of_mode.count(3)) {
         sim.fail("no model output for mode 3");
@@ -853,16 +910,18 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
 
     // src_lost also rises when a provisional lock ends, so the loss is the
     // first rise and ERROR bit 3 counts the losses
-    std::vector<Time> losses;
+    std::vector<Moment> losses;
     sim.on_core_cycle_hook = [&] {
         if (sim.loss_this_cycle)
-            losses.push_back(sim.now);
+            losses.push_back({sim.now, sim.core_cycles});
     };
     Time released = NEVER;
     sim.on_reset_edge = [&](int domain, int level) {
         if (domain == 4 && !level && released == NEVER)
             released = sim.now;
     };
+    Moment clock_change;
+    watch_clock_change(sim, clock_change);
     int first = switch_at_frame_start(sim, T_M3_FEWER);
     if (first < 0)
         return;
@@ -886,29 +945,21 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     sim.on_core_cycle_hook = nullptr;
     sim.on_reset_edge = nullptr;
     sim.on_frame_hook = nullptr;
+    sim.on_step_hook = nullptr;
     sim.finish_checks();
 
-    // the loss at the frame end that shows the change
+    // the loss from the rate check, never before the change
     Time frame_end = sim.source.first_vs_after(changed_at);
     if (frame_end == NEVER) {
         sim.fail("no VS of the new timing");
         return;
     }
     Time line = Time(sim.source.line_period_s() * FS_PER_S);
-    Time lost_at = NEVER;
-    for (Time at : losses)
-        if (at > changed_at && lost_at == NEVER)
-            lost_at = at;
     sim.note("change at " + Sim::format_us(changed_at) + ", its first frame end (VS) " +
              Sim::format_us(frame_end - changed_at) + " later");
-    if (lost_at == NEVER) {
-        sim.fail("no loss after the frame end that shows the change");
-    } else {
-        sim.note("src_lost rose " + Sim::format_us(lost_at - frame_end) + " after that frame end");
-        if (lost_at < frame_end || lost_at > frame_end + line)
-            sim.fail("src_lost rose " + std::string(lost_at < frame_end ? "before" : "more than a line after") +
-                     " the frame end that shows the change");
-    }
+    Time lost_at = check_rate_loss(sim, losses, clock_change);
+    if (lost_at != NEVER)
+        sim.note("src_lost rose " + before_or_after(lost_at, frame_end) + " that frame end");
 
     // black from the first output frame that begins after the loss
     Time detected = lost_at != NEVER ? lost_at : frame_end + line;
@@ -918,9 +969,9 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
         if (next && frame.first_pixel > next->at && !after_loss)
             after_loss = &frame;
     if (!after_loss)
-        sim.fail("no panel frame begun after the frame end that shows the change");
+        sim.fail("no panel frame begun after the loss");
     else if (!after_loss->black)
-        sim.fail("the panel frame of the first output frame begun after the frame end that shows the change (first pixel " +
+        sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
                  Sim::format_us(after_loss->first_pixel) + ") is not black");
     Time first_black = NEVER;
     for (const auto& frame : received)
@@ -931,9 +982,9 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     } else {
         sim.note("first black pixel " + Sim::format_us(first_black - changed_at) + " after the change (" +
                  std::to_string(double(first_black - changed_at) / double(sim.panel_frame())) + " panel frames), " +
-                 Sim::format_us(first_black - frame_end) + " after its frame end");
-        // at the CI geometry the first frame of the new timing ends 0.8 panel
-        // frames after the change, so black must come within two of them
+                 before_or_after(first_black, frame_end) + " its frame end");
+        // within two panel frames of the change, which the rate check
+        // finds within two windows (55 us at the CI geometry)
         if (first_black - changed_at > 2 * sim.panel_frame())
             sim.fail("black came " + Sim::format_us(first_black - changed_at) + " after the change, limit two panel frames");
     }
@@ -1005,6 +1056,157 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_DISCARDED, {0, 1}}, {ERROR_UNSUPPORTED, exactly(1)}});
 }
 
+// Mode 3 is shown with an entry loaded for a timing of mode 3's line (64
+// clocks, 40 active) with 47 lines, 43 active, at half the panel's rate, and
+// at a frame start the source takes that timing. Until its first frame end,
+// 203 us after the change, only its src_clk of about 14.1 MHz against the
+// 54 MHz of mode 3 tells it from mode 3, and a loss found at that frame end
+// would turn the panel black later than two panel frames after the change.
+void case_mode3_slow_clock_change(Sim& sim) {
+    if (!sim.model_of_mode.count(3)) {
+        sim.fail("no model output for mode 3");
+        return;
+    }
+    if (!use_entries(sim, {T_M3_SLOW}))
+        return;
+    drift_clocks(sim);
+    if (!sim.start(3, 40, 30))
+        return;
+    if (!sim.wait_new_frames(2, "steady display of mode 3"))
+        return;
+    ErrorLog log(sim);
+    log.enable();
+    check_mode(sim, 3, false, "before the change");
+
+    struct Received {
+        Time first_pixel;
+        bool black;
+    };
+    std::vector<Received> received;
+    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
+        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
+        received.push_back({frame.first_pixel, black});
+    };
+
+    // losses from the load on, so that one before the change is seen
+    std::vector<Moment> losses;
+    sim.on_core_cycle_hook = [&] {
+        if (sim.loss_this_cycle)
+            losses.push_back({sim.now, sim.core_cycles});
+    };
+
+    // an entry loaded under the lock joins the candidates only at a relock
+    Time committed = sim.now;
+    if (!sim.load_table_mode(T_M3_SLOW))
+        return;
+    check_commit_taken(sim, "with mode 3 locked");
+    log.run_for(sim.source_frame());
+    check_mode(sim, 3, false, "with the entry loaded");
+
+    Moment change;
+    Time released = NEVER;
+    sim.on_reset_edge = [&](int domain, int level) {
+        if (domain == 4 && !level && change.at != NEVER && released == NEVER)
+            released = sim.now;
+    };
+    watch_clock_change(sim, change);
+    int first = switch_at_frame_start(sim, T_M3_SLOW);
+    if (first < 0)
+        return;
+    Time first_active = sim.source.frames[first].first_pixel;
+    std::string what = "mode 3 to a listed timing of mode 3's line on a slower clock";
+
+    log.run_until([&] { return frames_shown_of(sim, T_M3_SLOW, change.at) >= 2; }, 7 * sim.source_frame(),
+                  "two frames of the entry");
+    check_mode(sim, sim.code_of(T_M3_SLOW), false, "with the new timing");
+    check_measurements(sim, mode_timing(T_M3_SLOW), "with the new timing");
+    sim.on_core_cycle_hook = nullptr;
+    sim.on_reset_edge = nullptr;
+    sim.on_frame_hook = nullptr;
+    sim.on_step_hook = nullptr;
+    sim.finish_checks();
+
+    Time frame_end = sim.source.first_vs_after(first_active);
+    sim.note("clock change at " + Sim::format_us(change.at) + ", first active line " +
+             Sim::format_us(first_active - change.at) + " later, first frame end (VS) " +
+             (frame_end == NEVER ? std::string("never") : Sim::format_us(frame_end - change.at)) + " after the change");
+    Time lost_at = check_rate_loss(sim, losses, change);
+
+    // black from the first output frame begun after the loss
+    if (lost_at != NEVER) {
+        const OutputChoice* next = sim.first_choice_after(lost_at);
+        const Received* after_loss = nullptr;
+        for (const auto& frame : received)
+            if (next && frame.first_pixel > next->at && !after_loss)
+                after_loss = &frame;
+        if (!after_loss)
+            sim.fail("no panel frame begun after the loss");
+        else if (!after_loss->black)
+            sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
+                     Sim::format_us(after_loss->first_pixel) + ") is not black");
+    }
+
+    // two panel frames counted from the clock change, which comes first
+    Time first_black = NEVER;
+    for (const auto& frame : received)
+        if (frame.first_pixel > change.at && frame.black && first_black == NEVER)
+            first_black = frame.first_pixel;
+    if (first_black == NEVER) {
+        sim.fail("no black panel frame after the change");
+    } else {
+        sim.note("first black pixel " + Sim::format_us(first_black - change.at) + " after the clock change (" +
+                 std::to_string(double(first_black - change.at) / double(sim.panel_frame())) + " panel frames), " +
+                 before_or_after(first_black, first_active) + " the first active line of the new timing");
+        if (first_black - change.at > 2 * sim.panel_frame())
+            sim.fail("black came " + Sim::format_us(first_black - change.at) +
+                     " after the clock change, limit two panel frames (" + Sim::format_us(2 * sim.panel_frame()) + ")");
+    }
+
+    // no picture from before the change after black, no black before it
+    Time black_from = first_black != NEVER ? first_black : change.at + 2 * sim.panel_frame();
+    int old = 0;
+    for (const auto& entry : sim.shown)
+        old += entry.first >= black_from && entry.second >= 0 && sim.source.frames[entry.second].first_pixel < change.at;
+    if (old)
+        sim.fail(std::to_string(old) + " panel frames from " + Sim::format_us(black_from) +
+                 " on show a source frame from before the change");
+    int black_before = 0;
+    for (const auto& frame : received)
+        black_before += frame.first_pixel > committed && frame.first_pixel <= change.at && frame.black;
+    if (black_before)
+        sim.fail(std::to_string(black_before) + " black panel frames before the change");
+
+    check_loss_sequence(sim, change.at, what);
+    int shown = frames_shown_of(sim, T_M3_SLOW, change.at);
+    sim.note(std::to_string(shown) + " frames of the entry shown");
+
+    // relock counted from the first VS of the new timing, its first stable VS
+    Time stable_vs = sim.source.first_clean_vs_after_interruption;
+    Time window_pixel = NEVER;
+    for (const auto& frame : sim.source.frames)
+        if (frame.mode == T_M3_SLOW && frame.shown) {
+            window_pixel = frame.first_shown;
+            break;
+        }
+    if (stable_vs == NEVER || window_pixel == NEVER) {
+        sim.fail(std::string("no ") + (stable_vs == NEVER ? "stable VS of the new timing" : "window pixel of the entry"));
+    } else {
+        double period = double(sim.source_frame_of(T_M3_SLOW));
+        double frames = window_pixel > stable_vs ? double(window_pixel - stable_vs) / period : 0.0;
+        sim.note("src_loss_reset released " +
+                 (released == NEVER ? std::string("never") : Sim::format_us(released - change.at) + " after the clock change") +
+                 ", first stable VS " + Sim::format_us(stable_vs - change.at) + " after it; first window pixel of the entry " +
+                 before_or_after(window_pixel, stable_vs) + " that VS (" + std::to_string(frames) + " source frames of " +
+                 Sim::format_us(Time(period)) + ", limit 3)");
+        if (window_pixel < stable_vs || frames > 3.0)
+            sim.fail("first window pixel of the entry " + before_or_after(window_pixel, stable_vs) +
+                     " the first stable VS, limit three source frames after it");
+    }
+
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
+}
+
 RegisterCase centred_border("table_centred_border", case_centred_border);
 RegisterCase top_border("table_top_border_latency", case_top_border_latency);
 RegisterCase step_above("table_step_above_075", case_step_above);
@@ -1039,5 +1241,6 @@ RegisterCase commit_during_check("table_refused_during_check", case_commit_durin
 RegisterCase status_fields("table_status_fields", case_status_fields);
 RegisterCase fewer_lines_unsupported("mode3_fewer_lines_unsupported", [](Sim& sim) { case_mode3_fewer_lines(sim, false); });
 RegisterCase fewer_lines_listed("mode3_fewer_lines_listed", [](Sim& sim) { case_mode3_fewer_lines(sim, true); });
+RegisterCase slow_clock_change("mode3_slow_clock_change", case_mode3_slow_clock_change);
 
 }  // namespace

@@ -282,7 +282,8 @@ void case_collision(Sim& sim) {
             step = offset > 0 ? -2e6 : 2e6;
         step = std::max(-limit, std::min(limit, step));
         double period = double(sim.source_frame()) + step + double(frame) - double(sim.source_frame());
-        sim.source.clock.scale *= double(sim.source_frame()) / period;
+        // within a twentieth of the locked rate, inside the rate check's sixteenth
+        sim.source.clock.scale = std::max(0.95, std::min(1.05, sim.source.clock.scale * double(sim.source_frame()) / period));
     }
     if (sim.coincidences == 0) {
         sim.fail("could not place a completion on the cycle of an output frame start");
@@ -292,6 +293,9 @@ void case_collision(Sim& sim) {
     sim.source.clock.scale = 1.0;
     sim.run_for(4 * sim.panel_frame());
     sim.finish_checks();
+    uint16_t error = sim.spi_read(REG_ERROR, 1)[0];
+    if (error & 0x08)
+        sim.fail("ERROR register 0x" + Sim::hex(error) + ": the source was lost while its clock was steered");
     sim.check_error_register(0);
 }
 
