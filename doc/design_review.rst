@@ -288,8 +288,9 @@ been written or run yet.
        limit of 900 + 32) as an overrun, so mode 3 never locks.
      - serious
      - Line and frame limits are counted in ``src_clk`` against the totals of
-       the mode matched. The ``core_clk`` watchdog only detects a stopped
-       ``src_clk``.
+       the mode matched. The ``core_clk`` watchdog detects a stopped
+       ``src_clk``, and compares the rate of ``src_clk`` only with the rate
+       that it measured itself under the same lock.
      - Cases ``mode3_lock_relock``, ``mode3_loss_clock_stop``,
        ``mode3_loss_sync_stop`` and ``mode3_loss_vs_stop`` at the CI
        geometry (exist). A CI line of mode 3 lasts 88.9 ``core_clk``

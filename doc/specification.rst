@@ -1969,12 +1969,15 @@ before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
        for an entry
    * - VS stops, HS runs
      - lines since the last VS or active start exceed the largest frame
-       total of the candidates left plus 4 (section Mode detection)
+       total of the candidates left plus 4 (section Mode detection), or,
+       under a proven lock, an active line past the lock's active lines
+       since the last VS
      - 5 lines after the missing VS when no other candidate shares the
        lock's lines (74 us at 1080p, 111 us at 720p, 83 us
        in mode 3, at most 0.45 ms for an entry of the range, whose lines
        last at most 90 us at 23 Hz). The reduced-blanking variant of mode 3
-       has 926 lines, so 79 lines (1.42 ms)
+       has 926 lines against the frame total of 1000, so its first active
+       line after the missing VS finds it, 24 lines later (0.43 ms)
    * - ``src_clk`` rate changes
      - a whole window of ``RATE_WINDOW`` ``core_clk`` cycles holds more or
        fewer toggles of ``src_alive`` than the lock's reference window, by
@@ -2001,10 +2004,11 @@ the lock was held from its first cycle to its last. Once the lock is proven,
 every whole window is compared with the reference, and a count outside the
 reference plus or minus a sixteenth of it (rounded down) is a loss. The
 smallest count of the range, 10 MHz in a window of 109 us, is 273 toggles
-(68 at the CI geometry), so the quantization of one toggle in each window
-stays below a third of the tolerance. A sixteenth lies well above the clock
-tolerance of the listed timings (0.5%), and a clock within it keeps the
-lock. 1920x1200 and 1920x1080 with reduced blanking share their line, and
+with a tolerance of 17, and a count is uncertain by one or two toggles, so
+a clock within about 5% of the reference keeps the lock at every rate of
+the range. At the CI geometry the windows are a quarter as long, and the
+tolerance at 10 MHz is 4 toggles of 68. A sixteenth lies well above the
+clock tolerance of the listed timings (0.5%). 1920x1200 and 1920x1080 with reduced blanking share their line, and
 their clocks are 10% apart.
 
 A candidate that is dropped, a provisional lock that ends, or a frame that
@@ -2070,15 +2074,14 @@ frame's vertical blanking, 30 lines of 11.33 us (0.34 ms).
 
    * - Step
      - Worst case
-   * - detection (VS stops in the reduced-blanking variant of mode 3, the
-       slowest cause)
-     - 1.42 ms
+   * - detection (VS stops in an entry at 23 Hz, the slowest cause)
+     - 0.45 ms
    * - wait for the next output frame start
      - 16.66 ms (one panel frame, 999,600 / 60 MHz)
    * - panel blanking before the black active area
      - 0.34 ms
    * - loss to the first black pixel
-     - 18.42 ms, 1.11 panel frames, against 2
+     - 17.45 ms, 1.05 panel frames, against 2
 
 A change to a timing whose every line agrees with the lock (the same line
 total and active clocks, other active lines) is found from the rate of

@@ -289,9 +289,11 @@ Each item is open, with its reason.
     as a change of the source, by exact compare, so a receiver whose line
     totals vary never reaches the unsupported state, and one late-sampled
     HS would count as a new source and raise ERROR bit 9 again. With the
-    CVT reduced-blanking timing (926 lines) a stopped VS is seen only after
-    79 lines, because the frame limit uses the DMT total of 1000, so black
-    follows 18.4 ms after the loss (limit 33.3 ms). ERROR bit 5 is raised
+    CVT reduced-blanking timing (926 lines) the frame limit, which uses the
+    DMT total of 1000, would find a stopped VS only after 79 lines; the
+    first active line after the missing VS finds it after 24 lines
+    (0.43 ms), a figure derived from the timing and not run, since no case
+    stops the VS of that timing. ERROR bit 5 is raised
     for a frame cut short only if the watchdog held the lock of its mode
     while it was written, which covers a `src_clk` stop or an SDRAM flush
     during a candidate. The source unit testbench starts every timing at
@@ -459,24 +461,26 @@ Each item is open, with its reason.
     depends on yosys keeping that register's name. The Timing budgets
     document uses the ids F8 to F11 twice, for the LVDS figures and again
     in the read capture table, so the receiver's new figure is F12.
-41. A change of the source to a timing whose every line agrees with the
-    proven lock (the same line total and active clocks, other active
-    lines) is seen only at the VS that ends the first frame of the new
-    timing, because no line before it differs from the lock, and the
-    panel turns black from the next output frame start. Counted from the
-    change that takes up to 33.69 ms for 1920x1200 to 1920x1080 at 60 Hz,
-    2.02 panel frames against the two of the requirements, and longer for
-    a new timing of a lower frame rate (Scaler specification, section Loss
-    to black); counted from the frame end that shows the change it is
-    17.0 ms. A frame with more active lines than the lock's is found at
-    its frame end as well, not at its first extra line. A missing DE line
-    in one frame gives such a frame end, and is therefore a loss, with
-    black and a relock (2.15 source frames from its VS in `line_missing`
-    at e17c206). The frame that starts at that VS is opened late, after
-    the loss reset (Scaler specification, section Relock); this is done
-    only after a loss found at a frame end, so a soft reset or a clock
-    stop that ends in the vertical blanking still loses the frame under
-    way.
+41. A change of the source to a timing whose lines all agree with the
+    proven lock (the same line total and active clocks) and whose clock
+    lies within a sixteenth of the lock's is found only at its first line
+    that differs from the lock, and a frame of fewer active lines only at
+    its frame end (Scaler specification, section Loss to black). Black then
+    follows up to 17.0 ms later, so counted from the change it can take up
+    to about 33.7 ms (2.02 panel frames) for a 60 Hz lock of 1125 lines
+    whose new frame ends at the frame limit, against the two of the
+    requirements, and longer for a lock of a lower frame rate. Until that
+    line the source sends only lines of the locked raster. A clock change
+    of more than a sixteenth is found by the rate check within two windows
+    of 109 us. The rate check takes its reference from the lock's windows
+    before its proof, so a clock change inside the frame that proves the
+    lock moves the reference with it. A missing DE line in one frame gives
+    a frame end of fewer active lines, and is therefore a loss, with black
+    and a relock (2.15 source frames from its VS in `line_missing` at
+    e17c206). The frame that starts at that VS is opened late, after the
+    loss reset (Scaler specification, section Relock); this is done only
+    after a loss found at a frame end, so a soft reset or a clock stop that
+    ends in the vertical blanking still loses the frame under way.
 42. The panel oscillator stop is run only at the CI geometry, for 20 us,
     held low and returning at 30 MHz (`power_osc_panel_stop` and
     `power_osc_panel_stop_defaults`, `runs/osc_panel_stop.md`); a stop
