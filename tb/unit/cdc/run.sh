@@ -2,7 +2,8 @@
 # usage: tb/unit/cdc/run.sh [SEED]
 # CDC_RTL may name a folder with copies of async_fifo.v, pulse_sync.v, reset_sync.v and
 # sync_bits.v from rtl/common, for example with a planted fault. WATCHDOG_RTL may name a copy
-# of rtl/source/src_watchdog.v in the same way. CDC_OUT sets the build folder.
+# of rtl/source/src_watchdog.v in the same way, for the mode lock and the rate check. CDC_OUT
+# sets the build folder.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
@@ -104,6 +105,40 @@ else
         total_failed=$((total_failed + BASH_REMATCH[2]))
     else
         echo "FAIL watchdog mode lock: no result (exit $ran, see $log)"
+        total_failed=$((total_failed + 1))
+    fi
+    [ "$ran" -ne 0 ] && status=1
+fi
+
+# the rate check of the source watchdog, at the CI window
+rate_out=$out/rate
+[ -n "${WATCHDOG_RTL:-}" ] && rate_out=$out/rate_copy
+mkdir -p "$rate_out"
+log=$rate_out/run.log
+if [ ! -f "$watchdog" ]; then
+    echo "FAIL watchdog rate check: no $watchdog"
+    total_failed=$((total_failed + 1))
+    status=1
+elif ! verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -j 3 -O2 \
+        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
+        --top-module rate_bench --Mdir "$rate_out/obj" -o rate_bench \
+        "$tb/cdc_checks.sv" "$tb/skewed_sync_bits.sv" "$watchdog" "$tb/rate_bench.sv" \
+        > "$rate_out/build.log" 2>&1; then
+    echo "FAIL watchdog rate check: build failed (see $rate_out/build.log)"
+    grep -E "%Error" "$rate_out/build.log" | head -n 20
+    total_failed=$((total_failed + 1))
+    status=1
+else
+    timeout 300 "$rate_out/obj/rate_bench" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1
+    ran=$?
+    grep -E "^(MISS|PASS|FAIL)" "$log" | head -n 40
+    grep -E "^rate: worst" "$log"
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
+    if [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        total_passed=$((total_passed + BASH_REMATCH[1]))
+        total_failed=$((total_failed + BASH_REMATCH[2]))
+    else
+        echo "FAIL watchdog rate check: no result (exit $ran, see $log)"
         total_failed=$((total_failed + 1))
     fi
     [ "$ran" -ne 0 ] && status=1

@@ -510,9 +510,11 @@ module detect_bench #(
         check(highest_mode == k && proven && !fault_seen && !end_seen, name,
               $sformatf("two whole frames gave mode %0d, proven %0d, fault %0d, lock end %0d",
                         highest_mode, proven, fault_seen, end_seen));
+        // the raster goes on without its VS, and the limit comes before the
+        // next frame's first active line
         count = 0;
         while (!fault_seen && count < 2 * lines_of(k)) begin
-            send_line(total_of(k), active_of(k), 1'b0);
+            send_line(total_of(k), count % lines_of(k) < active_lines_of(k) ? active_of(k) : 0, 1'b0);
             count++;
         end
         check(fault_seen && fault_lines_vs == limit + 1 && fault_since_hs <= 3, name,
@@ -548,44 +550,59 @@ module detect_bench #(
 
     // A proven lock meets frames of other active lines whose every line
     // agrees with it, with the VS in line vs_line. The source changes at the
-    // lock's VS, so that no limit is passed. The frame end is a change of the
-    // source, so the lock faults there, or earlier for more active lines than
-    // the lock's, and no frame end carries the locked code unless it is
-    // marked dropped. frames adds whole frames of the new timing.
+    // lock's VS, so that no limit is passed. Fewer active lines than the
+    // lock's fault at the frame end, more at the end of the first active
+    // line past the lock's, and no frame end carries the locked code unless
+    // it is marked dropped. frames adds whole frames of the new timing.
     task automatic other_lines_case(input int k, input int total, input int lines, input int active_lines,
                                     input int vs_line, input int frames);
-        string name;
+        prove(k);
+        other_lines_change($sformatf("proven mode %0d meets a frame of %0d active lines in %0d", k, active_lines,
+                                     lines), k, active_lines_of(k), total, active_of(k), lines, active_lines,
+                           vs_line, frames);
+    endtask
+
+    // the source changes after the VS line that proved code locked
+    task automatic other_lines_change(input string name, input int locked, input int locked_lines, input int total,
+                                      input int active, input int lines, input int active_lines, input int vs_line,
+                                      input int frames);
         int    first_end;
         int    first_line;
-        int    vs_number;
-        int    earliest;
+        int    expected;
+        bit    in_time;
         int    locked_ends;
-        name = $sformatf("proven mode %0d meets a frame of %0d active lines in %0d", k, active_lines, lines);
-        prove(k);
-        check(mode_at[line_number] == k && proven && !fault_seen, name,
+        check(mode_at[line_number] == locked && proven && !fault_seen, name,
               $sformatf("mode %0d proven %0d fault %0d before the change", mode_at[line_number], proven, fault_seen));
         first_end = end_codes.size();
         for (int row = vs_line + 1; row < lines; row++)
             send_line(total, 0, 1'b0);
         first_line = line_number + 1;
-        vs_number = first_line + vs_line;
-        earliest = active_lines > active_lines_of(k) ? first_line + active_lines_of(k) : vs_number;
         for (int frame = 0; frame <= frames; frame++)
             for (int row = 0; row < (frame == frames ? vs_line + 1 : lines); row++)
-                send_line(total, row < active_lines ? active_of(k) : 0, row == vs_line);
+                send_line(total, row < active_lines ? active : 0, row == vs_line);
         probe_line();
-        check(fault_seen && fault_line >= earliest && fault_line <= vs_number &&
-              (fault_line < vs_number || fault_since_hs <= 3), name,
-              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected lines %0d to %0d, within three clocks of the VS",
-                                     fault_line, fault_since_hs, earliest, vs_number)
-                         : $sformatf("no fault, mode %0d code %0d", mode, code));
+        if (active_lines > locked_lines) begin
+            expected = first_line + locked_lines;
+            in_time = (fault_line == expected && fault_since_hs >= total - 3) ||
+                      (fault_line == expected + 1 && fault_since_hs <= 3);
+            check(fault_seen && in_time, name,
+                  fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (active line %0d)",
+                                         fault_line, fault_since_hs, expected, locked_lines + 1)
+                             : $sformatf("no fault, mode %0d code %0d", mode, code));
+        end else begin
+            expected = first_line + vs_line;
+            check(fault_seen && fault_line == expected && fault_since_hs <= 3, name,
+                  fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) within three clocks",
+                                         fault_line, fault_since_hs, expected)
+                             : $sformatf("no fault, mode %0d code %0d", mode, code));
+        end
         locked_ends = 0;
         for (int i = first_end; i < end_codes.size(); i++)
-            if (end_codes[i] == k && !end_drops[i])
+            if (end_codes[i] == locked && !end_drops[i])
                 locked_ends++;
         check(end_codes.size() > first_end && locked_ends == 0, name,
               $sformatf("%0d frame ends of code %0d not marked dropped, frame ends (code/generation/dropped)%s",
-                        locked_ends, k, ends_of(first_end)));
+                        locked_ends, locked, ends_of(first_end)));
     endtask
 
     // rows first to last of a raster with its VS in row vs_line
@@ -735,6 +752,8 @@ module detect_bench #(
                         proven, fault_seen, end_seen, end_lines_vs, drops));
 
         other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) - 1, vs_line_of(k), 0);
+        other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) + 2,
+                         vs_line_of(k) > active_lines_of(k) + 2 ? vs_line_of(k) : active_lines_of(k) + 2, 0);
 
         name = $sformatf("mode %0d candidate dropped in every frame", k);
         reset_detector();
@@ -855,6 +874,7 @@ module detect_bench #(
         string name;
         int    count;
         int    first_line;
+        int    expected;
         int    locked_ends;
 
         // 1600x1200 with reduced blanking matches mode 3's lines with more active lines
@@ -878,14 +898,36 @@ module detect_bench #(
         check(ends_are(1, 3, 0), name, $sformatf("frame ends%s", ends_of(0)));
 
         // once proven the frame limit is the lock's own, not the larger one of the entry
-        name = "table: mode 3 proven beside the entry, VS stops";
+        // with DE stopped too, the count since the last active start, which
+        // began before the VS, passes the limit first
+        name = "table: mode 3 proven beside the entry, VS and DE stop";
         count = 0;
         while (!fault_seen && count < 2000) begin
-            send_line(REDUCED_TOTAL, ACTIVE3, 1'b0);
+            send_line(REDUCED_TOTAL, 0, 1'b0);
             count++;
         end
-        check(fault_seen && fault_lines_vs == 1005, name,
-              $sformatf("fault %0d lines after VS, expected 1005 (1000 + 4 + 1)", fault_seen ? fault_lines_vs : -1));
+        expected = 1000 + 4 + 1 - (REDUCED_VS_LINE - (ACTIVE_LINES3 - 1));
+        check(fault_seen && fault_lines_vs == expected, name,
+              $sformatf("fault %0d lines after VS, expected %0d (1000 + 4 + 1 lines after the last active start)",
+                        fault_seen ? fault_lines_vs : -1, expected));
+
+        // With DE running, the first active line after the missing VS is
+        // one past the lock's active lines, 24 lines after that VS.
+        name = "table: mode 3 proven beside the entry, VS stops in the reduced-blanking raster";
+        reset_detector();
+        send_frames(REDUCED_TOTAL, ACTIVE3, REDUCED_LINES, ACTIVE_LINES3, REDUCED_VS_LINE, 2);
+        first_line = line_number + 1;
+        count = 0;
+        while (!fault_seen && count < 2 * REDUCED_LINES) begin
+            send_line(REDUCED_TOTAL, count % REDUCED_LINES < ACTIVE_LINES3 ? ACTIVE3 : 0, 1'b0);
+            count++;
+        end
+        expected = first_line + REDUCED_LINES;
+        check(fault_seen && ((fault_line == expected && fault_since_hs >= REDUCED_TOTAL - 3) ||
+                             (fault_line == expected + 1 && fault_since_hs <= 3)), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d, %0d lines after the missing VS",
+                                     fault_line, fault_since_hs, expected, expected - (first_line + REDUCED_VS_LINE) + 1)
+                         : "no fault");
 
         name = "table: entry 0 disabled, 1600x1200 reduced blanking";
         set_entry(0, 2, 1'b0, 1'b1, 880, 800, 1235, 1200);
@@ -1040,6 +1082,16 @@ module detect_bench #(
 
         // 960 active lines on the totals of mode 3
         other_lines_case(3, TOTAL3, LINES3, 960, 961, 1);
+
+        // 1920x1200 with reduced blanking after a proven lock of 1920x1080
+        // with reduced blanking listed as entry 1
+        name = "table: proven 1920x1080 reduced blanking meets 1920x1200 reduced blanking";
+        table_set = 864'd0;
+        set_entry(1, 2, 1'b1, 1'b1, 1040, 960, 1111, 1080);
+        reset_detector();
+        send_rows(1040, 960, 1080, 1083, 1080, 1110);
+        send_rows(1040, 960, 1080, 1083, 0, 1083);
+        other_lines_change(name, 5, 1080, 1040, 960, 1235, 1200, 1203, 0);
         table_set = 864'd0;
     endtask
 
