@@ -317,7 +317,7 @@ Each item is open, with its reason.
     words past a line's end in `mode3_drift`). Only the ci_mixed scene runs
     in mode 3 at the CI geometry.
 25. The block-select cell count of the floorplan document is a count of
-    cell names in the routed design of seed 1 of 1531662, not the output
+    cell names in the routed design of seed 1 of 0044077, not the output
     of a committed script, and so are the positions of the lane wedge and
     the write port that it quotes.
 26. The receiver input budget closes at 82.5 MHz with 0.19 ns of setup
