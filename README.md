@@ -54,7 +54,7 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models, outside CI (needs Debian's `rumur`) |
-| `make full` | every full-size result, about three and a quarter hours (11,812 s in the run of release 1.3.1): synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
+| `make full` | every full-size result, about three and a quarter hours (12,130 s in the run of release 1.3.2, with a CI run beside it for 74 minutes): synthesis and utilization per unit, place and route on four seeds with the SDRAM pin registers placed first (`flow/place_near_pins.py`), setup timing, hold from the routed SDF, the clock crossings, the ODDR71B parallel inputs, the DQ capture routes, the routes of the SDRAM output stages and the source pins' input delay taps on every seed, the placement picture, floorplan tables and bitstream of seed 1, the out-of-context units (`scaler_core`, `tile_classifier`, the rule lane and the interpolator behind the block select of lane 3, `host_port`, the frame store, `panel_out` and `src_input`, seeds 1 and 2, each clock a third above its frequency), line coverage, the netlist smoke test in modes 1 and 3 and in a table entry loaded over SPI, and both planted netlist faults, the four-state run, the twenty-eight full-length production-geometry runs (all three modes, the unsupported sources, the test patterns, the memory test, five listed timings and two switches to listed timings) and the two SDRAM round trips (`flow/full_runs.sh`) and the frame store at 1080p line length; wall times and the exit of each stage in `build/full/stages.tsv` |
 | `bash tb/unit/capture/run.sh` | the read capture path alone at four round trips, a drift, a narrow lane and the fixed setting (about 12 minutes) |
 | `bash tb/run_sim.sh --coverage` | line coverage of the top-level testbench, fails under 90% |
 | `bash tb/run_xcheck.sh` | four-state Icarus run through SDRAM initialization, training and the first tracking run (about 4 minutes); `--build-only` compiles the bench, as `make xcheck-build` does in CI |
@@ -65,69 +65,72 @@ with NumPy and pytest; `.ci/run` installs the Python packages.
 
 ## Status
 
-Release 1.3.1 is commit a935c8c (`runs/release_1.3.1.md`): release 1.3
-with three repairs and no new function, the RTL of e17c206 with the
-placement of 1531662. A proven lock ends in a loss at a frame end whose
-active lines are not the lock's, so a source that changes to a timing with
-the lock's lines no longer freezes the picture, and the frame after that
-VS is opened after the loss reset. The PLL_UL lock is taken in `osc_sys`,
-so a stopped panel oscillator powers the panel down. The crossing check
-bounds a Gray pointer by the shorter of its two periods. VERSION still
-reads 0x0103. `make full` ran on a clean clone of a935c8c with an empty
-build folder and an empty HOME in 11,812 s, and every figure below is of
-that run unless named; commits after a935c8c change documents and run
-records only. It is one new run, not an ECO, so the tree holds no ECO
-script or patch. Everything was run with the installed tools; nothing
-was run on hardware.
+Release 1.3.2 is commit 0044077 (`runs/release_1.3.2.md`): release 1.3.1
+with one repair and no new function. The source watchdog compares the rate
+of `src_clk` in windows of 109 us with the rate under which the lock was
+proven, and a change of more than a sixteenth is a loss, so a source that
+changes to a timing whose lines all agree with the lock but whose clock is
+another turns the panel black within 17.2 ms of the change (derived). The
+mode detector ends a proven lock at an active line past the lock's active
+lines. VERSION still reads 0x0103. `make full` ran on a clean clone of
+0044077 with an empty build folder and an empty HOME in 12,130 s, and every
+figure below is of that run unless named; commits after 0044077 change
+documents, run records and the unit testbenches only. It is one new run, not
+an ECO, so the tree holds no ECO script or patch. Everything was run with
+the installed tools; nothing was run on hardware.
 
-| Item | Release 1.3.1 (a935c8c, make full) | Met |
+| Item | Release 1.3.2 (0044077, make full) | Met |
 |---|---|---|
-| Setup, four seeds, production LPF, no allow-fail | every clock on every seed: `core_clk` 94.2 / 87.6 / 93.1 / 96.1 MHz (75), `mem_clk` 141.0 / 136.0 / 133.7 / 134.5 (125), `src_clk` 92.6 to 106.8 (82.5), `pnl_clk` 105.0 to 119.3 (60), `capture_clk` 207.7 to 229.0 (125) | yes |
-| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,754 pairs (worst +0.228 ns); 58 crossing structures, 0 unsynchronized, worst routed 4.89 to 5.44 ns, Gray pointers bounded by the shorter period and a planted 9.0 ns pointer route refused; ODDR71B inputs at most 6.26 of 15.67 ns; DQ lane spread 0.441 ns | yes |
+| Setup, four seeds, production LPF, no allow-fail | every clock on every seed: `core_clk` 85.3 / 95.2 / 94.7 / 90.1 MHz (75), `mem_clk` 138.8 / 142.9 / 139.1 / 135.4 (125), `src_clk` 100.5 to 107.8 (82.5), `pnl_clk` 106.8 to 111.9 (60), `capture_clk` 221.5 to 236.8 (125) | yes |
+| Hold, crossings, serializer inputs, DQ routes, every seed | hold 0 violations in 67,953 pairs (worst +0.228 ns); 58 crossing structures, 0 unsynchronized, worst routed 5.23 to 6.42 ns, Gray pointers bounded by the shorter period and a planted 9.0 ns pointer route refused; ODDR71B inputs at most 7.13 of 15.67 ns; DQ lane spread 0.441 ns | yes |
 | I/O budgets (Timing budgets) | SDRAM and SPI close; the receiver input closes at 82.5 MHz with 26 taps of input delay (0.19 / 0.21 ns, assumed figures, known issue 26); LVDS skew with the trim misses by 0.065 ns (known issue 4) | LVDS skew no |
-| Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port, `panel_out` and `src_input` (119.96 / 113.49 MHz on `src_clk` against 110) met; `scaler_core` 100.55 / 89.81 MHz against 100 and the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | two units no |
-| Utilization | 50,062 LUT4 equivalents against 53,000; 56,072 COMB and 45,129 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
-| Line coverage, every case | 98.7% over 106 cases, all passing (target 90%) | yes |
+| Out of context, seeds 1 and 2, a third above each clock | lanes, classifier, host port, `panel_out` and `src_input` (120.74 / 117.36 MHz on `src_clk` against 110) met; `scaler_core` 100.55 / 89.81 MHz against 100 and the frame store 119.56 / 117.67 on `mem_clk` against 167 (known issues 2 and 33) | two units no |
+| Utilization | 50,187 LUT4 equivalents against 53,000; 56,221 COMB and 45,206 FF packed; 103 DP16KD, 65 MULT18X18D | yes |
+| Black within two panel frames of a change of the source (Lost source) | `mode3_slow_clock_change`: loss 3.4 us and first black pixel 71.1 us (0.67 panel frames) after a change from 54 to 14.1 MHz at the CI geometry (2.67 panel frames at a935c8c); derived 17.22 ms in production for 1920x1200 to 1920x1080 with reduced blanking; a new timing whose clock lies within a sixteenth of the lock's can take up to 2.02 panel frames (known issue 41) | clock changes yes, a change within a sixteenth of the clock no |
+| Line coverage, every case | 98.7% over 107 cases, all passing (target 90%) | yes |
 | Netlist smoke test and planted netlist faults | passes in mode 1, mode 3 and table entry 15; the data and the stuck fault each fail all three cases | yes |
 | Four-state run, frame store at 1080p line length | 0 unknown in 115,080 samples of 153 control outputs and MISO; frame store 9 of 9 | yes |
-| Full-length runs at production geometry | 28 of 28 plain runs passing and bit-exact, latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms of a loss, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; both SDRAM round trips pass (phase 22 / 46, read latency 13) | yes |
+| Full-length runs at production geometry | 28 of 28 plain runs passing and bit-exact with the same figures as in the release run of 1.3.1: latency at most 2.008 source frames outside the 4%-off drop and repeat runs, black within 17.01 ms of a loss, relock 1.746 to 1.826 source frames, no underflow or FIFO overflow, write FIFO at most 162 of 512; both SDRAM round trips pass (phase 22 / 46, read latency 13) | yes |
 | Bitstream | packs from seed 1 | yes |
-| CI, clean clone of a935c8c, empty HOME, idle machine | 9 targets passed, 0 failed; 106 cases and the selftest passed; 37 of 37 planted faults caught; 1,454 s with the package step, 254 s over the aim of 20 minutes (known issue 13) | time no |
+| CI, clean clone of 51fa140, empty HOME, idle machine | 9 targets passed, 0 failed; 107 cases and the selftest passed; 37 of 37 planted faults caught; 1,496 s with the package step, 296 s over the aim of 20 minutes (known issue 13) | time no |
 
-Release 1.3.1 is commit a935c8c, release 1.3 0e32b46, release 1.2
-8aebcec, release 1.1 b824d77 and release 1.0 23ab3af. The figures of each
-release run, and those of the separate runs made before it, are in
-`runs/release_1.3.1.md`, `runs/release_1.3.md`, `runs/release_1.2.md`,
+Release 1.3.2 is commit 0044077, release 1.3.1 a935c8c, release 1.3
+0e32b46, release 1.2 8aebcec, release 1.1 b824d77 and release 1.0 23ab3af.
+The figures of each release run, and those of the separate runs made before
+it, are in `runs/release_1.3.2.md`, `runs/release_1.3.1.md`,
+`runs/release_1.3.md`, `runs/release_1.2.md`,
 `runs/release_1.1.md` and `runs/release_1.0.md`.
 
 ## Known issues
 
 Each item is open, with its reason.
 
-1. In the release run of 1.3.1 every clock is met on all four
-   seeds. The narrowest margins are `mem_clk` on seed 3 (133.7 MHz, 0.52 ns
-   of slack, the trainer's tap load into the DQ delay cells) and
-   `core_clk` on seed 2 (87.6 MHz, 16.8%, the OSD character memory
-   output). The three block RAMs of the write data FIFO are placed near
-   (112, 58) by `flow/place_near_pins.py`, a point taken from where the
-   controller's read side settled on the seeds of e17c206, not derived; on
-   seed 3 of e17c206 the placer had put one of them across the die and
-   `mem_clk` missed (122.5 MHz). The output stages of the SDRAM pins are
-   pulled 0.46 of the way towards the centroid of the output sites, the mean of the pulls
-   that even the worst routes into and out of the stages on the four trial
-   seeds at 0.35 (`flow/output_stage_routes.py`); at 0.46 the script's
-   linear model asks for about 0.53 to 0.55, which was not run, and neither route
-   is on a worst path (`runs/timing_closure.md`). The write port's input
-   stage was placed near the source copy of the pixel stage on the trial
-   seeds (first route 3.5 to 4.7 ns). At 0.46 the routes into the stages
-   are still the longer ones (5.17 to 5.70 ns against 3.44 to 3.70 ns in
-   the release run). Out of context the host port's worst path is the register
-   write decode (7 LUT levels into the clock
-   enables of the written registers), which the rule that a word is
-   written in the cycle of its 16th bit keeps in one cycle (115.3 MHz on
-   seed 2 against 100).
+1. In the release run of 1.3.2 every clock is met on all four seeds. The
+   narrowest margins are `mem_clk` on seed 4 (135.4 MHz, 0.61 ns of slack,
+   from the controller's idle logic into the handshake) and `core_clk` on
+   seed 1 (85.3 MHz, 13.7%, 9.87 ns of routing from the core's state into
+   the reset of the group generator's lane phases). The three block RAMs of
+   the write data FIFO are placed near (112, 58) by
+   `flow/place_near_pins.py`, a point taken from where the controller's read
+   side settled on the seeds of e17c206, not derived; on seed 3 of e17c206
+   the placer had put one of them across the die and `mem_clk` missed
+   (122.5 MHz). The output stages of the SDRAM pins are pulled 0.46 of the
+   way towards the centroid of the output sites, the mean of the pulls that
+   even the worst routes into and out of the stages on the four trial seeds
+   at 0.35 (`flow/output_stage_routes.py`); at 0.46 the script's linear
+   model asks for about 0.55 to 0.56 in the release run, which was not run,
+   and neither route is on a worst path (`runs/timing_closure.md`). The
+   write port's input stage was placed near the source copy of the pixel
+   stage on the trial seeds (first route 3.5 to 4.7 ns). At 0.46 the routes
+   into the stages are still the longer ones (5.45 to 6.02 ns against 3.43
+   to 3.54 ns in the release run). Out of context the host port's worst
+   path is the register write decode (7 LUT levels into the clock enables
+   of the written registers), which the rule that a word is written in the
+   cycle of its 16th bit keeps in one cycle (115.3 MHz on seed 2 against
+   100).
 2. Out of context the frame store reaches 119.56 and 117.67 MHz on
-   `mem_clk` in the release run of 0e32b46 against its 167 MHz target
+   `mem_clk` in the release run of 1.3.2, as in those of 0e32b46 and
+   a935c8c, against its 167 MHz target
    (153.8 / 148.9 at release 1.2), after four attempts in earlier releases:
    the register stages of release 1.0, the crossing FIFO's full flag
    registered from Gray compares, the controller and trainer logic
@@ -209,17 +212,18 @@ Each item is open, with its reason.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. A clean clone of the release commit a935c8c with an empty
-    HOME ran `.ci/run` on an otherwise idle machine in 1,454 s with the
-    package step, 254 s over the aim of 20 minutes (1,290 s at release
-    1.3, `runs/ci_time.md`). The planted faults were the longest lane
-    (1,319 s), then the unit testbenches (1,263 s) and the top-level cases
-    (1,168 s, four cases more than at 1.3). The unit testbenches are slow
-    because the source group builds the source input with the DELAYG
-    model of the input delay, which made the source timing bench about
-    3.5 times slower; the testbenches were not given the delay-free model
-    of the full-length runs, since they are the ones that see the delay
-    cells simulated. The landing CI of a935c8c took 1,716 s.
+    `make test`. A clean clone of 51fa140 (the tests of release 1.3.2) with
+    an empty HOME ran `.ci/run` on an otherwise idle machine in 1,496 s
+    with the package step, 296 s over the aim of 20 minutes (1,454 s at
+    1.3.1, 1,290 s at 1.3, `runs/ci_time.md`). The planted faults were the
+    longest lane (1,365 s), then the unit testbenches (1,311 s, with the
+    new rate bench) and the top-level cases (1,194 s, one case more than at
+    1.3.1). The unit testbenches are slow because the source group builds
+    the source input with the DELAYG model of the input delay, which made
+    the source timing bench about 3.5 times slower; the testbenches were
+    not given the delay-free model of the full-length runs, since they are
+    the ones that see the delay cells simulated. The landing CI of the
+    previous stop (898d686, release 1.3.1) took 1,354 s.
 14. The SDRAM model has one bus node, so it cannot split the round trip
     between the clock and data paths, and FPGA-side bus contention at
     turnaround is not checked. Verilator 5.046 drops a change that arrives
@@ -365,8 +369,12 @@ Each item is open, with its reason.
     not finish. The two differ if a request falls before its acknowledge,
     which `commit_sender` never does. The netlist smoke test's start bound
     leaves 0.1 us with a committed panel timing other than the default.
-30. The full-length runs ran at the release commit 0e32b46 in the release
-    run. Only one board fault (DQ 37 stuck at 0) runs at
+30. The full-length runs ran at the release commit 0044077 in the release
+    run. Under a lock only the drop and repeat runs (4%), the mode changes
+    and the two switches change the source clock, and the last two change
+    its lines too, so no full-length run isolates the rate check with its
+    production window of 8192 cycles; it is judged at the CI geometry and in
+    the rate bench. Only one board fault (DQ 37 stuck at 0) runs at
     production size, and the same-total change of 3a6b1e8 runs only at the
     CI geometry (`unsupported_same_total`). Only one scene (desktop_office)
     runs at full size.
@@ -387,17 +395,16 @@ Each item is open, with its reason.
     cycle on its way to the classifier, the buffer manager and the frame
     store, and the write port's input stage by one more on its way into the
     frame store, 13.3 and 26.7 ns on the latency figures.
-33. Two more units miss their out-of-context targets in the release run of
-    0e32b46, with the full design meeting their clocks on every seed.
-    `scaler_core` reaches 100.55 MHz on seed 1 and 89.81 on seed 2 against
+33. One more unit misses its out-of-context target in the release runs of
+    0e32b46, a935c8c and 0044077, with the full design meeting its clock on
+    every seed. `scaler_core` reaches 100.55 MHz on seed 1 and 89.81 on seed 2 against
     100 (103.06 / 109.47 before the 18-block tile maps, `runs/ooc_core_r13.md`):
     on seed 2 the core's `frame_init` crosses the die (4.44 ns) into the
-    window buffer's request and its word count enable. `src_input` reaches
-    109.96 and 109.57 MHz on `src_clk` against 110.01, through the mode
-    detector's `mode_value` encoding into `proven` (10 LUT levels); the
-    logic is that of aacb89a, which gave 122.58 / 120.16, so the miss is the
-    placer's spread, and a register stage there would move the proven flag
-    by a cycle. The controller, trainer and memory test leave reset one
+    window buffer's request and its word count enable. `src_input` reached
+    only 109.96 and 109.57 MHz on `src_clk` against 110.01 at 0e32b46,
+    through the mode detector's `mode_value` encoding into `proven` (10 LUT
+    levels), and meets it at a935c8c and 0044077 (120.74 / 117.36) with
+    the same logic there, so its margin is the placer's spread. The controller, trainer and memory test leave reset one
     `mem_clk` cycle after `mem_rst` (Clocks and resets), which the top-level
     reset cases cover but no case isolates. The netlist smoke test's table
     case shows one entry, committed before the source starts, with its

@@ -108,3 +108,21 @@ them (mode detector 246 s, the 20 source timings 264 s, the 29 table cases
 388 s) builds the source input with the DELAYG model, whose 51 delayed
 inputs made the timing bench about 3.5 times slower in a single run. The
 run is 90 s over the aim of 20 minutes (README, known issue 13).
+
+## Release 1.3.2 on an idle machine
+
+A clean clone of 51fa140, whose tests are those of release 1.3.2, ran
+`.ci/run` with an empty HOME from 15:47 to 16:12 UTC on 2026-12-25 on an
+otherwise idle machine of 15 cores: 9 targets passed, 0 failed, in 1,496 s
+of wall time with the package step.
+
+| Lane | Targets and seconds |
+|---|---|
+| first | lint 9, xcheck-build 1, pins 0, model-test 52, unit 1,311, synth 111, pack 9 |
+| second | sim 1,194 (107 cases and the selftest; cases 1,153 s) |
+| third | mutants 1,365 (37 of 37 rows caught) |
+
+Against 1.3.1 (a935c8c, 1,454 s) the top-level lane has one case more
+(`mode3_slow_clock_change`) and the unit lane the rate bench of the source
+watchdog. The run is 296 s over the aim of 20 minutes (README, known
+issue 13).
