@@ -74,75 +74,53 @@ for name in rtl skewed; do
     [ "$ran" -ne 0 ] && status=1
 done
 
-# the source watchdog's mode lock through the skewed stand-in
+# a bench of the source watchdog through the skewed stand-in: its top
+# module, the name of its result lines, the pattern of the log lines shown,
+# and the pattern of a result line that must be there (empty for none)
 watchdog=${WATCHDOG_RTL:-$root/rtl/source/src_watchdog.v}
-watchdog_out=$out/watchdog
-[ -n "${WATCHDOG_RTL:-}" ] && watchdog_out=$out/watchdog_copy
-mkdir -p "$watchdog_out"
-log=$watchdog_out/run.log
-if [ ! -f "$watchdog" ]; then
-    echo "FAIL watchdog mode lock: no $watchdog"
-    total_failed=$((total_failed + 1))
-    status=1
-elif ! verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -j 3 -O2 \
-        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
-        --top-module watchdog_bench --Mdir "$watchdog_out/obj" -o watchdog_bench \
-        "$tb/cdc_checks.sv" "$tb/skewed_sync_bits.sv" "$watchdog" "$tb/watchdog_bench.sv" \
-        > "$watchdog_out/build.log" 2>&1; then
-    echo "FAIL watchdog mode lock: build failed (see $watchdog_out/build.log)"
-    grep -E "%Error" "$watchdog_out/build.log" | head -n 20
-    total_failed=$((total_failed + 1))
-    status=1
-else
-    timeout 300 "$watchdog_out/obj/watchdog_bench" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1
-    ran=$?
-    grep -E "^MISS" "$log" | head -n 20
-    result=$(grep -E "^(PASS|FAIL) watchdog mode lock" "$log" | tail -n 1)
+watchdog_bench() {
+    local top=$1 name=$2 shown=$3 required=$4
+    local bench_out=$out/$5
+    [ -n "${WATCHDOG_RTL:-}" ] && bench_out=${bench_out}_copy
+    mkdir -p "$bench_out"
+    local log=$bench_out/run.log
+    if [ ! -f "$watchdog" ]; then
+        echo "FAIL $name: no $watchdog"
+        total_failed=$((total_failed + 1))
+        status=1
+        return
+    fi
+    if ! verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -j 3 -O2 \
+            -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
+            --top-module "$top" --Mdir "$bench_out/obj" -o "$top" \
+            "$tb/cdc_checks.sv" "$tb/skewed_sync_bits.sv" "$watchdog" "$tb/$top.sv" \
+            > "$bench_out/build.log" 2>&1; then
+        echo "FAIL $name: build failed (see $bench_out/build.log)"
+        grep -E "%Error" "$bench_out/build.log" | head -n 20
+        total_failed=$((total_failed + 1))
+        status=1
+        return
+    fi
+    timeout 300 "$bench_out/obj/$top" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1
+    local ran=$?
+    grep -E "$shown" "$log" | head -n 40
+    local result=
+    [ -n "$required" ] && result=$(grep -E "$required" "$log" | tail -n 1)
+    local summary
     summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
-    if [ -n "$result" ] && [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-        echo "$result"
+    if { [ -z "$required" ] || [ -n "$result" ]; } && [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        [ -n "$result" ] && echo "$result"
         total_passed=$((total_passed + BASH_REMATCH[1]))
         total_failed=$((total_failed + BASH_REMATCH[2]))
     else
-        echo "FAIL watchdog mode lock: no result (exit $ran, see $log)"
+        echo "FAIL $name: no result (exit $ran, see $log)"
         total_failed=$((total_failed + 1))
     fi
     [ "$ran" -ne 0 ] && status=1
-fi
+}
 
-# the rate check of the source watchdog, at the CI window
-rate_out=$out/rate
-[ -n "${WATCHDOG_RTL:-}" ] && rate_out=$out/rate_copy
-mkdir -p "$rate_out"
-log=$rate_out/run.log
-if [ ! -f "$watchdog" ]; then
-    echo "FAIL watchdog rate check: no $watchdog"
-    total_failed=$((total_failed + 1))
-    status=1
-elif ! verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -j 3 -O2 \
-        -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
-        --top-module rate_bench --Mdir "$rate_out/obj" -o rate_bench \
-        "$tb/cdc_checks.sv" "$tb/skewed_sync_bits.sv" "$watchdog" "$tb/rate_bench.sv" \
-        > "$rate_out/build.log" 2>&1; then
-    echo "FAIL watchdog rate check: build failed (see $rate_out/build.log)"
-    grep -E "%Error" "$rate_out/build.log" | head -n 20
-    total_failed=$((total_failed + 1))
-    status=1
-else
-    timeout 300 "$rate_out/obj/rate_bench" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1
-    ran=$?
-    grep -E "^(MISS|PASS|FAIL)" "$log" | head -n 40
-    grep -E "^rate: worst" "$log"
-    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
-    if [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-        total_passed=$((total_passed + BASH_REMATCH[1]))
-        total_failed=$((total_failed + BASH_REMATCH[2]))
-    else
-        echo "FAIL watchdog rate check: no result (exit $ran, see $log)"
-        total_failed=$((total_failed + 1))
-    fi
-    [ "$ran" -ne 0 ] && status=1
-fi
+watchdog_bench watchdog_bench "watchdog mode lock" "^MISS" "^(PASS|FAIL) watchdog mode lock" watchdog
+watchdog_bench rate_bench "watchdog rate check" "^(MISS|PASS|FAIL)|^rate: worst" "" rate
 
 echo "$total_passed passed, $total_failed failed"
 if [ "$total_failed" -ne 0 ] || [ "$total_passed" -eq 0 ]; then

@@ -562,6 +562,12 @@ module detect_bench #(
                            vs_line, frames);
     endtask
 
+    // the fault within three clocks of the end of the given line, at its
+    // last clocks or at the next HS
+    function automatic bit fault_at_line_end(input int line, input int total);
+        return (fault_line == line && fault_since_hs >= total - 3) || (fault_line == line + 1 && fault_since_hs <= 3);
+    endfunction
+
     // the source changes after the VS line that proved code locked
     task automatic other_lines_change(input string name, input int locked, input int locked_lines, input int total,
                                       input int active, input int lines, input int active_lines, input int vs_line,
@@ -569,7 +575,6 @@ module detect_bench #(
         int    first_end;
         int    first_line;
         int    expected;
-        bit    in_time;
         int    locked_ends;
         check(mode_at[line_number] == locked && proven && !fault_seen, name,
               $sformatf("mode %0d proven %0d fault %0d before the change", mode_at[line_number], proven, fault_seen));
@@ -583,9 +588,7 @@ module detect_bench #(
         probe_line();
         if (active_lines > locked_lines) begin
             expected = first_line + locked_lines;
-            in_time = (fault_line == expected && fault_since_hs >= total - 3) ||
-                      (fault_line == expected + 1 && fault_since_hs <= 3);
-            check(fault_seen && in_time, name,
+            check(fault_seen && fault_at_line_end(expected, total), name,
                   fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (active line %0d)",
                                          fault_line, fault_since_hs, expected, locked_lines + 1)
                              : $sformatf("no fault, mode %0d code %0d", mode, code));
@@ -923,8 +926,7 @@ module detect_bench #(
             count++;
         end
         expected = first_line + REDUCED_LINES;
-        check(fault_seen && ((fault_line == expected && fault_since_hs >= REDUCED_TOTAL - 3) ||
-                             (fault_line == expected + 1 && fault_since_hs <= 3)), name,
+        check(fault_seen && fault_at_line_end(expected, REDUCED_TOTAL), name,
               fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d, %0d lines after the missing VS",
                                      fault_line, fault_since_hs, expected, expected - (first_line + REDUCED_VS_LINE) + 1)
                          : "no fault");
