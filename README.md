@@ -212,7 +212,8 @@ Each item is open, with its reason.
     cut of the frame under way at a core or mem reset is bounded only
     above.
 13. The capture unit testbench takes about 12 minutes and is outside
-    `make test`. A clean clone of 51fa140 (the tests of release 1.3.2) with
+    `make test`. A clean clone of 51fa140 (the tests of release 1.3.2, before
+    the unit bench refactor of 1dcf585) with
     an empty HOME ran `.ci/run` on an otherwise idle machine in 1,496 s
     with the package step, 296 s over the aim of 20 minutes (1,454 s at
     1.3.1, 1,290 s at 1.3, `runs/ci_time.md`). The planted faults were the

@@ -191,8 +191,7 @@ limit counted from the last active start.
 
 ## CI
 
-`.ci/run` on a clean clone of 51fa140 (the last commit that changes a
-test; the commits after it change documents only) with an empty HOME, on
+`.ci/run` on a clean clone of 51fa140 with an empty HOME, on
 the same machine with nothing else of the project running, after the
 release run (15:47 to 16:12 UTC):
 
@@ -211,4 +210,7 @@ release run (15:47 to 16:12 UTC):
 1,496 s with the package step, against the aim of 20 minutes (README,
 known issue 13). The top-level cases are 107 and the selftest, all passing,
 and 37 of 37 planted faults are caught. The clean clone of 7690c21 that ran
-beside the release run also passed every target (4,436 s under that load).
+beside the release run also passed every target (4,436 s under that load). After it, 1dcf585 put
+the two watchdog benches under one runner function and the line-end fault
+check of the mode detector bench into one function; the CDC and source unit
+benches were run again on it alone with the same counts.
