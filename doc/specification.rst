@@ -1591,8 +1591,11 @@ A limit is passed only while a lock is held. Before the lock is proven, a
 limit is passed only when every candidate left is past its own limit: clocks
 since the last HS above ``line_total + LINE_MARGIN`` (32), or lines since
 the VS or since the last active start, whichever is larger, above
-``frame_total + FRAME_MARGIN`` (4). A candidate is therefore never cut by
-another's shorter frame. A proven lock keeps only its own limits, so a VS
+``frame_total + FRAME_MARGIN`` (4). The count of lines since the VS is 0 at
+an HS that comes with the VS, so a frame passes the limit when more than
+``frame_total + 4`` HS follow its VS before the next VS, and a frame of
+``frame_total + 5`` lines passes it only when its VS rises inside a line. A
+candidate is therefore never cut by another's shorter frame. A proven lock keeps only its own limits, so a VS
 that stops is found ``FRAME_MARGIN + 1`` lines after the lock's frame total
 whatever else is listed. With the largest limit of the set, 1920x480 with
 reduced blanking locked beside an entry of 1920x1200 with reduced blanking
@@ -1648,8 +1651,8 @@ a change proves the lock, so a listed timing relocks like a built-in mode
 
 A proven lock therefore ends with every change of the source timing that
 the detector measures. A line total or active clock count of another
-timing ends it at the first such line, a frame longer than the lock's
-frame total plus ``FRAME_MARGIN`` at the limit, and any other count of
+timing ends it at the first such line, a frame that passes the lock's frame
+limit (more than ``frame_total + 4`` HS after its VS) at the limit, and any other count of
 active lines at the frame end. An active line past the lock's active lines
 ends it at that line, so a frame with more active lines than the lock's is
 found there and not at its end. A source whose lines and active lines equal the lock's
@@ -1665,10 +1668,11 @@ lock. STATUS bit 0 therefore rises at the end of the first completed frame,
 where release 1.2 raised it at the second exact active line. All three read
 0 while the source is unsupported.
 
-The limits are counted in ``src_clk`` against the totals of the modes. The
-``core_clk`` watchdog only detects a stopped ``src_clk``, because a limit
-counted in ``core_clk`` would end every 54 MHz line of mode 3 (1250
-``core_clk`` cycles) as an overrun.
+The line and frame limits are counted in ``src_clk`` against the totals of
+the modes, because a limit counted in ``core_clk`` would end every 54 MHz
+line of mode 3 (1250 ``core_clk`` cycles) as an overrun. The ``core_clk``
+watchdog detects a stopped ``src_clk`` and a change of its rate (section
+Source loss and relock).
 
 .. list-table::
    :header-rows: 1
@@ -1968,10 +1972,11 @@ before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
        3 (17.3 us, 19.1 us in its reduced-blanking variant), line_total + 32
        for an entry
    * - VS stops, HS runs
-     - lines since the last VS or active start exceed the largest frame
-       total of the candidates left plus 4 (section Mode detection), or,
-       under a proven lock, an active line past the lock's active lines
-       since the last VS
+     - more than frame total plus 4 HS follow the last VS or active start,
+       with the lock's frame total under a proven lock and otherwise the
+       largest of the candidates left (section Mode detection), or, under a
+       proven lock, an active line past the lock's active lines since the
+       last VS
      - 5 lines after the missing VS when no other candidate shares the
        lock's lines (74 us at 1080p, 111 us at 720p, 83 us
        in mode 3, at most 0.45 ms for an entry of the range, whose lines
