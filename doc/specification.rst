@@ -1564,6 +1564,9 @@ entry its pairs flag.
    * - active line, set held
      - keeps the candidates that the line matches exactly. When none is
        left, the set is dropped and the detector searches again
+   * - blanking line, proven lock, after the frame's first active line
+       and before the lock's last
+     - a fault (below), found at the end of that line
    * - second exactly matching active line in a row, no lock held
      - a provisional lock of the set, with the code of its first candidate
        in table order
@@ -1584,8 +1587,9 @@ the hold and the timing of the buffer rule are those of release 1.2. Until a
 frame end proves it, its code follows the first candidate of the set, and a
 line that leaves no candidate, or a limit passed, ends it quietly and the
 search starts again. Once proven, the code is fixed, and a line that the
-locked code does not match, a limit passed, or a frame end whose active
-lines are not the lock's is a fault (a loss).
+locked code does not match, a limit passed, a blanking line where the lock
+still has active lines, or a frame end whose active lines are not the
+lock's is a fault (a loss).
 
 A limit is passed only while a lock is held. Before the lock is proven, a
 limit is passed only when every candidate left is past its own limit: clocks
@@ -1650,12 +1654,20 @@ a change proves the lock, so a listed timing relocks like a built-in mode
 (section Relock).
 
 A proven lock therefore ends with every change of the source timing that
-the detector measures. A line total or active clock count of another
-timing ends it at the first such line, a frame that passes the lock's frame
-limit (more than ``frame_total + 4`` HS after its VS) at the limit, and any other count of
-active lines at the frame end. An active line past the lock's active lines
-ends it at that line, so a frame with more active lines than the lock's is
-found there and not at its end. A source whose lines and active lines equal the lock's
+the detector measures, at the end of the first line that shows it. A line
+total or active clock count of another timing ends it at the first such
+line, and a frame that passes the lock's frame limit (more than
+``frame_total + 4`` HS after its VS) at the limit. An active line past the
+lock's active lines ends it at that line, so a frame with more active lines
+than the lock's is found there and not at its end. A blanking line after
+the frame's first active line, while the frame has fewer active lines than
+the lock's, ends it at that line, so a frame with fewer active lines is
+found at its first line without DE where the lock has an active line. When
+that line ends with the VS (the VS rises with the HS that ends the frame's
+first blanking line, or the frame has no blanking line after its last
+active line), the frame end finds it one cycle later. A line that ends in
+the cycle after a VS is never taken for such a line, because its compare is
+still the previous frame's. A source whose lines and active lines equal the lock's
 but whose frames are shorter, by fewer blanking lines, keeps the lock. Its
 frames are whole frames of the locked raster and are shown, at the
 source's frame rate. Nothing before the frame end needs the code. The write
@@ -1992,8 +2004,11 @@ before a frame end has proven it ends quietly. A loss sets ERROR bit 3.
    * - timing leaves the mode
      - a line whose total does not agree with the mode, an active line with
        other active clocks than the mode's, an active line past the mode's
-       active lines, or a frame end whose active lines are not the mode's
-     - one line, or the VS that ends the first frame of the new timing
+       active lines, a blanking line after the frame's first active line
+       while the frame has fewer active lines than the mode's, or a frame
+       end whose active lines are not the mode's
+     - the end of the first line that differs, or the VS when that line
+       ends with it
    * - commit of the locked entry
      - the table set that changes the entry arrives at the source side
      - under 1 us after the commit
@@ -2109,13 +2124,39 @@ sixteenth, within two rate windows of the change.
 
 A new timing whose clock lies within a sixteenth of the lock's sends lines
 of the locked raster until its first line that differs: a line of another
-total or active clocks, an active line past the lock's active lines, or a
-frame that passes the frame limit. A frame of fewer active lines is found at
-its frame end. The time from such a change to the first black pixel is the
-time to that line or frame end plus up to 17.0 ms, which is more than two
-panel frames when the first frame of the new timing ends later than
-16.32 ms after the change. The picture shown in that time is the last whole
-frame of the old timing.
+total or active clocks, an active line past the lock's active lines, a line
+without DE where the lock has an active line, or a missing VS. Nothing that
+the source sends before that line tells the new timing from the old, so the
+time counts from that line. The lock ends at the end of the line (a line
+lasts at most 90 us in the range), or for a missing VS when the frame limit
+passes, ``FRAME_MARGIN + 1`` lines later (0.45 ms at most, the first table),
+and the first black pixel follows within the 17.0 ms of the wait and the
+panel blanking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, change at a frame start
+     - 1920x1080 at 24 Hz (2750 x 1125, 74.25 MHz) to 480 active lines of
+       the same line and clock
+   * - first line without DE where the lock has an active line (line 481)
+     - 17.78 ms after the change
+   * - detection, the end of that line
+     - 0.04 ms
+   * - wait for the next output frame start
+     - 16.66 ms
+   * - panel blanking before the black active area
+     - 0.34 ms
+   * - that line to the first black pixel
+     - 17.04 ms, 1.02 panel frames, against 2
+   * - change to the first black pixel
+     - 34.82 ms, 2.09 panel frames
+
+Counted from the change itself, the first black pixel therefore comes more
+than two panel frames later when the first line that differs starts later
+than about 16.3 ms after the change, which only a timing of a lower frame
+rate than the panel's can give. The picture shown until the black is the
+last whole frame of the old timing.
 
 Relock
 ~~~~~~
@@ -2140,6 +2181,15 @@ active line still to come, so it is the first frame of the relock, and the
 table below counts from that VS. At the CI geometry the release comes about
 three lines after the VS, and 41 lines of vertical blanking follow it in
 mode 3.
+
+A loss found at a blanking line (a frame of fewer active lines) comes before
+the VS that starts the next frame, and that VS opens its frame as after any
+other loss when a set has formed by then. When the VS comes before the loss
+resets the domain, while the reset holds it, or before a set has formed
+after the release, a second register without reset
+(``mode_detect.short_seen``, set at that line and cleared by the next VS)
+sets ``reopen`` at that VS, and the first set formed after it opens the
+frame as above.
 
 .. list-table::
    :header-rows: 1

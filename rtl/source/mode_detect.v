@@ -346,6 +346,10 @@ module mode_detect #(
     wire                  held_match = |(held & lines_equal);
     wire                  line_adds = line_end && active_seen && !lines_full;
     wire [11:0]           lines_counted = line_adds ? active_lines + 1'b1 : active_lines;
+    reg                   lines_any = 1'b0;
+    // a blanking line of a frame whose active lines began and are fewer than
+    // the lock's
+    wire                  short_line = !active_seen && lines_any && !held_match;
 
     reg        counted = 1'b0;
     reg        interval_open = 1'b0;
@@ -367,6 +371,7 @@ module mode_detect #(
     reg                  fault_next;
     reg                  formed;
     reg                  changed_at_end;
+    reg                  line_short;
     reg                  vs_drop;
     reg                  line_drop;
     reg                  end_drop_next;
@@ -390,6 +395,7 @@ module mode_detect #(
         fault_next        = fault;
         formed            = 1'b0;
         changed_at_end    = 1'b0;
+        line_short        = 1'b0;
         vs_drop           = 1'b0;
         line_drop         = 1'b0;
         end_drop_next     = end_drop;
@@ -497,14 +503,20 @@ module mode_detect #(
                 end
 
                 // Under a proven lock an active line past the lock's active
-                // lines is a change of the source at that line. frame_end
-                // excludes the first line after a VS, whose count is the
-                // previous frame's.
+                // lines, or a blanking line after the frame's first active
+                // line and before the lock's last, is a change of the source
+                // at that line. frame_end excludes the first line after a VS,
+                // whose compare is the previous frame's; a blanking line that
+                // ends with the VS is left to the frame end.
                 default: begin
-                    if (lock_proven ? held_kept && !(active_seen && held_match && !frame_end) : line_any)
+                    if (lock_proven ? held_kept && !(active_seen && held_match && !frame_end) &&
+                                      !(short_line && !frame_end && !frame_start)
+                                    : line_any)
                         candidates_next = line_set;
-                    else
+                    else begin
                         leave = 1'b1;
+                        line_short = lock_proven && short_line && !frame_end && !frame_start;
+                    end
                 end
             endcase
         end
@@ -552,10 +564,22 @@ module mode_detect #(
     // because the loss resets this domain just after it. reopen has no reset,
     // so it survives the loss, and a set formed before the frame's first DE
     // opens the frame then. Every active line of it is still to come.
+    // A change found at a blanking line ends the lock before the VS. The VS
+    // that follows opens its frame as usual, unless it comes before the loss
+    // resets this domain (fault), while the reset holds it or before a set
+    // has formed after it (state SEARCH); short_seen, without a reset
+    // either, then reopens that frame as above.
     reg reopen = 1'b0;
+    reg short_seen = 1'b0;
 
     always @(posedge clk)
-        if (changed_at_end)
+        if (line_short)
+            short_seen <= 1'b1;
+        else if (frame_start)
+            short_seen <= 1'b0;
+
+    always @(posedge clk)
+        if (changed_at_end || (frame_start && short_seen && (fault || state == SEARCH)))
             reopen <= 1'b1;
         else if (frame_start || de || late_open)
             reopen <= 1'b0;
@@ -594,6 +618,7 @@ module mode_detect #(
             active_lines      <= 12'd0;
             lines_equal       <= {LINES_AT_ZERO, 16'd0};
             lines_full        <= 1'b0;
+            lines_any         <= 1'b0;
             interval_open     <= 1'b0;
             failures          <= 2'd0;
             unsupported       <= 1'b0;
@@ -627,6 +652,7 @@ module mode_detect #(
             proven            <= lock_proven && mode_age == 3'd7 && mode_value == mode;
             active_lines      <= active_lines_next;
             lines_full        <= active_lines_next == COUNT_MAX;
+            lines_any         <= active_lines_next != 12'd0;
             failures          <= failures_next;
             unsupported       <= unsupported_next;
             last_active       <= last_active_next;
