@@ -32,6 +32,10 @@ constexpr int T_PAIRS = TIMING_TABLE + 8;
 constexpr int T_SINGLE = TIMING_TABLE + 9;
 constexpr int T_M3_FEWER = TIMING_TABLE + 10;
 constexpr int T_M3_SLOW = TIMING_TABLE + 11;
+constexpr int T_PAIRS_53 = TIMING_TABLE + 12;
+constexpr int T_PAIRS_26 = TIMING_TABLE + 13;
+constexpr int T_SINGLE_60 = TIMING_TABLE + 14;
+constexpr int T_SINGLE_26 = TIMING_TABLE + 15;
 
 constexpr int REG_LINE_CLOCKS = 0x0009;
 constexpr int REG_FRAME_LINES = 0x000A;
@@ -50,6 +54,9 @@ const EntryModel ENTRY_MODELS[] = {
     {T_STEP, "step_above", 1.0},        {T_2MOD4, "width_2mod4", 1.0},   {T_SLOW, "slow_source", 50.0 / 60.0},
     {T_M3_TOTAL, "mode3_total", 1.0},   {T_M3_TALL, "mode3_tall", 1.0},  {T_PAIRS, "packing_pairs", 1.0},
     {T_SINGLE, "packing_single", 1.0},  {T_M3_FEWER, "mode3_fewer_lines", 1.0}, {T_M3_SLOW, "mode3_slow_clock", 0.5},
+    // the clocks and sync positions of these come from fewer_lines_timings()
+    {T_PAIRS_53, "pairs_53_lines", 0.4005}, {T_PAIRS_26, "pairs_26_lines", 0.4101},
+    {T_SINGLE_60, "single_60_lines", 0.4009}, {T_SINGLE_26, "single_26_lines", 0.3916},
 };
 
 std::pair<int, int> exactly(int count) { return {count, count}; }
@@ -1207,6 +1214,213 @@ void case_mode3_slow_clock_change(Sim& sim) {
     log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
 }
 
+// Two entries of one line and packing, 53 and 26 active lines of 73 (pairs)
+// or 60 and 26 of 77 (single pixels), the second on a clock within the rate
+// check's sixteenth of the first's. HS and VS positions are those of the
+// timings as sent, not the proportions of add_table_timing.
+void fewer_lines_timings() {
+    auto add = [](int code, int total, int active, int lines, int active_lines, bool pairs, double clock_hz, int hs_start,
+                  int hs_end, int vs_line) {
+        add_table_timing(code, total, active, lines, active_lines, pairs, clock_hz);
+        ModeTiming& row = table_timings()[code];
+        if (hs_start >= 0) {
+            row.hs_start = hs_start;
+            row.hs_end = hs_end;
+        }
+        row.vs_start = vs_line;
+        row.vs_end = std::min(lines - 1, vs_line + 3);
+    };
+    add(T_PAIRS_53, 130, 47, 73, 53, true, 35.632e6, 67, 69, 56);
+    add(T_PAIRS_26, 130, 47, 73, 26, true, 36.485e6, 67, 69, 71);
+    add(T_SINGLE_60, 199, 92, 77, 60, false, 57.592e6, -1, -1, 62);
+    add(T_SINGLE_26, 199, 92, 77, 26, false, 56.254e6, -1, -1, 75);
+}
+
+// The detector's line runs from HS to HS, so the line without DE where the
+// lock has an active line ends at the HS of that source line. The loss then
+// takes the pin register, the sync decode and the fault register in src_clk,
+// and two synchronizer flops and src_lost in core_clk, each with up to one
+// cycle more for the phase of the clocks.
+constexpr int LOSS_SOURCE_CYCLES = 3;
+constexpr int LOSS_CORE_CYCLES = 4;
+
+// A listed timing is shown, and at the first active line of one of its frames
+// the source takes the timing of the other entry: fewer active lines, the
+// same line, its VS two lines before the next frame's first DE. Until the
+// first line without DE where the lock has an active line, nothing tells the
+// new timing from the lock's, and the end of that line must end the lock.
+// Black then follows within two panel frames of that line, the last whole
+// frame of the old timing is shown until then, and the new entry relocks
+// within three stable source frames.
+void case_fewer_lines_change(Sim& sim, int from, int to, double offset_ppm, const std::string& what) {
+    fewer_lines_timings();
+    if (!use_entries(sim, {from, to}))
+        return;
+    if (!table_start(sim, from, offset_ppm, {from, to}))
+        return;
+    if (!sim.wait_new_frames(2, "steady display of the first entry"))
+        return;
+    ErrorLog log(sim);
+    log.enable();
+    check_mode(sim, sim.code_of(from), false, "before the change");
+    check_measurements(sim, mode_timing(from), "before the change");
+
+    struct Received {
+        Time first_pixel;
+        bool black;
+    };
+    std::vector<Received> received;
+    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
+        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
+        received.push_back({frame.first_pixel, black});
+    };
+    std::vector<Moment> losses;
+    sim.on_core_cycle_hook = [&] {
+        if (sim.loss_this_cycle)
+            losses.push_back({sim.now, sim.core_cycles});
+    };
+    Time committed = sim.now;
+    Time released = NEVER;
+    sim.on_reset_edge = [&](int domain, int level) {
+        if (domain == 4 && !level && released == NEVER && !losses.empty())
+            released = sim.now;
+    };
+
+    // the src_clk edges that sample column 0 and the HS of the first line
+    // of the new timing without DE, found once the source has moved past them
+    const ModeTiming& timing = mode_timing(to);
+    int short_line = timing.active_lines;
+    Time no_de_at = NEVER;
+    Time line_end_at = NEVER;
+    sim.on_step_hook = [&] {
+        if (sim.source.timing != &timing || sim.source.line != short_line)
+            return;
+        if (no_de_at == NEVER && sim.source.column == 1)
+            no_de_at = sim.source.last_sample;
+        if (line_end_at == NEVER && sim.source.column == timing.hs_start + 1)
+            line_end_at = sim.source.last_sample;
+    };
+
+    int first = switch_at_frame_start(sim, to);
+    if (first < 0)
+        return;
+    Time changed_at = sim.source.frames[first].first_pixel;
+    log.run_until([&] { return frames_shown_of(sim, to, changed_at) >= 2; }, 8 * sim.source_frame(),
+                  "two frames of the new entry");
+    check_mode(sim, sim.code_of(to), false, "with the new timing");
+    check_measurements(sim, timing, "with the new timing");
+    sim.on_core_cycle_hook = nullptr;
+    sim.on_reset_edge = nullptr;
+    sim.on_frame_hook = nullptr;
+    sim.on_step_hook = nullptr;
+    sim.finish_checks();
+
+    if (no_de_at == NEVER || line_end_at == NEVER) {
+        sim.fail("the source never sent line " + std::to_string(short_line) + " of the new timing");
+        return;
+    }
+    double panel = double(sim.panel_frame());
+    auto in_frames = [&](Time span) { return std::to_string(double(span) / panel); };
+    sim.note("change at " + Sim::format_us(changed_at) + "; first line without DE where the lock has an active line (line " +
+             std::to_string(short_line) + ") " + Sim::format_us(no_de_at - changed_at) + " after it, its HS " +
+             Sim::format_us(line_end_at - no_de_at) + " later");
+
+    // the loss at the end of that line, and none before
+    Time source_cycle = Time(sim.source.clock.period_s() * FS_PER_S);
+    Time core_cycle = Time(FS_PER_S / 75e6);
+    Time tolerance = LOSS_SOURCE_CYCLES * source_cycle + LOSS_CORE_CYCLES * core_cycle;
+    Time lost_at = NEVER;
+    for (const auto& loss : losses) {
+        if (loss.at <= line_end_at)
+            sim.fail("src_lost rose " + before_or_after(loss.at, line_end_at) +
+                     " the HS that ends the first line without DE, before that line ended");
+        else if (lost_at == NEVER)
+            lost_at = loss.at;
+    }
+    if (lost_at == NEVER) {
+        sim.fail("no loss after the change");
+    } else {
+        std::string text = "src_lost rose " + Sim::format_us(lost_at - changed_at) + " (" + in_frames(lost_at - changed_at) +
+                           " panel frames) after the change, " + Sim::format_us(lost_at - no_de_at) + " (" +
+                           in_frames(lost_at - no_de_at) + " panel frames) after the first line without DE, " +
+                           Sim::format_us(lost_at - line_end_at) + " after its HS (limit " + Sim::format_us(tolerance) + ", " +
+                           std::to_string(LOSS_SOURCE_CYCLES) + " src_clk and " + std::to_string(LOSS_CORE_CYCLES) +
+                           " core_clk cycles)";
+        sim.note(text);
+        if (lost_at - line_end_at > tolerance)
+            sim.fail(text + ": not at the end of the first line without DE");
+    }
+
+    // black from the first output frame begun after the loss
+    if (lost_at != NEVER) {
+        const OutputChoice* next = sim.first_choice_after(lost_at);
+        const Received* after_loss = nullptr;
+        for (const auto& frame : received)
+            if (next && frame.first_pixel > next->at && !after_loss)
+                after_loss = &frame;
+        if (!after_loss)
+            sim.fail("no panel frame begun after the loss");
+        else if (!after_loss->black)
+            sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
+                     Sim::format_us(after_loss->first_pixel) + ") is not black");
+    }
+
+    // within two panel frames of the first line without DE
+    Time first_black = NEVER;
+    for (const auto& frame : received)
+        if (frame.first_pixel > changed_at && frame.black && first_black == NEVER)
+            first_black = frame.first_pixel;
+    if (first_black == NEVER) {
+        sim.fail("no black panel frame after the change");
+    } else {
+        sim.note("first black pixel " + Sim::format_us(first_black - changed_at) + " (" + in_frames(first_black - changed_at) +
+                 " panel frames) after the change, " + before_or_after(first_black, no_de_at) + " (" +
+                 in_frames(first_black > no_de_at ? first_black - no_de_at : 0) +
+                 " panel frames) the first line without DE, limit " + Sim::format_us(2 * sim.panel_frame()) + " after it");
+        if (first_black > no_de_at + 2 * sim.panel_frame())
+            sim.fail("black came " + Sim::format_us(first_black - no_de_at) +
+                     " after the first line without DE, limit two panel frames (" + Sim::format_us(2 * sim.panel_frame()) +
+                     ")");
+    }
+    int black_before = 0;
+    for (const auto& frame : received)
+        black_before += frame.first_pixel > committed && frame.first_pixel <= changed_at && frame.black;
+    if (black_before)
+        sim.fail(std::to_string(black_before) + " black panel frames before the change");
+
+    // the last whole frame of the old timing until black, then the relock
+    check_loss_sequence(sim, no_de_at, what);
+    int shown = frames_shown_of(sim, to, changed_at);
+    sim.note(std::to_string(shown) + " frames of the new entry shown");
+
+    // relock counted from the first VS of the new timing, its first stable VS
+    Time stable_vs = sim.source.first_clean_vs_after_interruption;
+    Time window_pixel = NEVER;
+    for (const auto& frame : sim.source.frames)
+        if (frame.mode == to && frame.shown) {
+            window_pixel = frame.first_shown;
+            break;
+        }
+    if (stable_vs == NEVER || window_pixel == NEVER) {
+        sim.fail(std::string("no ") + (stable_vs == NEVER ? "stable VS of the new timing" : "window pixel of the new entry"));
+    } else {
+        double period = double(sim.source_frame_of(to));
+        double frames = window_pixel > stable_vs ? double(window_pixel - stable_vs) / period : 0.0;
+        sim.note("src_loss_reset released " +
+                 (released == NEVER ? std::string("never") : Sim::format_us(released - changed_at) + " after the change") +
+                 ", first stable VS " + Sim::format_us(stable_vs - changed_at) + " after it; first window pixel of the new entry " +
+                 before_or_after(window_pixel, stable_vs) + " that VS (" + std::to_string(frames) + " source frames of " +
+                 Sim::format_us(Time(period)) + ", limit 3)");
+        if (window_pixel < stable_vs || frames > 3.0)
+            sim.fail("first window pixel of the new entry " + before_or_after(window_pixel, stable_vs) +
+                     " the first stable VS, limit three source frames after it");
+    }
+
+    // one loss, the lock proven in another entry, the frame cut by the loss
+    log.poll();
+    log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, exactly(1)}});
+}
+
 RegisterCase centred_border("table_centred_border", case_centred_border);
 RegisterCase top_border("table_top_border_latency", case_top_border_latency);
 RegisterCase step_above("table_step_above_075", case_step_above);
@@ -1242,5 +1456,11 @@ RegisterCase status_fields("table_status_fields", case_status_fields);
 RegisterCase fewer_lines_unsupported("mode3_fewer_lines_unsupported", [](Sim& sim) { case_mode3_fewer_lines(sim, false); });
 RegisterCase fewer_lines_listed("mode3_fewer_lines_listed", [](Sim& sim) { case_mode3_fewer_lines(sim, true); });
 RegisterCase slow_clock_change("mode3_slow_clock_change", case_mode3_slow_clock_change);
+RegisterCase fewer_lines_pairs("table_fewer_lines_pairs", [](Sim& sim) {
+    case_fewer_lines_change(sim, T_PAIRS_53, T_PAIRS_26, 30, "entry 13 to entry 7, pairs, 53 to 26 active lines");
+});
+RegisterCase fewer_lines_single("table_fewer_lines_single", [](Sim& sim) {
+    case_fewer_lines_change(sim, T_SINGLE_60, T_SINGLE_26, -30, "entry 13 to entry 7, single pixels, 60 to 26 active lines");
+});
 
 }  // namespace
