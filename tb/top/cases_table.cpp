@@ -818,11 +818,6 @@ void check_measurements(Sim& sim, const ModeTiming& timing, const std::string& w
     sim.note(text + " " + when);
 }
 
-// "X us before" or "X us after" the reference
-std::string before_or_after(Time at, Time reference) {
-    return at < reference ? Sim::format_us(reference - at) + " before" : Sim::format_us(at - reference) + " after";
-}
-
 struct Moment {
     Time at = NEVER;
     long long cycle = 0;
@@ -1235,14 +1230,6 @@ void fewer_lines_timings() {
     add(T_SINGLE_60, 199, 92, 77, 60, false, 57.592e6, -1, -1, 62);
     add(T_SINGLE_26, 199, 92, 77, 26, false, 56.254e6, -1, -1, 75);
 }
-
-// The detector's line runs from HS to HS, so the line without DE where the
-// lock has an active line ends at the HS of that source line. The loss then
-// takes the pin register, the sync decode and the fault register in src_clk,
-// and two synchronizer flops and src_lost in core_clk, each with up to one
-// cycle more for the phase of the clocks.
-constexpr int LOSS_SOURCE_CYCLES = 3;
-constexpr int LOSS_CORE_CYCLES = 4;
 
 // A listed timing is shown, and at the first active line of one of its frames
 // the source takes the timing of the other entry: fewer active lines, the

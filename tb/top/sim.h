@@ -1680,6 +1680,19 @@ inline void drift_clocks(Sim& sim) {
     sim.osc_panel.drift_period_s = 0.7e-3;
 }
 
+// "X us before" or "X us after" the reference
+inline std::string before_or_after(Time at, Time reference) {
+    return at < reference ? Sim::format_us(reference - at) + " before" : Sim::format_us(at - reference) + " after";
+}
+
+// The detector's line runs from HS to HS, so a line that leaves the lock
+// ends at the HS of that source line. The loss then takes the pin register,
+// the sync decode and the fault register in src_clk, and two synchronizer
+// flops and src_lost in core_clk, each with up to one cycle more for the
+// phase of the clocks.
+constexpr int LOSS_SOURCE_CYCLES = 3;
+constexpr int LOSS_CORE_CYCLES = 4;
+
 // source loss: black within two panel frames, the last whole frame until
 // then, and the first new frame within three stable source frames
 inline void check_loss_sequence(Sim& sim, Time lost_at, const std::string& what) {

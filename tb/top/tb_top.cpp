@@ -173,24 +173,54 @@ void case_soft_reset(Sim& sim, int domain, int mode = 1) {
 }
 
 // One faulty active line in mid-frame. A short or long DE line leaves the
-// mode there. A missing DE line is a blanking line to the mode detector, so
-// the frame ends one line short, and under a proven lock a frame end with
-// other active lines than the lock's is a change of the source, found at
-// its VS. Both are a loss (Scaler specification, Source loss and relock).
+// mode there. A missing DE line is a blanking line after the frame's first
+// active line and before the lock's last, which under a proven lock is a
+// change of the source. Each is a loss at the HS that ends the line, and the
+// VS that follows opens the first frame of the relock.
 void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     drift_clocks(sim);
     if (!sim.start(1, 90, 30))
         return;
     if (!sim.wait_new_frames(3, "steady display"))
         return;
-    bool missing = fault == SourceModel::LineFault::missing_de;
-    sim.source.plant_line_fault(fault, sim.source.timing->active_lines / 2, 3);
+    const char* what = fault == SourceModel::LineFault::short_de  ? "short DE line"
+                       : fault == SourceModel::LineFault::long_de ? "long DE line"
+                                                                  : "missing DE line";
+
+    struct Received {
+        Time first_pixel;
+        bool black;
+    };
+    std::vector<Received> received;
+    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
+        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
+        received.push_back({frame.first_pixel, black});
+    };
+    std::vector<Time> losses;
+    sim.on_core_cycle_hook = [&] {
+        if (sim.loss_this_cycle)
+            losses.push_back(sim.now);
+    };
+
+    // the src_clk edge that samples the HS ending the faulty line
+    const ModeTiming& timing = *sim.source.timing;
+    Time line_end_at = NEVER;
+    sim.on_step_hook = [&] {
+        if (line_end_at == NEVER && sim.source.fault_at != NEVER && sim.source.line == sim.source.fault_line &&
+            sim.source.column == timing.hs_start + 1)
+            line_end_at = sim.source.last_sample;
+    };
+
+    sim.source.plant_line_fault(fault, timing.active_lines / 2, 3);
     if (!sim.run_until([&] { return sim.source.fault_at != NEVER; }, 3 * sim.source_frame(), "the faulty line"))
         return;
     Time fault_at = sim.source.fault_at;
     int faulty = sim.source.fault_frame;
     int new_before = sim.frames_new;
-    sim.run_for((missing ? 7 : 6) * sim.source_frame());
+    sim.run_for(6 * sim.source_frame());
+    sim.on_frame_hook = nullptr;
+    sim.on_core_cycle_hook = nullptr;
+    sim.on_step_hook = nullptr;
     sim.finish_checks();
     for (const auto& frame : sim.source.frames)
         if (frame.id == faulty && (frame.completed || frame.shown))
@@ -203,20 +233,80 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
     sim.note("ERROR register 0x" + Sim::hex(error[0]));
     if (error[0] & 0x7)
         sim.fail("ERROR register 0x" + Sim::hex(error[0]) + ": underflow or overflow bits set");
-    if (missing) {
-        Time frame_end = sim.source.first_vs_after(fault_at);
-        if (frame_end == NEVER) {
-            sim.fail("no VS after the missing DE line");
-            return;
-        }
-        check_loss_sequence(sim, frame_end, "frame one line short");
-        if (!(error[0] & 0x08))
-            sim.fail("ERROR bit 3 (source lost) not set after a frame one line short");
-    } else {
-        check_loss_sequence(sim, fault_at, fault == SourceModel::LineFault::short_de ? "short DE line" : "long DE line");
-        if (!(error[0] & 0x08))
-            sim.fail("ERROR bit 3 (source lost) not set after a line that leaves the mode");
+    if (!(error[0] & 0x08))
+        sim.fail(std::string("ERROR bit 3 (source lost) not set after the ") + what);
+
+    // the loss at the end of the faulty line, and none before
+    if (line_end_at == NEVER) {
+        sim.fail("the source never sent the HS that ends the faulty line");
+        return;
     }
+    double panel = double(sim.panel_frame());
+    auto in_frames = [&](Time span) { return std::to_string(double(span) / panel); };
+    Time source_cycle = Time(sim.source.clock.period_s() * FS_PER_S);
+    Time core_cycle = Time(FS_PER_S / 75e6);
+    Time tolerance = LOSS_SOURCE_CYCLES * source_cycle + LOSS_CORE_CYCLES * core_cycle;
+    Time lost_at = NEVER;
+    for (Time loss : losses) {
+        if (loss <= line_end_at)
+            sim.fail(std::string("src_lost rose ") + before_or_after(loss, line_end_at) +
+                     " the HS that ends the faulty line, before that line ended");
+        else if (lost_at == NEVER)
+            lost_at = loss;
+    }
+    if (lost_at == NEVER) {
+        sim.fail(std::string("no loss after the ") + what);
+    } else {
+        std::string text = std::string("src_lost rose ") + Sim::format_us(lost_at - fault_at) + " after the start of the " +
+                           what + ", " + Sim::format_us(lost_at - line_end_at) + " after its HS (limit " +
+                           Sim::format_us(tolerance) + ", " + std::to_string(LOSS_SOURCE_CYCLES) + " src_clk and " +
+                           std::to_string(LOSS_CORE_CYCLES) + " core_clk cycles)";
+        sim.note(text);
+        if (lost_at - line_end_at > tolerance)
+            sim.fail(text + ": not at the end of the faulty line");
+    }
+
+    // black from the first output frame begun after the loss, within two panel frames of the line
+    if (lost_at != NEVER) {
+        const OutputChoice* next = sim.first_choice_after(lost_at);
+        const Received* after_loss = nullptr;
+        for (const auto& frame : received)
+            if (next && frame.first_pixel > next->at && !after_loss)
+                after_loss = &frame;
+        if (!after_loss)
+            sim.fail("no panel frame begun after the loss");
+        else if (!after_loss->black)
+            sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
+                     Sim::format_us(after_loss->first_pixel) + ") is not black");
+    }
+    Time first_black = NEVER;
+    for (const auto& frame : received)
+        if (frame.first_pixel > fault_at && frame.black && first_black == NEVER)
+            first_black = frame.first_pixel;
+    if (first_black == NEVER) {
+        sim.fail(std::string("no black panel frame after the ") + what);
+    } else {
+        sim.note("first black pixel " + Sim::format_us(first_black - fault_at) + " (" + in_frames(first_black - fault_at) +
+                 " panel frames) after the start of the " + what + ", limit " + Sim::format_us(2 * sim.panel_frame()));
+        if (first_black > fault_at + 2 * sim.panel_frame())
+            sim.fail(std::string("black came ") + Sim::format_us(first_black - fault_at) + " after the " + what +
+                     ", limit two panel frames (" + Sim::format_us(2 * sim.panel_frame()) + ")");
+    }
+
+    // The source model takes the VS after the faulty line as the first
+    // stable one, and the relock counts from it. The frame that it opens
+    // must complete.
+    check_loss_sequence(sim, fault_at, what);
+    Time stable_vs = sim.source.first_clean_vs_after_interruption;
+    const SourceFrame* opened = nullptr;
+    for (const auto& frame : sim.source.frames)
+        if (stable_vs != NEVER && frame.first_pixel > stable_vs && !opened)
+            opened = &frame;
+    if (!opened)
+        sim.fail("no source frame began after the first stable VS");
+    else if (!opened->completed)
+        sim.fail("source frame " + std::to_string(opened->id) + ", opened at the first stable VS " +
+                 Sim::format_us(stable_vs - fault_at) + " after the " + what + ", never completed");
 }
 
 void case_watchdog_reset(Sim& sim) {
