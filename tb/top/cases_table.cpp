@@ -890,15 +890,8 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
     log.enable();
     check_mode(sim, 3, false, "before the change");
 
-    struct Received {
-        Time first_pixel;
-        bool black;
-    };
-    std::vector<Received> received;
-    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
-        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
-        received.push_back({frame.first_pixel, black});
-    };
+    std::vector<ReceivedFrame> received;
+    record_panel_frames(sim, received);
 
     // an entry loaded under the lock joins the candidates only at a relock
     Time committed = sim.now;
@@ -965,20 +958,8 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
 
     // black from the first output frame that begins after the loss
     Time detected = lost_at != NEVER ? lost_at : frame_end + line;
-    const OutputChoice* next = sim.first_choice_after(detected);
-    const Received* after_loss = nullptr;
-    for (const auto& frame : received)
-        if (next && frame.first_pixel > next->at && !after_loss)
-            after_loss = &frame;
-    if (!after_loss)
-        sim.fail("no panel frame begun after the loss");
-    else if (!after_loss->black)
-        sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
-                 Sim::format_us(after_loss->first_pixel) + ") is not black");
-    Time first_black = NEVER;
-    for (const auto& frame : received)
-        if (frame.first_pixel > changed_at && frame.black && first_black == NEVER)
-            first_black = frame.first_pixel;
+    expect_black_after_loss(sim, received, detected);
+    Time first_black = first_black_after(received, changed_at);
     if (first_black == NEVER) {
         sim.fail("no black panel frame after the change");
     } else {
@@ -1064,6 +1045,31 @@ void case_mode3_fewer_lines(Sim& sim, bool listed) {
 // 203 us after the change, only its src_clk of about 14.1 MHz against the
 // 54 MHz of mode 3 tells it from mode 3, and a loss found at that frame end
 // would turn the panel black later than two panel frames after the change.
+// relock counted from the first VS of the new timing, its first stable VS
+void check_relock(Sim& sim, int timing, Time changed_at, Time released, const std::string& change) {
+    Time stable_vs = sim.source.first_clean_vs_after_interruption;
+    Time window_pixel = NEVER;
+    for (const auto& frame : sim.source.frames)
+        if (frame.mode == timing && frame.shown) {
+            window_pixel = frame.first_shown;
+            break;
+        }
+    if (stable_vs == NEVER || window_pixel == NEVER) {
+        sim.fail(std::string("no ") + (stable_vs == NEVER ? "stable VS of the new timing" : "window pixel of the new entry"));
+        return;
+    }
+    double period = double(sim.source_frame_of(timing));
+    double frames = window_pixel > stable_vs ? double(window_pixel - stable_vs) / period : 0.0;
+    sim.note("src_loss_reset released " +
+             (released == NEVER ? std::string("never") : Sim::format_us(released - changed_at) + " after " + change) +
+             ", first stable VS " + Sim::format_us(stable_vs - changed_at) + " after it; first window pixel of the new entry " +
+             before_or_after(window_pixel, stable_vs) + " that VS (" + std::to_string(frames) + " source frames of " +
+             Sim::format_us(Time(period)) + ", limit 3)");
+    if (window_pixel < stable_vs || frames > 3.0)
+        sim.fail("first window pixel of the new entry " + before_or_after(window_pixel, stable_vs) +
+                 " the first stable VS, limit three source frames after it");
+}
+
 void case_mode3_slow_clock_change(Sim& sim) {
     if (!sim.model_of_mode.count(3)) {
         sim.fail("no model output for mode 3");
@@ -1080,15 +1086,8 @@ void case_mode3_slow_clock_change(Sim& sim) {
     log.enable();
     check_mode(sim, 3, false, "before the change");
 
-    struct Received {
-        Time first_pixel;
-        bool black;
-    };
-    std::vector<Received> received;
-    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
-        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
-        received.push_back({frame.first_pixel, black});
-    };
+    std::vector<ReceivedFrame> received;
+    record_panel_frames(sim, received);
 
     // losses from the load on, so that one before the change is seen
     std::vector<Moment> losses;
@@ -1136,23 +1135,11 @@ void case_mode3_slow_clock_change(Sim& sim) {
 
     // black from the first output frame begun after the loss
     if (lost_at != NEVER) {
-        const OutputChoice* next = sim.first_choice_after(lost_at);
-        const Received* after_loss = nullptr;
-        for (const auto& frame : received)
-            if (next && frame.first_pixel > next->at && !after_loss)
-                after_loss = &frame;
-        if (!after_loss)
-            sim.fail("no panel frame begun after the loss");
-        else if (!after_loss->black)
-            sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
-                     Sim::format_us(after_loss->first_pixel) + ") is not black");
+        expect_black_after_loss(sim, received, lost_at);
     }
 
     // two panel frames counted from the clock change, which comes first
-    Time first_black = NEVER;
-    for (const auto& frame : received)
-        if (frame.first_pixel > change.at && frame.black && first_black == NEVER)
-            first_black = frame.first_pixel;
+    Time first_black = first_black_after(received, change.at);
     if (first_black == NEVER) {
         sim.fail("no black panel frame after the change");
     } else {
@@ -1182,28 +1169,7 @@ void case_mode3_slow_clock_change(Sim& sim) {
     int shown = frames_shown_of(sim, T_M3_SLOW, change.at);
     sim.note(std::to_string(shown) + " frames of the entry shown");
 
-    // relock counted from the first VS of the new timing, its first stable VS
-    Time stable_vs = sim.source.first_clean_vs_after_interruption;
-    Time window_pixel = NEVER;
-    for (const auto& frame : sim.source.frames)
-        if (frame.mode == T_M3_SLOW && frame.shown) {
-            window_pixel = frame.first_shown;
-            break;
-        }
-    if (stable_vs == NEVER || window_pixel == NEVER) {
-        sim.fail(std::string("no ") + (stable_vs == NEVER ? "stable VS of the new timing" : "window pixel of the entry"));
-    } else {
-        double period = double(sim.source_frame_of(T_M3_SLOW));
-        double frames = window_pixel > stable_vs ? double(window_pixel - stable_vs) / period : 0.0;
-        sim.note("src_loss_reset released " +
-                 (released == NEVER ? std::string("never") : Sim::format_us(released - change.at) + " after the clock change") +
-                 ", first stable VS " + Sim::format_us(stable_vs - change.at) + " after it; first window pixel of the entry " +
-                 before_or_after(window_pixel, stable_vs) + " that VS (" + std::to_string(frames) + " source frames of " +
-                 Sim::format_us(Time(period)) + ", limit 3)");
-        if (window_pixel < stable_vs || frames > 3.0)
-            sim.fail("first window pixel of the entry " + before_or_after(window_pixel, stable_vs) +
-                     " the first stable VS, limit three source frames after it");
-    }
+    check_relock(sim, T_M3_SLOW, change.at, released, "the clock change");
 
     log.poll();
     log.expect_within({{ERROR_SOURCE_LOST, exactly(1)}, {ERROR_MODE_CHANGE, exactly(1)}, {ERROR_DISCARDED, {0, 1}}});
@@ -1252,15 +1218,8 @@ void case_fewer_lines_change(Sim& sim, int from, int to, double offset_ppm, cons
     check_mode(sim, sim.code_of(from), false, "before the change");
     check_measurements(sim, mode_timing(from), "before the change");
 
-    struct Received {
-        Time first_pixel;
-        bool black;
-    };
-    std::vector<Received> received;
-    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
-        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
-        received.push_back({frame.first_pixel, black});
-    };
+    std::vector<ReceivedFrame> received;
+    record_panel_frames(sim, received);
     std::vector<Moment> losses;
     sim.on_core_cycle_hook = [&] {
         if (sim.loss_this_cycle)
@@ -1340,23 +1299,11 @@ void case_fewer_lines_change(Sim& sim, int from, int to, double offset_ppm, cons
 
     // black from the first output frame begun after the loss
     if (lost_at != NEVER) {
-        const OutputChoice* next = sim.first_choice_after(lost_at);
-        const Received* after_loss = nullptr;
-        for (const auto& frame : received)
-            if (next && frame.first_pixel > next->at && !after_loss)
-                after_loss = &frame;
-        if (!after_loss)
-            sim.fail("no panel frame begun after the loss");
-        else if (!after_loss->black)
-            sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
-                     Sim::format_us(after_loss->first_pixel) + ") is not black");
+        expect_black_after_loss(sim, received, lost_at);
     }
 
     // within two panel frames of the first line without DE
-    Time first_black = NEVER;
-    for (const auto& frame : received)
-        if (frame.first_pixel > changed_at && frame.black && first_black == NEVER)
-            first_black = frame.first_pixel;
+    Time first_black = first_black_after(received, changed_at);
     if (first_black == NEVER) {
         sim.fail("no black panel frame after the change");
     } else {
@@ -1380,28 +1327,7 @@ void case_fewer_lines_change(Sim& sim, int from, int to, double offset_ppm, cons
     int shown = frames_shown_of(sim, to, changed_at);
     sim.note(std::to_string(shown) + " frames of the new entry shown");
 
-    // relock counted from the first VS of the new timing, its first stable VS
-    Time stable_vs = sim.source.first_clean_vs_after_interruption;
-    Time window_pixel = NEVER;
-    for (const auto& frame : sim.source.frames)
-        if (frame.mode == to && frame.shown) {
-            window_pixel = frame.first_shown;
-            break;
-        }
-    if (stable_vs == NEVER || window_pixel == NEVER) {
-        sim.fail(std::string("no ") + (stable_vs == NEVER ? "stable VS of the new timing" : "window pixel of the new entry"));
-    } else {
-        double period = double(sim.source_frame_of(to));
-        double frames = window_pixel > stable_vs ? double(window_pixel - stable_vs) / period : 0.0;
-        sim.note("src_loss_reset released " +
-                 (released == NEVER ? std::string("never") : Sim::format_us(released - changed_at) + " after the change") +
-                 ", first stable VS " + Sim::format_us(stable_vs - changed_at) + " after it; first window pixel of the new entry " +
-                 before_or_after(window_pixel, stable_vs) + " that VS (" + std::to_string(frames) + " source frames of " +
-                 Sim::format_us(Time(period)) + ", limit 3)");
-        if (window_pixel < stable_vs || frames > 3.0)
-            sim.fail("first window pixel of the new entry " + before_or_after(window_pixel, stable_vs) +
-                     " the first stable VS, limit three source frames after it");
-    }
+    check_relock(sim, to, changed_at, released, "the change");
 
     // one loss, the lock proven in another entry, the frame cut by the loss
     log.poll();

@@ -1685,6 +1685,40 @@ inline std::string before_or_after(Time at, Time reference) {
     return at < reference ? Sim::format_us(reference - at) + " before" : Sim::format_us(at - reference) + " after";
 }
 
+// panel frames as received: the first pixel and whether every pixel is black
+struct ReceivedFrame {
+    Time first_pixel;
+    bool black;
+};
+
+inline void record_panel_frames(Sim& sim, std::vector<ReceivedFrame>& received) {
+    sim.on_frame_hook = [&received](const LvdsReceiver::Frame& frame) {
+        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
+        received.push_back({frame.first_pixel, black});
+    };
+}
+
+// the panel frame of the first output frame begun after the loss is black
+inline void expect_black_after_loss(Sim& sim, const std::vector<ReceivedFrame>& received, Time lost_at) {
+    const OutputChoice* next = sim.first_choice_after(lost_at);
+    const ReceivedFrame* after_loss = nullptr;
+    for (const auto& frame : received)
+        if (next && frame.first_pixel > next->at && !after_loss)
+            after_loss = &frame;
+    if (!after_loss)
+        sim.fail("no panel frame begun after the loss");
+    else if (!after_loss->black)
+        sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
+                 Sim::format_us(after_loss->first_pixel) + ") is not black");
+}
+
+inline Time first_black_after(const std::vector<ReceivedFrame>& received, Time after) {
+    for (const auto& frame : received)
+        if (frame.first_pixel > after && frame.black)
+            return frame.first_pixel;
+    return NEVER;
+}
+
 // The detector's line runs from HS to HS, so a line that leaves the lock
 // ends at the HS of that source line. The loss then takes the pin register,
 // the sync decode and the fault register in src_clk, and two synchronizer

@@ -187,15 +187,8 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
                        : fault == SourceModel::LineFault::long_de ? "long DE line"
                                                                   : "missing DE line";
 
-    struct Received {
-        Time first_pixel;
-        bool black;
-    };
-    std::vector<Received> received;
-    sim.on_frame_hook = [&](const LvdsReceiver::Frame& frame) {
-        bool black = std::all_of(frame.image.pixels.begin(), frame.image.pixels.end(), [](uint32_t pixel) { return pixel == 0; });
-        received.push_back({frame.first_pixel, black});
-    };
+    std::vector<ReceivedFrame> received;
+    record_panel_frames(sim, received);
     std::vector<Time> losses;
     sim.on_core_cycle_hook = [&] {
         if (sim.loss_this_cycle)
@@ -268,21 +261,9 @@ void case_line_fault(Sim& sim, SourceModel::LineFault fault) {
 
     // black from the first output frame begun after the loss, within two panel frames of the line
     if (lost_at != NEVER) {
-        const OutputChoice* next = sim.first_choice_after(lost_at);
-        const Received* after_loss = nullptr;
-        for (const auto& frame : received)
-            if (next && frame.first_pixel > next->at && !after_loss)
-                after_loss = &frame;
-        if (!after_loss)
-            sim.fail("no panel frame begun after the loss");
-        else if (!after_loss->black)
-            sim.fail("the panel frame of the first output frame begun after the loss (first pixel " +
-                     Sim::format_us(after_loss->first_pixel) + ") is not black");
+        expect_black_after_loss(sim, received, lost_at);
     }
-    Time first_black = NEVER;
-    for (const auto& frame : received)
-        if (frame.first_pixel > fault_at && frame.black && first_black == NEVER)
-            first_black = frame.first_pixel;
+    Time first_black = first_black_after(received, fault_at);
     if (first_black == NEVER) {
         sim.fail(std::string("no black panel frame after the ") + what);
     } else {
