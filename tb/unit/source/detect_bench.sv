@@ -152,6 +152,10 @@ module detect_bench #(
     int   late_opens;
     int   late_open_line;
     int   late_open_since_hs;
+    int   vs_clocks;
+    int   vs_at_line;
+    bit   vs_fault;
+    bit   vs_reset;
 
     // A reset of the domain while lines are sent, from clock reset_from to
     // reset_until of clock_count. The watchdog resets the domain a few clocks
@@ -164,6 +168,12 @@ module detect_bench #(
     longint reset_until = -1;
     int     release_line;
     int     release_since_hs;
+
+    // With reset_on_fault set, the reset starts as many cycles after the
+    // fault as in the frame end cases, whose fault is seen at clock 1 of the
+    // VS line and whose reset starts at clock 6.
+    localparam int FAULT_RESET_DELAY = LOSS_RESET_DELAY - 2;
+    bit     reset_on_fault;
 
     task automatic check(input bit condition, input string name, input string detail);
         if (condition) begin
@@ -195,6 +205,11 @@ module detect_bench #(
         reset_until = -1;
         release_line = -1;
         release_since_hs = -1;
+        reset_on_fault = 1'b0;
+        vs_clocks = -1;
+        vs_at_line = -1;
+        vs_fault = 1'b0;
+        vs_reset = 1'b0;
         late_opens = 0;
         late_open_line = -1;
         late_open_since_hs = -1;
@@ -231,12 +246,17 @@ module detect_bench #(
 
     // one line, HS at clock 0, DE from clock 2, VS edge with the HS edge
     task automatic send_line(input int total, input int active, input bit vs);
+        send_line_at(total, active, vs ? 0 : -1);
+    endtask
+
+    // the same with the VS edge at clock vs_clock of the line, none if negative
+    task automatic send_line_at(input int total, input int active, input int vs_clock);
         line_number++;
-        lines_since_vs = vs ? 0 : lines_since_vs + 1;
+        lines_since_vs++;
         lines_since_de++;
         for (int c = 0; c < total; c++) begin
             line_start = (c == 0);
-            frame_start = (c == 0) && vs;
+            frame_start = (c == vs_clock);
             de = (c >= 2) && (c < 2 + active);
             active_start = (c == 2) && (active > 0);
             if (c == 2 && active > 0)
@@ -250,16 +270,25 @@ module detect_bench #(
                     reset_until = -1;
                 end
             end
+            if (c == vs_clock) begin
+                lines_since_vs = 0;
+                vs_clocks = 0;
+                vs_at_line = line_number;
+                vs_fault = fault;
+                vs_reset = rst;
+            end
             @(posedge clk);
             clock_count++;
             #1;
             // the frame end fields and the packing, two cycles after the VS
-            if (c == 4 && vs) begin
+            if (vs_clocks == 4) begin
                 end_codes.push_back(end_code);
                 end_generations.push_back(end_generation);
                 end_drops.push_back(end_drop);
                 pairs_at_ends.push_back(pairs);
             end
+            if (vs_clocks >= 0)
+                vs_clocks = vs_clocks == 4 ? -1 : vs_clocks + 1;
             if (c == 4 && line_number < 4096) begin
                 mode_at[line_number] = mode;
                 code_at[line_number] = code;
@@ -288,6 +317,11 @@ module detect_bench #(
                 late_open_since_hs = c;
             end
             if (fault && !fault_seen) begin
+                if (reset_on_fault) begin
+                    reset_from = clock_count + FAULT_RESET_DELAY;
+                    reset_until = reset_from + LOSS_RESET_CYCLES;
+                    reset_on_fault = 1'b0;
+                end
                 fault_seen = 1'b1;
                 fault_since_hs = c;
                 fault_line = line_number;
@@ -534,31 +568,117 @@ module detect_bench #(
               $sformatf("fault %0d, lock ended %0d lines after VS at clock %0d, %0d drops, expected %0d lines",
                         fault_seen, end_seen ? end_lines_vs : -1, end_since_hs, drops, limit + 1));
 
-        // the frame end at the first VS has other active lines than the lock's
+        // the first line without DE comes while the lock has active lines
+        // left, long before the first VS
         name = $sformatf("proven mode %0d DE stops, VS every %0d lines", k, VS_EVERY);
         prove(k);
         repeat (4) send_line(total_of(k), active_of(k), 1'b0);
-        count = 0;
-        while (!fault_seen && count < 2 * lines_of(k)) begin
-            count++;
-            send_line(total_of(k), 0, count % VS_EVERY == 0);
-        end
-        check(fault_seen && fault_lines_vs == 0 && fault_lines_de == VS_EVERY && fault_since_hs <= 3, name,
-              $sformatf("fault %0d lines after the last active start at clock %0d, expected at the first VS, %0d lines",
-                        fault_seen ? fault_lines_de : -1, fault_since_hs, VS_EVERY));
+        count = line_number + 1;
+        while (!fault_seen && line_number < count + 2 * lines_of(k))
+            send_line(total_of(k), 0, (line_number + 1 - count) % VS_EVERY == VS_EVERY - 1);
+        check(fault_seen && fault_at_line_end(count, total_of(k)) && fault_lines_de == 2, name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, %0d lines after the last active start, expected within three clocks of the end of line %0d, the first without DE",
+                                     fault_line, fault_since_hs, fault_lines_de, count)
+                         : "no fault");
+    endtask
+
+    // count rows of mode k's raster from row first on, without a VS
+    task automatic send_wrapped(input int k, input int first, input int count);
+        for (int row = first; row < first + count; row++)
+            send_line(total_of(k), row % lines_of(k) < active_lines_of(k) ? active_of(k) : 0, 1'b0);
+    endtask
+
+    // A frame of frame_total + 5 lines under a proven lock: frame_total + 4
+    // HS follow a VS that rises with its HS, one more follow a VS that rises
+    // inside a line, and the limit passes at that HS.
+    task automatic frame_boundary_cases(input int k);
+        int    middle;
+        int    last_line;
+        string name;
+        middle = total_of(k) / 2;
+
+        name = $sformatf("proven mode %0d, a frame of %0d lines, VS with its HS", k, lines_of(k) + 5);
+        prove(k);
+        send_wrapped(k, vs_line_of(k) + 1, lines_of(k) + 4);
+        send_line(total_of(k), 0, 1'b1);
+        check(!fault_seen && end_codes[$] == k && end_drops[$] == 0, name,
+              $sformatf("fault %0d in line %0d at clock %0d, frame end %0d/%0d/%0d, expected no fault and %0d/0/0",
+                        fault_seen, fault_line, fault_since_hs, end_codes[$], end_generations[$], end_drops[$], k));
+        send_wrapped(k, vs_line_of(k) + 6, lines_of(k) - 1);
+        send_line(total_of(k), 0, 1'b1);
+        probe_line();
+        check(!fault_seen && mode == k && proven && end_codes[$] == k && end_drops[$] == 0, name,
+              $sformatf("fault %0d, mode %0d proven %0d, frame end %0d/%0d/%0d after the next frame",
+                        fault_seen, mode, proven, end_codes[$], end_generations[$], end_drops[$]));
+
+        name = $sformatf("proven mode %0d, a frame of %0d lines, VS inside a line", k, lines_of(k) + 5);
+        prove(k);
+        send_wrapped(k, vs_line_of(k) + 1, lines_of(k) - 1);
+        send_line_at(total_of(k), 0, middle);
+        check(!fault_seen && end_codes[$] == k && end_drops[$] == 0, name,
+              $sformatf("fault %0d, frame end %0d/%0d/%0d of the frame before, expected no fault and %0d/0/0",
+                        fault_seen, end_codes[$], end_generations[$], end_drops[$], k));
+        send_wrapped(k, vs_line_of(k) + 1, lines_of(k) + 4);
+        check(!fault_seen, name, $sformatf("fault in line %0d at clock %0d, %0d HS after the VS, before the limit",
+                                           fault_line, fault_since_hs, fault_lines_vs));
+        last_line = line_number + 1;
+        send_line_at(total_of(k), 0, middle);
+        check(fault_seen && fault_line == last_line && fault_since_hs <= 3 && fault_lines_vs == frame_limit_of(k) + 1,
+              name, fault_seen ? $sformatf("fault in line %0d at clock %0d, %0d HS after the VS, expected line %0d within three clocks, %0d HS",
+                                           fault_line, fault_since_hs, fault_lines_vs, last_line, frame_limit_of(k) + 1)
+                               : "no fault");
+    endtask
+
+    // Normal frames of the lock with the VS in other places of its
+    // blanking: with the HS, inside a line, at the last clock before an HS,
+    // and with the HS that ends the last active line. Every back porch line
+    // and every first line after a VS keeps the lock. No VS moves more than
+    // two lines later than the one before, so no frame nears the limit.
+    task automatic keep_case(input int k);
+        int    vs_row;
+        int    vs_clock;
+        int    passes;
+        int    first_end;
+        string name;
+        passes = GEOMETRY == "ci" ? 4 : 1;
+        name = $sformatf("proven mode %0d keeps its lock over %0d frames of VS in its blanking", k, 6 * passes);
+        prove(k);
+        first_end = end_codes.size();
+        send_rows(total_of(k), active_of(k), active_lines_of(k), -1, vs_line_of(k) + 1, lines_of(k) - 1);
+        for (int pass = 0; pass < passes; pass++)
+            for (int frame = 0; frame < 6; frame++) begin
+                case (frame)
+                    2: begin vs_row = vs_line_of(k); vs_clock = total_of(k) / 2; end
+                    3: begin vs_row = vs_line_of(k) - 1; vs_clock = total_of(k) - 1; end
+                    4, 5: begin vs_row = active_lines_of(k); vs_clock = 0; end
+                    default: begin vs_row = vs_line_of(k); vs_clock = 0; end
+                endcase
+                for (int row = 0; row < lines_of(k); row++)
+                    send_line_at(total_of(k), row < active_lines_of(k) ? active_of(k) : 0,
+                                 row == vs_row ? vs_clock : -1);
+            end
+        probe_line();
+        check(!fault_seen && !end_seen && mode == k && proven, name,
+              $sformatf("fault %0d in line %0d at clock %0d, lock end %0d, mode %0d proven %0d", fault_seen,
+                        fault_line, fault_since_hs, end_seen, mode, proven));
+        check(end_codes.size() == first_end + 6 * passes && ends_are(first_end, k, 0), name,
+              $sformatf("%0d frame ends, expected %0d, each %0d/0/0:%s", end_codes.size() - first_end, 6 * passes,
+                        k, ends_of(first_end)));
     endtask
 
     // A proven lock meets frames of other active lines whose every line
     // agrees with it, with the VS in line vs_line. The source changes at the
     // lock's VS, so that no limit is passed. Fewer active lines than the
-    // lock's fault at the frame end, more at the end of the first active
-    // line past the lock's, and no frame end carries the locked code unless
-    // it is marked dropped. frames adds whole frames of the new timing.
+    // lock's fault at the end of the first line without DE, or one cycle
+    // after the VS when the VS rises with the HS that ends that line or the
+    // last active line. More fault at the end of the first active line past
+    // the lock's, and no frame end carries the locked code unless it is
+    // marked dropped. frames adds whole frames of the new timing.
     task automatic other_lines_case(input int k, input int total, input int lines, input int active_lines,
                                     input int vs_line, input int frames);
         prove(k);
-        other_lines_change($sformatf("proven mode %0d meets a frame of %0d active lines in %0d", k, active_lines,
-                                     lines), k, active_lines_of(k), total, active_of(k), lines, active_lines,
+        other_lines_change($sformatf("proven mode %0d meets a frame of %0d active lines in %0d, VS in row %0d", k,
+                                     active_lines, lines, vs_line), k, active_lines_of(k), total, active_of(k), lines, active_lines,
                            vs_line, frames);
     endtask
 
@@ -592,10 +712,16 @@ module detect_bench #(
                   fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (active line %0d)",
                                          fault_line, fault_since_hs, expected, locked_lines + 1)
                              : $sformatf("no fault, mode %0d code %0d", mode, code));
+        end else if (vs_line > active_lines + 1) begin
+            expected = first_line + active_lines;
+            check(fault_seen && fault_at_line_end(expected, total), name,
+                  fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
+                                         fault_line, fault_since_hs, expected)
+                             : $sformatf("no fault, mode %0d code %0d", mode, code));
         end else begin
             expected = first_line + vs_line;
-            check(fault_seen && fault_line == expected && fault_since_hs <= 3, name,
-                  fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) within three clocks",
+            check(fault_seen && fault_line == expected && fault_since_hs == 1, name,
+                  fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) at clock 1",
                                          fault_line, fault_since_hs, expected)
                              : $sformatf("no fault, mode %0d code %0d", mode, code));
         end
@@ -621,49 +747,57 @@ module detect_bench #(
 
     // The lock is proven and its frame has ended. A frame of changed_lines
     // active lines follows, the domain is reset from a few clocks after its
-    // VS for reset_cycles, and the next frame has next_lines active lines.
+    // VS for reset_cycles, and the next frame has next_lines active lines
+    // and its VS in row next_vs_line.
     task automatic changed_frame(input int total, input int active, input int lines, input int vs_line,
-                                 input int changed_lines, input int next_lines, input int reset_cycles);
+                                 input int changed_lines, input int next_lines, input int next_vs_line,
+                                 input int reset_cycles);
         send_rows(total, active, changed_lines, vs_line, 0, vs_line - 1);
         changed_vs = line_number + 1;
         reset_from = clock_count + LOSS_RESET_DELAY;
         reset_until = reset_from + reset_cycles;
         send_rows(total, active, changed_lines, vs_line, vs_line, lines - 1);
         next_first = line_number + 1;
-        send_rows(total, active, next_lines, vs_line, 0, vs_line);
+        send_rows(total, active, next_lines, next_vs_line, 0, next_vs_line);
         probe_line();
     endtask
 
-    // the fault at the VS of the changed frame, and one late open at the end
-    // of the first whole line after the release
-    task automatic check_late_open(input string name);
+    // one late open, at the end of the first whole line after the release
+    // and before the first active line of the frame
+    task automatic check_one_late_open(input string name);
         int expected;
         expected = release_since_hs == 0 ? release_line + 1 : release_line + 2;
-        check(fault_seen && fault_line == changed_vs && fault_since_hs <= 3, name,
-              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) within three clocks",
-                                     fault_line, fault_since_hs, changed_vs)
-                         : "no fault at the frame end");
         check(late_opens == 1 && late_open_line == expected && late_open_since_hs <= 3 && expected < next_first,
               name, $sformatf("%0d late opens, the last in line %0d at clock %0d, expected one in line %0d within three clocks (release in line %0d at clock %0d, first active line %0d)",
                               late_opens, late_open_line, late_open_since_hs, expected, release_line,
                               release_since_hs, next_first));
     endtask
 
-    // A proven lock meets a frame one line short, a loss at its end. The
-    // loss reset leaves no set at the VS, so the first set formed after the
-    // release opens that frame. It proves the lock again when the source
-    // returns to the mode, or drops the provisional lock when the frame is
-    // again one line short.
-    task automatic late_open_case(input int k, input bit returns);
+    // the fault one cycle after the VS of the changed frame, and one late open
+    task automatic check_late_open(input string name);
+        check(fault_seen && fault_line == changed_vs && fault_since_hs == 1, name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) at clock 1",
+                                     fault_line, fault_since_hs, changed_vs)
+                         : "no fault at the frame end");
+        check_one_late_open(name);
+    endtask
+
+    // A proven lock meets a frame one line short whose VS rises with the HS
+    // that ends its first line without DE, or with the HS that ends its last
+    // active line, so the loss is found at its end. The loss reset leaves no
+    // set at the VS, so the first set formed after the release opens that
+    // frame. It proves the lock again when the source returns to the mode,
+    // or drops the provisional lock when the frame is again one line short.
+    task automatic late_open_case(input int k, input bit returns, input int vs_line);
         string name;
         int    next_lines;
         next_lines = returns ? active_lines_of(k) : active_lines_of(k) - 1;
-        name = $sformatf("proven mode %0d, a frame of %0d active lines and its loss reset, then %0d", k,
-                         active_lines_of(k) - 1, next_lines);
+        name = $sformatf("proven mode %0d, a frame of %0d active lines, VS in row %0d, its loss reset, then %0d", k,
+                         active_lines_of(k) - 1, vs_line, next_lines);
         prove(k);
         send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), vs_line_of(k) + 1, lines_of(k) - 1);
-        changed_frame(total_of(k), active_of(k), lines_of(k), vs_line_of(k), active_lines_of(k) - 1, next_lines,
-                      LOSS_RESET_CYCLES);
+        changed_frame(total_of(k), active_of(k), lines_of(k), vs_line, active_lines_of(k) - 1, next_lines,
+                      active_lines_of(k), LOSS_RESET_CYCLES);
         check_late_open(name);
         if (returns)
             check(end_codes[$] == k && end_drops[$] == 0 && mode == k && proven && !fault, name,
@@ -673,6 +807,79 @@ module detect_bench #(
             check(end_drops[$] == 1 && mode == 0 && !proven && !fault, name,
                   $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d fault %0d, expected dropped and no lock",
                             end_codes[$], end_generations[$], end_drops[$], mode, proven, fault));
+    endtask
+
+    // A proven lock meets a frame of fewer active lines, a loss at the end
+    // of its first line without DE, and the domain is reset a few clocks
+    // later as after any fault. The VS comes a few clocks after the fault
+    // and before the reset (when 0), while the reset holds the domain (1),
+    // with the first HS after the release, before a set has formed (2), or
+    // in its own row well after the release (3). The frame that starts at
+    // that VS has the lock's active lines and its VS in the same row. It is
+    // opened late in the first three and at its VS in the fourth, and it
+    // proves the lock at its end.
+    task automatic short_relock_case(input int k, input int when);
+        string name;
+        string scene;
+        int    changed_lines;
+        int    short_line;
+        int    vs_row;
+        bit    fault_at_vs;
+        bit    reset_at_vs;
+        changed_lines = when == 3 ? active_lines_of(k) / 2 : active_lines_of(k) - 1;
+        scene = when == 0 ? "VS 2 clocks after the fault" : when == 1 ? "VS in the loss reset" :
+                when == 2 ? "VS with the first HS after the release" : "VS in its own row";
+        name = $sformatf("proven mode %0d, a frame of %0d active lines, loss at its first line without DE, %s",
+                         k, changed_lines, scene);
+        prove(k);
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), vs_line_of(k) + 1, lines_of(k) - 1);
+        reset_on_fault = 1'b1;
+        send_rows(total_of(k), active_of(k), changed_lines, -1, 0, changed_lines);
+        short_line = line_number;
+        vs_row = changed_lines + 1;
+        case (when)
+            0: send_line_at(total_of(k), 0, 2);
+            1: send_line_at(total_of(k), 0, 20);
+            2: begin
+                while (release_line < 0 && vs_row < lines_of(k) - 1) begin
+                    send_line(total_of(k), 0, 1'b0);
+                    vs_row++;
+                end
+                send_line(total_of(k), 0, 1'b1);
+            end
+            default: begin
+                vs_row = vs_line_of(k);
+                send_rows(total_of(k), active_of(k), changed_lines, vs_row, changed_lines + 1, vs_row);
+            end
+        endcase
+        changed_vs = vs_at_line;
+        fault_at_vs = vs_fault;
+        reset_at_vs = vs_reset;
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_row, vs_row + 1, lines_of(k) - 1);
+        next_first = line_number + 1;
+        send_rows(total_of(k), active_of(k), active_lines_of(k), vs_row, 0, vs_row);
+        probe_line();
+
+        check(fault_seen && fault_at_line_end(short_line, total_of(k)), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
+                                     fault_line, fault_since_hs, short_line)
+                         : "no fault");
+        case (when)
+            0: check(fault_at_vs && !reset_at_vs, name, $sformatf("fault %0d reset %0d at the VS, expected 1 and 0",
+                                                                  fault_at_vs, reset_at_vs));
+            1: check(reset_at_vs, name, "the VS came outside the reset");
+            default: check(!reset_at_vs && release_line >= 0 && release_line < changed_vs, name,
+                           $sformatf("reset %0d at the VS in line %0d, release in line %0d", reset_at_vs, changed_vs,
+                                     release_line));
+        endcase
+        if (when == 3)
+            check(late_opens == 0, name, $sformatf("%0d late opens, the last in line %0d", late_opens,
+                                                   late_open_line));
+        else
+            check_one_late_open(name);
+        check(end_codes[$] == k && end_drops[$] == 0 && mode == k && proven && !fault, name,
+              $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d fault %0d, expected %0d/0/0 and mode %0d proven",
+                        end_codes[$], end_generations[$], end_drops[$], mode, proven, fault, k, k));
     endtask
 
     // a reset in the vertical blanking after a completed frame end opens nothing
@@ -699,13 +906,13 @@ module detect_bench #(
     task automatic late_release_case(input int k);
         string name;
         int    cycles;
-        name = $sformatf("proven mode %0d, a frame of %0d active lines, reset released after the next DE", k,
-                         active_lines_of(k) - 1);
-        cycles = (lines_of(k) - vs_line_of(k)) * total_of(k) - LOSS_RESET_DELAY + total_of(k) / 2;
+        name = $sformatf("proven mode %0d, a frame of %0d active lines, VS in row %0d, reset released after the next DE",
+                         k, active_lines_of(k) - 1, active_lines_of(k));
+        cycles = (lines_of(k) - active_lines_of(k)) * total_of(k) - LOSS_RESET_DELAY + total_of(k) / 2;
         prove(k);
         send_rows(total_of(k), active_of(k), active_lines_of(k), vs_line_of(k), vs_line_of(k) + 1, lines_of(k) - 1);
-        changed_frame(total_of(k), active_of(k), lines_of(k), vs_line_of(k), active_lines_of(k) - 1,
-                      active_lines_of(k), cycles);
+        changed_frame(total_of(k), active_of(k), lines_of(k), active_lines_of(k), active_lines_of(k) - 1,
+                      active_lines_of(k), active_lines_of(k), cycles);
         check(fault_seen && fault_line == changed_vs && release_line == next_first && release_since_hs > 2, name,
               $sformatf("fault %0d in line %0d (VS in %0d), release in line %0d at clock %0d (first active line %0d)",
                         fault_seen, fault_line, changed_vs, release_line, release_since_hs, next_first));
@@ -715,10 +922,13 @@ module detect_bench #(
     endtask
 
     task automatic late_open_cases(input int k);
-        late_open_case(k, 1'b1);
-        late_open_case(k, 1'b0);
+        late_open_case(k, 1'b1, active_lines_of(k));
+        late_open_case(k, 1'b0, active_lines_of(k));
+        late_open_case(k, 1'b1, active_lines_of(k) - 1);
         late_reset_case(k);
         late_release_case(k);
+        for (int when = 0; when < 4; when++)
+            short_relock_case(k, when);
     endtask
 
     // frame ends, proof and the unsupported state
@@ -755,6 +965,10 @@ module detect_bench #(
                         proven, fault_seen, end_seen, end_lines_vs, drops));
 
         other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) - 1, vs_line_of(k), 0);
+        other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) / 2, vs_line_of(k), 0);
+        other_lines_case(k, total_of(k), lines_of(k), 1, vs_line_of(k), 0);
+        other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) - 1, active_lines_of(k), 0);
+        other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) - 1, active_lines_of(k) - 1, 0);
         other_lines_case(k, total_of(k), lines_of(k), active_lines_of(k) + 2,
                          vs_line_of(k) > active_lines_of(k) + 2 ? vs_line_of(k) : active_lines_of(k) + 2, 0);
 
@@ -1055,7 +1269,8 @@ module detect_bench #(
               $sformatf("mode %0d proven %0d after the relock, frame ends%s", mode, proven, ends_of(0)));
 
         // 1920x1080 with reduced blanking in no entry, after a proven lock of
-        // 1920x1200 with reduced blanking: every line agrees with the lock
+        // 1920x1200 with reduced blanking: every line agrees with the lock,
+        // and its row 1080 is the first without DE
         name = "table: proven 1920x1200 reduced blanking meets 1920x1080 reduced blanking";
         table_set = 864'd0;
         set_entry(0, 1, 1'b1, 1'b1, 1040, 960, 1235, 1200);
@@ -1071,9 +1286,9 @@ module detect_bench #(
         for (int row = 0; row <= 1083; row++)
             send_line(1040, row < 1080 ? 960 : 0, row == 1083);
         probe_line();
-        check(fault_seen && fault_line == first_line + 1083 && fault_since_hs <= 3, name,
-              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected line %0d (the VS) within three clocks",
-                                     fault_line, fault_since_hs, first_line + 1083)
+        check(fault_seen && fault_at_line_end(first_line + 1080, 1040), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
+                                     fault_line, fault_since_hs, first_line + 1080)
                          : $sformatf("no fault, mode %0d code %0d", mode, code));
         locked_ends = 0;
         for (int i = count; i < end_codes.size(); i++)
@@ -1081,6 +1296,15 @@ module detect_bench #(
                 locked_ends++;
         check(end_codes.size() == count + 2 && locked_ends == 0, name,
               $sformatf("%0d frame ends of code 4 not marked dropped, frame ends%s", locked_ends, ends_of(count)));
+
+        // the same 1080 active lines with the VS at the HS that ends row 1080
+        // or row 1079, found at the frame end
+        for (int vs_row = 1081; vs_row >= 1080; vs_row--) begin
+            name = $sformatf("table: proven 1920x1200 reduced blanking meets 1080 active lines, VS in row %0d", vs_row);
+            reset_detector();
+            send_frames(1040, 960, 1235, 1200, 1203, 2);
+            other_lines_change(name, 4, 1200, 1040, 960, 1111, 1080, vs_row, 0);
+        end
 
         // 960 active lines on the totals of mode 3
         other_lines_case(3, TOTAL3, LINES3, 960, 961, 1);
@@ -1098,9 +1322,14 @@ module detect_bench #(
     endtask
 
     // 1920x1200 with reduced blanking proven, then 1920x1080 with reduced
-    // blanking listed as entry 1, whose frame relocks after the loss reset
+    // blanking listed as entry 1. The loss comes at the end of its row 1080,
+    // the reset follows it, and the set formed at the end of the first whole
+    // line after the release comes with the VS of row 1083, which opens its
+    // frame at once.
     task automatic table_late_open_case();
         string name;
+        int    first_line;
+        bit    reset_at_vs;
         name = "table: proven 1920x1200 reduced blanking, loss reset, 1920x1080 reduced blanking as entry 1";
         table_set = 864'd0;
         set_entry(0, 1, 1'b1, 1'b1, 1040, 960, 1235, 1200);
@@ -1110,8 +1339,21 @@ module detect_bench #(
         check(mode == 4 && proven && !fault_seen && ends_are(1, 4, 1), name,
               $sformatf("mode %0d proven %0d fault %0d before the change, frame ends%s", mode, proven, fault_seen,
                         ends_of(0)));
-        changed_frame(1040, 960, 1111, 1083, 1080, 1080, LOSS_RESET_CYCLES);
-        check_late_open(name);
+        first_line = line_number + 1;
+        reset_on_fault = 1'b1;
+        send_rows(1040, 960, 1080, 1083, 0, 1083);
+        reset_at_vs = vs_reset;
+        send_rows(1040, 960, 1080, 1083, 1084, 1110);
+        next_first = line_number + 1;
+        send_rows(1040, 960, 1080, 1083, 0, 1083);
+        probe_line();
+        check(fault_seen && fault_at_line_end(first_line + 1080, 1040), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
+                                     fault_line, fault_since_hs, first_line + 1080)
+                         : "no fault");
+        check(!reset_at_vs && release_line >= 0 && release_line < first_line + 1083 && late_opens == 0, name,
+              $sformatf("reset %0d at the VS in line %0d, release in line %0d, %0d late opens, expected none",
+                        reset_at_vs, first_line + 1083, release_line, late_opens));
         check(end_codes[$] == 5 && end_generations[$] == 2 && end_drops[$] == 0 && mode == 5 && proven && !fault, name,
               $sformatf("frame end %0d/%0d/%0d, mode %0d proven %0d fault %0d, expected 5/2/0 and mode 5 proven",
                         end_codes[$], end_generations[$], end_drops[$], mode, proven, fault));
@@ -1162,6 +1404,8 @@ module detect_bench #(
             line_limit_cases(k);
             frame_limit_cases(k);
             frame_cases(k);
+            keep_case(k);
+            frame_boundary_cases(k);
         end
         unsupported_cases();
         variant_cases();

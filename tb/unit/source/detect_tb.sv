@@ -31,7 +31,7 @@ module detect_tb;
     );
 
     // one part a run: the production or ci geometry, the table cases at
-    // production geometry, or the relock after a loss at a frame end in both
+    // production geometry, or the relock after a loss in both
     initial begin
         string part;
         if (!$value$plusargs("part=%s", part) ||
