@@ -12,14 +12,15 @@ registers of the SDRAM pins and the three block RAMs of the write data FIFO,
 nothing is constrained, so the rest of the fabric is where the placer put it.
 
 The picture and the tables of units, I/O registers and clocks below describe
-commit 0044077, seed 1, the committed seed, as placed and routed by the make
-full run of release 1.3.2 on a clean clone of 0044077 (started 12:23 UTC on
-2026-12-25). The netlist is the synthesis of the RTL of 0044077, which is
-that of 114299f. The flow is that of 1531662, but the source watchdog has
-gained a ``src_clk`` rate check and the mode detector one term, so the
-netlist, and with it the placement, differs from that of 1531662. The DQ
-route spreads and the output stage routes are those of the four seeds of
-the same run. ``make full``
+commit 1cb4c36, seed 1, the committed seed, as placed and routed by the make
+full run of release 1.3.3 on a clean clone of 1cb4c36 (started 21:44 UTC on
+2026-12-25). The netlist is the synthesis of the RTL of 1cb4c36, which
+differs from that of 0044077 only in the mode detector. Under a proven lock
+it now ends the lock at a blanking line that follows the frame's first
+active line while the frame has fewer active lines than the lock's. The flow
+is that of 0044077 and 1531662, but this rule changes the netlist, and with
+it the placement, from that of 0044077. The DQ route spreads and the output
+stage routes are those of the four seeds of the same run. ``make full``
 draws the picture and writes the tables from the routed design and the log
 of seed 1::
 
@@ -31,7 +32,7 @@ Units on the die
 
 .. figure:: ../runs/placement.png
 
-   Placement of 0044077, seed 1, three pixels per tile, top edge at the top.
+   Placement of 1cb4c36, seed 1, three pixels per tile, top edge at the top.
    Lanes lime, window buffers mint, tile-map store pink, frame store navy,
    classifier green, panel output grey, host port apricot, source input
    white, blend orange, the pixel bus stage of the classifier olive and that
@@ -49,7 +50,7 @@ with the unit of the nets that they connect. The box is the smallest
 rectangle that holds every cell of the unit, and the middle 80% leaves out
 the outer tenth of the cells on each side in each direction. "Tiles used"
 counts the tiles that hold at least one cell of the unit, against the 12,192
-tiles of the grid. In all, 102,089 cells of 0044077, seed 1, are placed.
+tiles of the grid. In all, 102,130 cells of 1cb4c36, seed 1, are placed.
 
 .. list-table::
    :header-rows: 1
@@ -65,122 +66,122 @@ tiles of the grid. In all, 102,089 cells of 0044077, seed 1, are placed.
    * - ``core.lanes``
      - 42,379
      - 41.5%
-     - 2..114 x 2..92
-     - 7..89 x 17..73
-     - 44, 45
-     - 84%
-     - 40.5%
+     - 2..98 x 2..88
+     - 11..80 x 15..72
+     - 40, 43
+     - 69%
+     - 38.7%
    * - ``memory``
      - 20,691
      - 20.3%
      - 4..126 x 0..95
-     - 93..122 x 8..77
-     - 109, 38
+     - 96..122 x 9..75
+     - 109, 40
      - 97%
-     - 20.4%
+     - 20.5%
    * - ``core.windows``
      - 8,253
      - 8.1%
-     - 19..113 x 40..83
-     - 35..66 x 47..69
-     - 51, 59
-     - 34%
-     - 8.9%
+     - 36..106 x 50..92
+     - 56..87 x 57..83
+     - 72, 70
+     - 25%
+     - 9.2%
    * - ``source``
-     - 7,409
+     - 7,450
      - 7.3%
-     - 2..97 x 25..93
-     - 29..70 x 76..92
-     - 47, 84
-     - 54%
-     - 7.6%
+     - 2..107 x 23..93
+     - 9..79 x 81..92
+     - 41, 88
+     - 62%
+     - 7.9%
    * - ``host``
      - 5,506
      - 5.4%
-     - 18..111 x 5..93
-     - 30..85 x 14..88
-     - 58, 44
-     - 69%
-     - 8.7%
+     - 2..114 x 3..93
+     - 23..88 x 13..88
+     - 57, 45
+     - 84%
+     - 8.9%
    * - ``panel``
      - 4,645
      - 4.5%
-     - 22..89 x 2..69
-     - 33..82 x 3..19
-     - 61, 10
-     - 38%
+     - 23..89 x 2..72
+     - 37..84 x 3..17
+     - 64, 8
+     - 39%
      - 4.8%
    * - ``core``
      - 3,673
      - 3.6%
-     - 3..109 x 3..92
-     - 17..94 x 9..71
-     - 59, 38
-     - 79%
-     - 7.2%
+     - 2..104 x 3..93
+     - 9..98 x 16..69
+     - 67, 40
+     - 77%
+     - 7.0%
    * - ``classifier``
      - 2,401
      - 2.4%
-     - 71..103 x 64..93
-     - 78..99 x 80..91
-     - 89, 86
+     - 78..109 x 64..93
+     - 90..105 x 75..89
+     - 98, 82
      - 8%
-     - 2.7%
+     - 2.6%
    * - ``core.maps``
      - 2,167
      - 2.1%
-     - 24..116 x 67..92
-     - 47..98 x 69..82
-     - 72, 76
-     - 20%
-     - 4.2%
+     - 4..120 x 45..82
+     - 26..99 x 49..71
+     - 68, 67
+     - 36%
+     - 3.8%
    * - ``core.blend``
      - 1,400
      - 1.4%
-     - 23..71 x 5..34
-     - 33..58 x 9..29
-     - 46, 16
-     - 12%
-     - 1.9%
+     - 40..75 x 5..34
+     - 42..66 x 9..25
+     - 52, 15
+     - 9%
+     - 1.6%
    * - ``core.weights``
      - 792
      - 0.8%
-     - 4..52 x 5..45
-     - 10..46 x 6..13
-     - 26, 11
-     - 16%
-     - 1.1%
+     - 3..91 x 25..37
+     - 7..18 x 27..33
+     - 17, 31
+     - 9%
+     - 1.0%
    * - ``core.groups``
      - 546
      - 0.5%
-     - 9..22 x 87..93
-     - 12..20 x 89..93
-     - 16, 91
+     - 2..11 x 42..53
+     - 2..8 x 44..50
+     - 5, 47
      - 1%
      - 0.5%
    * - ``buffers``
      - 496
      - 0.5%
-     - 56..74 x 72..92
-     - 60..70 x 73..89
-     - 64, 80
+     - 56..81 x 81..93
+     - 59..78 x 83..91
+     - 67, 88
      - 3%
-     - 1.0%
+     - 0.9%
    * - ``core.buffer``
      - 466
      - 0.5%
-     - 31..56 x 19..27
-     - 35..51 x 20..26
-     - 42, 23
-     - 2%
-     - 0.6%
+     - 41..76 x 17..26
+     - 48..72 x 19..24
+     - 62, 21
+     - 3%
+     - 0.8%
    * - ``clocks``
      - 251
      - 0.2%
-     - 0..126 x 4..75
-     - 27..56 x 9..32
-     - 35, 17
-     - 75%
+     - 0..126 x 2..89
+     - 14..56 x 3..30
+     - 25, 11
+     - 92%
      - 0.5%
    * - ``top``
      - 238
@@ -193,98 +194,111 @@ tiles of the grid. In all, 102,089 cells of 0044077, seed 1, are placed.
    * - ``core.queue``
      - 217
      - 0.2%
-     - 50..60 x 17..71
-     - 51..58 x 21..71
-     - 54, 29
-     - 5%
+     - 49..85 x 18..80
+     - 50..69 x 21..80
+     - 56, 30
+     - 19%
      - 0.3%
    * - ``core.tables``
      - 200
      - 0.2%
-     - 31..64 x 20..24
-     - 35..59 x 20..23
-     - 48, 22
-     - 1%
+     - 35..70 x 19..25
+     - 37..68 x 20..23
+     - 50, 21
+     - 2%
      - 0.5%
    * - ``core.overlay``
      - 183
      - 0.2%
-     - 53..69 x 9..24
-     - 59..63 x 11..22
-     - 61, 16
-     - 2%
+     - 44..69 x 8..24
+     - 46..68 x 14..23
+     - 60, 17
+     - 4%
      - 0.4%
    * - ``core.lane_tiles``
      - 72
      - 0.1%
-     - 3..8 x 39..40
-     - 3..8 x 39..40
-     - 5, 39
+     - 2..5 x 40..42
+     - 2..5 x 40..42
+     - 3, 41
      - 0%
      - 0.1%
    * - ``core_stage``
      - 52
      - 0.1%
-     - 71..104 x 77..86
-     - 93..102 x 78..80
-     - 96, 79
+     - 86..106 x 73..88
+     - 90..103 x 75..85
+     - 96, 80
      - 3%
      - 0.2%
    * - ``store_stage``
      - 52
      - 0.1%
-     - 80..111 x 59..80
-     - 96..107 x 74..79
-     - 101, 77
-     - 6%
-     - 0.3%
+     - 87..108 x 59..88
+     - 93..106 x 73..80
+     - 101, 76
+     - 5%
+     - 0.2%
 
-The lanes fill the left and centre of the die (columns 7 to 89 and rows 17
-to 73 for the middle 80%), and a wedge of them reaches column 114 between
-the upper and lower parts of the frame store (rows 52 to 75). The frame
-store gathers on the right, between its I/O on the top edge and bank 3
-(columns 93 to 122, rows 8 to 77), and the window buffers lie below the
-centre (columns 35 to 66, rows 47 to 69). The panel output logic lies along
-the top edge (columns 33 to 82, rows 3 to 19), and the clock and reset logic
-in the upper left (columns 27 to 56, rows 9 to 32). Below the panel output
-the blend (columns 33 to 58, rows 9 to 29) shares the upper centre with the
-overlay, the color tables and the output buffer (together columns 35 to 63,
-rows 11 to 26), and the host queue reaches from there down to row 71
-(columns 51 to 58, rows 21 to 71). The blend's weights lie to its upper
-left, near the top edge (columns 10 to 46, rows 6 to 13). The source input
-lies in the lower centre (columns 29 to 70, rows 76 to 92), to the right of
-its pins on the left side (bank 6, rows 47 to 92). The tile-map store lies
-above it and to its right (columns 47 to 98, rows 69 to 82), and the buffer
-manager at its right end (columns 60 to 70, rows 73 to 89). The classifier
-lies to the right of the source input, below the tile-map store and against
-the frame store (columns 78 to 99, rows 80 to 91). The boxes of the frame
-store and the clocks span most of the die because their I/O logic and
-clocking cells sit on the edges. The host port is spread over the centre of
-the die (columns 30 to 85, rows 14 to 88), with its centroid at column 58,
-row 44.
+The lanes fill the left and centre of the die (columns 11 to 80 and rows 15
+to 72 for the middle 80%). Between rows 24 and 63 they reach across to the
+frame store at column 98. Above row 24 most of them lie left of column 47,
+beside the panel output and the blend, and below row 64 every one lies left
+of column 58. The frame store gathers on the right, between its I/O on the
+top edge and bank 3 (columns 96 to 122, rows 9 to 75), and the window
+buffers lie in the lower middle, to the right of the lower lanes (columns 56
+to 87, rows 57 to 83). The panel output logic lies along the top edge
+(columns 37 to 84, rows 3 to 17), and the clock and reset logic in the upper
+left (columns 14 to 56, rows 3 to 30). Below the panel output the blend
+(columns 42 to 66, rows 9 to 25) shares the upper centre with the overlay,
+the color tables and the output buffer (together columns 37 to 72, rows 14
+to 24), and the host queue reaches from there down to row 80 (columns 50 to
+69, rows 21 to 80). The blend's weights lie well to its left, at the left
+edge (columns 7 to 18, rows 27 to 33). The source input lies along the
+bottom edge in the left and centre (columns 9 to 79, rows 81 to 92), next to
+its pins on the left side (bank 6, rows 47 to 92), and the buffer manager
+within its right part (columns 59 to 78, rows 83 to 91). The tile-map store
+lies above it (columns 26 to 99, rows 49 to 71 for the middle 80%). Most of
+its cells form a band along the block RAM row at row 70 (rows 68 to 72) that
+crosses the window buffers from column 4 to column 120, and a smaller group
+of 232 cells lies at the left edge of the frame store (columns 80 to 116,
+rows 45 to 59). The classifier lies to the right of the source input and the
+window buffers, below the tile-map store and against the frame store
+(columns 90 to 105, rows 75 to 89). The boxes of the frame store and the
+clocks span most of the die because their I/O logic and clocking cells sit
+on the edges. The host port is split into two groups. Above row 40, 3,269 of
+its cells lie in the upper centre among the panel output and the blend
+(columns 40 to 97, rows 11 to 29 for their middle 80%), and below row 70,
+2,111 cells lie in the lower left among the source input (columns 10 to 67,
+rows 77 to 92). Its middle 80% therefore spans most of the die (columns 23
+to 88, rows 13 to 88), and its centroid at column 57, row 45 lies between
+the two groups, where it has few cells.
 
 Against release 1.2 (8aebcec, seed 1), the source input grows from 2,126 to
-7,409 cells with the table receiver, its compares and the rate check of the
-watchdog, and the host port from 2,340 to 5,506 cells with the timing
-table. Against release 1.3.1 (1531662, seed 1) the source input has 226
-cells more, from 7,183, with the rate check and the added term of the mode
-detector, and every other unit has the same cell count.
+7,450 cells with the table receiver, its compares, the rate check of the
+watchdog and the two added rules of the mode detector, and the host port
+from 2,340 to 5,506 cells with the timing table. Against release 1.3.2
+(0044077, seed 1) the source input has 41 cells more, from 7,409, with the
+blanking-line rule of the mode detector, and every other unit has the same
+cell count. Release 1.3.1 (1531662, seed 1) had 7,183 source input cells and
+the same count in every other unit.
 
-Both copies of the pixel bus stage lie in the lower right (columns 93 to
-107, rows 74 to 80): the classifier's copy (``core_stage``) at the upper
-right corner of the classifier, and the frame store's copy (``store_stage``)
-above it and to its right, towards the write port of the frame store
-(``memory.writer``, columns 109 to 120, rows 49 to 71).
+Both copies of the pixel bus stage lie in the lower right (columns 90 to
+106, rows 73 to 85): the classifier's copy (``core_stage``) over the upper
+part of the classifier, and the frame store's copy (``store_stage``) above
+it and to its right, towards the write port of the frame store
+(``memory.writer``, columns 107 to 116, rows 49 to 71).
 
 Mode 3 adds two parts to the placement. The block selects of the four lanes
 (instance ``block_select`` of each lane) hold 7,536 of the cells of
 ``core.lanes``, counted by instance name in the routed design, against
 3,651 with the one-stage select of 8aebcec. They lie in the lower middle of
-the lane area (columns 18 to 71, rows 43 to 68 for the middle 80%), over
-most of the window buffers that feed them. The group generator
+the lane area (columns 20 to 67, rows 43 to 68 for the middle 80%), above
+and to the left of the window buffers that feed them, and the middle 80% of
+the two meet only at columns 56 to 67, rows 57 to 68. The group generator
 (``core.groups``, 546 cells against 27 at 8aebcec, with the run-time
-scaling path) is placed at the bottom of the lane area, near the lower left
-corner of the die (columns 12 to 20, rows 89 to 93).
+scaling path) is placed at the left edge of the lane area and of the die,
+halfway down (columns 2 to 8, rows 44 to 50).
 
 I/O registers
 -------------
@@ -296,9 +310,9 @@ leave through an output DDR cell and the LVDS pairs through ODDR71B
 serializers. Each of the 51 source inputs passes an input delay cell
 (DELAYG, 26 taps) before its register, and both are packed into the pad's
 I/O cell (Timing budgets, section Receiver input at 74.25 and 82.5 MHz). In
-0044077, seed 1, the I/O cells of all 51 source inputs hold 26 taps in the
+1cb4c36, seed 1, the I/O cells of all 51 source inputs hold 26 taps in the
 routed design, and ``flow/src_pin_routes.py`` checks the taps in the
-configuration of every seed. The table gives the I/O registers of 0044077,
+configuration of every seed. The table gives the I/O registers of 1cb4c36,
 seed 1, and its Enable FF column counts the tristate registers of the DQ
 pins.
 
@@ -423,7 +437,7 @@ pins.
      - 0
      - 0
 
-Pins whose path has no register in the I/O cell, in 0044077, seed 1:
+Pins whose path has no register in the I/O cell, in 1cb4c36, seed 1:
 
 * ``sdram_dq[95:0]`` input, 96 ports, bank 0, 1, 3, 4, I/O logic without register, first loads TRELLIS_FF at 2 to 2 tiles (median 2) from the pads of bank 0, 2 to 2 tiles (median 2) from the pads of bank 1, 2 to 2 tiles (median 2) from the pads of bank 3, 2 to 2 tiles (median 2) from the pads of bank 4
 * ``irq_n`` output, one port, bank 8, no I/O logic cell (not required)
@@ -439,13 +453,13 @@ register. An I/O cell has one clock for its input and output registers, and
 the DQ capture runs on ``capture_clk`` while the DQ outputs run on
 ``mem_clk``, so each DQ input passes its DELAYF and reaches a fabric
 register (``memory.pins.capture``). These registers are put next to their
-I/O cells before placement (see Placement constraints). In 0044077, seed 1,
+I/O cells before placement (see Placement constraints). In 1cb4c36, seed 1,
 every one is two tiles from its I/O cell, two rows inside the top and bottom
 edges and two columns inside the right edge.
 
 ``flow/dq_routes.py`` takes the pad-to-register routes of every seed from the
 SDF, and the spread of a byte lane is its slowest route less its fastest.
-In 0044077 the routes take 0.507 to 0.948 ns on every seed, and the lanes
+In 1cb4c36 the routes take 0.507 to 0.948 ns on every seed, and the lanes
 spread as follows on the four seeds (D1 of Timing budgets, section SDRAM at
 125 MHz).
 
@@ -467,7 +481,7 @@ spread as follows on the four seeds (D1 of Timing budgets, section SDRAM at
    * - bottom
      - 4
      - 11
-     - 0.159 ns
+     - 0.096 to 0.159 ns
 
 Left to the placer (fb24da9), the registers were pulled towards the
 retiming ring, up to 163 tiles from their pads, and the routes of one lane
@@ -483,7 +497,7 @@ ECLKBRIDGECS and its ECLKSYNCB onto the bridge edge clock, which feeds ECLK1
 of both bank 7 and bank 2, and the CLKDIVF on the right side divides it into
 ``pnl_clk``. The clocking rules behind these choices are in Clocks and
 resets. The tables give the clock resources, globals and clocking cells of
-0044077, seed 1.
+1cb4c36, seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +556,7 @@ resets. The tables give the clock resources, globals and clocking cells of
      - 4
      - pad ``src_clk``
      - ``3/46/LDCC0``
-     - 3082
+     - 3084
    * - ``mem_clk``
      - 5
      - EHXPLLL CLKOS (``EHXPLL_UR``)
@@ -571,7 +585,7 @@ log reports (``Promoted 'link_eclk' to bank 7 ECLK1``):
    * - CLKDIVF
      - ``clocks.link_divider``
      - ``X126/Y46/CLKDIV1``
-     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_COMB F (``SLICEB.K0``)
+     - CLKI from TRELLIS_ECLKBUF ECLKO (``ECLKBUF1``); RST from TRELLIS_COMB F (``SLICED.K0``)
      - CDIVX to 1 DCCA
    * - ECLKBRIDGECS
      - ``clocks.bridge``
@@ -581,17 +595,17 @@ log reports (``Promoted 'link_eclk' to bank 7 ECLK1``):
    * - ECLKSYNCB
      - ``clocks.edge_gate``
      - ``X0/Y46/BRGECLKSYNC1``
-     - ECLKI from ECLKBRIDGECS ECSOUT (``ECLKBRIDGECS1``); STOP from TRELLIS_COMB F (``SLICEA.K1``)
+     - ECLKI from ECLKBRIDGECS ECSOUT (``ECLKBRIDGECS1``); STOP from TRELLIS_COMB F (``SLICEB.K0``)
      - ECLKO to 2 TRELLIS_ECLKBUF
    * - EHXPLLL
      - ``clocks.panel_pll``
      - ``X1/Y4/EHXPLL_UL``
-     - CLKI from DCCA CLKO (``LDCC2``); RST from TRELLIS_COMB F (``SLICEC.K0``)
+     - CLKI from DCCA CLKO (``LDCC2``); RST from TRELLIS_COMB F (``SLICEA.K0``)
      - CLKOP to 2 ECLKBRIDGECS; LOCK to 1 TRELLIS_FF
    * - EHXPLLL
      - ``clocks.system_pll``
      - ``X125/Y4/EHXPLL_UR``
-     - CLKI from DCCA CLKO (``RDCC0``); RST from TRELLIS_COMB F (``SLICEC.K0``)
+     - CLKI from DCCA CLKO (``RDCC0``); RST from TRELLIS_COMB F (``SLICEA.K0``)
      - CLKOP to 1 DCCA; CLKOS to 1 DCCA; CLKOS2 to 1 DCCA; LOCK to 1 TRELLIS_COMB, 2 TRELLIS_FF
    * - TRELLIS_ECLKBUF
      - ``link_eclk$eclk2_1$buffer``
@@ -643,7 +657,7 @@ from source to pin moves about that fraction of route from one cycle into
 the other, so the two worst stages give the pull that evens the two cycles.
 At 0.35, the four seeds of the trial of 885dad9 took 5.20 to 6.25 ns into a
 stage and 3.20 to 3.27 ns out to the pins, an even pull of 0.44 to 0.48,
-and the pull is now 0.46. Commit 0044077 gives the following at 0.46.
+and the pull is now 0.46. Commit 1cb4c36 gives the following at 0.46.
 
 .. list-table::
    :header-rows: 1
@@ -654,30 +668,30 @@ and the pull is now 0.46. Commit 0044077 gives the following at 0.46.
      - ns per tile
      - Even pull
    * - 1
-     - 5.96 (114)
-     - 3.54 (60)
+     - 5.75 (111)
+     - 3.68 (60)
      - 0.070
-     - 0.56
-   * - 2
-     - 5.45 (110)
-     - 3.48 (60)
-     - 0.071
      - 0.55
+   * - 2
+     - 4.58 (84)
+     - 3.56 (60)
+     - 0.072
+     - 0.51
    * - 3
-     - 5.62 (108)
-     - 3.43 (60)
+     - 5.34 (102)
+     - 3.46 (56)
      - 0.070
-     - 0.56
+     - 0.55
    * - 4
-     - 6.02 (116)
-     - 3.54 (52)
-     - 0.071
-     - 0.56
+     - 5.41 (106)
+     - 3.56 (52)
+     - 0.070
+     - 0.54
 
-The worst route into a stage falls to 5.45 to 6.02 ns and the worst route
-to the pins rises to 3.43 to 3.54 ns, and ``mem_clk`` reaches 135.4 to
-142.9 MHz on the four seeds. The route into a stage is still the longer, and
-the even pull of this run is 0.55 to 0.56.
+The worst route into a stage falls to 4.58 to 5.75 ns and the worst route
+to the pins rises to 3.46 to 3.68 ns, and ``mem_clk`` reaches 131.6 to
+146.2 MHz on the four seeds. The route into a stage is still the longer, and
+the even pull of this run is 0.51 to 0.55.
 
 The same script puts the three block RAMs of the write data FIFO
 (``memory.write_data_fifo.block_ram.slice[0..2]``) on the free EBR sites
@@ -685,7 +699,7 @@ nearest to column 112, row 58 (``RAM_ANCHOR``), near which the read side of
 the SDRAM controller settles. The controller reads the FIFO in ``mem_clk``,
 and the write side in ``core_clk`` has the slack for a longer route. Left to
 the placer, one slice went to ``X37/Y70`` on seed 3 of e17c206, and its read
-address route of 4.96 ns held ``mem_clk`` to 122.5 MHz. In 0044077, seed 1,
+address route of 4.96 ns held ``mem_clk`` to 122.5 MHz. In 1cb4c36, seed 1,
 the slices take ``X111/Y46``, ``X111/Y70`` and ``X114/Y46``.
 
 Because nextpnr allows one clock and one set or reset per tile, the
@@ -695,7 +709,7 @@ only, and in 44 tiles a capture register on ``capture_clk`` sat beside an
 output register on ``mem_clk``. nextpnr reported this as a failed
 post-placement validity check and carried on to routing, so
 ``flow/pnr_summary.py`` now fails a seed whose log reports such an error.
-The log of 0044077, seed 1, has none (no line of its ``pnr.log`` contains
+The log of 1cb4c36, seed 1, has none (no line of its ``pnr.log`` contains
 ``validity``). On that seed every register is at most two tiles (rows plus
 columns) from its target, as the script reports in the output of nextpnr
 (``build/full/seed1/stdout``)::
