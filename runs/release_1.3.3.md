@@ -71,8 +71,9 @@ commands and options of `flow/full.sh`, into new folders, from 23:36 UTC:
         nice -n 5 bash flow/full_runs.sh --jobs 16 --ideal-delay <the 28 plain runs>
 
 The plain runs ran from 23:36:50 to 01:10:34 UTC (5,629 s) and the round
-trips from 23:36:45 to 02:22:48 UTC (9,963 s). The runs that the signal ended left no result, and none of
-their figures is used.
+trips from 23:36:45 to 02:22:48 UTC (9,963 s), on the machine alone after
+00:18. The runs that the signal ended left no result, and none of their
+figures is used.
 
 The commits after 1cb4c36 change testbenches, documents and run records
 only (section Testbench cases); the RTL and the flow are those of 1cb4c36.
@@ -165,7 +166,7 @@ MULT18X18D.
 
 ## Simulations
 
-At the CI geometry unless named. The first four rows are of the run, the
+At the CI geometry unless named. The first five rows are of the run, the
 last two of the rerun of its full-length stages.
 
 | Check | Result | Wall (s) |
