@@ -688,6 +688,14 @@ module detect_bench #(
         return (fault_line == line && fault_since_hs >= total - 3) || (fault_line == line + 1 && fault_since_hs <= 3);
     endfunction
 
+    // the fault at the end of line, the first without DE of the frame
+    task automatic check_fault_without_de(input string name, input int line, input int total);
+        check(fault_seen && fault_at_line_end(line, total), name,
+              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
+                                     fault_line, fault_since_hs, line)
+                         : $sformatf("no fault, mode %0d code %0d", mode, code));
+    endtask
+
     // the source changes after the VS line that proved code locked
     task automatic other_lines_change(input string name, input int locked, input int locked_lines, input int total,
                                       input int active, input int lines, input int active_lines, input int vs_line,
@@ -714,10 +722,7 @@ module detect_bench #(
                              : $sformatf("no fault, mode %0d code %0d", mode, code));
         end else if (vs_line > active_lines + 1) begin
             expected = first_line + active_lines;
-            check(fault_seen && fault_at_line_end(expected, total), name,
-                  fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
-                                         fault_line, fault_since_hs, expected)
-                             : $sformatf("no fault, mode %0d code %0d", mode, code));
+            check_fault_without_de(name, expected, total);
         end else begin
             expected = first_line + vs_line;
             check(fault_seen && fault_line == expected && fault_since_hs == 1, name,
@@ -860,10 +865,7 @@ module detect_bench #(
         send_rows(total_of(k), active_of(k), active_lines_of(k), vs_row, 0, vs_row);
         probe_line();
 
-        check(fault_seen && fault_at_line_end(short_line, total_of(k)), name,
-              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
-                                     fault_line, fault_since_hs, short_line)
-                         : "no fault");
+        check_fault_without_de(name, short_line, total_of(k));
         case (when)
             0: check(fault_at_vs && !reset_at_vs, name, $sformatf("fault %0d reset %0d at the VS, expected 1 and 0",
                                                                   fault_at_vs, reset_at_vs));
@@ -1286,10 +1288,7 @@ module detect_bench #(
         for (int row = 0; row <= 1083; row++)
             send_line(1040, row < 1080 ? 960 : 0, row == 1083);
         probe_line();
-        check(fault_seen && fault_at_line_end(first_line + 1080, 1040), name,
-              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
-                                     fault_line, fault_since_hs, first_line + 1080)
-                         : $sformatf("no fault, mode %0d code %0d", mode, code));
+        check_fault_without_de(name, first_line + 1080, 1040);
         locked_ends = 0;
         for (int i = count; i < end_codes.size(); i++)
             if (end_codes[i] == 4 && !end_drops[i])
@@ -1347,10 +1346,7 @@ module detect_bench #(
         next_first = line_number + 1;
         send_rows(1040, 960, 1080, 1083, 0, 1083);
         probe_line();
-        check(fault_seen && fault_at_line_end(first_line + 1080, 1040), name,
-              fault_seen ? $sformatf("fault in line %0d at clock %0d, expected within three clocks of the end of line %0d (the first without DE)",
-                                     fault_line, fault_since_hs, first_line + 1080)
-                         : "no fault");
+        check_fault_without_de(name, first_line + 1080, 1040);
         check(!reset_at_vs && release_line >= 0 && release_line < first_line + 1083 && late_opens == 0, name,
               $sformatf("reset %0d at the VS in line %0d, release in line %0d, %0d late opens, expected none",
                         reset_at_vs, first_line + 1083, release_line, late_opens));
